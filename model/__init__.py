@@ -1,0 +1,1 @@
+# Crypto tile reference model
