@@ -1,0 +1,1133 @@
+// Directed testbench for the session dispatch partition
+module tb_session_dispatch;
+
+  // Ingress classes and types
+  localparam logic [1:0] CLASS_DATA = 2'd0;
+  localparam logic [1:0] CLASS_CONTEXT = 2'd1;
+  localparam logic [1:0] CLASS_CONFIG = 2'd2;
+  localparam int TYPE_KEY_LO = 1;
+  localparam int TYPE_KEY_HI = 2;
+  localparam int TYPE_CHAIN = 3;
+  localparam int TYPE_MODE = 4;
+  localparam int TYPE_UCODE = 5;
+  localparam int TYPE_PATTERN = 6;
+  localparam int MODE_ECB = 0;
+  localparam int MODE_CBC = 1;
+  localparam int MODE_CFB = 2;
+  localparam int MODE_OFB = 3;
+  localparam int MODE_CTR = 4;
+
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         in_valid = 1'b0;
+  logic [127:0] in_data = '0;
+  logic [15:0]  in_sb = '0;
+  logic [1:0]   in_kind = '0;
+  logic         in_credit;
+  logic [3:0]   req_valid;
+  logic [127:0] req_data [4];
+  logic [35:0]  req_ctrl [4];
+  logic [3:0]   req_credit = '0;
+  logic         done_valid = 1'b0;
+  logic [127:0] done_data = '0;
+  logic [16:0]  done_ctrl = '0;
+  logic         done_credit;
+  logic [11:0]  scan_out;
+
+  always #5 clk = ~clk;
+
+  session_dispatch dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in_valid    (in_valid),
+    .in_data     (in_data),
+    .in_sb       (in_sb),
+    .in_kind     (in_kind),
+    .in_credit   (in_credit),
+    .req0_valid  (req_valid[0]),
+    .req0_data   (req_data[0]),
+    .req0_ctrl   (req_ctrl[0]),
+    .req0_credit (req_credit[0]),
+    .req1_valid  (req_valid[1]),
+    .req1_data   (req_data[1]),
+    .req1_ctrl   (req_ctrl[1]),
+    .req1_credit (req_credit[1]),
+    .req2_valid  (req_valid[2]),
+    .req2_data   (req_data[2]),
+    .req2_ctrl   (req_ctrl[2]),
+    .req2_credit (req_credit[2]),
+    .req3_valid  (req_valid[3]),
+    .req3_data   (req_data[3]),
+    .req3_ctrl   (req_ctrl[3]),
+    .req3_credit (req_credit[3]),
+    .done_valid  (done_valid),
+    .done_data   (done_data),
+    .done_ctrl   (done_ctrl),
+    .done_credit (done_credit),
+    .scan_en     (1'b0),
+    .scan_in     (12'd0),
+    .scan_out    (scan_out)
+  );
+
+  // Test state
+  string  test_name;
+  int     errors = 0;
+  longint cycle = 0;
+  int     engine_latency = 30;
+  int     latency_spread = 0;
+  bit     engine_hold [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  bit     done_manual_hold = 1'b0;
+  int     block_outstanding [256];
+  int     map_cipher [256];
+  int     credit_stall = 0;
+  bit     hold_done = 1'b0;
+  int     hold_release = 8;
+  int     done_burst_seen = 0;
+
+  // Stand-in cipher, invertible and keyed
+  function automatic logic [127:0] rotate_left(input logic [127:0] x, input int n);
+    /* verilator no_inline_task */
+    rotate_left = (x << n) | (x >> (128 - n));
+  endfunction
+
+  function automatic logic [127:0] cipher_forward(input logic [127:0] x, input logic [255:0] key);
+    /* verilator no_inline_task */
+    cipher_forward = rotate_left(x ^ key[127:0], 13) ^ key[255:128];
+  endfunction
+
+  function automatic logic [127:0] cipher_inverse(input logic [127:0] y, input logic [255:0] key);
+    /* verilator no_inline_task */
+    logic [127:0] t;
+    t = y ^ key[255:128];
+    cipher_inverse = ((t >> 13) | (t << 115)) ^ key[127:0];
+  endfunction
+
+  // Sequential reference of every session's context
+  class reference_model;
+    logic [127:0] key_lo [256];
+    logic [127:0] key_hi [256];
+    logic [127:0] chain [256];
+    logic [31:0]  mode_word [256];
+
+    function logic [127:0] run_block(input int s, input logic [127:0] block);
+      logic [255:0] key;
+      logic [2:0]   cipher;
+      int           mode;
+      logic         decrypt;
+      logic [127:0] out;
+      logic [127:0] stream;
+      key = {key_hi[s], key_lo[s]};
+      cipher = mode_word[s][2:0];
+      mode = int'(mode_word[s][6:4]);
+      decrypt = mode_word[s][8];
+      case (mode)
+        MODE_CBC: begin
+          if (decrypt) begin
+            out = cipher_inverse(block, key) ^ chain[s];
+            chain[s] = block;
+          end else begin
+            out = cipher_forward(block ^ chain[s], key);
+            chain[s] = out;
+          end
+        end
+        MODE_CFB: begin
+          out = cipher_forward(chain[s], key) ^ block;
+          chain[s] = decrypt ? block : out;
+        end
+        MODE_OFB: begin
+          stream = cipher_forward(chain[s], key);
+          out = stream ^ block;
+          chain[s] = stream;
+        end
+        MODE_CTR: begin
+          out = cipher_forward(chain[s], key) ^ block;
+          if (cipher == 3'd5) begin
+            chain[s][63:0] = chain[s][63:0] + 64'd1;
+          end else begin
+            chain[s] = chain[s] + 128'd1;
+          end
+        end
+        default: begin
+          out = decrypt ? cipher_inverse(block, key) : cipher_forward(block, key);
+        end
+      endcase
+      return out;
+    endfunction
+  endclass
+
+  reference_model reference = new;
+  logic [128:0]   expected [256][$];
+  int             pending_results = 0;
+
+  // Ingress driver
+  typedef struct {
+    logic [1:0]   kind;
+    logic [15:0]  sb;
+    logic [127:0] data;
+  } in_beat_t;
+
+  in_beat_t send_queue[$];
+  int       in_credits = 0;
+  longint   data_sent_cycle [$];
+
+  task automatic send_beat(input logic [1:0] kind, input int type_code, input int session, input bit last,
+                           input logic [127:0] data);
+    in_beat_t beat;
+    beat.kind = kind;
+    beat.sb = {3'd0, last, 4'(type_code), 8'(session)};
+    beat.data = data;
+    send_queue.push_back(beat);
+  endtask
+
+  task automatic send_data(input int s, input logic [127:0] block, input bit last);
+    logic [127:0] out;
+    out = reference.run_block(s, block);
+    expected[s].push_back({last, out});
+    pending_results++;
+    send_beat(CLASS_DATA, 0, s, last, block);
+  endtask
+
+  task automatic send_context(input int s, input int type_code, input logic [127:0] value);
+    case (type_code)
+      TYPE_KEY_LO: reference.key_lo[s] = value;
+      TYPE_KEY_HI: reference.key_hi[s] = value;
+      TYPE_CHAIN: reference.chain[s] = value;
+      default: reference.mode_word[s] = value[31:0];
+    endcase
+    send_beat(CLASS_CONTEXT, type_code, s, 1'b0, value);
+  endtask
+
+  task automatic setup_session(input int s, input int cipher, input int mode, input bit decrypt,
+                               input logic [127:0] chain);
+    logic [127:0] key_lo;
+    logic [127:0] key_hi;
+    key_lo = {$urandom, $urandom, $urandom, $urandom};
+    key_hi = {$urandom, $urandom, $urandom, $urandom};
+    send_context(s, TYPE_KEY_LO, key_lo);
+    send_context(s, TYPE_KEY_HI, key_hi);
+    send_context(s, TYPE_CHAIN, chain);
+    send_context(s, TYPE_MODE, {119'd0, decrypt, 1'b0, 3'(mode), 1'b0, 3'(cipher)});
+  endtask
+
+  function automatic logic [127:0] random_block();
+    /* verilator no_inline_task */
+    random_block = {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    in_valid <= 1'b0;
+    if (!rst_n) begin
+      in_credits = 0;
+    end else begin
+      if (in_credit) begin
+        in_credits = in_credits + 1;
+      end
+      if (in_credits > 4) begin
+        $display("ERROR %0d: dispatch returned more than 4 input credits", cycle);
+        errors++;
+      end
+      if ((send_queue.size() > 0) && (in_credits > 0)) begin
+        in_beat_t beat;
+        beat = send_queue.pop_front();
+        in_valid <= 1'b1;
+        in_kind <= beat.kind;
+        in_sb <= beat.sb;
+        in_data <= beat.data;
+        in_credits = in_credits - 1;
+        if (beat.kind == CLASS_DATA) begin
+          data_sent_cycle.push_back(cycle);
+        end
+      end
+    end
+  end
+
+  // Engine models
+  typedef struct {
+    logic [127:0] data;
+    logic [35:0]  ctrl;
+  } req_beat_t;
+
+  typedef struct {
+    logic [35:0]  ctrl;
+    logic [127:0] data;
+    logic [127:0] operand;
+    bit           operand_seen;
+    longint       finish;
+    bit           started;
+  } block_t;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [16:0]  ctrl;
+  } done_beat_t;
+
+  req_beat_t  engine_buffer [4][$];
+  block_t     engine_blocks [4][$];
+  done_beat_t merge_buffer [4][$];
+  int         engine_initial [4];
+  logic [255:0] slot_key [4][8];
+  int         slot_session [4][8];
+  bit         slot_ready [4][8];
+  logic [127:0] key_low_hold [4];
+  int         config_count [4];
+  int         block_count [4];
+  int         first_block_latency = -1;
+
+  function automatic bit two_slot_cipher(input logic [2:0] cipher);
+    /* verilator no_inline_task */
+    two_slot_cipher = (cipher == 3'd4) || (cipher == 3'd5);
+  endfunction
+
+  // Collect request beats
+  always @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (rst_n && req_valid[e]) begin
+        req_beat_t beat;
+        beat.data = req_data[e];
+        beat.ctrl = req_ctrl[e];
+        if (engine_buffer[e].size() >= 6) begin
+          $display("ERROR %0d: engine %0d input buffer overflow", cycle, e);
+          errors++;
+        end
+        engine_buffer[e].push_back(beat);
+        if (beat.ctrl[2:0] == 3'd0) begin
+          int new_session;
+          int new_slot;
+          new_session = int'(beat.ctrl[10:3]);
+          new_slot = int'(beat.ctrl[13:11]);
+          block_outstanding[new_session]++;
+
+          // Check that a key load takes no slot of a session with blocks out
+          if (beat.ctrl[19]) begin
+            for (int v = 0; v < 256; v++) begin
+              if ((v != new_session) && (map_engine[v] == e) && (block_outstanding[v] > 0)) begin
+                bit overlap;
+                overlap = (map_slot[v] == new_slot)
+                          || (two_slot_cipher(3'(map_cipher[v])) && (map_slot[v] + 1 == new_slot))
+                          || (two_slot_cipher(beat.ctrl[16:14]) && (map_slot[v] == new_slot + 1));
+                if (overlap) begin
+                  $display("ERROR %0d: session %0d takes engine %0d slot %0d from session %0d with %0d blocks out",
+                           cycle, new_session, e, new_slot, v, block_outstanding[v]);
+                  errors++;
+                end
+              end
+            end
+          end
+          block_count[e]++;
+          if ((first_block_latency < 0) && (data_sent_cycle.size() > 0)) begin
+            first_block_latency = int'(cycle - data_sent_cycle[0]) - 1;
+          end
+          if (beat.ctrl[35:32] != {beat.ctrl[16:14], beat.ctrl[17]}) begin
+            $display("ERROR %0d: engine %0d block entry field %h", cycle, e, beat.ctrl[35:32]);
+            errors++;
+          end
+        end
+      end
+    end
+  end
+
+  // Consume request beats, return credits and run blocks
+  always @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      req_credit[e] <= 1'b0;
+      if (!rst_n) begin
+        engine_initial[e] = 6;
+        engine_buffer[e].delete();
+        engine_blocks[e].delete();
+        for (int k = 0; k < 8; k++) begin
+          slot_session[e][k] = -1;
+          slot_ready[e][k] = 1'b0;
+        end
+      end else if (engine_initial[e] > 0) begin
+        req_credit[e] <= 1'b1;
+        engine_initial[e]--;
+      end else if ((engine_buffer[e].size() > 0) && !engine_hold[e]
+                   && ((credit_stall == 0) || ($urandom_range(99) >= credit_stall))) begin
+        req_beat_t beat;
+        logic [2:0] kind;
+        bit take;
+        beat = engine_buffer[e][0];
+        kind = beat.ctrl[2:0];
+        take = 1'b1;
+        if (kind == 3'd0) begin
+          take = (engine_blocks[e].size() < 2);
+        end
+        if (take) begin
+          void'(engine_buffer[e].pop_front());
+          req_credit[e] <= 1'b1;
+          case (kind)
+            3'd0: begin
+              block_t block;
+              int slot;
+              slot = int'(beat.ctrl[13:11]);
+              block.ctrl = beat.ctrl;
+              block.data = beat.data;
+              block.operand_seen = !beat.ctrl[18];
+              block.started = 1'b0;
+              block.finish = 0;
+              if (beat.ctrl[19]) begin
+                slot_ready[e][slot] = 1'b0;
+                if (two_slot_cipher(beat.ctrl[16:14])) begin
+                  slot_ready[e][slot + 1] = 1'b0;
+                end
+              end else if (slot_session[e][slot] != int'(beat.ctrl[10:3])) begin
+                $display("ERROR %0d: engine %0d slot %0d holds session %0d, block is of session %0d",
+                         cycle, e, slot, slot_session[e][slot], beat.ctrl[10:3]);
+                errors++;
+              end
+              engine_blocks[e].push_back(block);
+            end
+            3'd1: begin
+              int n;
+              n = engine_blocks[e].size();
+              if ((n == 0) || engine_blocks[e][n - 1].operand_seen) begin
+                $display("ERROR %0d: engine %0d operand beat without its block", cycle, e);
+                errors++;
+              end else begin
+                engine_blocks[e][n - 1].operand = beat.data;
+                engine_blocks[e][n - 1].operand_seen = 1'b1;
+              end
+            end
+            3'd2: begin
+              int slot;
+              slot = int'(beat.ctrl[13:11]);
+              if (beat.ctrl[23] == 1'b0) begin
+                key_low_hold[e] = beat.data;
+              end else begin
+                foreach (engine_blocks[e][i]) begin
+                  logic [35:0] other;
+                  other = engine_blocks[e][i].ctrl;
+                  if ((other[10:3] != beat.ctrl[10:3]) && ((int'(other[13:11]) == slot)
+                      || (two_slot_cipher(beat.ctrl[16:14]) && (int'(other[13:11]) == slot + 1))
+                      || (two_slot_cipher(other[16:14]) && (int'(other[13:11]) + 1 == slot)))) begin
+                    $display("ERROR %0d: engine %0d key for slot %0d while session %0d uses it",
+                             cycle, e, slot, other[10:3]);
+                    errors++;
+                  end
+                end
+                slot_key[e][slot] = {beat.data, key_low_hold[e]};
+                slot_session[e][slot] = int'(beat.ctrl[10:3]);
+                slot_ready[e][slot] = 1'b1;
+                if (two_slot_cipher(beat.ctrl[16:14])) begin
+                  slot_session[e][slot + 1] = int'(beat.ctrl[10:3]);
+                  slot_ready[e][slot + 1] = 1'b1;
+                end
+              end
+            end
+            default: begin
+              if (engine_blocks[e].size() != 0) begin
+                $display("ERROR %0d: engine %0d configuration beat while a block is in the engine", cycle, e);
+                errors++;
+              end
+              config_count[e]++;
+            end
+          endcase
+        end
+      end
+
+      // Start ready blocks in order and finish them after the latency
+      if (rst_n) begin
+        longint previous;
+        previous = 0;
+        foreach (engine_blocks[e][i]) begin
+          if (!engine_blocks[e][i].started && engine_blocks[e][i].operand_seen
+              && slot_ready[e][int'(engine_blocks[e][i].ctrl[13:11])]) begin
+            engine_blocks[e][i].started = 1'b1;
+            engine_blocks[e][i].finish = cycle + longint'(engine_latency)
+                                         + ((latency_spread > 0) ? longint'($urandom_range(latency_spread)) : 0);
+            if (engine_blocks[e][i].finish <= previous) begin
+              engine_blocks[e][i].finish = previous + 1;
+            end
+          end
+          previous = engine_blocks[e][i].finish;
+        end
+        if ((engine_blocks[e].size() > 0) && engine_blocks[e][0].started
+            && (engine_blocks[e][0].finish <= cycle)) begin
+          block_t block;
+          done_beat_t result;
+          logic [127:0] raw;
+          logic [35:0] c;
+          int slot;
+          block = engine_blocks[e].pop_front();
+          c = block.ctrl;
+          slot = int'(c[13:11]);
+          if (slot_session[e][slot] != int'(c[10:3])) begin
+            $display("ERROR %0d: engine %0d ran session %0d on the key of session %0d",
+                     cycle, e, c[10:3], slot_session[e][slot]);
+            errors++;
+          end
+          raw = c[17] ? cipher_inverse(block.data, slot_key[e][slot]) : cipher_forward(block.data, slot_key[e][slot]);
+          result.data = raw ^ (c[18] ? block.operand : 128'd0);
+          result.ctrl = {2'(e), c[22], !c[21], c[20], 1'b1, c[13:11], c[10:3]};
+          merge_buffer[e].push_back(result);
+          if (c[21]) begin
+            result.data = raw;
+            result.ctrl = {2'(e), c[22], 1'b1, 1'b1, 1'b0, c[13:11], c[10:3]};
+            merge_buffer[e].push_back(result);
+          end
+        end
+      end
+    end
+  end
+
+  // Merge the results into the done stream and check the egress ones
+  int done_credits = 0;
+  int merge_pointer = 0;
+  int done_run = 0;
+  int held_cycles = 0;
+
+  always @(posedge clk) begin
+    done_valid <= 1'b0;
+    if (!rst_n) begin
+      done_credits = 0;
+    end else begin
+      int waiting;
+      if (done_credit) begin
+        done_credits++;
+      end
+      if (done_credits > 8) begin
+        $display("ERROR %0d: dispatch returned more than 8 done credits", cycle);
+        errors++;
+      end
+      waiting = merge_buffer[0].size() + merge_buffer[1].size() + merge_buffer[2].size() + merge_buffer[3].size();
+      held_cycles = hold_done ? held_cycles + 1 : 0;
+      if (hold_done && (((waiting >= hold_release) && (done_credits == 8)) || (held_cycles > 400))) begin
+        hold_done = 1'b0;
+        done_run = 0;
+        $display("%0d: releasing %0d held results", cycle, waiting);
+      end
+      if (!hold_done && !done_manual_hold && (done_credits > 0) && (waiting > 0)) begin
+        for (int step = 0; step < 4; step++) begin
+          int e;
+          e = (merge_pointer + step) % 4;
+          if (merge_buffer[e].size() > 0) begin
+            done_beat_t result;
+            result = merge_buffer[e].pop_front();
+            done_valid <= 1'b1;
+            done_data <= result.data;
+            done_ctrl <= result.ctrl;
+            done_credits--;
+            done_run++;
+            if (result.ctrl[13]) begin
+              block_outstanding[int'(result.ctrl[7:0])]--;
+            end
+            if (done_run > done_burst_seen) begin
+              done_burst_seen = done_run;
+            end
+            merge_pointer = (e + 1) % 4;
+            if (result.ctrl[11]) begin
+              int s;
+              s = int'(result.ctrl[7:0]);
+              if (expected[s].size() == 0) begin
+                $display("ERROR %0d: unexpected result for session %0d", cycle, s);
+                errors++;
+              end else begin
+                logic [128:0] want;
+                want = expected[s].pop_front();
+                pending_results--;
+                if ((want[127:0] != result.data) || (want[128] != result.ctrl[14])) begin
+                  $display("ERROR %0d: session %0d result %h last %0d, expected %h last %0d",
+                           cycle, s, result.data, result.ctrl[14], want[127:0], want[128]);
+                  errors++;
+                end
+              end
+            end
+            break;
+          end
+        end
+      end else begin
+        done_run = 0;
+      end
+    end
+  end
+
+  // Count the partition's internal events that the cases aim at
+  int count_set_aside = 0;
+  int count_retry = 0;
+  int count_forward = 0;
+  int count_bypass = 0;
+  int count_queued = 0;
+  int count_new = 0;
+  int count_config_wait = 0;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      count_set_aside += int'(dut.set_aside_push);
+      count_retry += int'(dut.lookup_q && !dut.accept);
+      count_forward += int'(dut.lookup_q && dut.forward_match);
+      count_bypass += int'(dut.bypass);
+      count_queued += int'(dut.queue_write);
+      count_new += int'(dut.accept && !dut.hit_valid);
+      count_config_wait += int'(dut.head_config && !dut.config_go && !dut.set_aside_empty);
+    end
+  end
+
+  task automatic report_events();
+    $display("events: set aside %0d, C4 retries %0d, forwarded %0d, bypassed %0d, queued %0d, new sessions %0d, configuration waits on set-aside %0d",
+             count_set_aside, count_retry, count_forward, count_bypass, count_queued, count_new, count_config_wait);
+  endtask
+
+  task automatic require(input bit condition, input string what);
+    if (!condition) begin
+      $display("ERROR: the case did not exercise %s", what);
+      errors++;
+    end
+  endtask
+
+  // Wait helpers
+  task automatic run_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  task automatic wait_results(input int limit);
+    int spent;
+    spent = 0;
+    while (((pending_results > 0) || (send_queue.size() > 0)) && (spent < limit)) begin
+      @(posedge clk);
+      spent++;
+    end
+    if (pending_results > 0) begin
+      $display("ERROR %0d: %0d results missing after %0d cycles", cycle, pending_results, limit);
+      errors++;
+    end
+  endtask
+
+  task automatic wait_idle();
+    run_cycles(engine_latency + 60);
+  endtask
+
+  task automatic wait_sent();
+    while (send_queue.size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Map of sessions to their engine and slot, from key_follows blocks
+  int map_engine [256];
+  int map_slot [256];
+  int key_loads [256];
+
+  always @(posedge clk) begin
+    for (int e = 0; e < 4; e++) begin
+      if (rst_n && req_valid[e] && (req_ctrl[e][2:0] == 3'd0) && req_ctrl[e][19]) begin
+        map_engine[int'(req_ctrl[e][10:3])] = e;
+        map_slot[int'(req_ctrl[e][10:3])] = int'(req_ctrl[e][13:11]);
+        map_cipher[int'(req_ctrl[e][10:3])] = int'(req_ctrl[e][16:14]);
+        key_loads[int'(req_ctrl[e][10:3])]++;
+      end
+    end
+  end
+
+  // Directed cases
+  task automatic test_forwarding();
+    logic [127:0] counter;
+    counter = {64'h0123456789abcdef, 64'hffffffff_fffffffe};
+    setup_session(1, 0, MODE_CTR, 1'b0, counter);
+    setup_session(2, 2, MODE_CBC, 1'b1, random_block());
+    setup_session(3, 3, MODE_CFB, 1'b1, random_block());
+    setup_session(4, 5, MODE_CTR, 1'b1, {64'h5555, 64'hffffffff_ffffffff});
+    wait_sent();
+    run_cycles(20);
+    for (int s = 1; s <= 4; s++) begin
+      for (int b = 0; b < 8; b++) begin
+        send_data(s, random_block(), b == 7);
+      end
+      wait_results(2000);
+    end
+    for (int b = 0; b < 24; b++) begin
+      send_data(1 + (b % 3), random_block(), 1'b0);
+    end
+    wait_results(4000);
+    require(count_forward > 0, "the forwarding register");
+  endtask
+
+  task automatic test_latency();
+    setup_session(9, 0, MODE_ECB, 1'b0, 128'd0);
+    wait_sent();
+    run_cycles(20);
+    data_sent_cycle.delete();
+    first_block_latency = -1;
+    send_data(9, random_block(), 1'b1);
+    wait_results(500);
+    $display("uncontended block: %0d cycles from its in_ beat to its req_ beat", first_block_latency);
+    if (first_block_latency != 4) begin
+      $display("ERROR: uncontended latency %0d, expected 4 cycles (C1 to C5)", first_block_latency);
+      errors++;
+    end
+  endtask
+
+  task automatic test_chained_full_queue();
+    engine_latency = 80;
+    setup_session(20, 0, MODE_ECB, 1'b0, 128'd0);
+    setup_session(21, 0, MODE_CBC, 1'b0, random_block());
+    setup_session(22, 1, MODE_CFB, 1'b0, random_block());
+    setup_session(23, 2, MODE_OFB, 1'b1, random_block());
+    wait_sent();
+    run_cycles(20);
+    send_data(20, random_block(), 1'b0);
+    send_data(21, random_block(), 1'b0);
+    send_data(22, random_block(), 1'b0);
+    send_data(23, random_block(), 1'b0);
+    wait_results(2000);
+    for (int b = 0; b < 40; b++) begin
+      send_data(20, random_block(), 1'b0);
+    end
+    for (int b = 0; b < 6; b++) begin
+      send_data(21, random_block(), b == 5);
+      send_data(22, random_block(), b == 5);
+      send_data(23, random_block(), b == 5);
+    end
+    wait_results(20000);
+    require(count_set_aside > 0, "the set-aside queue");
+    require(count_retry > 0, "a block waiting at C4 for queue room");
+    engine_latency = 30;
+  endtask
+
+  task automatic test_new_session_burst();
+    for (int s = 30; s < 70; s++) begin
+      setup_session(s, s % 4, (s % 5 == 0) ? MODE_ECB : (s % 5), s[0], random_block());
+    end
+    wait_sent();
+    run_cycles(20);
+    for (int s = 30; s < 70; s++) begin
+      for (int b = 0; b < 3; b++) begin
+        send_data(s, random_block(), b == 2);
+      end
+    end
+    wait_results(20000);
+  endtask
+
+  task automatic test_two_slot_key();
+    int busy_session [4][4];
+    int chosen_engine;
+    int chosen_slot;
+    int victim;
+    for (int s = 100; s < 132; s++) begin
+      setup_session(s, 0, MODE_ECB, 1'b0, 128'd0);
+    end
+    setup_session(140, 5, MODE_CTR, 1'b0, random_block());
+    wait_sent();
+    run_cycles(20);
+    for (int s = 100; s < 132; s++) begin
+      map_engine[s] = -1;
+      send_data(s, random_block(), 1'b1);
+    end
+    wait_results(5000);
+    wait_idle();
+
+    // Keep one slot of every pair busy except pair 2 of engine 3
+    for (int e = 0; e < 4; e++) begin
+      for (int p = 0; p < 4; p++) begin
+        busy_session[e][p] = -1;
+      end
+    end
+    for (int s = 100; s < 132; s++) begin
+      if ((map_engine[s] >= 0) && (map_slot[s] % 2 == (s % 2)) && !((map_engine[s] == 3) && (map_slot[s] / 2 == 2))) begin
+        busy_session[map_engine[s]][map_slot[s] / 2] = s;
+      end
+    end
+    for (int s = 100; s < 132; s++) begin
+      if ((map_engine[s] >= 0) && !((map_engine[s] == 3) && (map_slot[s] / 2 == 2))
+          && (busy_session[map_engine[s]][map_slot[s] / 2] < 0)) begin
+        busy_session[map_engine[s]][map_slot[s] / 2] = s;
+      end
+    end
+    engine_latency = 400;
+    for (int e = 0; e < 4; e++) begin
+      for (int p = 0; p < 4; p++) begin
+        if (busy_session[e][p] >= 0) begin
+          send_data(busy_session[e][p], random_block(), 1'b0);
+        end
+      end
+    end
+    wait_sent();
+    run_cycles(40);
+    send_data(140, random_block(), 1'b0);
+    wait_sent();
+    run_cycles(40);
+    chosen_engine = map_engine[140];
+    chosen_slot = map_slot[140];
+    $display("triple-DES session took engine %0d slot %0d", chosen_engine, chosen_slot);
+    if ((chosen_engine != 3) || (chosen_slot != 4)) begin
+      $display("ERROR: triple-DES key not on the only idle pair (engine 3, slots 4 and 5)");
+      errors++;
+    end
+
+    // A session evicted from the odd slot must load its key again
+    victim = -1;
+    for (int s = 100; s < 132; s++) begin
+      if ((map_engine[s] == 3) && (map_slot[s] == 5)) begin
+        victim = s;
+      end
+    end
+    if (victim >= 0) begin
+      map_engine[victim] = -1;
+      send_data(victim, random_block(), 1'b1);
+      wait_sent();
+      run_cycles(40);
+      if (map_engine[victim] < 0) begin
+        $display("ERROR: session %0d evicted with the pair sent no key", victim);
+        errors++;
+      end else begin
+        $display("evicted session %0d reloaded its key on engine %0d slot %0d", victim,
+                 map_engine[victim], map_slot[victim]);
+      end
+    end
+    wait_results(20000);
+    engine_latency = 30;
+  endtask
+
+  task automatic test_context_write();
+    setup_session(150, 1, MODE_CTR, 1'b0, 128'h10);
+    wait_sent();
+    run_cycles(20);
+    for (int b = 0; b < 4; b++) begin
+      send_data(150, random_block(), 1'b0);
+    end
+    send_context(150, TYPE_CHAIN, 128'h1000);
+    for (int b = 0; b < 4; b++) begin
+      send_data(150, random_block(), 1'b0);
+    end
+    send_context(150, TYPE_KEY_LO, random_block());
+    send_context(150, TYPE_MODE, {119'd0, 1'b0, 1'b0, 3'(MODE_CBC), 1'b0, 3'd1});
+    for (int b = 0; b < 4; b++) begin
+      send_data(150, random_block(), b == 3);
+    end
+    wait_results(5000);
+    $display("session 150 loaded its key %0d times", key_loads[150]);
+    if (key_loads[150] != 3) begin
+      $display("ERROR: expected a key load for the first block and after each of two context writes");
+      errors++;
+    end
+  endtask
+
+  task automatic test_config_set_aside();
+    int config_before [4];
+    setup_session(160, 0, MODE_CBC, 1'b0, random_block());
+    setup_session(161, 2, MODE_CTR, 1'b0, random_block());
+    wait_sent();
+    run_cycles(20);
+    for (int e = 0; e < 4; e++) begin
+      config_before[e] = config_count[e];
+    end
+    engine_latency = 60;
+    send_data(160, random_block(), 1'b0);
+    send_data(160, random_block(), 1'b0);
+    send_data(160, random_block(), 1'b1);
+    send_beat(CLASS_CONFIG, TYPE_UCODE, 33, 1'b0, random_block());
+    send_beat(CLASS_CONFIG, TYPE_PATTERN, 'h45, 1'b0, random_block());
+    send_beat(CLASS_CONFIG, TYPE_PATTERN, 'h45, 1'b1, random_block());
+    send_data(161, random_block(), 1'b0);
+    send_data(160, random_block(), 1'b0);
+    wait_results(5000);
+    require(count_config_wait > 0, "a configuration beat waiting on a set-aside block");
+    for (int e = 0; e < 4; e++) begin
+      if (config_count[e] - config_before[e] != 3) begin
+        $display("ERROR: engine %0d received %0d configuration beats, expected 3", e, config_count[e] - config_before[e]);
+        errors++;
+      end
+    end
+    engine_latency = 30;
+  endtask
+
+  task automatic test_done_burst();
+    for (int s = 170; s < 186; s++) begin
+      setup_session(s, s % 4, (s % 3 == 0) ? MODE_OFB : ((s % 3 == 1) ? MODE_CBC : MODE_CFB), 1'b0, random_block());
+    end
+    wait_sent();
+    run_cycles(20);
+    hold_release = 20;
+    hold_done = 1'b1;
+    done_burst_seen = 0;
+    for (int b = 0; b < 3; b++) begin
+      for (int s = 170; s < 186; s++) begin
+        send_data(s, random_block(), b == 2);
+      end
+    end
+    wait_results(5000);
+    $display("longest run of done beats on consecutive cycles: %0d", done_burst_seen);
+    if (done_burst_seen < 8) begin
+      $display("ERROR: eight done beats were not taken in eight cycles");
+      errors++;
+    end
+    run_cycles(40);
+    if (done_credits != 8) begin
+      $display("ERROR: %0d done credits held after the burst, expected 8", done_credits);
+      errors++;
+    end
+  endtask
+
+  task automatic test_random_mix();
+    int seed;
+    int sessions;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    sessions = 48;
+    latency_spread = 60;
+    engine_latency = 10;
+    credit_stall = 30;
+    for (int s = 0; s < sessions; s++) begin
+      setup_session(s, $urandom_range(5), $urandom_range(4), $urandom_range(1), random_block());
+    end
+    for (int step = 0; step < 1500; step++) begin
+      int pick;
+      int s;
+      pick = $urandom_range(999);
+      s = (pick % 4 == 0) ? $urandom_range(3) : $urandom_range(sessions - 1);
+      if (pick < 6) begin
+        send_beat(CLASS_CONFIG, TYPE_UCODE, $urandom_range(255), 1'b0, random_block());
+      end else if (pick < 20) begin
+        send_context(s, TYPE_CHAIN, random_block());
+      end else if (pick < 26) begin
+        send_context(s, TYPE_KEY_LO, random_block());
+      end else if (pick < 32) begin
+        send_context(s, TYPE_MODE, {119'd0, 1'($urandom_range(1)), 1'b0, 3'($urandom_range(4)), 1'b0, 3'($urandom_range(5))});
+      end else begin
+        int burst;
+        burst = 1 + $urandom_range(3);
+        for (int b = 0; b < burst; b++) begin
+          send_data(s, random_block(), b == burst - 1);
+        end
+      end
+      if ($urandom_range(99) < 3) begin
+        hold_release = 8 + $urandom_range(12);
+        hold_done = 1'b1;
+      end
+      while (send_queue.size() > 12) begin
+        @(posedge clk);
+      end
+    end
+    wait_results(200000);
+    $display("random mix, seed %0d: %0d configuration beats per engine", seed, config_count[0]);
+    require(count_set_aside > 0, "the set-aside queue");
+    require(count_forward > 0, "the forwarding register");
+    latency_spread = 0;
+    credit_stall = 0;
+  endtask
+
+  // Cases from the ordering model's counterexamples
+
+  // Fill every slot with an idle session and note where each went
+  task automatic fill_slots(input int first);
+    for (int s = first; s < first + 32; s++) begin
+      setup_session(s, 0, MODE_ECB, 1'b0, 128'd0);
+    end
+    wait_sent();
+    run_cycles(20);
+    for (int s = first; s < first + 32; s++) begin
+      map_engine[s] = -1;
+      send_data(s, random_block(), 1'b1);
+    end
+    wait_results(5000);
+    wait_idle();
+  endtask
+
+  function automatic int session_at(input int first, input int e, input int slot);
+    session_at = -1;
+    for (int s = first; s < first + 32; s++) begin
+      if ((map_engine[s] == e) && (map_slot[s] == slot)) begin
+        session_at = s;
+      end
+    end
+  endfunction
+
+  task automatic test_slot_wait_with_set_aside();
+    int chained_session [4];
+    int spent;
+    bit drained;
+    fill_slots(100);
+    setup_session(140, 5, MODE_ECB, 1'b0, 128'd0);
+
+    // Hold engines 1 to 3 with one busy slot in every pair
+    for (int e = 1; e < 4; e++) begin
+      engine_hold[e] = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (session_at(100, e, 2 * p) >= 0) begin
+          send_data(session_at(100, e, 2 * p), random_block(), 1'b0);
+        end
+      end
+    end
+
+    // Make the sessions of engine 0's even slots chained
+    for (int k = 0; k < 4; k++) begin
+      chained_session[k] = session_at(100, 0, 2 * k);
+      if (chained_session[k] < 0) begin
+        $display("ERROR: engine 0 slot %0d holds no session after the fill", 2 * k);
+        errors++;
+        return;
+      end
+      send_context(chained_session[k], TYPE_MODE, {119'd0, 1'b0, 1'b0, 3'(MODE_CBC), 1'b0, 3'd0});
+    end
+    wait_sent();
+    run_cycles(40);
+
+    // Send two blocks of each, then the triple-DES block, with results held
+    done_manual_hold = 1'b1;
+    for (int b = 0; b < 2; b++) begin
+      for (int k = 0; k < 4; k++) begin
+        send_data(chained_session[k], random_block(), b == 1);
+      end
+    end
+    map_engine[140] = -1;
+    send_data(140, random_block(), 1'b1);
+    wait_sent();
+    run_cycles(200);
+    if (map_engine[140] >= 0) begin
+      $display("ERROR: the triple-DES block found a pair while every pair was busy");
+      errors++;
+    end
+
+    // Release the results and check that set-aside blocks pass the waiting one
+    done_manual_hold = 1'b0;
+    spent = 0;
+    drained = 1'b0;
+    while (!drained && (spent < 3000)) begin
+      @(posedge clk);
+      spent++;
+      drained = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        drained = drained && (expected[chained_session[k]].size() == 0);
+      end
+    end
+    if (!drained) begin
+      $display("ERROR: set-aside blocks did not pass the block waiting for a slot");
+      errors++;
+    end
+    run_cycles(100);
+    $display("triple-DES session waited, then took engine %0d slot %0d", map_engine[140], map_slot[140]);
+    if (map_engine[140] != 0) begin
+      $display("ERROR: the triple-DES block did not take the pair freed on engine 0");
+      errors++;
+    end
+    for (int e = 1; e < 4; e++) begin
+      engine_hold[e] = 1'b0;
+    end
+    wait_results(5000);
+  endtask
+
+  task automatic test_reentry_with_two_set_aside();
+    setup_session(60, 1, MODE_CBC, 1'b0, random_block());
+    wait_sent();
+    run_cycles(20);
+    send_data(60, random_block(), 1'b0);
+    wait_results(500);
+    done_manual_hold = 1'b1;
+    for (int b = 0; b < 3; b++) begin
+      send_data(60, random_block(), b == 2);
+    end
+    wait_sent();
+    run_cycles(200);
+    done_manual_hold = 1'b0;
+    wait_results(2000);
+    require(count_set_aside >= 2, "two set-aside blocks of one session");
+  endtask
+
+  task automatic test_chain_write_between_blocks();
+    setup_session(61, 0, MODE_CBC, 1'b0, random_block());
+    wait_sent();
+    run_cycles(20);
+    send_data(61, random_block(), 1'b0);
+    wait_results(500);
+    send_context(61, TYPE_CHAIN, random_block());
+    send_data(61, random_block(), 1'b1);
+    wait_results(500);
+    send_context(61, TYPE_MODE, {119'd0, 1'b0, 1'b0, 3'(MODE_CTR), 1'b0, 3'd0});
+    send_context(61, TYPE_CHAIN, 128'h77);
+    send_data(61, random_block(), 1'b0);
+    wait_results(500);
+    send_context(61, TYPE_CHAIN, 128'h5000);
+    send_data(61, random_block(), 1'b1);
+    wait_results(500);
+    require(count_forward > 0, "a forwarding entry for the session");
+  endtask
+
+  task automatic test_pair_odd_slot_busy();
+    int spent;
+    setup_session(62, 5, MODE_CTR, 1'b0, random_block());
+    for (int s = 200; s < 231; s++) begin
+      setup_session(s, 0, MODE_ECB, 1'b0, 128'd0);
+    end
+    wait_sent();
+    run_cycles(20);
+
+    // Let the triple-DES session take a pair, then fill every other slot
+    done_manual_hold = 1'b1;
+    map_engine[62] = -1;
+    send_data(62, random_block(), 1'b0);
+    send_data(62, random_block(), 1'b0);
+    wait_sent();
+    run_cycles(40);
+    $display("triple-DES session took engine %0d slot %0d", map_engine[62], map_slot[62]);
+    for (int s = 200; s < 230; s++) begin
+      send_data(s, random_block(), 1'b1);
+    end
+    wait_sent();
+    run_cycles(200);
+
+    // A new session must wait while the pair's even slot counts blocks
+    map_engine[230] = -1;
+    send_data(230, random_block(), 1'b1);
+    wait_sent();
+    run_cycles(300);
+    if (map_engine[230] >= 0) begin
+      $display("ERROR: session 230 took engine %0d slot %0d while every slot was busy", map_engine[230], map_slot[230]);
+      errors++;
+    end
+    done_manual_hold = 1'b0;
+    wait_results(5000);
+    $display("session 230 took engine %0d slot %0d after the release", map_engine[230], map_slot[230]);
+  endtask
+
+  // Run the selected case
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "forwarding";
+    end
+    $display("dispatch test %s: starting", test_name);
+    rst_n = 1'b0;
+    run_cycles(8);
+    rst_n = 1'b1;
+    run_cycles(20);
+    case (test_name)
+      "latency": test_latency();
+      "forwarding": test_forwarding();
+      "chained_full_queue": test_chained_full_queue();
+      "new_session_burst": test_new_session_burst();
+      "two_slot_key": test_two_slot_key();
+      "context_write": test_context_write();
+      "config_set_aside": test_config_set_aside();
+      "done_burst": test_done_burst();
+      "random_mix": test_random_mix();
+      "slot_wait_with_set_aside": test_slot_wait_with_set_aside();
+      "reentry_with_two_set_aside": test_reentry_with_two_set_aside();
+      "chain_write_between_blocks": test_chain_write_between_blocks();
+      "pair_odd_slot_busy": test_pair_odd_slot_busy();
+      default: begin
+        $display("ERROR: unknown test %s", test_name);
+        errors++;
+      end
+    endcase
+    wait_idle();
+    report_events();
+    for (int s = 0; s < 256; s++) begin
+      if (expected[s].size() != 0) begin
+        $display("ERROR: session %0d has %0d results missing", s, expected[s].size());
+        errors++;
+      end
+    end
+    if (scan_out != 12'd0) begin
+      $display("ERROR: scan_out is not tied low");
+      errors++;
+    end
+    if (errors == 0) begin
+      $display("dispatch test %s: PASS at cycle %0d", test_name, cycle);
+      $finish;
+    end else begin
+      $fatal(1, "dispatch test %s: FAIL with %0d errors", test_name, errors);
+    end
+  end
+
+endmodule
