@@ -64,9 +64,9 @@ Top-level ports
      - scan enable
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 86 each
+     - 90 each
      - scan chains: bits [63:0] are the engines' (16 each, engine 0 in
-       [15:0]), [75:64] the dispatch partition's and [85:76] the top's own
+       [15:0]), [79:64] the dispatch partition's and [89:80] the top's own
 
 Ingress beat types
 ------------------
@@ -224,7 +224,8 @@ cipher_engine
      - as in the mode word
    * - [17]
      - decrypt
-     - as in the mode word
+     - 1 for ECB and CBC decryption only; CFB, OFB and CTR run the forward
+       cipher in both directions, so they send 0
    * - [18]
      - has_operand
      - ``BLOCK``: an ``OPERAND`` beat follows, and is XORed into the result
@@ -249,8 +250,8 @@ cipher_engine
        half}; ``KEY``: 0 for key [127:0], 1 for key [255:128]
    * - [35:32]
      - entry
-     - ``BLOCK`` and ``KEY`` (index 1): program number, the microcode word
-       at which the program starts
+     - ``BLOCK`` and ``KEY`` (index 1): {cipher, decrypt}. The engine starts
+       the program at microcode word {kind is ``KEY``, entry}
 
 ``rsp_ctrl`` fields:
 
@@ -321,7 +322,7 @@ session_dispatch
      - one pulse for each freed entry of the done queue (8 entries)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 12 each
+     - 16 each
      - scan chains
 
 The egress merge in the top sends every engine response beat to ``done_``,

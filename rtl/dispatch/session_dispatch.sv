@@ -30,8 +30,8 @@ module session_dispatch
   input  logic [16:0]  done_ctrl,
   output logic         done_credit,
   input  logic         scan_en,
-  input  logic [11:0]  scan_in,
-  output logic [11:0]  scan_out
+  input  logic [15:0]  scan_in,
+  output logic [15:0]  scan_out
 );
 
   logic         reset_n;
@@ -619,6 +619,6 @@ module session_dispatch
   end
 
   // Tie the scan chains, which the flow stitches
-  assign scan_out = 12'd0;
+  assign scan_out = '0;
 
 endmodule

@@ -11,8 +11,8 @@ module crypto_tile (
   output logic [15:0]  egr_sb,
   input  logic         egr_credit,
   input  logic         scan_en,
-  input  logic [85:0]  scan_in,
-  output logic [85:0]  scan_out
+  input  logic [89:0]  scan_in,
+  output logic [89:0]  scan_out
 );
 
   logic         reset_n;
@@ -110,8 +110,8 @@ module crypto_tile (
     .clk         (clk),
     .rst_n       (reset_n),
     .scan_en     (scan_en),
-    .scan_in     (scan_in[75:64]),
-    .scan_out    (scan_out[75:64]),
+    .scan_in     (scan_in[79:64]),
+    .scan_out    (scan_out[79:64]),
     .in_valid    (in_valid),
     .in_data     (in_data),
     .in_sb       (in_sb),
@@ -284,6 +284,6 @@ module crypto_tile (
 
   // Tie the top's own chains
   // The flow stitches the top's chains and drives these outputs.
-  assign scan_out[85:76] = '0;
+  assign scan_out[89:80] = '0;
 
 endmodule

@@ -32,7 +32,7 @@ module tb_session_dispatch;
   logic [127:0] done_data = '0;
   logic [16:0]  done_ctrl = '0;
   logic         done_credit;
-  logic [11:0]  scan_out;
+  logic [15:0]  scan_out;
 
   always #5 clk = ~clk;
 
@@ -65,7 +65,7 @@ module tb_session_dispatch;
     .done_ctrl   (done_ctrl),
     .done_credit (done_credit),
     .scan_en     (1'b0),
-    .scan_in     (12'd0),
+    .scan_in     (16'd0),
     .scan_out    (scan_out)
   );
 
@@ -1118,7 +1118,7 @@ module tb_session_dispatch;
         errors++;
       end
     end
-    if (scan_out != 12'd0) begin
+    if (scan_out != 16'd0) begin
       $display("ERROR: scan_out is not tied low");
       errors++;
     end

@@ -17,8 +17,8 @@ module crypto_tile_top_tb;
   logic [15:0]  egr_sb;
   logic         egr_credit;
   logic         scan_en;
-  logic [85:0]  scan_in;
-  logic [85:0]  scan_out;
+  logic [89:0]  scan_in;
+  logic [89:0]  scan_out;
 
   // Partition outputs driven by the testbench
   logic         in_credit_drive;

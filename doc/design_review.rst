@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each row gives the failing case, its severity, the fix that the
+specification now carries and the test or run that covers it. Rows 14 to 18
+come from a second review of the same plan. A test named here is a bench run
+(``+test=NAME``) of the top-level testbench unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 30 7 30 30
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Back-to-back CTR blocks of one session both read counter c, because
+       the second lookup takes the single context port in the cycle that the
+       first update needs. CBC and CFB decryption get the stale value alike.
+     - serious
+     - Lookups at most every other cycle, writes between them, and a
+       forwarding register of the last two updates compared with every
+       lookup.
+     - ``+test=forwarding``; pipeline model in the protocol document
+   * - 2
+     - Two CBC-encryption blocks of one session behind a busy queue: the
+       in-flight bit is still clear while the first waits, so the second is
+       issued with the old IV. A set-aside block also let its slot be
+       evicted.
+     - serious
+     - In-flight bit set when a chained block is accepted. Set-aside blocks
+       count as outstanding for eviction.
+     - ``+test=chained``; message model
+   * - 3
+     - A new CTR session sends T1 and T2 back to back to an idle engine. T2
+       reads the slot while T1's key is still being expanded, so it uses the
+       old keys and leaves before T1.
+     - serious
+     - A ready bit per slot, cleared by the block's ``key_follows`` and set
+       by the key program's end. A block starts only on a ready slot, in
+       queue order.
+     - ``+test=newsession``
+   * - 4
+     - Triple DES given slot 7 of a full engine: 48 words from word 224 wrap
+       onto slot 0, whose queued blocks then run on wrong keys.
+     - serious
+     - Two-slot keys take an aligned pair only when both slots qualify.
+       Evicting either clears both.
+     - ``+test=pairs``; message model with a two-slot session
+   * - 5
+     - A rekey of session 7 while blocks B1 to B4 are queued: they run with
+       the new counter and old key, or B5 leaves first. Microcode and pattern
+       macros are read by running blocks.
+     - serious
+     - A context write waits until its session has nothing in the pipeline,
+       queued, set aside or in flight. Microcode and pattern loads wait until
+       every engine is idle.
+     - ``+test=rekey`` and ``+test=reload``
+   * - 6
+     - Reset from a random state with no traffic: a gated valid flag gets no
+       edge and stays unknown, so ``egr_valid`` is unknown after reset.
+     - serious
+     - The ``clock_gate`` wrapper opens its gate while the level's reset is
+       asserted.
+     - four-state simulation after reset; ``+test=reset``
+   * - 7
+     - Case analysis ``scan_en`` = 1 in ``shift`` breaks the rule that no
+       scan enable keeps one value in every mode, and the ICGs then pass no
+       edge, so gated registers go untimed in shift.
+     - serious
+     - Case analysis ``scan_en`` = 0 in ``func`` only. ``scan_en`` is a
+       timed input in ``shift``.
+     - ``signoff run --early`` at every level
+   * - 8
+     - 32 sessions with one key load each: 80 S-box cycles a key lift the
+       average to 40.08 cycles a block, 10.02 for the tile.
+     - serious
+     - Workload of 32 AES-128 sessions, eight resident per engine, measured
+       in a window that starts once every key is resident. No S-box cycle is
+       lost at a block's start or end.
+     - ``+test=workload``, figure ``bench_block_interval_cycles``
+   * - 9
+     - With the S-box and MixColumns as separate dependent operations a round
+       takes 7 to 11 cycles, so a lone chained block takes 70 to 106 cycles.
+     - serious
+     - XOR and S-box chained into a 32-bit MixColumns, one diagonal a cycle,
+       a 5-cycle round.
+     - latency monitor (``make latency``), engine cycles of a lone block
+   * - 10
+     - The engine region leaves 5,054 um2 for 3,300 um2 of cells, over 80%
+       with pin channels and SRAM hold buffers.
+     - serious
+     - Engine 150 x 122 um. Utilization defined over the area left after
+       macros, halos and pin channels.
+     - first synthesis area and the placed-utilization check
+   * - 11
+     - The dispatch region leaves 3,670 um2 for 2,940 um2 of cells (80%).
+     - serious
+     - Dispatch 82 x 150 um, top 406 x 270 um.
+     - first synthesis area and the placed-utilization check
+   * - 12
+     - Point-fed bumps: the macros alone take 1.5% of the top's 2% IR share.
+     - serious
+     - M9 straps fed across pad-sized areas. The integration notes derive the
+       drop from the bump pitch and the power density.
+     - ``signoff`` ir at each level with the stated sources
+   * - 13
+     - ``done`` on M6 cannot meet dispatch's north-edge pins, and M5 over
+       dispatch belongs to dispatch.
+     - minor
+     - Vertical layers at north and south pins, horizontal at east and west
+       pins, M7 only over dispatch.
+     - bus-plan route check after routing
+   * - 14
+     - Slot 3 of an idle engine holds session A's ready keys. A is evicted and
+       slot 3 given to B. B's block beat arrives before its key beats and
+       finds the slot ready, so it runs with A's keys.
+     - serious
+     - The block beat carries ``key_follows``, which clears the ready bit of
+       its slot (both of a pair) on arrival, before any start check.
+     - ``+test=evict``
+   * - 15
+     - The stop withholds egress credits until eight chained results wait,
+       then releases them. Eight updates reach dispatch in eight cycles, the
+       context port writes four, and the forwarding register holds two, so
+       two chaining values are lost.
+     - serious
+     - ``done_credit`` added. The merge sends a result only with a done
+       credit, the done queue holds the updates, and a session's in-flight
+       bit clears only after its write.
+     - ``+test=burst``; pipeline model
+   * - 16
+     - Session 5 (CBC encryption) has block 1 in an engine and block 2 set
+       aside when a microcode load arrives. Block 1's result clears the
+       in-flight bit and the load's condition is met while block 2 is still
+       set aside, so block 2 runs on new microcode.
+     - serious
+     - A load waits until no block is in the lookup pipeline, queued, set
+       aside or in flight. The rule is in the message model.
+     - ``+test=reload``; message model
+   * - 17
+     - Only the tile is reset while the stop holds 8 ingress credits. After
+       reset the tile returns 8 more, so the stop can overflow the buffer,
+       and the egress count restarts at zero with no credit to come.
+     - serious
+     - The specification requires ``rst_n`` and the stop's port reset to be
+       asserted together, and the tile returns its first credits 16 cycles
+       after ``rst_n`` rises. A tile-only reset is not supported.
+     - ``+test=reset``
+   * - 18
+     - Triple-DES CBC data could be packed two blocks to a beat or one, in
+       either half, with different results.
+     - serious
+     - One 64-bit block per beat in bits [63:0], with [127:64] zero. Results,
+       chaining values and the 64-bit counter use the same bits.
+     - ``+test=modes_tdes``; reference model

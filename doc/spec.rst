@@ -1,0 +1,586 @@
+Emmerich-CE crypto tile specification
+=====================================
+
+The Emmerich-CE crypto tile is a four-engine reconfigurable block-cipher
+processor that sits at one NoC stop. Blocks from up to 256 interleaved
+sessions enter on a 128-bit credit-based ingress stream, are chained and
+queued by the session dispatch partition, run through one of four identical
+cipher engines and leave on a matching egress stream. Typed configuration
+beats on the same stream load the engines' microcode and permutation
+patterns and the sessions' contexts. The ciphers are AES-128, AES-256, SM4,
+Camellia-128, Camellia-256 and triple DES, each in ECB, CBC, CFB, OFB and CTR
+mode in both directions.
+
+The tile is built in ASAP7 at 800 MHz as three levels. Both partitions are
+hardened once and placed as macros, and the four engines share one netlist
+and one layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Own cells (plan)
+     - Macros
+     - Routing layers
+   * - ``crypto_tile``
+     - ``crypto_tile``
+     - top
+     - 10,000
+     - none of its own
+     - M1 to M7, power on M8 and M9
+   * - ``session_dispatch``
+     - ``session_dispatch``
+     - ``u_dispatch``
+     - 21,000
+     - 6
+     - M1 to M6
+   * - ``cipher_engine``
+     - ``cipher_engine``
+     - ``u_engine_0`` to ``u_engine_3``
+     - 23,000
+     - 6 each
+     - M1 to M5
+
+The ports, beat formats and control fields are given in the interface
+document (doc/interface.rst). The engine's instruction set and microcode are
+given in the engine document (doc/engine.rst), and the model-checked ordering
+rules of dispatch in the protocol document (doc/protocol.rst).
+
+Clock and modes
+---------------
+
+There is one clock, ``clk``, with no asynchronous input and no crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Period
+     - Case analysis
+     - Purpose
+   * - ``func``
+     - 1.25 ns
+     - ``scan_en`` = 0
+     - mission mode
+   * - ``shift``
+     - 10 ns
+     - none
+     - scan load, capture and unload
+
+``scan_en`` is left free in ``shift``, so that shift and capture paths and
+the ``scan_en`` tree are timed at 10 ns and the clock gates pass edges in the
+timer. Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes.
+Timing is signed off at SS, 0.63 V, 100 C with 5% on-chip variation, and hold
+at FF too.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous. The top registers it in two flops
+next to its pin and sends the registered reset to each partition, which
+registers it again at its port. While a level's registered reset is asserted:
+
+- every valid bit, counter, credit counter, state register, residency entry,
+  in-flight bit and slot ready bit of that level is cleared;
+- no port of the level accepts a transfer, and the level returns no credit;
+- ``egr_valid`` is low;
+- every ``clock_gate`` wrapper of the level is open, so registers behind
+  clock gates see the reset.
+
+Data registers without a valid bit and the SRAM contents are not reset. The
+context, microcode and pattern macros keep their contents through a reset,
+and their contents after power-up are undefined, so you must load the
+microcode, the patterns and each session's context before its first block.
+A block of a session whose context was never written still returns exactly
+one egress beat, with undefined data.
+
+The minimum reset length is 16 cycles of ``clk`` at the pin. It covers the
+two reset flops of the top, the port register of each partition and the
+longest pipeline that must drain its valid bits (the engine's six stages),
+with margin. A shorter reset is not supported.
+
+After the registered reset of a receiver ends, the receiver returns one
+credit for each entry of its buffer, one pulse a cycle. Every sender's credit
+counter starts at zero. At the tile's ingress the eight initial credits start
+16 cycles after ``rst_n`` rises at the pin. The NoC stop's port must be reset
+together with the tile: ``rst_n`` and the stop's port reset are asserted
+together, and the stop's reset must end no later than 8 cycles after
+``rst_n`` rises, so that it sees every initial credit. The tile does not
+accept an ingress beat before it has returned a credit for it, and it sends
+no egress beat before the stop has returned an egress credit. A reset of the
+tile alone, with the stop still holding credits, is not supported, because
+the stop's credit count would then exceed the tile's buffer.
+
+Streams and credits
+-------------------
+
+The tile's ingress buffer has 8 entries. It covers a credit loop of up to 8
+cycles at one beat a cycle: the credit register at the pin, the stop's
+response and the port register. Inside the tile every interface between
+levels also uses credits, with the depths below, and each receiver returns
+its initial credits after its reset as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Receiver buffer
+     - Entries
+   * - ingress pins to the top
+     - ingress buffer
+     - 8
+   * - top to dispatch (``in_``)
+     - dispatch input buffer
+     - 4
+   * - dispatch to engine K (``reqK_``)
+     - engine input buffer
+     - 6
+   * - engine K to the egress merge (``rsp_``)
+     - merge buffer K
+     - 4
+   * - egress merge to dispatch (``done_``)
+     - done queue
+     - 8
+   * - top to the NoC stop (egress)
+     - the stop's buffer
+     - set by the stop
+
+Ordering
+--------
+
+Results of one session leave in the order of its blocks. Results of
+different sessions may leave in any order. Wherever requests meet on one
+resource, the outcome is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Two blocks of one session
+     - They are processed in arrival order on the session's engine. A later
+       block of a chained mode (CBC and CFB encryption, OFB) waits in the
+       set-aside queue until the earlier block's result has updated the
+       chaining value. Blocks of ECB, CTR, CBC and CFB decryption read and
+       update the chaining value or counter in arrival order at the lookup,
+       through the forwarding register when they are back to back.
+   * - A context write and a block of its session
+     - The write waits until the session has no block in the lookup
+       pipeline, queued, set aside or in flight, so every earlier block uses
+       the old context and every later block the new one. The write clears
+       the session's residency, so the next block loads the new key.
+   * - A microcode or pattern load and any block
+     - The load waits until no block is in the lookup pipeline, queued, set
+       aside or in flight in any engine. Every earlier block uses the old
+       program and every later block the new one. The load is applied in all
+       four engines.
+   * - Two sessions and one key slot
+     - A slot is given to a new session only when it has no block queued, set
+       aside or in flight. A block whose key must be loaded carries
+       ``key_follows``, which clears the slot's ready bit on arrival at the
+       engine, and the block starts only after the key has been expanded.
+   * - A two-slot key (Camellia-256, triple DES) and a busy slot
+     - The key takes an aligned pair 2k, 2k+1 only when both slots qualify.
+       Evicting either slot of a pair clears both.
+   * - Chaining updates and lookups on the single-port context store
+     - Lookups start at most every other cycle and writes use the cycles
+       between. Updates wait in the done queue, which returns a credit only
+       when its update has been written, and a chained session's in-flight
+       bit clears only after its write.
+   * - Eight results released at once
+     - The merge sends a result only with a done credit, so no update is
+       lost however the egress credits arrive.
+   * - Several engines and the egress merge
+     - The merge serves the four merge buffers round-robin. The order
+       between engines is free.
+   * - Credits
+     - A credit pulse and a transfer in the same cycle are both counted.
+
+Triple DES
+~~~~~~~~~~
+
+A triple-DES block is one 64-bit block in bits [63:0] of a beat, with bits
+[127:64] zero. Results, chaining values and the 64-bit CTR counter use the
+same bits. A beat never carries two 64-bit blocks. The tile ignores bits
+[127:64] of a triple-DES data beat and returns them as zero.
+
+Cipher engine
+-------------
+
+The engine follows the stream-processor organization of "Research of
+High-Efficient Block Cipher Processor Based on Stream Architecture"
+(sections 2.2 and 2.3). A VLIW sequencer fetches one 128-bit word a cycle
+from the microcode store and drives four byte lanes. Each lane has 8 local
+register files of ``LRF_DEPTH`` entries by 8 bits, a logic unit, a rotate
+unit, a GF(2^8) multiplier and a fused XOR and S-box unit. Lanes fuse into 16
+and 32-bit operations. AES, SM4 and Camellia share one GF(2^8) inversion core
+in each lane through input and output affine maps. The eight DES S-boxes,
+with the E expansion and the P permutation, form the DES round-function
+unit beside it. A 128-bit Benes network of 13 stages of 64 switches is set
+from one word read across the four pattern macros. The round-key store holds
+the keys of 8 resident sessions, filled by key expansion in microcode.
+
+The pipeline is fetch, decode, operand read with forwarding, two execute
+stages (X1 and X2) and write-back. A word issued in cycle t may use the
+result of any word issued in cycle t-2 or earlier. The X2 result reaches the
+X1 input of the word issued two cycles later through the forwarding
+multiplexer, so the critical loop of the engine is one XOR, one S-box and one
+MixColumns in two cycles. Two block threads share the sequencer, so the
+rounds of two blocks interleave and every cycle issues a diagonal.
+
+Each key slot has a ready bit. A ``BLOCK`` beat with ``key_follows`` clears
+it (both bits of a pair) when the beat is written into the engine's input
+buffer, and the key program sets it when it ends. A block starts only when
+its slot is ready and no beat ahead of it in the engine's block queue waits.
+
+AES-128 schedule
+~~~~~~~~~~~~~~~~
+
+AES-128 needs 160 byte substitutions and the four lanes do four a cycle, so
+40 cycles a block is the S-box bound. A round issues its four diagonals in
+four cycles, and the next round can issue two cycles after the last one,
+because the MixColumns result of the last diagonal reaches the next round's
+first diagonal through the X1 forwarding path.
+
+.. list-table:: One block alone
+   :header-rows: 1
+
+   * - Cycles after the thread starts
+     - Issue
+   * - 0 to 3
+     - round 1, diagonals 0 to 3, reading the input block with K0
+   * - 5r to 5r+3 (r = 1 to 8)
+     - round r+1, diagonals 0 to 3
+   * - 45 to 48
+     - round 10, diagonals 0 to 3, into the output register with K10
+   * - 49 to 52
+     - pipeline drain and the result beat
+
+The engine figure that the latency monitor reports counts from the engine's
+input register to its output register and must not exceed 64 cycles. With
+two blocks in flight, thread 0 issues four diagonals and leaves its one empty
+cycle, which thread 1 fills, and every cycle issues a diagonal, so each block
+takes about 80 cycles and the engine averages 40 cycles a block. Starting and
+finishing a block use no S-box cycle, because the first round reads the
+input block directly and the last round writes the output register directly.
+The measured figures are in the engine document.
+
+Session dispatch
+----------------
+
+Dispatch follows the two-level scheduling of "Stochastic job stream
+scheduling method for cipher chip with multi-cryptography" (section 3), with
+its association table (the residency table), association queue (the issue
+queues) and intermediate-state store (the context store and the set-aside
+queue).
+
+.. list-table:: Dispatch pipeline
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - C2
+     - input register, with a 4-entry input buffer bypassed when empty
+   * - C3
+     - the context macros capture the session address, residency search
+   * - C4
+     - context data, forwarding compare, engine and slot choice, the
+       engine's input beat formed
+   * - C5
+     - request output register of the chosen engine, with its issue queue
+       bypassed when empty
+
+.. list-table:: Engine input by mode
+   :header-rows: 1
+
+   * - Mode
+     - Input beat
+     - Operand beat
+     - Chaining value after the block
+   * - ECB
+     - block
+     - none
+     - unchanged
+   * - CBC encryption
+     - block XOR chain
+     - none
+     - the result (``chain_out``)
+   * - CBC decryption
+     - block
+     - chain
+     - the block
+   * - CFB encryption
+     - chain
+     - block
+     - the result (``chain_out``)
+   * - CFB decryption
+     - chain
+     - block
+     - the block
+   * - OFB
+     - chain
+     - block
+     - the raw cipher output (``chain_extra``)
+   * - CTR
+     - chain
+     - block
+     - chain + 1
+
+A session that is not resident is given the engine with the fewest blocks
+queued and in flight among those with an eligible slot: a free slot, else
+the least recently used slot with no block queued, set aside or in flight.
+Its block beat is sent first with ``key_follows``, then its operand beat,
+then two key beats formed from the same context read. A block for which no
+slot qualifies waits at C4 until a result frees one.
+
+Latency budget
+--------------
+
+Cycle counts are for a block with no contention, from the ingress pins to the
+far engine's input register, and from an engine's output register to the
+egress pins. The limits are the specification's 9 and 5 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Ingress register
+     - Level
+   * - 1
+     - ingress port register
+     - top
+   * - 2
+     - dispatch input register (buffer bypassed when empty)
+     - dispatch
+   * - 3
+     - context macros capture the session address
+     - dispatch
+   * - 4
+     - context data used, engine chosen, input beat formed
+     - dispatch
+   * - 5
+     - dispatch output register (queue bypassed when empty)
+     - dispatch
+   * - 6
+     - station register for the far pair
+     - top
+   * - 7
+     - engine input register
+     - engine
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Egress register
+     - Level
+   * - 0
+     - engine output register
+     - engine
+   * - 1
+     - merge buffer register
+     - top
+   * - 2
+     - egress station in the south strip
+     - top
+   * - 3
+     - egress port register
+     - top
+
+Two ingress cycles are spare for a lookup that waits one cycle for the
+context port and for timing fixes, and two egress cycles for timing fixes.
+
+Port budgets
+------------
+
+Every partition port is registered inside the partition, so no combinational
+path crosses a partition edge. A partition keeps at most 30% of the period
+between a port and its register, which is 375 ps of 1,250 ps. The partition's
+SDC therefore sets an input delay and an output delay of 875 ps on every
+signal port, counted from the mean clock arrival at its registers. The top
+owns the remaining 875 ps of each crossing, minus the partition's clock
+insertion difference, which the top's clock tree balances.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``crypto_tile`` ``ing_*``
+     - 500
+     - 625
+   * - ``crypto_tile`` ``egr_*``
+     - 625
+     - 550
+   * - ``crypto_tile`` ``rst_n``, ``scan_en``, ``scan_in`` (``func``)
+     - 625
+     - 625
+   * - every level, every port (``shift``)
+     - 5,000
+     - 5,000
+   * - partitions, every signal port (``func``)
+     - 875
+     - 875
+
+Floorplan
+---------
+
+The top is a rectangle of 406 um by 270 um (3:2) with the long side south.
+Every stream pin sits on the south edge in the order of the interface
+document, and the scan pins sit on the north edge.
+
+.. code-block:: text
+
+     y=268 +--------------+ +----------+ +--------------+
+           |  u_engine_2  | |top: far  | |  u_engine_3  |
+           |     R0       | |stations, | |     MY       |
+           |              | |merge     | |              |
+     y=162 |              | +----------+ |              |
+     y=146 +--------------+ |          | +--------------+
+     y=134 +--------------+ |u_dispatch| +--------------+
+           |  u_engine_0  | |          | |  u_engine_1  |
+           |     R0       | |          | |     MY       |
+     y=12  +--------------+ +----------+ +--------------+
+           | ingress ports, buffer, config decode | egress station, ports |
+     y=0   +---------------------------------------------------------------+
+           x=0          150  162      244  256           406
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - engine
+     - 150 x 122
+     - 8,330 um2 of macros, 2,000 um2 of halos, 1,100 um2 of pin channel,
+       about 3,300 um2 of cells at 48%
+   * - dispatch
+     - 82 x 150
+     - 5,030 um2 of macros, 1,800 um2 of halos, about 2,900 um2 of cells at
+       54%
+   * - top north region
+     - 82 x 106
+     - far-pair request stations, egress merge and its buffers
+   * - south strip
+     - 406 x 12
+     - port registers, ingress buffer, configuration decode, egress station
+
+Utilization here means the synthesized standard-cell area, scan flops
+included, over the core area left after the macros, their 2 um halos and the
+pattern macros' pin channels. The sign-off figure ``utilisation_pct`` counts
+macros too and reads higher. The channels between partitions are 12 um wide.
+The far pair lies at the north end. The engines' bus pins sit on the upper
+half of the engine's east edge, so ``u_engine_0`` faces dispatch and
+``u_engine_2`` faces the top north region, and the mirrored copies face them
+from the east. In the engine, the four pattern macros face the Benes network
+in pairs with shared pin channels, the microcode store sits near the
+sequencer and the round-key store near the lanes.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - From, to
+     - Length
+     - Stations
+     - Layers
+     - Repeaters
+   * - ingress
+     - 147
+     - south pins west, dispatch south edge
+     - up to 220 um
+     - none
+     - M4, M5 in the strip
+     - in the strip
+   * - request, near pair
+     - 2 x 165
+     - dispatch west and east edges, engines 0 and 1
+     - 12 um
+     - none
+     - M4, M6
+     - none
+   * - request, far pair
+     - 2 x 165
+     - dispatch north edge, engines 2 and 3
+     - 100 um
+     - one, top north region
+     - M5 at the dispatch pins, M7 north, M4 and M6 into the engine pins
+     - in the top north region
+   * - result, near pair
+     - 2 x 144
+     - engines 0 and 1, merge
+     - up to 150 um
+     - none
+     - M5 and M7 in the channels, M7 only over dispatch
+     - in the channels
+   * - result, far pair
+     - 2 x 144
+     - engines 2 and 3, merge
+     - 20 um
+     - none
+     - M4, M6
+     - none
+   * - done
+     - 146
+     - merge, dispatch north edge
+     - 20 um
+     - none
+     - M5 at the pins, M7 between
+     - none
+   * - egress
+     - 145
+     - merge, south pins east
+     - up to 390 um
+     - one, south strip
+     - M7 over dispatch, M4 and M5 in the strip
+     - in the strip
+
+No bus passes through an engine, so the engines have no feedthroughs. Top
+wires cross the engines only on M6 and M7, where the engines have no
+routing, and cross dispatch only on M7. Pins on the north and south edges of
+a partition use vertical layers (M3, M5) and pins on the east and west edges
+horizontal ones (M4, M6 for dispatch).
+
+Power and IR drop
+-----------------
+
+The top's grid runs on M8 and M9 and drops to each partition's supply pins on
+its top layer (M5 for the engine, M6 for dispatch). Static drop is within the
+specification's 3% per rail, shared as 2% for the top and 1% for each
+partition. For IR analysis each 256 x 128 and 64 x 256 macro draws 3 mW and
+each smaller one 2 mW. The top is fed on its M9 straps across pad-sized areas
+on a regular grid that stands for the chip's bump array, as the integration
+notes describe.
+
+Scan and clock gating
+---------------------
+
+Scan is full scan at every level. Each level declares ``scan_en``,
+``scan_in`` and ``scan_out`` in its RTL with the outputs tied low, and the
+flow swaps the flops for scan flops after the floorplan and stitches the
+chains by location after a first global placement. No chain exceeds 500
+flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+   * - ``cipher_engine``
+     - 16
+   * - ``session_dispatch``
+     - 16
+   * - ``crypto_tile`` own
+     - 10
+
+Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
+enable tied to ``scan_en``. The wrapper opens its gate while the level's
+registered reset is asserted.
