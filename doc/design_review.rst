@@ -58,7 +58,7 @@ come from a second review of the same plan. A test named here is a bench run
      - A context write waits until its session has nothing in the pipeline,
        queued, set aside or in flight. Microcode and pattern loads wait until
        every engine is idle.
-     - ``+test=rekey`` and ``+test=reload``
+     - ``+test=rekey`` and ``+test=config``
    * - 6
      - Reset from a random state with no traffic: a gated valid flag gets no
        edge and stays unknown, so ``egr_valid`` is unknown after reset.
@@ -121,7 +121,7 @@ come from a second review of the same plan. A test named here is a bench run
      - serious
      - The block beat carries ``key_follows``, which clears the ready bit of
        its slot (both of a pair) on arrival, before any start check.
-     - ``+test=evict``
+     - ``+test=newsession``
    * - 15
      - The stop withholds egress credits until eight chained results wait,
        then releases them. Eight updates reach dispatch in eight cycles, the
@@ -140,7 +140,7 @@ come from a second review of the same plan. A test named here is a bench run
      - serious
      - A load waits until no block is in the lookup pipeline, queued, set
        aside or in flight. The rule is in the message model.
-     - ``+test=reload``; message model
+     - ``+test=rekey``; message model
    * - 17
      - Only the tile is reset while the stop holds 8 ingress credits. After
        reset the tile returns 8 more, so the stop can overflow the buffer,
