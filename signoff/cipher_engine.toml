@@ -1,0 +1,42 @@
+# Cipher engine partition sign-off
+include = "signoff/cipher_engine.limits.toml"
+design = "designs/cipher_engine.json"
+
+[files]
+synth = "build/cipher_engine/synth.v"
+def = "build/cipher_engine/final.def"
+gds = "build/cipher_engine/views/cipher_engine.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cipher_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cipher_engine.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

@@ -1,0 +1,54 @@
+# Crypto tile top-level sign-off
+include = "signoff/crypto_tile.limits.toml"
+design = "designs/crypto_tile.json"
+
+[files]
+synth = "build/crypto_tile/synth.v"
+def = "build/crypto_tile/final.def"
+gds = "build/crypto_tile/views/crypto_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crypto_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crypto_tile.shift.sdc"]
+
+[[macro]]
+name = "cipher_engine"
+lef = "build/cipher_engine/views/cipher_engine.lef"
+gds = "build/cipher_engine/views/cipher_engine.gds"
+lib = { slow = "build/cipher_engine/views/cipher_engine.slow.lib", fast = "build/cipher_engine/views/cipher_engine.fast.lib" }
+
+[[macro]]
+name = "session_dispatch"
+lef = "build/session_dispatch/views/session_dispatch.lef"
+gds = "build/session_dispatch/views/session_dispatch.gds"
+lib = { slow = "build/session_dispatch/views/session_dispatch.slow.lib", fast = "build/session_dispatch/views/session_dispatch.fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"

@@ -1,0 +1,42 @@
+# Session dispatch partition sign-off
+include = "signoff/session_dispatch.limits.toml"
+design = "designs/session_dispatch.json"
+
+[files]
+synth = "build/session_dispatch/synth.v"
+def = "build/session_dispatch/final.def"
+gds = "build/session_dispatch/views/session_dispatch.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/session_dispatch.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/session_dispatch.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
