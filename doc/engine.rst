@@ -114,7 +114,7 @@ Every word has the same fields. Unused fields are written as zero.
    * - [41:39]
      - ``dest``
      - destination: 0 NONE, 1 WORD, 2 VECTOR, 3 OUTWORD, 4 OUTALL, 5 RK_YC,
-       6 RK_CY
+       6 RK_CY, 7 SIDE
    * - [38:36], [35:32]
      - ``d_file``, ``d_entry``
      - destination file and entry
@@ -125,8 +125,8 @@ Every word has the same fields. Unused fields are written as zero.
 The immediate is also the GFMUL constant of each lane, the rotate amount
 (``imm`` [4:0]) of ROTL in X1 or X2, and the pattern index (``imm`` [5:0])
 of PERM and PERMI, so one word cannot use it for two different values.
-Values 15 of ``x1_op``, 11 to 15 of ``x2_op`` and 7 of ``dest`` are
-reserved.
+Values 15 of ``x1_op`` and 11 to 15 of ``x2_op`` are reserved. A SIDE
+word also takes its pattern index from ``imm`` [5:0] (see Side table).
 
 Operands
 ~~~~~~~~
@@ -336,6 +336,10 @@ Destinations
    * - 6
      - RK_CY
      - round-key word {C, op(Y)}, or PERM result bits [63:0]
+   * - 7
+     - SIDE
+     - as WORD, or a PERM result half into the round-key store, as the
+       side table of the word's pattern enables it (see Side table)
 
 For the RK destinations of a 32-bit operation, C is not XORed into the
 result but forms the other half of the 64-bit word. VECTOR and OUTALL take
@@ -476,12 +480,62 @@ k joins wire l, formed by inserting a 0 at bit b(k) of j, and wire l +
 
 Control bit c(k, j) of stage k and switch j is bit 16k + (j mod 16) of
 pattern macro j div 16 (``u_pattern_0`` to ``u_pattern_3``), so every macro
-holds 16 switches of every stage in bits [207:0]. Bits [255:208] are
-written as zero. A ``PATTERN`` beat with index {pattern, macro, half}
-writes the word of that pattern in that macro.
+holds 16 switches of every stage in bits [207:0]. Bits [255:208] of macros
+0 and 1 hold the side table of the pattern (see below), and bits [255:208]
+of macros 2 and 3 are written as zero. A ``PATTERN`` beat with index
+{pattern, macro, half} writes the word of that pattern in that macro.
 
 ``model/benes.py`` routes any permutation, and any selection of fewer
 output bits, to these control bits with the looping algorithm.
+
+Side table
+~~~~~~~~~~
+
+Destination 7 (SIDE) lets a table in the pattern store decide whether a
+word writes and, for a PERM, which round-key word it writes. Camellia needs
+it twice. Its block loop runs the FL layer only in some iterations, and
+its key program writes subkeys whose source key (KL, KR, KA or KB) changes
+in no regular order from one subkey word to the next.
+
+The side word of pattern p has 96 bits. Bits [47:0] are bits [255:208] of
+``u_pattern_0`` and bits [95:48] are bits [255:208] of ``u_pattern_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side bits
+     - Field
+     - Meaning
+   * - [0]
+     - enable
+     - a SIDE word that is not a PERM writes its register
+   * - [7k+7:7k+1], k = 0 to 7
+     - entry k
+     - {valid, round-key offset [5:0]} for a SIDE PERM with ``rk_index``
+       [2:0] = k
+   * - [95:57]
+     -
+     - written as zero
+
+A SIDE word reads the side word of its pattern. The pattern index is
+(``imm`` [5:0] + ``rk_base``) mod 64 for PERMI and for every word that is
+not a PERM, and ``imm`` [5:0] for PERM, so a PERM or PERMI takes the side
+word of its own Benes setting.
+
+- A SIDE word that is not a PERM writes Z into file ``d_file``, entry
+  ``d_entry`` as WORD does, but only when the enable bit is 1. Otherwise it
+  writes nothing, and no later word sees a result from it through
+  forwarding or the WB bypass.
+- A SIDE PERM or PERMI uses entry ``rk_index`` [2:0]. When the entry is
+  valid it writes PERM result bits [127:64] (``rk_half`` = HI) or [63:0]
+  (``rk_half`` = LO) to the round-key word at 32 x slot + offset. When the
+  entry is not valid it writes nothing. The word reads no round-key word.
+
+The ISS flags a SIDE PERM of a block program whose entry is valid, and a
+valid offset of 32 or more in a one-slot program. The side bits arrive from
+the pattern macros in the same cycle as the Benes controls. The enable and
+entry valid bits gate the write when the word leaves X1, ahead of the X2
+forwarding compare.
 
 Microcode programs
 ------------------
@@ -543,9 +597,17 @@ ucode/build.py --check`` to confirm that the committed images are current.
      - 26, 27
      - 6
      - one program for both directions
+   * - Camellia block
+     - 6 to 9
+     - 27
+     - one body for both key sizes and both directions
+   * - Camellia key expansion
+     - 22 to 25
+     - 50
+     - one program for both key sizes, shared from the first round of KA
    * - total
      -
-     - 168
+     - 245
      - of 256 words
 
 The encryption and decryption key programs of one cipher share their loop
@@ -627,42 +689,61 @@ that reads pattern ``DES_KEY0`` + i for round i, once for K1 from key
    * - 16 to 31
      - ``DES_KEY0`` to ``DES_KEY15``
      - PC2 of the rotated PC1 selection for round i, on both 64-bit halves
+   * - 32 to 63
+     - ``CAMELLIA256_ENCRYPT0`` to ``CAMELLIA128_DECRYPT7``
+     - 128-bit rotations for the Camellia key programs (see Camellia)
+
+The side enable bit is set in patterns 6 and 16 (Camellia-128) and 7, 17
+and 27 (Camellia-256), whose Benes settings it does not change.
 
 Camellia
 ~~~~~~~~
 
-No Camellia program is in the store, so Camellia-128 and Camellia-256
-sessions cannot run yet. The units that Camellia needs are in the
-instruction set (SBOX_CAML, SBOX_CAMR, CAM_LL, CAM_LR, CAM_RL, AND, OR,
-ROTL, and PERM for the key rotations), but the programs do not fit in the 88
-free words. The most compact form found takes about 190 words, against 88
-free.
+One block body serves Camellia-128 and Camellia-256 in both directions,
+because the decryption key program writes the subkeys in decryption order
+(kw3, kw4 first, then k and ke reversed, then kw1, kw2). The loop runs three
+rounds an iteration, 6 iterations for Camellia-128 and 8 for Camellia-256,
+with a base of 0 and 1. A round is four words: SBOX_CAML of the left F input
+word with CAM_LL and with CAM_RL, each XORed with one word of the other
+half, then SBOX_CAMR of the right word with CAM_LR added to each. D1 stays
+in f0.0 and f1.0 and D2 in f4.0 and f5.0, and the swap bit lets one round
+form serve both directions of the Feistel step. The four FL words follow the
+third round of every iteration as SIDE words with pattern ``CAMELLIA_FL``
+(1) + base, and only iterations 1, 3 and 5 have the enable bit set. Those
+iterations run with the swap bit set, so the FL words name D1 as f4, f5 and
+D2 as f0, f1. The pre-whitening reads the block directly and the last four
+words write the output register with kw3 and kw4.
 
-.. list-table:: Camellia word estimate
+.. list-table:: Camellia round-key layout from the block's base b
    :header-rows: 1
 
-   * - Program
-     - Words
-     - Reason
-   * - encrypt block, both key sizes
-     - about 43
-     - a loop over the six-round groups with the FL layer, which must
-       unroll six rounds (24 words) because there is only one loop counter,
-       and an inverse FL layer after the loop for the last group
-   * - decrypt block, both key sizes
-     - about 43
-     - the same with the subkeys read backwards
-   * - Camellia-128 key expansion
-     - about 44
-     - 18 words for KA and one PERM word for each of the 26 subkey words
-   * - Camellia-256 key expansion
-     - about 66
-     - about 32 words for KA and KB and one PERM word for each of the 34
-       subkey words
+   * - Words
+     - Contents
+   * - b+5i to b+5i+2
+     - subkeys of rounds 3i+1 to 3i+3
+   * - b+5i+3, b+5i+4 (i = 1, 3, 5)
+     - FL key and FL inverse key after round 3i+3
+   * - b+3, b+4
+     - kw1 and kw2 (kw3 and kw4 for decryption)
+   * - b+5(n-1)+3, b+5(n-1)+4
+     - kw3 and kw4 (kw1 and kw2 for decryption), n iterations
 
-A loop over the subkey words (as for triple DES) does not work, because
-consecutive subkey words come from different keys (KL, KR, KA, KB) in no
-regular order, and a PERM reads one fixed source.
+Camellia-128 uses words 0 to 29 of its slot and Camellia-256 words 1 to 40
+of its slot pair.
+
+The key program copies KL to v1.1 and KR to v1.2 (zero for Camellia-128),
+forms KA in v0.0 with four F rounds that take Sigma as immediates, and for
+Camellia-256 forms KB in v0.1 with two more. The second round adds KL to D1
+by taking KR as its C. The entry loads a count of 9 (Camellia-128) or 1
+(Camellia-256), so the LOOP on the last KA word jumps to the subkey loop
+with 8 iterations left, or falls through to KB. Every Camellia subkey is a
+64-bit half of one of the four keys rotated by 0, 15, 30, 45, 60, 77, 94 or
+111 bits. The subkey loop runs once for each rotation and issues eight
+SIDE PERMI words, one for each half of each key. Each iteration's pattern
+holds the rotation and, in its side table, the subkey word of each half or
+no write. The four programs read patterns 48 (Camellia-128 encryption), 56
+(decryption), 32 (Camellia-256 encryption) and 40 (decryption), which
+their entry words select through the base.
 
 Assembler
 ---------
@@ -695,7 +776,11 @@ constant. An instruction has the form ``op A, B / x2op ^ C -> dest ; clause
        ``rk4.hi`` or ``rk4.lo`` for a PERM
    * - clauses
      - ``gap N``, ``jump L``, ``loop L``, ``done``, ``count N``, ``rk +N``,
-       ``swap``, ``imm V``, ``rot N``, ``pat NAME``
+       ``swap``, ``imm V``, ``rot N``, ``pat NAME``, ``side``
+
+The ``side`` clause turns a word destination, or a PERM destination
+``rkK.hi`` or ``rkK.lo`` with K = 0 to 7 as the side entry, into SIDE. A
+SIDE word needs a ``pat`` clause.
 
 The assembler rejects a field out of range, two reads of one file at
 different entries in one lane, a round-key word read and written by one
@@ -759,6 +844,16 @@ tests/test_engine_iss.py -s``).
      - 126
    * - triple-DES key expansion
      - 55
+   * - Camellia-128 block alone (encrypt and decrypt)
+     - 115
+   * - Camellia-128 blocks of one session, two in flight
+     - 104 a block
+   * - Camellia-256 block alone
+     - 149
+   * - Camellia-256 blocks of one session, two in flight
+     - 136 a block
+   * - Camellia-128 and Camellia-256 key expansion
+     - 92, 107
 
 The AES-128 figure counts from the first issue. The latency monitor of the
 RTL also counts the cycles from the engine's input register to the thread

@@ -32,6 +32,7 @@ class Instruction:
     a_register: bool = False
     entries: list = field(default_factory=list)
     places: list = field(default_factory=list)
+    side: bool = False
 
     def where(self):
         return f"{self.source}:{self.line}"
@@ -184,6 +185,8 @@ class Assembler:
             self._clause(clause, fields, instruction, imm_parts, where)
 
         self._resolve_round_key(fields, rk_uses, where)
+        if instruction.side:
+            self._side_destination(fields, is_perm, where)
         self._resolve_immediate(fields, imm_parts, x1_op, where)
         self._check_read_ports(fields, instruction, is_perm, where)
         if fields.get("loop_count") and fields.get("seq") == "LOOP":
@@ -427,6 +430,10 @@ class Assembler:
             fields["rk_inc"] = value
         elif keyword == "swap":
             fields["swap"] = 1
+        elif keyword == "side":
+            if arguments:
+                raise AsmError(f"{where}: side takes no argument")
+            instruction.side = True
         elif keyword == "imm":
             imm_parts["imm"] = _number(single(), self.symbols, where)
         elif keyword == "rot":
@@ -441,6 +448,19 @@ class Assembler:
             imm_parts["pat"] = value
         else:
             raise AsmError(f"{where}: unknown clause {clause!r}")
+
+    @staticmethod
+    def _side_destination(fields, is_perm, where):
+        dest = fields.get("dest")
+        if is_perm and dest in ("RK_YC", "RK_CY"):
+            if fields["rk_index"] >= isa.SIDE_ENTRIES:
+                raise AsmError(f"{where}: side entry {fields['rk_index']} out of range 0..{isa.SIDE_ENTRIES - 1}")
+            fields["rk_half"] = "HI" if dest == "RK_YC" else "LO"
+        elif not is_perm and dest == "WORD":
+            pass
+        else:
+            raise AsmError(f"{where}: side needs a PERM to rkN.hi or rkN.lo, or a word destination")
+        fields["dest"] = "SIDE"
 
     @staticmethod
     def _set_seq(fields, name, where):
@@ -469,15 +489,15 @@ class Assembler:
     @staticmethod
     def _resolve_immediate(fields, imm_parts, x1_op, where):
         uses_rot = x1_op == "ROTL" or fields.get("x2_op") == "ROTL"
-        uses_pat = x1_op in isa.PERM_OPS
+        uses_pat = x1_op in isa.PERM_OPS or fields.get("dest") == "SIDE"
         if uses_rot and "rot" not in imm_parts:
             raise AsmError(f"{where}: ROTL needs a rot clause")
         if uses_pat and "pat" not in imm_parts:
-            raise AsmError(f"{where}: a PERM needs a pat clause")
+            raise AsmError(f"{where}: a PERM or side word needs a pat clause")
         if "rot" in imm_parts and not uses_rot:
             raise AsmError(f"{where}: rot clause without ROTL")
         if "pat" in imm_parts and not uses_pat:
-            raise AsmError(f"{where}: pat clause without a PERM")
+            raise AsmError(f"{where}: pat clause without a PERM or side word")
         if fields.get("x2_op") == "GFMUL" and "imm" not in imm_parts:
             raise AsmError(f"{where}: GFMUL needs its constants (imm clause)")
         value = imm_parts.get("imm")
@@ -652,6 +672,10 @@ def disassemble(word):
         elif dest in ("RK_YC", "RK_CY"):
             kind = ("hi" if dest == "RK_YC" else "lo") if is_perm else dest[3:].lower()
             text += f" -> rk{index}.{kind}"
+        elif dest == "SIDE" and is_perm:
+            text += f" -> rk{index}.{b_half}"
+        elif dest == "SIDE":
+            text += f" -> f{fields['d_file']}.{fields['d_entry']}"
 
     # Clauses
     clauses = []
@@ -669,7 +693,9 @@ def disassemble(word):
         clauses.append("swap")
     if "ROTL" in (x1_op, fields["x2_op"]):
         clauses.append(f"rot {fields['imm'] & 31}")
-    if is_perm:
+    if fields["dest"] == "SIDE":
+        clauses.append("side")
+    if is_perm or fields["dest"] == "SIDE":
         clauses.append(f"pat {fields['imm'] & 63}")
     if fields["x2_op"] == "GFMUL":
         clauses.append(f"imm {fields['imm']:#010x}")

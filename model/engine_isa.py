@@ -81,6 +81,7 @@ DEST = {
     4: "OUTALL",
     5: "RK_YC",
     6: "RK_CY",
+    7: "SIDE",
 }
 
 # Per-lane S-box kinds of each S-box operation, lane 0 first
@@ -93,6 +94,15 @@ SBOX_LANES = {
 }
 
 PERM_OPS = ("PERM", "PERMI")
+
+# Side table in the spare bits [255:208] of pattern macros 0 and 1
+SIDE_FIELD_LSB = BENES_STAGES * SWITCHES_PER_MACRO
+SIDE_FIELD_BITS = PATTERN_MACRO_BITS - SIDE_FIELD_LSB
+SIDE_MACROS = 2
+SIDE_ENABLE_BIT = 0
+SIDE_ENTRIES = 8
+SIDE_ENTRY_BITS = 7
+SIDE_ENTRY_LSB = 1
 
 
 @dataclass(frozen=True)
@@ -143,7 +153,7 @@ FIELDS = (
     Field("c_source", 49, 2, "operand C source", C_SOURCE),
     Field("c_file", 46, 3, "operand C file"),
     Field("c_entry", 42, 4, "operand C entry"),
-    Field("dest", 39, 3, "write-back destination", DEST),
+    Field("dest", 39, 3, "write-back destination; SIDE takes enable and round-key offset from the side table", DEST),
     Field("d_file", 36, 3, "destination file, set in bit 2 for VECTOR, output word in bits [1:0] for OUTWORD"),
     Field("d_entry", 32, 4, "destination entry"),
     Field("imm", 0, 32, "immediate; GFMUL constants; ROTL amount in [4:0]; pattern index in [5:0]"),
@@ -240,3 +250,32 @@ def control_location(stage, switch):
     """Return (macro, bit) of the pattern word that holds one switch control."""
     macro = switch // SWITCHES_PER_MACRO
     return macro, stage * SWITCHES_PER_MACRO + switch % SWITCHES_PER_MACRO
+
+
+def side_word(pattern_words):
+    """Return the side word of one pattern: bits [255:208] of macro 1, then of macro 0."""
+    word = 0
+    for macro in reversed(range(SIDE_MACROS)):
+        word = (word << SIDE_FIELD_BITS) | (pattern_words[macro] >> SIDE_FIELD_LSB)
+    return word
+
+
+def side_entry(side, number):
+    """Return (valid, round-key offset) of side entry `number`."""
+    value = (side >> (SIDE_ENTRY_LSB + SIDE_ENTRY_BITS * number)) & ((1 << SIDE_ENTRY_BITS) - 1)
+    return bool(value >> 6), value & 63
+
+
+def side_pack(enable, entries):
+    """Return the side word of an enable bit and up to eight (valid, offset) entries."""
+    word = int(bool(enable)) << SIDE_ENABLE_BIT
+    for number, (valid, offset) in enumerate(entries):
+        word |= ((int(bool(valid)) << 6) | offset) << (SIDE_ENTRY_LSB + SIDE_ENTRY_BITS * number)
+    return word
+
+
+def side_split(side):
+    """Return the spare-bit contribution of a side word to each pattern macro."""
+    mask = (1 << SIDE_FIELD_BITS) - 1
+    return [((side >> (SIDE_FIELD_BITS * macro)) & mask) << SIDE_FIELD_LSB if macro < SIDE_MACROS else 0
+            for macro in range(PATTERN_MACROS)]

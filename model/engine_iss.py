@@ -142,6 +142,7 @@ class Engine:
     def __init__(self, ucode, patterns, strict=True, entries=isa.THREAD_ENTRIES):
         self.words = [isa.decode_names(word) for word in ucode]
         self.wire_maps = [benes.wire_map(benes.unpack(words)) for words in patterns]
+        self.sides = [isa.side_word(words) for words in patterns]
         self.strict = strict
         self.entries = entries
         self.registers = [[[0] * entries for _ in range(isa.FILES)] for _ in range(2)]
@@ -290,11 +291,23 @@ class Engine:
         if x1_op.startswith("RESERVED") or word["dest"].startswith("RESERVED"):
             self._flag(f"word {address} uses a reserved value")
 
+        # Side word of the word's pattern
+        side = None
+        if word["dest"] == "SIDE":
+            side_pattern = word["imm"] & 63
+            if x1_op != "PERM":
+                side_pattern = (side_pattern + thread.rk_base) % 64
+            side = self.sides[side_pattern]
+
         # Round-key word
         offset = (thread.rk_base + word["rk_index"]) % 64
-        rk_address = (32 * request.slot + offset) % isa.ROUND_KEY_WORDS
         reads_rk = word["b_source"] == "RK" or word["c_source"] == "RK" or x1_op == "DESF"
         writes_rk = word["dest"] in ("RK_YC", "RK_CY")
+        if is_perm and side is not None:
+            writes_rk, side_offset = isa.side_entry(side, word["rk_index"] & (isa.SIDE_ENTRIES - 1))
+            if writes_rk:
+                offset = side_offset
+        rk_address = (32 * request.slot + offset) % isa.ROUND_KEY_WORDS
         if reads_rk or writes_rk:
             if request.cipher not in PAIR_CIPHERS and offset >= isa.SLOT_WORDS:
                 self._flag(f"word {address} leaves its round-key slot (offset {offset})")
@@ -383,6 +396,11 @@ class Engine:
         if is_perm and dest in ("WORD", "OUTWORD"):
             self._flag(f"PERM word {address} writes a 32-bit destination")
             dest = "NONE"
+        if dest == "SIDE":
+            if is_perm:
+                dest = ("RK_YC" if word["rk_half"] == "HI" else "RK_CY") if writes_rk else "NONE"
+            else:
+                dest = "WORD" if (side >> isa.SIDE_ENABLE_BIT) & 1 else "NONE"
         if dest == "WORD":
             issue.writes.append((word["d_file"] ^ swap, word["d_entry"], result))
         elif dest == "VECTOR":

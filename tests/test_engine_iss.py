@@ -14,8 +14,8 @@ from model import engine_iss as iss  # noqa: E402
 from ucode import build  # noqa: E402
 
 CASES = Path(__file__).resolve().parent / "cases"
-PROGRAM_CIPHERS = ("aes128", "aes256", "sm4", "tdes")
-MISSING_CIPHERS = ("camellia128", "camellia256")
+PROGRAM_CIPHERS = ("aes128", "aes256", "sm4", "camellia128", "camellia256", "tdes")
+CAMELLIA_CIPHERS = ("camellia128", "camellia256")
 
 
 @pytest.fixture(scope="module")
@@ -143,6 +143,9 @@ def test_assembler_accepts_a_good_program():
     (".entry block sm4 encrypt\n perm f(0.0,0.1,1.0,2.0) -> v1.0 ; pat 0 ; done\n", "different files"),
     (".entry block sm4 encrypt\n xor f0.0, 0 -> f1.0\n", "must JUMP"),
     ("x: xor f0.0, 0 -> f1.0 ; loop nowhere ; done\n", "two sequencer"),
+    (".entry block sm4 encrypt\n pass f0.0 -> out1 ; side ; pat 6 ; done\n", "side needs"),
+    (".entry block sm4 encrypt\n permi blk -> rk9.hi ; side ; pat 48 ; done\n", "side entry 9"),
+    (".entry block sm4 encrypt\n and f0.0, rk3.hi -> f1.0 ; side ; done\n", "needs a pat clause"),
 ])
 def test_assembler_rejects(source, message):
     with pytest.raises(asm.AsmError, match=message):
@@ -160,6 +163,37 @@ def test_iss_flags_a_distance_one_read(images):
     engine.submit_block(0, 0, False, 0)
     engine.run()
     assert any("one cycle before" in message for _, message in engine.hazards)
+
+
+SIDE_SOURCE = """
+.entry block aes128 encrypt
+    pass zero ^ 0x11111111 -> f1.0 ; gap 1 ; jump body
+body:
+    pass blk.0 -> f1.0 ; side ; pat PATTERN ; gap 1
+    pass f1.0 -> out0 ; done
+"""
+
+
+@pytest.mark.parametrize("pattern, written", [(6, True), (8, False)])
+def test_side_enable_bit_controls_a_word_write(images, pattern, written):
+    _, patterns = images
+    assert bool(isa.side_word(patterns[pattern]) & 1) == written
+    program = asm.assemble_text(SIDE_SOURCE.replace("PATTERN", str(pattern)))
+    engine = iss.Engine(program.image(), patterns)
+    engine.ready[0] = True
+    engine.submit_block(0, 0, False, 0xA5A5A5A5 << 96)
+    engine.run()
+    assert engine.responses[0].data >> 96 == (0xA5A5A5A5 if written else 0x11111111)
+
+
+def test_iss_flags_a_block_program_side_write(images):
+    _, patterns = images
+    source = ".entry block aes128 encrypt\n permi blk -> rk0.hi ; side ; pat 48 ; done\n"
+    engine = iss.Engine(asm.assemble_text(source).image(), patterns, strict=False)
+    engine.ready[0] = True
+    engine.submit_block(0, 0, False, 0)
+    engine.run()
+    assert any("writes the round-key store" in message for _, message in engine.hazards)
 
 
 def test_disassembly_reassembles(images):
@@ -207,8 +241,7 @@ def test_store_usage(images):
         for is_key in (False, True):
             for decrypt in (False, True):
                 assert isa.entry_word(is_key, isa.CIPHER_NUMBERS[name], decrypt) in program.entries
-    for name in MISSING_CIPHERS:
-        print(f"  {name}: no program in the store")
+    assert program.used_words() <= isa.UCODE_WORDS
 
 
 # Programs against the reference model
@@ -263,6 +296,51 @@ def test_mixed_ciphers_share_the_engine(images):
     for response in engine.responses:
         result = expected[id(response.request)]
         assert response.data == int.from_bytes(result, "big")
+    assert not engine.hazards
+
+
+def test_camellia_mixed_with_aes(images):
+    generator = random.Random(9)
+    engine = new_engine(images)
+    sessions = []
+    for slot, name, decrypt in ((0, "camellia128", False), (1, "camellia128", True), (2, "camellia256", True),
+                                (4, "aes128", False), (6, "camellia256", False)):
+        key = bytes(generator.randrange(256) for _ in range(ciphers.KEY_BYTES[name]))
+        expand(engine, name, decrypt, key, slot)
+        sessions.append((slot, name, decrypt, ciphers.new(name, key)))
+    expected = {}
+    for _ in range(30):
+        slot, name, decrypt, reference = generator.choice(sessions)
+        block = bytes(generator.randrange(256) for _ in range(16))
+        request = engine.submit_block(slot, isa.CIPHER_NUMBERS[name], decrypt, int.from_bytes(block, "big"))
+        expected[id(request)] = reference.decrypt(block) if decrypt else reference.encrypt(block)
+    engine.run()
+    assert len(engine.responses) == len(expected)
+    for response in engine.responses:
+        assert response.data == int.from_bytes(expected[id(response.request)], "big")
+    assert not engine.hazards
+
+
+@pytest.mark.parametrize("decrypt", (False, True))
+@pytest.mark.parametrize("name", CAMELLIA_CIPHERS)
+def test_camellia_subkey_words(images, name, decrypt):
+    engine = new_engine(images)
+    key = bytes(range(100, 100 + ciphers.KEY_BYTES[name]))
+    slot = 4
+    expand(engine, name, decrypt, key, slot)
+    subkeys = ciphers.camellia.expand_key(key)
+    kw, k, ke = subkeys.kw, subkeys.k, subkeys.ke
+    if decrypt:
+        kw, k, ke = kw[2:] + kw[:2], k[::-1], ke[::-1]
+    base, iterations = build.CAMELLIA_BLOCK[name]
+    words = {base + 3: kw[0], base + 4: kw[1], base + 5 * (iterations - 1) + 3: kw[2],
+             base + 5 * (iterations - 1) + 4: kw[3]}
+    for number, value in enumerate(k):
+        words[base + 5 * (number // 3) + number % 3] = value
+    for number, value in enumerate(ke):
+        words[base + 5 * (2 * (number // 2) + 1) + 3 + number % 2] = value
+    for offset, value in words.items():
+        assert engine.round_keys[32 * slot + offset] == value, f"{name} word {offset}"
     assert not engine.hazards
 
 

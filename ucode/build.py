@@ -15,7 +15,7 @@ from model.ciphers import des  # noqa: E402
 SOURCE_DIR = ROOT / "ucode" / "src"
 UCODE_HEX = ROOT / "ucode" / "ucode.hex"
 PATTERNS_HEX = ROOT / "ucode" / "patterns.hex"
-SOURCES = ("aes.asm", "sm4.asm", "tdes.asm")
+SOURCES = ("aes.asm", "sm4.asm", "tdes.asm", "camellia.asm")
 
 
 def des_bit(position):
@@ -60,31 +60,135 @@ def des_round_key(round_number):
     return selection
 
 
+# Camellia key programs, in the order of their pattern sets
+CAMELLIA_KEY_PROGRAMS = (
+    ("CAMELLIA256_ENCRYPT", "camellia256", False),
+    ("CAMELLIA256_DECRYPT", "camellia256", True),
+    ("CAMELLIA128_ENCRYPT", "camellia128", False),
+    ("CAMELLIA128_DECRYPT", "camellia128", True),
+)
+CAMELLIA_KEY_FIRST = 32
+CAMELLIA_ROTATIONS = (0, 15, 30, 45, 60, 77, 94, 111)
+CAMELLIA_SOURCES = "LRAB"
+
+# Block program layout: base, iterations and the patterns whose enable bit runs the FL layer
+CAMELLIA_BLOCK = {"camellia128": (0, 6), "camellia256": (1, 8)}
+CAMELLIA_FL_PATTERN = 1
+
+# Subkeys as (source, rotation, half) of KL, KR, KA, KB in the order of RFC 3713
+CAMELLIA_SCHEDULE = {
+    "camellia128": {
+        "kw": ("L0", "A111"),
+        "k": ("A0", "L15", "A15", "L45", ("A45h", "L60l"), "A60", "L94", "A94", "L111"),
+        "ke": ("A30", "L77"),
+    },
+    "camellia256": {
+        "kw": ("L0", "B111"),
+        "k": ("B0", "R15", "A15", "B30", "L45", "A45", "R60", "B60", "L77", "R94", "A94", "L111"),
+        "ke": ("R30", "L60", "A77"),
+    },
+}
+
+
+def camellia_halves(items):
+    """Return (source, rotation, half) for each 64-bit subkey of a list of pairs."""
+    halves = []
+    for item in items:
+        if isinstance(item, tuple):
+            for text in item:
+                halves.append((text[0], int(text[1:-1]), "hl".index(text[-1])))
+        else:
+            halves += [(item[0], int(item[1:]), 0), (item[0], int(item[1:]), 1)]
+    return halves
+
+
+def camellia_layout(name, decrypt):
+    """Return {(source, rotation, half): round-key offset} of one Camellia key program."""
+    schedule = CAMELLIA_SCHEDULE[name]
+    kw = camellia_halves(schedule["kw"])
+    k = camellia_halves(schedule["k"])
+    ke = camellia_halves(schedule["ke"])
+    if decrypt:
+        kw, k, ke = kw[2:] + kw[:2], k[::-1], ke[::-1]
+    base, iterations = CAMELLIA_BLOCK[name]
+
+    # Place three rounds and one FL pair (or kw pair) per loop iteration
+    offsets = {}
+    for number, subkey in enumerate(k):
+        offsets[subkey] = base + 5 * (number // 3) + number % 3
+    for number, subkey in enumerate(ke):
+        offsets[subkey] = base + 5 * (2 * (number // 2) + 1) + 3 + number % 2
+    for number, subkey in enumerate(kw):
+        offsets[subkey] = base + 5 * (iterations - 1) * (number // 2) + 3 + number % 2
+    if len(set(offsets.values())) != len(k) + len(ke) + len(kw):
+        raise AssertionError(f"{name} layout places two subkeys on one word")
+    return offsets
+
+
+def camellia_rotation(amount):
+    """Return the selection that rotates a 128-bit value left by `amount`."""
+    return [(wire - amount) % isa.BENES_WIRES for wire in range(isa.BENES_WIRES)]
+
+
+def camellia_key_side(name, decrypt, rotation):
+    """Return the side word that sends each (source, half) of one rotation to its subkey word."""
+    offsets = camellia_layout(name, decrypt)
+    entries = []
+    for source in CAMELLIA_SOURCES:
+        for half in (0, 1):
+            offset = offsets.get((source, rotation, half))
+            entries.append((offset is not None, offset or 0))
+    return isa.side_pack(False, entries)
+
+
+def camellia_fl_patterns():
+    """Return the patterns whose enable bit is set for the FL layer of a block program."""
+    enabled = set()
+    for base, iterations in CAMELLIA_BLOCK.values():
+        for iteration in range(1, iterations - 1, 2):
+            enabled.add(CAMELLIA_FL_PATTERN + base + 5 * iteration)
+    disabled = {CAMELLIA_FL_PATTERN + base + 5 * iteration
+                for base, iterations in CAMELLIA_BLOCK.values() for iteration in range(iterations)} - enabled
+    if enabled & disabled:
+        raise AssertionError("Camellia FL enable bits of the two key sizes collide")
+    return enabled
+
+
 def pattern_table():
-    """Return (name, selection) for every pattern index."""
-    table = [("IDENTITY", identity()), ("DES_IP", des_initial()), ("DES_FP", des_final())]
+    """Return (name, selection, side word) for every pattern index."""
+    table = [("IDENTITY", identity(), 0), ("DES_IP", des_initial(), 0), ("DES_FP", des_final(), 0)]
     while len(table) < 16:
-        table.append((None, None))
+        table.append((None, None, 0))
     for round_number in range(16):
-        table.append((f"DES_KEY{round_number}", des_round_key(round_number)))
-    for round_number in range(16):
-        table.append((f"DES_KEY_REVERSE{round_number}", des_round_key(15 - round_number)))
-    while len(table) < isa.PATTERNS:
-        table.append((None, None))
+        table.append((f"DES_KEY{round_number}", des_round_key(round_number), 0))
+    for prefix, name, decrypt in CAMELLIA_KEY_PROGRAMS:
+        for number, rotation in enumerate(CAMELLIA_ROTATIONS):
+            table.append((f"{prefix}{number}", camellia_rotation(rotation),
+                          camellia_key_side(name, decrypt, rotation)))
+    if len(table) != isa.PATTERNS:
+        raise AssertionError(f"{len(table)} patterns, not {isa.PATTERNS}")
+
+    # Set the FL enable bits
+    for index in camellia_fl_patterns():
+        name, selection, side = table[index]
+        table[index] = (name, selection, side | (1 << isa.SIDE_ENABLE_BIT))
     return table
 
 
 def pattern_symbols():
-    return {name: index for index, (name, _) in enumerate(pattern_table()) if name}
+    symbols = {name: index for index, (name, _, _) in enumerate(pattern_table()) if name}
+    symbols["CAMELLIA_FL"] = CAMELLIA_FL_PATTERN
+    return symbols
 
 
 def build_patterns():
     words = []
-    for name, selection in pattern_table():
+    for name, selection, side in pattern_table():
         if selection is None:
             words.append([0] * isa.PATTERN_MACROS)
         else:
             words.append(benes.pack(benes.route(selection)))
+        words[-1] = [word | extra for word, extra in zip(words[-1], isa.side_split(side))]
     return words
 
 
