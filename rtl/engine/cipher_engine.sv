@@ -2,7 +2,7 @@
 module cipher_engine
   import engine_pkg::*;
 #(
-  parameter int LRF_DEPTH = 16
+  parameter int LRF_DEPTH = 8
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
