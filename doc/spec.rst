@@ -333,7 +333,9 @@ queued and in flight among those with an eligible slot: a free slot, else
 the least recently used slot with no block queued, set aside or in flight.
 Its block beat is sent first with ``key_follows``, then its operand beat,
 then two key beats formed from the same context read. A block for which no
-slot qualifies waits at C4 until a result frees one.
+slot qualifies stays at the input stage and is looked up again, and ready
+set-aside blocks pass it, so a slot that only set-aside blocks keep busy is
+always released whatever the depth of the set-aside queue.
 
 Latency budget
 --------------

@@ -563,6 +563,52 @@ module tb_session_dispatch;
     end
   end
 
+  // Watch the issue queues and the input credits
+  int queue_peak [4] = '{0, 0, 0, 0};
+  int in_credit_pulses = 0;
+  int release_session = -1;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      in_credit_pulses += int'(in_credit);
+      for (int e = 0; e < 4; e++) begin
+        if (int'(dut.queue_count[e]) > queue_peak[e]) begin
+          queue_peak[e] = int'(dut.queue_count[e]);
+        end
+        if (dut.queue_count[e] > 5'd16) begin
+          $display("ERROR %0d: engine %0d issue queue holds %0d beats", cycle, e, dut.queue_count[e]);
+          errors++;
+        end
+      end
+    end
+  end
+
+  // Check that no chaining value leaves the forwarding register before its write
+  always @(posedge clk) begin
+    if (rst_n && dut.u_forwarding.push_valid && dut.u_forwarding.older_pending && !dut.u_forwarding.write_older) begin
+      $display("ERROR %0d: session %0d's chaining value left the forwarding register unwritten", cycle,
+               dut.u_forwarding.older_session);
+      errors++;
+    end
+  end
+
+  // Release the held results a set number of cycles after a session's first lookup
+  int release_delay = 0;
+  int release_countdown = -1;
+
+  always @(posedge clk) begin
+    if (rst_n && (release_session >= 0) && dut.lookup_fire && (dut.lookup_session == 8'(release_session))) begin
+      release_countdown = release_delay;
+      release_session = -1;
+    end
+    if (release_countdown == 0) begin
+      done_manual_hold = 1'b0;
+    end
+    if (release_countdown >= 0) begin
+      release_countdown--;
+    end
+  end
+
   task automatic report_events();
     $display("events: set aside %0d, C4 retries %0d, forwarded %0d, bypassed %0d, queued %0d, new sessions %0d, configuration waits on set-aside %0d",
              count_set_aside, count_retry, count_forward, count_bypass, count_queued, count_new, count_config_wait);
@@ -1081,6 +1127,181 @@ module tb_session_dispatch;
     $display("session 230 took engine %0d slot %0d after the release", map_engine[230], map_slot[230]);
   endtask
 
+  task automatic test_issue_queue_full();
+    int credits_before;
+    setup_session(70, 0, MODE_CTR, 1'b0, {64'h0badc0de, 64'hffffffff_fffffff8});
+    wait_sent();
+    run_cycles(20);
+    map_engine[70] = -1;
+    send_data(70, random_block(), 1'b0);
+    wait_results(500);
+    if (map_engine[70] != 0) begin
+      $display("ERROR: session 70 is resident on engine %0d, expected engine 0", map_engine[70]);
+      errors++;
+    end
+
+    // Withhold engine 0's credits and send twelve blocks back to back
+    engine_hold[0] = 1'b1;
+    for (int b = 0; b < 12; b++) begin
+      send_data(70, random_block(), b == 11);
+    end
+    wait_sent();
+    run_cycles(200);
+    credits_before = in_credit_pulses;
+    run_cycles(100);
+    $display("engine 0 issue queue peak %0d beats, %0d input credits while it was full",
+             queue_peak[0], in_credit_pulses - credits_before);
+    if (queue_peak[0] != 16) begin
+      $display("ERROR: the issue queue peaked at %0d beats, expected 16", queue_peak[0]);
+      errors++;
+    end
+    if (in_credit_pulses != credits_before) begin
+      $display("ERROR: dispatch returned input credits while the issue queue was full");
+      errors++;
+    end
+    if (!(dut.head_valid && (dut.head_session == 8'd70))) begin
+      $display("ERROR: the twelfth block is not held at the input stage");
+      errors++;
+    end
+    require(count_retry > 0, "C4 holding a block for queue room");
+
+    // Return the credits and collect every result in order
+    engine_hold[0] = 1'b0;
+    wait_results(3000);
+  endtask
+
+  task automatic test_ctr_forward_under_done_traffic();
+    int waiting;
+    int shortest_burst;
+    for (int s = 80; s < 88; s++) begin
+      setup_session(s, 0, MODE_CBC, 1'b0, random_block());
+    end
+    for (int s = 90; s < 96; s++) begin
+      setup_session(s, 0, MODE_CTR, 1'b0, {64'(s), 64'hffffffff_fffffffe});
+    end
+    wait_sent();
+    run_cycles(20);
+
+    // Run each CTR session new, then resident, with the results released 0 to 5 cycles after its first lookup
+    shortest_burst = 8;
+    for (int round = 0; round < 12; round++) begin
+
+      // Hold one chain result of each of eight other sessions
+      done_manual_hold = 1'b1;
+      for (int s = 80; s < 88; s++) begin
+        send_data(s, random_block(), 1'b1);
+      end
+      wait_sent();
+      run_cycles(engine_latency + 100);
+      waiting = merge_buffer[0].size() + merge_buffer[1].size() + merge_buffer[2].size() + merge_buffer[3].size();
+      if (waiting != 8) begin
+        $display("ERROR: %0d chain results held, expected 8", waiting);
+        errors++;
+      end
+
+      // Send three CTR blocks and return the eight results in eight cycles
+      done_burst_seen = 0;
+      release_delay = round % 6;
+      release_session = 90 + (round % 6);
+      for (int b = 0; b < 3; b++) begin
+        send_data(90 + (round % 6), random_block(), b == 2);
+      end
+      wait_results(3000);
+      if (done_burst_seen < shortest_burst) begin
+        shortest_burst = done_burst_seen;
+      end
+    end
+    $display("shortest run of the eight held results on consecutive cycles: %0d", shortest_burst);
+    if (shortest_burst < 8) begin
+      $display("ERROR: the eight chain results did not arrive in eight consecutive cycles");
+      errors++;
+    end
+
+    // Check that every chaining value reached the context store
+    wait_idle();
+    for (int s = 80; s < 96; s++) begin
+      if (((s < 88) || (s >= 90)) && (dut.u_ctx_chain.u_macro.words[s] != reference.chain[s])) begin
+        $display("ERROR: u_ctx_chain holds %h for session %0d, expected %h", dut.u_ctx_chain.u_macro.words[s], s,
+                 reference.chain[s]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic test_set_aside_holds_pairs();
+    int chained_session [8];
+    int used_pair [2][4];
+    int load_session [2];
+    fill_slots(100);
+    setup_session(141, 5, MODE_ECB, 1'b0, 128'd0);
+
+    // Make the sessions of the even slots of engines 0 and 1 chained
+    for (int e = 0; e < 2; e++) begin
+      for (int p = 0; p < 4; p++) begin
+        chained_session[4 * e + p] = session_at(100, e, 2 * p);
+        used_pair[e][p] = 0;
+        if (chained_session[4 * e + p] < 0) begin
+          $display("ERROR: engine %0d slot %0d holds no session after the fill", e, 2 * p);
+          errors++;
+          return;
+        end
+        send_context(chained_session[4 * e + p], TYPE_MODE, {119'd0, 1'b0, 1'b0, 3'(MODE_CBC), 1'b0, 3'd0});
+      end
+    end
+
+    // Load engines 2 and 3 so that the chained sessions return to engines 0 and 1
+    for (int e = 2; e < 4; e++) begin
+      engine_hold[e] = 1'b1;
+      load_session[e - 2] = session_at(100, e, 1);
+      for (int b = 0; b < 12; b++) begin
+        send_data(load_session[e - 2], random_block(), b == 11);
+      end
+    end
+    wait_sent();
+    run_cycles(40);
+
+    // Put one block of each chained session in flight, with its result held
+    done_manual_hold = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      map_engine[chained_session[k]] = -1;
+      send_data(chained_session[k], random_block(), 1'b0);
+    end
+    wait_sent();
+    run_cycles(40);
+    for (int k = 0; k < 8; k++) begin
+      int e;
+      int p;
+      e = map_engine[chained_session[k]];
+      p = map_slot[chained_session[k]] / 2;
+      if ((e < 0) || (e > 1) || (used_pair[e][p] != 0)) begin
+        $display("ERROR: chained session %0d is on engine %0d slot %0d, not alone in a pair of engine 0 or 1",
+                 chained_session[k], e, map_slot[chained_session[k]]);
+        errors++;
+      end else begin
+        used_pair[e][p] = 1;
+      end
+    end
+    engine_hold[2] = 1'b0;
+    engine_hold[3] = 1'b0;
+
+    // Set a second block of each aside, then send the triple-DES block
+    for (int k = 0; k < 8; k++) begin
+      send_data(chained_session[k], random_block(), 1'b1);
+    end
+    map_engine[141] = -1;
+    send_data(141, random_block(), 1'b1);
+    wait_sent();
+    run_cycles(200);
+    require(dut.set_aside_full, "a full set-aside queue");
+    done_manual_hold = 1'b0;
+    wait_results(5000);
+    $display("triple-DES session took engine %0d slot %0d", map_engine[141], map_slot[141]);
+    if ((map_engine[141] != 2) && (map_engine[141] != 3)) begin
+      $display("ERROR: the triple-DES block did not take a pair on engine 2 or 3");
+      errors++;
+    end
+  endtask
+
   // Run the selected case
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1105,6 +1326,9 @@ module tb_session_dispatch;
       "reentry_with_two_set_aside": test_reentry_with_two_set_aside();
       "chain_write_between_blocks": test_chain_write_between_blocks();
       "pair_odd_slot_busy": test_pair_odd_slot_busy();
+      "issue_queue_full": test_issue_queue_full();
+      "ctr_forward_under_done_traffic": test_ctr_forward_under_done_traffic();
+      "set_aside_holds_pairs": test_set_aside_holds_pairs();
       default: begin
         $display("ERROR: unknown test %s", test_name);
         errors++;
