@@ -1,0 +1,50 @@
+# Cipher engine, functional mode
+
+# Clock
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Mode
+# Hold scan_en low in mission mode only, so that shift mode still times the scan paths and the scan_en tree.
+set_case_analysis 0 [get_ports scan_en]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Double the derate on the SRAMs, whose models have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram_256x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_64x256 */fakeram_256x64}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budget reference
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Request interface
+set_input_delay {*}$outside -max 875 [get_ports {req_valid req_data[*] req_ctrl[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*] req_ctrl[*]}]
+set_output_delay {*}$outside -max 875 [get_ports req_credit]
+set_output_delay {*}$outside -min 0 [get_ports req_credit]
+
+# Response interface
+set_output_delay {*}$outside -max 875 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
+set_input_delay {*}$outside -max 875 [get_ports rsp_credit]
+set_input_delay {*}$outside -min 0 [get_ports rsp_credit]
+
+# Reset
+set_input_delay {*}$outside -max 875 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$outside -max 875 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 875 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,42 @@
+# Crypto tile, scan shift mode
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budget reference
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Ingress stream
+set_input_delay {*}$outside -max 5000 [get_ports {ing_valid ing_data[*] ing_sb[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {ing_valid ing_data[*] ing_sb[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports ing_credit]
+set_output_delay {*}$outside -min 0 [get_ports ing_credit]
+
+# Egress stream
+set_output_delay {*}$outside -max 5000 [get_ports {egr_valid egr_data[*] egr_sb[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {egr_valid egr_data[*] egr_sb[*]}]
+set_input_delay {*}$outside -max 5000 [get_ports egr_credit]
+set_input_delay {*}$outside -min 0 [get_ports egr_credit]
+
+# Reset
+set_input_delay {*}$outside -max 5000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 5000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,52 @@
+# Session dispatch, scan shift mode
+
+# Clock
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# Derates
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Double the derate on the SRAMs, whose models have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32 */fakeregfile_64x64}]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Budget reference
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Ingress interface
+set_input_delay {*}$outside -max 7000 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
+set_output_delay {*}$outside -max 7000 [get_ports in_credit]
+set_output_delay {*}$outside -min 0 [get_ports in_credit]
+
+# Request interfaces
+set_output_delay {*}$outside -max 7000 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
+set_input_delay {*}$outside -max 7000 [get_ports {req*_credit}]
+set_input_delay {*}$outside -min 0 [get_ports {req*_credit}]
+
+# Done interface
+set_input_delay {*}$outside -max 7000 [get_ports {done_valid done_data[*] done_ctrl[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {done_valid done_data[*] done_ctrl[*]}]
+set_output_delay {*}$outside -max 7000 [get_ports done_credit]
+set_output_delay {*}$outside -min 0 [get_ports done_credit]
+
+# Reset
+set_input_delay {*}$outside -max 7000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan
+set_input_delay {*}$outside -max 7000 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 7000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
