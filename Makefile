@@ -1,0 +1,166 @@
+# Crypto tile build
+
+NUM_THREADS ?= 4
+BUILD ?= build
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR NUM_THREADS
+
+include tools/tools.mk
+
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+STAGE := $(PYTHON) scripts/stage.py
+
+# Levels by short name
+engine := cipher_engine
+dispatch := session_dispatch
+top := crypto_tile
+LEVELS := engine dispatch top
+
+# Order a folder's sources: packages first, the level's top module last
+ordered = $(wildcard $1/*_pkg.sv) $(filter-out %_pkg.sv $1/$2.sv,$(wildcard $1/*.sv)) $1/$2.sv
+unique = $(if $1,$(firstword $1) $(call unique,$(filter-out $(firstword $1),$1)))
+
+# Sources
+cipher_engine_SOURCES := rtl/common/clock_gate.sv rtl/common/ram_256x128.sv rtl/common/ram_64x256.sv \
+  rtl/common/ram_256x64.sv $(call ordered,rtl/engine,cipher_engine)
+session_dispatch_SOURCES := rtl/common/clock_gate.sv rtl/common/ram_256x128.sv rtl/common/ram_256x32.sv \
+  rtl/common/regfile_64x64.sv $(call ordered,rtl/dispatch,session_dispatch)
+crypto_tile_SOURCES := $(call unique,$(cipher_engine_SOURCES) $(session_dispatch_SOURCES) \
+  $(call ordered,rtl/top,crypto_tile))
+
+# Macros and partitions
+cipher_engine_MACROS := fakeram_256x128 fakeram7_64x256 fakeram_256x64
+session_dispatch_MACROS := fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
+crypto_tile_MACROS :=
+cipher_engine_BOXES :=
+session_dispatch_BOXES :=
+crypto_tile_BOXES := cipher_engine session_dispatch
+macro_libs = $(foreach macro,$($1_MACROS),$(LIB_DIR)/$(macro).lib) \
+  $(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).slow.lib)
+view_files = $(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).lef \
+  $(BUILD)/$(box)/views/$(box).slow.lib $(BUILD)/$(box)/views/$(box).typical.lib $(BUILD)/$(box)/views/$(box).fast.lib)
+
+# Synthesis of one level
+define synth_rule
+.PHONY: synth-$1
+synth-$1:
+	@mkdir -p $(BUILD)/$($1)
+	@printf '%s\n' $($($1)_SOURCES) > $(BUILD)/$($1)/sources.f
+	$(STAGE) --name $($1)/synth --stamp $(BUILD)/$($1)/synth.stamp --log $(BUILD)/$($1)/synth.log \
+	  $(foreach file,$($($1)_SOURCES) $(BUILD)/$($1)/sources.f constraints/$($1).func.sdc $(TOOL_FILES) \
+	    $(call macro_libs,$($1)),--input $(file)) \
+	  --output $(BUILD)/$($1)/synth.v -- \
+	  env DESIGN=$($1) OUT_DIR=$(BUILD)/$($1) FILE_LIST=$(BUILD)/$($1)/sources.f \
+	  SDC=constraints/$($1).func.sdc MACRO_LIBS="$(call macro_libs,$($1))" BOXES="$($($1)_BOXES)" \
+	  $(SYNTHESIZE)
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
+
+# Layout stages in order, each from the database of the one before
+STAGES := floorplan scan pins power stitch place cts route eco final
+previous_floorplan := synth
+previous_scan := floorplan
+previous_pins := scan
+previous_power := pins
+previous_stitch := power
+previous_place := stitch
+previous_cts := place
+previous_route := cts
+previous_eco := route
+previous_final := eco
+stage_input = $(if $(filter floorplan,$1),$(BUILD)/$2/synth.v,$(BUILD)/$2/$(previous_$1).odb)
+
+# One layout stage of one level
+define layout_rule
+.PHONY: $1-$2
+$1-$2: $(if $(filter floorplan,$2),synth-$1,$1-$(previous_$2))
+	$(STAGE) --name $($1)/$2 --stamp $(BUILD)/$($1)/$2.stamp --log $(BUILD)/$($1)/$2.log \
+	  $(foreach file,$(call stage_input,$2,$($1)) flow/$2.tcl flow/common.tcl flow/levels/$($1).tcl \
+	    constraints/$($1).func.sdc $(TOOL_FILES) $(call view_files,$($1)),--input $(file)) \
+	  --output $(BUILD)/$($1)/$2.odb -- \
+	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/$2.tcl
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call layout_rule,$(level),$(stage)))))
+
+# Timing views of one level, one corner a session
+define views_rule
+.PHONY: $1-views-$2
+$1-views-$2: $1-final
+	$(STAGE) --name $($1)/views-$2 --stamp $(BUILD)/$($1)/views-$2.stamp --log $(BUILD)/$($1)/views-$2.log \
+	  $(foreach file,$(BUILD)/$($1)/final.odb flow/views.tcl flow/common.tcl constraints/$($1).func.sdc \
+	    $(TOOL_FILES),--input $(file)) \
+	  --output $(BUILD)/$($1)/views/$($1).$2.lib -- \
+	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) CORNER=$2 $(LAYOUT) flow/views.tcl
+endef
+$(foreach level,$(LEVELS),$(foreach corner,slow typical fast,$(eval $(call views_rule,$(level),$(corner)))))
+
+# Layout stream of one level, merged with its cells and partitions
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+define gds_rule
+.PHONY: $1-gds $1-views
+$1-gds: $1-final $(foreach box,$($($1)_BOXES),$(filter %-gds,$(foreach level,$(LEVELS),$(if $(filter $(box),$($(level))),$(level)-gds))))
+	$(STAGE) --name $($1)/gds --stamp $(BUILD)/$($1)/gds.stamp --log $(BUILD)/$($1)/gds.log \
+	  $(foreach file,$(BUILD)/$($1)/final.def flow/gds.py $(foreach box,$($($1)_BOXES),$(BUILD)/$(box)/views/$(box).gds), \
+	    --input $(file)) \
+	  --output $(BUILD)/$($1)/views/$($1).gds -- \
+	  $(KLAYOUT_PYTHON) flow/gds.py $($1) $(BUILD)/$($1)/final.def $(BUILD)/$($1)/views/$($1).gds \
+	  $(foreach box,$($($1)_BOXES),$(BUILD)/$(box)/views/$(box).gds)
+$1-views: $1-views-slow $1-views-typical $1-views-fast $1-gds
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
+
+# Checks of the placed design against the floorplan and scan targets
+define check_rule
+.PHONY: check-$1
+check-$1: $1-place
+	$(PYTHON) scripts/check_floorplan.py $($1) $(BUILD)/$($1)
+	$(PYTHON) scripts/check_scan.py $($1) $(BUILD)/$($1)
+	$(PYTHON) scripts/check_cells.py $($1) $(BUILD)/$($1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
+
+# Equivalence of the placed netlist with the RTL
+define equiv_rule
+.PHONY: equiv-$1
+equiv-$1: $1-place
+	env MACRO_LIBS="$(call macro_libs,$($1))" BOXES="$($($1)_BOXES)" $(EQUIVALENCE) $($1) $(BUILD)/$($1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
+
+# Constraints and taps of the placed design, as CI judges them
+define early_rule
+.PHONY: early-$1
+early-$1: $1-place
+	signoff run signoff/$($1).toml --early $(BUILD)/$($1)/place.def --out $(BUILD)/signoff/$($1).early
+endef
+$(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
+
+# Partitions before the top, whose synthesis times them by their views
+synth-top: engine-views dispatch-views
+
+# Hand-off views of every level
+.PHONY: handoff
+handoff: engine-views dispatch-views top-views
+
+# Sign-off of every level, partitions first
+.PHONY: signoff
+signoff: handoff
+	signoff run signoff/cipher_engine.toml --out $(BUILD)/signoff/cipher_engine
+	signoff run signoff/session_dispatch.toml --out $(BUILD)/signoff/session_dispatch
+	signoff run signoff/crypto_tile.toml --out $(BUILD)/signoff/crypto_tile
+
+# Latency monitor run
+.PHONY: latency
+latency:
+	bash tb/latency/run_latency.sh
+
+# Protocol models, outside CI
+MODELS := $(wildcard model/murphi/*.m)
+.PHONY: model
+model:
+	@test -n "$(MODELS)" || { echo "model: no Murphi model under model/murphi/"; exit 1; }
+	@mkdir -p $(BUILD)/model
+	$(foreach model,$(MODELS),rumur --output $(BUILD)/model/$(notdir $(model:.m=.c)) $(model) && \
+	  cc -O2 -mcx16 -pthread -o $(BUILD)/model/$(notdir $(model:.m=)) $(BUILD)/model/$(notdir $(model:.m=.c)) && \
+	  timeout 300 $(BUILD)/model/$(notdir $(model:.m=)) --threads $(NUM_THREADS) &&) true

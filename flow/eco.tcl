@@ -1,0 +1,46 @@
+# Timing repair round on the routed design
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage route
+
+# Parasitics of the routed wires
+# Take the sign-off run's extraction where there is one, else extract here.
+set signoff_dir [file dirname $build_dir]/signoff/$level/parasitics
+if {[file exists $signoff_dir/slow.spef] && [file exists $signoff_dir/fast.spef]} {
+  read_spef -corner slow $signoff_dir/slow.spef
+  read_spef -corner fast $signoff_dir/fast.spef
+} else {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_before.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/eco_before.spef
+  }
+}
+report_stage_timing eco_before
+
+# Edits of a named change, then repair
+remove_fillers
+global_route -start_incremental
+foreach edit [lsort [glob -nocomplain [file dirname $flow_dir]/eco/$level/*.tcl]] {
+  puts "eco: $edit"
+  source $edit
+}
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -guide_file $build_dir/eco.guide
+detailed_route -output_drc $build_dir/eco.drc -bottom_routing_layer $level_min_layer \
+  -top_routing_layer $level_max_layer -droute_end_iter 64
+
+# Stop on violations that the router left
+set report [open $build_dir/eco.drc]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+if {$markers} {
+  error "detailed route left $markers violations, listed in $build_dir/eco.drc"
+}
+filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+
+write_def $build_dir/eco.def
+save_stage eco

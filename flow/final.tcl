@@ -1,0 +1,26 @@
+# Final views: layout, netlist, parasitics and abstract
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage eco
+file mkdir $build_dir/views
+
+# Layout and netlist, written ahead of extraction
+write_def $build_dir/final.def
+write_verilog $build_dir/views/$level.v
+
+# Parasitics
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/views/$level.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/views/$level.spef
+}
+
+# Abstract of a partition
+if {$level in $partitions} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
+}
+
+# Timing at the end
+report_stage_timing final
+
+save_stage final

@@ -1,0 +1,46 @@
+# Layout stream from the final DEF
+import os
+import sys
+
+import klayout.db as db
+
+level, def_file, gds_file = sys.argv[1:4]
+partition_gds = sys.argv[4:]
+platform = os.environ["PLATFORM_DIR"]
+
+# Technology with its layer map
+technology = db.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+
+# Abstracts for the DEF, layouts for every cell
+macros = {
+    "cipher_engine": ["fakeram_256x128", "fakeram7_64x256", "fakeram_256x64"],
+    "session_dispatch": ["fakeram_256x128", "fakeram7_256x32", "fakeregfile_64x64"],
+    "crypto_tile": [],
+}[level]
+lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
+lef_files += [os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+lef_files += [os.path.join(platform, "lef", f"{macro}.lef") for macro in macros]
+for gds in partition_gds:
+    name = os.path.splitext(os.path.basename(gds))[0]
+    lef_files.append(os.path.join(os.path.dirname(gds), f"{name}.lef"))
+lefdef.lef_files = lef_files
+lefdef.read_lef_with_def = False
+lefdef.macro_layout_files = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds")
+                             for vt in ("R", "L", "SL")] + partition_gds
+lefdef.macro_resolution_mode = 0
+
+# Read and write
+print(f"gds: reading {def_file}", flush=True)
+layout = db.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
+without_layout = [name for name in empty if not any(name.startswith(macro) for macro in macros)]
+if without_layout:
+    sys.exit(f"gds: cells without layout: {' '.join(sorted(without_layout)[:20])}")
+os.makedirs(os.path.dirname(os.path.abspath(gds_file)), exist_ok=True)
+layout.write(gds_file)
+print(f"gds: wrote {gds_file} with {layout.cells()} cells, top {top.name}", flush=True)

@@ -1,0 +1,23 @@
+# Session dispatch settings
+
+# Outline
+set level_utilization 0.54
+set level_planned_size {82 150}
+set level_fixed_height 150
+set level_core_margin 1.08
+
+# Layers
+set level_min_layer M2
+set level_max_layer M6
+set level_pin_layers_horizontal {M4 M6}
+set level_pin_layers_vertical {M5}
+
+# Macros
+set level_macro_halo 2.0
+set level_pin_channel 4.0
+
+# Scan
+set level_scan_chains 16
+
+# Placement
+set level_place_density 0.66

@@ -1,0 +1,68 @@
+# Power grid
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage pins
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails
+proc add_rails {grid} {
+  add_pdn_stripe -grid $grid -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_stripe -grid $grid -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+  add_pdn_connect -grid $grid -layers {M1 M2}
+}
+
+# Engine grid
+# M5 straps are the engine's supply pins and cross the SRAMs' M4 rails, where the macro grid joins them.
+if {$level eq "cipher_engine"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M5
+  add_rails core
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_connect -grid core -layers {M2 M5}
+  define_pdn_grid -name sram -macro -cells [dict get $macro_masters $level] -voltage_domains CORE \
+    -halo {2.0 2.0 2.0 2.0}
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# Dispatch grid
+# M6 straps are the partition's supply pins, above M5 straps that reach the cell rails and the SRAMs.
+if {$level eq "session_dispatch"} {
+  define_pdn_grid -name core -voltage_domains CORE -pins M6
+  add_rails core
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M6}
+  define_pdn_grid -name sram -macro -cells [dict get $macro_masters $level] -voltage_domains CORE \
+    -halo {2.0 2.0 2.0 2.0}
+  add_pdn_connect -grid sram -layers {M4 M5}
+}
+
+# Top grid
+# M8 and M9 carry the supply across the tile and drop by via stacks to the engines' M5 straps and the dispatch
+# partition's M6 straps. The cut pitches keep the stacked V6 and V8 cuts at the deck's spacing.
+if {$level eq "crypto_tile"} {
+  define_pdn_grid -name core -voltage_domains CORE
+  add_rails core
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+  add_pdn_connect -grid core -layers {M2 M5}
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+  define_pdn_grid -name engines -macro -cells cipher_engine -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch {0.34 0.08}
+  define_pdn_grid -name dispatch -macro -cells session_dispatch -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  add_pdn_connect -grid dispatch -layers {M6 M9} -cut_pitch {0.34 0.08}
+}
+
+# Build and check
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage power

@@ -1,0 +1,40 @@
+# Global and detailed routing
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage cts
+
+# Layers
+set_routing_layers -signal $level_min_layer-$level_max_layer -clock M4-$level_max_layer
+set_global_routing_layer_adjustment $level_min_layer-$level_max_layer 0.25
+
+# Global route and repair on its wires
+global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
+  -congestion_report_file $build_dir/congestion.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental -guide_file $build_dir/route.guide
+estimate_parasitics -global_routing
+report_stage_timing global_route
+
+# Detailed route
+detailed_route -output_drc $build_dir/route.drc -bottom_routing_layer $level_min_layer \
+  -top_routing_layer $level_max_layer -droute_end_iter 64
+
+# Stop on violations that the router left
+set report [open $build_dir/route.drc]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+if {$markers} {
+  error "detailed route left $markers violations, listed in $build_dir/route.drc"
+}
+
+# Fill and supplies
+filler_placement {FILLER*_ASAP7_75t_* DECAPx*_ASAP7_75t_*}
+global_connect
+check_placement -verbose
+
+write_def $build_dir/route.def
+save_stage route

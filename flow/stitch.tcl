@@ -1,0 +1,157 @@
+# Scan chain stitching by location
+
+source [file join [file dirname [info script]] common.tcl]
+load_stage power
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# First placement
+# Place once for the flop locations alone; the placement of record follows once the chains are wired.
+global_placement -skip_io -density $level_place_density
+
+# Scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}] \
+                      [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}] $inst]
+}
+
+# Own chains: the scan inputs that the RTL leaves unread
+# At the top the partitions' chains are wired in the RTL, so only the remaining inputs start chains here.
+set own {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || ![llength [$net getITerms]]} {
+    lappend own $index
+  }
+}
+set own [lsort -integer $own]
+set chain_count [llength $own]
+if {$chain_count != $level_scan_chains} {
+  error "$level has $chain_count unread scan inputs, the settings $level_scan_chains chains"
+}
+set flop_count [llength $flops]
+puts "stitch: $flop_count scan flops in $chain_count chains, scan_in\[[lindex $own 0]\] to \[[lindex $own end]\]"
+
+# Net on a pin, made if the pin has none
+proc pin_net {inst pin} {
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_$pin"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Centre of a port
+proc port_center {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set box [$bterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::units}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::units}]
+}
+
+# Remove cells left driving nothing once the scan outputs have their own nets
+proc remove_dead_drivers {} {
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach net [$::block getNets] {
+      if {[llength [$net getBTerms]]} continue
+      set loads 0
+      set drivers {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} { lappend drivers [$iterm getInst] } else { incr loads }
+      }
+      if {$loads} continue
+      set masters [lmap inst $drivers { [$inst getMaster] getName }]
+      if {[llength [lsearch -all -inline -not -regexp $masters {^(TIE|BUF|INV)}]]} continue
+      foreach inst $drivers {
+        odb::dbInst_destroy $inst
+      }
+      odb::dbNet_destroy $net
+      set removed 1
+    }
+  }
+}
+
+# Split into stripes of equal count from west to east
+set flops [lsort -real -index 0 $flops]
+set stripes {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+  lappend stripes [lrange $flops $first $last]
+}
+
+# Order each stripe as a serpentine of 5 um bands, starting at the end nearest its scan input
+set band 5.0
+set longest 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $stripes $chain]
+  set bands {}
+  foreach flop $members {
+    dict lappend bands [expr {int([lindex $flop 1] / $band)}] $flop
+  }
+  set ordered {}
+  set forward 1
+  foreach key [lsort -integer [dict keys $bands]] {
+    set row [lsort -real -index 0 [dict get $bands $key]]
+    if {!$forward} { set row [lreverse $row] }
+    lappend ordered {*}$row
+    set forward [expr {!$forward}]
+  }
+  set port [lindex $own $chain]
+  lassign [port_center "scan_in\[$port\]"] in_x in_y
+  lassign [lindex $ordered 0] head_x head_y
+  lassign [lindex $ordered end] tail_x tail_y
+  if {hypot($tail_x - $in_x, $tail_y - $in_y) < hypot($head_x - $in_x, $head_y - $in_y)} {
+    set ordered [lreverse $ordered]
+  }
+
+  # Wire the chain
+  set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block "scan_in_$port"]
+    [$block findBTerm "scan_in\[$port\]"] connect $previous
+  }
+  foreach flop $ordered {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $previous
+    set previous [pin_net $inst QN]
+  }
+  [$block findBTerm "scan_out\[$port\]"] connect $previous
+  set longest [expr {max($longest, [llength $ordered])}]
+  puts "stitch: chain $port has [llength $ordered] flops"
+}
+remove_dead_drivers
+puts "stitch: longest chain $longest flops"
+
+# Chain record
+set record [open $build_dir/scan_chains.txt w]
+foreach port $own {
+  set net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set length 0
+  while {1} {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    incr length
+    set net [[$next findITerm QN] getNet]
+  }
+  puts $record "$port $length [[lindex [$net getBTerms] 0] getName]"
+}
+close $record
+
+save_stage stitch
