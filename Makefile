@@ -36,6 +36,10 @@ crypto_tile_MACROS :=
 cipher_engine_BOXES :=
 session_dispatch_BOXES :=
 crypto_tile_BOXES := cipher_engine session_dispatch
+# Clock gate cell that synthesis infers from register enables; the engine and the top gate by wrapper alone
+session_dispatch_CLOCK_GATE := ICGx1_ASAP7_75t_R
+clock_gate_setting = $(if $($1_CLOCK_GATE),CLOCK_GATE=$($1_CLOCK_GATE))
+
 macro_libs = $(foreach macro,$($1_MACROS),$(LIB_DIR)/$(macro).lib) \
   $(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).slow.lib)
 view_files = $(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).lef \
@@ -53,7 +57,7 @@ synth-$1:
 	  --output $(BUILD)/$($1)/synth.v -- \
 	  env DESIGN=$($1) OUT_DIR=$(BUILD)/$($1) FILE_LIST=$(BUILD)/$($1)/sources.f \
 	  SDC=constraints/$($1).func.sdc MACRO_LIBS="$(call macro_libs,$($1))" BOXES="$($($1)_BOXES)" \
-	  $(SYNTHESIZE)
+	  $(call clock_gate_setting,$($1)) $(SYNTHESIZE)
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rule,$(level))))
 
@@ -156,11 +160,7 @@ latency:
 	bash tb/latency/run_latency.sh
 
 # Protocol models, outside CI
-MODELS := $(wildcard model/murphi/*.m)
-.PHONY: model
-model:
-	@test -n "$(MODELS)" || { echo "model: no Murphi model under model/murphi/"; exit 1; }
-	@mkdir -p $(BUILD)/model
-	$(foreach model,$(MODELS),rumur --output $(BUILD)/model/$(notdir $(model:.m=.c)) $(model) && \
-	  cc -O2 -mcx16 -pthread -o $(BUILD)/model/$(notdir $(model:.m=)) $(BUILD)/model/$(notdir $(model:.m=.c)) && \
-	  timeout 300 $(BUILD)/model/$(notdir $(model:.m=)) --threads $(NUM_THREADS) &&) true
+include model/murphi/model.mk
+
+# Project tests
+include tests/tests.mk

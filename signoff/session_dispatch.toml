@@ -15,6 +15,23 @@ sdc = ["constraints/session_dispatch.func.sdc"]
 name = "shift"
 sdc = ["constraints/session_dispatch.shift.sdc"]
 
+# Port budgets from the 30% rule: the partition keeps 375 ps of 1,250 and 3 ns of 10 ns
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]

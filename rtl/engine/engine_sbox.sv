@@ -33,9 +33,9 @@ module engine_sbox
   localparam logic [7:0] CAM3_OUT_CONST = 8'h37;
 
   // Apply an 8x8 matrix over GF(2)
-  function automatic logic [7:0] matrix_apply(input logic [7:0][7:0] rows, input logic [7:0] operand);
+  function automatic logic [7:0] matrix_apply(input logic [7:0][7:0] rows, input logic [7:0] bits);
     for (int i = 0; i < 8; i++) begin
-      matrix_apply[i] = ^(rows[i] & operand);
+      matrix_apply[i] = ^(rows[i] & bits);
     end
   endfunction
 
