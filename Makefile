@@ -118,6 +118,7 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 define check_rule
 .PHONY: check-$1
 check-$1: $1-place
+	env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/check_place.tcl
 	$(PYTHON) scripts/check_floorplan.py $($1) $(BUILD)/$($1)
 	$(PYTHON) scripts/check_scan.py $($1) $(BUILD)/$($1)
 	$(PYTHON) scripts/check_cells.py $($1) $(BUILD)/$($1)
