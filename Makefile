@@ -1,6 +1,7 @@
 # Crypto tile build
 
 NUM_THREADS ?= 4
+PARTITION_VIEWS ?= 1
 BUILD ?= build
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -41,7 +42,7 @@ session_dispatch_CLOCK_GATE := ICGx1_ASAP7_75t_R
 clock_gate_setting = $(if $($1_CLOCK_GATE),CLOCK_GATE=$($1_CLOCK_GATE))
 
 macro_libs = $(foreach macro,$($1_MACROS),$(LIB_DIR)/$(macro).lib) \
-  $(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).slow.lib)
+  $(if $(filter-out 0,$(PARTITION_VIEWS)),$(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).slow.lib))
 view_files = $(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).lef \
   $(BUILD)/$(box)/views/$(box).slow.lib $(BUILD)/$(box)/views/$(box).typical.lib $(BUILD)/$(box)/views/$(box).fast.lib)
 
@@ -75,15 +76,19 @@ previous_eco := route
 previous_final := eco
 stage_input = $(if $(filter floorplan,$1),$(BUILD)/$2/synth.v,$(BUILD)/$2/$(previous_$1).odb)
 
+# Abstract of dispatch with detailed edges, whose north and south pins lie under its M6 straps
+session_dispatch_final_FILES := tools/abstract.tcl
+session_dispatch_final_ENV := ABSTRACT_SCRIPT=tools/abstract.tcl
+
 # One layout stage of one level
 define layout_rule
 .PHONY: $1-$2
 $1-$2: $(if $(filter floorplan,$2),synth-$1,$1-$(previous_$2))
 	$(STAGE) --name $($1)/$2 --stamp $(BUILD)/$($1)/$2.stamp --log $(BUILD)/$($1)/$2.log \
 	  $(foreach file,$(call stage_input,$2,$($1)) flow/$2.tcl flow/common.tcl flow/levels/$($1).tcl \
-	    constraints/$($1).func.sdc $(TOOL_FILES) $(call view_files,$($1)),--input $(file)) \
+	    constraints/$($1).func.sdc $(TOOL_FILES) $(call view_files,$($1)) $($($1)_$2_FILES),--input $(file)) \
 	  --output $(BUILD)/$($1)/$2.odb -- \
-	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/$2.tcl
+	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $($($1)_$2_ENV) $(LAYOUT) flow/$2.tcl
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call layout_rule,$(level),$(stage)))))
 
@@ -122,6 +127,8 @@ check-$1: $1-place
 	$(PYTHON) scripts/check_floorplan.py $($1) $(BUILD)/$($1)
 	$(PYTHON) scripts/check_scan.py $($1) $(BUILD)/$($1)
 	$(PYTHON) scripts/check_cells.py $($1) $(BUILD)/$($1)
+	env MACRO_LIBS="$(call macro_libs,$($1))" \
+	  $(PYTHON) scripts/check_clock_gates.py $($1) $(BUILD)/$($1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
@@ -142,7 +149,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call early_rule,$(level))))
 
 # Partitions before the top, whose synthesis times them by their views
+# CI synthesizes the top against the partitions as boxes without views (PARTITION_VIEWS=0), which the early
+# sign-off accepts, so that it need not route both partitions first.
+ifneq ($(PARTITION_VIEWS),0)
 synth-top: engine-views dispatch-views
+endif
 
 # Hand-off views of every level
 .PHONY: handoff
