@@ -94,6 +94,11 @@ module engine_sequencer
   logic [7:0]       slot_ready;
   logic [127:0]     pattern_half;
 
+  // Configuration write register
+  logic             ucode_write;
+  logic [7:0]       ucode_write_address;
+  logic [127:0]     config_data;
+
   // Fetch register
   logic [7:0]       d_address;
 
@@ -165,7 +170,7 @@ module engine_sequencer
   // Start a block unless a whole key or a configuration beat is pending
   // A key whose second beat has not arrived does not stop blocks, since that beat may be waiting for an entry that only a block start frees.
   assign config_idle = !(key_valid && (config_kind != KIND_KEY || key_second)) && !key_running && key_load == 2'd0;
-  assign block_start = block_valid && head_ready && (!block_ctrl[REQ_HAS_OPERAND] || block_second) && head_space && config_idle && !block_load && !operand_load && (free[0] || free[1]) && !running_issue;
+  assign block_start = block_valid && head_ready && (!block_ctrl[REQ_HAS_OPERAND] || block_second) && head_space && config_idle && !block_load && !operand_load && (free[0] || free[1]) && !running_issue && !ucode_write;
   assign key_start = key_load == 2'd2;
   assign start = block_start || key_start;
   assign start_thread = key_start ? 1'b0 : !free[0];
@@ -188,18 +193,37 @@ module engine_sequencer
   // Apply configuration beats only while the engine is idle
   assign config_apply = key_valid && (config_kind == KIND_UCODE || config_kind == KIND_PATTERN) && active == 2'b00 && !pipeline_busy && !d_valid && !key_running && key_load == 2'd0 && !block_load && !operand_load;
 
+  // Register each configuration write for one cycle
+  // The stores stand across the die from the input buffer, so a write reaches its store one cycle after its beat
+  // is applied. A block start waits out a microcode write, since its fetch would meet the write at the store's port.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ucode_write <= 1'b0;
+      pattern_write <= '0;
+    end else begin
+      ucode_write <= config_apply && config_kind == KIND_UCODE;
+      for (int m = 0; m < 4; m++) begin
+        pattern_write[m] <= config_apply && config_kind == KIND_PATTERN && key_ctrl[REQ_INDEX_LSB] && key_ctrl[REQ_INDEX_LSB + 1 +: 2] == 2'(m);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (config_apply) begin
+      config_data <= head_data;
+      ucode_write_address <= key_ctrl[REQ_INDEX_LSB +: 8];
+      pattern_write_address <= key_ctrl[REQ_INDEX_LSB + 3 +: 6];
+    end
+  end
+
   // Drive the microcode store
-  assign ucode_ce = issue_valid || (config_apply && config_kind == KIND_UCODE);
-  assign ucode_we = config_apply && config_kind == KIND_UCODE;
-  assign ucode_address = ucode_we ? key_ctrl[REQ_INDEX_LSB +: 8] : issue_address;
-  assign ucode_wdata = head_data;
+  assign ucode_ce = issue_valid || ucode_write;
+  assign ucode_we = ucode_write;
+  assign ucode_address = ucode_write ? ucode_write_address : issue_address;
+  assign ucode_wdata = config_data;
 
   // Write a pattern word when its second half arrives
-  for (genvar m = 0; m < 4; m++) begin : g_pattern
-    assign pattern_write[m] = config_apply && config_kind == KIND_PATTERN && key_ctrl[REQ_INDEX_LSB] && key_ctrl[REQ_INDEX_LSB + 1 +: 2] == 2'(m);
-  end
-  assign pattern_write_address = key_ctrl[REQ_INDEX_LSB + 3 +: 6];
-  assign pattern_wdata = {head_data, pattern_half};
+  assign pattern_wdata = {config_data, pattern_half};
 
   always_ff @(posedge clk) begin
     if (config_apply && config_kind == KIND_PATTERN && !key_ctrl[REQ_INDEX_LSB]) begin
