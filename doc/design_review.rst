@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. Rows 14 to 18
-come from a second review of the same plan. A test named here is a bench run
+come from a second review of the same plan, and rows 19 to 23 from a review
+of the later architecture changes. A test named here is a bench run
 (``+test=NAME``) of the top-level testbench unless the row says otherwise.
 
 .. list-table::
@@ -157,3 +158,51 @@ come from a second review of the same plan. A test named here is a bench run
      - One 64-bit block per beat in bits [63:0], with [127:64] zero. Results,
        chaining values and the 64-bit counter use the same bits.
      - ``+test=modes_tdes``; reference model
+   * - 19
+     - A MODE word with the reserved cipher value 6 starts a block at the
+       empty jump-table word 12, which runs into the AES-128 key expansion as
+       a block thread. Its round-key writes take the shared store port from
+       the other thread's reads, so AES blocks of another session and slot
+       come back wrong.
+     - serious
+     - The engine takes round-key writes from the key thread only. The
+       assembler fills every unused jump-table word with a jump (gap 3) to
+       one DONE word, and ``ucode/build.py`` fails on a jump-table word that
+       runs on. A block of cipher value 6 or 7 gives one beat with undefined
+       data and changes no other session.
+     - engine run ``tests/engine/run_reserved.py``;
+       ``python3 ucode/build.py --check``
+   * - 20
+     - A triple-DES session switched to a 128-bit cipher by a MODE write
+       alone. The RTL and the reference model leave different values in bits
+       [127:64] of the chaining value, so the next block differs.
+     - minor
+     - After a triple-DES block, bits [127:64] of the chaining value are
+       undefined, so a MODE write that changes the cipher must be followed by
+       a CHAIN write.
+     - none, since the result is undefined. The bench follows every MODE
+       write that changes a cipher with a CHAIN write (``+test=config``).
+   * - 21
+     - The instruction-set model still assumed ``LRF_DEPTH`` 16, so the
+       assembler and the simulator accepted entries 4 to 7, which the engine
+       at ``LRF_DEPTH`` 8 maps onto entries 0 to 3.
+     - minor
+     - The model uses ``LRF_DEPTH`` 8, so an entry of 4 or more is rejected.
+       The images rebuild unchanged.
+     - ``python3 -m pytest tests`` (entry 4 rejected, depth equal to the
+       engine's)
+   * - 22
+     - The engine's own runs used ``LRF_DEPTH`` 16 and refused 8, so the
+       shipped depth was simulated only in the top-level bench.
+     - minor
+     - The engine runs and the register-file testbench default to
+       ``LRF_DEPTH`` 8 and accept even depths from 8 to 32.
+     - ``make test-engine``
+   * - 23
+     - A microcode or pattern load that moves a key layout leaves the keys
+       that the old key program expanded resident, and later blocks of those
+       sessions run the new block program on them.
+     - serious
+     - A load clears the residency of every key slot, so every later block
+       carries ``key_follows`` and its key is expanded by the new program.
+     - dispatch case ``config_reloads_keys``

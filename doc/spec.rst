@@ -175,7 +175,9 @@ resource, the outcome is given below.
      - The load waits until no block is in the lookup pipeline, queued, set
        aside or in flight in any engine. Every earlier block uses the old
        program and every later block the new one. The load is applied in all
-       four engines.
+       four engines. It also clears the residency of every key slot, so every
+       later block carries ``key_follows`` and its key is expanded again by
+       the new key program.
    * - Two sessions and one key slot
      - A slot is given to a new session only when it has no block queued, set
        aside or in flight. A block whose key must be loaded carries
@@ -206,6 +208,10 @@ A triple-DES block is one 64-bit block in bits [63:0] of a beat, with bits
 same bits. A beat never carries two 64-bit blocks. The tile ignores bits
 [127:64] of a triple-DES data beat and returns them as zero.
 
+After a triple-DES block, bits [127:64] of the chaining value are undefined,
+so a ``MODE`` write that changes the cipher must be followed by a ``CHAIN``
+write.
+
 Cipher engine
 -------------
 
@@ -234,6 +240,13 @@ Each key slot has a ready bit. A ``BLOCK`` beat with ``key_follows`` clears
 it (both bits of a pair) when the beat is written into the engine's input
 buffer, and the key program sets it when it ends. A block starts only when
 its slot is ready and no beat ahead of it in the engine's block queue waits.
+
+Cipher values 6 and 7 are reserved. A block of a session whose mode word
+holds one gives one egress beat with undefined data and changes no other
+session, as a block of a session whose context was never written does. Its
+key and block programs start at unused jump-table words, which end the
+program at once, and the engine takes round-key store writes from the key
+thread only.
 
 AES-128 schedule
 ~~~~~~~~~~~~~~~~
@@ -586,3 +599,9 @@ flops.
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
 enable tied to ``scan_en``. The wrapper opens its gate while the level's
 registered reset is asserted.
+
+In ``session_dispatch``, synthesis also turns register enables into ICG
+cells, about 1,150 of them, and the layout flow ties their test enable to
+``scan_en``. Each such gate's enable is built from its registers' next-state
+logic, so a gate in front of registers with a synchronous reset is open while
+that reset is asserted.

@@ -44,9 +44,10 @@ class Program:
     instructions: dict
     labels: dict
     entries: dict
+    filled: list = field(default_factory=list)
 
     def used_words(self):
-        return sum(1 for word in self.words if word is not None)
+        return sum(1 for word in self.words if word is not None) - len(self.filled)
 
     def image(self):
         return [word if word is not None else 0 for word in self.words]
@@ -578,8 +579,21 @@ class Assembler:
                 if place < BODY_START and instruction.fields.get("seq", "NEXT") == "NEXT":
                     raise AsmError(f"{instruction.where()}: a jump-table word must JUMP or end with DONE")
                 words[place] = isa.encode(**instruction.fields)
+
+        # End every unused jump-table word at once
+        # A reserved cipher value starts at one of these words and would otherwise run into the next program.
+        # Jump with gap 3 to one shared DONE word rather than end in the jump-table word. The sequencer takes a
+        # thread's response fields when its DONE is decoded, so a DONE decoded within four cycles of the thread's
+        # previous one would overwrite them before that one reaches WB.
+        filled = [place for place in range(BODY_START) if words[place] is None]
+        if filled:
+            if address >= isa.UCODE_WORDS:
+                raise AsmError(f"no word left for the DONE of the unused jump-table words ({isa.UCODE_WORDS} words)")
+            words[address] = isa.encode(seq="DONE")
+            for place in filled:
+                words[place] = isa.encode(seq="JUMP", target=address, gap=3)
         self._check_hazards(placed)
-        return Program(words, placed, dict(self.labels), entries)
+        return Program(words, placed, dict(self.labels), entries, filled)
 
     def _check_hazards(self, placed):
         for address, instruction in placed.items():

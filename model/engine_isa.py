@@ -17,7 +17,7 @@ ROUND_KEY_WORDS = 256
 SLOT_WORDS = 32
 LANES = 4
 FILES = 8
-LRF_DEPTH = 16
+LRF_DEPTH = 8
 THREAD_ENTRIES = LRF_DEPTH // 2
 
 # Cipher numbers of the mode word

@@ -130,7 +130,7 @@ body:
 
 def test_assembler_accepts_a_good_program():
     program = asm.assemble_text(GOOD_SOURCE)
-    assert program.used_words() == 2
+    assert program.used_words() == 2 + 1
 
 
 @pytest.mark.parametrize("source, message", [
@@ -150,6 +150,26 @@ def test_assembler_accepts_a_good_program():
 def test_assembler_rejects(source, message):
     with pytest.raises(asm.AsmError, match=message):
         asm.assemble_text(source)
+
+
+def test_model_depth_matches_the_engine():
+    source = (Path(__file__).resolve().parent.parent / "rtl" / "engine" / "cipher_engine.sv").read_text()
+    assert f"parameter int LRF_DEPTH = {isa.LRF_DEPTH}" in source
+
+
+def test_assembler_rejects_an_entry_beyond_the_shipped_depth():
+    assert asm.encode_line("pass zero ^ 1 -> f0.3")
+    with pytest.raises(asm.AsmError, match="entry 4 out of range 0..3"):
+        asm.encode_line("pass zero ^ 1 -> f0.4")
+
+
+def test_unused_jump_table_words_end_at_once():
+    program = asm.assemble_text(GOOD_SOURCE)
+    assert program.filled == list(range(1, isa.ENTRY_WORDS))
+    for address in program.filled:
+        fields = isa.decode_names(program.words[address])
+        assert (fields["seq"], fields["gap"]) == ("JUMP", 3)
+        assert isa.decode_names(program.words[fields["target"]])["seq"] == "DONE"
 
 
 def test_iss_flags_a_distance_one_read(images):

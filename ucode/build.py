@@ -243,6 +243,14 @@ def main():
     print(f"  {'total':12s} {program.used_words():4d} of {isa.UCODE_WORDS} words, "
           f"{len(program.entries)} of {isa.ENTRY_WORDS} jump-table words")
 
+    # Check that every jump-table word jumps or ends
+    falling = [address for address in range(isa.ENTRY_WORDS)
+               if program.words[address] is None or isa.decode_names(program.words[address])["seq"] == "NEXT"]
+    if falling:
+        print("FAIL: jump-table words that run into the next word: " + ", ".join(map(str, falling)))
+        return 1
+    print(f"  {len(program.filled)} unused jump-table words end at once")
+
     if arguments.check:
         stale = [path.name for path, text in ((UCODE_HEX, ucode), (PATTERNS_HEX, pattern_lines))
                  if not path.exists() or path.read_text() != text]

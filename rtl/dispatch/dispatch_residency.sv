@@ -24,6 +24,7 @@ module dispatch_residency (
   input  logic [1:0] release_engine,
   input  logic [2:0] release_slot,
   input  logic       clear_valid,
+  input  logic       clear_all,
   output logic       idle
 );
 
@@ -219,6 +220,8 @@ module dispatch_residency (
   assign choose_slot = two_slot ? pair_slot_q : single_slot_q;
 
   // Decode the slot updates
+  // A configuration load clears every slot, because the resident keys were expanded by the key programs that the
+  // load may replace. Dispatch is idle then, so no slot is busy or being assigned.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       logic in_engine;
@@ -229,7 +232,7 @@ module dispatch_residency (
       partner = in_engine && ((accept_slot ^ 3'd1) == 3'(i % 8));
       assign_slot[i] = accept_new && (named || (accept_two_slot && partner));
       partner_clear[i] = accept_new && !accept_two_slot && partner && slot_pair[i];
-      context_clear[i] = clear_valid && head_hit[i];
+      context_clear[i] = (clear_valid && head_hit[i]) || clear_all;
       touch[i] = named || (accept_two_slot && partner);
       make_oldest[i] = partner_clear[i] || context_clear[i];
       count_up[i] = (named && accept_count) || (set_aside_q && ({set_aside_engine, set_aside_slot} == 5'(i)));

@@ -415,6 +415,7 @@ module session_dispatch
     .release_engine  (done_engine),
     .release_slot    (done_slot),
     .clear_valid     (context_go),
+    .clear_all       (config_go),
     .idle            (idle)
   );
 

@@ -563,7 +563,9 @@ module engine_datapath
   end
 
   // Share the round-key port, since only a key program writes and it never reads
-  assign rk_we = wb_valid && wb_rk_write;
+  // Take a round-key write from the key thread alone, so that a block program reached through a reserved cipher
+  // value cannot move the port's address under the other thread's read.
+  assign rk_we = wb_valid && wb_rk_write && wb_is_key;
   assign rk_ce = rk_we || (d_valid && d_rk_read);
   assign rk_address = rk_we ? wb_rk_address : d_rk_address;
   assign rk_wdata = wb_value[63:0];

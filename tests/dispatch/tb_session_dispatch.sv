@@ -421,6 +421,11 @@ module tb_session_dispatch;
                 errors++;
               end
               config_count[e]++;
+
+              // Drop every slot's owner, since a load may change the key programs that expanded the keys
+              for (int k = 0; k < 8; k++) begin
+                slot_session[e][k] = -1;
+              end
             end
           endcase
         end
@@ -877,6 +882,39 @@ module tb_session_dispatch;
     engine_latency = 30;
   endtask
 
+  task automatic test_config_reloads_keys();
+    int sessions [3] = '{170, 171, 172};
+    int loads_before [3];
+    setup_session(170, 0, MODE_ECB, 1'b0, random_block());
+    setup_session(171, 2, MODE_CTR, 1'b0, random_block());
+    setup_session(172, 5, MODE_CBC, 1'b1, random_block() & 128'hffff_ffff_ffff_ffff);
+    for (int i = 0; i < 3; i++) begin
+      send_data(sessions[i], random_block(), 1'b0);
+    end
+    wait_results(5000);
+
+    // Load microcode and a pattern with every session still resident
+    for (int i = 0; i < 3; i++) begin
+      loads_before[i] = key_loads[sessions[i]];
+    end
+    send_beat(CLASS_CONFIG, TYPE_UCODE, 40, 1'b0, random_block());
+    send_beat(CLASS_CONFIG, TYPE_PATTERN, 'h81, 1'b0, random_block());
+    send_beat(CLASS_CONFIG, TYPE_PATTERN, 'h81, 1'b1, random_block());
+    for (int i = 0; i < 3; i++) begin
+      send_data(sessions[i], random_block(), 1'b1);
+    end
+    wait_results(5000);
+
+    // Check that each session loaded its key again after the load
+    for (int i = 0; i < 3; i++) begin
+      $display("session %0d loaded its key %0d times", sessions[i], key_loads[sessions[i]]);
+      if (key_loads[sessions[i]] != loads_before[i] + 1) begin
+        $display("ERROR: session %0d kept its key across the configuration load", sessions[i]);
+        errors++;
+      end
+    end
+  endtask
+
   task automatic test_done_burst();
     for (int s = 170; s < 186; s++) begin
       setup_session(s, s % 4, (s % 3 == 0) ? MODE_OFB : ((s % 3 == 1) ? MODE_CBC : MODE_CFB), 1'b0, random_block());
@@ -1320,6 +1358,7 @@ module tb_session_dispatch;
       "two_slot_key": test_two_slot_key();
       "context_write": test_context_write();
       "config_set_aside": test_config_set_aside();
+      "config_reloads_keys": test_config_reloads_keys();
       "done_burst": test_done_burst();
       "random_mix": test_random_mix();
       "slot_wait_with_set_aside": test_slot_wait_with_set_aside();

@@ -158,7 +158,8 @@ module cipher_engine_tb #(
       want = rsp_ctrl[RSP_EGRESS] ? expected[session][255:128] : expected[session][127:0];
       responses++;
       rsp_credit_due.push_back(cycle + CREDIT_DELAY);
-      if (expected[session][EXPECT_WIDTH-1 -: 4] != 4'h1 || rsp_data !== want || rsp_ctrl[RSP_FINAL] !== (!two_beats || !rsp_ctrl[RSP_EGRESS])
+      if (!(expected[session][EXPECT_WIDTH-1 -: 4] inside {4'h1, 4'h2}) || (expected[session][EXPECT_WIDTH-1 -: 4] == 4'h1 && rsp_data !== want)
+          || rsp_ctrl[RSP_FINAL] !== (!two_beats || !rsp_ctrl[RSP_EGRESS])
           || (rsp_ctrl[RSP_EGRESS] ? got_first[session] : (got_second[session] || !two_beats))) begin
         errors++;
         $display("session %0d: got %032x ctrl %04x, expected %032x", session, rsp_data, rsp_ctrl, want);

@@ -61,6 +61,7 @@ class Script:
     def __init__(self):
         self.beats = []
         self.expected = {}
+        self.undefined = set()
         self.loaded = {}
         self.since_wait = set()
         self.waits = 0
@@ -144,13 +145,15 @@ class Script:
         for session in range(256):
             if session in self.expected:
                 two, first, second = self.expected[session]
-                lines.append(f"1{int(two):x}{first:032x}{second:032x}")
+                # Mark a result whose data is undefined with 2 in the first digit
+                known = 2 if session in self.undefined else 1
+                lines.append(f"{known}{int(two):x}{first:032x}{second:032x}")
             else:
                 lines.append("0" * 66)
         return lines
 
 
-def run_testbench(script, build, depth=16):
+def run_testbench(script, build, depth=8):
     """Build the testbench, play the script and return (passed, {session: (sent, done)})."""
     if shutil.which("verilator") is None:
         print("FAIL: verilator not found")

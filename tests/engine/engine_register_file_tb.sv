@@ -1,8 +1,11 @@
 // Register file unit test
-module engine_register_file_tb;
+module engine_register_file_tb #(
+  parameter int LRF_DEPTH = 8
+);
 
-  localparam int LRF_DEPTH = 16;
   localparam int ENTRY_BITS = $clog2(LRF_DEPTH);
+  localparam int HALF = LRF_DEPTH / 2;
+  localparam int ADDRESSES = 1 << ENTRY_BITS;
   localparam int CYCLES = 4000;
 
   logic                              clk;
@@ -11,8 +14,8 @@ module engine_register_file_tb;
   logic [7:0][31:0]                  write_data;
   logic [3:0][7:0][ENTRY_BITS-1:0]   read_entry;
   logic [3:0][7:0][7:0]              read_data;
-  logic [31:0]                       expected [8][LRF_DEPTH];
-  logic [LRF_DEPTH-1:0]              written [8];
+  logic [31:0]                       expected [8][ADDRESSES];
+  logic [ADDRESSES-1:0]              written [8];
   int                                errors;
   int                                checks;
 
@@ -25,6 +28,11 @@ module engine_register_file_tb;
     .read_entry   (read_entry),
     .read_data    (read_data)
   );
+
+  // Pick an entry {thread, index} that the file holds, since a depth that is not a power of two leaves gaps
+  function automatic logic [ENTRY_BITS-1:0] random_entry();
+    random_entry = ENTRY_BITS'(($urandom % 2) * (ADDRESSES / 2) + $urandom % HALF);
+  endfunction
 
   initial begin
     clk = 0;
@@ -44,7 +52,7 @@ module engine_register_file_tb;
       @(negedge clk);
       for (int lane = 0; lane < 4; lane++) begin
         for (int f = 0; f < 8; f++) begin
-          read_entry[lane][f] = ENTRY_BITS'($urandom);
+          read_entry[lane][f] = random_entry();
         end
       end
       #1;
@@ -62,7 +70,7 @@ module engine_register_file_tb;
         end
       end
       write_enable = 8'($urandom) & {8{cycle % 3 != 2}};
-      write_entry = ENTRY_BITS'($urandom);
+      write_entry = random_entry();
       for (int f = 0; f < 8; f++) begin
         write_data[f] = $urandom;
       end
@@ -74,7 +82,7 @@ module engine_register_file_tb;
         end
       end
     end
-    $display("engine_register_file: %0d reads checked, %0d errors", checks, errors);
+    $display("engine_register_file: LRF_DEPTH %0d, %0d reads checked, %0d errors", LRF_DEPTH, checks, errors);
     if (errors == 0 && checks > CYCLES) begin
       $display("PASS");
     end else begin

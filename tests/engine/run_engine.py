@@ -96,13 +96,13 @@ def main():
     parser = argparse.ArgumentParser(description="Load the microcode through request beats and run blocks of "
                                                  "every cipher.")
     parser.add_argument("--stream", type=int, default=32, help="AES-128 blocks in the timed stream")
-    parser.add_argument("--depth", type=int, default=16, help="LRF_DEPTH of the engine, 16 to 32")
+    parser.add_argument("--depth", type=int, default=8, help="LRF_DEPTH of the engine, even, 8 to 32")
     arguments = parser.parse_args()
     if not WARM_UP + 2 <= arguments.stream <= 100:
         print(f"FAIL: --stream must be {WARM_UP + 2} to 100")
         return 2
-    if not 16 <= arguments.depth <= 32 or arguments.depth % 2:
-        print("FAIL: the shipped microcode needs an even --depth of 16 to 32")
+    if not 8 <= arguments.depth <= 32 or arguments.depth % 2:
+        print("FAIL: --depth must be even and 8 to 32")
         return 2
     for name in ("ucode/ucode.hex", "ucode/patterns.hex"):
         if not (ROOT / name).exists():

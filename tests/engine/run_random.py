@@ -201,9 +201,13 @@ def main():
     parser = argparse.ArgumentParser(description="Run random block programs on the engine and compare with the ISS.")
     parser.add_argument("--programs", type=int, default=16, help="random programs in the run")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--depth", type=int, default=8, help="LRF_DEPTH of the engine, even, 8 to 32")
     arguments = parser.parse_args()
     if not 1 <= arguments.programs <= 50:
         print("FAIL: --programs must be 1 to 50")
+        return 2
+    if not 8 <= arguments.depth <= 32 or arguments.depth % 2:
+        print("FAIL: --depth must be even and 8 to 32")
         return 2
     generator = random.Random(arguments.seed)
     base = aes_image()
@@ -239,7 +243,7 @@ def main():
             script.block(session, "aes128", False, 0, KEY, block, wait=index == 1, result=result)
             session += 1
 
-    passed, _ = run_testbench(script, BUILD)
+    passed, _ = run_testbench(script, BUILD, arguments.depth)
     print(f"random programs: {'PASS' if passed else 'FAIL'}")
     return 0 if passed else 1
 

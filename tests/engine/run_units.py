@@ -147,7 +147,7 @@ def run(command, seconds, log):
     return completed
 
 
-def run_unit(name):
+def run_unit(name, depth):
     top, modules, vectors, gated = UNITS[name]
     directory = BUILD / name
     if directory.exists():
@@ -165,6 +165,8 @@ def run_unit(name):
     sources.append(str(TESTS / f"{top}.sv"))
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--top-module", top, "--Mdir", str(directory / "obj"), "-o", "sim"] + sources
+    if name == "register_file":
+        command.append(f"-GLRF_DEPTH={depth}")
     print(f"[{name}] building {top}", flush=True)
     built = run(command, BUILD_SECONDS, directory / "build.log")
     if built is None or built.returncode != 0:
@@ -191,7 +193,11 @@ def run_unit(name):
 def main():
     parser = argparse.ArgumentParser(description="Build and run the engine unit testbenches against the model.")
     parser.add_argument("units", nargs="*", help=f"units to run (default: all of {', '.join(UNITS)})")
+    parser.add_argument("--depth", type=int, default=8, help="LRF_DEPTH of the register file, even, 8 to 32")
     arguments = parser.parse_args()
+    if not 8 <= arguments.depth <= 32 or arguments.depth % 2:
+        print("FAIL: --depth must be even and 8 to 32")
+        return 2
     names = arguments.units or list(UNITS)
     unknown = [name for name in names if name not in UNITS]
     if unknown:
@@ -200,7 +206,7 @@ def main():
     if shutil.which("verilator") is None:
         print("FAIL: verilator not found")
         return 2
-    failed = [name for name in names if not run_unit(name)]
+    failed = [name for name in names if not run_unit(name, arguments.depth)]
     print(f"{len(names) - len(failed)} of {len(names)} units passed")
     return 1 if failed else 0
 
