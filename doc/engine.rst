@@ -605,9 +605,13 @@ ucode/build.py --check`` to confirm that the committed images are current.
      - 22 to 25
      - 50
      - one program for both key sizes, shared from the first round of KA
+   * - unused jump-table words and their shared DONE
+     - 10 to 15, 26 to 31
+     - 1
+     - each unused entry jumps to one shared DONE word with a gap of 3
    * - total
      -
-     - 245
+     - 246
      - of 256 words
 
 The encryption and decryption key programs of one cipher share their loop
@@ -858,3 +862,14 @@ tests/test_engine_iss.py -s``).
 The AES-128 figure counts from the first issue. The latency monitor of the
 RTL also counts the cycles from the engine's input register to the thread
 start and from the response to the output register.
+
+Known limits
+------------
+
+The sequencer copies a thread's response fields when its DONE is decoded and
+reads them when the DONE reaches write-back, four cycles later. A new block
+can start on that thread in between, so a block program must issue for at
+least five cycles before its DONE is decoded. Every shipped program does, and
+the unused jump-table entries reach their shared DONE with a gap of 3 for the
+same reason. The assembler does not check this rule yet.
+
