@@ -48,6 +48,35 @@ document (doc/interface.rst). The engine's instruction set and microcode are
 given in the engine document (doc/engine.rst), and the model-checked ordering
 rules of dispatch in the protocol document (doc/protocol.rst).
 
+Synthesized sizes
+-----------------
+
+The first syntheses set the engine's ``LRF_DEPTH`` to 8, because 8 entries
+give 23,362 engine cells against the planned 23,000 and 16 entries give
+26,823. The microcode uses four entries of each file and thread, so both
+threads fit in 8 entries and no cycle figure moves. The top's own logic came
+out smaller than planned, so its planned size is now 8,000 cells. The
+specification's limits keep the cells bars of the locked files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan (cells)
+     - Synthesized (cells)
+   * - ``cipher_engine``
+     - 23,000
+     - 23,734 (``LRF_DEPTH`` 8, registered configuration writes)
+   * - ``session_dispatch``
+     - 21,000
+     - 20,050 (with clock gates inferred in synthesis)
+   * - ``crypto_tile`` own
+     - 8,000 (was 10,000)
+     - 7,723
+   * - tile with four engines
+     - about 121,000
+     - 122,709
+
 Clock and modes
 ---------------
 

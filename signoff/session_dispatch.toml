@@ -52,6 +52,11 @@ model = ["rtl/macros/fakeram7_64x256.sv"]
 name = "fakeram_256x64"
 model = ["rtl/macros/fakeram_256x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["in_sb[13]", "in_sb[14]", "in_sb[15]", "done_ctrl[11]", "done_ctrl[14]"]
+reason = "the sideband's reserved bits, and the egress and last bits of a done beat, which dispatch does not need"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
