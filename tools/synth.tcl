@@ -36,7 +36,19 @@ foreach file $::env(MACRO_LIBS) {
 
 # Cells left to the flow
 # DFFHQx4 has no scan twin, so every flop maps to a DFFHQN that the flow swaps for its SDFH twin.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG* DFFASRHQN*}
+set barred {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG* DFFASRHQN*}
+set clock_gate [expr {[info exists ::env(CLOCK_GATE)] ? $::env(CLOCK_GATE) : ""}]
+if {$clock_gate ne ""} {
+  set barred [lsearch -all -inline -not -exact $barred ICG*]
+}
+set_dont_use $barred
+
+# Clock gates
+# A level that names a gate cell has its register enables turned into gates of that cell. Their test enable
+# comes out tied low, and the scan stage of the layout joins it to scan_en.
+if {$clock_gate ne ""} {
+  set_clock_gating -cells $clock_gate
+}
 
 # Registers
 # Keep every register of the RTL under its name and in its polarity, so that the register-level checks pair
