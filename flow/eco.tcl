@@ -25,8 +25,9 @@ foreach edit [lsort [glob -nocomplain [file dirname $flow_dir]/eco/$level/*.tcl]
   puts "eco: $edit"
   source $edit
 }
+set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/eco.guide
 detailed_route -output_drc $build_dir/eco.drc -bottom_routing_layer $level_min_layer \

@@ -16,8 +16,14 @@ foreach corner {slow fast} {
 }
 
 # Abstract of a partition
+# A level may name its own script for the abstract, such as one that keeps the shapes along the edges where
+# its pins lie under an occupied layer.
 if {$level in $partitions} {
-  write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
+  if {[info exists ::env(ABSTRACT_SCRIPT)]} {
+    source $::env(ABSTRACT_SCRIPT)
+  } else {
+    write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef
+  }
 }
 
 # Timing at the end

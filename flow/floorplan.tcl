@@ -158,27 +158,44 @@ set channels {}
 
 # Engine macros
 # The pattern macros stand in two facing pairs on the west side, so that the permutation network in the
-# channel between them reaches all four read ports. The microcode store stands next to them on the south edge,
-# with its pins towards the sequencer, and leaves the north part open, where the network's wires pass to the
-# lanes. The round-key store stands in the south-east corner, with its pins towards the lanes.
+# channel between them reaches all four read ports. The rows stand flush with the south and north edges, so
+# that both channels open into one band between the rows, the only way east past the pattern macros on the
+# horizontal layers. The microcode store stands on the south edge a gap east of that band's mouth, so that
+# wires from the band spread before they meet it, with its pins towards the sequencer. The round-key store
+# stands in the south-east corner, with its pins towards the lanes.
 if {$level eq "cipher_engine"} {
   set patterns [instances_of fakeram7_64x256]
   set pattern_master [[lindex $patterns 0] getMaster]
-  set left_x [expr {$core_x0 + $halo}]
+  set left_x [snap_up $core_x0 $site_width]
+  set bottom_y [snap_up $core_y0 0.048]
   set right_x [expr {$left_x + $pattern_width + 2 * $halo + $level_pin_channel}]
-  foreach {west east} $patterns row {0 1} {
-    set y [expr {$core_y0 + $halo + $row * ($pattern_height + 2 * $halo)}]
+  set row_y [list $bottom_y [expr {$core_y1 - $pattern_height}]]
+  foreach {west east} $patterns y $row_y {
     put_macro $west $left_x $y [facing $pattern_master east]
     put_macro $east $right_x $y [facing $pattern_master west]
     set channel_x0 [expr {$left_x + $pattern_width + $halo}]
     lappend channels [list $channel_x0 $y [expr {$channel_x0 + $level_pin_channel}] [expr {$y + $pattern_height}]]
   }
 
+  # Keep cells out of the channel mouths
+  # The pins at the ends of the pattern macros' pin edges reach the band only through the mouths, where the
+  # band's own wires pass too. Without cells there the router keeps room for both.
+  foreach box $channels {
+    lassign $box x0 y0 x1 y1
+    if {$y0 - $core_y0 < $halo} {
+      set mouth [list [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {$y1 + $halo + $level_mouth_depth}]]
+    } else {
+      set mouth [list [expr {$x0 - $halo}] [expr {$y0 - $halo - $level_mouth_depth}] [expr {$x1 + $halo}] $y0]
+    }
+    set blockage [odb::dbBlockage_create $block {*}[lmap value $mouth { expr {round($value * $units)} }]]
+    $blockage setSoft
+    puts [format "soft blockage over a channel mouth: %.3f %.3f %.3f %.3f" {*}$mouth]
+  }
+
   set microcode [lindex [instances_of fakeram_256x128] 0]
   lassign [master_size [$microcode getMaster]] microcode_width microcode_height
-  set microcode_x [expr {$right_x + $pattern_width + 2 * $halo}]
-  set microcode_y [expr {$core_y0 + $halo}]
-  put_macro $microcode $microcode_x $microcode_y [facing [$microcode getMaster] east]
+  set microcode_x [expr {$right_x + $pattern_width + $level_microcode_gap}]
+  put_macro $microcode $microcode_x $bottom_y [facing [$microcode getMaster] $level_microcode_pins]
 
   set round_key [lindex [instances_of fakeram_256x64] 0]
   lassign [master_size [$round_key getMaster]] key_width key_height
@@ -228,6 +245,20 @@ if {$level eq "session_dispatch"} {
   put_macro [lindex $queues 1] [expr {$x + $pair_width - $queue_width}] $y [facing $queue_master west]
 }
 
+# Place a partition with its pins on the top's routing tracks
+# A partition's pins lie on its own tracks, which match the top's only if its origin does. The origin is
+# rounded down first, so that no channel grows past its width, and the placer of macros then moves the
+# partition onto the tracks, so that the router can reach every pin.
+proc put_partition {inst x y orient} {
+  set x [snap_down $x $::site_width]
+  set y [snap_down $y 0.048]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] placed_x placed_y
+  puts [format "partition %s at %.3f %.3f %s, asked %.3f %.3f" [$inst getName] \
+    [expr {$placed_x / double($::units)}] [expr {$placed_y / double($::units)}] [$inst getOrient] $x $y]
+}
+
 # Partitions in the top
 # Dispatch stands in the middle above the south strip, and the engines on both sides of it in two rows, their
 # bus pins towards the middle column. The west copies keep their orientation and the east ones are mirrored.
@@ -238,12 +269,12 @@ if {$level eq "crypto_tile"} {
     set row [expr {$index / 2}]
     set y [expr {$level_south_strip + $row * ($engine_height + $channel)}]
     if {$index % 2 == 0} {
-      put_macro $inst 0 $y [facing [$inst getMaster] east]
+      put_partition $inst 0 $y [facing [$inst getMaster] east]
     } else {
-      put_macro $inst [expr {$die_width - $engine_width}] $y [facing [$inst getMaster] west]
+      put_partition $inst [expr {$die_width - $engine_width}] $y [facing [$inst getMaster] west]
     }
   }
-  put_macro $dispatch [expr {$engine_width + $channel}] $level_south_strip R0
+  put_partition $dispatch [expr {$engine_width + $channel}] $level_south_strip R0
   puts "engine pins on the $engine_side edge"
 }
 

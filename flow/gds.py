@@ -37,8 +37,22 @@ print(f"gds: reading {def_file}", flush=True)
 layout = db.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
+
+# Fill each partition from its own stream, which the reader leaves empty behind the partition's abstract
+for gds in partition_gds:
+    source = db.Layout()
+    source.read(gds)
+    name = source.top_cell().name
+    target = layout.cell(name)
+    if target is None:
+        sys.exit(f"gds: no instance of {name} in {def_file}")
+    if target.is_empty():
+        target.copy_tree(source.top_cell())
+        print(f"gds: {name} filled from {gds}", flush=True)
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
-without_layout = [name for name in empty if not any(name.startswith(macro) for macro in macros)]
+# The SRAM models have no layout at any level, inside partitions too
+sram_models = ("fakeram", "fakeregfile")
+without_layout = [name for name in empty if not name.startswith(sram_models)]
 if without_layout:
     sys.exit(f"gds: cells without layout: {' '.join(sorted(without_layout)[:20])}")
 os.makedirs(os.path.dirname(os.path.abspath(gds_file)), exist_ok=True)

@@ -37,7 +37,15 @@ if {$level eq "session_dispatch"} {
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
-  define_pdn_grid -name sram -macro -cells [dict get $macro_masters $level] -voltage_domains CORE \
+
+  # Feed the queue register files over M5 straps at a quarter of the core pitch
+  # Each is 8.4 um wide, so the core straps cross its M4 rails only once or twice, and its drop was the
+  # partition's worst.
+  define_pdn_grid -name queue -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {2.0 0.0 2.0 0.0}
+  add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.3
+  add_pdn_connect -grid queue -layers {M4 M5}
+  add_pdn_connect -grid queue -layers {M5 M6}
+  define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_256x32} -voltage_domains CORE \
     -halo {2.0 2.0 2.0 2.0}
   add_pdn_connect -grid sram -layers {M4 M5}
 }

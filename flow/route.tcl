@@ -7,13 +7,27 @@ load_stage cts
 set_routing_layers -signal $level_min_layer-$level_max_layer -clock M4-$level_max_layer
 set_global_routing_layer_adjustment $level_min_layer-$level_max_layer 0.25
 
+# Keep the top's south strip off M6
+# The ingress and egress buses run along the strip on M4 and M5 in the bus plan, so the global router gets no
+# capacity on the horizontal layer above them there. M7 stays open, since wires from the channels and from
+# above the engines drop into the strip on it.
+if {$level eq "crypto_tile"} {
+  set die [[ord::get_db_block] getDieArea]
+  set strip [list 0 0 [ord::dbu_to_microns [$die xMax]] $level_south_strip]
+  foreach layer $level_strip_closed_layers {
+    set_global_routing_region_adjustment $strip -layer $layer -adjustment 1.0
+  }
+  puts "route: $level_strip_closed_layers closed in the south strip ($strip)"
+}
+
 # Global route and repair on its wires
 global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
   -congestion_report_file $build_dir/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
+set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/route.guide
 estimate_parasitics -global_routing

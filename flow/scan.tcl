@@ -52,4 +52,32 @@ if {[llength $falling]} {
 }
 puts "scan: $swapped flops replaced by scan flops"
 
+# Join tied test enables of clock gates to scan_en
+# Gates that synthesis infers come with the test enable on a tie cell. Joined to scan_en, they pass every
+# edge in shift, so that the registers behind them shift. Gates of the clock_gate wrapper have scan_en already.
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm SE]
+  set net [$iterm getNet]
+  if {$net eq $scan_enable} continue
+  set tied 0
+  set net_name unconnected
+  if {$net ne "NULL"} {
+    set net_name [$net getName]
+    foreach driver [$net getITerms] {
+      if {[$driver getIoType] eq "OUTPUT" && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+  }
+  if {!$tied} {
+    error "clock gate [$inst getName] has its test enable on $net_name, neither scan_en nor a tie cell"
+  }
+  $iterm disconnect
+  $iterm connect $scan_enable
+  incr joined
+}
+puts "scan: test enable of $joined clock gates joined to scan_en"
+
 save_stage scan

@@ -19,13 +19,13 @@ sdc = ["constraints/crypto_tile.shift.sdc"]
 name = "cipher_engine"
 lef = "build/cipher_engine/views/cipher_engine.lef"
 gds = "build/cipher_engine/views/cipher_engine.gds"
-lib = { slow = "build/cipher_engine/views/cipher_engine.slow.lib", fast = "build/cipher_engine/views/cipher_engine.fast.lib" }
+lib = { slow = "build/cipher_engine/views/cipher_engine.slow.lib", typical = "build/cipher_engine/views/cipher_engine.typical.lib", fast = "build/cipher_engine/views/cipher_engine.fast.lib" }
 
 [[macro]]
 name = "session_dispatch"
 lef = "build/session_dispatch/views/session_dispatch.lef"
 gds = "build/session_dispatch/views/session_dispatch.gds"
-lib = { slow = "build/session_dispatch/views/session_dispatch.slow.lib", fast = "build/session_dispatch/views/session_dispatch.fast.lib" }
+lib = { slow = "build/session_dispatch/views/session_dispatch.slow.lib", typical = "build/session_dispatch/views/session_dispatch.typical.lib", fast = "build/session_dispatch/views/session_dispatch.fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

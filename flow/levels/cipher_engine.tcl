@@ -15,9 +15,16 @@ set level_pin_layers_vertical {M5}
 # Macros
 set level_macro_halo 2.0
 set level_pin_channel 12.0
+set level_microcode_gap 40.0
+set level_microcode_pins west
+set level_mouth_depth 10.0
 
 # Scan
 set level_scan_chains 16
 
 # Placement
 set level_place_density 0.55
+
+# Clock tree
+set level_sram_clock_ahead {fakeram7_64x256 2 fakeram_256x128 1 fakeram_256x64 1}
+set level_hold_margin 0

@@ -20,3 +20,6 @@ set level_scan_chains 10
 
 # Placement
 set level_place_density 0.60
+
+# Routing
+set level_strip_closed_layers {M6}

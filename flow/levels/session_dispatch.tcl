@@ -20,4 +20,7 @@ set level_pin_channel 4.0
 set level_scan_chains 16
 
 # Placement
-set level_place_density 0.66
+set level_place_density 0.58
+
+# Clock tree
+set level_sram_clock_buffer BUFx12f_ASAP7_75t_R
