@@ -378,6 +378,21 @@ def chained_run():
         run.block(chained[index % len(chained)])
         run.blocks(session, 2)
     run.drain()
+
+    # Release a session one bit apart while a chained block is in flight
+    # The AES-128 result arrives while the triple-DES block is still in the
+    # engine, and must not release the second triple-DES block.
+    for slow, bit in ((40, 4), (40, 7), (183, 4), (183, 7)):
+        fast = slow ^ (1 << bit)
+        run.context(slow, "tdes", "cbc")
+        run.context(fast, "aes128", "cbc")
+        run.touch((slow, fast))
+        for delay in range(20, 260, 20):
+            run.block(slow)
+            run.block(fast)
+            run.idle(delay)
+            run.block(slow)
+            run.drain()
     return run
 
 
@@ -420,6 +435,15 @@ def newsession_run():
         run.blocks(session, 2)
     for session in range(200, 212):
         run.block(session)
+    run.drain()
+
+    # Rewrite a key of every session used, then send a block of each
+    # A key write waits until its session's slot is idle, so this also checks
+    # that every slot goes idle after its blocks.
+    used = list(range(10, 28)) + group + residents + list(range(200, 212))
+    for session in used:
+        run.beat(KEY_LO, session, run.word())
+        run.block(session, 1)
     run.drain()
     return run
 
@@ -537,6 +561,25 @@ def burst_run():
         for session in chained:
             run.blocks(session, 2)
         run.drain()
+
+    # Hold sixteen chained results, twice the done queue's entries
+    # The merge buffers release them one a cycle, faster than dispatch writes
+    # the chaining values, so the done credits alone keep every update.
+    wide = chained + list(range(96, 104))
+    for index, session in enumerate(wide[8:]):
+        run.context(session, ("aes128", "sm4")[index % 2], "cbc")
+    run.touch(wide[8:])
+    run.hold(True)
+    for session in others:
+        run.block(session)
+    run.idle(600)
+    for session in wide:
+        run.block(session)
+    run.idle(1500)
+    run.hold(False)
+    for session in wide:
+        run.blocks(session, 2)
+    run.drain()
 
     # Withhold credits at random under mixed traffic
     run.depth(2)
