@@ -133,3 +133,120 @@ did not try. A soft blockage over the middle of the band above ``u_pattern_3`` g
 route of all (2709 gcell edges over by 4118 tracks), but the repair at global route then filled the upper pin
 channel and the router stopped (1409 nets across an edge of 1122 tracks). The scan chains take most of the remaining hold buffers (about 900 on register-file and
 input-buffer scan inputs). Nothing here has been through sign-off.
+
+Floorplan at the cause
+----------------------
+
+The congestion map of run engine-7 held two kinds of overflow. Horizontal overflow filled the band above
+``u_pattern_3`` (x = 48 to 88 um, up to 579 tracks in one 8 um square), and vertical overflow filled the upper
+channel, which carried the lower channel's wires north to that band. The lower channel stood against the south
+edge, so its only way out was the 4 um gap between the rows, and east of the gap the microcode store closed it
+again. The layout picture showed the same: every route from the channels left the pattern block above its
+north-east corner. The global router's own count agrees. Whatever the floorplan, the nets from the pattern block
+to the lanes cross the block's east side only in the height that the two rows leave free, which is 26 um at most
+in a die 121.8 um tall, and the router counts about 700 tracks there against 850 nets (run engine-16).
+
+The floorplan now makes the most of that height and keeps it open beyond the block:
+
+- The pattern rows stand flush with the south and north edges of the core, so that both channels open into one
+  band of 26 um between the rows and neither channel carries the other's wires.
+- The microcode store stands on the south edge 40 um east of the pattern block (``level_microcode_gap``), with its
+  pins to the west. The placer puts the sequencer between the store and the pattern block, mostly north of the
+  band, and the wires from the band spread north and south before they reach the store.
+- A soft blockage of 10 um over each channel mouth (``level_mouth_depth``) keeps the placer's cells out of the
+  place where the band's wires meet the pins at the ends of the pin edges.
+- The round-key store stays in the south-east corner, with its pins to the west.
+
+The die stays 168.9 by 121.8 um, at 47.9% starting utilization, and the floorplan check passes.
+
+Floorplans judged
+-----------------
+
+Each row is one floorplan, judged at global route. A route that stopped names the nets that must cross a macro's
+side of the die and the tracks that the router counts there. The runs are rows engine-9 to engine-26 of
+``layout_runs.rst``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Floorplan
+     - Global route
+   * - rows flush with the edges, microcode store 24 um east of them with its pins east (engine-9) or west
+       (engine-10)
+     - stopped: 1999 nets for 1573 tracks and 1833 for 1540, since the lanes now lay on both sides of the store
+   * - the same, store 40 um east, pins west (engine-11)
+     - 5403 tracks over, -461.7 ps
+   * - pattern block in the middle, microcode store on the west edge (engine-12, engine-13)
+     - stopped: 2066 nets for 1516 tracks and 1954 for 1597 across the pattern block
+   * - store 40 um east with a placement density of 0.45 (engine-14) or 0.50 (engine-20)
+     - 4890 and 4879 tracks over, but -111.7 and -105.7 ps of hold left at global route
+   * - store 48 um east, die 6.5 um wider at 44% (engine-15)
+     - 5897 tracks over
+   * - store 32 um east (engine-16)
+     - stopped: 852 nets for 705 tracks on the pattern block's east side
+   * - all four pattern macros in one row on the south edge, die 204.3 um wide at 32% (engine-17)
+     - 3686 tracks over, but -2229.3 ps, since the network then spans 150 um
+   * - store 40 um east, the same on netlist of the make target (engine-18)
+     - 5288 tracks over, -897.2 ps
+   * - store on the north edge (engine-19)
+     - 7288 tracks over
+   * - north pair moved east by one macro (engine-21)
+     - not judged: the supply grid left the east part cut off
+   * - channel mouths under soft blockages 6 um (engine-22), 10 um (engine-23, kept) or 14 um deep (engine-24)
+     - 5977, 4297 and 6500 tracks over
+   * - the kept mouths, with the microcode store 16 um (engine-25) or 24 um (engine-26) from the east edge, its
+       pins east, and the round-key store west of it with its pins west
+     - 5560 and 6370 tracks over
+
+Run engine-18 went through detailed routing and stopped after 8 rounds with 64 violations, all but one at the
+south-west corner of ``u_pattern_3`` (x = 47.5 to 50.5 um, y = 68 to 75 um), where the macro's lowest pins
+meet the band and the mouth of the upper channel. The soft blockages over the mouths cleared that place.
+
+Result
+~~~~~~
+
+Run engine-23 (the make targets, 8 threads) routed with no violation, and the ECO stage then routed its repairs
+with no violation either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps, slow)
+     - Hold (ps, fast)
+     - Overflow or violations
+   * - placement
+     - 60.1
+     - -33.3
+     -
+   * - clock tree
+     - 0.7
+     - 2.2
+     -
+   * - global route
+     - -653.1
+     - -119.1
+     - 4297 tracks over
+   * - detailed route (376 s), extracted
+     - -247.7
+     - -83.7
+     - 0 violations
+   * - ECO (358 buffers and 2363 resized cells for setup, 1026 hold buffers, 187 s)
+     - -264.7 after extraction at the final stage
+     - 4.0
+     - 0 violations
+
+The views (GDS, LEF, Liberty for the slow, typical and fast corners, netlist and SPEF) were written from this
+database. The picture ``cipher_engine_layout.png`` shows it.
+
+Open points
+~~~~~~~~~~~
+
+Setup misses by 264.7 ps at the slow corner (TNS -5515 ps), so the views are not ready for sign-off. The worst
+path runs from ``u_pattern_1`` through an adder into ``x2_rk_address[2]``, whose clock arrives 144 ps later than
+the macro's, and the hold repair put 13 buffers (560 ps) on it. Next come the scan outputs (about -200 ps), the
+sequencer's ``pattern_half`` and ``config_data`` (-182 and -174 ps) and the network's outputs ``x2_y`` (-145 ps).
+The round-key store's pins face the back of the microcode store across 8.8 um, which may add to the round-key
+address paths, whose registers the placer put in that corridor. Swapping the two stores (engine-25 and engine-26)
+gave them room but more overflow, so it was not routed. No further ECO round was run, and nothing here has been
+through sign-off.

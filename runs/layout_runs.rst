@@ -172,6 +172,15 @@ judged any of these runs, and every figure rests on the typical-only SRAM models
      - 105
      - 0
      - 107871
+   * - dispatch-4
+     - session_dispatch
+     - final views and GDS
+     - 19.0 (36.4 placed)
+     - 0
+     - 5.3
+     - 576
+     - 0
+     - 9518
    * - top-7
      - crypto_tile
      - final views and GDS
@@ -181,9 +190,184 @@ judged any of these runs, and every figure rests on the typical-only SRAM models
      - 110
      - 0
      - 107872
+   * - engine-9
+     - cipher_engine
+     - global route (stopped, too few tracks)
+     - -134.0 after the tree (-13.4 placed)
+     - -
+     - 4.1 after the tree
+     - stopped: 1999 nets across 1573 tracks
+     -
+     - 12857
+   * - engine-10
+     - cipher_engine
+     - global route (stopped, too few tracks)
+     - 4.4 after the tree (-18.0 placed)
+     - -
+     - 5.5 after the tree
+     - stopped: 1833 nets across 1540 tracks
+     -
+     - 12840
+   * - engine-11
+     - cipher_engine
+     - global route (judged there)
+     - -461.7 at global route (-11.0 after the tree, 38.8 placed)
+     - -6903 at global route
+     - 1.0
+     - 5403
+     -
+     - 12859
+   * - engine-12
+     - cipher_engine
+     - global route (stopped, too few tracks)
+     - -27.4 after the tree (60.3 placed)
+     - -
+     - 1.9 after the tree
+     - stopped: 2066 nets across 1516 tracks
+     -
+     - 12893
+   * - engine-13
+     - cipher_engine
+     - global route (stopped, too few tracks)
+     - -9.8 after the tree (73.0 placed)
+     - -
+     - 1.9 after the tree
+     - stopped: 1954 nets across 1597 tracks
+     -
+     - 12871
+   * - engine-14
+     - cipher_engine
+     - global route (judged there)
+     - -775.5 at global route (0.8 after the tree, 59.9 placed)
+     - -29505 at global route
+     - -111.7
+     - 4890
+     -
+     - 12882
+   * - engine-15
+     - cipher_engine
+     - global route (judged there)
+     - -317.1 at global route (0.2 after the tree, 33.2 placed)
+     - -13803 at global route
+     - 0.1
+     - 5897
+     -
+     - 12859
+   * - engine-16
+     - cipher_engine
+     - global route (stopped, too few tracks)
+     - 2.7 after the tree (77.8 placed)
+     - -
+     - 0.0 after the tree
+     - stopped: 852 nets across 705 tracks
+     -
+     - 12868
+   * - engine-17
+     - cipher_engine
+     - global route (judged there)
+     - -2229.3 at global route (-17.0 after the tree, -78.1 placed)
+     - -240449 at global route
+     - -6.0
+     - 3686
+     -
+     - 12922
+   * - engine-18
+     - cipher_engine
+     - detailed route (stopped by the router)
+     - -897.2 at global route (-1.5 after the tree, 28.9 placed)
+     - -27879 at global route
+     - 0.1
+     - 5288
+     - 64
+     - 12810
+   * - engine-19
+     - cipher_engine
+     - global route (judged there)
+     - -1798.0 at global route (0.4 after the tree, -1.5 placed)
+     - -400788 at global route
+     - -246.1
+     - 7288
+     -
+     - 12802
+   * - engine-20
+     - cipher_engine
+     - global route (judged there)
+     - -601.0 at global route (0.0 after the tree, 65.3 placed)
+     - -29648 at global route
+     - -105.7
+     - 4879
+     -
+     - 12866
+   * - engine-21
+     - cipher_engine
+     - power grid (stopped, supply cut off)
+     - -
+     - -
+     - -
+     -
+     -
+     - -
+   * - engine-22
+     - cipher_engine
+     - global route (judged there)
+     - -195.8 at global route (-1.1 after the tree, 73.6 placed)
+     - -20245 at global route
+     - -0.8
+     - 5977
+     -
+     - 12837
+   * - engine-23
+     - cipher_engine
+     - final views and GDS
+     - -264.7 (-247.7 routed before the ECO, -653.1 at global route, 0.7 after the tree, 60.1 placed)
+     - -5515
+     - 4.0 (-83.7 routed before the ECO)
+     - 4297
+     - 0
+     - 12833
+   * - engine-24
+     - cipher_engine
+     - detailed route (stopped by hand)
+     - -802.7 at global route (3.6 after the tree, 58.5 placed)
+     - -70097 at global route
+     - 0.6
+     - 6500
+     - 322 after 8 rounds
+     - 12877
+   * - engine-25
+     - cipher_engine
+     - global route (judged there)
+     - -402.4 at global route (-1.9 after the tree, 68.2 placed)
+     - -11496 at global route
+     - 1.0
+     - 5560
+     -
+     - 12855
+   * - engine-26
+     - cipher_engine
+     - global route (judged there)
+     - -971.5 at global route (0.4 after the tree, 85.4 placed)
+     - -57069 at global route
+     - -5.3
+     - 6370
+     -
+     - 12883
 
 The record of the engine's first runs is in ``engine_floorplan.rst``. Runs engine-6 to engine-8 share one
 netlist, with the registered configuration writes, and ``engine_pattern_channels.rst`` records the changes
 judged between them. Run engine-8 routed the global route of engine-7 again outside the make targets. For
 engine-6 to engine-8 the overflow is the tracks by which gcell edges exceed the global router's adjusted
 capacity.
+
+Runs engine-9 to engine-26 judge the engine floorplans that ``engine_pattern_channels.rst`` describes under
+"Floorplan at the cause", most of them at global route only. Runs engine-9 to engine-16 used the netlist that
+was in the build folder when they began, and runs engine-17 to engine-26 a new synthesis of the current RTL.
+Runs engine-18 and engine-23 went through the make targets, the others through the same stage scripts in a
+scratch folder. A global route that stopped for too few tracks names the nets that must cross a macro's side
+of the die and the tracks that the router counts there. Run engine-17 had a die of 204.3 um (32%) and
+engine-15 one of 175.4 um (44%). All other engine runs from engine-9 kept 168.9 by 121.8 um and the 48% starting
+utilization. Run engine-24 was a fallback, stopped once engine-23 had routed.
+
+Run dispatch-4 gives each SRAM of dispatch a clock buffer of its own and adds M5 straps over the queue
+register files. Sign-off judged its clocks, drop, slack, routing and DRC, and all five passed, as the record
+"Dispatch clock slew and supply drop" shows.

@@ -72,8 +72,8 @@ stage with the fix) passed 24 checks.
            fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
    SIGNOFF FAIL session_dispatch (not signed off): 24 passed; failed: mutants, ir, clocks, record
 
-The clock slew misses sit on registers behind the clock gates that synthesis
-infers. The drop is worst at the issue queue macro at the north edge. The
-record check needs a run with ``--record``, which was not made. Every timing
-figure that touches the SRAMs rests on their typical-only views and is an
-estimate.
+The clock slew misses sit on registers of three ungated leaves that also carry
+SRAM clock pins, as the record "Dispatch clock slew and supply drop" shows. The
+drop is worst at the issue queue macro at the north edge. The record check needs
+a run with ``--record``, which was not made. Every timing figure that touches
+the SRAMs rests on their typical-only views and is an estimate.

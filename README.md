@@ -7,7 +7,7 @@ engines and leave on a matching egress stream. It runs AES-128, AES-256, SM4, Ca
 triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three levels: `crypto_tile` (the top),
 `session_dispatch` (hardened once) and `cipher_engine` (hardened once, placed four times).
 
-![Routed cipher engine](runs/cipher_engine_layout.png)
+![Routed top level, run top-7](runs/crypto_tile_layout.png)
 
 **Status: not signed off.** The open items are listed in `signoff/pending` and at the end of this page.
 
@@ -15,22 +15,26 @@ triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three le
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock | 1.25 ns (800 MHz) | placed setup slack at SS: engine +21.6 ps, dispatch +52.6 ps, top +21.9 ps (layout estimate) | runs/layout_runs.rst | d547a06 |
-| Tile throughput, workload of 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | `signoff --only bench`, run `test=workload` | 257c711 |
-| Ingress latency, uncontended | at most 9 cycles | 7 cycles (far pair), 6 (near pair) | `make latency` | f97093f |
-| Egress latency, uncontended | at most 5 cycles | 3 cycles | `make latency` | f97093f |
-| Lone chained AES-128 block in an engine | at most 64 cycles | 55 cycles | `make latency` | f97093f |
-| Engine cells | about 23,000 | 23,362 (LRF_DEPTH 8) | `make synth-engine` | 257c711 |
-| Dispatch cells | about 21,000 | 30,090 without inferred clock gates | `make synth-dispatch` | d547a06 |
-| Top cells of its own | about 10,000 | 7,704 | `make synth-top` | d547a06 |
-| Tile cells with four engines | about 123,000 | 131,242 | sum of the three syntheses | d547a06 |
-| Line and branch coverage | at least 90% | 99.7% lines, 99.6% branches | `signoff --only coverage` | 257c711 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | `signoff --only mutants` | 257c711 |
+| Clock, dispatch | 1.25 ns at SS with OCV | setup and hold met in both modes at both corners (36 of 36 slack items) | sign-off dispatch-full-2 | 72331e9 |
+| Clock, engine | 1.25 ns | +61.2 ps placed at SS; not routed clean (40 router violations) | layout engine-7, engine-8 | 9c56a37 |
+| Clock, top | 1.25 ns | -83.7 ps after routing on scan input paths in func mode (flow's timer, engine views of an older RTL: estimate) | layout top-7 | 9c56a37 |
+| Tile throughput, workload of 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | `signoff --only bench`, run `test=workload` | d34ca67 |
+| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency` | f97093f |
+| Egress latency, uncontended | at most 5 cycles | 3 | `make latency` | f97093f |
+| Lone chained AES-128 block in an engine | at most 64 cycles | 55 | `make latency` | f97093f |
+| Cells: engine, dispatch, top's own | about 23,000, 21,000, 10,000 | 23,734, 20,050, 7,723 | `make synth-*` | 57129a8 |
+| Cells, tile with four engines | about 123,000 | 122,709 | sum of the syntheses | 57129a8 |
+| Outline | about 3:2, 406 x 270 um | 497.9 x 269.7 um (1.85:1) with the engine views in use, 465 x 270 um (1.72:1) with the current engine | layout top-7 | 9c56a37 |
+| Static IR drop, dispatch | at most 1% | 1.017% VDD, 1.031% VSS | sign-off dispatch-full-2 | 72331e9 |
+| Clock-pin slew at TT, dispatch | at most 60 ps | 93.3 ps on 45 of 7,227 pins | sign-off dispatch-full-2 | 72331e9 |
+| Coverage | at least 90% lines and branches | 99.7% lines, 99.6% branches | `signoff --only coverage` | 257c711 |
+| Mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI, `signoff --only mutants` | 257c711 |
+| Mutants, dispatch draw | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | `signoff --only bench,mutants` | d34ca67 |
 | SLVT share per level | at most 25% | 5% to 21% | `make check-<level>` | d547a06 |
-| Scan chains | at most about 500 flops | at most 490 flops | `make check-<level>` | d547a06 |
+| Scan chains | at most about 500 flops | at most 490 flops; every engine chain shifts | `make check-<level>`, scan shift simulation | 9cb6d32 |
 
-Every layout figure rests on the typical-only SRAM models and on the flow's own timer, so it is an estimate
-until sign-off judges the routed layout.
+Layout figures that touch the SRAMs rest on their typical-only views, and the top's figures rest on partition
+views that are older than the current engine RTL, so both are estimates.
 
 ## Using the repository
 
@@ -60,12 +64,17 @@ The build folder is `build/`. The tools that each step runs, and their versions,
 
 ## Open items
 
-- No level has been through a full sign-off run yet, so timing with extracted parasitics, routing, DRC, LVS,
-  power and IR drop are not judged.
-- The top's outline is wider than the planned 406 x 270 um, because the partitions synthesized larger than
-  their estimates.
-- The bus plan's route guides and placement regions are not yet held by the flow, and the after-route bus check,
-  the flat timing across levels and the IR feed of the top are not yet run.
-- Four mutants survive: three change only timing or no output that the specification defines, and one is an
-  inverted clock on a register-file entry whose reads always take the write-back bypass in the cycle it is
-  written.
+The design is not signed off, and the RTL is not frozen yet. The misses stand in `signoff/pending`.
+
+- The engine does not route clean at LRF_DEPTH 8: the router stops at 40 violations where the pattern macros'
+  routes turn at the microcode store, so it has no routed views of the current RTL and no full sign-off run.
+- The top was routed on engine views of an earlier RTL, and its first full sign-off run (top-full-1) read
+  partition views that no longer matched its routing. Its scan inputs miss setup in func mode.
+- Dispatch fails clock-pin slew behind its inferred clock gates, the 1% IR share by 0.03%, and its mutant draw
+  by one mutant.
+- The bus plan's placement regions, per-bus layers and the after-route bus check are not in the flow. Flat
+  timing across the levels and the top's IR feed through the bump points are not yet run.
+- The outline is wider than 3:2, because the partitions came out wider than their estimates.
+- Survivors with no port-visible effect, by reasoning and simulation but not by proof: top draw 7, 97, 101 and
+  104, dispatch draw 10, 15, 17, 26 and 30. A block program must issue for five cycles before its DONE, a rule
+  that the assembler does not check.
