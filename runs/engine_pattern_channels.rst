@@ -173,7 +173,7 @@ side of the die and the tracks that the router counts there. The runs are rows e
      - Global route
    * - rows flush with the edges, microcode store 24 um east of them with its pins east (engine-9) or west
        (engine-10)
-     - stopped: 1999 nets for 1573 tracks and 1833 for 1540, since the lanes now lay on both sides of the store
+     - stopped: 1999 nets for 1573 tracks and 1833 for 1540, as the lanes then lie on both sides of the store
    * - the same, store 40 um east, pins west (engine-11)
      - 5403 tracks over, -461.7 ps
    * - pattern block in the middle, microcode store on the west edge (engine-12, engine-13)
@@ -185,8 +185,8 @@ side of the die and the tracks that the router counts there. The runs are rows e
    * - store 32 um east (engine-16)
      - stopped: 852 nets for 705 tracks on the pattern block's east side
    * - all four pattern macros in one row on the south edge, die 204.3 um wide at 32% (engine-17)
-     - 3686 tracks over, but -2229.3 ps, since the network then spans 150 um
-   * - store 40 um east, the same on netlist of the make target (engine-18)
+     - 3686 tracks over, but -2229.3 ps, as the network then spreads along the row
+   * - store 40 um east on the new netlist, through the make targets (engine-18)
      - 5288 tracks over, -897.2 ps
    * - store on the north edge (engine-19)
      - 7288 tracks over
@@ -206,7 +206,8 @@ Result
 ~~~~~~
 
 Run engine-23 (the make targets, 8 threads) routed with no violation, and the ECO stage then routed its repairs
-with no violation either.
+with no violation either. A clean ``make engine-route`` in a scratch build folder with 4 threads wrote the same
+routed DEF.
 
 .. list-table::
    :header-rows: 1
