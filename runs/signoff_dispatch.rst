@@ -77,3 +77,20 @@ SRAM clock pins, as the record "Dispatch clock slew and supply drop" shows. The
 drop is worst at the issue queue macro at the north edge. The record check needs
 a run with ``--record``, which was not made. Every timing figure that touches
 the SRAMs rests on their typical-only views and is an estimate.
+
+dispatch-full-3
+---------------
+
+The third run (commit d978ae3, layout run dispatch-4 with an own clock buffer
+for each SRAM and a macro grid over the queue macros) passed 26 checks and was
+recorded with ``--record`` into ``runs/signoff.csv``. The only open check is
+the mutant draw, which stands in ``signoff/pending``.
+
+::
+
+   PASS  clocks       10 of 10 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  slack        36 of 36 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF OPEN session_dispatch (not signed off): 26 passed; open: mutants
+

@@ -52,6 +52,11 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "unread_input"
+names = ["req_ctrl[17]"]
+reason = "the engine takes the direction from the program entry, which carries the decrypt bit too"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
