@@ -190,6 +190,15 @@ judged any of these runs, and every figure rests on the typical-only SRAM models
      - 110
      - 0
      - 107872
+   * - top-8
+     - crypto_tile
+     - final views and GDS, on the final views of engine-23 and dispatch-4
+     - -358.2 at the final stage
+     - -12002
+     - 1.0
+     - 184
+     - 0
+     - 100494
    * - engine-9
      - cipher_engine
      - global route (stopped, too few tracks)

@@ -47,6 +47,11 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["egr_sb[8]", "egr_sb[9]", "egr_sb[10]", "egr_sb[11]", "egr_sb[13]", "egr_sb[14]", "egr_sb[15]"]
+reason = "every egress beat has type 0 and zero reserved bits, as the interface specifies"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

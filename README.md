@@ -7,7 +7,7 @@ engines and leave on a matching egress stream. It runs AES-128, AES-256, SM4, Ca
 triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three levels: `crypto_tile` (the top),
 `session_dispatch` (hardened once) and `cipher_engine` (hardened once, placed four times).
 
-![Routed top level, run top-7](runs/crypto_tile_layout.png)
+![Routed top level](runs/crypto_tile_layout.png)
 
 **Status: not signed off.** The open items are listed in `signoff/pending` and at the end of this page.
 
@@ -15,9 +15,9 @@ triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three le
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock, dispatch | 1.25 ns at SS with OCV | setup and hold met in both modes at both corners (36 of 36 slack items) | sign-off dispatch-full-2 | 72331e9 |
-| Clock, engine | 1.25 ns | +61.2 ps placed at SS; not routed clean (40 router violations) | layout engine-7, engine-8 | 9c56a37 |
-| Clock, top | 1.25 ns | -83.7 ps after routing on scan input paths in func mode (flow's timer, engine views of an older RTL: estimate) | layout top-7 | 9c56a37 |
+| Clock, dispatch | 1.25 ns at SS with OCV | setup and hold met in both modes at both corners (36 of 36 slack items) | sign-off dispatch-full-3 | d978ae3 |
+| Clock, engine | 1.25 ns at SS with OCV | routed clean; func setup misses by 37.6 ps on one scan input path, shift hold by 24.7 ps on scan_en; the mission paths meet | sign-off engine-full-1 | f08f3b0 |
+| Clock, top | 1.25 ns | -358.2 ps after routing as the flow's timer reads it, on the final partition views | layout top-8 | f08f3b0 |
 | Tile throughput, workload of 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | `signoff --only bench`, run `test=workload` | d34ca67 |
 | Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency` | f97093f |
 | Egress latency, uncontended | at most 5 cycles | 3 | `make latency` | f97093f |
@@ -25,8 +25,8 @@ triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three le
 | Cells: engine, dispatch, top's own | about 23,000, 21,000, 10,000 | 23,734, 20,050, 7,723 | `make synth-*` | 57129a8 |
 | Cells, tile with four engines | about 123,000 | 122,709 | sum of the syntheses | 57129a8 |
 | Outline | about 3:2, 406 x 270 um | 497.9 x 269.7 um (1.85:1) with the engine views in use, 465 x 270 um (1.72:1) with the current engine | layout top-7 | 9c56a37 |
-| Static IR drop, dispatch | at most 1% | 1.017% VDD, 1.031% VSS | sign-off dispatch-full-2 | 72331e9 |
-| Clock-pin slew at TT, dispatch | at most 60 ps | 93.3 ps on 45 of 7,227 pins | sign-off dispatch-full-2 | 72331e9 |
+| Static IR drop, dispatch | at most 1% | 0.412% VDD, 0.469% VSS | sign-off dispatch-full-3 | d978ae3 |
+| Clock-pin slew at TT, dispatch | at most 60 ps | 30.7 ps | sign-off dispatch-full-3 | d978ae3 |
 | Coverage | at least 90% lines and branches | 99.7% lines, 99.6% branches | `signoff --only coverage` | 257c711 |
 | Mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI, `signoff --only mutants` | 257c711 |
 | Mutants, dispatch draw | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | `signoff --only bench,mutants` | d34ca67 |
@@ -64,14 +64,17 @@ The build folder is `build/`. The tools that each step runs, and their versions,
 
 ## Open items
 
-The design is not signed off, and the RTL is not frozen yet. The misses stand in `signoff/pending`.
+The design is not signed off, and the RTL is not frozen yet. The misses stand in `signoff/pending`, and the
+sign-off runs are recorded in `runs/`.
 
-- The engine does not route clean at LRF_DEPTH 8: the router stops at 40 violations where the pattern macros'
-  routes turn at the microcode store, so it has no routed views of the current RTL and no full sign-off run.
-- The top was routed on engine views of an earlier RTL, and its first full sign-off run (top-full-1) read
-  partition views that no longer matched its routing. Its scan inputs miss setup in func mode.
-- Dispatch fails clock-pin slew behind its inferred clock gates, the 1% IR share by 0.03%, and its mutant draw
-  by one mutant.
+- `session_dispatch`: SIGNOFF OPEN in run dispatch-full-3, with 26 checks passed and only its mutant draw open
+  (25 of 30 caught against 26).
+- `cipher_engine`: routed with no violation, but its first full run (engine-full-1) misses setup on one scan
+  input path, shift-mode hold on the scan enable, output setup on one scan output and slew on 36 pins, all on
+  scan and repair-buffer nets that an ECO round has not yet treated.
+- `crypto_tile`: routed with no violation on the final partition views, but 358 ps short of setup as the flow
+  reads it. The top's clock tree puts the partitions' clock pins about 480 ps ahead of its own registers, which
+  the flow bridged with about 11,000 hold buffers.
 - The bus plan's placement regions, per-bus layers and the after-route bus check are not in the flow. Flat
   timing across the levels and the top's IR feed through the bump points are not yet run.
 - The outline is wider than 3:2, because the partitions came out wider than their estimates.
