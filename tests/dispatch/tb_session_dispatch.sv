@@ -626,7 +626,7 @@ module tb_session_dispatch;
     end
   endtask
 
-  // Wait helpers
+  // Wait tasks
   task automatic run_cycles(input int n);
     repeat (n) @(posedge clk);
   endtask
