@@ -19,9 +19,9 @@ triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three le
 | Clock, engine | 1.25 ns at SS with OCV | routed clean; func setup misses by 37.6 ps on one scan input path, shift hold by 24.7 ps on scan_en; the mission paths meet | sign-off engine-full-1 | f08f3b0 |
 | Clock, top | 1.25 ns | -358.2 ps after routing as the flow's timer reads it, on the final partition views | layout top-8 | f08f3b0 |
 | Tile throughput, workload of 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | `signoff --only bench`, run `test=workload` | d34ca67 |
-| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency` | f97093f |
-| Egress latency, uncontended | at most 5 cycles | 3 | `make latency` | f97093f |
-| Lone chained AES-128 block in an engine | at most 64 cycles | 55 | `make latency` | f97093f |
+| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency` | e1c3886 |
+| Egress latency, uncontended | at most 5 cycles | 3 | `make latency` | e1c3886 |
+| Lone chained AES-128 block in an engine | at most 64 cycles | 55 | `make latency` | e1c3886 |
 | Cells: engine, dispatch, top's own | about 23,000, 21,000, 10,000 | 23,734, 20,050, 7,723 | `make synth-*` | 57129a8 |
 | Cells, tile with four engines | about 123,000 | 122,709 | sum of the syntheses | 57129a8 |
 | Outline | about 3:2, 406 x 270 um | 497.9 x 269.7 um (1.85:1) with the engine views in use, 465 x 270 um (1.72:1) with the current engine | layout top-7 | 9c56a37 |
