@@ -62,3 +62,36 @@ views that no longer matched its routing and is superseded by this one.
 
 Every figure that touches the SRAMs rests on their typical-only views and is
 an estimate.
+
+top-ir-1
+--------
+
+With the bump feed points of ``scripts/bump_sources.py`` in the top's
+configuration (45 pads a rail, 16 um square, 50 um apart, 4 points on the M9
+strap under each pad), the top's static drop fell from the top-full-2 reading
+over its M8 pins but still misses its 2% share.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed
+     - VDD
+     - VSS
+     - Worst place
+   * - M8 pins (top-full-2)
+     - 23.9%
+     - 34.4%
+     - u_dispatch
+   * - bump points (top-ir-1)
+     - 5.70%
+     - 7.15%
+     - u_engine_1, u_engine_0
+
+::
+
+   FAIL  ir           0 of 2 items passed
+           fail drop/VDD: 5.6979 % (at most 2), 39.9 mV at u_engine_1 (383.13, 71.745)
+           fail drop/VSS: 7.1534 % (at most 2), 50.1 mV at u_engine_0 (84.33, 71.739)
+
+The worst places are the engines' centres, which the top reaches only through
+the vias from its M8 and M9 straps down to the engines' M5 supply pins.
