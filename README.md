@@ -26,6 +26,7 @@ triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three le
 | Cells, tile with four engines | about 123,000 | 122,709 | sum of the syntheses | 57129a8 |
 | Outline | about 3:2, 406 x 270 um | 497.9 x 269.7 um (1.85:1) with the engine views in use, 465 x 270 um (1.72:1) with the current engine | layout top-7 | 9c56a37 |
 | Static IR drop, dispatch | at most 1% | 0.412% VDD, 0.469% VSS | sign-off dispatch-full-3 | d978ae3 |
+| Static IR drop, top | at most 2% | 5.70% VDD, 7.15% VSS with the bump feed | sign-off top-ir-1 | dbd6db9 |
 | Clock-pin slew at TT, dispatch | at most 60 ps | 30.7 ps | sign-off dispatch-full-3 | d978ae3 |
 | Coverage | at least 90% lines and branches | 99.7% lines, 99.6% branches | `signoff --only coverage` | 257c711 |
 | Mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI, `signoff --only mutants` | 257c711 |
@@ -75,8 +76,10 @@ sign-off runs are recorded in `runs/`.
 - `crypto_tile`: routed with no violation on the final partition views, but 358 ps short of setup as the flow
   reads it. The top's clock tree puts the partitions' clock pins about 480 ps ahead of its own registers, which
   the flow bridged with about 11,000 hold buffers.
-- The bus plan's placement regions, per-bus layers and the after-route bus check are not in the flow. Flat
-  timing across the levels and the top's IR feed through the bump points are not yet run.
+- The top's static drop is 5.70% on VDD and 7.15% on VSS with the bump feed (run top-ir-1), against its 2%
+  share, worst at the engines' centres.
+- The bus plan's placement regions, per-bus layers and the after-route bus check are not in the flow, and flat
+  timing across the levels is not yet run.
 - The outline is wider than 3:2, because the partitions came out wider than their estimates.
 - Survivors with no port-visible effect, by reasoning and simulation but not by proof: top draw 7, 97, 101 and
   104, dispatch draw 10, 15, 17, 26 and 30. A block program must issue for five cycles before its DONE, a rule
