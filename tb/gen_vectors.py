@@ -38,12 +38,26 @@ MASK_64 = (1 << 64) - 1
 MASK_128 = (1 << 128) - 1
 
 
-# Microcode with some block programs moved to other register entries
-def moved_ucode():
+# Load the microcode builder
+def ucode_build():
     specification = importlib.util.spec_from_file_location("ucode_build", ROOT / "ucode" / "build.py")
     build = importlib.util.module_from_spec(specification)
     specification.loader.exec_module(build)
-    shipped = build.build_program().image()
+    return build
+
+
+# Assemble microcode source texts into an image
+def assembled(build, texts):
+    return asm.assemble_text("\n".join(texts), build.pattern_symbols(), build.isa.THREAD_ENTRIES).image()
+
+
+# Give the words of an image that differ from a base image
+def changed_words(image, base):
+    return [(address, word) for address, word in enumerate(image) if word != base[address]]
+
+
+# Microcode sources with some block programs moved to other register entries
+def moved_texts(build):
 
     # Rename the registers of each moved program, up to the next entry
     texts = []
@@ -61,10 +75,28 @@ def moved_ucode():
                 line = re.sub(r"\b(f\d|f\([0-9,]+\)|v\d)\.0\b", lambda match: f"{match.group(1)}.{entry}", line)
             lines.append(line)
         texts.append("\n".join(lines))
-    moved = asm.assemble_text("\n".join(texts), build.pattern_symbols(), build.isa.THREAD_ENTRIES).image()
+    return texts
 
-    # Keep only the words that differ
-    return [(address, word) for address, word in enumerate(moved) if word != shipped[address]]
+
+# Microcode words that move some block programs to other register entries
+def moved_ucode():
+    build = ucode_build()
+    return changed_words(assembled(build, moved_texts(build)), build.build_program().image())
+
+
+# Microcode words that multiply the last AES round by one, over the moved programs
+# GFMUL by 1 keeps each byte, so the programs still compute AES while every
+# lane's multiplier takes S-box outputs with factor bits 1 to 7 clear. The
+# shipped programs multiply only the Rcon byte in lane 0.
+def unit_multiply_ucode():
+    build = ucode_build()
+    texts = moved_texts(build)
+    last_round = re.compile(r"^(\s*sbox_aes(?:inv)? \S+, 0) (\^ rk\d+\.(?:hi|lo) -> out\d)(.*)$", re.MULTILINE)
+    multiplied = [last_round.sub(r"\1 / gfmul \2 ; imm 0x01010101\3", text) for text in texts]
+    words = changed_words(assembled(build, multiplied), assembled(build, texts))
+    if len(words) != 8:
+        raise RuntimeError(f"unit multiply: {len(words)} words changed, expected the 8 last-round words of AES")
+    return words
 
 
 class Run:
@@ -293,6 +325,13 @@ def config_run():
         run.context(session, cipher, mode, decrypt)
     for index in range(8 * len(moved)):
         run.block(moved[index % len(moved)] if index % 4 else moved[(index // 4) % len(moved)])
+    run.drain()
+
+    # Multiply the last AES round by one in every lane
+    run.ucode(unit_multiply_ucode())
+    multiplied = [session for index, session in enumerate(moved) if index % 3 != 2]
+    for index in range(4 * len(multiplied)):
+        run.block(multiplied[index % len(multiplied)])
     run.drain()
     return run
 
