@@ -44,7 +44,8 @@ clock_gate_setting = $(if $($1_CLOCK_GATE),CLOCK_GATE=$($1_CLOCK_GATE))
 macro_libs = $(foreach macro,$($1_MACROS),$(LIB_DIR)/$(macro).lib) \
   $(if $(filter-out 0,$(PARTITION_VIEWS)),$(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).slow.lib))
 view_files = $(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).lef \
-  $(BUILD)/$(box)/views/$(box).slow.lib $(BUILD)/$(box)/views/$(box).typical.lib $(BUILD)/$(box)/views/$(box).fast.lib)
+  $(BUILD)/$(box)/views/$(box).slow.lib $(BUILD)/$(box)/views/$(box).typical.lib $(BUILD)/$(box)/views/$(box).fast.lib \
+  $(BUILD)/$(box)/views/$(box).slow.latency)
 
 # Synthesis of one level
 define synth_rule
@@ -76,6 +77,9 @@ previous_eco := route
 previous_final := eco
 stage_input = $(if $(filter floorplan,$1),$(BUILD)/$2/synth.v,$(BUILD)/$2/$(previous_$1).odb)
 
+# Bus plan regions and keep-outs of the top, set before its first placement
+crypto_tile_stitch_FILES := flow/bus_plan.tcl
+
 # Abstract of dispatch with detailed edges, whose north and south pins lie under its M6 straps
 session_dispatch_final_FILES := tools/abstract.tcl
 session_dispatch_final_ENV := ABSTRACT_SCRIPT=tools/abstract.tcl
@@ -86,7 +90,8 @@ define layout_rule
 $1-$2: $(if $(filter floorplan,$2),synth-$1,$1-$(previous_$2))
 	$(STAGE) --name $($1)/$2 --stamp $(BUILD)/$($1)/$2.stamp --log $(BUILD)/$($1)/$2.log \
 	  $(foreach file,$(call stage_input,$2,$($1)) flow/$2.tcl flow/common.tcl flow/levels/$($1).tcl \
-	    constraints/$($1).func.sdc $(TOOL_FILES) $(call view_files,$($1)) $($($1)_$2_FILES),--input $(file)) \
+	    constraints/$($1).func.sdc constraints/$($1).shift.sdc $(TOOL_FILES) $(call view_files,$($1)) \
+	    $($($1)_$2_FILES),--input $(file)) \
 	  --output $(BUILD)/$($1)/$2.odb -- \
 	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $($($1)_$2_ENV) $(LAYOUT) flow/$2.tcl
 endef
@@ -99,8 +104,8 @@ $1-views-$2: $1-final
 	$(STAGE) --name $($1)/views-$2 --stamp $(BUILD)/$($1)/views-$2.stamp --log $(BUILD)/$($1)/views-$2.log \
 	  $(foreach file,$(BUILD)/$($1)/final.odb flow/views.tcl flow/common.tcl constraints/$($1).func.sdc \
 	    $(TOOL_FILES),--input $(file)) \
-	  --output $(BUILD)/$($1)/views/$($1).$2.lib -- \
-	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) CORNER=$2 $(LAYOUT) flow/views.tcl
+	  --output $(BUILD)/$($1)/views/$($1).$2.lib --output $(BUILD)/$($1)/views/$($1).$2.latency -- \
+	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) CORNER=$2 LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/views.tcl
 endef
 $(foreach level,$(LEVELS),$(foreach corner,slow typical fast,$(eval $(call views_rule,$(level),$(corner)))))
 
@@ -132,6 +137,11 @@ check-$1: $1-place
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
+# Bus plan of the routed top: stations, layers and lengths
+.PHONY: check-buses
+check-buses: top-final
+	$(PYTHON) scripts/check_buses.py $(BUILD)/$(top)
+
 # Equivalence of the placed netlist with the RTL
 define equiv_rule
 .PHONY: equiv-$1
@@ -158,6 +168,34 @@ endif
 # Hand-off views of every level
 .PHONY: handoff
 handoff: engine-views dispatch-views top-views
+
+# Flat timing of the top across its partitions, against the top on their views, one corner a session
+# The sessions read the routed views as they stand, so the prerequisites are files and no layout is rebuilt.
+FLAT_DIR := $(BUILD)/crypto_tile/flat
+FLAT_MODES := func shift
+FLAT_CORNERS := slow fast
+flat_files = $(BUILD)/crypto_tile/final.def $(BUILD)/crypto_tile/views/crypto_tile.v \
+  $(BUILD)/crypto_tile/views/crypto_tile.spef $(foreach box,$(crypto_tile_BOXES),$(BUILD)/$(box)/views/$(box).v \
+    $(BUILD)/$(box)/views/$(box).spef $(BUILD)/$(box)/views/$(box).lef $(BUILD)/$(box)/views/$(box).$2.lib) \
+  $(foreach level,$(LEVELS),constraints/$($(level)).$1.sdc) flow/flat_timing.tcl flow/common.tcl \
+  flow/levels/crypto_tile.tcl
+define flat_rule
+.PHONY: flat-timing-$1-$2
+flat-timing-$1-$2: $(call flat_files,$1,$2)
+	$(STAGE) --name crypto_tile/flat-$1-$2.views --stamp $(FLAT_DIR)/$1-$2.views.stamp \
+	  --log $(FLAT_DIR)/$1-$2.views.log $(foreach file,$(call flat_files,$1,$2) $(TOOL_FILES),--input $(file)) \
+	  --output $(FLAT_DIR)/$1-$2.views.txt -- \
+	  env LEVEL=crypto_tile BUILD_DIR=$(BUILD)/crypto_tile MODE=$1 CORNER=$2 ANALYSIS=views $(LAYOUT) flow/flat_timing.tcl
+	$(STAGE) --name crypto_tile/flat-$1-$2 --stamp $(FLAT_DIR)/$1-$2.stamp --log $(FLAT_DIR)/$1-$2.log \
+	  $(foreach file,$(call flat_files,$1,$2) $(TOOL_FILES) $(FLAT_DIR)/$1-$2.views.txt,--input $(file)) \
+	  --output $(FLAT_DIR)/$1-$2.txt -- \
+	  env LEVEL=crypto_tile BUILD_DIR=$(BUILD)/crypto_tile MODE=$1 CORNER=$2 ANALYSIS=flat $(LAYOUT) flow/flat_timing.tcl
+endef
+$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
+
+.PHONY: flat-timing
+flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
 
 # Sign-off of every level, partitions first
 .PHONY: signoff

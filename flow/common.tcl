@@ -104,6 +104,21 @@ proc read_constraints {} {
   run_hook constraints
 }
 
+# Hold repair of the scan shift paths
+# The functional constraints hold scan_en low, so the scan enable tree and the shift paths get no hold repair
+# under them. The shift constraints are read for one hold repair, and the functional ones again after it.
+proc repair_shift_hold {margin} {
+  global flow_dir level
+  unset_case_analysis [get_ports scan_en]
+  read_sdc [file dirname $flow_dir]/constraints/$level.shift.sdc
+  run_hook constraints
+  set_propagated_clock [all_clocks]
+  puts "shift: hold repair under constraints/$level.shift.sdc"
+  repair_timing -hold -hold_margin $margin
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
+
 # Cells the flow may not add
 proc set_barred_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* SDF* ICG* DFFL* DFFASRHQN*}

@@ -23,11 +23,34 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins held back"
 
+# Take the partitions' clock pins off the net
+# Each partition's registers sit behind its own tree. The top's tree is built over the top's registers alone,
+# and each partition gets a branch of its own from the clock port, timed from its view's mean latency.
+set partition_pins {}
+if {$level eq "crypto_tile"} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq $clock_net} {
+        lappend partition_pins $iterm
+        $iterm disconnect
+      }
+    }
+  }
+}
+puts "cts: [llength $partition_pins] partition clock pins held back"
+
 # Tree
 # Time the clock wires on M5, whose resistance is well below the platform's clock estimate.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-  -sink_clustering_enable -max_skew 20 -repair_clock_nets
+set clock_vt [expr {[info exists level_clock_vt] ? $level_clock_vt : "R"}]
+set cluster_options {}
+if {[info exists level_clock_cluster_diameter]} {
+  set cluster_options [list -sink_clustering_max_diameter $level_clock_cluster_diameter]
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$clock_vt \
+  -buf_list [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt] \
+  -sink_clustering_enable -max_skew 20 -repair_clock_nets {*}$cluster_options
 
 # Leaf nets of the ungated register tree with their drivers' centres
 # A leaf behind a clock gate would gate the SRAM with an unrelated enable, so only leaves that reach the clock
@@ -122,6 +145,117 @@ foreach iterm $sram_pins {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($units)}]]
 }
 
+# Partition branches
+# A branch is a line of buffers from the clock port to the partition's pin, at most a reach apart, and padding
+# buffers beside the pin bring each partition's mean register arrival to the latest one. The top's register tree
+# then waits behind delay buffers at its root until its mean arrival matches.
+proc pin_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "cts: no arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+proc add_clock_buffer {name input x y} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::level_partition_clock_buffer] $name]
+  set output [odb::dbNet_create $::block ${name}_clk]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation [expr {int($x * $::units)}] [expr {int($y * $::units)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+proc refresh_clock_timing {} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+if {[llength $partition_pins]} {
+  set port_box [[$block findBTerm clk] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $units}]
+  set root [$block findInst clkbuf_0_clk]
+  if {$root eq "NULL" || [[$root findITerm A] getNet] ne $clock_net} {
+    error "cts: the tree's root buffer is not on the clock port"
+  }
+
+  # Lay each branch along a straight line
+  set branches {}
+  foreach iterm $partition_pins {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [expr {$pin_x / double($units)}]
+    set pin_y [expr {$pin_y / double($units)}]
+    set length [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]
+    set steps [expr {max(1, int(ceil($length / $level_partition_clock_reach)))}]
+    set net $clock_net
+    for {set step 1} {$step <= $steps} {incr step} {
+      set x [expr {$port_x + ($pin_x - $port_x) * $step / double($steps)}]
+      set y [expr {$port_y + ($pin_y - $port_y) * $step / double($steps)}]
+      set net [add_clock_buffer clkbuf_[$inst getName]_$step $net $x $y]
+    }
+    $iterm connect $net
+    lappend branches [list $iterm $net $pin_x $pin_y $steps]
+    puts [format "cts: %s/clk on a branch of %d buffers over %.0f um" [$inst getName] $steps $length]
+  }
+  refresh_clock_timing
+
+  # Find each partition's mean register arrival
+  set means {}
+  set inners {}
+  foreach branch $branches {
+    lassign $branch iterm net
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set file [file dirname $build_dir]/$master/views/$master.slow.latency
+    set stream [open $file]
+    set inner [string trim [read $stream]]
+    close $stream
+    set arrival [pin_arrival [$inst getName]/clk]
+    lappend inners $inner
+    lappend means [expr {$arrival + $inner}]
+    puts [format "cts: %s/clk at %.1f ps, its registers at %.1f ps" [$inst getName] $arrival [expr {$arrival + $inner}]]
+  }
+  set latest [tcl::mathfunc::max {*}$means]
+
+  # Pad the earlier branches
+  # Each padding buffer is timed before the next goes in, so the branches end within half a stage of each other.
+  set latest [tcl::mathfunc::max {*}$means]
+  foreach branch $branches inner $inners {
+    lassign $branch iterm net pin_x pin_y
+    set inst [$iterm getInst]
+    set pads 0
+    while {[pin_arrival [$inst getName]/clk] + $inner < $latest - $level_partition_clock_stage / 2.0} {
+      incr pads
+      $iterm disconnect
+      set net [add_clock_buffer clkbuf_[$inst getName]_pad$pads $net $pin_x $pin_y]
+      $iterm connect $net
+      refresh_clock_timing
+    }
+    puts [format "cts: %s/clk padded by %d buffers, its registers at %.1f ps" [$inst getName] $pads \
+      [expr {[pin_arrival [$inst getName]/clk] + $inner}]]
+  }
+
+  # Delay the top's register tree
+  lassign [$root getLocation] root_x root_y
+  set net $clock_net
+  set delays 0
+  while {[mean_clock_arrival clk slow] < $latest - $level_partition_clock_stage / 2.0} {
+    incr delays
+    set net [add_clock_buffer clkbuf_root_delay$delays $net [expr {$root_x / double($units)}] \
+      [expr {$root_y / double($units)}]]
+    [$root findITerm A] connect $net
+    refresh_clock_timing
+  }
+  puts [format "cts: top registers at %.1f ps behind %d delay buffers, partitions' registers at %.1f ps at most" \
+    [mean_clock_arrival clk slow] $delays $latest]
+}
+
 # Constraints again, with the tree built
 # The port budgets now count from the registers' mean clock arrival, which needs the propagated tree.
 set_propagated_clock [all_clocks]
@@ -135,6 +269,7 @@ report_clock_skew
 set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

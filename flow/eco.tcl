@@ -26,8 +26,10 @@ foreach edit [lsort [glob -nocomplain [file dirname $flow_dir]/eco/$level/*.tcl]
   source $edit
 }
 set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/eco.guide
 detailed_route -output_drc $build_dir/eco.drc -bottom_routing_layer $level_min_layer \

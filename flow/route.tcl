@@ -28,6 +28,7 @@ global_route -start_incremental
 set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
+repair_shift_hold $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/route.guide
 estimate_parasitics -global_routing

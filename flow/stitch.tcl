@@ -6,6 +6,11 @@ load_stage power
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
+# Bus plan regions of the top
+if {$level eq "crypto_tile"} {
+  source [file join $flow_dir bus_plan.tcl]
+}
+
 # First placement
 # Place once for the flop locations alone; the placement of record follows once the chains are wired.
 global_placement -skip_io -density $level_place_density
@@ -82,8 +87,11 @@ proc remove_dead_drivers {} {
   }
 }
 
-# Split into stripes of equal count from west to east
-set flops [lsort -real -index 0 $flops]
+# Split into stripes of equal count
+# Column stripes run west to east. Row stripes run south to north, for a level whose scan ports sit together on
+# one edge, so that each chain can start and end at that edge.
+set stripe_axis [expr {[info exists level_scan_stripes] && $level_scan_stripes eq "rows" ? 1 : 0}]
+set flops [lsort -real -index $stripe_axis $flops]
 set stripes {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
@@ -91,11 +99,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend stripes [lrange $flops $first $last]
 }
 
-# Order each stripe as a serpentine of 5 um bands, starting at the end nearest its scan input
-set band 5.0
-set longest 0
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set members [lindex $stripes $chain]
+# Order a column stripe as a serpentine of 5 um bands
+proc serpentine {members} {
+  set band 5.0
   set bands {}
   foreach flop $members {
     dict lappend bands [expr {int([lindex $flop 1] / $band)}] $flop
@@ -108,12 +114,37 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend ordered {*}$row
     set forward [expr {!$forward}]
   }
+  return $ordered
+}
+
+# Order a row stripe out along its lower half and back along its upper half
+proc loop_order {members in_x} {
+  set members [lsort -real -index 1 $members]
+  set half [expr {[llength $members] / 2}]
+  set outward [lsort -real -index 0 [lrange $members 0 [expr {$half - 1}]]]
+  set inward [lsort -real -index 0 [lrange $members $half end]]
+  set centre [expr {([lindex $outward 0 0] + [lindex $outward end 0]) / 2.0}]
+  if {$in_x > $centre} {
+    return [concat [lreverse $outward] $inward]
+  }
+  return [concat $outward [lreverse $inward]]
+}
+
+# Order each stripe, starting at the end nearest its scan input
+set longest 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $stripes $chain]
   set port [lindex $own $chain]
   lassign [port_center "scan_in\[$port\]"] in_x in_y
-  lassign [lindex $ordered 0] head_x head_y
-  lassign [lindex $ordered end] tail_x tail_y
-  if {hypot($tail_x - $in_x, $tail_y - $in_y) < hypot($head_x - $in_x, $head_y - $in_y)} {
-    set ordered [lreverse $ordered]
+  if {$stripe_axis} {
+    set ordered [loop_order $members $in_x]
+  } else {
+    set ordered [serpentine $members]
+    lassign [lindex $ordered 0] head_x head_y
+    lassign [lindex $ordered end] tail_x tail_y
+    if {hypot($tail_x - $in_x, $tail_y - $in_y) < hypot($head_x - $in_x, $head_y - $in_y)} {
+      set ordered [lreverse $ordered]
+    }
   }
 
   # Wire the chain

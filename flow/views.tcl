@@ -25,8 +25,14 @@ close $source
 close $target
 set ::clock_tree_built 1
 read_sdc $views_sdc
+run_hook views
 set_propagated_clock [all_clocks]
 read_spef $build_dir/views/$level.spef
+
+# Mean register latency, for the top's clock branches
+set latency [open $build_dir/views/$level.$corner.latency w]
+puts $latency [format "%.3f" [mean_clock_arrival clk]]
+close $latency
 
 # View
 write_timing_model -library_name ${level}_$corner -cell_name $level $build_dir/views/$level.$corner.lib

@@ -20,11 +20,16 @@ set level_microcode_pins west
 set level_mouth_depth 10.0
 
 # Scan
+# The scan ports sit together on the east edge, so each chain runs out and back along a row stripe.
 set level_scan_chains 16
+set level_scan_stripes rows
 
 # Placement
 set level_place_density 0.55
 
 # Clock tree
+# Clusters of more than 20 um let a leaf reach registers through long thin wires, and one such leaf broke the
+# clock slew limit.
+set level_clock_cluster_diameter 20
 set level_sram_clock_ahead {fakeram7_64x256 2 fakeram_256x128 1 fakeram_256x64 1}
 set level_hold_margin 0

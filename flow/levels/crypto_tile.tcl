@@ -15,6 +15,14 @@ set level_max_layer M7
 set level_pin_layers_horizontal {M4}
 set level_pin_layers_vertical {M5}
 
+# Clock tree
+# The tree spans the whole tile and the partitions' branches run up to 260 um, so the clock buffers are SLVT to
+# keep the insertion delay, and the derates on it, small. A branch buffer drives at most 60 um of clock wire.
+set level_clock_vt SL
+set level_partition_clock_buffer BUFx12f_ASAP7_75t_SL
+set level_partition_clock_reach 60.0
+set level_partition_clock_stage 25.0
+
 # Scan
 set level_scan_chains 10
 
