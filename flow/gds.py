@@ -1,5 +1,6 @@
 # Layout stream from the final DEF
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -49,6 +50,39 @@ for gds in partition_gds:
     if target.is_empty():
         target.copy_tree(source.top_cell())
         print(f"gds: {name} filled from {gds}", flush=True)
+# Place partitions by their outlines
+# The reader orients a partition about its cell while that is still empty, so a flipped one lands a whole width
+# off. Each partition is placed again so that its outline's lower left corner sits at the DEF location.
+with open(def_file) as stream:
+    text = stream.read()
+def_units = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+placements = re.findall(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", text, re.MULTILINE)
+outlines = {}
+for gds in partition_gds:
+    name = os.path.splitext(os.path.basename(gds))[0]
+    with open(os.path.join(os.path.dirname(gds), f"{name}.lef")) as stream:
+        width, height = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", stream.read()).groups()
+    outlines[name] = db.DBox(0, 0, float(width), float(height))
+expected = {}
+for instance, master, x, y, orientation in placements:
+    if master not in outlines:
+        continue
+    rotation = {"N": db.DTrans.R0, "S": db.DTrans.R180, "W": db.DTrans.R90, "E": db.DTrans.R270,
+                "FN": db.DTrans.M90, "FS": db.DTrans.M0, "FW": db.DTrans.M45, "FE": db.DTrans.M135}[orientation]
+    turned = outlines[master].transformed(db.DTrans(rotation))
+    corner = db.DVector(int(x) / def_units - turned.left, int(y) / def_units - turned.bottom)
+    expected.setdefault(master, []).append(db.DTrans(rotation, corner))
+for master, wanted in expected.items():
+    placed = [item for item in top.each_inst() if item.cell.name == master]
+    if len(placed) != len(wanted):
+        sys.exit(f"gds: {len(placed)} instances of {master} in the layout, {len(wanted)} in {def_file}")
+    cell_index = placed[0].cell_index
+    for item in placed:
+        item.delete()
+    for trans in wanted:
+        top.insert(db.DCellInstArray(cell_index, trans))
+    print(f"gds: {len(wanted)} instances of {master} placed by their outlines", flush=True)
+
 empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.cell_index() != top.cell_index()]
 # The SRAM models have no layout at any level, inside partitions too
 sram_models = ("fakeram", "fakeregfile")
