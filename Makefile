@@ -7,7 +7,7 @@ PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR NUM_THREADS
 
-include tools/tools.mk
+include tools/tools.mk tools/checks.mk
 
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 STAGE := $(PYTHON) scripts/stage.py
@@ -137,6 +137,20 @@ check-$1: $1-place
 endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
+# Scan shift through every chain of a level's final layout, the partitions' chains included at the top
+define scan_shift_rule
+.PHONY: scan-shift-$1
+scan-shift-$1: $1-final $(foreach box,$($($1)_BOXES),$(if $(filter $(box),$(engine)),engine,dispatch)-final)
+	$(SCAN_SHIFT_SIM) --out $(BUILD)/scan_shift/$($1) $(BUILD)/$($1)/final.odb \
+	  $(foreach box,$($($1)_BOXES),$(BUILD)/$(box)/final.odb)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))
+
+# Four-state check after reset on the RTL of the tile
+.PHONY: reset-xcheck
+reset-xcheck:
+	$(RESET_XCHECK) rtl crypto_tile
+
 # Bus plan of the routed top: stations, layers and lengths
 .PHONY: check-buses
 check-buses: top-final
@@ -199,10 +213,17 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-
 
 # Sign-off of every level, partitions first
 .PHONY: signoff
+# Every check is run, and the target fails at the end if any one failed.
 signoff: handoff
-	signoff run signoff/cipher_engine.toml --out $(BUILD)/signoff/cipher_engine
-	signoff run signoff/session_dispatch.toml --out $(BUILD)/signoff/session_dispatch
-	signoff run signoff/crypto_tile.toml --out $(BUILD)/signoff/crypto_tile
+	@status=0; \
+	for level in cipher_engine session_dispatch crypto_tile; do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	done; \
+	for target in check-engine check-dispatch check-top scan-shift-engine scan-shift-dispatch scan-shift-top \
+	    reset-xcheck check-buses flat-timing; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # Latency monitor run
 .PHONY: latency
