@@ -78,7 +78,8 @@ previous_final := eco
 stage_input = $(if $(filter floorplan,$1),$(BUILD)/$2/synth.v,$(BUILD)/$2/$(previous_$1).odb)
 
 # Bus plan regions and keep-outs of the top, set before its first placement
-crypto_tile_stitch_FILES := flow/bus_plan.tcl
+crypto_tile_stitch_FILES := flow/bus_plan.tcl $(BUS_ROUTING)
+crypto_tile_stitch_ENV := BUS_ROUTING=$(BUS_ROUTING)
 
 # Abstract of dispatch with detailed edges, whose north and south pins lie under its M6 straps
 session_dispatch_final_FILES := tools/abstract.tcl

@@ -196,3 +196,11 @@ if {[$block findRegion bus_far_station_2] eq "NULL"} {
   puts "bus plan: M6 obstructed over the south strip ($strip)"
 }
 
+
+# Hold each bus to its plan's layers
+# OpenROAD has no per-net layer range, so the router's own net limits are set by a file of the tool layer,
+# which the Makefile names for this stage.
+if {![info exists ::env(BUS_ROUTING)]} {
+  error "bus plan: BUS_ROUTING names no file of bus layers"
+}
+source $::env(BUS_ROUTING)
