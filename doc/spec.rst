@@ -474,7 +474,11 @@ Floorplan
 
 The top is a rectangle of 406 um by 270 um (3:2) with the long side south.
 Every stream pin sits on the south edge in the order of the interface
-document, and the scan pins sit on the north edge.
+document. Each partition's scan pins sit on the die edge nearest that
+partition's own scan pins and beside them, so the chains of ``u_engine_0``,
+``u_engine_1`` and ``u_dispatch`` join the south row and those of
+``u_engine_2`` and ``u_engine_3`` sit on the north edge. ``scan_en`` and the
+top's own chains are in the middle of the north edge.
 
 .. code-block:: text
 
@@ -523,6 +527,67 @@ half of the engine's east edge, so ``u_engine_0`` faces dispatch and
 from the east. In the engine, the four pattern macros face the Benes network
 in pairs with shared pin channels, the microcode store sits near the
 sequencer and the round-key store near the lanes.
+
+Outlines at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's outline follows from its synthesized standard-cell area
+and its starting utilization, with the macros, their halos and the pin
+channels added at their own size. The height is fixed by the top's
+arrangement (two engines and a channel beside dispatch), so the width is the
+needed area over the core height. The core keeps a margin of 1.08 um (four
+rows) on every side. Rows are 0.27 um high and sites 0.054 um wide, so the
+core height is rounded down to whole rows and the width up to whole sites.
+The areas below are those of the floorplan stage on the frozen RTL, which
+``make engine-floorplan`` and ``make dispatch-floorplan`` print and record in
+``floorplan.json`` in the level's build folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ``cipher_engine``
+     - ``session_dispatch``
+   * - synthesized cell area (um2)
+     - 4,060.5
+     - 4,150.0
+   * - starting utilization
+     - 48%
+     - 54%
+   * - cell area over utilization (um2)
+     - 8,459.3
+     - 7,685.1
+   * - macros (um2)
+     - 8,331.1
+     - 5,032.7
+   * - halos of 2 um (um2)
+     - 2,014.6
+     - 1,797.0
+   * - pin channels (um2)
+     - 1,123.2
+     - 784.0
+   * - core area needed (um2)
+     - 19,928.2
+     - 15,298.8
+   * - core height, from the planned height less the margins (um)
+     - 119.61 (plan 122)
+     - 147.69 (plan 150)
+   * - core width (um)
+     - 166.75
+     - 103.68
+   * - outline (um)
+     - 168.912 x 121.770
+     - 105.840 x 149.850
+
+The top's outline is set by its partitions. Its width is two engines, two
+12 um channels and dispatch, 2 x 168.912 + 2 x 12 + 105.84 = 467.664 um,
+rounded down to whole sites as 467.640 um. Its height is the 12 um south
+strip, two engines, the 12 um channel between them and a 2 um north margin,
+12 + 2 x 121.77 + 12 + 2 = 269.54 um, rounded up to whole rows as 269.730 um.
+The top's own cells (1,957 um2 synthesized) fit in the strip, the channels
+and the north region. The outline is wider than the plan's 406 um because
+each engine came out 169 um wide rather than 150 um, so the top is no longer
+3:2.
 
 Bus plan
 --------

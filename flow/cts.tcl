@@ -146,9 +146,11 @@ foreach iterm $sram_pins {
 }
 
 # Partition branches
-# A branch is a line of buffers from the clock port to the partition's pin, at most a reach apart, and padding
-# buffers beside the pin bring each partition's mean register arrival to the latest one. The top's register tree
-# then waits behind delay buffers at its root until its mean arrival matches.
+# A branch runs from the clock port along the south strip and then up the channel beside the partition, with a
+# buffer at least every reach, and ends in a buffer just outside the partition's clock pin. Delay cells ahead of
+# that last buffer bring each partition's mean register arrival to the latest one, and delay cells ahead of the
+# root of the top's register tree bring its mean arrival there too. Each delay cell is timed before the next
+# goes in, the larger ones first.
 proc pin_arrival {pin} {
   with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
   set head "(clk ^) r "
@@ -158,14 +160,14 @@ proc pin_arrival {pin} {
   }
   expr {($early + $late) / 2}
 }
-proc add_clock_buffer {name input x y} {
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::level_partition_clock_buffer] $name]
+proc add_clock_cell {master name input x y} {
+  set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $::block ${name}_clk]
   $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {int($x * $::units)}] [expr {int($y * $::units)}]
-  $buffer setPlacementStatus PLACED
+  [$cell findITerm A] connect $input
+  [$cell findITerm Y] connect $output
+  $cell setLocation [expr {int($x * $::units)}] [expr {int($y * $::units)}]
+  $cell setPlacementStatus PLACED
   return $output
 }
 proc refresh_clock_timing {} {
@@ -175,6 +177,21 @@ proc refresh_clock_timing {} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
+
+# Put delay cells ahead of a driver until a measure reaches a target
+proc pad_clock {driver prefix x y measure target} {
+  set count 0
+  foreach {master delay} $::level_clock_delay_cells {
+    while {[uplevel #0 $measure] < $target - $delay / 2.0} {
+      incr count
+      set input [[$driver findITerm A] getNet]
+      set net [add_clock_cell $master ${prefix}_delay$count $input $x $y]
+      [$driver findITerm A] connect $net
+      refresh_clock_timing
+    }
+  }
+  return $count
+}
 if {[llength $partition_pins]} {
   set port_box [[$block findBTerm clk] getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}]
@@ -183,25 +200,51 @@ if {[llength $partition_pins]} {
   if {$root eq "NULL" || [[$root findITerm A] getNet] ne $clock_net} {
     error "cts: the tree's root buffer is not on the clock port"
   }
+  set strip_y [expr {$port_y + $level_south_strip / 2.0}]
 
-  # Lay each branch along a straight line
+  # Lay each branch along the strip and up its channel
   set branches {}
   foreach iterm $partition_pins {
     set inst [$iterm getInst]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set pin_x [expr {$pin_x / double($units)}]
-    set pin_y [expr {$pin_y / double($units)}]
-    set length [expr {abs($pin_x - $port_x) + abs($pin_y - $port_y)}]
+    set name [$inst getName]
+    set pin [$iterm getBBox]
+    set body [$inst getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $units}]
+    set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $units}]
+    set gap $level_partition_clock_gap
+    if {[$pin xMax] >= [$body xMax]} {
+      set end_x [expr {$pin_x + $gap}]
+      set end_y $pin_y
+    } elseif {[$pin xMin] <= [$body xMin]} {
+      set end_x [expr {$pin_x - $gap}]
+      set end_y $pin_y
+    } else {
+      set end_x $pin_x
+      set end_y [expr {[$pin yMin] <= [$body yMin] ? $pin_y - $gap : $pin_y + $gap}]
+    }
+    set legs [list [list $port_x $strip_y] [list $end_x $strip_y] [list $end_x $end_y]]
+    set length [expr {abs($end_x - $port_x) + abs($end_y - $strip_y) + $strip_y - $port_y}]
     set steps [expr {max(1, int(ceil($length / $level_partition_clock_reach)))}]
+
+    # Walk the legs at equal steps
     set net $clock_net
+    set walked 0.0
     for {set step 1} {$step <= $steps} {incr step} {
-      set x [expr {$port_x + ($pin_x - $port_x) * $step / double($steps)}]
-      set y [expr {$port_y + ($pin_y - $port_y) * $step / double($steps)}]
-      set net [add_clock_buffer clkbuf_[$inst getName]_$step $net $x $y]
+      set along [expr {($length - ($strip_y - $port_y)) * $step / double($steps)}]
+      set horizontal [expr {abs($end_x - $port_x)}]
+      if {$along <= $horizontal} {
+        set x [expr {$port_x + ($end_x > $port_x ? $along : -$along)}]
+        set y $strip_y
+      } else {
+        set x $end_x
+        set rise [expr {$along - $horizontal}]
+        set y [expr {$strip_y + ($end_y > $strip_y ? $rise : -$rise)}]
+      }
+      set net [add_clock_cell $level_partition_clock_buffer clkbuf_${name}_$step $net $x $y]
     }
     $iterm connect $net
-    lappend branches [list $iterm $net $pin_x $pin_y $steps]
-    puts [format "cts: %s/clk on a branch of %d buffers over %.0f um" [$inst getName] $steps $length]
+    lappend branches [list $iterm [[$net getFirstOutput] getInst] $end_x $end_y]
+    puts [format "cts: %s/clk on a branch of %d buffers over %.0f um" $name $steps $length]
   }
   refresh_clock_timing
 
@@ -209,7 +252,7 @@ if {[llength $partition_pins]} {
   set means {}
   set inners {}
   foreach branch $branches {
-    lassign $branch iterm net
+    lassign $branch iterm
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     set file [file dirname $build_dir]/$master/views/$master.slow.latency
@@ -223,37 +266,21 @@ if {[llength $partition_pins]} {
   }
   set latest [tcl::mathfunc::max {*}$means]
 
-  # Pad the earlier branches
-  # Each padding buffer is timed before the next goes in, so the branches end within half a stage of each other.
-  set latest [tcl::mathfunc::max {*}$means]
+  # Pad the earlier branches ahead of their last buffers
   foreach branch $branches inner $inners {
-    lassign $branch iterm net pin_x pin_y
-    set inst [$iterm getInst]
-    set pads 0
-    while {[pin_arrival [$inst getName]/clk] + $inner < $latest - $level_partition_clock_stage / 2.0} {
-      incr pads
-      $iterm disconnect
-      set net [add_clock_buffer clkbuf_[$inst getName]_pad$pads $net $pin_x $pin_y]
-      $iterm connect $net
-      refresh_clock_timing
-    }
-    puts [format "cts: %s/clk padded by %d buffers, its registers at %.1f ps" [$inst getName] $pads \
-      [expr {[pin_arrival [$inst getName]/clk] + $inner}]]
+    lassign $branch iterm last end_x end_y
+    set name [[$iterm getInst] getName]
+    set count [pad_clock $last clkbuf_$name $end_x $end_y [list expr "\[pin_arrival $name/clk\] + $inner"] $latest]
+    puts [format "cts: %s/clk behind %d delay cells, its registers at %.1f ps" $name $count \
+      [expr {[pin_arrival $name/clk] + $inner}]]
   }
 
   # Delay the top's register tree
   lassign [$root getLocation] root_x root_y
-  set net $clock_net
-  set delays 0
-  while {[mean_clock_arrival clk slow] < $latest - $level_partition_clock_stage / 2.0} {
-    incr delays
-    set net [add_clock_buffer clkbuf_root_delay$delays $net [expr {$root_x / double($units)}] \
-      [expr {$root_y / double($units)}]]
-    [$root findITerm A] connect $net
-    refresh_clock_timing
-  }
-  puts [format "cts: top registers at %.1f ps behind %d delay buffers, partitions' registers at %.1f ps at most" \
-    [mean_clock_arrival clk slow] $delays $latest]
+  set count [pad_clock $root clkbuf_root [expr {$root_x / double($units)}] [expr {$root_y / double($units)}] \
+    {mean_clock_arrival clk slow} $latest]
+  puts [format "cts: top registers at %.1f ps behind %d delay cells, partitions' registers at %.1f ps at most" \
+    [mean_clock_arrival clk slow] $count $latest]
 }
 
 # Constraints again, with the tree built

@@ -91,35 +91,65 @@ if {$level eq "session_dispatch"} {
 }
 
 # Top pins
-# Every stream pin is on the south edge in the NoC stop's order, written out here from the port list. Scan pins
-# go on the north edge, each partition's chains above it: both west engines first, then scan_en, dispatch and
-# the top's own chains, then both east engines.
+# Every stream pin is on the south edge in the NoC stop's order, written out here from the port list. The scan
+# pins of each partition sit on the die edge nearest that partition's own scan pins, beside them: the south
+# engines' and dispatch's chains are spliced into the south row, the north engines' chains go on the north edge
+# above them, and scan_en and the top's own chains in the middle of the north edge.
 if {$level eq "crypto_tile"} {
-  set south [concat [bus ing_data] [bus ing_sb] [bus ing_valid] [bus ing_credit] [bus clk] [bus rst_n] \
-               [bus egr_credit] [bus egr_valid] [bus_down egr_sb] [bus_down egr_data]]
-  set order [open $build_dir/south_pin_order.txt w]
-  puts $order [join $south "\n"]
-  close $order
-  set margin 2.0
-  set pitch [expr {($die_width - 2 * $margin) / ([llength $south] - 1)}]
-  place_row $south south M5 $margin $pitch
-
   set scan_in [bus scan_in]
   set scan_out [bus scan_out]
-  set groups {{0 15 32 47} {64 89} {16 31 48 63}}
-  set north {}
-  foreach group $groups {
-    foreach {first last} $group {
-      for {set chain $first} {$chain <= $last} {incr chain} {
-        lappend north [lindex $scan_in $chain] [lindex $scan_out $chain]
+
+  # Scan ports of a range of chains, each input beside its output
+  proc chain_ports {first last} {
+    set ports {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+      lappend ports [lindex $::scan_in $chain] [lindex $::scan_out $chain]
+    }
+    return $ports
+  }
+
+  # Mean x of a partition's scan pins
+  proc scan_pins_x {instance} {
+    set sum 0.0
+    set count 0
+    foreach iterm [[$::block findInst $instance] getITerms] {
+      if {[string match scan_* [[$iterm getMTerm] getName]]} {
+        set box [$iterm getBBox]
+        set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0 / $::units}]
+        incr count
       }
     }
-    if {$group eq [lindex $groups 0]} {
-      lappend north {*}[bus scan_en]
+    if {!$count} {
+      error "pins: no scan pins on $instance"
     }
+    expr {$sum / $count}
   }
-  set pitch [expr {($die_width - 2 * $margin) / ([llength $north] - 1)}]
-  place_row $north north M5 $margin $pitch
+
+  # South row with the south partitions' chains spliced in
+  set stream [concat [bus ing_data] [bus ing_sb] [bus ing_valid] [bus ing_credit] [bus clk] [bus rst_n] \
+                [bus egr_credit] [bus egr_valid] [bus_down egr_sb] [bus_down egr_data]]
+  set order [open $build_dir/south_pin_order.txt w]
+  puts $order [join $stream "\n"]
+  close $order
+  set groups [lsort -real -index 0 [list [list [scan_pins_x u_engine_0] [chain_ports 0 15]] \
+                [list [scan_pins_x u_engine_1] [chain_ports 16 31]] [list [scan_pins_x u_dispatch] [chain_ports 64 79]]]]
+  set margin 2.0
+  set count [expr {[llength $stream] + [tcl::mathop::+ {*}[lmap group $groups { llength [lindex $group 1] }]]}]
+  set pitch [expr {($die_width - 2 * $margin) / ($count - 1)}]
+  set south $stream
+  foreach group $groups {
+    lassign $group centre ports
+    set index [expr {max(0, int(round(($centre - $margin) / $pitch)) - [llength $ports] / 2)}]
+    set south [linsert $south $index {*}$ports]
+  }
+  place_row $south south M5 $margin $pitch
+
+  # North engines' chains above them, scan_en and the top's own chains in the middle
+  set north_pitch 0.96
+  foreach {centre ports} [list [scan_pins_x u_engine_2] [chain_ports 32 47] [scan_pins_x u_engine_3] \
+                            [chain_ports 48 63] [expr {$die_width / 2}] [concat [bus scan_en] [chain_ports 80 89]]] {
+    place_row $ports north M5 [expr {$centre - ([llength $ports] - 1) * $north_pitch / 2}] $north_pitch
+  }
 }
 
 save_stage pins

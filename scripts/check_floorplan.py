@@ -180,7 +180,10 @@ def wanted_side(name):
         if base.startswith(("req2_", "req3_", "done_")):
             return "north"
         return "south"
-    return "north" if base.startswith("scan_") else "south"
+    if base in ("scan_in", "scan_out"):
+        chain = int(name.split("[")[1].rstrip("]"))
+        return "south" if chain < 32 or 64 <= chain < 80 else "north"
+    return "north" if base == "scan_en" else "south"
 
 
 signal_pins = {name: pin for name, pin in design["pins"].items() if name not in ("VDD", "VSS")}
@@ -204,7 +207,7 @@ if level == "crypto_tile":
     order += ["ing_valid", "ing_credit", "clk", "rst_n", "egr_credit", "egr_valid"]
     order += [f"egr_sb[{bit}]" for bit in range(15, -1, -1)] + [f"egr_data[{bit}]" for bit in range(127, -1, -1)]
     south = [name for name, pin in sorted(signal_pins.items(), key=lambda item: item[1]["x"])
-             if side_of(pin) == "south"]
+             if side_of(pin) == "south" and not name.startswith("scan_")]
     first_wrong = next((index for index, (seen, wanted) in enumerate(zip(south, order)) if seen != wanted), None)
     check(south == order, f"south pins in the NoC stop's order ({len(south)} pins"
           + (f", first out of order at {first_wrong}: {south[first_wrong]}" if first_wrong is not None else "") + ")")

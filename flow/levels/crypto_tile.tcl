@@ -16,12 +16,15 @@ set level_pin_layers_horizontal {M4}
 set level_pin_layers_vertical {M5}
 
 # Clock tree
-# The tree spans the whole tile and the partitions' branches run up to 260 um, so the clock buffers are SLVT to
-# keep the insertion delay, and the derates on it, small. A branch buffer drives at most 60 um of clock wire.
+# The tree spans the whole tile and the partitions' branches run up to 300 um, so the clock buffers are SLVT to
+# keep the insertion delay, and the derates on it, small. A branch buffer drives at most 60 um of clock wire
+# and the last one stands 3 um outside the partition's clock pin. The delay cells take about 110 and 35 ps at
+# the slow corner.
 set level_clock_vt SL
 set level_partition_clock_buffer BUFx12f_ASAP7_75t_SL
 set level_partition_clock_reach 60.0
-set level_partition_clock_stage 25.0
+set level_partition_clock_gap 3.0
+set level_clock_delay_cells {HB4xp67_ASAP7_75t_R 110.0 HB1xp67_ASAP7_75t_R 35.0}
 
 # Scan
 set level_scan_chains 10
