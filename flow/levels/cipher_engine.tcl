@@ -20,9 +20,7 @@ set level_microcode_pins west
 set level_mouth_depth 10.0
 
 # Scan
-# The scan ports sit together on the east edge, so each chain runs out and back along a row stripe.
 set level_scan_chains 16
-set level_scan_stripes rows
 
 # Placement
 set level_place_density 0.55
