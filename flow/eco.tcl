@@ -41,13 +41,20 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/eco.guide
-detailed_route -output_drc $build_dir/eco.drc -bottom_routing_layer $level_min_layer \
-  -top_routing_layer $level_max_layer -droute_end_iter 64
+# Route the changes, going on from the wires left while violations remain
+# The router may stop with a few violations left on a crowded patch, and a further call from its wires has
+# closed them.
+for {set call 1} {$call <= 3} {incr call} {
+  detailed_route -output_drc $build_dir/eco.drc -bottom_routing_layer $level_min_layer \
+    -top_routing_layer $level_max_layer -droute_end_iter 64
+  set report [open $build_dir/eco.drc]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  puts "eco: detailed route call $call left $markers violations"
+  if {!$markers} break
+}
 
 # Stop on violations that the router left
-set report [open $build_dir/eco.drc]
-set markers [regexp -all {violation type} [read $report]]
-close $report
 if {$markers} {
   error "detailed route left $markers violations, listed in $build_dir/eco.drc"
 }
