@@ -52,20 +52,37 @@ if {$level eq "session_dispatch"} {
 
 # Top grid
 # M8 and M9 carry the supply across the tile and drop by via stacks to the engines' M5 straps and the dispatch
-# partition's M6 straps. The cut pitches keep the stacked V6 and V8 cuts at the deck's spacing.
+# partition's M6 straps. The cut pitches keep the stacked V6 and V8 cuts at the deck's spacing, and 2.0 um is the
+# widest M8 or M9 strap that the deck allows.
 if {$level eq "crypto_tile"} {
   define_pdn_grid -name core -voltage_domains CORE
   add_rails core
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 20.0 -offset 4.0
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+  # Strap M9 at 6 um a net
+  # Sign-off draws each partition's current at the middle of its supply pins, so a VDD strap is centred on the
+  # middle of dispatch's M6 pins (x = 233.832 um) with VSS straps 3 um to either side.
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.832
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+  # Feed the engines from M8 rows
+  # Rows of each net lie 10 um apart, and the first VSS and VDD pair sits astride the middle of the engine's M5 pins
+  # (60.885 um above its lower edge), where sign-off draws the engine's current.
   define_pdn_grid -name engines -macro -cells cipher_engine -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid engines -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 9.385
   add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid engines -layers {M8 M9} -cut_pitch 0.114
+
+  # Feed dispatch from M9
+  # Two cut columns narrow each stack's M7 pad to 0.63 um, so the stacks under the dense M9 straps leave most M7
+  # tracks over dispatch to the buses. M8 rows between dispatch's pin pairs spread its current across the M9 straps.
   define_pdn_grid -name dispatch -macro -cells session_dispatch -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-  add_pdn_connect -grid dispatch -layers {M6 M9} -cut_pitch {0.34 0.08}
+  add_pdn_stripe -grid dispatch -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 4.485
+  add_pdn_connect -grid dispatch -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
+  add_pdn_connect -grid dispatch -layers {M8 M9} -cut_pitch 0.114
 }
 
 # Build and check
