@@ -41,17 +41,26 @@ repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/eco.guide
-# Route the changes, going on from the wires left while violations remain
-# The router may stop with a few violations left on a crowded patch, and a further call from its wires has
-# closed them.
+# Route the changes while violations remain
+# The router can stop with a few violations left on a crowded patch. A further call goes on from its wires,
+# and the wires of the nets at the violations are taken up first, so that they are routed anew.
+set block [ord::get_db_block]
 for {set call 1} {$call <= 3} {incr call} {
   detailed_route -output_drc $build_dir/eco.drc -bottom_routing_layer $level_min_layer \
     -top_routing_layer $level_max_layer -droute_end_iter 64
   set report [open $build_dir/eco.drc]
-  set markers [regexp -all {violation type} [read $report]]
+  set text [read $report]
   close $report
+  set markers [regexp -all {violation type} $text]
   puts "eco: detailed route call $call left $markers violations"
   if {!$markers} break
+  foreach name [lsort -unique [regexp -all -inline {net:(\S+)} $text]] {
+    if {[string match net:* $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
 }
 
 # Stop on violations that the router left
