@@ -198,7 +198,13 @@ class Run:
         for address, word in words:
             self.beat(tile_model.UCODE, address, word)
 
-    def unwritten_block(self, session, last=0):
+    def reserved_context(self, session, cipher, mode):
+        # Write the beats past the model, which knows no reserved cipher.
+        mode_word = cipher | MODES.index(mode) << 4
+        for kind, data in ((KEY_LO, self.word()), (KEY_HI, self.word()), (CHAIN, self.word()), (MODE, mode_word)):
+            self.op(OP_BEAT, session | kind << 8, data)
+
+    def undefined_block(self, session, last=0):
         # Bit 13 of an expected sideband tells the bench that the data is undefined.
         sb = session | DATA << 8 | last << 12
         self.op(OP_BEAT, sb, self.word())
@@ -265,7 +271,7 @@ def config_run():
 
     # Send blocks of sessions whose context was never written
     for session in (250, 251, 252, 250):
-        run.unwritten_block(session, 1)
+        run.undefined_block(session, 1)
     run.drain()
 
     # Drop reserved types
@@ -484,6 +490,32 @@ def newsession_run():
         run.beat(KEY_LO, session, run.word())
         run.block(session, 1)
     run.drain()
+
+    # Send a new session to an engine that reserved-cipher blocks have just left
+    # The reserved-cipher session opens third and takes an engine of its own.
+    # Its CTR blocks send two beats each and end at once, so that engine is
+    # idle again while their credits are still returning. The last session
+    # then goes to it through the issue queue, into a slot still marked ready
+    # by an older key, and its block must still wait for its own key.
+    session = 60
+    for count, mode, reserved in ((4, "ctr", 6), (5, "ecb", 7), (6, "cbc", 6), (8, "ctr", 7)):
+        others = [session, session + 1, session + 3]
+        for other in others:
+            run.context(other, "aes128", "ecb")
+        run.reserved_context(session + 2, reserved, "ctr")
+        run.context(session + 4, "aes128", mode)
+        for other in others[:2]:
+            run.block(other)
+        run.undefined_block(session + 2)
+        run.block(others[2])
+        for _ in range(8):
+            for other in others:
+                run.block(other)
+        for _ in range(count):
+            run.undefined_block(session + 2)
+        run.blocks(session + 4, 2)
+        run.drain()
+        session += 5
     return run
 
 
