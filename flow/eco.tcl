@@ -26,21 +26,13 @@ foreach edit [lsort [glob -nocomplain [file dirname $flow_dir]/eco/$level/*.tcl]
   source $edit
 }
 set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
-# Repair slew and load with a margin
-# Sign-off extracts the routed wires afresh and read slews up to 50% over the flow's on long nets into repair
-# buffers (engine-full-1, 36 pins over the Liberty limit), so slew and load keep 30% and 20% in hand here.
-repair_design -slew_margin 30 -cap_margin 20
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin
-
-# Win back the setup that shift hold took
-# Shift hold repair pads scan inputs without the functional setup in view, and left three scan input paths
-# 13 ps short of functional setup.
-repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/eco.guide
+
 # Route the changes while violations remain
 # The router can stop with a few violations left on a crowded patch. A further call goes on from its wires,
 # and the wires of the nets at the violations are taken up first, so that they are routed anew.
