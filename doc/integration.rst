@@ -131,14 +131,16 @@ sends no egress beat before the stop has returned an egress credit.
 Power grid
 ----------
 
-The top's grid has M8 straps across and M9 straps upright, each 1.6 um wide
-at a 20 um pitch for each net. VSS comes first and VDD follows 2.6 um
-further, centre to centre. Measured from the tile's lower-left corner, the
-M9 straps are centred at x = 4.0 + 20k um for VSS and x = 6.6 + 20k um for
-VDD, and the M8 straps at the same values of y. The top joins the engines by
-via stacks from M8 down to their M5 supply pins, and dispatch by via stacks
-from M9 down to its M6 supply pins. Over dispatch the M8 straps stop, and M9
-alone feeds it.
+The top's grid has M8 straps across and M9 straps upright, each 2.0 um wide
+with 1.0 um between the two nets. Measured from the tile's lower-left
+corner, the M9 straps are centred at x = 2.832 + 6k um for VSS and
+x = 5.832 + 6k um for VDD, so that one VDD strap lies over the middle of
+dispatch's supply pins. The M8 straps are centred at y = 4.0 + 20k um for
+VSS and y = 7.0 + 20k um for VDD. Over each engine, M8 rows of each net lie
+10 um apart, and the first VSS and VDD pair sits astride the middle of the
+engine's M5 supply pins. The top joins the engines by via stacks from M8
+down to their M5 supply pins, and dispatch by via stacks from M9 down to its
+M6 supply pins, with M8 rows between dispatch's pin pairs.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -157,7 +159,7 @@ alone feeds it.
      - top M9
    * - ``crypto_tile``
      - M9 straps, for your bumps
-     - 1.6 um, 20 um
+     - 2.0 um, 6 um
      - chip bumps
 
 Bumps
@@ -165,14 +167,14 @@ Bumps
 
 The tile's sign-off assumes a bump array with a pitch of 50 um on each rail,
 each VSS bump in the middle of a square of four VDD bumps, and 16 um square
-pads. A 16 um pad covers exactly one M9 strap of its net, and the pad is fed
-at four points along that strap, 4 um apart. The script
+pads. A 16 um pad covers two or three M9 straps of its net, and the pad is
+fed at four points, 4 um apart, along each strap under it. The script
 ``scripts/bump_sources.py`` writes these feed points as the ``sources`` of
 the ``[power]`` table of the top's sign-off configuration. It reads the grid
 settings of ``flow/power.tcl``, checks every point against the straps of a
 DEF of the top and fails when a point lies off every strap of its net or
-outside the die. For the layout of run top-1 it places 50 pads on each rail,
-200 points each.
+outside the die. For the grid of ``flow/power.tcl`` it writes 420 points on
+VDD and 576 on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -182,20 +184,16 @@ outside the die. For the layout of run top-1 it places 50 pads on each rail,
    * - pitch on each rail
      - 50 um
    * - pad
-     - 16 x 16 um, 4 points on the strap under it
+     - 16 x 16 um, 4 points on each strap under it
    * - first VDD pad centre
-     - x = 42.8 um, y = 22.36 um from the tile's corner
+     - x = 33.83 um, y = 34 um from the tile's corner
    * - first VSS pad centre
-     - x = 17.8 um, y = 47.36 um
-   * - pads
-     - 50 VDD, 50 VSS
+     - x = 8.83 um, y = 9 um
 
-Because 50 um is not a multiple of the 20 um strap pitch, the strap under a
-pad lies 3.8 um or 6.2 um from the pad's centre, alternating from column to
-column. Place the tile so that the chip's VDD bump columns fall at
-x = 2.8 + 10n um in the tile's coordinates. Other phases give less margin
-and can leave a pad with no strap of its net under it. The phase in y is
-free, except that a pad centred less than about 12 um from the south or
+Because the M9 straps of each net repeat every 6 um, every pad covers at
+least two straps of its net whatever the phase of the bump array, and the
+phase moves the drop little (1.58% to 1.77% on the phases that were tried,
+runs ir2-3 and ir2-4). A pad centred less than 6 um from the south or
 north edge puts points beyond the ends of the straps. To check your chip's
 own phase, run the script with ``--origin X Y`` at the centre of one of your
 VDD bumps in the tile's coordinates.

@@ -361,6 +361,78 @@ judged any of these runs, and every figure rests on the typical-only SRAM models
      - 6370
      -
      - 12883
+   * - engine-27
+     - cipher_engine
+     - ECO route (stopped)
+     - -1224.1 at global route (-50.3 after the tree, 72.5 placed)
+     - -
+     - -81.9 at global route
+     - 7772
+     - 20751 after the ECO
+     - -
+   * - engine-28
+     - cipher_engine
+     - global route (judged there)
+     - -866.5 at global route (-45.3 after the tree, 60.1 placed)
+     - -
+     - 6.2
+     - 3907
+     -
+     - -
+   * - engine-29
+     - cipher_engine
+     - global route (judged there)
+     - -531.8 at global route (-24.4 after the tree, 60.1 placed)
+     - -
+     - 4.7
+     - 4679
+     -
+     - -
+   * - engine-30
+     - cipher_engine
+     - final views and GDS
+     - -544.8 (-412.6 routed before the ECO, -531.8 at global route)
+     - -
+     - 1.3
+     - 4679
+     - 0 after three ECO routes
+     - 12833
+   * - engine-31
+     - cipher_engine
+     - final views and GDS
+     - -457.1 (-412.6 routed before the ECO, -531.8 at global route)
+     - -15195
+     - 1.3
+     - 4679
+     - 0
+     - 12833
+   * - dispatch-5
+     - session_dispatch
+     - final views and GDS
+     - -39.6 (-14.0 routed before the ECO, -41.4 at global route, 36.4 placed)
+     - -331
+     - 7.7
+     - -
+     - 0
+     - 9518
+   * - top-9
+     - crypto_tile
+     - final views and GDS, on the views of engine-30
+     - -53.9 (-834.4 routed before the ECO, -1038.1 at global route)
+     - -
+     - 5.9
+     - -
+     - 0
+     - 100410
+   * - top-10
+     - crypto_tile
+     - final views and GDS, on the views of engine-31 and dispatch-5
+     - 3.0 (18.6 routed before the ECO, 46.1 at global route, 29.7 after the tree, -20.0 placed)
+     - 0
+     - 5.8
+     - 29
+     - 0
+     - 100410
 
 The record of the engine's first runs is in ``engine_floorplan.rst``. Runs engine-6 to engine-8 share one
 netlist, with the registered configuration writes, and ``engine_pattern_channels.rst`` records the changes
@@ -380,3 +452,8 @@ utilization. Run engine-24 was a fallback, stopped once engine-23 had routed.
 Run dispatch-4 gives each SRAM of dispatch a clock buffer of its own and adds M5 straps over the queue
 register files. Sign-off judged its clocks, drop, slack, routing and DRC, and all five passed, as the record
 "Dispatch clock slew and supply drop" shows.
+
+Runs engine-27 to engine-31, dispatch-5, top-9 and top-10 are recorded in ``signoff_round2.rst``. Runs
+engine-28 and engine-29 ran the stage scripts in a scratch folder up to global route, engine-27 stopped in its
+ECO route, and the other runs of this round went through the make targets. Their overflow is the tracks by
+which gcell edges exceed the global router's adjusted capacity after its incremental pass.
