@@ -92,8 +92,8 @@ changed nothing else. Hold repair after the tree then cost no setup slack, and t
 
 The die is 105.84 x 149.85 um (114.48 x 149.85 um before), from the same starting utilization of 54%.
 
-The picture ``session_dispatch_layout.png`` shows the rebuilt partition, drawn by ``scripts/layout_picture.py``
-from the final DEF.
+The picture ``session_dispatch_layout.png`` showed the rebuilt partition when this record was written. It now
+shows dispatch-5 of ``signoff_round2.rst``.
 
 Open points
 -----------

@@ -120,9 +120,9 @@ closed, so the engine has no new routed views.
 
 The pin edges themselves are clean now. The last calls stopped because the count no longer fell, and the
 router named a lack of room at those places as the cause. Extraction refuses a layout with shorts (62 faults
-at the second route), so no parasitics, ECO round, timing views or GDS were made from these databases. The
-picture ``cipher_engine_layout.png`` (made by ``scripts/layout_picture.py``) shows the layout after the last
-call, with its 40 violations.
+at the second route), so no parasitics, ECO round, timing views or GDS were made from these databases. A picture
+of the layout after the last call, with its 40 violations, was drawn by ``scripts/layout_picture.py`` then.
+``cipher_engine_layout.png`` now shows engine-31 of ``signoff_round2.rst``.
 
 Open points
 -----------
@@ -238,7 +238,7 @@ routed DEF.
      - 0 violations
 
 The views (GDS, LEF, Liberty for the slow, typical and fast corners, netlist and SPEF) were written from this
-database. The picture ``cipher_engine_layout.png`` shows it.
+database.
 
 Open points
 ~~~~~~~~~~~

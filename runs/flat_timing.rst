@@ -168,6 +168,65 @@ exactly these figures, so hold inside a block is no worse in the tile than alone
 period, which top-full-2 read as 263 ps short, likely carries the same setting as above, because every
 register path inside the engines meets at the slow corner here.
 
+Run flat-2 on the layouts of the second round
+---------------------------------------------
+
+Run flat-2 repeated the comparison on engine-31, dispatch-5 and top-10 (``signoff_round2.rst``), whose
+partition views are written by the plain timer and whose top clock feeds each partition by a branch of its
+own. Flat and views now agree on hold at every mode and corner within 0.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Flat WNS
+     - Flat WHS
+     - Views WNS
+     - Views WHS
+     - Failing flat
+     - Failing views
+   * - func
+     - slow
+     - -11.9
+     - 32.3
+     - 122.5
+     - 32.8
+     - 16 / 0
+     - 0 / 0
+   * - func
+     - fast
+     - 339.4
+     - 6.9
+     - 339.5
+     - 6.9
+     - 0 / 0
+     - 0 / 0
+   * - shift
+     - slow
+     - 1535.0
+     - 32.3
+     - 3379.3
+     - 32.8
+     - 0 / 0
+     - 0 / 0
+   * - shift
+     - fast
+     - 3313.3
+     - 6.9
+     - 4183.5
+     - 6.9
+     - 0 / 0
+     - 0 / 0
+
+Every path across a partition boundary meets with room at the slow corner: 396 to 490 ps of setup into and
+out of the engines and 185 ps for dispatch, and 71 to 151 ps of hold. The only flat miss lies inside each
+engine, on the ``rk_base`` paths from the microcode store, at -11.9 ps on the flow's extraction. The engine
+view carries the same figure as its minimum period (1,261.9 ps), while sign-off's own extraction of the engine
+meets these paths (run engine-full-2). The views session does not see paths inside the partitions, which is
+the whole difference in the functional mode at the slow corner. In shift the views still leave ``scan_en``
+into the partitions untimed.
+
 What was not checked
 --------------------
 

@@ -4,8 +4,8 @@ Layout runs
 Each row is one run of the layout flow on one level, with the figures that the flow's own timer gave at the
 last stage reached. Slack is the worst setup slack at the slow corner and the worst hold slack at the fast
 corner, in ps. Each engine run after the first had a newer RTL. Overflow is the global router's overflow after its incremental pass, and DRC the detailed
-router's violations. Area is the cell and macro area that the flow reports after placement. Sign-off has not
-judged any of these runs, and every figure rests on the typical-only SRAM models, so all are estimates.
+router's violations. Area is the cell and macro area that the flow reports after placement. Sign-off judged only
+the runs that the records name, and every figure rests on the typical-only SRAM models, so all are estimates.
 
 .. list-table::
    :header-rows: 1
