@@ -1,6 +1,6 @@
 # Crypto tile build
 
-NUM_THREADS ?= 4
+NUM_THREADS ?= 8
 PARTITION_VIEWS ?= 1
 BUILD ?= build
 PYTHON ?= python3
