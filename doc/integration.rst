@@ -3,7 +3,8 @@ Integration notes
 
 The crypto tile is one hard macro for one NoC stop. It has one clock
 (``clk``), one synchronous active-low reset (``rst_n``), a credit-based
-ingress and egress stream on its south edge and full scan on its north edge.
+ingress and egress stream on its south edge and full scan on its south and
+north edges.
 Inside it, four ``cipher_engine`` partitions and one ``session_dispatch``
 partition are placed as hardened blocks, so you integrate the top
 (``crypto_tile``) alone. The chip carries 16 tiles, one at each stop. The
@@ -52,29 +53,44 @@ Placing the tile at a NoC stop
 Place the tile in R0 with its south edge facing the NoC stop. A mirrored or
 rotated tile reverses or moves the stream pins, which are in the stop's
 order from west to east. Every stream pin and ``clk`` and ``rst_n`` are on
-M5 on the south edge, evenly spread from x = 2.000 um to x = 503.656 um at
-about 1.712 um, each on the nearest M5 track. The scan pins are on M5 on the
-north edge, spread the same way.
+M5 on the south edge, 1.2 um apart from x = 1.980 um to x = 465.660 um,
+each on the nearest M5 track. The scan pins of ``u_engine_0``,
+``u_dispatch`` and ``u_engine_1`` lie in the same row, beside those
+partitions' own scan pins, in pairs of ``scan_in`` and ``scan_out`` of one
+chain. The scan pins of ``u_engine_2`` and ``u_engine_3``, ``scan_en`` and
+the top's own chains are on M5 on the north edge, 0.96 um apart.
 
 .. list-table:: South edge, from the west corner
    :header-rows: 1
 
    * - Positions
      - Pins
-   * - 1 to 128
-     - ``ing_data[0]`` to ``ing_data[127]``
-   * - 129 to 144
+   * - 1 to 124
+     - ``ing_data[0]`` to ``ing_data[123]``
+   * - 125 to 156
+     - chains 0 to 15 (``u_engine_0``)
+   * - 157 to 160
+     - ``ing_data[124]`` to ``ing_data[127]``
+   * - 161 to 176
      - ``ing_sb[0]`` to ``ing_sb[15]``
-   * - 145, 146
+   * - 177, 178
      - ``ing_valid``, ``ing_credit``
-   * - 147, 148
+   * - 179, 180
      - ``clk``, ``rst_n``
-   * - 149, 150
+   * - 181, 182
      - ``egr_credit``, ``egr_valid``
-   * - 151 to 166
-     - ``egr_sb[15]`` down to ``egr_sb[0]``
-   * - 167 to 294
-     - ``egr_data[127]`` down to ``egr_data[0]``, so ``egr_data[0]`` is
+   * - 183 to 191
+     - ``egr_sb[15]`` down to ``egr_sb[7]``
+   * - 192 to 223
+     - chains 64 to 79 (``u_dispatch``)
+   * - 224 to 230
+     - ``egr_sb[6]`` down to ``egr_sb[0]``
+   * - 231 to 233
+     - ``egr_data[127]`` down to ``egr_data[125]``
+   * - 234 to 265
+     - chains 16 to 31 (``u_engine_1``)
+   * - 266 to 390
+     - ``egr_data[124]`` down to ``egr_data[0]``, so ``egr_data[0]`` is
        nearest the east corner
 
 .. list-table:: North edge, from the west corner
@@ -82,15 +98,14 @@ north edge, spread the same way.
 
    * - Positions
      - Pins
-   * - 1 to 64
-     - ``scan_in`` and ``scan_out`` of chains 0 to 15 (``u_engine_0``) and
-       32 to 47 (``u_engine_2``), in pairs
-   * - 65
-     - ``scan_en``
-   * - 66 to 117
-     - chains 64 to 79 (``u_dispatch``) and 80 to 89 (the top's own)
-   * - 118 to 181
-     - chains 16 to 31 (``u_engine_1``) and 48 to 63 (``u_engine_3``)
+   * - 1 to 32
+     - chains 32 to 47 (``u_engine_2``), from x = 153.900 um
+   * - 33
+     - ``scan_en``, at x = 224.220 um
+   * - 34 to 53
+     - chains 80 to 89 (the top's own)
+   * - 54 to 85
+     - chains 48 to 63 (``u_engine_3``), from x = 283.992 um
 
 The stop and the wires between the stop and the tile must fit in the
 outside budgets below, which the tile's constraints hold as input and output

@@ -168,12 +168,12 @@ exactly these figures, so hold inside a block is no worse in the tile than alone
 period, which top-full-2 read as 263 ps short, likely carries the same setting as above, because every
 register path inside the engines meets at the slow corner here.
 
-Run flat-2 on the layouts of the second round
+Run flat-3 on the layouts of the second round
 ---------------------------------------------
 
-Run flat-2 repeated the comparison on engine-31, dispatch-5 and top-10 (``signoff_round2.rst``), whose
+Run flat-3 repeated the comparison on engine-31, dispatch-5 and top-11 (``signoff_round2.rst``), whose
 partition views are written by the plain timer and whose top clock feeds each partition by a branch of its
-own. Flat and views now agree on hold at every mode and corner within 0.5 ps.
+own. Flat and views now agree on hold at every mode and corner within 1.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -190,40 +190,40 @@ own. Flat and views now agree on hold at every mode and corner within 0.5 ps.
      - slow
      - -11.9
      - 32.3
-     - 122.5
-     - 32.8
+     - 153.9
+     - 34.0
      - 16 / 0
      - 0 / 0
    * - func
      - fast
-     - 339.4
-     - 6.9
-     - 339.5
-     - 6.9
+     - 340.8
+     - 8.0
+     - 340.9
+     - 8.0
      - 0 / 0
      - 0 / 0
    * - shift
      - slow
-     - 1535.0
+     - 1561.4
      - 32.3
-     - 3379.3
-     - 32.8
+     - 3380.7
+     - 34.0
      - 0 / 0
      - 0 / 0
    * - shift
      - fast
-     - 3313.3
-     - 6.9
-     - 4183.5
-     - 6.9
+     - 3327.2
+     - 8.0
+     - 4179.2
+     - 8.0
      - 0 / 0
      - 0 / 0
 
-Every path across a partition boundary meets with room at the slow corner: 396 to 490 ps of setup into and
-out of the engines and 185 ps for dispatch, and 71 to 151 ps of hold. The only flat miss lies inside each
-engine, on the ``rk_base`` paths from the microcode store, at -11.9 ps on the flow's extraction. The engine
+Every path across a partition boundary meets with room: at the slow corner 398 to 484 ps of setup into and
+out of the engines and 229 ps for dispatch, and at the fast corner at least 24 ps of hold. The only flat
+miss lies inside each engine, on the ``rk_base`` paths from the microcode store, at -11.9 ps on the flow's extraction. The engine
 view carries the same figure as its minimum period (1,261.9 ps), while sign-off's own extraction of the engine
-meets these paths (run engine-full-2). The views session does not see paths inside the partitions, which is
+meets these paths (run engine-full-3). The views session does not see paths inside the partitions, which is
 the whole difference in the functional mode at the slow corner. In shift the views still leave ``scan_en``
 into the partitions untimed.
 

@@ -173,7 +173,7 @@ each, the 11,146 buffers of top-6 lie in front of these:
 The top's registers that capture from a partition are clocked well after the partition's own output
 registers, so nearly every bit of the request and result buses needs several buffers.
 
-The picture ``crypto_tile_layout.png`` showed top-7 when this record was written. It now shows top-10 of
+The picture ``crypto_tile_layout.png`` showed top-7 when this record was written. It now shows top-11 of
 ``signoff_round2.rst``.
 
 Top-7
