@@ -60,7 +60,7 @@ if {$level eq "crypto_tile"} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
   add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 20.0 -offset 4.0
   add_pdn_connect -grid core -layers {M2 M5}
-  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -split_cuts {M6 0.096 M7 0.096}
+  add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 
   # Strap M9 at 6 um a net
   # Sign-off draws each partition's current at the middle of its supply pins, so a VDD strap is centred on the
@@ -73,7 +73,7 @@ if {$level eq "crypto_tile"} {
   # (60.885 um above its lower edge), where sign-off draws the engine's current.
   define_pdn_grid -name engines -macro -cells cipher_engine -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
   add_pdn_stripe -grid engines -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 9.385
-  add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch {0.34 0.08} -split_cuts {M6 0.096 M7 0.096}
+  add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
   add_pdn_connect -grid engines -layers {M8 M9} -cut_pitch 0.114
 
   # Feed dispatch from M9
