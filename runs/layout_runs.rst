@@ -442,6 +442,15 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 33
      - 0
      - 100410
+   * - top-12
+     - crypto_tile
+     - detailed route (stopped)
+     - -1643.2 at global route (29.7 after the tree, -20.0 placed)
+     -
+     - 5.2 at global route
+     - 51
+     - 177735
+     - 100410
 
 The record of the engine's first runs is in ``engine_floorplan.rst``. Runs engine-6 to engine-8 share one
 netlist, with the registered configuration writes, and ``engine_pattern_channels.rst`` records the changes
@@ -462,7 +471,7 @@ Run dispatch-4 gives each SRAM of dispatch a clock buffer of its own and adds M5
 register files. Sign-off judged its clocks, drop, slack, routing and DRC, and all five passed, as the record
 "Dispatch clock slew and supply drop" shows.
 
-Runs engine-27 to engine-31, dispatch-5 and top-9 to top-11 are recorded in ``signoff_round2.rst``. Runs
+Runs engine-27 to engine-31, dispatch-5 and top-9 to top-12 are recorded in ``signoff_round2.rst``. Runs
 engine-28 and engine-29 ran the stage scripts in a scratch folder up to global route, engine-27 stopped in its
 ECO route, and the other runs of this round went through the make targets. Engine-31 and dispatch-5 were
 built again with 8 threads for the recorded sign-off runs and gave the same figures. Their overflow is the tracks by

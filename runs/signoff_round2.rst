@@ -143,7 +143,38 @@ M6 pad 1.97 um tall::
            fail rule/M6.W.2: 640 of 'Max. vertical width of M6 : 640nm' at (259.69, 167.00) in crypto_tile, (265.09, 167.00) in crypto_tile, (248.89, 167.00) in crypto_tile and 637 more; stock blocks have none
 
 The stacks from M5 to M8 now hold eight rows of cuts, which leaves M6 pads of
-0.61 um, in layout top-11.
+0.61 um, in layout top-11. That raised the top's drop, because each engine's
+current enters at the middle of its supply pins through the stacks next to
+it.
+
+.. list-table:: Top drop by via stack
+   :header-rows: 1
+
+   * - Run
+     - Stacks from M5 to M8
+     - VDD
+     - VSS
+     - Result
+   * - top-full-3
+     - 25 rows of cuts
+     - 1.66%
+     - 1.58%
+     - M6.W.2 broken 640 times
+   * - top-full-4
+     - 8 rows of cuts (top-11)
+     - 2.44%
+     - 2.39%
+     - over the 2% share
+   * - layout top-12
+     - single cuts at 96 nm in M6 and M7
+     - not run
+     - not run
+     - 177,735 routing violations
+
+Top-12 filled M6 and M7 under every M8 strap with cut pads, so the router
+could not pass. The eight-row stacks stay, and the drop stands as pending.
+Denser M8 rows over the engines, or a narrower M8 whose stacks keep their M6
+pads within the rule, are the next choices to judge.
 
 Runs engine-full-2, dispatch-full-5 and top-full-3 are not the recorded ones.
 While they ran, a make target called with the default of 4 threads rebuilt the
