@@ -289,7 +289,17 @@ The workload run of sign-off will replace both.
 Top drop
 ~~~~~~~~
 
-The top's static drop is derived here, not measured. The sign-off
+Sign-off measures the top's static drop with the bump feed of the section
+"Bumps" above. Run top-full-4 read 2.44% on VDD and 2.39% on VSS, over the
+top's 2% share. The engines' own drop (0.53% on VDD and 0.39% on VSS, run
+engine-full-4) comes on top, so the worst rail end to end is 2.97% on VDD,
+within the specification's 3%. The top's figure rests on each engine's
+current entering at the middle of its supply pins, and on via stacks from
+M5 to M8 held to eight rows of cuts by the M6 width rule. With full stacks the
+top read 1.66% and 1.58% (run top-full-3), but broke that rule. The
+derivation below was made before the top was measured.
+
+The top's static drop was first derived, not measured. The sign-off
 command's closing notes for ASAP7 give, for a grid up to M9 at 1.6 W/mm2
 with 50 um between the bumps of each rail, 2.7% with one feed point a bump
 and 1.3% with points on the straps under a 16 um pad. At a fixed grid and

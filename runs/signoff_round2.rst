@@ -4,9 +4,9 @@ Second sign-off round
 This round took every level through the flow again after the first full
 sign-off runs (engine-full-1 and top-full-2 in ``signoff_engine_top.rst``)
 and treated their misses. The layouts are engine-31, dispatch-5 and top-11 of
-the run table, and the full sign-off runs on them are engine-full-3,
-dispatch-full-6 and top-full-4, made with ``signoff run signoff/NAME.toml
---record``.
+the run table, and the recorded full sign-off runs on them are engine-full-4,
+dispatch-full-7 and top-full-5, made with ``signoff run signoff/NAME.toml
+--record`` on commit 027befd.
 
 Shift hold and scan chains
 --------------------------
@@ -184,6 +184,11 @@ made on layouts built with 8 threads alone.
 
 Full runs
 ---------
+
+Engine-full-3 and dispatch-full-6 judged the same partition layouts with the
+same verdicts as engine-full-4 and dispatch-full-7. They were repeated beside
+top-full-5 so that ``signoff.csv`` holds the figures of all three levels from
+one commit.
 
 The pictures ``cipher_engine_layout.png``, ``session_dispatch_layout.png`` and ``crypto_tile_layout.png`` show
 engine-31, dispatch-5 and top-11, drawn by ``scripts/layout_picture.py`` from their final DEFs.

@@ -9,33 +9,39 @@ triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three le
 
 ![Routed top level](runs/crypto_tile_layout.png)
 
-**Status: not signed off.** The open items are listed in `signoff/pending` and at the end of this page.
+**Status: not signed off.** `session_dispatch` is signed off (SIGNOFF PASS, run dispatch-full-7).
+`cipher_engine` is SIGNOFF OPEN (run engine-full-4) and `crypto_tile` SIGNOFF OPEN (run top-full-5). The open
+items are listed in `signoff/pending` and at the end of this page.
+
+The RTL is frozen at commit 1c31a43, the last commit that changed `rtl/`. After freeze an RTL change needs a
+reason from a report, a review or a failing test. The outline of each level at freeze is derived in the
+specification (section "Outlines at RTL freeze").
 
 ## Targets and results
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock, dispatch | 1.25 ns at SS with OCV | setup and hold met in both modes at both corners (36 of 36 slack items) | sign-off dispatch-full-3 | d978ae3 |
-| Clock, engine | 1.25 ns at SS with OCV | routed clean; func setup misses by 37.6 ps on one scan input path, shift hold by 24.7 ps on scan_en; the mission paths meet | sign-off engine-full-1 | f08f3b0 |
-| Clock, top | 1.25 ns | -358.2 ps after routing as the flow's timer reads it, on the final partition views | layout top-8 | f08f3b0 |
-| Tile throughput, workload of 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | `signoff --only bench`, run `test=workload` | d34ca67 |
+| Clock, dispatch | 1.25 ns at SS with OCV, both modes | setup +12.6 ps, hold +13.3 ps | sign-off dispatch-full-7 | 027befd |
+| Clock, engine | 1.25 ns at SS with OCV, both modes | mission paths met, hold +10.6 ps; func setup -13.3 ps on three scan input paths | sign-off engine-full-4 | 027befd |
+| Clock, top | 1.25 ns at SS with OCV, both modes | setup and hold met in both modes; the engine view's minimum period is 11.9 ps over the period | sign-off top-full-5 | 027befd |
+| Flat timing across the levels | compared with the top on the views | every path across a partition boundary met (SS setup +229 ps and more, FF hold +24 ps and more); -11.9 ps inside the engines on the flow's extraction | `make flat-timing`, run flat-3 | 9fda1b1 |
+| Tile throughput, workload of 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | sign-off bench, run `test=workload` | 027befd |
 | Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency` | e1c3886 |
 | Egress latency, uncontended | at most 5 cycles | 3 | `make latency` | e1c3886 |
 | Lone chained AES-128 block in an engine | at most 64 cycles | 55 | `make latency` | e1c3886 |
-| Cells: engine, dispatch, top's own | about 23,000, 21,000, 10,000 | 23,734, 20,050, 7,723 | `make synth-*` | 57129a8 |
-| Cells, tile with four engines | about 123,000 | 122,709 | sum of the syntheses | 57129a8 |
-| Outline | about 3:2, 406 x 270 um | 497.9 x 269.7 um (1.85:1) with the engine views in use, 465 x 270 um (1.72:1) with the current engine | layout top-7 | 9c56a37 |
-| Static IR drop, dispatch | at most 1% | 0.412% VDD, 0.469% VSS | sign-off dispatch-full-3 | d978ae3 |
-| Static IR drop, top | at most 2% | 5.70% VDD, 7.15% VSS with the bump feed | sign-off top-ir-1 | dbd6db9 |
-| Clock-pin slew at TT, dispatch | at most 60 ps | 30.7 ps | sign-off dispatch-full-3 | d978ae3 |
+| Cells: engine, dispatch, top's own | about 23,000, 21,000, 8,000 | 23,734, 20,044, 7,789 | sign-off synth_cells | 027befd |
+| Outline | derived at freeze | engine 168.9 x 121.8 um, dispatch 105.8 x 149.9 um, top 467.6 x 269.7 um | layouts engine-31, dispatch-5, top-11 | 027befd |
+| Static IR drop, engine and dispatch | at most 1% each | engine 0.53% VDD, 0.39% VSS; dispatch 0.43%, 0.45% | sign-off engine-full-4, dispatch-full-7 | 027befd |
+| Static IR drop, top with the bump feed | at most 2% | 2.44% VDD, 2.39% VSS (engines' own drop adds up to 2.97% end to end, within the 3% budget) | sign-off top-full-5 | 027befd |
 | Coverage | at least 90% lines and branches | 99.7% lines, 99.6% branches | `signoff --only coverage` | 257c711 |
+| Mutants, engine and dispatch draws | 26 of 30, 14 of 20 | engine 26 of 30, 18 of 20; dispatch 26 of 30, 15 of 20 | sign-off engine-full-4, dispatch-full-7 | 027befd |
 | Mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI, `signoff --only mutants` | 257c711 |
-| Mutants, dispatch draw | 26 of 30, 14 of 20 | 25 of 30, 15 of 20 | `signoff --only bench,mutants` | d34ca67 |
-| SLVT share per level | at most 25% | 5% to 21% | `make check-<level>` | d547a06 |
-| Scan chains | at most about 500 flops | at most 490 flops; every engine chain shifts | `make check-<level>`, scan shift simulation | 9cb6d32 |
+| Scan chains | at most about 500 flops, every chain shifts | longest 371 (engine), 452 (dispatch); all 90 chains of the tile shift | `make scan-shift-<level>` | 9fda1b1 |
+| Four-state check after reset | no unknown control output | none in 200 cycles | `make reset-xcheck` | 9fda1b1 |
+| Bus plan | stations, layers and lengths of the plan | stations and layers held; 7 buses longer than the plan | `make check-buses` on top-11 | 9fda1b1 |
 
-Layout figures that touch the SRAMs rest on their typical-only views, and the top's figures rest on partition
-views that are older than the current engine RTL, so both are estimates.
+Layout figures that touch the SRAMs rest on their typical-only views, so they are estimates. The run names
+are those of `runs/signoff_round2.rst` and `runs/layout_runs.rst`.
 
 ## Using the repository
 
@@ -48,7 +54,9 @@ views that are older than the current engine RTL, so both are estimates.
 | `make latency` | the latency monitor on the RTL |
 | `make model` | the Murphi models of the dispatch ordering rules (outside CI, about 10 minutes) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF and SDC of every level |
-| `make signoff` | rebuilds every level and runs the sign-off command at each |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check and flat timing, and fails if any of them failed |
+| `make flat-timing` | times the tile flat with every level's netlist and parasitics, against the top on the partition views |
+| `make scan-shift-engine`, `make reset-xcheck`, `make check-buses` | the scan shift of one level, the four-state check after reset, the bus plan check of the routed top |
 
 The build folder is `build/`. The tools that each step runs, and their versions, are described in
 `tools/README.rst`. The test command is `make test`.
@@ -65,22 +73,22 @@ The build folder is `build/`. The tools that each step runs, and their versions,
 
 ## Open items
 
-The design is not signed off, and the RTL is not frozen yet. The misses stand in `signoff/pending`, and the
-sign-off runs are recorded in `runs/`.
+The design is not signed off. The misses stand in `signoff/pending`, and the sign-off runs are recorded in
+`runs/`.
 
-- `session_dispatch`: SIGNOFF OPEN in run dispatch-full-3, with 26 checks passed and only its mutant draw open
-  (25 of 30 caught against 26).
-- `cipher_engine`: routed with no violation, but its first full run (engine-full-1) misses setup on one scan
-  input path, shift-mode hold on the scan enable, output setup on one scan output and slew on 36 pins, all on
-  scan and repair-buffer nets that an ECO round has not yet treated.
-- `crypto_tile`: routed with no violation on the final partition views, but 358 ps short of setup as the flow
-  reads it. The top's clock tree puts the partitions' clock pins about 480 ps ahead of its own registers, which
-  the flow bridged with about 11,000 hold buffers.
-- The top's static drop is 5.70% on VDD and 7.15% on VSS with the bump feed (run top-ir-1), against its 2%
-  share, worst at the engines' centres.
-- The bus plan's placement regions, per-bus layers and the after-route bus check are not in the flow, and flat
-  timing across the levels is not yet run.
-- The outline is wider than 3:2, because the partitions came out wider than their estimates.
+- `cipher_engine` (SIGNOFF OPEN, engine-full-4): functional setup misses by 13.3 ps on three scan input paths,
+  whose hold buffers the shift hold repair put in, and 15 pins on repair buffers exceed the Liberty slew limit
+  at SS (worst 0.487 ns). The nets behind them run far round the round-key store. An ECO round with slew
+  margins made both worse (run eng6-se), so a placement change by that corner is the next step.
+- `crypto_tile` (SIGNOFF OPEN, top-full-5, 26 checks passed, DRC and LVS among them): the static drop is 2.44%
+  on VDD and 2.39% on VSS against the top's 2% share, because the M5 to M8 via stacks are held to eight rows of
+  cuts by the M6 width rule. The engine view's minimum period is 11.9 ps over the period, from the engine's
+  `rk_base` paths on the flow's extraction, and the levels check waits for an engine PASS.
+- The bus plan holds stations and layers, but the far-pair request, near result 0, far result and done buses
+  are longer than the plan, because the merge and its buffers spread over the north region (`make check-buses`).
+- Flat timing reads -11.9 ps inside each engine on the flow's extraction, where sign-off's extraction of the
+  engine meets its paths. The engine view's minimum period carries the same figure.
 - Survivors with no port-visible effect, by reasoning and simulation but not by proof: top draw 7, 97, 101 and
-  104, dispatch draw 10, 15, 17, 26 and 30. A block program must issue for five cycles before its DONE, a rule
-  that the assembler does not check.
+  104; engine draw 18, 24, 28 and 29; dispatch draw 15, 17, 26 and 30. A block program must issue for five
+  cycles before its DONE, a rule that the assembler does not check.
+- The outline is wider than 3:2, because the partitions came out wider than their estimates.
