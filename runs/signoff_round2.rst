@@ -195,3 +195,26 @@ engine-31, dispatch-5 and top-11, drawn by ``scripts/layout_picture.py`` from th
 
 The verdicts of the three full runs, with their recorded figures, are in
 ``signoff.csv`` and in the README.
+
+::
+
+   engine-full-4
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 15 pins over; worst load_slew20269/A 0.4867 ns (at most 0.32), load_slew1163/A 0.4762 ns (at most 0.32)
+   OPEN  slack        35 of 36 items passed
+           fail setup/func/SS: -0.013343 ns (at least 0), scan_in[2] to u_sequencer.config_data[112]$_DFFE_PP_/SI; 3 of 13186 endpoints miss
+   SIGNOFF OPEN cipher_engine (not signed off): 25 passed; open: slack, electrical
+
+   dispatch-full-7
+   SIGNOFF PASS session_dispatch: 27 passed
+
+   top-full-5
+   OPEN  slack        35 of 36 items passed
+           fail min_period/func/SS: -0.011872 ns (at least 0), u_engine_0/clk; 4 of 4 endpoints miss
+   OPEN  ir           0 of 2 items passed
+           fail drop/VDD: 2.4397 % (at most 2), 17.1 mV at u_engine_1 (383.13, 71.745)
+           fail drop/VSS: 2.3914 % (at most 2), 16.7 mV at u_engine_0 (84.33, 71.739)
+   PASS  drc          3 of 3 items passed
+   OPEN  levels       1 of 2 items passed
+   SIGNOFF OPEN crypto_tile (not signed off): 26 passed; open: ir, slack, levels
+
