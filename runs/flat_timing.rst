@@ -221,8 +221,8 @@ own. Flat and views now agree on hold at every mode and corner within 1.7 ps.
 
 Every path across a partition boundary meets with room: at the slow corner 398 to 484 ps of setup into and
 out of the engines and 229 ps for dispatch, and at the fast corner at least 24 ps of hold. The only flat
-miss lies inside each engine, on the ``rk_base`` paths from the microcode store, at -11.9 ps on the flow's extraction. The engine
-view carries the same figure as its minimum period (1,261.9 ps), while sign-off's own extraction of the engine
+miss lies inside each engine, on the ``rk_base`` paths from the microcode store, at -11.9 ps on the flow's
+extraction. The engine view carries the same figure as its minimum period (1,261.9 ps), while sign-off's own extraction of the engine
 meets these paths (run engine-full-4). The views session does not see paths inside the partitions, which is
 the whole difference in the functional mode at the slow corner. In shift the views still leave ``scan_en``
 into the partitions untimed.

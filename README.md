@@ -92,3 +92,5 @@ The design is not signed off. The misses stand in `signoff/pending`, and the sig
   104; engine draw 18, 24, 28 and 29; dispatch draw 15, 17, 26 and 30. A block program must issue for five
   cycles before its DONE, a rule that the assembler does not check.
 - The outline is wider than 3:2, because the partitions came out wider than their estimates.
+- `make signoff` has not yet been run end to end from a clean checkout. Each of its steps was run on the
+  recorded layouts.
