@@ -3,6 +3,8 @@
 NUM_THREADS ?= 8
 PARTITION_VIEWS ?= 1
 BUILD ?= build
+# Options of each sign-off run of 'make signoff', such as --record
+SIGNOFF_ARGS ?=
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR NUM_THREADS
@@ -218,7 +220,7 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-
 signoff: handoff
 	@status=0; \
 	for level in cipher_engine session_dispatch crypto_tile; do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level || status=1; \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) || status=1; \
 	done; \
 	for target in check-engine check-dispatch check-top scan-shift-engine scan-shift-dispatch scan-shift-top \
 	    reset-xcheck check-buses flat-timing; do \

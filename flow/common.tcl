@@ -114,7 +114,13 @@ proc repair_shift_hold {margin} {
   run_hook constraints
   set_propagated_clock [all_clocks]
   puts "shift: hold repair under constraints/$level.shift.sdc"
-  repair_timing -hold -hold_margin $margin
+  # The shift constraints see the functional paths with nine tenths of the period to spare. Where the rows are
+  # full, hold repair makes room by downsizing and rebuffering cells on such paths, which a level can forbid.
+  set options {}
+  if {[info exists ::level_shift_hold_keep_sizes] && $::level_shift_hold_keep_sizes} {
+    lappend options -skip_size_down
+  }
+  repair_timing -hold -hold_margin $margin {*}$options
   read_constraints
   set_propagated_clock [all_clocks]
 }

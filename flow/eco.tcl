@@ -4,17 +4,10 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage route
 
 # Parasitics of the routed wires
-# Take the sign-off run's extraction where there is one, else extract here.
-set signoff_dir [file dirname $build_dir]/signoff/$level/parasitics
-if {[file exists $signoff_dir/slow.spef] && [file exists $signoff_dir/fast.spef]} {
-  read_spef -corner slow $signoff_dir/slow.spef
-  read_spef -corner fast $signoff_dir/fast.spef
-} else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_before.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/eco_before.spef
-  }
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/eco_before.spef
 }
 report_stage_timing eco_before
 

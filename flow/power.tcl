@@ -68,11 +68,14 @@ if {$level eq "crypto_tile"} {
   add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.832
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # Feed the engines from M8 rows
-  # Rows of each net lie 10 um apart, and the first VSS and VDD pair sits astride the middle of the engine's M5 pins
-  # (60.885 um above its lower edge), where sign-off draws the engine's current.
+  # Feed the engines from narrow M8 rows
+  # The engine's 0.12 um M5 supply pins are resistive, and the drop of the static analysis falls most where
+  # a row of each net crosses the pins close to their middle (60.892 um above the engine's lower edge). Rows of
+  # 0.544 um at the deck's 1.0 um spacing put a stack of each net every 3.088 um along every pin: a VDD row is
+  # centred on the pins' middle and VSS rows lie 1.544 um to either side. The stacks under these rows have seven
+  # cut rows, and their 0.534 um M6 pads keep within the M6 width rules.
   define_pdn_grid -name engines -macro -cells cipher_engine -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-  add_pdn_stripe -grid engines -layer M8 -width 2.0 -spacing 1.0 -pitch 10.0 -offset 9.385
+  add_pdn_stripe -grid engines -layer M8 -width 0.544 -spacing 1.0 -pitch 3.088 -offset 1.404
   add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
   add_pdn_connect -grid engines -layers {M8 M9} -cut_pitch 0.114
 

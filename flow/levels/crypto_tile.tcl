@@ -29,6 +29,12 @@ set level_clock_delay_cells {HB4xp67_ASAP7_75t_R 110.0 HB1xp67_ASAP7_75t_R 35.0}
 # Scan
 set level_scan_chains 10
 
+# Hold repair under the shift constraints
+# The south strip is full after the tree. There, the shift-mode hold repair made room for its cells by downsizing
+# and rebuffering the ingress bus's select tree, which the functional mode then missed by 1.7 ns at global route.
+# It now keeps the cells' sizes.
+set level_shift_hold_keep_sizes 1
+
 # Placement
 set level_place_density 0.60
 
