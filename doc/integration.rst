@@ -151,9 +151,10 @@ with 1.0 um between the two nets. Measured from the tile's lower-left
 corner, the M9 straps are centred at x = 2.832 + 6k um for VSS and
 x = 5.832 + 6k um for VDD, so that one VDD strap lies over the middle of
 dispatch's supply pins. The M8 straps are centred at y = 4.0 + 20k um for
-VSS and y = 7.0 + 20k um for VDD. Over each engine, M8 rows of each net lie
-10 um apart, and the first VSS and VDD pair sits astride the middle of the
-engine's M5 supply pins. The top joins the engines by via stacks from M8
+VSS and y = 7.0 + 20k um for VDD. Over each engine, M8 rows 0.544 um wide
+lie 3.088 um apart on each net, with a VDD row centred on the middle of the
+engine's M5 supply pins (60.892 um above the engine's lower edge) and VSS rows
+1.544 um to either side. The top joins the engines by via stacks from M8
 down to their M5 supply pins, and dispatch by via stacks from M9 down to its
 M6 supply pins, with M8 rows between dispatch's pin pairs.
 

@@ -451,6 +451,33 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 51
      - 177735
      - 100410
+   * - engine-32
+     - cipher_engine
+     - detailed route (stopped)
+     - -334.0 at global route (-41.2 after the tree, 57.4 placed)
+     - -4053 at global route
+     - 6.3 at global route
+     - -
+     - 166
+     - 12833
+   * - top-13
+     - crypto_tile
+     - final views, on the views of engine-31 and dispatch-5
+     - -917.5 (-1485.7 routed before the ECO, -1708.5 at global route, 29.7 after the tree, -20.0 placed)
+     - -157166
+     - 8.0
+     - 31
+     - 0
+     - 100410
+   * - top-14
+     - crypto_tile
+     - global route (stopped)
+     - 67.9 at global route (29.7 after the tree, -20.0 placed)
+     -
+     - 5.1 at global route
+     -
+     -
+     - 100410
 
 The record of the engine's first runs is in ``engine_floorplan.rst``. Runs engine-6 to engine-8 share one
 netlist, with the registered configuration writes, and ``engine_pattern_channels.rst`` records the changes
@@ -476,3 +503,14 @@ engine-28 and engine-29 ran the stage scripts in a scratch folder up to global r
 ECO route, and the other runs of this round went through the make targets. Engine-31 and dispatch-5 were
 built again with 8 threads for the recorded sign-off runs and gave the same figures. Their overflow is the tracks by
 which gcell edges exceed the global router's adjusted capacity after its incremental pass.
+
+Runs engine-32 and top-13 to top-15 belong to the third round. Engine-32 stood the microcode store 6.48 um
+above the engine's south edge, so that wires between the lanes west of it and the round-key store's pins east
+of it could pass beneath it rather than round its north end, where the nets behind the engine's slew misses
+and scan input misses run. It read -334.0 ps at global route against -531.8 ps for engine-31, but detailed
+routing left 166 violations after 13 rounds and stopped, so the engine keeps engine-31. Top-13 and top-14 took
+the narrow M8 rows over the engines of ``top_ir.rst`` ("Narrow rows over the engines"): top-13 with the
+shift-mode hold repair as it was, top-14 with that repair keeping cell sizes, stopped after its global route.
+Engine-32 and top-13 went through the make targets in scratch worktrees, and top-14 ran the route stage script
+alone on the tree of top-13.
+

@@ -177,3 +177,80 @@ Not checked
 - Only two pad phases were run. The integration notes' sections "Power grid" and "Bumps" still describe the
   old grid (1.6 um straps at 20 um, one strap under each pad, VDD pad columns at x = 2.8 + 10n um).
 - The pending row ``crypto_tile:ir:drop/*`` stays until sign-off passes the rebuilt top.
+
+Narrow rows over the engines
+----------------------------
+
+The grid above held its M5-to-M8 stacks to eight cut rows for the M6 width rule (M6.W.2), and sign-off then
+read 2.44% on VDD and 2.39% on VSS on the routed top (run top-full-5). The layer table of sign-off's drop
+analysis gives the engine's 0.12 um M5 supply pins 0.463 ohm a square, about 3.9 ohm a micrometre, and a V5 cut
+11.8 ohm, so the drop rests on how many stacks of each net stand close to the point where the analysis draws an
+engine's current.
+
+Trials
+~~~~~~
+
+Each trial changed only the engines' macro grid in ``flow/power.tcl``. It ran the top's power stage on the
+``pins.odb`` of top-11, spliced the resulting supply wiring, vias and supply pins into the routed DEF of top-11,
+and ran on that the drop scripts that sign-off generated in run top-full-5: the same solver, layer resistances,
+cell powers and the 420 VDD and 576 VSS feed points of the ``[power]`` table. These are scratch runs of
+sign-off's generated scripts, not sign-off runs. The first trial, with the committed grid, gave top-full-5's
+figures exactly. Row places are given from the engine's lower edge, where the middle of its full-height M5 pins
+lies at 60.892 um.
+
+.. list-table:: Engine rows and worst drop (trials ir3-*)
+   :header-rows: 1
+
+   * - Trial
+     - M8 rows over the engines
+     - VDD
+     - VSS
+   * - ir3-base
+     - 2.0 um every 10 um on each net, VSS and VDD astride the middle (the grid of top-11)
+     - 2.44%
+     - 2.39%
+   * - ir3-p6
+     - 2.0 um every 6 um, a VDD row over the middle
+     - 1.58%
+     - 2.28%
+   * - ir3-p6d
+     - 2.0 um every 6 um, a VDD row over the middle, 0.5 um lower
+     - 1.47%
+     - 2.24%
+   * - ir3-p6v
+     - 2.0 um every 6 um, a VSS row over the middle
+     - 2.41%
+     - 1.56%
+   * - ir3-w08
+     - 0.8 um every 3.6 um, the middle 0.1 um inside a VSS row's edge
+     - 1.96%
+     - 1.56%
+   * - ir3-a054
+     - 0.544 um every 3.088 um, VSS and VDD astride the middle
+     - 1.88%
+     - 1.56%
+   * - ir3-c054
+     - 0.544 um every 3.088 um, a VSS row centred on the middle
+     - 1.80%
+     - 1.56%
+   * - ir3-b054
+     - 0.544 um every 3.088 um, a VDD row centred on the middle, VSS rows 1.544 um to either side
+     - 1.71%
+     - 1.59%
+
+A VSS figure of 1.56% is dispatch's own (10.9 mV), where the engines read less. In ir3-b054 the engines read
+11.1, 11.1, 12.0 and 11.9 mV on VDD and 11.2, 11.1, 9.6 and 9.6 mV on VSS; the north engines lie farther from
+the VDD feed points. A row that covers the middle of the pins helps its net most, and rows 2.0 um wide at the
+deck's 1.0 um spacing can cover it for one net only. Narrow rows bring a stack of the other net to 1.544 um.
+
+``flow/power.tcl`` takes the rows of ir3-b054. Their stacks have seven cut rows under the 0.544 um rows, with
+M6 pads 0.534 um tall, inside the M6 width rules. M8 and M9 are unchanged elsewhere, so the ``[power]`` feed
+points stay as they are.
+
+The first rebuild of the top with these rows (layout top-13) read -1708 ps at global route, against +34.9 ps
+for top-11 with the same placement and tree. The stacks do not touch the south strip, but its routing changed
+slightly, and the hold repair under the shift constraints then found the strip's rows full and made room by
+downsizing and rebuffering the ingress bus's select tree, whose paths the shift constraints see with nine
+tenths of the period to spare. The top now keeps cell sizes in that repair (``level_shift_hold_keep_sizes``),
+and the same route stage read +67.9 ps at global route (layout top-14). The partitions keep their repair as it
+was, since their layouts are unchanged.
