@@ -291,14 +291,15 @@ Top drop
 ~~~~~~~~
 
 Sign-off measures the top's static drop with the bump feed of the section
-"Bumps" above. Run top-full-4 read 2.44% on VDD and 2.39% on VSS, over the
+"Bumps" above. Run top-full-6 read 1.71% on VDD and 1.59% on VSS, within the
 top's 2% share. The engines' own drop (0.53% on VDD and 0.39% on VSS, run
-engine-full-4) comes on top, so the worst rail end to end is 2.97% on VDD,
-within the specification's 3%. The top's figure rests on each engine's
-current entering at the middle of its supply pins, and on via stacks from
-M5 to M8 held to eight rows of cuts by the M6 width rule. With full stacks the
-top read 1.66% and 1.58% (run top-full-3), but broke that rule. The
-derivation below was made before the top was measured.
+engine-full-5) comes on top, so the worst rail end to end is 2.24% on VDD,
+within the specification's 3%. The top's figure rests on the via stacks
+nearest the middle of each engine's M5 supply pins: the narrow M8 rows of the
+section "Power grid" put a VDD stack on the middle and VSS stacks 1.544 um
+from it. With 2.0 um rows every 10 um on each net and stacks held to eight
+cut rows by the M6 width rule, the top read 2.44% and 2.39% (run top-full-5).
+The derivation below was made before the top was measured.
 
 The top's static drop was first derived, not measured. The sign-off
 command's closing notes for ASAP7 give, for a grid up to M9 at 1.6 W/mm2

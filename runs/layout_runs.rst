@@ -478,6 +478,15 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      -
      -
      - 100410
+   * - top-15
+     - crypto_tile
+     - final views and GDS, on the views of engine-31 and dispatch-5
+     - 15.6 (103.9 routed before the ECO, 67.9 at global route, 29.7 after the tree, -20.0 placed)
+     - 0
+     - 3.7
+     - 31
+     - 0
+     - 100410
 
 The record of the engine's first runs is in ``engine_floorplan.rst``. Runs engine-6 to engine-8 share one
 netlist, with the registered configuration writes, and ``engine_pattern_channels.rst`` records the changes
@@ -512,5 +521,6 @@ routing left 166 violations after 13 rounds and stopped, so the engine keeps eng
 the narrow M8 rows over the engines of ``top_ir.rst`` ("Narrow rows over the engines"): top-13 with the
 shift-mode hold repair as it was, top-14 with that repair keeping cell sizes, stopped after its global route.
 Engine-32 and top-13 went through the make targets in scratch worktrees, and top-14 ran the route stage script
-alone on the tree of top-13.
+alone on the tree of top-13. Top-15 is the top of ``make signoff`` from a clean checkout (run signoff-make-1 in
+``signoff_round3.rst``), where the engine and dispatch came out identical to engine-31 and dispatch-5.
 

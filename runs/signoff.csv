@@ -15,18 +15,18 @@ cipher_engine,timed_endpoints,32697
 cipher_engine,wire_length_um,361975
 crypto_tile,bench_block_interval_cycles,9.979
 crypto_tile,bench_cycles,13209
-crypto_tile,cell_area_um2,2458.07
+crypto_tile,cell_area_um2,2474.94
 crypto_tile,core_area_um2,126137
 crypto_tile,die_area_um2,126137
 crypto_tile,excepted_endpoints,0
 crypto_tile,exceptions,1
-crypto_tile,hold_slack_ns,0.007389
+crypto_tile,hold_slack_ns,0.004311
 crypto_tile,period_ns,1.25
-crypto_tile,power_mw,204.598
-crypto_tile,setup_slack_ns,0.168818
+crypto_tile,power_mw,204.6
+crypto_tile,setup_slack_ns,0.191478
 crypto_tile,synth_cells,7789
 crypto_tile,timed_endpoints,24789
-crypto_tile,wire_length_um,264653
+crypto_tile,wire_length_um,264510
 session_dispatch,bench_block_interval_cycles,9.979
 session_dispatch,bench_cycles,13209
 session_dispatch,cell_area_um2,5550.42

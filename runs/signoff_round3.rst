@@ -1,0 +1,132 @@
+Sign-off round 3
+================
+
+This round changed the top's grid over the engines and the top's shift-mode hold repair, then ran
+``make signoff`` once from a clean checkout. Run signoff-make-1 rebuilt every level from the committed files and
+recorded every level's sign-off run. The trials behind the grid are in ``top_ir.rst`` ("Narrow rows over the
+engines"), and the layouts of the round in ``layout_runs.rst`` (engine-32, top-13 to top-15).
+
+Run signoff-make-1
+------------------
+
+A fresh clone of commit 983da5b, with ``build/`` a link to an empty folder and an empty HOME, ran
+``make signoff -j2 SIGNOFF_ARGS=--record`` with the default 8 threads. It synthesized and laid out every level
+to GDS and hand-off views, ran ``signoff run`` with ``--record`` at the engine, dispatch and the top, then the
+placement checks, the scan shift at every level, the four-state check, the bus check and flat timing. It took
+about 1 hour 55 minutes and ended with exit status 2, because two levels are open and the bus check failed, as
+listed below.
+
+The engine's and dispatch's final databases came out byte for byte equal to those of engine-31 and dispatch-5,
+so the earlier runs engine-full-4 and dispatch-full-7 are repeated by this one. The top is layout top-15.
+
+.. list-table:: Verdicts of signoff-make-1 (commit 983da5b)
+   :header-rows: 1
+
+   * - Level
+     - Sign-off run
+     - Verdict
+     - Open checks
+   * - ``cipher_engine``
+     - engine-full-5
+     - SIGNOFF OPEN, 25 passed
+     - slack (func setup -13.3 ps on three scan input paths), electrical (15 pins over the slew limit at SS)
+   * - ``session_dispatch``
+     - dispatch-full-8
+     - SIGNOFF PASS, 27 passed
+     -
+   * - ``crypto_tile``
+     - top-full-6
+     - SIGNOFF OPEN, 27 passed
+     - slack (the engine view's minimum period, -11.9 ps), levels (the engine is not PASS)
+
+::
+
+   SIGNOFF OPEN cipher_engine (not signed off): 25 passed; open: slack, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS session_dispatch: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF OPEN crypto_tile (not signed off): 27 passed; open: slack, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+Top excerpts (top-full-6)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   OPEN  slack        35 of 36 items passed, 78 s
+           fail min_period/func/SS: -0.011872 ns (at least 0), u_engine_0/clk; 4 of 4 endpoints miss, by 0.04749 ns in all
+   PASS  electrical   13 of 13 items passed, 75 s
+   PASS  ir           2 of 2 items passed, 565 s
+           note: static, with ideal supplies: VDD at the 420 points of power.sources; VSS at the 576 points of power.sources
+   PASS  lvs          7 of 7 items passed, 590 s
+   PASS  drc          3 of 3 items passed, 1023 s
+           note: the deck ran on 254 of the die's 1269 windows; --seed draws others
+           note: 112359 markers lie in 16 rules that stock blocks break too, and are not judged
+   OPEN  levels       1 of 2 items passed, 0 s
+           fail cipher_engine: build/signoff/cipher_engine/report.json says OPEN
+
+   ir/VDD.log: Worstcase IR drop: 1.19e-02 V, Percentage drop  : 1.71 %
+   ir/VSS.log: Worstcase IR drop: 1.11e-02 V, Percentage drop  : 1.59 %
+
+   figures: setup_slack_ns=0.19148 hold_slack_ns=0.004311 power_mw=204.6 cell_area_um2=2474.9 synth_cells=7789
+
+The top's static drop is within its 2% share on both rails, and the pending row for it is gone. The DRC check
+ran on a fifth of the die's windows, drawn by the command, as in every earlier run. The drop figures equal those
+of trial ir3-b054, which ran sign-off's generated scripts on the grid of top-15 spliced into top-11.
+
+Own checks in signoff-make-1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   check_floorplan: cipher_engine passed        check_scan: cipher_engine passed
+   check_floorplan: session_dispatch passed     check_scan: session_dispatch passed
+   check_floorplan: crypto_tile passed          check_scan: crypto_tile passed
+   SCAN SHIFT PASS: 16 chains, longest 371 flops     (engine)
+   SCAN SHIFT PASS: 16 chains, longest 452 flops     (dispatch)
+   SCAN SHIFT PASS: 90 chains, longest 452 flops     (tile)
+   XCHECK PASS crypto_tile: no unknown control output in 200 cycles
+   check_buses: FAILED, 7 findings
+   signoff: check-buses failed
+
+   Bus        Bits  Stations plan/found  Length plan/limit  Routed median/max  Over
+   ingress    147   0/0                  220/279            189/270            0
+   request 0  165   0/0                  12/19              12/12              0
+   request 1  165   0/0                  12/19              12/12              0
+   request 2  165   1/1                  100/129            144/164            137
+   request 3  165   1/1                  100/129            139/173            164
+   result 0   144   0/0                  150/192            201/274            86
+   result 1   144   0/0                  150/192            132/194            1
+   result 2   144   0/0                  20/29              144/182            144
+   result 3   144   0/0                  20/29              80/113             144
+   done       146   0/0                  20/29              22/111             65
+   egress     145   1/1                  390/492            316/413            0
+
+Flat timing (slacks in ps; diff is flat minus views)::
+
+   mode   corner   flat WNS  flat WHS  views WNS  views WHS   flat fails  views fails
+   func   slow      -11.872    32.334    147.180     34.324         16/0          0/0
+   func   fast      344.548     4.367    344.631      4.367          0/0          0/0
+   shift  slow     1554.979    32.334   3369.386     34.324          0/0          0/0
+   shift  fast     3325.296     4.367   4177.294      4.367          0/0          0/0
+
+The 16 flat setup misses at the slow corner lie inside the engines, on the flow's own extraction, as in flat-3.
+Sign-off's extraction of the engine meets those paths (engine-full-5).
+
+What changed in the flow
+------------------------
+
+- The top's grid over the engines: M8 rows 0.544 um wide every 3.088 um on each net, a VDD row centred on the
+  middle of the engines' M5 pins, VSS rows 1.544 um to either side (``top_ir.rst``).
+- The top's hold repair under the shift constraints keeps cell sizes (``level_shift_hold_keep_sizes``). With
+  the new grid it had made room in the full south strip by downsizing and rebuffering functional paths, which
+  took the top to -917.5 ps at its final stage (top-13). The partitions keep their repair as it was.
+- The ECO stage always extracts its own parasitics. Its branch that would have read a sign-off run's
+  parasitics looked for file names that sign-off does not write, so it had never been taken.
+- ``make signoff`` passes ``SIGNOFF_ARGS`` to each sign-off run.
+
+Not done in this round
+----------------------
+
+- The engine's slew and scan input misses stay. Engine-32 lifted the microcode store off the south edge to
+  open a way beneath it for the nets that now run round its north end. It read 197.8 ps better at global route,
+  but its detailed route left 166 violations, and the engine kept engine-31.
+- The engine view's minimum period and the top's levels check follow from the engine.
+- The bus lengths stay as in round 2.

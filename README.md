@@ -9,9 +9,10 @@ triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three le
 
 ![Routed top level](runs/crypto_tile_layout.png)
 
-**Status: not signed off.** `session_dispatch` is signed off (SIGNOFF PASS, run dispatch-full-7).
-`cipher_engine` is SIGNOFF OPEN (run engine-full-4) and `crypto_tile` SIGNOFF OPEN (run top-full-5). The open
-items are listed in `signoff/pending` and at the end of this page.
+**Status: not signed off.** `session_dispatch` is signed off (SIGNOFF PASS, run dispatch-full-8).
+`cipher_engine` is SIGNOFF OPEN (run engine-full-5) and `crypto_tile` SIGNOFF OPEN (run top-full-6). All three
+runs come from one `make signoff` on a clean checkout of commit 983da5b (run signoff-make-1,
+`runs/signoff_round3.rst`). The open items are listed in `signoff/pending` and at the end of this page.
 
 The RTL is frozen at commit 1c31a43, the last commit that changed `rtl/`. After freeze an RTL change needs a
 reason from a report, a review or a failing test. The outline of each level at freeze is derived in the
@@ -21,27 +22,27 @@ specification (section "Outlines at RTL freeze").
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
-| Clock, dispatch | 1.25 ns at SS with OCV, both modes | setup +12.6 ps, hold +13.3 ps | sign-off dispatch-full-7 | 027befd |
-| Clock, engine | 1.25 ns at SS with OCV, both modes | mission paths met, hold +10.6 ps; func setup -13.3 ps on three scan input paths | sign-off engine-full-4 | 027befd |
-| Clock, top | 1.25 ns at SS with OCV, both modes | setup and hold met in both modes; the engine view's minimum period is 11.9 ps over the period | sign-off top-full-5 | 027befd |
-| Flat timing across the levels | compared with the top on the views | every path across a partition boundary met (SS setup +229 ps and more, FF hold +24 ps and more); -11.9 ps inside the engines on the flow's extraction | `make flat-timing`, run flat-3 | 9fda1b1 |
-| Tile throughput, workload of 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | sign-off bench, run `test=workload` | 027befd |
+| Clock, dispatch | 1.25 ns at SS with OCV, both modes | setup +12.6 ps, hold +13.3 ps | sign-off dispatch-full-8 | 983da5b |
+| Clock, engine | 1.25 ns at SS with OCV, both modes | mission paths met, hold +10.6 ps; func setup -13.3 ps on three scan input paths | sign-off engine-full-5 | 983da5b |
+| Clock, top | 1.25 ns at SS with OCV, both modes | worst setup +191.5 ps and worst hold +4.3 ps over both modes; the engine view's minimum period is 11.9 ps over the period | sign-off top-full-6 | 983da5b |
+| Flat timing across the levels | compared with the top on the views | flat setup -11.9 ps at SS on 16 endpoints inside the engines, on the flow's extraction, which sign-off's extraction of the engine meets; flat hold +4.4 ps at FF, equal to the top on the views | `make flat-timing` in signoff-make-1 | 983da5b |
+| Tile throughput, workload of 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | sign-off bench, run `test=workload` | 983da5b |
 | Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency` | e1c3886 |
 | Egress latency, uncontended | at most 5 cycles | 3 | `make latency` | e1c3886 |
 | Lone chained AES-128 block in an engine | at most 64 cycles | 55 | `make latency` | e1c3886 |
-| Cells: engine, dispatch, top's own | about 23,000, 21,000, 8,000 | 23,734, 20,044, 7,789 | sign-off synth_cells | 027befd |
-| Outline | derived at freeze | engine 168.9 x 121.8 um, dispatch 105.8 x 149.9 um, top 467.6 x 269.7 um | layouts engine-31, dispatch-5, top-11 | 027befd |
-| Static IR drop, engine and dispatch | at most 1% each | engine 0.53% VDD, 0.39% VSS; dispatch 0.43%, 0.45% | sign-off engine-full-4, dispatch-full-7 | 027befd |
-| Static IR drop, top with the bump feed | at most 2% | 2.44% VDD, 2.39% VSS (engines' own drop adds up to 2.97% end to end, within the 3% budget) | sign-off top-full-5 | 027befd |
+| Cells: engine, dispatch, top's own | about 23,000, 21,000, 8,000 | 23,734, 20,044, 7,789 | sign-off synth_cells | 983da5b |
+| Outline | derived at freeze | engine 168.9 x 121.8 um, dispatch 105.8 x 149.9 um, top 467.6 x 269.7 um | layouts engine-31, dispatch-5, top-15 | 983da5b |
+| Static IR drop, engine and dispatch | at most 1% each | engine 0.53% VDD, 0.39% VSS; dispatch 0.43%, 0.45% | sign-off engine-full-5, dispatch-full-8 | 983da5b |
+| Static IR drop, top with the bump feed | at most 2% | 1.71% VDD, 1.59% VSS (with the engines' own drop, 2.24% end to end, within the 3% budget) | sign-off top-full-6 | 983da5b |
 | Coverage | at least 90% lines and branches | 99.7% lines, 99.6% branches | `signoff --only coverage` | 257c711 |
-| Mutants, engine and dispatch draws | 26 of 30, 14 of 20 | engine 26 of 30, 18 of 20; dispatch 26 of 30, 15 of 20 | sign-off engine-full-4, dispatch-full-7 | 027befd |
-| Mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | CI, `signoff --only mutants` | 257c711 |
-| Scan chains | at most about 500 flops, every chain shifts | longest 371 (engine), 452 (dispatch); all 90 chains of the tile shift | `make scan-shift-<level>` | 9fda1b1 |
-| Four-state check after reset | no unknown control output | none in 200 cycles | `make reset-xcheck` | 9fda1b1 |
-| Bus plan | stations, layers and lengths of the plan | stations and layers held; 7 buses longer than the plan | `make check-buses` on top-11 | 9fda1b1 |
+| Mutants, engine and dispatch draws | 26 of 30, 14 of 20 | engine 26 of 30, 18 of 20; dispatch 26 of 30, 15 of 20 | sign-off engine-full-5, dispatch-full-8 | 983da5b |
+| Mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off top-full-6 | 983da5b |
+| Scan chains | at most about 500 flops, every chain shifts | longest 371 (engine), 452 (dispatch); all 90 chains of the tile shift | `make scan-shift-<level>` in signoff-make-1 | 983da5b |
+| Four-state check after reset | no unknown control output | none in 200 cycles | `make reset-xcheck` in signoff-make-1 | 983da5b |
+| Bus plan | stations, layers and lengths of the plan | stations and layers held; 7 buses longer than the plan | `make check-buses` on top-15 in signoff-make-1 | 983da5b |
 
 Layout figures that touch the SRAMs rest on their typical-only views, so they are estimates. The run names
-are those of `runs/signoff_round2.rst` and `runs/layout_runs.rst`.
+are those of `runs/signoff_round3.rst`, `runs/signoff_round2.rst` and `runs/layout_runs.rst`.
 
 ## Using the repository
 
@@ -80,10 +81,10 @@ The design is not signed off. The misses stand in `signoff/pending`, and the sig
   whose hold buffers the shift hold repair put in, and 15 pins on repair buffers exceed the Liberty slew limit
   at SS (worst 0.487 ns). The nets behind them run far round the round-key store. An ECO round with slew
   margins made both worse (run eng6-se), so a placement change by that corner is the next step.
-- `crypto_tile` (SIGNOFF OPEN, top-full-5, 26 checks passed, DRC and LVS among them): the static drop is 2.44%
-  on VDD and 2.39% on VSS against the top's 2% share, because the M5 to M8 via stacks are held to eight rows of
-  cuts by the M6 width rule. The engine view's minimum period is 11.9 ps over the period, from the engine's
-  `rk_base` paths on the flow's extraction, and the levels check waits for an engine PASS.
+- `crypto_tile` (SIGNOFF OPEN, top-full-6, 27 checks passed, DRC, LVS and the static drop among them): the
+  engine view's minimum period is 11.9 ps over the period, from the engine's `rk_base` paths on the flow's
+  extraction, and the levels check waits for an engine PASS. The DRC check runs on windows that the command
+  draws (254 of 1,269 in top-full-6), not on the whole die.
 - The bus plan holds stations and layers, but the far-pair request, near result 0, far result and done buses
   are longer than the plan, because the merge and its buffers spread over the north region (`make check-buses`).
 - Flat timing reads -11.9 ps inside each engine on the flow's extraction, where sign-off's extraction of the
@@ -92,5 +93,7 @@ The design is not signed off. The misses stand in `signoff/pending`, and the sig
   104; engine draw 18, 24, 28 and 29; dispatch draw 15, 17, 26 and 30. A block program must issue for five
   cycles before its DONE, a rule that the assembler does not check.
 - The outline is wider than 3:2, because the partitions came out wider than their estimates.
-- `make signoff` has not yet been run end to end from a clean checkout. Each of its steps was run on the
-  recorded layouts.
+- `make signoff` ran end to end from a clean checkout of 983da5b (signoff-make-1). It exits with status 2,
+  because the engine and the top are open and the bus check fails.
+- The partitions keep the shift-mode hold repair that may downsize cells; only the top keeps cell sizes there
+  (`level_shift_hold_keep_sizes`). The partitions' layouts were not rebuilt with it.
