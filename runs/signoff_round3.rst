@@ -74,17 +74,24 @@ of trial ir3-b054, which ran sign-off's generated scripts on the grid of top-15 
 Own checks in signoff-make-1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The lines below are from the run's log, in its order: the engine, dispatch and the tile.
+
 ::
 
-   check_floorplan: cipher_engine passed        check_scan: cipher_engine passed
-   check_floorplan: session_dispatch passed     check_scan: session_dispatch passed
-   check_floorplan: crypto_tile passed          check_scan: crypto_tile passed
-   SCAN SHIFT PASS: 16 chains, longest 371 flops     (engine)
-   SCAN SHIFT PASS: 16 chains, longest 452 flops     (dispatch)
-   SCAN SHIFT PASS: 90 chains, longest 452 flops     (tile)
+   check_floorplan: cipher_engine passed
+   check_scan: cipher_engine passed
+   check_floorplan: session_dispatch passed
+   check_scan: session_dispatch passed
+   check_floorplan: crypto_tile passed
+   check_scan: crypto_tile passed
+   SCAN SHIFT PASS: 16 chains, longest 371 flops
+   SCAN SHIFT PASS: 16 chains, longest 452 flops
+   SCAN SHIFT PASS: 90 chains, longest 452 flops
    XCHECK PASS crypto_tile: no unknown control output in 200 cycles
    check_buses: FAILED, 7 findings
    signoff: check-buses failed
+
+The bus table, with some columns left out::
 
    Bus        Bits  Stations plan/found  Length plan/limit  Routed median/max  Over
    ingress    147   0/0                  220/279            189/270            0
@@ -99,7 +106,7 @@ Own checks in signoff-make-1
    done       146   0/0                  20/29              22/111             65
    egress     145   1/1                  390/492            316/413            0
 
-Flat timing (slacks in ps; diff is flat minus views)::
+Flat timing, with the difference columns left out (slacks in ps)::
 
    mode   corner   flat WNS  flat WHS  views WNS  views WHS   flat fails  views fails
    func   slow      -11.872    32.334    147.180     34.324         16/0          0/0
