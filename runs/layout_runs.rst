@@ -524,3 +524,9 @@ Engine-32 and top-13 went through the make targets in scratch worktrees, and top
 alone on the tree of top-13. Top-15 is the top of ``make signoff`` from a clean checkout (run signoff-make-1 in
 ``signoff_round3.rst``), where the engine and dispatch came out identical to engine-31 and dispatch-5.
 
+Engine-33 ran engine-32's floorplan again with a route stage that called the detailed router up to three times,
+taking up the wires of the nets at the violations between calls. It left 166, 928 and 1579 violations and
+stopped. The route stage was not changed. Top-16 is the top rebuilt on the views of the engine ECO trial eco-4
+of ``signoff_round3.rst``; its flow read +5.2 ps of setup and -15.1 ps of hold at the final stage, and it did
+not land.
+

@@ -13,7 +13,7 @@ A fresh clone of commit 983da5b, with ``build/`` a link to an empty folder and a
 ``make signoff -j2 SIGNOFF_ARGS=--record`` with the default 8 threads. It synthesized and laid out every level
 to GDS and hand-off views, ran ``signoff run`` with ``--record`` at the engine, dispatch and the top, then the
 placement checks, the scan shift at every level, the four-state check, the bus check and flat timing. It took
-about 1 hour 55 minutes and ended with exit status 2, because two levels are open and the bus check failed, as
+about 55 minutes and ended with exit status 2, because two levels are open and the bus check failed, as
 listed below.
 
 The engine's and dispatch's final databases came out byte for byte equal to those of engine-31 and dispatch-5,
@@ -137,3 +137,42 @@ Not done in this round
   but its detailed route left 166 violations, and the engine kept engine-31.
 - The engine view's minimum period and the top's levels check follow from the engine.
 - The bus lengths stay as in round 2.
+
+Engine ECO trials after signoff-make-1
+--------------------------------------
+
+Three ECO edits on the routed engine-31 were tried after signoff-make-1, through a hook that sources named
+edit scripts in the ECO stage before or after its repairs. None of them landed, and the flow, the layouts and
+the records above are those of signoff-make-1.
+
+.. list-table:: Engine ECO trials (none landed)
+   :header-rows: 1
+
+   * - Trial
+     - Edits
+     - Result
+   * - eco-1
+     - before the repairs, a buffer at a macro's open end for each routed net over 120 um that runs round an SRAM
+       standing on the die's edge (56 nets); after the repairs, two hold buffers off each of the three scan
+       inputs that missed setup
+     - ECO route left 26, 7 and 11 violations in three calls, in the channel between the north pattern stores
+   * - eco-2
+     - as eco-1, round the microcode store only (44 nets), run beside eco-1 on 7 threads
+     - ECO route left 43 and 32 violations; stopped
+   * - eco-3
+     - as eco-1 with a bound of 200 um (35 nets)
+     - routed clean. Sign-off run eng8-se (slack and electrical only): setup met (+8.9 ps) and hold +10.5 ps,
+       but 38 pins over the slew limit at SS (worst 0.611 ns), on rebuffer cells that the ECO's setup repair added
+       after the split and that the router again laid round the macros
+   * - eco-4
+     - the hold buffer edit alone (hold6892, hold6893, hold6872, hold6873, hold11982 and hold11983)
+     - routed clean. Sign-off run engine-full-6, stopped before its mutants and run beside the checkout, so
+       without the lock: slack passed in every mode and corner, 18 pins over the slew limit (worst 0.488 ns),
+       and drop, DRC, LVS, clocks and gate simulation passed. The engine view's minimum period fell to
+       1,219.5 ps.
+
+The top rebuilt on the views of eco-4 (layout top-16) met the engine view's minimum period, but the new top
+missed hold by 8.2 ps at FF in the functional mode on 95 endpoints, from dispatch's far-pair request pins to the
+far stations, and by 9.2 ps in shift mode on scan_en (run top16-slack). The top's flow read -15.1 ps of hold at
+its final stage. The hold buffer edit is worth landing together with a top that closes hold; this round had no
+time left for both.

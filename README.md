@@ -79,8 +79,10 @@ The design is not signed off. The misses stand in `signoff/pending`, and the sig
 
 - `cipher_engine` (SIGNOFF OPEN, engine-full-4): functional setup misses by 13.3 ps on three scan input paths,
   whose hold buffers the shift hold repair put in, and 15 pins on repair buffers exceed the Liberty slew limit
-  at SS (worst 0.487 ns). The nets behind them run far round the round-key store. An ECO round with slew
-  margins made both worse (run eng6-se), so a placement change by that corner is the next step.
+  at SS (worst 0.487 ns). The nets behind them run round the microcode store, which stands on the south edge.
+  Lifting that store off the edge (engine-32, engine-33) left routing violations by the north pattern channel.
+  An ECO edit that takes two hold buffers off each of the three scan inputs met setup (trial eco-4 in
+  `runs/signoff_round3.rst`), but the top rebuilt on its views missed hold, so it did not land.
 - `crypto_tile` (SIGNOFF OPEN, top-full-6, 27 checks passed, DRC, LVS and the static drop among them): the
   engine view's minimum period is 11.9 ps over the period, from the engine's `rk_base` paths on the flow's
   extraction, and the levels check waits for an engine PASS. The DRC check runs on windows that the command
