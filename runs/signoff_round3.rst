@@ -141,8 +141,8 @@ Not done in this round
 Engine ECO trials after signoff-make-1
 --------------------------------------
 
-Three ECO edits on the routed engine-31 were tried after signoff-make-1, through a hook that sources named
-edit scripts in the ECO stage before or after its repairs. None of them landed, and the flow, the layouts and
+ECO edits on the routed engine-31 were tried after signoff-make-1, through hooks that source named edit
+scripts in the ECO stage before its repairs, after them, or after its route, with a second route. None of them landed, and the flow, the layouts and
 the records above are those of signoff-make-1.
 
 .. list-table:: Engine ECO trials (none landed)
@@ -171,8 +171,23 @@ the records above are those of signoff-make-1.
        and drop, DRC, LVS, clocks and gate simulation passed. The engine view's minimum period fell to
        1,219.5 ps.
 
+   * - eco-5
+     - the hold buffer edit of eco-4 after the repairs; after the ECO route, a buffer at a macro's open end for
+       each routed net over 120 um and over 2.5 times its pins' half perimeter that runs round an SRAM on the
+       die's edge (56 nets), then a second route
+     - both routes clean. Sign-off run eng9-se (slack and electrical only): 2 pins over the slew limit at SS,
+       by 1.9 and 1.2 ps (load_slew1271/A 0.3219 ns, detour21133/A 0.3212 ns), where the halves of two split
+       nets were routed 246 and 204 um long; setup short by 7.6 ps on scan_in[8], whose route the split had
+       changed. The engine view's minimum period was 1,227.4 ps.
+   * - eco-6
+     - as eco-5, with the two hold buffers of scan_in[8] off too
+     - both routes clean. Sign-off run eng10-se: setup short by 109.3 ps on scan_in[4] to x1_key_low[3]/SI and
+       3 pins over the slew limit at SS (worst 0.453 ns), on nets that the second route laid differently
+
 The top rebuilt on the views of eco-4 (layout top-16) met the engine view's minimum period, but the new top
 missed hold by 8.2 ps at FF in the functional mode on 95 endpoints, from dispatch's far-pair request pins to the
 far stations, and by 9.2 ps in shift mode on scan_en (run top16-slack). The top's flow read -15.1 ps of hold at
-its final stage. The hold buffer edit is worth landing together with a top that closes hold; this round had no
-time left for both.
+its final stage. Splitting the routed detours after the repairs (eco-5) took the slew misses from 15 pins up
+to 0.487 ns to 2 pins within 2 ps of the limit, but each change of the engine's route moves a few scan input and
+slew misses elsewhere, and every new engine view takes the top through its flow again, where top-16 did not
+close hold. The edits stay out of the flow until an engine round and a top round close together.

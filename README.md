@@ -81,8 +81,10 @@ The design is not signed off. The misses stand in `signoff/pending`, and the sig
   whose hold buffers the shift hold repair put in, and 15 pins on repair buffers exceed the Liberty slew limit
   at SS (worst 0.487 ns). The nets behind them run round the microcode store, which stands on the south edge.
   Lifting that store off the edge (engine-32, engine-33) left routing violations by the north pattern channel.
-  An ECO edit that takes two hold buffers off each of the three scan inputs met setup (trial eco-4 in
-  `runs/signoff_round3.rst`), but the top rebuilt on its views missed hold, so it did not land.
+  ECO edits that take two hold buffers off each short scan input, and split the routed detours at the
+  macros' open ends, brought the engine to 2 pins within 2 ps of the slew limit and one scan input 7.6 ps short
+  (trials eco-4 to eco-6 in `runs/signoff_round3.rst`), but each reroute moved a few misses elsewhere, and the
+  top rebuilt on the new views missed hold, so they did not land.
 - `crypto_tile` (SIGNOFF OPEN, top-full-6, 27 checks passed, DRC, LVS and the static drop among them): the
   engine view's minimum period is 11.9 ps over the period, from the engine's `rk_base` paths on the flow's
   extraction, and the levels check waits for an engine PASS. The DRC check runs on windows that the command
