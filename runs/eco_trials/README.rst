@@ -4,7 +4,7 @@ Engine ECO trials
 These scripts are the edits of the engine ECO trials eco-1 to eco-6 in ``signoff_round3.rst``. The flow does
 not read them: ``flow/eco.tcl`` is the ECO stage of the recorded layouts.
 
-- ``eco.tcl`` is the trial ECO stage. It sources named edits from ``eco/LEVEL/before_repair``,
+- ``eco.tcl.diff`` turns ``flow/eco.tcl`` into the trial ECO stage, which sources named edits from ``eco/LEVEL/before_repair``,
   ``eco/LEVEL/after_repair`` and ``eco/LEVEL/after_route`` (with a second route after the last). The trials
   also gave the ECO stage these files as inputs in the Makefile:
   ``$(foreach level,$(LEVELS),$(eval $($(level))_eco_FILES := $(sort $(wildcard eco/$($(level))/*/*.tcl))))``.
