@@ -77,9 +77,10 @@ The build folder is `build/`. The tools that each step runs, and their versions,
 The design is not signed off. The misses stand in `signoff/pending`, and the sign-off runs are recorded in
 `runs/`.
 
-- `cipher_engine` (SIGNOFF OPEN, engine-full-4): functional setup misses by 13.3 ps on three scan input paths,
+- `cipher_engine` (SIGNOFF OPEN, engine-full-5): functional setup misses by 13.3 ps on three scan input paths,
   whose hold buffers the shift hold repair put in, and 15 pins on repair buffers exceed the Liberty slew limit
-  at SS (worst 0.487 ns). The nets behind them run round the microcode store, which stands on the south edge.
+  at SS (worst 0.487 ns). The nets behind them run round the microcode store and a north pattern store, which
+  stand on the die's edge.
   Lifting that store off the edge (engine-32, engine-33) left routing violations by the north pattern channel.
   ECO edits that take two hold buffers off each short scan input, and split the routed detours at the
   macros' open ends, brought the engine to 2 pins within 2 ps of the slew limit and one scan input 7.6 ps short
@@ -90,7 +91,8 @@ The design is not signed off. The misses stand in `signoff/pending`, and the sig
   extraction, and the levels check waits for an engine PASS. The DRC check runs on windows that the command
   draws (254 of 1,269 in top-full-6), not on the whole die.
 - The bus plan holds stations and layers, but the far-pair request, near result 0, far result and done buses
-  are longer than the plan, because the merge and its buffers spread over the north region (`make check-buses`).
+  are longer than the plan, and one bit of result 1 is over its limit, because the merge and its buffers spread
+  over the north region (`make check-buses` on top-15).
 - Flat timing reads -11.9 ps inside each engine on the flow's extraction, where sign-off's extraction of the
   engine meets its paths. The engine view's minimum period carries the same figure.
 - Survivors with no port-visible effect, by reasoning and simulation but not by proof: top draw 7, 97, 101 and
