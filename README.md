@@ -81,7 +81,7 @@ The design is not signed off. The misses stand in `signoff/pending`, and the sig
   whose hold buffers the shift hold repair put in, and 15 pins on repair buffers exceed the Liberty slew limit
   at SS (worst 0.487 ns). The nets behind them run round the microcode store and a north pattern store, which
   stand on the die's edge.
-  Lifting that store off the edge (engine-32, engine-33) left routing violations by the north pattern channel.
+  Lifting the microcode store off the edge (engine-32, engine-33) left routing violations by the north pattern channel.
   ECO edits that take two hold buffers off each short scan input, and split the routed detours at the
   macros' open ends, brought the engine to 2 pins within 2 ps of the slew limit and one scan input 7.6 ps short
   (trials eco-4 to eco-6 in `runs/signoff_round3.rst`), but each reroute moved a few misses elsewhere, and the
