@@ -26,3 +26,7 @@ top_supply_layer = "M5"
 fakeram_256x128 = 3.0
 fakeram7_64x256 = 3.0
 fakeram_256x64 = 2.0
+
+[[goal]]                           # outline at RTL freeze: 4,060 um2 of cells at 48%, six macros, halos and pin channels
+figure = "die_area_um2"            # come to about 20,550 um2 with the core margin; 2% for row and site rounding
+max = 21000

@@ -57,3 +57,13 @@ top_supply_layer = "M9"
 [[goal]]                           # sustained tile throughput on the workload run
 figure = "bench_block_interval_cycles"
 max = 10.0
+
+[[goal]]                           # outline at RTL freeze: four engines, dispatch, the south strip and 12 um channels
+figure = "die_area_um2"            # come to about 439 x 292 um (128,300 um2) at 3:2; 2% for rounding
+max = 131000
+
+[[goal]]                           # a rectangle of about 3:2 with the long side south
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.425
+max = 1.575

@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 fakeram_256x128 = 3.0
 fakeram7_256x32 = 2.0
 fakeregfile_64x64 = 2.0
+
+[[goal]]                           # outline at RTL freeze: 4,150 um2 of cells at 54%, six macros, halos and pin channels
+figure = "die_area_um2"            # come to 15,860 um2 with the core margin; 2% for row and site rounding
+max = 16200
