@@ -11,11 +11,13 @@ source $flow_dir/levels/$level.tcl
 
 # Bus pin plan
 # Engine request pins and the dispatch pins of the near pair share one height above the partitions' common
-# south edge, so that the near-pair buses cross the 12 um channels straight on M4.
+# south edge, so that the near-pair buses cross the 12 um channels straight on M4. The engine's control pins lie
+# below its request pins and its response pins above them, all clear of the microcode store in its south-east
+# corner.
 set request_pins_y0 96.0
-set response_pins_y0 74.0
+set response_pins_y0 114.0
 set bus_pin_pitch 0.096
-set control_pins_y0 50.0
+set control_pins_y0 88.8
 
 # Macros of each level, by master
 set macro_masters {

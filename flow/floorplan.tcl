@@ -158,18 +158,18 @@ set channels {}
 
 # Engine macros
 # The pattern macros stand in two facing pairs on the west side, so that the permutation network in the
-# channel between them reaches all four read ports. The rows stand flush with the south and north edges, so
-# that both channels open into one band between the rows, the only way east past the pattern macros on the
-# horizontal layers. The microcode store stands on the south edge a gap east of that band's mouth, so that
-# wires from the band spread before they meet it, with its pins towards the sequencer. The round-key store
-# stands in the south-east corner, with its pins towards the lanes.
+# channel between them reaches all four read ports. Both rows keep an end channel from the die's edge, so that
+# every pin channel opens at both ends, and the band between the rows carries the network's wires east. The
+# round-key store stands against the east side of the south pair, with its pins towards the lanes, so that no
+# cells lie behind it. The microcode store stands in the south-east corner against two edges that no net
+# crosses, with its pins towards the sequencer, and the engine's pins lie above it.
 if {$level eq "cipher_engine"} {
   set patterns [instances_of fakeram7_64x256]
   set pattern_master [[lindex $patterns 0] getMaster]
   set left_x [snap_up $core_x0 $site_width]
-  set bottom_y [snap_up $core_y0 0.048]
   set right_x [expr {$left_x + $pattern_width + 2 * $halo + $level_pin_channel}]
-  set row_y [list $bottom_y [expr {$core_y1 - $pattern_height}]]
+  set row_y [list [snap_up [expr {$core_y0 + $level_pattern_end_channel}] 0.048] \
+                  [snap_down [expr {$core_y1 - $level_pattern_end_channel - $pattern_height}] 0.048]]
   foreach {west east} $patterns y $row_y {
     put_macro $west $left_x $y [facing $pattern_master east]
     put_macro $east $right_x $y [facing $pattern_master west]
@@ -178,29 +178,33 @@ if {$level eq "cipher_engine"} {
   }
 
   # Keep cells out of the channel mouths
-  # The pins at the ends of the pattern macros' pin edges reach the band only through the mouths, where the
-  # band's own wires pass too. Without cells there the router keeps room for both.
+  # The pins at the ends of the pattern macros' pin edges reach the band and the end channels only through the
+  # mouths, where the band's own wires pass too. Without cells there the router keeps room for both.
   foreach box $channels {
     lassign $box x0 y0 x1 y1
-    if {$y0 - $core_y0 < $halo} {
-      set mouth [list [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {$y1 + $halo + $level_mouth_depth}]]
-    } else {
-      set mouth [list [expr {$x0 - $halo}] [expr {$y0 - $halo - $level_mouth_depth}] [expr {$x1 + $halo}] $y0]
+    set band_side [expr {$y0 - $core_y0 < ($core_y1 - $core_y0) / 2}]
+    foreach mouth [list \
+        [list [expr {$x0 - $halo}] $y1 [expr {$x1 + $halo}] [expr {min($core_y1, $y1 + $halo + ($band_side ? $level_mouth_depth : $level_pattern_end_channel))}]] \
+        [list [expr {$x0 - $halo}] [expr {max($core_y0, $y0 - $halo - ($band_side ? $level_pattern_end_channel : $level_mouth_depth))}] [expr {$x1 + $halo}] $y0]] {
+      set blockage [odb::dbBlockage_create $block {*}[lmap value $mouth { expr {round($value * $units)} }]]
+      $blockage setSoft
+      puts [format "soft blockage over a channel mouth: %.3f %.3f %.3f %.3f" {*}$mouth]
     }
-    set blockage [odb::dbBlockage_create $block {*}[lmap value $mouth { expr {round($value * $units)} }]]
-    $blockage setSoft
-    puts [format "soft blockage over a channel mouth: %.3f %.3f %.3f %.3f" {*}$mouth]
   }
-
-  set microcode [lindex [instances_of fakeram_256x128] 0]
-  lassign [master_size [$microcode getMaster]] microcode_width microcode_height
-  set microcode_x [expr {$right_x + $pattern_width + $level_microcode_gap}]
-  put_macro $microcode $microcode_x $bottom_y [facing [$microcode getMaster] $level_microcode_pins]
 
   set round_key [lindex [instances_of fakeram_256x64] 0]
   lassign [master_size [$round_key getMaster]] key_width key_height
-  put_macro $round_key [expr {$core_x1 - $halo - $key_width}] [expr {$core_y0 + $halo}] \
-    [facing [$round_key getMaster] west]
+  put_macro $round_key [expr {$right_x + $pattern_width + 2 * $halo}] [lindex $row_y 0] \
+    [facing [$round_key getMaster] east]
+
+  set microcode [lindex [instances_of fakeram_256x128] 0]
+  lassign [master_size [$microcode getMaster]] microcode_width microcode_height
+  set microcode_top [expr {$core_y0 + $microcode_height + $halo}]
+  if {$microcode_top > $control_pins_y0} {
+    error "microcode store reaches the engine pins: $microcode_top um against $control_pins_y0 um"
+  }
+  put_macro $microcode [snap_down [expr {$core_x1 - $microcode_width}] $site_width] [snap_up $core_y0 0.048] \
+    [facing [$microcode getMaster] west]
 }
 
 # Dispatch macros

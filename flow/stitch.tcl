@@ -87,6 +87,36 @@ proc remove_dead_drivers {} {
   }
 }
 
+# Take the flops nearest the scan ports as chain heads and tails
+# A chain starts and ends at a flop beside its own scan ports, so that the port paths stay short in both modes
+# and the shift-mode hold repair has no long wire to pad. The hop from the head into the chain's stripe is an
+# ordinary register-to-register path.
+proc take_nearest {port} {
+  lassign [port_center $port] port_x port_y
+  set best -1
+  set best_distance 0.0
+  set index 0
+  foreach flop $::flops {
+    set distance [expr {hypot([lindex $flop 0] - $port_x, [lindex $flop 1] - $port_y)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  set flop [lindex $::flops $best]
+  set ::flops [lreplace $::flops $best $best]
+  puts [format "stitch: %s takes %s at %.1f um" $port [[lindex $flop 2] getName] $best_distance]
+  return $flop
+}
+set heads {}
+set tails {}
+foreach port $own {
+  dict set heads $port [take_nearest "scan_in\[$port\]"]
+  dict set tails $port [take_nearest "scan_out\[$port\]"]
+}
+set flop_count [llength $flops]
+
 # Split into stripes of equal count
 # Column stripes run west to east. Row stripes run south to north, for a level whose scan ports sit together on
 # one edge, so that each chain can start and end at that edge.
@@ -146,6 +176,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       set ordered [lreverse $ordered]
     }
   }
+
+  set ordered [concat [list [dict get $heads $port]] $ordered [list [dict get $tails $port]]]
 
   # Wire the chain
   set previous [[$block findBTerm "scan_in\[$port\]"] getNet]

@@ -2,8 +2,8 @@
 
 # Outline
 set level_utilization 0.48
-set level_planned_size {150 122}
-set level_fixed_height 122
+set level_planned_size {154 133}
+set level_fixed_height 133
 set level_core_margin 1.08
 
 # Layers
@@ -15,8 +15,7 @@ set level_pin_layers_vertical {M5}
 # Macros
 set level_macro_halo 2.0
 set level_pin_channel 12.0
-set level_microcode_gap 40.0
-set level_microcode_pins west
+set level_pattern_end_channel 6.0
 set level_mouth_depth 10.0
 
 # Scan
