@@ -50,6 +50,27 @@ if {$level eq "session_dispatch"} {
   add_pdn_connect -grid sram -layers {M4 M5}
 }
 
+# Partition instances of a master
+proc partition_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "power: no instance of $master_name"
+  }
+  lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+# Box of a partition's supply pins of one net, in um
+proc supply_pin_span {inst net} {
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [[$inst findITerm $net] getBBox]
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($units)} }
+}
+
 # Top grid
 # M8 and M9 carry the supply across the tile and drop by via stacks to the engines' M5 straps and the dispatch
 # partition's M6 straps. The cut pitches keep the stacked V6 and V8 cuts at the deck's spacing, and 2.0 um is the
@@ -58,24 +79,34 @@ if {$level eq "crypto_tile"} {
   define_pdn_grid -name core -voltage_domains CORE
   add_rails core
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 20.0 -offset 4.0
+  add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 24.0 -offset 4.0
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
 
   # Strap M9 at 6 um a net
   # Sign-off draws each partition's current at the middle of its supply pins, so a VDD strap is centred on the
-  # middle of dispatch's M6 pins (x = 233.832 um) with VSS straps 3 um to either side.
-  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.832
+  # middle of dispatch's M6 pins with VSS straps 3 um to either side. A strap's centre lies 3 um past the offset.
+  set dispatch_pins [supply_pin_span [lindex [partition_instances session_dispatch] 0] VDD]
+  set dispatch_middle [expr {([lindex $dispatch_pins 0] + [lindex $dispatch_pins 2]) / 2}]
+  set m9_offset [expr {fmod($dispatch_middle - 3.0 + 600.0, 6.0)}]
+  puts [format "power: M9 VDD strap on dispatch's pin middle at x = %.3f um, offset %.3f um" $dispatch_middle $m9_offset]
+  add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset $m9_offset
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
   # Feed the engines from narrow M8 rows
   # The engine's 0.12 um M5 supply pins are resistive, and the drop of the static analysis falls most where
-  # a row of each net crosses the pins close to their middle (60.892 um above the engine's lower edge). Rows of
-  # 0.544 um at the deck's 1.0 um spacing put a stack of each net every 3.088 um along every pin: a VDD row is
-  # centred on the pins' middle and VSS rows lie 1.544 um to either side. The stacks under these rows have seven
-  # cut rows, and their 0.534 um M6 pads keep within the M6 width rules.
+  # a row of each net crosses the pins close to their middle. Rows of 0.544 um at the deck's 1.0 um spacing put
+  # a stack of each net every 3.088 um along every pin, and a VDD row and the VSS row above it straddle the
+  # pins' middle. The stacks under these rows have seven cut rows, and their 0.534 um M6 pads keep within the M6
+  # width rules.
+  set engine_pins [supply_pin_span [lindex [partition_instances cipher_engine] 0] VDD]
+  set engine_middle [expr {([lindex $engine_pins 1] + [lindex $engine_pins 3]) / 2}]
+  set engine_origin [lindex [[lindex [partition_instances cipher_engine] 0] getLocation] 1]
+  set engine_middle [expr {$engine_middle - $engine_origin / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  set m8_offset [expr {fmod($engine_middle - 0.772 + 300.0 * 3.088, 3.088)}]
+  puts [format "power: engine M8 rows straddle the pins' middle at %.3f um, offset %.3f um" $engine_middle $m8_offset]
   define_pdn_grid -name engines -macro -cells cipher_engine -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-  add_pdn_stripe -grid engines -layer M8 -width 0.544 -spacing 1.0 -pitch 3.088 -offset 1.404
+  add_pdn_stripe -grid engines -layer M8 -width 0.544 -spacing 1.0 -pitch 3.088 -offset $m8_offset
   add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
   add_pdn_connect -grid engines -layers {M8 M9} -cut_pitch 0.114
 
