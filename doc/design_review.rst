@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each row gives the failing case, its severity, the fix that the
 specification now carries and the test or run that covers it. Rows 14 to 18
-come from a second review of the same plan, and rows 19 to 23 from a review
-of the later architecture changes. A test named here is a bench run
+come from a second review of the same plan, rows 19 to 23 from a review of
+the later architecture changes, and rows 24 to 33 from a review of the
+floorplan for the 3:2 outline, given only the requirements and the
+specification's floorplan, bus plan and budget sections. A test named here is a bench run
 (``+test=NAME``) of the top-level testbench unless the row says otherwise.
 
 .. list-table::
@@ -206,3 +208,81 @@ of the later architecture changes. A test named here is a bench run
      - A load clears the residency of every key slot, so every later block
        carries ``key_follows`` and its key is expanded by the new program.
      - dispatch case ``config_reloads_keys``
+   * - 24
+     - The partitions' scan pins stand in the south pin row between the
+       stream pins, which the requirements order from ingress bit 0 at the
+       west corner to egress bit 0 at the east corner.
+     - medium
+     - None in the layout. The stream pins keep their order among
+       themselves, and the scan pins are not stream pins. The pin order is
+       written to ``south_pin_order.txt`` by the pin stage.
+     - ``make check-top`` (pin sides and order)
+   * - 25
+     - Read as halfway between dispatch's north edge and the request pins
+       (y = 207 to 215 um), the far-pair station regions overlap the merge's
+       region (y = 192.2 to 218.7 um).
+     - medium
+     - The plan now gives the station regions' height, 230.0 to 235.2 um,
+       where they split each far request into two equal hops, clear of the
+       merge.
+     - layout top-20 (floorplan log); ``make check-buses``
+   * - 26
+     - No minimum port budget is stated, so a 12 um near-pair request hop
+       with no logic relies on skew between two separately built trees.
+     - medium
+     - The port budgets now state the minimum delays of 0 ps from the mean
+       clock arrival, so each partition meets hold at its own ports, and the
+       top's tree brings the partitions' registers to the top's own.
+     - sign-off hold at FF at every level, and flat timing at FF
+   * - 27
+     - The engine drawing gives no macro sizes, and a consistent reading of
+       the areas makes the microcode store narrower than the round-key store.
+     - low
+     - The engine floorplan now states each macro's size.
+     - none needed beyond the text
+   * - 28
+     - The top's width is rounded down to 439.992 um, below the
+       440.016 um sum, and the origins of the far engines and dispatch were
+       taken to lie off the routing tracks.
+     - low
+     - None. The east engines are placed at the rounded die's edge, which
+       leaves the east channel 11.976 um wide, and partitions are moved onto
+       the top's tracks by the floorplan stage (u_engine_2 at 156.816 um,
+       dispatch at 167.088 um).
+     - layout top-20 (floorplan log); sign-off routing and DRC of the top
+   * - 29
+     - The engine core width of 152.93 um does not follow from rounding the
+       needed width of 152.50 um up to whole sites.
+     - low
+     - The text now says that the width is rounded up to a multiple of eight
+       sites (0.432 um), as the floorplan stage does.
+     - ``make engine-floorplan`` (``floorplan.json``)
+   * - 30
+     - The egress length of 465 um is short of the 473 um from the merge's
+       far corner to the east corner pin.
+     - low
+     - None. The bus ends at the egress port register, whose region ends at
+       438.0 um and 6.2 um above the die edge, which gives 465 um.
+     - ``make check-buses``
+   * - 31
+     - The microcode store's pins, read from a narrow store, face the lanes
+       rather than the sequencer.
+     - low
+     - None. The store is 16.72 um wide with its pins on its west side,
+       which faces the logic region where the sequencer is placed.
+     - layout engine-34 and its sign-off timing
+   * - 32
+     - All far-request bits following the worked route would run up the
+       12 um channel on M7 alone.
+     - low
+     - None. The router spreads the bus over the north region. Its routed
+       lengths and layers are checked.
+     - ``make check-buses``
+   * - 33
+     - The latency table does not give the near pair's ingress count, and
+       the ingress buffer is named both in the strip and at dispatch's input.
+     - low
+     - None in the design. The near pair takes 6 cycles and the far pair 7.
+       The top's ingress buffer in the strip is bypassed when it is empty,
+       so it adds no cycle.
+     - ``make latency``

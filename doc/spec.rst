@@ -445,7 +445,10 @@ between a port and its register, which is 375 ps of 1,250 ps. The partition's
 SDC therefore sets an input delay and an output delay of 875 ps on every
 signal port, counted from the mean clock arrival at its registers. The top
 owns the remaining 875 ps of each crossing, minus the partition's clock
-insertion difference, which the top's clock tree balances.
+insertion difference, which the top's clock tree balances. The minimum input
+and output delays are 0 ps from the same reference, so each partition meets
+hold at its ports on its own, and the top's clock tree brings every
+partition's registers within about 50 ps of the top's own.
 
 .. list-table::
    :header-rows: 1
@@ -472,8 +475,8 @@ insertion difference, which the top's clock tree balances.
 Floorplan
 ---------
 
-The top is a rectangle of 406 um by 270 um (3:2) with the long side south.
-Every stream pin sits on the south edge in the order of the interface
+The top is a rectangle of 440.0 um by 291.9 um (1.51:1) with the long side
+south. Every stream pin sits on the south edge in the order of the interface
 document. Each partition's scan pins sit on the die edge nearest that
 partition's own scan pins and beside them, so the chains of ``u_engine_0``,
 ``u_engine_1`` and ``u_dispatch`` join the south row and those of
@@ -482,19 +485,19 @@ top's own chains are in the middle of the north edge.
 
 .. code-block:: text
 
-     y=268 +--------------+ +----------+ +--------------+
-           |  u_engine_2  | |top: far  | |  u_engine_3  |
-           |     R0       | |stations, | |     MY       |
-           |              | |merge     | |              |
+     y=292 +--------------+ +----------+ +--------------+
+           |  u_engine_2  | | far      | |  u_engine_3  |
+           |     R0       | | stations | |     MY       |
+           |              | | merge    | |              |
      y=162 |              | +----------+ |              |
-     y=146 +--------------+ |          | +--------------+
-     y=134 +--------------+ |u_dispatch| +--------------+
+     y=157 +--------------+ |          | +--------------+
+     y=145 +--------------+ |u_dispatch| +--------------+
            |  u_engine_0  | |          | |  u_engine_1  |
            |     R0       | |          | |     MY       |
      y=12  +--------------+ +----------+ +--------------+
            | ingress ports, buffer, config decode | egress station, ports |
      y=0   +---------------------------------------------------------------+
-           x=0          150  162      244  256           406
+           x=0          155  167      273  285           440
 
 .. list-table::
    :header-rows: 1
@@ -503,30 +506,68 @@ top's own chains are in the middle of the north edge.
      - Size (um)
      - Contents
    * - engine
-     - 150 x 122
-     - 8,330 um2 of macros, 2,000 um2 of halos, 1,100 um2 of pin channel,
-       about 3,300 um2 of cells at 48%
+     - 155.1 x 132.8
+     - 8,330 um2 of macros, 2,010 um2 of halos, 1,120 um2 of pin channel,
+       4,060 um2 of cells at 48%
    * - dispatch
-     - 82 x 150
-     - 5,030 um2 of macros, 1,800 um2 of halos, about 2,900 um2 of cells at
-       54%
+     - 105.8 x 149.9
+     - 5,030 um2 of macros, 1,800 um2 of halos, 4,150 um2 of cells at 54%
    * - top north region
-     - 82 x 106
+     - 105.8 x 130.0
      - far-pair request stations, egress merge and its buffers
    * - south strip
-     - 406 x 12
+     - 440.0 x 12
      - port registers, ingress buffer, configuration decode, egress station
 
 Utilization here means the synthesized standard-cell area, scan flops
 included, over the core area left after the macros, their 2 um halos and the
 pattern macros' pin channels. The sign-off figure ``utilisation_pct`` counts
 macros too and reads higher. The channels between partitions are 12 um wide.
-The far pair lies at the north end. The engines' bus pins sit on the upper
-half of the engine's east edge, so ``u_engine_0`` faces dispatch and
-``u_engine_2`` faces the top north region, and the mirrored copies face them
-from the east. In the engine, the four pattern macros face the Benes network
-in pairs with shared pin channels, the microcode store sits near the
-sequencer and the round-key store near the lanes.
+The far pair lies at the north end. Every engine pin sits on the engine's
+east edge between 88.8 um and 127.8 um above its lower edge, so
+``u_engine_0`` faces dispatch and ``u_engine_2`` faces the top north region,
+and the mirrored copies face them from the east. The engine's request pins
+and dispatch's near-pair request pins share one height (96 um), so the
+near-pair buses cross the channels straight.
+
+Engine floorplan
+~~~~~~~~~~~~~~~~
+
+The engine's SRAMs are placed so that no net must pass round a macro's closed
+end. The macros block M1 to M4 over their whole area, so a net between cells
+on either side of a store that stands against the die's edge has to run round
+the store's other end.
+
+.. code-block:: text
+
+     y=133 +----------------------------------------------------+
+           |  end channel, 6 um                    engine pins  |
+           | +-------+ ch +-------+                 response    |
+           | |pattern|  | |pattern|   sequencer,    request     |
+           | |   2   |  | |   3   |   lanes         control     |
+           | +-------+    +-------+                             |
+           |  band, 25 um: Benes network to the lanes  +------+ |
+           | +-------+    +-------+ +-----+            |micro-| |
+           | |pattern|  | |pattern| |round|   lanes,   |code  | |
+           | |   0   |  | |   1   | | key |   register |store | |
+           | +-------+ ch +-------+ +-----+   files    |      | |
+           |  end channel, 6 um                        +------+ |
+     y=0   +----------------------------------------------------+
+           x=0       36  48       84 87  106            137  155
+
+The pattern macros are 33.25 x 46.8 um, the microcode store 16.72 x 84.0 um
+and the round-key store 16.72 x 42.0 um, each with its signal pins along one
+long side. The pattern macros stand in two facing pairs on the west side, with the
+Benes network in the 12 um pin channel of each pair, so that it reaches all
+four read ports. Each row keeps a 6 um end channel from the die's edge, so
+both ends of each pin channel are open. The band between the rows, 25 um
+high, carries the network's wires east to the lanes. The round-key store
+stands against the east side of the south pair with its pins facing the
+lanes, and no cells lie behind it. The microcode store stands in the
+south-east corner against the south and east edges, which no net crosses,
+with its pins facing the sequencer. The engine's pins lie above it. Soft
+blockages keep cells out of the four channel mouths, so that the router
+keeps room there for the pins at the ends of the pattern macros' pin edges.
 
 Outlines at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -537,7 +578,8 @@ channels added at their own size. The height is fixed by the top's
 arrangement (two engines and a channel beside dispatch), so the width is the
 needed area over the core height. The core keeps a margin of 1.08 um (four
 rows) on every side. Rows are 0.27 um high and sites 0.054 um wide, so the
-core height is rounded down to whole rows and the width up to whole sites.
+core height is rounded down to whole rows and the width up to a multiple of
+eight sites (0.432 um).
 The areas below are those of the floorplan stage on the frozen RTL, which
 ``make engine-floorplan`` and ``make dispatch-floorplan`` print and record in
 ``floorplan.json`` in the level's build folder.
@@ -570,24 +612,32 @@ The areas below are those of the floorplan stage on the frozen RTL, which
      - 19,928.2
      - 15,298.8
    * - core height, from the planned height less the margins (um)
-     - 119.61 (plan 122)
+     - 130.68 (plan 133)
      - 147.69 (plan 150)
    * - core width (um)
-     - 166.75
+     - 152.93
      - 103.68
    * - outline (um)
-     - 168.912 x 121.770
+     - 155.088 x 132.840
      - 105.840 x 149.850
+   * - outline area (um2), against the specification's goal
+     - 20,602 (at most 21,000)
+     - 15,860 (at most 16,200)
 
-The top's outline is set by its partitions. Its width is two engines, two
-12 um channels and dispatch, 2 x 168.912 + 2 x 12 + 105.84 = 467.664 um,
-rounded down to whole sites as 467.640 um. Its height is the 12 um south
-strip, two engines, the 12 um channel between them and a 2 um north margin,
-12 + 2 x 121.77 + 12 + 2 = 269.54 um, rounded up to whole rows as 269.730 um.
-The top's own cells (1,957 um2 synthesized) fit in the strip, the channels
-and the north region. The outline is wider than the plan's 406 um because
-each engine came out 169 um wide rather than 150 um, so the top is no longer
-3:2.
+The engine's planned height of 133 um comes from the top. A 3:2 top with the
+long side south and the engines two high beside dispatch has a width of two
+engines, two 12 um channels and dispatch, and a height of the 12 um south
+strip, two engines, the channel between them and a 2 um north margin. With
+the engine's area fixed near 20,500 um2, the two meet at an engine of about
+154 x 133 um.
+
+The top's outline is set by its partitions. Its width is
+2 x 155.088 + 2 x 12 + 105.84 = 440.016 um, rounded down to whole sites as
+439.992 um. Its height is 12 + 2 x 132.84 + 12 + 2 = 291.68 um, rounded up to
+whole rows as 291.870 um. That gives 128,420 um2 against the specification's
+goal of at most 131,000 um2, and an aspect of 1.507 against its window of
+1.425 to 1.575. The top's own cells (about 1,960 um2 synthesized) fit in the
+strip, the channels and the north region.
 
 Bus plan
 --------
@@ -619,38 +669,57 @@ Bus plan
    * - request, far pair
      - 2 x 165
      - dispatch north edge, engines 2 and 3
-     - 100 um
+     - up to 161 um
      - one, top north region
      - M5 at the dispatch pins, M7 north, M4 and M6 into the engine pins
      - in the top north region
    * - result, near pair
      - 2 x 144
      - engines 0 and 1, merge
-     - up to 150 um
+     - up to 192 um
      - none
-     - M5 and M7 in the channels, M7 only over dispatch
-     - in the channels
+     - M5 and M7 in the channels, M6 and M7 into the merge
+     - in the channels and the north region
    * - result, far pair
      - 2 x 144
      - engines 2 and 3, merge
-     - 20 um
+     - up to 192 um
      - none
-     - M4, M6
-     - none
+     - M4, M6 and M7
+     - in the north region
    * - done
      - 146
      - merge, dispatch north edge
-     - 20 um
+     - up to 102 um
      - none
      - M5 at the pins, M7 between
-     - none
+     - in the north region
    * - egress
      - 145
      - merge, south pins east
-     - up to 390 um
+     - up to 465 um
      - one, south strip
      - M7 over dispatch, M4 and M5 in the strip
      - in the strip
+
+Each length is the Manhattan distance of the worst bit along the planned
+route, from its source pins or register region to the far side of its sink
+region. The merge is held in a region that spans dispatch's north pins
+(185.6 um to 254.4 um) from 192.2 um to 218.7 um, at the mean height of the
+four engines' result pins, so the near and the far result buses are equally
+long. The far-pair stations are held over the dispatch pins of their bus,
+where they split the wire from those pins to the engine's request pins into
+two equal hops, from 230.0 um to 235.2 um, clear of the merge. For
+example, the far request's worst bit leaves dispatch at x = 209.3 um, rises
+73.6 um to the top of its station region and runs 54.2 um west and 33.5 um up
+to the engine's highest request pin, 161 um in all. The routed length of every
+bit may exceed its plan by 25% and 4 um for pin access and repeater offsets.
+
+Every bus hop is a top-level path of one cycle. A partition keeps 375 ps of
+the period between its port and its register, so each hop into or out of a
+partition has the remaining 875 ps less the clock uncertainty for at most
+192 um of repeated M6 and M7 wire, and the egress hop from the merge to the
+station has a whole cycle for 317 um.
 
 No bus passes through an engine, so the engines have no feedthroughs. Top
 wires cross the engines only on M6 and M7, where the engines have no

@@ -114,6 +114,22 @@ if {[$block findRegion bus_far_station_2] eq "NULL"} {
     bus_fence bus_far_station_$index [list $pins_x0 $y0 $pins_x1 [expr {$y0 + $height + $row_height}]] $cells
   }
 
+  # Hold the merge between the result buses
+  # The box spans dispatch's north pins, at the mean height of the four engines' result pins, so that the near
+  # and the far result buses come out about equally long and the done bus drops straight into dispatch.
+  set cells [bus_cells u_merge.]
+  lassign [bus_pin_span $dispatch req2_] north_x0 - - -
+  lassign [bus_pin_span $dispatch req3_] - - north_x1 -
+  set result_y {}
+  dict for {index inst} $engines {
+    lassign [bus_pin_span $inst rsp_] - rsp_y0 - rsp_y1
+    lappend result_y [expr {($rsp_y0 + $rsp_y1) / 2}]
+  }
+  set middle [expr {[tcl::mathop::+ {*}$result_y] / [llength $result_y]}]
+  set height [expr {[bus_area $cells] / $station_density / ($north_x1 - $north_x0)}]
+  set y0 [expr {max($dispatch_y1 + $row_height, $middle - $height / 2)}]
+  bus_fence bus_merge [list $north_x0 $y0 $north_x1 [expr {$y0 + $height + $row_height}]] $cells
+
   # Hold the egress station and port registers in the south strip
   # The station stands where the bus comes down beside dispatch, and the port registers over their pins. Both
   # keep to the upper rows of the strip, so that the port buffers find room next to the pins.
@@ -124,6 +140,15 @@ if {[$block findRegion bus_far_station_2] eq "NULL"} {
     expr {[string match egr_* [$bterm getName]] ? [lindex [bus_box $bterm] 2] : $core_x0}
   }]]
   set band_y0 [expr {$core_y0 + ($strip_top - $core_y0) / 2}]
+  # Hold the ingress buffer in the strip under dispatch's ingress pins
+  # Left free, the buffer's entries climb into the channel beside dispatch, and the bits that they feed come back
+  # down to dispatch's south pins round its corner. The box ends at the last ingress pin of dispatch and keeps to
+  # the upper rows, like the egress fences.
+  set cells [bus_cells u_ingress_buffer.]
+  lassign [bus_pin_span $dispatch in_] - - ingress_x1 -
+  set width [expr {[bus_area $cells] / $station_density / ($strip_top - $band_y0)}]
+  bus_fence bus_ingress_buffer [list [expr {$ingress_x1 - $width}] $band_y0 $ingress_x1 $strip_top] $cells
+
   set cells [bus_cells u_egress_station.]
   set width [expr {[bus_area $cells] / $station_density / ($strip_top - $band_y0)}]
   set station_x1 [expr {$dispatch_x1 + $width + $site_width}]

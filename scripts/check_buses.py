@@ -17,14 +17,14 @@ BUSES = [
     {"name": "ingress", "bits": 147, "length": 220.0, "stations": 0},
     {"name": "request 0", "bits": 165, "length": 12.0, "stations": 0},
     {"name": "request 1", "bits": 165, "length": 12.0, "stations": 0},
-    {"name": "request 2", "bits": 165, "length": 100.0, "stations": 1, "station_region": "north"},
-    {"name": "request 3", "bits": 165, "length": 100.0, "stations": 1, "station_region": "north"},
-    {"name": "result 0", "bits": 144, "length": 150.0, "stations": 0},
-    {"name": "result 1", "bits": 144, "length": 150.0, "stations": 0},
-    {"name": "result 2", "bits": 144, "length": 20.0, "stations": 0},
-    {"name": "result 3", "bits": 144, "length": 20.0, "stations": 0},
-    {"name": "done", "bits": 146, "length": 20.0, "stations": 0},
-    {"name": "egress", "bits": 145, "length": 390.0, "stations": 1, "station_region": "strip"},
+    {"name": "request 2", "bits": 165, "length": 161.0, "stations": 1, "station_region": "north"},
+    {"name": "request 3", "bits": 165, "length": 161.0, "stations": 1, "station_region": "north"},
+    {"name": "result 0", "bits": 144, "length": 192.0, "stations": 0},
+    {"name": "result 1", "bits": 144, "length": 192.0, "stations": 0},
+    {"name": "result 2", "bits": 144, "length": 192.0, "stations": 0},
+    {"name": "result 3", "bits": 144, "length": 192.0, "stations": 0},
+    {"name": "done", "bits": 146, "length": 102.0, "stations": 0},
+    {"name": "egress", "bits": 145, "length": 465.0, "stations": 1, "station_region": "strip"},
 ]
 
 # Registers that end a bus, by the RTL's instance names
