@@ -152,7 +152,7 @@ foreach iterm $sram_pins {
 # root of the top's register tree bring its mean arrival there too. Each delay cell is timed before the next
 # goes in, the larger ones first.
 proc pin_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  with_output_to_variable text [list report_arrival -scene $::balance_corner -digits 6 $pin]
   set head "(clk ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
@@ -178,21 +178,38 @@ proc refresh_clock_timing {} {
   estimate_parasitics -placement
 }
 
-# Put delay cells ahead of a driver until a measure reaches a target
+# Put delay cells ahead of a driver while each brings a measure nearer its target
+# A cell that overshoots by more than the measure fell short is taken out again, and the next smaller one is
+# tried, so the last error is at most half the smallest cell's delay where it stands.
 proc pad_clock {driver prefix x y measure target} {
   set count 0
   foreach {master delay} $::level_clock_delay_cells {
-    while {[uplevel #0 $measure] < $target - $delay / 2.0} {
-      incr count
+    while {1} {
+      set before [uplevel #0 $measure]
+      if {$before >= $target} break
       set input [[$driver findITerm A] getNet]
-      set net [add_clock_cell $master ${prefix}_delay$count $input $x $y]
+      set net [add_clock_cell $master ${prefix}_delay[expr {$count + 1}] $input $x $y]
       [$driver findITerm A] connect $net
       refresh_clock_timing
+      set after [uplevel #0 $measure]
+      if {abs($after - $target) < abs($before - $target)} {
+        incr count
+        continue
+      }
+
+      # Take the cell out again
+      set cell [[$net getFirstOutput] getInst]
+      [$driver findITerm A] connect $input
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $net
+      refresh_clock_timing
+      break
     }
   }
   return $count
 }
 if {[llength $partition_pins]} {
+  set balance_corner $level_clock_balance_corner
   set port_box [[$block findBTerm clk] getBBox]
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}]
   set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $units}]
@@ -255,7 +272,7 @@ if {[llength $partition_pins]} {
     lassign $branch iterm
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    set file [file dirname $build_dir]/$master/views/$master.slow.latency
+    set file [file dirname $build_dir]/$master/views/$master.$balance_corner.latency
     set stream [open $file]
     set inner [string trim [read $stream]]
     close $stream
@@ -264,7 +281,7 @@ if {[llength $partition_pins]} {
     lappend means [expr {$arrival + $inner}]
     puts [format "cts: %s/clk at %.1f ps, its registers at %.1f ps" [$inst getName] $arrival [expr {$arrival + $inner}]]
   }
-  set latest [tcl::mathfunc::max {*}$means]
+  set latest [tcl::mathfunc::max {*}$means [mean_clock_arrival clk $balance_corner]]
 
   # Pad the earlier branches ahead of their last buffers
   foreach branch $branches inner $inners {
@@ -278,9 +295,9 @@ if {[llength $partition_pins]} {
   # Delay the top's register tree
   lassign [$root getLocation] root_x root_y
   set count [pad_clock $root clkbuf_root [expr {$root_x / double($units)}] [expr {$root_y / double($units)}] \
-    {mean_clock_arrival clk slow} $latest]
+    [list mean_clock_arrival clk $balance_corner] $latest]
   puts [format "cts: top registers at %.1f ps behind %d delay cells, partitions' registers at %.1f ps at most" \
-    [mean_clock_arrival clk slow] $count $latest]
+    [mean_clock_arrival clk $balance_corner] $count $latest]
 }
 
 # Constraints again, with the tree built

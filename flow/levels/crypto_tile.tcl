@@ -18,16 +18,31 @@ set level_pin_layers_vertical {M5}
 # Clock tree
 # The tree spans the whole tile and the partitions' branches run up to 300 um, so the clock buffers are SLVT to
 # keep the insertion delay, and the derates on it, small. A branch buffer drives at most 60 um of clock wire
-# and the last one stands 3 um outside the partition's clock pin. The delay cells take about 110 and 35 ps at
-# the slow corner.
+# and the last one stands 3 um outside the partition's clock pin. The branches are balanced with SLVT buffers
+# of about 15 and 10 ps at the slow corner, which scale with the rest of the tree across corners. Delay cells
+# of 110 and 35 ps took 92 to 157 ps ahead of a branch's last buffer and left the partitions' registers up to
+# 48 ps apart, so 550 result and 275 far-request endpoints took hold buffers.
 set level_clock_vt SL
 set level_partition_clock_buffer BUFx12f_ASAP7_75t_SL
 set level_partition_clock_reach 60.0
 set level_partition_clock_gap 3.0
-set level_clock_delay_cells {HB4xp67_ASAP7_75t_R 110.0 HB1xp67_ASAP7_75t_R 35.0}
+set level_clock_delay_cells {BUFx4f_ASAP7_75t_SL 15.0 BUFx2_ASAP7_75t_SL 10.0}
+
+# Balance the branches at the fast corner, where hold is timed. Balanced at the slow corner, the partitions'
+# registers came 19 to 34 ps ahead of the top's own at the fast corner, because the top's short-wired tree speeds
+# up less than the partitions' trees and long branches, and the merge and far stations took hold buffers. At the
+# slow corner the partitions' registers then come later than the top's, which the setup budgets of the buses
+# cover.
+set level_clock_balance_corner fast
 
 # Scan
 set level_scan_chains 10
+
+# Hold repair
+# The top repairs hold to zero, since the timer's sign-off reading already counts the neighbours' switching. With
+# the flow's margin of 5 ps, 548 functional and 786 shift endpoints that met hold took buffers for the margin
+# alone, and the functional repair stopped at its buffer limit of 2,999.
+set level_hold_margin 0
 
 # Hold repair under the shift constraints
 # The south strip is full after the tree. There, the shift-mode hold repair made room for its cells by downsizing
