@@ -121,7 +121,38 @@ set flop_count [llength $flops]
 # Column stripes run west to east. Row stripes run south to north, for a level whose scan ports sit together on
 # one edge, so that each chain can start and end at that edge.
 set stripe_axis [expr {[info exists level_scan_stripes] && $level_scan_stripes eq "rows" ? 1 : 0}]
-set flops [lsort -real -index $stripe_axis $flops]
+
+# Key each flop of a clock gate by its gate's centre
+# A gate's registers share one branch of the tree, and the branches of different gates reach their registers up
+# to tens of picoseconds apart. A chain that hops between gates at every flop needs a hold buffer at each hop
+# that goes from an early branch to a late one, so each gate's registers go into one stripe together and follow
+# one another in the chain. Registers on the ungated clock keep their own places.
+proc clock_group {flop} {
+  set net [[[lindex $flop 2] findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  return [$net getName]
+}
+set group_sums {}
+foreach flop $flops {
+  set group [clock_group $flop]
+  if {$group eq ""} continue
+  lassign [expr {[dict exists $group_sums $group] ? [dict get $group_sums $group] : {0.0 0}}] sum count
+  dict set group_sums $group [list [expr {$sum + [lindex $flop $stripe_axis]}] [expr {$count + 1}]]
+}
+set keyed {}
+foreach flop $flops {
+  set group [clock_group $flop]
+  set key [lindex $flop $stripe_axis]
+  if {$group ne ""} {
+    lassign [dict get $group_sums $group] sum count
+    set key [expr {$sum / $count}]
+  }
+  lappend keyed [list $key $group [lindex $flop $stripe_axis] $flop]
+}
+set flops [lmap entry [lsort -real -index 0 [lsort -real -index 2 [lsort -index 1 $keyed]]] { lindex $entry 3 }]
+puts "stitch: [dict size $group_sums] clock gates hold [tcl::mathop::+ 0 {*}[lmap {name value} $group_sums { lindex $value 1 }]] of the flops"
 set stripes {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set first [expr {$chain * $flop_count / $chain_count}]
@@ -160,6 +191,26 @@ proc loop_order {members in_x} {
   return [concat $outward [lreverse $inward]]
 }
 
+# Pull each clock gate's registers together at the place of the first of them
+proc group_runs {ordered} {
+  set runs {}
+  foreach flop $ordered {
+    dict lappend runs [clock_group $flop] $flop
+  }
+  set result {}
+  set emitted {}
+  foreach flop $ordered {
+    set group [clock_group $flop]
+    if {$group eq ""} {
+      lappend result $flop
+    } elseif {![dict exists $emitted $group]} {
+      lappend result {*}[dict get $runs $group]
+      dict set emitted $group 1
+    }
+  }
+  return $result
+}
+
 # Order each stripe, starting at the end nearest its scan input
 set longest 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -177,7 +228,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
   }
 
-  set ordered [concat [list [dict get $heads $port]] $ordered [list [dict get $tails $port]]]
+  set ordered [concat [list [dict get $heads $port]] [group_runs $ordered] [list [dict get $tails $port]]]
 
   # Wire the chain
   set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
