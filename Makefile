@@ -79,6 +79,10 @@ previous_eco := route
 previous_final := eco
 stage_input = $(if $(filter floorplan,$1),$(BUILD)/$2/synth.v,$(BUILD)/$2/$(previous_$1).odb)
 
+# Extraction of the stages that time routed wires
+eco_STAGE_FILES := flow/extract.tcl
+final_STAGE_FILES := flow/extract.tcl
+
 # Bus plan regions and keep-outs of the top, set before its first placement
 crypto_tile_stitch_FILES := flow/bus_plan.tcl $(BUS_ROUTING)
 crypto_tile_stitch_ENV := BUS_ROUTING=$(BUS_ROUTING)
@@ -94,7 +98,7 @@ $1-$2: $(if $(filter floorplan,$2),synth-$1,$1-$(previous_$2))
 	$(STAGE) --name $($1)/$2 --stamp $(BUILD)/$($1)/$2.stamp --log $(BUILD)/$($1)/$2.log \
 	  $(foreach file,$(call stage_input,$2,$($1)) flow/$2.tcl flow/common.tcl flow/levels/$($1).tcl \
 	    constraints/$($1).func.sdc constraints/$($1).shift.sdc $(TOOL_FILES) $(call view_files,$($1)) \
-	    $($($1)_$2_FILES),--input $(file)) \
+	    $($2_STAGE_FILES) $($($1)_$2_FILES),--input $(file)) \
 	  --output $(BUILD)/$($1)/$2.odb -- \
 	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $($($1)_$2_ENV) $(LAYOUT) flow/$2.tcl
 endef

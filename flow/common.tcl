@@ -87,6 +87,40 @@ proc set_wire_values {} {
   }
 }
 
+# Cut resistances in ohms
+# These are the platform's via values for estimates, which the technology LEF lacks. Sign-off extracts with
+# them, so the flow's extraction does too.
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+
+# Parasitics of a routed layout, from its DEF
+# Sign-off's extractor runs in a session of its own, because the layout tool's extraction read 8% more
+# capacitance than it on the same wires and rules.
+proc extract_routed {def spef} {
+  global flow_dir
+  set log [file rootname $spef].extract.log
+  file delete -force $spef
+  puts "extract: $def to $spef, log $log"
+  exec env DEF=$def SPEF=$spef openroad -exit -no_init -no_splash -threads 1 $flow_dir/extract.tcl >$log 2>@1
+  if {![file exists $spef]} {
+    error "extraction wrote no $spef, see $log"
+  }
+}
+
+# Routed parasitics at both corners, around a second reading of the constraints
+# The port budgets take their reference register from the clock arrivals when the constraints are read, so they
+# are read again once the wires are in, as sign-off reads them. Loads that they set count after the parasitics
+# are read once more.
+proc read_routed_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+  read_constraints
+  set_propagated_clock [all_clocks]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
 # Tool settings kept apart from the flow, by name
 proc run_hook {name} {
   if {![info exists ::env(LAYOUT_HOOKS)]} return

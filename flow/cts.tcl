@@ -292,7 +292,7 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Timing repair
-# The engine repairs hold to zero, since the timer's sign-off reading already counts the neighbours' switching.
+# A level may set its own hold margin.
 set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin

@@ -4,11 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage route
 
 # Parasitics of the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_before.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/eco_before.spef
-}
+extract_routed $build_dir/route.def $build_dir/eco_before.spef
+read_routed_parasitics $build_dir/eco_before.spef
 report_stage_timing eco_before
 
 # Edits of a named change, then repair

@@ -9,11 +9,8 @@ write_def $build_dir/final.def
 write_verilog $build_dir/views/$level.v
 
 # Parasitics
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/views/$level.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/views/$level.spef
-}
+extract_routed $build_dir/final.def $build_dir/views/$level.spef
+read_routed_parasitics $build_dir/views/$level.spef
 
 # Abstract of a partition
 # A level may name its own script for the abstract, such as one that keeps the shapes along the edges where

@@ -23,7 +23,10 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+# Parasitics, constraints and parasitics again, as sign-off reads them
+# The port budgets take their reference register from the clock arrivals with the wires in.
 set ::clock_tree_built 1
+read_spef $build_dir/views/$level.spef
 read_sdc $views_sdc
 run_hook views
 set_propagated_clock [all_clocks]
