@@ -23,6 +23,7 @@ foreach line [split [read $source] "\n"] {
 }
 close $source
 close $target
+
 # Parasitics, constraints and parasitics again, as sign-off reads them
 # The port budgets take their reference register from the clock arrivals with the wires in.
 set ::clock_tree_built 1
