@@ -487,6 +487,37 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 31
      - 0
      - 100410
+   * - tc-after
+     - cipher_engine
+     - final stage again on the database of engine-31, with the timer set as sign-off's
+     - -13.9 (-457.1 in engine-31)
+     - -21
+     - 10.6
+     - 4679
+     - 0
+     - 12833
+   * - tc-after
+     - session_dispatch
+     - final stage again on the database of dispatch-5, with the timer set as sign-off's
+     - 14.3 (-39.6 in dispatch-5)
+     - 0
+     - 13.3
+     - -
+     - 0
+     - 9518
+   * - tc-after
+     - crypto_tile
+     - final stage again on the database of top-15 and the views of engine-31 and dispatch-5, with the timer set
+       as sign-off's
+     - 138.6 (15.6 in top-15)
+     - 0
+     - 4.3
+     - 31
+     - 0
+     - 100410
+
+Run tc-after timed the final databases of engine-31, dispatch-5 and top-15 again after the flow's timer and
+extraction were set as sign-off's, with no new layout. ``timer_correlation.rst`` records it.
 
 The record of the engine's first runs is in ``engine_floorplan.rst``. Runs engine-6 to engine-8 share one
 netlist, with the registered configuration writes, and ``engine_pattern_channels.rst`` records the changes
