@@ -515,9 +515,19 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 31
      - 0
      - 100410
+   * - tc-rebuild
+     - cipher_engine
+     - final views, built by the flow of commit 3eac354
+     - -48.0 (-103.2 routed before the ECO, -179.8 at global route, 55.3 after the tree, 75.3 placed)
+     - -95
+     - 8.4
+     - 1721
+     - 0
+     - 12675
 
 Run tc-after timed the final databases of engine-31, dispatch-5 and top-15 again after the flow's timer and
-extraction were set as sign-off's, with no new layout. ``timer_correlation.rst`` records it.
+extraction were set as sign-off's, with no new layout. Run tc-rebuild built the engine again with that flow
+(``make engine-final BUILD=build/rebuild NUM_THREADS=4``). ``timer_correlation.rst`` records both.
 
 The record of the engine's first runs is in ``engine_floorplan.rst``. Runs engine-6 to engine-8 share one
 netlist, with the registered configuration writes, and ``engine_pattern_channels.rst`` records the changes

@@ -210,11 +210,29 @@ What is still apart
   counted crosstalk. With the flow now reading hold as sign-off does, that leaves no margin at the engine. The
   level settings were left unchanged.
 
+A layout of the fixed flow
+--------------------------
+
+Run tc-rebuild built the engine from synthesis to its final stage with the fixed flow,
+``make engine-final BUILD=build/rebuild NUM_THREADS=4``, and
+``signoff run signoff/cipher_engine.toml --only timing --out build/signoff-timing-engine -j 2`` judged it. The
+flow's final stage read -48.0 ps of setup and 8.4 ps of hold, and sign-off -46.9 ps and 8.4 ps::
+
+   flow:     u_datapath.or_rk_address[0]$_DFF_P_/SI ... -48.00 (VIOLATED)
+   sign-off: fail setup/func/SS: -0.046931 ns (at least 0), scan_in[11] to u_datapath.or_rk_address[0]$_DFF_P_/SI;
+             2 of 13186 endpoints miss, by 0.09245 ns in all
+
+Over every internal endpoint the two agree within 1.3 ps in setup, and hold within 6.8 ps as above. Two
+output ports come among sign-off's 20 worst setup endpoints there, ``scan_out[1]`` and ``scan_out[2]``, and
+the flow reads them 47.0 ps worse, as described above. This layout misses by more than engine-31 on the same
+scan input paths, and sign-off found 23 pins over the slew limit at SS against 15. Those paths were not
+looked into further.
+
 What was not run
 ----------------
 
-Place and route was not run again, so the layouts that the fixed flow will build were not timed. Every stage
-script times with the new hook, so the next build changes every layout. The dispatch views, flat timing and
+Place and route was run again for the engine alone (tc-rebuild). Every stage script times with the new hook,
+so the next build changes every layout. The dispatch views, flat timing and
 the shift mode were not written or compared again. Every SRAM path rests on the typical-only SRAM models, so
 those slacks are estimates at both corners.
 
