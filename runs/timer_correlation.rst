@@ -226,7 +226,7 @@ Over every internal endpoint the two agree within 1.3 ps in setup, and hold with
 output ports come among sign-off's 20 worst setup endpoints there, ``scan_out[1]`` and ``scan_out[2]``, and
 the flow reads them 47.0 ps worse, as described above. This layout misses by more than engine-31 on the same
 scan input paths, and sign-off found 23 pins over the slew limit at SS against 15. Those paths were not
-looked into further.
+looked into further. Its slow view, written by ``flow/views.tcl``, gives a minimum period of 1,209.8 ps.
 
 What was not run
 ----------------
