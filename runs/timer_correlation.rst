@@ -224,17 +224,18 @@ flow's final stage read -48.0 ps of setup and 8.4 ps of hold, and sign-off -46.9
 
 Over every internal endpoint the two agree within 1.3 ps in setup, and hold within 6.8 ps as above. Two
 output ports come among sign-off's 20 worst setup endpoints there, ``scan_out[1]`` and ``scan_out[2]``, and
-the flow reads them 47.0 ps worse, as described above. This layout misses by more than engine-31 on the same
-scan input paths, and sign-off found 23 pins over the slew limit at SS against 15. Those paths were not
+the flow reads them 47.0 ps worse, as described above. This layout misses by more than engine-31 on scan input
+paths, and sign-off found 23 pins over the slew limit at SS against 15. Those paths were not
 looked into further. Its slow view, written by ``flow/views.tcl``, gives a minimum period of 1,209.8 ps.
 
 What was not run
 ----------------
 
 Place and route was run again for the engine alone (tc-rebuild). Every stage script times with the new hook,
-so the next build changes every layout. The dispatch views, flat timing and
-the shift mode were not written or compared again. Every SRAM path rests on the typical-only SRAM models, so
-those slacks are estimates at both corners.
+so the next build changes every layout. The dispatch views, flat timing and the shift mode were not written or
+compared again. ``flow/flat_timing.tcl`` runs neither hook, so its sessions still time inputs that switch
+together. Every SRAM path rests on the typical-only SRAM models, so those slacks are estimates at both
+corners.
 
 Endpoint tables
 ---------------
