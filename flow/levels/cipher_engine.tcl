@@ -29,4 +29,10 @@ set level_place_density 0.55
 # clock slew limit.
 set level_clock_cluster_diameter 20
 set level_sram_clock_ahead {fakeram7_64x256 2 fakeram_256x128 1 fakeram_256x64 1}
-set level_hold_margin 0
+
+# Hold repair
+# Hold is repaired to a margin just under zero. The repair otherwise pads endpoints that meet hold but lie close to
+# it, for crosstalk and variation that sign-off does not model (the OCV derates are in the constraints), and
+# such padding took 349 buffers in the engine, 770 in dispatch and 2,643 at the top (layouts engine-35,
+# dispatch-7 and top-21).
+set level_hold_margin -0.001

@@ -39,10 +39,11 @@ set level_clock_balance_corner fast
 set level_scan_chains 10
 
 # Hold repair
-# The top repairs hold to zero, since the timer's sign-off reading already counts the neighbours' switching. With
-# the flow's margin of 5 ps, 548 functional and 786 shift endpoints that met hold took buffers for the margin
-# alone, and the functional repair stopped at its buffer limit of 2,999.
-set level_hold_margin 0
+# Hold is repaired to a margin just under zero. The repair otherwise pads endpoints that meet hold but lie close to
+# it, for crosstalk and variation that sign-off does not model (the OCV derates are in the constraints), and
+# such padding took 349 buffers in the engine, 770 in dispatch and 2,643 at the top (layouts engine-35,
+# dispatch-7 and top-21).
+set level_hold_margin -0.001
 
 # Hold repair under the shift constraints
 # The south strip is full after the tree. There, the shift-mode hold repair made room for its cells by downsizing

@@ -24,3 +24,10 @@ set level_place_density 0.58
 
 # Clock tree
 set level_sram_clock_buffer BUFx12f_ASAP7_75t_R
+
+# Hold repair
+# Hold is repaired to a margin just under zero. The repair otherwise pads endpoints that meet hold but lie close to
+# it, for crosstalk and variation that sign-off does not model (the OCV derates are in the constraints), and
+# such padding took 349 buffers in the engine, 770 in dispatch and 2,643 at the top (layouts engine-35,
+# dispatch-7 and top-21).
+set level_hold_margin -0.001
