@@ -6,3 +6,6 @@ RESET_XCHECK := bash tools/xcheck.sh
 
 # Router's net limits that hold the top's buses to their layers, read by the top's stitch stage
 BUS_ROUTING := tools/bus_routing.tcl
+
+# Sessions that only read a final layout, such as the top's abstract and the clock report
+VIEW_LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(VIEW_THREADS)
