@@ -1,6 +1,8 @@
 # Crypto tile build
 
 NUM_THREADS ?= 8
+# Threads of the sessions that only read a final layout, whose results do not depend on them
+VIEW_THREADS ?= $(NUM_THREADS)
 PARTITION_VIEWS ?= 1
 BUILD ?= build
 # Options of each sign-off run of 'make signoff', such as --record
@@ -182,9 +184,60 @@ ifneq ($(PARTITION_VIEWS),0)
 synth-top: engine-views dispatch-views
 endif
 
+# Parasitics of one level at one corner for the hand-off
+# OpenROAD's extraction with the kit's rules and via resistances gives the parasitics that sign-off times. The
+# layout tool's own extraction, which the flow's stages and views use, reads about 9% more capacitance.
+OPENROAD ?= openroad -exit -no_init -no_splash -threads 1
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+box_lefs = $(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).lef)
+define parasitics_rule
+.PHONY: $1-parasitics-$2
+$1-parasitics-$2: $1-final
+	$(STAGE) --name $($1)/parasitics-$2 --stamp $(BUILD)/$($1)/parasitics-$2.stamp \
+	  --log $(BUILD)/$($1)/parasitics-$2.log \
+	  $(foreach file,$(BUILD)/$($1)/final.def flow/parasitics.tcl flow/common.tcl flow/levels/$($1).tcl \
+	    $(call box_lefs,$($1)),--input $(file)) \
+	  --output $(BUILD)/$($1)/views/$($1).$2.spef -- \
+	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) CORNER=$2 $(OPENROAD) flow/parasitics.tcl
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call parasitics_rule,$(level),$(corner)))))
+
+# Constraints of one level and mode for the hand-off, with the port budgets resolved on the routed layout
+define sdc_rule
+.PHONY: $1-sdc-$2
+$1-sdc-$2: $1-parasitics-slow $1-parasitics-fast
+	$(STAGE) --name $($1)/sdc-$2 --stamp $(BUILD)/$($1)/sdc-$2.stamp --log $(BUILD)/$($1)/sdc-$2.log \
+	  $(foreach file,$(BUILD)/$($1)/final.def $(BUILD)/$($1)/views/$($1).slow.spef \
+	    $(BUILD)/$($1)/views/$($1).fast.spef constraints/$($1).$2.sdc flow/handoff_sdc.tcl flow/common.tcl \
+	    flow/levels/$($1).tcl $(call view_files,$($1)),--input $(file)) \
+	  --output $(BUILD)/$($1)/views/$($1).$2.sdc -- \
+	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) MODE=$2 $(OPENROAD) flow/handoff_sdc.tcl
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rule,$(level),$(mode)))))
+
+# Abstract of the top, whose final stage writes none
+.PHONY: top-abstract
+top-abstract: top-final
+	$(STAGE) --name $(top)/abstract --stamp $(BUILD)/$(top)/abstract.stamp --log $(BUILD)/$(top)/abstract.log \
+	  $(foreach file,$(BUILD)/$(top)/final.odb flow/abstract.tcl flow/common.tcl flow/levels/$(top).tcl \
+	    $(TOOL_FILES) tools/checks.mk,--input $(file)) \
+	  --output $(BUILD)/$(top)/views/$(top).lef -- \
+	  env LEVEL=$(top) BUILD_DIR=$(BUILD)/$(top) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) flow/abstract.tcl
+
+# Hand-off set of one level, gathered in its own folder with a manifest
+define handoff_rule
+.PHONY: handoff-$1
+handoff-$1: $1-views $(foreach corner,$(HANDOFF_CORNERS),$1-parasitics-$(corner)) \
+    $(foreach mode,$(HANDOFF_MODES),$1-sdc-$(mode)) $(if $(filter top,$1),top-abstract)
+	$(PYTHON) scripts/handoff.py $($1) $(BUILD)/$($1) --target-prefix $1 --corners $(HANDOFF_CORNERS) \
+	  --modes $(HANDOFF_MODES)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
 # Hand-off views of every level
 .PHONY: handoff
-handoff: engine-views dispatch-views top-views
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # Flat timing of the top across its partitions, against the top on their views, one corner a session
 # The sessions read the routed views as they stand, so the prerequisites are files and no layout is rebuilt.
