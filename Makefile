@@ -239,6 +239,27 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
 .PHONY: handoff
 handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
+# Clock insertion delay and skew of the tile, flat across its partitions, one corner a session
+# The sessions read the routed views as they stand, so the prerequisites are files and no layout is rebuilt.
+CLOCK_DIR := $(BUILD)/$(top)/clock
+CLOCK_CORNERS := slow fast
+clock_files = $(BUILD)/$(top)/views/$(top).v $(BUILD)/$(top)/views/$(top).$1.spef \
+  $(foreach box,$(crypto_tile_BOXES),$(BUILD)/$(box)/views/$(box).v $(BUILD)/$(box)/views/$(box).$1.spef) \
+  constraints/$(top).func.sdc flow/clock_latency.tcl flow/common.tcl flow/levels/$(top).tcl
+define clock_rule
+.PHONY: clock-latency-$1
+clock-latency-$1: $(call clock_files,$1)
+	$(STAGE) --name $(top)/clock-$1 --stamp $(CLOCK_DIR)/$1.stamp --log $(CLOCK_DIR)/$1.log \
+	  $(foreach file,$(call clock_files,$1) $(TOOL_FILES) tools/checks.mk,--input $(file)) \
+	  --output $(CLOCK_DIR)/$1.txt -- \
+	  env LEVEL=$(top) BUILD_DIR=$(BUILD)/$(top) CORNER=$1 $(VIEW_LAYOUT) flow/clock_latency.tcl
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_rule,$(corner))))
+
+.PHONY: clock-latency
+clock-latency: $(foreach corner,$(CLOCK_CORNERS),clock-latency-$(corner))
+	$(PYTHON) scripts/clock_latency.py $(CLOCK_DIR) --corners $(CLOCK_CORNERS)
+
 # Flat timing of the top across its partitions, against the top on their views, one corner a session
 # The sessions read the routed views as they stand, so the prerequisites are files and no layout is rebuilt.
 FLAT_DIR := $(BUILD)/crypto_tile/flat
