@@ -260,6 +260,20 @@ $(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_rule,$(corner))))
 clock-latency: $(foreach corner,$(CLOCK_CORNERS),clock-latency-$(corner))
 	$(PYTHON) scripts/clock_latency.py $(CLOCK_DIR) --corners $(CLOCK_CORNERS)
 
+# Layout pictures of each level's final layout, the top's with its partitions drawn in
+# The pictures read the routed layouts as they stand, so the prerequisites are files and no layout is rebuilt.
+PICTURE_WIDTH := 800
+define picture_rule
+.PHONY: picture-$1
+picture-$1: $(BUILD)/$($1)/final.def $(foreach box,$($($1)_BOXES),$(BUILD)/$(box)/final.def $(BUILD)/$(box)/views/$(box).lef)
+	@mkdir -p $(BUILD)/pictures
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/$($1)/final.def $(BUILD)/pictures/$($1).png $(PICTURE_WIDTH)
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),picture-$(level))
+
 # Flat timing of the top across its partitions, against the top on their views, one corner a session
 # The sessions read the routed views as they stand, so the prerequisites are files and no layout is rebuilt.
 FLAT_DIR := $(BUILD)/crypto_tile/flat
