@@ -462,12 +462,234 @@ insertion difference, which the top's clock tree balances.
    * - ``crypto_tile`` ``rst_n``, ``scan_en``, ``scan_in`` (``func``)
      - 625
      - 625
-   * - every level, every port (``shift``)
+   * - ``crypto_tile`` every port (``shift``)
      - 5,000
      - 5,000
    * - partitions, every signal port (``func``)
      - 875
      - 875
+   * - partitions, every signal port (``shift``)
+     - 7,000
+     - 7,000
+
+Budgets by interface
+~~~~~~~~~~~~~~~~~~~~
+
+The table gives each interface's share of the period inside its level, the
+delay that the level's constraints set outside it, and what sits at the other
+end of the wire with the top's share of that hop. The hops and their lengths
+are given in the bus plan (doc/bus_plan.rst). The slack columns are the worst
+port slack that sign-off measured in the functional mode, setup at SS and hold
+at FF, as ``scripts/port_slack.py build/signoff/LEVEL`` reads it from the
+sign-off run. Today's figures come from runs engine-full-5, dispatch-full-8
+and top-full-6 of signoff-make-1 (commit 983da5b). They show the table's form
+and will be replaced by the final runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Interface (ports)
+     - Dir
+     - Inside (ps)
+     - Outside delay (ps)
+     - Other end, top's share of the hop (ps)
+     - Setup slack, SS (ps)
+     - Hold slack, FF (ps)
+   * - ``cipher_engine``
+     - request (``req_valid``, ``req_data``, ``req_ctrl``)
+     - in
+     - 375
+     - 875
+     - dispatch output register, 500 (engines 0 and 1); far-pair station,
+       875 (engines 2 and 3)
+     - 28.8
+     - 18.7
+   * - ``cipher_engine``
+     - request credit (``req_credit``)
+     - out
+     - 375
+     - 875
+     - dispatch credit register, 500; far-pair station, 875
+     - 161.7
+     - 67.1
+   * - ``cipher_engine``
+     - response (``rsp_valid``, ``rsp_data``, ``rsp_ctrl``)
+     - out
+     - 375
+     - 875
+     - merge buffer, 875
+     - 140.2
+     - 55.5
+   * - ``cipher_engine``
+     - response credit (``rsp_credit``)
+     - in
+     - 375
+     - 875
+     - merge buffer, 875
+     - 59.0
+     - 38.0
+   * - ``cipher_engine``
+     - reset (``rst_n``)
+     - in
+     - 375
+     - 875
+     - top reset register, 875
+     - 76.6
+     - 31.9
+   * - ``cipher_engine``
+     - scan (``scan_en``, ``scan_in``)
+     - in
+     - 375
+     - 875
+     - tile pins
+     - -13.3
+     - 32.4
+   * - ``cipher_engine``
+     - scan (``scan_out``)
+     - out
+     - 375
+     - 875
+     - tile pins
+     - 108.3
+     - 56.1
+   * - ``session_dispatch``
+     - ingress (``in_valid``, ``in_data``, ``in_sb``, ``in_kind``)
+     - in
+     - 375
+     - 875
+     - ingress buffer behind the ingress port register, 875
+     - 12.6
+     - 27.7
+   * - ``session_dispatch``
+     - ingress credit (``in_credit``)
+     - out
+     - 375
+     - 875
+     - ingress buffer, 875
+     - 188.8
+     - 64.0
+   * - ``session_dispatch``
+     - requests (``reqK_valid``, ``reqK_data``, ``reqK_ctrl``)
+     - out
+     - 375
+     - 875
+     - engine input register, 500 (K = 0, 1); far-pair station, 875
+       (K = 2, 3)
+     - 129.4
+     - 50.3
+   * - ``session_dispatch``
+     - request credits (``reqK_credit``)
+     - in
+     - 375
+     - 875
+     - engine, 500; far-pair station, 875
+     - 50.6
+     - 36.9
+   * - ``session_dispatch``
+     - done (``done_valid``, ``done_data``, ``done_ctrl``)
+     - in
+     - 375
+     - 875
+     - egress merge, 875
+     - 41.7
+     - 29.5
+   * - ``session_dispatch``
+     - done credit (``done_credit``)
+     - out
+     - 375
+     - 875
+     - egress merge, 875
+     - 196.0
+     - 56.2
+   * - ``session_dispatch``
+     - reset (``rst_n``)
+     - in
+     - 375
+     - 875
+     - top reset register, 875
+     - 70.5
+     - 37.6
+   * - ``session_dispatch``
+     - scan (``scan_en``, ``scan_in``)
+     - in
+     - 375
+     - 875
+     - tile pins
+     - 51.1
+     - 35.5
+   * - ``session_dispatch``
+     - scan (``scan_out``)
+     - out
+     - 375
+     - 875
+     - tile pins
+     - 135.4
+     - 78.3
+   * - ``crypto_tile``
+     - ingress (``ing_valid``, ``ing_data``, ``ing_sb``)
+     - in
+     - 750
+     - 500
+     - NoC stop
+     - 258.5
+     - 28.7
+   * - ``crypto_tile``
+     - ingress credit (``ing_credit``)
+     - out
+     - 625
+     - 625
+     - NoC stop
+     - 389.1
+     - 72.3
+   * - ``crypto_tile``
+     - egress (``egr_valid``, ``egr_data``, ``egr_sb``)
+     - out
+     - 700
+     - 550
+     - NoC stop
+     - 371.8
+     - 61.3
+   * - ``crypto_tile``
+     - egress credit (``egr_credit``)
+     - in
+     - 625
+     - 625
+     - NoC stop
+     - 219.5
+     - 53.3
+   * - ``crypto_tile``
+     - reset (``rst_n``)
+     - in
+     - 625
+     - 625
+     - chip reset
+     - 244.3
+     - 35.2
+   * - ``crypto_tile``
+     - scan (``scan_en``, ``scan_in``)
+     - in
+     - 625
+     - 625
+     - chip scan controller
+     - 191.5
+     - 24.0
+   * - ``crypto_tile``
+     - scan (``scan_out``)
+     - out
+     - 625
+     - 625
+     - chip scan controller
+     - 231.5
+     - 92.6
+
+A partition-to-partition hop (the near pair's requests and their credits)
+has no register of the top, so the top's share is what the two 375 ps shares
+leave of the period, 500 ps. Every other hop ends at a register of the top and
+gives the top 875 ps. The setup uncertainty of 35 ps and the capturing flop's
+setup time come out of the top's share. In the ``shift`` mode the same 30%
+rule leaves each partition 3 ns of the 10 ns period, so the functional figures
+bind.
 
 Floorplan
 ---------
@@ -657,6 +879,10 @@ wires cross the engines only on M6 and M7, where the engines have no
 routing, and cross dispatch only on M7. Pins on the north and south edges of
 a partition use vertical layers (M3, M5) and pins on the east and west edges
 horizontal ones (M4, M6 for dispatch).
+
+The bus plan document (doc/bus_plan.rst) gives each bus's route, stations,
+layers, repeaters and timing budget at each station, and the routed lengths
+that ``make check-buses`` measures.
 
 Power and IR drop
 -----------------

@@ -1,0 +1,278 @@
+Bus plan
+========
+
+Every wide interface of the crypto tile enters on its south edge, so seven
+long buses fan out from one side of the top to four engines, dispatch and the
+egress merge. This document gives each bus its route, stations, layers,
+repeaters and timing budget. The flow holds the plan in three places:
+``flow/bus_plan.tcl`` fences the stations and the egress port registers and
+closes dispatch's own layers along its edges, the router's net limits of the
+top's stitch stage keep each bus to its layers, and ``make check-buses``
+traces every bit of the routed top and checks its stations, layers and length.
+The floorplan and the outline are given in the specification's section
+"Floorplan".
+
+Buses
+-----
+
+Widths count the valid bit, data and control of one direction. The credit
+that returns against each bus is a single wire with the same route, and it is
+registered wherever the bus is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Bits
+     - Signals
+     - From, to
+     - Route
+   * - ingress
+     - 147
+     - ``in_valid``, ``in_data``, ``in_sb``, ``in_kind``
+     - ingress port register at the south pins, dispatch south edge
+     - east along the south strip from the west pins, then up into dispatch
+   * - request, near pair
+     - 2 x 165
+     - ``reqK_valid``, ``reqK_data``, ``reqK_ctrl`` (K = 0, 1)
+     - dispatch west and east edges, ``u_engine_0`` and ``u_engine_1``
+     - straight across the 12 um channel beside dispatch
+   * - request, far pair
+     - 2 x 165
+     - ``reqK_valid``, ``reqK_data``, ``reqK_ctrl`` (K = 2, 3)
+     - dispatch north edge, ``u_engine_2`` and ``u_engine_3``
+     - up into the top north region, through the station, then out to the
+       engines' east-edge pins
+   * - result, near pair
+     - 2 x 144
+     - ``rsp_valid``, ``rsp_data``, ``rsp_ctrl`` of engines 0 and 1
+     - engine east-edge pins, merge buffers in the top north region
+     - up the channels beside dispatch, or over dispatch on M7
+   * - result, far pair
+     - 2 x 144
+     - ``rsp_valid``, ``rsp_data``, ``rsp_ctrl`` of engines 2 and 3
+     - engine east-edge pins, merge buffers
+     - across the channel into the top north region
+   * - done
+     - 146
+     - ``done_valid``, ``done_data``, ``done_ctrl``
+     - merge, dispatch north edge
+     - down from the merge onto dispatch's north pins
+   * - egress
+     - 145
+     - ``egr_valid``, ``egr_data``, ``egr_sb``
+     - merge, south pins east
+     - down the east side of dispatch to the station in the south strip,
+       then east along the strip to the pins
+
+Stations and lengths
+--------------------
+
+A station is a register stage between the two ends of a bus. The ingress and
+egress port registers at the pins, the merge buffers and the done register
+end their buses and are not stations. The planned length is from source pin
+or register to sink pin or register. ``make check-buses`` allows 25% over the
+plan and 4 um for pin access, and prints the routed median and maximum over
+the bits of each bus.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Stations
+     - Planned length (um)
+     - Check limit (um)
+     - Routed median / max (um)
+   * - ingress
+     - none
+     - 220
+     - 279
+     - pending: ``make check-buses`` on the final top
+   * - request, near pair
+     - none
+     - 12
+     - 19
+     - pending: ``make check-buses`` on the final top
+   * - request, far pair
+     - one, ``g_far[K].u_station`` in the top north region, halfway along the
+       bus
+     - 100
+     - 129
+     - pending: ``make check-buses`` on the final top
+   * - result, near pair
+     - none
+     - 150
+     - 192
+     - pending: ``make check-buses`` on the final top
+   * - result, far pair
+     - none
+     - 20
+     - 29
+     - pending: ``make check-buses`` on the final top
+   * - done
+     - none
+     - 20
+     - 29
+     - pending: ``make check-buses`` on the final top
+   * - egress
+     - one, ``u_egress_station`` in the south strip beside dispatch's east
+       edge
+     - 390
+     - 492
+     - pending: ``make check-buses`` on the final top
+
+The far-pair station's fence stands over dispatch's request pins of its bus,
+at the height that splits the wire from the dispatch pins to the engine pins
+into two equal hops. The egress station's fence stands in the upper rows of
+the south strip where the bus comes down beside dispatch, and the egress port
+registers' fence over their pins. The planned lengths and stations above hold
+for today's outline. They will change with the 3:2 outline, and the table is
+filled from the final top's run.
+
+Layers
+------
+
+The engines route on M1 to M5 and dispatch on M1 to M6, so the top's wires
+cross an engine only on M6 and M7 and cross dispatch only on M7. Pins on the
+north and south edges of a partition use vertical layers (M3, M5) and pins on
+the east and west edges horizontal ones (M4, and M6 for dispatch).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Router's layer range
+     - Layers by region
+   * - ingress
+     - M4 to M5
+     - M4 and M5 in the strip, M6 and M7 closed there
+   * - request, near pair
+     - M4 to M6
+     - M4 across the channel, M6 at dispatch's east and west pins
+   * - request, far pair
+     - M4 to M7
+     - M5 at the dispatch pins, M7 in the north region, M4 and M6 into the
+       engine pins
+   * - result, near pair
+     - M5 to M7
+     - M5 and M7 in the channels, M7 only over dispatch
+   * - result, far pair
+     - M4 to M6
+     - M4 and M6
+   * - done
+     - M5 to M7
+     - M5 at the pins, M7 between
+   * - egress
+     - M4 to M7
+     - M7 over dispatch, M4 and M5 in the strip, M6 closed there
+
+M6 is closed over the whole south strip by an obstruction, because the router
+otherwise lays long runs of both stream buses on it there.
+
+Repeaters
+---------
+
+No repeater is planted by hand. After global placement the flow buffers the
+ports and runs electrical repair, which inserts buffers on every net whose
+slew, capacitance or wire length passes the library's limits, and then timing
+repair. The ECO stage repeats both on the routed layout. The slew limit is
+320 ps at SS.
+
+The kit's wire values show which buses need repeaters. Unrepeated, a
+distributed wire takes about 0.38 rcL^2. On M7 (12.5 ohm and 0.147 fF a
+micron) the 390 um of the egress bus take about 106 ps and load its driver
+with 57 fF, and on M4 (20.3 ohm and 0.189 fF a micron) the 220 um of the
+ingress bus take about 70 ps and 42 fF. Both loads take a small driver past the
+slew limit, so these two buses and the 150 um near results need repeaters,
+which the electrical repair inserts where the limits are passed. The 12 um and
+20 um buses need none. Repeaters of a bus stand in the region that the bus crosses: the strip
+for ingress and egress, the channels for the near results and the north region
+for the far-pair requests. None stands inside a partition, because every
+partition's area is its own.
+
+Feedthroughs
+------------
+
+There are none. No bus passes through an engine or through dispatch. The four
+engines share one netlist and one layout, placed twice in R0 and twice in MY,
+so a feedthrough would have to exist at the same place in all four and would
+serve at most two of them. Every bus instead runs round the engines in the
+channels, the north region and the south strip, and crosses an engine only on
+M6 and M7, which the engine leaves free. Dispatch is crossed only on M7.
+
+Timing budget at each station
+-----------------------------
+
+Every partition port is registered inside the partition, and a partition
+keeps 375 ps (30% of the 1,250 ps period) between a port and its register. The
+top owns the rest of each hop. Each figure below is the launch-to-capture
+time that the hop's wire and repeaters may take on its part, before the setup
+uncertainty of 35 ps and the capturing flop's setup time. Budgets count from
+the mean clock arrival at the registers, so the top's clock tree must keep the
+partitions' insertion delay within the skew that the budgets leave (see
+``make clock-latency``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Hop
+     - Launch
+     - Top's share (ps)
+     - Capture
+   * - ingress
+     - pins to ingress port register
+     - outside, 500 ps input delay
+     - 750
+     - top
+   * - ingress
+     - port register to dispatch input register
+     - top
+     - 875
+     - dispatch, 375
+   * - request, near pair
+     - dispatch output register to engine input register
+     - dispatch, 375
+     - 500
+     - engine, 375
+   * - request, far pair
+     - dispatch output register to station
+     - dispatch, 375
+     - 875
+     - top
+   * - request, far pair
+     - station to engine input register
+     - top
+     - 875
+     - engine, 375
+   * - result, near and far pairs
+     - engine output register to merge buffer
+     - engine, 375
+     - 875
+     - top
+   * - done
+     - merge to dispatch done register
+     - top
+     - 875
+     - dispatch, 375
+   * - egress
+     - merge to egress station
+     - top
+     - 1,250
+     - top
+   * - egress
+     - egress station to egress port register
+     - top
+     - 1,250
+     - top
+   * - egress
+     - egress port register to pins
+     - top
+     - 700
+     - outside, 550 ps output delay
+
+The returning credits take the same splits in the other direction. The near
+pair's request credit is the one wire that runs from partition register to
+partition register, with 500 ps for the top. The far pair's credit is
+registered at the station beside its request. The measured slack at each
+partition port is given in the specification's section "Port budgets".
