@@ -12,6 +12,13 @@ ports and beats are specified in the interface document, and the reset and
 credit rules in the specification's sections "Reset" and "Streams and
 credits".
 
+The figures below come from today's layouts (top-15 with engine-31 and
+dispatch-5, commit 983da5b) and their sign-off runs. The top and the engine
+are being reshaped to the 3:2 outline, so every figure that depends on the
+outline is marked "changes with the 3:2 outline" and will be taken again from
+the final runs. The figure that binds you is the one in the hand-off set that
+you receive.
+
 Outline
 -------
 
@@ -19,24 +26,23 @@ The top is a rectangle with its long side south. Its outline follows the
 hardened partitions: two engine widths, the dispatch width and two 12 um
 channels across, and the 12 um south strip, two engine heights, one channel
 and a 2 um north margin up. The partitions came out wider than planned, so
-the layout is wider than the plan's 406 um. The figure that binds you is the
-one in the GDS that you receive.
+today's layout is 1.73:1 rather than 3:2.
 
-.. list-table::
+.. list-table:: Outline (changes with the 3:2 outline)
    :header-rows: 1
 
    * - Item
      - Plan
-     - Layout (run top-1, placed)
+     - Today's layout (top-15)
    * - top
      - 406 x 270 um
-     - 505.656 x 269.730 um
+     - 467.640 x 269.730 um
    * - ``cipher_engine`` (4 placed)
      - 150 x 122 um
-     - 183.600 x 121.770 um
+     - 168.912 x 121.770 um
    * - ``session_dispatch``
      - 82 x 150 um
-     - 114.480 x 149.850 um
+     - 105.840 x 149.850 um
    * - signal layers
      - M1 to M7
      - M1 to M7
@@ -44,8 +50,17 @@ one in the GDS that you receive.
      - M8 and M9
      - M8 and M9
 
-The tile's grid takes M8 and M9 over the whole outline, so no chip wire can
-cross the tile. Route the NoC and every other chip net around it.
+Blockages
+~~~~~~~~~
+
+The tile's abstract (``crypto_tile.lef``) closes every layer from M1 to M9
+over the whole outline, because the grid takes M8 and M9 everywhere and the
+top's own wiring fills M1 to M7. No chip wire can cross the tile, so route the
+NoC and every other chip net around it. The signal pins are M5 shapes on the
+south and north edges, which your wires reach from outside the outline. The
+supply pins are the M9 straps of the section "Power grid", where the bumps
+land from above. Note that the obstruction boxes of the abstract reach
+0.023 um past the south and north edges, because the cells' rails do.
 
 Placing the tile at a NoC stop
 ------------------------------
@@ -58,7 +73,9 @@ each on the nearest M5 track. The scan pins of ``u_engine_0``,
 ``u_dispatch`` and ``u_engine_1`` lie in the same row, beside those
 partitions' own scan pins, in pairs of ``scan_in`` and ``scan_out`` of one
 chain. The scan pins of ``u_engine_2`` and ``u_engine_3``, ``scan_en`` and
-the top's own chains are on M5 on the north edge, 0.96 um apart.
+the top's own chains are on M5 on the north edge, 0.96 um apart. The order of
+the pins holds for any outline. Their x positions change with the 3:2
+outline.
 
 .. list-table:: South edge, from the west corner
    :header-rows: 1
@@ -103,9 +120,9 @@ the top's own chains are on M5 on the north edge, 0.96 um apart.
    * - 33
      - ``scan_en``, at x = 224.220 um
    * - 34 to 53
-     - chains 80 to 89 (the top's own)
+     - chains 80 to 89 (the top's own), from x = 225.180 um
    * - 54 to 85
-     - chains 48 to 63 (``u_engine_3``), from x = 283.992 um
+     - chains 48 to 63 (``u_engine_3``), from x = 283.980 um
 
 The stop and the wires between the stop and the tile must fit in the
 outside budgets below, which the tile's constraints hold as input and output
@@ -127,21 +144,162 @@ delays. The tile takes the rest of the 1.25 ns period.
    * - scan ports, in ``shift`` at 10 ns
      - 5 ns in and out
 
-Clock, reset and scan
----------------------
+The budgets count from the mean clock arrival at the tile's own registers.
+The hand-off constraints name the register that stands for that mean as the
+reference pin of every port delay.
+
+Clock
+-----
 
 Drive ``clk`` at 800 MHz from the chip's clock tree. The tile has no other
-clock and no asynchronous input. In mission mode ``scan_en`` must be held
-low. Scan shift runs at 100 MHz on the same ``clk``.
+clock and no asynchronous input. Scan shift runs at 100 MHz on the same
+``clk``. The tile's tree reaches the registers of the top and of every
+partition from the one ``clk`` pin, so you balance the chip's tree against the
+insertion delay below. ``make clock-latency`` measures it flat, from the final
+netlists of all levels and the hand-off parasitics, one corner a session, and
+gives the latency from the ``clk`` pin to every register's clock pin without
+on-chip variation derates. Skew is the latest register less the earliest.
 
-Reset the tile and its NoC stop together. You must assert ``rst_n`` and the
-stop's port reset together, hold ``rst_n`` low for at least 16 cycles of
-``clk``, and release the stop's reset no later than 8 cycles after ``rst_n``
-rises. The tile's eight initial ingress credits start 16 cycles after
-``rst_n`` rises, so the stop sees every one of them. A reset of the tile
-alone, while the stop still holds credits, is not supported, because the
-stop's credit count would then exceed the tile's ingress buffer. The tile
-sends no egress beat before the stop has returned an egress credit.
+.. list-table:: Clock insertion delay of the tile (run clock-1 on top-15, changes with the 3:2 outline)
+   :header-rows: 1
+
+   * - Corner
+     - Registers
+     - Min (ps)
+     - Mean (ps)
+     - Max (ps)
+     - Skew (ps)
+   * - SS, the tile
+     - 35,382
+     - 523.2
+     - 599.7
+     - 741.9
+     - 218.6
+   * - SS, the top's own
+     - 4,437
+     - 553.5
+     - 566.1
+     - 576.0
+     - 22.5
+   * - SS, ``u_dispatch``
+     - 7,233
+     - 577.8
+     - 589.9
+     - 625.5
+     - 47.7
+   * - SS, ``u_engine_0`` to ``u_engine_3``
+     - 5,928 each
+     - 523.2 to 569.6
+     - 585.1 to 631.5
+     - 695.5 to 741.9
+     - 172.3
+   * - FF, the tile
+     - 35,382
+     - 293.0
+     - 324.6
+     - 441.4
+     - 148.5
+   * - FF, the top's own
+     - 4,437
+     - 297.8
+     - 304.5
+     - 314.0
+     - 16.2
+   * - FF, ``u_dispatch``
+     - 7,233
+     - 293.0
+     - 298.7
+     - 315.7
+     - 22.7
+   * - FF, ``u_engine_0`` to ``u_engine_3``
+     - 5,928 each
+     - 302.4 to 316.3
+     - 329.8 to 343.7
+     - 427.5 to 441.4
+     - 125.1
+
+Most of the tile's skew lies inside the engines, whose gated branches end
+apart by 172 ps at SS. The spread between the levels' means is 46 ps at SS and
+39 ps at FF. The final figures come from ``make clock-latency`` on the final
+top, with the run named in the README.
+
+Reset
+-----
+
+Reset the tile and its NoC stop together, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What you do
+     - What the tile does
+   * - 1
+     - assert ``rst_n`` and the stop's port reset in the same cycle
+     - stops accepting and sending beats, returns no credit
+   * - 2
+     - hold ``rst_n`` low for at least 16 cycles of ``clk``
+     - clears every valid bit, counter and credit counter of every level
+   * - 3
+     - release ``rst_n``, and release the stop's reset no later than 8
+       cycles after it
+     - holds its registered resets for the partitions' port registers
+   * - 4
+     - wait for credits
+     - returns its eight initial ingress credits, one a cycle, from 16
+       cycles after ``rst_n`` rises
+   * - 5
+     - send ingress beats against the credits, and return egress credits
+     - sends no egress beat before the stop has returned an egress credit
+
+Load the microcode, the permutation patterns and each session's context
+before the first block of that session, because the SRAM contents are not
+reset and are undefined after power-up. A reset of the tile alone, while the
+stop still holds credits, is not supported, because the stop's credit count
+would then exceed the tile's ingress buffer.
+
+Scan
+----
+
+Scan is full scan at every level, with 90 chains of the tile on 90 pairs of
+``scan_in[k]`` and ``scan_out[k]`` and one ``scan_en``. Hold ``scan_en`` low
+in mission mode. Every chain shifts on the rising edge of ``clk`` at 100 MHz.
+ASAP7's scan flop has only a QN output, so a chain gives its pattern back
+inverted when it holds an odd number of inversions. The scan shift simulation
+(``make scan-shift-top``) derives each chain's parity from the netlist, and all
+90 chains shifted in run signoff-make-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flops a chain
+     - Pins
+   * - 0 to 15
+     - ``u_engine_0``
+     - 370 or 371
+     - south edge
+   * - 16 to 31
+     - ``u_engine_1``
+     - 370 or 371
+     - south edge
+   * - 32 to 47
+     - ``u_engine_2``
+     - 370 or 371
+     - north edge
+   * - 48 to 63
+     - ``u_engine_3``
+     - 370 or 371
+     - north edge
+   * - 64 to 79
+     - ``u_dispatch``
+     - 451 or 452
+     - south edge
+   * - 80 to 89
+     - the top's own
+     - 443 or 444
+     - north edge
 
 Power grid
 ----------
@@ -156,7 +314,10 @@ lie 3.088 um apart on each net, with a VDD row centred on the middle of the
 engine's M5 supply pins (60.892 um above the engine's lower edge) and VSS rows
 1.544 um to either side. The top joins the engines by via stacks from M8
 down to their M5 supply pins, and dispatch by via stacks from M9 down to its
-M6 supply pins, with M8 rows between dispatch's pin pairs.
+M6 supply pins, with M8 rows between dispatch's pin pairs. The strap
+pitches hold for any outline. The rows over the engines and the stacks into
+the partitions follow the partitions' pins, so their positions change with the
+3:2 outline.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -189,8 +350,9 @@ fed at four points, 4 um apart, along each strap under it. The script
 the ``[power]`` table of the top's sign-off configuration. It reads the grid
 settings of ``flow/power.tcl``, checks every point against the straps of a
 DEF of the top and fails when a point lies off every strap of its net or
-outside the die. For the grid of ``flow/power.tcl`` it writes 420 points on
-VDD and 576 on VSS.
+outside the die. For the grid of ``flow/power.tcl`` on today's outline it
+writes 420 points on VDD and 576 on VSS, a count that changes with the 3:2
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -226,116 +388,73 @@ level's sign-off configuration holds its share as ``ir_drop_pct``.
 
    * - Level
      - Share
+     - Measured, VDD and VSS
+     - Run
    * - ``crypto_tile`` grid, bumps to partition pins
      - 2%
+     - 1.71%, 1.59%
+     - top-full-6
    * - ``cipher_engine`` grid, its pins to its cells
      - 1%
+     - 0.53%, 0.39%
+     - engine-full-5
    * - ``session_dispatch`` grid, its pins to its cells
      - 1%
+     - 0.43%, 0.45%
+     - dispatch-full-8
    * - each rail, end to end
      - 3%
+     - 2.24% on VDD through an engine
+     -
+
+The measured drops are of today's layouts and change with the 3:2 outline.
+The top's figure rests on the via stacks nearest the middle of each engine's
+M5 supply pins: the narrow M8 rows of the section "Power grid" put a VDD stack
+on the middle and VSS stacks 1.544 um from it. With 2.0 um rows every 10 um on
+each net and stacks held to eight cut rows by the M6 width rule, the top read
+2.44% and 2.39% (run top-full-5).
 
 Power
 ~~~~~
 
-For IR analysis each 256 x 128 and 64 x 256 macro draws 3 mW and each
-smaller one 2 mW, so an engine's six macros draw 3 + 4 x 3 + 2 = 17 mW and
-dispatch's six draw 3 x 3 + 2 + 2 x 2 = 15 mW, 83 mW in all. Over the
-planned 150 x 122 um engine that was 0.9 W/mm2. On the layout it is
-0.76 W/mm2 over an engine and 0.87 W/mm2 over dispatch.
+Sign-off measures power at the typical corner with the activity of the
+workload run. For IR analysis each 256 x 128 and 64 x 256 macro draws 3 mW and
+each smaller one 2 mW, so an engine's six macros draw 17 mW and dispatch's six
+15 mW, 83 mW in all.
 
-Sign-off has not yet measured the power of any level, so the logic and clock
-power below are estimates. They come from a vectorless analysis at the
-typical corner at 800 MHz, on the netlists and parasitics of the final views
-of runs engine-4 and dispatch-1 and on the placed netlist of run top-1
-without parasitics. The low estimate sets a 10% toggle rate on every net.
-The high one sets it at the inputs and propagates it through the logic,
-which counts every XOR tree of the engine at the sum of its inputs' rates.
-The workload run of sign-off will replace both.
-
-.. list-table:: Power of each region (estimates)
+.. list-table:: Power of each region
    :header-rows: 1
 
    * - Region
      - Area (mm2)
-     - Macros (mW)
-     - Logic and clock, low (mW)
-     - Logic and clock, high (mW)
-     - Density, low to high (W/mm2)
-   * - each engine
-     - 0.0224
-     - 17
-     - 18.5
-     - 83.5
-     - 1.59 to 4.50
-   * - dispatch
-     - 0.0172
-     - 15
-     - 13.9
-     - 45.2
-     - 1.68 to 3.51
-   * - top's own cells
-     - 0.0298
-     - 0
-     - 6.6
-     - 4.9
-     - 0.16 to 0.22
-   * - tile
-     - 0.1364
-     - 83
-     - 94.5
-     - 384.1
-     - 1.30 to 3.42
-
-Top drop
-~~~~~~~~
-
-Sign-off measures the top's static drop with the bump feed of the section
-"Bumps" above. Run top-full-6 read 1.71% on VDD and 1.59% on VSS, within the
-top's 2% share. The engines' own drop (0.53% on VDD and 0.39% on VSS, run
-engine-full-5) comes on top, so the worst rail end to end is 2.24% on VDD,
-within the specification's 3%. The top's figure rests on the via stacks
-nearest the middle of each engine's M5 supply pins: the narrow M8 rows of the
-section "Power grid" put a VDD stack on the middle and VSS stacks 1.544 um
-from it. With 2.0 um rows every 10 um on each net and stacks held to eight
-cut rows by the M6 width rule, the top read 2.44% and 2.39% (run top-full-5).
-The derivation below was made before the top was measured.
-
-The top's static drop was first derived, not measured. The sign-off
-command's closing notes for ASAP7 give, for a grid up to M9 at 1.6 W/mm2
-with 50 um between the bumps of each rail, 2.7% with one feed point a bump
-and 1.3% with points on the straps under a 16 um pad. At a fixed grid and
-fixed feed points the drop scales with the current density, so a 16 um pad
-at 50 um drops 0.81% for each W/mm2. This assumes that the tile's grid is
-as strong as the one that the figure was read on. The drop is set by the
-densest region, because each pad feeds the area around it.
-
-.. list-table:: Derived top drop, 50 um pitch, 16 um pads (estimates)
-   :header-rows: 1
-
-   * - Power counted
-     - Densest region
+     - Power (mW)
      - Density (W/mm2)
-     - Drop
-   * - macros alone
-     - dispatch
-     - 0.87
-     - 0.71%
-   * - macros, low logic and clock
-     - dispatch
-     - 1.68
-     - 1.37%
-   * - macros, high logic and clock
-     - engine
-     - 4.50
-     - 3.65%
+     - Run
+   * - each engine
+     - 0.0206
+     - 40.7
+     - 1.98
+     - engine-full-5
+   * - dispatch
+     - 0.0159
+     - 38.4
+     - 2.42
+     - dispatch-full-8
+   * - tile
+     - 0.1261
+     - 204.6
+     - 1.62
+     - top-full-6
 
-With the macros and the low estimate, the top keeps its 2% share. With the
-high estimate it does not. Point bumps at the same pitch would drop about
-twice as much. The drop of one pad grows about with the square of the pitch,
-so 2% at 4.5 W/mm2 needs a pitch of about 37 um with 16 um pads. Sign-off's
-``ir_drop_pct`` of the top, with the sources above and the workload's
-activity, decides which case holds.
+The top's own cells draw the remaining 3.6 mW. The drop that the bump array
+gives follows the densest region, because each pad feeds the area around it.
+The sign-off command's closing notes for ASAP7 give 1.3% at 1.6 W/mm2 for a
+grid up to M9 fed at points on the straps under a 16 um pad at a 50 um pitch,
+so such a pad drops about 0.81% for each W/mm2. At dispatch's 2.42 W/mm2 that
+is 1.96%, close to the 1.71% that sign-off measured. The drop of one pad grows
+about with the square of the pitch, so from the measured 1.71% the pitch may
+grow to about 54 um before the top passes its 2% share. Point bumps at the
+same pitch would drop about twice as much.
 
 Note that the pads cover only the tile's own outline. On the chip, bumps
 outside the tile also feed its edges, so the tile's sign-off reads its edges
@@ -344,9 +463,12 @@ somewhat worse than the chip will see them.
 Hand-off views
 --------------
 
-``make handoff`` builds every view of the three levels, partitions first,
-under ``build/LEVEL/views/``. Each view can also be built alone with the
-targets below, where LEVEL is ``engine``, ``dispatch`` or ``top``.
+``make handoff`` builds every view of the three levels, partitions first, and
+gathers each level's set in ``build/LEVEL/handoff/`` with a ``manifest.txt``
+that lists each file, its contents, the make target and script that wrote it,
+its size and its SHA-256, under the commit that built it. Each view can also
+be built alone with the targets below, where LEVEL is ``engine``,
+``dispatch`` or ``top``.
 
 .. list-table::
    :header-rows: 1
@@ -359,27 +481,52 @@ targets below, where LEVEL is ``engine``, ``dispatch`` or ``top``.
      - ``LEVEL-gds``
    * - LEF abstract
      - ``LEVEL.lef``
-     - ``LEVEL-final``, partitions only
+     - ``LEVEL-final`` for the partitions, ``top-abstract`` for the top
    * - Liberty, one file a corner
      - ``LEVEL.slow.lib``, ``LEVEL.typical.lib``, ``LEVEL.fast.lib``
      - ``LEVEL-views-slow``, ``-typical``, ``-fast``
    * - netlist
      - ``LEVEL.v``
      - ``LEVEL-final``
-   * - SPEF
-     - ``LEVEL.spef``
-     - ``LEVEL-final``
-   * - SDC for the Liberty views
-     - ``LEVEL.views.sdc``, written from ``constraints/LEVEL.func.sdc``
-       without its driving cells
-     - any ``LEVEL-views-CORNER``
-   * - SDC by mode
-     - ``constraints/LEVEL.func.sdc`` and ``constraints/LEVEL.shift.sdc``
-     - in the repository
+   * - SPEF, one file a corner
+     - ``LEVEL.slow.spef``, ``LEVEL.typical.spef``, ``LEVEL.fast.spef``
+     - ``LEVEL-parasitics-slow``, ``-typical``, ``-fast``
+   * - SDC, one file a mode
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - ``LEVEL-sdc-func``, ``LEVEL-sdc-shift``
 
-The flow writes a LEF abstract for the partitions only, so the top's
-abstract is not yet among the views. Each Liberty view is written in a
-session of its own corner, because with several corners loaded the fast view
-takes the slow clock-to-output and hides hold misses. The SDC files source
-the sign-off installation's ``sdc.tcl`` for their port budgets, so you need
-that file, or the budgets written out, to read them elsewhere.
+Each Liberty view is written in a session of its own corner, because with
+several corners loaded the fast view takes the slow clock-to-output and hides
+hold misses. The SPEF comes from OpenROAD's extraction with the kit's rules
+and the kit's via resistances, as sign-off extracts. On today's layouts each
+level's slow SPEF equals sign-off's own SS parasitics line for line, apart
+from the date. ASAP7 has one set of extraction rules, so the three corners'
+files hold the same parasitics. The SDC files are the committed constraints
+of each mode as read on the routed layout with the slow and fast parasitics,
+written out with their port budgets resolved to a reference register, so you
+can read them without the sign-off installation's helper. They name that
+register by its netlist path, so read them with the hand-off netlist.
+
+Known limitations
+-----------------
+
+- The tile is not signed off. ``session_dispatch`` passes sign-off.
+  ``cipher_engine`` is open on three scan input paths 13.3 ps short of setup
+  and on 15 pins over the slew limit at SS, and ``crypto_tile`` is open on the
+  engine view's minimum period, 11.9 ps over the period, and on the engine's
+  verdict. The README lists the open items and their runs.
+- Today's outline is 1.73:1, not 3:2, and every figure marked above changes
+  when the engine and the top are reshaped.
+- The far-pair request, near result 0, far result and done buses are routed
+  longer than the bus plan, and one bit of result 1 is over its limit
+  (``make check-buses`` on top-15).
+- The Liberty views are timed on the layout tool's own extraction, which
+  reads about 9% more wire capacitance on the engine than the hand-off SPEF
+  and sign-off. The views are therefore slower than the layout that the SPEF
+  describes. The top's minimum-period miss comes from that difference.
+- The SRAM models have typical views only. Every figure that rests on them
+  is an estimate, and the constraints derate the SRAMs by 10% on each side.
+- The sign-off DRC check of the top runs on a fifth of the die's windows,
+  which the command draws, not on the whole die.
+- Egress sideband bits 8 to 11 and 13 to 15 are always 0, as the interface
+  document specifies for every egress beat.
