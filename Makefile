@@ -204,6 +204,7 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call parasitics_rule,$(level),$(corner)))))
 
 # Constraints of one level and mode for the hand-off, with the port budgets resolved on the routed layout
+# OpenROAD reads them through the same budget helper as sign-off's timer, on the hand-off parasitics.
 define sdc_rule
 .PHONY: $1-sdc-$2
 $1-sdc-$2: $1-parasitics-slow $1-parasitics-fast
@@ -265,7 +266,8 @@ clock-latency: $(foreach corner,$(CLOCK_CORNERS),clock-latency-$(corner))
 PICTURE_WIDTH := 800
 define picture_rule
 .PHONY: picture-$1
-picture-$1: $(BUILD)/$($1)/final.def $(foreach box,$($($1)_BOXES),$(BUILD)/$(box)/final.def $(BUILD)/$(box)/views/$(box).lef)
+picture-$1: $(BUILD)/$($1)/final.def \
+    $(foreach box,$($($1)_BOXES),$(BUILD)/$(box)/final.def $(BUILD)/$(box)/views/$(box).lef)
 	@mkdir -p $(BUILD)/pictures
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/$($1)/final.def $(BUILD)/pictures/$($1).png $(PICTURE_WIDTH)
 endef
