@@ -30,7 +30,7 @@ foreach name {VDD VSS} {
   puts "abstract: $straps M9 straps as shapes of $name"
 }
 
-# Pins and blockages
+# Write the pins and blockages
 # Every layer that the tile uses is closed over its outline, since the grid on M8 and M9 covers the tile and
 # leaves no track for a wire of the chip.
 write_abstract_lef -bloat_occupied_layers $build_dir/views/$level.lef

@@ -57,14 +57,14 @@ if {[llength [lsort -unique [dict values $instances]]] != [llength $partitions]}
   error "clock latency: partitions missing from the flat design ([dict keys $instances])"
 }
 
-# Clock and drivers of the functional mode, without derates
+# Set the clock and drivers of the functional mode, without derates
 # The port budgets are of no use here, so the constraints are read as before the tree, which keeps their
 # reference register out of the way. The insertion delay is given without on-chip variation.
 read_sdc [require [file dirname $flow_dir]/constraints/$level.func.sdc]
 set_propagated_clock [all_clocks]
 unset_timing_derate
 
-# Latency of every register's clock pin
+# Measure the latency of every register's clock pin
 # Clock gates, whose outputs are clocks, are no registers of the tree.
 set latencies {}
 foreach pin [all_registers -edge_triggered -clock_pins] {

@@ -5,7 +5,7 @@ set mode $::env(MODE)
 set source_sdc constraints/$level.$mode.sdc
 set target_sdc $build_dir/views/$level.$mode.sdc
 
-# Routed layout and its parasitics at both corners
+# Read the routed layout and its parasitics at both corners
 read_physical
 read_def $build_dir/final.def
 read_timing
@@ -13,7 +13,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/views/$level.$corner.spef
 }
 
-# Constraints after the tree
+# Read the constraints after the tree
 # The port budgets count from the register whose clock arrival lies nearest the mean at both corners. Reading
 # the constraints here fixes that register as a reference pin, so the written file needs no helper of its own.
 set ::clock_tree_built 1
@@ -21,7 +21,7 @@ read_sdc [file dirname $flow_dir]/$source_sdc
 set_propagated_clock [all_clocks]
 write_sdc -no_timestamp $target_sdc.body
 
-# Title and body
+# Write the title above the body
 set body [open $target_sdc.body]
 set text [read $body]
 close $body

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(CORNER)
 
-# Layout as routed
+# Read the routed layout
 # The DEF is read rather than the database, because the final stage saves its database after its own
 # extraction, which drops the router's patches.
 read_physical

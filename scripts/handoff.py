@@ -60,7 +60,7 @@ def main():
     views = args.build_dir / "views"
     target = args.build_dir / "handoff"
 
-    # Every file must be there
+    # Check that every file is there
     files = views_of(args.level, args.target_prefix, args.corners, args.modes)
     missing = [name for name, *_ in files if not (views / name).is_file() or (views / name).stat().st_size == 0]
     if missing:

@@ -135,7 +135,7 @@ def main():
         for group in groups:
             level[group] += contents[name][group].transformed(trans * scale)
 
-    # Raster of the outline
+    # Lay a raster over the outline
     die = level["die"]
     height = max(1, round(width * die.height() / die.width()))
     step = die.width() / width
@@ -162,7 +162,7 @@ def main():
         print(f"layout_picture: {label}: {level[label].count()} shapes", flush=True)
         blend(shares(level[label]), colour, strength, full)
 
-    # Edges of the SRAMs and partitions
+    # Draw the edges of the SRAMs and partitions
     for region, colour in ((level["macros"], EDGE), (partitions, PARTITION_EDGE)):
         edges = region.edges().extended(0, 0, round(step / 2), round(step / 2), False)
         blend(shares(edges), colour, 0.9, 0.5)

@@ -66,7 +66,7 @@ def main():
     if level not in INTERFACES:
         sys.exit(f"port_slack: unknown level {level}")
 
-    # Setup at SS, hold at FF
+    # Read setup at SS and hold at FF
     reports = {side: args.signoff_dir / "timing" / args.mode / corner / "sta.tsv"
                for side, corner in (("max", "SS"), ("min", "FF"))}
     for path in reports.values():
