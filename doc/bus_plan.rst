@@ -148,7 +148,7 @@ the east and west edges horizontal ones (M4, and M6 for dispatch).
      - M4 and M5 in the strip, M6 and M7 closed there
    * - request, near pair
      - M4 to M6
-     - M4 across the channel, M6 at dispatch's east and west pins
+     - M4 and M6 across the channel
    * - request, far pair
      - M4 to M7
      - M5 at the dispatch pins, M7 in the north region, M4 and M6 into the
@@ -272,7 +272,7 @@ partitions' insertion delay within the skew that the budgets leave (see
      - outside, 550 ps output delay
 
 The returning credits take the same splits in the other direction. The near
-pair's request credit is the one wire that runs from partition register to
-partition register, with 500 ps for the top. The far pair's credit is
-registered at the station beside its request. The measured slack at each
+pair's requests and their credits are the only hops that run from partition
+register to partition register, with 500 ps for the top. The far pair's credit
+is registered at the station beside its request. The measured slack at each
 partition port is given in the specification's section "Port budgets".

@@ -219,8 +219,8 @@ on-chip variation derates. Skew is the latest register less the earliest.
      - 125.1
 
 Most of the tile's skew lies inside the engines, whose gated branches end
-apart by 172 ps at SS. The spread between the levels' means is 46 ps at SS and
-39 ps at FF. The final figures come from ``make clock-latency`` on the final
+apart by 172 ps at SS. The spread between the levels' means is 65 ps at SS and
+45 ps at FF. The final figures come from ``make clock-latency`` on the final
 top, with the run named in the README.
 
 Reset
