@@ -282,8 +282,8 @@ FLAT_DIR := $(BUILD)/crypto_tile/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 flat_files = $(BUILD)/crypto_tile/final.def $(BUILD)/crypto_tile/views/crypto_tile.v \
-  $(BUILD)/crypto_tile/views/crypto_tile.spef $(foreach box,$(crypto_tile_BOXES),$(BUILD)/$(box)/views/$(box).v \
-    $(BUILD)/$(box)/views/$(box).spef $(BUILD)/$(box)/views/$(box).lef $(BUILD)/$(box)/views/$(box).$2.lib) \
+  $(BUILD)/crypto_tile/views/crypto_tile.$2.spef $(foreach box,$(crypto_tile_BOXES),$(BUILD)/$(box)/views/$(box).v \
+    $(BUILD)/$(box)/views/$(box).$2.spef $(BUILD)/$(box)/views/$(box).lef $(BUILD)/$(box)/views/$(box).$2.lib) \
   $(foreach level,$(LEVELS),constraints/$($(level)).$1.sdc) flow/flat_timing.tcl flow/common.tcl \
   flow/levels/crypto_tile.tcl
 define flat_rule

@@ -92,11 +92,13 @@ foreach partition $partitions {
 }
 puts "flat timing: partitions [dict keys $instances]"
 
-# Read the parasitics of every level
-set spef_files [list {} [require $build_dir/views/$level.spef]]
+# Read the hand-off parasitics of every level at this corner
+# They are OpenROAD's extraction, which sign-off times. The layout tool's own extraction reads about 9% more
+# capacitance and put 16 endpoints inside the engines 11.9 ps short at SS that sign-off meets.
+set spef_files [list {} [require $build_dir/views/$level.$corner.spef]]
 if {$analysis eq "flat"} {
   dict for {instance partition} $instances {
-    lappend spef_files $instance [require $views_dir/$partition/views/$partition.spef]
+    lappend spef_files $instance [require $views_dir/$partition/views/$partition.$corner.spef]
   }
 }
 proc read_parasitics {} {
