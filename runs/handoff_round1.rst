@@ -94,11 +94,44 @@ hand-off parasitics (commit 789bece). Each corner took under half a minute. From
 A missing netlist or parasitics file stops the target before any session starts, and the summary script fails
 on a missing corner (checked once with one corner's file removed).
 
+Run flat-4
+----------
+
+``make flat-timing NUM_THREADS=4`` at commit fc34010 timed the tile flat on the hand-off parasitics of each
+corner, on the same folders. Before it, flat timing read the layout tool's extraction (flat-3 and the flat
+timing of signoff-make-1). From its ``comparison.txt``, slacks in ps::
+
+   mode  corner  flat WNS  flat WHS  views WNS  views WHS  flat fails  views fails
+   func  slow       3.658    32.077    138.689     34.716         0/0          0/0
+   func  fast     340.609     4.311    342.124      4.311         0/0          0/0
+   shift slow    1628.317    32.077   3420.353     34.716         0/0          0/0
+   shift fast    3352.001     4.311   4197.958      4.311         0/0          0/0
+
+.. list-table:: Flat timing, functional mode
+   :header-rows: 1
+
+   * - Parasitics
+     - Setup at SS (ps)
+     - Failing endpoints
+     - Hold at FF (ps)
+   * - layout tool's extraction (signoff-make-1)
+     - -11.872
+     - 16
+     - 4.367
+   * - hand-off, OpenROAD's extraction (flat-4)
+     - 3.658
+     - 0
+     - 4.311
+
+The worst flat path still lies inside the engines, with 3.7 ps to spare. The views analysis now reads the
+top's own hand-off parasitics too, and its hold at FF equals the 4.311 ps of top-full-6.
+
 Not done
 --------
 
 - ``make handoff`` did not run from a clean checkout. Its rules chain onto the layout stages as ``make signoff``
   does, so a clean run builds every layout first.
-- The Liberty views and flat timing still read the layout tool's extraction.
+- The Liberty views still read the layout tool's extraction. Writing them from the hand-off SPEF changes the
+  top's synthesis input, so every layout of the top is rebuilt with them.
 - The layout picture of the README is still the earlier one of top-15. The new picture of top-15
   (``make picture-top``, 32 s) was looked at and not committed, since the final layouts will replace it.
