@@ -521,9 +521,10 @@ Known limitations
   longer than the bus plan, and one bit of result 1 is over its limit
   (``make check-buses`` on top-15).
 - The Liberty views are timed on the layout tool's own extraction, which
-  reads about 9% more wire capacitance on the engine than the hand-off SPEF
+  reads about 9% more net capacitance on the engine than the hand-off SPEF
   and sign-off. The views are therefore slower than the layout that the SPEF
-  describes. The top's minimum-period miss comes from that difference.
+  describes. The top's minimum-period miss comes from that difference: flat
+  timing on the hand-off SPEF meets with 3.7 ps to spare at SS (run flat-4).
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
 - The sign-off DRC check of the top runs on a fifth of the die's windows,

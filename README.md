@@ -37,7 +37,7 @@ does not.
 | Clock and modes, engine | 1.25 ns `func` and 10 ns `shift` at SS with 5% OCV, hold at SS and FF | `func` setup -13.3 ps at SS on three scan input paths, +113.4 ps at FF; `shift` setup +974.0 ps; hold +10.6 ps at FF in both modes | sign-off engine-full-5, 983da5b | pending: `make signoff` | open |
 | Clock and modes, dispatch | as above | `func` setup +12.6 ps at SS, +173.6 ps at FF; `shift` setup +1,439.6 ps; hold +13.3 ps at FF in both modes | sign-off dispatch-full-8, 983da5b | pending: `make signoff` | closed |
 | Clock and modes, top | as above | `func` setup +191.5 ps at SS, +344.3 ps at FF; `shift` setup +3,419.8 ps; hold +4.3 ps at FF in both modes; the engine view's minimum period 11.9 ps over the period | sign-off top-full-6, 983da5b | pending: `make signoff` | open |
-| Flat timing across the levels | the top on the views, compared | flat setup -11.9 ps at SS on 16 endpoints inside the engines on the flow's extraction, which sign-off's extraction of the engine meets; flat hold +4.4 ps at FF | `make flat-timing` in signoff-make-1, 983da5b | pending: `make flat-timing` | open |
+| Flat timing across the levels | the top on the views, compared | flat setup +3.7 ps at SS and hold +4.3 ps at FF, no failing endpoint, on the hand-off parasitics (on the layout tool's extraction, signoff-make-1 read -11.9 ps on 16 endpoints inside the engines) | `make flat-timing` (flat-4) on top-15, fc34010 | pending: `make flat-timing` | closed |
 | Clock insertion delay and skew of `clk` | reported for integration | SS 523.2 to 741.9 ps, mean 599.7 ps, skew 218.6 ps; FF 293.0 to 441.4 ps, mean 324.6 ps, skew 148.5 ps | `make clock-latency` (clock-1) on top-15, 789bece | pending: `make clock-latency` | reported |
 | Port budgets | partitions keep 30% of the period (375 ps, 875 ps outside); top: ingress 500 ps in, 625 ps credit out, egress 550 ps out, 625 ps credit in | every port met but the engine's scan inputs (-13.3 ps); worst functional port: engine 28.8 ps, dispatch 12.6 ps, top 191.5 ps | `scripts/port_slack.py` on engine-full-5, dispatch-full-8, top-full-6, 983da5b | pending: `scripts/port_slack.py` on the final sign-off runs | open |
 | Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency`, e1c3886 | RTL, kept | closed |
@@ -123,10 +123,11 @@ The design is not signed off. The misses stand in `signoff/pending`, and the sig
 - The bus plan holds stations and layers, but the far-pair request, near result 0, far result and done buses
   are longer than the plan, and one bit of result 1 is over its limit, because the merge and its buffers spread
   over the north region (`make check-buses` on top-15).
-- Flat timing reads -11.9 ps inside each engine on the flow's extraction, where sign-off's extraction of the
-  engine meets its paths. The engine view's minimum period carries the same figure. The layout tool's own
-  extraction reads about 9% more capacitance on the engine than OpenROAD's, which the hand-off parasitics and
-  sign-off use (`runs/handoff_round1.rst`), and the views and flat timing still read the former.
+- The engine's Liberty views are timed on the layout tool's own extraction, which reads about 9% more
+  capacitance than OpenROAD's extraction that sign-off and the hand-off parasitics use. Their minimum period
+  of 1,261.9 ps is the top's open item. Written from the hand-off SPEF, the engine's slow view gave 1,246.3 ps,
+  and flat timing on the hand-off parasitics meets with 3.7 ps to spare (flat-4, `runs/handoff_round1.rst`).
+  The views were not switched, because that rebuilds the top.
 - Survivors with no port-visible effect, by reasoning and simulation but not by proof: top draw 7, 97, 101 and
   104; engine draw 18, 24, 28 and 29; dispatch draw 15, 17, 26 and 30. A block program must issue for five
   cycles before its DONE, a rule that the assembler does not check.
