@@ -204,7 +204,7 @@ endef
 $(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call parasitics_rule,$(level),$(corner)))))
 
 # Constraints of one level and mode for the hand-off, with the port budgets resolved on the routed layout
-# OpenROAD reads them through the same budget helper as sign-off's timer, on the hand-off parasitics.
+# OpenROAD reads them through the same budget procedures as sign-off's timer, on the hand-off parasitics.
 define sdc_rule
 .PHONY: $1-sdc-$2
 $1-sdc-$2: $1-parasitics-slow $1-parasitics-fast

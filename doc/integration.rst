@@ -504,7 +504,7 @@ from the date. ASAP7 has one set of extraction rules, so the three corners'
 files hold the same parasitics. The SDC files are the committed constraints
 of each mode as read on the routed layout with the slow and fast parasitics,
 written out with their port budgets resolved to a reference register, so you
-can read them without the sign-off installation's helper. They name that
+can read them without the sign-off installation's ``sdc.tcl``. They name that
 register by its netlist path, so read them with the hand-off netlist.
 
 Known limitations

@@ -15,7 +15,7 @@ foreach corner {slow fast} {
 
 # Read the constraints after the tree
 # The port budgets count from the register whose clock arrival lies nearest the mean at both corners. Reading
-# the constraints here fixes that register as a reference pin, so the written file needs no helper of its own.
+# the constraints here fixes that register as a reference pin, so the written file sources nothing.
 set ::clock_tree_built 1
 read_sdc [file dirname $flow_dir]/$source_sdc
 set_propagated_clock [all_clocks]
