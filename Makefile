@@ -1,6 +1,8 @@
 # Crypto tile build
 
 NUM_THREADS ?= 8
+# Threads of the sessions that only read a final layout, whose results do not depend on them
+VIEW_THREADS ?= $(NUM_THREADS)
 PARTITION_VIEWS ?= 1
 BUILD ?= build
 # Options of each sign-off run of 'make signoff', such as --record
@@ -186,9 +188,97 @@ ifneq ($(PARTITION_VIEWS),0)
 synth-top: engine-views dispatch-views
 endif
 
+# Parasitics of one level at one corner for the hand-off
+# OpenROAD's extraction with the kit's rules and via resistances gives the parasitics that sign-off times. The
+# layout tool's own extraction, which the flow's stages and views use, reads about 9% more capacitance.
+OPENROAD ?= openroad -exit -no_init -no_splash -threads 1
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_MODES := func shift
+box_lefs = $(foreach box,$($1_BOXES),$(BUILD)/$(box)/views/$(box).lef)
+define parasitics_rule
+.PHONY: $1-parasitics-$2
+$1-parasitics-$2: $1-final
+	$(STAGE) --name $($1)/parasitics-$2 --stamp $(BUILD)/$($1)/parasitics-$2.stamp \
+	  --log $(BUILD)/$($1)/parasitics-$2.log \
+	  $(foreach file,$(BUILD)/$($1)/final.def flow/parasitics.tcl flow/common.tcl flow/levels/$($1).tcl \
+	    $(call box_lefs,$($1)),--input $(file)) \
+	  --output $(BUILD)/$($1)/views/$($1).$2.spef -- \
+	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) CORNER=$2 $(OPENROAD) flow/parasitics.tcl
+endef
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call parasitics_rule,$(level),$(corner)))))
+
+# Constraints of one level and mode for the hand-off, with the port budgets resolved on the routed layout
+# OpenROAD reads them through the same budget procedures as sign-off's timer, on the hand-off parasitics.
+define sdc_rule
+.PHONY: $1-sdc-$2
+$1-sdc-$2: $1-parasitics-slow $1-parasitics-fast
+	$(STAGE) --name $($1)/sdc-$2 --stamp $(BUILD)/$($1)/sdc-$2.stamp --log $(BUILD)/$($1)/sdc-$2.log \
+	  $(foreach file,$(BUILD)/$($1)/final.def $(BUILD)/$($1)/views/$($1).slow.spef \
+	    $(BUILD)/$($1)/views/$($1).fast.spef constraints/$($1).$2.sdc flow/handoff_sdc.tcl flow/common.tcl \
+	    flow/levels/$($1).tcl $(call view_files,$($1)),--input $(file)) \
+	  --output $(BUILD)/$($1)/views/$($1).$2.sdc -- \
+	  env LEVEL=$($1) BUILD_DIR=$(BUILD)/$($1) MODE=$2 $(OPENROAD) flow/handoff_sdc.tcl
+endef
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rule,$(level),$(mode)))))
+
+# Abstract of the top, whose final stage writes none
+.PHONY: top-abstract
+top-abstract: top-final
+	$(STAGE) --name $(top)/abstract --stamp $(BUILD)/$(top)/abstract.stamp --log $(BUILD)/$(top)/abstract.log \
+	  $(foreach file,$(BUILD)/$(top)/final.odb flow/abstract.tcl flow/common.tcl flow/levels/$(top).tcl \
+	    $(TOOL_FILES) tools/checks.mk,--input $(file)) \
+	  --output $(BUILD)/$(top)/views/$(top).lef -- \
+	  env LEVEL=$(top) BUILD_DIR=$(BUILD)/$(top) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) flow/abstract.tcl
+
+# Hand-off set of one level, gathered in its own folder with a manifest
+define handoff_rule
+.PHONY: handoff-$1
+handoff-$1: $1-views $(foreach corner,$(HANDOFF_CORNERS),$1-parasitics-$(corner)) \
+    $(foreach mode,$(HANDOFF_MODES),$1-sdc-$(mode)) $(if $(filter top,$1),top-abstract)
+	$(PYTHON) scripts/handoff.py $($1) $(BUILD)/$($1) --target-prefix $1 --corners $(HANDOFF_CORNERS) \
+	  --modes $(HANDOFF_MODES)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+
 # Hand-off views of every level
 .PHONY: handoff
-handoff: engine-views dispatch-views top-views
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
+
+# Clock insertion delay and skew of the tile, flat across its partitions, one corner a session
+# The sessions read the routed views as they stand, so the prerequisites are files and no layout is rebuilt.
+CLOCK_DIR := $(BUILD)/$(top)/clock
+CLOCK_CORNERS := slow fast
+clock_files = $(BUILD)/$(top)/views/$(top).v $(BUILD)/$(top)/views/$(top).$1.spef \
+  $(foreach box,$(crypto_tile_BOXES),$(BUILD)/$(box)/views/$(box).v $(BUILD)/$(box)/views/$(box).$1.spef) \
+  constraints/$(top).func.sdc flow/clock_latency.tcl flow/common.tcl flow/levels/$(top).tcl
+define clock_rule
+.PHONY: clock-latency-$1
+clock-latency-$1: $(call clock_files,$1)
+	$(STAGE) --name $(top)/clock-$1 --stamp $(CLOCK_DIR)/$1.stamp --log $(CLOCK_DIR)/$1.log \
+	  $(foreach file,$(call clock_files,$1) $(TOOL_FILES) tools/checks.mk,--input $(file)) \
+	  --output $(CLOCK_DIR)/$1.txt -- \
+	  env LEVEL=$(top) BUILD_DIR=$(BUILD)/$(top) CORNER=$1 $(VIEW_LAYOUT) flow/clock_latency.tcl
+endef
+$(foreach corner,$(CLOCK_CORNERS),$(eval $(call clock_rule,$(corner))))
+
+.PHONY: clock-latency
+clock-latency: $(foreach corner,$(CLOCK_CORNERS),clock-latency-$(corner))
+	$(PYTHON) scripts/clock_latency.py $(CLOCK_DIR) --corners $(CLOCK_CORNERS)
+
+# Layout pictures of each level's final layout, the top's with its partitions drawn in
+# The pictures read the routed layouts as they stand, so the prerequisites are files and no layout is rebuilt.
+PICTURE_WIDTH := 800
+define picture_rule
+.PHONY: picture-$1
+picture-$1: $(BUILD)/$($1)/final.def \
+    $(foreach box,$($($1)_BOXES),$(BUILD)/$(box)/final.def $(BUILD)/$(box)/views/$(box).lef)
+	@mkdir -p $(BUILD)/pictures
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(BUILD)/$($1)/final.def $(BUILD)/pictures/$($1).png $(PICTURE_WIDTH)
+endef
+$(foreach level,$(LEVELS),$(eval $(call picture_rule,$(level))))
+
+.PHONY: pictures
+pictures: $(foreach level,$(LEVELS),picture-$(level))
 
 # Flat timing of the top across its partitions, against the top on their views, one corner a session
 # The sessions read the routed views as they stand, so the prerequisites are files and no layout is rebuilt.
@@ -196,8 +286,8 @@ FLAT_DIR := $(BUILD)/crypto_tile/flat
 FLAT_MODES := func shift
 FLAT_CORNERS := slow fast
 flat_files = $(BUILD)/crypto_tile/final.def $(BUILD)/crypto_tile/views/crypto_tile.v \
-  $(BUILD)/crypto_tile/views/crypto_tile.spef $(foreach box,$(crypto_tile_BOXES),$(BUILD)/$(box)/views/$(box).v \
-    $(BUILD)/$(box)/views/$(box).spef $(BUILD)/$(box)/views/$(box).lef $(BUILD)/$(box)/views/$(box).$2.lib) \
+  $(BUILD)/crypto_tile/views/crypto_tile.$2.spef $(foreach box,$(crypto_tile_BOXES),$(BUILD)/$(box)/views/$(box).v \
+    $(BUILD)/$(box)/views/$(box).$2.spef $(BUILD)/$(box)/views/$(box).lef $(BUILD)/$(box)/views/$(box).$2.lib) \
   $(foreach level,$(LEVELS),constraints/$($(level)).$1.sdc) flow/flat_timing.tcl flow/common.tcl \
   flow/levels/crypto_tile.tcl
 define flat_rule
