@@ -310,12 +310,19 @@ flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-
 
 # Sign-off of every level, partitions first
 .PHONY: signoff
-# Every check is run, and the target fails at the end if any one failed.
+# Every check is run, and the target fails at the end if any one failed. The partitions are judged side by side,
+# and the top after them, since its levels check reads their runs.
 signoff: handoff
 	@status=0; \
-	for level in cipher_engine session_dispatch crypto_tile; do \
-	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	pids=; \
+	for level in cipher_engine session_dispatch; do \
+	  signoff run signoff/$$level.toml --out $(BUILD)/signoff/$$level $(SIGNOFF_ARGS) -j 6 \
+	    > $(BUILD)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(BUILD)/signoff/cipher_engine.log $(BUILD)/signoff/session_dispatch.log; \
+	signoff run signoff/crypto_tile.toml --out $(BUILD)/signoff/crypto_tile $(SIGNOFF_ARGS) || status=1; \
 	for target in check-engine check-dispatch check-top scan-shift-engine scan-shift-dispatch scan-shift-top \
 	    reset-xcheck check-buses flat-timing; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
