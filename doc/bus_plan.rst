@@ -5,8 +5,8 @@ Every wide interface of the crypto tile enters on its south edge, so seven
 long buses fan out from one side of the top to four engines, dispatch and the
 egress merge. This document gives each bus its route, stations, layers,
 repeaters and timing budget. The flow holds the plan in three places:
-``flow/bus_plan.tcl`` fences the stations and the egress port registers and
-closes dispatch's own layers along its edges, the router's net limits of the
+``flow/bus_plan.tcl`` fences the stations, the merge, the ingress buffer and
+the egress port registers and closes dispatch's own layers along its edges, the router's net limits of the
 top's stitch stage keep each bus to its layers, and ``make check-buses``
 traces every bit of the routed top and checks its stations, layers and length.
 The floorplan and the outline are given in the specification's section
@@ -96,38 +96,45 @@ the bits of each bus.
    * - request, far pair
      - one, ``g_far[K].u_station`` in the top north region, halfway along the
        bus
-     - 100
-     - 129
+     - 161
+     - 205
      - pending: ``make check-buses`` on the final top
    * - result, near pair
      - none
-     - 150
      - 192
+     - 244
      - pending: ``make check-buses`` on the final top
    * - result, far pair
      - none
-     - 20
-     - 29
+     - 192
+     - 244
      - pending: ``make check-buses`` on the final top
    * - done
      - none
-     - 20
-     - 29
+     - 102
+     - 132
      - pending: ``make check-buses`` on the final top
    * - egress
      - one, ``u_egress_station`` in the south strip beside dispatch's east
        edge
-     - 390
-     - 492
+     - 465
+     - 585
      - pending: ``make check-buses`` on the final top
 
-The far-pair station's fence stands over dispatch's request pins of its bus,
-at the height that splits the wire from the dispatch pins to the engine pins
-into two equal hops. The egress station's fence stands in the upper rows of
-the south strip where the bus comes down beside dispatch, and the egress port
-registers' fence over their pins. The planned lengths and stations above hold
-for today's outline. They will change with the 3:2 outline, and the table is
-filled from the final top's run.
+Each planned length is the Manhattan distance of the worst bit along its
+route, from its source pins or region to the far side of its sink region,
+as the specification's section "Bus plan" derives it. The far-pair station's
+fence stands over dispatch's request pins of its bus, from 230.0 um to
+235.2 um, where it splits the wire from the dispatch pins to the engine pins
+into two equal hops. The merge's fence spans dispatch's north pins from
+185.6 um to 254.4 um and stands from 192.2 um to 218.7 um, at the mean height
+of the four engines' result pins, so the near and far result buses come out
+equally long. The ingress buffer's fence keeps the upper rows of the strip
+from 86.1 um to dispatch's last ingress pin at 230.7 um, because its entries
+otherwise climbed into the channel beside dispatch and one bit of layout
+top-18 routed 280.7 um against its limit of 279 um. The egress station's
+fence stands in the upper rows of the south strip where the bus comes down
+beside dispatch, and the egress port registers' fence over their pins.
 
 Layers
 ------
@@ -180,12 +187,13 @@ repair. The ECO stage repeats both on the routed layout. The slew limit is
 
 The kit's wire values show which buses need repeaters. Unrepeated, a
 distributed wire takes about 0.38 rcL^2. On M7 (12.5 ohm and 0.147 fF a
-micron) the 390 um of the egress bus take about 106 ps and load its driver
-with 57 fF, and on M4 (20.3 ohm and 0.189 fF a micron) the 220 um of the
-ingress bus take about 70 ps and 42 fF. Both loads take a small driver past the
-slew limit, so these two buses and the 150 um near results need repeaters,
-which the electrical repair inserts where the limits are passed. The 12 um and
-20 um buses need none. Repeaters of a bus stand in the region that the bus crosses: the strip
+micron) the 317 um hop of the egress bus from the merge to its station takes
+about 60 ps and loads its driver with 47 fF, and on M4 (20.3 ohm and 0.189 fF
+a micron) the 220 um of the ingress bus take about 70 ps and 42 fF. Both loads
+take a small driver past the slew limit, so these buses, the result buses of
+up to 192 um and the far requests of up to 161 um need repeaters, which the
+electrical repair inserts where the limits are passed. The 12 um near
+requests need none. Repeaters of a bus stand in the region that the bus crosses: the strip
 for ingress and egress, the channels for the near results and the north region
 for the far-pair requests. None stands inside a partition, because every
 partition's area is its own.

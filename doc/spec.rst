@@ -900,14 +900,14 @@ Bus plan
      - engines 0 and 1, merge
      - up to 192 um
      - none
-     - M5 and M7 in the channels, M6 and M7 into the merge
+     - M5 and M7 in the channels, M7 into the merge
      - in the channels and the north region
    * - result, far pair
      - 2 x 144
      - engines 2 and 3, merge
      - up to 192 um
      - none
-     - M4, M6 and M7
+     - M4, M6
      - in the north region
    * - done
      - 146

@@ -524,6 +524,114 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 1721
      - 0
      - 12675
+   * - engine-34
+     - cipher_engine
+     - final views
+     - -13.9 (21.4 at sign-off, so-eng-t1), -68.4 at global route
+     - -48
+     - 4.0
+     - not kept
+     - 0
+     - 12830
+   * - dispatch-6
+     - session_dispatch
+     - final views
+     - -70.5 (8.7 at sign-off, so-disp-t1)
+     - -331
+     - 7.7
+     - not kept
+     - 0
+     - not kept
+   * - top-17
+     - crypto_tile
+     - detailed route (stopped)
+     - 65.0 at global route
+     - 0
+     - 5.0
+     - not kept
+     - 2
+     - not kept
+   * - top-18
+     - crypto_tile
+     - final views
+     - 76.0 (179.1 at sign-off, so-top-t1)
+     - 0
+     - 5.5
+     - not kept
+     - 0
+     - not kept
+   * - top-19
+     - crypto_tile
+     - final views
+     - -0.7
+     - -1
+     - -53.6
+     - not kept
+     - 0
+     - not kept
+   * - top-20
+     - crypto_tile
+     - detailed route (stopped)
+     - -115.9 at global route
+     - not kept
+     - -50.6
+     - not kept
+     - -
+     - not kept
+   * - engine-35
+     - cipher_engine
+     - final views
+     - 55.3 (58.8 at sign-off, so-eng-t2)
+     - 0
+     - 7.6
+     - not kept
+     - 0
+     - not kept
+   * - dispatch-7
+     - session_dispatch
+     - final views
+     - 58.2 (59.0 at sign-off, so-disp-t2)
+     - 0
+     - 10.1
+     - not kept
+     - 0
+     - not kept
+   * - top-21
+     - crypto_tile
+     - final views
+     - 69.7
+     - 0
+     - 9.3
+     - not kept
+     - 0
+     - not kept
+   * - engine-36
+     - cipher_engine
+     - final views
+     - 64.8
+     - 0
+     - 7.6
+     - 1591
+     - 0
+     - 12663
+   * - dispatch-8
+     - session_dispatch
+     - final views
+     - 57.4
+     - 0
+     - 2.8
+     - 37
+     - 0
+     - 9482
+   * - top-22
+     - crypto_tile
+     - final views
+     - 73.1
+     - 0
+     - 9.8
+     - 267
+     - 0
+     - 100520
 
 Run tc-after timed the final databases of engine-31, dispatch-5 and top-15 again after the flow's timer and
 extraction were set as sign-off's, with no new layout. Run tc-rebuild built the engine again with that flow
@@ -571,3 +679,12 @@ stopped. The route stage was not changed. Top-16 is the top rebuilt on the views
 of ``signoff_round3.rst``; its flow read +5.2 ps of setup and -15.1 ps of hold at the final stage, and it did
 not land.
 
+Runs engine-34 to engine-36, dispatch-6 to dispatch-8 and top-17 to top-22 belong to the fourth round and are
+recorded in ``signoff_round4.rst``. Engine-34 has the 155.1 x 132.8 um outline, and dispatch-6 the scan chains
+that start and end beside their ports. Top-17 to top-20 change the top's grid, bus fences, hold margin and
+branch balancing in turn, and top-20 was stopped once its branches were seen to be balanced at the wrong
+corner. Engine-35, dispatch-7 and top-21 add the scan chains grouped by clock gate, the branches balanced at
+the fast corner and the flow's timer set as sign-off's. Engine-36, dispatch-8 and top-22 repair hold to a
+margin just under zero. Engine-34, dispatch-6 and top-17 to top-20 were timed by the flow with its old aim, so
+their flow figures read worse than sign-off. All went through the make targets with 7 or 8 threads. Figures
+marked not kept were overwritten by the next run before they were read.

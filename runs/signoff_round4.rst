@@ -1,0 +1,138 @@
+Sign-off round 4: the 3:2 outline
+=================================
+
+This round reshaped the engine for a 3:2 top, fixed the causes of the engine's slew and scan input misses, of
+the flow's disagreement with sign-off and of most hold buffers, held the merge and the ingress buffer in the
+bus plan's regions, and ended with ``make signoff`` from a clean checkout (run signoff-make-2). The layouts
+are engine-34 to engine-36, dispatch-6 to dispatch-8 and top-17 to top-22 of ``layout_runs.rst``, and the
+timer correlation has its own record in ``timer_correlation.rst``.
+
+Engine floorplan
+----------------
+
+In engine-full-5 (engine-31) the 15 slew misses and the three scan input misses sat on nets that the router
+laid round a macro's closed end. The worst slew pin, ``load_slew20269/A``, was driven from x = 119.8 um, west
+of the microcode store, and sat at x = 145.9 um in the 4.8 um gap between that store and the round-key store,
+both flush with the south edge. The net's bounding box was 26 by 3 um, but its wire ran to y = 111.6 um, round
+the store's north end, 273.4 um in all. ``_41965_/B1`` sat at the closed north end of the north pattern pair's
+pin channel and was driven from just east of the pair, so its 40 um connection took 223.9 um down the channel
+to the band and back.
+
+Engine-34 took the 154 x 133 um outline that the 3:2 top needs, with these placements:
+
+- The pattern pairs keep a 6 um end channel from the die's edge, so each pin channel opens at both ends.
+- The round-key store stands against the south pair's east side, so no cells lie behind it.
+- The microcode store stands in the south-east corner against the two edges that no net crosses.
+- The engine's pins moved above the microcode store (control from 88.8 um, response from 114 um). The request
+  pins stay at 96 um, level with dispatch's near-pair pins.
+- Each scan chain starts and ends at the flop nearest its own scan ports. The head of ``scan_in[2]`` was
+  ``config_data[112]`` in the sequencer, about 70 um from the pin behind 130 ps of rebuffering and 120 ps of
+  hold buffers.
+
+.. list-table:: Engine before and after, on the same netlist
+   :header-rows: 1
+
+   * - Figure
+     - engine-31 (engine-full-5)
+     - engine-34 (so-eng-t1)
+   * - outline (um)
+     - 168.912 x 121.770
+     - 155.088 x 132.840
+   * - detailed route
+     - 522 s, 0 violations
+     - 103 s, 0 violations
+   * - sign-off setup at SS, functional
+     - -13.3 ps (``scan_in[2]``)
+     - +21.4 ps
+   * - sign-off hold at FF
+     - +10.6 ps
+     - +9.5 ps
+   * - pins over the slew limit at SS
+     - 15, worst 0.487 ns
+     - 0
+   * - slow view's minimum period
+     - 1,261.9 ps
+     - 1,075.6 ps
+
+Top outline
+-----------
+
+The top follows from its partitions as 439.992 x 291.870 um, 1.507:1 and 128,420 um2. Top-17 stopped after
+detailed routing with two M8 spacing violations between VDD and VSS in the channel between the engine rows.
+The core straps at a 20 um pitch fell against the north engines' rows, and the power stage left two 1 um pieces
+0.52 um apart. At a 24 um pitch each strap pair falls whole in the channel and in the strip (top-18). The
+engines' M8 rows and dispatch's M9 straps now take their phase from the partitions' supply pins, wherever the
+floorplan puts them.
+
+Top-18 met sign-off timing (run so-top-t1: setup +179.1 ps, hold +8.8 ps at FF, minimum period met on the
+engine view) and routed every bus within its new plan but one ingress bit, ``in_data[16]`` at 280.7 um
+against 279 um. Its buffer entries had climbed into the channel beside dispatch, and the bit came back down to
+dispatch's south pin round its corner. Top-19 fenced the ingress buffer in the strip's upper rows, and every
+bus has routed within its plan since.
+
+Hold buffers
+------------
+
+.. list-table:: Hold buffers inserted by the flow, by run, at the tree stage and in all stages
+   :header-rows: 1
+
+   * - Level
+     - before the round
+     - after scan grouping and balancing
+     - after the margin under zero
+   * - ``cipher_engine``
+     - 6,144 at the tree (engine-34)
+     - 1,999 and 2,348 (engine-35)
+     - 1,999 and 1,999 (engine-36)
+   * - ``session_dispatch``
+     - 6,262 at the tree (dispatch-6)
+     - 2,036 and 2,806 (dispatch-7)
+     - 2,055 and 2,055 (dispatch-8)
+   * - ``crypto_tile``
+     - 4,559 at the tree (top-18)
+     - 739 and 3,491 (top-21)
+     - 919 and 1,298 (top-22)
+
+The runs before the round were not counted after the tree stage.
+
+Three causes were found by tracing every hold buffer chain to the register or pin that it feeds.
+
+- Most hold buffers of every level fed scan inputs of clock-gated storage. In engine-34, 1,230 chains ended on
+  register-file entries and 724 on input-buffer entries, and in dispatch-6 the done queue, issue queue and
+  set-aside entries took most. The chains were stitched by location alone, so consecutive flops hung from
+  different gates' branches, and each hop from an early branch to a late one needed padding. The stitch stage
+  now keys each gate's registers by the gate's centre, so they fall in one stripe and follow one another.
+- The top's partition branches were balanced with delay cells at the slow corner. The cells took 92 to 157 ps
+  where they stood, against their nominal 110 and 35 ps, which left the partitions' registers up to 48 ps
+  apart. Once balanced at the slow corner with tree buffers, the partitions' registers still came 19 to 34 ps
+  ahead of the top's own at the fast corner (315 to 312 ps against 331 ps), because the top's short-wired tree
+  speeds up less than the partitions' trees. The merge (550 endpoints) and the far stations (275) took the
+  buffers. The branches are now balanced at the fast corner with SLVT buffers, within 5 ps.
+- With a hold margin of zero the repair still padded endpoints that met hold narrowly, for crosstalk and
+  variation that sign-off does not model: 349 buffers in engine-35, 770 in dispatch-7 and 2,643 in top-21.
+  Every level now repairs to a margin just under zero.
+
+Timer correlation
+-----------------
+
+The flow's timer and extraction now read as sign-off does (``timer_correlation.rst``). The flow's final stage
+and sign-off's ``--only timing`` runs of this round agree as follows.
+
+.. list-table:: Flow against sign-off, worst setup at SS and hold at FF (ps)
+   :header-rows: 1
+
+   * - Layout
+     - Flow setup
+     - Sign-off setup
+     - Flow hold
+     - Sign-off hold
+   * - engine-35
+     - 55.3
+     - 58.8 (so-eng-t2)
+     - 7.6
+     - 7.6
+   * - dispatch-7
+     - 58.2
+     - 59.0 (so-disp-t2)
+     - 10.1
+     - 10.1
