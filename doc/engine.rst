@@ -793,7 +793,11 @@ twice, a destination that does not fit the operation, and conflicting uses
 of the immediate. It follows every edge of the control flow (fall-through,
 JUMP, both exits of a LOOP, with the swap toggle of the edge) and rejects a
 word that reads a register written by the word before it when that word has
-``gap`` 0. A jump-table word must jump or end the program.
+``gap`` 0. A jump-table word must jump or end the program. The assembler also
+follows each block program from its jump-table word as the sequencer does,
+with the gaps and the loop counter, and rejects a DONE that issues fewer than
+four cycles after the program's first word, so that every DONE is decoded at
+least five cycles after its block starts (see Known limits).
 
 ``asm.disassemble`` turns a word back into this syntax with numeric targets,
 and ``python3 ucode/build.py --listing`` prints every used word of the image
@@ -871,5 +875,5 @@ reads them when the DONE reaches write-back, four cycles later. A new block
 can start on that thread in between, so a block program must issue for at
 least five cycles before its DONE is decoded. Every shipped program does, and
 the unused jump-table entries reach their shared DONE with a gap of 3 for the
-same reason. The assembler does not check this rule yet.
+same reason. The assembler rejects a block program that breaks the rule.
 

@@ -8,6 +8,9 @@ from . import engine_isa as isa
 
 BODY_START = isa.ENTRY_WORDS
 
+# Earliest issue cycle of a block program's DONE, counted from its first word
+DONE_MIN_CYCLE = 4
+
 X1_NAMES = {name.lower(): name for name in isa.X1_OP.values()}
 X1_NAMES["nop"] = "PASS"
 X2_NAMES = {name.lower(): name for name in isa.X2_OP.values()}
@@ -593,7 +596,41 @@ class Assembler:
             for place in filled:
                 words[place] = isa.encode(seq="JUMP", target=address, gap=3)
         self._check_hazards(placed)
+        self._check_done_distance(words, placed)
         return Program(words, placed, dict(self.labels), entries, filled)
+
+    @staticmethod
+    def _check_done_distance(words, placed):
+        # Follow each block program from its first word until its DONE or the fifth cycle
+        # The sequencer copies the response fields at DONE decode and reads them at WB four cycles later, and the
+        # thread may start its next block in between. A DONE that issues fewer than four cycles after its block's
+        # first word would overwrite the fields of the previous DONE before they reach WB.
+        for start in range(isa.ENTRY_WORDS // 2):
+            address = start
+            cycle = 0
+            counter = 0
+            while cycle <= DONE_MIN_CYCLE and 0 <= address < isa.UCODE_WORDS and words[address] is not None:
+                fields = isa.decode_names(words[address])
+                seq = fields["seq"]
+                if seq == "DONE":
+                    if cycle < DONE_MIN_CYCLE:
+                        where = placed[address].where() if address in placed else f"word {address}"
+                        raise AsmError(f"{where}: DONE issues {cycle} cycles after the first word of block program "
+                                       f"{start}; a block program must issue for five cycles before its DONE is "
+                                       f"decoded (add gap)")
+                    break
+
+                # Step the loop counter and the address as the sequencer does
+                falls_through = seq == "LOOP" and counter == 1
+                if fields["loop_count"]:
+                    counter = fields["loop_count"]
+                elif seq == "LOOP":
+                    counter = (counter - 1) % 32
+                if seq == "JUMP" or (seq == "LOOP" and not falls_through):
+                    address = fields["target"]
+                else:
+                    address += 1
+                cycle += 1 + fields["gap"]
 
     def _check_hazards(self, placed):
         for address, instruction in placed.items():

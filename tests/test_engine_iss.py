@@ -122,7 +122,7 @@ def test_benes_control_bit_order():
 
 GOOD_SOURCE = """
 .entry block aes128 encrypt
-    xor blk.0, rk0.hi -> f0.0 ; gap 1 ; jump body
+    xor blk.0, rk0.hi -> f0.0 ; gap 3 ; jump body
 body:
     pass f0.0 ^ rk0.lo -> out0 ; done
 """
@@ -134,7 +134,7 @@ def test_assembler_accepts_a_good_program():
 
 
 @pytest.mark.parametrize("source, message", [
-    (GOOD_SOURCE.replace("gap 1 ; ", ""), "distance 1"),
+    (GOOD_SOURCE.replace("gap 3 ; ", ""), "distance 1"),
     (".entry block sm4 encrypt\n xor f0.0, f0.1 -> f1.0 ; done\n", "one port"),
     (".entry block sm4 encrypt\n xor f0.9, 0 -> f1.0 ; done\n", "entry 9 out of range"),
     (".entry block sm4 encrypt\n pass f0.0 ^ rk1.lo -> f1.0 ; gap 4 ; done\n", "gap 4"),
@@ -150,6 +150,37 @@ def test_assembler_accepts_a_good_program():
 def test_assembler_rejects(source, message):
     with pytest.raises(asm.AsmError, match=message):
         asm.assemble_text(source)
+
+
+EARLY_DONE = (CASES / "asm_done_early.asm").read_text()
+
+LOOP_SOURCE = """
+.entry block sm4 encrypt
+    pass blk.0 -> f0.0 ; count COUNT ; jump wait
+wait:
+    nop ; loop wait
+    pass f0.0 -> out0 ; done
+"""
+
+
+def test_assembler_rejects_a_done_before_the_fifth_cycle():
+    with pytest.raises(asm.AsmError, match="DONE issues 3 cycles after the first word of block program 4"):
+        asm.assemble_text(EARLY_DONE)
+
+
+@pytest.mark.parametrize("source, accepted", [
+    (EARLY_DONE.replace("count 2 ;", "gap 1 ;"), True),
+    (EARLY_DONE.replace("gap 1 ; jump round", "gap 2 ; jump round"), True),
+    (LOOP_SOURCE.replace("COUNT", "2"), False),
+    (LOOP_SOURCE.replace("COUNT", "3"), True),
+    (EARLY_DONE.replace(".entry block sm4 encrypt", ".entry key sm4 encrypt"), True),
+])
+def test_assembler_times_the_done_of_a_block_program(source, accepted):
+    if accepted:
+        asm.assemble_text(source)
+    else:
+        with pytest.raises(asm.AsmError, match="must issue for five cycles"):
+            asm.assemble_text(source)
 
 
 def test_model_depth_matches_the_engine():
@@ -208,7 +239,7 @@ def test_side_enable_bit_controls_a_word_write(images, pattern, written):
 
 def test_iss_flags_a_block_program_side_write(images):
     _, patterns = images
-    source = ".entry block aes128 encrypt\n permi blk -> rk0.hi ; side ; pat 48 ; done\n"
+    source = ".entry block aes128 encrypt\n permi blk -> rk0.hi ; side ; pat 48 ; gap 3 ; jump end\nend:\n nop ; done\n"
     engine = iss.Engine(asm.assemble_text(source).image(), patterns, strict=False)
     engine.ready[0] = True
     engine.submit_block(0, 0, False, 0)
