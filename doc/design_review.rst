@@ -177,11 +177,12 @@ of the later architecture changes. A test named here is a bench run
        alone. The RTL and the reference model leave different values in bits
        [127:64] of the chaining value, so the next block differs.
      - minor
-     - After a triple-DES block, bits [127:64] of the chaining value are
-       undefined, so a MODE write that changes the cipher must be followed by
-       a CHAIN write.
-     - none, since the result is undefined. The bench follows every MODE
-       write that changes a cipher with a CHAIN write (``+test=config``).
+     - The specification gives bits [127:64] of the chaining value after a
+       triple-DES block for each mode, as the RTL leaves them, and the
+       reference model follows it.
+     - ``+test=modes_tdes`` (every triple-DES session switched to AES-128
+       and back by MODE writes alone); ``python3 -m pytest
+       tests/test_model.py`` (the model against the specification's table)
    * - 21
      - The instruction-set model still assumed ``LRF_DEPTH`` 16, so the
        assembler and the simulator accepted entries 4 to 7, which the engine

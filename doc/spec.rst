@@ -234,12 +234,29 @@ Triple DES
 
 A triple-DES block is one 64-bit block in bits [63:0] of a beat, with bits
 [127:64] zero. Results, chaining values and the 64-bit CTR counter use the
-same bits. A beat never carries two 64-bit blocks. The tile ignores bits
-[127:64] of a triple-DES data beat and returns them as zero.
+same bits. A beat never carries two 64-bit blocks. A triple-DES result does
+not depend on bits [127:64] of its data beat and has them zero.
 
-After a triple-DES block, bits [127:64] of the chaining value are undefined,
-so a ``MODE`` write that changes the cipher must be followed by a ``CHAIN``
-write.
+A triple-DES block reads bits [63:0] of the session's 128-bit chaining
+value. Bits [127:64] after the block are given in the table below. They are
+seen only when a ``MODE`` write alone switches the session to a 128-bit
+cipher, whose next block then uses all 128 bits.
+
+.. list-table:: Chaining value bits [127:64] after a triple-DES block
+   :header-rows: 1
+
+   * - Mode
+     - Bits [127:64]
+   * - ECB
+     - unchanged
+   * - CBC encryption, CFB encryption
+     - zero
+   * - CBC decryption, CFB decryption
+     - bits [127:64] of the block's ``DATA`` beat
+   * - OFB
+     - zero
+   * - CTR
+     - unchanged
 
 Cipher engine
 -------------

@@ -150,16 +150,26 @@ class Tile:
             context.cipher = ciphers.new(cipher_name, key)
             context.cipher_key = key
 
-        # A triple-DES block and its chaining value use bits [63:0] only, and
-        # bits [127:64] of the chaining value are kept as they were.
+        # A triple-DES block and its chaining value use bits [63:0] only
         size = context.cipher.block_size
         mask = MASK64 if size == 8 else MASK128
         chain = context.chain or 0
         block = (data & mask).to_bytes(size, "big")
         output, new_chain = modes.step(context.cipher, mode, decrypt, (chain & mask).to_bytes(size, "big"), block)
         if mode != "ecb":
-            context.chain = (chain & ~mask & MASK128) | int.from_bytes(new_chain, "big")
+            context.chain = self._chain_upper(mode, decrypt, chain, data) & ~mask | int.from_bytes(new_chain, "big")
         return int.from_bytes(output, "big")
+
+    @staticmethod
+    def _chain_upper(mode, decrypt, chain, data):
+        # Give bits [127:64] of the chaining value after a triple-DES block
+        # CBC and CFB decryption keep the whole data beat, the engine's
+        # results are zero there, and the CTR counter carries in [63:0] only.
+        if mode in ("cbc", "cfb") and decrypt:
+            return data
+        if mode in ("cbc", "cfb", "ofb"):
+            return 0
+        return chain
 
     def run(self, beats):
         results = {}

@@ -238,6 +238,7 @@ def modes_run(name, ciphers):
 
     # Open one session for each combination
     sessions = []
+    combinations = {}
     session = 16
     for cipher in ciphers:
         for mode in MODES:
@@ -247,6 +248,7 @@ def modes_run(name, ciphers):
                     chain = (MASK_64 - 1) if cipher == "tdes" else (MASK_128 - 1)
                 run.context(session, cipher, mode, decrypt, chain)
                 sessions.append(session)
+                combinations[session] = (cipher, mode, decrypt)
                 session += 1
 
     # Interleave the sessions' blocks
@@ -261,6 +263,22 @@ def modes_run(name, ciphers):
         run.block(session)
         run.block(session, upper=run.ciphers[session] == "tdes")
     run.drain()
+
+    # Switch the triple-DES sessions to AES-128 and back by MODE writes alone
+    # An AES-128 CBC block fills bits [127:64] of the chaining value before
+    # the triple-DES block, and the AES-128 CBC block after it shows them.
+    switched = [session for session in sessions if combinations[session][0] == "tdes"]
+    if switched:
+        for step in ("aes128", "tdes", "aes128"):
+            for session in switched:
+                _, mode, decrypt = combinations[session]
+                if step == "tdes":
+                    run.beat(MODE, session, tile_model.mode_word("tdes", mode, decrypt))
+                else:
+                    run.beat(MODE, session, tile_model.mode_word("aes128", "cbc", False))
+                run.ciphers[session] = step
+                run.block(session, upper=True)
+        run.drain()
     return run
 
 
@@ -300,8 +318,8 @@ def config_run():
             mode_word = tile_model.mode_word(cipher, run.random.randrange(5), run.random.randrange(2))
             run.beat(MODE, session, mode_word)
 
-            # Rewrite the chaining value too, because bits [127:64] of a
-            # triple-DES chaining value are not specified.
+            # Rewrite the chaining value too, so that every cipher starts
+            # from a chaining value of its own width.
             if cipher != run.ciphers[session]:
                 run.beat(CHAIN, session, run.word() & (MASK_64 if cipher == "tdes" else MASK_128))
             run.ciphers[session] = cipher

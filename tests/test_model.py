@@ -1,6 +1,7 @@
 # Reference model tests
 
 import random
+import re
 from pathlib import Path
 
 import pytest
@@ -431,3 +432,53 @@ def test_tile_rejects_incomplete_context():
         tile.push(Beat(0, 2, DATA, 1))
     with pytest.raises(ValueError):
         tile.push(Beat(1 << 128, 1, DATA, 1))
+
+
+# Chaining value bits [127:64] after a triple-DES block, as the specification's table gives them
+SPECIFICATION = Path(__file__).resolve().parent.parent / "doc" / "spec.rst"
+CHAIN_UPPER_TABLE = ".. list-table:: Chaining value bits [127:64] after a triple-DES block"
+MODE_CELLS = {
+    "ECB": ("ecb", None),
+    "CBC encryption": ("cbc", False),
+    "CBC decryption": ("cbc", True),
+    "CFB encryption": ("cfb", False),
+    "CFB decryption": ("cfb", True),
+    "OFB": ("ofb", None),
+    "CTR": ("ctr", None),
+}
+
+
+def chain_upper_rows():
+    """Return {(mode, decrypt): rule} from the specification's table."""
+    text = SPECIFICATION.read_text()
+    table = text[text.index(CHAIN_UPPER_TABLE):].split("\n\n", 2)[1]
+    cells = re.findall(r"^   \* - (.+)\n     - (.+)$", table, re.MULTILINE)
+    rules = {}
+    for modes_cell, rule in cells[1:]:
+        for name in modes_cell.split(", "):
+            mode, decrypt = MODE_CELLS[name]
+            for direction in (False, True) if decrypt is None else (decrypt,):
+                rules[(mode, direction)] = rule
+    return rules
+
+
+def test_specification_gives_the_tdes_chain_upper_half_of_every_mode():
+    rules = chain_upper_rows()
+    assert sorted(rules) == sorted((mode, decrypt) for mode in modes.MODES for decrypt in (False, True))
+    assert set(rules.values()) == {"unchanged", "zero", "bits [127:64] of the block's ``DATA`` beat"}
+
+
+@pytest.mark.parametrize("mode", modes.MODES)
+@pytest.mark.parametrize("decrypt", [False, True])
+def test_tile_tdes_chain_upper_half_follows_the_specification(mode, decrypt):
+    rule = chain_upper_rows()[(mode, decrypt)]
+    key = bytes(range(24))
+    old_upper = 0x0123456789ABCDEF
+    data_upper = 0xFEDCBA9876543210
+    tile = Tile()
+    tile.run(context_beats(9, "tdes", mode, decrypt, key, bytes(range(8, 16))))
+    tile.push(Beat(old_upper << 64 | tile.context(9).chain, 9, CHAIN, 0))
+    result = tile.push(Beat(data_upper << 64 | 0x0011223344556677, 9, DATA, 1))
+    assert result.data >> 64 == 0
+    expected = {"unchanged": old_upper, "zero": 0}.get(rule, data_upper)
+    assert tile.context(9).chain >> 64 == expected
