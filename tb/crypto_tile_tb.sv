@@ -16,6 +16,7 @@ module crypto_tile_tb;
   localparam int OP_CREDITS = 9;
   localparam int OP_HELD = 10;
   localparam int OP_MEASURE = 11;
+  localparam int OP_WITHIN = 12;
 
   // Beat types
   localparam int TYPE_DATA = 0;
@@ -114,6 +115,9 @@ module crypto_tile_tb;
   logic        measure_enable = 1'b0;
   int          measure_sessions = 0;
   int unsigned random_state = 1;
+  logic        within_active = 1'b0;
+  int unsigned within_start = 0;
+  int unsigned within_cycles = 0;
 
   // Scoreboard, stop model and monitors
   int unsigned outstanding;
@@ -278,6 +282,16 @@ module crypto_tile_tb;
   task automatic drain();
     while (outstanding != 0) tick();
     $display("bench: drained at cycle %0d, %0d results", cycle, received);
+
+    // Check a time limit set before the last beats
+    if (within_active) begin
+      within_active = 1'b0;
+      $display("bench: drained %0d cycles after the timed beats began, limit %0d", cycle - within_start,
+               within_cycles);
+      if (cycle - within_start > within_cycles) begin
+        fail($sformatf("results took %0d cycles, more than %0d", cycle - within_start, within_cycles));
+      end
+    end
   endtask
 
   // Apply a reset
@@ -414,6 +428,11 @@ module crypto_tile_tb;
         OP_MEASURE: begin
           measure_enable = 1'b1;
           measure_sessions = int'(data[8:0]);
+        end
+        OP_WITHIN: begin
+          within_active = 1'b1;
+          within_start = cycle;
+          within_cycles = int'(data[31:0]);
         end
         OP_END: finish_run();
         default: begin

@@ -23,9 +23,10 @@ RESERVED_TYPES = range(7, 16)
 
 # Bench program operations
 (OP_END, OP_BEAT, OP_IDLE, OP_DRAIN, OP_RESET, OP_CONFIG, OP_HOLD, OP_PACE, OP_DEPTH, OP_CREDITS, OP_HELD,
- OP_MEASURE) = range(12)
+ OP_MEASURE, OP_WITHIN) = range(13)
 
 TWO_SLOT = ("camellia256", "tdes")
+RESIDENT_TDES_CYCLES = 140
 CHAINED = (("cbc", False), ("cfb", False), ("ofb", False), ("ofb", True))
 
 # Register entries that moved block programs use instead of entry 0
@@ -163,6 +164,9 @@ class Run:
 
     def measure(self, sessions):
         self.op(OP_MEASURE, data=sessions)
+
+    def within(self, cycles):
+        self.op(OP_WITHIN, data=cycles)
 
     # Stimulus
     def setup(self, depth=8, bubble_percent=0, drain_percent=100, reset_length=20):
@@ -571,6 +575,38 @@ def pairs_run():
         for session in residents:
             run.block(session)
         run.drain()
+
+    # Evict the least recently used pair of engine 1
+    # After a reset every slot is free and slot 0 is the oldest of its engine.
+    # Engine 0 is kept busy, so each new session goes to engine 1 and takes its
+    # oldest slot or pair: singles A and B take slots 0 and 1, pairs C, D and E
+    # take slots 2 to 7. Touching B, C and D leaves slot 0 the oldest and pair
+    # 6, 7 the oldest whole pair after it, so the last pair session F takes
+    # slots 0 and 1. E keeps its key and answers as fast as a resident block.
+    run.reset(16)
+    run.idle(40)
+    run.check_credits(8)
+    filler = 200
+    run.context(filler, "aes128", "ecb")
+    run.touch([filler])
+    singles = [220, 221]
+    pair_sessions = [210, 211, 212, 213]
+    for session in singles:
+        run.context(session, "aes128", "ecb")
+    for session in pair_sessions:
+        run.context(session, "tdes", "ecb")
+    for session in singles + pair_sessions[:3] + [singles[1]] + pair_sessions[:2] + [pair_sessions[3]]:
+        for _ in range(6):
+            run.block(filler)
+        run.block(session)
+        run.idle(400)
+    run.drain()
+
+    # A resident triple-DES block returns in about 115 cycles, and one that
+    # must load its key first in about 170.
+    run.within(RESIDENT_TDES_CYCLES)
+    run.block(pair_sessions[2], 1)
+    run.drain()
     return run
 
 
