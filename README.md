@@ -37,6 +37,7 @@ specification (section "Outlines at RTL freeze").
 | Coverage | at least 90% lines and branches | 99.7% lines, 99.6% branches | `signoff --only coverage` | 257c711 |
 | Mutants, engine and dispatch draws | 26 of 30, 14 of 20 | engine 26 of 30, 18 of 20; dispatch 26 of 30, 15 of 20 | sign-off engine-full-5, dispatch-full-8 | 983da5b |
 | Mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off top-full-6 | 983da5b |
+| Mutants, dispatch draw with the pairs run's LRU check | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | `signoff run signoff/session_dispatch.toml --only mutants` | 09ca458 |
 | Scan chains | at most about 500 flops, every chain shifts | longest 371 (engine), 452 (dispatch); all 90 chains of the tile shift | `make scan-shift-<level>` in signoff-make-1 | 983da5b |
 | Four-state check after reset | no unknown control output | none in 200 cycles | `make reset-xcheck` in signoff-make-1 | 983da5b |
 | Bus plan | stations, layers and lengths of the plan | stations and layers held; 7 buses longer than the plan | `make check-buses` on top-15 in signoff-make-1 | 983da5b |
@@ -69,6 +70,7 @@ The build folder is `build/`. The tools that each step runs, and their versions,
 - `doc/engine.rst`: the engine's instruction set, microcode and cycle figures
 - `doc/protocol.rst`: the Murphi models of dispatch and their findings
 - `doc/design_review.rst`: the review table
+- `doc/test_plan.rst`: the test plan, with the reset tests and their runs and every mutant survivor
 - `doc/integration.rst`: integration notes, bumps and IR drop
 - `runs/`: the table of layout runs and the records of the runs that decided something
 
@@ -95,9 +97,11 @@ The design is not signed off. The misses stand in `signoff/pending`, and the sig
   over the north region (`make check-buses` on top-15).
 - Flat timing reads -11.9 ps inside each engine on the flow's extraction, where sign-off's extraction of the
   engine meets its paths. The engine view's minimum period carries the same figure.
-- Survivors with no port-visible effect, by reasoning and simulation but not by proof: top draw 7, 97, 101 and
-  104; engine draw 18, 24, 28 and 29; dispatch draw 15, 17, 26 and 30. A block program must issue for five
-  cycles before its DONE, a rule that the assembler does not check.
+- Mutant survivors are traced one by one in `doc/test_plan.rst`. Dispatch draw 30 is killed by the pairs run.
+  Top draw 7, 97, 101 and 104, engine draw 18, 24, 28 and 29 and dispatch draw 15, 17 and 26 stay listed there:
+  by reasoning and simulation they change no port, or only timing or data that the specification leaves
+  undefined, but none is proved. The proofs of draws 97, 28 and 26 by `tools/mutant_equivalence.py` gave no
+  answer for the first two and, for the third, a difference that needs free engine responses and context data.
 - The outline is wider than 3:2, because the partitions came out wider than their estimates.
 - `make signoff` ran end to end from a clean checkout of 983da5b (signoff-make-1). It exits with status 2,
   because the engine and the top are open and the bus check fails.
