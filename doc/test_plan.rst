@@ -144,10 +144,11 @@ draw in control logic.
        DONE is decoded, and that DONE stays in the pipeline until the cycle
        in which ``key_running`` clears, so ``active``, ``d_valid`` and
        ``pipeline_busy`` already hold every configuration write back. The
-       proof ``engine_config_apply_without_key_running`` found no run in
-       which the designs part but no relation between their registers
-       either, and ended with no answer after 1,112 s, and after 1,406 s
-       with ``unset_registers: chosen_after_reset``.
+       proof ``engine_config_apply_without_key_running`` found no input
+       sequence that tells the designs apart, but no invariant that proves
+       them equal either, and ended with no answer after 1,406 s, and after
+       1,112 s in a run that did not let the registers without a reset
+       power up freely (see the tool notes).
    * - ``crypto_tile`` 101
      - ``key_cipher`` in ``u_engine_3`` loaded in every cycle instead of
        with a key's first beat.
