@@ -122,6 +122,33 @@ the proof can fail. The three cases for survivors, run on the RTL of commit
 below 90 belong to the draw over all modules, and those from 90 on to the
 draw in control logic.
 
+With the bench of commit 09ca458, ``signoff run signoff/<level>.toml --only
+mutants --out build/so-mutants-<level>`` gives the figures below. The
+survivors are those of the table, except dispatch draw 30, which is caught.
+The survivors of the control draws that are not in the table (engine 102
+and 108, dispatch 94, 98, 108, 109 and 110) lie within the bars and are not
+traced here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Commit
+     - Draw over all modules
+     - Draw in control logic
+   * - ``cipher_engine``
+     - 2654c51
+     - 26 of 30
+     - 18 of 20
+   * - ``session_dispatch``
+     - 09ca458
+     - 27 of 30
+     - 15 of 20
+   * - ``crypto_tile``
+     - 2654c51
+     - 29 of 30
+     - 17 of 20
+
 .. list-table::
    :header-rows: 1
    :widths: 14 30 56
