@@ -23,9 +23,10 @@ RESERVED_TYPES = range(7, 16)
 
 # Bench program operations
 (OP_END, OP_BEAT, OP_IDLE, OP_DRAIN, OP_RESET, OP_CONFIG, OP_HOLD, OP_PACE, OP_DEPTH, OP_CREDITS, OP_HELD,
- OP_MEASURE) = range(12)
+ OP_MEASURE, OP_WITHIN) = range(13)
 
 TWO_SLOT = ("camellia256", "tdes")
+RESIDENT_TDES_CYCLES = 140
 CHAINED = (("cbc", False), ("cfb", False), ("ofb", False), ("ofb", True))
 
 # Register entries that moved block programs use instead of entry 0
@@ -164,6 +165,9 @@ class Run:
     def measure(self, sessions):
         self.op(OP_MEASURE, data=sessions)
 
+    def within(self, cycles):
+        self.op(OP_WITHIN, data=cycles)
+
     # Stimulus
     def setup(self, depth=8, bubble_percent=0, drain_percent=100, reset_length=20):
         self.depth(depth)
@@ -238,6 +242,7 @@ def modes_run(name, ciphers):
 
     # Open one session for each combination
     sessions = []
+    combinations = {}
     session = 16
     for cipher in ciphers:
         for mode in MODES:
@@ -247,6 +252,7 @@ def modes_run(name, ciphers):
                     chain = (MASK_64 - 1) if cipher == "tdes" else (MASK_128 - 1)
                 run.context(session, cipher, mode, decrypt, chain)
                 sessions.append(session)
+                combinations[session] = (cipher, mode, decrypt)
                 session += 1
 
     # Interleave the sessions' blocks
@@ -261,6 +267,22 @@ def modes_run(name, ciphers):
         run.block(session)
         run.block(session, upper=run.ciphers[session] == "tdes")
     run.drain()
+
+    # Switch the triple-DES sessions to AES-128 and back by MODE writes alone
+    # An AES-128 CBC block fills bits [127:64] of the chaining value before
+    # the triple-DES block, and the AES-128 CBC block after it shows them.
+    switched = [session for session in sessions if combinations[session][0] == "tdes"]
+    if switched:
+        for step in ("aes128", "tdes", "aes128"):
+            for session in switched:
+                _, mode, decrypt = combinations[session]
+                if step == "tdes":
+                    run.beat(MODE, session, tile_model.mode_word("tdes", mode, decrypt))
+                else:
+                    run.beat(MODE, session, tile_model.mode_word("aes128", "cbc", False))
+                run.ciphers[session] = step
+                run.block(session, upper=True)
+        run.drain()
     return run
 
 
@@ -300,8 +322,8 @@ def config_run():
             mode_word = tile_model.mode_word(cipher, run.random.randrange(5), run.random.randrange(2))
             run.beat(MODE, session, mode_word)
 
-            # Rewrite the chaining value too, because bits [127:64] of a
-            # triple-DES chaining value are not specified.
+            # Rewrite the chaining value too, so that every cipher starts
+            # from a chaining value of its own width.
             if cipher != run.ciphers[session]:
                 run.beat(CHAIN, session, run.word() & (MASK_64 if cipher == "tdes" else MASK_128))
             run.ciphers[session] = cipher
@@ -553,6 +575,38 @@ def pairs_run():
         for session in residents:
             run.block(session)
         run.drain()
+
+    # Evict the least recently used pair of engine 1
+    # After a reset every slot is free and slot 0 is the oldest of its engine.
+    # Engine 0 is kept busy, so each new session goes to engine 1 and takes its
+    # oldest slot or pair: singles A and B take slots 0 and 1, pairs C, D and E
+    # take slots 2 to 7. Touching B, C and D leaves slot 0 the oldest and pair
+    # 6, 7 the oldest whole pair after it, so the last pair session F takes
+    # slots 0 and 1. E keeps its key and answers as fast as a resident block.
+    run.reset(16)
+    run.idle(40)
+    run.check_credits(8)
+    filler = 200
+    run.context(filler, "aes128", "ecb")
+    run.touch([filler])
+    singles = [220, 221]
+    pair_sessions = [210, 211, 212, 213]
+    for session in singles:
+        run.context(session, "aes128", "ecb")
+    for session in pair_sessions:
+        run.context(session, "tdes", "ecb")
+    for session in singles + pair_sessions[:3] + [singles[1]] + pair_sessions[:2] + [pair_sessions[3]]:
+        for _ in range(6):
+            run.block(filler)
+        run.block(session)
+        run.idle(400)
+    run.drain()
+
+    # A resident triple-DES block returns in about 115 cycles, and one that
+    # must load its key first in about 170.
+    run.within(RESIDENT_TDES_CYCLES)
+    run.block(pair_sessions[2], 1)
+    run.drain()
     return run
 
 
