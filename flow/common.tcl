@@ -149,6 +149,12 @@ proc repair_shift_hold {margin} {
   read_sdc [file dirname $flow_dir]/constraints/$level.shift.sdc
   run_hook constraints
   set_propagated_clock [all_clocks]
+
+  # Repair the scan enable tree's slew and load
+  # The functional constraints hold scan_en low, so the electrical repair there skips its nets, which sign-off
+  # judges in shift mode.
+  puts "shift: electrical repair under constraints/$level.shift.sdc"
+  repair_design
   puts "shift: hold repair under constraints/$level.shift.sdc"
   # The shift constraints see the functional paths with nine tenths of the period to spare. Where the rows are
   # full, hold repair makes room by downsizing and rebuffering cells on such paths, which a level can forbid.
