@@ -165,6 +165,17 @@ reset-xcheck:
 check-buses: top-final
 	$(PYTHON) scripts/check_buses.py $(BUILD)/$(top)
 
+# Placed cells by kind at every level, with the hold buffers by path and by the repair that put them in
+# The sessions read the final layouts as they stand, so no layout is rebuilt.
+.PHONY: cell-kinds
+cell-kinds:
+	@for level in $(foreach level,$(LEVELS),$($(level))); do \
+	  echo "cell-kinds: $$level"; \
+	  env LEVEL=$$level BUILD_DIR=$(BUILD)/$$level $(LAYOUT) flow/cell_kinds.tcl > $(BUILD)/$$level/cell_kinds.log 2>&1 || \
+	    { echo "cell-kinds: $$level failed, see $(BUILD)/$$level/cell_kinds.log"; exit 1; }; \
+	done
+	$(PYTHON) scripts/cell_kinds.py $(BUILD)
+
 # Equivalence of the placed netlist with the RTL
 define equiv_rule
 .PHONY: equiv-$1

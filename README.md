@@ -83,6 +83,7 @@ are those of `runs/signoff_round3.rst`, `runs/signoff_round2.rst`, `runs/layout_
 | `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check and flat timing, and fails if any of them failed |
 | `make flat-timing` | times the tile flat with every level's netlist and parasitics, against the top on the partition views |
 | `make scan-shift-engine`, `make reset-xcheck`, `make check-buses` | the scan shift of one level, the four-state check after reset, the bus plan check of the routed top |
+| `make cell-kinds` | the placed cells of every level's final layout by kind, against synthesis and the tile estimate, with the hold buffers by path and by the repair that put them in |
 
 The build folder is `build/`. The layout stages run with `NUM_THREADS` threads (8 unless you set it), which is
 part of each stage's command, so a different count rebuilds the layouts. The sessions that only read a final
