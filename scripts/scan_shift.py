@@ -13,7 +13,7 @@ SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 FALLING_SCAN_FLOP = re.compile(r"^SDFLx\d+_ASAP7_75t_(R|L|SL)$")
 PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 
 DIRECTIVES = {"timescale", "celldefine", "endcelldefine", "default_nettype", "resetall"}
 BEHAVIOUR = {"always", "always_ff", "always_comb", "initial", "function", "task", "generate", "parameter",
@@ -432,18 +432,22 @@ def trace(modules, top, scan_in, scan_out, scan_enable, limit):
             inverting = 1 if INVERTER.match(cell) else 0
             path_loads.setdefault(nets.find(pins["A"][0]), []).append((nets.find(pins["Y"][0]), inverting))
 
-    # Scan enable tree through buffers alone
-    enabled = {nets.find(scan_enable)}
-    pending = list(enabled)
+    # Scan enable tree through buffers and pairs of inverters
+    # Timing repair can split the tree with inverter pairs, so each net keeps the parity of the inverters above it.
+    parity = {nets.find(scan_enable): 0}
+    pending = list(parity)
     while pending:
-        for output, inverting in path_loads.get(pending.pop(), []):
-            if not inverting and output not in enabled:
-                enabled.add(output)
+        current = pending.pop()
+        for output, inverting in path_loads.get(current, []):
+            if output not in parity:
+                parity[output] = parity[current] ^ inverting
                 pending.append(output)
     for flop, enable in flop_enables.items():
-        if enable not in enabled:
+        if enable not in parity:
             where = "no net" if enable is None else enable
             problems.append(f"scan flop {flop} has SE on {where}, not on {scan_enable}")
+        elif parity[enable]:
+            problems.append(f"scan flop {flop} has SE on {enable}, an inverted {scan_enable}")
 
     port_of = {}
     for index, bit in enumerate(outputs):
