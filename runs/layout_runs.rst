@@ -632,6 +632,24 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 267
      - 0
      - 100520
+   * - engine-37
+     - cipher_engine
+     - final views
+     - 53.1
+     - 0
+     - 6.2
+     - 1555
+     - 0
+     - 12663
+   * - top-23
+     - crypto_tile
+     - final views
+     - 2.8 (2.7 at sign-off, so-top-t3)
+     - 0
+     - 6.2
+     - 208
+     - 0
+     - 100532
 
 Run tc-after timed the final databases of engine-31, dispatch-5 and top-15 again after the flow's timer and
 extraction were set as sign-off's, with no new layout. Run tc-rebuild built the engine again with that flow
@@ -685,6 +703,7 @@ that start and end beside their ports. Top-17 to top-20 change the top's grid, b
 branch balancing in turn, and top-20 was stopped once its branches were seen to be balanced at the wrong
 corner. Engine-35, dispatch-7 and top-21 add the scan chains grouped by clock gate, the branches balanced at
 the fast corner and the flow's timer set as sign-off's. Engine-36, dispatch-8 and top-22 repair hold to a
-margin just under zero. Engine-34, dispatch-6 and top-17 to top-20 were timed by the flow with its old aim, so
+margin just under zero. Engine-37 and top-23 add the electrical repair under the shift constraints, which
+left dispatch-8 unchanged, and are the layouts of the release run signoff-make-3. Engine-34, dispatch-6 and top-17 to top-20 were timed by the flow with its old aim, so
 their flow figures read worse than sign-off. All went through the make targets with 7 or 8 threads. Figures
 marked not kept were overwritten by the next run before they were read.

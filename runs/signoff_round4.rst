@@ -136,3 +136,84 @@ and sign-off's ``--only timing`` runs of this round agree as follows.
      - 59.0 (so-disp-t2)
      - 10.1
      - 10.1
+   * - top-23
+     - 2.8
+     - 2.7 (so-top-t3)
+     - 6.2
+     - 6.2
+
+Run signoff-make-2
+------------------
+
+A fresh clone of commit 2a10b0f, with ``build/`` a link to an empty folder and an empty HOME, ran
+``make signoff -j2 SIGNOFF_ARGS=--record``. Its layouts came out identical to engine-36, dispatch-8 and top-22.
+The partitions were signed off, and the top failed on the slew of the scan enable tree:
+
+::
+
+   SIGNOFF PASS cipher_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS session_dispatch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   FAIL  electrical   11 of 13 items passed, 92 s
+           fail slew/func/SS: 112 pins over; worst load_slew564/A 0.3399 ns (at most 0.32), load_slew565/A 0.3399 ns (at most 0.32)
+           fail slew/shift/SS: 112 pins over; worst load_slew564/A 0.3399 ns (at most 0.32), load_slew565/A 0.3399 ns (at most 0.32)
+
+Every pin over the limit was a scan enable pin of the ingress buffer or a buffer of the ``scan_en`` tree that
+feeds it. The flow's timer read 0.051 ns on ``load_slew564/A``, because the functional constraints hold
+``scan_en`` low and the flow's electrical repair ran only under them. The buffer's fence in the strip kept the
+tree's buffers outside it, so their wires into the fence were long. The run was stopped after the top's mutant
+check; its IR, DRC and the project's own checks did not run, and its records were not kept. Each shift-mode pass
+of the flow now runs the electrical repair first (layouts engine-37 and top-23, dispatch-8 unchanged). On top-23
+sign-off met every slew and load limit (so-top-t3), with setup +2.7 ps at SS on the egress station's inputs
+and hold +6.2 ps at FF.
+
+Cells by kind
+-------------
+
+``make cell-kinds`` on the final layouts (run kinds-1, engine-37, dispatch-8, top-23) counts the placed cells
+by kind. Hold buffers are under a tenth of the placed cells at every level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``cipher_engine``
+     - ``session_dispatch``
+     - ``crypto_tile`` (own)
+   * - logic
+     - 16,813
+     - 11,394
+     - 2,925
+   * - scan flops
+     - 5,922
+     - 7,227
+     - 4,437
+   * - clock gates and clock buffers
+     - 728
+     - 2,836
+     - 330
+   * - hold buffers
+     - 2,001 (7.0%)
+     - 2,055 (7.8%)
+     - 1,041 (7.7%)
+   * - port buffers
+     - 343
+     - 987
+     - 466
+   * - other repair buffers and logic
+     - 2,774
+     - 1,559
+     - 4,291
+   * - placed, fill and taps apart
+     - 28,588
+     - 26,187
+     - 13,491
+   * - synthesized
+     - 23,734
+     - 20,044
+     - 7,726
+
+With four engines the tile has 154,030 placed cells against the specification's estimate of about 123,000 as
+placed (+25%), and 122,706 synthesized. Of the remaining hold buffers, most stand on input ports (544, 820
+and 616), where the port budgets give a minimum delay of 0 ps from the registers' mean clock arrival, and on
+the SRAMs' inputs in the partitions (1,225 and 888), whose views ask for 50 ps of hold. The top's own
+repair buffers (3,804) are mostly the repeaters of the long buses.
