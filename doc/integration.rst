@@ -12,12 +12,10 @@ ports and beats are specified in the interface document, and the reset and
 credit rules in the specification's sections "Reset" and "Streams and
 credits".
 
-The figures below come from today's layouts (top-15 with engine-31 and
-dispatch-5, commit 983da5b) and their sign-off runs. The top and the engine
-are being reshaped to the 3:2 outline, so every figure that depends on the
-outline is marked "changes with the 3:2 outline" and will be taken again from
-the final runs. The figure that binds you is the one in the hand-off set that
-you receive.
+The figures below come from the final layouts (top-23 with engine-37 and
+dispatch-8) and from run signoff-make-3, a ``make signoff`` from a clean
+checkout of commit c4ce666, unless a table names another run. The figure that
+binds you is the one in the hand-off set that you receive.
 
 Outline
 -------
@@ -25,30 +23,32 @@ Outline
 The top is a rectangle with its long side south. Its outline follows the
 hardened partitions: two engine widths, the dispatch width and two 12 um
 channels across, and the 12 um south strip, two engine heights, one channel
-and a 2 um north margin up. The partitions came out wider than planned, so
-today's layout is 1.73:1 rather than 3:2.
+and a 2 um north margin up. The final layout is 1.507:1, inside the
+specification's window of 1.425 to 1.575.
 
-.. list-table:: Outline (changes with the 3:2 outline)
+.. list-table:: Outline (layouts top-23, engine-37 and dispatch-8, run signoff-make-3)
    :header-rows: 1
 
    * - Item
      - Plan
-     - Today's layout (top-15)
+     - Final layout
    * - top
-     - 406 x 270 um
-     - 467.640 x 269.730 um
+     - 440.0 x 291.9 um
+     - 439.992 x 291.870 um (128,420 um2)
    * - ``cipher_engine`` (4 placed)
-     - 150 x 122 um
-     - 168.912 x 121.770 um
+     - 155.1 x 132.8 um
+     - 155.088 x 132.840 um (20,602 um2)
    * - ``session_dispatch``
-     - 82 x 150 um
-     - 105.840 x 149.850 um
+     - 105.8 x 149.9 um
+     - 105.840 x 149.850 um (15,860 um2)
    * - signal layers
      - M1 to M7
      - M1 to M7
    * - supply layers
      - M8 and M9
      - M8 and M9
+
+The plan is the one of the specification's section "Floorplan".
 
 Blockages
 ~~~~~~~~~
@@ -59,8 +59,12 @@ top's own wiring fills M1 to M7. No chip wire can cross the tile, so route the
 NoC and every other chip net around it. The signal pins are M5 shapes on the
 south and north edges, which your wires reach from outside the outline. The
 supply pins are the M9 straps of the section "Power grid", where the bumps
-land from above. Note that the obstruction boxes of the abstract reach
-0.023 um past the south and north edges, because the cells' rails do.
+land from above, 73 of each net. The abstract also lists short M1, M2 and M8
+pieces of both nets at the west and east edges, where the cell rails and the
+engines' M8 rows end. Join the tile only at its M9 straps. Note that the
+obstruction boxes of the abstract reach 0.023 um past the south and north
+edges, because the cells' rails do. These figures are of the abstract of
+top-23 in run signoff-make-3.
 
 Placing the tile at a NoC stop
 ------------------------------
@@ -68,61 +72,80 @@ Placing the tile at a NoC stop
 Place the tile in R0 with its south edge facing the NoC stop. A mirrored or
 rotated tile reverses or moves the stream pins, which are in the stop's
 order from west to east. Every stream pin and ``clk`` and ``rst_n`` are on
-M5 on the south edge, 1.2 um apart from x = 1.980 um to x = 465.660 um,
-each on the nearest M5 track. The scan pins of ``u_engine_0``,
-``u_dispatch`` and ``u_engine_1`` lie in the same row, beside those
-partitions' own scan pins, in pairs of ``scan_in`` and ``scan_out`` of one
-chain. The scan pins of ``u_engine_2`` and ``u_engine_3``, ``scan_en`` and
-the top's own chains are on M5 on the north edge, 0.96 um apart. The order of
-the pins holds for any outline. Their x positions change with the 3:2
-outline.
+M5 on the south edge, from x = 1.980 um to x = 438.012 um, each on the
+nearest M5 track, so neighbouring pins are 1.104 or 1.152 um apart. The scan
+pins of ``u_engine_0``, ``u_dispatch`` and ``u_engine_1`` lie in the same
+row, beside those partitions' own scan pins, in pairs of ``scan_in`` and
+``scan_out`` of one chain. The scan pins of ``u_engine_2`` and
+``u_engine_3``, ``scan_en`` and the top's own chains are on M5 on the north
+edge, 0.96 um apart. The tables give the pins of layout top-23 (run
+signoff-make-3) with the x position of the first pin of each group.
 
 .. list-table:: South edge, from the west corner
    :header-rows: 1
 
    * - Positions
      - Pins
-   * - 1 to 124
-     - ``ing_data[0]`` to ``ing_data[123]``
-   * - 125 to 156
+     - First x (um)
+   * - 1 to 120
+     - ``ing_data[0]`` to ``ing_data[119]``
+     - 1.980
+   * - 121 to 152
      - chains 0 to 15 (``u_engine_0``)
-   * - 157 to 160
-     - ``ing_data[124]`` to ``ing_data[127]``
+     - 136.476
+   * - 153 to 160
+     - ``ing_data[120]`` to ``ing_data[127]``
+     - 172.380
    * - 161 to 176
      - ``ing_sb[0]`` to ``ing_sb[15]``
+     - 181.308
    * - 177, 178
      - ``ing_valid``, ``ing_credit``
+     - 199.260
    * - 179, 180
      - ``clk``, ``rst_n``
+     - 201.516
    * - 181, 182
      - ``egr_credit``, ``egr_valid``
+     - 203.724
    * - 183 to 191
      - ``egr_sb[15]`` down to ``egr_sb[7]``
+     - 205.980
    * - 192 to 223
      - chains 64 to 79 (``u_dispatch``)
+     - 216.060
    * - 224 to 230
      - ``egr_sb[6]`` down to ``egr_sb[0]``
-   * - 231 to 233
-     - ``egr_data[127]`` down to ``egr_data[125]``
-   * - 234 to 265
+     - 251.916
+   * - 231 to 237
+     - ``egr_data[127]`` down to ``egr_data[121]``
+     - 259.788
+   * - 238 to 269
      - chains 16 to 31 (``u_engine_1``)
-   * - 266 to 390
-     - ``egr_data[124]`` down to ``egr_data[0]``, so ``egr_data[0]`` is
+     - 267.612
+   * - 270 to 390
+     - ``egr_data[120]`` down to ``egr_data[0]``, so ``egr_data[0]`` is
        nearest the east corner
+     - 303.516
 
 .. list-table:: North edge, from the west corner
    :header-rows: 1
 
    * - Positions
      - Pins
+     - First x (um)
    * - 1 to 32
-     - chains 32 to 47 (``u_engine_2``), from x = 153.900 um
+     - chains 32 to 47 (``u_engine_2``)
+     - 140.076
    * - 33
-     - ``scan_en``, at x = 224.220 um
+     - ``scan_en``
+     - 210.396
    * - 34 to 53
-     - chains 80 to 89 (the top's own), from x = 225.180 um
+     - chains 80 to 89 (the top's own)
+     - 211.356
    * - 54 to 85
-     - chains 48 to 63 (``u_engine_3``), from x = 283.980 um
+     - chains 48 to 63 (``u_engine_3``)
+     - 270.156
 
 The stop and the wires between the stop and the tile must fit in the
 outside budgets below, which the tile's constraints hold as input and output
@@ -160,7 +183,7 @@ netlists of all levels and the hand-off parasitics, one corner a session, and
 gives the latency from the ``clk`` pin to every register's clock pin without
 on-chip variation derates. Skew is the latest register less the earliest.
 
-.. list-table:: Clock insertion delay of the tile (run clock-1 on top-15, changes with the 3:2 outline)
+.. list-table:: Clock insertion delay of the tile (run clock-3 on top-23)
    :header-rows: 1
 
    * - Corner
@@ -171,57 +194,59 @@ on-chip variation derates. Skew is the latest register less the earliest.
      - Skew (ps)
    * - SS, the tile
      - 35,382
-     - 523.2
-     - 599.7
-     - 741.9
-     - 218.6
+     - 464.3
+     - 541.1
+     - 603.9
+     - 139.6
    * - SS, the top's own
      - 4,437
-     - 553.5
-     - 566.1
-     - 576.0
-     - 22.5
+     - 464.3
+     - 482.5
+     - 498.8
+     - 34.5
    * - SS, ``u_dispatch``
      - 7,233
-     - 577.8
-     - 589.9
-     - 625.5
-     - 47.7
+     - 551.8
+     - 560.1
+     - 589.4
+     - 37.6
    * - SS, ``u_engine_0`` to ``u_engine_3``
      - 5,928 each
-     - 523.2 to 569.6
-     - 585.1 to 631.5
-     - 695.5 to 741.9
-     - 172.3
+     - 496.0 to 518.7
+     - 535.4 to 558.1
+     - 581.2 to 603.9
+     - 85.2
    * - FF, the tile
      - 35,382
-     - 293.0
-     - 324.6
-     - 441.4
-     - 148.5
+     - 281.7
+     - 307.6
+     - 345.1
+     - 63.4
    * - FF, the top's own
      - 4,437
-     - 297.8
-     - 304.5
-     - 314.0
-     - 16.2
+     - 281.7
+     - 294.7
+     - 306.4
+     - 24.8
    * - FF, ``u_dispatch``
      - 7,233
-     - 293.0
-     - 298.7
-     - 315.7
-     - 22.7
+     - 307.4
+     - 312.9
+     - 330.2
+     - 22.8
    * - FF, ``u_engine_0`` to ``u_engine_3``
      - 5,928 each
-     - 302.4 to 316.3
-     - 329.8 to 343.7
-     - 427.5 to 441.4
-     - 125.1
+     - 290.1 to 297.6
+     - 304.8 to 312.3
+     - 337.5 to 345.1
+     - 47.4
 
-Most of the tile's skew lies inside the engines, whose gated branches end
-apart by 172 ps at SS. The spread between the levels' means is 65 ps at SS and
-45 ps at FF. The final figures come from ``make clock-latency`` on the final
-top, with the run named in the README.
+Run clock-3 is ``make clock-latency`` on the views and hand-off parasitics of
+signoff-make-3. The top balances its partition branches at the fast corner,
+where the levels' means lie within 18.2 ps. At the slow corner the top's own
+registers come earlier, and the levels' means spread by 77.6 ps, which is
+most of the tile's skew there. Inside each engine the gated branches end
+85.2 ps apart at SS.
 
 Reset
 -----
