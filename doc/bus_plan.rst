@@ -73,7 +73,9 @@ egress port registers at the pins, the merge buffers and the done register
 end their buses and are not stations. The planned length is from source pin
 or register to sink pin or register. ``make check-buses`` allows 25% over the
 plan and 4 um for pin access, and prints the routed median and maximum over
-the bits of each bus.
+the bits of each bus. The routed figures below are those of the final top,
+top-23, in run buses-2 (``scripts/check_buses.py`` on its final DEF), where
+every bit of every bus lies within its limit.
 
 .. list-table::
    :header-rows: 1
@@ -87,39 +89,39 @@ the bits of each bus.
      - none
      - 220
      - 279
-     - pending: ``make check-buses`` on the final top
+     - 177 / 249
    * - request, near pair
      - none
      - 12
      - 19
-     - pending: ``make check-buses`` on the final top
+     - 12 / 14 (K = 0), 12 / 12 (K = 1)
    * - request, far pair
      - one, ``g_far[K].u_station`` in the top north region, halfway along the
        bus
      - 161
      - 205
-     - pending: ``make check-buses`` on the final top
+     - 145 / 166 (K = 2), 143 / 154 (K = 3)
    * - result, near pair
      - none
      - 192
      - 244
-     - pending: ``make check-buses`` on the final top
+     - 144 / 201 (engine 0), 149 / 208 (engine 1)
    * - result, far pair
      - none
      - 192
      - 244
-     - pending: ``make check-buses`` on the final top
+     - 132 / 176 (engine 2), 121 / 168 (engine 3)
    * - done
      - none
      - 102
      - 132
-     - pending: ``make check-buses`` on the final top
+     - 36 / 63
    * - egress
      - one, ``u_egress_station`` in the south strip beside dispatch's east
        edge
      - 465
      - 585
-     - pending: ``make check-buses`` on the final top
+     - 383 / 484
 
 Each planned length is the Manhattan distance of the worst bit along its
 route, from its source pins or region to the far side of its sink region,
