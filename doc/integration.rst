@@ -331,18 +331,18 @@ Power grid
 
 The top's grid has M8 straps across and M9 straps upright, each 2.0 um wide
 with 1.0 um between the two nets. Measured from the tile's lower-left
-corner, the M9 straps are centred at x = 2.832 + 6k um for VSS and
-x = 5.832 + 6k um for VDD, so that one VDD strap lies over the middle of
-dispatch's supply pins. The M8 straps are centred at y = 4.0 + 20k um for
-VSS and y = 7.0 + 20k um for VDD. Over each engine, M8 rows 0.544 um wide
-lie 3.088 um apart on each net, with a VDD row centred on the middle of the
-engine's M5 supply pins (60.892 um above the engine's lower edge) and VSS rows
-1.544 um to either side. The top joins the engines by via stacks from M8
-down to their M5 supply pins, and dispatch by via stacks from M9 down to its
-M6 supply pins, with M8 rows between dispatch's pin pairs. The strap
-pitches hold for any outline. The rows over the engines and the stacks into
-the partitions follow the partitions' pins, so their positions change with the
-3:2 outline.
+corner, the M9 straps are centred at x = 1.008 + 6k um for VSS and
+x = 4.008 + 6k um for VDD, so that one VDD strap lies over the middle of
+dispatch's supply pins at x = 220.008 um. The M8 straps are centred at
+y = 4.0 + 24k um for VSS and y = 7.0 + 24k um for VDD in the south strip,
+the channels and the north region. Over each engine, M8 rows 0.544 um wide
+lie 3.088 um apart on each net, and a VSS row and a VDD row lie 0.772 um
+below and above the middle of the engine's M5 supply pins, which is
+66.420 um above the engine's lower edge. Over dispatch, 2.0 um M8 rows lie
+10.8 um apart on each net, between dispatch's pin pairs. The top joins the
+engines by via stacks from M8 down to their M5 supply pins, and dispatch by
+via stacks from M9 down to its M6 supply pins. These positions are those of
+top-23 (run signoff-make-3), read from its power stage and final DEF.
 
 .. list-table:: Supply pins
    :header-rows: 1
