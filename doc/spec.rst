@@ -501,9 +501,11 @@ end of the wire with the top's share of that hop. The hops and their lengths
 are given in the bus plan (doc/bus_plan.rst). The slack columns are the worst
 port slack that sign-off measured in the functional mode, setup at SS and hold
 at FF, as ``scripts/port_slack.py build/signoff/LEVEL`` reads it from the
-sign-off run. Today's figures come from runs engine-full-5, dispatch-full-8
-and top-full-6 of signoff-make-1 (commit 983da5b). They show the table's form
-and will be replaced by the final runs.
+sign-off run. The figures are those of the final layouts' sign-off runs in
+signoff-make-3, a ``make signoff`` from a clean checkout of commit c4ce666,
+in which ``cipher_engine`` and ``session_dispatch`` passed sign-off. Every
+port meets its budget. The tightest are dispatch's ingress hold (2.5 ps) and
+the top's scan input hold (7.4 ps) at FF.
 
 .. list-table::
    :header-rows: 1
@@ -523,72 +525,72 @@ and will be replaced by the final runs.
      - 875
      - dispatch output register, 500 (engines 0 and 1); far-pair station,
        875 (engines 2 and 3)
-     - 28.8
-     - 18.7
+     - 98.9
+     - 17.7
    * - ``cipher_engine``
      - request credit (``req_credit``)
      - out
      - 375
      - 875
      - dispatch credit register, 500; far-pair station, 875
-     - 161.7
-     - 67.1
+     - 214.1
+     - 44.1
    * - ``cipher_engine``
      - response (``rsp_valid``, ``rsp_data``, ``rsp_ctrl``)
      - out
      - 375
      - 875
      - merge buffer, 875
-     - 140.2
-     - 55.5
+     - 145.7
+     - 42.6
    * - ``cipher_engine``
      - response credit (``rsp_credit``)
      - in
      - 375
      - 875
      - merge buffer, 875
-     - 59.0
-     - 38.0
+     - 108.0
+     - 23.8
    * - ``cipher_engine``
      - reset (``rst_n``)
      - in
      - 375
      - 875
      - top reset register, 875
-     - 76.6
-     - 31.9
+     - 113.7
+     - 21.7
    * - ``cipher_engine``
      - scan (``scan_en``, ``scan_in``)
      - in
      - 375
      - 875
      - tile pins
-     - -13.3
-     - 32.4
+     - 95.5
+     - 20.6
    * - ``cipher_engine``
      - scan (``scan_out``)
      - out
      - 375
      - 875
      - tile pins
-     - 108.3
-     - 56.1
+     - 169.4
+     - 44.3
    * - ``session_dispatch``
      - ingress (``in_valid``, ``in_data``, ``in_sb``, ``in_kind``)
      - in
      - 375
      - 875
      - ingress buffer behind the ingress port register, 875
-     - 12.6
-     - 27.7
+     - 58.3
+     - 2.5
    * - ``session_dispatch``
      - ingress credit (``in_credit``)
      - out
      - 375
      - 875
      - ingress buffer, 875
-     - 188.8
-     - 64.0
+     - 148.4
+     - 79.0
    * - ``session_dispatch``
      - requests (``reqK_valid``, ``reqK_data``, ``reqK_ctrl``)
      - out
@@ -596,112 +598,112 @@ and will be replaced by the final runs.
      - 875
      - engine input register, 500 (K = 0, 1); far-pair station, 875
        (K = 2, 3)
-     - 129.4
-     - 50.3
+     - 163.4
+     - 40.2
    * - ``session_dispatch``
      - request credits (``reqK_credit``)
      - in
      - 375
      - 875
      - engine, 500; far-pair station, 875
-     - 50.6
-     - 36.9
+     - 103.2
+     - 15.0
    * - ``session_dispatch``
      - done (``done_valid``, ``done_data``, ``done_ctrl``)
      - in
      - 375
      - 875
      - egress merge, 875
-     - 41.7
-     - 29.5
+     - 80.1
+     - 13.6
    * - ``session_dispatch``
      - done credit (``done_credit``)
      - out
      - 375
      - 875
      - egress merge, 875
-     - 196.0
-     - 56.2
+     - 212.2
+     - 46.9
    * - ``session_dispatch``
      - reset (``rst_n``)
      - in
      - 375
      - 875
      - top reset register, 875
-     - 70.5
-     - 37.6
+     - 95.0
+     - 21.0
    * - ``session_dispatch``
      - scan (``scan_en``, ``scan_in``)
      - in
      - 375
      - 875
      - tile pins
-     - 51.1
-     - 35.5
+     - 88.6
+     - 13.1
    * - ``session_dispatch``
      - scan (``scan_out``)
      - out
      - 375
      - 875
      - tile pins
-     - 135.4
-     - 78.3
+     - 111.4
+     - 53.1
    * - ``crypto_tile``
      - ingress (``ing_valid``, ``ing_data``, ``ing_sb``)
      - in
      - 750
      - 500
      - NoC stop
-     - 258.5
-     - 28.7
+     - 270.5
+     - 16.9
    * - ``crypto_tile``
      - ingress credit (``ing_credit``)
      - out
      - 625
      - 625
      - NoC stop
-     - 389.1
-     - 72.3
+     - 288.4
+     - 117.6
    * - ``crypto_tile``
      - egress (``egr_valid``, ``egr_data``, ``egr_sb``)
      - out
      - 700
      - 550
      - NoC stop
-     - 371.8
-     - 61.3
+     - 319.5
+     - 64.9
    * - ``crypto_tile``
      - egress credit (``egr_credit``)
      - in
      - 625
      - 625
      - NoC stop
-     - 219.5
-     - 53.3
+     - 271.4
+     - 29.2
    * - ``crypto_tile``
      - reset (``rst_n``)
      - in
      - 625
      - 625
      - chip reset
-     - 244.3
-     - 35.2
+     - 283.5
+     - 21.0
    * - ``crypto_tile``
      - scan (``scan_en``, ``scan_in``)
      - in
      - 625
      - 625
      - chip scan controller
-     - 191.5
-     - 24.0
+     - 200.1
+     - 7.4
    * - ``crypto_tile``
      - scan (``scan_out``)
      - out
      - 625
      - 625
      - chip scan controller
-     - 231.5
-     - 92.6
+     - 150.3
+     - 71.8
 
 A partition-to-partition hop (the near pair's requests and their credits)
 has no register of the top, so the top's share is what the two 375 ps shares
