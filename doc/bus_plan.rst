@@ -74,8 +74,8 @@ end their buses and are not stations. The planned length is from source pin
 or register to sink pin or register. ``make check-buses`` allows 25% over the
 plan and 4 um for pin access, and prints the routed median and maximum over
 the bits of each bus. The routed figures below are those of the final top,
-top-23, in run buses-2 (``scripts/check_buses.py`` on its final DEF), where
-every bit of every bus lies within its limit.
+top-23, from ``make check-buses`` in run signoff-make-3, where every bit of
+every bus lies within its limit.
 
 .. list-table::
    :header-rows: 1
