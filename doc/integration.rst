@@ -291,8 +291,11 @@ Scan is full scan at every level, with 90 chains of the tile on 90 pairs of
 in mission mode. Every chain shifts on the rising edge of ``clk`` at 100 MHz.
 ASAP7's scan flop has only a QN output, so a chain gives its pattern back
 inverted when it holds an odd number of inversions. The scan shift simulation
-(``make scan-shift-top``) derives each chain's parity from the netlist, and all
-90 chains shifted in run signoff-make-1.
+(``make scan-shift-top``) derives each chain's parity from the netlist. In
+run signoff-make-3 it stopped at every level before simulating, because the
+check of commit c4ce666 did not follow ``scan_en`` through the inverter
+pairs that the repair of the scan enable tree inserted (781 engine flops read
+as on the wrong enable). No chain of the final layouts was simulated in that run.
 
 .. list-table::
    :header-rows: 1
@@ -375,11 +378,11 @@ fed at four points, 4 um apart, along each strap under it. The script
 the ``[power]`` table of the top's sign-off configuration. It reads the grid
 settings of ``flow/power.tcl``, checks every point against the straps of a
 DEF of the top and fails when a point lies off every strap of its net or
-outside the die. For the grid of ``flow/power.tcl`` on today's outline it
-writes 420 points on VDD and 576 on VSS, a count that changes with the 3:2
-outline.
+outside the die. On the final DEF of top-23 it writes 504 points on VDD and
+360 on VSS, every one on a strap of its net, with the pads of the table
+below (run bumps-1).
 
-.. list-table::
+.. list-table:: Bump array on the final grid (run bumps-1)
    :header-rows: 1
 
    * - Item
@@ -389,24 +392,34 @@ outline.
    * - pad
      - 16 x 16 um, 4 points on each strap under it
    * - first VDD pad centre
-     - x = 33.83 um, y = 34 um from the tile's corner
+     - x = 20 um, y = 16 um from the tile's corner
    * - first VSS pad centre
-     - x = 8.83 um, y = 9 um
+     - x = 45 um, y = 41 um
+
+Run bumps-1 gave the script the M9 offset of top-23 (1.008 um) as a number,
+because ``flow/power.tcl`` now derives that offset from dispatch's pins and
+the script stops on a setting that is not a number. The top's sign-off
+configuration still holds the 420 VDD and 576 VSS points of the earlier grid
+(VDD pads from x = 33.83 um, y = 34 um). The final grid's M9 straps lie
+1.824 um west of the earlier ones, so none of those points lies on a strap of
+its net, and the top's IR check in signoff-make-3 stopped on the first of
+them.
 
 Because the M9 straps of each net repeat every 6 um, every pad covers at
-least two straps of its net whatever the phase of the bump array, and the
-phase moves the drop little (1.58% to 1.77% on the phases that were tried,
-runs ir2-3 and ir2-4). A pad centred less than 6 um from the south or
-north edge puts points beyond the ends of the straps. To check your chip's
-own phase, run the script with ``--origin X Y`` at the centre of one of your
-VDD bumps in the tile's coordinates.
+least two straps of its net whatever the phase of the bump array. On the
+earlier 1.73:1 outline the phase moved the drop little (1.58% to 1.77%, runs
+ir2-3 and ir2-4), and it was not measured again on the final grid. A pad
+centred less than 6 um from the south or north edge puts points beyond the
+ends of the straps. To check your chip's own phase, run the script with
+``--origin X Y`` at the centre of one of your VDD bumps in the tile's
+coordinates.
 
 IR drop
 -------
 
-Static drop is within the specification's 3% of the supply on each rail. The
-drops of the levels add, so the budget is shared out as below, and each
-level's sign-off configuration holds its share as ``ir_drop_pct``.
+Static drop must stay within the specification's 3% of the supply on each
+rail. The drops of the levels add, so the budget is shared out as below, and
+each level's sign-off configuration holds its share as ``ir_drop_pct``.
 
 .. list-table::
    :header-rows: 1
@@ -417,27 +430,26 @@ level's sign-off configuration holds its share as ``ir_drop_pct``.
      - Run
    * - ``crypto_tile`` grid, bumps to partition pins
      - 2%
-     - 1.71%, 1.59%
-     - top-full-6
+     - not measured, the check stopped on its feed points
+     - signoff-make-3
    * - ``cipher_engine`` grid, its pins to its cells
      - 1%
-     - 0.53%, 0.39%
-     - engine-full-5
+     - 0.27%, 0.24%
+     - signoff-make-3
    * - ``session_dispatch`` grid, its pins to its cells
      - 1%
-     - 0.43%, 0.45%
-     - dispatch-full-8
+     - 0.48%, 0.46%
+     - signoff-make-3
    * - each rail, end to end
      - 3%
-     - 2.24% on VDD through an engine
+     - not known without the top's figure
      -
 
-The measured drops are of today's layouts and change with the 3:2 outline.
-The top's figure rests on the via stacks nearest the middle of each engine's
-M5 supply pins: the narrow M8 rows of the section "Power grid" put a VDD stack
-on the middle and VSS stacks 1.544 um from it. With 2.0 um rows every 10 um on
-each net and stacks held to eight cut rows by the M6 width rule, the top read
-2.44% and 2.39% (run top-full-5).
+The partitions' worst nodes lie at clock buffers, in the engine at
+(87.2, 109.4) um of its own coordinates and in dispatch at (54.3, 130.4) um,
+in the pin channel between the queue register files. The top's drop on the final grid, and so the end-to-end
+drop, remain to be measured once the top's sign-off configuration holds feed
+points on the final straps.
 
 Power
 ~~~~~
@@ -447,39 +459,34 @@ workload run. For IR analysis each 256 x 128 and 64 x 256 macro draws 3 mW and
 each smaller one 2 mW, so an engine's six macros draw 17 mW and dispatch's six
 15 mW, 83 mW in all.
 
-.. list-table:: Power of each region
+.. list-table:: Power of each region (run signoff-make-3)
    :header-rows: 1
 
    * - Region
      - Area (mm2)
      - Power (mW)
      - Density (W/mm2)
-     - Run
    * - each engine
      - 0.0206
-     - 40.7
-     - 1.98
-     - engine-full-5
+     - 39.2
+     - 1.90
    * - dispatch
      - 0.0159
-     - 38.4
-     - 2.42
-     - dispatch-full-8
+     - 38.2
+     - 2.41
    * - tile
-     - 0.1261
-     - 204.6
-     - 1.62
-     - top-full-6
+     - 0.1284
+     - 198.8
+     - 1.55
 
-The top's own cells draw the remaining 3.6 mW. The drop that the bump array
+The top's own cells draw the remaining 3.7 mW. The drop that the bump array
 gives follows the densest region, because each pad feeds the area around it.
 The sign-off command's closing notes for ASAP7 give 1.3% at 1.6 W/mm2 for a
 grid up to M9 fed at points on the straps under a 16 um pad at a 50 um pitch,
-so such a pad drops about 0.81% for each W/mm2. At dispatch's 2.42 W/mm2 that
-is 1.96%, close to the 1.71% that sign-off measured. The drop of one pad grows
-about with the square of the pitch, so from the measured 1.71% the pitch may
-grow to about 54 um before the top passes its 2% share. Point bumps at the
-same pitch would drop about twice as much.
+so such a pad drops about 0.81% for each W/mm2. At dispatch's 2.41 W/mm2 that
+is about 1.95%, just inside the top's 2% share, so this estimate leaves no
+room for a wider pitch. Point bumps at the same pitch would drop about twice
+as much.
 
 Note that the pads cover only the tile's own outline. On the chip, bumps
 outside the tile also feed its edges, so the tile's sign-off reads its edges
@@ -523,9 +530,11 @@ be built alone with the targets below, where LEVEL is ``engine``,
 Each Liberty view is written in a session of its own corner, because with
 several corners loaded the fast view takes the slow clock-to-output and hides
 hold misses. The SPEF comes from OpenROAD's extraction with the kit's rules
-and the kit's via resistances, as sign-off extracts. On today's layouts each
-level's slow SPEF equals sign-off's own SS parasitics line for line, apart
-from the date. ASAP7 has one set of extraction rules, so the three corners'
+and the kit's via resistances, as sign-off extracts. On the final layouts
+(run signoff-make-3) each level's slow SPEF equals sign-off's own SS
+parasitics line for line, apart from the date, and so does the layout tool's
+own extraction, on which the Liberty views are timed.
+ASAP7 has one set of extraction rules, so the three corners'
 files hold the same parasitics. The SDC files are the committed constraints
 of each mode as read on the routed layout with the slow and fast parasitics,
 written out with their port budgets resolved to a reference register, so you
@@ -535,24 +544,20 @@ register by its netlist path, so read them with the hand-off netlist.
 Known limitations
 -----------------
 
-- The tile is not signed off. ``session_dispatch`` passes sign-off.
-  ``cipher_engine`` is open on three scan input paths 13.3 ps short of setup
-  and on 15 pins over the slew limit at SS, and ``crypto_tile`` is open on the
-  engine view's minimum period, 11.9 ps over the period, and on the engine's
-  verdict. The README lists the open items and their runs.
-- Today's outline is 1.73:1, not 3:2, and every figure marked above changes
-  when the engine and the top are reshaped.
-- The far-pair request, near result 0, far result and done buses are routed
-  longer than the bus plan, and one bit of result 1 is over its limit
-  (``make check-buses`` on top-15).
-- The Liberty views are timed on the layout tool's own extraction, which
-  reads about 9% more net capacitance on the engine than the hand-off SPEF
-  and sign-off. The views are therefore slower than the layout that the SPEF
-  describes. The top's minimum-period miss comes from that difference: flat
-  timing on the hand-off SPEF meets with 3.7 ps to spare at SS (run flat-4).
+- The tile is not signed off. ``cipher_engine`` and ``session_dispatch``
+  pass sign-off in run signoff-make-3. ``crypto_tile`` fails there on its IR
+  check alone, which stopped because the feed points of its sign-off
+  configuration lie on no strap of the final grid (section "Bumps"). Its
+  other 28 checks passed, with setup met by 2.7 ps at SS and hold by 6.2 ps
+  at FF. The README lists the open items and their runs.
+- The top's static drop, and so the end-to-end drop of each rail, was not
+  measured on the final grid.
+- The scan shift simulation did not run on the final layouts in
+  signoff-make-3 (section "Scan").
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
-- The sign-off DRC check of the top runs on a fifth of the die's windows,
-  which the command draws, not on the whole die.
+- The sign-off DRC check of the top runs on a fifth of the die's windows
+  (264 of 1,320 in signoff-make-3), which the command draws, not on the
+  whole die.
 - Egress sideband bits 8 to 11 and 13 to 15 are always 0, as the interface
   document specifies for every egress beat.
