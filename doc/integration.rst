@@ -541,6 +541,71 @@ written out with their port budgets resolved to a reference register, so you
 can read them without the sign-off installation's ``sdc.tcl``. They name that
 register by its netlist path, so read them with the hand-off netlist.
 
+Flat timing
+-----------
+
+``make flat-timing`` times the tile flat, from the final netlists and the
+hand-off parasitics of every level, and compares it with the top timed on
+the partitions' Liberty views, as sign-off times it. Both analyses count the
+port budgets from the same reference register. The table gives the worst
+slack of run signoff-make-3 from its ``comparison.txt``. No endpoint fails
+in either analysis.
+
+.. list-table:: Flat timing against the views (run signoff-make-3), slack in ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Flat setup
+     - Views setup
+     - Flat hold
+     - Views hold
+   * - ``func``
+     - SS
+     - 2.2
+     - 2.2
+     - 7.3
+     - 7.1
+   * - ``func``
+     - FF
+     - 357.4
+     - 357.2
+     - 6.2
+     - 6.2
+   * - ``shift``
+     - SS
+     - 1,666.1
+     - 2,239.4
+     - 7.3
+     - 7.1
+   * - ``shift``
+     - FF
+     - 3,356.5
+     - 3,648.0
+     - 6.2
+     - 6.2
+
+In the functional mode the two analyses agree within 0.2 ps. The worst setup
+path lies in the top's egress merge (from
+``u_merge.g_engine[2].u_buffer.read_index[0]``) and the worst hold path
+starts at the top's ingress port register, in both. Paths across a partition
+edge keep at least 141.4 ps of setup at SS and 32.0 ps of hold at FF. Only
+the flat analysis sees the paths inside the partitions, which keep 42.4 ps
+(engines) and 73.1 ps (dispatch) of setup at SS and 6.2 ps and 6.7 ps of
+hold at FF.
+
+In the ``shift`` mode the flat analysis reads 573.2 ps less setup at SS and
+291.5 ps less at FF. The partition views are written from the functional
+constraints, which hold ``scan_en`` at 0, so the views have no arc from
+``scan_en``. On the views, the top times ``scan_en`` only to its own flops,
+and its worst path ends at the ingress buffer
+(``u_ingress_buffer.g_entry[5].data[16]``). The flat analysis follows
+``scan_en`` into the engines, and its worst path ends at the enable of a
+response queue clock gate in ``u_engine_2``
+(``u_response.g_queue[0].u_gate``), after about 2.1 ns in the engine's scan
+enable tree at SS. Both meet the 10 ns shift period with more than 1.6 ns
+to spare. Hold differs by at most 0.13 ps.
+
 Known limitations
 -----------------
 
