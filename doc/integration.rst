@@ -378,9 +378,9 @@ fed at four points, 4 um apart, along each strap under it. The script
 the ``[power]`` table of the top's sign-off configuration. It reads the grid
 settings of ``flow/power.tcl``, checks every point against the straps of a
 DEF of the top and fails when a point lies off every strap of its net or
-outside the die. On the final DEF of top-23 it writes 504 points on VDD and
-360 on VSS, every one on a strap of its net, with the pads of the table
-below (run bumps-1).
+outside the die. For the final grid and the final DEF of top-23 it writes
+504 points on VDD and 360 on VSS, every one on a strap of its net, with the
+pads of the table below (run bumps-1).
 
 .. list-table:: Bump array on the final grid (run bumps-1)
    :header-rows: 1
@@ -447,9 +447,9 @@ each level's sign-off configuration holds its share as ``ir_drop_pct``.
 
 The partitions' worst nodes lie at clock buffers, in the engine at
 (87.2, 109.4) um of its own coordinates and in dispatch at (54.3, 130.4) um,
-in the pin channel between the queue register files. The top's drop on the final grid, and so the end-to-end
-drop, remain to be measured once the top's sign-off configuration holds feed
-points on the final straps.
+in the pin channel between the queue register files. The top's drop on the
+final grid, and so the end-to-end drop, remain to be measured once the top's
+sign-off configuration holds feed points on the final straps.
 
 Power
 ~~~~~
