@@ -12,12 +12,10 @@ ports and beats are specified in the interface document, and the reset and
 credit rules in the specification's sections "Reset" and "Streams and
 credits".
 
-The figures below come from today's layouts (top-15 with engine-31 and
-dispatch-5, commit 983da5b) and their sign-off runs. The top and the engine
-are being reshaped to the 3:2 outline, so every figure that depends on the
-outline is marked "changes with the 3:2 outline" and will be taken again from
-the final runs. The figure that binds you is the one in the hand-off set that
-you receive.
+The figures below come from the final layouts (top-23 with engine-37 and
+dispatch-8) and from run signoff-make-3, a ``make signoff`` from a clean
+checkout of commit c4ce666, unless a table names another run. The figure that
+binds you is the one in the hand-off set that you receive.
 
 Outline
 -------
@@ -25,30 +23,32 @@ Outline
 The top is a rectangle with its long side south. Its outline follows the
 hardened partitions: two engine widths, the dispatch width and two 12 um
 channels across, and the 12 um south strip, two engine heights, one channel
-and a 2 um north margin up. The partitions came out wider than planned, so
-today's layout is 1.73:1 rather than 3:2.
+and a 2 um north margin up. The final layout is 1.507:1, inside the
+specification's window of 1.425 to 1.575.
 
-.. list-table:: Outline (changes with the 3:2 outline)
+.. list-table:: Outline (layouts top-23, engine-37 and dispatch-8, run signoff-make-3)
    :header-rows: 1
 
    * - Item
      - Plan
-     - Today's layout (top-15)
+     - Final layout
    * - top
-     - 406 x 270 um
-     - 467.640 x 269.730 um
+     - 440.0 x 291.9 um
+     - 439.992 x 291.870 um (128,420 um2)
    * - ``cipher_engine`` (4 placed)
-     - 150 x 122 um
-     - 168.912 x 121.770 um
+     - 155.1 x 132.8 um
+     - 155.088 x 132.840 um (20,602 um2)
    * - ``session_dispatch``
-     - 82 x 150 um
-     - 105.840 x 149.850 um
+     - 105.8 x 149.9 um
+     - 105.840 x 149.850 um (15,860 um2)
    * - signal layers
      - M1 to M7
      - M1 to M7
    * - supply layers
      - M8 and M9
      - M8 and M9
+
+The plan is the one of the specification's section "Floorplan".
 
 Blockages
 ~~~~~~~~~
@@ -59,8 +59,12 @@ top's own wiring fills M1 to M7. No chip wire can cross the tile, so route the
 NoC and every other chip net around it. The signal pins are M5 shapes on the
 south and north edges, which your wires reach from outside the outline. The
 supply pins are the M9 straps of the section "Power grid", where the bumps
-land from above. Note that the obstruction boxes of the abstract reach
-0.023 um past the south and north edges, because the cells' rails do.
+land from above, 73 of each net. The abstract also lists short M1, M2 and M8
+pieces of both nets at the west and east edges, where the cell rails and the
+engines' M8 rows end. Join the tile only at its M9 straps. Note that the
+obstruction boxes of the abstract reach 0.023 um past the south and north
+edges, because the cells' rails do. These figures are of the abstract of
+top-23 in run signoff-make-3.
 
 Placing the tile at a NoC stop
 ------------------------------
@@ -68,61 +72,80 @@ Placing the tile at a NoC stop
 Place the tile in R0 with its south edge facing the NoC stop. A mirrored or
 rotated tile reverses or moves the stream pins, which are in the stop's
 order from west to east. Every stream pin and ``clk`` and ``rst_n`` are on
-M5 on the south edge, 1.2 um apart from x = 1.980 um to x = 465.660 um,
-each on the nearest M5 track. The scan pins of ``u_engine_0``,
-``u_dispatch`` and ``u_engine_1`` lie in the same row, beside those
-partitions' own scan pins, in pairs of ``scan_in`` and ``scan_out`` of one
-chain. The scan pins of ``u_engine_2`` and ``u_engine_3``, ``scan_en`` and
-the top's own chains are on M5 on the north edge, 0.96 um apart. The order of
-the pins holds for any outline. Their x positions change with the 3:2
-outline.
+M5 on the south edge, from x = 1.980 um to x = 438.012 um, each on the
+nearest M5 track, so neighbouring pins are 1.104 or 1.152 um apart. The scan
+pins of ``u_engine_0``, ``u_dispatch`` and ``u_engine_1`` lie in the same
+row, beside those partitions' own scan pins, in pairs of ``scan_in`` and
+``scan_out`` of one chain. The scan pins of ``u_engine_2`` and
+``u_engine_3``, ``scan_en`` and the top's own chains are on M5 on the north
+edge, 0.96 um apart. The tables give the pins of layout top-23 (run
+signoff-make-3) with the x position of the first pin of each group.
 
 .. list-table:: South edge, from the west corner
    :header-rows: 1
 
    * - Positions
      - Pins
-   * - 1 to 124
-     - ``ing_data[0]`` to ``ing_data[123]``
-   * - 125 to 156
+     - First x (um)
+   * - 1 to 120
+     - ``ing_data[0]`` to ``ing_data[119]``
+     - 1.980
+   * - 121 to 152
      - chains 0 to 15 (``u_engine_0``)
-   * - 157 to 160
-     - ``ing_data[124]`` to ``ing_data[127]``
+     - 136.476
+   * - 153 to 160
+     - ``ing_data[120]`` to ``ing_data[127]``
+     - 172.380
    * - 161 to 176
      - ``ing_sb[0]`` to ``ing_sb[15]``
+     - 181.308
    * - 177, 178
      - ``ing_valid``, ``ing_credit``
+     - 199.260
    * - 179, 180
      - ``clk``, ``rst_n``
+     - 201.516
    * - 181, 182
      - ``egr_credit``, ``egr_valid``
+     - 203.724
    * - 183 to 191
      - ``egr_sb[15]`` down to ``egr_sb[7]``
+     - 205.980
    * - 192 to 223
      - chains 64 to 79 (``u_dispatch``)
+     - 216.060
    * - 224 to 230
      - ``egr_sb[6]`` down to ``egr_sb[0]``
-   * - 231 to 233
-     - ``egr_data[127]`` down to ``egr_data[125]``
-   * - 234 to 265
+     - 251.916
+   * - 231 to 237
+     - ``egr_data[127]`` down to ``egr_data[121]``
+     - 259.788
+   * - 238 to 269
      - chains 16 to 31 (``u_engine_1``)
-   * - 266 to 390
-     - ``egr_data[124]`` down to ``egr_data[0]``, so ``egr_data[0]`` is
+     - 267.612
+   * - 270 to 390
+     - ``egr_data[120]`` down to ``egr_data[0]``, so ``egr_data[0]`` is
        nearest the east corner
+     - 303.516
 
 .. list-table:: North edge, from the west corner
    :header-rows: 1
 
    * - Positions
      - Pins
+     - First x (um)
    * - 1 to 32
-     - chains 32 to 47 (``u_engine_2``), from x = 153.900 um
+     - chains 32 to 47 (``u_engine_2``)
+     - 140.076
    * - 33
-     - ``scan_en``, at x = 224.220 um
+     - ``scan_en``
+     - 210.396
    * - 34 to 53
-     - chains 80 to 89 (the top's own), from x = 225.180 um
+     - chains 80 to 89 (the top's own)
+     - 211.356
    * - 54 to 85
-     - chains 48 to 63 (``u_engine_3``), from x = 283.980 um
+     - chains 48 to 63 (``u_engine_3``)
+     - 270.156
 
 The stop and the wires between the stop and the tile must fit in the
 outside budgets below, which the tile's constraints hold as input and output
@@ -160,7 +183,7 @@ netlists of all levels and the hand-off parasitics, one corner a session, and
 gives the latency from the ``clk`` pin to every register's clock pin without
 on-chip variation derates. Skew is the latest register less the earliest.
 
-.. list-table:: Clock insertion delay of the tile (run clock-1 on top-15, changes with the 3:2 outline)
+.. list-table:: Clock insertion delay of the tile (run clock-3 on top-23)
    :header-rows: 1
 
    * - Corner
@@ -171,57 +194,59 @@ on-chip variation derates. Skew is the latest register less the earliest.
      - Skew (ps)
    * - SS, the tile
      - 35,382
-     - 523.2
-     - 599.7
-     - 741.9
-     - 218.6
+     - 464.3
+     - 541.1
+     - 603.9
+     - 139.6
    * - SS, the top's own
      - 4,437
-     - 553.5
-     - 566.1
-     - 576.0
-     - 22.5
+     - 464.3
+     - 482.5
+     - 498.8
+     - 34.5
    * - SS, ``u_dispatch``
      - 7,233
-     - 577.8
-     - 589.9
-     - 625.5
-     - 47.7
+     - 551.8
+     - 560.1
+     - 589.4
+     - 37.6
    * - SS, ``u_engine_0`` to ``u_engine_3``
      - 5,928 each
-     - 523.2 to 569.6
-     - 585.1 to 631.5
-     - 695.5 to 741.9
-     - 172.3
+     - 496.0 to 518.7
+     - 535.4 to 558.1
+     - 581.2 to 603.9
+     - 85.2
    * - FF, the tile
      - 35,382
-     - 293.0
-     - 324.6
-     - 441.4
-     - 148.5
+     - 281.7
+     - 307.6
+     - 345.1
+     - 63.4
    * - FF, the top's own
      - 4,437
-     - 297.8
-     - 304.5
-     - 314.0
-     - 16.2
+     - 281.7
+     - 294.7
+     - 306.4
+     - 24.8
    * - FF, ``u_dispatch``
      - 7,233
-     - 293.0
-     - 298.7
-     - 315.7
-     - 22.7
+     - 307.4
+     - 312.9
+     - 330.2
+     - 22.8
    * - FF, ``u_engine_0`` to ``u_engine_3``
      - 5,928 each
-     - 302.4 to 316.3
-     - 329.8 to 343.7
-     - 427.5 to 441.4
-     - 125.1
+     - 290.1 to 297.6
+     - 304.8 to 312.3
+     - 337.5 to 345.1
+     - 47.4
 
-Most of the tile's skew lies inside the engines, whose gated branches end
-apart by 172 ps at SS. The spread between the levels' means is 65 ps at SS and
-45 ps at FF. The final figures come from ``make clock-latency`` on the final
-top, with the run named in the README.
+Run clock-3 is ``make clock-latency`` on the views and hand-off parasitics of
+signoff-make-3. The top balances its partition branches at the fast corner,
+where the levels' means lie within 18.2 ps. At the slow corner the top's own
+registers come earlier, and the levels' means spread by 77.6 ps, which is
+most of the tile's skew there. Inside each engine the gated branches end
+85.2 ps apart at SS.
 
 Reset
 -----
@@ -266,8 +291,11 @@ Scan is full scan at every level, with 90 chains of the tile on 90 pairs of
 in mission mode. Every chain shifts on the rising edge of ``clk`` at 100 MHz.
 ASAP7's scan flop has only a QN output, so a chain gives its pattern back
 inverted when it holds an odd number of inversions. The scan shift simulation
-(``make scan-shift-top``) derives each chain's parity from the netlist, and all
-90 chains shifted in run signoff-make-1.
+(``make scan-shift-top``) derives each chain's parity from the netlist. In
+run signoff-make-3 it stopped at every level before simulating, because the
+check of commit c4ce666 did not follow ``scan_en`` through the inverter
+pairs that the repair of the scan enable tree inserted (781 engine flops read
+as on the wrong enable). No chain of the final layouts was simulated in that run.
 
 .. list-table::
    :header-rows: 1
@@ -306,18 +334,18 @@ Power grid
 
 The top's grid has M8 straps across and M9 straps upright, each 2.0 um wide
 with 1.0 um between the two nets. Measured from the tile's lower-left
-corner, the M9 straps are centred at x = 2.832 + 6k um for VSS and
-x = 5.832 + 6k um for VDD, so that one VDD strap lies over the middle of
-dispatch's supply pins. The M8 straps are centred at y = 4.0 + 20k um for
-VSS and y = 7.0 + 20k um for VDD. Over each engine, M8 rows 0.544 um wide
-lie 3.088 um apart on each net, with a VDD row centred on the middle of the
-engine's M5 supply pins (60.892 um above the engine's lower edge) and VSS rows
-1.544 um to either side. The top joins the engines by via stacks from M8
-down to their M5 supply pins, and dispatch by via stacks from M9 down to its
-M6 supply pins, with M8 rows between dispatch's pin pairs. The strap
-pitches hold for any outline. The rows over the engines and the stacks into
-the partitions follow the partitions' pins, so their positions change with the
-3:2 outline.
+corner, the M9 straps are centred at x = 1.008 + 6k um for VSS and
+x = 4.008 + 6k um for VDD, so that one VDD strap lies over the middle of
+dispatch's supply pins at x = 220.008 um. The M8 straps are centred at
+y = 4.0 + 24k um for VSS and y = 7.0 + 24k um for VDD in the south strip,
+the channels and the north region. Over each engine, M8 rows 0.544 um wide
+lie 3.088 um apart on each net, and a VSS row and a VDD row lie 0.772 um
+below and above the middle of the engine's M5 supply pins, which is
+66.420 um above the engine's lower edge. Over dispatch, 2.0 um M8 rows lie
+10.8 um apart on each net, between dispatch's pin pairs. The top joins the
+engines by via stacks from M8 down to their M5 supply pins, and dispatch by
+via stacks from M9 down to its M6 supply pins. These positions are those of
+top-23 (run signoff-make-3), read from its power stage and final DEF.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -350,11 +378,11 @@ fed at four points, 4 um apart, along each strap under it. The script
 the ``[power]`` table of the top's sign-off configuration. It reads the grid
 settings of ``flow/power.tcl``, checks every point against the straps of a
 DEF of the top and fails when a point lies off every strap of its net or
-outside the die. For the grid of ``flow/power.tcl`` on today's outline it
-writes 420 points on VDD and 576 on VSS, a count that changes with the 3:2
-outline.
+outside the die. For the final grid and the final DEF of top-23 it writes
+504 points on VDD and 360 on VSS, every one on a strap of its net, with the
+pads of the table below (run bumps-1).
 
-.. list-table::
+.. list-table:: Bump array on the final grid (run bumps-1)
    :header-rows: 1
 
    * - Item
@@ -364,24 +392,34 @@ outline.
    * - pad
      - 16 x 16 um, 4 points on each strap under it
    * - first VDD pad centre
-     - x = 33.83 um, y = 34 um from the tile's corner
+     - x = 20 um, y = 16 um from the tile's corner
    * - first VSS pad centre
-     - x = 8.83 um, y = 9 um
+     - x = 45 um, y = 41 um
+
+Run bumps-1 gave the script the M9 offset of top-23 (1.008 um) as a number,
+because ``flow/power.tcl`` now derives that offset from dispatch's pins and
+the script stops on a setting that is not a number. The top's sign-off
+configuration still holds the 420 VDD and 576 VSS points of the earlier grid
+(VDD pads from x = 33.83 um, y = 34 um). The final grid's M9 straps lie
+1.824 um west of the earlier ones, so none of those points lies on a strap of
+its net, and the top's IR check in signoff-make-3 stopped on the first of
+them.
 
 Because the M9 straps of each net repeat every 6 um, every pad covers at
-least two straps of its net whatever the phase of the bump array, and the
-phase moves the drop little (1.58% to 1.77% on the phases that were tried,
-runs ir2-3 and ir2-4). A pad centred less than 6 um from the south or
-north edge puts points beyond the ends of the straps. To check your chip's
-own phase, run the script with ``--origin X Y`` at the centre of one of your
-VDD bumps in the tile's coordinates.
+least two straps of its net whatever the phase of the bump array. On the
+earlier 1.73:1 outline the phase moved the drop little (1.58% to 1.77%, runs
+ir2-3 and ir2-4), and it was not measured again on the final grid. A pad
+centred less than 6 um from the south or north edge puts points beyond the
+ends of the straps. To check your chip's own phase, run the script with
+``--origin X Y`` at the centre of one of your VDD bumps in the tile's
+coordinates.
 
 IR drop
 -------
 
-Static drop is within the specification's 3% of the supply on each rail. The
-drops of the levels add, so the budget is shared out as below, and each
-level's sign-off configuration holds its share as ``ir_drop_pct``.
+Static drop must stay within the specification's 3% of the supply on each
+rail. The drops of the levels add, so the budget is shared out as below, and
+each level's sign-off configuration holds its share as ``ir_drop_pct``.
 
 .. list-table::
    :header-rows: 1
@@ -392,27 +430,26 @@ level's sign-off configuration holds its share as ``ir_drop_pct``.
      - Run
    * - ``crypto_tile`` grid, bumps to partition pins
      - 2%
-     - 1.71%, 1.59%
-     - top-full-6
+     - not measured, the check stopped on its feed points
+     - signoff-make-3
    * - ``cipher_engine`` grid, its pins to its cells
      - 1%
-     - 0.53%, 0.39%
-     - engine-full-5
+     - 0.27%, 0.24%
+     - signoff-make-3
    * - ``session_dispatch`` grid, its pins to its cells
      - 1%
-     - 0.43%, 0.45%
-     - dispatch-full-8
+     - 0.48%, 0.46%
+     - signoff-make-3
    * - each rail, end to end
      - 3%
-     - 2.24% on VDD through an engine
+     - not known without the top's figure
      -
 
-The measured drops are of today's layouts and change with the 3:2 outline.
-The top's figure rests on the via stacks nearest the middle of each engine's
-M5 supply pins: the narrow M8 rows of the section "Power grid" put a VDD stack
-on the middle and VSS stacks 1.544 um from it. With 2.0 um rows every 10 um on
-each net and stacks held to eight cut rows by the M6 width rule, the top read
-2.44% and 2.39% (run top-full-5).
+The partitions' worst nodes lie at clock buffers, in the engine at
+(87.2, 109.4) um of its own coordinates and in dispatch at (54.3, 130.4) um,
+in the pin channel between the queue register files. The top's drop on the
+final grid, and so the end-to-end drop, remain to be measured once the top's
+sign-off configuration holds feed points on the final straps.
 
 Power
 ~~~~~
@@ -422,39 +459,34 @@ workload run. For IR analysis each 256 x 128 and 64 x 256 macro draws 3 mW and
 each smaller one 2 mW, so an engine's six macros draw 17 mW and dispatch's six
 15 mW, 83 mW in all.
 
-.. list-table:: Power of each region
+.. list-table:: Power of each region (run signoff-make-3)
    :header-rows: 1
 
    * - Region
      - Area (mm2)
      - Power (mW)
      - Density (W/mm2)
-     - Run
    * - each engine
      - 0.0206
-     - 40.7
-     - 1.98
-     - engine-full-5
+     - 39.2
+     - 1.90
    * - dispatch
      - 0.0159
-     - 38.4
-     - 2.42
-     - dispatch-full-8
+     - 38.2
+     - 2.41
    * - tile
-     - 0.1261
-     - 204.6
-     - 1.62
-     - top-full-6
+     - 0.1284
+     - 198.8
+     - 1.55
 
-The top's own cells draw the remaining 3.6 mW. The drop that the bump array
+The top's own cells draw the remaining 3.7 mW. The drop that the bump array
 gives follows the densest region, because each pad feeds the area around it.
 The sign-off command's closing notes for ASAP7 give 1.3% at 1.6 W/mm2 for a
 grid up to M9 fed at points on the straps under a 16 um pad at a 50 um pitch,
-so such a pad drops about 0.81% for each W/mm2. At dispatch's 2.42 W/mm2 that
-is 1.96%, close to the 1.71% that sign-off measured. The drop of one pad grows
-about with the square of the pitch, so from the measured 1.71% the pitch may
-grow to about 54 um before the top passes its 2% share. Point bumps at the
-same pitch would drop about twice as much.
+so such a pad drops about 0.81% for each W/mm2. At dispatch's 2.41 W/mm2 that
+is about 1.95%, just inside the top's 2% share, so this estimate leaves no
+room for a wider pitch. Point bumps at the same pitch would drop about twice
+as much.
 
 Note that the pads cover only the tile's own outline. On the chip, bumps
 outside the tile also feed its edges, so the tile's sign-off reads its edges
@@ -498,36 +530,99 @@ be built alone with the targets below, where LEVEL is ``engine``,
 Each Liberty view is written in a session of its own corner, because with
 several corners loaded the fast view takes the slow clock-to-output and hides
 hold misses. The SPEF comes from OpenROAD's extraction with the kit's rules
-and the kit's via resistances, as sign-off extracts. On today's layouts each
-level's slow SPEF equals sign-off's own SS parasitics line for line, apart
-from the date. ASAP7 has one set of extraction rules, so the three corners'
+and the kit's via resistances, as sign-off extracts. On the final layouts
+(run signoff-make-3) each level's slow SPEF equals sign-off's own SS
+parasitics line for line, apart from the date, and so does the layout tool's
+own extraction, on which the Liberty views are timed.
+ASAP7 has one set of extraction rules, so the three corners'
 files hold the same parasitics. The SDC files are the committed constraints
 of each mode as read on the routed layout with the slow and fast parasitics,
 written out with their port budgets resolved to a reference register, so you
 can read them without the sign-off installation's ``sdc.tcl``. They name that
 register by its netlist path, so read them with the hand-off netlist.
 
+Flat timing
+-----------
+
+``make flat-timing`` times the tile flat, from the final netlists and the
+hand-off parasitics of every level, and compares it with the top timed on
+the partitions' Liberty views, as sign-off times it. Both analyses count the
+port budgets from the same reference register. The table gives the worst
+slack of run signoff-make-3 from its ``comparison.txt``. No endpoint fails
+in either analysis.
+
+.. list-table:: Flat timing against the views (run signoff-make-3), slack in ps
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Flat setup
+     - Views setup
+     - Flat hold
+     - Views hold
+   * - ``func``
+     - SS
+     - 2.2
+     - 2.2
+     - 7.3
+     - 7.1
+   * - ``func``
+     - FF
+     - 357.4
+     - 357.2
+     - 6.2
+     - 6.2
+   * - ``shift``
+     - SS
+     - 1,666.1
+     - 2,239.4
+     - 7.3
+     - 7.1
+   * - ``shift``
+     - FF
+     - 3,356.5
+     - 3,648.0
+     - 6.2
+     - 6.2
+
+In the functional mode the two analyses agree within 0.2 ps. The worst setup
+path lies in the top's egress merge (from
+``u_merge.g_engine[2].u_buffer.read_index[0]``) and the worst hold path
+starts at the top's ingress port register, in both. Paths across a partition
+edge keep at least 141.4 ps of setup at SS and 32.0 ps of hold at FF. Only
+the flat analysis sees the paths inside the partitions, which keep 42.4 ps
+(engines) and 73.1 ps (dispatch) of setup at SS and 6.2 ps and 6.7 ps of
+hold at FF.
+
+In the ``shift`` mode the flat analysis reads 573.2 ps less setup at SS and
+291.5 ps less at FF. The partition views are written from the functional
+constraints, which hold ``scan_en`` at 0, so the views have no arc from
+``scan_en``. On the views, the top times ``scan_en`` only to its own flops,
+and its worst path ends at the ingress buffer
+(``u_ingress_buffer.g_entry[5].data[16]``). The flat analysis follows
+``scan_en`` into the engines, and its worst path ends at the enable of a
+response queue clock gate in ``u_engine_2``
+(``u_response.g_queue[0].u_gate``), after about 2.1 ns in the engine's scan
+enable tree at SS. Both meet the 10 ns shift period with more than 1.6 ns
+to spare. Hold differs by at most 0.13 ps.
+
 Known limitations
 -----------------
 
-- The tile is not signed off. ``session_dispatch`` passes sign-off.
-  ``cipher_engine`` is open on three scan input paths 13.3 ps short of setup
-  and on 15 pins over the slew limit at SS, and ``crypto_tile`` is open on the
-  engine view's minimum period, 11.9 ps over the period, and on the engine's
-  verdict. The README lists the open items and their runs.
-- Today's outline is 1.73:1, not 3:2, and every figure marked above changes
-  when the engine and the top are reshaped.
-- The far-pair request, near result 0, far result and done buses are routed
-  longer than the bus plan, and one bit of result 1 is over its limit
-  (``make check-buses`` on top-15).
-- The Liberty views are timed on the layout tool's own extraction, which
-  reads about 9% more net capacitance on the engine than the hand-off SPEF
-  and sign-off. The views are therefore slower than the layout that the SPEF
-  describes. The top's minimum-period miss comes from that difference: flat
-  timing on the hand-off SPEF meets with 3.7 ps to spare at SS (run flat-4).
+- The tile is not signed off. ``cipher_engine`` and ``session_dispatch``
+  pass sign-off in run signoff-make-3. ``crypto_tile`` fails there on its IR
+  check alone, which stopped because the feed points of its sign-off
+  configuration lie on no strap of the final grid (section "Bumps"). Its
+  other 28 checks passed, with setup met by 2.7 ps at SS and hold by 6.2 ps
+  at FF. The README lists the open items and their runs.
+- The top's static drop, and so the end-to-end drop of each rail, was not
+  measured on the final grid.
+- The scan shift simulation did not run on the final layouts in
+  signoff-make-3 (section "Scan").
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
-- The sign-off DRC check of the top runs on a fifth of the die's windows,
-  which the command draws, not on the whole die.
+- The sign-off DRC check of the top runs on a fifth of the die's windows
+  (264 of 1,320 in signoff-make-3), which the command draws, not on the
+  whole die.
 - Egress sideband bits 8 to 11 and 13 to 15 are always 0, as the interface
   document specifies for every egress beat.
