@@ -464,8 +464,10 @@ signal port, counted from the mean clock arrival at its registers. The top
 owns the remaining 875 ps of each crossing, minus the partition's clock
 insertion difference, which the top's clock tree balances. The minimum input
 and output delays are 0 ps from the same reference, so each partition meets
-hold at its ports on its own, and the top's clock tree brings every
-partition's registers within about 50 ps of the top's own.
+hold at its ports on its own. The top's clock tree balances the partitions'
+registers against the top's own at the fast corner, where hold is timed, to
+within about 20 ps, so at the slow corner they arrive 50 to 80 ps after the
+top's own, which the setup budgets of the buses cover.
 
 .. list-table::
    :header-rows: 1

@@ -51,7 +51,9 @@ def read_stripes(power_script):
         missing = {"width", "spacing", "pitch", "offset"} - options.keys()
         if missing:
             fail(f"{power_script}: {options['layer']} stripe without -{', -'.join(sorted(missing))}")
-        stripes[options["layer"]] = {key: nanometres(options[key]) for key in ("width", "spacing", "pitch", "offset")}
+        # An offset that the grid script works out from the partitions is left to the DEF's wires.
+        stripes[options["layer"]] = {key: nanometres(options[key]) if re.fullmatch(r"-?[\d.]+", options[key]) else None
+                                     for key in ("width", "spacing", "pitch", "offset")}
     for layer in ("M8", "M9"):
         if layer not in stripes:
             fail(f"{power_script} has no {layer} stripe in the top's core grid")
@@ -277,8 +279,14 @@ def main():
     else:
         die = tuple(nanometres(value) for value in arguments.die)
         progress(f"die {die[0] / 1000} x {die[1] / 1000} um from the command line")
-    straps = straps_from_settings(stripes, first, die)
-    progress(f"settings give {len(straps['VDD'])} VDD and {len(straps['VSS'])} VSS straps on M9")
+    if built:
+        straps = built
+        progress(f"the DEF's M9 wires stand for the straps")
+    else:
+        if None in stripes["M9"].values() or None in stripes["M8"].values():
+            fail(f"{arguments.power_script} works out a grid setting from the layout, so a --def is needed")
+        straps = straps_from_settings(stripes, first, die)
+        progress(f"settings give {len(straps['VDD'])} VDD and {len(straps['VSS'])} VSS straps on M9")
 
     # Place the pads
     if arguments.origin:
@@ -314,7 +322,7 @@ def main():
             if not (0 <= point[0] <= die[0] and 0 <= point[1] <= die[1]):
                 print(f"bump_sources: {where} lies outside the die", file=sys.stderr)
                 bad += 1
-            elif not on_strap(point, straps[net]):
+            elif not built and not on_strap(point, straps[net]):
                 print(f"bump_sources: {where} lies off every M9 strap of {net} in the settings", file=sys.stderr)
                 bad += 1
             elif built and not on_strap(point, built[net]):
