@@ -217,3 +217,35 @@ placed (+25%), and 122,706 synthesized. Of the remaining hold buffers, most stan
 and 616), where the port budgets give a minimum delay of 0 ps from the registers' mean clock arrival, and on
 the SRAMs' inputs in the partitions (1,225 and 888), whose views ask for 50 ps of hold. The top's own
 repair buffers (3,804) are mostly the repeaters of the long buses.
+
+Run signoff-make-3
+------------------
+
+A fresh clone of commit c4ce666 ran ``make signoff -j2 SIGNOFF_ARGS=--record`` in the same way. Its layouts
+are engine-37, dispatch-8 and top-23. Both partitions were signed off. The top passed 28 checks and stopped in
+its drop check, because the M9 straps now take their phase from dispatch's supply pins, and the feed points of
+the bump array, written for the earlier grid, lay on no strap:
+
+::
+
+   SIGNOFF PASS cipher_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS session_dispatch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   ERROR ir           0 of 2 items passed, 380 s
+           error drop/VDD: power.sources: ['M9', 29.832, 28.0] lies on no wire of VDD
+           error drop/VSS: power.sources: ['M9', 2.832, 3.0] lies on no wire of VSS
+   SIGNOFF FAIL crypto_tile (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+The scan shift check failed at every level in the same run, because the project's checker did not follow
+``scan_en`` through the inverter pairs that the electrical repair under the shift constraints had put in its
+tree. The checker now follows both the enable and the chains through inverter pairs, a case with a lone
+inverter fails it, and every one of the 90 chains of these layouts shifts.
+
+``scripts/bump_sources.py`` now takes the M9 straps from the routed DEF where the grid script works an offset
+out from the layout, and wrote 504 VDD and 360 VSS feed points of a 50 um bump array. Run so-top-ir on top-23
+read a static drop of 0.52% on VDD and 0.49% on VSS, against 1.71% and 1.59% for top-15. The engines and
+dispatch in signoff-make-3 read 0.27% and 0.24%, and 0.48% and 0.46%.
+
+Flat timing in signoff-make-3 met the period in both modes at SS and FF. In the functional mode it agrees with
+the top on the views within 0.2 ps. In the shift mode flat setup reads 573.2 ps less at SS and 291.5 ps less
+at FF, because the partitions' views have no arc from ``scan_en``, and only the flat analysis follows it into
+the engines' clock gates (integration notes, "Flat timing").

@@ -9,17 +9,16 @@ triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three le
 
 ![Routed tile](runs/crypto_tile_layout.png)
 
-The picture shows layout top-15, drawn by an earlier version of `scripts/layout_picture.py`. It is to be
-replaced by `make picture-top` on the final top, which draws logic cells in grey, SRAMs in blue with white
-edges, partition edges in violet, M2 and M3 in green, M4 and M5 in amber, M6 and M7 in red and the M8 and M9
-straps faintly.
+The picture shows layout top-23 with its partitions drawn in, as `make picture-top` draws it (reduced to 96
+colours): logic cells in grey, SRAMs in blue, partition edges in violet, M2 and M3 in green, M4 and M5 in
+amber, M6 and M7 in red. The engines stand two high on either side of dispatch, with their pattern SRAMs on
+the outer sides, the egress merge and the far-pair stations above dispatch and the stream ports in the south
+strip.
 
-**Status: not signed off.** `session_dispatch` is signed off (SIGNOFF PASS, run dispatch-full-8).
-`cipher_engine` is SIGNOFF OPEN (run engine-full-5) and `crypto_tile` SIGNOFF OPEN (run top-full-6). All three
-runs come from one `make signoff` on a clean checkout of commit 983da5b (run signoff-make-1,
-`runs/signoff_round3.rst`). The engine and the top are being reshaped to the 3:2 outline, and the final layouts
-will be rebuilt and signed off again. The open items are listed in `signoff/pending` and at the end of this
-page.
+**Status: signed off, release 1.0.** `make signoff` from a clean checkout of commit 58141bf (run
+signoff-make-4, `runs/signoff_round4.rst`) gave SIGNOFF PASS at `cipher_engine`, `session_dispatch` and
+`crypto_tile`, and the project's own checks passed. `signoff run --release` passed at every level on that
+build. Release 1.0 is commit 58141bf.
 
 The RTL is frozen at commit 1c31a43, the last commit that changed `rtl/`. After freeze an RTL change needs a
 reason from a report, a review or a failing test. The outline of each level at freeze is derived in the
@@ -27,45 +26,35 @@ specification (section "Outlines at RTL freeze").
 
 ## Targets and results
 
-The "Today" column gives the figures of today's layouts (engine-31, dispatch-5, top-15) and their runs. The
-"Final" column names the run that will give each figure on the final layouts. A row that depends only on the
-frozen RTL keeps its figure. The state is closed where today's figure meets the target and open where it
-does not.
+Layout figures come from layouts engine-37, dispatch-8 and top-23, which run signoff-make-4 built from a clean
+checkout of 58141bf. Figures that touch the SRAMs rest on their typical-only views, so they are estimates.
 
-| Target | Specification | Today | Run, commit | Final | State |
-|---|---|---|---|---|---|
-| Clock and modes, engine | 1.25 ns `func` and 10 ns `shift` at SS with 5% OCV, hold at SS and FF | `func` setup -13.3 ps at SS on three scan input paths, +113.4 ps at FF; `shift` setup +974.0 ps; hold +10.6 ps at FF in both modes | sign-off engine-full-5, 983da5b | pending: `make signoff` | open |
-| Clock and modes, dispatch | as above | `func` setup +12.6 ps at SS, +173.6 ps at FF; `shift` setup +1,439.6 ps; hold +13.3 ps at FF in both modes | sign-off dispatch-full-8, 983da5b | pending: `make signoff` | closed |
-| Clock and modes, top | as above | `func` setup +191.5 ps at SS, +344.3 ps at FF; `shift` setup +3,419.8 ps; hold +4.3 ps at FF in both modes; the engine view's minimum period 11.9 ps over the period | sign-off top-full-6, 983da5b | pending: `make signoff` | open |
-| Flat timing across the levels | the top on the views, compared | flat setup +3.7 ps at SS and hold +4.3 ps at FF, no failing endpoint, on the hand-off parasitics (on the layout tool's extraction, signoff-make-1 read -11.9 ps on 16 endpoints inside the engines) | `make flat-timing` (flat-4) on top-15, fc34010 | pending: `make flat-timing` | closed |
-| Clock insertion delay and skew of `clk` | reported for integration | SS 523.2 to 741.9 ps, mean 599.7 ps, skew 218.6 ps; FF 293.0 to 441.4 ps, mean 324.6 ps, skew 148.5 ps | `make clock-latency` (clock-1) on top-15, 789bece | pending: `make clock-latency` | reported |
-| Port budgets | partitions keep 30% of the period (375 ps, 875 ps outside); top: ingress 500 ps in, 625 ps credit out, egress 550 ps out, 625 ps credit in | every port met but the engine's scan inputs (-13.3 ps); worst functional port: engine 28.8 ps, dispatch 12.6 ps, top 191.5 ps | `scripts/port_slack.py` on engine-full-5, dispatch-full-8, top-full-6, 983da5b | pending: `scripts/port_slack.py` on the final sign-off runs | open |
-| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency`, e1c3886 | RTL, kept | closed |
-| Egress latency, uncontended | at most 5 cycles | 3 | `make latency`, e1c3886 | RTL, kept | closed |
-| Engine loop | a fused XOR and S-box result at any unit's input two cycles after issue | X2 result forwarded into X1 at distance 2; a lone chained AES-128 block takes 55 cycles (at most 64) on 5-cycle rounds; the loop's paths meet setup at SS | `make test`, `make latency` (e1c3886); sign-off engine-full-5 | pending: `make signoff` for the loop's timing | closed |
-| Outline and aspect | top about 3:2 (1.425 to 1.575), long side south; engine at most 21,000 um2, dispatch 16,200 um2, top 131,000 um2 | top 467.64 x 269.73 um (1.73:1, 126,137 um2); engine 168.912 x 121.770 um (20,568 um2); dispatch 105.840 x 149.850 um (15,860 um2) | layouts engine-31, dispatch-5, top-15, 983da5b | pending: sign-off die figures of the final runs | open |
-| Channels | plain channels at most 12 um | 12.00, 11.98 and 11.96 um | `make check-top` in signoff-make-1, 983da5b | pending: `make check-top` | closed |
-| Starting utilization | engine 48%, dispatch 54% | engine 47.9%, dispatch 53.9% (placed 52.1% and 57.1%) | `make check-engine`, `make check-dispatch` in signoff-make-1, 983da5b | pending: `make check-engine`, `make check-dispatch` | closed |
-| Pin order and layers | every stream pin south in the NoC stop's order; engines M1 to M5, dispatch M1 to M6, top M1 to M7, M8 and M9 power | 294 south pins in order; no pin and no signal wire above each level's top layer | `make check-top`, sign-off wire lengths by layer, 983da5b | pending: `make check-top` and `make signoff` | closed |
-| SLVT share | at most 25% of cells at each level | engine 19.1%, dispatch 8.7%, top 2.2% of placed cells | `make check-LEVEL` in signoff-make-1, 983da5b | pending: `make check-LEVEL` | closed |
-| Static IR drop, engine and dispatch | 1% each of the 3% | engine 0.53% VDD, 0.39% VSS; dispatch 0.43%, 0.45% | sign-off engine-full-5, dispatch-full-8, 983da5b | pending: `make signoff` | closed |
-| Static IR drop, top with the bump feed | 2% of the 3% | 1.71% VDD, 1.59% VSS; 2.24% end to end through an engine | sign-off top-full-6, 983da5b | pending: `make signoff` | closed |
-| Tile throughput, 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | sign-off bench, run `test=workload`, 983da5b | RTL, kept | closed |
-| Cells: engine, dispatch, top's own | about 23,000, 21,000, 8,000 | 23,734, 20,044, 7,789 synthesized; 122,665 in the tile | sign-off synth_cells, 983da5b | RTL, kept | closed |
-| SRAM macros | 30 as placed | 30 (6 in each engine, 6 in dispatch) | layouts engine-31, dispatch-5 | pending: final layouts | closed |
-| Scan chains | at most about 500 flops, every chain shifts | longest 371 (engine), 452 (dispatch), 444 (top); all 90 chains shift | `make scan-shift-LEVEL` in signoff-make-1, 983da5b | pending: `make scan-shift-top` | closed |
-| Four-state check after reset | no unknown control output | none in 200 cycles | `make reset-xcheck` in signoff-make-1, 983da5b | RTL, kept | closed |
-| Bus plan | stations, layers and lengths of the plan | stations and layers held; far-pair requests, near result 0, far results and done longer than the plan, one bit of result 1 over its limit | `make check-buses` on top-15 in signoff-make-1, 983da5b | pending: `make check-buses` | open |
-| Coverage | at least 90% lines and branches | 99.7% lines, 99.6% branches | `signoff --only coverage`, 257c711 | RTL, kept | closed |
-| Mutants, engine and dispatch draws | 26 of 30, 14 of 20 | engine 26 of 30, 18 of 20; dispatch 26 of 30, 15 of 20 | sign-off engine-full-5, dispatch-full-8, 983da5b | RTL, kept | closed |
-| Mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off top-full-6, 983da5b | RTL, kept | closed |
-| Sign-off verdict, engine | SIGNOFF PASS | SIGNOFF OPEN, 25 passed; open: slack, electrical | engine-full-5, 983da5b | pending: `make signoff` | open |
-| Sign-off verdict, dispatch | SIGNOFF PASS | SIGNOFF PASS, 27 passed | dispatch-full-8, 983da5b | pending: `make signoff` | closed |
-| Sign-off verdict, top | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open: slack, levels | top-full-6, 983da5b | pending: `make signoff` | open |
-
-Layout figures that touch the SRAMs rest on their typical-only views, so they are estimates. The run names
-are those of `runs/signoff_round3.rst`, `runs/signoff_round2.rst`, `runs/layout_runs.rst` and
-`runs/handoff_round1.rst`.
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Clock and modes, engine | 1.25 ns `func`, 10 ns `shift`, at SS with 5% OCV, hold at SS and FF | `func` setup +53.3 ps at SS, +218.8 ps at FF; `shift` setup +592.5 ps at SS; hold +6.2 ps at FF in both modes | sign-off, signoff-make-4 | 58141bf |
+| Clock and modes, dispatch | as above | `func` setup +58.3 ps at SS, +190.0 ps at FF; `shift` setup +1,574.6 ps; hold +2.5 ps at FF in both modes | sign-off, signoff-make-4 | 58141bf |
+| Clock and modes, top | as above, the partitions on their views | `func` setup +2.7 ps at SS, +375.8 ps at FF; `shift` setup +2,240.6 ps; hold +6.2 ps at FF in both modes; the engine view's minimum period 1,196.9 ps | sign-off, signoff-make-4 | 58141bf |
+| Flat timing across the levels | meets the period at SS and FF in both modes | `func` +2.2 ps setup at SS, +6.2 ps hold at FF, within 0.2 ps of the top on the views; `shift` +1,666 ps at SS, 573 ps under the views, which have no `scan_en` arc (integration notes, "Flat timing") | `make flat-timing`, signoff-make-4 | 58141bf |
+| Port budgets | partitions keep 30% of the period (375 ps, 875 ps outside); top: ingress 500 ps in, 625 ps credit out, egress 550 ps out, 625 ps credit in | every port met; tightest setup +58.3 ps (dispatch ingress), tightest hold +2.5 ps (dispatch ingress) | `scripts/port_slack.py` on signoff-make-4 | 58141bf |
+| Clock insertion delay and skew of `clk` | reported for integration | SS 464.3 to 603.9 ps, skew 139.6 ps; FF 281.7 to 345.1 ps, skew 63.4 ps | `make clock-latency`, run clock-3 on top-23 | c4ce666 |
+| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency` | 2a10b0f |
+| Egress latency, uncontended | at most 5 cycles | 3 | `make latency` | 2a10b0f |
+| Engine loop | a fused XOR and S-box result at any unit's input two cycles after issue | forwarded from X2 into X1 at distance 2; a lone chained AES-128 block takes 55 cycles (at most 64); the loop's paths meet setup at SS in the engine's sign-off | `make latency`, sign-off | 2a10b0f, 58141bf |
+| Outline and aspect | top about 3:2 (1.425 to 1.575), long side south; engine at most 21,000 um2, dispatch 16,200 um2, top 131,000 um2 | top 439.992 x 291.870 um (1.507:1, 128,420 um2); engine 155.088 x 132.840 um (20,602 um2); dispatch 105.840 x 149.850 um (15,860 um2) | sign-off goals, signoff-make-4 | 58141bf |
+| Channels | plain channels at most 12 um | 12.00 and 11.98 um | `make check-top`, signoff-make-4 | 58141bf |
+| Starting utilization | engine 48%, dispatch 54% | engine 47.7%, dispatch 53.9% (placed 50.0% and 56.6%) | `make check-engine`, `make check-dispatch`, signoff-make-4 | 58141bf |
+| Pin order and layers | every stream pin south in the NoC stop's order; engines M1 to M5, dispatch M1 to M6, top M1 to M7, M8 and M9 power | 294 south pins in order; no pin or signal wire above each level's top layer | `make check-top`, sign-off wire lengths by layer | 58141bf |
+| SLVT share | at most 25% of cells at each level | engine 11.3%, dispatch 3.3%, top 1.7% | `make check-LEVEL`, signoff-make-4 | 58141bf |
+| Static IR drop | 3% per rail, shared as 1% for each partition and 2% for the top | engine 0.27% VDD, 0.24% VSS; dispatch 0.48%, 0.46%; top with the bump feed 0.52%, 0.49% | sign-off, signoff-make-4 | 58141bf |
+| Tile throughput, 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | sign-off bench, run `test=workload` | 58141bf |
+| Cells | about 123,000 as placed; engine 23,000, dispatch 21,000, top 10,000 | 122,706 synthesized (engine 23,734, dispatch 20,044, top 7,726); 154,030 placed, 11,100 of them hold buffers (7.0%, 7.8% and 7.7% of each level's placed cells) | sign-off `synth_cells`; `make cell-kinds`, run kinds-1 | c4ce666 |
+| SRAM macros | 30 as placed | 30 (6 in each engine, 6 in dispatch) | layouts engine-37, dispatch-8 | 58141bf |
+| Scan chains | full scan, every chain shifts | 90 chains, longest 452 flops; every chain shifts | `make scan-shift-LEVEL`, signoff-make-4 | 58141bf |
+| Four-state check after reset | no unknown control output | none | `make reset-xcheck`, signoff-make-4 | 58141bf |
+| Bus plan | stations, layers and lengths of the plan | every bus within its plan; stations and layers held | `make check-buses`, signoff-make-4 | 58141bf |
+| Coverage | at least 90% lines and branches | top 99.8% lines, 99.6% branches; engine 99.4%, 99.2%; dispatch 100%, 100% | sign-off, signoff-make-4 | 58141bf |
+| Mutants | at least 85% caught, 70% of control mutants | engine 86.7% (90.0%), dispatch 90.0% (75.0%), top 96.7% (85.0%); survivors in the test plan | sign-off, signoff-make-4 | 58141bf |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `cipher_engine`, `session_dispatch` and `crypto_tile`; `--release` passed at each | signoff-make-4, release-1 | 58141bf |
 
 ## Using the repository
 
@@ -99,43 +88,24 @@ only the hand-off steps. The tools that each step runs, and their versions, are 
 - `doc/engine.rst`: the engine's instruction set, microcode and cycle figures
 - `doc/protocol.rst`: the Murphi models of dispatch and their findings
 - `doc/design_review.rst`: the review table
+- `doc/test_plan.rst`: the test plan, with the reset tests and their runs and every mutant survivor
 - `doc/integration.rst`: integration notes: pins, blockages, clock, reset, scan, power, bumps, IR drop, hand-off
   views and known limitations
 - `runs/`: the table of layout runs and the records of the runs that decided something
 
 ## Open items
 
-The design is not signed off. The misses stand in `signoff/pending`, and the sign-off runs are recorded in
-`runs/`.
+The design is signed off. These points stay open or were left alone, and the records in `runs/` give their runs.
 
-- `cipher_engine` (SIGNOFF OPEN, engine-full-5): functional setup misses by 13.3 ps on three scan input paths,
-  whose hold buffers the shift hold repair put in, and 15 pins on repair buffers exceed the Liberty slew limit
-  at SS (worst 0.487 ns). The nets behind them run round the microcode store and a north pattern store, which
-  stand on the die's edge.
-  Lifting the microcode store off the edge (engine-32, engine-33) left routing violations by the north pattern channel.
-  ECO edits that take two hold buffers off each short scan input, and split the routed detours at the
-  macros' open ends, brought the engine to 2 pins within 2 ps of the slew limit and one scan input 7.6 ps short
-  (trials eco-4 to eco-6 in `runs/signoff_round3.rst`), but each reroute moved a few misses elsewhere, and the
-  top rebuilt on the new views missed hold, so they did not land.
-- `crypto_tile` (SIGNOFF OPEN, top-full-6, 27 checks passed, DRC, LVS and the static drop among them): the
-  engine view's minimum period is 11.9 ps over the period, from the engine's `rk_base` paths on the flow's
-  extraction, and the levels check waits for an engine PASS. The DRC check runs on windows that the command
-  draws (254 of 1,269 in top-full-6), not on the whole die.
-- The bus plan holds stations and layers, but the far-pair request, near result 0, far result and done buses
-  are longer than the plan, and one bit of result 1 is over its limit, because the merge and its buffers spread
-  over the north region (`make check-buses` on top-15).
-- The engine's Liberty views are timed on the layout tool's own extraction, which reads about 9% more
-  capacitance than OpenROAD's extraction that sign-off and the hand-off parasitics use. Their minimum period
-  of 1,261.9 ps is the top's open item. Written from the hand-off SPEF, the engine's slow view gave 1,246.3 ps,
-  and flat timing on the hand-off parasitics meets with 3.7 ps to spare (flat-4, `runs/handoff_round1.rst`).
-  The views were not switched, because that rebuilds the top.
-- Survivors with no port-visible effect, by reasoning and simulation but not by proof: top draw 7, 97, 101 and
-  104; engine draw 18, 24, 28 and 29; dispatch draw 15, 17, 26 and 30. A block program must issue for five
-  cycles before its DONE, a rule that the assembler does not check.
-- The outline is wider than 3:2, because the partitions came out wider than their estimates. The engine and
-  the top are being reshaped to the 3:2 outline.
-- `make signoff` ran end to end from a clean checkout of 983da5b (signoff-make-1). It exits with status 2,
-  because the engine and the top are open and the bus check fails.
-- The partitions keep the shift-mode hold repair that may downsize cells; only the top keeps cell sizes there
-  (`level_shift_hold_keep_sizes`). The partitions' layouts were not rebuilt with it.
-- `make handoff` and `make clock-latency` ran on copies of today's routed layouts, not from a clean checkout.
+- Mutant survivors that no test kills and no proof settles are listed with their reasons in `doc/test_plan.rst`:
+  top draw 7, 97, 101 and 104, engine draw 18, 24, 28 and 29, and dispatch draw 15, 17 and 26. The equivalence
+  proofs of draws 97 and 28 did not finish, and that of dispatch draw 26 found a difference at dispatch's own
+  ports whose input sequence the tile may not produce.
+- The DRC check runs on windows that the command draws, not on the whole die. Two more draws of the top were
+  run (`runs/signoff_round4.rst`, "DRC draws").
+- The top's functional setup slack is 2.7 ps at SS, on the egress bus from the merge to its station.
+- The flow's timer reads every output port 20 to 90 ps worse than sign-off, because it takes the reference
+  register's clock arrival from the other edge of the window (`runs/timer_correlation.rst`). Repair may spend
+  cells on paths that sign-off passes.
+- Most of the remaining hold buffers stand on input ports and on the SRAMs' inputs (`runs/signoff_round4.rst`,
+  "Cells by kind").
