@@ -226,7 +226,7 @@ specification's floorplan, bus plan and budget sections. A test named here is a 
      - The plan now gives the station regions' height, 230.0 to 235.2 um,
        where they split each far request into two equal hops, clear of the
        merge.
-     - layout top-20 (floorplan log); ``make check-buses``
+     - layout top-23 (stitch log); ``make check-buses``
    * - 26
      - No minimum port budget is stated, so a 12 um near-pair request hop
        with no logic relies on skew between two separately built trees.
@@ -250,7 +250,7 @@ specification's floorplan, bus plan and budget sections. A test named here is a 
        leaves the east channel 11.976 um wide, and partitions are moved onto
        the top's tracks by the floorplan stage (u_engine_2 at 156.816 um,
        dispatch at 167.088 um).
-     - layout top-20 (floorplan log); sign-off routing and DRC of the top
+     - layout top-23 (floorplan log); sign-off routing and DRC of the top
    * - 29
      - The engine core width of 152.93 um does not follow from rounding the
        needed width of 152.50 um up to whole sites.
@@ -271,7 +271,7 @@ specification's floorplan, bus plan and budget sections. A test named here is a 
      - low
      - None. The store is 16.72 um wide with its pins on its west side,
        which faces the logic region where the sequencer is placed.
-     - layout engine-34 and its sign-off timing
+     - layout engine-37 and its sign-off in signoff-make-4
    * - 32
      - All far-request bits following the worked route would run up the
        12 um channel on M7 alone.

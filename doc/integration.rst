@@ -291,11 +291,10 @@ Scan is full scan at every level, with 90 chains of the tile on 90 pairs of
 in mission mode. Every chain shifts on the rising edge of ``clk`` at 100 MHz.
 ASAP7's scan flop has only a QN output, so a chain gives its pattern back
 inverted when it holds an odd number of inversions. The scan shift simulation
-(``make scan-shift-top``) derives each chain's parity from the netlist. In
-run signoff-make-3 it stopped at every level before simulating, because the
-check of commit c4ce666 did not follow ``scan_en`` through the inverter
-pairs that the repair of the scan enable tree inserted (781 engine flops read
-as on the wrong enable). No chain of the final layouts was simulated in that run.
+(``make scan-shift-top``) derives each chain's parity from the netlist and
+follows ``scan_en`` and the chains through the inverter pairs that the
+repair of the scan enable tree inserts. In run signoff-make-4 all 90 chains
+shift.
 
 .. list-table::
    :header-rows: 1
@@ -396,19 +395,14 @@ pads of the table below (run bumps-1).
    * - first VSS pad centre
      - x = 45 um, y = 41 um
 
-Run bumps-1 gave the script the M9 offset of top-23 (1.008 um) as a number,
-because ``flow/power.tcl`` now derives that offset from dispatch's pins and
-the script stops on a setting that is not a number. The top's sign-off
-configuration still holds the 420 VDD and 576 VSS points of the earlier grid
-(VDD pads from x = 33.83 um, y = 34 um). The final grid's M9 straps lie
-1.824 um west of the earlier ones, so none of those points lies on a strap of
-its net, and the top's IR check in signoff-make-3 stopped on the first of
-them.
+``scripts/bump_sources.py`` takes the M9 straps from the routed DEF, since
+``flow/power.tcl`` derives their phase from dispatch's pins, and writes 504
+VDD and 360 VSS feed points into the top's sign-off configuration.
 
 Because the M9 straps of each net repeat every 6 um, every pad covers at
 least two straps of its net whatever the phase of the bump array. On the
 earlier 1.73:1 outline the phase moved the drop little (1.58% to 1.77%, runs
-ir2-3 and ir2-4), and it was not measured again on the final grid. A pad
+ir2-3 and ir2-4), and it was not varied on the final grid. A pad
 centred less than 6 um from the south or north edge puts points beyond the
 ends of the straps. To check your chip's own phase, run the script with
 ``--origin X Y`` at the centre of one of your VDD bumps in the tile's
@@ -430,26 +424,25 @@ each level's sign-off configuration holds its share as ``ir_drop_pct``.
      - Run
    * - ``crypto_tile`` grid, bumps to partition pins
      - 2%
-     - not measured, the check stopped on its feed points
-     - signoff-make-3
+     - 0.52%, 0.49%
+     - signoff-make-4
    * - ``cipher_engine`` grid, its pins to its cells
      - 1%
      - 0.27%, 0.24%
-     - signoff-make-3
+     - signoff-make-4
    * - ``session_dispatch`` grid, its pins to its cells
      - 1%
      - 0.48%, 0.46%
-     - signoff-make-3
-   * - each rail, end to end
+     - signoff-make-4
+   * - each rail, end to end through dispatch
      - 3%
-     - not known without the top's figure
-     -
+     - 1.00%, 0.95%
+     - signoff-make-4
 
 The partitions' worst nodes lie at clock buffers, in the engine at
 (87.2, 109.4) um of its own coordinates and in dispatch at (54.3, 130.4) um,
-in the pin channel between the queue register files. The top's drop on the
-final grid, and so the end-to-end drop, remain to be measured once the top's
-sign-off configuration holds feed points on the final straps.
+in the pin channel between the queue register files. The end-to-end figure
+adds the top's worst drop to the worst partition's, wherever each lies.
 
 Power
 ~~~~~
@@ -609,16 +602,8 @@ to spare. Hold differs by at most 0.13 ps.
 Known limitations
 -----------------
 
-- The tile is not signed off. ``cipher_engine`` and ``session_dispatch``
-  pass sign-off in run signoff-make-3. ``crypto_tile`` fails there on its IR
-  check alone, which stopped because the feed points of its sign-off
-  configuration lie on no strap of the final grid (section "Bumps"). Its
-  other 28 checks passed, with setup met by 2.7 ps at SS and hold by 6.2 ps
-  at FF. The README lists the open items and their runs.
-- The top's static drop, and so the end-to-end drop of each rail, was not
-  measured on the final grid.
-- The scan shift simulation did not run on the final layouts in
-  signoff-make-3 (section "Scan").
+- The tile's top-level functional setup slack is 2.7 ps at SS, on the egress
+  bus from the merge to its station (run signoff-make-4).
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
 - The sign-off DRC check of the top runs on a fifth of the die's windows
