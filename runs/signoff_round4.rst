@@ -249,3 +249,103 @@ Flat timing in signoff-make-3 met the period in both modes at SS and FF. In the 
 the top on the views within 0.2 ps. In the shift mode flat setup reads 573.2 ps less at SS and 291.5 ps less
 at FF, because the partitions' views have no arc from ``scan_en``, and only the flat analysis follows it into
 the engines' clock gates (integration notes, "Flat timing").
+
+Run signoff-make-4 and release 1.0
+----------------------------------
+
+A fresh clone of commit 58141bf, with ``build/`` a link to an empty folder and an empty HOME, ran
+``make signoff -j2 SIGNOFF_ARGS=--record`` with the default 8 threads. Its layouts came out identical to
+engine-37, dispatch-8 and top-23. Every level was signed off, and every one of the project's own checks passed
+(placement, cells, scan shift at every level, the four-state check, the bus check and flat timing), so the
+target ended with status 0. ``runs/signoff.csv`` holds its figures.
+
+::
+
+   SIGNOFF PASS cipher_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS session_dispatch: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  ir           2 of 2 items passed, 738 s
+   PASS  drc          3 of 3 items passed, 1535 s
+           note: the deck ran on 264 of the die's 1320 windows; --seed draws others
+   PASS  levels       2 of 2 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   SIGNOFF PASS crypto_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SCAN SHIFT PASS: 90 chains, longest 452 flops
+   XCHECK PASS crypto_tile: no unknown control output in 200 cycles
+   check_buses: passed
+
+.. list-table:: Figures of signoff-make-4 (commit 58141bf)
+   :header-rows: 1
+
+   * - Figure
+     - ``cipher_engine``
+     - ``session_dispatch``
+     - ``crypto_tile``
+   * - setup at SS, functional (ps)
+     - +53.3
+     - +58.3
+     - +2.7
+   * - hold at FF, both modes (ps)
+     - +6.2
+     - +2.5
+     - +6.2
+   * - static drop, VDD and VSS
+     - 0.27%, 0.24%
+     - 0.48%, 0.46%
+     - 0.52%, 0.49%
+   * - die (um)
+     - 155.088 x 132.840
+     - 105.840 x 149.850
+     - 439.992 x 291.870 (1.507:1)
+   * - mutants caught, all and control
+     - 86.7%, 90.0%
+     - 90.0%, 75.0%
+     - 96.7%, 85.0%
+
+::
+
+          bus   bits  stations  plan/limit  routed median/max
+      ingress    147   0/0        220/279        177/249
+    request 2    165   1/1        161/205        145/166
+     result 1    144   0/0        192/244        149/208
+         done    146   0/0        102/132         36/63
+       egress    145   1/1        465/585        383/484
+
+Flat timing met the period in both modes at SS and FF, and agreed with the top on the views within 0.2 ps in
+the functional mode:
+
+::
+
+          mode   corner  flat WNS  flat WHS  views WNS  views WHS
+          func     slow     2.218     7.254      2.218      7.124
+          func     fast   357.350     6.216    357.204      6.216
+         shift     slow  1666.123     7.254   2239.360      7.124
+         shift     fast  3356.526     6.216   3648.049      6.216
+
+Release 1.0 is commit 58141bf. Run release-1 went on in the checkout and build of signoff-make-4. It ran
+``signoff run --release`` at each level, ``make clock-latency``, ``make cell-kinds`` and ``make latency``:
+
+::
+
+   SIGNOFF PASS cipher_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS session_dispatch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS crypto_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   clock latency at SS: 464.3 to 603.9 ps, skew 139.6 ps; at FF: 281.7 to 345.1 ps, skew 63.4 ps
+   tile as placed, 4 engines: 154,030 cells against an estimate of 123,000 (+25.2%), 122,706 synthesized, 11,100 hold buffers
+   FIGURE latency_ingress_cycles 7
+   FIGURE latency_egress_cycles 3
+   FIGURE latency_engine_cycles 55
+
+DRC draws
+---------
+
+The top's DRC check runs the deck on 264 of the die's 1,320 windows of 10 um, which the command draws. Two more
+draws ran on the top of signoff-make-4 with ``signoff run signoff/crypto_tile.toml --only drc --seed N``
+(runs drc-seed2 and drc-seed3). Both found no violation of a rule that stock blocks keep:
+
+::
+
+   seed 2: PASS  drc  3 of 3 items passed; the deck ran on 264 of the die's 1320 windows; 97984 markers lie in 16 rules that stock blocks break too, and are not judged
+   seed 3: PASS  drc  3 of 3 items passed; the deck ran on 264 of the die's 1320 windows; 101668 markers lie in 16 rules that stock blocks break too, and are not judged
+
+The three draws together cover at most 792 of the 1,320 windows. The command does not report which windows
+it drew, so their overlap is not known, and the rest of the die was not checked.

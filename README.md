@@ -26,8 +26,10 @@ specification (section "Outlines at RTL freeze").
 
 ## Targets and results
 
-Layout figures come from layouts engine-37, dispatch-8 and top-23, which run signoff-make-4 built from a clean
-checkout of 58141bf. Figures that touch the SRAMs rest on their typical-only views, so they are estimates.
+Every figure comes from run signoff-make-4, a `make signoff` from a clean checkout of 58141bf that built
+layouts engine-37, dispatch-8 and top-23, or from run release-1, which ran `signoff run --release` at each level,
+`make clock-latency`, `make cell-kinds` and `make latency` on that checkout and build afterwards. Figures that
+touch the SRAMs rest on their typical-only views, so they are estimates.
 
 | Target | Specification | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -36,10 +38,10 @@ checkout of 58141bf. Figures that touch the SRAMs rest on their typical-only vie
 | Clock and modes, top | as above, the partitions on their views | `func` setup +2.7 ps at SS, +375.8 ps at FF; `shift` setup +2,240.6 ps; hold +6.2 ps at FF in both modes; the engine view's minimum period 1,196.9 ps | sign-off, signoff-make-4 | 58141bf |
 | Flat timing across the levels | meets the period at SS and FF in both modes | `func` +2.2 ps setup at SS, +6.2 ps hold at FF, within 0.2 ps of the top on the views; `shift` +1,666 ps at SS, 573 ps under the views, which have no `scan_en` arc (integration notes, "Flat timing") | `make flat-timing`, signoff-make-4 | 58141bf |
 | Port budgets | partitions keep 30% of the period (375 ps, 875 ps outside); top: ingress 500 ps in, 625 ps credit out, egress 550 ps out, 625 ps credit in | every port met; tightest setup +58.3 ps (dispatch ingress), tightest hold +2.5 ps (dispatch ingress) | `scripts/port_slack.py` on signoff-make-4 | 58141bf |
-| Clock insertion delay and skew of `clk` | reported for integration | SS 464.3 to 603.9 ps, skew 139.6 ps; FF 281.7 to 345.1 ps, skew 63.4 ps | `make clock-latency`, run clock-3 on top-23 | c4ce666 |
-| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency` | 2a10b0f |
-| Egress latency, uncontended | at most 5 cycles | 3 | `make latency` | 2a10b0f |
-| Engine loop | a fused XOR and S-box result at any unit's input two cycles after issue | forwarded from X2 into X1 at distance 2; a lone chained AES-128 block takes 55 cycles (at most 64); the loop's paths meet setup at SS in the engine's sign-off | `make latency`, sign-off | 2a10b0f, 58141bf |
+| Clock insertion delay and skew of `clk` | reported for integration | SS 464.3 to 603.9 ps, skew 139.6 ps; FF 281.7 to 345.1 ps, skew 63.4 ps | `make clock-latency`, release-1 | 58141bf |
+| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency`, release-1 | 58141bf |
+| Egress latency, uncontended | at most 5 cycles | 3 | `make latency`, release-1 | 58141bf |
+| Engine loop | a fused XOR and S-box result at any unit's input two cycles after issue | forwarded from X2 into X1 at distance 2; a lone chained AES-128 block takes 55 cycles (at most 64); the loop's paths meet setup at SS in the engine's sign-off | `make latency`, release-1; sign-off, signoff-make-4 | 58141bf |
 | Outline and aspect | top about 3:2 (1.425 to 1.575), long side south; engine at most 21,000 um2, dispatch 16,200 um2, top 131,000 um2 | top 439.992 x 291.870 um (1.507:1, 128,420 um2); engine 155.088 x 132.840 um (20,602 um2); dispatch 105.840 x 149.850 um (15,860 um2) | sign-off goals, signoff-make-4 | 58141bf |
 | Channels | plain channels at most 12 um | 12.00 and 11.98 um | `make check-top`, signoff-make-4 | 58141bf |
 | Starting utilization | engine 48%, dispatch 54% | engine 47.7%, dispatch 53.9% (placed 50.0% and 56.6%) | `make check-engine`, `make check-dispatch`, signoff-make-4 | 58141bf |
@@ -47,7 +49,7 @@ checkout of 58141bf. Figures that touch the SRAMs rest on their typical-only vie
 | SLVT share | at most 25% of cells at each level | engine 11.3%, dispatch 3.3%, top 1.7% | `make check-LEVEL`, signoff-make-4 | 58141bf |
 | Static IR drop | 3% per rail, shared as 1% for each partition and 2% for the top | engine 0.27% VDD, 0.24% VSS; dispatch 0.48%, 0.46%; top with the bump feed 0.52%, 0.49% | sign-off, signoff-make-4 | 58141bf |
 | Tile throughput, 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | sign-off bench, run `test=workload` | 58141bf |
-| Cells | about 123,000 as placed; engine 23,000, dispatch 21,000, top 10,000 | 122,706 synthesized (engine 23,734, dispatch 20,044, top 7,726); 154,030 placed, 11,100 of them hold buffers (7.0%, 7.8% and 7.7% of each level's placed cells) | sign-off `synth_cells`; `make cell-kinds`, run kinds-1 | c4ce666 |
+| Cells | about 123,000 as placed; engine 23,000, dispatch 21,000, top 10,000 | 122,706 synthesized (engine 23,734, dispatch 20,044, top 7,726); 154,030 placed, 11,100 of them hold buffers (7.0%, 7.8% and 7.7% of each level's placed cells) | sign-off `synth_cells`, signoff-make-4; `make cell-kinds`, release-1 | 58141bf |
 | SRAM macros | 30 as placed | 30 (6 in each engine, 6 in dispatch) | layouts engine-37, dispatch-8 | 58141bf |
 | Scan chains | full scan, every chain shifts | 90 chains, longest 452 flops; every chain shifts | `make scan-shift-LEVEL`, signoff-make-4 | 58141bf |
 | Four-state check after reset | no unknown control output | none | `make reset-xcheck`, signoff-make-4 | 58141bf |
