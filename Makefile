@@ -340,6 +340,27 @@ signoff: handoff
 	done; \
 	exit $$status
 
+# Release 1.1: a copy of the sources with the ECO's patches applied
+# The frozen 1.0 sources stay as they are, so that the targets above rebuild release 1.0. Each patch under
+# eco/ctr32 applies to the copy in name order.
+ECO := ctr32
+ECO_DIR := $(BUILD)/eco/$(ECO)
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_COPIED := rtl model tb tests ucode
+
+.PHONY: eco-sources
+eco-sources:
+	@rm -rf $(ECO_SRC).new
+	@mkdir -p $(ECO_SRC).new
+	cp -r $(ECO_COPIED) $(ECO_SRC).new/
+	@for patch in $(ECO_PATCHES); do \
+	  echo "eco-sources: applying $$patch"; \
+	  patch -p1 -s -d $(ECO_SRC).new < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
+	done
+	@rm -rf $(ECO_SRC)
+	@mv $(ECO_SRC).new $(ECO_SRC)
+
 # Latency monitor run
 .PHONY: latency
 latency:

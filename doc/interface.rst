@@ -131,6 +131,10 @@ Mode word
    * - [8]
      - decrypt
      - 0 encrypt, 1 decrypt
+   * - [9]
+     - ``ctr32`` (release 1.1)
+     - CTR only: 0 steps the whole counter block, 1 steps its bits [31:0]
+       alone; ignored in the other modes
    * - others
      - reserved
      - written as 0
@@ -139,7 +143,11 @@ Key layout: a 128-bit key is in ``KEY_LO``. A 256-bit key has its first 16
 bytes in ``KEY_HI`` and its last 16 in ``KEY_LO``. Triple DES uses K1 =
 key [191:128], K2 = key [127:64] and K3 = key [63:0]; parity bits are
 ignored. The CTR counter block is incremented by one modulo 2^128 after each
-block, and a triple-DES counter modulo 2^64 in bits [63:0].
+block, and a triple-DES counter modulo 2^64 in bits [63:0]. From release 1.1,
+a session whose mode word has ``ctr32`` set increments bits [31:0] of the
+counter block modulo 2^32 and keeps bits [127:32], for every cipher, as the
+counter block of IPsec's AES-CTR and the inc32 step of GCM do. Release 1.0
+ignores bit [9] and behaves as with ``ctr32`` = 0.
 
 Egress beats
 ------------

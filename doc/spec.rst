@@ -258,6 +258,35 @@ cipher, whose next block then uses all 128 bits.
    * - CTR
      - unchanged
 
+32-bit counter (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds bit [9] of the mode word, ``ctr32``. It acts in CTR mode
+only. Every ingress sender writes reserved bits as 0, so a session that does
+not ask for the 32-bit counter behaves exactly as in release 1.0.
+
+.. list-table:: Counter block after a CTR block
+   :header-rows: 1
+
+   * - Cipher
+     - ``ctr32`` = 0
+     - ``ctr32`` = 1
+   * - AES, SM4, Camellia
+     - counter + 1 modulo 2^128
+     - bits [31:0] + 1 modulo 2^32, bits [127:32] unchanged
+   * - triple DES
+     - bits [63:0] + 1 modulo 2^64, bits [127:64] unchanged
+     - bits [31:0] + 1 modulo 2^32, bits [127:32] unchanged
+
+A block steps the counter by the ``ctr32`` bit of the mode word that its own
+lookup reads, and the next block of the session starts from the stepped
+value, also when it takes that value from the forwarding register. A
+``MODE`` write between two blocks of a session follows the context-write rule
+under Ordering: every earlier block steps the counter by the old bit and
+every later block by the new one. The write does not change the counter, so
+a session that sets ``ctr32`` after a block whose step carried into bit [32]
+keeps that carry. A ``CHAIN`` write sets a new counter block as before.
+
 Cipher engine
 -------------
 
@@ -385,7 +414,7 @@ queue).
    * - CTR
      - chain
      - block
-     - chain + 1
+     - chain + 1, in bits [31:0] alone with ``ctr32`` (release 1.1)
 
 A session that is not resident is given the engine with the fewest blocks
 queued and in flight among those with an eligible slot: a free slot, else
