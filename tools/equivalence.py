@@ -11,7 +11,7 @@ threads = os.environ.get("NUM_THREADS", "4")
 lib_dir = os.path.join(os.environ["PLATFORM_DIR"], "lib", "NLDM")
 macros = os.environ.get("MACRO_LIBS", "").split()
 boxes = os.environ.get("BOXES", "").split()
-netlist = os.path.join(build, "place.v")
+netlist = os.environ.get("EQUIV_NETLIST") or os.path.join(build, "place.v")
 
 
 def run(command, folder=None):
@@ -61,7 +61,7 @@ if count != 1:
     sys.exit(f"equivalence: scan_out declared {count} times in {netlist}")
 with open(os.path.join(inputs, "net.v"), "w") as handle:
     handle.write(text)
-stages = os.path.join(build, "stages")
+stages = os.environ.get("EQUIV_HINTS") or os.path.join(build, "stages")
 hints = []
 if os.path.isdir(stages):
     shutil.copytree(stages, os.path.join(inputs, "stages"))
