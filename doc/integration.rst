@@ -599,6 +599,38 @@ response queue clock gate in ``u_engine_2``
 enable tree at SS. Both meet the 10 ns shift period with more than 1.6 ns
 to spare. Hold differs by at most 0.13 ps.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only ``session_dispatch``, by the 32-bit counter ECO
+(specification, "32-bit counter (release 1.1)"). Its pins, outline, clock
+tree and placement are those of release 1.0, and 110 gates and buffers stand
+in sites that fillers held. The top's database is that of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.1
+   * - ``session_dispatch``: GDS, LEF, Liberty, netlist, SPEF, SDC
+     - new, from ``make eco-handoff`` in ``build/eco/ctr32/session_dispatch/handoff/``
+   * - ``crypto_tile``: GDS
+     - new, merged with the new dispatch (``make eco-top-gds``)
+   * - ``crypto_tile``: LEF, netlist, SPEF, SDC
+     - as in release 1.0
+   * - ``cipher_engine``: every view
+     - as in release 1.0
+
+For software, note these points:
+
+- Set ``ctr32`` only on a release 1.1 tile. The tile has no register that
+  tells its release, so your driver must take it from the chip's own record.
+  A release 1.0 tile ignores the bit and carries into bit [32].
+- A ``CHAIN`` write waits until its session is idle and clears the session's
+  residency, so the next block loads its key again. With a new counter block
+  for every packet, as IPsec and GCM use, each packet's first block pays one
+  key expansion.
+
 Known limitations
 -----------------
 

@@ -7,6 +7,9 @@ uses credits: a sender may send one beat for each credit that it holds, and a
 receiver returns one credit pulse for each buffer entry that it frees. All
 values in this document are bit vectors with bit 0 as the least significant
 bit. Byte 0 of a 128-bit block (``in[0]`` of FIPS-197) is bits [127:120].
+A 64-bit triple-DES block or DES key follows the same order in its own 64
+bits: bit 1 of FIPS 46-3 is bit [63], and the ignored parity bits are bit 0 of
+each byte.
 
 Top-level ports
 ---------------
@@ -53,7 +56,8 @@ Top-level ports
    * - ``egr_sb``
      - out
      - 16
-     - sideband, same layout as ``ing_sb``
+     - sideband, same layout as ``ing_sb``, with type 0 and the reserved
+       bits 0; the tile ignores the reserved bits of ``ing_sb``
    * - ``egr_credit``
      - in
      - 1
@@ -133,11 +137,11 @@ Mode word
      - 0 encrypt, 1 decrypt
    * - [9]
      - ``ctr32`` (release 1.1)
-     - CTR only: 0 steps the whole counter block, 1 steps its bits [31:0]
-       alone; ignored in the other modes
+     - CTR only: 0 steps the counter as release 1.0 does (bits [63:0] alone
+       for triple DES), 1 steps bits [31:0] alone; ignored in the other modes
    * - others
      - reserved
-     - written as 0
+     - written as 0, and ignored by the tile
 
 Key layout: a 128-bit key is in ``KEY_LO``. A 256-bit key has its first 16
 bytes in ``KEY_HI`` and its last 16 in ``KEY_LO``. Triple DES uses K1 =
@@ -147,13 +151,15 @@ block, and a triple-DES counter modulo 2^64 in bits [63:0]. From release 1.1,
 a session whose mode word has ``ctr32`` set increments bits [31:0] of the
 counter block modulo 2^32 and keeps bits [127:32], for every cipher, as the
 counter block of IPsec's AES-CTR and the inc32 step of GCM do. Release 1.0
-ignores bit [9] and behaves as with ``ctr32`` = 0.
+ignores bit [9] and behaves as with ``ctr32`` = 0, so software must not set
+the bit on a release 1.0 tile. Mode values 5 to 7 are reserved and run as
+ECB. A ``MODE`` beat's bits [127:32] are ignored.
 
 Egress beats
 ------------
 
-Every ``DATA`` beat gives exactly one egress beat with the same session and
-``last`` bit and type 0. Configuration beats give none. Results of one
+Between resets, every ``DATA`` beat gives exactly one egress beat with the
+same session and ``last`` bit and type 0. Configuration beats give none. Results of one
 session leave in the order of their blocks. Results of different sessions
 may leave in any order.
 

@@ -160,6 +160,12 @@ C4. The waiting block moves back to C4 in a cycle in which C4 is empty and a
 slot qualifies. A set-aside block always belongs to a resident session and
 the waiting block never does, so no order between them is lost.
 
+The RTL keeps the rule of the specification, not the models' wait register.
+A block that finds no eligible slot stays at the input stage and is looked up
+again. Its chaining update enters the forwarding register only in the C4
+cycle that accepts the block, so a block that is looked up again steps its
+counter once.
+
 Message model
 -------------
 
@@ -490,7 +496,10 @@ What the models leave out
 The models are small, so the following are not checked.
 
 - Data values are version numbers. The 128-bit values, the engine input
-  formed in C4, and the triple-DES counter modulo 2^64 are not modelled.
+  formed in C4, the triple-DES counter modulo 2^64 and the 32-bit counter of
+  release 1.1 are not modelled. The 32-bit counter changes only the value
+  that a CTR update carries, not when the update is made, so the version
+  numbers stand for it as they do for the 128-bit counter.
 - ECB, CBC decryption, CFB decryption and CFB encryption are not separate
   modes. The first three update their value in C4 as CTR does, and CFB
   encryption is chained as CBC encryption is.

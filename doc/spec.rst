@@ -123,7 +123,11 @@ context, microcode and pattern macros keep their contents through a reset,
 and their contents after power-up are undefined, so you must load the
 microcode, the patterns and each session's context before its first block.
 A block of a session whose context was never written still returns exactly
-one egress beat, with undefined data.
+one egress beat, with undefined data. A block or context write that was
+accepted and not yet answered when the reset came is lost, with its egress
+beat. Its session's chaining value or counter and its mode word are then
+undefined, so you must write the session's context again before its next
+block.
 
 The minimum reset length is 16 cycles of ``clk`` at the pin. It covers the
 two reset flops of the top, the port register of each partition and the
@@ -233,8 +237,8 @@ Triple DES
 ~~~~~~~~~~
 
 A triple-DES block is one 64-bit block in bits [63:0] of a beat, with bits
-[127:64] zero. Results, chaining values and the 64-bit CTR counter use the
-same bits. A beat never carries two 64-bit blocks. A triple-DES result does
+[127:64] zero. Results, chaining values and the CTR counter (64 bits, or 32
+with ``ctr32``) use the same bits. A beat never carries two 64-bit blocks. A triple-DES result does
 not depend on bits [127:64] of its data beat and has them zero.
 
 A triple-DES block reads bits [63:0] of the session's 128-bit chaining
@@ -414,7 +418,7 @@ queue).
    * - CTR
      - chain
      - block
-     - chain + 1, in bits [31:0] alone with ``ctr32`` (release 1.1)
+     - the counter stepped as under 32-bit counter (release 1.1)
 
 A session that is not resident is given the engine with the fewest blocks
 queued and in flight among those with an eligible slot: a free slot, else
