@@ -400,13 +400,29 @@ pads of the table below (run bumps-1).
 VDD and 360 VSS feed points into the top's sign-off configuration.
 
 Because the M9 straps of each net repeat every 6 um, every pad covers at
-least two straps of its net whatever the phase of the bump array. On the
-earlier 1.73:1 outline the phase moved the drop little (1.58% to 1.77%, runs
-ir2-3 and ir2-4), and it was not varied on the final grid. A pad
+least two straps of its net whatever the phase of the bump array. The phase
+still moves the drop. On the earlier 1.73:1 outline, moving the pads raised
+the VSS drop from 1.58% to 1.76% (runs ir2-3 and ir2-4), more than the top
+now has to spare, and the phase was not varied on the final grid. A pad
 centred less than 6 um from the south or north edge puts points beyond the
-ends of the straps. To check your chip's own phase, run the script with
-``--origin X Y`` at the centre of one of your VDD bumps in the tile's
-coordinates.
+ends of the straps.
+
+Your chip's bumps must keep what the sign-off assumed, because the top's
+drop leaves 0.06% of its share (section "IR drop"):
+
+- a pitch of at most 50 um on each rail, with each VSS bump in the middle of
+  a square of four VDD bumps;
+- pads of at least 16 x 16 um, each joined to every M9 strap of its net that
+  it covers, since sign-off feeds each such strap at four points 4 um apart;
+- the phase of the table above, which puts a VSS pad centre within 25.2 um
+  and a VDD pad centre within 14.3 um of the middle of every engine.
+
+For any other pitch, pad or phase, write the feed points again with
+``scripts/bump_sources.py`` (``--pitch``, ``--pad``, and ``--origin X Y`` at
+the centre of one of your VDD bumps in the tile's coordinates), which reads
+``flow/power.tcl`` and the final DEF, and run the top's drop check again.
+That run must find each partition's own sign-off run of the same layouts
+under ``build/signoff``, or it counts the partition at 0 mW.
 
 IR drop
 -------
@@ -424,7 +440,7 @@ each level's sign-off configuration holds its share as ``ir_drop_pct``.
      - Run
    * - ``crypto_tile`` grid, bumps to partition pins
      - 2%
-     - 0.52%, 0.49%
+     - 1.62%, 1.94%
      - signoff-make-4
    * - ``cipher_engine`` grid, its pins to its cells
      - 1%
@@ -434,15 +450,82 @@ each level's sign-off configuration holds its share as ``ir_drop_pct``.
      - 1%
      - 0.48%, 0.46%
      - signoff-make-4
-   * - each rail, end to end through dispatch
+   * - each rail, end to end, the worst partition added
      - 3%
-     - 1.00%, 0.95%
+     - 2.10%, 2.40%
      - signoff-make-4
+
+The top's figures count 198.8 mW: each engine with the 39.21 mW of its own
+sign-off run, dispatch with its 38.23 mW and the top's own cells with 3.7 mW.
+The top sees each partition through its abstract, so its analysis draws a
+partition's whole current, about 56 mA on each rail, along the middle of the
+partition's supply pins, across each engine at half its height and up the
+middle of dispatch. The top's worst drops lie there, at the middle of
+``u_engine_1`` on VDD and of ``u_engine_3`` on VSS.
+
+.. list-table:: The top's drop at each partition (run signoff-make-4)
+   :header-rows: 1
+
+   * - Node
+     - Power (mW)
+     - Nearest VDD and VSS pad centre (um)
+     - VDD
+     - VSS
+   * - ``u_engine_0`` at (77.0, 78.4) um
+     - 39.2
+     - 14.3, 21.8
+     - 1.62%
+     - 1.77%
+   * - ``u_engine_1`` at (362.8, 78.4) um
+     - 39.2
+     - 14.3, 21.8
+     - 1.62%
+     - 1.79%
+   * - ``u_engine_2`` at (77.0, 223.2) um
+     - 39.2
+     - 10.2, 25.2
+     - 1.48%
+     - 1.92%
+   * - ``u_engine_3`` at (362.8, 223.2) um
+     - 39.2
+     - 10.2, 25.2
+     - 1.49%
+     - 1.94%
+   * - ``u_dispatch`` at (220.0, 86.9) um
+     - 38.2
+     - 20.9, 25.3
+     - 0.62%
+     - 1.58%
+   * - the top's own cells, worst
+     - 3.7
+     -
+     - 0.54%
+     - 0.95%
+
+The VSS rail of the north engines limits the top's share. ``u_engine_3``
+reads 1.94% (13.5 mV), which leaves 0.06% (0.45 mV) of the 2%, while VDD
+keeps 0.38%. Each engine's drop follows the distance from its middle to the
+nearest pad of the net. The north engines lie 25.2 um from a VSS pad centre
+and are worst on VSS. The south engines lie 14.3 um from a VDD pad centre,
+against 10.2 um for the north ones, and are worst on VDD.
+
+Under the 50 um pitch, the densest load that the top's grid feeds is the
+line along the middle of each partition's pins, where the analysis draws the
+partition's whole current. An engine puts 39.2 mW on a 153 um line and
+dispatch 38.2 mW on a 146 um line, about 13 mW in each 50 um, or some 5
+W/mm2 over the bump square that the line crosses, against 1.90 and 2.41
+W/mm2 over each partition's area. The engines' lines limit the drop, because
+their current reaches M9 only through the 0.544 um M8 rows and the engine's
+0.12 um M5 pins. Dispatch's line runs under a VDD M9 strap with VSS straps 3
+um to either side, and stacks join its pins straight from M9, so at the same
+25 um from a VSS pad centre it reads 1.58%.
 
 The partitions' worst nodes lie at clock buffers, in the engine at
 (87.2, 109.4) um of its own coordinates and in dispatch at (54.3, 130.4) um,
 in the pin channel between the queue register files. The end-to-end figure
 adds the top's worst drop to the worst partition's, wherever each lies.
+Through the engine alone, where the top's drop is worst, it is 1.89% on VDD
+and 2.17% on VSS.
 
 Power
 ~~~~~
@@ -452,7 +535,7 @@ workload run. For IR analysis each 256 x 128 and 64 x 256 macro draws 3 mW and
 each smaller one 2 mW, so an engine's six macros draw 17 mW and dispatch's six
 15 mW, 83 mW in all.
 
-.. list-table:: Power of each region (run signoff-make-3)
+.. list-table:: Power of each region (run signoff-make-4)
    :header-rows: 1
 
    * - Region
@@ -473,13 +556,15 @@ each smaller one 2 mW, so an engine's six macros draw 17 mW and dispatch's six
      - 1.55
 
 The top's own cells draw the remaining 3.7 mW. The drop that the bump array
-gives follows the densest region, because each pad feeds the area around it.
+gives follows the densest load, because each pad feeds the area around it.
 The sign-off command's closing notes for ASAP7 give 1.3% at 1.6 W/mm2 for a
 grid up to M9 fed at points on the straps under a 16 um pad at a 50 um pitch,
-so such a pad drops about 0.81% for each W/mm2. At dispatch's 2.41 W/mm2 that
-is about 1.95%, just inside the top's 2% share, so this estimate leaves no
-room for a wider pitch. Point bumps at the same pitch would drop about twice
-as much.
+so such a pad drops about 0.81% for each W/mm2, about 1.54% at an engine's
+1.90 W/mm2 and 1.95% at dispatch's 2.41 W/mm2. Sign-off does not follow the
+density by area, because it draws each partition's current along the middle
+of its pins (section "IR drop"). It reads 1.94% at the engines and 1.58% at
+dispatch. Neither leaves room for a wider pitch. Point bumps at the same
+pitch would drop about twice as much.
 
 Note that the pads cover only the tile's own outline. On the chip, bumps
 outside the tile also feed its edges, so the tile's sign-off reads its edges
@@ -604,6 +689,9 @@ Known limitations
 
 - The tile's top-level functional setup slack is 2.7 ps at SS, on the egress
   bus from the merge to its station (run signoff-make-4).
+- The top's static drop on VSS is 1.94% of its 2% share, at the middle of
+  ``u_engine_3`` (run signoff-make-4), so your bumps must keep the pitch,
+  pads and phase of the section "Bumps".
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
 - The sign-off DRC check of the top runs on a fifth of the die's windows

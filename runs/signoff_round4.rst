@@ -242,8 +242,9 @@ inverter fails it, and every one of the 90 chains of these layouts shifts.
 
 ``scripts/bump_sources.py`` now takes the M9 straps from the routed DEF where the grid script works an offset
 out from the layout, and wrote 504 VDD and 360 VSS feed points of a 50 um bump array. Run so-top-ir on top-23
-read a static drop of 0.52% on VDD and 0.49% on VSS, against 1.71% and 1.59% for top-15. The engines and
-dispatch in signoff-make-3 read 0.27% and 0.24%, and 0.48% and 0.46%.
+read a static drop of 0.52% on VDD and 0.49% on VSS, but it counted no power for the partitions (section "Top
+drop of run so-top-ir"). The full run signoff-make-4 on the same layouts reads 1.62% and 1.94%, against 1.71%
+and 1.59% for top-15. The engines and dispatch in signoff-make-3 read 0.27% and 0.24%, and 0.48% and 0.46%.
 
 Flat timing in signoff-make-3 met the period in both modes at SS and FF. In the functional mode it agrees with
 the top on the views within 0.2 ps. In the shift mode flat setup reads 573.2 ps less at SS and 291.5 ps less
@@ -291,7 +292,7 @@ target ended with status 0. ``runs/signoff.csv`` holds its figures.
    * - static drop, VDD and VSS
      - 0.27%, 0.24%
      - 0.48%, 0.46%
-     - 0.52%, 0.49%
+     - 1.62%, 1.94%
    * - die (um)
      - 155.088 x 132.840
      - 105.840 x 149.850
@@ -334,6 +335,82 @@ Release 1.0 is commit 58141bf. Run release-1 went on in the checkout and build o
    FIGURE latency_ingress_cycles 7
    FIGURE latency_egress_cycles 3
    FIGURE latency_engine_cycles 55
+
+Top drop of run so-top-ir
+-------------------------
+
+The README, the integration notes and this record gave the top's static drop as 0.52% on VDD and 0.49% on
+VSS, from run so-top-ir, a ``signoff run signoff/crypto_tile.toml --only ir`` on top-23 in the working build.
+The full sign-off of the same layouts in signoff-make-4 reads 1.62% and 1.94%:
+
+::
+
+   so-top-ir       pass drop/VDD: 0.51943 % (at most 2), 3.64 mV at load_slew5375 (78.678, 0.27)
+                   pass drop/VSS: 0.49029 % (at most 2), 3.43 mV at clkbuf_4_2_0_clk (165.456, 62.1)
+   signoff-make-4  pass drop/VDD: 1.6224 % (at most 2), 11.4 mV at u_engine_1 (362.82, 78.42)
+                   pass drop/VSS: 1.9357 % (at most 2), 13.5 mV at u_engine_3 (363.012, 223.236)
+
+Both runs fed the same 504 VDD and 360 VSS points, and their cell powers (``power/instances.tsv``) are
+identical. They differ in the partitions. The drop script of so-top-ir gives each engine and dispatch 0 W,
+where that of signoff-make-4 gives each engine 39.21 mW and dispatch 38.23 mW. The solver of so-top-ir
+carried only the top's own cells:
+
+::
+
+   so-top-ir       ir/VDD.log   Total power      : 3.74e-03 W
+   signoff-make-4  ir/VDD.log   Total power      : 1.99e-01 W
+   signoff-make-4  power        note: each cipher_engine counts with the 39.21 mW of its own run
+                                note: each session_dispatch counts with the 38.23 mW of its own run
+
+At the top, sign-off counts each hardened partition with the power of that partition's own sign-off run
+under ``build/signoff``, and only a run on the same GDS (``signoff help levels``). The top's configuration
+sets no ``macro_mw`` under ``[power]``, so this default applies. The working build still held
+partition runs made on earlier GDS files, not on the views that top-23 was built and judged with:
+
+::
+
+   so-top-ir inputs                        cipher_engine.gds f5c960919255...   session_dispatch.gds fd03b72f1729...
+   build/signoff/cipher_engine (OPEN)      cipher_engine.gds e2df998fa6e7...
+   build/signoff/session_dispatch (PASS)   session_dispatch.gds d4e5a05a0f10...
+
+No partition had a run on the GDS that the top used, so both counted 0 W. The ``--only ir`` run left out the
+``power`` check, whose notes name the power taken for each partition, and the ``levels`` check, which holds
+each partition's run to the same GDS, so nothing in so-top-ir showed the loss. Run ir2-1 of ``top_ir.rst``
+lost dispatch's power in the same way.
+
+Run ir-only repeated ``signoff run signoff/crypto_tile.toml --only ir`` on the build of signoff-make-4, where
+each partition's run is on the same GDS. It counted 1.99e-01 W and read 1.6224% and 1.9357%, the full run's
+figures, so ``--only`` alone does not lose the partitions.
+
+The README, the integration notes (sections "IR drop" and "Power") and this record now give the drop of
+signoff-make-4. Quote a top's drop only from a run whose ``ir/VDD.log`` counts the partitions (about 199 mW),
+with each partition's own run of the same layout under ``build/signoff``.
+
+.. list-table:: The top's drop on layout top-23
+   :header-rows: 1
+
+   * - Figure
+     - so-top-ir
+     - signoff-make-4
+   * - power counted
+     - 3.7 mW, the top's own cells
+     - 198.8 mW (four engines at 39.21 mW, dispatch at 38.23 mW, the top's cells at 3.7 mW)
+   * - VDD drop and its place
+     - 0.52%, 3.64 mV in the south strip
+     - 1.62%, 11.4 mV at the middle of ``u_engine_1``
+   * - VSS drop and its place
+     - 0.49%, 3.43 mV at a clock buffer of the top
+     - 1.94%, 13.5 mV at the middle of ``u_engine_3``
+   * - left of the top's 2% share, VDD and VSS
+     - 1.48%, 1.51%
+     - 0.38%, 0.06%
+   * - each rail end to end, the worst partition added
+     - 1.00%, 0.95%
+     - 2.10%, 2.40%
+
+The top keeps 0.06% (0.45 mV) of its share on VSS. The integration notes (section "IR drop") give where that
+drop sits and what the chip's bumps must keep. No other bump phase was run on the final grid, and the
+13.5 mV were not split into M9, M8, via stacks and engine pins as in ``top_ir.rst``.
 
 DRC draws
 ---------

@@ -47,7 +47,7 @@ touch the SRAMs rest on their typical-only views, so they are estimates.
 | Starting utilization | engine 48%, dispatch 54% | engine 47.7%, dispatch 53.9% (placed 50.0% and 56.6%) | `make check-engine`, `make check-dispatch`, signoff-make-4 | 58141bf |
 | Pin order and layers | every stream pin south in the NoC stop's order; engines M1 to M5, dispatch M1 to M6, top M1 to M7, M8 and M9 power | 294 south pins in order; no pin or signal wire above each level's top layer | `make check-top`, sign-off wire lengths by layer | 58141bf |
 | SLVT share | at most 25% of cells at each level | engine 11.3%, dispatch 3.3%, top 1.7% | `make check-LEVEL`, signoff-make-4 | 58141bf |
-| Static IR drop | 3% per rail, shared as 1% for each partition and 2% for the top | engine 0.27% VDD, 0.24% VSS; dispatch 0.48%, 0.46%; top with the bump feed 0.52%, 0.49% | sign-off, signoff-make-4 | 58141bf |
+| Static IR drop | 3% per rail, shared as 1% for each partition and 2% for the top | engine 0.27% VDD, 0.24% VSS; dispatch 0.48%, 0.46%; top with the bump feed 1.62%, 1.94% (198.8 mW counted); end to end at most 2.10%, 2.40% | sign-off, signoff-make-4 | 58141bf |
 | Tile throughput, 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | sign-off bench, run `test=workload` | 58141bf |
 | Cells | about 123,000 as placed; engine 23,000, dispatch 21,000, top 10,000 | 122,706 synthesized (engine 23,734, dispatch 20,044, top 7,726); 154,030 placed, 11,100 of them hold buffers (7.0%, 7.8% and 7.7% of each level's placed cells) | sign-off `synth_cells`, signoff-make-4; `make cell-kinds`, release-1 | 58141bf |
 | SRAM macros | 30 as placed | 30 (6 in each engine, 6 in dispatch) | layouts engine-37, dispatch-8 | 58141bf |
@@ -106,6 +106,8 @@ The design is signed off. These points stay open or were left alone, and the rec
 - The DRC check runs on windows that the command draws, not on the whole die. Two more draws of the top were
   run (`runs/signoff_round4.rst`, "DRC draws").
 - The top's functional setup slack is 2.7 ps at SS, on the egress bus from the merge to its station.
+- The top's static drop on VSS is 1.94% against its 2% share, at the middle of `u_engine_3`, so a bump array
+  other than the one that sign-off assumes needs its own drop run (`doc/integration.rst`, "IR drop").
 - The flow's timer reads every output port 20 to 90 ps worse than sign-off, because it takes the reference
   register's clock arrival from the other edge of the window (`runs/timer_correlation.rst`). Repair may spend
   cells on paths that sign-off passes.
