@@ -694,8 +694,10 @@ Known limitations
   pads and phase of the section "Bumps".
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
-- The sign-off DRC check of the top runs on a fifth of the die's windows
-  (264 of 1,320 in signoff-make-3), which the command draws, not on the
-  whole die.
+- The sign-off DRC check runs on a fifth of each die's windows of 10 um,
+  which the command draws, not on the whole die. Three draws at each level
+  on the final layouts (signoff-make-4 and seeds 2 and 3) found no
+  violation and checked 529 of the top's 1,320 windows, 87 of the engine's
+  224 and 69 of dispatch's 165.
 - Egress sideband bits 8 to 11 and 13 to 15 are always 0, as the interface
   document specifies for every egress beat.

@@ -415,14 +415,119 @@ drop sits and what the chip's bumps must keep. No other bump phase was run on th
 DRC draws
 ---------
 
-The top's DRC check runs the deck on 264 of the die's 1,320 windows of 10 um, which the command draws. Two more
-draws ran on the top of signoff-make-4 with ``signoff run signoff/crypto_tile.toml --only drc --seed N``
-(runs drc-seed2 and drc-seed3). Both found no violation of a rule that stock blocks keep:
+The DRC check runs the deck on windows of 10 um that the command draws: 264 of the top's 1,320, 45 of the
+engine's 224 and 36 of dispatch's 165. Two more draws ran at each level on the layouts of signoff-make-4, with
+``signoff run signoff/NAME.toml --only drc --seed N`` for seeds 2 and 3 (runs drc-seed2 and drc-seed3 on the
+top, drc-engine-seed2 and drc-engine-seed3 on the engine, drc-dispatch-seed2 and drc-dispatch-seed3 on
+dispatch). Every draw found no violation of a rule that stock blocks keep:
 
 ::
 
-   seed 2: PASS  drc  3 of 3 items passed; the deck ran on 264 of the die's 1320 windows; 97984 markers lie in 16 rules that stock blocks break too, and are not judged
-   seed 3: PASS  drc  3 of 3 items passed; the deck ran on 264 of the die's 1320 windows; 101668 markers lie in 16 rules that stock blocks break too, and are not judged
+   top seed 2:       PASS  drc  3 of 3 items passed, 4478 s; the deck ran on 264 of the die's 1320 windows; 97984 markers lie in 16 rules that stock blocks break too, and are not judged
+   top seed 3:       PASS  drc  3 of 3 items passed, 4504 s; the deck ran on 264 of the die's 1320 windows; 101668 markers lie in 16 rules that stock blocks break too, and are not judged
+   engine seed 2:    PASS  drc  3 of 3 items passed, 499 s; the deck ran on 45 of the die's 224 windows; 15315 markers lie in 12 rules that stock blocks break too, and are not judged
+   engine seed 3:    PASS  drc  3 of 3 items passed, 564 s; the deck ran on 45 of the die's 224 windows; 15197 markers lie in 9 rules that stock blocks break too, and are not judged
+   dispatch seed 2:  PASS  drc  3 of 3 items passed, 450 s; the deck ran on 36 of the die's 165 windows; 20574 markers lie in 12 rules that stock blocks break too, and are not judged
+   dispatch seed 3:  PASS  drc  3 of 3 items passed, 449 s; the deck ran on 36 of the die's 165 windows; 19423 markers lie in 12 rules that stock blocks break too, and are not judged
 
-The three draws together cover at most 792 of the 1,320 windows. The command does not report which windows
-it drew, so their overlap is not known, and the rest of the die was not checked.
+.. list-table:: DRC draws on the layouts of signoff-make-4
+   :header-rows: 1
+
+   * - Level
+     - Run
+     - Seed
+     - Verdict
+     - Windows drawn
+     - Markers in rules that stock blocks break
+   * - ``crypto_tile``
+     - signoff-make-4
+     - default
+     - PASS
+     - 264 of 1,320
+     - 101,413 in 15 rules
+   * - ``crypto_tile``
+     - drc-seed2
+     - 2
+     - PASS
+     - 264 of 1,320
+     - 97,984 in 16 rules
+   * - ``crypto_tile``
+     - drc-seed3
+     - 3
+     - PASS
+     - 264 of 1,320
+     - 101,668 in 16 rules
+   * - ``cipher_engine``
+     - signoff-make-4
+     - default
+     - PASS
+     - 45 of 224
+     - 14,392 in 10 rules
+   * - ``cipher_engine``
+     - drc-engine-seed2
+     - 2
+     - PASS
+     - 45 of 224
+     - 15,315 in 12 rules
+   * - ``cipher_engine``
+     - drc-engine-seed3
+     - 3
+     - PASS
+     - 45 of 224
+     - 15,197 in 9 rules
+   * - ``session_dispatch``
+     - signoff-make-4
+     - default
+     - PASS
+     - 36 of 165
+     - 17,771 in 12 rules
+   * - ``session_dispatch``
+     - drc-dispatch-seed2
+     - 2
+     - PASS
+     - 36 of 165
+     - 20,574 in 12 rules
+   * - ``session_dispatch``
+     - drc-dispatch-seed3
+     - 3
+     - PASS
+     - 36 of 165
+     - 19,423 in 12 rules
+
+The command does not list the windows that it drew. Each draw keeps a GDS clip of every window in its
+``drc`` folder, and the place of each clip was read from the extent of its vertical wires (M3, M5, M7) across
+and of its horizontal wires (M2, M4, M6) up, on the grid that divides the die into the command's count of
+windows (44 by 30 at the top, 16 by 14 in the engine, 11 by 15 in dispatch). Every clip of a draw fell on a
+window of its own, and every window that two draws share holds the same shapes in both.
+
+.. list-table:: Windows checked by the three draws of each level
+   :header-rows: 1
+
+   * - Level
+     - Windows
+     - Drawn at least once
+     - In all three draws
+     - Shared by each pair of draws
+     - Never drawn
+   * - ``crypto_tile``
+     - 1,320
+     - 529 (40%)
+     - 83
+     - 113 to 119
+     - 791
+   * - ``cipher_engine``
+     - 224
+     - 87 (39%)
+     - 9
+     - 17 to 20
+     - 137
+   * - ``session_dispatch``
+     - 165
+     - 69 (42%)
+     - 7
+     - 14 to 16
+     - 96
+
+Each pair of draws shares about twice the windows that two independent draws of that size would (at the top
+113 to 119 against about 53), so a further seed adds fewer new windows than it draws. Three fifths of each
+die was never checked.

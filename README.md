@@ -103,8 +103,9 @@ The design is signed off. These points stay open or were left alone, and the rec
   top draw 7, 97, 101 and 104, engine draw 18, 24, 28 and 29, and dispatch draw 15, 17 and 26. The equivalence
   proofs of draws 97 and 28 did not finish, and that of dispatch draw 26 found a difference at dispatch's own
   ports whose input sequence the tile may not produce.
-- The DRC check runs on windows that the command draws, not on the whole die. Two more draws of the top were
-  run (`runs/signoff_round4.rst`, "DRC draws").
+- The DRC check runs on windows that the command draws, not on the whole die. Three draws at each level found
+  no violation and checked 529 of the top's 1,320 windows, 87 of the engine's 224 and 69 of dispatch's 165. The
+  rest were not checked (`runs/signoff_round4.rst`, "DRC draws").
 - The top's functional setup slack is 2.7 ps at SS, on the egress bus from the merge to its station.
 - The top's static drop on VSS is 1.94% against its 2% share, at the middle of `u_engine_3`, so a bump array
   other than the one that sign-off assumes needs its own drop run (`doc/integration.rst`, "IR drop").
