@@ -455,7 +455,7 @@ each level's sign-off configuration holds its share as ``ir_drop_pct``.
      - 2.10%, 2.40%
      - signoff-make-4
 
-The top's figures count 198.8 mW: each engine with the 39.21 mW of its own
+The top's figures count 198.8 mW, each engine with the 39.21 mW of its own
 sign-off run, dispatch with its 38.23 mW and the top's own cells with 3.7 mW.
 The top sees each partition through its abstract, so its analysis draws a
 partition's whole current, about 56 mA on each rail, along the middle of the

@@ -362,10 +362,10 @@ carried only the top's own cells:
    signoff-make-4  power        note: each cipher_engine counts with the 39.21 mW of its own run
                                 note: each session_dispatch counts with the 38.23 mW of its own run
 
-At the top, sign-off counts each hardened partition with the power of that partition's own sign-off run
-under ``build/signoff``, and only a run on the same GDS (``signoff help levels``). The top's configuration
-sets no ``macro_mw`` under ``[power]``, so this default applies. The working build still held
-partition runs made on earlier GDS files, not on the views that top-23 was built and judged with:
+At the top, sign-off counts each hardened partition with the power of that partition's own sign-off run under
+``build/signoff``, and only a run on the same GDS, as the sign-off command's help on hardened blocks states.
+The top's configuration sets no ``macro_mw`` under ``[power]``, so this default applies. The working build
+still held partition runs made on earlier GDS files, not on the views that top-23 was built and judged with:
 
 ::
 
