@@ -492,6 +492,13 @@ eco-synth-top: eco-top
 	  env DESIGN=$(top) OUT_DIR=$(ECO_TOP) FILE_LIST=$(ECO_TOP)/sources.f SDC=constraints/$(top).func.sdc \
 	  MACRO_LIBS="$(ECO_TOP_LIBS)" BOXES="$(crypto_tile_BOXES)" $(SYNTHESIZE)
 
+# Layout picture of the changed dispatch, with the gates of the change marked
+.PHONY: eco-picture
+eco-picture: $(ECO_BUILD)/final.def
+	@mkdir -p $(BUILD)/pictures
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(ECO_BUILD)/final.def $(BUILD)/pictures/$(ECO_LEVEL)_eco.png \
+	  $(PICTURE_WIDTH) eco_
+
 # Own checks of release 1.1: equivalence, scan shift, four-state reset and flat timing with the changed dispatch
 .PHONY: eco-equiv eco-scan-shift eco-reset-xcheck
 eco-equiv: eco-final

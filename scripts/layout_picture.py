@@ -3,6 +3,7 @@
 
 import glob
 import os
+import re
 import struct
 import sys
 import zlib
@@ -24,6 +25,7 @@ WIRES = [
 POWER = ("M8 and M9 supply straps", ["M8", "M9"], (210, 215, 255), 0.6, 0.12)
 EDGE = (235, 235, 235)
 PARTITION_EDGE = (190, 120, 255)
+MARKED = (255, 60, 220)
 
 # Cells by name, where vias of the routing stand as cells too, and cells that are not logic
 STANDARD_CELL = "_ASAP7_75t_"
@@ -103,10 +105,29 @@ def gather(def_path, lef_files):
     return found
 
 
+def marked_cells(def_path, prefix):
+    """Placed origins of the cells whose instance names start with the prefix, in DEF units."""
+    points = []
+    pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+.*\b(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    in_components = False
+    with open(def_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components:
+                match = pattern.match(line)
+                if match and match.group(1).startswith(prefix):
+                    points.append((int(match.group(2)), int(match.group(3))))
+    return points
+
+
 def main():
-    if len(sys.argv) != 4:
-        sys.exit("usage: layout_picture.py DEF PNG WIDTH_PIXELS")
+    if len(sys.argv) not in (4, 5):
+        sys.exit("usage: layout_picture.py DEF PNG WIDTH_PIXELS [MARKED_CELL_PREFIX]")
     def_path, png_path, width = os.path.abspath(sys.argv[1]), sys.argv[2], int(sys.argv[3])
+    prefix = sys.argv[4] if len(sys.argv) == 5 else None
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
     build = os.path.dirname(os.path.dirname(def_path))
     lef_files = technology_lefs(platform)
@@ -166,6 +187,15 @@ def main():
     for region, colour in ((level["macros"], EDGE), (partitions, PARTITION_EDGE)):
         edges = region.edges().extended(0, 0, round(step / 2), round(step / 2), False)
         blend(shares(edges), colour, 0.9, 0.5)
+
+    # Mark the named cells, each as a dot of three pixels
+    if prefix:
+        points = marked_cells(def_path, prefix)
+        dots = db.Region()
+        for x, y in points:
+            dots.insert(db.Box(x - round(1.5 * step), y - round(1.5 * step), x + round(1.5 * step), y + round(1.5 * step)))
+        blend(shares(dots), MARKED, 1.0, 0.3)
+        print(f"layout_picture: {len(points)} cells marked whose names start with {prefix}", flush=True)
 
     rows = numpy.clip(numpy.rint(picture), 0, 255).astype(numpy.uint8).reshape(height, width * 3)
     write_png(png_path, width, height, [row.tobytes() for row in rows])
