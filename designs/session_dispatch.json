@@ -66,6 +66,7 @@
       "tb/result_scoreboard.sv",
       "tb/egress_stop.sv",
       "tb/interval_monitor.sv",
+      "tb/result_timing.sv",
       "tb/crypto_tile_tb.sv"
     ],
     "inc": [],

@@ -17,6 +17,7 @@ module crypto_tile_tb;
   localparam int OP_HELD = 10;
   localparam int OP_MEASURE = 11;
   localparam int OP_WITHIN = 12;
+  localparam int OP_TIMED = 13;
 
   // Beat types
   localparam int TYPE_DATA = 0;
@@ -118,6 +119,10 @@ module crypto_tile_tb;
   logic        within_active = 1'b0;
   int unsigned within_start = 0;
   int unsigned within_cycles = 0;
+  logic        timed_valid = 1'b0;
+  logic [7:0]  timed_session = '0;
+  int unsigned timed_cycles = 0;
+  logic        timed_span = 1'b0;
 
   // Scoreboard, stop model and monitors
   int unsigned outstanding;
@@ -128,6 +133,9 @@ module crypto_tile_tb;
   int unsigned window_results;
   int unsigned window_first;
   int unsigned window_last;
+  int unsigned timing_checked;
+  int unsigned timing_waiting;
+  int unsigned timing_errors;
 
   result_scoreboard scoreboard (
     .clk          (clk),
@@ -168,6 +176,23 @@ module crypto_tile_tb;
     .window_results (window_results),
     .window_first   (window_first),
     .window_last    (window_last)
+  );
+
+  result_timing timing (
+    .clk            (clk),
+    .rst_n          (stop_rst_n),
+    .cycle          (cycle),
+    .expect_valid   (timed_valid),
+    .expect_session (timed_session),
+    .expect_cycles  (timed_cycles),
+    .expect_span    (timed_span),
+    .ing_valid      (ing_valid),
+    .ing_sb         (ing_sb),
+    .egr_valid      (egr_valid),
+    .egr_sb         (egr_sb),
+    .checked        (timing_checked),
+    .waiting        (timing_waiting),
+    .errors         (timing_errors)
   );
 
   watchdog guard (
@@ -247,6 +272,7 @@ module crypto_tile_tb;
     ing_sb = 16'(next_random());
     ing_data = {next_random(), next_random(), next_random(), next_random()};
     push_valid = 1'b0;
+    timed_valid = 1'b0;
     early_egress_credit = 1'b0;
   endtask
 
@@ -358,7 +384,9 @@ module crypto_tile_tb;
     $display("FIGURE cycles %0d", cycle);
 
     // Give the verdict
-    total_errors = bench_errors + scoreboard_errors + egress_errors;
+    if (timing_checked != 0) $display("bench: %0d result times checked", timing_checked);
+    if (timing_waiting != 0) fail($sformatf("%0d timed blocks gave no result", timing_waiting));
+    total_errors = bench_errors + scoreboard_errors + egress_errors + timing_errors;
     $display("bench: %0d results checked, %0d errors", received, total_errors);
     if (total_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", total_errors);
@@ -433,6 +461,12 @@ module crypto_tile_tb;
           within_active = 1'b1;
           within_start = cycle;
           within_cycles = int'(data[31:0]);
+        end
+        OP_TIMED: begin
+          timed_valid = 1'b1;
+          timed_session = sb[7:0];
+          timed_cycles = data[31:0];
+          timed_span = data[32];
         end
         OP_END: finish_run();
         default: begin

@@ -12,6 +12,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT))
 
+import result_times  # noqa: E402
 from model import asm  # noqa: E402
 from model import tile as tile_model  # noqa: E402
 from model.ciphers import CIPHERS  # noqa: E402
@@ -23,11 +24,18 @@ RESERVED_TYPES = range(7, 16)
 
 # Bench program operations
 (OP_END, OP_BEAT, OP_IDLE, OP_DRAIN, OP_RESET, OP_CONFIG, OP_HOLD, OP_PACE, OP_DEPTH, OP_CREDITS, OP_HELD,
- OP_MEASURE, OP_WITHIN) = range(13)
+ OP_MEASURE, OP_WITHIN, OP_TIMED) = range(14)
 
 TWO_SLOT = ("camellia256", "tdes")
 RESIDENT_TDES_CYCLES = 140
 CHAINED = (("cbc", False), ("cfb", False), ("ofb", False), ("ofb", True))
+
+# Cycles from the ingress pins to the egress pins of the second of two CBC
+# blocks of one session, sent back to back while 12 CTR blocks of a session on
+# another engine pass the lookup as the first result's chaining value returns.
+# The specification gives no cycle for the chaining value's way back through
+# the done queue, so this is the figure of the release 1.0 RTL (commit 58141bf).
+CHAINED_BEHIND_LOOKUPS_CYCLES = 133
 
 # Register entries that moved block programs use instead of entry 0
 # A listed program also moves the block programs that follow it in its file
@@ -100,6 +108,21 @@ def unit_multiply_ucode():
     return words
 
 
+# Microcode words that end each block program with a separate DONE word, over the multiplied programs
+# The shipped block programs write output word 3 in their DONE word. Here it is
+# written one word earlier, so the DONE takes it from the thread's output register.
+def separate_done_ucode():
+    build = ucode_build()
+    texts = moved_texts(build)
+    last_round = re.compile(r"^(\s*sbox_aes(?:inv)? \S+, 0) (\^ rk\d+\.(?:hi|lo) -> out\d)(.*)$", re.MULTILINE)
+    multiplied = [last_round.sub(r"\1 / gfmul \2 ; imm 0x01010101\3", text) for text in texts]
+    last_word = re.compile(r"^(\s*)(sbox_aes\S* .*-> out3.*) ; done$", re.MULTILINE)
+    separated = [last_word.sub(r"\1\2\n\1nop ; done", text) for text in multiplied]
+    if sum(len(last_word.findall(text)) for text in multiplied) != 2:
+        raise RuntimeError("separate done: expected the DONE words of AES encryption and decryption")
+    return changed_words(assembled(build, separated), assembled(build, multiplied))
+
+
 class Run:
     """One bench run: its program and the results that the model expects."""
 
@@ -167,6 +190,18 @@ class Run:
 
     def within(self, cycles):
         self.op(OP_WITHIN, data=cycles)
+
+    def timed(self, session, cycles):
+        self.op(OP_TIMED, session, cycles)
+
+    def consecutive(self, results):
+        self.op(OP_TIMED, 0, results | 1 << 32)
+
+    def timed_block(self, session, cycles):
+        self.timed(session, cycles)
+        self.block(session, 1)
+        self.drain()
+        self.idle(10)
 
     # Stimulus
     def setup(self, depth=8, bubble_percent=0, drain_percent=100, reset_length=20):
@@ -283,7 +318,98 @@ def modes_run(name, ciphers):
                 run.ciphers[session] = step
                 run.block(session, upper=True)
         run.drain()
+    timed_blocks(run, ciphers)
     return run
+
+
+# Uncontended blocks timed against the latency budget and the ISS
+def timed_blocks(run, ciphers):
+    run.pace(0, 100)
+    combinations = [(cipher, mode, decrypt) for cipher in ciphers for mode in MODES for decrypt in (False, True)]
+
+    # Send each new session's first block to the idle tile, which gives it engine 0
+    # Its key beats follow the block, and the key program runs before the block.
+    session = 128
+    for cipher, mode, decrypt in combinations:
+        run.context(session, cipher, mode, decrypt)
+        run.idle(20)
+        times = result_times.EngineTimes(0)
+        times.add(0, cipher, mode, decrypt, key=True)
+        run.timed_block(session, times.results()[0])
+        session += 1
+
+    # Spread four new sessions over the engines, then time one resident block on each
+    # Each new session goes to the least loaded engine, the lower one on a tie.
+    session = 192
+    for first in range(0, len(combinations), 4):
+        group = combinations[first:first + 4]
+        for index, (cipher, mode, decrypt) in enumerate(group):
+            run.context(session + index, cipher, mode, decrypt)
+        run.idle(20)
+        for index in range(len(group)):
+            run.block(session + index)
+        run.drain()
+        run.idle(10)
+        for engine, (cipher, mode, decrypt) in enumerate(group):
+            times = result_times.EngineTimes(engine)
+            times.add(0, cipher, mode, decrypt)
+            run.timed_block(session + engine, times.results()[0])
+        session += len(group)
+    if "tdes" in ciphers:
+        timed_threads(run)
+    if "aes128" in ciphers:
+        timed_chained(run)
+
+
+# Blocks of two sessions on the two threads of one engine
+# Two AES-128 blocks start two cycles apart and end two cycles apart. The gap
+# brings the first triple-DES CTR block in as the second thread ends, so it
+# starts on the idle thread 0 while that DONE passes X1. Its operand beat waits
+# for a DONE of thread 0 alone, and the next block starts right after it.
+def timed_threads(run):
+    single, pair = 251, 250
+    run.context(pair, "tdes", "ctr")
+    run.context(single, "aes128", "ecb")
+    run.idle(20)
+    for session in (pair, single, pair, single):
+        run.block(session)
+        run.drain()
+    run.idle(10)
+    for gap in (80, 83):
+        sent = [0, 1, 2 + gap, 3 + gap]
+        blocks = [(single, "aes128", "ecb"), (single, "aes128", "ecb"), (pair, "tdes", "ctr"), (pair, "tdes", "ctr")]
+        times = result_times.EngineTimes(0)
+        for when, (_, cipher, mode) in zip(sent, blocks):
+            times.add(when, cipher, mode, False)
+        for index, ((session, _, _), result) in enumerate(zip(blocks, times.results())):
+            run.timed(session, result - sent[index])
+            run.block(session)
+            if index == 1:
+                run.idle(gap)
+        run.drain()
+        run.idle(10)
+
+
+# Two chained blocks of one session while another session's blocks take the lookups
+def timed_chained(run):
+    chained, counter = 252, 253
+    run.context(chained, "aes128", "cbc")
+    run.context(counter, "aes128", "ctr")
+    run.idle(20)
+    run.block(chained)
+    run.block(counter)
+    run.drain()
+    run.idle(10)
+    times = result_times.EngineTimes(0)
+    times.add(0, "aes128", "cbc", False)
+    run.timed(chained, times.results()[0])
+    run.block(chained)
+    run.timed(chained, CHAINED_BEHIND_LOOKUPS_CYCLES)
+    run.block(chained)
+    run.idle(44)
+    run.blocks(counter, 12)
+    run.drain()
+    run.idle(10)
 
 
 # Context and configuration loads
@@ -359,6 +485,14 @@ def config_run():
     run.ucode(unit_multiply_ucode())
     multiplied = [session for index, session in enumerate(moved) if index % 3 != 2]
     for index in range(4 * len(multiplied)):
+        run.block(multiplied[index % len(multiplied)])
+    run.drain()
+
+    # End the AES programs with a DONE word of their own
+    # The response then takes output word 3 from the output register of the
+    # thread, which no shipped program does.
+    run.ucode(separate_done_ucode())
+    for index in range(2 * len(multiplied)):
         run.block(multiplied[index % len(multiplied)])
     run.drain()
     return run
@@ -607,6 +741,71 @@ def pairs_run():
     run.within(RESIDENT_TDES_CYCLES)
     run.block(pair_sessions[2], 1)
     run.drain()
+
+    # Give a slot that a context write has cleared to the next new session
+    # After a reset, four new sessions sent back to back go to engines 0 to 3,
+    # so eight such groups fill slot k of every engine with group k. A key write
+    # to the session of slot 7 of engine 2 clears that slot, which becomes the
+    # oldest, so a new session sent while engines 0 and 1 are busy takes it
+    # rather than slot 0. The timed block shows that slot 0 kept its key.
+    run.reset(16)
+    run.idle(40)
+    run.check_credits(8)
+    groups = [list(range(100 + 4 * group, 104 + 4 * group)) for group in range(8)]
+    newcomer = 140
+    for session in sum(groups, []) + [newcomer]:
+        run.context(session, "aes128", "ecb")
+    run.idle(20)
+    for group in groups:
+        for session in group:
+            run.block(session)
+        run.drain()
+    engine_2 = [group[2] for group in groups]
+    run.beat(KEY_LO, engine_2[7], run.word())
+    run.idle(20)
+    run.block(groups[0][0])
+    run.block(groups[0][1])
+    run.block(newcomer)
+    run.drain()
+    run.idle(10)
+    resident = result_times.EngineTimes(2)
+    resident.add(0, "aes128", "ecb", False)
+    run.timed_block(engine_2[0], resident.results()[0])
+
+    # Bring a single-slot session to the oldest pair of engines 1 to 3
+    # Four groups of four new triple-DES sessions put pair k of every engine
+    # in group k. After the touches the oldest pair is pair 3 of engines 1 and
+    # 2 and pair 2 of engine 3. A single-slot session takes the even slot of
+    # that pair, since a pair's two slots are always touched together, and the
+    # pair is cleared through its odd slot. The pair's session then loads its
+    # key again, and the single-slot session keeps its own.
+    run.reset(16)
+    run.idle(40)
+    run.check_credits(8)
+    pairs = [list(range(160 + 4 * group, 164 + 4 * group)) for group in range(4)]
+    singles = list(range(180, 184))
+    for session in sum(pairs, []):
+        run.context(session, "tdes", "ecb")
+    for session in singles:
+        run.context(session, "aes128", "ecb")
+    run.idle(20)
+    for group in pairs:
+        for session in group:
+            run.block(session)
+        run.drain()
+    run.touch(pairs[0] + pairs[1] + pairs[2][1:3] + pairs[3][3:])
+    for session in singles:
+        run.block(session)
+    run.drain()
+    run.idle(10)
+    for engine in (1, 2, 3):
+        times = result_times.EngineTimes(engine)
+        times.add(0, "aes128", "ecb", False)
+        run.timed_block(singles[engine], times.results()[0])
+    for session in (pairs[3][1], pairs[3][2], pairs[2][3]):
+        times = result_times.EngineTimes(0)
+        times.add(0, "tdes", "ecb", False, key=True)
+        run.timed_block(session, times.results()[0])
     return run
 
 
@@ -682,6 +881,11 @@ def burst_run():
             run.block(session)
         run.idle(900)
         run.check_held(8)
+
+        # Release the stop, and with it the eight results held in the tile
+        # The done queue has a credit for each of them, so they leave in
+        # consecutive cycles as the stop returns its credits.
+        run.consecutive(8)
         run.hold(False)
         for session in chained:
             run.blocks(session, 2)

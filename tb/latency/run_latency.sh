@@ -31,7 +31,7 @@ if [ "${#sources[@]}" -eq 0 ]; then
   echo "latency: no source files read from $design"
   exit 1
 fi
-bench=(tb/crypto_tile_tb.sv tb/result_scoreboard.sv tb/egress_stop.sv tb/interval_monitor.sv tb/watchdog.sv
+bench=(tb/crypto_tile_tb.sv tb/result_scoreboard.sv tb/egress_stop.sv tb/interval_monitor.sv tb/result_timing.sv tb/watchdog.sv
        tb/latency/engine_probe.sv tb/latency/engine_bind.sv tb/latency/latency_tb.sv)
 
 # Build the monitor with the design
