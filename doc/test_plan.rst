@@ -10,7 +10,8 @@ runs them on the RTL, on the netlists, for coverage and with mutants
 project's own tests: the reference model, the instruction-set simulator and
 the assembler, the engine's units and programs, the dispatch cases and the
 top's pieces. ``make reset-xcheck`` and ``make latency`` run the four-state
-check after reset and the latency monitor.
+check after reset and the latency monitor. The bench also checks the cycle
+of the results of uncontended blocks (see Result timing).
 
 A run named ``+test=NAME`` below is a bench run. Commits are those of this
 repository.
@@ -105,49 +106,134 @@ The runs below are the record of these tests.
        ``modes_tdes`` and ``pairs`` changed after this commit and have not
        run on the netlists since.
 
+Result timing
+-------------
+
+The bench checks in which cycle the result of a timed block leaves the tile.
+The count runs from the cycle in which the ingress port register takes the
+block's ``DATA`` beat to the cycle in which the bench sees its result at the
+egress pins, and it must match exactly. The program gives the expected count
+(operation 13), the checker ``tb/result_timing.sv`` compares it, and
+``tb/result_times.py`` computes it for ``tb/gen_vectors.py`` from the figures
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part of the count
+     - Cycles
+     - Source
+   * - Ingress pins to the engine's input register
+     - 6 to engines 0 and 1, 7 to engines 2 and 3
+     - specification, Latency budget
+   * - Input register to the block's first issue
+     - 1, and 1 more when the block has an operand beat
+     - the design
+   * - Second key beat in the input register to the key program's start
+     - 3
+     - the design
+   * - Key expansion, and the first issue to the response, on one or both
+       threads
+     - as the ISS runs them
+     - instruction-set simulator
+   * - Output register to the egress pins
+     - 3
+     - specification, Latency budget
+
+The specification leaves the engine's input stage open, so the two rows
+marked "the design" are the release 1.0 RTL's figures. For blocks sent back
+to back to one engine, a lookup starts at most every other cycle and the
+beats of a block reach the engine one a cycle. ``tb/result_times.py`` runs
+the ISS with the input stage's start rules: no block starts in a cycle in
+which a thread issues, two starts are at least two cycles apart, and the next block starts
+only after the operand beat of the last one has been taken, which waits
+until the previous DONE of its thread has reached write-back (see Threads
+and issue in the engine document).
+
+.. list-table:: Timed sequences
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Run
+     - Sequence
+     - Expected count
+   * - ``+test=modes_aes``, ``+test=modes_sm4_camellia``, ``+test=modes_tdes``
+     - The first block of a new session of every cipher, mode and direction,
+       alone on the idle tile, which gives it engine 0 and loads its key
+       first. Then one resident block of each, alone, after four new
+       sessions sent back to back have spread over engines 0 to 3.
+     - budget and ISS
+   * - ``+test=modes_tdes``
+     - Two AES-128 ECB blocks of one session, then after 80 or 83 idle
+       cycles two triple-DES CTR blocks of another, on the two threads of
+       engine 0.
+     - budget, ISS and start rules
+   * - ``+test=modes_aes``
+     - Two AES-128 CBC encryption blocks of one session back to back on
+       engine 0, and 44 cycles later 12 CTR blocks of a session on engine 1,
+       whose lookups meet the first result's chaining value on its way back.
+     - budget and ISS for the first block, 133 cycles for the second
+   * - ``+test=pairs``
+     - A resident block on slot 0 of engine 2 after a key write has cleared
+       slot 7 and a new session has taken it, then single-slot sessions on
+       the oldest pairs of engines 1 to 3 and the pair sessions that they
+       evicted.
+     - budget and ISS
+   * - ``+test=burst``
+     - The eight results held in the tile after the stop's credits return.
+     - eight consecutive cycles, since the done queue holds a credit for
+       each
+
+The specification gives no cycle for a chaining value's way back through
+the done queue, so the 133 cycles of the second CBC block are the release
+1.0 RTL's figure. The check was seen to fail on the mutants that it was
+written for, in the runs named under Mutant survivors. In
+``build/so-mut-engine-timing/mutants/runs/29.log``, for example, it reports
+``error: cycle 8489: session 250 block 3: result 129 cycles after its beat,
+expected 127``. The twelve bench runs take 17.0 s of simulation together in
+``signoff run signoff/crypto_tile.toml --only bench -j 4 --out
+build/so-bench-top-timing`` (commit 047f098), which passes 15 of 15 items.
+
 Mutant survivors
 ----------------
 
-Sign-off's mutant check left the survivors below in its last runs
-(engine-full-5, dispatch-full-8 and top-full-6 of run signoff-make-1). Each
-one was reproduced from its draw number with the bench that sign-off builds
+Sign-off's mutant check left the survivors below. Each one was reproduced
+from its draw number with the bench that sign-off builds
 (``+signoff_mutant=N``) and traced to the RTL. A survivor is killed by a
 bench run, proved equal to the design at the level's ports, or stays listed
 here with the reason. ``python3 tools/mutant_equivalence.py NAME`` writes
 the mutated RTL from ``tests/cases/mutant_edits.json`` and runs the proof
 (see the tool notes). Its case ``engine_swap_never_toggles``, a mutant that
 breaks every AES block, ends NOT equivalent as expected, which shows that
-the proof can fail. The three cases for survivors, run on the RTL of commit
-09ca458 with 3 threads, gave no proof, as the rows below say. Draw numbers
-below 90 belong to the draw over all modules, and those from 90 on to the
-draw in control logic.
+the proof can fail. The first three cases for survivors, run on the RTL of
+commit 09ca458 with 3 threads, gave no proof, as the rows below say. Draw
+numbers below 90 belong to the draw over all modules, and those from 90 on
+to the draw in control logic.
 
-With the bench of commit 09ca458, ``signoff run signoff/<level>.toml --only
-mutants --out build/so-mutants-<level>`` gives the figures below. The
-survivors are those of the table, except dispatch draw 30, which is caught.
-The survivors of the control draws that are not in the table (engine 102
-and 108, dispatch 94, 98, 108, 109 and 110) lie within the bars and are not
-traced here.
+The draw depends on the RTL's text alone, which has not changed since
+release 1.0, so the runs below draw the same mutants as the earlier ones.
+``signoff run signoff/<level>.toml --only mutants -j 4 --out
+build/so-mut-<name>-base`` with the bench before the result-timing check
+reproduced the earlier figures and survivors at every level. With the bench
+of commit 047f098, ``--out build/so-mut-<name>-timing`` gives the later
+figures, where ``<name>`` is ``engine``, ``dispatch`` or ``top``.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Commit
-     - Draw over all modules
-     - Draw in control logic
+     - Draw over all modules, earlier and now
+     - Draw in control logic, earlier and now
    * - ``cipher_engine``
-     - 2654c51
-     - 26 of 30
-     - 18 of 20
+     - 26 of 30 (2654c51), 27 of 30
+     - 18 of 20 (2654c51), 19 of 20
    * - ``session_dispatch``
-     - 09ca458
-     - 27 of 30
-     - 15 of 20
+     - 27 of 30 (09ca458), 28 of 30
+     - 15 of 20 (09ca458), 17 of 20
    * - ``crypto_tile``
-     - 2654c51
-     - 29 of 30
-     - 17 of 20
+     - 29 of 30 (2654c51), 29 of 30
+     - 17 of 20 (2654c51), 18 of 20
 
 .. list-table::
    :header-rows: 1
@@ -190,12 +276,10 @@ traced here.
        be held back.
    * - ``crypto_tile`` 104
      - ``older_pending`` of the forwarding register set on every push.
-     - Listed. The extra pending entry holds the newest value of its
-       session, which is written again, in order, before the newer entry.
-       Its ``done_written`` can only release a done head whose value is
-       still in the forwarding register, which every lookup compares. Only
-       the timing of done pushes and context writes changes, which no bench
-       check measures.
+     - Killed by ``+test=modes_aes``. The extra pending entry takes the
+       write cycles while the CTR lookups run, so the done beat of the first
+       CBC block waits until they end, and the second block leaves after 138
+       cycles instead of 133 (``build/so-mut-top-timing``).
    * - ``cipher_engine`` 18
      - ``ucode_ce`` stuck at 1.
      - Listed. The microcode store then also reads in cycles without a
@@ -221,22 +305,37 @@ traced here.
        name, not crosswise, and ended with no answer after 1,110 s.
    * - ``cipher_engine`` 29
      - ``done_in_flight`` counts a DONE in X1 of either thread.
-     - Listed. It holds the operand beat of a starting block one cycle
-       longer when the other thread's DONE is in X1. Only the start of a
-       later block can move, by one cycle, and only the timing of results
-       changes. With sign-off's mutant bench of commit 983da5b, all eleven runs
-       other than ``pairs`` end in the same cycle with and without the
-       mutant.
+     - Killed by ``+test=modes_tdes``. The first triple-DES CTR block starts
+       on thread 0 as thread 1's DONE passes X1, so its operand beat is taken
+       one cycle late and the second CTR block starts one cycle late. It
+       leaves after 129 cycles instead of 127.
+   * - ``cipher_engine`` 102
+     - The write of output word 3 (bits [31:0]) of thread 0 never enabled.
+     - Killed by ``+test=config``. Every shipped block program writes that
+       word in its DONE word, whose response takes it directly. The run now
+       loads AES programs that write it one word before a DONE word of its
+       own, so the response reads the register, and the results of thread 0
+       are wrong.
+   * - ``cipher_engine`` 108
+     - The entry number of the block queue written in every cycle, not only
+       with a block or operand beat.
+     - Listed. A beat's entry number is still written before the count
+       covers it, and a pop moves the stray numbers only within the entries
+       past the count, which the head reads only while the queue is empty.
+       No output of the engine changes, except the microcode store's address
+       pins while the store is not enabled, because an empty queue's head
+       entry feeds the start address. The case
+       ``engine_block_queue_written_every_cycle``, run with 4 threads, ends
+       NOT equivalent for that reason, at ``addr_in[3]`` of ``u_ucode`` in
+       frame 14, with the engine's own ports left undecided.
+       Sign-off sets such a mutant aside only when its analysis finishes.
    * - ``session_dispatch`` 15
      - ``older_from_done`` takes the inverse of ``newer_from_done`` on a
        push.
-     - Listed. The older entry becomes pending only when a done push meets
-       a lookup while a C4 update waits. The mutant then signals
-       ``done_written`` for the C4 update rather than for the done update,
-       so the done head is released one or two cycles before its chaining
-       value is written. The value is still in the forwarding register,
-       which every lookup compares, so only the timing of later lookups
-       changes.
+     - Killed by ``+test=modes_aes``. The done push of the first CBC block
+       meets a CTR lookup while the CTR block's update waits, and the mutant
+       signals ``done_written`` for that update, so the second CBC block is
+       released early and leaves after 131 cycles instead of 133.
    * - ``session_dispatch`` 17
      - ``newer_match`` ignores ``newer_valid``.
      - Listed. ``newer_valid`` is low only from a reset to the first push.
@@ -256,15 +355,59 @@ traced here.
        dispatch's ports the engines' done beats are free, and the context
        store is a black box whose read data are free too, so the proof does
        not show whether the tile's own engines and context store can
-       produce that sequence.
+       produce that sequence. The last section of ``+test=pairs`` tries it
+       from the tile's ports. It brings a single-slot session to the oldest
+       pair of engines 1 to 3, which is slots 28 and 29 on engine 3. The
+       session takes slot 28, since a pair's two slots are always touched
+       together and the even one stays the older, and the pair is cleared
+       through slot 29's bit with and without the mutant. The run passes
+       with the mutant. Slot 29 becomes the older only when a block of the
+       pair's session is taken as a single-slot block, which needs a cipher
+       that changes while the session stays resident. A ``MODE`` write
+       clears the residency first, so only the free read data at
+       dispatch's ports can do it.
    * - ``session_dispatch`` 30
      - The pair choice of engine 1 ignores whether slot 0 is older than
        slot 6.
-     - Killed by ``+test=pairs``. The run now ends by evicting the least
-       recently used pair of engine 1 and requires the pair that the rule
+     - Killed by ``+test=pairs``. The run evicts the least recently used
+       pair of engine 1 and requires the pair that the rule
        keeps to answer within 140 cycles. With the mutant that pair's
        session must load its key again and answers after 173 cycles.
        ``signoff run signoff/session_dispatch.toml --only mutants --out
        build/so-mutants-session_dispatch`` at commit 09ca458 reports draw 30
        caught by ``test=pairs,seed=8``, 27 of 30 mutants of the draw over
        all modules (90%) and 15 of 20 in control logic (75%).
+   * - ``session_dispatch`` 94
+     - The done queue's count of initial credits loses bit 1, so it returns
+       4 credits after a reset instead of 8.
+     - Killed by ``+test=burst``. With four done credits the eight results
+       held in the tile no longer leave in consecutive cycles once the stop
+       returns its credits. The fifth leaves one cycle late.
+   * - ``session_dispatch`` 98
+     - The count of slot 29 takes a block accepted in a cycle of reset.
+     - Listed. C4 accepts a block only from ``lookup_q`` and
+       ``set_aside_q``, which the first cycle of a reset clears, so the
+       count is cleared again in the second cycle. The mutant differs only
+       after a reset of one cycle, and the specification's minimum is 16.
+       Signoff's proof lets the reset pulse at any time, so it could not
+       show the two equal.
+   * - ``session_dispatch`` 108
+     - ``partner_clear`` of slot 14 (engine 1, slot 6) never set.
+     - Listed, for the reason of draw 26. Slot 14 is cleared this way only
+       when a single-slot session takes slot 15 alone while slots 14 and 15
+       hold a pair, and slot 15 is then never the older of the two. The
+       section of ``+test=pairs`` for draw 26 evicts pair 3 of engine 1
+       through slot 14, and the run passes with the mutant.
+   * - ``session_dispatch`` 109
+     - ``slot_pair`` of slot 22 (engine 2, slot 6) cleared in every cycle
+       in which the slot is not assigned.
+     - Listed, for the reason of draw 26. The bit of an even slot is read
+       only when its odd partner counts blocks or is taken alone, and
+       neither happens while the pair holds both slots. The same section
+       evicts pair 3 of engine 2, and the run passes with the mutant.
+   * - ``session_dispatch`` 110
+     - The use order of slots 0 and 7 of engine 2 not updated when slot 7
+       alone is cleared.
+     - Killed by ``+test=pairs``. After a key write clears slot 7, a new
+       session takes slot 0 instead of the free slot 7, so the session of
+       slot 0 loads its key again and leaves after 171 cycles instead of 65.
