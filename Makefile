@@ -363,6 +363,10 @@ eco-sources:
 	else \
 	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
 	fi
+	@for level in $(ECO_LEVEL) $(top); do \
+	  $(PYTHON) scripts/eco_design.py designs/$$level.json $(ECO_SRC) $(ECO_DIR)/$$level.json \
+	    $(if $(wildcard eco/$(ECO)/bench.json),--bench eco/$(ECO)/bench.json) || exit 1; \
+	done
 
 # Patched synthesis of dispatch, with the 1.0 script and constraints
 ECO_LEVEL := session_dispatch

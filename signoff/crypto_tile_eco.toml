@@ -1,6 +1,6 @@
 # Crypto tile top-level sign-off, release 1.1 (32-bit counter ECO in dispatch)
 include = ["signoff/crypto_tile.limits.toml", "signoff/crypto_tile.power.toml"]
-design = "designs/crypto_tile_eco.json"
+design = "build/eco/ctr32/crypto_tile.json"
 
 [files]
 synth = "build/eco/ctr32/crypto_tile/synth.v"

@@ -1,6 +1,6 @@
 # Session dispatch sign-off, release 1.1 (32-bit counter ECO)
 include = "signoff/session_dispatch.limits.toml"
-design = "designs/session_dispatch_eco.json"
+design = "build/eco/ctr32/session_dispatch.json"
 
 [files]
 synth = "build/eco/ctr32/session_dispatch/synth.v"
@@ -16,14 +16,14 @@ reason = "the change adds gates and wires to the 1.0 layout and moves none of it
 
 # Size of the change, from the edit list of make eco-patch before the layout stage ran
 # The list gates 107 carry nets, so the plan is 107 gates, one inverter of the select and at most eight buffers
-# of its tree, with new fillers in the gaps that they leave. No start cell moves or goes but fillers.
+# of its tree, on 107 carry nets, 107 gated nets, the select's nets and their neighbours. Fillers do not count.
 [[goal]]
 figure = "cells_added"
-max = 260
+max = 116
 
 [[goal]]
 figure = "cells_removed"
-max = 150
+max = 0
 
 [[goal]]
 figure = "cells_moved"
