@@ -24,14 +24,17 @@ module result_scoreboard (
 
   initial begin
     string test_name;
+    string vectors;
 
     outstanding = 0;
     received = 0;
     errors = 0;
     void'($value$plusargs("error_limit=%d", error_print_limit));
     for (int session = 0; session < 256; session++) session_results[session] = 0;
+    vectors = "tb/vectors";
+    void'($value$plusargs("vectors=%s", vectors));
     if ($value$plusargs("test=%s", test_name)) begin
-      $readmemh({"tb/vectors/", test_name, ".expect.hex"}, expected);
+      $readmemh({vectors, "/", test_name, ".expect.hex"}, expected);
     end
   end
 
