@@ -342,12 +342,13 @@ signoff: handoff
 
 # Release 1.1: a copy of the sources with the ECO's patches applied
 # The frozen 1.0 sources stay as they are, so that the targets above rebuild release 1.0. Each patch under
-# eco/ctr32 applies to the copy in name order, and the copy is replaced only when it differs.
+# eco/ctr32 applies to the copy in name order, the forwarding run's vectors are generated again from the
+# patched model, and the copy is replaced only when it differs.
 ECO := ctr32
 ECO_DIR := $(BUILD)/eco/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED := rtl model tb tests ucode
+ECO_COPIED := rtl model tb tests ucode doc
 
 .PHONY: eco-sources
 eco-sources:
@@ -358,6 +359,8 @@ eco-sources:
 	  echo "eco-sources: applying $$patch"; \
 	  patch -p1 -s -d $(ECO_SRC).new < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	done
+	$(PYTHON) $(ECO_SRC).new/tb/gen_vectors.py forwarding
+	$(PYTHON) $(ECO_SRC).new/tb/gen_vectors.py --check
 	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then \
 	  rm -rf $(ECO_SRC).new; \
 	else \
@@ -365,6 +368,7 @@ eco-sources:
 	fi
 	@for level in $(ECO_LEVEL) $(top); do \
 	  $(PYTHON) scripts/eco_design.py designs/$$level.json $(ECO_SRC) $(ECO_DIR)/$$level.json \
+	    --plusarg +vectors=$(ECO_SRC)/tb/vectors \
 	    $(if $(wildcard eco/$(ECO)/bench.json),--bench eco/$(ECO)/bench.json) || exit 1; \
 	done
 

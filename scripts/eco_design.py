@@ -11,6 +11,7 @@ def main():
     parser.add_argument("source", help="folder of the patched copy, relative to the repository")
     parser.add_argument("output", type=Path)
     parser.add_argument("--bench", type=Path, help="JSON with the bench files and plusargs that the ECO adds")
+    parser.add_argument("--plusarg", action="append", default=[], help="a plusarg that every run of the bench takes")
     arguments = parser.parse_args()
 
     # Point every file of the design and its bench at the patched copy
@@ -21,6 +22,10 @@ def main():
     bench = design["bench"]
     bench["files"] = [prefix + name for name in bench["files"]]
     bench["data"] = [prefix + name for name in bench["data"]]
+
+    # Give every run the common plusargs, such as the patched copy's vector folder
+    for plusarg in arguments.plusarg:
+        bench["plusargs"] = [f"{line} {plusarg}" for line in bench["plusargs"]]
 
     # Add the ECO's own tests ahead of the bench top, which comes last
     if arguments.bench:

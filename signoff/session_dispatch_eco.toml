@@ -88,3 +88,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Faults of the new logic, each planted as a further patch of the ECO copy
+[[fault]]
+name = "ctr32_carry_into_bit_32"
+patch = "eco/ctr32/faults/ctr32_carry_into_bit_32.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+name = "ctr32_carry_into_bit_64"
+patch = "eco/ctr32/faults/ctr32_carry_into_bit_64.patch"
+build = "make eco-sources"
+fails = "bench"
+
+[[fault]]
+name = "ctr32_from_decrypt_bit"
+patch = "eco/ctr32/faults/ctr32_from_decrypt_bit.patch"
+build = "make eco-sources"
+fails = "bench"

@@ -1,9 +1,7 @@
 Reference model of the 32-bit CTR counter (release 1.1)
-diff --git a/model/modes.py b/model/modes.py
-index a92b650..00755c2 100644
 --- a/model/modes.py
 +++ b/model/modes.py
-@@ -8,13 +8,17 @@ def xor_bytes(a, b):
+@@ -8,13 +8,17 @@
      return bytes(x ^ y for x, y in zip(a, b, strict=True))
  
  
@@ -24,7 +22,7 @@ index a92b650..00755c2 100644
      if len(block) != cipher.block_size:
          raise ValueError(f"{cipher.name} block must be {cipher.block_size} bytes")
      if mode != "ecb" and len(chain) != cipher.block_size:
-@@ -39,7 +43,7 @@ def step(cipher, mode, decrypt, chain, block):
+@@ -39,7 +43,7 @@
      if mode == "ofb":
          return output, keystream
      if mode == "ctr":
@@ -33,11 +31,9 @@ index a92b650..00755c2 100644
      raise ValueError(f"unknown mode {mode!r}")
  
  
-diff --git a/model/tile.py b/model/tile.py
-index 4949f2e..9ed85b7 100644
 --- a/model/tile.py
 +++ b/model/tile.py
-@@ -18,6 +18,9 @@ CONTEXT_TYPES = {KEY_LO: "key_lo", KEY_HI: "key_hi", CHAIN: "chain", MODE: "mode
+@@ -18,6 +18,9 @@
  MASK64 = (1 << 64) - 1
  MASK128 = (1 << 128) - 1
  
@@ -47,7 +43,7 @@ index 4949f2e..9ed85b7 100644
  
  class Beat(NamedTuple):
      data: int
-@@ -26,10 +29,10 @@ class Beat(NamedTuple):
+@@ -26,10 +29,10 @@
      last: int
  
  
@@ -60,7 +56,7 @@ index 4949f2e..9ed85b7 100644
  
  
  def decode_mode_word(word):
-@@ -62,12 +65,12 @@ def key_words(cipher, key):
+@@ -62,12 +65,12 @@
      return value & MASK128, value >> 128
  
  
@@ -75,7 +71,7 @@ index 4949f2e..9ed85b7 100644
      ]
  
      # place the chaining value in the low end of the beat
-@@ -150,12 +153,16 @@ class Tile:
+@@ -150,12 +153,16 @@
              context.cipher = ciphers.new(cipher_name, key)
              context.cipher_key = key
  
@@ -93,11 +89,9 @@ index 4949f2e..9ed85b7 100644
          if mode != "ecb":
              context.chain = self._chain_upper(mode, decrypt, chain, data) & ~mask | int.from_bytes(new_chain, "big")
          return int.from_bytes(output, "big")
-diff --git a/tests/test_model.py b/tests/test_model.py
-index 411337e..11166b0 100644
 --- a/tests/test_model.py
 +++ b/tests/test_model.py
-@@ -482,3 +482,123 @@ def test_tile_tdes_chain_upper_half_follows_the_specification(mode, decrypt):
+@@ -482,3 +482,123 @@
      assert result.data >> 64 == 0
      expected = {"unchanged": old_upper, "zero": 0}.get(rule, data_upper)
      assert tile.context(9).chain >> 64 == expected
