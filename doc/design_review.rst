@@ -7,7 +7,9 @@ specification now carries and the test or run that covers it. Rows 14 to 18
 come from a second review of the same plan, rows 19 to 23 from a review of
 the later architecture changes, and rows 24 to 33 from a review of the
 floorplan for the 3:2 outline, given only the requirements and the
-specification's floorplan, bus plan and budget sections. A test named here is a bench run
+specification's floorplan, bus plan and budget sections. Rows 34 to 42 come
+from a review of release 1.1's 32-bit counter, given only the requirements,
+the specification, the interface document and the protocol document. A test named here is a bench run
 (``+test=NAME``) of the top-level testbench unless the row says otherwise.
 
 .. list-table::
@@ -287,3 +289,89 @@ specification's floorplan, bus plan and budget sections. A test named here is a 
        The top's ingress buffer in the strip is bypassed when it is empty,
        so it adds no cycle.
      - ``make latency``
+   * - 34
+     - A reset in mid traffic, with blocks of a CTR session in the engine and
+       an update in the write buffer, leaves the context store holding one of
+       two counters, and a ``MODE`` or ``CHAIN`` write that was waiting is
+       lost after its credit was returned. The specification said nothing of
+       the session's state, and the interface promised an egress beat for
+       every ``DATA`` beat.
+     - serious
+     - The reset section now says that such a session's chaining value,
+       counter and mode word are undefined and must be written again, and
+       the egress rule holds between resets.
+     - ``+test=reset``, section "Reset in mid-traffic", which writes each
+       session's context again after a reset
+   * - 35
+     - The specification and the protocol document disagreed on where a
+       block without an eligible slot waits, so it was unclear whether a CTR
+       block that is looked up again steps its counter twice.
+     - medium
+     - The protocol document now says that the RTL keeps the input-stage
+       rule and that an update enters the forwarding register only in the
+       cycle that accepts its block.
+     - dispatch case ``slot_wait_with_set_aside``; ``+test=pairs``
+   * - 36
+     - Reserved mode-word bits and values, and bits [127:32] of a ``MODE``
+       beat, had no stated outcome, and the claim that release 1.0 senders
+       are unaffected rested on what they write.
+     - medium
+     - The interface now says that the tile ignores reserved bits and the
+       upper bits of a ``MODE`` beat, that mode values 5 to 7 run as ECB, and
+       that software must not set ``ctr32`` on a release 1.0 tile.
+     - dispatch case ``ctr32_mode_change`` and ``+test=forwarding``, which
+       set bit [9] in ECB, CBC, CFB and OFB
+   * - 37
+     - No test crossed the 2^32 wrap, set bit [9] outside CTR or wrote a
+       ``MODE`` word between blocks, and the models' data abstraction did
+       not mention the new counter.
+     - medium
+     - Tests of the change as patches under ``eco/ctr32``. The protocol
+       document says why the version numbers stand for the 32-bit counter.
+     - dispatch cases ``ctr32_wrap``, ``ctr32_forward_wrap`` and
+       ``ctr32_mode_change``; ``+test=forwarding``; the model tests
+   * - 38
+     - A triple-DES session with ``ctr32`` = 0 switched to AES by a ``MODE``
+       write: the 1.1 table kept bits [127:64], while the interface's "steps
+       the whole counter block" and the CTR row's "chain + 1" carried into
+       them.
+     - low
+     - The interface, the CTR row and the triple-DES text now give one rule:
+       release 1.0's step with ``ctr32`` = 0, bits [31:0] alone with it.
+     - ``+test=modes_tdes`` (triple-DES sessions switched to AES-128 by
+       ``MODE`` writes, ``ctr32`` = 0); ``+test=forwarding``, section of a
+       triple-DES session with ``ctr32`` switched to AES-128
+   * - 39
+     - The bit and byte order of a 64-bit triple-DES block and of the DES
+       keys was not given, so the 32-bit counter's place in a DES block was
+       open.
+     - low
+     - The interface now gives bit 1 of FIPS 46-3 as bit [63] and the parity
+       bits as bit 0 of each byte, as the reference model reads them.
+     - ``+test=modes_tdes``; the model tests with the FIPS 46 known answer
+   * - 40
+     - The reserved bits of ``egr_sb`` and the handling of those of
+       ``ing_sb`` were not given.
+     - low
+     - The interface now gives the egress reserved bits as 0 and says that
+       the tile ignores the ingress ones.
+     - sign-off's constant-output list of the top, which holds
+       ``egr_sb[15:13]`` at 0
+   * - 41
+     - Every ``CHAIN`` write clears the session's residency, so with a new
+       counter block for each packet, as IPsec and GCM use, each packet's
+       first block reloads its key.
+     - low
+     - None in the design, because the residency rule belongs to release
+       1.0's dispatch, which the ECO leaves as it is. The integration notes
+       give the cost.
+     - integration notes, "Release 1.1"
+   * - 42
+     - Software cannot tell release 1.0 from 1.1 at the ports, so a driver
+       that sets ``ctr32`` on a 1.0 tile gets a carry into bit [32] with no
+       sign.
+     - low
+     - None in the design. The interface and the integration notes say that
+       the bit must not be set on a release 1.0 tile and that the tile has
+       no register that tells its release.
+     - integration notes, "Release 1.1"

@@ -290,6 +290,9 @@ under Ordering: every earlier block steps the counter by the old bit and
 every later block by the new one. The write does not change the counter, so
 a session that sets ``ctr32`` after a block whose step carried into bit [32]
 keeps that carry. A ``CHAIN`` write sets a new counter block as before.
+The 32-bit counter wraps without notice, so you must write a new counter
+block or a new key before a session runs 2^32 blocks with ``ctr32``, or
+counter blocks repeat.
 
 Cipher engine
 -------------

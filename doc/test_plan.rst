@@ -195,6 +195,113 @@ expected 127``. The twelve bench runs take 17.0 s of simulation together in
 ``signoff run signoff/crypto_tile.toml --only bench -j 4 --out
 build/so-bench-top-timing`` (commit 047f098), which passes 15 of 15 items.
 
+32-bit counter (release 1.1)
+----------------------------
+
+Release 1.1 adds the ``ctr32`` bit of the mode word (see "32-bit counter
+(release 1.1)" in the specification). Its model change and its tests are
+patches under ``eco/ctr32``, which ``make eco-sources`` applies to a copy of
+the sources in ``build/eco/ctr32/src``. It then writes the forwarding run's
+vectors in the copy from the patched model. The frozen sources keep the tests
+of release 1.0, and the tests below run in the copy. ``make test`` runs the
+model tests and the dispatch cases there (target ``test-eco``), and CI runs
+the bench of release 1.1's dispatch configuration.
+
+The bench keeps twelve runs, because the 32-bit counter sections are appended
+to ``+test=forwarding``. The bench reads its vectors from the folder that
+``+vectors`` names (default ``tb/vectors``) and fails when the stimulus file is
+missing, so release 1.1's runs take
+``+vectors=build/eco/ctr32/src/tb/vectors`` from the project's root. Sign-off
+plants each fault of ``eco/ctr32/faults`` as a further patch of the copy and
+requires the bench to fail (check ``faults`` of release 1.1's dispatch
+configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Test
+     - What it checks
+   * - ``tests/test_model.py``, tests named ``ctr32`` and
+       ``increment``
+     - The model steps bits [31:0] alone with ``ctr32`` for every cipher
+       in both directions. Without it the step carries into bit 32, on into
+       bit 64 for a 128-bit cipher, and wraps at 2^64 for triple DES. A
+       ``MODE`` write keeps the counter when it sets ``ctr32`` after a carry
+       and when it clears it after a wrap. Bit [9] changes nothing in ECB,
+       CBC, CFB and OFB. IPsec's AES-CTR counter block gives the known
+       answer of RFC 3686, test vector 2.
+   * - Dispatch case ``ctr32_wrap``
+     - Four AES-128 and four triple-DES sessions, with and without
+       ``ctr32``, step through the wrap of bits [31:0] one block at a time,
+       then in runs of six back-to-back blocks, of which at least 32 lookups
+       must take the forwarding register. Half of the counters have bits
+       [63:32] all ones, so a carry that ``ctr32`` lets through reaches
+       bit 64. Every result and each session's counter in the context store
+       are checked.
+   * - Dispatch case ``ctr32_forward_wrap``
+     - Three blocks of one CTR session cross the wrap while eight held
+       chain results return in eight consecutive cycles, so the counters
+       pass through the forwarding register while done writes take the
+       context port (design review row 1). Sessions with and without
+       ``ctr32`` then alternate at distances one to three.
+   * - Dispatch case ``ctr32_mode_change``
+     - A ``MODE`` write sets ``ctr32`` right after a block that carried
+       into bit 32, and another clears it right after a wrap, each sent
+       behind the session's blocks with no wait. Then ``ctr32`` changes
+       before every block at the wrap, and ECB, CBC, CFB and OFB sessions
+       with bit [9] set must give their 1.0 results and chaining values.
+   * - ``+test=forwarding``, sections from "Open CTR sessions of every
+       cipher with and without ctr32" on
+     - The cases above at the top with the real ciphers: 24 CTR sessions of
+       all six ciphers, with and without ``ctr32`` and in both directions,
+       stepped one block at a time and back to back across the wrap, pairs
+       with and without ``ctr32`` alternating, ``MODE`` writes that change
+       ``ctr32`` behind blocks of AES-128, triple DES and Camellia-128, a
+       triple-DES session with ``ctr32`` switched to AES-128, which shows
+       bits [127:64] of its counter, and bit [9] set in the other modes.
+
+The runs below used the testbench built by the simulator with the sign-off
+build's options, outside the sign-off command, on the patches of commit
+eec4405 and the RTL patch of commit 73c2861. The vector folder and the check
+of a missing stimulus file have since moved into the bench of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``bash tests/dispatch/run.sh`` on the release 1.0 RTL with the
+       model and test patches
+     - ``ctr32_wrap``, ``ctr32_forward_wrap`` and ``ctr32_mode_change``
+       fail with 28, 13 and 16 errors. The 17 cases of release 1.0 pass.
+   * - Bench runs of ``designs/crypto_tile.json`` on the same sources, with
+       the generated vectors
+     - ``+test=forwarding`` fails with 93 of its 754 results wrong, all
+       in sessions with ``ctr32``. The other 11 runs pass.
+   * - ``bash tests/dispatch/run.sh`` in ``build/eco/ctr32/src``
+     - 20 of 20 cases pass. The new cases forward 48, 66 and 60 lookups.
+   * - The twelve bench runs in ``build/eco/ctr32/src``
+     - 12 of 12 print BENCH PASS. ``+test=forwarding`` checks 754
+       results in 27,775 cycles (2.7 s), and the twelve runs take 21 s
+       together. ``block_interval_cycles`` stays at 9.979.
+   * - ``python3 -m pytest -q tests``, ``python3 tb/gen_vectors.py
+       --check``, ``python3 ucode/build.py --check``, ``bash
+       tests/top/run_top_tests.sh``, ``tests/engine/run_lint.py`` and
+       ``tests/engine/run_engine.py`` in ``build/eco/ctr32/src``
+     - All pass. The model tests need ``doc/spec.rst`` beside the copy
+       and pass 224 of 224 with it.
+   * - Each deliberate fault of ``eco/ctr32/faults`` planted in the copy
+     - ``ctr32_carry_into_bit_32`` fails the three new cases (28, 13 and
+       16 errors) and ``+test=forwarding`` (93 errors).
+       ``ctr32_carry_into_bit_64`` fails them with 7, 4 and 7 errors and
+       ``+test=forwarding`` with 10. ``ctr32_from_decrypt_bit`` fails them
+       with 28, 13 and 14 errors and ``+test=forwarding`` with 93.
+   * - The bench with ``+test=missing``
+     - BENCH FAIL for the missing stimulus file. The bench of commit
+       58141bf printed BENCH PASS with 0 results checked for the same run.
+
 Mutant survivors
 ----------------
 
