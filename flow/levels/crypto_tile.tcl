@@ -48,7 +48,9 @@ set level_hold_margin -0.001
 # Hold repair under the shift constraints
 # The south strip is full after the tree. There, the shift-mode hold repair made room for its cells by downsizing
 # and rebuffering the ingress bus's select tree, which the functional mode then missed by 1.7 ns at global route.
-# It now keeps the cells' sizes.
+# This setting bars downsizing in that repair. With it the route stage read +67.9 ps at global route, where it
+# read -1708 ps without it (layouts top-14 and top-13), but a later trial still found cells downsized there, so
+# it does not keep every size.
 set level_shift_hold_keep_sizes 1
 
 # Placement
