@@ -650,6 +650,60 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 208
      - 0
      - 100532
+   * - eco-trial-1
+     - session_dispatch
+     - final views
+     - -452.7 (-546.5 at global route)
+     - -13915
+     - -30.4
+     - not kept
+     - 0
+     - not kept
+   * - eco-trial-2
+     - session_dispatch
+     - detailed route (stopped, DRT-0073)
+     - -798.0 at global route
+     - not kept
+     - -18.1
+     - not kept
+     - stopped
+     - not kept
+   * - eco-trial-3
+     - session_dispatch
+     - global route
+     - -9.2
+     - not kept
+     - -18.1
+     - not kept
+     - 
+     - not kept
+   * - eco-trial-4
+     - session_dispatch
+     - global route
+     - -296.1
+     - not kept
+     - -21.9
+     - not kept
+     - 
+     - not kept
+   * - eco-1
+     - session_dispatch
+     - final views
+     - 57.5
+     - 0
+     - 2.8
+     - not kept
+     - 0
+     - not kept
+   * - eco-2
+     - session_dispatch
+     - final views
+     - 57.5 (58.8 at sign-off, so-eco-disp-1)
+     - 0
+     - 2.8
+     - not kept
+     - 0
+     - 9492
 
 Run tc-after timed the final databases of engine-31, dispatch-5 and top-15 again after the flow's timer and
 extraction were set as sign-off's, with no new layout. Run tc-rebuild built the engine again with that flow
@@ -707,3 +761,8 @@ margin just under zero. Engine-37 and top-23 add the electrical repair under the
 left dispatch-8 unchanged, and are the layouts of the release run signoff-make-3. Engine-34, dispatch-6 and top-17 to top-20 were timed by the flow with its old aim, so
 their flow figures read worse than sign-off. All went through the make targets with 7 or 8 threads. Figures
 marked not kept were overwritten by the next run before they were read.
+
+Runs eco-trial-1 to eco-trial-4, eco-1 and eco-2 are functional ECOs of release 1.1 on the final database of
+dispatch-8, recorded in ``eco_ctr32.rst``. The trials went through scratch scripts on a copy of the layout and
+did not land. Eco-2 is the layout of ``make eco-final``, whose flow figures equal dispatch-8's, and its area is
+dispatch-8's with the 110 new cells.
