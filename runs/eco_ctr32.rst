@@ -162,3 +162,88 @@ and the same job on release 1.0's final netlist ended NOT equivalent, as it must
 the scan shift passed at dispatch and at the top (90 chains, longest 452 flops), the four-state check passed
 on the patched RTL, and flat timing across the levels with the new dispatch read the same slacks as release
 1.0 (functional +2.2 ps setup at SS and +6.2 ps hold at FF).
+
+Record run
+----------
+
+Run signoff-make-5 ran ``make signoff -j2 SIGNOFF_ARGS=--record`` on a clean checkout of dfa2e97 with an empty
+home and build folder. It built release 1.0 at every level, then the patched synthesis, the edit list, the ECO
+layout and its views, and signed off all five configurations. It took 5,558 s and ended with status 0. The ECO
+layout came out identical to eco-2, with the same edit list of 107 nets. Lines from the two reports of release
+1.1 (``report.json`` in ``build/signoff/session_dispatch_eco`` and ``build/signoff/crypto_tile_eco``):
+
+.. code-block:: text
+
+    session_dispatch_eco: SIGNOFF PASS
+      frozen    pass  6 of 6
+      goals     pass  5 of 5  cells_added 110 (at most 116); cells_removed 0 (at most 0); cells_moved 0 (at most 0); nets_rerouted 222 (at most 240)
+      equiv     pass  6 of 6
+      faults    pass  3 of 3  ctr32_from_decrypt_bit; ctr32_carry_into_bit_32; ctr32_carry_into_bit_64
+      levels    n/a   0 of 0
+      slack     pass  36 of 36
+      ir        pass  2 of 2
+      drc       pass  3 of 3
+      lvs       pass  7 of 7
+      bench     pass  15 of 15
+      mutants   pass  2 of 2
+    crypto_tile_eco: SIGNOFF PASS
+      frozen    pass  4 of 4
+      goals     pass  7 of 7  cells_added 0 (at most 0); cells_removed 0 (at most 0); cells_resized 0 (at most 0)
+      equiv     pass  6 of 6
+      faults    n/a   0 of 0  
+      levels    pass  2 of 2
+      slack     pass  36 of 36
+      ir        pass  2 of 2
+      drc       pass  3 of 3
+      lvs       pass  7 of 7
+      bench     pass  15 of 15
+      mutants   pass  2 of 2
+
+.. list-table:: Release 1.1 against release 1.0 in signoff-make-5
+   :header-rows: 1
+
+   * - Figure
+     - ``session_dispatch``
+     - ``session_dispatch_eco``
+     - ``crypto_tile``
+     - ``crypto_tile_eco``
+   * - setup at SS, functional
+     - +58.3 ps
+     - +58.8 ps
+     - +2.7 ps
+     - +2.7 ps
+   * - hold at FF
+     - +2.5 ps
+     - +3.0 ps
+     - +6.2 ps
+     - +6.2 ps
+   * - static drop, worst rail
+     - 0.48%
+     - 0.48%
+     - 1.94%
+     - 1.94%
+   * - synthesized cells
+     - 20,044
+     - 20,757
+     - 7,726
+     - 7,784
+   * - mutants caught (control)
+     - 93.3% (85.0%)
+     - 93.3% (85.0%)
+     - 96.7% (90.0%)
+     - 96.7% (90.0%)
+
+The synthesized cells of release 1.1 are those of the patched RTL synthesized again for the equivalence
+check. The layout keeps release 1.0's netlist with the 110 new cells. Flat timing with the new dispatch read the
+same slacks as with release 1.0's, within 0.002 ps on hold at SS, the own checks passed, and the mutants
+surviving at both dispatch configurations are the same five.
+
+Not checked
+-----------
+
+- The top's cells moved and nets rerouted have no figure, because sign-off compares a layout only with another
+  one and the top's layout file is release 1.0's own.
+- Of the mutants drawn in the patched dispatch, only draw 27 fell on a new line (the constant of
+  ``cipher != 3'd5`` in ``counter_carry``), and the triple-DES run caught it. The rest of the new logic rests
+  on the three planted faults, which the bench caught.
+- DRC of both levels of release 1.1 ran on the windows that the command draws, as for release 1.0.

@@ -28,6 +28,21 @@ crypto_tile,setup_slack_ns,0.002741
 crypto_tile,synth_cells,7726
 crypto_tile,timed_endpoints,24789
 crypto_tile,wire_length_um,295822
+crypto_tile_eco,bench_block_interval_cycles,9.979
+crypto_tile_eco,bench_cycles,13209
+crypto_tile_eco,cell_area_um2,2465.3
+crypto_tile_eco,core_area_um2,128420
+crypto_tile_eco,die_area_um2,128420
+crypto_tile_eco,die_aspect,1.50749
+crypto_tile_eco,excepted_endpoints,0
+crypto_tile_eco,exceptions,1
+crypto_tile_eco,hold_slack_ns,0.00621
+crypto_tile_eco,period_ns,1.25
+crypto_tile_eco,power_mw,198.803
+crypto_tile_eco,setup_slack_ns,0.002741
+crypto_tile_eco,synth_cells,7784
+crypto_tile_eco,timed_endpoints,24789
+crypto_tile_eco,wire_length_um,295822
 session_dispatch,bench_block_interval_cycles,9.979
 session_dispatch,bench_cycles,13209
 session_dispatch,cell_area_um2,4870.89
@@ -42,3 +57,17 @@ session_dispatch,setup_slack_ns,0.058331
 session_dispatch,synth_cells,20044
 session_dispatch,timed_endpoints,42166
 session_dispatch,wire_length_um,252330
+session_dispatch_eco,bench_block_interval_cycles,9.979
+session_dispatch_eco,bench_cycles,13209
+session_dispatch_eco,cell_area_um2,4880.44
+session_dispatch_eco,core_area_um2,15312.5
+session_dispatch_eco,die_area_um2,15860.1
+session_dispatch_eco,excepted_endpoints,0
+session_dispatch_eco,exceptions,1
+session_dispatch_eco,hold_slack_ns,0.002999
+session_dispatch_eco,period_ns,1.25
+session_dispatch_eco,power_mw,38.2327
+session_dispatch_eco,setup_slack_ns,0.058771
+session_dispatch_eco,synth_cells,20757
+session_dispatch_eco,timed_endpoints,42166
+session_dispatch_eco,wire_length_um,252822

@@ -15,10 +15,13 @@ amber, M6 and M7 in red. The engines stand two high on either side of dispatch, 
 the outer sides, the egress merge and the far-pair stations above dispatch and the stream ports in the south
 strip.
 
-**Status: signed off, release 1.0.** `make signoff` from a clean checkout of commit 58141bf (run
-signoff-make-4, `runs/signoff_round4.rst`) gave SIGNOFF PASS at `cipher_engine`, `session_dispatch` and
-`crypto_tile`, and the project's own checks passed. `signoff run --release` passed at every level on that
-build. Release 1.0 is commit 58141bf.
+**Status: signed off, releases 1.0 and 1.1.** Release 1.0 is commit 58141bf: `make signoff` from a clean
+checkout of it (run signoff-make-4, `runs/signoff_round4.rst`) gave SIGNOFF PASS at `cipher_engine`,
+`session_dispatch` and `crypto_tile`, the project's own checks passed, and `signoff run --release` passed at every
+level on that build (run release-1). Release 1.1 is commit dfa2e97. It adds the 32-bit CTR counter as a functional
+ECO on the routed 1.0 database of `session_dispatch`, and `make signoff` from a clean checkout of it (run
+signoff-make-5) rebuilt release 1.0 and the ECO and gave SIGNOFF PASS at all five configurations, with every own
+check passing (`runs/eco_ctr32.rst`). Each figure below names the run and the commit that gave it.
 
 The RTL is frozen at commit 1c31a43, the last commit that changed `rtl/`. After freeze an RTL change needs a
 reason from a report, a review or a failing test. The outline of each level at freeze is derived in the
@@ -58,6 +61,42 @@ touch the SRAMs rest on their typical-only views, so they are estimates.
 | Mutants | at least 85% caught, 70% of control mutants | engine 86.7% (90.0%), dispatch 90.0% (75.0%), top 96.7% (85.0%); survivors in the test plan | sign-off, signoff-make-4 | 58141bf |
 | Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `cipher_engine`, `session_dispatch` and `crypto_tile`; `--release` passed at each | signoff-make-4, release-1 | 58141bf |
 
+## Release 1.1
+
+Release 1.1 adds bit [9] of the mode word, `ctr32`. In CTR mode with `ctr32` set, bits [31:0] of the counter
+block step modulo 2^32 and bits [127:32] stay, for every cipher, as IPsec's AES-CTR and GCM's inc32 do
+(specification, "32-bit counter (release 1.1)"). A session that leaves the bit clear behaves as in release 1.0.
+
+The change is a functional ECO on the routed 1.0 database of `session_dispatch`, and the frozen 1.0 sources and
+flow still build release 1.0. The RTL, model and test changes are patches under `eco/ctr32`, which
+`make eco-sources` applies to a copy. `eco/ctr32/find_patch.py` finds the 107 nets of the 1.0 netlist that carry
+the low word's carry into bits [127:32], and `flow/functional_eco.tcl` gates each of them with the new bit,
+buffers the select, places the new cells in free sites with every 1.0 cell locked and routes incrementally. The
+top's database is that of release 1.0, timed and signed off again on the new dispatch views.
+`runs/eco_ctr32.rst` records the trials and the runs.
+
+![Changed dispatch](runs/session_dispatch_eco_layout.png)
+
+The picture shows the changed dispatch (layout eco-2) as `make eco-picture` draws it, with the 108 gates of the
+change in magenta, along the counter logic between the context stores and at the mode-word store.
+
+Every figure below comes from run signoff-make-5, a `make signoff` from a clean checkout of dfa2e97, or from run
+release-2, which ran `signoff run --release` on both configurations of release 1.1 on that build.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| ECO size at dispatch | goals from the edit list: at most 116 cells added, none removed or moved, at most 240 nets rerouted | 110 cells added (107 gates, one inverter, two buffers), 0 removed, 0 moved, 0 resized, 222 nets rerouted | sign-off `frozen` and `goals`, signoff-make-5 | dfa2e97 |
+| ECO size at the top | no cell added, removed or resized; layout file unchanged | 0, 0 and 0 against the 1.0 netlist; the layout is release 1.0's own DEF | sign-off `frozen` and `goals`, signoff-make-5 | dfa2e97 |
+| Equivalence with the patched RTL | proved | sign-off `equiv` passed at both levels; `make eco-equiv` proved the changed netlist equal, and the same job on the 1.0 netlist ended NOT equivalent | signoff-make-5 | dfa2e97 |
+| Dispatch timing and IR | as release 1.0 | `func` setup +58.8 ps at SS, hold +3.0 ps at FF; IR 0.48% | sign-off, signoff-make-5 | dfa2e97 |
+| Top timing and IR on the new views | as release 1.0 | `func` setup +2.7 ps at SS, +375.8 ps at FF; `shift` setup +2,240.6 ps; hold +6.2 ps at FF; IR 1.62% VDD, 1.94% VSS | sign-off, signoff-make-5 | dfa2e97 |
+| Flat timing with the new dispatch | meets the period at SS and FF in both modes | `func` +2.2 ps setup at SS, +6.2 ps hold at FF, within 0.2 ps of the top on the views; `shift` +1,666 ps at SS | `make eco-flat-timing`, signoff-make-5 | dfa2e97 |
+| Tests of the change | fail on release 1.0, pass on release 1.1 | three dispatch cases and the forwarding run's counter sections fail on 1.0 and pass on 1.1 (`doc/test_plan.rst`) | `make test-eco`; sign-off bench, signoff-make-5 | dfa2e97 |
+| Faults of the new logic | each fails the bench | 3 of 3 | sign-off `faults`, signoff-make-5 | dfa2e97 |
+| Mutants | at least 85% caught, 70% of control mutants | dispatch 93.3% (85.0%); at release 1.0's configurations engine 90.0% (95.0%), dispatch 93.3% (85.0%), top 96.7% (90.0%) | sign-off, signoff-make-5 | dfa2e97 |
+| Scan, four-state check | every chain shifts; no unknown control output | 90 chains with the new dispatch, longest 452 flops; none | `make eco-scan-shift`, `make eco-reset-xcheck`, signoff-make-5 | dfa2e97 |
+| Sign-off verdict | SIGNOFF PASS at both configurations of release 1.1 | SIGNOFF PASS at `session_dispatch_eco` (30 checks) and `crypto_tile_eco` (30 checks); `--release` RELEASE_RESULT | signoff-make-5, release-2 | dfa2e97 |
+
 ## Using the repository
 
 | Command | What it does |
@@ -71,9 +110,12 @@ touch the SRAMs rest on their typical-only views, so they are estimates.
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level, gathered with a manifest in `build/LEVEL/handoff/` |
 | `make clock-latency` | the tile's clock insertion delay and skew at SS and FF, flat across the levels |
 | `make picture-top` | the layout picture of the routed top, with its partitions, in `build/pictures/` (`picture-engine`, `picture-dispatch` alike) |
-| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check and flat timing, and fails if any of them failed |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check and flat timing, then release 1.1's ECO and its sign-off, and fails if any of them failed |
 | `make flat-timing` | times the tile flat with every level's netlist and parasitics, against the top on the partition views |
 | `make scan-shift-engine`, `make reset-xcheck`, `make check-buses` | the scan shift of one level, the four-state check after reset, the bus plan check of the routed top |
+| `make eco-sources`, `make eco-final`, `make eco-handoff` | release 1.1: the patched copy of the sources, the changed dispatch's layout and its hand-off set in `build/eco/ctr32/session_dispatch/handoff/` |
+| `make signoff-eco` | signs off both configurations of release 1.1 and runs its equivalence, scan shift, four-state and flat timing checks (`make signoff` ends with it) |
+| `make test-eco` | release 1.1's model tests and dispatch cases in the patched copy (part of `make test`) |
 | `make cell-kinds` | the placed cells of every level's final layout by kind, against synthesis and the tile estimate, with the hold buffers by path and by the repair that put them in |
 
 The build folder is `build/`. The layout stages run with `NUM_THREADS` threads (8 unless you set it), which is
@@ -99,10 +141,12 @@ only the hand-off steps. The tools that each step runs, and their versions, are 
 
 The design is signed off. These points stay open or were left alone, and the records in `runs/` give their runs.
 
-- Mutant survivors that no test kills and no proof settles are listed with their reasons in `doc/test_plan.rst`:
-  top draw 7, 97, 101 and 104, engine draw 18, 24, 28 and 29, and dispatch draw 15, 17 and 26. The equivalence
-  proofs of draws 97 and 28 did not finish, and that of dispatch draw 26 found a difference at dispatch's own
-  ports whose input sequence the tile may not produce.
+- Mutant survivors that no test kills and no proof settles are listed with their reasons in `doc/test_plan.rst`.
+  At dfa2e97 (signoff-make-5) they are top draw 7, 97 and 101, engine draw 18, 24, 28 and 108, and dispatch draw
+  17, 26, 98, 108 and 109, the same at both dispatch configurations. The bench's result-timing check killed top
+  104, engine 29 and dispatch 15. The equivalence proofs of top 97 and engine 28 did not finish, dispatch 26, 108
+  and 109 need a session whose cipher changes while it stays resident, which the tile's ports cannot give, and
+  dispatch 98 shows only after a reset shorter than the specification's 16 cycles.
 - The DRC check runs on windows that the command draws, not on the whole die. Three draws at each level found
   no violation and checked 529 of the top's 1,320 windows, 87 of the engine's 224 and 69 of dispatch's 165. The
   rest were not checked (`runs/signoff_round4.rst`, "DRC draws").
