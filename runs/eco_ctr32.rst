@@ -247,3 +247,14 @@ Not checked
   ``cipher != 3'd5`` in ``counter_carry``), and the triple-DES run caught it. The rest of the new logic rests
   on the three planted faults, which the bench caught.
 - DRC of both levels of release 1.1 ran on the windows that the command draws, as for release 1.0.
+
+Release run
+-----------
+
+Run release-2 ran ``signoff run --release`` on both configurations of release 1.1 on the build of
+signoff-make-5, with nothing open:
+
+.. code-block:: text
+
+    SIGNOFF PASS session_dispatch_eco: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS crypto_tile_eco: 31 passed; not applicable: antenna, rebuilt, faults

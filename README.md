@@ -24,7 +24,8 @@ signoff-make-5) rebuilt release 1.0 and the ECO and gave SIGNOFF PASS at all fiv
 check passing (`runs/eco_ctr32.rst`). Each figure below names the run and the commit that gave it.
 
 The RTL is frozen at commit 1c31a43, the last commit that changed `rtl/`. After freeze an RTL change needs a
-reason from a report, a review or a failing test. The outline of each level at freeze is derived in the
+reason from a report, a review or a failing test. Release 1.1 leaves `rtl/` as it is and changes the RTL
+through the patch `eco/ctr32/rtl.patch`. The outline of each level at freeze is derived in the
 specification (section "Outlines at RTL freeze").
 
 ## Targets and results
@@ -95,7 +96,7 @@ release-2, which ran `signoff run --release` on both configurations of release 1
 | Faults of the new logic | each fails the bench | 3 of 3 | sign-off `faults`, signoff-make-5 | dfa2e97 |
 | Mutants | at least 85% caught, 70% of control mutants | dispatch 93.3% (85.0%); at release 1.0's configurations engine 90.0% (95.0%), dispatch 93.3% (85.0%), top 96.7% (90.0%) | sign-off, signoff-make-5 | dfa2e97 |
 | Scan, four-state check | every chain shifts; no unknown control output | 90 chains with the new dispatch, longest 452 flops; none | `make eco-scan-shift`, `make eco-reset-xcheck`, signoff-make-5 | dfa2e97 |
-| Sign-off verdict | SIGNOFF PASS at both configurations of release 1.1 | SIGNOFF PASS at `session_dispatch_eco` (30 checks) and `crypto_tile_eco` (30 checks); `--release` RELEASE_RESULT | signoff-make-5, release-2 | dfa2e97 |
+| Sign-off verdict | SIGNOFF PASS at both configurations of release 1.1 | SIGNOFF PASS at `session_dispatch_eco` (30 checks) and `crypto_tile_eco` (30 checks); `--release` passed at both (31 checks each) | signoff-make-5, release-2 | dfa2e97 |
 
 ## Using the repository
 
