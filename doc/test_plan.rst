@@ -199,22 +199,18 @@ build/so-bench-top-timing`` (commit 047f098), which passes 15 of 15 items.
 ----------------------------
 
 Release 1.1 adds the ``ctr32`` bit of the mode word (see "32-bit counter
-(release 1.1)" in the specification). Its model change and its tests are
-patches under ``eco/ctr32``, which ``make eco-sources`` applies to a copy of
-the sources in ``build/eco/ctr32/src``. It then writes the forwarding run's
-vectors in the copy from the patched model. The frozen sources keep the tests
-of release 1.0, and the tests below run in the copy. ``make test`` runs the
-model tests and the dispatch cases there (target ``test-eco``), and CI runs
-the bench of release 1.1's dispatch configuration.
+(release 1.1)" in the specification). Release 1.1 carried its RTL, model and
+test changes as patches applied to a copy of the sources. From release 1.2 they
+are part of ``rtl/``, ``model/``, ``tb/`` and ``tests/``, and the forwarding
+run's vectors are generated from the model with the counter. ``make test``
+runs the model tests and the dispatch cases below with the rest.
 
 The bench keeps twelve runs, because the 32-bit counter sections are appended
 to ``+test=forwarding``. The bench reads its vectors from the folder that
 ``+vectors`` names (default ``tb/vectors``) and fails when the stimulus file is
-missing, so release 1.1's runs take
-``+vectors=build/eco/ctr32/src/tb/vectors`` from the project's root. Sign-off
-plants each fault of ``eco/ctr32/faults`` as a further patch of the copy and
-requires the bench to fail (check ``faults`` of release 1.1's dispatch
-configuration).
+missing. Sign-off plants each deliberate fault of ``signoff/faults`` as a patch
+of ``rtl/`` and requires the bench to fail (check ``faults`` of the
+``session_dispatch`` configuration).
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +257,12 @@ configuration).
        triple-DES session with ``ctr32`` switched to AES-128, which shows
        bits [127:64] of its counter, and bit [9] set in the other modes.
 
-The runs below used the testbench built by the simulator with the sign-off
-build's options, outside the sign-off command, on the patches of commit
-eec4405 and the RTL patch of commit 73c2861. The vector folder and the check
-of a missing stimulus file have since moved into the bench of release 1.0.
+The runs below were made for release 1.1, with the testbench built by the
+simulator with the sign-off build's options, outside the sign-off command, on
+the patches of commit eec4405 and the RTL patch of commit 73c2861, in the
+patched copy of the sources that release 1.1's build made
+(``build/eco/ctr32/src``). The vector folder and the check of a missing
+stimulus file have since moved into the bench of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -292,7 +290,7 @@ of a missing stimulus file have since moved into the bench of release 1.0.
        ``tests/engine/run_engine.py`` in ``build/eco/ctr32/src``
      - All pass. The model tests need ``doc/spec.rst`` beside the copy
        and pass 224 of 224 with it.
-   * - Each deliberate fault of ``eco/ctr32/faults`` planted in the copy
+   * - Each deliberate fault of the counter planted in the copy
      - ``ctr32_carry_into_bit_32`` fails the three new cases (28, 13 and
        16 errors) and ``+test=forwarding`` (93 errors).
        ``ctr32_carry_into_bit_64`` fails them with 7, 4 and 7 errors and

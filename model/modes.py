@@ -8,13 +8,17 @@ def xor_bytes(a, b):
     return bytes(x ^ y for x, y in zip(a, b, strict=True))
 
 
-def increment(counter):
+def increment(counter, bits=None):
+    # Step the low bits alone and keep the rest
     width = len(counter)
-    value = (int.from_bytes(counter, "big") + 1) % (1 << (8 * width))
+    bits = 8 * width if bits is None else bits
+    value = int.from_bytes(counter, "big")
+    low = (value + 1) % (1 << bits)
+    value = value >> bits << bits | low
     return value.to_bytes(width, "big")
 
 
-def step(cipher, mode, decrypt, chain, block):
+def step(cipher, mode, decrypt, chain, block, counter_bits=None):
     if len(block) != cipher.block_size:
         raise ValueError(f"{cipher.name} block must be {cipher.block_size} bytes")
     if mode != "ecb" and len(chain) != cipher.block_size:
@@ -39,7 +43,7 @@ def step(cipher, mode, decrypt, chain, block):
     if mode == "ofb":
         return output, keystream
     if mode == "ctr":
-        return output, increment(chain)
+        return output, increment(chain, counter_bits)
     raise ValueError(f"unknown mode {mode!r}")
 
 

@@ -18,6 +18,9 @@ CONTEXT_TYPES = {KEY_LO: "key_lo", KEY_HI: "key_hi", CHAIN: "chain", MODE: "mode
 MASK64 = (1 << 64) - 1
 MASK128 = (1 << 128) - 1
 
+# mode word bit of the 32-bit counter (release 1.1)
+CTR32_BIT = 9
+
 
 class Beat(NamedTuple):
     data: int
@@ -26,10 +29,10 @@ class Beat(NamedTuple):
     last: int
 
 
-def mode_word(cipher, mode, decrypt):
+def mode_word(cipher, mode, decrypt, ctr32=False):
     cipher_code = ciphers.CIPHERS.index(cipher) if isinstance(cipher, str) else cipher
     mode_code = modes.MODES.index(mode) if isinstance(mode, str) else mode
-    return cipher_code | (mode_code << 4) | (int(bool(decrypt)) << 8)
+    return cipher_code | (mode_code << 4) | (int(bool(decrypt)) << 8) | (int(bool(ctr32)) << CTR32_BIT)
 
 
 def decode_mode_word(word):
@@ -62,12 +65,12 @@ def key_words(cipher, key):
     return value & MASK128, value >> 128
 
 
-def context_beats(session, cipher, mode, decrypt, key, chain=None):
+def context_beats(session, cipher, mode, decrypt, key, chain=None, ctr32=False):
     key_lo, key_hi = key_words(cipher, key)
     beats = [
         Beat(key_lo, session, KEY_LO, 0),
         Beat(key_hi, session, KEY_HI, 0),
-        Beat(mode_word(cipher, mode, decrypt), session, MODE, 0),
+        Beat(mode_word(cipher, mode, decrypt, ctr32), session, MODE, 0),
     ]
 
     # place the chaining value in the low end of the beat
@@ -150,12 +153,16 @@ class Tile:
             context.cipher = ciphers.new(cipher_name, key)
             context.cipher_key = key
 
+        # Step bits [31:0] of a CTR counter alone with ctr32
+        counter_bits = 32 if mode == "ctr" and context.mode >> CTR32_BIT & 1 else None
+
         # A triple-DES block and its chaining value use bits [63:0] only
         size = context.cipher.block_size
         mask = MASK64 if size == 8 else MASK128
         chain = context.chain or 0
         block = (data & mask).to_bytes(size, "big")
-        output, new_chain = modes.step(context.cipher, mode, decrypt, (chain & mask).to_bytes(size, "big"), block)
+        chain_block = (chain & mask).to_bytes(size, "big")
+        output, new_chain = modes.step(context.cipher, mode, decrypt, chain_block, block, counter_bits)
         if mode != "ecb":
             context.chain = self._chain_upper(mode, decrypt, chain, data) & ~mask | int.from_bytes(new_chain, "big")
         return int.from_bytes(output, "big")

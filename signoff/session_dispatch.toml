@@ -62,3 +62,19 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Deliberate faults of the 32-bit counter (release 1.1), each of which the bench must catch
+[[fault]]
+name = "ctr32_carry_into_bit_32"
+patch = "signoff/faults/ctr32_carry_into_bit_32.patch"
+fails = "bench"
+
+[[fault]]
+name = "ctr32_carry_into_bit_64"
+patch = "signoff/faults/ctr32_carry_into_bit_64.patch"
+fails = "bench"
+
+[[fault]]
+name = "ctr32_from_decrypt_bit"
+patch = "signoff/faults/ctr32_from_decrypt_bit.patch"
+fails = "bench"

@@ -141,7 +141,9 @@ module tb_session_dispatch;
         end
         MODE_CTR: begin
           out = cipher_forward(chain[s], key) ^ block;
-          if (cipher == 3'd5) begin
+          if (mode_word[s][9]) begin
+            chain[s][31:0] = chain[s][31:0] + 32'd1;
+          end else if (cipher == 3'd5) begin
             chain[s][63:0] = chain[s][63:0] + 64'd1;
           end else begin
             chain[s] = chain[s] + 128'd1;
@@ -207,6 +209,10 @@ module tb_session_dispatch;
     send_context(s, TYPE_KEY_HI, key_hi);
     send_context(s, TYPE_CHAIN, chain);
     send_context(s, TYPE_MODE, {119'd0, decrypt, 1'b0, 3'(mode), 1'b0, 3'(cipher)});
+  endtask
+
+  task automatic write_mode(input int s, input int cipher, input int mode, input bit decrypt, input bit ctr32);
+    send_context(s, TYPE_MODE, {118'd0, ctr32, decrypt, 1'b0, 3'(mode), 1'b0, 3'(cipher)});
   endtask
 
   function automatic logic [127:0] random_block();
@@ -1340,6 +1346,205 @@ module tb_session_dispatch;
     end
   endtask
 
+  // Cases of the 32-bit counter (release 1.1)
+
+  // Give a counter block with bits [31:0] a few steps below their wrap
+  function automatic logic [127:0] counter_below_wrap(input int steps, input bit ones);
+    /* verilator no_inline_task */
+    logic [127:0] counter;
+    counter = random_block();
+    if (ones) begin
+      counter[63:32] = 32'hffffffff;
+    end
+    counter[31:0] = 32'(-steps);
+    counter_below_wrap = counter;
+  endfunction
+
+  // Check that every listed session's counter reached the context store
+  task automatic check_counters(input int first, input int last);
+    wait_idle();
+    for (int s = first; s <= last; s++) begin
+      if (dut.u_ctx_chain.u_macro.words[s] != reference.chain[s]) begin
+        $display("ERROR: u_ctx_chain holds %h for session %0d, expected %h", dut.u_ctx_chain.u_macro.words[s], s,
+                 reference.chain[s]);
+        errors++;
+      end
+    end
+  endtask
+
+  task automatic test_ctr32_wrap();
+    int forward_before;
+
+    // Open AES-128 and triple-DES sessions with and without ctr32
+    // Bits [63:32] are all ones in half of them, so a carry into bit 32 runs on.
+    for (int k = 0; k < 8; k++) begin
+      setup_session(190 + k, (k < 4) ? 0 : 5, MODE_CTR, k[1], counter_below_wrap(2, k[1]));
+      write_mode(190 + k, (k < 4) ? 0 : 5, MODE_CTR, k[1], k[0]);
+    end
+    wait_sent();
+    run_cycles(20);
+
+    // Step every counter through the wrap one block at a time
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 8; k++) begin
+        send_data(190 + k, random_block(), round == 3);
+        wait_results(500);
+      end
+    end
+    check_counters(190, 197);
+
+    // Send runs of one session back to back across the wrap
+    forward_before = count_forward;
+    for (int k = 0; k < 8; k++) begin
+      send_context(190 + k, TYPE_CHAIN, counter_below_wrap(3, k[1]));
+      for (int b = 0; b < 6; b++) begin
+        send_data(190 + k, random_block(), b == 5);
+      end
+    end
+    wait_results(5000);
+    require(count_forward - forward_before >= 32, "back-to-back blocks through the forwarding register");
+    check_counters(190, 197);
+  endtask
+
+  task automatic test_ctr32_forward_wrap();
+    int waiting;
+    int s;
+    int shortest_burst;
+    int forward_before;
+
+    // Open eight CBC sessions and six CTR sessions, four of them with ctr32
+    for (int c = 80; c < 88; c++) begin
+      setup_session(c, 0, MODE_CBC, 1'b0, random_block());
+    end
+    for (int k = 0; k < 6; k++) begin
+      setup_session(90 + k, (k < 3) ? 0 : 5, MODE_CTR, 1'b0, random_block());
+      write_mode(90 + k, (k < 3) ? 0 : 5, MODE_CTR, 1'b0, k != 2 && k != 5);
+    end
+    wait_sent();
+    run_cycles(20);
+
+    // Cross the wrap in three blocks while eight held chain results are returned
+    // The done writes take the context port, so the counters wait in the
+    // forwarding register as the next lookups read them.
+    shortest_burst = 8;
+    forward_before = count_forward;
+    for (int round = 0; round < 12; round++) begin
+      done_manual_hold = 1'b1;
+      for (int c = 80; c < 88; c++) begin
+        send_data(c, random_block(), 1'b1);
+      end
+      wait_sent();
+      run_cycles(engine_latency + 100);
+      waiting = merge_buffer[0].size() + merge_buffer[1].size() + merge_buffer[2].size() + merge_buffer[3].size();
+      if (waiting != 8) begin
+        $display("ERROR: %0d chain results held, expected 8", waiting);
+        errors++;
+      end
+      s = 90 + (round % 6);
+      send_context(s, TYPE_CHAIN, counter_below_wrap(2, round >= 6));
+      done_burst_seen = 0;
+      release_delay = round % 6;
+      release_session = s;
+      for (int b = 0; b < 3; b++) begin
+        send_data(s, random_block(), b == 2);
+      end
+      wait_results(3000);
+      if (done_burst_seen < shortest_burst) begin
+        shortest_burst = done_burst_seen;
+      end
+    end
+    $display("shortest run of the eight held results on consecutive cycles: %0d, %0d lookups forwarded",
+             shortest_burst, count_forward - forward_before);
+    if (shortest_burst < 8) begin
+      $display("ERROR: the eight chain results did not arrive in eight consecutive cycles");
+      errors++;
+    end
+    require(count_forward - forward_before >= 24, "two forwarded counters in each round");
+
+    // Alternate sessions with and without ctr32 at distances one and two
+    for (int pattern = 0; pattern < 3; pattern++) begin
+      send_context(90, TYPE_CHAIN, counter_below_wrap(2, 1'b1));
+      send_context(92, TYPE_CHAIN, counter_below_wrap(2, 1'b1));
+      send_context(93, TYPE_CHAIN, counter_below_wrap(2, 1'b1));
+      for (int b = 0; b < 6; b++) begin
+        case (pattern)
+          0: send_data((b % 2 == 0) ? 90 : 92, random_block(), 1'b0);
+          1: send_data((b % 3 == 0) ? 90 : ((b % 3 == 1) ? 92 : 93), random_block(), 1'b0);
+          default: send_data((b < 2 || b == 4) ? 93 : 92, random_block(), 1'b0);
+        endcase
+      end
+    end
+    wait_results(5000);
+    check_counters(90, 95);
+  endtask
+
+  task automatic test_ctr32_mode_change();
+    int carry;
+    int wrap;
+
+    // Open an AES-128 and a triple-DES pair, the second of each with ctr32
+    for (int k = 0; k < 2; k++) begin
+      carry = 200 + 2 * k;
+      wrap = 201 + 2 * k;
+      setup_session(carry, (k == 0) ? 0 : 5, MODE_CTR, 1'b0, counter_below_wrap(3, 1'b0));
+      setup_session(wrap, (k == 0) ? 0 : 5, MODE_CTR, 1'b0, counter_below_wrap(3, 1'b1));
+      write_mode(wrap, (k == 0) ? 0 : 5, MODE_CTR, 1'b0, 1'b1);
+    end
+    wait_sent();
+    run_cycles(20);
+
+    // Set ctr32 after a carry into bit 32, and clear it after a wrap
+    // The third block of each steps across the wrap, and the MODE write
+    // follows it with no wait, so it waits for the session's blocks itself.
+    for (int k = 0; k < 2; k++) begin
+      carry = 200 + 2 * k;
+      wrap = 201 + 2 * k;
+      for (int b = 0; b < 3; b++) begin
+        send_data(carry, random_block(), 1'b0);
+      end
+      write_mode(carry, (k == 0) ? 0 : 5, MODE_CTR, 1'b0, 1'b1);
+      for (int b = 0; b < 3; b++) begin
+        send_data(carry, random_block(), 1'b0);
+      end
+      for (int b = 0; b < 3; b++) begin
+        send_data(wrap, random_block(), 1'b0);
+      end
+      write_mode(wrap, (k == 0) ? 0 : 5, MODE_CTR, 1'b0, 1'b0);
+      for (int b = 0; b < 3; b++) begin
+        send_data(wrap, random_block(), 1'b0);
+      end
+    end
+    wait_results(5000);
+    check_counters(200, 203);
+
+    // Step at the wrap by one bit and read the counter under the other
+    for (int k = 0; k < 2; k++) begin
+      carry = 200 + 2 * k;
+      for (int flip = 0; flip < 4; flip++) begin
+        send_context(carry, TYPE_CHAIN, counter_below_wrap(1, flip[1]));
+        write_mode(carry, (k == 0) ? 0 : 5, MODE_CTR, flip[1], flip[0]);
+        send_data(carry, random_block(), 1'b0);
+        write_mode(carry, (k == 0) ? 0 : 5, MODE_CTR, flip[1], !flip[0]);
+        send_data(carry, random_block(), flip == 3);
+      end
+    end
+    wait_results(5000);
+    check_counters(200, 203);
+
+    // Set ctr32 in the other modes, where it is ignored
+    for (int mode = MODE_ECB; mode < MODE_CTR; mode++) begin
+      for (int d = 0; d < 2; d++) begin
+        setup_session(210 + 2 * mode + d, 0, mode, d[0], {128{1'b1}});
+        write_mode(210 + 2 * mode + d, 0, mode, d[0], 1'b1);
+        for (int b = 0; b < 3; b++) begin
+          send_data(210 + 2 * mode + d, random_block(), b == 2);
+        end
+      end
+    end
+    wait_results(5000);
+    check_counters(210, 217);
+  endtask
+
   // Run the selected case
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1368,6 +1573,9 @@ module tb_session_dispatch;
       "issue_queue_full": test_issue_queue_full();
       "ctr_forward_under_done_traffic": test_ctr_forward_under_done_traffic();
       "set_aside_holds_pairs": test_set_aside_holds_pairs();
+      "ctr32_wrap": test_ctr32_wrap();
+      "ctr32_forward_wrap": test_ctr32_forward_wrap();
+      "ctr32_mode_change": test_ctr32_mode_change();
       default: begin
         $display("ERROR: unknown test %s", test_name);
         errors++;
