@@ -319,7 +319,7 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
 
-# Sign-off of every level, partitions first, then of release 1.1
+# Sign-off of every level, partitions first
 .PHONY: signoff
 # Every check is run, and the target fails at the end if any one failed. The partitions are judged side by side,
 # and the top after them, since its levels check reads their runs.
@@ -335,227 +335,29 @@ signoff: handoff
 	cat $(BUILD)/signoff/cipher_engine.log $(BUILD)/signoff/session_dispatch.log; \
 	signoff run signoff/crypto_tile.toml --out $(BUILD)/signoff/crypto_tile $(SIGNOFF_ARGS) || status=1; \
 	for target in check-engine check-dispatch check-top scan-shift-engine scan-shift-dispatch scan-shift-top \
-	    reset-xcheck check-buses flat-timing signoff-eco; do \
+	    reset-xcheck check-buses flat-timing; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# Release 1.1: a copy of the sources with the ECO's patches applied
-# The frozen 1.0 sources stay as they are, so that the targets above rebuild release 1.0. Each patch under
-# eco/ctr32 applies to the copy in name order, the forwarding run's vectors are generated again from the
-# patched model, and the copy is replaced only when it differs.
-ECO := ctr32
-ECO_DIR := $(BUILD)/eco/$(ECO)
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO)/*.patch))
-ECO_COPIED := rtl model tb tests ucode doc
+# Functional change on a routed layout, the tooling for a change after release 1.2
+# flow/functional_eco.tcl reads the routed database of one level (ECO_LEVEL), gates each net of an edit list
+# (ECO_EDITS: a net and its moved load pins on each line) with a new cell under a select net, places the new
+# cells in free sites with every existing cell locked, and routes incrementally. The result is
+# $(BUILD)/eco/<level>/eco.odb, from which the final stage runs with BUILD_DIR set to that folder. Release 1.1's
+# counter change was made this way; the commit of release 1.1 holds its edit-list generator and targets.
+ECO_LEVEL ?= session_dispatch
+ECO_EDITS ?=
+ECO_BUILD := $(BUILD)/eco/$(ECO_LEVEL)
 
-.PHONY: eco-sources
-eco-sources:
-	@rm -rf $(ECO_SRC).new
-	@mkdir -p $(ECO_SRC).new
-	cp -r $(ECO_COPIED) $(ECO_SRC).new/
-	@for patch in $(ECO_PATCHES); do \
-	  echo "eco-sources: applying $$patch"; \
-	  patch -p1 -s -d $(ECO_SRC).new < $$patch || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
-	done
-	$(PYTHON) $(ECO_SRC).new/tb/gen_vectors.py forwarding
-	$(PYTHON) $(ECO_SRC).new/tb/gen_vectors.py --check
-	@if diff -r -q $(ECO_SRC).new $(ECO_SRC) > /dev/null 2>&1; then \
-	  rm -rf $(ECO_SRC).new; \
-	else \
-	  rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC); \
-	fi
-	@for level in $(ECO_LEVEL) $(top); do \
-	  $(PYTHON) scripts/eco_design.py designs/$$level.json $(ECO_SRC) $(ECO_DIR)/$$level.json \
-	    --plusarg +vectors=$(ECO_SRC)/tb/vectors \
-	    $(if $(wildcard eco/$(ECO)/bench.json),--bench eco/$(ECO)/bench.json) || exit 1; \
-	done
-
-# Patched synthesis of dispatch, with the 1.0 script and constraints
-ECO_LEVEL := session_dispatch
-ECO_BUILD := $(ECO_DIR)/$(ECO_LEVEL)
-ECO_SOURCES := $(addprefix $(ECO_SRC)/,$(session_dispatch_SOURCES))
-
-.PHONY: eco-synth
-eco-synth: eco-sources
+.PHONY: functional-eco
+functional-eco:
+	@test -n "$(ECO_EDITS)" || { echo "functional-eco: set ECO_EDITS to an edit list"; exit 1; }
 	@mkdir -p $(ECO_BUILD)
-	@printf '%s\n' $(ECO_SOURCES) > $(ECO_BUILD)/sources.f
-	$(STAGE) --name eco-$(ECO)/synth --stamp $(ECO_BUILD)/synth.stamp --log $(ECO_BUILD)/synth.log \
-	  $(foreach file,$(ECO_SOURCES) $(ECO_BUILD)/sources.f constraints/$(ECO_LEVEL).func.sdc $(TOOL_FILES) \
-	    $(call macro_libs,$(ECO_LEVEL)),--input $(file)) \
-	  --output $(ECO_BUILD)/synth.v -- \
-	  env DESIGN=$(ECO_LEVEL) OUT_DIR=$(ECO_BUILD) FILE_LIST=$(ECO_BUILD)/sources.f \
-	  SDC=constraints/$(ECO_LEVEL).func.sdc MACRO_LIBS="$(call macro_libs,$(ECO_LEVEL))" BOXES= \
-	  $(call clock_gate_setting,$(ECO_LEVEL)) $(SYNTHESIZE)
-
-# Gated carry nets of the change, found on the routed 1.0 netlist against the patched one
-ECO_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
-  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
-
-.PHONY: eco-patch
-eco-patch: eco-synth dispatch-final
-	$(STAGE) --name eco-$(ECO)/patch --stamp $(ECO_BUILD)/patch.stamp --log $(ECO_BUILD)/patch.log \
-	  $(foreach file,$(BUILD)/$(ECO_LEVEL)/views/$(ECO_LEVEL).v $(ECO_BUILD)/synth.v eco/$(ECO)/find_patch.py,\
-	    --input $(file)) \
-	  --output $(ECO_BUILD)/edits.txt -- \
-	  $(PYTHON) eco/$(ECO)/find_patch.py $(BUILD)/$(ECO_LEVEL)/views/$(ECO_LEVEL).v $(ECO_BUILD)/synth.v \
-	    $(ECO_BUILD)/edits.txt $(foreach file,$(ECO_LIBRARIES),--lib $(file))
-
-# Functional change on the routed 1.0 database of dispatch, then its final views
-ECO_LAYOUT_FILES := flow/common.tcl flow/levels/$(ECO_LEVEL).tcl constraints/$(ECO_LEVEL).func.sdc \
-  constraints/$(ECO_LEVEL).shift.sdc $(TOOL_FILES)
-
-.PHONY: eco-layout eco-final
-eco-layout: eco-patch
-	$(STAGE) --name eco-$(ECO)/eco --stamp $(ECO_BUILD)/eco.stamp --log $(ECO_BUILD)/eco.log \
-	  $(foreach file,$(BUILD)/$(ECO_LEVEL)/final.odb $(ECO_BUILD)/edits.txt flow/functional_eco.tcl \
-	    $(ECO_LAYOUT_FILES),--input $(file)) \
-	  --output $(ECO_BUILD)/eco.odb -- \
-	  env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_BUILD) START_DB=$(BUILD)/$(ECO_LEVEL)/final.odb \
-	  ECO_EDITS=$(ECO_BUILD)/edits.txt LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/functional_eco.tcl
-
-eco-final: eco-layout
-	$(STAGE) --name eco-$(ECO)/final --stamp $(ECO_BUILD)/final.stamp --log $(ECO_BUILD)/final.log \
-	  $(foreach file,$(ECO_BUILD)/eco.odb flow/final.tcl flow/extract.tcl tools/abstract.tcl \
-	    $(ECO_LAYOUT_FILES),--input $(file)) \
-	  --output $(ECO_BUILD)/final.odb -- \
-	  env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_BUILD) ABSTRACT_SCRIPT=tools/abstract.tcl \
+	env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_BUILD) START_DB=$(BUILD)/$(ECO_LEVEL)/final.odb \
+	  ECO_EDITS=$(ECO_EDITS) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/functional_eco.tcl
+	env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_BUILD) ABSTRACT_SCRIPT=tools/abstract.tcl \
 	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/final.tcl
-
-# Views, stream, parasitics and constraints of the changed dispatch, as for release 1.0
-define eco_views_rule
-.PHONY: eco-views-$1 eco-parasitics-$1
-eco-views-$1: eco-final
-	$(STAGE) --name eco-$(ECO)/views-$1 --stamp $(ECO_BUILD)/views-$1.stamp --log $(ECO_BUILD)/views-$1.log \
-	  $(foreach file,$(ECO_BUILD)/final.odb flow/views.tcl flow/common.tcl constraints/$(ECO_LEVEL).func.sdc \
-	    $(TOOL_FILES),--input $(file)) \
-	  --output $(ECO_BUILD)/views/$(ECO_LEVEL).$1.lib --output $(ECO_BUILD)/views/$(ECO_LEVEL).$1.latency -- \
-	  env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_BUILD) CORNER=$1 LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/views.tcl
-
-eco-parasitics-$1: eco-final
-	$(STAGE) --name eco-$(ECO)/parasitics-$1 --stamp $(ECO_BUILD)/parasitics-$1.stamp \
-	  --log $(ECO_BUILD)/parasitics-$1.log \
-	  $(foreach file,$(ECO_BUILD)/final.def flow/parasitics.tcl flow/common.tcl flow/levels/$(ECO_LEVEL).tcl,\
-	    --input $(file)) \
-	  --output $(ECO_BUILD)/views/$(ECO_LEVEL).$1.spef -- \
-	  env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_BUILD) CORNER=$1 $(OPENROAD) flow/parasitics.tcl
-endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call eco_views_rule,$(corner))))
-
-define eco_sdc_rule
-.PHONY: eco-sdc-$1
-eco-sdc-$1: eco-parasitics-slow eco-parasitics-fast
-	$(STAGE) --name eco-$(ECO)/sdc-$1 --stamp $(ECO_BUILD)/sdc-$1.stamp --log $(ECO_BUILD)/sdc-$1.log \
-	  $(foreach file,$(ECO_BUILD)/final.def $(ECO_BUILD)/views/$(ECO_LEVEL).slow.spef \
-	    $(ECO_BUILD)/views/$(ECO_LEVEL).fast.spef constraints/$(ECO_LEVEL).$1.sdc flow/handoff_sdc.tcl \
-	    flow/common.tcl flow/levels/$(ECO_LEVEL).tcl,--input $(file)) \
-	  --output $(ECO_BUILD)/views/$(ECO_LEVEL).$1.sdc -- \
-	  env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_BUILD) MODE=$1 $(OPENROAD) flow/handoff_sdc.tcl
-endef
-$(foreach mode,$(HANDOFF_MODES),$(eval $(call eco_sdc_rule,$(mode))))
-
-.PHONY: eco-gds eco-views eco-handoff
-eco-gds: eco-final
-	$(STAGE) --name eco-$(ECO)/gds --stamp $(ECO_BUILD)/gds.stamp --log $(ECO_BUILD)/gds.log \
-	  $(foreach file,$(ECO_BUILD)/final.def flow/gds.py,--input $(file)) \
-	  --output $(ECO_BUILD)/views/$(ECO_LEVEL).gds -- \
-	  $(KLAYOUT_PYTHON) flow/gds.py $(ECO_LEVEL) $(ECO_BUILD)/final.def $(ECO_BUILD)/views/$(ECO_LEVEL).gds
-
-eco-views: $(foreach corner,$(HANDOFF_CORNERS),eco-views-$(corner)) eco-gds
-
-eco-handoff: eco-views $(foreach corner,$(HANDOFF_CORNERS),eco-parasitics-$(corner)) \
-    $(foreach mode,$(HANDOFF_MODES),eco-sdc-$(mode))
-	$(PYTHON) scripts/handoff.py $(ECO_LEVEL) $(ECO_BUILD) --target-prefix eco --corners $(HANDOFF_CORNERS) \
-	  --modes $(HANDOFF_MODES)
-
-# Top of release 1.1: the 1.0 top database with the changed dispatch
-# The top's own files are copied unchanged beside the new dispatch, and the engine is the 1.0 one, so that the
-# timing, stream and sign-off runs of release 1.1 read one folder per level as release 1.0 does.
-ECO_TOP := $(ECO_DIR)/$(top)
-ECO_TOP_FILES := final.def views/$(top).v $(foreach corner,$(FLAT_CORNERS),views/$(top).$(corner).spef)
-
-.PHONY: eco-top eco-top-gds eco-synth-top
-eco-top: eco-views top-final top-parasitics-slow top-parasitics-fast engine-parasitics-slow engine-parasitics-fast
-	@mkdir -p $(ECO_TOP)/views
-	@for file in $(ECO_TOP_FILES); do cp $(BUILD)/$(top)/$$file $(ECO_TOP)/$$file; done
-	@ln -sfn ../../$(engine) $(ECO_DIR)/$(engine)
-
-eco-top-gds: eco-top engine-gds
-	$(STAGE) --name eco-$(ECO)/top-gds --stamp $(ECO_TOP)/gds.stamp --log $(ECO_TOP)/gds.log \
-	  $(foreach file,$(ECO_TOP)/final.def flow/gds.py $(BUILD)/$(engine)/views/$(engine).gds \
-	    $(ECO_BUILD)/views/$(ECO_LEVEL).gds,--input $(file)) \
-	  --output $(ECO_TOP)/views/$(top).gds -- \
-	  $(KLAYOUT_PYTHON) flow/gds.py $(top) $(ECO_TOP)/final.def $(ECO_TOP)/views/$(top).gds \
-	  $(BUILD)/$(engine)/views/$(engine).gds $(ECO_BUILD)/views/$(ECO_LEVEL).gds
-
-ECO_TOP_SOURCES := $(addprefix $(ECO_SRC)/,$(crypto_tile_SOURCES))
-ECO_TOP_LIBS := $(BUILD)/$(engine)/views/$(engine).slow.lib $(ECO_BUILD)/views/$(ECO_LEVEL).slow.lib
-eco-synth-top: eco-top
-	@printf '%s\n' $(ECO_TOP_SOURCES) > $(ECO_TOP)/sources.f
-	$(STAGE) --name eco-$(ECO)/synth-top --stamp $(ECO_TOP)/synth.stamp --log $(ECO_TOP)/synth.log \
-	  $(foreach file,$(ECO_TOP_SOURCES) $(ECO_TOP)/sources.f constraints/$(top).func.sdc $(TOOL_FILES) \
-	    $(ECO_TOP_LIBS),--input $(file)) \
-	  --output $(ECO_TOP)/synth.v -- \
-	  env DESIGN=$(top) OUT_DIR=$(ECO_TOP) FILE_LIST=$(ECO_TOP)/sources.f SDC=constraints/$(top).func.sdc \
-	  MACRO_LIBS="$(ECO_TOP_LIBS)" BOXES="$(crypto_tile_BOXES)" $(SYNTHESIZE)
-
-# Layout picture of the changed dispatch, with the gates of the change marked
-.PHONY: eco-picture
-eco-picture: $(ECO_BUILD)/final.def
-	@mkdir -p $(BUILD)/pictures
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(ECO_BUILD)/final.def $(BUILD)/pictures/$(ECO_LEVEL)_eco.png \
-	  $(PICTURE_WIDTH) eco_
-
-# Own checks of release 1.1: equivalence, scan shift, four-state reset and flat timing with the changed dispatch
-.PHONY: eco-equiv eco-scan-shift eco-reset-xcheck
-eco-equiv: eco-final
-	env MACRO_LIBS="$(call macro_libs,$(ECO_LEVEL))" BOXES= EQUIV_NETLIST=$(ECO_BUILD)/views/$(ECO_LEVEL).v \
-	  EQUIV_HINTS=$(BUILD)/$(ECO_LEVEL)/stages $(EQUIVALENCE) $(ECO_LEVEL) $(ECO_BUILD)
-
-eco-scan-shift: eco-final engine-final top-final
-	$(SCAN_SHIFT_SIM) --out $(ECO_DIR)/scan_shift/$(ECO_LEVEL) $(ECO_BUILD)/final.odb
-	$(SCAN_SHIFT_SIM) --out $(ECO_DIR)/scan_shift/$(top) $(BUILD)/$(top)/final.odb $(BUILD)/$(engine)/final.odb \
-	  $(ECO_BUILD)/final.odb
-
-eco-reset-xcheck: eco-sources
-	$(RESET_XCHECK) rtl $(top) $(ECO_TOP_SOURCES)
-
-ECO_FLAT_DIR := $(ECO_TOP)/flat
-eco_flat_files = $(ECO_TOP)/final.def $(ECO_TOP)/views/$(top).v $(ECO_TOP)/views/$(top).$2.spef \
-  $(foreach box,$(engine) $(ECO_LEVEL),$(ECO_DIR)/$(box)/views/$(box).v $(ECO_DIR)/$(box)/views/$(box).$2.spef \
-    $(ECO_DIR)/$(box)/views/$(box).lef $(ECO_DIR)/$(box)/views/$(box).$2.lib) \
-  $(foreach level,$(LEVELS),constraints/$($(level)).$1.sdc) flow/flat_timing.tcl flow/common.tcl \
-  flow/levels/crypto_tile.tcl
-define eco_flat_rule
-.PHONY: eco-flat-timing-$1-$2
-eco-flat-timing-$1-$2: eco-top
-	$(STAGE) --name eco-$(ECO)/flat-$1-$2.views --stamp $(ECO_FLAT_DIR)/$1-$2.views.stamp \
-	  --log $(ECO_FLAT_DIR)/$1-$2.views.log $(foreach file,$(call eco_flat_files,$1,$2) $(TOOL_FILES),--input $(file)) \
-	  --output $(ECO_FLAT_DIR)/$1-$2.views.txt -- \
-	  env LEVEL=crypto_tile BUILD_DIR=$(ECO_TOP) MODE=$1 CORNER=$2 ANALYSIS=views $(LAYOUT) flow/flat_timing.tcl
-	$(STAGE) --name eco-$(ECO)/flat-$1-$2 --stamp $(ECO_FLAT_DIR)/$1-$2.stamp --log $(ECO_FLAT_DIR)/$1-$2.log \
-	  $(foreach file,$(call eco_flat_files,$1,$2) $(TOOL_FILES) $(ECO_FLAT_DIR)/$1-$2.views.txt,--input $(file)) \
-	  --output $(ECO_FLAT_DIR)/$1-$2.txt -- \
-	  env LEVEL=crypto_tile BUILD_DIR=$(ECO_TOP) MODE=$1 CORNER=$2 ANALYSIS=flat $(LAYOUT) flow/flat_timing.tcl
-endef
-$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call eco_flat_rule,$(mode),$(corner)))))
-
-.PHONY: eco-flat-timing
-eco-flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),eco-flat-timing-$(mode)-$(corner)))
-	$(PYTHON) scripts/flat_timing.py $(ECO_FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
-
-# Sign-off of release 1.1: the changed dispatch, then the top on its views, then the own checks
-.PHONY: signoff-eco
-signoff-eco: eco-handoff eco-top-gds eco-synth-top
-	@status=0; \
-	mkdir -p $(BUILD)/signoff; \
-	signoff run signoff/$(ECO_LEVEL)_eco.toml --out $(BUILD)/signoff/$(ECO_LEVEL)_eco $(SIGNOFF_ARGS) -j 6 || status=1; \
-	signoff run signoff/$(top)_eco.toml --out $(BUILD)/signoff/$(top)_eco $(SIGNOFF_ARGS) || status=1; \
-	for target in eco-equiv eco-scan-shift eco-reset-xcheck eco-flat-timing; do \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff-eco: $$target failed"; status=1; }; \
-	done; \
-	exit $$status
 
 # Latency monitor run
 .PHONY: latency

@@ -698,9 +698,9 @@ in sites that fillers held. The top's database is that of release 1.0.
    * - View
      - Release 1.1
    * - ``session_dispatch``: GDS, LEF, Liberty, netlist, SPEF, SDC
-     - new, from ``make eco-handoff`` in ``build/eco/ctr32/session_dispatch/handoff/``
+     - new, from ``make eco-handoff`` at commit dfa2e97, in ``build/eco/ctr32/session_dispatch/handoff/``
    * - ``crypto_tile``: GDS
-     - new, merged with the new dispatch (``make eco-top-gds``)
+     - new, merged with the new dispatch (``make eco-top-gds`` at commit dfa2e97)
    * - ``crypto_tile``: LEF, netlist, SPEF, SDC
      - as in release 1.0
    * - ``cipher_engine``: every view

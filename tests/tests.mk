@@ -1,8 +1,8 @@
 # Project tests
 
 # Run every own test, quickest first
-.PHONY: test test-model test-vectors test-engine test-dispatch test-top test-eco
-test: test-model test-vectors test-engine test-dispatch test-top test-eco
+.PHONY: test test-model test-vectors test-engine test-dispatch test-top
+test: test-model test-vectors test-engine test-dispatch test-top
 	@echo "test: all project tests passed"
 
 # Check the reference model, the ISS and the microcode
@@ -34,9 +34,3 @@ test-dispatch:
 test-top:
 	@echo "test: top-level pieces"
 	bash tests/top/run_top_tests.sh
-
-# Check release 1.1's model and dispatch cases in the patched copy
-test-eco: eco-sources
-	@echo "test: release 1.1 model and dispatch cases in $(ECO_SRC)"
-	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests
-	bash $(ECO_SRC)/tests/dispatch/run.sh

@@ -15,18 +15,27 @@ amber, M6 and M7 in red. The engines stand two high on either side of dispatch, 
 the outer sides, the egress merge and the far-pair stations above dispatch and the stream ports in the south
 strip.
 
-**Status: signed off, releases 1.0 and 1.1.** Release 1.0 is commit 58141bf: `make signoff` from a clean
-checkout of it (run signoff-make-4, `runs/signoff_round4.rst`) gave SIGNOFF PASS at `cipher_engine`,
-`session_dispatch` and `crypto_tile`, the project's own checks passed, and `signoff run --release` passed at every
-level on that build (run release-1). Release 1.1 is commit dfa2e97. It adds the 32-bit CTR counter as a functional
-ECO on the routed 1.0 database of `session_dispatch`, and `make signoff` from a clean checkout of it (run
-signoff-make-5) rebuilt release 1.0 and the ECO and gave SIGNOFF PASS at all five configurations, with every own
-check passing (`runs/eco_ctr32.rst`). Each figure below names the run and the commit that gave it.
+**Status: releases 1.0 and 1.1 are signed off; release 1.2 is in progress.** Release 1.0 is commit 58141bf:
+`make signoff` from a clean checkout of it (run signoff-make-4, `runs/signoff_round4.rst`) gave SIGNOFF PASS at
+`cipher_engine`, `session_dispatch` and `crypto_tile`, the project's own checks passed, and `signoff run --release`
+passed at every level on that build (run release-1). Release 1.1 is commit dfa2e97. It added the 32-bit CTR
+counter as a functional ECO on the routed 1.0 database of `session_dispatch`, and `make signoff` from a clean
+checkout of it (run signoff-make-5) rebuilt release 1.0 and the ECO and gave SIGNOFF PASS at all five
+configurations, with every own check passing (`runs/eco_ctr32.rst`). Release 1.2 respins every level from
+source with the 32-bit counter in the RTL. Each figure below names the run and the commit that gave it.
 
-The RTL is frozen at commit 1c31a43, the last commit that changed `rtl/`. After freeze an RTL change needs a
-reason from a report, a review or a failing test. Release 1.1 leaves `rtl/` as it is and changes the RTL
-through the patch `eco/ctr32/rtl.patch`. The outline of each level at freeze is derived in the
-specification (section "Outlines at RTL freeze").
+The RTL was frozen at commit 1c31a43. After freeze an RTL change needs a reason from a report, a review or a
+failing test. Release 1.1 changed the RTL through a patch applied to a copy of the sources; release 1.2 takes
+that patch, with its model and test changes, into `rtl/`, `model/`, `tb/` and `tests/`. The outline of each level
+at freeze is derived in the specification (section "Outlines at RTL freeze").
+
+### Building a release
+
+| Release | Commit | How to build it |
+|---|---|---|
+| 1.0 | 58141bf | `git checkout 58141bf`, link `build/` to an empty folder, `make signoff` |
+| 1.1 | dfa2e97 | `git checkout dfa2e97`, link `build/` to an empty folder, `make signoff`: it builds release 1.0, then the ECO (`make eco-handoff`) and signs off both |
+| 1.2 | this line of `main` | `make signoff` |
 
 ## Targets and results
 
@@ -68,8 +77,8 @@ Release 1.1 adds bit [9] of the mode word, `ctr32`. In CTR mode with `ctr32` set
 block step modulo 2^32 and bits [127:32] stay, for every cipher, as IPsec's AES-CTR and GCM's inc32 do
 (specification, "32-bit counter (release 1.1)"). A session that leaves the bit clear behaves as in release 1.0.
 
-The change is a functional ECO on the routed 1.0 database of `session_dispatch`, and the frozen 1.0 sources and
-flow still build release 1.0. The RTL, model and test changes are patches under `eco/ctr32`, which
+The change was a functional ECO on the routed 1.0 database of `session_dispatch`, and the frozen 1.0 sources and
+flow still built release 1.0. At commit dfa2e97 the RTL, model and test changes are patches under `eco/ctr32`, which
 `make eco-sources` applies to a copy. `eco/ctr32/find_patch.py` finds the 107 nets of the 1.0 netlist that carry
 the low word's carry into bits [127:32], and `flow/functional_eco.tcl` gates each of them with the new bit,
 buffers the select, places the new cells in free sites with every 1.0 cell locked and routes incrementally. The
@@ -111,12 +120,10 @@ release-2, which ran `signoff run --release` on both configurations of release 1
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level, gathered with a manifest in `build/LEVEL/handoff/` |
 | `make clock-latency` | the tile's clock insertion delay and skew at SS and FF, flat across the levels |
 | `make picture-top` | the layout picture of the routed top, with its partitions, in `build/pictures/` (`picture-engine`, `picture-dispatch` alike) |
-| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check and flat timing, then release 1.1's ECO and its sign-off, and fails if any of them failed |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check and flat timing, and fails if any of them failed |
 | `make flat-timing` | times the tile flat with every level's netlist and parasitics, against the top on the partition views |
 | `make scan-shift-engine`, `make reset-xcheck`, `make check-buses` | the scan shift of one level, the four-state check after reset, the bus plan check of the routed top |
-| `make eco-sources`, `make eco-final`, `make eco-handoff` | release 1.1: the patched copy of the sources, the changed dispatch's layout and its hand-off set in `build/eco/ctr32/session_dispatch/handoff/` |
-| `make signoff-eco` | signs off both configurations of release 1.1 and runs its equivalence, scan shift, four-state and flat timing checks (`make signoff` ends with it) |
-| `make test-eco` | release 1.1's model tests and dispatch cases in the patched copy (part of `make test`) |
+| `make functional-eco ECO_LEVEL=session_dispatch ECO_EDITS=FILE` | a functional change on a level's routed database: `flow/functional_eco.tcl` gates each net of the edit list with a new cell, places the new cells in free sites with every existing cell locked and routes incrementally, then the final stage runs, in `build/eco/LEVEL/`. Release 1.1 was built this way; its edit-list generator is `eco/ctr32/find_patch.py` at dfa2e97 |
 | `make cell-kinds` | the placed cells of every level's final layout by kind, against synthesis and the tile estimate, with the hold buffers by path and by the repair that put them in |
 
 The build folder is `build/`. The layout stages run with `NUM_THREADS` threads (8 unless you set it), which is
