@@ -319,6 +319,20 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
 
+# Outline and signal pins of every level against release 1.0's, with the partition pins that moved and why
+.PHONY: check-pins
+check-pins: $(foreach level,$(LEVELS),$(level)-final)
+	@status=0; for level in $(foreach level,$(LEVELS),$($(level))); do \
+	  $(PYTHON) scripts/pin_list.py check $$level $(BUILD)/$$level/final.def signoff/pins/$$level.pins \
+	    --moved signoff/pins/moved.txt || status=1; \
+	done; exit $$status
+
+# Release 1.2's targets that sign-off gives no figure for: hold buffers, placed cells and the top's setup margin,
+# each met or listed in signoff/pending
+.PHONY: release-targets
+release-targets: cell-kinds flat-timing
+	$(PYTHON) scripts/release_targets.py $(BUILD)
+
 # Sign-off of every level, partitions first
 .PHONY: signoff
 # Every check is run, and the target fails at the end if any one failed. The partitions are judged side by side,
@@ -335,7 +349,7 @@ signoff: handoff
 	cat $(BUILD)/signoff/cipher_engine.log $(BUILD)/signoff/session_dispatch.log; \
 	signoff run signoff/crypto_tile.toml --out $(BUILD)/signoff/crypto_tile $(SIGNOFF_ARGS) || status=1; \
 	for target in check-engine check-dispatch check-top scan-shift-engine scan-shift-dispatch scan-shift-top \
-	    reset-xcheck check-buses flat-timing; do \
+	    reset-xcheck check-buses flat-timing check-pins release-targets; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -59,7 +59,9 @@ while {[llength $queue]} {
 set kinds {logic "scan flops" "other flops" "clock gates" "clock buffers" "hold buffers" "port buffers"
   "repair buffers" "repair logic" "tie cells" macros "fill and tap"}
 set count [dict create]
-foreach kind $kinds { dict set count $kind 0 }
+set area [dict create]
+foreach kind $kinds { dict set count $kind 0; dict set area $kind 0.0 }
+set units [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [master_of $inst]
@@ -87,6 +89,8 @@ foreach inst [$block getInsts] {
     set kind logic
   }
   dict incr count $kind
+  set cell [$inst getMaster]
+  dict set area $kind [expr {[dict get $area $kind] + [$cell getWidth] * [$cell getHeight] / double($units * $units)}]
 }
 
 # Kind of pin at the end of a hold path
@@ -210,6 +214,9 @@ foreach stream [list stdout $report] {
   puts $stream "stage $stage"
   foreach kind $kinds {
     puts $stream [format "kind %-16s %7d" $kind [dict get $count $kind]]
+  }
+  foreach kind $kinds {
+    puts $stream [format "area %-16s %12.3f" $kind [dict get $area $kind]]
   }
   puts $stream [format "clock sinks %d, %d of them behind a clock gate" [dict size $flop_gated] $gated_flops]
   foreach key [lsort [dict keys $paths]] {

@@ -23,6 +23,7 @@ def read_report(path):
     if not os.path.isfile(path):
         fail(f"no cell report {path}")
     kinds = {}
+    areas = {}
     holds = {}
     origins = {}
     with open(path) as handle:
@@ -30,6 +31,10 @@ def read_report(path):
             match = re.match(r"kind (.+?)\s+(\d+)$", line.rstrip())
             if match:
                 kinds[match.group(1)] = int(match.group(2))
+                continue
+            match = re.match(r"area (.+?)\s+([\d.]+)$", line.rstrip())
+            if match:
+                areas[match.group(1)] = float(match.group(2))
                 continue
             match = re.match(r"hold path (.+?)\s+(\d+)$", line.rstrip())
             if match:
@@ -41,7 +46,9 @@ def read_report(path):
                 origins[key] = origins.get(key, 0) + int(match.group(3))
     if "hold buffers" not in kinds or "logic" not in kinds:
         fail(f"{path} holds no cell kinds")
-    return kinds, holds, origins
+    if set(areas) != set(kinds):
+        fail(f"{path} lacks the area of some kinds")
+    return kinds, holds, origins, areas
 
 
 # Standard cells of the synthesized netlist
@@ -95,8 +102,8 @@ def main():
     reports = {}
     for level in levels:
         folder = os.path.join(args.build, level)
-        kinds, holds, origins = read_report(os.path.join(folder, "cell_kinds.final.txt"))
-        reports[level] = (kinds, holds, synthesized_cells(os.path.join(folder, "synth.v")), origins)
+        kinds, holds, origins, areas = read_report(os.path.join(folder, "cell_kinds.final.txt"))
+        reports[level] = (kinds, holds, synthesized_cells(os.path.join(folder, "synth.v")), origins, areas)
         print(f"cell_kinds: read {level}", flush=True)
 
     # Cells by kind
@@ -109,6 +116,8 @@ def main():
     print(f"{'placed, fill apart':22}" + "".join(f"{placed[level]:>18,}" for level in levels))
     print(f"{'synthesized':22}" + "".join(f"{reports[level][2]:>18,}" for level in levels))
     print(f"{'placed / synthesized':22}" + "".join(f"{placed[level] / reports[level][2]:>18.2f}" for level in levels))
+    print(f"{'hold buffer area, um2':22}" +
+          "".join(f"{reports[level][4]['hold buffers']:>18,.1f}" for level in levels))
     print(f"{'hold share of placed':22}" +
           "".join(f"{reports[level][0]['hold buffers'] / placed[level]:>18.1%}" for level in levels))
 

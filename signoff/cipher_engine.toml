@@ -62,3 +62,13 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# Targets of release 1.2: functional setup at SS at least +40 ps, and power at the workload's activity
+# no higher than release 1.0's 39.21 mW (signoff-make-4)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "power_mw"
+max = 39.209

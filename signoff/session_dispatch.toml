@@ -78,3 +78,13 @@ fails = "bench"
 name = "ctr32_from_decrypt_bit"
 patch = "signoff/faults/ctr32_from_decrypt_bit.patch"
 fails = "bench"
+
+# Targets of release 1.2: functional setup at SS at least +40 ps, and power at the workload's activity
+# no higher than release 1.0's 38.23 mW (signoff-make-4)
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.040
+
+[[goal]]
+figure = "power_mw"
+max = 38.233

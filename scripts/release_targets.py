@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+# Release 1.2's targets that sign-off gives no figure for, judged on a build
+#
+# Each target is met, missed and listed in signoff/pending under its key (a key without a colon, so the
+# project's own), or missed and not listed, which fails. A report that is missing or can't be read fails.
+
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import cell_kinds  # noqa: E402
+
+ENGINES = 4
+LEVELS = ("cipher_engine", "session_dispatch", "crypto_tile")
+
+# Release 1.0's hold buffer area at each level, um2: make cell-kinds on the final layouts of signoff-make-5
+# (engine-37, dispatch-8 and top-23, the layouts of release 1.0), run kinds-ref in runs/respin_1_2.rst
+RELEASE_1_0_HOLD_AREA = {"cipher_engine": 163.952, "session_dispatch": 169.944, "crypto_tile": 88.078}
+# Targets of release 1.2
+HOLD_CELLS_MAX = 5550
+PLACED_CELLS_MAX = 145000
+FLAT_SETUP_MIN_PS = 15.0
+CORRELATION_MAX_PS = 10.0
+
+
+class Unreadable(Exception):
+    pass
+
+
+def read_pending(path):
+    keys = {}
+    if not os.path.isfile(path):
+        raise Unreadable(f"no pending list {path}")
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            key, _, reason = line.partition(" ")
+            if ":" not in key:
+                keys[key] = reason.strip()
+    return keys
+
+
+def read_figures(path, names):
+    if not os.path.isfile(path):
+        raise Unreadable(f"no report {path}")
+    found = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"^(\w+) (-?[\d.]+)$", line.strip())
+            if match and match.group(1) in names:
+                found[match.group(1)] = float(match.group(2))
+    missing = [name for name in names if name not in found]
+    if missing:
+        raise Unreadable(f"{path} lacks {', '.join(missing)}")
+    return found
+
+
+def cell_targets(build):
+    reports = {}
+    for level in LEVELS:
+        path = os.path.join(build, level, "cell_kinds.final.txt")
+        if not os.path.isfile(path):
+            raise Unreadable(f"no cell report {path}")
+        kinds, _, _, areas = cell_kinds.read_report(path)
+        reports[level] = (kinds, areas)
+    weight = {"cipher_engine": ENGINES, "session_dispatch": 1, "crypto_tile": 1}
+    holds = sum(weight[level] * reports[level][0]["hold buffers"] for level in LEVELS)
+    placed = sum(weight[level] * sum(count for kind, count in reports[level][0].items()
+                                     if kind not in cell_kinds.APART) for level in LEVELS)
+    results = [("target-hold-cells", holds <= HOLD_CELLS_MAX,
+                f"hold buffers in the tile {holds:,} (at most {HOLD_CELLS_MAX:,})")]
+    for level in LEVELS:
+        area = reports[level][1]["hold buffers"]
+        limit = RELEASE_1_0_HOLD_AREA[level]
+        results.append(("target-hold-area", area < limit,
+                        f"hold buffer area of {level} {area:.3f} um2 (below release 1.0's {limit:.3f})"))
+    results.append(("target-placed-cells", placed <= PLACED_CELLS_MAX,
+                    f"placed cells in the tile, fill and taps apart, {placed:,} (at most {PLACED_CELLS_MAX:,})"))
+    return results
+
+
+def flat_targets(build):
+    results = []
+    folder = os.path.join(build, "crypto_tile", "flat")
+    for analysis in ("flat", "views"):
+        suffix = "" if analysis == "flat" else ".views"
+        figures = read_figures(os.path.join(folder, f"func-slow{suffix}.txt"), ["wns_ps"])
+        slack = figures["wns_ps"]
+        results.append(("target-top-setup", slack >= FLAT_SETUP_MIN_PS,
+                        f"func setup at SS, top {'flat' if analysis == 'flat' else 'on the views'}, {slack:+.1f} ps "
+                        f"(at least +{FLAT_SETUP_MIN_PS:.0f})"))
+    return results
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("build")
+    parser.add_argument("--pending", default="signoff/pending")
+    args = parser.parse_args()
+
+    try:
+        pending = read_pending(args.pending)
+        results = cell_targets(args.build) + flat_targets(args.build)
+    except (Unreadable, SystemExit) as error:
+        print(f"release_targets: FAIL: {error}")
+        return 1
+
+    failed = 0
+    for key, met, text in results:
+        if met:
+            print(f"pass  {text}")
+        elif key in pending:
+            print(f"miss  {text}; pending: {pending[key]}")
+        else:
+            print(f"FAIL  {text}; not in {args.pending} under {key}")
+            failed += 1
+    stale = [key for key in pending if key.startswith("target-") and all(met for k, met, _ in results if k == key)]
+    for key in stale:
+        print(f"FAIL  {key} is listed in {args.pending}, but its targets are met: remove the row")
+        failed += 1
+    print(f"release_targets: {'FAIL' if failed else 'PASS'}, {len(results)} targets, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
