@@ -133,11 +133,167 @@ proc run_hook {name} {
   }
 }
 
+# Constraints of one mode, with the output budgets timed as sign-off times them
+# An output delay with a reference pin counts from that register's clock arrival. Sign-off takes the register's
+# late arrival for setup and its early one for hold, with no credit for the clock tree that the path shares with
+# the register. The layout tool takes the early arrival for setup and the late one for hold, with that credit,
+# so it read every output port worse than sign-off, by up to the spread between the two arrivals. The SDC files
+# stay as sign-off reads them, and each such delay is corrected port by port once the file and the hook are
+# read, against the reference register that this reading chose.
+proc read_mode_constraints {file {hook ""}} {
+  set ::output_delay_calls {}
+  rename ::set_output_delay ::flow_set_output_delay
+  proc ::set_output_delay {args} {
+    lappend ::output_delay_calls $args
+    uplevel 1 [list ::flow_set_output_delay {*}$args]
+  }
+  try {
+    read_sdc $file
+  } finally {
+    rename ::set_output_delay {}
+    rename ::flow_set_output_delay ::set_output_delay
+  }
+  if {$hook ne ""} {
+    run_hook $hook
+  }
+  correct_output_delays $::output_delay_calls
+}
+
+# Corners that set the output budgets: setup at the slow corner and hold at the fast one
+# One output delay holds at every corner of a session. Where a session has both corners, setup is signed off at
+# the slow one and hold at the fast one, so those set the corrections. A session of one corner takes its own.
+proc budget_scenes {} {
+  set names [lmap scene [get_scenes] { get_name $scene }]
+  if {[llength $names] == 1} {
+    return [list max $names min $names]
+  }
+  if {"slow" ni $names || "fast" ni $names} {
+    error "output budgets: no slow and fast corner among the scenes $names"
+  }
+  return {max slow min fast}
+}
+
+# Early and late clock arrival at a register clock pin, from the clock's rising edge
+proc clock_pin_arrival {pin clock scene} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 6 $pin }
+  set name [get_name $clock]
+  if {![regexp -line "^\\($name \\^\\) r (\\S+):(\\S+)" $text -> early late] || ![string is double -strict $early]
+      || ![string is double -strict $late]} {
+    error "output budgets: no arrival of $name at [get_full_name $pin] in scene $scene"
+  }
+  set edge [sta::time_sta_ui [lindex [$clock waveform] 0]]
+  return [list [expr {$early - $edge}] [expr {$late - $edge}]]
+}
+
+# Required time of the worst path to each of these ports, by port name
+proc port_required_times {names side scene} {
+  set required {}
+  foreach end [find_timing_paths -path_delay $side -scene $scene -to [get_ports $names] \
+      -endpoint_path_count 1 -group_path_count [expr {2 * [llength $names]}]] {
+    dict set required [get_full_name [get_property $end endpoint]] [get_property $end required]
+  }
+  return $required
+}
+
+# Correct each output delay that has a reference pin
+# The delay is first stated against the clock edge alone, less the arrival that sign-off takes at the reference
+# register, which gives sign-off's required time at each port. It is then stated against the register again,
+# less the difference between that required time and the layout tool's. The budget so keeps following the
+# register's arrival when a stage changes the tree or its wire estimates after reading the constraints.
+proc correct_output_delays {calls} {
+  set scenes [budget_scenes]
+
+  # Read the calls
+  set budgets {}
+  set plain {}
+  foreach call $calls {
+    set args $call
+    unset -nocomplain keys flags
+    sta::parse_key_args "set_output_delay" args keys {-clock -reference_pin} \
+      flags {-rise -fall -max -min -clock_fall -source_latency_included -network_latency_included -add_delay}
+    set given [lmap flag [array names flags] { if {$flags($flag) ne "0"} { set flag } else continue }]
+    lassign $args delay ports
+    set names [lmap port [get_ports $ports] { get_full_name $port }]
+    if {![info exists keys(-reference_pin)]} {
+      lappend plain {*}$names
+      continue
+    }
+    foreach flag {-clock_fall -add_delay -source_latency_included -network_latency_included} {
+      if {$flag in $given} {
+        error "output budgets: $flag with a reference pin is not supported ([lrange $names 0 2])"
+      }
+    }
+    set sides [lmap side {max min} { if {"-$side" in $given} { set side } else continue }]
+    if {![llength $sides]} {
+      set sides {max min}
+    }
+    set edges [lmap edge {-rise -fall} { if {$edge in $given} { set edge } else continue }]
+    foreach side $sides {
+      lappend budgets [list $side $edges $delay [get_clocks $keys(-clock)] [get_pins $keys(-reference_pin)] $names]
+    }
+  }
+  if {![llength $budgets]} return
+  foreach name [lsort -unique $plain] {
+    foreach budget $budgets {
+      if {$name in [lindex $budget end]} {
+        error "output budgets: $name has output delays with and without a reference pin"
+      }
+    }
+  }
+
+  # Read the layout tool's required times, behind the tree where it is built
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set ports [dict create max {} min {}]
+  foreach budget $budgets {
+    dict lappend ports [lindex $budget 0] {*}[lindex $budget end]
+  }
+  set tool {}
+  foreach side {max min} {
+    if {[llength [dict get $ports $side]]} {
+      dict set tool $side [port_required_times [dict get $ports $side] $side [dict get $scenes $side]]
+    }
+  }
+
+  # State the delays against the clock edge, less sign-off's arrival
+  foreach budget $budgets {
+    lassign $budget side edges delay clock pin names
+    lassign [clock_pin_arrival $pin $clock [dict get $scenes $side]] early late
+    set arrival [expr {$side eq "max" ? $late : $early}]
+    ::set_output_delay -clock $clock -$side {*}$edges [expr {$delay - $arrival}] [get_ports $names]
+  }
+  set signoff {}
+  foreach side [dict keys $tool] {
+    dict set signoff $side [port_required_times [dict get $ports $side] $side [dict get $scenes $side]]
+  }
+
+  # State them against the register again, corrected by the difference
+  foreach budget $budgets {
+    lassign $budget side edges delay clock pin names
+    set corrections {}
+    foreach name $names {
+      if {![dict exists $tool $side $name] || ![dict exists $signoff $side $name]} continue
+      set correction [expr {[dict get $signoff $side $name] - [dict get $tool $side $name]}]
+      ::set_output_delay -clock $clock -reference_pin $pin -$side {*}$edges [expr {$delay - $correction}] \
+        [get_ports $name]
+      lappend corrections $correction
+    }
+    set scene [dict get $scenes $side]
+    if {[llength $corrections]} {
+      puts [format "output budgets: %d of %d ports, %s at %s from %s: %+.1f to %+.1f ps" [llength $corrections] \
+        [llength $names] $side $scene [get_full_name $pin] [tcl::mathfunc::min {*}$corrections] \
+        [tcl::mathfunc::max {*}$corrections]]
+    } else {
+      puts "output budgets: [llength $names] ports without a path, $side, stated against the clock edge"
+    }
+  }
+}
+
 # Constraints of the functional mode
 proc read_constraints {} {
   global flow_dir level
-  read_sdc [file dirname $flow_dir]/constraints/$level.func.sdc
-  run_hook constraints
+  read_mode_constraints [file dirname $flow_dir]/constraints/$level.func.sdc constraints
 }
 
 # Hold repair of the scan shift paths
@@ -146,8 +302,7 @@ proc read_constraints {} {
 proc repair_shift_hold {margin} {
   global flow_dir level
   unset_case_analysis [get_ports scan_en]
-  read_sdc [file dirname $flow_dir]/constraints/$level.shift.sdc
-  run_hook constraints
+  read_mode_constraints [file dirname $flow_dir]/constraints/$level.shift.sdc constraints
   set_propagated_clock [all_clocks]
 
   # Repair the scan enable tree's slew and load

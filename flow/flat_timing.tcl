@@ -167,7 +167,7 @@ if {$analysis eq "flat"} {
 # The parasitics come first, so that the port budgets count from the routed clock arrival, and again after the
 # constraints, because a port load that follows them is otherwise timed without it.
 set ::clock_tree_built 1
-read_sdc $sdc
+read_mode_constraints $sdc
 set_propagated_clock [all_clocks]
 read_parasitics
 set reference_pin [lindex $::outside [expr {[lsearch $::outside -reference_pin] + 1}]]

@@ -28,8 +28,7 @@ close $target
 # The port budgets take their reference register from the clock arrivals with the wires in.
 set ::clock_tree_built 1
 read_spef $build_dir/views/$level.spef
-read_sdc $views_sdc
-run_hook views
+read_mode_constraints $views_sdc views
 set_propagated_clock [all_clocks]
 read_spef $build_dir/views/$level.spef
 
