@@ -199,7 +199,8 @@ What is still apart
   level. On the top the flow's 20 worst setup endpoints are output ports, though, with ``scan_out[16]`` at
   138.6 ps against 231.5 ps at sign-off. No setting of the layout tool was found that changes this, and the
   SDC is shared with sign-off, so it stays. The flow errs on the safe side here, and repairs may spend cells
-  on output paths that sign-off passes.
+  on output paths that sign-off passes. Release 1.2 corrects this in the flow's reading of the constraints
+  (section "Output ports, release 1.2").
 - Both corners in one session. The design links to the slow libraries, and the fast RVT library of simple
   gates has an unconditional arc on XOR2 and XNOR2 that the slow one lacks, which the two-corner session
   drops. With both corners loaded the port budget reference is also one register for both corners. Together
@@ -236,6 +237,223 @@ so the next build changes every layout. The dispatch views, flat timing and the 
 compared again. ``flow/flat_timing.tcl`` runs neither hook, so its sessions still time inputs that switch
 together. Every SRAM path rests on the typical-only SRAM models, so those slacks are estimates at both
 corners.
+
+Output ports, release 1.2
+-------------------------
+
+Release 1.2 takes the output ports out of the list above. The flow's timer now reads every output port of the
+three levels within 3.1 ps of sign-off in setup at SS and hold at FF, where it read them 10 to 74 ps worse.
+
+Cause
+~~~~~
+
+Every output delay of the SDC counts from the register that ``at_mean_arrival`` names with ``-reference_pin``.
+Sign-off (OpenSTA) takes that register's late clock arrival for setup and its early one for hold, with no
+reconvergence credit. The layout tool takes the early arrival for setup and the late one for hold, and then
+gives the credit for the clock tree that the launching register shares with the reference register. The flow
+therefore read each port worse by the early and late spread of the reference register's clock path below the
+part that it shares with the launching register. That is 43.5 ps at every output port of the engine, and at the
+top up to 73.7 ps, nearly the whole spread, for the ports that the partitions drive. Run corr-paths read the
+top's layout at SS alone with its SDC, once in the layout tool and once in OpenROAD, as sign-off reads it. The
+capture side of ``egr_data[1]`` shows the two readings, and sign-off's list has 365.6 ps there too::
+
+   layout tool:  2.27 1682.79 ^ u_merge.g_engine[2].u_buffer.g_entry[1].ctrl[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                37.89 1685.68   clock reconvergence pessimism
+                       329.28   slack (MET)
+   OpenROAD:     2.03 1756.91 ^ u_ingress_buffer.g_entry[1].data[96]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                 0.00 1721.91   clock reconvergence pessimism
+                       365.57   slack (MET)
+
+The reference registers differ because each reading chooses its own register nearest the mean arrival. No
+setting of the layout tool changes which arrival it takes, by its own help on port delays, timing aims and
+virtual clocks, and by trials of two of its timer variables.
+
+Fix
+~~~
+
+``read_mode_constraints`` in ``flow/common.tcl`` reads a mode's SDC and the hook, and then corrects each output
+delay that has a reference pin, port by port. It first states the delay against the clock edge alone, less the
+reference register's arrival as sign-off takes it (the late one for ``-max``, the early one for ``-min``), which
+gives sign-off's required time at each port. It then states the delay against the same register again, less
+the difference between that required time and the layout tool's. The budget thus still follows the register's
+arrival when a stage re-estimates its wires after reading the constraints. The register is the one that the
+reading chose, so every reading of the constraints is corrected afresh. A delay with ``-clock_fall``,
+``-add_delay`` or a latency option beside a reference pin, a port with referenced and plain output delays, or a
+missing clock arrival stops the session.
+
+The stages (through ``read_constraints`` and ``repair_shift_hold``), ``flow/views.tcl`` and
+``flow/flat_timing.tcl`` read their constraints this way, in both modes. ``flow/handoff_sdc.tcl`` runs in
+OpenROAD, which times the reference pin as sign-off does, so the hand-off SDC is written as before. The SDC
+files and the layout tool's settings are unchanged.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Run
+     - What and how
+   * - corr-paths
+     - The top's DEF and SPEF of corr-before read at SS alone with ``constraints/crypto_tile.func.sdc`` and
+       no hook, in the layout tool and in OpenROAD, and the paths to two output ports reported in full.
+   * - corr-before
+     - Release 1.1's final databases from signoff-make-5 (the engine and the top of release 1.0, and dispatch
+       after the ECO) copied as each level's ``eco.odb``, and the final stage run again with the flow of
+       commit f756cac, ``env LEVEL=LEVEL BUILD_DIR=BUILD/LEVEL LAYOUT_HOOKS=tools/hooks $(LAYOUT)
+       flow/final.tcl`` with ``$(LAYOUT)`` as ``tools/tools.mk`` gives it and 4 threads (dispatch with
+       ``ABSTRACT_SCRIPT=tools/abstract.tcl``). The top ran first, on the partition views that sign-off of
+       release 1.1 read. In the same session ``report_checks -to [all_outputs] -format end`` listed every
+       output port's slack at each corner. Each DEF came out equal to the one that sign-off read.
+   * - corr-after
+     - The same with commit d6b2001.
+   * - corr-corners
+     - The final databases of corr-after read in sessions of one corner and of both corners, in both modes,
+       with the constraints read as the flow of d6b2001 reads them, and for both corners also as f756cac read
+       them. Every output port's slack was listed as above.
+   * - corr-flat
+     - ``flow/flat_timing.tcl`` of d6b2001 on corr-after's top, both analyses, both modes, SS and FF, with
+       release 1.1's partition views, and ``scripts/flat_timing.py`` on the results.
+   * - corr-views
+     - ``flow/views.tcl`` of d6b2001 at the three corners of each level, from corr-after's final databases.
+   * - corr-eco
+     - The engine's eco stage of d6b2001 on release 1.1's ``route.odb``, which reads both modes' constraints.
+
+Sign-off's figures are those of signoff-make-5 at ``cipher_engine``, ``session_dispatch_eco`` and
+``crypto_tile_eco`` (the output ports in their ``timing/MODE/CORNER`` endpoint lists).
+
+Results
+~~~~~~~
+
+Slack is in ps. "Flow less sign-off" is the range of the flow's slack less sign-off's over every output port of
+the level, from the final stage: 161 at the engine, 678 at dispatch and 229 at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Check
+     - Worst port, sign-off
+     - Worst port, corr-before
+     - Worst port, corr-after
+     - Flow less sign-off, before
+     - Flow less sign-off, after
+   * - engine
+     - setup, SS
+     - 145.7
+     - 102.3
+     - 148.8
+     - -43.6 to -43.4
+     - +2.9 to +3.1
+   * - engine
+     - hold, FF
+     - 42.6
+     - 21.0
+     - 43.6
+     - -21.7 to -21.6
+     - +0.9 to +1.0
+   * - dispatch
+     - setup, SS
+     - 111.0
+     - 80.6
+     - 112.3
+     - -42.4 to -22.3
+     - +1.2 to +1.4
+   * - dispatch
+     - hold, FF
+     - 39.6
+     - 18.7
+     - 39.9
+     - -21.0 to -10.5
+     - +0.2 to +0.3
+   * - top
+     - setup, SS
+     - 150.3
+     - 76.6
+     - 150.0
+     - -73.7 to -30.8
+     - -0.3 to +0.2
+   * - top
+     - hold, FF
+     - 64.9
+     - 36.0
+     - 65.0
+     - -41.2 to -18.5
+     - -0.1 to +0.2
+
+The final stage's worst slacks did not change, since no output port is the worst endpoint of a level
+(engine 53.1 and 6.2 ps, dispatch 57.5 and 2.8 ps, top 2.8 and 6.2 ps, setup at SS and hold at FF, in both
+runs). The rest is the reference register. The engine's reading chose one whose late arrival at SS is 337.8 ps,
+where sign-off's register arrives at 334.7 ps, both read in the same session.
+
+Shift mode gives the same differences as the functional mode in every session of corr-corners, since its output
+delays count from the same register. Sessions of one corner, such as those of the views and of flat timing, read
+every output port within 3.5 ps of sign-off at both corners and in both modes: -1.6 to +3.5 ps at the engine, -0.3
+to +2.3 ps at dispatch and -0.2 to +1.0 ps at the top. Flat timing of corr-flat now reads the top's output ports
+as sign-off does, where it read them as the layout tool did:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Worst output port
+     - Sign-off
+     - Flat, release 1.1 (signoff-make-5)
+     - Flat, corr-flat
+   * - setup, SS
+     - 150.3
+     - 76.3
+     - 151.2
+   * - hold, FF
+     - 64.9
+     - 35.9
+     - 65.0
+
+The flat and view analyses still agree within 0.13 ps in the functional mode, and ``scripts/flat_timing.py``
+passed. The functional worst setup at FF is now an input port's path (375.7 ps) instead of an output port's. The
+views of corr-views are equal to those of signoff-make-5 at both partitions and all three corners, and the top's
+at SS and FF equal those that f756cac writes from the same database, since a timing model does not depend on
+the output delays. The eco stage of corr-eco wrote the same ``eco.def`` as signoff-make-5.
+
+What is still apart
+~~~~~~~~~~~~~~~~~~~
+
+A session of both corners holds one output delay for both, and the stages time in such sessions. The
+corrections are therefore taken where each check is signed off, setup at SS and hold at FF. The needed
+correction grows with the clock latency, so at the other two checks the stages read output ports apart from
+sign-off, as corr-corners shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup at FF, before
+     - Setup at FF, after
+     - Hold at SS, before
+     - Hold at SS, after
+   * - engine
+     - -22.1 to -22.0
+     - +24.4 to +24.5
+     - -42.6 to -42.5
+     - -20.0 to -19.9
+   * - dispatch
+     - -20.9 to -10.3
+     - +13.3 to +22.9
+     - -42.2 to -22.2
+     - -21.0 to -11.5
+   * - top
+     - -41.2 to -18.4
+     - +12.1 to +32.5
+     - -73.5 to -30.6
+     - -32.4 to -12.0
+
+These are up to 32.5 ps apart. Setup at FF now reads better than sign-off, where sign-off leaves the output ports
+at least 232.6 ps at every level. Exact figures at both corners in one session would need a constraint mode for
+each corner, which the stage scripts do not set up. The corrections are measured on the wires of the reading. A
+stage that reads the constraints before estimating its wires (``load_stage``) keeps the correction of the unwired
+tree until it reads the constraints again. On the engine the unwired reading corrected the ports by 38.0 ps and
+the wired one by 46.5 ps. Stages before the tree have no reference pin and are unchanged. Place and route was not
+run again from the start, so no layout yet shows what the correction saves in repair.
 
 Endpoint tables
 ---------------
