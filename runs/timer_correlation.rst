@@ -319,6 +319,9 @@ Runs
      - ``flow/views.tcl`` of d6b2001 at the three corners of each level, from corr-after's final databases.
    * - corr-eco
      - The engine's eco stage of d6b2001 on release 1.1's ``route.odb``, which reads both modes' constraints.
+   * - corr-cts
+     - The engine's place stage of d6b2001 on release 1.1's ``stitch.odb``, and its cts stage on the result
+       with d6b2001 and with f756cac.
 
 Sign-off's figures are those of signoff-make-5 at ``cipher_engine``, ``session_dispatch_eco`` and
 ``crypto_tile_eco`` (the output ports in their ``timing/MODE/CORNER`` endpoint lists).
@@ -452,8 +455,14 @@ at least 232.6 ps at every level. Exact figures at both corners in one session w
 each corner, which the stage scripts do not set up. The corrections are measured on the wires of the reading. A
 stage that reads the constraints before estimating its wires (``load_stage``) keeps the correction of the unwired
 tree until it reads the constraints again. On the engine the unwired reading corrected the ports by 38.0 ps and
-the wired one by 46.5 ps. Stages before the tree have no reference pin and are unchanged. Place and route was not
-run again from the start, so no layout yet shows what the correction saves in repair.
+the wired one by 46.5 ps. Stages before the tree have no reference pin and are unchanged.
+
+The stages change the layouts from the clock tree on. In corr-cts the place stage gave the worst slacks of
+signoff-make-5 (74.3 ps setup, -1.3 ps hold), and so did the cts stage with f756cac (67.0 ps and 7.8 ps), with the
+same 1,999 hold buffers. With d6b2001 the first hold repair of the cts stage inserted 48 buffers instead of 45,
+and the stage ended at 52.5 ps setup and 7.3 ps hold with 2,024 hold buffers, the worst setup endpoint inside the
+datapath in both. One run of a stage cannot tell whether that is more than the spread of the repair's choices, and
+no layout was routed with the correction, so what it saves in repair at the output ports is not yet known.
 
 Endpoint tables
 ---------------
