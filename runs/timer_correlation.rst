@@ -391,10 +391,10 @@ runs). The rest is the reference register. The engine's reading chose one whose 
 where sign-off's register arrives at 334.7 ps, both read in the same session.
 
 Shift mode gives the same differences as the functional mode in every session of corr-corners, since its output
-delays count from the same register. Sessions of one corner, such as those of the views and of flat timing, read
-every output port within 3.5 ps of sign-off at both corners and in both modes: -1.6 to +3.5 ps at the engine, -0.3
-to +2.3 ps at dispatch and -0.2 to +1.0 ps at the top. Flat timing of corr-flat now reads the top's output ports
-as sign-off does, where it read them as the layout tool did:
+delays count from the same register. Sessions of one corner in corr-corners, with the stages' hook, read every
+output port within 3.5 ps of sign-off at both corners and in both modes: -1.6 to +3.5 ps at the engine, -0.3 to
++2.3 ps at dispatch and -0.2 to +1.0 ps at the top. Flat timing of corr-flat now reads the top's output ports as
+sign-off does, where it read them as the layout tool did:
 
 .. list-table::
    :header-rows: 1
