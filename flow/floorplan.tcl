@@ -121,6 +121,16 @@ if {$level in $partitions} {
   set core_height [expr {[snap_down [expr {$level_fixed_height - 2 * $margin}] $row_height]}]
   set needed [expr {$cell_area / $level_utilization + $macro_area + $halo_area + $channel_area}]
   set core_width [snap_up [expr {max($needed / $core_height, $macro_row_width)}] [expr {8 * $site_width}]]
+
+  # A level whose outline is frozen keeps its width, and its starting utilization follows the cells
+  if {[info exists level_frozen_width]} {
+    set core_width [expr {$level_frozen_width - 2 * $margin}]
+    if {abs($core_width / (8 * $site_width) - round($core_width / (8 * $site_width))) > 1e-6} {
+      error "outline: the frozen width $level_frozen_width leaves a core off the placement grid"
+    }
+    puts [format "outline: width frozen at %.3f um, starting utilization %.1f%%" $level_frozen_width \
+      [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area - $halo_area - $channel_area)}]]
+  }
   set die_width [expr {$core_width + 2 * $margin}]
   set die_height [expr {$core_height + 2 * $margin}]
   puts [format "outline: cells %.0f um2, macros %.0f, halos %.0f, channels %.0f, need %.0f um2" \

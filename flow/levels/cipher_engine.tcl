@@ -5,6 +5,9 @@ set level_utilization 0.48
 set level_planned_size {154 133}
 set level_fixed_height 133
 set level_core_margin 1.08
+# Outline of release 1.0, which later releases keep, so that the top's floorplan and the tile's pins stay as
+# they are; the starting utilization then follows the cell area (specification, "Outlines at RTL freeze")
+set level_frozen_width 155.088
 
 # Layers
 set level_min_layer M2
