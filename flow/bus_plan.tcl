@@ -114,10 +114,13 @@ if {[$block findRegion bus_far_station_2] eq "NULL"} {
     bus_fence bus_far_station_$index [list $pins_x0 $y0 $pins_x1 [expr {$y0 + $height + $row_height}]] $cells
   }
 
-  # Hold the merge between the result buses
+  # Hold the merge and the egress station between the result buses
   # The box spans dispatch's north pins, at the mean height of the four engines' result pins, so that the near
-  # and the far result buses come out about equally long and the done bus drops straight into dispatch.
-  set cells [bus_cells u_merge.]
+  # and the far result buses come out about equally long and the done bus drops straight into dispatch. The
+  # merge's arbiter and output multiplexer take most of the cycle ahead of the egress station, so the
+  # station's registers share the box and stand beside the multiplexer that feeds them. The long run to the port
+  # registers in the strip then starts from the station and has the whole cycle.
+  set cells [concat [bus_cells u_merge.] [bus_cells u_egress_station.]]
   lassign [bus_pin_span $dispatch req2_] north_x0 - - -
   lassign [bus_pin_span $dispatch req3_] - - north_x1 -
   set result_y {}
@@ -130,9 +133,10 @@ if {[$block findRegion bus_far_station_2] eq "NULL"} {
   set y0 [expr {max($dispatch_y1 + $row_height, $middle - $height / 2)}]
   bus_fence bus_merge [list $north_x0 $y0 $north_x1 [expr {$y0 + $height + $row_height}]] $cells
 
-  # Hold the egress station and port registers in the south strip
-  # The station stands where the bus comes down beside dispatch, and the port registers over their pins. Both
-  # keep to the upper rows of the strip, so that the port buffers find room next to the pins.
+  # Hold the egress port registers in the south strip
+  # The port registers stand over their pins under engine 1, and leave the foot of the channel beside dispatch to
+  # the bus, which comes down the channel from the station and turns east there. They keep to the upper rows of
+  # the strip, so that the port buffers find room next to the pins.
   set egress_x0 [tcl::mathfunc::min {*}[lmap bterm [$block getBTerms] {
     expr {[string match egr_* [$bterm getName]] ? [lindex [bus_box $bterm] 0] : $core_x1}
   }]]
@@ -149,11 +153,8 @@ if {[$block findRegion bus_far_station_2] eq "NULL"} {
   set width [expr {[bus_area $cells] / $station_density / ($strip_top - $band_y0)}]
   bus_fence bus_ingress_buffer [list [expr {$ingress_x1 - $width}] $band_y0 $ingress_x1 $strip_top] $cells
 
-  set cells [bus_cells u_egress_station.]
-  set width [expr {[bus_area $cells] / $station_density / ($strip_top - $band_y0)}]
-  set station_x1 [expr {$dispatch_x1 + $width + $site_width}]
-  bus_fence bus_egress_station [list $dispatch_x1 $band_y0 $station_x1 $strip_top] $cells
-  bus_fence bus_egress_port [list [expr {max($station_x1, $egress_x0)}] $band_y0 $egress_x1 $strip_top] \
+  set channel_x1 [lindex [bus_box [dict get $engines 1]] 0]
+  bus_fence bus_egress_port [list [expr {max($channel_x1, $egress_x0)}] $band_y0 $egress_x1 $strip_top] \
     [bus_cells u_egress_port.]
 
   # Keep the top's wires off dispatch's own layers along its edges

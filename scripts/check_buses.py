@@ -24,7 +24,7 @@ BUSES = [
     {"name": "result 2", "bits": 144, "length": 192.0, "stations": 0},
     {"name": "result 3", "bits": 144, "length": 192.0, "stations": 0},
     {"name": "done", "bits": 146, "length": 102.0, "stations": 0},
-    {"name": "egress", "bits": 145, "length": 465.0, "stations": 1, "station_region": "strip"},
+    {"name": "egress", "bits": 145, "length": 465.0, "stations": 1, "station_region": "north"},
 ]
 
 # Registers that end a bus, by the RTL's instance names
@@ -38,9 +38,9 @@ EGRESS_PORT = "u_egress_port."
 PARTITION_LAYERS = {"engine": {"M1", "M2", "M3", "M4", "M5"}, "dispatch": {"M1", "M2", "M3", "M4", "M5", "M6"}}
 
 # Layers closed to a bus in a region
-# The ingress and egress buses run along the strip on M4 and M5. M7 is vertical, so the egress bus drops into
-# the strip on it from above dispatch, while the ingress bus has no reason to use it.
-CLOSED_LAYERS = {"ingress": {"strip": {"M6", "M7"}}, "egress": {"strip": {"M6"}}}
+# The ingress and egress buses run along the strip on M4 and M5. M6 is obstructed there, so a wire on M7 in the
+# strip could reach no pin, and the egress bus comes down into the strip on M5 from the channel.
+CLOSED_LAYERS = {"ingress": {"strip": {"M6", "M7"}}, "egress": {"strip": {"M6", "M7"}}}
 
 # Tolerances
 # A bit may be 25% longer than the plan's length plus 4 um for pin access and repeater offsets. Wire and vias

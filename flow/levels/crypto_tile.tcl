@@ -57,4 +57,7 @@ set level_shift_hold_keep_sizes 1
 set level_place_density 0.60
 
 # Routing
-set level_strip_closed_layers {M6}
+# M7 is closed in the strip too. M6 is obstructed there, so a wire that comes down into the strip on M7 has no
+# legal via to M5 and the detailed router leaves a short at each such drop. Closed, M7 keeps the global router's
+# drops in the channels above the strip, and the wires enter the strip on M4 and M5.
+set level_strip_closed_layers {M6 M7}
