@@ -62,8 +62,8 @@ registered wherever the bus is.
      - 145
      - ``egr_valid``, ``egr_data``, ``egr_sb``
      - merge, south pins east
-     - down the east side of dispatch to the station in the south strip,
-       then east along the strip to the pins
+     - through the station beside the merge, down the channel east of
+       dispatch, then east along the strip to the pins
 
 Stations and lengths
 --------------------
@@ -73,9 +73,9 @@ egress port registers at the pins, the merge buffers and the done register
 end their buses and are not stations. The planned length is from source pin
 or register to sink pin or register. ``make check-buses`` allows 25% over the
 plan and 4 um for pin access, and prints the routed median and maximum over
-the bits of each bus. The routed figures below are those of the final top,
-top-23, from ``make check-buses`` in run signoff-make-3, where every bit of
-every bus lies within its limit.
+the bits of each bus. The routed figures below are those of the final top of
+layout run top-setup-5 (``runs/top_setup.rst``), from ``make check-buses``,
+where every bit of every bus lies within its limit.
 
 .. list-table::
    :header-rows: 1
@@ -89,7 +89,7 @@ every bus lies within its limit.
      - none
      - 220
      - 279
-     - 177 / 249
+     - 174 / 249
    * - request, near pair
      - none
      - 12
@@ -100,43 +100,49 @@ every bus lies within its limit.
        bus
      - 161
      - 205
-     - 145 / 166 (K = 2), 143 / 154 (K = 3)
+     - 147 / 172 (K = 2), 145 / 153 (K = 3)
    * - result, near pair
      - none
      - 192
      - 244
-     - 144 / 201 (engine 0), 149 / 208 (engine 1)
+     - 136 / 189 (engine 0), 146 / 207 (engine 1)
    * - result, far pair
      - none
      - 192
      - 244
-     - 132 / 176 (engine 2), 121 / 168 (engine 3)
+     - 132 / 172 (engine 2), 136 / 173 (engine 3)
    * - done
      - none
      - 102
      - 132
-     - 36 / 63
+     - 44 / 71
    * - egress
-     - one, ``u_egress_station`` in the south strip beside dispatch's east
-       edge
+     - one, ``u_egress_station`` in the merge's fence in the top north
+       region
      - 465
      - 585
-     - 383 / 484
+     - 375 / 483
 
 Each planned length is the Manhattan distance of the worst bit along its
 route, from its source pins or region to the far side of its sink region,
-as the specification's section "Bus plan" derives it. The far-pair station's
-fence stands over dispatch's request pins of its bus, from 230.0 um to
-235.2 um, where it splits the wire from the dispatch pins to the engine pins
-into two equal hops. The merge's fence spans dispatch's north pins from
-185.6 um to 254.4 um and stands from 192.2 um to 218.7 um, at the mean height
-of the four engines' result pins, so the near and far result buses come out
-equally long. The ingress buffer's fence keeps the upper rows of the strip
-from 86.1 um to dispatch's last ingress pin at 230.7 um, because its entries
-otherwise climbed into the channel beside dispatch and one bit of layout
-top-18 routed 280.7 um against its limit of 279 um. The egress station's
-fence stands in the upper rows of the south strip where the bus comes down
-beside dispatch, and the egress port registers' fence over their pins.
+as the specification's section "Bus plan" derives it. The fence positions
+below are those of layout top-setup-5. The far-pair station's fence stands
+over dispatch's request pins of its bus, from 230.3 um to 235.4 um, where it
+splits the wire from the dispatch pins to the engine pins into two equal
+hops. The merge's fence spans dispatch's north pins from 185.8 um to
+254.7 um and stands from 195.5 um to 215.5 um, at the mean height of the four
+engines' result pins, so the near and far result buses come out equally
+long. The egress station shares the merge's fence, so each station register
+stands beside the output multiplexer that feeds it (see "Timing budget at
+each station"). The merge's fence is filled to 70%, where the other fences
+are filled to 50%, because the merge's read selects and grant fan out to
+every bit of its box. The ingress buffer's fence keeps the upper rows of the
+strip from 86.3 um to dispatch's last ingress pin at 231.0 um, because its
+entries otherwise climbed into the channel beside dispatch and one bit of
+layout top-18 routed 280.7 um against its limit of 279 um. The egress port
+registers' fence stands in the upper rows of the strip over their pins, from
+the east channel's edge at 285.3 um to the last egress pin, and leaves the
+foot of the channel to the bus that comes down it from the station.
 
 Layers
 ------
@@ -173,10 +179,18 @@ the east and west edges horizontal ones (M4, and M6 for dispatch).
      - M5 at the pins, M7 between
    * - egress
      - M4 to M7
-     - M7 over dispatch, M4 and M5 in the strip, M6 closed there
+     - M5 and M7 down the channel, M4 and M5 in the strip, M6 and M7 closed
+       there
 
 M6 is closed over the whole south strip by an obstruction, because the router
-otherwise lays long runs of both stream buses on it there.
+otherwise lays long runs of both stream buses on it there. M7 is closed there
+to the global router, because a wire that drops into the strip on M7 has no
+legal via to M5 through the obstruction. With the egress station beside the
+merge and M7 open, the global router took the station's outputs east over
+engine 1 on M6 and down onto the port registers on M7, and the detailed
+router left 86 and 107 violations, nearly all shorts against the M6
+obstruction (layouts top-setup-1 and top-setup-2). With M7 closed the bus comes down the channel
+and turns east in the strip on M4 and M5, and the router leaves none.
 
 Repeaters
 ---------
@@ -189,15 +203,17 @@ repair. The ECO stage repeats both on the routed layout. The slew limit is
 
 The kit's wire values show which buses need repeaters. Unrepeated, a
 distributed wire takes about 0.38 rcL^2. On M7 (12.5 ohm and 0.147 fF a
-micron) the 317 um hop of the egress bus from the merge to its station takes
-about 60 ps and loads its driver with 47 fF, and on M4 (20.3 ohm and 0.189 fF
-a micron) the 220 um of the ingress bus take about 70 ps and 42 fF. Both loads
+micron) the hop of about 380 um of the egress bus from its station to the
+port registers takes about 100 ps and loads its driver with 56 fF, and on M4
+(20.3 ohm and 0.189 fF a micron) the 220 um of the ingress bus take about
+70 ps and 42 fF. Both loads
 take a small driver past the slew limit, so these buses, the result buses of
 up to 192 um and the far requests of up to 161 um need repeaters, which the
 electrical repair inserts where the limits are passed. The 12 um near
-requests need none. Repeaters of a bus stand in the region that the bus crosses: the strip
-for ingress and egress, the channels for the near results and the north region
-for the far-pair requests. None stands inside a partition, because every
+requests need none. Repeaters of a bus stand in the region that the bus
+crosses: the strip for ingress, the east channel and the strip for egress,
+the channels for the near results and the north region for the far-pair
+requests. None stands inside a partition, because every
 partition's area is its own.
 
 Feedthroughs
@@ -280,6 +296,16 @@ partitions' insertion delay within the skew that the budgets leave (see
      - top
      - 700
      - outside, 550 ps output delay
+
+The hop from the merge to the egress station is not a plain wire. The merge's
+read selects, arbiter and output multiplexer take 770 ps or more of it at SS,
+clock-to-output included, ahead of the station. With the station in the south
+strip, about 255 um of repeated wire followed, and the top met setup by 2.7 ps
+at sign-off in release 1.0 (run signoff-make-4) and by -0.1 ps in the final
+stage of layout top-setup-0. The station therefore shares the merge's fence,
+and the long run of about 380 um lies on the next hop, from the station's
+registers to the port registers, which has the whole cycle for wire and
+repeaters.
 
 The returning credits take the same splits in the other direction. The near
 pair's requests and their credits are the only hops that run from partition
