@@ -132,9 +132,9 @@ if {[$block findRegion bus_far_station_2] eq "NULL"} {
 
   # Pack the merge tighter than the stations
   # The read selects and the grant fan out to every bit of the box, through chains of buffers that grow with
-  # its height. At 0.5 the merge's paths had 28 ps of setup slack after routing, at 0.7 they had 91 ps (layouts
-  # top-setup-3 and top-setup-5).
-  set merge_density 0.7
+  # its size. After routing, the merge's paths had 28 ps of setup slack at 0.5, 91 and -33 ps at 0.7, and 109
+  # and 63 ps at 0.8, in layouts that differed only in the strip (top-setup-3 and top-setup-5 to top-setup-8).
+  set merge_density 0.8
   set height [expr {[bus_area $cells] / $merge_density / ($north_x1 - $north_x0)}]
   set y0 [expr {max($dispatch_y1 + $row_height, $middle - $height / 2)}]
   bus_fence bus_merge [list $north_x0 $y0 $north_x1 [expr {$y0 + $height + $row_height}]] $cells
