@@ -74,7 +74,7 @@ end their buses and are not stations. The planned length is from source pin
 or register to sink pin or register. ``make check-buses`` allows 25% over the
 plan and 4 um for pin access, and prints the routed median and maximum over
 the bits of each bus. The routed figures below are those of the final top of
-layout run top-setup-5 (``runs/top_setup.rst``), from ``make check-buses``,
+layout run top-setup-7 (``runs/top_setup.rst``), from ``make check-buses``,
 where every bit of every bus lies within its limit.
 
 .. list-table::
@@ -89,7 +89,7 @@ where every bit of every bus lies within its limit.
      - none
      - 220
      - 279
-     - 174 / 249
+     - 179 / 257
    * - request, near pair
      - none
      - 12
@@ -100,41 +100,41 @@ where every bit of every bus lies within its limit.
        bus
      - 161
      - 205
-     - 147 / 172 (K = 2), 145 / 153 (K = 3)
+     - 148 / 170 (K = 2), 144 / 158 (K = 3)
    * - result, near pair
      - none
      - 192
      - 244
-     - 136 / 189 (engine 0), 146 / 207 (engine 1)
+     - 140 / 197 (engine 0), 149 / 203 (engine 1)
    * - result, far pair
      - none
      - 192
      - 244
-     - 132 / 172 (engine 2), 136 / 173 (engine 3)
+     - 132 / 175 (engine 2), 128 / 165 (engine 3)
    * - done
      - none
      - 102
      - 132
-     - 44 / 71
+     - 40 / 76
    * - egress
      - one, ``u_egress_station`` in the merge's fence in the top north
        region
      - 465
      - 585
-     - 375 / 483
+     - 373 / 487
 
 Each planned length is the Manhattan distance of the worst bit along its
 route, from its source pins or region to the far side of its sink region,
 as the specification's section "Bus plan" derives it. The fence positions
-below are those of layout top-setup-5. The far-pair station's fence stands
+below are those of layout top-setup-7. The far-pair station's fence stands
 over dispatch's request pins of its bus, from 230.3 um to 235.4 um, where it
 splits the wire from the dispatch pins to the engine pins into two equal
 hops. The merge's fence spans dispatch's north pins from 185.8 um to
-254.7 um and stands from 195.5 um to 215.5 um, at the mean height of the four
+254.7 um and stands from 196.8 um to 214.1 um, at the mean height of the four
 engines' result pins, so the near and far result buses come out equally
 long. The egress station shares the merge's fence, so each station register
 stands beside the output multiplexer that feeds it (see "Timing budget at
-each station"). The merge's fence is filled to 70%, where the other fences
+each station"). The merge's fence is filled to 80%, where the other fences
 are filled to 50%, because the merge's read selects and grant fan out to
 every bit of its box. The ingress buffer's fence keeps the upper rows of the
 strip from 86.3 um to dispatch's last ingress pin at 231.0 um, because its

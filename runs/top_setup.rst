@@ -11,9 +11,10 @@ Runs
 ----
 
 Every run is ``make top-final NUM_THREADS=4 VIEW_THREADS=4`` on this branch, with the partitions of the same
-build, which this branch does not change. Top-setup-4 and top-setup-5 ran in a second build folder with the
-same partition layouts (same stage stamps). Top-setup-5 was then taken into the first build, where make found
-every stage up to date with the committed files. Figures are the worst setup slack at the slow corner in ps, from
+build, which this branch does not change. Top-setup-4 to top-setup-8 ran in two more build folders with the
+same partition layouts (same stage stamps). Top-setup-5 and then top-setup-7 were taken into the first build,
+where make found every stage up to date with the committed files. A run again on the same files gave the same
+stitch database, and make kept every later stage. Figures are the worst setup slack at the slow corner in ps, from
 ``build/crypto_tile/STAGE.timing.rpt``, and for a path group from a report of every endpoint under a limit on
 the same database.
 
@@ -40,6 +41,13 @@ the same database.
        upper half, 96 um long instead of 145 um. Not kept.
    * - top-setup-5
      - As top-setup-3, with the merge's fence packed at 0.7 instead of 0.5 (``merge_density``).
+   * - top-setup-6
+     - As top-setup-5, with top-setup-4's ingress fence, as a probe of how far a change in the strip moves the
+       north region's figures. Not kept.
+   * - top-setup-7
+     - As top-setup-5, with the merge's fence packed at 0.8. This is the committed layout.
+   * - top-setup-8
+     - As top-setup-7, with top-setup-4's ingress fence, the same probe as top-setup-6. Not kept.
 
 Cause
 -----
@@ -90,7 +98,9 @@ the strip. It was seen to fail on a copy of top-setup-3's DEF with a short piece
 With the station beside the merge, the merge's own paths, to the done register and to the station alike,
 limit the top. Their read selects and grant fan out to every bit of the merge's box through chains of
 buffers. Packing the merge's fence at 0.7 instead of 0.5 (top-setup-5) made the box 20 um high instead of
-28 um and raised these paths by about 60 ps after routing.
+28 um and raised these paths from 27.9 ps to 90.7 ps after routing. At 0.8 (top-setup-7) the box is 17 um high
+and the paths read 109.2 ps after routing. The probes with a changed ingress fence read -32.9 ps at 0.7
+(top-setup-6) and 63.3 ps at 0.8 (top-setup-8), so 0.8 is kept.
 
 Results
 -------
@@ -161,6 +171,33 @@ Results
      - 90.7
      - 4.3
      - 0
+   * - top-setup-6
+     - 183.5
+     - 140.6
+     - -127.9 (``u_engine_0/rst_n``)
+     - -32.9 (done)
+     - 2.2 (egress)
+     - 2.2
+     - 5.4
+     - 0
+   * - top-setup-7
+     - 197.0
+     - 124.8
+     - 32.9 (ingress), 82.1 (egress)
+     - 109.2 (done)
+     - 109.3 (done)
+     - 112.2
+     - 0.8
+     - 0
+   * - top-setup-8
+     - 136.5
+     - 186.3
+     - -145.3 (ingress)
+     - -29.9 (ingress), 63.3 (egress)
+     - 3.9 (ingress)
+     - 63.3
+     - 4.2
+     - 0
 
 Sign-off and flat timing
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -196,13 +233,21 @@ VIEW_THREADS=4`` after the parasitics of each level. Release 1.0's figures are t
      - 4.1
      - 42.4 inside the engines, above 51 on the top's own paths
      - 4.1
+   * - top-setup-7
+     - so-top-t7
+     - 109.3
+     - 0.8
+     - 42.4 inside the engines, above 51 on the top's own paths
+     - 0.8
 
-In top-setup-5 the worst flat path is no longer a top path. It is the engine's own loop into
+In top-setup-5 and top-setup-7 the worst flat path is no longer a top path. It is the engine's own loop into
 ``u_datapath.x2_y[28]``, at 42.4 ps in all four copies under the top's clock tree, and the 20 worst flat
 endpoints are all of that kind, the last at 51.7 ps. On the views the top's worst endpoint is
-``u_egress_station.port_data[18]`` at 90.7 ps, with ``u_merge.done_data[41]`` at 91.9 ps. In both
-sign-off runs the eight checks of the timing group passed (SIGNOFF PARTIAL, since the other groups were
-not run), hold at FF was met in both modes, and so-top-t5 timed 24,789 endpoints.
+``u_egress_station.port_data[18]`` at 90.7 ps in top-setup-5 and ``u_merge.done_data[67]`` at 109.3 ps in
+top-setup-7. Hold at FF in top-setup-7 is 0.8 ps, in both modes, on a scan input of a far-pair station
+(``g_far[2].u_station.engine_data[125]``), which hold repair brings to its margin of just under zero. In each
+sign-off run the eight checks of the timing group passed (SIGNOFF PARTIAL, since the other groups were
+not run), hold at FF was met in both modes, and each timed 24,789 endpoints.
 
 What stays open
 ---------------
@@ -211,14 +256,26 @@ The figures at global route and after routing move by tens to hundreds of picose
 differ only in one region. The route stage runs the electrical repair under the shift constraints after its
 setup repair (``repair_shift_hold``). In top-setup-4 that repair inserted 3,097 buffers and resized 1,029
 cells, after which the ingress bus read -318 ps at global route and the merge -80 ps after routing, while
-top-setup-3, with the same north region, read 28 ps on the merge after routing. The ECO stage repairs setup again, but only to zero, so a
-path that a run leaves short ends just above it. Top-setup-5's margin is one layout's figure, not a bound.
+top-setup-3, with the same north region, read 28 ps on the merge after routing. The ECO stage repairs setup
+again, but only to zero, so a path that a run leaves short ends just above it.
+
+Top-setup-6 has top-setup-5's north region and differs only in the ingress buffer's fence, yet its merge read
+-32.9 ps after routing and its egress station 2.2 ps at the end. On its worst path the merge's grant reaches
+the multiplexer through a chain of five buffers of about 65 ps each, where top-setup-5 has three. The
+electrical repair strings these chains by fanout, and their length follows where the placer puts the loads.
+At 0.8 the same probe (top-setup-8) kept the merge at 63.3 ps, but two probes do not make a bound. The
+committed layout's margin is that of one layout, and a change elsewhere in the top can take part of it.
+Top-setup-6 also showed the reset into the engines (``u_engine_0/rst_n``) at -127.9 ps at global route and
+2.7 ps at the end.
 
 The ingress bus, from the ingress buffer's count through its read select to dispatch's ``in_data`` pins,
-ended at 2.0 ps in top-setup-0, 74.8 ps in top-setup-3, 2.7 ps in top-setup-4 and 154.0 ps in
-top-setup-5. Its select runs
-through chains of buffers along the buffer's 145 um fence. A shorter fence (top-setup-4) made it worse at
-global route and was not kept.
+ended at 2.0 ps in top-setup-0, 74.8 ps in top-setup-3, 2.7 ps in top-setup-4, 154.0 ps in top-setup-5,
+3.9 ps in top-setup-8 and 154.6 ps in top-setup-7. Its select runs through chains of buffers along the
+buffer's 145 um fence. The shorter fence of top-setup-4 and top-setup-8 made it worse at global route and
+was not kept.
+
+Hold at FF is met, but top-setup-7 leaves 0.8 ps where release 1.0 left 6.2 ps. The worst hold endpoint is a
+scan input of a far-pair station, which this change does not touch.
 
 The specification still places the egress station in the south strip, in its latency budget, its floorplan
 figure and region table, and in its bus plan, and gives the merge-to-station hop a whole cycle for 317 um.
