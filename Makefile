@@ -333,6 +333,23 @@ check-pins: $(foreach level,$(LEVELS),$(level)-final)
 release-targets: cell-kinds flat-timing
 	$(PYTHON) scripts/release_targets.py $(BUILD)
 
+# Output port slack of every level, the flow's timer against sign-off's timing reports, one mode a session
+# The sessions read the final layouts as they stand and the reports of the sign-off runs under $(BUILD)/signoff,
+# so no layout is rebuilt and no sign-off check is run again.
+PORT_SLACK_MODES := func shift
+.PHONY: timer-correlation
+timer-correlation:
+	@for level in $(foreach level,$(LEVELS),$($(level))); do \
+	  for mode in $(PORT_SLACK_MODES); do \
+	    echo "timer-correlation: $$level $$mode"; \
+	    rm -f $(BUILD)/$$level/port_slack.$$mode.txt; \
+	    env LEVEL=$$level BUILD_DIR=$(BUILD)/$$level MODE=$$mode LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) \
+	      flow/port_slack.tcl > $(BUILD)/$$level/port_slack.$$mode.log 2>&1 || \
+	      { echo "timer-correlation: $$level $$mode failed, see $(BUILD)/$$level/port_slack.$$mode.log"; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/timer_correlation.py $(BUILD)
+
 # Sign-off of every level, partitions first
 .PHONY: signoff
 # Every check is run, and the target fails at the end if any one failed. The partitions are judged side by side,
@@ -349,7 +366,7 @@ signoff: handoff
 	cat $(BUILD)/signoff/cipher_engine.log $(BUILD)/signoff/session_dispatch.log; \
 	signoff run signoff/crypto_tile.toml --out $(BUILD)/signoff/crypto_tile $(SIGNOFF_ARGS) || status=1; \
 	for target in check-engine check-dispatch check-top scan-shift-engine scan-shift-dispatch scan-shift-top \
-	    reset-xcheck check-buses flat-timing check-pins release-targets; do \
+	    reset-xcheck check-buses flat-timing check-pins release-targets timer-correlation; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

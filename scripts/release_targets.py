@@ -118,7 +118,9 @@ def main():
         else:
             print(f"FAIL  {text}; not in {args.pending} under {key}")
             failed += 1
-    stale = [key for key in pending if key.startswith("target-") and all(met for k, met, _ in results if k == key)]
+    # The output port correlation is judged by scripts/timer_correlation.py
+    stale = [key for key in pending if key.startswith("target-") and key != "target-timer-correlation"
+             and all(met for k, met, _ in results if k == key)]
     for key in stale:
         print(f"FAIL  {key} is listed in {args.pending}, but its targets are met: remove the row")
         failed += 1
