@@ -464,6 +464,49 @@ and the stage ended at 52.5 ps setup and 7.3 ps hold with 2,024 hold buffers, th
 datapath in both. One run of a stage cannot tell whether that is more than the spread of the repair's choices, and
 no layout was routed with the correction, so what it saves in repair at the output ports is not yet known.
 
+Check under make signoff
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make timer-correlation`` holds release 1.2's target for output ports, and ``make signoff`` runs it after
+``release-targets``. For each level and mode, ``flow/port_slack.tcl`` reads the final layout at both corners
+with its constraints as the stages read them, and lists every output port's slack in setup at SS and hold at FF.
+``scripts/timer_correlation.py`` compares these with the output port slacks in the timing reports of the level's
+sign-off run under ``build/signoff``. It fails where a port differs by more than 10 ps and
+``target-timer-correlation`` is not pending, or where a report is missing, unparsed, short of a port, or from a
+sign-off run that read another layout, SDC or partition view than the build holds.
+
+Run corr-check built the three levels from commit c7edbbe with ``make top-final handoff NUM_THREADS=4
+VIEW_THREADS=4``, ran ``signoff run signoff/LEVEL.toml --only timing -j 2 --out build/signoff/LEVEL`` at each
+level, and then ``make timer-correlation``. All 12 comparisons passed. Flow less sign-off, in ps, was the same
+in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Ports timed
+     - Setup, SS
+     - Hold, FF
+   * - engine
+     - 161
+     - -0.1 to +0.1
+     - -1.5 to -1.4
+   * - dispatch
+     - 678
+     - -0.2 to +0.2
+     - -0.4 to -0.3
+   * - top
+     - 229
+     - +0.6 to +1.1
+     - +0.3 to +0.6
+
+Seven outputs of the top (``egr_sb[8]`` to ``egr_sb[15]`` except ``egr_sb[12]``) are driven by tie cells and
+have no path for either timer. A copy of the engine's functional SS report with ``rsp_data[71]`` made 20 ps
+better failed the check (-20.1 to +0.1 ps, 1 port over 10 ps), as did copies with a port removed, a slack
+unreadable and the top's layout digest changed. Setup at FF, hold at SS and the typical corner are not compared,
+and corr-corners shows the first two up to 32.5 ps apart. In the same run the top missed setup at SS by 39.2 ps
+inside the tile (``u_merge`` to ``u_egress_station``), read alike by the flow's final stage and by sign-off.
+
 Endpoint tables
 ---------------
 
