@@ -92,57 +92,115 @@ if {[llength $sram_pins] && ![llength $leaves]} {
   error "no leaf of the register tree found for the SRAM clock pins"
 }
 
-# Hang each SRAM clock pin on the nearest leaf
-set sram_buffers [dict create]
+# Nearest leaf of each SRAM
+# A macro's clock pins share one leaf.
+set sram_leaves [dict create]
 foreach iterm $sram_pins {
+  set macro [$iterm getInst]
+  if {[dict exists $sram_leaves [$macro getName]]} continue
   lassign [$iterm getAvgXY] found x y
-  set best ""
+  set best_driver ""
   set best_distance 1e30
   foreach leaf $leaves {
     lassign $leaf leaf_x leaf_y net driver
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
       set best_driver $driver
     }
   }
+  dict set sram_leaves [$macro getName] [list $macro $best_driver $best_distance]
+}
 
-  # Clock the engine's SRAMs some buffers ahead of their registers
-  # Every SRAM input needs 50 ps of hold. Launched from the leaf that clocks the SRAM, the pattern macros' inputs
-  # took about three hold buffers a pin, which filled their pin channels and split each write bit into a net
-  # per pin. The SRAM outputs gain the same time into the permutation network.
-  if {$level eq "cipher_engine"} {
-    set master [[[$iterm getInst] getMaster] getName]
-    for {set step 0} {$step < [dict get $level_sram_clock_ahead $master]} {incr step} {
-      set driver [[[$best_driver findITerm A] getNet] getFirstOutput]
-      if {$driver eq "NULL" || ![string match "BUF*" [[[$driver getInst] getMaster] getName]]} break
-      set best [[$best_driver findITerm A] getNet]
-      set best_driver [$driver getInst]
+# Give each SRAM a clock buffer of its own beside the tree buffer that it branches from
+# A macro's clock pin loads a leaf like 50 registers, and two of them broke the clock slew limit on their leaf's
+# registers. The buffer drives the SRAM's clock pins alone and takes its input where the tree buffer does.
+proc place_beside {cell neighbour} {
+  lassign [$neighbour getLocation] x y
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+}
+set sram_buffers [dict create]
+foreach iterm $sram_pins {
+  set macro [[$iterm getInst] getName]
+  if {![dict exists $sram_buffers $macro]} {
+    lassign [dict get $sram_leaves $macro] inst driver
+    set index [dict size $sram_buffers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $level_sram_clock_buffer] clkbuf_sram_$index]
+    set sram_net [odb::dbNet_create $block clknet_sram_$index]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $sram_net
+    place_beside $buffer $driver
+    dict set sram_buffers $macro $buffer
+  }
+  $iterm connect [[[dict get $sram_buffers $macro] findITerm Y] getNet]
+}
+
+# SRAM timing on the tree as it stands: worst hold at FF and setup at SS on the inputs, and both on the outputs
+proc worst_path_slack {kind args} {
+  set corner [expr {$kind eq "min" ? "fast" : "slow"}]
+  set ends [find_timing_paths -path_delay $kind {*}$args -scene $corner -group_path_count 1]
+  if {![llength $ends]} {
+    return 1e6
+  }
+  get_property [lindex $ends 0] slack
+}
+proc sram_slacks {inst} {
+  set inputs {}
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend inputs $pin
+    } elseif {[$iterm getIoType] eq "OUTPUT"} {
+      lappend outputs $pin
     }
   }
+  dict create input_hold [worst_path_slack min -to $inputs] input_setup [worst_path_slack max -to $inputs] \
+    output_hold [worst_path_slack min -through $outputs] output_setup [worst_path_slack max -through $outputs]
+}
 
-  # Give each SRAM a clock buffer of its own beside the leaf's driver
-  # A macro's clock pin loads a leaf like 50 registers, and two of them broke the clock slew limit on their leaf's
-  # registers. The buffer takes its input where the leaf's driver does, so the SRAM keeps the registers' latency.
-  if {[info exists level_sram_clock_buffer]} {
-    set macro [[$iterm getInst] getName]
-    if {![dict exists $sram_buffers $macro]} {
-      set index [dict size $sram_buffers]
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $level_sram_clock_buffer] clkbuf_sram_$index]
-      set sram_net [odb::dbNet_create $block clknet_sram_$index]
-      $sram_net setSigType CLOCK
-      [$buffer findITerm A] connect [[$best_driver findITerm A] getNet]
-      [$buffer findITerm Y] connect $sram_net
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      dict set sram_buffers $macro $sram_net
+# Clock each SRAM from further up the tree until its inputs meet hold
+# An SRAM input needs 50 ps of hold, and its clock pin, timed late against the registers' early clock, stood up
+# to 60 ps behind the registers that launch into it, so most of its inputs needed three to five hold buffers. Each
+# step moves the SRAM's buffer one tree buffer nearer the root. A step is taken back where it would leave less
+# setup slack on the SRAM's inputs than the level's floor, or less hold slack on its outputs than the target.
+if {[dict size $sram_buffers]} {
+  set_propagated_clock [all_clocks]
+  set ::clock_tree_built 1
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
+dict for {macro buffer} $sram_buffers {
+  lassign [dict get $sram_leaves $macro] inst driver distance
+  set slacks [sram_slacks $inst]
+  set steps 0
+  while {[dict get $slacks input_hold] < $level_sram_hold_target} {
+    set parent [[[$driver findITerm A] getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match "BUF*" [[[$parent getInst] getMaster] getName]]} break
+    set parent [$parent getInst]
+    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+    place_beside $buffer $parent
+    estimate_parasitics -placement
+    set moved [sram_slacks $inst]
+    if {[dict get $moved input_setup] < $level_sram_setup_floor || \
+        [dict get $moved output_hold] < $level_sram_hold_target || \
+        [dict get $moved input_hold] <= [dict get $slacks input_hold]} {
+      [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+      place_beside $buffer $driver
+      estimate_parasitics -placement
+      break
     }
-    set best [dict get $sram_buffers $macro]
+    set driver $parent
+    set slacks $moved
+    incr steps
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from the nearest leaf" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($units)}]]
+  puts [format "cts: %s clocked %d tree buffers above its leaf (%.1f um away), input hold %.1f ps at FF, input setup %.1f ps and output setup %.1f ps at SS" \
+    $macro $steps [expr {$distance / double($units)}] [dict get $slacks input_hold] \
+    [dict get $slacks input_setup] [dict get $slacks output_setup]]
 }
 
 # Partition branches
@@ -309,9 +367,10 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Timing repair
-# A level may set its own hold margin.
+# A level may set its own hold margin, and a setup margin that the repair keeps in hand.
 set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
-repair_timing -setup
+set setup_margin [expr {[info exists level_setup_margin] ? $level_setup_margin : 0}]
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin
 detailed_placement

@@ -28,7 +28,18 @@ set level_place_density 0.55
 # Clusters of more than 20 um let a leaf reach registers through long thin wires, and one such leaf broke the
 # clock slew limit.
 set level_clock_cluster_diameter 20
-set level_sram_clock_ahead {fakeram7_64x256 2 fakeram_256x128 1 fakeram_256x64 1}
+
+# SRAM clocks
+# Each SRAM gets a clock buffer of its own, moved up the tree from its nearest leaf until its inputs meet hold
+# by the target at FF, while its inputs keep the floor of setup slack at SS.
+set level_sram_clock_buffer BUFx12f_ASAP7_75t_R
+set level_sram_hold_target 10.0
+set level_sram_setup_floor 100.0
+
+# Timing repair
+# The repair otherwise gives setup slack back for area down to about 1.5% of the period, and the S-box loop
+# then came out of routing at +29.7 ps (layout engine-sram-1). With 60 ps in hand it came out at +71.8 ps.
+set level_setup_margin 60.0
 
 # Hold repair
 # Hold is repaired to a margin just under zero. The repair otherwise pads endpoints that meet hold but lie close to
