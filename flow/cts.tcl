@@ -371,8 +371,14 @@ report_clock_skew
 set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
 set setup_margin [expr {[info exists level_setup_margin] ? $level_setup_margin : 0}]
 repair_timing -setup -setup_margin $setup_margin
+
+# Free the level's delay cells for hold repair
+if {[info exists level_hold_delay_cells]} {
+  unset_dont_use [get_lib_cells $level_hold_delay_cells]
+}
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin
+set_barred_cells
 detailed_placement
 check_placement -verbose
 

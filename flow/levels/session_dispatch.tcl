@@ -37,3 +37,8 @@ set level_sram_setup_floor 100.0
 # such padding took 349 buffers in the engine, 770 in dispatch and 2,643 at the top (layouts engine-35,
 # dispatch-7 and top-21).
 set level_hold_margin -0.001
+
+# Hold cells
+# The kit's hold cells give about twice the delay of a buffer of the same area (HB4xp67 42 ps at FF into 1.4 fF,
+# BUFx4 about 18 ps, both 0.102 um2), so the tree stage's hold repair may use them. Later stages may not.
+set level_hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
