@@ -33,8 +33,8 @@ set level_clock_cluster_diameter 20
 # Each SRAM gets a clock buffer of its own, moved up the tree from its nearest leaf until its inputs meet hold
 # by the target at FF, while its inputs keep the floor of setup slack at SS.
 set level_sram_clock_buffer BUFx12f_ASAP7_75t_R
-set level_sram_hold_target 10.0
-set level_sram_setup_floor 100.0
+set level_sram_hold_target 20.0
+set level_sram_setup_floor 70.0
 
 # Timing repair
 # The repair otherwise gives setup slack back for area down to about 1.5% of the period, and the S-box loop

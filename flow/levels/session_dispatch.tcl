@@ -28,8 +28,8 @@ set level_place_density 0.58
 # Each SRAM gets a clock buffer of its own, moved up the tree from its nearest leaf until its inputs meet hold
 # by the target at FF, while its inputs keep the floor of setup slack at SS.
 set level_sram_clock_buffer BUFx12f_ASAP7_75t_R
-set level_sram_hold_target 10.0
-set level_sram_setup_floor 100.0
+set level_sram_hold_target 20.0
+set level_sram_setup_floor 70.0
 
 # Hold repair
 # Hold is repaired to a margin just under zero. The repair otherwise pads endpoints that meet hold but lie close to
