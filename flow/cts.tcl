@@ -164,7 +164,7 @@ proc sram_slacks {inst} {
 
 # Clock each SRAM from further up the tree until its inputs meet hold
 # An SRAM input needs 50 ps of hold, and its clock pin, timed late against the registers' early clock, stood up
-# to 60 ps behind the registers that launch into it, so most of its inputs needed three to five hold buffers. Each
+# to 60 ps behind the registers that launch into it, so most of its inputs needed several hold buffers. Each
 # step moves the SRAM's buffer one tree buffer nearer the root. A step is taken back where it would leave less
 # setup slack on the SRAM's inputs than the level's floor, or less hold slack on its outputs than the target.
 if {[dict size $sram_buffers]} {

@@ -38,7 +38,8 @@ set level_sram_setup_floor 70.0
 
 # Timing repair
 # The repair otherwise gives setup slack back for area down to about 1.5% of the period, and the S-box loop
-# then came out of routing at +29.7 ps (layout engine-sram-1). With 60 ps in hand it came out at +71.8 ps.
+# then came out of routing at +29.7 ps (layout engine-sram-1). With 60 ps in hand it came out at +71.8 ps
+# (engine-sram-3).
 set level_setup_margin 60.0
 
 # Hold repair
