@@ -26,7 +26,13 @@ set level_scan_chains 16
 set level_place_density 0.58
 
 # Clock tree
+
+# SRAM clocks
+# Each SRAM gets a clock buffer of its own, moved up the tree from its nearest leaf until its inputs meet hold
+# by the target at FF, while its inputs keep the floor of setup slack at SS.
 set level_sram_clock_buffer BUFx12f_ASAP7_75t_R
+set level_sram_hold_target 20.0
+set level_sram_setup_floor 70.0
 
 # Hold repair
 # Hold is repaired to a margin just under zero. The repair otherwise pads endpoints that meet hold but lie close to
@@ -34,3 +40,8 @@ set level_sram_clock_buffer BUFx12f_ASAP7_75t_R
 # such padding took 349 buffers in the engine, 770 in dispatch and 2,643 at the top (layouts engine-35,
 # dispatch-7 and top-21).
 set level_hold_margin -0.001
+
+# Hold cells
+# The kit's hold cells give about twice the delay of a buffer of the same area (HB4xp67 42 ps at FF into 1.4 fF,
+# BUFx4 about 18 ps, both 0.102 um2), so the tree stage's hold repair may use them. Later stages may not.
+set level_hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
