@@ -480,7 +480,7 @@ egress pins. The limits are the specification's 9 and 5 cycles.
      - merge buffer register
      - top
    * - 2
-     - egress station in the south strip
+     - egress station beside the merge, in the top north region
      - top
    * - 3
      - egress port register
@@ -774,7 +774,7 @@ top's own chains are in the middle of the north edge.
            |  u_engine_0  | |          | |  u_engine_1  |
            |     R0       | |          | |     MY       |
      y=12  +--------------+ +----------+ +--------------+
-           | ingress ports, buffer, config decode | egress station, ports |
+           | ingress ports, buffer, config decode |      egress ports      |
      y=0   +---------------------------------------------------------------+
            x=0          155  167      273  285           440
 
@@ -793,10 +793,10 @@ top's own chains are in the middle of the north edge.
      - 5,030 um2 of macros, 1,800 um2 of halos, 4,150 um2 of cells at 54%
    * - top north region
      - 105.8 x 130.0
-     - far-pair request stations, egress merge and its buffers
+     - far-pair request stations, egress merge and its buffers, egress station
    * - south strip
      - 440.0 x 12
-     - port registers, ingress buffer, configuration decode, egress station
+     - port registers, ingress buffer, configuration decode
 
 Utilization here means the synthesized standard-cell area, scan flops
 included, over the core area left after the macros, their 2 um halos and the
@@ -977,8 +977,8 @@ Bus plan
      - 145
      - merge, south pins east
      - up to 465 um
-     - one, south strip
-     - M7 over dispatch, M4 and M5 in the strip
+     - one, in the merge's fence in the top north region
+     - M5 and M7 down the channel east of dispatch, M4 and M5 in the strip
      - in the strip
 
 Each length is the Manhattan distance of the worst bit along the planned
@@ -997,8 +997,12 @@ bit may exceed its plan by 25% and 4 um for pin access and repeater offsets.
 Every bus hop is a top-level path of one cycle. A partition keeps 375 ps of
 the period between its port and its register, so each hop into or out of a
 partition has the remaining 875 ps less the clock uncertainty for at most
-192 um of repeated M6 and M7 wire, and the egress hop from the merge to the
-station has a whole cycle for 317 um.
+192 um of repeated M6 and M7 wire. The egress station stands beside the
+merge's output multiplexer, whose select, arbiter and AND-OR tree take most
+of their cycle, and the hop from the station to the port registers, with no
+logic, has a whole cycle for its wire (release 1.2; release 1.0 put the
+station in the south strip, and the merge's cycle then carried about 255 um
+of wire, which left 2.7 ps of setup slack at SS).
 
 No bus passes through an engine, so the engines have no feedthroughs. Top
 wires cross the engines only on M6 and M7, where the engines have no

@@ -7,10 +7,9 @@ load_stage cts
 set_routing_layers -signal $level_min_layer-$level_max_layer -clock M4-$level_max_layer
 set_global_routing_layer_adjustment $level_min_layer-$level_max_layer 0.25
 
-# Keep the top's south strip off M6
+# Keep the top's south strip off the layers above its buses
 # The ingress and egress buses run along the strip on M4 and M5 in the bus plan, so the global router gets no
-# capacity on the horizontal layer above them there. M7 stays open, since wires from the channels and from
-# above the engines drop into the strip on it.
+# capacity on the layers that the level names above them there (M6 and M7; the level settings give the reason).
 if {$level eq "crypto_tile"} {
   set die [[ord::get_db_block] getDieArea]
   set strip [list 0 0 [ord::dbu_to_microns [$die xMax]] $level_south_strip]
@@ -26,6 +25,11 @@ global_route -guide_file $build_dir/route.guide -congestion_iterations 50 \
 estimate_parasitics -global_routing
 global_route -start_incremental
 set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
+# Electrical repair comes first on the global route's wires, so that setup repair times the buffers that it puts
+# in. It ran only inside the shift-mode hold repair before, after setup repair: at the top it put in about 2,800
+# buffers there and resized cells on repaired paths, and the top read -178.9 ps at global route and +3.1 ps at
+# the final stage (run int-2) against +161.6 ps and +184.4 ps with this order (run trial-a).
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin
