@@ -61,3 +61,8 @@ set level_place_density 0.60
 # legal via to M5 and the detailed router leaves a short at each such drop. Closed, M7 keeps the global router's
 # drops in the channels above the strip, and the wires enter the strip on M4 and M5.
 set level_strip_closed_layers {M6 M7}
+
+# Hold cells
+# The kit's hold cells give about twice the delay of a buffer of the same area (HB4xp67 42 ps at FF into 1.4 fF,
+# BUFx4 about 18 ps, both 0.102 um2), so the tree stage's hold repair may use them. Later stages may not.
+set level_hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
