@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Minimum port budgets of the partitions from the top's flat timing"""
+
+import argparse
+import fnmatch
+import math
+import re
+import sys
+from pathlib import Path
+
+# Port groups of each partition, as the constraints name them
+GROUPS = {
+    "cipher_engine": [
+        ("request", "input", ["req_valid", "req_data[*]", "req_ctrl[*]"]),
+        ("request credit", "output", ["req_credit"]),
+        ("response", "output", ["rsp_valid", "rsp_data[*]", "rsp_ctrl[*]"]),
+        ("response credit", "input", ["rsp_credit"]),
+        ("reset", "input", ["rst_n"]),
+        ("scan enable", "input", ["scan_en"]),
+        ("scan in", "input", ["scan_in[*]"]),
+        ("scan out", "output", ["scan_out[*]"]),
+    ],
+    "session_dispatch": [
+        ("ingress", "input", ["in_valid", "in_data[*]", "in_sb[*]", "in_kind[*]"]),
+        ("ingress credit", "output", ["in_credit"]),
+        ("requests", "output", ["req*_valid", "req*_data[*]", "req*_ctrl[*]"]),
+        ("request credits", "input", ["req*_credit"]),
+        ("done", "input", ["done_valid", "done_data[*]", "done_ctrl[*]"]),
+        ("done credit", "output", ["done_credit"]),
+        ("reset", "input", ["rst_n"]),
+        ("scan enable", "input", ["scan_en"]),
+        ("scan in", "input", ["scan_in[*]"]),
+        ("scan out", "output", ["scan_out[*]"]),
+    ],
+}
+
+# Groups that case analysis holds in a mode, which therefore take the budget of another mode
+HELD = {("func", "scan enable"): "shift"}
+
+# Allowances of the specification, in ps
+# A launching register counts at least as early as the top's clock balance allows, whatever this layout gave.
+BALANCE_PS = 20.0
+LAYOUT_PS = 5.0
+STEP_PS = 5.0
+
+REFERENCE = re.compile(r"^reference (\S+) (\S+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
+INPUT = re.compile(r"^input (\S+) (\S+) (-?[\d.]+) (\S+) (-?[\d.]+) (-?[\d.]+)$")
+OUTPUT = re.compile(r"^output (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)$")
+UNTIMED = re.compile(r"^untimed (\S+) (\S+)$")
+
+
+class BudgetError(Exception):
+    pass
+
+
+def read_pins(path):
+    """Read one pins report of flow/flat_timing.tcl"""
+    if not path.is_file() or path.stat().st_size == 0:
+        raise BudgetError(f"missing or empty report {path}")
+    references = {}
+    pins = []
+    untimed = []
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not line or line.startswith("#"):
+            continue
+        if match := REFERENCE.match(line):
+            instance, partition, count = match[1], match[2], int(match[3])
+            early, late, clock_early, clock_late = (float(value) for value in match.groups()[3:])
+            references[instance] = dict(partition=partition, registers=count, early=early, late=late,
+                                        clock_early=clock_early, clock_late=clock_late)
+        elif match := INPUT.match(line):
+            pins.append(dict(direction="input", instance=match[1], pin=match[2], arrival=float(match[3]),
+                             start=match[4], launch=float(match[5]), start_arrival=float(match[6])))
+        elif match := OUTPUT.match(line):
+            pins.append(dict(direction="output", instance=match[1], pin=match[2], arrival=float(match[3]),
+                             required=float(match[4])))
+        elif match := UNTIMED.match(line):
+            untimed.append((match[1], match[2]))
+        else:
+            raise BudgetError(f"{path}:{number}: unparsed line: {line}")
+    if not references:
+        raise BudgetError(f"{path}: no reference line")
+    for pin in pins:
+        if pin["instance"] not in references:
+            raise BudgetError(f"{path}: pin {pin['instance']}/{pin['pin']} of an instance without a reference")
+    return references, pins, untimed
+
+
+def matches(name, patterns):
+    return any(fnmatch.fnmatchcase(name, pattern.replace("[*]", "[[]*[]]")) for pattern in patterns)
+
+
+def group_figures(references, pins, untimed, partition, group, direction, patterns):
+    """Find the binding pin of one group and its budget before allowances"""
+    instances = [name for name, reference in references.items() if reference["partition"] == partition]
+    if not instances:
+        raise BudgetError(f"no instance of {partition}")
+    chosen = [pin for pin in pins if pin["instance"] in instances and matches(pin["pin"], patterns)]
+    wrong = [pin for pin in chosen if pin["direction"] != direction]
+    if wrong:
+        raise BudgetError(f"{partition} {group}: {wrong[0]['pin']} is an {wrong[0]['direction']}")
+    held = [pin for instance, pin in untimed if instance in instances and matches(pin, patterns)]
+    if not chosen:
+        return None, held
+    figures = []
+    for pin in chosen:
+        reference = references[pin["instance"]]
+        derate = reference["clock_late"] - reference["clock_early"]
+        if direction == "input":
+            launch = min(pin["launch"] - reference["early"], -BALANCE_PS)
+            raw = launch + pin["arrival"] - pin["launch"] - derate
+        else:
+            raw = reference["early"] - pin["required"]
+        figures.append((raw, pin, reference, derate))
+    return min(figures, key=lambda figure: figure[0]), held
+
+
+def budget(raw):
+    """Take the layout allowance off and round down to the step, never below the reference"""
+    return max(0.0, math.floor((raw - LAYOUT_PS) / STEP_PS) * STEP_PS)
+
+
+def derive(folder, modes, corner):
+    results = {}
+    reports = {mode: read_pins(folder / f"{mode}-{corner}.pins.txt") for mode in modes}
+    for mode in modes:
+        references, pins, untimed = reports[mode]
+        print(f"port budgets: {folder}/{mode}-{corner}.pins.txt, {len(pins)} pins, {len(untimed)} untimed")
+        for instance, reference in references.items():
+            print(f"  {instance} ({reference['partition']}): {reference['registers']} registers, mean clock "
+                  f"arrival {reference['early']:.1f} ps early, {reference['late']:.1f} ps late; clock pin "
+                  f"{reference['clock_early']:.1f} to {reference['clock_late']:.1f} ps")
+        for partition, groups in GROUPS.items():
+            for group, direction, patterns in groups:
+                binding, held = group_figures(references, pins, untimed, partition, group, direction, patterns)
+                if binding is None:
+                    if (mode, group) not in HELD:
+                        raise BudgetError(f"{partition} {group}: no timed pin in mode {mode}")
+                    results[(partition, mode, group)] = dict(direction=direction, held=HELD[(mode, group)])
+                    continue
+                raw, pin, reference, derate = binding
+                results[(partition, mode, group)] = dict(direction=direction, raw=raw, pin=pin,
+                                                         reference=reference, derate=derate, held_pins=held)
+    for key, result in results.items():
+        partition, mode, group = key
+        if "held" in result:
+            source = results.get((partition, result["held"], group))
+            if source is None or "raw" not in source:
+                raise BudgetError(f"{partition} {group}: held in {mode} and untimed in {result['held']}")
+            result.update(raw=source["raw"], pin=source["pin"], reference=source["reference"],
+                          derate=source["derate"], held_pins=[])
+        result["budget"] = budget(result["raw"])
+    return results
+
+
+def report(results):
+    print(f"allowances: launch clock at least {BALANCE_PS:.0f} ps before the mean, later layout {LAYOUT_PS:.0f} ps, "
+          f"rounded down to {STEP_PS:.0f} ps, never below 0 ps")
+    for (partition, mode, group), result in results.items():
+        pin = result["pin"]
+        reference = result["reference"]
+        where = f"{pin['instance']}/{pin['pin']}"
+        if result["direction"] == "input":
+            launch = min(pin["launch"] - reference["early"], -BALANCE_PS)
+            clock_to_output = pin["start_arrival"] - pin["launch"]
+            route = pin["arrival"] - pin["start_arrival"]
+            measured = pin["launch"] - reference["early"]
+            detail = (f"launch clock {launch:+.1f} (measured {measured:+.1f}), clock to output {clock_to_output:.1f}, route {route:.1f}, "
+                      f"derate {result['derate']:.1f}; from {pin['start']}")
+        else:
+            detail = f"hold requirement at {pin['required'] - reference['early']:+.1f} from the mean arrival"
+        note = f" (held in {mode}, taken from {result['held']})" if "held" in result else ""
+        print(f"  {partition} {mode} {group} ({result['direction']}): binding {where}, {detail}; "
+              f"outside {result['raw']:.1f} ps, -min {result['budget']:.0f} ps{note}")
+        for held in result.get("held_pins", []):
+            print(f"    untimed pin {held} (no clocked path)")
+    print("minimum delays for the constraints (ps)")
+    for partition in GROUPS:
+        for (name, mode, group), result in results.items():
+            if name == partition:
+                kind = "set_input_delay" if result["direction"] == "input" else "set_output_delay"
+                print(f"  {partition} {mode:5} {group:16} {kind} -min {result['budget']:.0f}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", type=Path, help="flat timing folder with MODE-CORNER.pins.txt")
+    parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--corner", default="fast")
+    arguments = parser.parse_args()
+    try:
+        results = derive(arguments.folder, arguments.modes, arguments.corner)
+    except BudgetError as error:
+        print(f"port budgets: FAIL: {error}", file=sys.stderr)
+        return 1
+    report(results)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
