@@ -20,6 +20,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Budget reference
+# The minimum delays are derived by scripts/port_budgets.py from the top's flat timing at FF (specification,
+# "Port budgets"), and the outputs keep 0 ps, since the top's capture paths leave no room there.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -33,14 +35,16 @@ set_output_delay {*}$outside -min 0 [get_ports req_credit]
 set_output_delay {*}$outside -max 7000 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
 set_input_delay {*}$outside -max 7000 [get_ports rsp_credit]
-set_input_delay {*}$outside -min 0 [get_ports rsp_credit]
+set_input_delay {*}$outside -min 25 [get_ports rsp_credit]
 
 # Reset
 set_input_delay {*}$outside -max 7000 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 130 [get_ports rst_n]
 
 # Scan
-set_input_delay {*}$outside -max 7000 [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -max 7000 [get_ports scan_en]
+set_input_delay {*}$outside -min 165 [get_ports scan_en]
+set_input_delay {*}$outside -max 7000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 7000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -16,11 +16,60 @@ name = "shift"
 sdc = ["constraints/cipher_engine.shift.sdc"]
 
 # Port budgets from the 30% rule: the partition keeps 375 ps of 1,250 and 3 ns of 10 ns
+# Minimum input delays from scripts/port_budgets.py on the top's flat timing at FF; every other port keeps 0 ps
+[[timing.port]]                    # response credit
+name = "rsp_credit"
+modes = ["func"]
+input_ns = [0.025, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # reset
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.130, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan enable
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.165, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.875]
 output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # response credit
+name = "rsp_credit"
+modes = ["shift"]
+input_ns = [0.025, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # reset
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.130, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan enable
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.165, 7.0]
+output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -16,11 +16,92 @@ name = "shift"
 sdc = ["constraints/session_dispatch.shift.sdc"]
 
 # Port budgets from the 30% rule: the partition keeps 375 ps of 1,250 and 3 ns of 10 ns
+# Minimum input delays from scripts/port_budgets.py on the top's flat timing at FF; every other port keeps 0 ps
+[[timing.port]]                    # ingress, data, sideband and kind in; the credit out keeps 0
+name = "in_*"
+modes = ["func"]
+input_ns = [0.030, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # request credits
+name = "req*_credit"
+modes = ["func"]
+input_ns = [0.005, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # done, data and control in; the credit out keeps 0
+name = "done_*"
+modes = ["func"]
+input_ns = [0.010, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # reset
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.240, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan enable
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.315, 0.875]
+output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.875]
 output_ns = [0.0, 0.875]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # ingress, data, sideband and kind in; the credit out keeps 0
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.030, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # request credits
+name = "req*_credit"
+modes = ["shift"]
+input_ns = [0.005, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # done, data and control in; the credit out keeps 0
+name = "done_*"
+modes = ["shift"]
+input_ns = [0.010, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # reset
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.240, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan enable
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.315, 7.0]
+output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
