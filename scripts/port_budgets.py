@@ -44,8 +44,8 @@ LAYOUT_PS = 5.0
 STEP_PS = 5.0
 
 REFERENCE = re.compile(r"^reference (\S+) (\S+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
-INPUT = re.compile(r"^input (\S+) (\S+) (-?[\d.]+) (\S+) (-?[\d.]+) (-?[\d.]+)$")
-OUTPUT = re.compile(r"^output (\S+) (\S+) (-?[\d.]+) (-?[\d.]+)$")
+INPUT = re.compile(r"^input (\S+) (\S+) (-?[\d.]+) (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
+OUTPUT = re.compile(r"^output (\S+) (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
 UNTIMED = re.compile(r"^untimed (\S+) (\S+)$")
 
 
@@ -70,10 +70,11 @@ def read_pins(path):
                                         clock_early=clock_early, clock_late=clock_late)
         elif match := INPUT.match(line):
             pins.append(dict(direction="input", instance=match[1], pin=match[2], arrival=float(match[3]),
-                             start=match[4], launch=float(match[5]), start_arrival=float(match[6])))
+                             start=match[4], launch=float(match[5]), start_arrival=float(match[6]),
+                             slack=float(match[7])))
         elif match := OUTPUT.match(line):
             pins.append(dict(direction="output", instance=match[1], pin=match[2], arrival=float(match[3]),
-                             required=float(match[4])))
+                             required=float(match[4]), slack=float(match[5])))
         elif match := UNTIMED.match(line):
             untimed.append((match[1], match[2]))
         else:
@@ -112,7 +113,8 @@ def group_figures(references, pins, untimed, partition, group, direction, patter
         else:
             raw = reference["early"] - pin["required"]
         figures.append((raw, pin, reference, derate))
-    return min(figures, key=lambda figure: figure[0]), held
+    hold = min(pin["slack"] for pin in chosen)
+    return min(figures, key=lambda figure: figure[0]) + (hold,), held
 
 
 def budget(raw):
@@ -138,8 +140,8 @@ def derive(folder, modes, corner):
                         raise BudgetError(f"{partition} {group}: no timed pin in mode {mode}")
                     results[(partition, mode, group)] = dict(direction=direction, held=HELD[(mode, group)])
                     continue
-                raw, pin, reference, derate = binding
-                results[(partition, mode, group)] = dict(direction=direction, raw=raw, pin=pin,
+                raw, pin, reference, derate, hold = binding
+                results[(partition, mode, group)] = dict(direction=direction, raw=raw, pin=pin, hold=hold,
                                                          reference=reference, derate=derate, held_pins=held)
     for key, result in results.items():
         partition, mode, group = key
@@ -170,8 +172,9 @@ def report(results):
         else:
             detail = f"hold requirement at {pin['required'] - reference['early']:+.1f} from the mean arrival"
         note = f" (held in {mode}, taken from {result['held']})" if "held" in result else ""
+        hold = f"hold slack {result['hold']:.1f} ps" if "hold" in result else "held by case analysis"
         print(f"  {partition} {mode} {group} ({result['direction']}): binding {where}, {detail}; "
-              f"outside {result['raw']:.1f} ps, -min {result['budget']:.0f} ps{note}")
+              f"outside {result['raw']:.1f} ps, -min {result['budget']:.0f} ps{note}; flat {hold}")
         for held in result.get("held_pins", []):
             print(f"    untimed pin {held} (no clocked path)")
     print("minimum delays for the constraints (ps)")
