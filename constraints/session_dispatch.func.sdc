@@ -31,7 +31,7 @@ set outside [at_mean_arrival clk]
 
 # Ingress interface
 set_input_delay {*}$outside -max 875 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
-set_input_delay {*}$outside -min 30 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
+set_input_delay {*}$outside -min 25 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
 set_output_delay {*}$outside -max 875 [get_ports in_credit]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 
@@ -49,11 +49,11 @@ set_output_delay {*}$outside -min 0 [get_ports done_credit]
 
 # Reset
 set_input_delay {*}$outside -max 875 [get_ports rst_n]
-set_input_delay {*}$outside -min 240 [get_ports rst_n]
+set_input_delay {*}$outside -min 195 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 875 [get_ports scan_en]
-set_input_delay {*}$outside -min 315 [get_ports scan_en]
+set_input_delay {*}$outside -min 245 [get_ports scan_en]
 set_input_delay {*}$outside -max 875 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 875 [get_ports {scan_out[*]}]

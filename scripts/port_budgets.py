@@ -39,7 +39,9 @@ HELD = {("func", "scan enable"): "shift"}
 
 # Allowances of the specification, in ps
 # A launching register counts at least as early as the top's clock balance allows, whatever this layout gave.
+# A later layout of the top may shorten a route by a fifth, and by no less than 5 ps.
 BALANCE_PS = 20.0
+LAYOUT_SHARE = 0.2
 LAYOUT_PS = 5.0
 STEP_PS = 5.0
 
@@ -109,17 +111,19 @@ def group_figures(references, pins, untimed, partition, group, direction, patter
         derate = reference["clock_late"] - reference["clock_early"]
         if direction == "input":
             launch = min(pin["launch"] - reference["early"], -BALANCE_PS)
-            raw = launch + pin["arrival"] - pin["launch"] - derate
+            route = pin["arrival"] - pin["start_arrival"]
+            layout = max(LAYOUT_PS, LAYOUT_SHARE * route)
+            raw = launch + pin["arrival"] - pin["launch"] - derate - layout
         else:
-            raw = reference["early"] - pin["required"]
+            raw = reference["early"] - pin["required"] - LAYOUT_PS
         figures.append((raw, pin, reference, derate))
     hold = min(pin["slack"] for pin in chosen)
     return min(figures, key=lambda figure: figure[0]) + (hold,), held
 
 
 def budget(raw):
-    """Take the layout allowance off and round down to the step, never below the reference"""
-    return max(0.0, math.floor((raw - LAYOUT_PS) / STEP_PS) * STEP_PS)
+    """Round down to the step, never below the reference"""
+    return max(0.0, math.floor(raw / STEP_PS) * STEP_PS)
 
 
 def derive(folder, modes, corner):
@@ -156,8 +160,9 @@ def derive(folder, modes, corner):
 
 
 def report(results):
-    print(f"allowances: launch clock at least {BALANCE_PS:.0f} ps before the mean, later layout {LAYOUT_PS:.0f} ps, "
-          f"rounded down to {STEP_PS:.0f} ps, never below 0 ps")
+    print(f"allowances: launch clock at least {BALANCE_PS:.0f} ps before the mean, later layout "
+          f"{LAYOUT_SHARE:.0%} of the route and at least {LAYOUT_PS:.0f} ps, rounded down to {STEP_PS:.0f} ps, "
+          f"never below 0 ps")
     for (partition, mode, group), result in results.items():
         pin = result["pin"]
         reference = result["reference"]
@@ -167,10 +172,12 @@ def report(results):
             clock_to_output = pin["start_arrival"] - pin["launch"]
             route = pin["arrival"] - pin["start_arrival"]
             measured = pin["launch"] - reference["early"]
-            detail = (f"launch clock {launch:+.1f} (measured {measured:+.1f}), clock to output {clock_to_output:.1f}, route {route:.1f}, "
-                      f"derate {result['derate']:.1f}; from {pin['start']}")
+            layout = max(LAYOUT_PS, LAYOUT_SHARE * route)
+            detail = (f"launch clock {launch:+.1f} (measured {measured:+.1f}), clock to output {clock_to_output:.1f}, "
+                      f"route {route:.1f}, derate {result['derate']:.1f}, layout {layout:.1f}; from {pin['start']}")
         else:
-            detail = f"hold requirement at {pin['required'] - reference['early']:+.1f} from the mean arrival"
+            detail = (f"hold requirement at {pin['required'] - reference['early']:+.1f} from the mean arrival, "
+                      f"layout {LAYOUT_PS:.1f}")
         note = f" (held in {mode}, taken from {result['held']})" if "held" in result else ""
         hold = f"hold slack {result['hold']:.1f} ps" if "hold" in result else "held by case analysis"
         print(f"  {partition} {mode} {group} ({result['direction']}): binding {where}, {detail}; "

@@ -20,7 +20,7 @@ sdc = ["constraints/session_dispatch.shift.sdc"]
 [[timing.port]]                    # ingress, data, sideband and kind in; the credit out keeps 0
 name = "in_*"
 modes = ["func"]
-input_ns = [0.030, 0.875]
+input_ns = [0.025, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -44,7 +44,7 @@ load_ff = 4.0
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.240, 0.875]
+input_ns = [0.195, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -52,7 +52,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.315, 0.875]
+input_ns = [0.245, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -68,7 +68,7 @@ load_ff = 4.0
 [[timing.port]]                    # ingress, data, sideband and kind in; the credit out keeps 0
 name = "in_*"
 modes = ["shift"]
-input_ns = [0.030, 7.0]
+input_ns = [0.025, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -92,7 +92,7 @@ load_ff = 4.0
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.240, 7.0]
+input_ns = [0.195, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -100,7 +100,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.315, 7.0]
+input_ns = [0.245, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
