@@ -57,12 +57,37 @@ def worst(path, side, direction, patterns):
     return found
 
 
+# Instances of each partition in the top
+INSTANCES = {"cipher_engine": "u_engine_*", "session_dispatch": "u_dispatch"}
+
+
+def worst_at_pins(path, side, direction, instances, patterns):
+    """Worst slack in ps of the top's paths that end at (in) or start at (out) the pins of a partition's instances."""
+    column = 5 if direction == "in" else 6
+    found = None
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1] != side or len(fields) <= column or "/" not in fields[column]:
+            continue
+        instance, pin = fields[column].split("/", 1)
+        if not fnmatch.fnmatchcase(instance, instances):
+            continue
+        if any(fnmatch.fnmatchcase(pin, pattern.replace("[", "[[]")) for pattern in patterns):
+            slack = float(fields[4]) * 1000.0
+            found = slack if found is None else min(found, slack)
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff_dir", type=Path, help="a level's sign-off output, such as build/signoff/crypto_tile")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--partition-pins", action="store_true",
+                        help="with the top's run: slack of the top's paths at the partitions' pins, by interface")
     args = parser.parse_args()
     level = args.signoff_dir.name
+    if args.partition_pins:
+        level = "crypto_tile"
     if level not in INTERFACES:
         sys.exit(f"port_slack: unknown level {level}")
 
@@ -74,10 +99,20 @@ def main():
             sys.exit(f"port_slack: no report {path}")
     rows = []
     missing = []
-    for name, direction, patterns in INTERFACES[level]:
+    if args.partition_pins:
+        interfaces = [(f"{partition} {name}", direction, INSTANCES[partition], patterns)
+                      for partition in INSTANCES for name, direction, patterns in INTERFACES[partition]]
+    else:
+        interfaces = [(name, direction, None, patterns) for name, direction, patterns in INTERFACES[level]]
+    for name, direction, instances, patterns in interfaces:
         print(f"port_slack: {level} {name} ({direction})", flush=True)
-        slacks = [worst(reports[side], side, direction, patterns) for side in ("max", "min")]
-        if None in slacks:
+        if instances:
+            slacks = [worst_at_pins(reports[side], side, direction, instances, patterns) for side in ("max", "min")]
+        else:
+            slacks = [worst(reports[side], side, direction, patterns) for side in ("max", "min")]
+        # The report keeps the worst path of each endpoint alone, so an output pin whose paths are nowhere the
+        # worst has no figure at the top, and its slack is above that of the endpoints it reaches.
+        if None in slacks and not (instances and direction == "out"):
             missing.append(f"{name} ({direction})")
         rows.append((name, direction, *("-" if slack is None else f"{slack:.1f}" for slack in slacks)))
 
