@@ -155,7 +155,19 @@ def derive(folder, modes, corner):
                 raise BudgetError(f"{partition} {group}: held in {mode} and untimed in {result['held']}")
             result.update(raw=source["raw"], pin=source["pin"], reference=source["reference"],
                           derate=source["derate"], held_pins=[])
+        result["layout_name"] = str(folder)
+    return results
+
+
+def combine(layouts):
+    """Take each group's least figure over the layouts"""
+    results = {}
+    for key in layouts[0]:
+        figures = [layout[key] for layout in layouts]
+        result = dict(min(figures, key=lambda figure: figure["raw"]))
+        result["sums"] = [(figure["layout_name"], figure["raw"]) for figure in figures]
         result["budget"] = budget(result["raw"])
+        results[key] = result
     return results
 
 
@@ -180,8 +192,10 @@ def report(results):
                       f"layout {LAYOUT_PS:.1f}")
         note = f" (held in {mode}, taken from {result['held']})" if "held" in result else ""
         hold = f"hold slack {result['hold']:.1f} ps" if "hold" in result else "held by case analysis"
-        print(f"  {partition} {mode} {group} ({result['direction']}): binding {where}, {detail}; "
-              f"outside {result['raw']:.1f} ps, -min {result['budget']:.0f} ps{note}; flat {hold}")
+        print(f"  {partition} {mode} {group} ({result['direction']}): binding {where} in {result['layout_name']}, "
+              f"{detail}; outside {result['raw']:.1f} ps, -min {result['budget']:.0f} ps{note}; flat {hold}")
+        if len(result["sums"]) > 1:
+            print("    outside by layout: " + ", ".join(f"{name} {raw:.1f} ps" for name, raw in result["sums"]))
         for held in result.get("held_pins", []):
             print(f"    untimed pin {held} (no clocked path)")
     print("minimum delays for the constraints (ps)")
@@ -194,12 +208,13 @@ def report(results):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", type=Path, help="flat timing folder with MODE-CORNER.pins.txt")
+    parser.add_argument("folders", type=Path, nargs="+",
+                        help="flat timing folders with MODE-CORNER.pins.txt, one for each layout of the top")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corner", default="fast")
     arguments = parser.parse_args()
     try:
-        results = derive(arguments.folder, arguments.modes, arguments.corner)
+        results = combine([derive(folder, arguments.modes, arguments.corner) for folder in arguments.folders])
     except BudgetError as error:
         print(f"port budgets: FAIL: {error}", file=sys.stderr)
         return 1
