@@ -45,7 +45,7 @@ set_output_delay {*}$outside -min 0 [get_ports done_credit]
 
 # Reset
 set_input_delay {*}$outside -max 7000 [get_ports rst_n]
-set_input_delay {*}$outside -min 195 [get_ports rst_n]
+set_input_delay {*}$outside -min 40 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 7000 [get_ports scan_en]

@@ -28,7 +28,7 @@ load_ff = 4.0
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.105, 0.875]
+input_ns = [0.070, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -36,7 +36,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.130, 0.875]
+input_ns = [0.090, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -60,7 +60,7 @@ load_ff = 4.0
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.105, 7.0]
+input_ns = [0.070, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -68,7 +68,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.130, 7.0]
+input_ns = [0.090, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

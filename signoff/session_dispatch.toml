@@ -44,7 +44,7 @@ load_ff = 4.0
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.195, 0.875]
+input_ns = [0.040, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -92,7 +92,7 @@ load_ff = 4.0
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["shift"]
-input_ns = [0.195, 7.0]
+input_ns = [0.040, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
