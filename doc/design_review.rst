@@ -233,10 +233,14 @@ the specification, the interface document and the protocol document. A test name
      - No minimum port budget is stated, so a 12 um near-pair request hop
        with no logic relies on skew between two separately built trees.
      - medium
-     - The port budgets now state the minimum delays of 0 ps from the mean
-       clock arrival, so each partition meets hold at its own ports, and the
-       top's tree brings the partitions' registers to the top's own.
-     - sign-off hold at FF at every level, and flat timing at FF
+     - The port budgets now state the minimum delays from the mean clock
+       arrival, derived from the top's earliest arrival at FF with margins
+       for the clock balance, derates and a later top layout. The near-pair
+       request hop gets 0 ps, so each engine meets hold at its request
+       ports on its own, and the top's tree brings the partitions' registers
+       to the top's own.
+     - sign-off hold at FF at every level, flat timing at FF, and
+       ``scripts/port_budgets.py`` (run budget-derive)
    * - 27
      - The engine drawing gives no macro sizes, and a consistent reading of
        the areas makes the microcode store narrower than the round-key store.
