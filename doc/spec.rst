@@ -498,52 +498,280 @@ between a port and its register, which is 375 ps of 1,250 ps. The partition's
 SDC therefore sets an input delay and an output delay of 875 ps on every
 signal port, counted from the mean clock arrival at its registers. The top
 owns the remaining 875 ps of each crossing, minus the partition's clock
-insertion difference, which the top's clock tree balances. The minimum input
-and output delays are 0 ps from the same reference, so each partition meets
-hold at its ports on its own. The top's clock tree balances the partitions'
-registers against the top's own at the fast corner, where hold is timed, to
-within about 20 ps, so at the slow corner they arrive 50 to 80 ps after the
-top's own, which the setup budgets of the buses cover.
+insertion difference, which the top's clock tree balances. The top's clock
+tree balances the partitions' registers against the top's own at the fast
+corner, where hold is timed, to within about 20 ps, so at the slow corner they
+arrive 50 to 80 ps after the top's own, which the setup budgets of the buses
+cover.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and ports
-     - Input delay (ps)
-     - Output delay (ps)
+     - Input delay, max (ps)
+     - Output delay, max (ps)
+     - Minimum delays (ps)
    * - ``crypto_tile`` ``ing_*``
      - 500
      - 625
+     - 0
    * - ``crypto_tile`` ``egr_*``
      - 625
      - 550
+     - 0
    * - ``crypto_tile`` ``rst_n``, ``scan_en``, ``scan_in`` (``func``)
      - 625
      - 625
+     - 0
    * - ``crypto_tile`` every port (``shift``)
      - 5,000
      - 5,000
+     - 0
    * - partitions, every signal port (``func``)
      - 875
      - 875
+     - inputs by group, below; outputs 0
    * - partitions, every signal port (``shift``)
      - 7,000
      - 7,000
+     - inputs by group, below; outputs 0
+
+The minimum input delays come from the top. A group's minimum is the
+earliest that the top brings new data to any of its pins at FF, counted from
+the partition's mean clock arrival at FF, less allowances for the next
+layout of the top. It is the sum of these terms, taken at the pin where the
+sum is least:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - How it is counted
+   * - Launch clock
+     - early clock arrival of the launching register, or of the top's
+       reference register for a tile input, against the partition's mean
+       early register arrival, and never later than -20 ps, the balance that
+       the top's tree holds
+   * - Clock to output
+     - the launching register's clock-to-output delay, early, with the 5%
+       derate
+   * - Route
+     - from the register output or tile input to the partition pin, early,
+       with the 5% derate
+   * - Derate
+     - minus the late arrival less the early arrival at the partition's clock
+       pin, which is the top's 5% derate on its own tree, without the credit
+       for the path that it shares with the launching register
+   * - Later layout
+     - minus a fifth of the route, and at least 5 ps
+   * - Rounding
+     - down to a multiple of 5 ps, and never below 0 ps
+
+A partition's own timing counts its input delay from the early arrival at its
+reference register, so the sum above is what that register's early arrival
+can assume. The fifth of the route comes from the rebuild that first used these
+minimums (run budget-1), in which the top's new layout shortened the engine's
+``scan_en`` route by 16% and dispatch's ``rst_n`` route by 11%. The reset and
+``scan_en`` routes are buffer trees that each layout of the top builds anew,
+and the next rebuild (run budget-2) brought ``rst_n`` to dispatch through 61 ps
+of route instead of 253 ps. Each minimum is therefore the least sum over the
+layouts of the top seen so far, release 1.1's and that of run budget-2. Where
+the sum is 0 ps or less, the minimum stays at 0 ps and the top repairs the
+rest. It can, because each partition view's hold arc at an input carries the
+partition's own requirement there, and it grows by the budget that the
+partition takes.
+
+The minimum output delays stay at 0 ps. The top's capture registers at the
+partition outputs need the data to hold until 20 to 26 ps after the
+partitions' mean clock arrival (``done_credit`` 3 ps before it), so no output
+group has room for a positive minimum, and the top's repair at its capture
+registers covers the difference, as before. ``scan_en`` is held at 0 in the
+functional mode, so its minimum there is the one of the shift mode.
+
+``scripts/port_budgets.py`` derives the minimums from the top's flat timing at
+FF. ``make flat-timing`` writes, beside its summary, a file
+``MODE-CORNER.pins.txt`` with each partition instance's mean early and late
+register arrival, the early and late arrival at its clock pin, and for every
+partition pin the earliest arrival, the path that brings it, the hold
+requirement behind each output pin and the pin's hold slack. The script
+fails on a missing report, a line it can't read, or a port group without a
+timed pin. The committed figures are those that it printed for the two
+layouts (run budget-derive, ``runs/port_budgets.rst``):
+
+.. code-block:: sh
+
+   # link build/release-1.1/{cipher_engine,session_dispatch} to release 1.1's
+   # partition folders, and build/release-1.1/crypto_tile/{final.def,views} to its top
+   make flat-timing-func-fast flat-timing-shift-fast BUILD=build/release-1.1 NUM_THREADS=4
+   # build/budget-2/flat holds build/crypto_tile/flat of run budget-2
+   python3 scripts/port_budgets.py build/release-1.1/crypto_tile/flat build/budget-2/flat
+
+The table gives the terms at the binding pin of release 1.1's top, the sums
+of both layouts and the minimum. The shift mode gives the same figures.
+
+.. list-table:: Minimum input delays at FF (run budget-derive), in ps
+   :header-rows: 1
+
+   * - Partition and group
+     - Binding pin in release 1.1, launched from
+     - Launch clock (measured)
+     - Clock to output
+     - Route
+     - Derate
+     - Later layout
+     - Sum, release 1.1
+     - Sum, budget-2
+     - Minimum
+   * - engine request
+     - ``u_engine_0/req_data[126]``, dispatch's request port
+     - -20.0 (+0.2)
+     - 27.9
+     - 20.5
+     - -19.9
+     - -5.0
+     - 3.5
+     - 4.2
+     - 0
+   * - engine response credit
+     - ``u_engine_0/rsp_credit``, the merge buffer
+     - -20.0 (-10.9)
+     - 40.7
+     - 32.4
+     - -19.9
+     - -6.5
+     - 26.7
+     - 25.4
+     - 25
+   * - engine reset
+     - ``u_engine_1/rst_n``, the reset register
+     - -20.0 (-9.3)
+     - 34.4
+     - 142.0
+     - -19.9
+     - -28.4
+     - 108.1
+     - 74.8
+     - 70
+   * - engine scan enable
+     - ``u_engine_3/scan_en``, the tile pin
+     - -20.0 (-8.0)
+     - 0
+     - 213.2
+     - -19.4
+     - -42.6
+     - 131.2
+     - 91.0
+     - 90
+   * - engine scan input
+     - ``u_engine_0/scan_in[8]``, the tile pin
+     - -20.0 (-14.4)
+     - 0
+     - 16.0
+     - -19.9
+     - -5.0
+     - -28.9
+     - -29.3
+     - 0
+   * - dispatch ingress
+     - ``u_dispatch/in_sb[7]``, the ingress buffer
+     - -20.0 (-6.6)
+     - 40.0
+     - 33.3
+     - -18.2
+     - -6.7
+     - 28.4
+     - 25.5
+     - 25
+   * - dispatch request credits
+     - ``u_dispatch/req0_credit``, engine 0's input buffer
+     - -20.0 (+0.3)
+     - 30.1
+     - 20.3
+     - -18.2
+     - -5.0
+     - 7.1
+     - 5.8
+     - 5
+   * - dispatch done
+     - ``u_dispatch/done_data[42]``, the egress merge
+     - -20.0 (-15.9)
+     - 43.9
+     - 13.6
+     - -18.2
+     - -5.0
+     - 14.3
+     - 11.7
+     - 10
+   * - dispatch reset
+     - ``u_dispatch/rst_n``, the reset register
+     - -20.0 (-10.7)
+     - 34.4
+     - 252.9
+     - -18.2
+     - -50.6
+     - 198.4
+     - 43.4
+     - 40
+   * - dispatch scan enable
+     - ``u_dispatch/scan_en``, the tile pin
+     - -20.0 (-14.1)
+     - 0
+     - 359.5
+     - -18.2
+     - -71.9
+     - 249.3
+     - 335.9
+     - 245
+   * - dispatch scan input
+     - ``u_dispatch/scan_in[10]``, the tile pin
+     - -20.0 (-14.1)
+     - 0
+     - 14.1
+     - -18.2
+     - -5.0
+     - -29.2
+     - -16.0
+     - 0
+
+The engine's request group gets no budget, because the near pair takes its
+request straight from dispatch's output registers across the 12 um channel,
+and the scan inputs get none, because the tile's scan pins count from the
+top's reference register with a minimum of 0 ps. Two crossings run from one
+partition to the other: dispatch's requests to engines 0 and 1, and their
+request credits back. There the count takes in the clock-to-output delay of
+the other partition's port register (28 to 30 ps at FF), which its own
+constraints do not promise, since its output minimum is 0 ps. Every partition
+port is registered, so that delay stays, and of the two groups only
+dispatch's request credits get a budget from it (5 ps).
+
+The reset minimums are the least certain. In the layouts built with these
+minimums (run budget-4) the top brought every group's data at least as late
+as its minimum, except the engine's ``rst_n``, which came 4.7 ps sooner, and
+hold there was met with 67.8 ps in flat timing because the engine's own reset
+path keeps more than its minimum asks.
 
 Budgets by interface
 ~~~~~~~~~~~~~~~~~~~~
 
 The table gives each interface's share of the period inside its level, the
-delay that the level's constraints set outside it, and what sits at the other
+delays that the level's constraints set outside it, and what sits at the other
 end of the wire with the top's share of that hop. The hops and their lengths
 are given in the bus plan (doc/bus_plan.rst). The slack columns are the worst
 port slack that sign-off measured in the functional mode, setup at SS and hold
 at FF, as ``scripts/port_slack.py build/signoff/LEVEL`` reads it from the
-sign-off run. The figures are those of the final layouts' sign-off runs in
-signoff-make-3, a ``make signoff`` from a clean checkout of commit c4ce666,
-in which ``cipher_engine`` and ``session_dispatch`` passed sign-off. Every
-port meets its budget. The tightest are dispatch's ingress hold (2.5 ps) and
-the top's scan input hold (7.4 ps) at FF.
+sign-off run. The last column is the top's worst hold slack at FF at the
+partition pins of each interface, on the views as ``scripts/port_slack.py
+--partition-pins`` reads it from the top's sign-off run, and flat as
+``scripts/port_budgets.py`` prints it from ``build/crypto_tile/flat``. The
+top's sign-off report keeps only the worst path of each endpoint, so an output
+interface whose paths are nowhere the worst has no figure on the views. The
+figures are those of run budget-4 (``runs/port_budgets.rst``), the layouts
+built with these constraints and timed by ``signoff run signoff/LEVEL.toml
+--only timing`` at every level and by ``make flat-timing``.
+Every port meets its budget at both levels. The tightest are dispatch's
+request credit hold (6.4 ps) and done hold (6.8 ps) at FF in the partition,
+and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
+(10.6 ps flat for dispatch).
 
 .. list-table::
    :header-rows: 1
@@ -552,196 +780,244 @@ the top's scan input hold (7.4 ps) at FF.
      - Interface (ports)
      - Dir
      - Inside (ps)
-     - Outside delay (ps)
+     - Outside delay, max (ps)
+     - Outside delay, min (ps)
      - Other end, top's share of the hop (ps)
      - Setup slack, SS (ps)
      - Hold slack, FF (ps)
+     - Top's hold slack at the pins, FF, views and flat (ps)
    * - ``cipher_engine``
      - request (``req_valid``, ``req_data``, ``req_ctrl``)
      - in
      - 375
      - 875
+     - 0
      - dispatch output register, 500 (engines 0 and 1); far-pair station,
        875 (engines 2 and 3)
-     - 98.9
-     - 17.7
+     - 102.1
+     - 17.1
+     - 49.5 and 49.5
    * - ``cipher_engine``
      - request credit (``req_credit``)
      - out
      - 375
      - 875
+     - 0
      - dispatch credit register, 500; far-pair station, 875
-     - 214.1
-     - 44.1
+     - 220.3
+     - 43.6
+     - 36.0 and 36.0
    * - ``cipher_engine``
      - response (``rsp_valid``, ``rsp_data``, ``rsp_ctrl``)
      - out
      - 375
      - 875
+     - 0
      - merge buffer, 875
-     - 145.7
-     - 42.6
+     - 146.1
+     - 43.4
+     - 66.6 and 66.6
    * - ``cipher_engine``
      - response credit (``rsp_credit``)
      - in
      - 375
      - 875
+     - 25
      - merge buffer, 875
-     - 108.0
-     - 23.8
+     - 164.1
+     - 23.0
+     - 57.0 and 57.1
    * - ``cipher_engine``
      - reset (``rst_n``)
      - in
      - 375
      - 875
+     - 70
      - top reset register, 875
-     - 113.7
-     - 21.7
+     - 223.1
+     - 42.9
+     - 67.8 and 67.8
    * - ``cipher_engine``
      - scan (``scan_en``, ``scan_in``)
      - in
      - 375
      - 875
+     - 90 (``scan_en``), 0 (``scan_in``)
      - tile pins
-     - 95.5
-     - 20.6
+     - 91.3
+     - 16.6
+     - 13.3 and 13.5
    * - ``cipher_engine``
      - scan (``scan_out``)
      - out
      - 375
      - 875
+     - 0
      - tile pins
-     - 169.4
+     - 160.6
      - 44.3
+     - 104.4 and 63.2
    * - ``session_dispatch``
      - ingress (``in_valid``, ``in_data``, ``in_sb``, ``in_kind``)
      - in
      - 375
      - 875
+     - 25
      - ingress buffer behind the ingress port register, 875
-     - 58.3
-     - 2.5
+     - 75.7
+     - 14.8
+     - 46.6 and 46.4
    * - ``session_dispatch``
      - ingress credit (``in_credit``)
      - out
      - 375
      - 875
+     - 0
      - ingress buffer, 875
-     - 148.4
-     - 79.0
+     - 148.9
+     - 72.2
+     - 42.1 and 42.1
    * - ``session_dispatch``
      - requests (``reqK_valid``, ``reqK_data``, ``reqK_ctrl``)
      - out
      - 375
      - 875
+     - 0
      - engine input register, 500 (K = 0, 1); far-pair station, 875
        (K = 2, 3)
-     - 163.4
-     - 40.2
+     - 139.7
+     - 42.0
+     - 49.5 and 49.5
    * - ``session_dispatch``
      - request credits (``reqK_credit``)
      - in
      - 375
      - 875
+     - 5
      - engine, 500; far-pair station, 875
-     - 103.2
-     - 15.0
+     - 117.6
+     - 6.4
+     - 36.0 and 36.0
    * - ``session_dispatch``
      - done (``done_valid``, ``done_data``, ``done_ctrl``)
      - in
      - 375
      - 875
+     - 10
      - egress merge, 875
-     - 80.1
-     - 13.6
+     - 93.2
+     - 6.8
+     - 34.4 and 34.4
    * - ``session_dispatch``
      - done credit (``done_credit``)
      - out
      - 375
      - 875
+     - 0
      - egress merge, 875
-     - 212.2
-     - 46.9
+     - 213.8
+     - 48.0
+     - 85.7 and 85.6
    * - ``session_dispatch``
      - reset (``rst_n``)
      - in
      - 375
      - 875
+     - 40
      - top reset register, 875
-     - 95.0
-     - 21.0
+     - 180.2
+     - 32.6
+     - 96.9 and 96.9
    * - ``session_dispatch``
      - scan (``scan_en``, ``scan_in``)
      - in
      - 375
      - 875
+     - 245 (``scan_en``), 0 (``scan_in``)
      - tile pins
-     - 88.6
-     - 13.1
+     - 108.6
+     - 8.1
+     - 10.6 and 10.8
    * - ``session_dispatch``
      - scan (``scan_out``)
      - out
      - 375
      - 875
+     - 0
      - tile pins
-     - 111.4
+     - 122.7
      - 53.1
+     - 115.7 and 74.5
    * - ``crypto_tile``
      - ingress (``ing_valid``, ``ing_data``, ``ing_sb``)
      - in
      - 750
      - 500
+     - 0
      - NoC stop
-     - 270.5
-     - 16.9
+     - 250.9
+     - 8.4
+     - none
    * - ``crypto_tile``
      - ingress credit (``ing_credit``)
      - out
      - 625
      - 625
+     - 0
      - NoC stop
-     - 288.4
-     - 117.6
+     - 415.9
+     - 70.4
+     - none
    * - ``crypto_tile``
      - egress (``egr_valid``, ``egr_data``, ``egr_sb``)
      - out
      - 700
      - 550
+     - 0
      - NoC stop
-     - 319.5
-     - 64.9
+     - 274.1
+     - 74.2
+     - none
    * - ``crypto_tile``
      - egress credit (``egr_credit``)
      - in
      - 625
      - 625
+     - 0
      - NoC stop
-     - 271.4
-     - 29.2
+     - 306.9
+     - 12.1
+     - none
    * - ``crypto_tile``
      - reset (``rst_n``)
      - in
      - 625
      - 625
+     - 0
      - chip reset
-     - 283.5
-     - 21.0
+     - 276.4
+     - 21.3
+     - none
    * - ``crypto_tile``
      - scan (``scan_en``, ``scan_in``)
      - in
      - 625
      - 625
+     - 0
      - chip scan controller
-     - 200.1
-     - 7.4
+     - 236.6
+     - 10.6
+     - none
    * - ``crypto_tile``
      - scan (``scan_out``)
      - out
      - 625
      - 625
+     - 0
      - chip scan controller
-     - 150.3
-     - 71.8
+     - 202.0
+     - 65.6
+     - none
 
 A partition-to-partition hop (the near pair's requests and their credits)
 has no register of the top, so the top's share is what the two 375 ps shares
