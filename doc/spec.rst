@@ -551,7 +551,8 @@ sum is least:
      - early clock arrival of the launching register, or of the top's
        reference register for a tile input, against the partition's mean
        early register arrival, and never later than -20 ps, the balance that
-       the top's tree holds
+       the top's tree aims for (a layout that launches earlier counts as
+       measured)
    * - Clock to output
      - the launching register's clock-to-output delay, early, with the 5%
        derate
@@ -581,11 +582,39 @@ rest. It can, because each partition view's hold arc at an input carries the
 partition's own requirement there, and it grows by the budget that the
 partition takes.
 
-The minimum output delays stay at 0 ps. The top's capture registers at the
-partition outputs need the data to hold until 20 to 26 ps after the
-partitions' mean clock arrival (``done_credit`` 3 ps before it), so no output
-group has room for a positive minimum, and the top's repair at its capture
-registers covers the difference, as before. ``scan_en`` is held at 0 in the
+Note that ``scan_en`` is the exception. The views are written from the
+functional constraints, which hold it at 0, so they have no arc at
+``scan_en``. The top's sign-off on the views, and the top's own hold repair,
+therefore never see the partitions' ``scan_en`` pins, and only flat timing in
+the shift mode at FF (``make flat-timing``) times the partitions' ``scan_en``
+minimums against what the top delivers.
+
+The balance of -20 ps is what the top's tree aims for at FF, and no check
+holds it, since the top's sign-off counts the skew of its own registers only.
+The layouts of runs budget-2 and budget-3 launched some ``done_data`` bits
+and ``req3_credit`` up to 22.8 ps before dispatch's mean arrival, and the sum
+then takes the measured figure.
+
+Hold is also timed at SS, and there the partitions' registers are clocked 40
+to 70 ps after the top's launching registers, while the launching register's
+clock-to-output and the route mostly grow more than that. Every group with
+a minimum above 0 ps has a larger sum at SS than at FF in the four layouts
+whose slow corner was reported (budget-1 to budget-4), except dispatch's
+ingress in budget-1 (25.5 ps at SS) and dispatch's ``done`` in budget-1 and
+budget-2 (6.1 and 5.4 ps at SS). Those two layouts brought ``done`` 12.1 and
+11.6 ps after dispatch's mean arrival at SS, so its 10 ps minimum held there
+only before the allowance for a later layout. The scan inputs, whose
+minimum is 0 ps, fall to -81.2 ps at SS.
+
+The minimum output delays stay at 0 ps. In release 1.1 the top's capture
+registers at the partition outputs needed the data to hold until 20 to 26 ps
+after the partitions' mean clock arrival (``done_credit`` 3 ps before it),
+and in run budget-4 until up to 38 ps after it (``in_credit`` 37.7 ps; the
+engine's ``scan_out`` 1.5 ps and ``done_credit`` 27.0 ps before it). So no
+output group but ``done_credit`` has room for a positive minimum, and the
+top's repair at its capture registers covers the difference, as before. The
+top's sign-off on the views checks it, because each view's output arc
+carries the partition's own clock-to-output. ``scan_en`` is held at 0 in the
 functional mode, so its minimum there is the one of the shift mode.
 
 ``scripts/port_budgets.py`` derives the minimums from the top's flat timing at
@@ -748,7 +777,13 @@ The reset minimums are the least certain. In the layouts built with these
 minimums (run budget-4) the top brought every group's data at least as late
 as its minimum, except the engine's ``rst_n``, which came 4.7 ps sooner, and
 hold there was met with 67.8 ps in flat timing because the engine's own reset
-path keeps more than its minimum asks.
+path keeps more than its minimum asks. The reset nets are buffer trees, and
+the least route to an engine's ``rst_n`` fell from 142.0 ps in release 1.1 to
+64.3 ps in budget-4, far more than the fifth that the later-layout term
+allows. Over the five layouts of the top built so far (release 1.1 and
+budget-1 to budget-4), the derivation gives 52.4 ps for the engine's reset,
+so its 70 ps minimum is not a figure that the top gives on every layout. The
+top's sign-off on the views still checks the engine's own requirement there.
 
 Budgets by interface
 ~~~~~~~~~~~~~~~~~~~~
@@ -767,7 +802,9 @@ top's sign-off report keeps only the worst path of each endpoint, so an output
 interface whose paths are nowhere the worst has no figure on the views. The
 figures are those of run budget-4 (``runs/port_budgets.rst``), the layouts
 built with these constraints and timed by ``signoff run signoff/LEVEL.toml
---only timing`` at every level and by ``make flat-timing``.
+--only timing`` at every level and by ``make flat-timing``. The views have no
+arc at ``scan_en``, so the view figure of each partition's scan input row is
+that of ``scan_in`` alone.
 Every port meets its budget at both levels. The tightest are dispatch's
 request credit hold (6.4 ps) and done hold (6.8 ps) at FF in the partition,
 and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
