@@ -9,8 +9,12 @@ the later architecture changes, and rows 24 to 33 from a review of the
 floorplan for the 3:2 outline, given only the requirements and the
 specification's floorplan, bus plan and budget sections. Rows 34 to 42 come
 from a review of release 1.1's 32-bit counter, given only the requirements,
-the specification, the interface document and the protocol document. A test named here is a bench run
-(``+test=NAME``) of the top-level testbench unless the row says otherwise.
+the specification, the interface document and the protocol document. Rows 43
+to 48 come from a review of release 1.2's port budgets, given the
+requirements, the specification's port budget sections, the budget runs and
+the flat timing reports of release 1.1 and of those runs. A test named here
+is a bench run (``+test=NAME``) of the top-level testbench unless the row
+says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -379,3 +383,95 @@ the specification, the interface document and the protocol document. A test name
        the bit must not be set on a release 1.0 tile and that the tile has
        no register that tells its release.
      - integration notes, "Release 1.1"
+   * - 43
+     - The engine's ``rst_n`` minimum of 70 ps is not given by every layout
+       of the top. Budget-4's top brought it to ``u_engine_0/rst_n`` 4.7 ps
+       sooner, and over the five layouts built so far the derivation gives
+       52.4 ps. The reset nets are buffer trees that each layout builds
+       anew, and the least route fell from 142.0 to 64.3 ps (dispatch's from
+       252.9 to 61.4 ps), far beyond the fifth that the later-layout term
+       allows. The views carry the hold arc at ``rst_n``, so the top's
+       sign-off still checks the engine's own requirement.
+     - medium
+     - The specification now gives the five layouts' figure and says that the
+       minimum is not a guarantee. Set the ``rst_n`` minimum to 0 ps in both
+       partitions and both modes (``set_input_delay -min 0`` in
+       ``constraints/cipher_engine.{func,shift}.sdc`` and
+       ``constraints/session_dispatch.{func,shift}.sdc``, and the ``rst_n``
+       rows of both sign-off configurations at 0.0 or removed), since the
+       budget saves only a few hold buffers in front of one register.
+     - the top's sign-off on the views, hold at FF at the partition pins
+       (67.8 ps in run budget-4), and flat timing at FF (``make
+       flat-timing``, 67.8 ps); the constraint change is not made yet
+   * - 44
+     - Nothing but flat timing checks the partitions' ``scan_en`` minimums
+       (90 and 245 ps in the shift mode). The views are written from the
+       functional constraints, which hold ``scan_en`` at 0, so they have no
+       arc there, and the top's sign-off and hold repair on the views never
+       see those pins. The interface table gave a view figure for
+       ``scan_en`` that was that of ``scan_in``. Dispatch's least sum over
+       the five layouts is 236.1 ps (budget-3), under its 245 ps minimum.
+     - medium
+     - The specification now says that only flat timing in the shift mode
+       checks ``scan_en`` at the partition pins. Set dispatch's ``scan_en``
+       minimum to 235 ps (``constraints/session_dispatch.{func,shift}.sdc``
+       and the ``scan_en`` rows of ``signoff/session_dispatch.toml`` at
+       0.235), and let flat timing fail on a miss (row 45).
+     - flat timing in the shift mode at FF (``make flat-timing``), 192.1 ps
+       at the engines' ``scan_en`` and 435.0 ps at dispatch's in run
+       budget-4, but it can't fail yet (row 45)
+   * - 45
+     - ``make flat-timing`` passes with failing endpoints.
+       ``scripts/flat_timing.py`` prints the flat and views violation counts
+       and exits 0 whenever the summaries can be read, and the release
+       targets check only flat setup at SS in the functional mode. A flat
+       hold miss at a partition pin, the only check of ``scan_en`` there
+       and of the 4 ps by which flat hold is worse than the views' (4.1
+       against 8.2 ps at FF in budget-4), would not fail ``make signoff``.
+     - serious
+     - ``scripts/flat_timing.py`` must fail when any flat or views summary
+       has ``setup_violations`` or ``hold_violations`` above 0, naming the
+       mode and corner, and be seen to fail once on such a summary.
+     - nothing yet
+   * - 46
+     - Hold at SS binds dispatch's ``done``, which the derivation at FF does
+       not see. At SS dispatch's registers are clocked about 70 ps after the
+       merge's, and the sums of budget-1 and budget-2 at SS are 6.1 and
+       5.4 ps against the 10 ps minimum. The top's delivery before the
+       later-layout allowance (12.1 and 11.6 ps) still met it.
+     - low
+     - The specification now gives the SS figures. Derive at both corners
+       (``scripts/port_budgets.py`` run with ``--corner fast`` and
+       ``--corner slow``, taking the least), which sets dispatch's ``done``
+       minimum to 5 ps (``constraints/session_dispatch.{func,shift}.sdc``,
+       ``done_valid done_data[*] done_ctrl[*]``, and the ``done_*`` rows of
+       ``signoff/session_dispatch.toml`` at 0.005). Every other group is
+       unchanged.
+     - dispatch's sign-off hold at SS (15.9 ps at ``done_valid`` in run
+       budget-4) and the top's on the slow views; the constraint change is
+       not made yet
+   * - 47
+     - The launch clock term's -20 ps was given as the balance that the top's
+       tree holds, but no check holds it (the top's skew counts only its own
+       registers), and budget-2 launched ``req3_credit`` and ``done_data``
+       bits 22.8 and 22.7 ps before dispatch's mean arrival, budget-3
+       20.9 ps.
+     - low
+     - None in the constraints, because the sum takes the measured figure
+       where it is earlier and the views carry the arcs of both groups. The
+       specification now calls -20 ps the balance that the tree aims for.
+     - the top's sign-off on the views, hold at FF at the partition pins
+       (``done`` 34.4 ps, request credits 36.0 ps in run budget-4)
+   * - 48
+     - The output minimums of 0 ps were justified by release 1.1's capture
+       requirement (20 to 26 ps after the mean). Budget-4's top needs
+       ``in_credit`` held until 37.7 ps after dispatch's mean arrival.
+       Dispatch's request credit minimum rests on the engine's
+       ``req_credit`` clock-to-output (29.8 to 30.1 ps at FF over five
+       layouts), which the engine's output minimum of 0 ps does not promise.
+     - low
+     - None in the constraints, because each view's output arc carries the
+       partition's own clock-to-output and the top repairs at its capture
+       registers. The specification now gives both runs' figures.
+     - the top's sign-off on the views, hold at FF (``in_credit`` 42.1 ps,
+       request credits 36.0 ps in run budget-4)
