@@ -39,7 +39,7 @@ set_input_delay {*}$outside -min 25 [get_ports rsp_credit]
 
 # Reset
 set_input_delay {*}$outside -max 7000 [get_ports rst_n]
-set_input_delay {*}$outside -min 70 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 7000 [get_ports scan_en]

@@ -43,17 +43,17 @@ set_input_delay {*}$outside -min 5 [get_ports {req*_credit}]
 
 # Done interface
 set_input_delay {*}$outside -max 875 [get_ports {done_valid done_data[*] done_ctrl[*]}]
-set_input_delay {*}$outside -min 10 [get_ports {done_valid done_data[*] done_ctrl[*]}]
+set_input_delay {*}$outside -min 5 [get_ports {done_valid done_data[*] done_ctrl[*]}]
 set_output_delay {*}$outside -max 875 [get_ports done_credit]
 set_output_delay {*}$outside -min 0 [get_ports done_credit]
 
 # Reset
 set_input_delay {*}$outside -max 875 [get_ports rst_n]
-set_input_delay {*}$outside -min 40 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 875 [get_ports scan_en]
-set_input_delay {*}$outside -min 245 [get_ports scan_en]
+set_input_delay {*}$outside -min 235 [get_ports scan_en]
 set_input_delay {*}$outside -max 875 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 875 [get_ports {scan_out[*]}]

@@ -399,10 +399,11 @@ says otherwise.
        ``constraints/cipher_engine.{func,shift}.sdc`` and
        ``constraints/session_dispatch.{func,shift}.sdc``, and the ``rst_n``
        rows of both sign-off configurations at 0.0 or removed), since the
-       budget saves only a few hold buffers in front of one register.
+       budget saves only a few hold buffers in front of one register. Both
+       changes are made.
      - the top's sign-off on the views, hold at FF at the partition pins
        (67.8 ps in run budget-4), and flat timing at FF (``make
-       flat-timing``, 67.8 ps); the constraint change is not made yet
+       flat-timing``, 67.8 ps)
    * - 44
      - Nothing but flat timing checks the partitions' ``scan_en`` minimums
        (90 and 245 ps in the shift mode). The views are written from the
@@ -416,10 +417,10 @@ says otherwise.
        checks ``scan_en`` at the partition pins. Set dispatch's ``scan_en``
        minimum to 235 ps (``constraints/session_dispatch.{func,shift}.sdc``
        and the ``scan_en`` rows of ``signoff/session_dispatch.toml`` at
-       0.235), and let flat timing fail on a miss (row 45).
+       0.235), and let flat timing fail on a miss (row 45). Both are made.
      - flat timing in the shift mode at FF (``make flat-timing``), 192.1 ps
        at the engines' ``scan_en`` and 435.0 ps at dispatch's in run
-       budget-4, but it can't fail yet (row 45)
+       budget-4, which fails on a miss since row 45's fix
    * - 45
      - ``make flat-timing`` passes with failing endpoints.
        ``scripts/flat_timing.py`` prints the flat and views violation counts
@@ -429,10 +430,13 @@ says otherwise.
        and of the 4 ps by which flat hold is worse than the views' (4.1
        against 8.2 ps at FF in budget-4), would not fail ``make signoff``.
      - serious
-     - ``scripts/flat_timing.py`` must fail when any flat or views summary
+     - ``scripts/flat_timing.py`` now fails when any flat or views summary
        has ``setup_violations`` or ``hold_violations`` above 0, naming the
-       mode and corner, and be seen to fail once on such a summary.
-     - nothing yet
+       mode, corner and analysis.
+     - ``make flat-timing`` under ``make signoff``; seen to fail on a copy of
+       release 1.1's summaries with three hold misses written into the flat
+       ``func`` summary at FF (``FAIL: func at fast, flat: 3 endpoints miss
+       hold``, exit 1)
    * - 46
      - Hold at SS binds dispatch's ``done``, which the derivation at FF does
        not see. At SS dispatch's registers are clocked about 70 ps after the
@@ -445,8 +449,8 @@ says otherwise.
        ``--corner slow``, taking the least), which sets dispatch's ``done``
        minimum to 5 ps (``constraints/session_dispatch.{func,shift}.sdc``,
        ``done_valid done_data[*] done_ctrl[*]``, and the ``done_*`` rows of
-       ``signoff/session_dispatch.toml`` at 0.005). Every other group is
-       unchanged.
+       ``signoff/session_dispatch.toml`` at 0.005), which is made. Every
+       other group is unchanged.
      - dispatch's sign-off hold at SS (15.9 ps at ``done_valid`` in run
        budget-4) and the top's on the slow views; the constraint change is
        not made yet

@@ -680,7 +680,7 @@ of both layouts and the minimum. The shift mode gives the same figures.
      - -28.4
      - 108.1
      - 74.8
-     - 70
+     - 0 (row 43)
    * - engine scan enable
      - ``u_engine_3/scan_en``, the tile pin
      - -20.0 (-8.0)
@@ -730,7 +730,7 @@ of both layouts and the minimum. The shift mode gives the same figures.
      - -5.0
      - 14.3
      - 11.7
-     - 10
+     - 5 (row 46)
    * - dispatch reset
      - ``u_dispatch/rst_n``, the reset register
      - -20.0 (-10.7)
@@ -740,7 +740,7 @@ of both layouts and the minimum. The shift mode gives the same figures.
      - -50.6
      - 198.4
      - 43.4
-     - 40
+     - 0 (row 43)
    * - dispatch scan enable
      - ``u_dispatch/scan_en``, the tile pin
      - -20.0 (-14.1)
@@ -750,7 +750,7 @@ of both layouts and the minimum. The shift mode gives the same figures.
      - -71.9
      - 249.3
      - 335.9
-     - 245
+     - 235 (row 44)
    * - dispatch scan input
      - ``u_dispatch/scan_in[10]``, the tile pin
      - -20.0 (-14.1)
@@ -773,17 +773,20 @@ constraints do not promise, since its output minimum is 0 ps. Every partition
 port is registered, so that delay stays, and of the two groups only
 dispatch's request credits get a budget from it (5 ps).
 
-The reset minimums are the least certain. In the layouts built with these
-minimums (run budget-4) the top brought every group's data at least as late
-as its minimum, except the engine's ``rst_n``, which came 4.7 ps sooner, and
-hold there was met with 67.8 ps in flat timing because the engine's own reset
-path keeps more than its minimum asks. The reset nets are buffer trees, and
-the least route to an engine's ``rst_n`` fell from 142.0 ps in release 1.1 to
-64.3 ps in budget-4, far more than the fifth that the later-layout term
-allows. Over the five layouts of the top built so far (release 1.1 and
-budget-1 to budget-4), the derivation gives 52.4 ps for the engine's reset,
-so its 70 ps minimum is not a figure that the top gives on every layout. The
-top's sign-off on the views still checks the engine's own requirement there.
+The reset minimums were the least certain, and release 1.2 sets them to 0 ps
+(design review row 43). In the layouts built with the derived minimums (run
+budget-4) the top brought every group's data at least as late as its minimum,
+except the engine's ``rst_n``, which came 4.7 ps sooner. The reset nets are
+buffer trees, and the least route to an engine's ``rst_n`` fell from 142.0 ps
+in release 1.1 to 64.3 ps in budget-4, far more than the fifth that the
+later-layout term allows, so no reset minimum is a figure that the top gives
+on every layout. Two more minimums follow the review: dispatch's ``scan_en``
+takes 235 ps, under the least sum over the five layouts of the top built so
+far (236.1 ps in budget-3, row 44), and dispatch's ``done`` group takes 5 ps,
+because hold at SS binds it there (5.4 ps in budget-2, row 46). The last
+column of the table above gives the committed minimums; the columns before it
+are the derivation's figures, whose own rounding gave 70, 40, 245 and 10 ps
+for these four groups.
 
 Budgets by interface
 ~~~~~~~~~~~~~~~~~~~~
@@ -801,7 +804,8 @@ partition pins of each interface, on the views as ``scripts/port_slack.py
 top's sign-off report keeps only the worst path of each endpoint, so an output
 interface whose paths are nowhere the worst has no figure on the views. The
 figures are those of run budget-4 (``runs/port_budgets.rst``), the layouts
-built with these constraints and timed by ``signoff run signoff/LEVEL.toml
+built with the derived minimums before the review changed four of them (see
+above), and timed by ``signoff run signoff/LEVEL.toml
 --only timing`` at every level and by ``make flat-timing``. The views have no
 arc at ``scan_en``, so the view figure of each partition's scan input row is
 that of ``scan_in`` alone.
@@ -869,7 +873,7 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - in
      - 375
      - 875
-     - 70
+     - 0
      - top reset register, 875
      - 223.1
      - 42.9
@@ -960,7 +964,7 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - in
      - 375
      - 875
-     - 40
+     - 0
      - top reset register, 875
      - 180.2
      - 32.6
@@ -970,7 +974,7 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - in
      - 375
      - 875
-     - 245 (``scan_en``), 0 (``scan_in``)
+     - 235 (``scan_en``), 0 (``scan_in``)
      - tile pins
      - 108.6
      - 8.1

@@ -70,6 +70,14 @@ def main():
     table = "\n".join(lines)
     print(table)
 
+    # Fail on an endpoint that misses, flat or on the views
+    for mode, corner, flat, views in rows:
+        for analysis, figures in (("flat", flat), ("views", views)):
+            for check in ("setup", "hold"):
+                count = int(float(figures[f"{check}_violations"]))
+                if count:
+                    failures.append(f"{mode} at {corner}, {analysis}: {count} endpoints miss {check}")
+
     # Fail on a figure that could not be read
     for failure in failures:
         print(f"FAIL: {failure}")

@@ -25,14 +25,6 @@ output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # reset
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.070, 0.875]
-output_ns = [0.0, 0.875]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
@@ -53,14 +45,6 @@ load_ff = 4.0
 name = "rsp_credit"
 modes = ["shift"]
 input_ns = [0.025, 7.0]
-output_ns = [0.0, 7.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]                    # reset
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.070, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

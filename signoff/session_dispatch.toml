@@ -36,15 +36,7 @@ load_ff = 4.0
 [[timing.port]]                    # done, data and control in; the credit out keeps 0
 name = "done_*"
 modes = ["func"]
-input_ns = [0.010, 0.875]
-output_ns = [0.0, 0.875]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]                    # reset
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.040, 0.875]
+input_ns = [0.005, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -52,7 +44,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.245, 0.875]
+input_ns = [0.235, 0.875]
 output_ns = [0.0, 0.875]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -84,15 +76,7 @@ load_ff = 4.0
 [[timing.port]]                    # done, data and control in; the credit out keeps 0
 name = "done_*"
 modes = ["shift"]
-input_ns = [0.010, 7.0]
-output_ns = [0.0, 7.0]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]                    # reset
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.040, 7.0]
+input_ns = [0.005, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -100,7 +84,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.245, 7.0]
+input_ns = [0.235, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
