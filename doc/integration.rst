@@ -716,14 +716,56 @@ For software, note these points:
   for every packet, as IPsec and GCM use, each packet's first block pays one
   key expansion.
 
+Release 1.2
+-----------
+
+Release 1.2 rebuilds every level from source with the 32-bit counter in the
+RTL (run signoff-make-6, commit 4a888a9). For integration:
+
+- Pins and outline: the tile's die area and all 475 signal pins are those of
+  release 1.0, and so are both partitions' outlines and pins; no pin moved
+  (``make check-pins`` against ``signoff/pins``). The bump feed points of
+  ``signoff/crypto_tile.power.toml`` are unchanged.
+- Port budgets: the tile's own port budgets are unchanged. Inside the tile,
+  each partition's minimum input delays are now derived from the top's
+  fastest arrivals (specification, "Port budgets"): at the engine, response
+  credit 25 ps and ``scan_en`` 90 ps; at dispatch, ingress 25 ps, request
+  credits 5 ps, ``done`` 5 ps and ``scan_en`` 235 ps; every other input, and
+  every output, 0 ps. The partitions' timing views carry the matching hold
+  requirement at those pins, so a flow that times the tile on the partition
+  views checks them; the views have no arc at ``scan_en``, whose minimums
+  only flat timing in the shift mode checks.
+- Clock: insertion delay SS 422.5 to 569.6 ps, skew 147.1 ps; FF 251.1 to
+  323.0 ps, skew 71.8 ps (``make clock-latency``, run release-3). Each SRAM is
+  now clocked from a tree buffer nearer the root than its registers'
+  (``runs/sram_hold.rst``).
+- Power at the workload's activity: engine 39.17 mW, dispatch 38.10 mW, the
+  tile 197.94 mW, of which the top's own cells 3.16 mW.
+- Static drop: engine 0.26% on VDD and VSS, dispatch 0.41% and 0.56%, the top
+  with the bump feed 1.62% and 1.93% of its 2% share, at ``u_engine_1`` on
+  VDD and ``u_engine_3`` on VSS as before; end to end at most 2.03% and
+  2.49%. The per-node table above is release 1.0's; release 1.2's worst
+  figures differ from it by under 0.01%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.2
+   * - every level: GDS, LEF, Liberty, netlist, SPEF, SDC
+     - new, from ``make handoff`` at commit 4a888a9, in
+       ``build/LEVEL/handoff/``
+
 Known limitations
 -----------------
 
-- The tile's top-level functional setup slack is 2.7 ps at SS, on the egress
-  bus from the merge to its station (run signoff-make-4).
-- The top's static drop on VSS is 1.94% of its 2% share, at the middle of
-  ``u_engine_3`` (run signoff-make-4), so your bumps must keep the pitch,
-  pads and phase of the section "Bumps".
+- The tile's top-level functional setup slack was 2.7 ps at SS in releases
+  1.0 and 1.1, on the egress bus from the merge to its station. In release
+  1.2 it is +224.3 ps on the views and at least +222.2 ps on the top's own
+  paths flat (run signoff-make-6).
+- The top's static drop on VSS is 1.93% of its 2% share, at the middle of
+  ``u_engine_3`` (run signoff-make-6; 1.94% in signoff-make-4), so your bumps
+  must keep the pitch, pads and phase of the section "Bumps".
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
 - The sign-off DRC check runs on a fifth of each die's windows of 10 um,

@@ -316,13 +316,23 @@ commit 09ca458 with 3 threads, gave no proof, as the rows below say. Draw
 numbers below 90 belong to the draw over all modules, and those from 90 on
 to the draw in control logic.
 
-The draw depends on the RTL's text alone, which has not changed since
-release 1.0, so the runs below draw the same mutants as the earlier ones.
+The draw depends on the RTL's text alone, which did not change from release
+1.0 to release 1.1, so the runs below draw the same mutants as the earlier
+ones.
 ``signoff run signoff/<level>.toml --only mutants -j 4 --out
 build/so-mut-<name>-base`` with the bench before the result-timing check
 reproduced the earlier figures and survivors at every level. With the bench
 of commit 047f098, ``--out build/so-mut-<name>-timing`` gives the later
 figures, where ``<name>`` is ``engine``, ``dispatch`` or ``top``.
+
+Release 1.2 takes the 32-bit counter into ``rtl/dispatch/dispatch_beat_former.sv``,
+so the draw was made again on its RTL, in sign-off's mutant check of run
+signoff-make-6 (commit 4a888a9). It drew the same mutants at every level and
+left the same survivors as release 1.1 (signoff-make-5, where the patched
+dispatch configuration drew the same as release 1.0's): engine 27 of 30 and
+19 of 20, dispatch 28 of 30 and 17 of 20, top 29 of 30 and 18 of 20, with the
+survivors below. The sign-off bench is release 1.1's locked bench for this
+release, so no test was added.
 
 .. list-table::
    :header-rows: 1

@@ -704,6 +704,87 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - not kept
      - 0
      - 9492
+   * - respin-base, dispatch
+     - session_dispatch
+     - final views
+     - 74.9
+     - 0
+     - 4.3
+     - not kept
+     - 0
+     - not kept
+   * - respin-base, top
+     - crypto_tile
+     - final views
+     - -0.1 (-248.6 at global route)
+     - -0.06
+     - 4.5
+     - not kept
+     - 0
+     - not kept
+   * - int-2, top
+     - crypto_tile
+     - final views
+     - 3.1 (-178.9 at global route)
+     - 0
+     - 8.4
+     - not kept
+     - 0
+     - not kept
+   * - trial-a, top
+     - crypto_tile
+     - final views
+     - 184.4 (161.6 at global route)
+     - 0
+     - 6.3
+     - not kept
+     - 0
+     - not kept
+   * - trial-c, top
+     - crypto_tile
+     - final views
+     - 182.2 (182.3 at sign-off, so-top-C)
+     - 0
+     - 5.7
+     - not kept
+     - 0
+     - not kept
+   * - engine-38
+     - cipher_engine
+     - final views
+     - 85.1 (85.2 at sign-off)
+     - 0
+     - 4.8
+     - 465
+     - 0
+     - 12663
+   * - dispatch-9
+     - session_dispatch
+     - final views
+     - 79.2 (76.6 at sign-off)
+     - 0
+     - 5.1
+     - 56
+     - 0
+     - 9513
+   * - top-24
+     - crypto_tile
+     - final views
+     - 221.5 (224.3 at sign-off)
+     - 0
+     - 6.4
+     - 0
+     - 0
+     - 100515
+
+Runs respin-base to top-24 belong to release 1.2 and are recorded in ``respin_1_2.rst``, with the trials of
+its parts in ``sram_hold.rst``, ``top_setup.rst``, ``port_budgets.rst`` and ``timer_correlation.rst``, whose
+layouts were built with 4 threads in their own build folders. Respin-base has the 32-bit counter in the RTL and
+release 1.1's flow; its engine came out equal to engine-37. Int-2 adds the flow's output budget correction,
+the frozen partition widths, the SRAM clocking and the egress station beside the merge; trial-a the route
+stage's electrical repair before setup repair; trial-c the top's hold cells and the layout tool's noise cures
+turned off. Engine-38, dispatch-9 and top-24 add the derived minimum port delays. They are the layouts of run
+int-5 and of the release run signoff-make-6, which built them byte for byte again.
 
 Run tc-after timed the final databases of engine-31, dispatch-5 and top-15 again after the flow's timer and
 extraction were set as sign-off's, with no new layout. Run tc-rebuild built the engine again with that flow

@@ -1,33 +1,33 @@
 name,figure,value
 cipher_engine,bench_block_interval_cycles,9.979
 cipher_engine,bench_cycles,13209
-cipher_engine,cell_area_um2,4592.2
+cipher_engine,cell_area_um2,4446.54
 cipher_engine,core_area_um2,19984.6
 cipher_engine,die_area_um2,20601.9
 cipher_engine,excepted_endpoints,0
 cipher_engine,exceptions,1
-cipher_engine,hold_slack_ns,0.006235
+cipher_engine,hold_slack_ns,0.004824
 cipher_engine,period_ns,1.25
-cipher_engine,power_mw,39.2089
-cipher_engine,setup_slack_ns,0.053289
+cipher_engine,power_mw,39.17
+cipher_engine,setup_slack_ns,0.085216
 cipher_engine,synth_cells,23734
 cipher_engine,timed_endpoints,32697
-cipher_engine,wire_length_um,294217
+cipher_engine,wire_length_um,289693
 crypto_tile,bench_block_interval_cycles,9.979
 crypto_tile,bench_cycles,13209
-crypto_tile,cell_area_um2,2465.3
+crypto_tile,cell_area_um2,2188.2
 crypto_tile,core_area_um2,128420
 crypto_tile,die_area_um2,128420
 crypto_tile,die_aspect,1.50749
 crypto_tile,excepted_endpoints,0
 crypto_tile,exceptions,1
-crypto_tile,hold_slack_ns,0.00621
+crypto_tile,hold_slack_ns,0.005094
 crypto_tile,period_ns,1.25
-crypto_tile,power_mw,198.803
-crypto_tile,setup_slack_ns,0.002741
-crypto_tile,synth_cells,7726
+crypto_tile,power_mw,197.944
+crypto_tile,setup_slack_ns,0.224295
+crypto_tile,synth_cells,7781
 crypto_tile,timed_endpoints,24789
-crypto_tile,wire_length_um,295822
+crypto_tile,wire_length_um,285387
 crypto_tile_eco,bench_block_interval_cycles,9.979
 crypto_tile_eco,bench_cycles,13209
 crypto_tile_eco,cell_area_um2,2465.3
@@ -45,18 +45,18 @@ crypto_tile_eco,timed_endpoints,24789
 crypto_tile_eco,wire_length_um,295822
 session_dispatch,bench_block_interval_cycles,9.979
 session_dispatch,bench_cycles,13209
-session_dispatch,cell_area_um2,4870.89
+session_dispatch,cell_area_um2,4762.02
 session_dispatch,core_area_um2,15312.5
 session_dispatch,die_area_um2,15860.1
 session_dispatch,excepted_endpoints,0
 session_dispatch,exceptions,1
-session_dispatch,hold_slack_ns,0.002469
+session_dispatch,hold_slack_ns,0.005153
 session_dispatch,period_ns,1.25
-session_dispatch,power_mw,38.2323
-session_dispatch,setup_slack_ns,0.058331
-session_dispatch,synth_cells,20044
+session_dispatch,power_mw,38.1043
+session_dispatch,setup_slack_ns,0.076598
+session_dispatch,synth_cells,20757
 session_dispatch,timed_endpoints,42166
-session_dispatch,wire_length_um,252330
+session_dispatch,wire_length_um,249650
 session_dispatch_eco,bench_block_interval_cycles,9.979
 session_dispatch_eco,bench_cycles,13209
 session_dispatch_eco,cell_area_um2,4880.44
