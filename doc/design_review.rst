@@ -12,7 +12,8 @@ from a review of release 1.1's 32-bit counter, given only the requirements,
 the specification, the interface document and the protocol document. Rows 43
 to 48 come from a review of release 1.2's port budgets, given the
 requirements, the specification's port budget sections, the budget runs and
-the flat timing reports of release 1.1 and of those runs. A test named here
+the flat timing reports of release 1.1 and of those runs. Row 49 comes from
+the same derivation run again on the release run's top. A test named here
 is a bench run (``+test=NAME``) of the top-level testbench unless the row
 says otherwise.
 
@@ -479,3 +480,18 @@ says otherwise.
        registers. The specification now gives both runs' figures.
      - the top's sign-off on the views, hold at FF (``in_credit`` 42.1 ps,
        request credits 36.0 ps in run budget-4)
+   * - 49
+     - The top of the release run signoff-make-6 brings the engine's
+       ``rsp_credit`` at 22.1 ps against its 25 ps minimum, dispatch's
+       ingress at 24.4 ps against 25 ps and dispatch's ``scan_en`` at
+       166.4 ps against 235 ps, counted as the derivation counts them. The
+       minimums came from earlier layouts of the top, and this one differs.
+     - low
+     - None in the constraints: the partitions' own paths keep more than the
+       minimums ask, the views carry the hold requirement at ``rsp_credit``
+       and the ingress pins, and flat timing in the shift mode checks
+       ``scan_en``. The specification gives the figures and says that a
+       derived minimum is an aim for the next layout of the top.
+     - the top's sign-off on the views, hold at FF at the pins (24.4 and
+       45.4 ps), and flat timing at FF (24.4, 41.2 and 263.8 ps), run
+       signoff-make-6

@@ -803,16 +803,27 @@ partition pins of each interface, on the views as ``scripts/port_slack.py
 ``scripts/port_budgets.py`` prints it from ``build/crypto_tile/flat``. The
 top's sign-off report keeps only the worst path of each endpoint, so an output
 interface whose paths are nowhere the worst has no figure on the views. The
-figures are those of run budget-4 (``runs/port_budgets.rst``), the layouts
-built with the derived minimums before the review changed four of them (see
-above), and timed by ``signoff run signoff/LEVEL.toml
---only timing`` at every level and by ``make flat-timing``. The views have no
-arc at ``scan_en``, so the view figure of each partition's scan input row is
+figures are those of release 1.2's run signoff-make-6 (commit 4a888a9), the
+sign-off runs of ``make signoff`` at every level and its ``make
+flat-timing``. The views have no arc at ``scan_en``, so the view figure of
+each partition's scan input row is that of ``scan_in`` alone; flat timing in
+the shift mode gives 159.7 ps at the engines' ``scan_en`` and 263.8 ps at
+dispatch's.
+
+The top of signoff-make-6 brings three groups sooner than their minimums:
+the engine's ``rsp_credit`` at 22.1 ps against 25 ps, dispatch's ingress at
+24.4 ps against 25 ps, and dispatch's ``scan_en`` at 166.4 ps against 235 ps
+(``scripts/port_budgets.py build/crypto_tile/flat``). Each is still met at
+the partition pins, with 24.4 ps, 45.4 ps (41.2 ps flat) and 263.8 ps of
+hold slack, because the partitions' own paths keep more than their minimums
+ask, and the views and flat timing check every one of them (design review
+row 49). As for reset (row 43), a minimum derived from earlier layouts of the
+top is an aim for the next one, not a figure that every layout gives.
 that of ``scan_in`` alone.
 Every port meets its budget at both levels. The tightest are dispatch's
-request credit hold (6.4 ps) and done hold (6.8 ps) at FF in the partition,
-and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
-(10.6 ps flat for dispatch).
+done hold (9.9 ps) and the engine's request hold (10.2 ps) at FF in the
+partitions, and the top's scan input hold (5.1 ps at its own pins and at
+dispatch's) at FF.
 
 .. list-table::
    :header-rows: 1
@@ -835,9 +846,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 0
      - dispatch output register, 500 (engines 0 and 1); far-pair station,
        875 (engines 2 and 3)
-     - 102.1
-     - 17.1
-     - 49.5 and 49.5
+     - 107.5
+     - 10.2
+     - 41.3 and 41.3
    * - ``cipher_engine``
      - request credit (``req_credit``)
      - out
@@ -845,9 +856,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 0
      - dispatch credit register, 500; far-pair station, 875
-     - 220.3
-     - 43.6
-     - 36.0 and 36.0
+     - 220.4
+     - 43.8
+     - 37.3 and 37.2
    * - ``cipher_engine``
      - response (``rsp_valid``, ``rsp_data``, ``rsp_ctrl``)
      - out
@@ -855,9 +866,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 0
      - merge buffer, 875
-     - 146.1
-     - 43.4
-     - 66.6 and 66.6
+     - 154.9
+     - 43.9
+     - 34.3 and 34.1
    * - ``cipher_engine``
      - response credit (``rsp_credit``)
      - in
@@ -865,9 +876,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 25
      - merge buffer, 875
-     - 164.1
-     - 23.0
-     - 57.0 and 57.1
+     - 190.4
+     - 10.6
+     - 24.4 and 24.4
    * - ``cipher_engine``
      - reset (``rst_n``)
      - in
@@ -875,9 +886,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 0
      - top reset register, 875
-     - 223.1
-     - 42.9
-     - 67.8 and 67.8
+     - 122.0
+     - 16.2
+     - 124.1 and 124.0
    * - ``cipher_engine``
      - scan (``scan_en``, ``scan_in``)
      - in
@@ -885,9 +896,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 90 (``scan_en``), 0 (``scan_in``)
      - tile pins
-     - 91.3
-     - 16.6
-     - 13.3 and 13.5
+     - 94.6
+     - 12.9
+     - 7.8 and 7.9
    * - ``cipher_engine``
      - scan (``scan_out``)
      - out
@@ -895,9 +906,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 0
      - tile pins
-     - 160.6
-     - 44.3
-     - 104.4 and 63.2
+     - 172.0
+     - 44.6
+     - 75.5 and 75.3
    * - ``session_dispatch``
      - ingress (``in_valid``, ``in_data``, ``in_sb``, ``in_kind``)
      - in
@@ -905,9 +916,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 25
      - ingress buffer behind the ingress port register, 875
-     - 75.7
-     - 14.8
-     - 46.6 and 46.4
+     - 76.6
+     - 12.1
+     - 45.4 and 41.2
    * - ``session_dispatch``
      - ingress credit (``in_credit``)
      - out
@@ -915,9 +926,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 0
      - ingress buffer, 875
-     - 148.9
-     - 72.2
-     - 42.1 and 42.1
+     - 164.6
+     - 71.6
+     - 61.6 and 61.6
    * - ``session_dispatch``
      - requests (``reqK_valid``, ``reqK_data``, ``reqK_ctrl``)
      - out
@@ -926,9 +937,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 0
      - engine input register, 500 (K = 0, 1); far-pair station, 875
        (K = 2, 3)
-     - 139.7
-     - 42.0
-     - 49.5 and 49.5
+     - 157.7
+     - 39.1
+     - 39.2 and 38.8
    * - ``session_dispatch``
      - request credits (``reqK_credit``)
      - in
@@ -936,9 +947,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 5
      - engine, 500; far-pair station, 875
-     - 117.6
-     - 6.4
-     - 36.0 and 36.0
+     - 102.3
+     - 12.2
+     - 42.9 and 42.9
    * - ``session_dispatch``
      - done (``done_valid``, ``done_data``, ``done_ctrl``)
      - in
@@ -946,9 +957,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 10
      - egress merge, 875
-     - 93.2
-     - 6.8
-     - 34.4 and 34.4
+     - 83.8
+     - 9.9
+     - 35.6 and 35.6
    * - ``session_dispatch``
      - done credit (``done_credit``)
      - out
@@ -956,9 +967,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 0
      - egress merge, 875
-     - 213.8
-     - 48.0
-     - 85.7 and 85.6
+     - 184.7
+     - 62.9
+     - none on the views and 73.4
    * - ``session_dispatch``
      - reset (``rst_n``)
      - in
@@ -966,9 +977,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 0
      - top reset register, 875
-     - 180.2
-     - 32.6
-     - 96.9 and 96.9
+     - 109.4
+     - 16.1
+     - 214.2 and 214.2
    * - ``session_dispatch``
      - scan (``scan_en``, ``scan_in``)
      - in
@@ -976,9 +987,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 235 (``scan_en``), 0 (``scan_in``)
      - tile pins
-     - 108.6
-     - 8.1
-     - 10.6 and 10.8
+     - 100.5
+     - 10.9
+     - 5.1 and 5.1
    * - ``session_dispatch``
      - scan (``scan_out``)
      - out
@@ -986,9 +997,9 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 875
      - 0
      - tile pins
-     - 122.7
-     - 53.1
-     - 115.7 and 74.5
+     - 129.0
+     - 49.0
+     - 82.4 and 82.3
    * - ``crypto_tile``
      - ingress (``ing_valid``, ``ing_data``, ``ing_sb``)
      - in
@@ -996,8 +1007,8 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 500
      - 0
      - NoC stop
-     - 250.9
-     - 8.4
+     - 297.9
+     - 12.5
      - none
    * - ``crypto_tile``
      - ingress credit (``ing_credit``)
@@ -1006,8 +1017,8 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 625
      - 0
      - NoC stop
-     - 415.9
-     - 70.4
+     - 418.7
+     - 59.9
      - none
    * - ``crypto_tile``
      - egress (``egr_valid``, ``egr_data``, ``egr_sb``)
@@ -1016,8 +1027,8 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 550
      - 0
      - NoC stop
-     - 274.1
-     - 74.2
+     - 333.9
+     - 67.1
      - none
    * - ``crypto_tile``
      - egress credit (``egr_credit``)
@@ -1026,8 +1037,8 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 625
      - 0
      - NoC stop
-     - 306.9
-     - 12.1
+     - 318.6
+     - 13.2
      - none
    * - ``crypto_tile``
      - reset (``rst_n``)
@@ -1036,8 +1047,8 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 625
      - 0
      - chip reset
-     - 276.4
-     - 21.3
+     - 309.4
+     - 20.5
      - none
    * - ``crypto_tile``
      - scan (``scan_en``, ``scan_in``)
@@ -1046,8 +1057,8 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 625
      - 0
      - chip scan controller
-     - 236.6
-     - 10.6
+     - 307.5
+     - 5.1
      - none
    * - ``crypto_tile``
      - scan (``scan_out``)
@@ -1056,8 +1067,8 @@ and the top's ingress hold (8.4 ps) and the scan inputs at the partition pins
      - 625
      - 0
      - chip scan controller
-     - 202.0
-     - 65.6
+     - 224.3
+     - 67.4
      - none
 
 A partition-to-partition hop (the near pair's requests and their credits)
