@@ -7,37 +7,100 @@ engines and leave on a matching egress stream. It runs AES-128, AES-256, SM4, Ca
 triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three levels: `crypto_tile` (the top),
 `session_dispatch` (hardened once) and `cipher_engine` (hardened once, placed four times).
 
-![Routed tile](runs/crypto_tile_layout.png)
+![Routed tile, release 1.2](runs/crypto_tile_layout_1_2.png)
 
-The picture shows layout top-23 with its partitions drawn in, as `make picture-top` draws it (reduced to 96
-colours): logic cells in grey, SRAMs in blue, partition edges in violet, M2 and M3 in green, M4 and M5 in
-amber, M6 and M7 in red. The engines stand two high on either side of dispatch, with their pattern SRAMs on
-the outer sides, the egress merge and the far-pair stations above dispatch and the stream ports in the south
-strip.
+The picture shows the tile of release 1.2 (run signoff-make-6) with its partitions drawn in, as `make picture-top` draws
+it (reduced to 96 colours): logic cells in grey, SRAMs in blue, partition edges in violet, M2 and M3 in green, M4
+and M5 in amber, M6 and M7 in red. The engines stand two high on either side of dispatch, with their pattern SRAMs
+on the outer sides. The egress merge, with the egress station in its fence, and the far-pair stations stand above
+dispatch, and the stream ports in the south strip.
 
-**Status: releases 1.0 and 1.1 are signed off; release 1.2 is in progress.** Release 1.0 is commit 58141bf:
-`make signoff` from a clean checkout of it (run signoff-make-4, `runs/signoff_round4.rst`) gave SIGNOFF PASS at
-`cipher_engine`, `session_dispatch` and `crypto_tile`, the project's own checks passed, and `signoff run --release`
-passed at every level on that build (run release-1). Release 1.1 is commit dfa2e97. It added the 32-bit CTR
-counter as a functional ECO on the routed 1.0 database of `session_dispatch`, and `make signoff` from a clean
-checkout of it (run signoff-make-5) rebuilt release 1.0 and the ECO and gave SIGNOFF PASS at all five
-configurations, with every own check passing (`runs/eco_ctr32.rst`). Release 1.2 respins every level from
-source with the 32-bit counter in the RTL. Each figure below names the run and the commit that gave it.
+**Status: release 1.2 is signed off; releases 1.0 and 1.1 stay signed off at their commits.** Release 1.2 is
+commit 4a888a9: `make signoff` from a clean checkout of it with an empty HOME and the build folder under
+/var/cache (run signoff-make-6, `runs/respin_1_2.rst`) gave SIGNOFF PASS at `cipher_engine`, `session_dispatch` and
+`crypto_tile`, every own check passed, and `signoff run --release` passed at every level on that build (run
+release-3). Release 1.0 is commit 58141bf (runs signoff-make-4 and release-1, `runs/signoff_round4.rst`).
+Release 1.1 is commit dfa2e97: it added the 32-bit CTR counter as a functional ECO on the routed 1.0 database of
+`session_dispatch` (runs signoff-make-5 and release-2, `runs/eco_ctr32.rst`). Each figure below names the run and
+the commit that gave it.
 
 The RTL was frozen at commit 1c31a43. After freeze an RTL change needs a reason from a report, a review or a
 failing test. Release 1.1 changed the RTL through a patch applied to a copy of the sources; release 1.2 takes
-that patch, with its model and test changes, into `rtl/`, `model/`, `tb/` and `tests/`. The outline of each level
-at freeze is derived in the specification (section "Outlines at RTL freeze").
+that patch, with its model and test changes, into `rtl/`, `model/`, `tb/` and `tests/`, and changes nothing else
+in the RTL. The outline of each level at freeze is derived in the specification (section "Outlines at RTL
+freeze"), and release 1.2 keeps release 1.0's outlines and the tile's pins.
 
 ### Building a release
 
 | Release | Commit | How to build it |
 |---|---|---|
-| 1.0 | 58141bf | `git checkout 58141bf`, link `build/` to an empty folder, `make signoff` |
+| 1.2 | 4a888a9 (this line of `main`) | link `build/` to an empty folder, `make signoff` |
 | 1.1 | dfa2e97 | `git checkout dfa2e97`, link `build/` to an empty folder, `make signoff`: it builds release 1.0, then the ECO (`make eco-handoff`) and signs off both |
-| 1.2 | this line of `main` | `make signoff` |
+| 1.0 | 58141bf | `git checkout 58141bf`, link `build/` to an empty folder, `make signoff` |
 
-## Targets and results
+## Release 1.2
+
+Release 1.2 respins all three levels from source with the 32-bit counter in the RTL. Its own targets were set
+before the recorded run, as sign-off goals (func setup at SS, power) or as own checks under `make signoff`
+(`make release-targets`, `make check-pins`, `make timer-correlation`), and `runs/respin_1_2.rst` records the
+runs and the trials. The changes:
+
+- Each SRAM is clocked from further up its tree until its inputs meet hold, and the tree stage's hold repair may
+  use the kit's hold cells (`runs/sram_hold.rst`).
+- The partitions' minimum input delays are derived from the top's fastest arrivals at FF (specification, "Port
+  budgets"; `runs/port_budgets.rst`), after a review of the budgets (design review rows 43 to 48).
+- The flow states each referenced output delay as sign-off times it, so its timer reads output ports within a
+  few ps of sign-off (`runs/timer_correlation.rst`, "Output ports, release 1.2").
+- The egress station stands beside the merge in the top's north region, and the merge's fence is packed at 80%
+  (`runs/top_setup.rst`, `doc/bus_plan.rst`).
+- The global route's electrical repair comes before setup repair, and the layout tool's noise cures on nets into
+  and over blocks, which no sign-off limit asks for, are off (`tools/README.rst`).
+
+| Figure | Release 1.0 / 1.1 | Release 1.2 target | Release 1.2 | Run |
+|---|---|---|---|---|
+| Hold-repair cells, tile (`make cell-kinds`) | 11,100 | at most 5,550, with their area at each level below release 1.0's | 2,471 (engine 358 each, dispatch 634, top 405); 28.1, 46.2 and 31.4 um2 against 164.0, 169.9 and 88.1 | `make release-targets`, signoff-make-6 |
+| Placed cells, tile, fill and taps apart | 154,030 | at most 145,000 | 142,415 (engine 26,914 each, dispatch 25,065, top 9,694) | `make release-targets`, signoff-make-6 |
+| `func` setup at SS, top on the views and flat | +2.7 / +2.2 ps | at least +15 ps | +224.3 ps on the views; +77.0 ps flat, inside the engines, and at least +222.2 ps on the top's own paths | sign-off goal and `make release-targets`, signoff-make-6 |
+| `func` setup at SS, engine and dispatch | +53.3 / +58.8 ps | at least +40 ps | +85.2 / +76.6 ps | sign-off goals, signoff-make-6 |
+| Hold at FF, every level, both modes, and flat | +6.2 / +3.0 / +6.2 ps | met | engine +4.8, dispatch +5.2, top +5.1 ps in both modes; flat +4.8 ps | sign-off, `make flat-timing`, signoff-make-6 |
+| Flow timer against sign-off, output ports | 20 to 90 ps pessimistic | within 10 ps | within 3.0 ps at setup SS and hold FF in both modes at every level; setup at FF and hold at SS not compared (open items) | `make timer-correlation`, signoff-make-6 |
+| `power_mw` at sign-off (workload activity) | engine 39.21, dispatch 38.23, tile 198.8 mW | no higher at any level | engine 39.17, dispatch 38.10, tile 197.94 mW | sign-off goals, signoff-make-6 |
+| Outline and pins | | outlines and the tile's pins equal to release 1.0 | equal at every level; no partition pin moved | `make check-pins`, signoff-make-6 |
+
+## Release 1.2 targets and results
+
+Every figure comes from run signoff-make-6, a `make signoff` from a clean checkout of 4a888a9, or from run release-3, which
+ran `signoff run --release` at each level, `make clock-latency` and `make latency` on that checkout and build
+afterwards. Figures that touch the SRAMs rest on their typical-only views, so they are estimates.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Clock and modes, engine | 1.25 ns `func`, 10 ns `shift`, at SS with 5% OCV, hold at SS and FF | `func` setup +85.2 ps at SS, +224.7 ps at FF; `shift` setup +554.6 ps at SS; hold +4.8 ps at FF in both modes | sign-off, signoff-make-6 | 4a888a9 |
+| Clock and modes, dispatch | as above | `func` setup +76.6 ps at SS, +198.2 ps at FF; `shift` setup +1,539.8 ps; hold +5.2 ps at FF in both modes | sign-off, signoff-make-6 | 4a888a9 |
+| Clock and modes, top | as above, the partitions on their views | `func` setup +224.3 ps at SS, +420.1 ps at FF; `shift` setup +3,037.6 ps; hold +5.1 ps at FF in both modes | sign-off, signoff-make-6 | 4a888a9 |
+| Flat timing across the levels | meets the period at SS and FF in both modes | `func` +77.0 ps setup at SS (inside the engines), +4.8 ps hold at FF; `shift` +1,862 ps at SS; no endpoint misses flat or on the views | `make flat-timing`, signoff-make-6 | 4a888a9 |
+| Port budgets | partitions keep 30% of the period (375 ps, 875 ps outside), with minimum input delays derived from the top (specification, "Port budgets"); top: ingress 500 ps in, 625 ps credit out, egress 550 ps out, 625 ps credit in | every port met at every level; tightest setup +76.6 ps (dispatch ingress), tightest hold +9.9 ps in a partition (dispatch done) and +5.1 ps at the top (scan inputs) | `scripts/port_slack.py` on signoff-make-6 | 4a888a9 |
+| Clock insertion delay and skew of `clk` | reported for integration | SS 422.5 to 569.6 ps, skew 147.1 ps; FF 251.1 to 323.0 ps, skew 71.8 ps | `make clock-latency`, release-3 | 4a888a9 |
+| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency`, release-3 | 4a888a9 |
+| Egress latency, uncontended | at most 5 cycles | 3 | `make latency`, release-3 | 4a888a9 |
+| Engine loop | a fused XOR and S-box result at any unit's input two cycles after issue | a lone chained AES-128 block takes 55 cycles (at most 64); the loop's paths meet setup at SS in the engine's sign-off | `make latency`, release-3; sign-off, signoff-make-6 | 4a888a9 |
+| Outline and aspect | top about 3:2 (1.425 to 1.575), long side south; engine at most 21,000 um2, dispatch 16,200 um2, top 131,000 um2 | as release 1.0: top 439.992 x 291.870 um (1.507:1, 128,420 um2); engine 155.088 x 132.840 um (20,602 um2); dispatch 105.840 x 149.850 um (15,860 um2) | sign-off goals, `make check-pins`, signoff-make-6 | 4a888a9 |
+| Channels | plain channels at most 12 um | 12.00 and 11.98 um | `make check-top`, signoff-make-6 | 4a888a9 |
+| Starting utilization | engine 48%, dispatch 54% | engine 47.7%, dispatch 54.3% at release 1.0's outline (placed 50.0% and 57.0%) | `make check-engine`, `make check-dispatch`, signoff-make-6 | 4a888a9 |
+| Pin order and layers | every stream pin south in the NoC stop's order; engines M1 to M5, dispatch M1 to M6, top M1 to M7, M8 and M9 power | 294 south pins in order; no pin or signal wire above each level's top layer | `make check-top`, sign-off wire lengths by layer, signoff-make-6 | 4a888a9 |
+| SLVT share | at most 25% of cells at each level | engine 11.3%, dispatch 2.3%, top 0.7% | `make check-LEVEL`, signoff-make-6 | 4a888a9 |
+| Static IR drop | 3% per rail, shared as 1% for each partition and 2% for the top | engine 0.26% VDD, 0.26% VSS; dispatch 0.41%, 0.56%; top with the bump feed 1.62%, 1.93% (197.9 mW counted) | sign-off, signoff-make-6 | 4a888a9 |
+| Tile throughput, 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block | sign-off bench, run `test=workload`, signoff-make-6 | 4a888a9 |
+| Cells | about 123,000 as placed; engine 23,000, dispatch 21,000, top 10,000 | 123,474 synthesized (engine 23,734, dispatch 20,757, top 7,781); 142,415 placed, 2,471 of them hold buffers | sign-off `synth_cells`, `make cell-kinds`, signoff-make-6 | 4a888a9 |
+| SRAM macros | 30 as placed | 30 (6 in each engine, 6 in dispatch) | signoff-make-6 | 4a888a9 |
+| Scan chains | full scan, every chain shifts | 90 chains, longest 452 flops; every chain shifts | `make scan-shift-LEVEL`, signoff-make-6 | 4a888a9 |
+| Four-state check after reset | no unknown control output | none | `make reset-xcheck`, signoff-make-6 | 4a888a9 |
+| Bus plan | stations, layers and lengths of the plan | every bus within its plan; the egress station beside the merge; stations and layers held | `make check-buses`, signoff-make-6 | 4a888a9 |
+| Coverage | at least 90% lines and branches | top 99.8% lines, 99.6% branches; engine 99.4%, 99.2%; dispatch 100%, 100% | sign-off, signoff-make-6 | 4a888a9 |
+| Mutants | at least 85% caught, 70% of control mutants | engine 90.0% (95.0%), dispatch 93.3% (85.0%), top 96.7% (90.0%); survivors in the test plan | sign-off, signoff-make-6 | 4a888a9 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `cipher_engine` (28 checks), `session_dispatch` (29) and `crypto_tile` (29); `--release` passed at each (release-3) | signoff-make-6, release-3 | 4a888a9 |
+
+## Release 1.0 targets and results
 
 Every figure comes from run signoff-make-4, a `make signoff` from a clean checkout of 58141bf that built
 layouts engine-37, dispatch-8 and top-23, or from run release-1, which ran `signoff run --release` at each level,
@@ -120,11 +183,14 @@ release-2, which ran `signoff run --release` on both configurations of release 1
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level, gathered with a manifest in `build/LEVEL/handoff/` |
 | `make clock-latency` | the tile's clock insertion delay and skew at SS and FF, flat across the levels |
 | `make picture-top` | the layout picture of the routed top, with its partitions, in `build/pictures/` (`picture-engine`, `picture-dispatch` alike) |
-| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check and flat timing, and fails if any of them failed |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-pins`, `release-targets` and `timer-correlation`, and fails if any of them failed (about 55 minutes) |
 | `make flat-timing` | times the tile flat with every level's netlist and parasitics, against the top on the partition views |
 | `make scan-shift-engine`, `make reset-xcheck`, `make check-buses` | the scan shift of one level, the four-state check after reset, the bus plan check of the routed top |
 | `make functional-eco ECO_LEVEL=session_dispatch ECO_EDITS=FILE` | a functional change on a level's routed database: `flow/functional_eco.tcl` gates each net of the edit list with a new cell, places the new cells in free sites with every existing cell locked and routes incrementally, then the final stage runs, in `build/eco/LEVEL/`. Release 1.1 was built this way; its edit-list generator is `eco/ctr32/find_patch.py` at dfa2e97 |
-| `make cell-kinds` | the placed cells of every level's final layout by kind, against synthesis and the tile estimate, with the hold buffers by path and by the repair that put them in |
+| `make cell-kinds` | the placed cells of every level's final layout by kind, with their area, against synthesis and the tile estimate, with the hold buffers by path and by the repair that put them in |
+| `make check-pins` | holds each level's die area and signal pins to release 1.0's lists in `signoff/pins/` (generated by `scripts/pin_list.py`); a partition pin may move only when `signoff/pins/moved.txt` gives its reason |
+| `make release-targets` | release 1.2's targets that sign-off gives no figure for: the tile's hold buffers and their area at each level, the tile's placed cells and the top's setup margin flat and on the views; a miss fails unless `signoff/pending` lists it under its key |
+| `make timer-correlation` | the flow's slack at every output port of each level against sign-off's, setup at SS and hold at FF in both modes, failing over 10 ps |
 
 The build folder is `build/`. The layout stages run with `NUM_THREADS` threads (8 unless you set it), which is
 part of each stage's command, so a different count rebuilds the layouts. The sessions that only read a final
@@ -147,22 +213,26 @@ only the hand-off steps. The tools that each step runs, and their versions, are 
 
 ## Open items
 
-The design is signed off. These points stay open or were left alone, and the records in `runs/` give their runs.
+Release 1.2 is signed off. These points stay open or were left alone, and the records in `runs/` give their runs.
 
 - Mutant survivors that no test kills and no proof settles are listed with their reasons in `doc/test_plan.rst`.
-  At dfa2e97 (signoff-make-5) they are top draw 7, 97 and 101, engine draw 18, 24, 28 and 108, and dispatch draw
-  17, 26, 98, 108 and 109, the same at both dispatch configurations. The bench's result-timing check killed top
-  104, engine 29 and dispatch 15. The equivalence proofs of top 97 and engine 28 did not finish, dispatch 26, 108
-  and 109 need a session whose cipher changes while it stays resident, which the tile's ports cannot give, and
-  dispatch 98 shows only after a reset shorter than the specification's 16 cycles.
-- The DRC check runs on windows that the command draws, not on the whole die. Three draws at each level found
-  no violation and checked 529 of the top's 1,320 windows, 87 of the engine's 224 and 69 of dispatch's 165. The
-  rest were not checked (`runs/signoff_round4.rst`, "DRC draws").
-- The top's functional setup slack is 2.7 ps at SS, on the egress bus from the merge to its station.
-- The top's static drop on VSS is 1.94% against its 2% share, at the middle of `u_engine_3`, so a bump array
+  At 4a888a9 (signoff-make-6) they are top draw 7, 97 and 101, engine draw 18, 24, 28 and 108, and dispatch draw
+  17, 26, 98, 108 and 109, the same draws and survivors as release 1.1. The sign-off bench is the locked bench of
+  release 1.1 for this release, so no test was added for them.
+- The DRC check runs on windows that the command draws, not on the whole die: signoff-make-6 checked 264 of the
+  top's 1,320 windows and found no violation. The rest were not checked.
+- `make timer-correlation` compares setup at SS and hold at FF, the checks that repair aims at. In the stages,
+  which load both corners, setup at FF and hold at SS read 12 to 33 ps off sign-off (run corr-corners,
+  `runs/timer_correlation.rst`), so the target's "every corner" is met only for the checks that are compared.
+- Hold at FF is +4.8 ps (engine), +5.2 ps (dispatch) and +5.1 ps (top), and +4.8 ps flat: the levels repair hold
+  to a margin just under zero.
+- The top's static drop on VSS is 1.93% against its 2% share, at the middle of `u_engine_3`, so a bump array
   other than the one that sign-off assumes needs its own drop run (`doc/integration.rst`, "IR drop").
-- The flow's timer reads every output port 20 to 90 ps worse than sign-off, because it takes the reference
-  register's clock arrival from the other edge of the window (`runs/timer_correlation.rst`). Repair may spend
-  cells on paths that sign-off passes.
-- Most of the remaining hold buffers stand on input ports and on the SRAMs' inputs (`runs/signoff_round4.rst`,
-  "Cells by kind").
+- The remaining hold buffers stand mostly on the partitions' input ports and scan inputs, whose minimum delays the
+  top can't raise (specification, "Port budgets"), and on the top's own input ports, whose 0 ps minimum is the
+  specification's. A trial that clocked the top's input-port registers earlier did not land
+  (`runs/port_clocking.rst`).
+- The clock skew of the tile grew to 147.1 ps at SS and 71.8 ps at FF (release 1.0: 139.6 and 63.4 ps); it is
+  reported for integration and has no limit.
+- Noticed and left alone: a two-slot session can evict an idle single-slot session while a whole free pair
+  exists, which wastes a key reload; a `CHAIN` write clears residency (design review row 41).
