@@ -150,8 +150,10 @@ parts' own records were built with 4 threads in their own build folders and are 
    * - signoff-make-6
      - the recorded run (see "Targets").
    * - release-3
-     - ``signoff run --release`` at each level on signoff-make-6's build, ``make clock-latency`` and ``make
-       latency`` on that checkout and build afterwards.
+     - ``signoff run --release -j 4`` at each level on signoff-make-6's build, with nothing open: SIGNOFF PASS at
+       ``cipher_engine`` (29 checks), ``session_dispatch`` (30) and ``crypto_tile`` (30). Then ``make
+       clock-latency`` (SS 422.5 to 569.6 ps, skew 147.1 ps; FF 251.1 to 323.0 ps, skew 71.8 ps) and ``make
+       latency`` (ingress 7 cycles, egress 3, a lone chained AES-128 block 55) on that checkout and build.
 
 Trials that failed or did not land
 ----------------------------------

@@ -98,7 +98,7 @@ afterwards. Figures that touch the SRAMs rest on their typical-only views, so th
 | Bus plan | stations, layers and lengths of the plan | every bus within its plan; the egress station beside the merge; stations and layers held | `make check-buses`, signoff-make-6 | 4a888a9 |
 | Coverage | at least 90% lines and branches | top 99.8% lines, 99.6% branches; engine 99.4%, 99.2%; dispatch 100%, 100% | sign-off, signoff-make-6 | 4a888a9 |
 | Mutants | at least 85% caught, 70% of control mutants | engine 90.0% (95.0%), dispatch 93.3% (85.0%), top 96.7% (90.0%); survivors in the test plan | sign-off, signoff-make-6 | 4a888a9 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `cipher_engine` (28 checks), `session_dispatch` (29) and `crypto_tile` (29); `--release` passed at each (release-3) | signoff-make-6, release-3 | 4a888a9 |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `cipher_engine` (28 checks), `session_dispatch` (29) and `crypto_tile` (29); `--release` passed at each (release-3: 29, 30 and 30 checks) | signoff-make-6, release-3 | 4a888a9 |
 
 ## Release 1.0 targets and results
 
