@@ -1,7 +1,7 @@
 # Cipher engine, functional mode
 
 # Clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -30,25 +30,25 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Request interface
-set_input_delay {*}$outside -max 875 [get_ports {req_valid req_data[*] req_ctrl[*]}]
+set_input_delay {*}$outside -max 778 [get_ports {req_valid req_data[*] req_ctrl[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*] req_ctrl[*]}]
-set_output_delay {*}$outside -max 875 [get_ports req_credit]
+set_output_delay {*}$outside -max 778 [get_ports req_credit]
 set_output_delay {*}$outside -min 0 [get_ports req_credit]
 
 # Response interface
-set_output_delay {*}$outside -max 875 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
+set_output_delay {*}$outside -max 778 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
-set_input_delay {*}$outside -max 875 [get_ports rsp_credit]
+set_input_delay {*}$outside -max 778 [get_ports rsp_credit]
 set_input_delay {*}$outside -min 25 [get_ports rsp_credit]
 
 # Reset
-set_input_delay {*}$outside -max 875 [get_ports rst_n]
+set_input_delay {*}$outside -max 778 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
-set_input_delay {*}$outside -max 875 [get_ports scan_en]
+set_input_delay {*}$outside -max 778 [get_ports scan_en]
 set_input_delay {*}$outside -min 90 [get_ports scan_en]
-set_input_delay {*}$outside -max 875 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 778 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 875 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 778 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,7 +1,7 @@
 # Crypto tile, functional mode
 
 # Clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

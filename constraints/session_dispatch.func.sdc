@@ -1,7 +1,7 @@
 # Session dispatch, functional mode
 
 # Clock
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1111 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -30,31 +30,31 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Ingress interface
-set_input_delay {*}$outside -max 875 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
+set_input_delay {*}$outside -max 778 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
 set_input_delay {*}$outside -min 25 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
-set_output_delay {*}$outside -max 875 [get_ports in_credit]
+set_output_delay {*}$outside -max 778 [get_ports in_credit]
 set_output_delay {*}$outside -min 0 [get_ports in_credit]
 
 # Request interfaces
-set_output_delay {*}$outside -max 875 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
+set_output_delay {*}$outside -max 778 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
-set_input_delay {*}$outside -max 875 [get_ports {req*_credit}]
+set_input_delay {*}$outside -max 778 [get_ports {req*_credit}]
 set_input_delay {*}$outside -min 5 [get_ports {req*_credit}]
 
 # Done interface
-set_input_delay {*}$outside -max 875 [get_ports {done_valid done_data[*] done_ctrl[*]}]
+set_input_delay {*}$outside -max 778 [get_ports {done_valid done_data[*] done_ctrl[*]}]
 set_input_delay {*}$outside -min 5 [get_ports {done_valid done_data[*] done_ctrl[*]}]
-set_output_delay {*}$outside -max 875 [get_ports done_credit]
+set_output_delay {*}$outside -max 778 [get_ports done_credit]
 set_output_delay {*}$outside -min 0 [get_ports done_credit]
 
 # Reset
-set_input_delay {*}$outside -max 875 [get_ports rst_n]
+set_input_delay {*}$outside -max 778 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
-set_input_delay {*}$outside -max 875 [get_ports scan_en]
+set_input_delay {*}$outside -max 778 [get_ports scan_en]
 set_input_delay {*}$outside -min 235 [get_ports scan_en]
-set_input_delay {*}$outside -max 875 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 778 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 875 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 778 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -15,29 +15,29 @@ sdc = ["constraints/cipher_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/cipher_engine.shift.sdc"]
 
-# Port budgets from the 30% rule: the partition keeps 375 ps of 1,250 and 3 ns of 10 ns
+# Port budgets from the 30% rule: the partition keeps 333 ps of 1,111 and 3 ns of 10 ns
 # Minimum input delays from scripts/port_budgets.py on the top's flat timing at FF; every other port keeps 0 ps
 [[timing.port]]                    # response credit
 name = "rsp_credit"
 modes = ["func"]
-input_ns = [0.025, 0.875]
-output_ns = [0.0, 0.875]
+input_ns = [0.025, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.090, 0.875]
-output_ns = [0.0, 0.875]
+input_ns = [0.090, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.875]
-output_ns = [0.0, 0.875]
+input_ns = [0.0, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -96,12 +96,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Targets of release 1.2: functional setup at SS at least +40 ps, and power at the workload's activity
-# no higher than release 1.0's 39.21 mW (signoff-make-4)
+# Targets of release 1.3, the 900 MHz grade: the functional clock at 1.111 ns at most, met at every corner, and
+# power at the workload's activity no higher than 900/800 of release 1.2's 39.17 mW (signoff-make-6)
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.040
+min = 0.0
 
 [[goal]]
 figure = "power_mw"
-max = 39.209
+max = 44.066

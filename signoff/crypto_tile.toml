@@ -58,12 +58,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Targets of release 1.2: functional setup at SS at least +15 ps, and power at the workload's activity
-# no higher than release 1.0's 198.8 mW (signoff-make-4)
+# Targets of release 1.3, the 900 MHz grade: the functional clock at 1.111 ns at most, met at every corner, and
+# power at the workload's activity no higher than 900/800 of release 1.2's 197.94 mW (signoff-make-6)
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.015
+min = 0.0
 
 [[goal]]
 figure = "power_mw"
-max = 198.803
+max = 222.683

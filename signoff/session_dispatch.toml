@@ -15,45 +15,45 @@ sdc = ["constraints/session_dispatch.func.sdc"]
 name = "shift"
 sdc = ["constraints/session_dispatch.shift.sdc"]
 
-# Port budgets from the 30% rule: the partition keeps 375 ps of 1,250 and 3 ns of 10 ns
+# Port budgets from the 30% rule: the partition keeps 333 ps of 1,111 and 3 ns of 10 ns
 # Minimum input delays from scripts/port_budgets.py on the top's flat timing at FF; every other port keeps 0 ps
 [[timing.port]]                    # ingress, data, sideband and kind in; the credit out keeps 0
 name = "in_*"
 modes = ["func"]
-input_ns = [0.025, 0.875]
-output_ns = [0.0, 0.875]
+input_ns = [0.025, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # request credits
 name = "req*_credit"
 modes = ["func"]
-input_ns = [0.005, 0.875]
-output_ns = [0.0, 0.875]
+input_ns = [0.005, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # done, data and control in; the credit out keeps 0
 name = "done_*"
 modes = ["func"]
-input_ns = [0.005, 0.875]
-output_ns = [0.0, 0.875]
+input_ns = [0.005, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.235, 0.875]
-output_ns = [0.0, 0.875]
+input_ns = [0.235, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.875]
-output_ns = [0.0, 0.875]
+input_ns = [0.0, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -144,12 +144,16 @@ name = "ctr32_from_decrypt_bit"
 patch = "signoff/faults/ctr32_from_decrypt_bit.patch"
 fails = "bench"
 
-# Targets of release 1.2: functional setup at SS at least +40 ps, and power at the workload's activity
-# no higher than release 1.0's 38.23 mW (signoff-make-4)
+# Targets of release 1.3, the 900 MHz grade: the functional clock at 1.111 ns at most, met at every corner, and
+# power at the workload's activity no higher than 900/800 of release 1.2's 38.10 mW (signoff-make-6)
+[[goal]]
+figure = "period_ns"
+max = 1.111
+
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.040
+min = 0.0
 
 [[goal]]
 figure = "power_mw"
-max = 38.233
+max = 42.862
