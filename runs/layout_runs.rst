@@ -776,6 +776,33 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 0
      - 0
      - 100515
+   * - engine-39
+     - cipher_engine
+     - final views
+     - 38.7 (38.7 at sign-off)
+     - 0
+     - 4.6
+     - 248
+     - 0
+     - 12703
+   * - dispatch-10
+     - session_dispatch
+     - final views
+     - 40.4 (40.2 at sign-off)
+     - 0
+     - 6.5
+     - 31
+     - 0
+     - 9489
+   * - top-25
+     - crypto_tile
+     - final views
+     - 119.7 (120.1 at sign-off)
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - 100504
 
 Runs respin-base to top-24 belong to release 1.2 and are recorded in ``respin_1_2.rst``, with the trials of
 its parts in ``sram_hold.rst``, ``top_setup.rst``, ``port_budgets.rst`` and ``timer_correlation.rst``, whose
@@ -785,6 +812,9 @@ the frozen partition widths, the SRAM clocking and the egress station beside the
 stage's electrical repair before setup repair; trial-c the top's hold cells and the layout tool's noise cures
 turned off. Engine-38, dispatch-9 and top-24 add the derived minimum port delays. They are the layouts of run
 int-5 and of the release run signoff-make-6, which built them byte for byte again.
+
+Engine-39, dispatch-10 and top-25 are release 1.3's baseline, run grade-base-1 in ``grade_900.rst``: release
+1.2's flow on the 1.111 ns constraints.
 
 Run tc-after timed the final databases of engine-31, dispatch-5 and top-15 again after the flow's timer and
 extraction were set as sign-off's, with no new layout. Run tc-rebuild built the engine again with that flow

@@ -1,0 +1,90 @@
+Release 1.3: the 900 MHz grade
+==============================
+
+Release 1.3 is a faster grade of the tile: the core clock at 900 MHz (1.111 ns), with the function, cycle
+latencies, outlines and tile pins of release 1.2. Every level's ``func`` constraints set the 1.111 ns period,
+the partitions keep 30% of it at each port (333 ps inside, 778 ps outside), and the top's stream budgets stay in
+ps as the specification gives them. Shift mode stays at 10 ns. Each sign-off configuration has the goal
+``period_ns`` at most 1.111, so a level that passes also meets the 800 MHz grade of the locked limits.
+
+Baseline
+--------
+
+Run grade-base-1 laid out every level with release 1.2's flow on the 1.111 ns constraints (commit 4c15741,
+layouts engine-39, dispatch-10 and top-25, 8 threads, ``make -j3 handoff`` in 743 s). Sign-off judged slack,
+clocks, electrical limits, power and IR with ``--only``, and ``make flat-timing`` timed the tile flat. The flow's
+repair works to the new period, so the partitions came out met. Release 1.2's own layouts, timed at 1.111 ns,
+would have read about -54 ps in the engine and -62 ps in dispatch.
+
+.. list-table:: Baseline at 1.111 ns, setup at SS and hold at FF in ps (run grade-base-1)
+   :header-rows: 1
+
+   * - Level
+     - Setup, global route (flow)
+     - Setup, final (flow)
+     - Setup, sign-off
+     - Hold, sign-off
+     - Worst setup path
+   * - cipher_engine
+     - -16.4
+     - +38.7
+     - +38.7 (register to register), +46.6 (input)
+     - +4.6
+     - ``u_datapath.x1_s_forward[15]`` to ``u_datapath.x2_y[6]``, the S-box loop
+   * - session_dispatch
+     - +20.9
+     - +40.4
+     - +40.2
+     - +6.5
+     - ``in_valid`` to the input stage's clock gate
+   * - crypto_tile, on the views
+     - +99.7
+     - +119.7
+     - +120.1
+     - +4.5
+     - ``u_engine_1`` to ``scan_out[18]``
+   * - tile, flat
+     -
+     -
+     - +15.9 (internal), +132.6 (inputs), +123.6 (outputs)
+     - +4.8
+     - ``u_engine_0/u_datapath.x1_s[7]``, the same in every engine
+
+Flat timing reads the engines' worst path 23 ps worse than the engine's own sign-off, and at another
+endpoint: ``or_b_file[1]`` to ``x1_s[7]``, whose launch register is clocked 85.7 ps after its capture
+register at SS, of which clock reconvergence gives back 46.5 ps. Hold at FF is met with the same thin margins
+as release 1.2.
+
+.. list-table:: Baseline power at the workload's activity and static drop (run grade-base-1)
+   :header-rows: 1
+
+   * - Level
+     - Power (mW)
+     - Goal (mW)
+     - Static drop
+   * - cipher_engine
+     - 42.46
+     - 44.07
+     - 0.52%
+   * - session_dispatch
+     - 40.99
+     - 42.86
+     - 0.50%
+   * - crypto_tile
+     - 214.35
+     - 222.7
+     - 1.76% VDD, 2.10% VSS (fails 2%)
+
+The tile placed 145,072 cells with fill and taps apart (target 149,500) and 3,122 hold buffers (target 5,550),
+by ``make cell-kinds``. SLVT stands on 13.4% of the engine's cells, 9.0% of dispatch's and 0.3% of the top's.
+
+The top's power counts each partition at its own run's figure (grade-base-1's full partition runs, which passed
+every check but ``record``). The top's VSS drop, 14.7 mV at ``u_engine_3``, is over its 2% share at the
+new power, and its VDD drop is 1.76%. Release 1.2 read 1.62% and 1.93% at 197.9 mW. The engine's own drop
+doubled from 0.26% to 0.52% for 8% more power and stays within its 1% share.
+
+Against release 1.2's partition minimums, counted as ``scripts/port_budgets.py`` counts them, the baseline top
+brought dispatch's ingress 24.7 ps against 25, its request credits 3.2 against 5 and its ``scan_en`` 212.5
+against 235, all at FF. It also brought the scan inputs 33 ps (FF) to 75 ps (SS) before the 0 ps minimum of
+both partitions, and needed every partition output held 9 to 49 ps past the partition's mean clock arrival,
+where the outputs' 0 ps minimum promises nothing past it.
