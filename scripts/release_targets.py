@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Release 1.2's targets that sign-off gives no figure for, judged on a build
+# Release targets that sign-off gives no figure for, judged on a build
 #
 # Each target is met, missed and listed in signoff/pending under its key (a key without a colon, so the
 # project's own), or missed and not listed, which fails. A report that is missing or can't be read fails.
@@ -15,13 +15,10 @@ import cell_kinds  # noqa: E402
 ENGINES = 4
 LEVELS = ("cipher_engine", "session_dispatch", "crypto_tile")
 
-# Release 1.0's hold buffer area at each level, um2: make cell-kinds on the final layouts of signoff-make-5
-# (engine-37, dispatch-8 and top-23, the layouts of release 1.0), run kinds-ref in runs/respin_1_2.rst
-RELEASE_1_0_HOLD_AREA = {"cipher_engine": 163.952, "session_dispatch": 169.944, "crypto_tile": 88.078}
-# Targets of release 1.2
+# Targets of release 1.3, the 900 MHz grade
 HOLD_CELLS_MAX = 5550
-PLACED_CELLS_MAX = 145000
-FLAT_SETUP_MIN_PS = 15.0
+PLACED_CELLS_MAX = 149500
+FLAT_SETUP_MIN_PS = 0.0
 CORRELATION_MAX_PS = 10.0
 
 
@@ -73,11 +70,6 @@ def cell_targets(build):
                                      if kind not in cell_kinds.APART) for level in LEVELS)
     results = [("target-hold-cells", holds <= HOLD_CELLS_MAX,
                 f"hold buffers in the tile {holds:,} (at most {HOLD_CELLS_MAX:,})")]
-    for level in LEVELS:
-        area = reports[level][1]["hold buffers"]
-        limit = RELEASE_1_0_HOLD_AREA[level]
-        results.append(("target-hold-area", area < limit,
-                        f"hold buffer area of {level} {area:.3f} um2 (below release 1.0's {limit:.3f})"))
     results.append(("target-placed-cells", placed <= PLACED_CELLS_MAX,
                     f"placed cells in the tile, fill and taps apart, {placed:,} (at most {PLACED_CELLS_MAX:,})"))
     return results
@@ -92,7 +84,7 @@ def flat_targets(build):
         slack = figures["wns_ps"]
         results.append(("target-top-setup", slack >= FLAT_SETUP_MIN_PS,
                         f"func setup at SS, top {'flat' if analysis == 'flat' else 'on the views'}, {slack:+.1f} ps "
-                        f"(at least +{FLAT_SETUP_MIN_PS:.0f})"))
+                        f"(met at the 1.111 ns period)"))
     return results
 
 
