@@ -88,3 +88,34 @@ brought dispatch's ingress 24.7 ps against 25, its request credits 3.2 against 5
 against 235, all at FF. It also brought the scan inputs 33 ps (FF) to 75 ps (SS) before the 0 ps minimum of
 both partitions, and needed every partition output held 9 to 49 ps past the partition's mean clock arrival,
 where the outputs' 0 ps minimum promises nothing past it.
+
+Port budgets at 900 MHz
+-----------------------
+
+``make check-budgets`` holds the top as built to every committed minimum of both partitions, in both modes, at
+FF and SS, counted as ``scripts/port_budgets.py`` counts a group's sum before rounding. It now judges every
+group, those at 0 ps and below too, since a 0 ps minimum is a promise as well. The derivation no longer stops
+at 0 ps: a negative output minimum makes the partition hold its outputs that long past its mean clock arrival,
+because the top's capture registers need it.
+
+The minimums were derived again from the baseline top, and each one that the top did not meet was lowered. The
+runs that followed changed one cause each.
+
+.. list-table:: Port budget runs, 1.111 ns (partition layouts rebuilt in each)
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Result
+   * - grade-budget-1
+     - minimums from the baseline, scan inputs at -80 and -75 ps in both modes
+     - stopped at global route: func setup -131.5 ps (engine) and -118.9 ps (dispatch) at the first scan flops,
+       whose scan-in paths hold repair had padded by up to 170 ps at SS against the 778 ps func budget
+   * - grade-budget-2
+     - scan inputs held low in func mode by case analysis, timed in shift
+     - partitions met (+39.5 and +45.6 ps), but flat shift hold -71.9 ps at FF and -161.8 ps at SS on 90
+       scan-in endpoints, because the flow's shift hold repair kept the scan inputs held
+   * - grade-budget-3
+     - the flow frees the scan inputs with ``scan_en`` for port buffering and shift hold repair
+     - flat met in both modes (setup +22.9 ps, hold +6.4 ps at FF); engine response credit 22.6 ps against
+       25, scan inputs -83.6 ps (engine) and -89.3 ps (dispatch) at SS against -80 and -75

@@ -15,7 +15,7 @@ and M5 in amber, M6 and M7 in red. The engines stand two high on either side of 
 on the outer sides. The egress merge, with the egress station in its fence, and the far-pair stations stand above
 dispatch, and the stream ports in the south strip.
 
-**Status: release 1.2 is signed off; releases 1.0 and 1.1 stay signed off at their commits.** Release 1.2 is
+**Status: release 1.2 is the signed-off release; releases 1.0 and 1.1 stay signed off at their commits. Release 1.3, a 900 MHz grade of the same tile, is in progress on this line of `main`, whose constraints already set the 1.111 ns period (`runs/grade_900.rst`); build release 1.2 from its commit.** Release 1.2 is
 commit 4a888a9: `make signoff` from a clean checkout of it with an empty HOME and the build folder under
 /var/cache (run signoff-make-6, `runs/respin_1_2.rst`) gave SIGNOFF PASS at `cipher_engine`, `session_dispatch` and
 `crypto_tile`, every own check passed, and `signoff run --release` passed at every level on that build (run
@@ -34,7 +34,7 @@ freeze"), and release 1.2 keeps release 1.0's outlines and the tile's pins.
 
 | Release | Commit | How to build it |
 |---|---|---|
-| 1.2 | 4a888a9 (this line of `main`) | link `build/` to an empty folder, `make signoff` |
+| 1.2 | 4a888a9 | `git checkout 4a888a9`, link `build/` to an empty folder, `make signoff` |
 | 1.1 | dfa2e97 | `git checkout dfa2e97`, link `build/` to an empty folder, `make signoff`: it builds release 1.0, then the ECO (`make eco-handoff`) and signs off both |
 | 1.0 | 58141bf | `git checkout 58141bf`, link `build/` to an empty folder, `make signoff` |
 
