@@ -319,6 +319,12 @@ $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat
 flat-timing: $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
 	$(PYTHON) scripts/flat_timing.py $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
 
+# Partitions' committed minimum port delays against the top as built, in both modes at both corners
+# It reads the flat timing's pin reports as they stand, and fails on a missing one.
+.PHONY: check-budgets
+check-budgets:
+	$(PYTHON) scripts/port_budgets.py --check $(FLAT_DIR) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+
 # Outline and signal pins of every level against release 1.0's, with the partition pins that moved and why
 .PHONY: check-pins
 check-pins: $(foreach level,$(LEVELS),$(level)-final)
@@ -366,7 +372,7 @@ signoff: handoff
 	cat $(BUILD)/signoff/cipher_engine.log $(BUILD)/signoff/session_dispatch.log; \
 	signoff run signoff/crypto_tile.toml --out $(BUILD)/signoff/crypto_tile $(SIGNOFF_ARGS) || status=1; \
 	for target in check-engine check-dispatch check-top scan-shift-engine scan-shift-dispatch scan-shift-top \
-	    reset-xcheck check-buses flat-timing check-pins release-targets timer-correlation; do \
+	    reset-xcheck check-buses flat-timing check-budgets check-pins release-targets timer-correlation; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

@@ -6,6 +6,7 @@ import fnmatch
 import math
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # Port groups of each partition, as the constraints name them
@@ -49,6 +50,7 @@ REFERENCE = re.compile(r"^reference (\S+) (\S+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[
 INPUT = re.compile(r"^input (\S+) (\S+) (-?[\d.]+) (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
 OUTPUT = re.compile(r"^output (\S+) (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
 UNTIMED = re.compile(r"^untimed (\S+) (\S+)$")
+PORT_DELAY = re.compile(r"^set_(input|output)_delay \{\*\}\$outside -(min|max) (-?[\d.]+) \[get_ports (\{[^{}]*\}|[^\s{}\[\]]+)\]$")
 
 
 class BudgetError(Exception):
@@ -206,14 +208,125 @@ def report(results):
                 print(f"  {partition} {mode:5} {group:16} {kind} -min {result['budget']:.0f}")
 
 
+def read_constraint_minimums(path, partition):
+    """Read the -min delay of each port group from one partition's constraints, in ps"""
+    if not path.is_file():
+        raise BudgetError(f"missing constraints {path}")
+    lines = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if not re.match(r"\s*set_(input|output)_delay\b", line):
+            continue
+        match = PORT_DELAY.match(line.strip())
+        if not match:
+            raise BudgetError(f"{path}:{number}: unparsed line: {line}")
+        if match[2] == "min":
+            ports = tuple(sorted(match[4].strip("{}").split()))
+            lines.setdefault((match[1], ports), []).append((float(match[3]), number))
+    minimums = {}
+    for group, direction, patterns in GROUPS[partition]:
+        found = lines.pop((direction, tuple(sorted(patterns))), [])
+        if len(found) != 1:
+            raise BudgetError(f"{path}: {len(found)} -min lines for {partition} {group} ({' '.join(patterns)})")
+        minimums[group] = found[0][0]
+    for (direction, ports), found in lines.items():
+        raise BudgetError(f"{path}:{found[0][1]}: -min on {' '.join(ports)} matches no {direction} group")
+    return minimums
+
+
+def read_config_ports(path, mode):
+    """Read the port entries of one sign-off configuration that apply in a mode, in their order"""
+    if not path.is_file():
+        raise BudgetError(f"missing configuration {path}")
+    try:
+        config = tomllib.loads(path.read_text())
+        includes = config.get("include", [])
+        for include in [includes] if isinstance(includes, str) else includes:
+            if tomllib.loads(Path(include).read_text()).get("timing", {}).get("port"):
+                raise BudgetError(f"{path}: included {include} has port entries, whose order is not known here")
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise BudgetError(f"{path}: {error}") from error
+    entries = [entry for entry in config.get("timing", {}).get("port", []) if mode in entry.get("modes", [mode])]
+    if not entries:
+        raise BudgetError(f"{path}: no port entry in mode {mode}")
+    return entries
+
+
+def config_minimum(entries, pin, direction):
+    """Give the first port entry's minimum for a pin, in ps, as the first match binds"""
+    key = f"{direction}_ns"
+    for entry in entries:
+        if fnmatch.fnmatchcase(pin, entry["name"].replace("[", "[[]")):
+            if key not in entry:
+                raise BudgetError(f"port entry {entry['name']} has no {key} for {pin}")
+            return round(entry[key][0] * 1000.0, 1)
+    raise BudgetError(f"no port entry matches {pin}")
+
+
+def check(folder, modes, corners, constraints, configs):
+    """Hold the top as built to every committed minimum, counted as the derivation counts it"""
+    minimums = {}
+    for partition in GROUPS:
+        for mode in modes:
+            sdc = constraints / f"{partition}.{mode}.sdc"
+            config = configs / f"{partition}.toml"
+            minimums[(partition, mode)] = read_constraint_minimums(sdc, partition)
+            entries = read_config_ports(config, mode)
+            references, pins, untimed = read_pins(folder / f"{mode}-{corners[0]}.pins.txt")
+            for group, direction, patterns in GROUPS[partition]:
+                instances = [name for name, reference in references.items() if reference["partition"] == partition]
+                names = {pin["pin"] for pin in pins if pin["instance"] in instances and matches(pin["pin"], patterns)}
+                names |= {pin for instance, pin in untimed if instance in instances and matches(pin, patterns)}
+                if not names:
+                    raise BudgetError(f"{partition} {group}: no pin in {folder}/{mode}-{corners[0]}.pins.txt")
+                committed = minimums[(partition, mode)][group]
+                for name in sorted(names):
+                    given = config_minimum(entries, name, direction)
+                    if given != committed:
+                        raise BudgetError(f"{partition} {mode} {group}: {config} gives {name} a minimum of "
+                                          f"{given:g} ps, {sdc} {committed:g} ps")
+            print(f"budget check: {partition} {mode}: {len(GROUPS[partition])} groups, minimums of {sdc} "
+                  f"agree with {config}")
+
+    # Judge only the groups that take a budget: at 0 ps the top repairs whatever it brings sooner
+    short = []
+    for corner in corners:
+        results = derive(folder, modes, corner)
+        for (partition, mode, group), result in results.items():
+            minimum = minimums[(partition, mode)][group]
+            margin = result["raw"] - minimum
+            where = f"{result['pin']['instance']}/{result['pin']['pin']}"
+            if minimum <= 0.0:
+                verdict = "no budget"
+            elif margin < 0.0:
+                verdict = "SHORT"
+                short.append(f"{partition} {mode} {corner} {group}")
+            else:
+                verdict = "met"
+            print(f"  {partition} {mode} {corner} {group} ({result['direction']}): delivered {result['raw']:.1f} ps "
+                  f"at {where}, minimum {minimum:g} ps, margin {margin:+.1f} ps, {verdict}")
+    if short:
+        raise BudgetError(f"{len(short)} groups delivered under their minimum: " + ", ".join(short))
+    print(f"budget check: PASS, every minimum met in {', '.join(modes)} at {', '.join(corners)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folders", type=Path, nargs="+",
                         help="flat timing folders with MODE-CORNER.pins.txt, one for each layout of the top")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corner", default="fast")
+    parser.add_argument("--check", action="store_true",
+                        help="hold one layout of the top to the committed minimums at every corner of --corners")
+    parser.add_argument("--corners", nargs="+", default=["fast", "slow"])
+    parser.add_argument("--constraints", type=Path, default=Path("constraints"))
+    parser.add_argument("--configs", type=Path, default=Path("signoff"))
     arguments = parser.parse_args()
     try:
+        if arguments.check:
+            if len(arguments.folders) != 1:
+                raise BudgetError("--check takes one flat timing folder")
+            check(arguments.folders[0], arguments.modes, arguments.corners, arguments.constraints, arguments.configs)
+            return 0
         results = combine([derive(folder, arguments.modes, arguments.corner) for folder in arguments.folders])
     except BudgetError as error:
         print(f"port budgets: FAIL: {error}", file=sys.stderr)

@@ -183,8 +183,9 @@ release-2, which ran `signoff run --release` on both configurations of release 1
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level, gathered with a manifest in `build/LEVEL/handoff/` |
 | `make clock-latency` | the tile's clock insertion delay and skew at SS and FF, flat across the levels |
 | `make picture-top` | the layout picture of the routed top, with its partitions, in `build/pictures/` (`picture-engine`, `picture-dispatch` alike) |
-| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-pins`, `release-targets` and `timer-correlation`, and fails if any of them failed (about 55 minutes) |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-budgets`, `check-pins`, `release-targets` and `timer-correlation`, and fails if any of them failed (about 55 minutes) |
 | `make flat-timing` | times the tile flat with every level's netlist and parasitics, against the top on the partition views |
+| `make check-budgets` | holds what the top as built brings to each partition port group, from the flat timing's pin reports in both modes at SS and FF, to the minimum input delays in the partitions' constraints, which must agree with their sign-off configurations; fails on any group brought sooner than its minimum |
 | `make scan-shift-engine`, `make reset-xcheck`, `make check-buses` | the scan shift of one level, the four-state check after reset, the bus plan check of the routed top |
 | `make functional-eco ECO_LEVEL=session_dispatch ECO_EDITS=FILE` | a functional change on a level's routed database: `flow/functional_eco.tcl` gates each net of the edit list with a new cell, places the new cells in free sites with every existing cell locked and routes incrementally, then the final stage runs, in `build/eco/LEVEL/`. Release 1.1 was built this way; its edit-list generator is `eco/ctr32/find_patch.py` at dfa2e97 |
 | `make cell-kinds` | the placed cells of every level's final layout by kind, with their area, against synthesis and the tile estimate, with the hold buffers by path and by the repair that put them in |
