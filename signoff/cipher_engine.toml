@@ -7,6 +7,10 @@ synth = "build/cipher_engine/synth.v"
 def = "build/cipher_engine/final.def"
 gds = "build/cipher_engine/views/cipher_engine.gds"
 
+# Modes, each timed in a session of its own
+# The design's flow.sdc names both files, because the flow reads the shift constraints for one repair pass, so the
+# sdc check notes that the main mode does not list constraints/cipher_engine.shift.sdc. Listing it there would
+# read both files in one session, where the shift clock of 10 ns replaces the functional one.
 [[mode]]
 name = "func"
 sdc = ["constraints/cipher_engine.func.sdc"]

@@ -7,6 +7,10 @@ synth = "build/crypto_tile/synth.v"
 def = "build/crypto_tile/final.def"
 gds = "build/crypto_tile/views/crypto_tile.gds"
 
+# Modes, each timed in a session of its own
+# The design's flow.sdc names both files, because the flow reads the shift constraints for one repair pass, so the
+# sdc check notes that the main mode does not list constraints/crypto_tile.shift.sdc. Listing it there would
+# read both files in one session, where the shift clock of 10 ns replaces the functional one.
 [[mode]]
 name = "func"
 sdc = ["constraints/crypto_tile.func.sdc"]

@@ -7,6 +7,10 @@ synth = "build/session_dispatch/synth.v"
 def = "build/session_dispatch/final.def"
 gds = "build/session_dispatch/views/session_dispatch.gds"
 
+# Modes, each timed in a session of its own
+# The design's flow.sdc names both files, because the flow reads the shift constraints for one repair pass, so the
+# sdc check notes that the main mode does not list constraints/session_dispatch.shift.sdc. Listing it there would
+# read both files in one session, where the shift clock of 10 ns replaces the functional one.
 [[mode]]
 name = "func"
 sdc = ["constraints/session_dispatch.func.sdc"]
