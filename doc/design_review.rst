@@ -453,8 +453,9 @@ says otherwise.
        ``signoff/session_dispatch.toml`` at 0.005), which is made. Every
        other group is unchanged.
      - dispatch's sign-off hold at SS (15.9 ps at ``done_valid`` in run
-       budget-4) and the top's on the slow views; the constraint change is
-       not made yet
+       budget-4) and the top's on the slow views. The constraints carry the
+       5 ps minimum in both modes, and ``make check-budgets`` holds the top
+       to it at SS and FF (12.9 and 12.5 ps in signoff-make-6)
    * - 47
      - The launch clock term's -20 ps was given as the balance that the top's
        tree holds, but no check holds it (the top's skew counts only its own
