@@ -495,4 +495,5 @@ says otherwise.
        derived minimum is an aim for the next layout of the top.
      - the top's sign-off on the views, hold at FF at the pins (24.4 and
        45.4 ps), and flat timing at FF (24.4, 41.2 and 263.8 ps), run
-       signoff-make-6
+       signoff-make-6. ``make check-budgets`` under ``make signoff`` fails
+       on all three (run check-budgets-1)

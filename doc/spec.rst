@@ -624,8 +624,13 @@ register arrival, the early and late arrival at its clock pin, and for every
 partition pin the earliest arrival, the path that brings it, the hold
 requirement behind each output pin and the pin's hold slack. The script
 fails on a missing report, a line it can't read, or a port group without a
-timed pin. The committed figures are those that it printed for the two
-layouts (run budget-derive, ``runs/port_budgets.rst``):
+timed pin. With ``--check`` (``make check-budgets``, which ``make signoff``
+runs after flat timing) it reads the committed minimums from the partitions'
+constraints in both modes, fails where a sign-off configuration gives a
+group another minimum, and fails where the top as built brings a group that
+has a minimum above 0 ps sooner than it, by the sum before rounding, in
+either mode at SS or FF. The committed figures are those that it printed for
+the two layouts (run budget-derive, ``runs/port_budgets.rst``):
 
 .. code-block:: sh
 

@@ -345,3 +345,84 @@ not held fixed between runs, so its hold buffer counts and flat setup margin
 vary from run to run by more than the budgets move them. The reset and
 ``scan_en`` minimums rest on two layouts of the top's trees, and the third
 (budget-4) brought the engine's reset 4.7 ps sooner than its minimum.
+
+Check of release 1.2's top (run check-budgets-1)
+------------------------------------------------
+
+``make check-budgets`` now holds the top as built to the committed minimums,
+under ``make signoff`` after flat timing. It reads each group's minimum from
+the partitions' constraints in both modes, checks that the sign-off
+configurations give the same, and compares it with the group's sum from
+``scripts/port_budgets.py`` before rounding, in both modes at SS and FF. A
+group whose minimum is 0 ps is printed but not judged, since it takes no
+budget from the top. The run read the flat timing of release 1.2's
+signoff-make-6 layouts, with ``build/signoff-make-6`` linked to that run's
+build folder. The constraints were those of the 1,111 ps clock, whose
+minimums are still release 1.2's.
+
+.. code-block:: sh
+
+   make check-budgets BUILD=build/signoff-make-6
+
+It failed with exit status 1 on the three groups of design review row 49, at
+FF in both modes, and met every minimum at SS. Lines from its output:
+
+.. code-block:: text
+
+   budget check: session_dispatch func: 10 groups, minimums of constraints/session_dispatch.func.sdc agree with signoff/session_dispatch.toml
+   cipher_engine func fast response credit (input): delivered 22.1 ps at u_engine_1/rsp_credit, minimum 25 ps, margin -2.9 ps, SHORT
+   session_dispatch func fast ingress (input): delivered 24.4 ps at u_dispatch/in_data[118], minimum 25 ps, margin -0.6 ps, SHORT
+   session_dispatch func fast request credits (input): delivered 5.3 ps at u_dispatch/req0_credit, minimum 5 ps, margin +0.3 ps, met
+   session_dispatch func fast scan enable (input): delivered 166.4 ps at u_dispatch/scan_en, minimum 235 ps, margin -68.6 ps, SHORT
+   session_dispatch func slow scan enable (input): delivered 299.8 ps at u_dispatch/scan_en, minimum 235 ps, margin +64.8 ps, met
+   port budgets: FAIL: 6 groups delivered under their minimum: cipher_engine func fast response credit, session_dispatch func fast ingress, session_dispatch func fast scan enable, cipher_engine shift fast response credit, session_dispatch shift fast ingress, session_dispatch shift fast scan enable
+
+.. list-table:: Top of signoff-make-6 against the committed minimums, in ps
+   :header-rows: 1
+
+   * - Group
+     - Minimum
+     - Sum at FF
+     - Sum at SS
+   * - engine response credit
+     - 25
+     - 22.1
+     - 39.3
+   * - engine ``scan_en``
+     - 90
+     - 119.8
+     - 223.0
+   * - dispatch ingress
+     - 25
+     - 24.4
+     - 46.5
+   * - dispatch request credits
+     - 5
+     - 5.3
+     - 34.0
+   * - dispatch done
+     - 5
+     - 12.5
+     - 12.9
+   * - dispatch ``scan_en``
+     - 235
+     - 166.4
+     - 299.8
+
+Dispatch's request credits meet their minimum at FF by only 0.3 ps. The
+check was also seen to fail, with exit status 1, on scratch copies of the
+reports and files, each with one fault:
+
+.. code-block:: text
+
+   port budgets: FAIL: missing or empty report .../missing/shift-slow.pins.txt
+   port budgets: FAIL: .../unparsed/func-slow.pins.txt:1735: unparsed line: input u_engine_2 req_data[127] n/a ...
+   port budgets: FAIL: session_dispatch done: no pin in .../nogroup/shift-fast.pins.txt
+   port budgets: FAIL: session_dispatch shift done: .../signoff/session_dispatch.toml gives done_ctrl[0] a minimum of 10 ps, constraints/session_dispatch.shift.sdc 5 ps
+   port budgets: FAIL: .../constraints/cipher_engine.func.sdc: 0 -min lines for cipher_engine response credit (rsp_credit)
+   port budgets: FAIL: .../constraints2/session_dispatch.shift.sdc:38: unparsed line: set_input_delay -clock clk -min 5 [get_ports {req*_credit}]
+
+With copies of the constraints and configurations in which the three
+minimums were lowered to 20, 20 and 165 ps, the same reports passed (exit
+status 0). No minimum was changed in the project. The check has not yet run
+on a layout of the top built with the 1,111 ps clock.
