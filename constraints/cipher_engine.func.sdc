@@ -24,8 +24,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Budget reference
-# The minimum delays are derived by scripts/port_budgets.py from the top's flat timing at FF (specification,
-# "Port budgets"), and the outputs keep 0 ps, since the top's capture paths leave no room there.
+# The minimum delays are derived by scripts/port_budgets.py from the top's flat timing at FF and SS (specification,
+# "Port budgets"). A negative output minimum makes the partition hold its outputs until the top's capture
+# registers have sampled them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -33,11 +34,11 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 778 [get_ports {req_valid req_data[*] req_ctrl[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*] req_ctrl[*]}]
 set_output_delay {*}$outside -max 778 [get_ports req_credit]
-set_output_delay {*}$outside -min 0 [get_ports req_credit]
+set_output_delay {*}$outside -min -40 [get_ports req_credit]
 
 # Response interface
 set_output_delay {*}$outside -max 778 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
 set_input_delay {*}$outside -max 778 [get_ports rsp_credit]
 set_input_delay {*}$outside -min 25 [get_ports rsp_credit]
 
@@ -49,6 +50,6 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set_input_delay {*}$outside -max 778 [get_ports scan_en]
 set_input_delay {*}$outside -min 90 [get_ports scan_en]
 set_input_delay {*}$outside -max 778 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -80 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 778 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

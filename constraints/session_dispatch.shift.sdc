@@ -20,28 +20,29 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Budget reference
-# The minimum delays are derived by scripts/port_budgets.py from the top's flat timing at FF (specification,
-# "Port budgets"), and the outputs keep 0 ps, since the top's capture paths leave no room there.
+# The minimum delays are derived by scripts/port_budgets.py from the top's flat timing at FF and SS (specification,
+# "Port budgets"). A negative output minimum makes the partition hold its outputs until the top's capture
+# registers have sampled them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Ingress interface
 set_input_delay {*}$outside -max 7000 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
-set_input_delay {*}$outside -min 25 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
+set_input_delay {*}$outside -min 20 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
 set_output_delay {*}$outside -max 7000 [get_ports in_credit]
-set_output_delay {*}$outside -min 0 [get_ports in_credit]
+set_output_delay {*}$outside -min -35 [get_ports in_credit]
 
 # Request interfaces
 set_output_delay {*}$outside -max 7000 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
+set_output_delay {*}$outside -min -40 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
 set_input_delay {*}$outside -max 7000 [get_ports {req*_credit}]
-set_input_delay {*}$outside -min 5 [get_ports {req*_credit}]
+set_input_delay {*}$outside -min 0 [get_ports {req*_credit}]
 
 # Done interface
 set_input_delay {*}$outside -max 7000 [get_ports {done_valid done_data[*] done_ctrl[*]}]
 set_input_delay {*}$outside -min 5 [get_ports {done_valid done_data[*] done_ctrl[*]}]
 set_output_delay {*}$outside -max 7000 [get_ports done_credit]
-set_output_delay {*}$outside -min 0 [get_ports done_credit]
+set_output_delay {*}$outside -min -15 [get_ports done_credit]
 
 # Reset
 set_input_delay {*}$outside -max 7000 [get_ports rst_n]
@@ -49,8 +50,8 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 7000 [get_ports scan_en]
-set_input_delay {*}$outside -min 235 [get_ports scan_en]
+set_input_delay {*}$outside -min 210 [get_ports scan_en]
 set_input_delay {*}$outside -max 7000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -75 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 7000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -124,8 +124,8 @@ def group_figures(references, pins, untimed, partition, group, direction, patter
 
 
 def budget(raw):
-    """Round down to the step, never below the reference"""
-    return max(0.0, math.floor(raw / STEP_PS) * STEP_PS)
+    """Round down to the step"""
+    return math.floor(raw / STEP_PS) * STEP_PS
 
 
 def derive(folder, modes, corner):
@@ -175,8 +175,7 @@ def combine(layouts):
 
 def report(results):
     print(f"allowances: launch clock at least {BALANCE_PS:.0f} ps before the mean, later layout "
-          f"{LAYOUT_SHARE:.0%} of the route and at least {LAYOUT_PS:.0f} ps, rounded down to {STEP_PS:.0f} ps, "
-          f"never below 0 ps")
+          f"{LAYOUT_SHARE:.0%} of the route and at least {LAYOUT_PS:.0f} ps, rounded down to {STEP_PS:.0f} ps")
     for (partition, mode, group), result in results.items():
         pin = result["pin"]
         reference = result["reference"]
@@ -287,7 +286,7 @@ def check(folder, modes, corners, constraints, configs):
             print(f"budget check: {partition} {mode}: {len(GROUPS[partition])} groups, minimums of {sdc} "
                   f"agree with {config}")
 
-    # Judge only the groups that take a budget: at 0 ps the top repairs whatever it brings sooner
+    # Judge every group, those at 0 ps and below too
     short = []
     for corner in corners:
         results = derive(folder, modes, corner)
@@ -295,13 +294,10 @@ def check(folder, modes, corners, constraints, configs):
             minimum = minimums[(partition, mode)][group]
             margin = result["raw"] - minimum
             where = f"{result['pin']['instance']}/{result['pin']['pin']}"
-            if minimum <= 0.0:
-                verdict = "no budget"
-            elif margin < 0.0:
+            verdict = "met"
+            if margin < 0.0:
                 verdict = "SHORT"
                 short.append(f"{partition} {mode} {corner} {group}")
-            else:
-                verdict = "met"
             print(f"  {partition} {mode} {corner} {group} ({result['direction']}): delivered {result['raw']:.1f} ps "
                   f"at {where}, minimum {minimum:g} ps, margin {margin:+.1f} ps, {verdict}")
     if short:

@@ -20,8 +20,17 @@ name = "shift"
 sdc = ["constraints/cipher_engine.shift.sdc"]
 
 # Port budgets from the 30% rule: the partition keeps 333 ps of 1,111 and 3 ns of 10 ns
-# Minimum input delays from scripts/port_budgets.py on the top's flat timing at FF; every other port keeps 0 ps
-[[timing.port]]                    # response credit
+# Minimum delays from scripts/port_budgets.py on the top's flat timing at FF and SS, in both modes; a negative
+# output minimum holds the output past the mean clock arrival for the top's capture registers
+[[timing.port]]                    # request credit out
+name = "req_credit"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+output_ns = [-0.040, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # response credit in
 name = "rsp_credit"
 modes = ["func"]
 input_ns = [0.025, 0.778]
@@ -29,10 +38,26 @@ output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+[[timing.port]]                    # response out
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+output_ns = [-0.050, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
 input_ns = [0.090, 0.778]
+output_ns = [0.0, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan in
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.080, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -45,7 +70,15 @@ output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # response credit
+[[timing.port]]                    # request credit out
+name = "req_credit"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [-0.040, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # response credit in
 name = "rsp_credit"
 modes = ["shift"]
 input_ns = [0.025, 7.0]
@@ -53,10 +86,26 @@ output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+[[timing.port]]                    # response out
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [-0.050, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["shift"]
 input_ns = [0.090, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan in
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.080, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

@@ -20,35 +20,52 @@ name = "shift"
 sdc = ["constraints/session_dispatch.shift.sdc"]
 
 # Port budgets from the 30% rule: the partition keeps 333 ps of 1,111 and 3 ns of 10 ns
-# Minimum input delays from scripts/port_budgets.py on the top's flat timing at FF; every other port keeps 0 ps
-[[timing.port]]                    # ingress, data, sideband and kind in; the credit out keeps 0
+# Minimum delays from scripts/port_budgets.py on the top's flat timing at FF and SS, in both modes; a negative
+# output minimum holds the output past the mean clock arrival for the top's capture registers
+[[timing.port]]                    # ingress in, ingress credit out
 name = "in_*"
 modes = ["func"]
-input_ns = [0.025, 0.778]
-output_ns = [0.0, 0.778]
+input_ns = [0.020, 0.778]
+output_ns = [-0.035, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # request credits
+[[timing.port]]                    # request credits in
 name = "req*_credit"
 modes = ["func"]
-input_ns = [0.005, 0.778]
+input_ns = [0.0, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # done, data and control in; the credit out keeps 0
+[[timing.port]]                    # requests out
+name = "req*"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+output_ns = [-0.040, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # done in, done credit out
 name = "done_*"
 modes = ["func"]
 input_ns = [0.005, 0.778]
-output_ns = [0.0, 0.778]
+output_ns = [-0.015, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.235, 0.778]
+input_ns = [0.210, 0.778]
+output_ns = [0.0, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan in
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.075, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -61,34 +78,50 @@ output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # ingress, data, sideband and kind in; the credit out keeps 0
+[[timing.port]]                    # ingress in, ingress credit out
 name = "in_*"
 modes = ["shift"]
-input_ns = [0.025, 7.0]
-output_ns = [0.0, 7.0]
+input_ns = [0.020, 7.0]
+output_ns = [-0.035, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # request credits
+[[timing.port]]                    # request credits in
 name = "req*_credit"
 modes = ["shift"]
-input_ns = [0.005, 7.0]
+input_ns = [0.0, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # done, data and control in; the credit out keeps 0
+[[timing.port]]                    # requests out
+name = "req*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [-0.040, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # done in, done credit out
 name = "done_*"
 modes = ["shift"]
 input_ns = [0.005, 7.0]
-output_ns = [0.0, 7.0]
+output_ns = [-0.015, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.235, 7.0]
+input_ns = [0.210, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan in
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.075, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
