@@ -36,7 +36,7 @@ GROUPS = {
 }
 
 # Groups that case analysis holds in a mode, which therefore take the budget of another mode
-HELD = {("func", "scan enable"): "shift"}
+HELD = {("func", "scan enable"): "shift", ("func", "scan in"): "shift"}
 
 # Allowances of the specification, in ps
 # A launching register counts at least as early as the top's clock balance allows, whatever this layout gave.

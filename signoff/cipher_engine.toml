@@ -54,14 +54,6 @@ output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # scan in
-name = "scan_in*"
-modes = ["func"]
-input_ns = [-0.080, 0.778]
-output_ns = [0.0, 0.778]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -102,7 +94,7 @@ output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # scan in
+[[timing.port]]                    # scan in, held low in func
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [-0.080, 7.0]

@@ -62,14 +62,6 @@ output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # scan in
-name = "scan_in*"
-modes = ["func"]
-input_ns = [-0.075, 0.778]
-output_ns = [0.0, 0.778]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -118,7 +110,7 @@ output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # scan in
+[[timing.port]]                    # scan in, held low in func
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [-0.075, 7.0]
