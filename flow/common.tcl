@@ -297,11 +297,12 @@ proc read_constraints {} {
 }
 
 # Hold repair of the scan shift paths
-# The functional constraints hold scan_en low, so the scan enable tree and the shift paths get no hold repair
-# under them. The shift constraints are read for one hold repair, and the functional ones again after it.
+# The functional constraints hold scan_en and the scan inputs low, so the scan enable tree and the shift paths
+# get no hold repair under them. The shift constraints are read for one hold repair, and the functional ones
+# again after it.
 proc repair_shift_hold {margin} {
   global flow_dir level
-  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports {scan_en scan_in[*]}]
   read_mode_constraints [file dirname $flow_dir]/constraints/$level.shift.sdc constraints
   set_propagated_clock [all_clocks]
 

@@ -7,11 +7,11 @@ load_stage stitch
 global_placement -skip_io -timing_driven -routability_driven -density $level_place_density
 
 # Port buffers, electrical and timing repair
-# The port buffering passes a port that case analysis holds constant, so scan_en is freed for it and held again
-# after. Without its own buffer, scan_en met logic at the port wherever its minimum input delay left no hold
-# buffer in front.
+# The port buffering passes a port that case analysis holds constant, so the scan ports are freed for it and
+# held again after. Without its own buffer, scan_en met logic at the port wherever its minimum input delay left
+# no hold buffer in front.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
 buffer_ports -inputs -outputs
 read_constraints
 repair_design
