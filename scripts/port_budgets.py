@@ -291,7 +291,8 @@ def check(folder, modes, corners, constraints, configs):
     for corner in corners:
         results = derive(folder, modes, corner)
         for (partition, mode, group), result in results.items():
-            minimum = minimums[(partition, mode)][group]
+            # A group that case analysis holds takes both its figure and its minimum from the mode that times it
+            minimum = minimums[(partition, result.get("held", mode))][group]
             margin = result["raw"] - minimum
             where = f"{result['pin']['instance']}/{result['pin']['pin']}"
             verdict = "met"
