@@ -43,7 +43,7 @@ set_output_delay {*}$outside -min -40 [get_ports req_credit]
 set_output_delay {*}$outside -max 778 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
 set_output_delay {*}$outside -min -50 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
 set_input_delay {*}$outside -max 778 [get_ports rsp_credit]
-set_input_delay {*}$outside -min 25 [get_ports rsp_credit]
+set_input_delay {*}$outside -min 20 [get_ports rsp_credit]
 
 # Reset
 set_input_delay {*}$outside -max 778 [get_ports rst_n]

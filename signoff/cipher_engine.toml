@@ -33,7 +33,7 @@ load_ff = 4.0
 [[timing.port]]                    # response credit in
 name = "rsp_credit"
 modes = ["func"]
-input_ns = [0.025, 0.778]
+input_ns = [0.020, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -73,7 +73,7 @@ load_ff = 4.0
 [[timing.port]]                    # response credit in
 name = "rsp_credit"
 modes = ["shift"]
-input_ns = [0.025, 7.0]
+input_ns = [0.020, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -97,7 +97,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan in, held low in func
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.080, 7.0]
+input_ns = [-0.085, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

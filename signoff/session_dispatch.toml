@@ -113,7 +113,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan in, held low in func
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.075, 7.0]
+input_ns = [-0.090, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
