@@ -8,6 +8,9 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # Mode
 # Hold scan_en low in mission mode only, so that shift mode still times the scan paths and the scan_en tree.
 set_case_analysis 0 [get_ports scan_en]
+# Hold the scan inputs low as well. They reach only the scan data pins that scan_en deselects here, and shift
+# mode times them against the minimum input delay that the tile's scan routes bring at both corners.
+set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # Derates
 set_timing_derate -early 0.95 -cell_delay
@@ -24,8 +27,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Budget reference
-# The minimum delays are derived by scripts/port_budgets.py from the top's flat timing at FF (specification,
-# "Port budgets"), and the outputs keep 0 ps, since the top's capture paths leave no room there.
+# The minimum delays are derived by scripts/port_budgets.py from the top's flat timing at FF and SS (specification,
+# "Port budgets"). A negative output minimum makes the partition hold its outputs until the top's capture
+# registers have sampled them.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -33,13 +37,13 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 778 [get_ports {req_valid req_data[*] req_ctrl[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*] req_ctrl[*]}]
 set_output_delay {*}$outside -max 778 [get_ports req_credit]
-set_output_delay {*}$outside -min 0 [get_ports req_credit]
+set_output_delay {*}$outside -min -40 [get_ports req_credit]
 
 # Response interface
 set_output_delay {*}$outside -max 778 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
 set_input_delay {*}$outside -max 778 [get_ports rsp_credit]
-set_input_delay {*}$outside -min 25 [get_ports rsp_credit]
+set_input_delay {*}$outside -min 20 [get_ports rsp_credit]
 
 # Reset
 set_input_delay {*}$outside -max 778 [get_ports rst_n]

@@ -7,6 +7,10 @@ synth = "build/cipher_engine/synth.v"
 def = "build/cipher_engine/final.def"
 gds = "build/cipher_engine/views/cipher_engine.gds"
 
+# Modes, each timed in a session of its own
+# The design's flow.sdc names both files, because the flow reads the shift constraints for one repair pass, so the
+# sdc check notes that the main mode does not list constraints/cipher_engine.shift.sdc. Listing it there would
+# read both files in one session, where the shift clock of 10 ns replaces the functional one.
 [[mode]]
 name = "func"
 sdc = ["constraints/cipher_engine.func.sdc"]
@@ -16,12 +20,29 @@ name = "shift"
 sdc = ["constraints/cipher_engine.shift.sdc"]
 
 # Port budgets from the 30% rule: the partition keeps 333 ps of 1,111 and 3 ns of 10 ns
-# Minimum input delays from scripts/port_budgets.py on the top's flat timing at FF; every other port keeps 0 ps
-[[timing.port]]                    # response credit
+# Minimum delays from scripts/port_budgets.py on the top's flat timing at FF and SS, in both modes; a negative
+# output minimum holds the output past the mean clock arrival for the top's capture registers
+[[timing.port]]                    # request credit out
+name = "req_credit"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+output_ns = [-0.040, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # response credit in
 name = "rsp_credit"
 modes = ["func"]
-input_ns = [0.025, 0.778]
+input_ns = [0.020, 0.778]
 output_ns = [0.0, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # response out
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+output_ns = [-0.050, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -41,11 +62,27 @@ output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-[[timing.port]]                    # response credit
+[[timing.port]]                    # request credit out
+name = "req_credit"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [-0.040, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # response credit in
 name = "rsp_credit"
 modes = ["shift"]
-input_ns = [0.025, 7.0]
+input_ns = [0.020, 7.0]
 output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # response out
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [-0.050, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -53,6 +90,14 @@ load_ff = 4.0
 name = "scan_en"
 modes = ["shift"]
 input_ns = [0.090, 7.0]
+output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan in, held low in func
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [-0.085, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
