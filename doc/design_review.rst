@@ -13,7 +13,9 @@ the specification, the interface document and the protocol document. Rows 43
 to 48 come from a review of release 1.2's port budgets, given the
 requirements, the specification's port budget sections, the budget runs and
 the flat timing reports of release 1.1 and of those runs. Row 49 comes from
-the same derivation run again on the release run's top. A test named here
+the same derivation run again on the release run's top. Rows 50 to 52 come
+from release 1.3, the 900 MHz grade: its baseline layout at 1.111 ns and the
+trial layouts of the fixes that followed. A test named here
 is a bench run (``+test=NAME``) of the top-level testbench unless the row
 says otherwise.
 
@@ -497,3 +499,43 @@ says otherwise.
        45.4 ps), and flat timing at FF (24.4, 41.2 and 263.8 ps), run
        signoff-make-6. ``make check-budgets`` under ``make signoff`` fails
        on all three (run check-budgets-1)
+   * - 50
+     - The baseline top at 1.111 ns, laid out with release 1.2's minimums,
+       brings dispatch's ingress at 24.7 ps against its 25 ps minimum, its
+       request credits at 3.2 ps against 5 ps and its ``scan_en`` at
+       212.5 ps against 235 ps, at FF. It brings the scan inputs 33 ps (FF)
+       to 75 ps (SS) before the partitions' mean clock arrival, under their
+       0 ps minimum, and needs every partition output held 9 to 49 ps past
+       it, which a 0 ps output minimum does not promise.
+     - medium
+     - The minimums are derived again at 1.111 ns, in both modes at FF and
+       SS, with no floor at 0 ps. Dispatch's ingress goes to 20 ps, its
+       request credits to 0 ps and its ``scan_en`` to 210 ps. The outputs get
+       negative minimums (the engine's ``req_credit`` -40 ps and response
+       -50 ps, dispatch's ``in_credit`` -35 ps, requests -40 ps and
+       ``done_credit`` -15 ps), and the scan inputs -80 ps in the engine and
+       -75 ps in dispatch. ``make check-budgets`` judges every group, and
+       runs under ``make signoff``. All are made.
+     - ``make check-budgets``, which fails on this top with release 1.2's
+       minimums (run grade-base-1)
+   * - 51
+     - With the negative scan-in minimum in ``func`` too, the partitions pad
+       the scan-in paths for hold, and their functional setup fails (-131 ps
+       at global route in a trial layout).
+     - serious
+     - The scan inputs are held low in ``func`` by case analysis at every
+       level, because they reach only scan data pins that ``scan_en``
+       deselects there, and keep their negative minimum in ``shift`` only.
+       The sign-off configurations drop the scan inputs' ``func`` entries.
+     - flat timing in the shift mode (``make flat-timing``) and ``make
+       check-budgets``
+   * - 52
+     - With the scan inputs held in ``func``, the flow's shift hold repair
+       and its port buffering keep them held, so the scan-in paths get no
+       hold repair (flat shift hold -71.9 ps at FF on 90 endpoints in a
+       trial).
+     - serious
+     - The flow frees the scan inputs together with ``scan_en`` for its port
+       buffering and its shift hold repair, and holds them again after
+       (``flow/place.tcl``, ``flow/common.tcl``).
+     - ``make flat-timing``, which fails on a hold miss in either mode
