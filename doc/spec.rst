@@ -11,9 +11,12 @@ patterns and the sessions' contexts. The ciphers are AES-128, AES-256, SM4,
 Camellia-128, Camellia-256 and triple DES, each in ECB, CBC, CFB, OFB and CTR
 mode in both directions.
 
-The tile is built in ASAP7 at 800 MHz as three levels. Both partitions are
-hardened once and placed as macros, and the four engines share one netlist
-and one layout.
+The tile is built in ASAP7 as three levels. Release 1.3 is the 900 MHz
+grade (a 1.111 ns period). Releases 1.0 to 1.2 were built at 800 MHz, and
+release 1.2 can still be built from its commit (4a888a9). The specification's
+limits allow a period of up to 1.25 ns, so a level that passes at 1.111 ns
+also meets the 800 MHz grade. Both partitions are hardened once and placed as
+macros, and the four engines share one netlist and one layout.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +93,8 @@ There is one clock, ``clk``, with no asynchronous input and no crossing.
      - Case analysis
      - Purpose
    * - ``func``
-     - 1.25 ns
-     - ``scan_en`` = 0
+     - 1.111 ns (1.25 ns up to release 1.2)
+     - ``scan_en`` = 0, ``scan_in`` = 0
      - mission mode
    * - ``shift``
      - 10 ns
@@ -100,9 +103,11 @@ There is one clock, ``clk``, with no asynchronous input and no crossing.
 
 ``scan_en`` is left free in ``shift``, so that shift and capture paths and
 the ``scan_en`` tree are timed at 10 ns and the clock gates pass edges in the
-timer. Setup uncertainty is 35 ps and hold uncertainty 10 ps in both modes.
-Timing is signed off at SS, 0.63 V, 100 C with 5% on-chip variation, and hold
-at FF too.
+timer. The scan inputs reach only scan data pins, which ``scan_en``
+deselects in ``func``, so they are held low there at every level and timed
+in ``shift`` alone. Setup uncertainty is 35 ps and hold uncertainty 10 ps in
+both modes. Timing is signed off at SS, 0.63 V, 100 C with 5% on-chip
+variation, and hold at FF too.
 
 Reset
 -----
@@ -494,15 +499,16 @@ Port budgets
 
 Every partition port is registered inside the partition, so no combinational
 path crosses a partition edge. A partition keeps at most 30% of the period
-between a port and its register, which is 375 ps of 1,250 ps. The partition's
-SDC therefore sets an input delay and an output delay of 875 ps on every
-signal port, counted from the mean clock arrival at its registers. The top
-owns the remaining 875 ps of each crossing, minus the partition's clock
-insertion difference, which the top's clock tree balances. The top's clock
-tree balances the partitions' registers against the top's own at the fast
-corner, where hold is timed, to within about 20 ps, so at the slow corner they
-arrive 50 to 80 ps after the top's own, which the setup budgets of the buses
-cover.
+between a port and its register, which is 333 ps of 1,111 ps (375 ps of
+1,250 ps up to release 1.2). The partition's SDC therefore sets an input
+delay and an output delay of 778 ps on every signal port, counted from the
+mean clock arrival at its registers. The top owns the remaining 778 ps of
+each crossing, minus the partition's clock insertion difference, which the
+top's clock tree balances. The top's clock tree balances the partitions'
+registers against the top's own at the fast corner, where hold is timed, to
+within about 20 ps, so at the slow corner they arrive 50 to 80 ps after the
+top's own, which the setup budgets of the buses cover. The top's own stream
+budgets are given in ps and did not change with the period.
 
 .. list-table::
    :header-rows: 1
@@ -519,7 +525,8 @@ cover.
      - 625
      - 550
      - 0
-   * - ``crypto_tile`` ``rst_n``, ``scan_en``, ``scan_in`` (``func``)
+   * - ``crypto_tile`` ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+       (``func``, where ``scan_en`` and ``scan_in`` are held at 0)
      - 625
      - 625
      - 0
@@ -528,18 +535,35 @@ cover.
      - 5,000
      - 0
    * - partitions, every signal port (``func``)
-     - 875
-     - 875
-     - inputs by group, below; outputs 0
+     - 778
+     - 778
+     - by group, below
    * - partitions, every signal port (``shift``)
      - 7,000
      - 7,000
-     - inputs by group, below; outputs 0
+     - by group, below
 
-The minimum input delays come from the top. A group's minimum is the
-earliest that the top brings new data to any of its pins at FF, counted from
-the partition's mean clock arrival at FF, less allowances for the next
-layout of the top. It is the sum of these terms, taken at the pin where the
+The minimum delays of the partitions come from the top as built. An input
+group's minimum is the earliest that the top brings new data to any of its
+pins, counted from the partition's mean clock arrival, less allowances for
+the next layout of the top. An output group's minimum is minus the time after
+the partition's mean clock arrival until which the top's capture registers
+need the data held, less 5 ps for the next layout. Both are found at FF and at
+SS in both modes, each corner counted from the partition's own mean arrival
+there. The least figure over both corners and over the layouts of the top
+that the derivation reads is rounded down to a multiple of 5 ps. A minimum
+may be below 0 ps:
+
+- A negative input minimum lets the top bring new data before the
+  partition's mean clock arrival, and the partition repairs hold for it.
+- A negative output minimum makes the partition hold its outputs that long
+  past its mean clock arrival, because the top's capture registers need it.
+
+Up to release 1.2 the derivation stopped at 0 ps. A 0 ps output minimum
+promises the top nothing past the partition's clock edge, and a 0 ps input
+minimum at the scan inputs asked the top for more than it brings.
+
+An input group's figure is the sum of these terms, taken at the pin where the
 sum is least:
 
 .. list-table::
@@ -566,28 +590,165 @@ sum is least:
    * - Later layout
      - minus a fifth of the route, and at least 5 ps
    * - Rounding
-     - down to a multiple of 5 ps, and never below 0 ps
+     - down to a multiple of 5 ps
 
 A partition's own timing counts its input delay from the early arrival at its
 reference register, so the sum above is what that register's early arrival
-can assume. The fifth of the route comes from the rebuild that first used these
-minimums (run budget-1), in which the top's new layout shortened the engine's
-``scan_en`` route by 16% and dispatch's ``rst_n`` route by 11%. The reset and
-``scan_en`` routes are buffer trees that each layout of the top builds anew,
-and the next rebuild (run budget-2) brought ``rst_n`` to dispatch through 61 ps
-of route instead of 253 ps. Each minimum is therefore the least sum over the
-layouts of the top seen so far, release 1.1's and that of run budget-2. Where
-the sum is 0 ps or less, the minimum stays at 0 ps and the top repairs the
-rest. It can, because each partition view's hold arc at an input carries the
-partition's own requirement there, and it grows by the budget that the
-partition takes.
+can assume. The fifth of the route comes from the rebuild that first used
+these minimums (run budget-1), in which the top's new layout shortened the
+engine's ``scan_en`` route by 16% and dispatch's ``rst_n`` route by 11%. The
+reset minimums are set to 0 ps in both partitions (design review row 43),
+because the reset nets are buffer trees that each layout of the top builds
+anew, and no reset figure has held from one layout to the next.
 
-Note that ``scan_en`` is the exception. The views are written from the
-functional constraints, which hold it at 0, so they have no arc at
-``scan_en``. The top's sign-off on the views, and the top's own hold repair,
-therefore never see the partitions' ``scan_en`` pins, and only flat timing in
-the shift mode at FF (``make flat-timing``) times the partitions' ``scan_en``
-minimums against what the top delivers.
+``scan_en`` and the scan inputs are held at 0 in ``func`` at every level, so
+each takes its figure from ``shift``. The constraints give ``scan_en`` the
+same minimum in both modes, and the scan inputs their minimum in ``shift``
+only (0 ps in ``func``, where nothing times them). The scan inputs had a
+negative minimum in ``func`` too at first, and the partitions then padded
+the scan-in paths for hold, which broke their functional setup (design
+review row 51). The partition views are written from the functional
+constraints, so they have no arc at ``scan_en`` or at the scan inputs. The
+top's sign-off on the views and the top's own hold repair never see those
+pins, and only flat timing in ``shift`` at FF and SS (``make flat-timing``)
+and the budget check below time them against what the top delivers.
+
+Release 1.3's minimums were derived again at 1.111 ns, in both modes at FF
+and SS, because the baseline top at 1.111 ns, laid out with release 1.2's
+minimums (run grade-base-1), did not give them. It brought dispatch's
+ingress 24.7 ps after dispatch's mean clock arrival against a 25 ps minimum,
+its request credits 3.2 ps against 5 ps and its ``scan_en`` 212.5 ps against
+235 ps, all at FF. It brought the scan inputs 33 ps (FF) to 75 ps (SS) before
+the mean arrival, under their 0 ps minimum, and needed every partition output
+held 9 to 49 ps past it, where a 0 ps output minimum promises nothing. The
+three input minimums are therefore lowered, the outputs have negative
+minimums, and the scan inputs are budgeted in ``shift`` (design review row
+50).
+
+.. list-table:: Minimum delays of the partitions, release 1.3, in ps
+   :header-rows: 1
+
+   * - Partition and group
+     - Ports
+     - Dir
+     - ``func``
+     - ``shift``
+     - Release 1.2
+   * - engine request
+     - ``req_valid``, ``req_data``, ``req_ctrl``
+     - in
+     - 0
+     - 0
+     - 0
+   * - engine request credit
+     - ``req_credit``
+     - out
+     - -40
+     - -40
+     - 0
+   * - engine response
+     - ``rsp_valid``, ``rsp_data``, ``rsp_ctrl``
+     - out
+     - -50
+     - -50
+     - 0
+   * - engine response credit
+     - ``rsp_credit``
+     - in
+     - 25
+     - 25
+     - 25
+   * - engine reset
+     - ``rst_n``
+     - in
+     - 0
+     - 0
+     - 0
+   * - engine scan enable
+     - ``scan_en``
+     - in
+     - 90 (held at 0)
+     - 90
+     - 90
+   * - engine scan input
+     - ``scan_in``
+     - in
+     - 0 (held at 0)
+     - -80
+     - 0
+   * - engine scan output
+     - ``scan_out``
+     - out
+     - 0
+     - 0
+     - 0
+   * - dispatch ingress
+     - ``in_valid``, ``in_data``, ``in_sb``, ``in_kind``
+     - in
+     - 20
+     - 20
+     - 25
+   * - dispatch ingress credit
+     - ``in_credit``
+     - out
+     - -35
+     - -35
+     - 0
+   * - dispatch requests
+     - ``reqK_valid``, ``reqK_data``, ``reqK_ctrl``
+     - out
+     - -40
+     - -40
+     - 0
+   * - dispatch request credits
+     - ``reqK_credit``
+     - in
+     - 0
+     - 0
+     - 5
+   * - dispatch done
+     - ``done_valid``, ``done_data``, ``done_ctrl``
+     - in
+     - 5
+     - 5
+     - 5
+   * - dispatch done credit
+     - ``done_credit``
+     - out
+     - -15
+     - -15
+     - 0
+   * - dispatch reset
+     - ``rst_n``
+     - in
+     - 0
+     - 0
+     - 0
+   * - dispatch scan enable
+     - ``scan_en``
+     - in
+     - 210 (held at 0)
+     - 210
+     - 235
+   * - dispatch scan input
+     - ``scan_in``
+     - in
+     - 0 (held at 0)
+     - -75
+     - 0
+   * - dispatch scan output
+     - ``scan_out``
+     - out
+     - 0
+     - 0
+     - 0
+
+Both partitions' constraints and sign-off configurations carry these
+figures. Where one partition drives the other (dispatch's requests to
+engines 0 and 1, and their credits back), the input figure counts the
+driving register's clock-to-output delay as measured (28 to 30 ps at FF in
+release 1.1). The driving partition's negative output minimum now promises
+at least that much, which its 0 ps minimum in release 1.2 did not.
 
 The balance of -20 ps is what the top's tree aims for at FF, and no check
 holds it, since the top's sign-off counts the skew of its own registers only.
@@ -595,42 +756,35 @@ The layouts of runs budget-2 and budget-3 launched some ``done_data`` bits
 and ``req3_credit`` up to 22.8 ps before dispatch's mean arrival, and the sum
 then takes the measured figure.
 
-Hold is also timed at SS, and there the partitions' registers are clocked 40
-to 70 ps after the top's launching registers, while the launching register's
-clock-to-output and the route mostly grow more than that. Every group with
-a minimum above 0 ps has a larger sum at SS than at FF in the four layouts
-whose slow corner was reported (budget-1 to budget-4), except dispatch's
-ingress in budget-1 (25.5 ps at SS) and dispatch's ``done`` in budget-1 and
-budget-2 (6.1 and 5.4 ps at SS). Those two layouts brought ``done`` 12.1 and
-11.6 ps after dispatch's mean arrival at SS, so its 10 ps minimum held there
-only before the allowance for a later layout. The scan inputs, whose
-minimum is 0 ps, fall to -81.2 ps at SS.
-
-The minimum output delays stay at 0 ps. In release 1.1 the top's capture
-registers at the partition outputs needed the data to hold until 20 to 26 ps
-after the partitions' mean clock arrival (``done_credit`` 3 ps before it),
-and in run budget-4 until up to 38 ps after it (``in_credit`` 37.7 ps; the
-engine's ``scan_out`` 1.5 ps and ``done_credit`` 27.0 ps before it). So no
-output group but ``done_credit`` has room for a positive minimum, and the
-top's repair at its capture registers covers the difference, as before. The
-top's sign-off on the views checks it, because each view's output arc
-carries the partition's own clock-to-output. ``scan_en`` is held at 0 in the
-functional mode, so its minimum there is the one of the shift mode.
-
-``scripts/port_budgets.py`` derives the minimums from the top's flat timing at
-FF. ``make flat-timing`` writes, beside its summary, a file
+``scripts/port_budgets.py`` derives the minimums from the top's flat timing.
+``make flat-timing`` writes, beside its summary, a file
 ``MODE-CORNER.pins.txt`` with each partition instance's mean early and late
 register arrival, the early and late arrival at its clock pin, and for every
 partition pin the earliest arrival, the path that brings it, the hold
 requirement behind each output pin and the pin's hold slack. The script
 fails on a missing report, a line it can't read, or a port group without a
 timed pin. With ``--check`` (``make check-budgets``, which ``make signoff``
-runs after flat timing) it reads the committed minimums from the partitions'
-constraints in both modes, fails where a sign-off configuration gives a
-group another minimum, and fails where the top as built brings a group that
-has a minimum above 0 ps sooner than it, by the sum before rounding, in
-either mode at SS or FF. The committed figures are those that it printed for
-the two layouts (run budget-derive, ``runs/port_budgets.rst``):
+runs after flat timing) it holds the top as built to the committed
+minimums. It reads each group's minimum from the partitions' constraints in
+both modes, fails where a sign-off configuration gives a group another
+minimum, and fails where the top brings any group of either partition sooner
+than its minimum, in either mode at FF or SS, counted as the derivation
+counts it before rounding. Every group is judged, those at 0 ps and below
+too. The check failed on release 1.2's top (run check-budgets-1) and on the
+baseline top at 1.111 ns with release 1.2's minimums (run grade-base-1).
+
+A minimum derived from earlier layouts of the top is an aim for the next
+one, not a figure that every layout gives. If a new layout of the top
+brings a group sooner than its minimum, ``make check-budgets`` fails, and
+you either repair the top or derive the minimum again and rebuild the
+partition.
+
+Release 1.2's derivation
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 derived its minimums at 1.25 ns from the top's flat timing at FF
+alone, on release 1.1's top and that of run budget-2, and no minimum went
+below 0 ps (run budget-derive, ``runs/port_budgets.rst``):
 
 .. code-block:: sh
 
@@ -641,9 +795,10 @@ the two layouts (run budget-derive, ``runs/port_budgets.rst``):
    python3 scripts/port_budgets.py build/release-1.1/crypto_tile/flat build/budget-2/flat
 
 The table gives the terms at the binding pin of release 1.1's top, the sums
-of both layouts and the minimum. The shift mode gives the same figures.
+of both layouts and the minimum that release 1.2 committed. The shift mode
+gives the same figures.
 
-.. list-table:: Minimum input delays at FF (run budget-derive), in ps
+.. list-table:: Release 1.2's minimum input delays at FF, at 1.25 ns (run budget-derive), in ps
    :header-rows: 1
 
    * - Partition and group
@@ -767,31 +922,54 @@ of both layouts and the minimum. The shift mode gives the same figures.
      - -16.0
      - 0
 
-The engine's request group gets no budget, because the near pair takes its
+The engine's request group got no budget, because the near pair takes its
 request straight from dispatch's output registers across the 12 um channel,
-and the scan inputs get none, because the tile's scan pins count from the
-top's reference register with a minimum of 0 ps. Two crossings run from one
-partition to the other: dispatch's requests to engines 0 and 1, and their
-request credits back. There the count takes in the clock-to-output delay of
-the other partition's port register (28 to 30 ps at FF), which its own
-constraints do not promise, since its output minimum is 0 ps. Every partition
-port is registered, so that delay stays, and of the two groups only
-dispatch's request credits get a budget from it (5 ps).
+and the scan inputs got none, because their sums were below 0 ps. Dispatch's
+request credits got 5 ps from the clock-to-output delay of the engine's port
+register (28 to 30 ps at FF), which the engine's 0 ps output minimum did not
+promise.
 
-The reset minimums were the least certain, and release 1.2 sets them to 0 ps
+The reset minimums were the least certain, and release 1.2 set them to 0 ps
 (design review row 43). In the layouts built with the derived minimums (run
 budget-4) the top brought every group's data at least as late as its minimum,
-except the engine's ``rst_n``, which came 4.7 ps sooner. The reset nets are
-buffer trees, and the least route to an engine's ``rst_n`` fell from 142.0 ps
-in release 1.1 to 64.3 ps in budget-4, far more than the fifth that the
-later-layout term allows, so no reset minimum is a figure that the top gives
-on every layout. Two more minimums follow the review: dispatch's ``scan_en``
-takes 235 ps, under the least sum over the five layouts of the top built so
-far (236.1 ps in budget-3, row 44), and dispatch's ``done`` group takes 5 ps,
-because hold at SS binds it there (5.4 ps in budget-2, row 46). The last
-column of the table above gives the committed minimums; the columns before it
-are the derivation's figures, whose own rounding gave 70, 40, 245 and 10 ps
-for these four groups.
+except the engine's ``rst_n``, which came 4.7 ps sooner. The least route to
+an engine's ``rst_n`` fell from 142.0 ps in release 1.1 to 64.3 ps in
+budget-4, far more than the fifth that the later-layout term allows, and the
+next rebuild after release 1.1 (run budget-2) brought ``rst_n`` to dispatch
+through 61 ps of route instead of 253 ps. Two more minimums followed the
+review. Dispatch's ``scan_en`` took 235 ps, under the least sum over the five
+layouts of the top built by then (236.1 ps in budget-3, row 44), and
+dispatch's ``done`` group took 5 ps, because hold at SS bound it there
+(5.4 ps in budget-2, row 46). The last column of the table gives the
+minimums that release 1.2 committed. The derivation's own rounding gave 70,
+40, 245 and 10 ps for these four groups.
+
+Release 1.2's derivation read FF alone, though hold is also timed at SS.
+There the partitions' registers are clocked 40 to 70 ps after the top's
+launching registers, while the launching register's clock-to-output and the
+route mostly grow more than that. Every group with a minimum above 0 ps had a
+larger sum at SS than at FF in the four layouts whose slow corner was
+reported (budget-1 to budget-4), except dispatch's ingress in budget-1
+(25.5 ps at SS) and dispatch's ``done`` in budget-1 and budget-2 (6.1 and
+5.4 ps at SS). The scan inputs, whose minimum was 0 ps, fell to -81.2 ps at
+SS.
+
+Release 1.2 kept every output minimum at 0 ps, and the top's repair at its
+capture registers covered what the top needed past the partitions' mean
+clock arrival. In release 1.1 the top needed the outputs held until 20 to
+26 ps after it, and ``done_credit`` until 3 ps before it. In run budget-4
+``in_credit`` needed 37.7 ps after it, while the engine's ``scan_out`` and
+dispatch's ``done_credit`` needed 1.5 ps and 27.0 ps before it. The top's
+sign-off on the views checked this, because each view's output arc carries
+the partition's own clock-to-output.
+
+The top of release 1.2's run signoff-make-6 brought three groups sooner than
+their minimums: the engine's ``rsp_credit`` at 22.1 ps against 25 ps,
+dispatch's ingress at 24.4 ps against 25 ps, and dispatch's ``scan_en`` at
+166.4 ps against 235 ps. Each was still met at the partition pins, with
+24.4 ps, 45.4 ps (41.2 ps flat) and 263.8 ps of hold slack, because the
+partitions' own paths kept more than their minimums asked, and the views and
+flat timing checked every one of them (design review row 49).
 
 Budgets by interface
 ~~~~~~~~~~~~~~~~~~~~
@@ -807,30 +985,20 @@ partition pins of each interface, on the views as ``scripts/port_slack.py
 --partition-pins`` reads it from the top's sign-off run, and flat as
 ``scripts/port_budgets.py`` prints it from ``build/crypto_tile/flat``. The
 top's sign-off report keeps only the worst path of each endpoint, so an output
-interface whose paths are nowhere the worst has no figure on the views. The
-figures are those of release 1.2's run signoff-make-6 (commit 4a888a9), the
+interface whose paths are nowhere the worst has no figure on the views.
+
+The slack figures are still those of release 1.2's run signoff-make-6
+(commit 4a888a9), measured at 1.25 ns with release 1.2's minimums, from the
 sign-off runs of ``make signoff`` at every level and its ``make
-flat-timing``. The views have no arc at ``scan_en``, so the view figure of
-each partition's scan input row is that of ``scan_in`` alone; flat timing in
-the shift mode gives 159.7 ps at the engines' ``scan_en`` and 263.8 ps at
-dispatch's.
+flat-timing``. Release 1.3's sign-off run replaces them. In release 1.2 the
+views had no arc at ``scan_en``, so the view figure of each partition's scan
+input row is that of ``scan_in`` alone, and flat timing in the shift mode gave
+159.7 ps at the engines' ``scan_en`` and 263.8 ps at dispatch's. Every port
+met its budget at both levels. The tightest were dispatch's done hold
+(9.9 ps) and the engine's request hold (10.2 ps) at FF in the partitions, and
+the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
 
-The top of signoff-make-6 brings three groups sooner than their minimums:
-the engine's ``rsp_credit`` at 22.1 ps against 25 ps, dispatch's ingress at
-24.4 ps against 25 ps, and dispatch's ``scan_en`` at 166.4 ps against 235 ps
-(``scripts/port_budgets.py build/crypto_tile/flat``). Each is still met at
-the partition pins, with 24.4 ps, 45.4 ps (41.2 ps flat) and 263.8 ps of
-hold slack, because the partitions' own paths keep more than their minimums
-ask, and the views and flat timing check every one of them (design review
-row 49). As for reset (row 43), a minimum derived from earlier layouts of the
-top is an aim for the next one, not a figure that every layout gives.
-that of ``scan_in`` alone.
-Every port meets its budget at both levels. The tightest are dispatch's
-done hold (9.9 ps) and the engine's request hold (10.2 ps) at FF in the
-partitions, and the top's scan input hold (5.1 ps at its own pins and at
-dispatch's) at FF.
-
-.. list-table::
+.. list-table:: Budgets by interface at 1.111 ns, with release 1.2's slacks at 1.25 ns (run signoff-make-6) until release 1.3's sign-off run replaces them
    :header-rows: 1
 
    * - Level
@@ -846,60 +1014,60 @@ dispatch's) at FF.
    * - ``cipher_engine``
      - request (``req_valid``, ``req_data``, ``req_ctrl``)
      - in
-     - 375
-     - 875
+     - 333
+     - 778
      - 0
-     - dispatch output register, 500 (engines 0 and 1); far-pair station,
-       875 (engines 2 and 3)
+     - dispatch output register, 445 (engines 0 and 1); far-pair station,
+       778 (engines 2 and 3)
      - 107.5
      - 10.2
      - 41.3 and 41.3
    * - ``cipher_engine``
      - request credit (``req_credit``)
      - out
-     - 375
-     - 875
-     - 0
-     - dispatch credit register, 500; far-pair station, 875
+     - 333
+     - 778
+     - -40
+     - dispatch credit register, 445; far-pair station, 778
      - 220.4
      - 43.8
      - 37.3 and 37.2
    * - ``cipher_engine``
      - response (``rsp_valid``, ``rsp_data``, ``rsp_ctrl``)
      - out
-     - 375
-     - 875
-     - 0
-     - merge buffer, 875
+     - 333
+     - 778
+     - -50
+     - merge buffer, 778
      - 154.9
      - 43.9
      - 34.3 and 34.1
    * - ``cipher_engine``
      - response credit (``rsp_credit``)
      - in
-     - 375
-     - 875
+     - 333
+     - 778
      - 25
-     - merge buffer, 875
+     - merge buffer, 778
      - 190.4
      - 10.6
      - 24.4 and 24.4
    * - ``cipher_engine``
      - reset (``rst_n``)
      - in
-     - 375
-     - 875
+     - 333
+     - 778
      - 0
-     - top reset register, 875
+     - top reset register, 778
      - 122.0
      - 16.2
      - 124.1 and 124.0
    * - ``cipher_engine``
      - scan (``scan_en``, ``scan_in``)
      - in
-     - 375
-     - 875
-     - 90 (``scan_en``), 0 (``scan_in``)
+     - 333
+     - 778
+     - 90 (``scan_en``), -80 (``scan_in``, ``shift`` only)
      - tile pins
      - 94.6
      - 12.9
@@ -907,8 +1075,8 @@ dispatch's) at FF.
    * - ``cipher_engine``
      - scan (``scan_out``)
      - out
-     - 375
-     - 875
+     - 333
+     - 778
      - 0
      - tile pins
      - 172.0
@@ -917,30 +1085,30 @@ dispatch's) at FF.
    * - ``session_dispatch``
      - ingress (``in_valid``, ``in_data``, ``in_sb``, ``in_kind``)
      - in
-     - 375
-     - 875
-     - 25
-     - ingress buffer behind the ingress port register, 875
+     - 333
+     - 778
+     - 20
+     - ingress buffer behind the ingress port register, 778
      - 76.6
      - 12.1
      - 45.4 and 41.2
    * - ``session_dispatch``
      - ingress credit (``in_credit``)
      - out
-     - 375
-     - 875
-     - 0
-     - ingress buffer, 875
+     - 333
+     - 778
+     - -35
+     - ingress buffer, 778
      - 164.6
      - 71.6
      - 61.6 and 61.6
    * - ``session_dispatch``
      - requests (``reqK_valid``, ``reqK_data``, ``reqK_ctrl``)
      - out
-     - 375
-     - 875
-     - 0
-     - engine input register, 500 (K = 0, 1); far-pair station, 875
+     - 333
+     - 778
+     - -40
+     - engine input register, 445 (K = 0, 1); far-pair station, 778
        (K = 2, 3)
      - 157.7
      - 39.1
@@ -948,49 +1116,49 @@ dispatch's) at FF.
    * - ``session_dispatch``
      - request credits (``reqK_credit``)
      - in
-     - 375
-     - 875
-     - 5
-     - engine, 500; far-pair station, 875
+     - 333
+     - 778
+     - 0
+     - engine, 445; far-pair station, 778
      - 102.3
      - 12.2
      - 42.9 and 42.9
    * - ``session_dispatch``
      - done (``done_valid``, ``done_data``, ``done_ctrl``)
      - in
-     - 375
-     - 875
-     - 10
-     - egress merge, 875
+     - 333
+     - 778
+     - 5
+     - egress merge, 778
      - 83.8
      - 9.9
      - 35.6 and 35.6
    * - ``session_dispatch``
      - done credit (``done_credit``)
      - out
-     - 375
-     - 875
-     - 0
-     - egress merge, 875
+     - 333
+     - 778
+     - -15
+     - egress merge, 778
      - 184.7
      - 62.9
      - none on the views and 73.4
    * - ``session_dispatch``
      - reset (``rst_n``)
      - in
-     - 375
-     - 875
+     - 333
+     - 778
      - 0
-     - top reset register, 875
+     - top reset register, 778
      - 109.4
      - 16.1
      - 214.2 and 214.2
    * - ``session_dispatch``
      - scan (``scan_en``, ``scan_in``)
      - in
-     - 375
-     - 875
-     - 235 (``scan_en``), 0 (``scan_in``)
+     - 333
+     - 778
+     - 210 (``scan_en``), -75 (``scan_in``, ``shift`` only)
      - tile pins
      - 100.5
      - 10.9
@@ -998,8 +1166,8 @@ dispatch's) at FF.
    * - ``session_dispatch``
      - scan (``scan_out``)
      - out
-     - 375
-     - 875
+     - 333
+     - 778
      - 0
      - tile pins
      - 129.0
@@ -1008,7 +1176,7 @@ dispatch's) at FF.
    * - ``crypto_tile``
      - ingress (``ing_valid``, ``ing_data``, ``ing_sb``)
      - in
-     - 750
+     - 611
      - 500
      - 0
      - NoC stop
@@ -1018,7 +1186,7 @@ dispatch's) at FF.
    * - ``crypto_tile``
      - ingress credit (``ing_credit``)
      - out
-     - 625
+     - 486
      - 625
      - 0
      - NoC stop
@@ -1028,7 +1196,7 @@ dispatch's) at FF.
    * - ``crypto_tile``
      - egress (``egr_valid``, ``egr_data``, ``egr_sb``)
      - out
-     - 700
+     - 561
      - 550
      - 0
      - NoC stop
@@ -1038,7 +1206,7 @@ dispatch's) at FF.
    * - ``crypto_tile``
      - egress credit (``egr_credit``)
      - in
-     - 625
+     - 486
      - 625
      - 0
      - NoC stop
@@ -1048,7 +1216,7 @@ dispatch's) at FF.
    * - ``crypto_tile``
      - reset (``rst_n``)
      - in
-     - 625
+     - 486
      - 625
      - 0
      - chip reset
@@ -1058,7 +1226,7 @@ dispatch's) at FF.
    * - ``crypto_tile``
      - scan (``scan_en``, ``scan_in``)
      - in
-     - 625
+     - 486
      - 625
      - 0
      - chip scan controller
@@ -1068,7 +1236,7 @@ dispatch's) at FF.
    * - ``crypto_tile``
      - scan (``scan_out``)
      - out
-     - 625
+     - 486
      - 625
      - 0
      - chip scan controller
@@ -1077,9 +1245,9 @@ dispatch's) at FF.
      - none
 
 A partition-to-partition hop (the near pair's requests and their credits)
-has no register of the top, so the top's share is what the two 375 ps shares
-leave of the period, 500 ps. Every other hop ends at a register of the top and
-gives the top 875 ps. The setup uncertainty of 35 ps and the capturing flop's
+has no register of the top, so the top's share is what the two 333 ps shares
+leave of the period, 445 ps. Every other hop ends at a register of the top and
+gives the top 778 ps. The setup uncertainty of 35 ps and the capturing flop's
 setup time come out of the top's share. In the ``shift`` mode the same 30%
 rule leaves each partition 3 ns of the 10 ns period, so the functional figures
 bind.
@@ -1327,9 +1495,9 @@ example, the far request's worst bit leaves dispatch at x = 209.3 um, rises
 to the engine's highest request pin, 161 um in all. The routed length of every
 bit may exceed its plan by 25% and 4 um for pin access and repeater offsets.
 
-Every bus hop is a top-level path of one cycle. A partition keeps 375 ps of
+Every bus hop is a top-level path of one cycle. A partition keeps 333 ps of
 the period between its port and its register, so each hop into or out of a
-partition has the remaining 875 ps less the clock uncertainty for at most
+partition has the remaining 778 ps less the clock uncertainty for at most
 192 um of repeated M6 and M7 wire. The egress station stands beside the
 merge's output multiplexer, whose select, arbiter and AND-OR tree take most
 of their cycle, and the hop from the station to the port registers, with no
