@@ -230,7 +230,7 @@ Timing budget at each station
 -----------------------------
 
 Every partition port is registered inside the partition, and a partition
-keeps 375 ps (30% of the 1,250 ps period) between a port and its register. The
+keeps 333 ps (30% of the 1,111 ps period) between a port and its register. The
 top owns the rest of each hop. Each figure below is the launch-to-capture
 time that the hop's wire and repeaters may take on its part, before the setup
 uncertainty of 35 ps and the capturing flop's setup time. Budgets count from
@@ -249,52 +249,52 @@ partitions' insertion delay within the skew that the budgets leave (see
    * - ingress
      - pins to ingress port register
      - outside, 500 ps input delay
-     - 750
+     - 611
      - top
    * - ingress
      - port register to dispatch input register
      - top
-     - 875
-     - dispatch, 375
+     - 778
+     - dispatch, 333
    * - request, near pair
      - dispatch output register to engine input register
-     - dispatch, 375
-     - 500
-     - engine, 375
+     - dispatch, 333
+     - 445
+     - engine, 333
    * - request, far pair
      - dispatch output register to station
-     - dispatch, 375
-     - 875
+     - dispatch, 333
+     - 778
      - top
    * - request, far pair
      - station to engine input register
      - top
-     - 875
-     - engine, 375
+     - 778
+     - engine, 333
    * - result, near and far pairs
      - engine output register to merge buffer
-     - engine, 375
-     - 875
+     - engine, 333
+     - 778
      - top
    * - done
      - merge to dispatch done register
      - top
-     - 875
-     - dispatch, 375
+     - 778
+     - dispatch, 333
    * - egress
      - merge to egress station
      - top
-     - 1,250
+     - 1,111
      - top
    * - egress
      - egress station to egress port register
      - top
-     - 1,250
+     - 1,111
      - top
    * - egress
      - egress port register to pins
      - top
-     - 700
+     - 561
      - outside, 550 ps output delay
 
 The hop from the merge to the egress station is not a plain wire. The merge's

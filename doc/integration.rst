@@ -149,7 +149,8 @@ signoff-make-3) with the x position of the first pin of each group.
 
 The stop and the wires between the stop and the tile must fit in the
 outside budgets below, which the tile's constraints hold as input and output
-delays. The tile takes the rest of the 1.25 ns period.
+delays. The tile takes the rest of the 1.111 ns period (1.25 ns up to release
+1.2).
 
 .. list-table::
    :header-rows: 1
@@ -174,8 +175,10 @@ reference pin of every port delay.
 Clock
 -----
 
-Drive ``clk`` at 800 MHz from the chip's clock tree. The tile has no other
-clock and no asynchronous input. Scan shift runs at 100 MHz on the same
+Drive ``clk`` at 900 MHz from the chip's clock tree (800 MHz for releases
+1.0 to 1.2). A release 1.3 tile also meets the 800 MHz grade, because the
+specification's limits keep the longest period at 1.25 ns. The tile has no
+other clock and no asynchronous input. Scan shift runs at 100 MHz on the same
 ``clk``. The tile's tree reaches the registers of the top and of every
 partition from the one ``clk`` pin, so you balance the chip's tree against the
 insertion delay below. ``make clock-latency`` measures it flat, from the final
@@ -756,6 +759,30 @@ RTL (run signoff-make-6, commit 4a888a9). For integration:
      - new, from ``make handoff`` at commit 4a888a9, in
        ``build/LEVEL/handoff/``
 
+Release 1.3
+-----------
+
+Release 1.3 is the 900 MHz grade. It keeps the function, cycle latencies,
+outlines and pins of release 1.2, and every level is rebuilt for a 1.111 ns
+functional period. Scan shift stays at 10 ns. For integration:
+
+- Clock: drive ``clk`` at 900 MHz, or at 800 MHz as before.
+- Port budgets: the tile's own outside budgets in ps are those of release
+  1.2, so the NoC stop and its wires keep theirs, and the tile's own share
+  of each hop is 139 ps shorter. The tile's constraints hold ``scan_en`` and
+  ``scan_in`` at 0 in the functional mode, since the scan inputs reach only
+  scan data pins that ``scan_en`` deselects there, and time them in
+  ``shift``.
+- Inside the tile, each partition keeps 333 ps of the period at its ports,
+  and its minimum delays are derived again at both corners (specification,
+  "Port budgets"). The outputs now have negative minimums, so each partition
+  holds its outputs as long past its clock as the top's capture registers
+  need. The partition views carry those hold requirements, but have no arc
+  at ``scan_en`` or ``scan_in``, whose minimums only flat timing in the
+  shift mode and ``make check-budgets`` check.
+- Release 1.2 can still be built from its commit (4a888a9) for an 800 MHz
+  chip.
+
 Known limitations
 -----------------
 
@@ -763,9 +790,9 @@ Known limitations
   1.0 and 1.1, on the egress bus from the merge to its station. In release
   1.2 it is +224.3 ps on the views and at least +222.2 ps on the top's own
   paths flat (run signoff-make-6).
-- The top's static drop on VSS is 1.93% of its 2% share, at the middle of
-  ``u_engine_3`` (run signoff-make-6; 1.94% in signoff-make-4), so your bumps
-  must keep the pitch, pads and phase of the section "Bumps".
+- In release 1.2 the top's static drop on VSS is 1.93% of its 2% share, at
+  the middle of ``u_engine_3`` (run signoff-make-6, 1.94% in signoff-make-4),
+  so your bumps must keep the pitch, pads and phase of the section "Bumps".
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
 - The sign-off DRC check runs on a fifth of each die's windows of 10 um,

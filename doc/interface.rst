@@ -24,7 +24,7 @@ Top-level ports
    * - ``clk``
      - in
      - 1
-     - core clock, 800 MHz in mission mode
+     - core clock, 900 MHz in mission mode (800 MHz up to release 1.2)
    * - ``rst_n``
      - in
      - 1
