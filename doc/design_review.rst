@@ -514,8 +514,10 @@ says otherwise.
        negative minimums (the engine's ``req_credit`` -40 ps and response
        -50 ps, dispatch's ``in_credit`` -35 ps, requests -40 ps and
        ``done_credit`` -15 ps), and the scan inputs -80 ps in the engine and
-       -75 ps in dispatch. ``make check-budgets`` judges every group, and
-       runs under ``make signoff``. All are made.
+       -75 ps in dispatch. The next top (run grade-budget-3) brought less at
+       three groups, so the engine's ``rsp_credit`` went to 20 ps and the
+       scan inputs to -85 and -90 ps. ``make check-budgets`` judges every
+       group, and runs under ``make signoff``. All are made.
      - ``make check-budgets``, which fails on this top with release 1.2's
        minimums (run grade-base-1)
    * - 51

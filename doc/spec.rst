@@ -623,7 +623,11 @@ the mean arrival, under their 0 ps minimum, and needed every partition output
 held 9 to 49 ps past it, where a 0 ps output minimum promises nothing. The
 three input minimums are therefore lowered, the outputs have negative
 minimums, and the scan inputs are budgeted in ``shift`` (design review row
-50).
+50). The next top (run grade-budget-3) brought the engine's ``rsp_credit``
+22.6 ps at FF, and the scan inputs 83.6 ps (engine) and 89.3 ps (dispatch)
+before the mean arrival at SS, once the top's own hold repair no longer padded
+the scan routes against the partitions' functional views. Those three
+minimums were lowered once more, to 20, -85 and -90 ps.
 
 .. list-table:: Minimum delays of the partitions, release 1.3, in ps
    :header-rows: 1
@@ -655,8 +659,8 @@ minimums, and the scan inputs are budgeted in ``shift`` (design review row
    * - engine response credit
      - ``rsp_credit``
      - in
-     - 25
-     - 25
+     - 20
+     - 20
      - 25
    * - engine reset
      - ``rst_n``
@@ -674,7 +678,7 @@ minimums, and the scan inputs are budgeted in ``shift`` (design review row
      - ``scan_in``
      - in
      - 0 (held at 0)
-     - -80
+     - -85
      - 0
    * - engine scan output
      - ``scan_out``
@@ -734,7 +738,7 @@ minimums, and the scan inputs are budgeted in ``shift`` (design review row
      - ``scan_in``
      - in
      - 0 (held at 0)
-     - -75
+     - -90
      - 0
    * - dispatch scan output
      - ``scan_out``
@@ -1047,7 +1051,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 25
+     - 20
      - merge buffer, 778
      - 190.4
      - 10.6
@@ -1067,7 +1071,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 90 (``scan_en``), -80 (``scan_in``, ``shift`` only)
+     - 90 (``scan_en``), -85 (``scan_in``, ``shift`` only)
      - tile pins
      - 94.6
      - 12.9
@@ -1158,7 +1162,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 210 (``scan_en``), -75 (``scan_in``, ``shift`` only)
+     - 210 (``scan_en``), -90 (``scan_in``, ``shift`` only)
      - tile pins
      - 100.5
      - 10.9
