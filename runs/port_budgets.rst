@@ -353,9 +353,10 @@ Check of release 1.2's top (run check-budgets-1)
 under ``make signoff`` after flat timing. It reads each group's minimum from
 the partitions' constraints in both modes, checks that the sign-off
 configurations give the same, and compares it with the group's sum from
-``scripts/port_budgets.py`` before rounding, in both modes at SS and FF. A
-group whose minimum is 0 ps is printed but not judged, since it takes no
-budget from the top. The run read the flat timing of release 1.2's
+``scripts/port_budgets.py`` before rounding, in both modes at SS and FF. In
+this first version a group whose minimum is 0 ps was printed but not judged;
+the check now judges every group (``runs/grade_900.rst``, "Port budgets at
+900 MHz"). The run read the flat timing of release 1.2's
 signoff-make-6 layouts, with ``build/signoff-make-6`` linked to that run's
 build folder. The constraints were those of the 1,111 ps clock, whose
 minimums are still release 1.2's.
