@@ -28,15 +28,15 @@ set outside [at_mean_arrival clk]
 
 # Request interface
 set_input_delay {*}$outside -max 7000 [get_ports {req_valid req_data[*] req_ctrl[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*] req_ctrl[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {req_valid req_data[*] req_ctrl[*]}]
 set_output_delay {*}$outside -max 7000 [get_ports req_credit]
-set_output_delay {*}$outside -min -40 [get_ports req_credit]
+set_output_delay {*}$outside -min -50 [get_ports req_credit]
 
 # Response interface
 set_output_delay {*}$outside -max 7000 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
-set_output_delay {*}$outside -min -50 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
+set_output_delay {*}$outside -min -65 [get_ports {rsp_valid rsp_data[*] rsp_ctrl[*]}]
 set_input_delay {*}$outside -max 7000 [get_ports rsp_credit]
-set_input_delay {*}$outside -min 20 [get_ports rsp_credit]
+set_input_delay {*}$outside -min 10 [get_ports rsp_credit]
 
 # Reset
 set_input_delay {*}$outside -max 7000 [get_ports rst_n]
@@ -44,8 +44,8 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 7000 [get_ports scan_en]
-set_input_delay {*}$outside -min 90 [get_ports scan_en]
+set_input_delay {*}$outside -min 60 [get_ports scan_en]
 set_input_delay {*}$outside -max 7000 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -85 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -115 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 7000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -35,29 +35,29 @@ set outside [at_mean_arrival clk]
 
 # Ingress interface
 set_input_delay {*}$outside -max 778 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
-set_input_delay {*}$outside -min 20 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
+set_input_delay {*}$outside -min 10 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
 set_output_delay {*}$outside -max 778 [get_ports in_credit]
-set_output_delay {*}$outside -min -35 [get_ports in_credit]
+set_output_delay {*}$outside -min -50 [get_ports in_credit]
 
 # Request interfaces
 set_output_delay {*}$outside -max 778 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
-set_output_delay {*}$outside -min -40 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
+set_output_delay {*}$outside -min -50 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
 set_input_delay {*}$outside -max 778 [get_ports {req*_credit}]
-set_input_delay {*}$outside -min 0 [get_ports {req*_credit}]
+set_input_delay {*}$outside -min -20 [get_ports {req*_credit}]
 
 # Done interface
 set_input_delay {*}$outside -max 778 [get_ports {done_valid done_data[*] done_ctrl[*]}]
-set_input_delay {*}$outside -min 5 [get_ports {done_valid done_data[*] done_ctrl[*]}]
+set_input_delay {*}$outside -min -10 [get_ports {done_valid done_data[*] done_ctrl[*]}]
 set_output_delay {*}$outside -max 778 [get_ports done_credit]
-set_output_delay {*}$outside -min -15 [get_ports done_credit]
+set_output_delay {*}$outside -min -25 [get_ports done_credit]
 
 # Reset
 set_input_delay {*}$outside -max 778 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min -10 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 778 [get_ports scan_en]
-set_input_delay {*}$outside -min 210 [get_ports scan_en]
+set_input_delay {*}$outside -min 45 [get_ports scan_en]
 set_input_delay {*}$outside -max 778 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 778 [get_ports {scan_out[*]}]

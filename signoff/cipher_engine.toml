@@ -26,14 +26,22 @@ sdc = ["constraints/cipher_engine.shift.sdc"]
 name = "req_credit"
 modes = ["func"]
 input_ns = [0.0, 0.778]
-output_ns = [-0.040, 0.778]
+output_ns = [-0.050, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # request in
+name = "req_*"
+modes = ["func"]
+input_ns = [-0.010, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # response credit in
 name = "rsp_credit"
 modes = ["func"]
-input_ns = [0.020, 0.778]
+input_ns = [0.010, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -42,14 +50,14 @@ load_ff = 4.0
 name = "rsp_*"
 modes = ["func"]
 input_ns = [0.0, 0.778]
-output_ns = [-0.050, 0.778]
+output_ns = [-0.065, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.090, 0.778]
+input_ns = [0.060, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -66,14 +74,22 @@ load_ff = 4.0
 name = "req_credit"
 modes = ["shift"]
 input_ns = [0.0, 7.0]
-output_ns = [-0.040, 7.0]
+output_ns = [-0.050, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # request in
+name = "req_*"
+modes = ["shift"]
+input_ns = [-0.010, 7.0]
+output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # response credit in
 name = "rsp_credit"
 modes = ["shift"]
-input_ns = [0.020, 7.0]
+input_ns = [0.010, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -82,14 +98,14 @@ load_ff = 4.0
 name = "rsp_*"
 modes = ["shift"]
 input_ns = [0.0, 7.0]
-output_ns = [-0.050, 7.0]
+output_ns = [-0.065, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.090, 7.0]
+input_ns = [0.060, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -97,7 +113,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan in, held low in func
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.085, 7.0]
+input_ns = [-0.115, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0

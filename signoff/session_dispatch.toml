@@ -25,15 +25,15 @@ sdc = ["constraints/session_dispatch.shift.sdc"]
 [[timing.port]]                    # ingress in, ingress credit out
 name = "in_*"
 modes = ["func"]
-input_ns = [0.020, 0.778]
-output_ns = [-0.035, 0.778]
+input_ns = [0.010, 0.778]
+output_ns = [-0.050, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # request credits in
 name = "req*_credit"
 modes = ["func"]
-input_ns = [0.0, 0.778]
+input_ns = [-0.020, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -42,22 +42,30 @@ load_ff = 4.0
 name = "req*"
 modes = ["func"]
 input_ns = [0.0, 0.778]
-output_ns = [-0.040, 0.778]
+output_ns = [-0.050, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # done in, done credit out
 name = "done_*"
 modes = ["func"]
-input_ns = [0.005, 0.778]
-output_ns = [-0.015, 0.778]
+input_ns = [-0.010, 0.778]
+output_ns = [-0.025, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # reset
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.010, 0.778]
+output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.210, 0.778]
+input_ns = [0.045, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -73,15 +81,15 @@ load_ff = 4.0
 [[timing.port]]                    # ingress in, ingress credit out
 name = "in_*"
 modes = ["shift"]
-input_ns = [0.020, 7.0]
-output_ns = [-0.035, 7.0]
+input_ns = [0.010, 7.0]
+output_ns = [-0.050, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # request credits in
 name = "req*_credit"
 modes = ["shift"]
-input_ns = [0.0, 7.0]
+input_ns = [-0.020, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -90,22 +98,30 @@ load_ff = 4.0
 name = "req*"
 modes = ["shift"]
 input_ns = [0.0, 7.0]
-output_ns = [-0.040, 7.0]
+output_ns = [-0.050, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # done in, done credit out
 name = "done_*"
 modes = ["shift"]
-input_ns = [0.005, 7.0]
-output_ns = [-0.015, 7.0]
+input_ns = [-0.010, 7.0]
+output_ns = [-0.025, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # reset
+name = "rst_n"
+modes = ["shift"]
+input_ns = [-0.010, 7.0]
+output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # scan enable
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.210, 7.0]
+input_ns = [0.045, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -113,7 +129,7 @@ load_ff = 4.0
 [[timing.port]]                    # scan in, held low in func
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.090, 7.0]
+input_ns = [-0.130, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
