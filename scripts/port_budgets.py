@@ -45,6 +45,8 @@ BALANCE_PS = 20.0
 LAYOUT_SHARE = 0.2
 LAYOUT_PS = 5.0
 STEP_PS = 5.0
+# Over several layouts of the top, a group's minimum also gives up its spread between them, and at least 10 ps.
+SPREAD_PS = 10.0
 
 REFERENCE = re.compile(r"^reference (\S+) (\S+) (\d+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
 INPUT = re.compile(r"^input (\S+) (\S+) (-?[\d.]+) (\S+) (-?[\d.]+) (-?[\d.]+) (-?[\d.]+)$")
@@ -161,14 +163,26 @@ def derive(folder, modes, corner):
     return results
 
 
+def least_over_corners(results_by_corner):
+    """Take each group's least figure over the corners of one layout"""
+    results = {}
+    for key in results_by_corner[0]:
+        results[key] = dict(min((results[key] for results in results_by_corner), key=lambda figure: figure["raw"]))
+    return results
+
+
 def combine(layouts):
-    """Take each group's least figure over the layouts"""
+    """Take each group's least figure over the layouts, less its spread between them"""
     results = {}
     for key in layouts[0]:
         figures = [layout[key] for layout in layouts]
         result = dict(min(figures, key=lambda figure: figure["raw"]))
         result["sums"] = [(figure["layout_name"], figure["raw"]) for figure in figures]
-        result["budget"] = budget(result["raw"])
+        result["spread"] = 0.0
+        if len(figures) > 1:
+            sums = [figure["raw"] for figure in figures]
+            result["spread"] = max(SPREAD_PS, max(sums) - min(sums))
+        result["budget"] = budget(result["raw"] - result["spread"])
         results[key] = result
     return results
 
@@ -196,7 +210,8 @@ def report(results):
         print(f"  {partition} {mode} {group} ({result['direction']}): binding {where} in {result['layout_name']}, "
               f"{detail}; outside {result['raw']:.1f} ps, -min {result['budget']:.0f} ps{note}; flat {hold}")
         if len(result["sums"]) > 1:
-            print("    outside by layout: " + ", ".join(f"{name} {raw:.1f} ps" for name, raw in result["sums"]))
+            print("    outside by layout: " + ", ".join(f"{name} {raw:.1f} ps" for name, raw in result["sums"])
+                  + f"; spread allowance {result['spread']:.1f} ps")
         for held in result.get("held_pins", []):
             print(f"    untimed pin {held} (no clocked path)")
     print("minimum delays for the constraints (ps)")
@@ -311,9 +326,8 @@ def main():
     parser.add_argument("folders", type=Path, nargs="+",
                         help="flat timing folders with MODE-CORNER.pins.txt, one for each layout of the top")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
-    parser.add_argument("--corner", default="fast")
     parser.add_argument("--check", action="store_true",
-                        help="hold one layout of the top to the committed minimums at every corner of --corners")
+                        help="hold one layout of the top to the committed minimums at every corner")
     parser.add_argument("--corners", nargs="+", default=["fast", "slow"])
     parser.add_argument("--constraints", type=Path, default=Path("constraints"))
     parser.add_argument("--configs", type=Path, default=Path("signoff"))
@@ -324,7 +338,8 @@ def main():
                 raise BudgetError("--check takes one flat timing folder")
             check(arguments.folders[0], arguments.modes, arguments.corners, arguments.constraints, arguments.configs)
             return 0
-        results = combine([derive(folder, arguments.modes, arguments.corner) for folder in arguments.folders])
+        results = combine([least_over_corners([derive(folder, arguments.modes, corner) for corner in arguments.corners])
+                           for folder in arguments.folders])
     except BudgetError as error:
         print(f"port budgets: FAIL: {error}", file=sys.stderr)
         return 1
