@@ -627,7 +627,17 @@ minimums, and the scan inputs are budgeted in ``shift`` (design review row
 22.6 ps at FF, and the scan inputs 83.6 ps (engine) and 89.3 ps (dispatch)
 before the mean arrival at SS, once the top's own hold repair no longer padded
 the scan routes against the partitions' functional views. Those three
-minimums were lowered once more, to 20, -85 and -90 ps.
+minimums were lowered once more, to 20, -85 and -90 ps, and the top after
+that (run grade-budget-4) brought four other groups under theirs, with
+dispatch's ``scan_en`` 124 ps sooner than in grade-budget-3.
+
+The top's own layout therefore moves each figure by more than the later-layout
+term allows. Each minimum is now the least figure over the three tops of runs
+grade-base-1, grade-budget-3 and grade-budget-4 at FF and SS, less the
+group's spread between them and at least 10 ps, rounded down to 5 ps
+(``scripts/port_budgets.py`` with several flat timing folders). The engine's
+reset and dispatch's scan outputs keep 0 ps, below their figures of 10 and
+5 ps, because release 1.2 gave them 0 ps and a lower minimum is always met.
 
 .. list-table:: Minimum delays of the partitions, release 1.3, in ps
    :header-rows: 1
@@ -641,26 +651,26 @@ minimums were lowered once more, to 20, -85 and -90 ps.
    * - engine request
      - ``req_valid``, ``req_data``, ``req_ctrl``
      - in
-     - 0
-     - 0
+     - -10
+     - -10
      - 0
    * - engine request credit
      - ``req_credit``
      - out
-     - -40
-     - -40
+     - -50
+     - -50
      - 0
    * - engine response
      - ``rsp_valid``, ``rsp_data``, ``rsp_ctrl``
      - out
-     - -50
-     - -50
+     - -65
+     - -65
      - 0
    * - engine response credit
      - ``rsp_credit``
      - in
-     - 20
-     - 20
+     - 10
+     - 10
      - 25
    * - engine reset
      - ``rst_n``
@@ -671,14 +681,14 @@ minimums were lowered once more, to 20, -85 and -90 ps.
    * - engine scan enable
      - ``scan_en``
      - in
-     - 90 (held at 0)
-     - 90
+     - 60 (held at 0)
+     - 60
      - 90
    * - engine scan input
      - ``scan_in``
      - in
      - 0 (held at 0)
-     - -85
+     - -115
      - 0
    * - engine scan output
      - ``scan_out``
@@ -689,56 +699,56 @@ minimums were lowered once more, to 20, -85 and -90 ps.
    * - dispatch ingress
      - ``in_valid``, ``in_data``, ``in_sb``, ``in_kind``
      - in
-     - 20
-     - 20
+     - 10
+     - 10
      - 25
    * - dispatch ingress credit
      - ``in_credit``
      - out
-     - -35
-     - -35
+     - -50
+     - -50
      - 0
    * - dispatch requests
      - ``reqK_valid``, ``reqK_data``, ``reqK_ctrl``
      - out
-     - -40
-     - -40
+     - -50
+     - -50
      - 0
    * - dispatch request credits
      - ``reqK_credit``
      - in
-     - 0
-     - 0
+     - -20
+     - -20
      - 5
    * - dispatch done
      - ``done_valid``, ``done_data``, ``done_ctrl``
      - in
-     - 5
-     - 5
+     - -10
+     - -10
      - 5
    * - dispatch done credit
      - ``done_credit``
      - out
-     - -15
-     - -15
+     - -25
+     - -25
      - 0
    * - dispatch reset
      - ``rst_n``
      - in
-     - 0
-     - 0
+     - -10
+     - -10
      - 0
    * - dispatch scan enable
      - ``scan_en``
      - in
-     - 210 (held at 0)
-     - 210
+     - 45 (held at 0)
+     - 45
      - 235
    * - dispatch scan input
      - ``scan_in``
      - in
      - 0 (held at 0)
-     - -90
+     - -130
      - 0
    * - dispatch scan output
      - ``scan_out``
@@ -1020,7 +1030,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 0
+     - -10
      - dispatch output register, 445 (engines 0 and 1); far-pair station,
        778 (engines 2 and 3)
      - 107.5
@@ -1031,7 +1041,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - out
      - 333
      - 778
-     - -40
+     - -50
      - dispatch credit register, 445; far-pair station, 778
      - 220.4
      - 43.8
@@ -1041,7 +1051,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - out
      - 333
      - 778
-     - -50
+     - -65
      - merge buffer, 778
      - 154.9
      - 43.9
@@ -1051,7 +1061,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 20
+     - 10
      - merge buffer, 778
      - 190.4
      - 10.6
@@ -1071,7 +1081,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 90 (``scan_en``), -85 (``scan_in``, ``shift`` only)
+     - 60 (``scan_en``), -115 (``scan_in``, ``shift`` only)
      - tile pins
      - 94.6
      - 12.9
@@ -1091,7 +1101,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 20
+     - 10
      - ingress buffer behind the ingress port register, 778
      - 76.6
      - 12.1
@@ -1101,7 +1111,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - out
      - 333
      - 778
-     - -35
+     - -50
      - ingress buffer, 778
      - 164.6
      - 71.6
@@ -1111,7 +1121,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - out
      - 333
      - 778
-     - -40
+     - -50
      - engine input register, 445 (K = 0, 1); far-pair station, 778
        (K = 2, 3)
      - 157.7
@@ -1122,7 +1132,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 0
+     - -20
      - engine, 445; far-pair station, 778
      - 102.3
      - 12.2
@@ -1132,7 +1142,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 5
+     - -10
      - egress merge, 778
      - 83.8
      - 9.9
@@ -1142,7 +1152,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - out
      - 333
      - 778
-     - -15
+     - -25
      - egress merge, 778
      - 184.7
      - 62.9
@@ -1152,7 +1162,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 0
+     - -10
      - top reset register, 778
      - 109.4
      - 16.1
@@ -1162,7 +1172,7 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - in
      - 333
      - 778
-     - 210 (``scan_en``), -90 (``scan_in``, ``shift`` only)
+     - 45 (``scan_en``), -130 (``scan_in``, ``shift`` only)
      - tile pins
      - 100.5
      - 10.9
