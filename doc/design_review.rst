@@ -516,8 +516,11 @@ says otherwise.
        ``done_credit`` -15 ps), and the scan inputs -80 ps in the engine and
        -75 ps in dispatch. The next top (run grade-budget-3) brought less at
        three groups, so the engine's ``rsp_credit`` went to 20 ps and the
-       scan inputs to -85 and -90 ps. ``make check-budgets`` judges every
-       group, and runs under ``make signoff``. All are made.
+       scan inputs to -85 and -90 ps, and the top after it (grade-budget-4)
+       brought less at four others. Each minimum is now the least figure
+       over the three tops, less the group's spread between them and at
+       least 10 ps. ``make check-budgets`` judges every group, and runs
+       under ``make signoff``. All are made.
      - ``make check-budgets``, which fails on this top with release 1.2's
        minimums (run grade-base-1)
    * - 51
