@@ -96,7 +96,7 @@ if {$level eq "crypto_tile"} {
   # Feed the engines from narrow M8 rows
   # The engine's 0.12 um M5 supply pins are resistive, and the drop of the static analysis falls most where
   # a row of each net crosses the pins close to their middle. Rows of 0.544 um at the deck's 1.0 um spacing put
-  # a stack of each net every 3.088 um along every pin, and a VDD row and the VSS row above it straddle the
+  # a stack of each net every 3.088 um along every pin, and a VSS row and the VDD row above it straddle the
   # pins' middle. The stacks under these rows have seven cut rows, and their 0.534 um M6 pads keep within the M6
   # width rules.
   set engine_pins [supply_pin_span [lindex [partition_instances cipher_engine] 0] VDD]
@@ -109,6 +109,20 @@ if {$level eq "crypto_tile"} {
   add_pdn_stripe -grid engines -layer M8 -width 0.544 -spacing 1.0 -pitch 3.088 -offset $m8_offset
   add_pdn_connect -grid engines -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 8
   add_pdn_connect -grid engines -layers {M8 M9} -cut_pitch 0.114
+
+  # Join the engine pins at their middle
+  # The analysis draws each engine pin's current at its middle, between the stacks of the two rows above. An M6
+  # strap of each net across that middle joins every pin of its net there, and M7 straps take the current up to
+  # the M8 rows, so the current no longer runs along the narrow pins to the stacks. The M7 straps clear the
+  # stacks' M7 pads in both engine orientations, and also carry current north and south beside M9 over the
+  # engines, where the top routes little M7.
+  add_pdn_stripe -grid engines -layer M6 -width 0.288 -spacing 0.2 -pitch 10.0 -offset [expr {$engine_middle - 0.244}] \
+    -number_of_straps 1
+  add_pdn_stripe -grid engines -layer M7 -nets VSS -width 0.544 -pitch 5.4 -offset 3.0 -snap_to_grid
+  add_pdn_stripe -grid engines -layer M7 -nets VDD -width 0.544 -pitch 5.4 -offset 3.644 -snap_to_grid
+  add_pdn_connect -grid engines -layers {M5 M6}
+  add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
+  add_pdn_connect -grid engines -layers {M7 M8} -cut_pitch {0.08 0.08}
 
   # Feed dispatch from M9
   # Two cut columns narrow each stack's M7 pad to 0.63 um, so the stacks under the dense M9 straps leave most M7
