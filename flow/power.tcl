@@ -119,7 +119,11 @@ if {$level eq "crypto_tile"} {
   add_pdn_stripe -grid engines -layer M6 -width 0.288 -spacing 0.2 -pitch 10.0 -offset [expr {$engine_middle - 0.244}] \
     -number_of_straps 1
   add_pdn_stripe -grid engines -layer M7 -nets VSS -width 0.544 -pitch 5.4 -offset 3.0 -snap_to_grid
-  add_pdn_stripe -grid engines -layer M7 -nets VDD -width 0.544 -pitch 5.4 -offset 3.644 -snap_to_grid
+
+  # Keep 0.256 um between the M7 straps of the two nets
+  # With 0.1 um between them, the grid generator left out seven VDD straps in eight after snapping them to the
+  # M7 tracks, and gave no error.
+  add_pdn_stripe -grid engines -layer M7 -nets VDD -width 0.544 -pitch 5.4 -offset 3.8 -snap_to_grid
   add_pdn_connect -grid engines -layers {M5 M6}
   add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid engines -layers {M7 M8} -cut_pitch {0.08 0.08}
