@@ -340,11 +340,16 @@ y = 4.0 + 24k um for VSS and y = 7.0 + 24k um for VDD in the south strip,
 the channels and the north region. Over each engine, M8 rows 0.544 um wide
 lie 3.088 um apart on each net, and a VSS row and a VDD row lie 0.772 um
 below and above the middle of the engine's M5 supply pins, which is
-66.420 um above the engine's lower edge. Over dispatch, 2.0 um M8 rows lie
+66.420 um above the engine's lower edge. Along that middle, one M6 strap of
+each net, 0.288 um wide, joins every engine pin of its net, with VSS centred
+0.244 um below and VDD 0.244 um above the middle. M7 straps 0.544 um wide,
+one of each net every 5.4 um between the engine's pin pairs, join those M6
+straps to the M8 rows. Over dispatch, 2.0 um M8 rows lie
 10.8 um apart on each net, between dispatch's pin pairs. The top joins the
 engines by via stacks from M8 down to their M5 supply pins, and dispatch by
 via stacks from M9 down to its M6 supply pins. These positions are those of
-top-23 (run signoff-make-3), read from its power stage and final DEF.
+top-23 (run signoff-make-3), read from its power stage and final DEF, and the
+M6 and M7 straps over the engines those of the layout of run so-ir-3.
 
 .. list-table:: Supply pins
    :header-rows: 1
@@ -402,13 +407,13 @@ VDD and 360 VSS feed points into the top's sign-off configuration.
 Because the M9 straps of each net repeat every 6 um, every pad covers at
 least two straps of its net whatever the phase of the bump array. The phase
 still moves the drop. On the earlier 1.73:1 outline, moving the pads raised
-the VSS drop from 1.58% to 1.76% (runs ir2-3 and ir2-4), more than the top
-now has to spare, and the phase was not varied on the final grid. A pad
+the VSS drop from 1.58% to 1.76% (runs ir2-3 and ir2-4), about what the
+top now has to spare, and the phase was not varied on the final grid. A pad
 centred less than 6 um from the south or north edge puts points beyond the
 ends of the straps.
 
 Your chip's bumps must keep what the sign-off assumed, because the top's
-drop leaves 0.06% of its share (section "IR drop"):
+drop leaves 0.31% of its share at 900 MHz (section "IR drop"):
 
 - a pitch of at most 50 um on each rail, with each VSS bump in the middle of
   a square of four VDD bumps;
@@ -440,8 +445,8 @@ each level's sign-off configuration holds its share as ``ir_drop_pct``.
      - Run
    * - ``crypto_tile`` grid, bumps to partition pins
      - 2%
-     - 1.62%, 1.94%
-     - signoff-make-4
+     - 1.19%, 1.69%
+     - so-ir-3
    * - ``cipher_engine`` grid, its pins to its cells
      - 1%
      - 0.27%, 0.24%
@@ -455,15 +460,17 @@ each level's sign-off configuration holds its share as ``ir_drop_pct``.
      - 2.10%, 2.40%
      - signoff-make-4
 
-The top's figures count 198.8 mW, each engine with the 39.21 mW of its own
-sign-off run, dispatch with its 38.23 mW and the top's own cells with 3.7 mW.
-The top sees each partition through its abstract, so its analysis draws a
-partition's whole current, about 56 mA on each rail, along the middle of the
-partition's supply pins, across each engine at half its height and up the
-middle of dispatch. The top's worst drops lie there, at the middle of
-``u_engine_1`` on VDD and of ``u_engine_3`` on VSS.
+The partitions' rows and the end-to-end row come from the 800 MHz release
+run signoff-make-4. The top's row is that of the 900 MHz grade and counts
+214.35 mW, each engine with the 42.46 mW of its own sign-off run, dispatch
+with its 40.99 mW and the top's own cells with the rest. The top sees each
+partition through its abstract, so its analysis draws a partition's whole
+current, about 60 mA on each rail, along the middle of the partition's
+supply pins, across each engine at half its height and up the middle of
+dispatch. The top's worst drops lie there, at the middle of
+``u_engine_0`` on VDD and of ``u_dispatch`` on VSS.
 
-.. list-table:: The top's drop at each partition (run signoff-make-4)
+.. list-table:: The top's drop at each partition (run so-ir-3)
    :header-rows: 1
 
    * - Node
@@ -472,53 +479,51 @@ middle of dispatch. The top's worst drops lie there, at the middle of
      - VDD
      - VSS
    * - ``u_engine_0`` at (77.0, 78.4) um
-     - 39.2
+     - 42.5
      - 14.3, 21.8
-     - 1.62%
-     - 1.77%
+     - 1.19%
+     - 1.26%
    * - ``u_engine_1`` at (362.8, 78.4) um
-     - 39.2
+     - 42.5
      - 14.3, 21.8
-     - 1.62%
-     - 1.79%
+     - 1.18%
+     - 1.18%
    * - ``u_engine_2`` at (77.0, 223.2) um
-     - 39.2
+     - 42.5
      - 10.2, 25.2
-     - 1.48%
-     - 1.92%
+     - 1.07%
+     - 1.39%
    * - ``u_engine_3`` at (362.8, 223.2) um
-     - 39.2
+     - 42.5
      - 10.2, 25.2
-     - 1.49%
-     - 1.94%
+     - 1.05%
+     - 1.31%
    * - ``u_dispatch`` at (220.0, 86.9) um
-     - 38.2
+     - 41.0
      - 20.9, 25.3
-     - 0.62%
-     - 1.58%
+     - 0.67%
+     - 1.69%
    * - the top's own cells, worst
-     - 3.7
+     - 3.5
      -
-     - 0.54%
-     - 0.95%
+     - 0.50%
+     - 0.76%
 
-The VSS rail of the north engines limits the top's share. ``u_engine_3``
-reads 1.94% (13.5 mV), which leaves 0.06% (0.45 mV) of the 2%, while VDD
-keeps 0.38%. Each engine's drop follows the distance from its middle to the
-nearest pad of the net. The north engines lie 25.2 um from a VSS pad centre
-and are worst on VSS. The south engines lie 14.3 um from a VDD pad centre,
-against 10.2 um for the north ones, and are worst on VDD.
+The VSS rail at dispatch limits the top's share. ``u_dispatch`` reads 1.69%
+(11.8 mV), which leaves 0.31% of the 2%, while VDD keeps 0.81%. The engines
+gain most from the M6 straps along the middle of their pins and the M7
+straps above them (section "Power grid"), which bring each pin's current
+straight up to the M8 rows. Without them the north engines read 2.10% on VSS
+at this power (run so-ir-1).
 
 Under the 50 um pitch, the densest load that the top's grid feeds is the
 line along the middle of each partition's pins, where the analysis draws the
-partition's whole current. An engine puts 39.2 mW on a 153 um line and
-dispatch 38.2 mW on a 146 um line, about 13 mW in each 50 um, or some 5
-W/mm2 over the bump square that the line crosses, against 1.90 and 2.41
-W/mm2 over each partition's area. The engines' lines limit the drop, because
-their current reaches M9 only through the 0.544 um M8 rows and the engine's
-0.12 um M5 pins. Dispatch's line runs under a VDD M9 strap with VSS straps 3
-um to either side, and stacks join its pins straight from M9, so at the same
-25 um from a VSS pad centre it reads 1.58%.
+partition's whole current. An engine puts 42.5 mW on a 153 um line and
+dispatch 41.0 mW on a 146 um line, about 14 mW in each 50 um, against 2.06
+and 2.58 W/mm2 over each partition's area. Dispatch's line runs under a VDD
+M9 strap with VSS straps 3 um to either side, and stacks join its pins
+straight from M9, so it reads 1.69% on VSS at 25.3 um from a VSS pad
+centre.
 
 The partitions' worst nodes lie at clock buffers, in the engine at
 (87.2, 109.4) um of its own coordinates and in dispatch at (54.3, 130.4) um,

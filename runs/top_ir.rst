@@ -254,3 +254,221 @@ downsizing and rebuffering the ingress bus's select tree, whose paths the shift 
 tenths of the period to spare. The top now keeps cell sizes in that repair (``level_shift_hold_keep_sizes``),
 and the same route stage read +67.9 ps at global route (layout top-14). The partitions keep their repair as it
 was, since their layouts are unchanged.
+
+Middle straps for the 900 MHz grade
+-----------------------------------
+
+At the 1.111 ns clock each engine's own sign-off run counts 42.46 mW and dispatch's 40.99 mW, so the top
+carries 214.4 mW, against 197.9 mW at 800 MHz. Run so-ir-1 judged the top of ``main`` at that power, with the
+grid above, and read 2.10% on VSS at the middle of ``u_engine_3``, over the top's 2% share:
+
+::
+
+   so-ir-1   pass drop/VDD: 1.7566 % (at most 2), 12.3 mV at u_engine_1 (362.82, 78.42)
+             fail drop/VSS: 2.0963 % (at most 2), 14.7 mV at u_engine_3 (363.012, 223.236)
+
+Cause
+~~~~~
+
+The drop was split by solving the same network again with one part of the stack made ideal. These are scratch
+runs of sign-off's solver on the DEF of the top's power stage, without the top's own cells, fed at the points of
+the ``[power]`` table, with sign-off's layer resistances and 42.46 mW for each engine. With the grid unchanged
+they gave so-ir-1's engine figures within 0.01 mV.
+
+.. list-table:: Drop at the middle of ``u_engine_3`` on VSS (14.7 mV) with one part ideal
+   :header-rows: 1
+
+   * - Part made ideal
+     - VSS drop (mV)
+     - Share of the drop
+   * - M9
+     - 10.2
+     - 4.5 mV
+   * - M8 and V8
+     - 11.2
+     - 3.4 mV
+   * - V5 to V7, the stacks down to the engine's M5 pins
+     - 10.7
+     - 4.0 mV
+   * - M5, the engine's pins
+     - 1.4
+     - most of it
+
+The engine's M5 pins decide the drop. The analysis draws each pin's current, about 2.1 mA, at the pin's middle.
+From there it runs 0.53 to 0.69 um along the 0.12 um pin (3.9 ohm a micrometre) to the nearest stack, which has
+seven cuts on each of V5, V6 and V7 (about 4 ohm). That gives about 3 mV in the pin and 3 to 4 mV in the stack,
+and the north engines add M9 and M8 on the way from VSS pads 25.2 um away. Narrower, wider or realigned rows
+change little, because no M8 row can come closer than the deck's 1.0 um spacing allows.
+
+.. list-table:: Trials on the same power stage (VSS and VDD at the worst engine)
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - VSS
+     - VDD
+   * - base
+     - grid of ``main``
+     - 14.7 mV
+     - 12.3 mV
+   * - M8 rows of 0.64 um
+     - eight cuts a stack, rows 3.28 um apart on each net
+     - 15.0 mV
+     - 12.4 mV
+   * - M9 on the engine pins
+     - 1.7 um straps every 5.4 um, centred on the engines' VSS pins
+     - 14.4 mV
+     - 12.7 mV
+   * - wide rows away from the middle
+     - 2.0 um M8 rows except within 13 um of the middle
+     - 14.3 mV
+     - 12.2 mV
+   * - M7 beside the pins
+     - 0.64 um M7 straps of each net every 5.4 um over the engines
+     - 13.6 mV
+     - 11.6 mV
+   * - M6 across the middle and M7
+     - one 0.288 um M6 strap of each net along the pins' middle, joined up by 0.544 um M7 straps every 5.4 um,
+       0.1 um apart
+     - 9.7 mV
+     - 11.4 mV
+   * - as above, M7 straps 0.256 um apart
+     - the committed grid, in which every VDD M7 strap stays (section "Results")
+     - 9.7 mV
+     - 8.3 mV
+
+The 0.64 um M7 straps of the trial "M7 beside the pins" are wider than M7's width table allows, and the grid uses 0.544 um,
+the widest width in that table.
+
+Fix
+~~~
+
+Each engine now gets one M6 strap of each net along the middle of its pins, 0.288 um wide, with VSS 0.244 um
+below and VDD 0.244 um above the middle. V5 joins every pin of that net there, where the analysis draws the
+current, and 0.544 um M7 straps of each net, every 5.4 um, take it up to the M8 rows. The M7 straps lie between
+the pin pairs in both engine orientations, clear of the stacks' M7 pads, and also carry current north and south
+beside M9. M8 and M9 are unchanged, so the feed points of the ``[power]`` table stay as they are.
+
+An M6 strap along the engine blocks only the M6 tracks that it covers, so buses that cross the engines east to
+west keep their tracks. The M7 straps take about a fifth of the M7 tracks over each engine, where the routed top
+of so-ir-1 had 1.0 to 5.3 mm of M7 wiring, under 2% of the tracks.
+
+Results
+-------
+
+Every run is ``signoff run signoff/crypto_tile.toml --only power,ir`` on a top laid out with ``make top-final``
+from the partitions of ``main``, and each found the partitions' own sign-off runs of those layouts. Run so-ir-1
+judged the grid of ``main``. Run so-ir-2 judged the first layout with the new straps, in which the grid
+generator had left out seven VDD M7 straps in eight over the engines (the VSS and VDD straps stood 0.1 um apart)
+without an error. Run so-ir-3 judged the committed grid, with the straps 0.256 um apart, 116 VSS and 114 VDD M7
+straps over the four engines. All runs fed 504 VDD and 360 VSS points, and ``scripts/bump_sources.py`` wrote
+the same points for the new layouts, so ``signoff/crypto_tile.power.toml`` is unchanged.
+
+::
+
+   so-ir-3   pass drop/VDD: 1.1909 % (at most 2), 8.34 mV at u_engine_0 (77.172, 78.42)
+             pass drop/VSS: 1.69 % (at most 2), 11.8 mV at u_dispatch (220.008, 86.493)
+
+.. list-table:: The top's drop at 214.35 mW
+   :header-rows: 1
+
+   * - Node
+     - so-ir-1, VDD
+     - so-ir-1, VSS
+     - so-ir-2, VDD
+     - so-ir-2, VSS
+     - so-ir-3, VDD
+     - so-ir-3, VSS
+   * - ``u_engine_0``
+     - 1.75%
+     - 1.92%
+     - 1.62%
+     - 1.26%
+     - 1.19%
+     - 1.26%
+   * - ``u_engine_1``
+     - 1.76%
+     - 1.93%
+     - 1.62%
+     - 1.18%
+     - 1.18%
+     - 1.18%
+   * - ``u_engine_2``
+     - 1.61%
+     - 2.08%
+     - 1.47%
+     - 1.39%
+     - 1.07%
+     - 1.39%
+   * - ``u_engine_3``
+     - 1.61%
+     - 2.10%
+     - 1.46%
+     - 1.31%
+     - 1.05%
+     - 1.31%
+   * - ``u_dispatch``
+     - 0.67%
+     - 1.69%
+     - 0.67%
+     - 1.69%
+     - 0.67%
+     - 1.69%
+   * - the top's own cells, worst
+     - 0.50%
+     - 0.77%
+     - 0.51%
+     - 0.76%
+     - 0.50%
+     - 0.76%
+
+Against so-ir-1, the engines' VSS nodes fell by 4.6 to 5.5 mV and their VDD nodes by 3.7 to
+4.1 mV. In so-ir-2 the VDD nodes fell by only about 1 mV, since most VDD M7 straps were missing. Dispatch
+now limits VSS, at 1.69%, and u_engine_0 limits VDD, at 1.19%, so VSS keeps 0.31% and VDD 0.81%
+of the top's 2% share. Dispatch's node is the same as before, because its grid did not change.
+
+The top was laid out again from its power stage with each grid. The partitions' power stages ran again with
+the edited script and wrote the same databases, so nothing below them was rebuilt. The detailed router ended
+with no violation in every layout, with the same 164 supply and cell markers set aside as before, and
+``make check-buses`` passed on the layouts of so-ir-2 and so-ir-3. The flow's timer read as below.
+
+.. list-table:: The top's flow timing (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Grid of ``main`` (so-ir-1)
+     - so-ir-2
+     - so-ir-3
+   * - global route, setup at SS
+     - +99.7
+     - +91.0
+     - +102.5
+   * - global route, hold at FF
+     - +3.7
+     - +2.1
+     - +2.3
+   * - final, setup at SS
+     - +119.7
+     - +129.5
+     - +98.3
+   * - final, hold at FF
+     - +4.9
+     - +5.7
+     - +4.8
+
+The worst setup endpoints at global route are the engines' ``scan_in`` ports in every layout. Signal wiring on
+M6 and M7 over the engines changed little (M7 over ``u_engine_1`` 5.3 mm in the layout of so-ir-1, 4.3 mm in
+that of so-ir-3). Final setup at SS came out 21 ps lower than on the grid of ``main``, at +98.3 ps, while
+global route read 3 ps higher. The worst final endpoint is a ``scan_out`` output port in both layouts
+(``scan_out[6]`` against ``scan_out[18]``), and the two paths were not compared further.
+
+Not checked
+~~~~~~~~~~~
+
+- DRC of the new straps and vias was not run. It should look at the V5 cuts under the 0.288 um M6 straps, the
+  V6 cuts at a 0.078 um pitch between the M6 and M7 straps, and the V7 arrays between the M7 straps and the
+  narrow M8 rows.
+- The bump phase was not varied on the new grid.
+- Routing, the grid check and slack were not judged by sign-off on the new layouts (a run of ``--only
+  routing,grid,slack`` on the layout of so-ir-2 was stopped when that layout was replaced); the router's own
+  count was 0 on each.
