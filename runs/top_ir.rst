@@ -456,6 +456,15 @@ with no violation in every layout, with the same 164 supply and cell markers set
      - +5.7
      - +4.8
 
+Run so-rgs-3, ``signoff run signoff/crypto_tile.toml --only routing,grid,slack`` on the layout of so-ir-3,
+passed all three checks, with setup at +97.6 ps and hold at +4.8 ps:
+
+::
+
+   PASS  slack        36 of 36 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 142 s
+   PASS  routing      6 of 6 items passed, 264 s
+
 The worst setup endpoints at global route are the engines' ``scan_in`` ports in every layout. Signal wiring on
 M6 and M7 over the engines changed little (M7 over ``u_engine_1`` 5.3 mm in the layout of so-ir-1, 4.3 mm in
 that of so-ir-3). Final setup at SS came out 21 ps lower than on the grid of ``main``, at +98.3 ps, while
@@ -469,6 +478,5 @@ Not checked
   V6 cuts at a 0.078 um pitch between the M6 and M7 straps, and the V7 arrays between the M7 straps and the
   narrow M8 rows.
 - The bump phase was not varied on the new grid.
-- Routing, the grid check and slack were not judged by sign-off on the new layouts (a run of ``--only
-  routing,grid,slack`` on the layout of so-ir-2 was stopped when that layout was replaced); the router's own
-  count was 0 on each.
+- Sign-off judged routing, the grid and slack on the layout of so-ir-3 only. A run on the layout of so-ir-2 was
+  stopped when that layout was replaced.
