@@ -119,3 +119,34 @@ runs that followed changed one cause each.
      - the flow frees the scan inputs with ``scan_en`` for port buffering and shift hold repair
      - flat met in both modes (setup +22.9 ps, hold +6.4 ps at FF); engine response credit 22.6 ps against
        25, scan inputs -83.6 ps (engine) and -89.3 ps (dispatch) at SS against -80 and -75
+   * - grade-budget-4
+     - engine ``rsp_credit`` at 20 ps, scan inputs at -85 and -90 ps
+     - flat met (setup +48.9 ps, hold +4.1 ps at FF); four other groups under their minimums, dispatch's
+       ``scan_en`` 172.2 ps against 210 (295.9 ps in grade-budget-3), the scan inputs -92.8 and -100.9 ps at SS,
+       dispatch's ``done`` 2.6 ps against 5
+   * - grade-budget-5
+     - every minimum the least figure over grade-base-1, grade-budget-3 and grade-budget-4, less the group's
+       spread between them and at least 10 ps
+     - every minimum met (``make check-budgets``); flat setup +42.4 ps, hold +3.8 ps at FF; engine +26.0 ps and
+       dispatch +16.5 ps at the flow's final stage
+
+The tops of grade-budget-3 and grade-budget-4 differ only through the partitions' views, yet single groups moved
+by up to 19 ps, and dispatch's ``scan_en`` tree by 124 ps. The later-layout term of the derivation (a fifth of
+the route, at least 5 ps) does not cover that, so the minimums now also give up each group's spread over the
+layouts seen. Grade-budget-3's pin reports were overwritten before they were kept, so its figures enter from its
+check output. ``scripts/port_budgets.py`` run on the other two tops gives minimums at or above every committed
+one.
+
+The negative output minimums cost the partitions setup margin: the engine's ``rsp_data`` outputs now bind at
++26.0 ps, where hold repair pads them to stay 65 ps past the engine's mean clock arrival, and dispatch's
+``done`` inputs, padded for -10 ps, bind at +16.5 ps.
+
+Partitions
+----------
+
+Both partitions close at 1.111 ns with release 1.2's flow, so no RTL, placement or threshold change was made
+for them. The flow's repair works to the new period: the engine's S-box loop (``x1_s_forward`` to ``x2_y``),
+which release 1.2's layout would read at about -54 ps, comes out of the baseline at +38.7 ps with SLVT on 13.4%
+of the engine's cells (11.3% in release 1.2), and dispatch at +40.2 ps with 9.0% (2.3%). The two-cycle
+forwarding loop is unchanged. Global route read the engine between -34 and -6 ps in the runs above, and the
+route stage's repair brought it to +26 to +39 ps at the final stage.
