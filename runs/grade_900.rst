@@ -150,3 +150,28 @@ which release 1.2's layout would read at about -54 ps, comes out of the baseline
 of the engine's cells (11.3% in release 1.2), and dispatch at +40.2 ps with 9.0% (2.3%). The two-cycle
 forwarding loop is unchanged. Global route read the engine between -34 and -6 ps in the runs above, and the
 route stage's repair brought it to +26 to +39 ps at the final stage.
+
+Power and static drop
+---------------------
+
+At 1.111 ns each engine's own sign-off counts 42.46 mW and dispatch's 40.99 mW in the baseline, so the top
+carried 214.35 mW, and its VSS drop, 2.10% at the middle of ``u_engine_3``, went over the top's 2% share. The
+drop was split by solving the network again with one part ideal at a time: the engine's 0.12 um M5 supply pins,
+from their middle to the nearest via stack, carried most of it. The top's grid now runs one M6 strap of each net
+along the middle of each engine's pins, joined to every pin of its net there, and M7 straps every 5.4 um carry the
+current up to the M8 rows. M8, M9 and the bump model are unchanged. ``runs/top_ir.rst``, section "Middle straps
+for the 900 MHz grade", gives the trials, among them narrower, wider and realigned M8 rows and M9 on the engine
+pins, each of which moved the drop by 0.5 mV or less, and a first strap spacing at which the grid generator
+silently left out seven VDD straps in eight. With the committed grid, run so-ir-3 read 1.19% VDD and 1.69% VSS.
+
+Trials that did not land
+------------------------
+
+- A least delay on the tile's scan feed-throughs in the layout stages (``set_min_delay -ignore_clock_latency``
+  from the scan input ports to the partitions' scan pins), to make the top pad those routes instead of lowering
+  the scan input minimums. Its first placement read -165.6 ps: the timer adds the partition view's hold
+  requirement at the pin (117 ps at FF) to the least delay, and that requirement doubles at SS, so no single
+  figure suits both corners. It was stopped at placement.
+- A negative scan input minimum in ``func`` (grade-budget-1) and the flow's shift repair with the scan inputs
+  still held (grade-budget-2), in the table above.
+- The grid trials of ``runs/top_ir.rst``.
