@@ -111,10 +111,13 @@ runs that followed changed one cause each.
      - minimums from the baseline, scan inputs at -80 and -75 ps in both modes
      - stopped at global route: func setup -131.5 ps (engine) and -118.9 ps (dispatch) at the first scan flops,
        whose scan-in paths hold repair had padded by up to 170 ps at SS against the 778 ps func budget
+   * - feedthrough-1
+     - scan inputs at 0 ps in both modes, the top's scan feed-throughs held to a least delay
+     - stopped at the top's placement (below, "Trials that did not land")
    * - grade-budget-2
      - scan inputs held low in func mode by case analysis, timed in shift
-     - partitions met (+39.5 and +45.6 ps), but flat shift hold -71.9 ps at FF and -161.8 ps at SS on 90
-       scan-in endpoints, because the flow's shift hold repair kept the scan inputs held
+     - partitions met (+45.6 and +37.8 ps at the flow's final stage), but flat shift hold -71.9 ps at FF and
+       -161.8 ps at SS on 90 scan-in endpoints, because the flow's shift hold repair kept the scan inputs held
    * - grade-budget-3
      - the flow frees the scan inputs with ``scan_en`` for port buffering and shift hold repair
      - flat met in both modes (setup +22.9 ps, hold +6.4 ps at FF); engine response credit 22.6 ps against
