@@ -803,6 +803,33 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 0
      - 0
      - 100504
+   * - engine-40
+     - cipher_engine
+     - final views
+     - 26.0 (25.1 at sign-off)
+     - 0
+     - 7.6
+     - 70
+     - 0
+     - 12672
+   * - dispatch-11
+     - session_dispatch
+     - final views
+     - 16.5 (15.7 at sign-off)
+     - 0
+     - 0.5
+     - 74
+     - 0
+     - 9494
+   * - top-26
+     - crypto_tile
+     - final views
+     - 110.6
+     - 0
+     - 6.0
+     - 235 (1 gcell edge after rerouting)
+     - 0
+     - 100575
 
 Runs respin-base to top-24 belong to release 1.2 and are recorded in ``respin_1_2.rst``, with the trials of
 its parts in ``sram_hold.rst``, ``top_setup.rst``, ``port_budgets.rst`` and ``timer_correlation.rst``, whose
@@ -814,7 +841,10 @@ turned off. Engine-38, dispatch-9 and top-24 add the derived minimum port delays
 int-5 and of the release run signoff-make-6, which built them byte for byte again.
 
 Engine-39, dispatch-10 and top-25 are release 1.3's baseline, run grade-base-1 in ``grade_900.rst``: release
-1.2's flow on the 1.111 ns constraints.
+1.2's flow on the 1.111 ns constraints. The port budget runs grade-budget-1 to grade-budget-5 and feedthrough-1
+that followed rebuilt the partitions and the top each time, and ``grade_900.rst`` gives their figures; their
+layouts are not numbered here. Engine-40 and dispatch-11 are those of grade-budget-5, and top-26 is the top on
+them with the middle straps of ``top_ir.rst``. They are the layouts of the release run signoff-make-7.
 
 Run tc-after timed the final databases of engine-31, dispatch-5 and top-15 again after the flow's timer and
 extraction were set as sign-off's, with no new layout. Run tc-rebuild built the engine again with that flow
