@@ -1001,18 +1001,17 @@ partition pins of each interface, on the views as ``scripts/port_slack.py
 top's sign-off report keeps only the worst path of each endpoint, so an output
 interface whose paths are nowhere the worst has no figure on the views.
 
-The slack figures are still those of release 1.2's run signoff-make-6
-(commit 4a888a9), measured at 1.25 ns with release 1.2's minimums, from the
-sign-off runs of ``make signoff`` at every level and its ``make
-flat-timing``. Release 1.3's sign-off run replaces them. In release 1.2 the
-views had no arc at ``scan_en``, so the view figure of each partition's scan
-input row is that of ``scan_in`` alone, and flat timing in the shift mode gave
-159.7 ps at the engines' ``scan_en`` and 263.8 ps at dispatch's. Every port
-met its budget at both levels. The tightest were dispatch's done hold
-(9.9 ps) and the engine's request hold (10.2 ps) at FF in the partitions, and
-the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
+The slack figures are those of run signoff-make-7 (commit 7e773de), from the
+sign-off runs of ``make signoff`` at every level and its ``make flat-timing``.
+The scan inputs are held in the functional mode, so their rows give the
+``shift`` figures, and the views have no arc at them. Every port met its
+budget at every level. The tightest were dispatch's ``done`` hold (0.7 ps),
+its request credit hold (4.0 ps) and its request output hold (5.2 ps) at FF,
+where the negative minimums have the partition pad its ports, dispatch's
+``done`` setup (15.7 ps) and the engine's response setup (25.1 ps) at SS,
+and the top's ingress hold (6.2 ps) at FF.
 
-.. list-table:: Budgets by interface at 1.111 ns, with release 1.2's slacks at 1.25 ns (run signoff-make-6) until release 1.3's sign-off run replaces them
+.. list-table:: Budgets by interface at 1.111 ns, with the slacks of run signoff-make-7
    :header-rows: 1
 
    * - Level
@@ -1033,9 +1032,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - -10
      - dispatch output register, 445 (engines 0 and 1); far-pair station,
        778 (engines 2 and 3)
-     - 107.5
-     - 10.2
-     - 41.3 and 41.3
+     - 44.9
+     - 15.4
+     - 73.8 and 73.8
    * - ``cipher_engine``
      - request credit (``req_credit``)
      - out
@@ -1043,9 +1042,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - -50
      - dispatch credit register, 445; far-pair station, 778
-     - 220.4
-     - 43.8
-     - 37.3 and 37.2
+     - 95.8
+     - 25.4
+     - 67.3 and 66.8
    * - ``cipher_engine``
      - response (``rsp_valid``, ``rsp_data``, ``rsp_ctrl``)
      - out
@@ -1053,9 +1052,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - -65
      - merge buffer, 778
-     - 154.9
-     - 43.9
-     - 34.3 and 34.1
+     - 25.1
+     - 21.0
+     - 62.3 and 62.8
    * - ``cipher_engine``
      - response credit (``rsp_credit``)
      - in
@@ -1063,9 +1062,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - 10
      - merge buffer, 778
-     - 190.4
-     - 10.6
-     - 24.4 and 24.4
+     - 101.8
+     - 21.1
+     - 61.3 and 61.3
    * - ``cipher_engine``
      - reset (``rst_n``)
      - in
@@ -1073,9 +1072,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - 0
      - top reset register, 778
-     - 122.0
-     - 16.2
-     - 124.1 and 124.0
+     - 98.1
+     - 16.5
+     - 182.5 and 182.5
    * - ``cipher_engine``
      - scan (``scan_en``, ``scan_in``)
      - in
@@ -1083,9 +1082,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - 60 (``scan_en``), -115 (``scan_in``, ``shift`` only)
      - tile pins
-     - 94.6
-     - 12.9
-     - 7.8 and 7.9
+     - 1,341.1 (``shift``)
+     - 21.4 (``shift``)
+     - none; 186.4 (``scan_en``) and 129.6 (``scan_in``) flat in ``shift``
    * - ``cipher_engine``
      - scan (``scan_out``)
      - out
@@ -1093,9 +1092,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - 0
      - tile pins
-     - 172.0
-     - 44.6
-     - 75.5 and 75.3
+     - 135.2
+     - 39.9
+     - 63.1 and 63.5
    * - ``session_dispatch``
      - ingress (``in_valid``, ``in_data``, ``in_sb``, ``in_kind``)
      - in
@@ -1103,9 +1102,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - 10
      - ingress buffer behind the ingress port register, 778
-     - 76.6
-     - 12.1
-     - 45.4 and 41.2
+     - 33.5
+     - 11.2
+     - 64.9 and 58.3
    * - ``session_dispatch``
      - ingress credit (``in_credit``)
      - out
@@ -1113,9 +1112,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - -50
      - ingress buffer, 778
-     - 164.6
-     - 71.6
-     - 61.6 and 61.6
+     - 108.7
+     - 27.2
+     - none and 73.9
    * - ``session_dispatch``
      - requests (``reqK_valid``, ``reqK_data``, ``reqK_ctrl``)
      - out
@@ -1124,9 +1123,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - -50
      - engine input register, 445 (K = 0, 1); far-pair station, 778
        (K = 2, 3)
-     - 157.7
-     - 39.1
-     - 39.2 and 38.8
+     - 74.4
+     - 5.2
+     - 47.7 and 47.6
    * - ``session_dispatch``
      - request credits (``reqK_credit``)
      - in
@@ -1134,9 +1133,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - -20
      - engine, 445; far-pair station, 778
-     - 102.3
-     - 12.2
-     - 42.9 and 42.9
+     - 27.5
+     - 4.0
+     - 79.2 and 79.2
    * - ``session_dispatch``
      - done (``done_valid``, ``done_data``, ``done_ctrl``)
      - in
@@ -1144,9 +1143,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - -10
      - egress merge, 778
-     - 83.8
-     - 9.9
-     - 35.6 and 35.6
+     - 15.7
+     - 0.7
+     - 48.8 and 48.8
    * - ``session_dispatch``
      - done credit (``done_credit``)
      - out
@@ -1154,9 +1153,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - -25
      - egress merge, 778
-     - 184.7
-     - 62.9
-     - none on the views and 73.4
+     - 157.7
+     - 31.2
+     - 64.1 and 63.9
    * - ``session_dispatch``
      - reset (``rst_n``)
      - in
@@ -1164,9 +1163,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - -10
      - top reset register, 778
-     - 109.4
-     - 16.1
-     - 214.2 and 214.2
+     - 60.0
+     - 22.2
+     - 256.6 and 256.6
    * - ``session_dispatch``
      - scan (``scan_en``, ``scan_in``)
      - in
@@ -1174,9 +1173,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - 45 (``scan_en``), -130 (``scan_in``, ``shift`` only)
      - tile pins
-     - 100.5
-     - 10.9
-     - 5.1 and 5.1
+     - 1,374.9 (``shift``)
+     - 16.4 (``shift``)
+     - none; 384.6 (``scan_en``) and 125.1 (``scan_in``) flat in ``shift``
    * - ``session_dispatch``
      - scan (``scan_out``)
      - out
@@ -1184,9 +1183,9 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 778
      - 0
      - tile pins
-     - 129.0
-     - 49.0
-     - 82.4 and 82.3
+     - 92.2
+     - 45.0
+     - 76.4 and 76.9
    * - ``crypto_tile``
      - ingress (``ing_valid``, ``ing_data``, ``ing_sb``)
      - in
@@ -1194,8 +1193,8 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 500
      - 0
      - NoC stop
-     - 297.9
-     - 12.5
+     - 208.0
+     - 6.2
      - none
    * - ``crypto_tile``
      - ingress credit (``ing_credit``)
@@ -1204,8 +1203,8 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 625
      - 0
      - NoC stop
-     - 418.7
-     - 59.9
+     - 253.0
+     - 80.0
      - none
    * - ``crypto_tile``
      - egress (``egr_valid``, ``egr_data``, ``egr_sb``)
@@ -1214,8 +1213,8 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 550
      - 0
      - NoC stop
-     - 333.9
-     - 67.1
+     - 236.4
+     - 63.9
      - none
    * - ``crypto_tile``
      - egress credit (``egr_credit``)
@@ -1224,8 +1223,8 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 625
      - 0
      - NoC stop
-     - 318.6
-     - 13.2
+     - 150.5
+     - 26.6
      - none
    * - ``crypto_tile``
      - reset (``rst_n``)
@@ -1234,8 +1233,8 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 625
      - 0
      - chip reset
-     - 309.4
-     - 20.5
+     - 108.2
+     - 32.6
      - none
    * - ``crypto_tile``
      - scan (``scan_en``, ``scan_in``)
@@ -1244,8 +1243,8 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 625
      - 0
      - chip scan controller
-     - 307.5
-     - 5.1
+     - 3,330.1 (``shift``)
+     - 12.5 (``shift``)
      - none
    * - ``crypto_tile``
      - scan (``scan_out``)
@@ -1254,8 +1253,8 @@ the top's scan input hold (5.1 ps at its own pins and at dispatch's) at FF.
      - 625
      - 0
      - chip scan controller
-     - 224.3
-     - 67.4
+     - 131.6
+     - 63.1
      - none
 
 A partition-to-partition hop (the near pair's requests and their credits)

@@ -198,7 +198,7 @@ sign-off's generated scripts, not sign-off runs. The first trial, with the commi
 figures exactly. Row places are given from the engine's lower edge, where the middle of its full-height M5 pins
 lies at 60.892 um.
 
-.. list-table:: Engine rows and worst drop (trials ir3-*)
+.. list-table:: Engine rows and worst drop (the ir3 trials)
    :header-rows: 1
 
    * - Trial
