@@ -788,16 +788,47 @@ functional period. Scan shift stays at 10 ns. For integration:
 - Release 1.2 can still be built from its commit (4a888a9) for an 800 MHz
   chip.
 
+The figures below are those of run signoff-make-7, a ``make signoff`` from a
+clean checkout of commit 7e773de, and of ``make clock-latency`` on that build.
+
+.. list-table:: Release 1.3 at the tile's boundary (run signoff-make-7)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Functional period
+     - 1.111 ns (900 MHz); shift 10 ns
+   * - Tile port budgets outside the tile
+     - ingress 500 ps in, credit 625 ps out; egress 550 ps out, credit
+       625 ps in; reset and scan 625 ps
+   * - Clock insertion delay of ``clk`` to the registers, SS
+     - 407.1 to 574.9 ps, mean 535.8 ps, skew 167.9 ps
+   * - Clock insertion delay of ``clk`` to the registers, FF
+     - 254.0 to 330.9 ps, mean 303.7 ps, skew 76.8 ps
+   * - Power at the workload's activity
+     - tile 214.3 mW; each engine 42.38 mW, dispatch 40.77 mW
+   * - Static drop with the bump feed of section "Bumps"
+     - top 1.19% VDD and 1.68% VSS; engine 0.22% and 0.23%; dispatch
+       0.45% and 0.38%
+   * - Tile setup at SS and hold at FF, ``func``
+     - +108.2 ps and +6.2 ps on the views; +42.4 ps and +3.8 ps flat
+
+The drop adds up end to end to at most 1.64% on VDD and 2.06% on VSS,
+within the 3% budget. The tile's throughput is 11.5 Gb/s of AES-128 at
+9.979 cycles a block, 184.7 Gb/s for 16 tiles.
+
 Known limitations
 -----------------
 
 - The tile's top-level functional setup slack was 2.7 ps at SS in releases
-  1.0 and 1.1, on the egress bus from the merge to its station. In release
-  1.2 it is +224.3 ps on the views and at least +222.2 ps on the top's own
-  paths flat (run signoff-make-6).
-- In release 1.2 the top's static drop on VSS is 1.93% of its 2% share, at
-  the middle of ``u_engine_3`` (run signoff-make-6, 1.94% in signoff-make-4),
-  so your bumps must keep the pitch, pads and phase of the section "Bumps".
+  1.0 and 1.1, on the egress bus from the merge to its station. At 1.111 ns
+  it is +108.2 ps on the views and +42.4 ps flat, where the worst paths lie
+  inside the engines (run signoff-make-7).
+- The top's static drop on VSS is 1.68% of its 2% share, at dispatch, at the
+  900 MHz power (run signoff-make-7; 1.93% in release 1.2 at 800 MHz), so
+  your bumps must keep the pitch, pads and phase of the section "Bumps".
+- Hold at FF is thin at dispatch's ``done`` inputs, +0.7 ps, where the
+  partition pads them for its -10 ps minimum (run signoff-make-7).
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
 - The sign-off DRC check runs on a fifth of each die's windows of 10 um,
