@@ -334,6 +334,12 @@ dispatch configuration drew the same as release 1.0's): engine 27 of 30 and
 survivors below. The sign-off bench is release 1.1's locked bench for this
 release, so no test was added.
 
+Release 1.3 changes no RTL, so the draw made again in the mutant check of run
+signoff-make-7 (commit 7e773de) drew the same mutants and left the same
+survivors at every level, with the same figures. Top draw 18, caught in
+signoff-make-6, now hangs the bench, which counts as caught. The bench stays
+locked, so no test was added.
+
 .. list-table::
    :header-rows: 1
 
