@@ -178,3 +178,172 @@ Trials that did not land
 - A negative scan input minimum in ``func`` (grade-budget-1) and the flow's shift repair with the scan inputs
   still held (grade-budget-2), in the table above.
 - The grid trials of ``runs/top_ir.rst``.
+
+Release run
+-----------
+
+Run signoff-make-7 was a ``make signoff -j2 SIGNOFF_ARGS=--record`` from a clean clone of commit 7e773de, with an
+empty HOME and the build folder linked under /var/cache. It took 3,718 s and ended with status 0: SIGNOFF PASS
+at ``cipher_engine`` (28 checks), ``session_dispatch`` (29) and ``crypto_tile`` (29), and every own check passed
+(placement checks, scan shift of 90 chains, the four-state check, the bus check, flat timing,
+``check-budgets``, ``check-pins``, ``release-targets`` and ``timer-correlation``). Its layouts are engine-40,
+dispatch-11 and top-26, byte for byte those of the working build. ``make clock-latency`` and ``make latency`` ran
+on that checkout and build afterwards.
+
+.. list-table:: Release 1.3's targets, release 1.2 (signoff-make-6) against release 1.3 (signoff-make-7)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3 target
+     - Release 1.3
+     - Judged by
+   * - ``func`` period in every level's SDC
+     - 1.250 ns
+     - 1.111 ns, goal ``period_ns`` at most 1.111
+     - 1.111 ns
+     - sign-off goals
+   * - ``func`` setup at SS, engine / dispatch / top on the views
+     - +85.2 / +76.6 / +224.3 ps
+     - met at 1.111 ns
+     - +25.1 / +15.7 / +108.2 ps
+     - sign-off slack and goals
+   * - Flat timing, both modes, SS and FF
+     - +77.0 ps setup, +4.8 ps hold
+     - met at 1.111 ns
+     - ``func`` setup +42.4 ps at SS (inside the engines), ``shift`` +2,389.1 ps; hold +3.8 ps at FF in both
+       modes; no endpoint misses flat or on the views
+     - ``make flat-timing``, ``make release-targets``
+   * - Hold at FF, every level, both modes
+     - +4.8 / +5.2 / +5.1 ps
+     - met
+     - engine +7.6, dispatch +0.7, top +6.2 ps
+     - sign-off slack
+   * - Static drop, each rail
+     - top 1.62% / 1.93%
+     - top at most 2%, partitions at most 1%
+     - top 1.19% / 1.68%; engine 0.22% / 0.23%; dispatch 0.45% / 0.38%
+     - sign-off ``ir``
+   * - ``power_mw`` at sign-off (workload activity)
+     - engine 39.17, dispatch 38.10, tile 197.94 mW
+     - at most 44.07, 42.86, 222.7 mW
+     - engine 42.38, dispatch 40.77, tile 214.3 mW
+     - sign-off goals
+   * - Placed cells, tile, fill and taps apart
+     - 142,415
+     - at most 149,500
+     - 146,089
+     - ``make release-targets``
+   * - Hold-repair cells, tile
+     - 2,471
+     - at most 5,550
+     - 4,205
+     - ``make release-targets``
+   * - Partition minimum delays against the top as built
+     - three under
+     - none under, checked under ``make signoff``
+     - none under, in both modes at SS and FF
+     - ``make check-budgets``
+   * - Outline and pins
+     - equal to release 1.0
+     - equal to release 1.0
+     - equal at every level; no pin moved
+     - ``make check-pins``
+   * - Latency, uncontended, and a lone chained AES-128 block
+     - 7 and 3 cycles, 55 cycles
+     - at most 9 and 5, at most 64
+     - 7 and 3 cycles, 55 cycles
+     - ``make latency``
+   * - SLVT share
+     - 11.3% / 2.3% / 0.7%
+     - at most 25% at each level
+     - 12.1% / 9.2% / 1.3%
+     - ``make check-LEVEL``
+   * - Mutants, all and control
+     - engine 90.0% (95.0%), dispatch 93.3% (85.0%), top 96.7% (90.0%)
+     - at least 85% and 70%
+     - the same figures and survivors
+     - sign-off ``mutants``
+
+The hold cells rose from 2,471 to 4,205, most of them on the partitions' ports, which the negative minimums
+have the partitions pad: the engine's outputs to 65 ps past its mean clock arrival, dispatch's request outputs to
+50 ps. The top's own hold cells fell as the partitions took over that padding.
+
+.. list-table:: Power by group at the workload's activity, in mW, release 1.2 (signoff-make-6) against 1.3 (signoff-make-7)
+   :header-rows: 1
+
+   * - Group
+     - Engine 1.2
+     - Engine 1.3
+     - Dispatch 1.2
+     - Dispatch 1.3
+     - Top's own cells 1.2
+     - Top's own cells 1.3
+   * - Clock network
+     - 1.73
+     - 2.10
+     - 3.38
+     - 3.71
+     - 0.92
+     - 1.24
+   * - Registers
+     - 3.03
+     - 3.41
+     - 1.06
+     - 1.19
+     - 1.54
+     - 1.75
+   * - Combinational logic
+     - 3.68
+     - 4.53
+     - 0.63
+     - 0.69
+     - 0.70
+     - 1.01
+   * - Macros
+     - 30.74
+     - 32.34
+     - 33.04
+     - 35.18
+     - 194.79
+     - 210.26
+   * - Leakage (within the above)
+     - 0.79
+     - 0.83
+     - 0.79
+     - 0.78
+     - 0.02
+     - 0.02
+   * - Total
+     - 39.17
+     - 42.38
+     - 38.10
+     - 40.77
+     - 197.94
+     - 214.30
+
+The top's macro group is the four engines and dispatch at their own runs' figures. The workload ran in
+14,688 ns against 16,511 ns, and its energy fell from 646.7 to 622.4 nJ in the engine and from 629.2 to
+598.8 nJ in dispatch, so power rose by 8.2% and 7.0% where the clock rose by 12.5%. The cause of the lower
+energy was not traced.
+
+Top and flat
+------------
+
+The top's own paths keep a wide margin at 1.111 ns: +108.2 ps at SS on the views, and the bus plan check passes
+with every bus within its planned length. Flat timing reads +42.4 ps at SS, on paths inside the engines, and
++3.8 ps of hold at FF, at dispatch's scan inputs in the shift mode. The tile's clock reaches its registers in 407.1
+to 574.9 ps at SS (skew 167.9 ps) and 254.0 to 330.9 ps at FF (skew 76.8 ps); release 1.2 read 147.1 and
+71.8 ps of skew. The global route of the final top left one gcell edge over its tracks after rerouting, and
+detailed routing ended with no violation.
+
+Open
+----
+
+- Hold at FF at dispatch's ``done`` inputs is +0.7 ps, where dispatch pads them for its -10 ps minimum.
+- Dispatch's setup at SS is +15.7 ps and the engine's +25.1 ps, less than release 1.2's, because the negative
+  minimums pad the ports that bind now.
+- The minimums rest on three layouts of the top, and a fourth may bring a group lower than their spread allows.
+  ``make check-budgets`` then fails, and the minimum must be lowered again.
+- The tile's clock skew grew to 167.9 ps at SS; it has no limit.
+- ``make timer-correlation`` compares setup at SS and hold at FF only.
