@@ -267,7 +267,8 @@ on that checkout and build afterwards.
 
 The hold cells rose from 2,471 to 4,205, most of them on the partitions' ports, which the negative minimums
 have the partitions pad: the engine's outputs to 65 ps past its mean clock arrival, dispatch's request outputs to
-50 ps. The top's own hold cells fell as the partitions took over that padding.
+50 ps. By ``make cell-kinds``, each engine has 736 (466 in the baseline), dispatch 870 (719) and the top 391 (539),
+which fell as the partitions took over that padding.
 
 .. list-table:: Power by group at the workload's activity, in mW, release 1.2 (signoff-make-6) against 1.3 (signoff-make-7)
    :header-rows: 1
@@ -332,7 +333,7 @@ Top and flat
 
 The top's own paths keep a wide margin at 1.111 ns: +108.2 ps at SS on the views, and the bus plan check passes
 with every bus within its planned length. Flat timing reads +42.4 ps at SS, on paths inside the engines, and
-+3.8 ps of hold at FF, at dispatch's scan inputs in the shift mode. The tile's clock reaches its registers in 407.1
++3.8 ps of hold at FF, inside dispatch on a scan path between two of its registers. The tile's clock reaches its registers in 407.1
 to 574.9 ps at SS (skew 167.9 ps) and 254.0 to 330.9 ps at FF (skew 76.8 ps); release 1.2 read 147.1 and
 71.8 ps of skew. The global route of the final top left one gcell edge over its tracks after rerouting, and
 detailed routing ended with no violation.
