@@ -190,6 +190,10 @@ at ``cipher_engine`` (28 checks), ``session_dispatch`` (29) and ``crypto_tile`` 
 dispatch-11 and top-26, byte for byte those of the working build. ``make clock-latency`` and ``make latency`` ran
 on that checkout and build afterwards.
 
+Run release-4 ran ``signoff run --release`` at each level on that build: SIGNOFF PASS at ``cipher_engine`` (29
+checks), ``session_dispatch`` (30) and ``crypto_tile`` (30), with nothing open. Run drc-seed-2 drew another 264 of
+the top's 1,320 DRC windows (``--only drc --seed 2``) and found no violation.
+
 .. list-table:: Release 1.3's targets, release 1.2 (signoff-make-6) against release 1.3 (signoff-make-7)
    :header-rows: 1
 
@@ -348,3 +352,4 @@ Open
   ``make check-budgets`` then fails, and the minimum must be lowered again.
 - The tile's clock skew grew to 167.9 ps at SS; it has no limit.
 - ``make timer-correlation`` compares setup at SS and hold at FF only.
+- DRC covers the drawn windows only: 264 of the top's 1,320 in each of the two draws.

@@ -1,42 +1,108 @@
 # Emmerich-CE crypto tile
 
 The Emmerich-CE crypto tile is a four-engine reconfigurable block-cipher processor for one NoC stop, built in
-ASAP7 at 800 MHz. Blocks of up to 256 interleaved sessions arrive on a 128-bit credit-based ingress stream,
-are chained and queued by the session dispatch partition, run through one of four identical VLIW cipher
-engines and leave on a matching egress stream. It runs AES-128, AES-256, SM4, Camellia-128, Camellia-256 and
-triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three levels: `crypto_tile` (the top),
-`session_dispatch` (hardened once) and `cipher_engine` (hardened once, placed four times).
+ASAP7 at 900 MHz (release 1.3; releases 1.0 to 1.2 at 800 MHz). Blocks of up to 256 interleaved sessions arrive
+on a 128-bit credit-based ingress stream, are chained and queued by the session dispatch partition, run through
+one of four identical VLIW cipher engines and leave on a matching egress stream. It runs AES-128, AES-256, SM4,
+Camellia-128, Camellia-256 and triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three
+levels: `crypto_tile` (the top), `session_dispatch` (hardened once) and `cipher_engine` (hardened once, placed
+four times).
 
-![Routed tile, release 1.2](runs/crypto_tile_layout_1_2.png)
+![Routed tile, release 1.3](runs/crypto_tile_layout_1_3.png)
 
-The picture shows the tile of release 1.2 (run signoff-make-6) with its partitions drawn in, as `make picture-top` draws
-it (reduced to 96 colours): logic cells in grey, SRAMs in blue, partition edges in violet, M2 and M3 in green, M4
-and M5 in amber, M6 and M7 in red. The engines stand two high on either side of dispatch, with their pattern SRAMs
-on the outer sides. The egress merge, with the egress station in its fence, and the far-pair stations stand above
-dispatch, and the stream ports in the south strip.
+The picture shows the tile of release 1.3 (run signoff-make-7) with its partitions drawn in, as `make picture-top`
+draws it (reduced to 96 colours): logic cells in grey, SRAMs in blue, partition edges in violet, M2 and M3 in
+green, M4 and M5 in amber, M6 and M7 in red. The engines stand two high on either side of dispatch, with their
+pattern SRAMs on the outer sides. The egress merge, with the egress station in its fence, and the far-pair
+stations stand above dispatch, and the stream ports in the south strip.
 
-**Status: release 1.2 is the signed-off release; releases 1.0 and 1.1 stay signed off at their commits. Release 1.3, a 900 MHz grade of the same tile, is in progress on this line of `main`, whose constraints already set the 1.111 ns period (`runs/grade_900.rst`); build release 1.2 from its commit.** Release 1.2 is
-commit 4a888a9: `make signoff` from a clean checkout of it with an empty HOME and the build folder under
-/var/cache (run signoff-make-6, `runs/respin_1_2.rst`) gave SIGNOFF PASS at `cipher_engine`, `session_dispatch` and
-`crypto_tile`, every own check passed, and `signoff run --release` passed at every level on that build (run
-release-3). Release 1.0 is commit 58141bf (runs signoff-make-4 and release-1, `runs/signoff_round4.rst`).
-Release 1.1 is commit dfa2e97: it added the 32-bit CTR counter as a functional ECO on the routed 1.0 database of
-`session_dispatch` (runs signoff-make-5 and release-2, `runs/eco_ctr32.rst`). Each figure below names the run and
-the commit that gave it.
+**Status: release 1.3, the 900 MHz grade, is signed off; releases 1.0, 1.1 and 1.2 stay signed off at their
+commits.** Release 1.3 is commit 7e773de: `make signoff` from a clean checkout of it with an empty HOME and the
+build folder under /var/cache (run signoff-make-7, `runs/grade_900.rst`) gave SIGNOFF PASS at `cipher_engine`,
+`session_dispatch` and `crypto_tile` with every level's `func` clock at 1.111 ns, every own check passed, and
+`signoff run --release` passed at every level on that build (run release-4). The locked limits give the longest
+period, 1.25 ns, so release 1.3 also meets the 800 MHz grade. Release 1.2 is commit 4a888a9 (runs signoff-make-6
+and release-3, `runs/respin_1_2.rst`). Release 1.0 is commit 58141bf (runs signoff-make-4 and release-1,
+`runs/signoff_round4.rst`). Release 1.1 is commit dfa2e97: it added the 32-bit CTR counter as a functional ECO on
+the routed 1.0 database of `session_dispatch` (runs signoff-make-5 and release-2, `runs/eco_ctr32.rst`). Each
+figure below names the run and the commit that gave it.
 
 The RTL was frozen at commit 1c31a43. After freeze an RTL change needs a reason from a report, a review or a
 failing test. Release 1.1 changed the RTL through a patch applied to a copy of the sources; release 1.2 takes
 that patch, with its model and test changes, into `rtl/`, `model/`, `tb/` and `tests/`, and changes nothing else
-in the RTL. The outline of each level at freeze is derived in the specification (section "Outlines at RTL
-freeze"), and release 1.2 keeps release 1.0's outlines and the tile's pins.
+in the RTL. Release 1.3 changes no RTL. The outline of each level at freeze is derived in the specification
+(section "Outlines at RTL freeze"), and releases 1.2 and 1.3 keep release 1.0's outlines and the tile's pins.
 
 ### Building a release
 
 | Release | Commit | How to build it |
 |---|---|---|
+| 1.3 | 7e773de (this line of `main`) | link `build/` to an empty folder, `make signoff` |
 | 1.2 | 4a888a9 | `git checkout 4a888a9`, link `build/` to an empty folder, `make signoff` |
 | 1.1 | dfa2e97 | `git checkout dfa2e97`, link `build/` to an empty folder, `make signoff`: it builds release 1.0, then the ECO (`make eco-handoff`) and signs off both |
 | 1.0 | 58141bf | `git checkout 58141bf`, link `build/` to an empty folder, `make signoff` |
+
+## Release 1.3
+
+Release 1.3 is a faster grade of the same tile: the core clock at 900 MHz (1.111 ns), with release 1.2's
+function, cycle latencies, outlines and tile pins. Every level's `func` constraints set the 1.111 ns period, the
+partitions keep 333 ps of it at each port, and the tile's stream budgets stay in ps. At AES-128's 9.979 cycles a
+block the tile carries 11.5 Gb/s, and 16 tiles 184.7 Gb/s (10.3 and 164.2 Gb/s at 800 MHz). The targets were set
+before the recorded run, as sign-off goals (`period_ns`, func setup, power) or as own checks under `make signoff`,
+and `runs/grade_900.rst` records the baseline, the runs and the trials. The changes:
+
+- Release 1.2's flow closes both partitions at 1.111 ns as it stands, so no RTL, placement or threshold change was
+  needed (`runs/grade_900.rst`, "Partitions").
+- The partitions' minimum delays are derived again at both corners, in both modes and over three layouts of the
+  top, less each group's spread between them. Outputs get negative minimums, so each partition holds its outputs
+  as long as the top's capture registers need, and the scan inputs are held low in `func` and budgeted in
+  `shift`. `make check-budgets` fails when the top as built brings any group sooner than its minimum
+  (specification, "Port budgets"; design review rows 50 to 52).
+- The top's grid joins the engines' supply pins at their middle with M6 and M7 straps, which brings the top's VSS
+  drop from 2.10% to 1.68% at the 900 MHz power (`runs/top_ir.rst`).
+
+| Figure | Release 1.2 | Release 1.3 target | Release 1.3 | Run |
+|---|---|---|---|---|
+| `func` period in every level's SDC | 1.250 ns | 1.111 ns, sign-off goal `period_ns` | 1.111 ns | sign-off goals, signoff-make-7 |
+| `func` setup at SS, engine / dispatch / top on the views | +85.2 / +76.6 / +224.3 ps | met at 1.111 ns | +25.1 / +15.7 / +108.2 ps | sign-off, signoff-make-7 |
+| Flat timing, both modes, SS and FF | +77.0 ps setup, +4.8 ps hold | met at 1.111 ns | `func` +42.4 ps setup at SS, inside the engines; +3.8 ps hold at FF in both modes | `make flat-timing`, signoff-make-7 |
+| Hold at FF, every level, both modes | +4.8 / +5.2 / +5.1 ps | met | +7.6 / +0.7 / +6.2 ps | sign-off, signoff-make-7 |
+| Static IR, each rail | top 1.62% / 1.93% | top at most 2%, partitions at most 1% | top 1.19% / 1.68%; engine 0.22% / 0.23%; dispatch 0.45% / 0.38% | sign-off, signoff-make-7 |
+| `power_mw` at sign-off (workload activity) | engine 39.17, dispatch 38.10, tile 197.94 mW | at most 44.07, 42.86, 222.7 mW | engine 42.38, dispatch 40.77, tile 214.3 mW | sign-off goals, signoff-make-7 |
+| Placed cells, tile, fill and taps apart | 142,415 | at most 149,500 | 146,089 | `make release-targets`, signoff-make-7 |
+| Hold-repair cells, tile | 2,471 | at most 5,550 | 4,205 | `make release-targets`, signoff-make-7 |
+| Partition minimum delays against the top as built | three under | none under, checked under `make signoff` | none under | `make check-budgets`, signoff-make-7 |
+| Outline and pins | equal to release 1.0 | equal to release 1.0 | equal at every level; no pin moved | `make check-pins`, signoff-make-7 |
+
+## Release 1.3 targets and results
+
+Every figure comes from run signoff-make-7, a `make signoff` from a clean checkout of 7e773de, or from run
+release-4, which ran `signoff run --release` at each level, `make clock-latency` and `make latency` on that
+checkout and build afterwards. Figures that touch the SRAMs rest on their typical-only views, so they are
+estimates.
+
+| Target | Specification | Measured | Run | Commit |
+|---|---|---|---|---|
+| Clock and modes, engine | 1.111 ns `func`, 10 ns `shift`, at SS with 5% OCV, hold at SS and FF | `func` setup +25.1 ps at SS, +170.8 ps at FF; `shift` setup +1,341.1 ps at SS; hold +7.6 ps at FF in both modes | sign-off, signoff-make-7 | 7e773de |
+| Clock and modes, dispatch | as above | `func` setup +15.7 ps at SS, +158.8 ps at FF; `shift` setup +1,374.9 ps; hold +0.7 ps at FF in both modes | sign-off, signoff-make-7 | 7e773de |
+| Clock and modes, top | as above, the partitions on their views | `func` setup +108.2 ps at SS, +295.8 ps at FF; `shift` setup +3,330.0 ps; hold +6.2 ps at FF in both modes | sign-off, signoff-make-7 | 7e773de |
+| Flat timing across the levels | meets the period at SS and FF in both modes | `func` +42.4 ps setup at SS (inside the engines), +3.8 ps hold at FF; `shift` +2,389 ps at SS; no endpoint misses flat or on the views | `make flat-timing`, signoff-make-7 | 7e773de |
+| Port budgets | partitions keep 30% of the period (333 ps, 778 ps outside), with minimum delays derived from the top (specification, "Port budgets"); top: ingress 500 ps in, 625 ps credit out, egress 550 ps out, 625 ps credit in | every port met at every level; tightest setup +15.7 ps (dispatch done), tightest hold +0.7 ps in a partition (dispatch done) and +6.2 ps at the top (ingress) | `scripts/port_slack.py` on signoff-make-7 | 7e773de |
+| Clock insertion delay and skew of `clk` | reported for integration | SS 407.1 to 574.9 ps, skew 167.9 ps; FF 254.0 to 330.9 ps, skew 76.8 ps | `make clock-latency`, release-4 | 7e773de |
+| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency`, release-4 | 7e773de |
+| Egress latency, uncontended | at most 5 cycles | 3 | `make latency`, release-4 | 7e773de |
+| Engine loop | a fused XOR and S-box result at any unit's input two cycles after issue | a lone chained AES-128 block takes 55 cycles (at most 64); the loop's paths meet setup at SS in the engine's sign-off | `make latency`, release-4; sign-off, signoff-make-7 | 7e773de |
+| Outline and aspect | top about 3:2 (1.425 to 1.575), long side south; engine at most 21,000 um2, dispatch 16,200 um2, top 131,000 um2 | as release 1.0: top 439.992 x 291.870 um (1.507:1, 128,420 um2); engine 155.088 x 132.840 um (20,602 um2); dispatch 105.840 x 149.850 um (15,860 um2) | sign-off goals, `make check-pins`, signoff-make-7 | 7e773de |
+| SLVT share | at most 25% of cells at each level | engine 12.1%, dispatch 9.2%, top 1.3% | `make check-LEVEL`, signoff-make-7 | 7e773de |
+| Static IR drop | 3% per rail, shared as 1% for each partition and 2% for the top | engine 0.22% VDD, 0.23% VSS; dispatch 0.45%, 0.38%; top with the bump feed 1.19%, 1.68% (214.3 mW counted) | sign-off, signoff-make-7 | 7e773de |
+| Tile throughput, 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block; 11.5 Gb/s a tile, 184.7 Gb/s for 16 tiles at 900 MHz | sign-off bench, run `test=workload`, signoff-make-7 | 7e773de |
+| Cells | about 123,000 as placed; engine 23,000, dispatch 21,000, top 10,000 | 122,803 synthesized; 146,089 placed, 4,205 of them hold buffers | sign-off `synth_cells`, `make cell-kinds`, signoff-make-7 | 7e773de |
+| Scan chains | full scan, every chain shifts | 90 chains, longest 452 flops; every chain shifts | `make scan-shift-LEVEL`, signoff-make-7 | 7e773de |
+| Four-state check after reset | no unknown control output | none | `make reset-xcheck`, signoff-make-7 | 7e773de |
+| Bus plan | stations, layers and lengths of the plan | every bus within its plan | `make check-buses`, signoff-make-7 | 7e773de |
+| Coverage | at least 90% lines and branches | top 99.8% lines, 99.6% branches; engine 99.4%, 99.2%; dispatch 100%, 100% | sign-off, signoff-make-7 | 7e773de |
+| Mutants | at least 85% caught, 70% of control mutants | engine 90.0% (95.0%), dispatch 93.3% (85.0%), top 96.7% (90.0%); survivors in the test plan | sign-off, signoff-make-7 | 7e773de |
+| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `cipher_engine` (28 checks), `session_dispatch` (29) and `crypto_tile` (29); `--release` passed at each (release-4: 29, 30 and 30 checks) | signoff-make-7, release-4 | 7e773de |
 
 ## Release 1.2
 
@@ -183,7 +249,7 @@ release-2, which ran `signoff run --release` on both configurations of release 1
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level, gathered with a manifest in `build/LEVEL/handoff/` |
 | `make clock-latency` | the tile's clock insertion delay and skew at SS and FF, flat across the levels |
 | `make picture-top` | the layout picture of the routed top, with its partitions, in `build/pictures/` (`picture-engine`, `picture-dispatch` alike) |
-| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-budgets`, `check-pins`, `release-targets` and `timer-correlation`, and fails if any of them failed (about 55 minutes) |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-budgets`, `check-pins`, `release-targets` and `timer-correlation`, and fails if any of them failed (about 60 minutes) |
 | `make flat-timing` | times the tile flat with every level's netlist and parasitics, against the top on the partition views |
 | `make check-budgets` | holds what the top as built brings to each partition port group, from the flat timing's pin reports in both modes at SS and FF, to the minimum input delays in the partitions' constraints, which must agree with their sign-off configurations; fails on any group brought sooner than its minimum |
 | `make scan-shift-engine`, `make reset-xcheck`, `make check-buses` | the scan shift of one level, the four-state check after reset, the bus plan check of the routed top |
@@ -214,26 +280,28 @@ only the hand-off steps. The tools that each step runs, and their versions, are 
 
 ## Open items
 
-Release 1.2 is signed off. These points stay open or were left alone, and the records in `runs/` give their runs.
+Release 1.3 is signed off. These points stay open or were left alone, and the records in `runs/` give their runs.
 
 - Mutant survivors that no test kills and no proof settles are listed with their reasons in `doc/test_plan.rst`.
-  At 4a888a9 (signoff-make-6) they are top draw 7, 97 and 101, engine draw 18, 24, 28 and 108, and dispatch draw
-  17, 26, 98, 108 and 109, the same draws and survivors as release 1.1. The sign-off bench is the locked bench of
-  release 1.1 for this release, so no test was added for them.
-- The DRC check runs on windows that the command draws, not on the whole die: signoff-make-6 checked 264 of the
-  top's 1,320 windows and found no violation. The rest were not checked.
+  At 7e773de (signoff-make-7) they are top draw 7, 97 and 101, engine draw 18, 24, 28 and 108, and dispatch draw
+  17, 26, 98, 108 and 109, the same draws and survivors as releases 1.1 and 1.2. The sign-off bench is locked, so
+  no test was added for them.
+- Hold at FF is thin at dispatch's `done` inputs, +0.7 ps, where dispatch pads them for their -10 ps minimum, and
+  +3.8 ps flat inside dispatch. The levels repair hold to a margin just under zero.
+- Setup at SS is +15.7 ps in dispatch and +25.1 ps in the engine, less than in release 1.2, because the negative
+  minimums make the partitions pad the ports that bind now (dispatch's `done` inputs, the engine's response
+  outputs).
+- The partition minimums rest on three layouts of the top. A later top can bring a group sooner than their
+  spread allows; `make check-budgets` then fails, and the minimum must be lowered again (`runs/grade_900.rst`).
+- The DRC check runs on windows that the command draws, not on the whole die: signoff-make-7 checked 264 of the
+  top's 1,320 windows, 45 of the engine's 224 and 36 of dispatch's 165, and found no violation, and a second
+  draw of 264 top windows (run drc-seed-2, `--seed 2`) found none either. The top's new M6 and M7 straps and
+  their vias were checked only where those windows fell.
 - `make timer-correlation` compares setup at SS and hold at FF, the checks that repair aims at. In the stages,
   which load both corners, setup at FF and hold at SS read 12 to 33 ps off sign-off (run corr-corners,
-  `runs/timer_correlation.rst`), so the target's "every corner" is met only for the checks that are compared.
-- Hold at FF is +4.8 ps (engine), +5.2 ps (dispatch) and +5.1 ps (top), and +4.8 ps flat: the levels repair hold
-  to a margin just under zero.
-- The top's static drop on VSS is 1.93% against its 2% share, at the middle of `u_engine_3`, so a bump array
-  other than the one that sign-off assumes needs its own drop run (`doc/integration.rst`, "IR drop").
-- The remaining hold buffers stand mostly on the partitions' input ports and scan inputs, whose minimum delays the
-  top can't raise (specification, "Port budgets"), and on the top's own input ports, whose 0 ps minimum is the
-  specification's. A trial that clocked the top's input-port registers earlier did not land
-  (`runs/port_clocking.rst`).
-- The clock skew of the tile grew to 147.1 ps at SS and 71.8 ps at FF (release 1.0: 139.6 and 63.4 ps); it is
+  `runs/timer_correlation.rst`).
+- The clock skew of the tile grew to 167.9 ps at SS and 76.8 ps at FF (release 1.2: 147.1 and 71.8 ps); it is
   reported for integration and has no limit.
+- The workload's energy fell by about 4% from release 1.2 to 1.3 at both partitions, and the cause was not traced.
 - Noticed and left alone: a two-slot session can evict an idle single-slot session while a whole free pair
   exists, which wastes a key reload; a `CHAIN` write clears residency (design review row 41).
