@@ -822,8 +822,8 @@ Known limitations
 
 - The tile's top-level functional setup slack was 2.7 ps at SS in releases
   1.0 and 1.1, on the egress bus from the merge to its station. At 1.111 ns
-  it is +108.2 ps on the views and +42.4 ps flat, where the worst paths lie
-  inside the engines (run signoff-make-7).
+  it is +108.2 ps on the views and +42.4 ps flat, where the worst path lies
+  inside dispatch (run signoff-make-7).
 - The top's static drop on VSS is 1.68% of its 2% share, at dispatch, at the
   900 MHz power (run signoff-make-7; 1.93% in release 1.2 at 800 MHz), so
   your bumps must keep the pitch, pads and phase of the section "Bumps".

@@ -215,7 +215,7 @@ the top's 1,320 DRC windows (``--only drc --seed 2``) and found no violation.
    * - Flat timing, both modes, SS and FF
      - +77.0 ps setup, +4.8 ps hold
      - met at 1.111 ns
-     - ``func`` setup +42.4 ps at SS (inside the engines), ``shift`` +2,389.1 ps; hold +3.8 ps at FF in both
+     - ``func`` setup +42.4 ps at SS (inside dispatch), ``shift`` +2,389.1 ps; hold +3.8 ps at FF in both
        modes; no endpoint misses flat or on the views
      - ``make flat-timing``, ``make release-targets``
    * - Hold at FF, every level, both modes
@@ -336,11 +336,11 @@ Top and flat
 ------------
 
 The top's own paths keep a wide margin at 1.111 ns: +108.2 ps at SS on the views, and the bus plan check passes
-with every bus within its planned length. Flat timing reads +42.4 ps at SS, on paths inside the engines, and
-+3.8 ps of hold at FF, inside dispatch on a scan path between two of its registers. The tile's clock reaches its registers in 407.1
-to 574.9 ps at SS (skew 167.9 ps) and 254.0 to 330.9 ps at FF (skew 76.8 ps); release 1.2 read 147.1 and
-71.8 ps of skew. The global route of the final top left one gcell edge over its tracks after rerouting, and
-detailed routing ended with no violation.
+with every bus within its planned length. Flat timing reads +42.4 ps of setup at SS inside dispatch (+51.3 ps
+inside the engines), and +3.8 ps of hold at FF, inside dispatch on a scan path between two of its registers.
+The tile's clock reaches its registers in 407.1 to 574.9 ps at SS (skew 167.9 ps) and 254.0 to 330.9 ps at FF
+(skew 76.8 ps); release 1.2 read 147.1 and 71.8 ps of skew. The global route of the final top left one gcell
+edge over its tracks after rerouting, and detailed routing ended with no violation.
 
 Open
 ----

@@ -65,7 +65,7 @@ and `runs/grade_900.rst` records the baseline, the runs and the trials. The chan
 |---|---|---|---|---|
 | `func` period in every level's SDC | 1.250 ns | 1.111 ns, sign-off goal `period_ns` | 1.111 ns | sign-off goals, signoff-make-7 |
 | `func` setup at SS, engine / dispatch / top on the views | +85.2 / +76.6 / +224.3 ps | met at 1.111 ns | +25.1 / +15.7 / +108.2 ps | sign-off, signoff-make-7 |
-| Flat timing, both modes, SS and FF | +77.0 ps setup, +4.8 ps hold | met at 1.111 ns | `func` +42.4 ps setup at SS, inside the engines; +3.8 ps hold at FF in both modes | `make flat-timing`, signoff-make-7 |
+| Flat timing, both modes, SS and FF | +77.0 ps setup, +4.8 ps hold | met at 1.111 ns | `func` +42.4 ps setup at SS, inside dispatch; +3.8 ps hold at FF in both modes | `make flat-timing`, signoff-make-7 |
 | Hold at FF, every level, both modes | +4.8 / +5.2 / +5.1 ps | met | +7.6 / +0.7 / +6.2 ps | sign-off, signoff-make-7 |
 | Static IR, each rail | top 1.62% / 1.93% | top at most 2%, partitions at most 1% | top 1.19% / 1.68%; engine 0.22% / 0.23%; dispatch 0.45% / 0.38% | sign-off, signoff-make-7 |
 | `power_mw` at sign-off (workload activity) | engine 39.17, dispatch 38.10, tile 197.94 mW | at most 44.07, 42.86, 222.7 mW | engine 42.38, dispatch 40.77, tile 214.3 mW | sign-off goals, signoff-make-7 |
@@ -86,7 +86,7 @@ estimates.
 | Clock and modes, engine | 1.111 ns `func`, 10 ns `shift`, at SS with 5% OCV, hold at SS and FF | `func` setup +25.1 ps at SS, +170.8 ps at FF; `shift` setup +1,341.1 ps at SS; hold +7.6 ps at FF in both modes | sign-off, signoff-make-7 | 7e773de |
 | Clock and modes, dispatch | as above | `func` setup +15.7 ps at SS, +158.8 ps at FF; `shift` setup +1,374.9 ps; hold +0.7 ps at FF in both modes | sign-off, signoff-make-7 | 7e773de |
 | Clock and modes, top | as above, the partitions on their views | `func` setup +108.2 ps at SS, +295.8 ps at FF; `shift` setup +3,330.0 ps; hold +6.2 ps at FF in both modes | sign-off, signoff-make-7 | 7e773de |
-| Flat timing across the levels | meets the period at SS and FF in both modes | `func` +42.4 ps setup at SS (inside the engines), +3.8 ps hold at FF; `shift` +2,389 ps at SS; no endpoint misses flat or on the views | `make flat-timing`, signoff-make-7 | 7e773de |
+| Flat timing across the levels | meets the period at SS and FF in both modes | `func` +42.4 ps setup at SS (inside dispatch; the engines +51.3 ps), +3.8 ps hold at FF; `shift` +2,389 ps at SS; no endpoint misses flat or on the views | `make flat-timing`, signoff-make-7 | 7e773de |
 | Port budgets | partitions keep 30% of the period (333 ps, 778 ps outside), with minimum delays derived from the top (specification, "Port budgets"); top: ingress 500 ps in, 625 ps credit out, egress 550 ps out, 625 ps credit in | every port met at every level; tightest setup +15.7 ps (dispatch done), tightest hold +0.7 ps in a partition (dispatch done) and +6.2 ps at the top (ingress) | `scripts/port_slack.py` on signoff-make-7 | 7e773de |
 | Clock insertion delay and skew of `clk` | reported for integration | SS 407.1 to 574.9 ps, skew 167.9 ps; FF 254.0 to 330.9 ps, skew 76.8 ps | `make clock-latency`, release-4 | 7e773de |
 | Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency`, release-4 | 7e773de |
