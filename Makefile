@@ -85,6 +85,9 @@ stage_input = $(if $(filter floorplan,$1),$(BUILD)/$2/synth.v,$(BUILD)/$2/$(prev
 eco_STAGE_FILES := flow/extract.tcl
 final_STAGE_FILES := flow/extract.tcl
 
+# Spare clusters, added at placement
+place_STAGE_FILES := flow/spares.tcl flow/spare_cluster.txt
+
 # Bus plan regions and keep-outs of the top, set before its first placement
 crypto_tile_stitch_FILES := flow/bus_plan.tcl $(BUS_ROUTING)
 crypto_tile_stitch_ENV := BUS_ROUTING=$(BUS_ROUTING)

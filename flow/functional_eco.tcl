@@ -162,7 +162,7 @@ foreach box $soft_boxes {
   [odb::dbBlockage_create $block {*}$box] setSoft
 }
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+  if {[$inst getPlacementStatus] eq "LOCKED" && ![string match spare_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }

@@ -6,6 +6,10 @@ load_stage stitch
 # Placement of record
 global_placement -skip_io -timing_driven -routability_driven -density $level_place_density
 
+# Spare clusters
+source [file join $flow_dir spares.tcl]
+add_spares
+
 # Port buffers, electrical and timing repair
 # The port buffering passes a port that case analysis holds constant, so the scan ports are freed for it and
 # held again after. Without its own buffer, scan_en met logic at the port wherever its minimum input delay left

@@ -77,6 +77,7 @@ proc remove_dead_drivers {} {
       }
       if {$loads} continue
       set masters [lmap inst $drivers { [$inst getMaster] getName }]
+      if {[llength [lsearch -all -inline -glob [lmap inst $drivers { $inst getName }] spare_*]]} continue
       if {[llength [lsearch -all -inline -not -regexp $masters {^(TIE|BUF|INV)}]]} continue
       foreach inst $drivers {
         odb::dbInst_destroy $inst

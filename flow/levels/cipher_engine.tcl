@@ -56,3 +56,8 @@ set level_hold_margin -0.001
 # The kit's hold cells give about twice the delay of a buffer of the same area (HB4xp67 42 ps at FF into 1.4 fF,
 # BUFx4 about 18 ps, both 0.102 um2), so the tree stage's hold repair may use them. Later stages may not.
 set level_hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
+
+# Spare clusters
+# One cluster in each square of the pitch that has room for it (specification, "Spare cells")
+set level_spare_pitch 20.0
+set level_spare_reach 45.0
