@@ -1569,3 +1569,134 @@ cells, about 1,150 of them, and the layout flow ties their test enable to
 ``scan_en``. Each such gate's enable is built from its registers' next-state
 logic, so a gate in front of registers with a synchronous reset is open while
 that reset is asserted.
+
+Spare cells
+-----------
+
+Every level carries spare cells, so that a late logic fix can be made in the
+metal layers alone. The RTL does not hold them. The layout flow adds them
+after global placement, like taps and fill, in clusters of the cells listed
+in ``flow/spare_cluster.txt``, and keeps them from resizing, buffering,
+removal and moving. Every spare is named with the prefix ``spare_``
+(``spare_<cluster>_<slot>_<kind>``), and the tie net of each cluster is
+``spare_<cluster>_low``.
+
+A cluster holds 14 cells in a row 4.48 um long (1.21 um2). The kinds follow
+the cells that synthesis uses in the three levels and the fixes that logic of
+that kind is likely to need. The library has no two-input mux cell, so a mux
+is built from the AO22 and an inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Reason
+   * - 2 x ``INVx1``
+     - Polarity fixes, and with ``AO22x1`` a 2:1 mux
+   * - ``BUFx2``
+     - Repeater for a long fix wire, or a split of a net's loads
+   * - ``HB1xp67``
+     - Hold padding of a path that a fix shortens
+   * - ``NAND2x1``, ``NOR2x1``
+     - Any two-input function with the inverters
+   * - ``AND2x2``, ``OR2x2``
+     - Gating a term or adding one without an inverter (760 and 666 in the
+       engine, 656 and 469 in dispatch)
+   * - ``XOR2x2``
+     - The ciphers' datapath and key schedules (725 XOR and 388 XNOR cells in
+       the engine)
+   * - ``AO21x1``, ``OA21x2``
+     - Adding a term to, or gating, a decode or next-state expression
+   * - ``AO22x1``
+     - 2:1 mux
+   * - ``AO32x1``
+     - Mux with an enable, the most used complex cell of both partitions
+       (3,602 in the engine, 1,323 in dispatch)
+   * - ``TIELOx1``
+     - Holds every input of the cluster low
+
+The cells are RVT, the flavour that synthesis gives to most cells. Every
+input of a spare is tied to its cluster's own tie cell, never to a supply net.
+The outputs are left without a net, so the clean-up of unloaded drivers at
+scan stitching, which removes drivers of nets without loads, never meets
+them. It also leaves the ``spare_`` prefix alone.
+
+The clusters hold no flip-flop. Scan is full scan, so a spare flip-flop
+would have to be a scan flop on a chain and a sink of the clock tree. The
+tree builder stops on a flop that is kept from repair, and a free one would
+be resized or removed by the flow's repair. Using such a flop later would
+also mean moving it to another chain position and another clock leaf in
+metal, which the flow cannot time without building the tree again. A fix
+that needs a new register therefore takes a base-layer change.
+
+Placement
+~~~~~~~~~
+
+The flow lays a grid over the area that may hold spares and puts one cluster
+in each square, at the free row span nearest the square's centre. It finds
+the keep-outs by query: macros with their halos, partitions, blockages (the
+channel mouths), fences, obstructions, fixed cells and the floorplan's pin
+channels. In the partitions the area is the whole core. At the top it is the
+north region above dispatch, outside the bus plan's fences, because the south
+strip is full once the clock tree is built (port registers, the ingress and
+egress fences, the port buffers and the partitions' clock branches) and the
+channels between partitions carry the buses and clock branches. The four
+engine placements share one layout, so they carry the same spares.
+
+A metal fix uses one to four cells (an inverter; a gate and an inverter; a
+mux; a buffer), so one cluster serves two or three fixes in its square. The
+pitch is 20 um in the partitions, so that a logic cell in an open square lies
+within 20 um of its square's cluster. Cells in the pin channels and beside the
+macros lie further, and the reach, the largest distance allowed from any logic
+cell to the nearest free complete cluster, is 45 um. A fix wire of 45 um on M2
+or M3 has about 1.5 kOhm and 8 fF at the kit's wire values, so it adds about
+6 ps of wire delay and 8 fF of load to the cell that drives it. The top's
+north region holds fewer logic cells (the merge and the far stations), so its
+pitch is 30 um.
+
+The top's south strip holds no spares. Its logic cells lie up to about 290 um
+from the nearest cluster, so the top's reach is 300 um. A wire of that length
+on M4 costs about 160 ps at SS each way, so a metal fix in the port
+registers, the ingress buffer or the configuration decode is possible only
+on a path with that much slack, and otherwise takes a base-layer change.
+
+Distances are Manhattan, from the centre of the logic cell to the centre of
+the cluster. Logic cells are the standard cells without buffers, inverters,
+hold cells, tie cells, taps, fill and spares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Pitch (um)
+     - Reach (um)
+     - Clusters
+     - Spare cells
+     - Share of logic cells
+   * - ``cipher_engine``
+     - 20
+     - 45
+     - 39
+     - 546
+     - 2.8%
+   * - ``session_dispatch``
+     - 20
+     - 45
+     - 28
+     - 392
+     - 2.3%
+   * - ``crypto_tile``
+     - 30
+     - 300
+     - 16
+     - 224
+     - 3.4%
+
+The clusters take about 1.2% of each partition's cell area, well inside the
+room that the starting utilization (48% and 54%) leaves. ``make
+check-spares`` reads each level's final layout and fails where a free cluster
+is incomplete, a free spare has a load or has lost its tie-off, or a logic
+cell lies beyond the reach. Spares that a metal change has used are listed in
+``signoff/spares_used.txt``. Their cells and places are left to sign-off's
+frozen base layers, so the check also passes in a metal-only release. The
+floorplan check of ``make check-LEVEL`` holds the spares to their regions.

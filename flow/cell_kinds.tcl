@@ -57,7 +57,7 @@ while {[llength $queue]} {
 
 # Kind of each instance
 set kinds {logic "scan flops" "other flops" "clock gates" "clock buffers" "hold buffers" "port buffers"
-  "repair buffers" "repair logic" "tie cells" macros "fill and tap"}
+  "repair buffers" "repair logic" "tie cells" spares macros "fill and tap"}
 set count [dict create]
 set area [dict create]
 foreach kind $kinds { dict set count $kind 0; dict set area $kind 0.0 }
@@ -69,6 +69,8 @@ foreach inst [$block getInsts] {
     set kind macros
   } elseif {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} {
     set kind "fill and tap"
+  } elseif {[string match spare_* $name]} {
+    set kind spares
   } elseif {[dict exists $clock_cells $name]} {
     set kind [dict get $clock_cells $name]
   } elseif {[string match SDF* $master]} {

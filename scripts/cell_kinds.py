@@ -9,7 +9,7 @@ import sys
 # Estimate of the specification: the tile as placed, four engines included
 TILE_ESTIMATE = 123000
 ENGINES = 4
-APART = ("fill and tap", "macros")
+APART = ("fill and tap", "macros", "spares")
 STANDARD_CELL = re.compile(r"^\s*(\S+_ASAP7_75t_\S+)\s+\S+\s*\(")
 
 

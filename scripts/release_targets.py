@@ -15,7 +15,7 @@ import cell_kinds  # noqa: E402
 ENGINES = 4
 LEVELS = ("cipher_engine", "session_dispatch", "crypto_tile")
 
-# Targets of release 1.3, the 900 MHz grade
+# Targets of release 1.4, the 900 MHz grade with spare cells
 HOLD_CELLS_MAX = 5550
 PLACED_CELLS_MAX = 149500
 FLAT_SETUP_MIN_PS = 0.0
@@ -71,7 +71,7 @@ def cell_targets(build):
     results = [("target-hold-cells", holds <= HOLD_CELLS_MAX,
                 f"hold buffers in the tile {holds:,} (at most {HOLD_CELLS_MAX:,})")]
     results.append(("target-placed-cells", placed <= PLACED_CELLS_MAX,
-                    f"placed cells in the tile, fill and taps apart, {placed:,} (at most {PLACED_CELLS_MAX:,})"))
+                    f"placed cells in the tile, fill, taps and spares apart, {placed:,} (at most {PLACED_CELLS_MAX:,})"))
     return results
 
 
@@ -85,6 +85,15 @@ def flat_targets(build):
         results.append(("target-top-setup", slack >= FLAT_SETUP_MIN_PS,
                         f"func setup at SS, top {'flat' if analysis == 'flat' else 'on the views'}, {slack:+.1f} ps "
                         f"(met at the 1.111 ns period)"))
+
+    # Flat timing of the tile in both modes at both corners
+    for mode in ("func", "shift"):
+        for corner in ("slow", "fast"):
+            figures = read_figures(os.path.join(folder, f"{mode}-{corner}.txt"), ["wns_ps", "whs_ps"])
+            for check, figure in (("setup", "wns_ps"), ("hold", "whs_ps")):
+                slack = figures[figure]
+                results.append(("target-flat-timing", slack >= 0.0,
+                                f"flat {check}, {mode} at {corner}, {slack:+.1f} ps (at least 0)"))
     return results
 
 
