@@ -336,6 +336,14 @@ check-pins: $(foreach level,$(LEVELS),$(level)-final)
 	    --moved signoff/pins/moved.txt || status=1; \
 	done; exit $$status
 
+# Spare clusters of every level's final layout: complete, unloaded, tied off and within reach of the logic
+# A cluster with a spare listed in signoff/spares_used.txt is no longer free, and its cells are not judged.
+.PHONY: check-spares
+check-spares: $(foreach level,$(LEVELS),$(level)-final)
+	@status=0; for level in $(foreach level,$(LEVELS),$($(level))); do \
+	  $(PYTHON) scripts/check_spares.py $$level $(BUILD)/$$level/final.def signoff/spares_used.txt || status=1; \
+	done; exit $$status
+
 # Release 1.2's targets that sign-off gives no figure for: hold buffers, placed cells and the top's setup margin,
 # each met or listed in signoff/pending
 .PHONY: release-targets
@@ -375,7 +383,8 @@ signoff: handoff
 	cat $(BUILD)/signoff/cipher_engine.log $(BUILD)/signoff/session_dispatch.log; \
 	signoff run signoff/crypto_tile.toml --out $(BUILD)/signoff/crypto_tile $(SIGNOFF_ARGS) || status=1; \
 	for target in check-engine check-dispatch check-top scan-shift-engine scan-shift-dispatch scan-shift-top \
-	    reset-xcheck check-buses flat-timing check-budgets check-pins release-targets timer-correlation; do \
+	    reset-xcheck check-buses flat-timing check-budgets check-pins check-spares release-targets \
+	    timer-correlation; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
