@@ -56,6 +56,28 @@ if {$open_supplies > 0} {
   lappend problems "$open_supplies supply pins on no supply net"
 }
 
+# Write the keep-outs that the floorplan check holds the spare cells to
+set units [$block getDbUnitsPerMicron]
+proc microns {box} {
+  lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { format %.3f [expr {$value / double($::units)}] }
+}
+set report [open $build_dir/keep_outs.txt w]
+puts $report "# Blockages, obstructions and fences of the placed $level, in um"
+set index 0
+foreach blockage [$block getBlockages] {
+  puts $report "blockage [incr index] [microns [$blockage getBBox]]"
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  puts $report "obstruction [[$box getTechLayer] getName] [microns $box]"
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    puts $report "fence [$region getName] [microns $box]"
+  }
+}
+close $report
+
 # Report the verdict
 if {[llength $problems] > 0} {
   foreach problem $problems {

@@ -95,6 +95,45 @@ for name, macro in macros.items():
             intruders.append(f"{cell_name} at {name}")
 check(not intruders, f"no cell inside a macro halo ({len(intruders)} found{': ' + intruders[0] if intruders else ''})")
 
+# Spare cells clear of keep-outs, and at the top in the north region above dispatch
+def overlaps(box, other):
+    return box[0] < other[2] - 1e-3 and other[0] < box[2] - 1e-3 and box[1] < other[3] - 1e-3 and \
+        other[1] < box[3] - 1e-3
+
+
+def within(box, area):
+    return area[0] - 1e-3 <= box[0] and box[2] <= area[2] + 1e-3 and area[1] - 1e-3 <= box[1] and \
+        box[3] <= area[3] + 1e-3
+
+
+report_path = os.path.join(build, "keep_outs.txt")
+if not os.path.isfile(report_path):
+    fail(f"no keep-out report {report_path}")
+keep_outs = [(f"the halo of {name}", [macro["box"][0] - halo, macro["box"][1] - halo, macro["box"][2] + halo,
+                                      macro["box"][3] + halo]) for name, macro in macros.items()]
+for line in open(report_path):
+    fields = line.split()
+    if not fields or fields[0].startswith("#"):
+        continue
+    if len(fields) != 6 or fields[0] not in ("blockage", "obstruction", "fence"):
+        fail(f"{report_path}: unread line: {line.strip()}")
+    keep_outs.append((f"{fields[0]} {fields[1]}", [float(value) for value in fields[2:]]))
+keep_outs += [("a pin channel", box) for box in record["channels_um"]]
+spares = {name: cell for name, cell in cells.items() if name.startswith("spare_")}
+inside = [f"{name} in {what}" for name, cell in spares.items() for what, box in keep_outs if overlaps(cell["box"], box)]
+check(spares, f"{len(spares)} spare cells placed")
+check(not inside, f"every spare cell clear of macro halos, blockages, obstructions, fences and pin channels "
+      f"({len(inside)} inside{': ' + inside[0] if inside else ''})")
+if level == "crypto_tile":
+    dispatch = [macro["box"] for macro in macros.values() if macro["master"] == "session_dispatch"]
+    if len(dispatch) != 1 or "level_partition_channel" not in settings:
+        fail("no dispatch partition or no level_partition_channel at the top")
+    north = [dispatch[0][0], dispatch[0][3] + float(settings["level_partition_channel"]), dispatch[0][2],
+             record["core_um"][3]]
+    outside = [name for name, cell in spares.items() if not within(cell["box"], north)]
+    check(not outside, f"every spare cell in the north region above dispatch, x {north[0]:.2f} to {north[2]:.2f} and "
+          f"y {north[1]:.2f} to {north[3]:.2f} ({len(outside)} outside{': ' + outside[0] if outside else ''})")
+
 # Macro orientation: pin edges face each other in pairs, or face open core
 def pin_edge(macro):
     """x and side of the edge that holds the signal pins, from the LEF and the orientation."""
