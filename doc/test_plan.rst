@@ -300,6 +300,140 @@ stimulus file have since moved into the bench of release 1.0.
      - BENCH FAIL for the missing stimulus file. The bench of commit
        58141bf printed BENCH PASS with 0 results checked for the same run.
 
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 places clusters of spare cells at every level for later
+metal-only changes (see Spare cells in the specification). Two of the
+project's checks hold them to the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Check
+     - What it checks
+   * - ``make check-engine``, ``make check-dispatch`` and ``make
+       check-top`` (``scripts/check_floorplan.py``), on the placed design
+     - Every spare cell lies clear of the macro halos and partitions, the
+       blockages, obstructions and fences, and the floorplan's pin
+       channels. At the top every spare cell lies in the north region
+       above dispatch, within dispatch's x span and from the partition
+       channel above its top edge to the top of the core.
+       ``flow/check_place.tcl`` finds the blockages, obstructions and
+       fences in the database and writes them to
+       ``build/<level>/keep_outs.txt``. The macros come from the placed DEF
+       and the channels from the floorplan record.
+   * - ``make check-spares`` (``scripts/check_spares.py``), on each
+       level's final DEF
+     - Every free cluster holds each slot of ``flow/spare_cluster.txt``
+       with its master. No spare output is on a net with another pin, and
+       every input and the tie cell's output are on the cluster's own tie
+       net, which reaches nothing else. Every logic cell (spares, buffers,
+       inverters, hold cells, ties and physical cells aside) lies within
+       the level's ``level_spare_reach`` of a free complete cluster,
+       measured as the Manhattan distance between their centres.
+
+A cluster with a spare listed in ``signoff/spares_used.txt`` is no longer
+free, and ``make check-spares`` does not judge its cells, because in a
+metal-only release sign-off's frozen base layers hold every cell in place.
+CI places only the engine and runs ``make check-engine``, so it checks the
+engine's spares alone. Dispatch's and the top's are checked by ``make
+check-dispatch`` and ``make check-top``, and the final layouts of all three
+levels by ``make check-spares``, under ``make signoff``.
+
+On the layouts of the trial build of commit 7140977, both checks pass at
+every level, and ``make check-spares`` prints the figures below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Share of logic cells
+     - Farthest logic cell
+     - 99th percentile
+     - Reach
+   * - ``cipher_engine``
+     - 39
+     - 546
+     - 2.81% of 19,413
+     - 36.42 um
+     - 28.11 um
+     - 45 um
+   * - ``session_dispatch``
+     - 28
+     - 392
+     - 2.30% of 17,023
+     - 38.45 um
+     - 32.43 um
+     - 45 um
+   * - ``crypto_tile``
+     - 16
+     - 224
+     - 3.44% of 6,511
+     - 286.47 um
+     - 275.35 um
+     - 300 um
+
+Both checks were seen to fail on doctored copies of that build's layouts,
+each with exit status 1. For ``make check-spares`` the copies were made from
+the engine's final DEF and checked alone:
+
+.. code-block:: sh
+
+   sed '/^ *- spare_012_05_nor2 /d' build/cipher_engine/final.def > slot.def
+   sed 's/^\( *- _00001_ \)/\1( spare_012_00_inverter Y ) /' build/cipher_engine/final.def > load.def
+   sed -e 's/( spare_012_04_nand2 B ) //' -e 's/^\( *- _00002_ \)/\1( spare_012_04_nand2 B ) /' \
+     build/cipher_engine/final.def > tie.def
+   sed -E '/^ *- spare_0(0[0-9]|1[0-9])_/d' build/cipher_engine/final.def > reach.def
+   python3 scripts/check_spares.py cipher_engine slot.def signoff/spares_used.txt
+
+For the floorplan check, a scratch folder held the level's floorplan record,
+keep-out report and placed DEF, one of them doctored, and
+``scripts/check_floorplan.py LEVEL FOLDER`` was run on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Doctored copy
+     - Lines printed
+   * - ``slot.def``: slot 05 of cluster 012 removed
+     - ``FAIL: spare_012: slot 05 (nor2) is missing`` and ``FAIL: 38 of
+       39 free clusters complete, unloaded and tied off``
+   * - ``load.def``: the output of ``spare_012_00_inverter`` added to a
+       net of the logic
+     - ``FAIL: spare_012: spare_012_00_inverter/Y drives _00001_, which
+       has 3 more pins``
+   * - ``tie.def``: input B of ``spare_012_04_nand2`` moved to a net of
+       the logic
+     - ``FAIL: spare_012: spare_012_04_nand2/B is on _00002_, not
+       spare_012_low``
+   * - ``reach.def``: clusters 000 to 019 removed
+     - ``info: farthest logic cell _32449_ at 117.10 um`` and ``FAIL:
+       every logic cell within 45 um of a free complete cluster (5056
+       farther)``
+   * - ``load.def`` with a list of used spares that names
+       ``spare_012_00_inverter``
+     - Passes: ``ok: 38 of 38 free clusters complete, unloaded and tied
+       off``
+   * - Engine's placed DEF with ``spare_000_00_inverter`` moved to
+       (40.014, 20.250), in a pin channel
+     - ``FAIL: every spare cell clear of macro halos, blockages,
+       obstructions, fences and pin channels (1 inside:
+       spare_000_00_inverter in a pin channel)``
+   * - Dispatch's keep-out report with the line ``fence doctored 48.000
+       10.000 50.000 12.000`` added
+     - ``FAIL: every spare cell clear of ... (6 inside:
+       spare_000_00_inverter in fence doctored)``
+   * - Top's placed DEF with ``spare_000_00_inverter`` moved to (160.002,
+       100.440), between engine 0 and dispatch
+     - ``FAIL: every spare cell in the north region above dispatch, x
+       167.09 to 272.93 and y 173.85 to 291.87 (1 outside:
+       spare_000_00_inverter)``
+
 Mutant survivors
 ----------------
 
