@@ -15,7 +15,10 @@ requirements, the specification's port budget sections, the budget runs and
 the flat timing reports of release 1.1 and of those runs. Row 49 comes from
 the same derivation run again on the release run's top. Rows 50 to 52 come
 from release 1.3, the 900 MHz grade: its baseline layout at 1.111 ns and the
-trial layouts of the fixes that followed. A test named here
+trial layouts of the fixes that followed. Rows 53 to 59 come from a review of
+release 1.4's plan for spare cells and metal-only changes, given the
+requirements, the specification's "Spare cells" section, the layout flow and
+the first trial layout with spares. A test named here
 is a bench run (``+test=NAME``) of the top-level testbench unless the row
 says otherwise.
 
@@ -544,3 +547,75 @@ says otherwise.
        buffering and its shift hold repair, and holds them again after
        (``flow/place.tcl``, ``flow/common.tcl``).
      - ``make flat-timing``, which fails on a hold miss in either mode
+   * - 53
+     - A spare flip-flop must be a scan flop on a chain under full scan and a
+       sink of the clock tree. Kept from repair, it stops the tree builder.
+       Left free, the flow's repair resizes or removes it, and a fix that
+       uses it must move it to another chain position and clock leaf in
+       metal.
+     - serious
+     - The clusters hold no flip-flop. A fix that needs a register takes a
+       base-layer change (specification, "Spare cells").
+     - ``make check-spares`` against the committed cluster list, and the scan
+       checks of ``make check-LEVEL`` and ``make scan-shift-LEVEL``, which
+       pass with the spares at every level
+   * - 54
+     - The clean-up of unloaded drivers at scan stitching removes every
+       buffer, inverter or tie cell that drives a net without loads,
+       whether it is kept from repair or not. A spare buffer or inverter
+       with an output net, and then its tie cell, would be deleted.
+     - serious
+     - The spares are added at placement, after the stitching, their outputs
+       have no net, and the clean-up skips the ``spare_`` prefix.
+     - ``make check-spares``, which fails on an incomplete cluster (seen on a
+       doctored layout, test plan)
+   * - 55
+     - The top's south strip is full once the clock tree is built (port
+       registers, the ingress and egress fences, port buffers and the
+       partitions' clock branches) and carries the stream buses. Clusters
+       there push those cells out of their fences.
+     - medium
+     - The top's clusters stand in the north region above dispatch, outside
+       the fences. The south strip's logic is served from there, up to the
+       top's reach of 300 um, whose cost the specification states.
+     - the floorplan check of ``make check-top``, which holds the top's
+       spares to the north region, and ``make check-spares``
+   * - 56
+     - CI places only the engine, so a floorplan check of the spares' regions
+       in ``make check-dispatch`` or ``make check-top`` never runs in CI.
+     - low
+     - CI checks the engine's spares in ``make check-engine``. Dispatch's and
+       the top's are checked under ``make signoff``, and the test plan says
+       so.
+     - ``make check-engine`` in CI; ``make signoff``
+   * - 57
+     - A spare check that judges every spare fails in the metal-only release
+       that uses them, because a used spare has a load and has left its
+       tie net.
+     - medium
+     - Used spares are listed in ``signoff/spares_used.txt``. The check
+       leaves their masters and places to sign-off's frozen base layers,
+       and a cluster that holds one no longer counts as free.
+     - ``make check-spares`` on the metal-only rehearsal, with its used
+       buffer listed (run metal-rehearsal-1)
+   * - 58
+     - The repository's change path does not keep the base layers. The
+       functional ECO creates cells and refills, the ECO stage removes fill
+       and places again, and new partition views make ``make`` rebuild the
+       top from synthesis.
+     - serious
+     - A metal-only stage (``make metal-eco``) reconnects spares on the
+       routed database, takes up and reroutes only the touched nets, and
+       keeps every cell and fill in place. The routed top is timed again on
+       the changed views without a rebuild.
+     - sign-off of dispatch and the top with frozen base layers, pins and
+       outline (run metal-rehearsal-1)
+   * - 59
+     - The committed minimums rest on three tops of release 1.3, less each
+       group's spread. A respun top with spares can bring a group lower,
+       and ``make check-budgets`` would then fail in the recorded run.
+     - medium
+     - The minimums are derived again over the three tops and the trial
+       tops of release 1.4 before the recorded run.
+     - ``make check-budgets`` on the trial tops (run spare-trial-1 passed)
+       and in the recorded run

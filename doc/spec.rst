@@ -1655,10 +1655,12 @@ north region holds fewer logic cells (the merge and the far stations), so its
 pitch is 30 um.
 
 The top's south strip holds no spares. Its logic cells lie up to about 290 um
-from the nearest cluster, so the top's reach is 300 um. A wire of that length
-on M4 costs about 160 ps at SS each way, so a metal fix in the port
-registers, the ingress buffer or the configuration decode is possible only
-on a path with that much slack, and otherwise takes a base-layer change.
+from the nearest cluster. The top's reach is 350 um, the distance from the
+die's south-west corner to the nearest corner of the north region, so that
+no placement of the strip's cells can exceed it. A wire of 300 um on M4
+costs about 160 ps at SS each way, so a metal fix in the port registers, the
+ingress buffer or the configuration decode is possible only on a path with
+that much slack, and otherwise takes a base-layer change.
 
 Distances are Manhattan, from the centre of the logic cell to the centre of
 the cluster. Logic cells are the standard cells without buffers, inverters,
@@ -1687,7 +1689,7 @@ hold cells, tie cells, taps, fill and spares.
      - 2.3%
    * - ``crypto_tile``
      - 30
-     - 300
+     - 350
      - 16
      - 224
      - 3.4%

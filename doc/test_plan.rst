@@ -342,8 +342,9 @@ engine's spares alone. Dispatch's and the top's are checked by ``make
 check-dispatch`` and ``make check-top``, and the final layouts of all three
 levels by ``make check-spares``, under ``make signoff``.
 
-On the layouts of the trial build of commit 7140977, both checks pass at
-every level, and ``make check-spares`` prints the figures below.
+On the trial layouts of run spare-trial-1 (commit 7140977), both checks pass
+at every level, and ``make check-spares`` prints the figures below. The top's
+reach was 300 um in that run and is 350 um since.
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +376,7 @@ every level, and ``make check-spares`` prints the figures below.
      - 3.44% of 6,511
      - 286.47 um
      - 275.35 um
-     - 300 um
+     - 350 um
 
 Both checks were seen to fail on doctored copies of that build's layouts,
 each with exit status 1. For ``make check-spares`` the copies were made from

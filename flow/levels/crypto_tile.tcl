@@ -70,4 +70,4 @@ set level_hold_delay_cells {*/HB?xp67_ASAP7_75t_*}
 # Spare clusters
 # One cluster in each square of the pitch that has room for it (specification, "Spare cells")
 set level_spare_pitch 30.0
-set level_spare_reach 300.0
+set level_spare_reach 350.0
