@@ -85,7 +85,7 @@ The specification's other targets hold as in release 1.0: ingress latency 7 cycl
 5), a lone chained AES-128 block 55 cycles (at most 64), 9.979 cycles a block on the workload (at most 10),
 the IR shares (engine 0.26% and 0.26%, dispatch 0.41% and 0.56%, top 1.62% and 1.93% of their 1% and 2%), SLVT
 at 11.3%, 2.3% and 0.7% of each level's cells (at most 25%), layers, channels of 12.00 and 11.98 um, starting
-utilization 47.7% and 54.3% (48% and 54% within 1%), coverage and mutants (README).
+utilization 47.7% and 54.3% (48% and 54% within 1%), coverage and mutants (release notes, section "Release 1.2").
 
 Run signoff-make-6 ran ``make signoff -j2 SIGNOFF_ARGS=--record`` on a clean checkout of 4a888a9 with an empty
 HOME and ``build`` linked to ``/var/cache/emmerich/clean6``. It took 3,258 s and ended with exit status 0:

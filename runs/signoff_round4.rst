@@ -382,9 +382,9 @@ Run ir-only repeated ``signoff run signoff/crypto_tile.toml --only ir`` on the b
 each partition's run is on the same GDS. It counted 1.99e-01 W and read 1.6224% and 1.9357%, the full run's
 figures, so ``--only`` alone does not lose the partitions.
 
-The README, the integration notes (sections "IR drop" and "Power") and this record now give the drop of
-signoff-make-4. Quote a top's drop only from a run whose ``ir/VDD.log`` counts the partitions (about 199 mW),
-with each partition's own run of the same layout under ``build/signoff``.
+The release notes (section "Release 1.0"), the integration notes (sections "IR drop" and "Power") and this record
+now give the drop of signoff-make-4. Quote a top's drop only from a run whose ``ir/VDD.log`` counts the
+partitions (about 199 mW), with each partition's own run of the same layout under ``build/signoff``.
 
 .. list-table:: The top's drop on layout top-23
    :header-rows: 1
