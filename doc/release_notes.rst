@@ -98,6 +98,10 @@ baseline, the runs and the trials. The changes:
      - equal at every level; no pin moved
      - ``make check-pins``, signoff-make-7
 
+The workload's energy at sign-off fell by about 4% at both partitions from release 1.2 to 1.3, while the power
+rose with the clock. ``runs/release_1_4.rst``, section "Workload energy from release 1.2 to 1.3", traces the fall
+to the fixed SRAM allowance, which sign-off counts as power over a shorter run.
+
 Every figure of the table below comes from run signoff-make-7, a ``make signoff`` from a clean checkout of
 7e773de, or from run release-4, which ran ``signoff run --release`` at each level, ``make clock-latency`` and
 ``make latency`` on that checkout and build afterwards.

@@ -329,8 +329,9 @@ which fell as the partitions took over that padding.
 
 The top's macro group is the four engines and dispatch at their own runs' figures. The workload ran in
 14,688 ns against 16,511 ns, and its energy fell from 646.7 to 622.4 nJ in the engine and from 629.2 to
-598.8 nJ in dispatch, so power rose by 8.2% and 7.0% where the clock rose by 12.5%. The cause of the lower
-energy was not traced.
+598.8 nJ in dispatch, so power rose by 8.2% and 7.0% where the clock rose by 12.5%. ``runs/release_1_4.rst``
+(section "Workload energy from release 1.2 to 1.3") traces the lower energy to the fixed SRAM allowance in
+``power_mw``.
 
 Top and flat
 ------------

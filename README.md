@@ -100,6 +100,5 @@ These points stay open or were left alone, and the records in `runs/` give their
   read 12 to 33 ps off sign-off (run corr-corners, `runs/timer_correlation.rst`).
 - The clock skew of the tile grew to 167.9 ps at SS and 76.8 ps at FF (release 1.2: 147.1 and 71.8 ps); it is
   reported for integration and has no limit.
-- The workload's energy fell by about 4% from release 1.2 to 1.3 at both partitions, and the cause was not traced.
 - Noticed and left alone: a two-slot session can evict an idle single-slot session while a whole free pair
   exists, which wastes a key reload; a `CHAIN` write clears residency (design review row 41).
