@@ -353,4 +353,5 @@ Open
   ``make check-budgets`` then fails, and the minimum must be lowered again.
 - The tile's clock skew grew to 167.9 ps at SS; it has no limit.
 - ``make timer-correlation`` compares setup at SS and hold at FF only.
-- DRC covers the drawn windows only: 264 of the top's 1,320 in each of the two draws.
+- DRC covers the drawn windows only: 264 of the top's 1,320 in each of the two draws, 429 in both together
+  (``runs/release_1_4.rst``, "DRC windows on the top").

@@ -195,3 +195,100 @@ the engine, where the tighter period brought more SLVT cells and clock buffers. 
 (``crypto_tile``, 3,268.3 to 3,147.3 nJ, -3.7%) counts the four engines and dispatch at these figures and falls
 for the same reason. Not looked at: glitch energy, which the zero-delay activity leaves out, and any corner but
 TT.
+
+DRC windows on the top
+----------------------
+
+Sign-off's ``drc`` check runs the deck on 264 of the top's 1,320 windows, which the run draws, and ``--seed N``
+draws others. Its report gives only their count ("the deck ran on 264 of the die's 1320 windows") and, in
+``drc/``, a flat GDS file for each drawn window (``window0.gds`` to ``window263.gds``), named by number.
+``scripts/drc_windows.py`` finds where each lies. It divides the die into the report's 1,320 windows, 44 columns of
+10.000 um from the west edge by 30 rows of 9.729 um from the south edge, reads the via shapes of each window file
+and takes the one window that all of them touch. The vias of every file reach at most 0.62 um past their window,
+so each file fits exactly one window. The script fails on a report without that note, a missing or
+broken window file, a file that fits no single window or shares one with another, and a run whose
+``final.def`` or engine LEF differs from the build given (by the report's input hashes).
+
+The windows over the straps are those that overlap the top's M6 and M7 straps over the four engines
+(``flow/power.tcl``, "Join the engine pins at their middle") or the V5, V6 and V7 arrays on them, which the script
+takes from the SPECIALNETS of the build's ``crypto_tile/final.def``: 8 M6 straps, 230 M7 straps, and 232 V5, 230
+V6 and 9,890 V7 arrays. The M7 straps cross the engines in pairs every 5.4 um, so all 896 windows over the engines
+are over the straps. The M6 straps, with the V5 arrays that join them to the engines' pins, lie in 64 windows,
+rows 8 and 22.
+
+Release 1.3's draws
+~~~~~~~~~~~~~~~~~~~
+
+The script ran on release 1.3's three top runs::
+
+   python3 scripts/drc_windows.py /var/cache/emmerich/clean7 /var/cache/emmerich/clean7/signoff/crypto_tile \
+     /var/cache/emmerich/clean7/release/crypto_tile /var/cache/emmerich/clean7/so-drc-seed2
+
+.. list-table:: Top windows that release 1.3's runs drew (build of signoff-make-7, 7e773de)
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows
+     - Over the straps
+     - Over the M6 straps
+     - ``drc`` check
+   * - signoff-make-7
+     - default
+     - 264 of 1,320
+     - 131 of 896
+     - 8 of 64
+     - 1,262 s
+   * - release-4
+     - default
+     - the same 264
+     - 131
+     - 8
+     - 2,081 s
+   * - drc-seed-2
+     - 2
+     - 264, 99 of them drawn before
+     - 125
+     - 8
+     - 1,912 s
+   * - At least once
+     -
+     - 429 (32.5%)
+     - 231 (25.8%)
+     - 14 (21.9%)
+     -
+
+Release-4 drew the windows of signoff-make-7, since both ran at the default seed. The draws are not uniform.
+Two independent uniform draws would share about 53 windows, and these share 99. Rows 0 and 1, the south strip,
+hold 40 of the default draw's windows and 50 of seed 2's, where a uniform draw would put 18 there. The M6 strap
+windows that no run drew:
+
+::
+
+   row 22 (y 214.04 um): columns 0 1 2 4 5 6 7 8 9 11 12 13 14 15 28 29 30 31 33 35 36 37 38 40 41 42
+   row  8 (y  77.83 um): columns 0 1 2 3 4 5 6 7 8 10 11 12 13 15 29 30 31 32 33 34 37 39 40 42
+
+No run found a violation of a rule that stock blocks keep, so the straps and their vias are clean in the 231
+windows drawn and unchecked in the other 665.
+
+The ``drc`` check took 1,262 s in signoff-make-7, 2,081 s in release-4 and 1,912 s in drc-seed-2, by the
+reports' ``seconds``. By the times of the window files, up to 15 windows ran at once in each of them, one deck
+run a window, and the deck runs took 37.5 s a window on average in signoff-make-7 (9,898 s in all) and 81.0 and
+79.1 s in the other two. In signoff-make-7 the windows took 807 s from the first window file to the last
+result, and the rest of the check 455 s. At ``-j 4`` a draw would then take about 50 minutes, an estimate from
+those times. No draw was run for this record.
+
+The script was seen to fail on three bad inputs, with exit status 1: a copy of drc-seed-2's report without the
+note on its windows ("no note on the windows that the deck ran on"), a copy with ``window5.gds`` cut to 4 MB
+("no end of library"), and signoff-make-6's top run against release 1.3's build ("judged another
+build/crypto_tile/final.def than the build given"). The grid is inferred from the window files and the report's
+count, not read from the check.
+
+Release 1.4's draws will be added here, from more seeds on its release build. From a checkout whose ``build/``
+is that build, each draw is::
+
+   signoff run signoff/crypto_tile.toml --only drc --seed N -j 4 --out BUILD/so-drc-seedN
+
+and the windows of all its top runs are listed by::
+
+   python3 scripts/drc_windows.py BUILD BUILD/signoff/crypto_tile BUILD/so-drc-seed2 BUILD/so-drc-seed3

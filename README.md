@@ -92,10 +92,11 @@ These points stay open or were left alone, and the records in `runs/` give their
   outputs).
 - The partition minimums rest on three layouts of the top. A later top can bring a group sooner than their
   spread allows; `make check-budgets` then fails, and the minimum must be lowered again (`runs/grade_900.rst`).
-- The DRC check runs on windows that the command draws, not on the whole die: signoff-make-7 checked 264 of the
-  top's 1,320 windows, 45 of the engine's 224 and 36 of dispatch's 165, and found no violation, and a second
-  draw of 264 top windows (run drc-seed-2, `--seed 2`) found none either. The top's new M6 and M7 straps and
-  their vias were checked only where those windows fell.
+- The DRC check runs on windows that the command draws, not on the whole die. Signoff-make-7 checked 264 of the
+  top's 1,320 windows, 45 of the engine's 224 and 36 of dispatch's 165, and found no violation. Release-4 drew the
+  same top windows, and a second draw of 264 (run drc-seed-2, `--seed 2`), 99 of them drawn before, found none
+  either. Together they cover 429 of the top's windows (32.5%), 231 of the 896 over the engines' M6 and M7 straps
+  and 14 of the 64 over the M6 straps (`runs/release_1_4.rst`, "DRC windows on the top").
 - `make timer-correlation` compares setup at SS and hold at FF only. In the stages, setup at FF and hold at SS
   read 12 to 33 ps off sign-off (run corr-corners, `runs/timer_correlation.rst`).
 - The clock skew of the tile grew to 167.9 ps at SS and 76.8 ps at FF (release 1.2: 147.1 and 71.8 ps); it is
