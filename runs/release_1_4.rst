@@ -14,11 +14,12 @@ release 1.3 (signoff-make-7) the engine's energy fell from 646.7 to 622.4 nJ (-3
 598.8 nJ (-4.8%), while their power rose from 39.17 to 42.38 mW and from 38.10 to 40.77 mW.
 
 Both runs are 13,209 cycles long. Release 1.2's bench clock is 1.25 ns (16,511.25 ns). Release 1.3's is 1.112 ns
-(14,688.408 ns), against the 1.111 ns that mode ``func`` signs off, as the check's ``period/clk`` item states. Every register output and every port toggles exactly as often per cycle in both runs (5,922
-registers and 346 ports of the engine, 7,227 registers and 994 ports of dispatch), apart from the scan outputs,
-whose chain order changed. So the comparison below is energy per cycle, power times the bench period, from the
-power reports' ``instances.tsv``. At the same activity per cycle, a cell's power rises by 1.25 / 1.112, or
-12.4%, and its energy per cycle stays, except for leakage, whose energy per cycle falls by 11.0%.
+(14,688.408 ns), against the 1.111 ns that mode ``func`` signs off, as the check's ``period/clk`` item states.
+Every register output and every port toggles exactly as often per cycle in both runs (5,922 registers and 346 ports
+of the engine, 7,227 registers and 994 ports of dispatch), apart from the scan outputs, whose chain order changed.
+So the comparison below is energy per cycle, power times the bench period, from the power reports'
+``instances.tsv``. At the same activity per cycle, a cell's power rises by 1.25 / 1.112, or 12.4%, and its energy
+per cycle stays, except for leakage, whose energy per cycle falls by 11.0%.
 
 ``power_mw`` is the Liberty power of every instance, the SRAM macros included, plus the fixed power of
 ``[power.macro_mw]`` in each partition's limits: 3 mW for each 256x128 and 64x256 macro and 2 mW for each smaller
@@ -31,8 +32,8 @@ cycle is unchanged.
 
 The cells' own energy per cycle rose by 0.62 pJ (+5.8%) in the engine and fell by 0.12 pJ (-1.9%) in dispatch.
 In the engine the clock tree grew from 580 to 680 buffers (+0.17 pJ), and the logic and repair buffers gained
-0.41 pJ: the repair at 1.111 ns left 4,122 SLVT logic cells in the final layout, where release 1.2 had 1,063, and
-582 SLVT repair buffers where it had 77. Hold buffers doubled from 358 to 736 for +0.02 pJ. In dispatch the clock
+0.41 pJ. The final layout has 4,122 SLVT logic cells, where release 1.2's had 1,063, and 582 SLVT repair buffers
+where it had 77. Hold buffers doubled from 358 to 736 for +0.02 pJ. In dispatch the clock
 tree lost 54 buffers (-0.10 pJ) and the logic 668 cells (-0.05 pJ). The registers' energy per cycle is within
 0.2% of release 1.2's at both partitions, and within 5% in every module (the engine's ``u_datapath`` +0.4%,
 dispatch's ``u_done_queue`` +4.1%, the largest).
@@ -191,7 +192,7 @@ of internal, 0.20 pJ of switching and 0.03 pJ of leakage energy per cycle, and d
 
 So the 4% fall is no saving in the design. It comes from the fixed SRAM allowance, which sign-off counts as
 power that does not depend on the clock, over a run that is 11% shorter. The cells' energy per cycle rose in
-the engine, where the tighter period brought more SLVT cells and clock buffers. The tile's figure
+the engine, whose layout at the shorter period has more SLVT cells and clock buffers. The tile's figure
 (``crypto_tile``, 3,268.3 to 3,147.3 nJ, -3.7%) counts the four engines and dispatch at these figures and falls
 for the same reason. Not looked at: glitch energy, which the zero-delay activity leaves out, and any corner but
 TT.
@@ -219,7 +220,7 @@ rows 8 and 22.
 Release 1.3's draws
 ~~~~~~~~~~~~~~~~~~~
 
-The script ran on release 1.3's three top runs::
+The script ran on release 1.3's three top runs in 52 s with four processes::
 
    python3 scripts/drc_windows.py /var/cache/emmerich/clean7 /var/cache/emmerich/clean7/signoff/crypto_tile \
      /var/cache/emmerich/clean7/release/crypto_tile /var/cache/emmerich/clean7/so-drc-seed2
@@ -259,8 +260,8 @@ The script ran on release 1.3's three top runs::
      -
 
 Release-4 drew the windows of signoff-make-7, since both ran at the default seed. The draws are not uniform.
-Two independent uniform draws would share about 53 windows, and these share 99. Rows 0 and 1, the south strip,
-hold 40 of the default draw's windows and 50 of seed 2's, where a uniform draw would put 18 there. The M6 strap
+Two independent uniform draws would share about 53 windows, and these share 99. Rows 0 and 1, along the south
+edge, hold 40 of the default draw's windows and 50 of seed 2's, where a uniform draw would put 18 there. The M6 strap
 windows that no run drew:
 
 ::
@@ -268,11 +269,11 @@ windows that no run drew:
    row 22 (y 214.04 um): columns 0 1 2 4 5 6 7 8 9 11 12 13 14 15 28 29 30 31 33 35 36 37 38 40 41 42
    row  8 (y  77.83 um): columns 0 1 2 3 4 5 6 7 8 10 11 12 13 15 29 30 31 32 33 34 37 39 40 42
 
-No run found a violation of a rule that stock blocks keep, so the straps and their vias are clean in the 231
-windows drawn and unchecked in the other 665.
+No run found a violation of a rule that stock blocks keep, so the straps and their vias have none in the 231
+windows drawn, and the other 665 are unchecked.
 
-The ``drc`` check took 1,262 s in signoff-make-7, 2,081 s in release-4 and 1,912 s in drc-seed-2, by the
-reports' ``seconds``. By the times of the window files, up to 15 windows ran at once in each of them, one deck
+The ``drc`` check is the longest of a top sign-off run. It took 1,262 s in signoff-make-7, 2,081 s in release-4
+and 1,912 s in drc-seed-2, by the reports' ``seconds``. By the times of the window files, up to 15 windows ran at once in each of them, one deck
 run a window, and the deck runs took 37.5 s a window on average in signoff-make-7 (9,898 s in all) and 81.0 and
 79.1 s in the other two. In signoff-make-7 the windows took 807 s from the first window file to the last
 result, and the rest of the check 455 s. At ``-j 4`` a draw would then take about 50 minutes, an estimate from
