@@ -272,12 +272,12 @@ windows that no run drew:
 No run found a violation of a rule that stock blocks keep, so the straps and their vias have none in the 231
 windows drawn, and the other 665 are unchecked.
 
-The ``drc`` check is the longest of a top sign-off run. It took 1,262 s in signoff-make-7, 2,081 s in release-4
-and 1,912 s in drc-seed-2, by the reports' ``seconds``. By the times of the window files, up to 15 windows ran at once in each of them, one deck
-run a window, and the deck runs took 37.5 s a window on average in signoff-make-7 (9,898 s in all) and 81.0 and
-79.1 s in the other two. In signoff-make-7 the windows took 807 s from the first window file to the last
-result, and the rest of the check 455 s. At ``-j 4`` a draw would then take about 50 minutes, an estimate from
-those times. No draw was run for this record.
+The ``drc`` check is the longest of a top sign-off run. It took 1,262 s in signoff-make-7, 2,081 s in release-4 and
+1,912 s in drc-seed-2, by the reports' ``seconds``. By the times of the window files, up to 15 windows ran at once
+in each of them, one deck run a window, and the deck runs took 37.5 s a window on average in signoff-make-7 (9,898
+s in all) and 81.0 and 79.1 s in the other two. In signoff-make-7 the windows took 807 s from the first window file
+to the last result, and the rest of the check 455 s. At ``-j 4`` a draw would then take about 50 minutes, an
+estimate from those times. No draw was run for this record.
 
 The script was seen to fail on three bad inputs, with exit status 1: a copy of drc-seed-2's report without the
 note on its windows ("no note on the windows that the deck ran on"), a copy with ``window5.gds`` cut to 4 MB

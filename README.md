@@ -73,7 +73,7 @@ touch the SRAMs rest on their typical-only views, so they are estimates.
 
 The test command is `make test`, which CI runs beside the sign-off command's lock, design and bench checks of
 every level. The build folder is `build/`. The layout stages run with `NUM_THREADS` threads (8 unless you set
-it), which is part of each stage's command, so a different count rebuilds the layouts. The Makefile lists the
+it), which is part of each stage's command, so a different count rebuilds the layouts. The Makefile describes the
 other targets (the own checks, `cell-kinds`, `functional-eco` and more). The tools that each step runs, and their
 versions, are described in `tools/README.rst`. The specification and the other documents are in `doc/`, and the
 table of layout runs and the records of the runs that decided something are in `runs/`.
