@@ -1,0 +1,295 @@
+Release 1.4
+===========
+
+Release 1.4 respins every level of release 1.3 with spare cells, for later metal-only changes, and keeps the
+900 MHz grade (1.111 ns). This record gathers its runs, starting with two questions left open by release 1.3.
+
+Workload energy from release 1.2 to 1.3
+---------------------------------------
+
+Sign-off's power check gives ``power_mw`` for the workload run (``test=workload,seed=12``) at its ``[power]``
+corner, which is TT, in mode ``func``, with the activity of every pin taken from that run. It also reports the
+run's length (``workload_ns``) and ``workload_energy_nj``, their product. From release 1.2 (signoff-make-6) to
+release 1.3 (signoff-make-7) the engine's energy fell from 646.7 to 622.4 nJ (-3.8%) and dispatch's from 629.2 to
+598.8 nJ (-4.8%), while their power rose from 39.17 to 42.38 mW and from 38.10 to 40.77 mW.
+
+Both runs are 13,209 cycles long. Release 1.2's bench clock is 1.25 ns (16,511.25 ns). Release 1.3's is 1.112 ns
+(14,688.408 ns), against the 1.111 ns that mode ``func`` signs off, as the check's ``period/clk`` item states.
+Every register output and every port toggles exactly as often per cycle in both runs (5,922 registers and 346 ports
+of the engine, 7,227 registers and 994 ports of dispatch), apart from the scan outputs, whose chain order changed.
+So the comparison below is energy per cycle, power times the bench period, from the power reports'
+``instances.tsv``. At the same activity per cycle, a cell's power rises by 1.25 / 1.112, or 12.4%, and its energy
+per cycle stays, except for leakage, whose energy per cycle falls by 11.0%.
+
+``power_mw`` is the Liberty power of every instance, the SRAM macros included, plus the fixed power of
+``[power.macro_mw]`` in each partition's limits: 3 mW for each 256x128 and 64x256 macro and 2 mW for each smaller
+one, which the specification gives for IR analysis. That makes 17 mW in the engine and 15 mW in dispatch, and the
+reports' instance totals plus these figures give ``power_mw`` exactly in both releases. This fixed part
+does not follow the clock, so it counts 2.35 pJ less per cycle in the engine and 2.07 pJ less in dispatch at the
+shorter period. That alone is more than each partition's whole fall of 1.84 and 2.30 pJ per cycle. The SRAMs'
+Liberty leakage (0.77 mW per partition) is also constant and counts 0.11 pJ less. The SRAMs' internal energy per
+cycle is unchanged.
+
+The cells' own energy per cycle rose by 0.62 pJ (+5.8%) in the engine and fell by 0.12 pJ (-1.9%) in dispatch.
+In the engine the clock tree grew from 580 to 680 buffers (+0.17 pJ), and the logic and repair buffers gained
+0.41 pJ. The final layout has 4,122 SLVT logic cells, where release 1.2's had 1,063, and 582 SLVT repair buffers
+where it had 77. Hold buffers doubled from 358 to 736 for +0.02 pJ. In dispatch the clock
+tree lost 54 buffers (-0.10 pJ) and the logic 668 cells (-0.05 pJ). The registers' energy per cycle is within
+0.2% of release 1.2's at both partitions, and within 5% in every module (the engine's ``u_datapath`` +0.4%,
+dispatch's ``u_done_queue`` +4.1%, the largest).
+
+No instance stands out. Gate names differ between the two syntheses, so instances were matched by name only
+where they keep it (registers, clock gates, SRAMs and some clock buffers). The largest change of any one instance
+is 0.019 pJ per cycle, at an SRAM and mostly its leakage (``u_ucode.u_macro``, 2.870 to 2.851 pJ), followed by
+clock buffers that the tree builder added, resized or removed, none over 0.02 pJ.
+
+.. list-table:: Engine (one instance) at the workload's activity, release 1.2 (signoff-make-6) against release 1.3 (signoff-make-7)
+   :header-rows: 1
+
+   * - Group
+     - 1.2 mW
+     - 1.3 mW
+     - 1.2 pJ a cycle
+     - 1.3 pJ a cycle
+     - Change, pJ a cycle
+   * - SRAM allowance, ``power.macro_mw`` (fixed)
+     - 17.000
+     - 17.000
+     - 21.250
+     - 18.904
+     - -2.346
+   * - SRAMs, internal and switching
+     - 12.965
+     - 14.571
+     - 16.206
+     - 16.203
+     - -0.003
+   * - SRAMs, leakage
+     - 0.773
+     - 0.773
+     - 0.967
+     - 0.860
+     - -0.107
+   * - Clock tree buffers (580, 680)
+     - 1.701
+     - 2.069
+     - 2.126
+     - 2.300
+     - +0.174
+   * - Clock gates (81)
+     - 0.025
+     - 0.028
+     - 0.031
+     - 0.031
+     - 0.000
+   * - Registers (5,922)
+     - 3.028
+     - 3.408
+     - 3.785
+     - 3.790
+     - +0.004
+   * - Combinational logic (17,736, 17,631)
+     - 2.868
+     - 3.441
+     - 3.585
+     - 3.827
+     - +0.241
+   * - Repair and port buffers (2,230, 2,439)
+     - 0.796
+     - 1.051
+     - 0.995
+     - 1.169
+     - +0.174
+   * - Hold buffers (358, 736)
+     - 0.013
+     - 0.034
+     - 0.017
+     - 0.038
+     - +0.021
+   * - Total, ``power_mw``
+     - 39.170
+     - 42.377
+     - 48.963
+     - 47.123
+     - -1.840 (-3.8%)
+
+.. list-table:: Dispatch at the workload's activity, release 1.2 (signoff-make-6) against release 1.3 (signoff-make-7)
+   :header-rows: 1
+
+   * - Group
+     - 1.2 mW
+     - 1.3 mW
+     - 1.2 pJ a cycle
+     - 1.3 pJ a cycle
+     - Change, pJ a cycle
+   * - SRAM allowance, ``power.macro_mw`` (fixed)
+     - 15.000
+     - 15.000
+     - 18.750
+     - 16.680
+     - -2.070
+   * - SRAMs, internal and switching
+     - 17.266
+     - 19.410
+     - 21.582
+     - 21.584
+     - +0.002
+   * - SRAMs, leakage
+     - 0.773
+     - 0.773
+     - 0.967
+     - 0.860
+     - -0.107
+   * - Clock tree buffers (1,707, 1,653)
+     - 2.982
+     - 3.261
+     - 3.727
+     - 3.626
+     - -0.101
+   * - Clock gates (1,151)
+     - 0.396
+     - 0.447
+     - 0.495
+     - 0.497
+     - +0.002
+   * - Registers (7,227)
+     - 1.056
+     - 1.189
+     - 1.320
+     - 1.323
+     - +0.002
+   * - Combinational logic (12,371, 11,703)
+     - 0.364
+     - 0.367
+     - 0.455
+     - 0.408
+     - -0.048
+   * - Repair and port buffers (1,846, 2,469)
+     - 0.252
+     - 0.292
+     - 0.315
+     - 0.325
+     - +0.010
+   * - Hold buffers (634, 870)
+     - 0.015
+     - 0.027
+     - 0.019
+     - 0.030
+     - +0.011
+   * - Total, ``power_mw``
+     - 38.104
+     - 40.767
+     - 47.630
+     - 45.333
+     - -2.298 (-4.8%)
+
+The groups split the power check's own ones: its clock figure is the clock tree buffers (instances
+``clkbuf_*``) and the clock gates, its register figure the registers, its combinational figure the logic, repair
+(``rebuffer*``, ``load_slew*``, ``max_cap*``, ``wire*``, ``input*``, ``output*``) and hold (``hold*``) buffers,
+and its macro figure the SRAMs with the allowance. By kind, the engine's cells outside the SRAMs gained 0.38 pJ
+of internal, 0.20 pJ of switching and 0.03 pJ of leakage energy per cycle, and dispatch's lost 0.08, 0.04 and
+0.005 pJ.
+
+So the 4% fall is no saving in the design. It comes from the fixed SRAM allowance, which sign-off counts as
+power that does not depend on the clock, over a run that is 11% shorter. The cells' energy per cycle rose in
+the engine, whose layout at the shorter period has more SLVT cells and clock buffers. The tile's figure
+(``crypto_tile``, 3,268.3 to 3,147.3 nJ, -3.7%) counts the four engines and dispatch at these figures and falls
+for the same reason. Not looked at: glitch energy, which the zero-delay activity leaves out, and any corner but
+TT.
+
+DRC windows on the top
+----------------------
+
+Sign-off's ``drc`` check runs the deck on 264 of the top's 1,320 windows, which the run draws, and ``--seed N``
+draws others. Its report gives only their count ("the deck ran on 264 of the die's 1320 windows") and, in
+``drc/``, a flat GDS file for each drawn window (``window0.gds`` to ``window263.gds``), named by number.
+``scripts/drc_windows.py`` finds where each lies. It divides the die into the report's 1,320 windows, 44 columns of
+10.000 um from the west edge by 30 rows of 9.729 um from the south edge, reads the via shapes of each window file
+and takes the one window that all of them touch. The vias of every file reach at most 0.62 um past their window,
+so each file fits exactly one window. The script fails on a report without that note, a missing or
+broken window file, a file that fits no single window or shares one with another, and a run whose
+``final.def`` or engine LEF differs from the build given (by the report's input hashes).
+
+The windows over the straps are those that overlap the top's M6 and M7 straps over the four engines
+(``flow/power.tcl``, "Join the engine pins at their middle") or the V5, V6 and V7 arrays on them, which the script
+takes from the SPECIALNETS of the build's ``crypto_tile/final.def``: 8 M6 straps, 230 M7 straps, and 232 V5, 230
+V6 and 9,890 V7 arrays. The M7 straps cross the engines in pairs every 5.4 um, so all 896 windows over the engines
+are over the straps. The M6 straps, with the V5 arrays that join them to the engines' pins, lie in 64 windows,
+rows 8 and 22.
+
+Release 1.3's draws
+~~~~~~~~~~~~~~~~~~~
+
+The script ran on release 1.3's three top runs in 52 s with four processes::
+
+   python3 scripts/drc_windows.py /var/cache/emmerich/clean7 /var/cache/emmerich/clean7/signoff/crypto_tile \
+     /var/cache/emmerich/clean7/release/crypto_tile /var/cache/emmerich/clean7/so-drc-seed2
+
+.. list-table:: Top windows that release 1.3's runs drew (build of signoff-make-7, 7e773de)
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows
+     - Over the straps
+     - Over the M6 straps
+     - ``drc`` check
+   * - signoff-make-7
+     - default
+     - 264 of 1,320
+     - 131 of 896
+     - 8 of 64
+     - 1,262 s
+   * - release-4
+     - default
+     - the same 264
+     - 131
+     - 8
+     - 2,081 s
+   * - drc-seed-2
+     - 2
+     - 264, 99 of them drawn before
+     - 125
+     - 8
+     - 1,912 s
+   * - At least once
+     -
+     - 429 (32.5%)
+     - 231 (25.8%)
+     - 14 (21.9%)
+     -
+
+Release-4 drew the windows of signoff-make-7, since both ran at the default seed. The draws are not uniform.
+Two independent uniform draws would share about 53 windows, and these share 99. Rows 0 and 1, along the south
+edge, hold 40 of the default draw's windows and 50 of seed 2's, where a uniform draw would put 18 there. The M6 strap
+windows that no run drew:
+
+::
+
+   row 22 (y 214.04 um): columns 0 1 2 4 5 6 7 8 9 11 12 13 14 15 28 29 30 31 33 35 36 37 38 40 41 42
+   row  8 (y  77.83 um): columns 0 1 2 3 4 5 6 7 8 10 11 12 13 15 29 30 31 32 33 34 37 39 40 42
+
+No run found a violation of a rule that stock blocks keep, so the straps and their vias have none in the 231
+windows drawn, and the other 665 are unchecked.
+
+The ``drc`` check is the longest of a top sign-off run. It took 1,262 s in signoff-make-7, 2,081 s in release-4 and
+1,912 s in drc-seed-2, by the reports' ``seconds``. By the times of the window files, up to 15 windows ran at once
+in each of them, one deck run a window, and the deck runs took 37.5 s a window on average in signoff-make-7 (9,898
+s in all) and 81.0 and 79.1 s in the other two. In signoff-make-7 the windows took 807 s from the first window file
+to the last result, and the rest of the check 455 s. At ``-j 4`` a draw would then take about 50 minutes, an
+estimate from those times. No draw was run for this record.
+
+The script was seen to fail on three bad inputs, with exit status 1: a copy of drc-seed-2's report without the
+note on its windows ("no note on the windows that the deck ran on"), a copy with ``window5.gds`` cut to 4 MB
+("no end of library"), and signoff-make-6's top run against release 1.3's build ("judged another
+build/crypto_tile/final.def than the build given"). The grid is inferred from the window files and the report's
+count, not read from the check.
+
+Release 1.4's draws will be added here, from more seeds on its release build. From a checkout whose ``build/``
+is that build, each draw is::
+
+   signoff run signoff/crypto_tile.toml --only drc --seed N -j 4 --out BUILD/so-drc-seedN
+
+and the windows of all its top runs are listed by::
+
+   python3 scripts/drc_windows.py BUILD BUILD/signoff/crypto_tile BUILD/so-drc-seed2 BUILD/so-drc-seed3
