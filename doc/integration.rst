@@ -817,6 +817,55 @@ The drop adds up end to end to at most 1.64% on VDD and 2.06% on VSS,
 within the 3% budget. The tile's throughput is 11.5 Gb/s of AES-128 at
 9.979 cycles a block, 184.7 Gb/s for 16 tiles.
 
+Release 1.4
+-----------
+
+Release 1.4 respins every level of release 1.3 with spare cells, so that a
+later logic fix can be made in the metal layers alone. It keeps the
+function, cycle latencies, 1.111 ns period, outlines and tile pins of
+release 1.3.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level carries clusters of 13 spare gates and a tie cell
+(specification, "Spare cells"). Every spare is named ``spare_<cluster>_<slot>_<kind>``,
+its inputs are on its cluster's tie net ``spare_<cluster>_low``, and its
+output has no net.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Where
+   * - ``cipher_engine``
+     - 39 in each engine
+     - one in each 20 um square of the core that has room, among the
+       datapath and sequencer logic, clear of the SRAMs' halos and pin
+       channels
+   * - ``session_dispatch``
+     - 28
+     - one in each 20 um square of the logic area, clear of the macros'
+       halos, pin channels and channel mouths
+   * - ``crypto_tile``
+     - 16
+     - one in each 30 um square of the north region above dispatch, outside
+       the bus plan's fences. The south strip holds none.
+
+A metal-only change uses them as follows:
+
+- Name the spares that the change uses and the nets that it reconnects in an
+  edit list, and run ``make metal-eco`` on the level's routed database. The
+  stage moves the named pins, takes up the wiring of every touched net,
+  routes those nets again and keeps every cell and fill cell in place.
+- List the used spares in ``signoff/spares_used.txt``, so that
+  ``make check-spares`` no longer counts their clusters as free.
+- Sign the changed level off with a ``[frozen]`` table that keeps
+  ``base_layers``, ``pins`` and ``outline`` against the released database.
+  A changed partition's new views are timed on the released top without
+  rebuilding it, and the top is signed off the same way.
+
 Known limitations
 -----------------
 
