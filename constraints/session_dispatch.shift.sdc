@@ -34,19 +34,19 @@ set_output_delay {*}$outside -min -50 [get_ports in_credit]
 
 # Request interfaces
 set_output_delay {*}$outside -max 7000 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
-set_output_delay {*}$outside -min -50 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
+set_output_delay {*}$outside -min -55 [get_ports {req*_valid req*_data[*] req*_ctrl[*]}]
 set_input_delay {*}$outside -max 7000 [get_ports {req*_credit}]
-set_input_delay {*}$outside -min -20 [get_ports {req*_credit}]
+set_input_delay {*}$outside -min -25 [get_ports {req*_credit}]
 
 # Done interface
 set_input_delay {*}$outside -max 7000 [get_ports {done_valid done_data[*] done_ctrl[*]}]
 set_input_delay {*}$outside -min -10 [get_ports {done_valid done_data[*] done_ctrl[*]}]
 set_output_delay {*}$outside -max 7000 [get_ports done_credit]
-set_output_delay {*}$outside -min -25 [get_ports done_credit]
+set_output_delay {*}$outside -min -40 [get_ports done_credit]
 
 # Reset
 set_input_delay {*}$outside -max 7000 [get_ports rst_n]
-set_input_delay {*}$outside -min -10 [get_ports rst_n]
+set_input_delay {*}$outside -min -25 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 7000 [get_ports scan_en]

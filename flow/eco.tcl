@@ -15,9 +15,11 @@ foreach edit [lsort [glob -nocomplain [file dirname $flow_dir]/eco/$level/*.tcl]
   puts "eco: $edit"
   source $edit
 }
-set hold_margin [expr {[info exists level_hold_margin] ? $level_hold_margin : 5}]
+# Keep the margins that a later metal-only change needs
+set hold_margin $level_routed_hold_margin
+set setup_margin $level_routed_setup_margin
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 repair_shift_hold $hold_margin
 detailed_placement

@@ -62,6 +62,14 @@ output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+[[timing.port]]                    # scan out
+name = "scan_out*"
+modes = ["func"]
+input_ns = [0.0, 0.778]
+output_ns = [-0.005, 0.778]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -115,6 +123,14 @@ name = "scan_in*"
 modes = ["shift"]
 input_ns = [-0.115, 7.0]
 output_ns = [0.0, 7.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]                    # scan out
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [0.0, 7.0]
+output_ns = [-0.005, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

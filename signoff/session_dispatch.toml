@@ -33,7 +33,7 @@ load_ff = 4.0
 [[timing.port]]                    # request credits in
 name = "req*_credit"
 modes = ["func"]
-input_ns = [-0.020, 0.778]
+input_ns = [-0.025, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -42,7 +42,7 @@ load_ff = 4.0
 name = "req*"
 modes = ["func"]
 input_ns = [0.0, 0.778]
-output_ns = [-0.050, 0.778]
+output_ns = [-0.055, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -50,14 +50,14 @@ load_ff = 4.0
 name = "done_*"
 modes = ["func"]
 input_ns = [-0.010, 0.778]
-output_ns = [-0.025, 0.778]
+output_ns = [-0.040, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.010, 0.778]
+input_ns = [-0.025, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -89,7 +89,7 @@ load_ff = 4.0
 [[timing.port]]                    # request credits in
 name = "req*_credit"
 modes = ["shift"]
-input_ns = [-0.020, 7.0]
+input_ns = [-0.025, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -98,7 +98,7 @@ load_ff = 4.0
 name = "req*"
 modes = ["shift"]
 input_ns = [0.0, 7.0]
-output_ns = [-0.050, 7.0]
+output_ns = [-0.055, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -106,14 +106,14 @@ load_ff = 4.0
 name = "done_*"
 modes = ["shift"]
 input_ns = [-0.010, 7.0]
-output_ns = [-0.025, 7.0]
+output_ns = [-0.040, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["shift"]
-input_ns = [-0.010, 7.0]
+input_ns = [-0.025, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
