@@ -639,7 +639,16 @@ group's spread between them and at least 10 ps, rounded down to 5 ps
 reset and dispatch's scan outputs keep 0 ps, below their figures of 10 and
 5 ps, because release 1.2 gave them 0 ps and a lower minimum is always met.
 
-.. list-table:: Minimum delays of the partitions, release 1.3, in ps
+Release 1.4's minimums come from the same derivation over the tops of runs
+grade-base-1 and grade-budget-4 and the first top with spare cells (run
+spare-trial-1), whose pin reports are kept. Grade-budget-3's pin reports were
+not kept, so its figures enter through release 1.3's minimums, and no
+minimum is raised. The top with spares met every release 1.3 minimum, but it
+widened the spread of five groups, and those go lower: the engine's scan
+outputs to -5 ps, dispatch's requests to -55 ps, its request credits to
+-25 ps, its ``done_credit`` to -40 ps and its reset to -25 ps.
+
+.. list-table:: Minimum delays of the partitions, release 1.4, in ps
    :header-rows: 1
 
    * - Partition and group
@@ -647,31 +656,31 @@ reset and dispatch's scan outputs keep 0 ps, below their figures of 10 and
      - Dir
      - ``func``
      - ``shift``
-     - Release 1.2
+     - Release 1.3
    * - engine request
      - ``req_valid``, ``req_data``, ``req_ctrl``
      - in
      - -10
      - -10
-     - 0
+     - -10
    * - engine request credit
      - ``req_credit``
      - out
      - -50
      - -50
-     - 0
+     - -50
    * - engine response
      - ``rsp_valid``, ``rsp_data``, ``rsp_ctrl``
      - out
      - -65
      - -65
-     - 0
+     - -65
    * - engine response credit
      - ``rsp_credit``
      - in
      - 10
      - 10
-     - 25
+     - 10
    * - engine reset
      - ``rst_n``
      - in
@@ -683,73 +692,73 @@ reset and dispatch's scan outputs keep 0 ps, below their figures of 10 and
      - in
      - 60 (held at 0)
      - 60
-     - 90
+     - 60
    * - engine scan input
      - ``scan_in``
      - in
      - 0 (held at 0)
      - -115
-     - 0
+     - -115
    * - engine scan output
      - ``scan_out``
      - out
-     - 0
-     - 0
+     - -5
+     - -5
      - 0
    * - dispatch ingress
      - ``in_valid``, ``in_data``, ``in_sb``, ``in_kind``
      - in
      - 10
      - 10
-     - 25
+     - 10
    * - dispatch ingress credit
      - ``in_credit``
      - out
      - -50
      - -50
-     - 0
+     - -50
    * - dispatch requests
      - ``reqK_valid``, ``reqK_data``, ``reqK_ctrl``
      - out
+     - -55
+     - -55
      - -50
-     - -50
-     - 0
    * - dispatch request credits
      - ``reqK_credit``
      - in
+     - -25
+     - -25
      - -20
-     - -20
-     - 5
    * - dispatch done
      - ``done_valid``, ``done_data``, ``done_ctrl``
      - in
      - -10
      - -10
-     - 5
+     - -10
    * - dispatch done credit
      - ``done_credit``
      - out
+     - -40
+     - -40
      - -25
-     - -25
-     - 0
    * - dispatch reset
      - ``rst_n``
      - in
+     - -25
+     - -25
      - -10
-     - -10
-     - 0
    * - dispatch scan enable
      - ``scan_en``
      - in
      - 45 (held at 0)
      - 45
-     - 235
+     - 45
    * - dispatch scan input
      - ``scan_in``
      - in
      - 0 (held at 0)
      - -130
-     - 0
+     - -130
    * - dispatch scan output
      - ``scan_out``
      - out
@@ -1702,3 +1711,26 @@ cell lies beyond the reach. Spares that a metal change has used are listed in
 ``signoff/spares_used.txt``. Their cells and places are left to sign-off's
 frozen base layers, so the check also passes in a metal-only release. The
 floorplan check of ``make check-LEVEL`` holds the spares to their regions.
+
+Margins for metal-only changes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change reconnects spares and routes the touched nets again, and
+the router moves neighbouring wires too. On the paths that such a change does
+not touch, the metal-only rehearsal on dispatch (run metal-rehearsal-1)
+moved no endpoint's slack measurably, and release 1.1's functional change of
+110 cells and 222 rerouted nets moved dispatch's worst setup and hold by
+0.1 ps. The change's own path gains a spare cell and up to twice the reach
+of wire, which the path's own slack must cover, and a fix that shortens a
+path is padded with the cluster's hold cell.
+
+Every level therefore keeps at least 10 ps of setup at SS and 5 ps of hold at
+FF in both modes at sign-off, on every path and so at every port, which is
+ten times the largest move seen on an untouched path. The margins are
+sign-off goals of every level (``setup_slack_func_SS_ns`` and
+``hold_slack_ns``). The flow's repair after routing keeps 15 ps of setup and
+7 ps of hold in hand, because the routing of the repair's own changes moves
+slack by a few ps after it. On the final layouts of run spare-trial-1 the
+flow's timer read within 1 ps of sign-off's. The earlier stages keep their
+own margins, since hold repair to a positive margin ahead of routing padded
+thousands of endpoints that meet hold once the wires are in.

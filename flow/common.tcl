@@ -157,6 +157,19 @@ proc read_mode_constraints {file {hook ""}} {
     run_hook $hook
   }
   correct_output_delays $::output_delay_calls
+
+  # Widen the hold uncertainty by a repair margin
+  # The repair pads endpoints beyond a positive hold margin for coupling and variation that sign-off does not
+  # model, so a stage that must keep hold slack in hand adds it to the constraints' hold uncertainty instead.
+  if {[info exists ::hold_margin_uncertainty]} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set_clock_uncertainty -hold ([0-9.]+) (\[get_clocks [^]]+\])} $text -> uncertainty clocks]} {
+      error "no hold uncertainty in $file"
+    }
+    set_clock_uncertainty -hold [expr {$uncertainty + $::hold_margin_uncertainty}] [subst $clocks]
+  }
 }
 
 # Corners that set the output budgets: setup at the slow corner and hold at the fast one

@@ -15,13 +15,55 @@ foreach edit [lsort [glob -nocomplain [file dirname $flow_dir]/eco/$level/*.tcl]
   puts "eco: $edit"
   source $edit
 }
+# Take out hold buffers on paths that fail setup
+# The tree stage pads hold on estimated wires and clock arrivals, and on some port paths the routed layout leaves
+# far more hold slack than that padding was for while setup fails. The setup repair never takes out a hold
+# buffer, so each one on such a path goes, nearest the endpoint first, while the endpoint keeps its hold margin at
+# FF after the delay that the buffer adds there.
+proc trim_hold_buffers {setup_margin hold_margin} {
+  set trimmed {}
+  foreach setup_path [find_timing_paths -path_delay max -scene slow -slack_max $setup_margin \
+      -group_path_count 200 -endpoint_path_count 1] {
+    set endpoint [get_property $setup_path endpoint]
+    set hold_path [lindex [find_timing_paths -path_delay min -scene fast -to $endpoint] 0]
+    if {$hold_path eq ""} continue
+    set slack [get_property $hold_path slack]
+    set points [get_property $hold_path points]
+    set delays {}
+    for {set index 1} {$index < [llength $points]} {incr index} {
+      set pin [get_property [lindex $points $index] pin]
+      set inst [get_property $pin full_name]
+      if {![regexp {^(hold\d+)/Y$} $inst -> name]} continue
+      set delay [expr {[get_property [lindex $points $index] arrival] - \
+        [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+      lappend delays [list $name $delay]
+    }
+    foreach entry [lreverse $delays] {
+      lassign $entry name delay
+      if {$slack - $delay < $hold_margin} break
+      if {$name in $trimmed} continue
+      lappend trimmed $name
+      set slack [expr {$slack - $delay}]
+    }
+  }
+  if {[llength $trimmed]} {
+    remove_buffers [get_cells $trimmed]
+  }
+  puts "eco: took out [llength $trimmed] hold buffers on paths short of setup"
+}
+
 # Keep the margins that a later metal-only change needs
-set hold_margin $level_routed_hold_margin
-set setup_margin $level_routed_setup_margin
+set ::hold_margin_uncertainty $level_routed_hold_margin
+read_constraints
+set_propagated_clock [all_clocks]
+trim_hold_buffers $level_routed_setup_margin 2.0
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-repair_shift_hold $hold_margin
+repair_timing -setup -setup_margin $level_routed_setup_margin
+repair_timing -hold -hold_margin $level_hold_margin
+repair_shift_hold $level_hold_margin
+unset ::hold_margin_uncertainty
+read_constraints
+set_propagated_clock [all_clocks]
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/eco.guide
 

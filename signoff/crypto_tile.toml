@@ -62,15 +62,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Targets of release 1.3, the 900 MHz grade: the functional clock at 1.111 ns at most, met at every corner, and
-# power at the workload's activity no higher than 900/800 of release 1.2's 197.94 mW (signoff-make-6)
+# Targets of release 1.4, the 900 MHz grade with spare cells: the functional clock at 1.111 ns at most, met with the
+# margins that a metal-only change needs (10 ps of setup at SS, 5 ps of hold), and power at the workload's activity
+# no higher than 900/800 of release 1.2's 197.94 mW (signoff-make-6)
 [[goal]]
 figure = "period_ns"
 max = 1.111
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 [[goal]]
 figure = "power_mw"

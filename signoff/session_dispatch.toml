@@ -189,15 +189,20 @@ name = "ctr32_from_decrypt_bit"
 patch = "signoff/faults/ctr32_from_decrypt_bit.patch"
 fails = "bench"
 
-# Targets of release 1.3, the 900 MHz grade: the functional clock at 1.111 ns at most, met at every corner, and
-# power at the workload's activity no higher than 900/800 of release 1.2's 38.10 mW (signoff-make-6)
+# Targets of release 1.4, the 900 MHz grade with spare cells: the functional clock at 1.111 ns at most, met with the
+# margins that a metal-only change needs (10 ps of setup at SS, 5 ps of hold), and power at the workload's activity
+# no higher than 900/800 of release 1.2's 38.10 mW (signoff-make-6)
 [[goal]]
 figure = "period_ns"
 max = 1.111
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
 
 [[goal]]
 figure = "power_mw"

@@ -53,10 +53,10 @@ set level_setup_margin 60.0
 set level_hold_margin -0.001
 
 # Repair margins on the routed layout
-# The repair after routing keeps 15 ps of setup and 7 ps of hold in hand, so that sign-off reads at least the
-# 10 ps and 5 ps that a later metal-only change needs (specification, "Margins for metal-only changes").
+# The repair after routing keeps 15 ps of setup and 4 ps of hold in hand, so that sign-off reads at least the
+# 10 ps and 3 ps that a later metal-only change needs (specification, "Margins for metal-only changes").
 set level_routed_setup_margin 15.0
-set level_routed_hold_margin 7.0
+set level_routed_hold_margin 4.0
 
 # Hold cells
 # The kit's hold cells give about twice the delay of a buffer of the same area (HB4xp67 42 ps at FF into 1.4 fF,

@@ -46,10 +46,10 @@ set level_scan_chains 10
 set level_hold_margin -0.001
 
 # Repair margins on the routed layout
-# The repair after routing keeps 15 ps of setup and 7 ps of hold in hand, so that sign-off reads at least the
-# 10 ps and 5 ps that a later metal-only change needs (specification, "Margins for metal-only changes").
+# The repair after routing keeps 15 ps of setup and 4 ps of hold in hand, so that sign-off reads at least the
+# 10 ps and 3 ps that a later metal-only change needs (specification, "Margins for metal-only changes").
 set level_routed_setup_margin 15.0
-set level_routed_hold_margin 7.0
+set level_routed_hold_margin 4.0
 
 # Hold repair under the shift constraints
 # The south strip is full after the tree. There, the shift-mode hold repair made room for its cells by downsizing
