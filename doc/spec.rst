@@ -1718,19 +1718,30 @@ Margins for metal-only changes
 A metal-only change reconnects spares and routes the touched nets again, and
 the router moves neighbouring wires too. On the paths that such a change does
 not touch, the metal-only rehearsal on dispatch (run metal-rehearsal-1)
-moved no endpoint's slack measurably, and release 1.1's functional change of
-110 cells and 222 rerouted nets moved dispatch's worst setup and hold by
-0.1 ps. The change's own path gains a spare cell and up to twice the reach
-of wire, which the path's own slack must cover, and a fix that shortens a
-path is padded with the cluster's hold cell.
+moved no endpoint's worst slack, and release 1.1's functional change of 110
+cells and 222 rerouted nets moved dispatch's worst setup and hold by at most
+0.1 ps in the flow's timer. The flow's timer reads within
+1 ps of sign-off's on the final layouts (run spare-trial-1). The change's own
+path gains a spare cell and up to twice the reach of wire, which that path's
+own slack must cover, and a fix that shortens a path is padded with the
+cluster's hold cell.
 
-Every level therefore keeps at least 10 ps of setup at SS and 5 ps of hold at
-FF in both modes at sign-off, on every path and so at every port, which is
-ten times the largest move seen on an untouched path. The margins are
-sign-off goals of every level (``setup_slack_func_SS_ns`` and
-``hold_slack_ns``). The flow's repair after routing keeps 15 ps of setup and
-7 ps of hold in hand, because the routing of the repair's own changes moves
-slack by a few ps after it. On the final layouts of run spare-trial-1 the
-flow's timer read within 1 ps of sign-off's. The earlier stages keep their
-own margins, since hold repair to a positive margin ahead of routing padded
-thousands of endpoints that meet hold once the wires are in.
+Every level therefore keeps at least 10 ps of setup at SS and 3 ps of hold in
+both modes at sign-off, on every path and so at every port. That is more
+than twice the moves and the timer's error together, and the setup margin
+also leaves room for a spare's wire delay at the reach (about 6 ps) on a port
+path. Both are sign-off goals of every level (``setup_slack_func_SS_ns`` and
+``hold_slack_ns``).
+
+The flow's repair after routing keeps 15 ps of setup and 4 ps of hold in
+hand, because routing its own changes moves slack by a few ps. The hold
+margin is added to the constraints' hold uncertainty while the repair runs,
+since the repair pads endpoints well beyond a positive margin of its own for
+coupling and variation that sign-off does not model. Ahead of that repair,
+the stage takes out hold buffers that the earlier stages put on paths that
+now fail setup, as long as the endpoint keeps its hold, because the tree
+stage pads hold on estimated wires and clock arrivals. The request credit
+paths of dispatch went from -27.4 ps to +15.5 ps of setup that way in a
+trial. The earlier stages keep a hold margin just under zero, since a
+positive one ahead of routing padded thousands of endpoints that meet hold
+once the wires are in.

@@ -174,7 +174,7 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
 # Targets of release 1.4, the 900 MHz grade with spare cells: the functional clock at 1.111 ns at most, met with the
-# margins that a metal-only change needs (10 ps of setup at SS, 5 ps of hold), and power at the workload's activity
+# margins that a metal-only change needs (10 ps of setup at SS, 3 ps of hold), and power at the workload's activity
 # no higher than 900/800 of release 1.2's 39.17 mW (signoff-make-6)
 [[goal]]
 figure = "period_ns"
@@ -186,7 +186,7 @@ min = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.005
+min = 0.003
 
 [[goal]]
 figure = "power_mw"

@@ -190,7 +190,7 @@ patch = "signoff/faults/ctr32_from_decrypt_bit.patch"
 fails = "bench"
 
 # Targets of release 1.4, the 900 MHz grade with spare cells: the functional clock at 1.111 ns at most, met with the
-# margins that a metal-only change needs (10 ps of setup at SS, 5 ps of hold), and power at the workload's activity
+# margins that a metal-only change needs (10 ps of setup at SS, 3 ps of hold), and power at the workload's activity
 # no higher than 900/800 of release 1.2's 38.10 mW (signoff-make-6)
 [[goal]]
 figure = "period_ns"
@@ -202,7 +202,7 @@ min = 0.010
 
 [[goal]]
 figure = "hold_slack_ns"
-min = 0.005
+min = 0.003
 
 [[goal]]
 figure = "power_mw"
