@@ -26,6 +26,8 @@ POWER = ("M8 and M9 supply straps", ["M8", "M9"], (210, 215, 255), 0.6, 0.12)
 EDGE = (235, 235, 235)
 PARTITION_EDGE = (190, 120, 255)
 MARKED = (255, 60, 220)
+SPARES = (40, 235, 255)
+SPARE_PREFIX = "spare_"
 
 # Cells by name, where vias of the routing stand as cells too, and cells that are not logic
 STANDARD_CELL = "_ASAP7_75t_"
@@ -98,10 +100,14 @@ def gather(def_path, lef_files):
             if info.name in names and info.datatype == datatype:
                 region += db.Region(top.begin_shapes_rec(layout.layer(info)))
         found[label] = region
+    # Spare cells, whose names the reader does not keep, from the DEF's own text
+    found["spares"] = db.Region()
+    for x, y in marked_cells(def_path, SPARE_PREFIX):
+        found["spares"].insert(db.Box(x, y, x + 1, y + 1))
     found["die"] = top.bbox()
     found["dbu"] = layout.dbu
     print(f"layout_picture: {found['cells'].count()} logic cells, {found['macros'].count()} SRAMs, "
-          f"{len(found['partitions'])} partitions in {top.name}", flush=True)
+          f"{len(found['partitions'])} partitions and {found['spares'].count()} spare cells in {top.name}", flush=True)
     return found
 
 
@@ -142,7 +148,7 @@ def main():
     level = gather(def_path, lef_files + partition_lefs)
 
     # Draw each partition's own cells, SRAMs and wires where it is placed
-    groups = ["cells", "macros"] + [label for label, *_ in WIRES + [POWER]]
+    groups = ["cells", "macros", "spares"] + [label for label, *_ in WIRES + [POWER]]
     partitions = db.Region()
     contents = {}
     for name, trans, box in level["partitions"]:
@@ -187,6 +193,15 @@ def main():
     for region, colour in ((level["macros"], EDGE), (partitions, PARTITION_EDGE)):
         edges = region.edges().extended(0, 0, round(step / 2), round(step / 2), False)
         blend(shares(edges), colour, 0.9, 0.5)
+
+    # Draw the spare cells, each as a dot of three pixels
+    dots = db.Region()
+    for box in level["spares"].each():
+        centre = box.bbox().center()
+        dots.insert(db.Box(centre.x - round(1.5 * step), centre.y - round(1.5 * step),
+                           centre.x + round(1.5 * step), centre.y + round(1.5 * step)))
+    blend(shares(dots), SPARES, 1.0, 0.3)
+    print(f"layout_picture: {level['spares'].count()} spare cells drawn", flush=True)
 
     # Mark the named cells, each as a dot of three pixels
     if prefix:
