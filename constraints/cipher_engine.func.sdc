@@ -51,7 +51,7 @@ set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
 set_input_delay {*}$outside -max 778 [get_ports scan_en]
-set_input_delay {*}$outside -min 60 [get_ports scan_en]
+set_input_delay {*}$outside -min -35 [get_ports scan_en]
 set_input_delay {*}$outside -max 778 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 778 [get_ports {scan_out[*]}]

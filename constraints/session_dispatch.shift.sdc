@@ -28,7 +28,7 @@ set outside [at_mean_arrival clk]
 
 # Ingress interface
 set_input_delay {*}$outside -max 7000 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
-set_input_delay {*}$outside -min 10 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
+set_input_delay {*}$outside -min -25 [get_ports {in_valid in_data[*] in_sb[*] in_kind[*]}]
 set_output_delay {*}$outside -max 7000 [get_ports in_credit]
 set_output_delay {*}$outside -min -50 [get_ports in_credit]
 

@@ -648,6 +648,19 @@ widened the spread of five groups, and those go lower: the engine's scan
 outputs to -5 ps, dispatch's requests to -55 ps, its request credits to
 -25 ps, its ``done_credit`` to -40 ps and its reset to -25 ps.
 
+The tops laid out after that on the new minimums are held to them by ``make
+check-budgets`` and are not added to the derivation wholesale. Each new top
+widens some group's spread, so a derivation that took in every later top
+would lower the minimums with each layout and never settle. The top of run
+spare-trial-2 met every minimum, and taken in whole it would have moved
+dispatch's reset to -80 ps and its ``done`` inputs to -30 ps. The top of run
+spare-trial-3 brought two groups short, dispatch's ingress at SS (4.2 ps
+against 10 ps, its ingress buffer clocked 84 ps before dispatch's mean
+arrival) and the engine's ``scan_en`` at FF (53.9 ps against 60 ps, the top's
+``scan_en`` route to ``u_engine_2`` half as long as before). Those two
+groups alone were derived again with that top added, as the rule below
+says, and went to -25 ps and -35 ps.
+
 .. list-table:: Minimum delays of the partitions, release 1.4, in ps
    :header-rows: 1
 
@@ -690,8 +703,8 @@ outputs to -5 ps, dispatch's requests to -55 ps, its request credits to
    * - engine scan enable
      - ``scan_en``
      - in
-     - 60 (held at 0)
-     - 60
+     - -35 (held at 0)
+     - -35
      - 60
    * - engine scan input
      - ``scan_in``
@@ -708,8 +721,8 @@ outputs to -5 ps, dispatch's requests to -55 ps, its request credits to
    * - dispatch ingress
      - ``in_valid``, ``in_data``, ``in_sb``, ``in_kind``
      - in
-     - 10
-     - 10
+     - -25
+     - -25
      - 10
    * - dispatch ingress credit
      - ``in_credit``

@@ -25,7 +25,7 @@ sdc = ["constraints/session_dispatch.shift.sdc"]
 [[timing.port]]                    # ingress in, ingress credit out
 name = "in_*"
 modes = ["func"]
-input_ns = [0.010, 0.778]
+input_ns = [-0.025, 0.778]
 output_ns = [-0.050, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -81,7 +81,7 @@ load_ff = 4.0
 [[timing.port]]                    # ingress in, ingress credit out
 name = "in_*"
 modes = ["shift"]
-input_ns = [0.010, 7.0]
+input_ns = [-0.025, 7.0]
 output_ns = [-0.050, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
