@@ -830,6 +830,87 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 235 (1 gcell edge after rerouting)
      - 0
      - 100575
+   * - engine-41
+     - cipher_engine
+     - final views
+     - 22.9 (22.4 at sign-off)
+     - 0
+     - 6.8
+     - 299 before rerouting
+     - 0
+     - 12717
+   * - dispatch-12
+     - session_dispatch
+     - final views
+     - 3.2 (3.3 at sign-off)
+     - 0
+     - 5.1
+     - 168 before rerouting
+     - 0
+     - 9527
+   * - top-27
+     - crypto_tile
+     - final views
+     - 125.0 (124.6 at sign-off)
+     - 0
+     - 10.4
+     - not kept
+     - 0
+     - 100577
+   * - engine-42
+     - cipher_engine
+     - final views
+     - -5.4
+     - -18.0
+     - 11.2
+     - not kept
+     - 0
+     - not kept
+   * - dispatch-13
+     - session_dispatch
+     - final views
+     - -33.4
+     - -718.7
+     - 11.5
+     - not kept
+     - 0
+     - not kept
+   * - top-28
+     - crypto_tile
+     - final views
+     - 92.4
+     - 0
+     - 13.2
+     - not kept
+     - 0
+     - not kept
+   * - engine-43
+     - cipher_engine
+     - final views
+     - 22.9
+     - 0
+     - 6.8
+     - not kept
+     - 0
+     - not kept
+   * - dispatch-14
+     - session_dispatch
+     - final views
+     - 15.5
+     - 0
+     - 6.5
+     - not kept
+     - 0
+     - not kept
+   * - top-29
+     - crypto_tile
+     - final views
+     - 106.0
+     - 0
+     - 9.0
+     - not kept
+     - 0
+     - not kept
 
 Runs respin-base to top-24 belong to release 1.2 and are recorded in ``respin_1_2.rst``, with the trials of
 its parts in ``sram_hold.rst``, ``top_setup.rst``, ``port_budgets.rst`` and ``timer_correlation.rst``, whose
