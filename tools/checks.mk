@@ -9,3 +9,6 @@ BUS_ROUTING := tools/bus_routing.tcl
 
 # Sessions that only read a final layout, such as the top's abstract and the clock report
 VIEW_LAYOUT = $(LAYOUT_TOOL) -exit -no_init -no_splash -threads $(VIEW_THREADS)
+
+# Router options of the metal-only change, which keep the router from adding cells
+METAL_ROUTE_SCRIPT := tools/metal_route.tcl
