@@ -399,6 +399,46 @@ functional-eco:
 	env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(ECO_BUILD) ABSTRACT_SCRIPT=tools/abstract.tcl \
 	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/final.tcl
 
+# Metal-only change on a routed layout, with spare gates
+# flow/metal_eco.tcl reads the routed database of one level (ECO_LEVEL), rewires pins by an edit list (ECO_EDITS:
+# net, disconnect and connect lines), routes the changed nets incrementally and fails if a cell or filler differs
+# from the start, or if a gate other than a spare takes up a function. The final stage then runs in
+# $(BUILD)/metal/<level>. metal-eco-views writes that level's timing views there, one corner a session, with its
+# stream and parasitics, and metal-eco-top puts the routed top beside it, unchanged, with its stream merged again.
+METAL_DIR := $(BUILD)/metal
+METAL_BUILD := $(METAL_DIR)/$(ECO_LEVEL)
+METAL_TOP := $(METAL_DIR)/$(top)
+
+.PHONY: metal-eco metal-eco-views metal-eco-top
+metal-eco:
+	@test -n "$(ECO_EDITS)" || { echo "metal-eco: set ECO_EDITS to an edit list"; exit 1; }
+	@mkdir -p $(METAL_BUILD)
+	env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(METAL_BUILD) START_DB=$(BUILD)/$(ECO_LEVEL)/final.odb \
+	  ECO_EDITS=$(ECO_EDITS) METAL_ROUTE_SCRIPT=$(METAL_ROUTE_SCRIPT) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  $(LAYOUT) flow/metal_eco.tcl
+	env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(METAL_BUILD) $($(ECO_LEVEL)_final_ENV) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  $(LAYOUT) flow/final.tcl
+
+metal-eco-views:
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "metal-eco-views: $(ECO_LEVEL) $$corner"; \
+	  env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(METAL_BUILD) CORNER=$$corner LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) \
+	    flow/views.tcl > $(METAL_BUILD)/views-$$corner.log 2>&1 && \
+	  env LEVEL=$(ECO_LEVEL) BUILD_DIR=$(METAL_BUILD) CORNER=$$corner $(OPENROAD) flow/parasitics.tcl \
+	    > $(METAL_BUILD)/parasitics-$$corner.log 2>&1 || \
+	    { echo "metal-eco-views: $$corner failed, see the logs in $(METAL_BUILD)"; exit 1; }; \
+	done
+	$(KLAYOUT_PYTHON) flow/gds.py $(ECO_LEVEL) $(METAL_BUILD)/final.def $(METAL_BUILD)/views/$(ECO_LEVEL).gds
+
+metal-eco-top:
+	@mkdir -p $(METAL_TOP)/views
+	@for file in final.def views/$(top).v $(foreach corner,$(HANDOFF_CORNERS),views/$(top).$(corner).spef); do \
+	  cp $(BUILD)/$(top)/$$file $(METAL_TOP)/$$file || exit 1; \
+	done
+	@for box in $(filter-out $(ECO_LEVEL),$(crypto_tile_BOXES)); do ln -sfn ../$$box $(METAL_DIR)/$$box; done
+	$(KLAYOUT_PYTHON) flow/gds.py $(top) $(METAL_TOP)/final.def $(METAL_TOP)/views/$(top).gds \
+	  $(foreach box,$(crypto_tile_BOXES),$(METAL_DIR)/$(box)/views/$(box).gds)
+
 # Latency monitor run
 .PHONY: latency
 latency:
