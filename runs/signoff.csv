@@ -43,6 +43,21 @@ crypto_tile_eco,setup_slack_ns,0.002741
 crypto_tile_eco,synth_cells,7784
 crypto_tile_eco,timed_endpoints,24789
 crypto_tile_eco,wire_length_um,295822
+crypto_tile_metal,bench_block_interval_cycles,9.979
+crypto_tile_metal,bench_cycles,13209
+crypto_tile_metal,cell_area_um2,2262.16
+crypto_tile_metal,core_area_um2,128420
+crypto_tile_metal,die_area_um2,128420
+crypto_tile_metal,die_aspect,1.50749
+crypto_tile_metal,excepted_endpoints,0
+crypto_tile_metal,exceptions,2
+crypto_tile_metal,hold_slack_ns,0.010775
+crypto_tile_metal,period_ns,1.111
+crypto_tile_metal,power_mw,213.54
+crypto_tile_metal,setup_slack_ns,0.124624
+crypto_tile_metal,synth_cells,7695
+crypto_tile_metal,timed_endpoints,24619
+crypto_tile_metal,wire_length_um,287720
 session_dispatch,bench_block_interval_cycles,9.979
 session_dispatch,bench_cycles,13209
 session_dispatch,cell_area_um2,4766.06
@@ -71,3 +86,17 @@ session_dispatch_eco,setup_slack_ns,0.058771
 session_dispatch_eco,synth_cells,20757
 session_dispatch_eco,timed_endpoints,42166
 session_dispatch_eco,wire_length_um,252822
+session_dispatch_metal,bench_block_interval_cycles,9.979
+session_dispatch_metal,bench_cycles,13209
+session_dispatch_metal,cell_area_um2,4799.52
+session_dispatch_metal,core_area_um2,15312.5
+session_dispatch_metal,die_area_um2,15860.1
+session_dispatch_metal,excepted_endpoints,0
+session_dispatch_metal,exceptions,2
+session_dispatch_metal,hold_slack_ns,0.004197
+session_dispatch_metal,period_ns,1.111
+session_dispatch_metal,power_mw,40.7937
+session_dispatch_metal,setup_slack_ns,0.003259
+session_dispatch_metal,synth_cells,20106
+session_dispatch_metal,timed_endpoints,42150
+session_dispatch_metal,wire_length_um,247188
