@@ -830,6 +830,15 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - 235 (1 gcell edge after rerouting)
      - 0
      - 100575
+   * - metal-rehearsal-1
+     - session_dispatch
+     - final views
+     - 3.2 (3.3 at sign-off)
+     - 0
+     - 5.1
+     - not reported
+     - 0
+     - 9527
 
 Runs respin-base to top-24 belong to release 1.2 and are recorded in ``respin_1_2.rst``, with the trials of
 its parts in ``sram_hold.rst``, ``top_setup.rst``, ``port_budgets.rst`` and ``timer_correlation.rst``, whose
@@ -907,3 +916,8 @@ Runs eco-trial-1 to eco-trial-4, eco-1 and eco-2 are functional ECOs of release 
 dispatch-8, recorded in ``eco_ctr32.rst``. The trials went through scratch scripts on a copy of the layout and
 did not land. Eco-2 is the layout of ``make eco-final``, whose flow figures equal dispatch-8's, and its area is
 dispatch-8's with the 110 new cells.
+
+Run metal-rehearsal-1 is the metal-only rehearsal of release 1.4 on the trial layout of dispatch, recorded in
+``metal_rehearsal.rst``. It rewired one spare buffer into a net with ``make metal-eco``, with 4 threads in a
+scratch build folder, and kept every cell of the trial layout, so its figures equal the trial's. The
+incremental global route reported no overflow of its own.
