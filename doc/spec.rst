@@ -1731,9 +1731,12 @@ Margins for metal-only changes
 A metal-only change reconnects spares and routes the touched nets again, and
 the router moves neighbouring wires too. On the paths that such a change does
 not touch, the metal-only rehearsal on dispatch (run metal-rehearsal-1)
-moved no endpoint's worst slack, and release 1.1's functional change of 110
-cells and 222 rerouted nets moved dispatch's worst setup and hold by at most
-0.1 ps in the flow's timer. The flow's timer reads within
+left the worst 25 endpoints as they were, and moved the setup of 130 of
+16,869 endpoints by at most 0.24 ps and the hold of 7 by at most 0.10 ps at
+sign-off. Release 1.1's functional change of 110 cells and 222 rerouted nets
+moved dispatch's worst setup and hold by at most 0.1 ps in the flow's timer.
+On its own path the rehearsal's spare buffer cost 29.5 ps of setup at SS and
+added 11.2 ps of hold at FF. The flow's timer reads within
 1 ps of sign-off's on the final layouts (run spare-trial-1). The change's own
 path gains a spare cell and up to twice the reach of wire, which that path's
 own slack must cover, and a fix that shortens a path is padded with the
@@ -1742,8 +1745,11 @@ cluster's hold cell.
 Every level therefore keeps at least 10 ps of setup at SS and 3 ps of hold in
 both modes at sign-off, on every path and so at every port. That is more
 than twice the moves and the timer's error together, and the setup margin
-also leaves room for a spare's wire delay at the reach (about 6 ps) on a port
-path. Both are sign-off goals of every level (``setup_slack_func_SS_ns`` and
+also leaves room for a spare's wire delay at the reach (about 6 ps) on a
+neighbouring path. A fix that puts a spare gate on a path needs that path's
+own slack: about 30 ps at SS for a gate beside it, and up to 55 ps for one at
+the reach. A fix that takes a stage out of a path needs the path's hold
+slack, or the cluster's hold cell. Both are sign-off goals of every level (``setup_slack_func_SS_ns`` and
 ``hold_slack_ns``).
 
 The flow's repair after routing keeps 15 ps of setup and 4 ps of hold in
