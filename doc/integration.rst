@@ -869,6 +869,16 @@ A metal-only change uses them as follows:
 Known limitations
 -----------------
 
+- The spare clusters hold no flip-flop, so a fix that needs a new register
+  takes a base-layer change. The top's south strip holds no spares, so a fix
+  in the port registers, the ingress buffer or the configuration decode
+  reaches a cluster in the north region, up to about 290 um away.
+- A metal-only change inside a partition leaves the top's layout as it was,
+  and sign-off refuses a frozen start that equals the final layout, so the
+  top's base layers, pins and outline cannot be judged by sign-off's frozen
+  check. The metal-only rehearsal's top was signed off with its ports,
+  netlist, clock tree and logic frozen, and its layout file is a copy of the
+  released one (run metal-rehearsal-1).
 - The tile's top-level functional setup slack was 2.7 ps at SS in releases
   1.0 and 1.1, on the egress bus from the merge to its station. At 1.111 ns
   it is +108.2 ps on the views and +42.4 ps flat, where the worst path lies
