@@ -1,17 +1,42 @@
 Release notes
 =============
 
-The crypto tile has had four releases of one design, each signed off at its own commit. The README's table
+The crypto tile has had five releases of one design, each signed off at its own commit. The README's table
 "Building a release" gives the command that rebuilds each of them from a clean checkout.
 
 The RTL was frozen at commit 1c31a43. After freeze an RTL change needs a reason from a report, a review or a
 failing test. Release 1.1 changed the RTL through a patch applied to a copy of the sources. Release 1.2 takes that
 patch, with its model and test changes, into ``rtl/``, ``model/``, ``tb/`` and ``tests/``, and changes nothing else
-in the RTL. Release 1.3 changes no RTL. The outline of each level at freeze is derived in the specification
-(section "Outlines at RTL freeze"), and releases 1.2 and 1.3 keep release 1.0's outlines and the tile's pins.
+in the RTL. Releases 1.3 and 1.4 change no RTL. The outline of each level at freeze is derived in the specification
+(section "Outlines at RTL freeze"), and releases 1.2 to 1.4 keep release 1.0's outlines and the tile's pins.
 
 Each figure below names the run that gave it. Figures that touch the SRAMs rest on their typical-only views, so
 they are estimates.
+
+Release 1.4
+-----------
+
+Release 1.4 respins every level of release 1.3 with spare cells designed in by the layout flow, so that a late
+logic fix can be made in the metal layers alone. It keeps release 1.3's function, cycle latencies, 1.111 ns period,
+outlines and tile pins. It is commit a30c49f. ``make signoff`` from a clean checkout of it with an empty HOME and
+the build folder under /var/cache (run signoff-make-8, ``runs/release_1_4.rst``) gave SIGNOFF PASS at
+``cipher_engine``, ``session_dispatch`` and ``crypto_tile``, every own check passed, ``check-spares`` included,
+and ``signoff run --release`` passed at every level on that build (run release-5). The README's table gives its
+targets against release 1.3's figures and its own. The changes:
+
+- Clusters of 13 spare gates and a tie cell at every level, added after global placement on a grid found from the
+  floorplan, inputs tied, kept from repair, buffering, removal and moving (specification, "Spare cells"). ``make
+  check-spares`` and the floorplan check hold them complete, free, within reach of every logic cell and in their
+  regions.
+- A metal-only change stage (``make metal-eco``), rehearsed on the trial dispatch with one spare buffer. Dispatch
+  was signed off with its base layers, pins and outline frozen, and the top on the changed views with its netlist
+  frozen (run metal-rehearsal-1, ``runs/metal_rehearsal.rst``).
+- The repair after routing keeps 15 ps of setup and 4 ps of hold in hand, so that sign-off reads at least the 10
+  ps and 3 ps that a metal-only change needs, and first takes out hold buffers on paths that fail setup
+  (specification, "Margins for metal-only changes").
+- The partitions' minimum delays derived again with the first top with spares, and two groups again with a later
+  top that brought them short (specification, "Port budgets").
+- The README is short, and the release tables are here.
 
 Release 1.3
 -----------
@@ -214,6 +239,94 @@ Every figure of the table below comes from run signoff-make-7, a ``make signoff`
      - SIGNOFF PASS at ``cipher_engine`` (28 checks), ``session_dispatch`` (29) and ``crypto_tile`` (29); ``--release`` passed at each (release-4: 29, 30 and 30 checks)
      - signoff-make-7, release-4
      - 7e773de
+
+.. list-table:: Release 1.3 against the specification's targets (signoff-make-7, release-4)
+   :header-rows: 1
+
+   * - Target
+     - Specification
+     - Measured
+     - Run
+   * - Clock and modes, engine
+     - 1.111 ns ``func``, 10 ns ``shift``, at SS with 5% OCV, hold at SS and FF
+     - ``func`` setup +25.1 ps at SS, +170.8 ps at FF; ``shift`` setup +1,341.1 ps at SS; hold +7.6 ps at FF in both modes
+     - sign-off, signoff-make-7
+   * - Clock and modes, dispatch
+     - as above
+     - ``func`` setup +15.7 ps at SS, +158.8 ps at FF; ``shift`` setup +1,374.9 ps; hold +0.7 ps at FF in both modes
+     - sign-off, signoff-make-7
+   * - Clock and modes, top
+     - as above, the partitions on their views
+     - ``func`` setup +108.2 ps at SS, +295.8 ps at FF; ``shift`` setup +3,330.0 ps; hold +6.2 ps at FF in both modes
+     - sign-off, signoff-make-7
+   * - Flat timing across the levels
+     - meets the period at SS and FF in both modes
+     - ``func`` +42.4 ps setup at SS (inside dispatch; the engines +51.3 ps), +3.8 ps hold at FF; ``shift`` +2,389 ps at SS; no endpoint misses flat or on the views
+     - ``make flat-timing``, signoff-make-7
+   * - Port budgets
+     - partitions keep 30% of the period (333 ps, 778 ps outside), with minimum delays derived from the top (specification, "Port budgets"); top: ingress 500 ps in, 625 ps credit out, egress 550 ps out, 625 ps credit in
+     - every port met at every level; tightest setup +15.7 ps (dispatch done), tightest hold +0.7 ps in a partition (dispatch done) and +6.2 ps at the top (ingress)
+     - ``scripts/port_slack.py`` on signoff-make-7
+   * - Clock insertion delay and skew of ``clk``
+     - reported for integration
+     - SS 407.1 to 574.9 ps, skew 167.9 ps; FF 254.0 to 330.9 ps, skew 76.8 ps
+     - ``make clock-latency``, release-4
+   * - Ingress latency, uncontended
+     - at most 9 cycles
+     - 7 (far pair), 6 (near pair)
+     - ``make latency``, release-4
+   * - Egress latency, uncontended
+     - at most 5 cycles
+     - 3
+     - ``make latency``, release-4
+   * - Engine loop
+     - a fused XOR and S-box result at any unit's input two cycles after issue
+     - a lone chained AES-128 block takes 55 cycles (at most 64); the loop's paths meet setup at SS in the engine's sign-off
+     - ``make latency``, release-4; sign-off, signoff-make-7
+   * - Outline and aspect
+     - top about 3:2 (1.425 to 1.575), long side south; engine at most 21,000 um2, dispatch 16,200 um2, top 131,000 um2
+     - as release 1.0: top 439.992 x 291.870 um (1.507:1, 128,420 um2); engine 155.088 x 132.840 um (20,602 um2); dispatch 105.840 x 149.850 um (15,860 um2)
+     - sign-off goals, ``make check-pins``, signoff-make-7
+   * - SLVT share
+     - at most 25% of cells at each level
+     - engine 12.1%, dispatch 9.2%, top 1.3%
+     - ``make check-LEVEL``, signoff-make-7
+   * - Static IR drop
+     - 3% per rail, shared as 1% for each partition and 2% for the top
+     - engine 0.22% VDD, 0.23% VSS; dispatch 0.45%, 0.38%; top with the bump feed 1.19%, 1.68% (214.3 mW counted)
+     - sign-off, signoff-make-7
+   * - Tile throughput, 32 AES-128 sessions
+     - at most 10 cycles a block
+     - 9.979 cycles a block; 11.5 Gb/s a tile, 184.7 Gb/s for 16 tiles at 900 MHz
+     - sign-off bench, run ``test=workload``, signoff-make-7
+   * - Cells
+     - about 123,000 as placed; engine 23,000, dispatch 21,000, top 10,000
+     - 122,803 synthesized; 146,089 placed, 4,205 of them hold buffers
+     - sign-off ``synth_cells``, ``make cell-kinds``, signoff-make-7
+   * - Scan chains
+     - full scan, every chain shifts
+     - 90 chains, longest 452 flops; every chain shifts
+     - ``make scan-shift-LEVEL``, signoff-make-7
+   * - Four-state check after reset
+     - no unknown control output
+     - none
+     - ``make reset-xcheck``, signoff-make-7
+   * - Bus plan
+     - stations, layers and lengths of the plan
+     - every bus within its plan
+     - ``make check-buses``, signoff-make-7
+   * - Coverage
+     - at least 90% lines and branches
+     - top 99.8% lines, 99.6% branches; engine 99.4%, 99.2%; dispatch 100%, 100%
+     - sign-off, signoff-make-7
+   * - Mutants
+     - at least 85% caught, 70% of control mutants
+     - engine 90.0% (95.0%), dispatch 93.3% (85.0%), top 96.7% (90.0%); survivors in the test plan
+     - sign-off, signoff-make-7
+   * - Sign-off verdict
+     - SIGNOFF PASS at every level
+     - SIGNOFF PASS at ``cipher_engine`` (28 checks), ``session_dispatch`` (29) and ``crypto_tile`` (29); ``--release`` passed at each (release-4: 29, 30 and 30 checks)
+     - signoff-make-7, release-4
 
 Release 1.2
 -----------

@@ -342,9 +342,8 @@ engine's spares alone. Dispatch's and the top's are checked by ``make
 check-dispatch`` and ``make check-top``, and the final layouts of all three
 levels by ``make check-spares``, under ``make signoff``.
 
-On the trial layouts of run spare-trial-1 (commit 7140977), both checks pass
-at every level, and ``make check-spares`` prints the figures below. The top's
-reach was 300 um in that run and is 350 um since.
+On the release layouts of run signoff-make-8 (commit a30c49f), both checks
+pass at every level, and ``make check-spares`` prints the figures below.
 
 .. list-table::
    :header-rows: 1
@@ -359,23 +358,23 @@ reach was 300 um in that run and is 350 um since.
    * - ``cipher_engine``
      - 39
      - 546
-     - 2.81% of 19,413
+     - 2.81% of 19,417
      - 36.42 um
      - 28.11 um
      - 45 um
    * - ``session_dispatch``
      - 28
      - 392
-     - 2.30% of 17,023
+     - 2.30% of 17,024
      - 38.45 um
      - 32.43 um
      - 45 um
    * - ``crypto_tile``
      - 16
      - 224
-     - 3.44% of 6,511
-     - 286.47 um
-     - 275.35 um
+     - 3.44% of 6,508
+     - 282.47 um
+     - 273.56 um
      - 350 um
 
 Both checks were seen to fail on doctored copies of that build's layouts,
@@ -474,6 +473,13 @@ signoff-make-7 (commit 7e773de) drew the same mutants and left the same
 survivors at every level, with the same figures. Top draw 18, caught in
 signoff-make-6, now hangs the bench, which counts as caught. The bench stays
 locked, so no test was added.
+
+Release 1.4 changes no RTL either, and adds spare cells, which drive no net.
+The mutant check of its release run signoff-make-8 (commit a30c49f) drew the
+mutants again on the new netlists and left the same figures and survivors
+at every level as release 1.3: engine 27 of 30 and 19 of 20, dispatch 28 of 30
+and 17 of 20, top 29 of 30 and 18 of 20. The bench stays locked, so no test
+was added.
 
 .. list-table::
    :header-rows: 1

@@ -1,59 +1,60 @@
 # Emmerich-CE crypto tile
 
 The Emmerich-CE crypto tile is a four-engine reconfigurable block-cipher processor for one NoC stop, built in
-ASAP7 at 900 MHz (release 1.3; releases 1.0 to 1.2 at 800 MHz). Blocks of up to 256 interleaved sessions arrive
-on a 128-bit credit-based ingress stream, are chained and queued by the session dispatch partition, run through
-one of four identical VLIW cipher engines and leave on a matching egress stream. It runs AES-128, AES-256, SM4,
-Camellia-128, Camellia-256 and triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three
+ASAP7 at 900 MHz (releases 1.3 and 1.4; releases 1.0 to 1.2 at 800 MHz). Blocks of up to 256 interleaved sessions
+arrive on a 128-bit credit-based ingress stream, are chained and queued by the session dispatch partition, run
+through one of four identical VLIW cipher engines and leave on a matching egress stream. It runs AES-128, AES-256,
+SM4, Camellia-128, Camellia-256 and triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three
 levels: `crypto_tile` (the top), `session_dispatch` (hardened once) and `cipher_engine` (hardened once, placed
-four times).
+four times). Every level carries spare cells for metal-only changes.
 
-![Routed tile, release 1.3](runs/crypto_tile_layout_1_3.png)
+![Routed tile, release 1.4](runs/crypto_tile_layout_1_4.png)
 
-The picture shows the tile of release 1.3 (run signoff-make-7) with its partitions drawn in, as `make picture-top`
-draws it (reduced to 96 colours): logic cells in grey, SRAMs in blue, partition edges in violet, M2 and M3 in
-green, M4 and M5 in amber, M6 and M7 in red. The engines stand two high on either side of dispatch, with their
-pattern SRAMs on the outer sides. The egress merge, with the egress station in its fence, and the far-pair
-stations stand above dispatch, and the stream ports in the south strip.
+The picture shows the tile of release 1.4 (run signoff-make-8) with its partitions drawn in, as `make picture-top`
+draws it (reduced to 96 colours): logic cells in grey, SRAMs in blue, spare cells in cyan, partition edges in
+violet, M2 and M3 in green, M4 and M5 in amber, M6 and M7 in red. The engines stand two high on either side of
+dispatch, with their pattern SRAMs on the outer sides. The egress merge, with the egress station in its fence, and
+the far-pair stations stand above dispatch, and the stream ports in the south strip.
 
 ## Status
 
-**Release 1.3, the 900 MHz grade, is the signed-off release, at commit 7e773de.** `make signoff` from a clean
-checkout of 7e773de (run signoff-make-7) gave SIGNOFF PASS at `cipher_engine`, `session_dispatch` and
-`crypto_tile` with every level's `func` clock at 1.111 ns, and every own check passed. `signoff run --release`
-passed at every level on that build (run release-4). The locked limits give the longest period, 1.25 ns, so
-release 1.3 also meets the 800 MHz grade. Releases 1.0, 1.1 and 1.2 stay signed off at their commits, and
-`doc/release_notes.rst` gives every release's changes, targets and results. In the table below, figures that
-touch the SRAMs rest on their typical-only views, so they are estimates.
+**Release 1.4 is the signed-off release, at commit a30c49f.** It respins every level of release 1.3 with spare
+cells designed in by the layout flow, on the same 900 MHz grade, function, cycle latencies, outlines and tile pins.
+`make signoff` from a clean checkout of a30c49f with an empty HOME and `build/` linked under /var/cache (run
+signoff-make-8, 3,906 s) gave SIGNOFF PASS at `cipher_engine` (28 checks), `session_dispatch` (29) and
+`crypto_tile` (29), and every own check passed, `check-spares` included. `signoff run --release` passed at every
+level on that build (run release-5). The commits after a30c49f add records, documents and the metal-only change
+stage, and change no layout. Releases 1.0 to 1.3 stay signed off at their commits, and
+`doc/release_notes.rst` gives every release's changes, targets and results. Figures that touch the SRAMs rest on
+their typical-only views, so they are estimates.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Clock and modes, engine | 1.111 ns `func`, 10 ns `shift`, at SS with 5% OCV, hold at SS and FF | `func` setup +25.1 ps at SS, +170.8 ps at FF; `shift` setup +1,341.1 ps at SS; hold +7.6 ps at FF in both modes | sign-off, signoff-make-7 |
-| Clock and modes, dispatch | as above | `func` setup +15.7 ps at SS, +158.8 ps at FF; `shift` setup +1,374.9 ps; hold +0.7 ps at FF in both modes | sign-off, signoff-make-7 |
-| Clock and modes, top | as above, the partitions on their views | `func` setup +108.2 ps at SS, +295.8 ps at FF; `shift` setup +3,330.0 ps; hold +6.2 ps at FF in both modes | sign-off, signoff-make-7 |
-| Flat timing across the levels | meets the period at SS and FF in both modes | `func` +42.4 ps setup at SS (inside dispatch; the engines +51.3 ps), +3.8 ps hold at FF; `shift` +2,389 ps at SS; no endpoint misses flat or on the views | `make flat-timing`, signoff-make-7 |
-| Port budgets | partitions keep 30% of the period (333 ps, 778 ps outside), with minimum delays derived from the top (specification, "Port budgets"); top: ingress 500 ps in, 625 ps credit out, egress 550 ps out, 625 ps credit in | every port met at every level; tightest setup +15.7 ps (dispatch done), tightest hold +0.7 ps in a partition (dispatch done) and +6.2 ps at the top (ingress) | `scripts/port_slack.py` on signoff-make-7 |
-| Clock insertion delay and skew of `clk` | reported for integration | SS 407.1 to 574.9 ps, skew 167.9 ps; FF 254.0 to 330.9 ps, skew 76.8 ps | `make clock-latency`, release-4 |
-| Ingress latency, uncontended | at most 9 cycles | 7 (far pair), 6 (near pair) | `make latency`, release-4 |
-| Egress latency, uncontended | at most 5 cycles | 3 | `make latency`, release-4 |
-| Engine loop | a fused XOR and S-box result at any unit's input two cycles after issue | a lone chained AES-128 block takes 55 cycles (at most 64); the loop's paths meet setup at SS in the engine's sign-off | `make latency`, release-4; sign-off, signoff-make-7 |
-| Outline and aspect | top about 3:2 (1.425 to 1.575), long side south; engine at most 21,000 um2, dispatch 16,200 um2, top 131,000 um2 | as release 1.0: top 439.992 x 291.870 um (1.507:1, 128,420 um2); engine 155.088 x 132.840 um (20,602 um2); dispatch 105.840 x 149.850 um (15,860 um2) | sign-off goals, `make check-pins`, signoff-make-7 |
-| SLVT share | at most 25% of cells at each level | engine 12.1%, dispatch 9.2%, top 1.3% | `make check-LEVEL`, signoff-make-7 |
-| Static IR drop | 3% per rail, shared as 1% for each partition and 2% for the top | engine 0.22% VDD, 0.23% VSS; dispatch 0.45%, 0.38%; top with the bump feed 1.19%, 1.68% (214.3 mW counted) | sign-off, signoff-make-7 |
-| Tile throughput, 32 AES-128 sessions | at most 10 cycles a block | 9.979 cycles a block; 11.5 Gb/s a tile, 184.7 Gb/s for 16 tiles at 900 MHz | sign-off bench, run `test=workload`, signoff-make-7 |
-| Cells | about 123,000 as placed; engine 23,000, dispatch 21,000, top 10,000 | 122,803 synthesized; 146,089 placed, 4,205 of them hold buffers | sign-off `synth_cells`, `make cell-kinds`, signoff-make-7 |
-| Scan chains | full scan, every chain shifts | 90 chains, longest 452 flops; every chain shifts | `make scan-shift-LEVEL`, signoff-make-7 |
-| Four-state check after reset | no unknown control output | none | `make reset-xcheck`, signoff-make-7 |
-| Bus plan | stations, layers and lengths of the plan | every bus within its plan | `make check-buses`, signoff-make-7 |
-| Coverage | at least 90% lines and branches | top 99.8% lines, 99.6% branches; engine 99.4%, 99.2%; dispatch 100%, 100% | sign-off, signoff-make-7 |
-| Mutants | at least 85% caught, 70% of control mutants | engine 90.0% (95.0%), dispatch 93.3% (85.0%), top 96.7% (90.0%); survivors in the test plan | sign-off, signoff-make-7 |
-| Sign-off verdict | SIGNOFF PASS at every level | SIGNOFF PASS at `cipher_engine` (28 checks), `session_dispatch` (29) and `crypto_tile` (29); `--release` passed at each (release-4: 29, 30 and 30 checks) | signoff-make-7, release-4 |
+| Target | Release 1.3 | Release 1.4 target | Release 1.4 | Run |
+|---|---|---|---|---|
+| Spare clusters | none | at every level, complete and free, within the specification's reach of every logic cell | engine 39 (546 cells), dispatch 28 (392), top 16 (224), all free and complete; farthest logic cell 36.4, 38.5 and 282.5 um (reach 45, 45 and 350 um) | `make check-spares`, signoff-make-8 |
+| Spare cells' share of the logic cells | none | as the specification derives | engine 2.81%, dispatch 2.30%, top 3.44% | `make check-spares`, signoff-make-8 |
+| Metal-only rehearsal on dispatch and the top timed again | none | sign-off passes with the base layers, pins and outline frozen | dispatch: SIGNOFF PASS (30), 0 cells added, removed or moved, 3 nets rerouted; top: SIGNOFF PASS (30) on the changed views, its frozen table on ports, netlist, clock tree and logic, because sign-off refuses an unchanged layout as its own start (open item) | metal-rehearsal-1 |
+| `func` period in every level's SDC | 1.111 ns | 1.111 ns, goal `period_ns` | 1.111 ns | sign-off goals, signoff-make-8 |
+| `func` setup at SS, engine / dispatch / top on the views | +25.1 / +15.7 / +108.2 ps | at least 10 ps (specification, "Margins for metal-only changes") | +23.4 / +14.2 / +112.4 ps | sign-off goals, signoff-make-8 |
+| Hold at FF, every level, both modes | +7.6 / +0.7 / +6.2 ps | at least 3 ps | +7.8 / +4.3 / +10.9 ps | sign-off goals, signoff-make-8 |
+| Flat timing, both modes, SS and FF | +42.4 ps setup, +3.8 ps hold | met | `func` +53.9 ps setup at SS, +5.7 ps hold at FF; `shift` +2,049 ps at SS | `make flat-timing`, `make release-targets`, signoff-make-8 |
+| Static IR, each rail | top 1.19% / 1.68%; engine 0.22% / 0.23%; dispatch 0.45% / 0.38% | top at most 2%, partitions at most 1% | top 1.19% / 1.68%; engine 0.26% / 0.22%; dispatch 0.45% / 0.38% | sign-off, signoff-make-8 |
+| `power_mw` at the workload's activity | 42.38, 40.77, 214.3 mW | at most 44.07, 42.86, 222.7 mW; the spares' own leakage stated | 42.29, 40.78, 213.9 mW; the spares leak 0.055, 0.040 and 0.023 uW at TT | sign-off goals, signoff-make-8 |
+| Placed cells of the tile, fill, taps and spares apart | 146,089 | at most 149,500 | 145,506 | `make release-targets`, signoff-make-8 |
+| Hold-repair cells of the tile | 4,205 | at most 5,550 | 4,461 | `make release-targets`, signoff-make-8 |
+| Partition minimum delays against the top as built | none under | none under | none under, in both modes at SS and FF | `make check-budgets`, signoff-make-8 |
+| Outline and pins | equal to release 1.0 | equal to release 1.0 | equal | `make check-pins`, signoff-make-8 |
+| Latency, uncontended; a lone chained AES-128 block | 7 and 3 cycles; 55 cycles | at most 9 and 5; at most 64 | LATENCY_ROW | `make latency`, signoff-make-8 build |
+| Throughput, 32 AES-128 sessions | 9.979 cycles a block | at most 10 | 9.979 cycles a block; 11.5 Gb/s a tile, 184.7 Gb/s for 16 tiles | sign-off bench, signoff-make-8 |
+| SLVT share | 12.1%, 9.2%, 1.3% | at most 25% at each level | 9.4%, 9.1%, 1.4% | `make check-LEVEL`, signoff-make-8 |
+| Coverage; mutants | as below | at least 90% lines and branches; 85% of mutants, 70% of control mutants | lines and branches: engine 99.4% and 99.2%, dispatch 100% and 100%, top 99.8% and 99.6%; mutants caught: engine 90.0% (95.0% of control), dispatch 93.3% (85.0%), top 96.7% (90.0%), survivors in the test plan | sign-off, signoff-make-8 |
+| Scan, four-state check, buses | every chain shifts; no unknown control output; buses in plan | as release 1.3 | 90 chains, longest 452 flops, every chain shifts; no unknown output; every bus in its plan | own checks, signoff-make-8 |
 
 ## Building a release
 
 | Release | Commit | How to build it |
 |---|---|---|
-| 1.3 | 7e773de (this line of `main`) | link `build/` to an empty folder, `make signoff` |
+| 1.4 | a30c49f (this line of `main`) | link `build/` to an empty folder, `make signoff` |
+| 1.3 | 7e773de | `git checkout 7e773de`, link `build/` to an empty folder, `make signoff` |
 | 1.2 | 4a888a9 | `git checkout 4a888a9`, link `build/` to an empty folder, `make signoff` |
 | 1.1 | dfa2e97 | `git checkout dfa2e97`, link `build/` to an empty folder, `make signoff`: it builds release 1.0, then the ECO (`make eco-handoff`) and signs off both |
 | 1.0 | 58141bf | `git checkout 58141bf`, link `build/` to an empty folder, `make signoff` |
@@ -84,24 +85,24 @@ table of layout runs and the records of the runs that decided something are in `
 
 These points stay open or were left alone, and the records in `runs/` give their runs.
 
+- The metal-only rehearsal's top could not be signed off with its base layers, pins and outline frozen. Sign-off
+  refuses a frozen start equal to the final layout ("frozen.start is the final layout itself"), and a change inside
+  a partition leaves the top's layout as it was. The top's rehearsal configuration freezes its ports, netlist,
+  clock tree and logic instead, and `make metal-eco-top` copies the top's layout file unchanged
+  (`runs/metal_rehearsal.rst`). The rehearsal ran on the trial layout of spare-trial-1, not on the release's.
+- The clusters hold no flip-flop, so a fix that needs a register takes a base-layer change, and the top's south
+  strip holds no spares: its logic lies up to 282 um from a cluster (specification, "Spare cells").
+- The partition minimums rest on the tops of grade-base-1, grade-budget-3, grade-budget-4, spare-trial-1 and, for
+  two groups, spare-trial-3. Each new top widens some group's spread, so a later top can again bring a group
+  short; `make check-budgets` then fails (specification, "Port budgets").
+- Hold margins are those that a metal-only change needs and no more: +4.3 ps at dispatch, +7.8 ps in the engine,
+  +10.9 ps at the top, +5.7 ps flat. Setup is +14.2 ps at dispatch's request credit paths.
+- The DRC check runs on windows that the command draws, not on the whole die. DRC_ITEM
 - Mutant survivors that no test kills and no proof settles are listed with their reasons in `doc/test_plan.rst`:
   top draw 7, 97 and 101, engine draw 18, 24, 28 and 108, and dispatch draw 17, 26, 98, 108 and 109 in
-  signoff-make-7, as in releases 1.1 and 1.2. The sign-off bench is locked, so no test was added for them.
-- Hold at FF is thin at dispatch's `done` inputs, +0.7 ps, where dispatch pads them for their -10 ps minimum, and
-  +3.8 ps flat inside dispatch. The levels repair hold to a margin just under zero.
-- Setup at SS is +15.7 ps in dispatch and +25.1 ps in the engine, less than in release 1.2, because the negative
-  minimums make the partitions pad the ports that bind now (dispatch's `done` inputs, the engine's response
-  outputs).
-- The partition minimums rest on three layouts of the top. A later top can bring a group sooner than their
-  spread allows; `make check-budgets` then fails, and the minimum must be lowered again (`runs/grade_900.rst`).
-- The DRC check runs on windows that the command draws, not on the whole die. Signoff-make-7 checked 264 of the
-  top's 1,320 windows, 45 of the engine's 224 and 36 of dispatch's 165, and found no violation. Release-4 drew the
-  same top windows, and a second draw of 264 (run drc-seed-2, `--seed 2`), 99 of them drawn before, found none
-  either. Together they cover 429 of the top's windows (32.5%), 231 of the 896 over the engines' M6 and M7 straps
-  and 14 of the 64 over the M6 straps (`runs/release_1_4.rst`, "DRC windows on the top").
+  signoff-make-8, as in releases 1.1 to 1.3. The sign-off bench is locked, so no test was added for them.
 - `make timer-correlation` compares setup at SS and hold at FF only. In the stages, setup at FF and hold at SS
   read 12 to 33 ps off sign-off (run corr-corners, `runs/timer_correlation.rst`).
-- The clock skew of the tile grew to 167.9 ps at SS and 76.8 ps at FF (release 1.2: 147.1 and 71.8 ps); it is
-  reported for integration and has no limit.
+- The clock skew of the tile is reported for integration and has no limit (CLOCK_ITEM).
 - Noticed and left alone: a two-slot session can evict an idle single-slot session while a whole free pair
   exists, which wastes a key reload; a `CHAIN` write clears residency (design review row 41).
