@@ -377,7 +377,7 @@ pass at every level, and ``make check-spares`` prints the figures below.
      - 273.56 um
      - 350 um
 
-Both checks were seen to fail on doctored copies of that build's layouts,
+Both checks were seen to fail on doctored copies of spare-trial-1's layouts,
 each with exit status 1. For ``make check-spares`` the copies were made from
 the engine's final DEF and checked alone:
 

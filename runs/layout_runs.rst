@@ -911,6 +911,33 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - not kept
      - 0
      - not kept
+   * - engine-44
+     - cipher_engine
+     - final views
+     - 23.5 (23.4 at sign-off)
+     - 0
+     - 7.8
+     - 92 before rerouting
+     - 0
+     - 12717
+   * - dispatch-15
+     - session_dispatch
+     - final views
+     - 15.9 (14.2 at sign-off)
+     - 0
+     - 4.1
+     - 65 before rerouting
+     - 0
+     - 9528
+   * - top-30
+     - crypto_tile
+     - final views
+     - 112.4 (112.4 at sign-off)
+     - 0
+     - 10.9
+     - not reported
+     - 0
+     - 100591
    * - metal-rehearsal-1
      - session_dispatch
      - final views
@@ -1002,3 +1029,8 @@ Run metal-rehearsal-1 is the metal-only rehearsal of release 1.4 on dispatch-12,
 ``metal_rehearsal.rst``. It rewired one spare buffer into a net with ``make metal-eco``, with 4 threads in a
 scratch build folder, and kept every cell of the trial layout, so its figures equal the trial's. The
 incremental global route reported no overflow of its own.
+
+Engine-41 to engine-44, dispatch-12 to dispatch-15 and top-27 to top-30 are release 1.4's trials spare-trial-1 to
+spare-trial-4, recorded in ``release_1_4.rst``, built with ``make -j3 handoff`` and 8 threads in working build
+folders. Figures marked not kept were overwritten by the next trial before they were read. Engine-44, dispatch-15
+and top-30 are also the layouts of the release run signoff-make-8, which built them byte for byte again.

@@ -76,6 +76,146 @@ against 210 um). Both groups were derived again with that top added, to -25 ps a
 the top were rebuilt as spare-trial-4, which met every minimum. Its engine read +23.4 ps of setup and +7.8 ps of hold
 at sign-off, and its dispatch +14.2 and +4.3 ps (``--only slack``).
 
+Metal-only rehearsal
+--------------------
+
+``runs/metal_rehearsal.rst`` records the metal-only stage and its rehearsal on dispatch-12, the dispatch of
+spare-trial-1 (run metal-rehearsal-1): one spare buffer put into a net, every cell and filler kept, three nets
+rerouted in 8.5 s. Dispatch passed sign-off (30 checks) with its base layers, pins and outline frozen, and the top,
+timed again on the changed views without a rebuild, passed too (30 checks). Sign-off refused the top's frozen table
+on base layers, pins and outline, because the top's layout is the start itself, so the top's table froze its ports,
+netlist, clock tree and logic. The change moved no worst path, and no endpoint by more than 0.24 ps of setup or
+0.10 ps of hold. Those moves set the margins of the specification's section "Margins for metal-only changes".
+
+``scripts/check_spares.py`` on the changed dispatch with a scratch list of used spares naming
+``spare_022_02_buffer`` passed, with 27 of 28 clusters free, and failed without it::
+
+   FAIL: spare_022: spare_022_02_buffer/Y drives eco_metal_rehearsal, which has 1 more pins
+   FAIL: spare_022: spare_022_02_buffer/A is on _15228_, not spare_022_low
+   FAIL: 27 of 28 free clusters complete, unloaded and tied off
+
+Release run
+-----------
+
+Run signoff-make-8 ran ``make signoff -j2 SIGNOFF_ARGS=--record`` on a clean clone of a30c49f with an empty HOME and
+``build`` linked to a folder under /var/cache. It took 3,906 s and ended with status 0. Its layouts are those of
+spare-trial-4 byte for byte (engine-44, dispatch-15, top-30 in ``layout_runs.rst``)::
+
+   SIGNOFF PASS cipher_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS session_dispatch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   SIGNOFF PASS crypto_tile: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   check_spares: cipher_engine passed
+   check_spares: session_dispatch passed
+   check_spares: crypto_tile passed
+   budget check: PASS, every minimum met in func, shift at slow, fast
+   release_targets: PASS, 12 targets, 0 failed
+   timer_correlation: PASS, 12 checks, 0 failed
+
+RELEASE_PARAGRAPH
+
+The spares add 546 cells to each engine, 392 to dispatch and 224 to the top, 2.81%, 2.30% and 3.44% of each level's
+logic cells. Their leakage in sign-off's power report (TT) is 0.055 uW in each engine, 0.040 uW in dispatch and
+0.023 uW at the top, from ``power/instances.tsv``.
+
+.. list-table:: Release 1.4's targets, release 1.3 (signoff-make-7) against release 1.4 (signoff-make-8)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4 target
+     - Release 1.4
+     - Run
+   * - Spare clusters
+     - none
+     - at every level, complete and free, within the specification's reach of every logic cell
+     - engine 39 (546 cells), dispatch 28 (392), top 16 (224), all free and complete; farthest logic cell 36.4, 38.5 and 282.5 um (reach 45, 45 and 350 um)
+     - ``make check-spares``, signoff-make-8
+   * - Spare cells' share of the logic cells
+     - none
+     - as the specification derives
+     - engine 2.81%, dispatch 2.30%, top 3.44%
+     - ``make check-spares``, signoff-make-8
+   * - Metal-only rehearsal on dispatch and the top timed again
+     - none
+     - sign-off passes with the base layers, pins and outline frozen
+     - dispatch: SIGNOFF PASS (30), 0 cells added, removed or moved, 3 nets rerouted; top: SIGNOFF PASS (30) on the changed views, its frozen table on ports, netlist, clock tree and logic, because sign-off refuses an unchanged layout as its own start (open item)
+     - metal-rehearsal-1
+   * - ``func`` period in every level's SDC
+     - 1.111 ns
+     - 1.111 ns, goal ``period_ns``
+     - 1.111 ns
+     - sign-off goals, signoff-make-8
+   * - ``func`` setup at SS, engine / dispatch / top on the views
+     - +25.1 / +15.7 / +108.2 ps
+     - at least 10 ps (specification, "Margins for metal-only changes")
+     - +23.4 / +14.2 / +112.4 ps
+     - sign-off goals, signoff-make-8
+   * - Hold at FF, every level, both modes
+     - +7.6 / +0.7 / +6.2 ps
+     - at least 3 ps
+     - +7.8 / +4.3 / +10.9 ps
+     - sign-off goals, signoff-make-8
+   * - Flat timing, both modes, SS and FF
+     - +42.4 ps setup, +3.8 ps hold
+     - met
+     - ``func`` +53.9 ps setup at SS, +5.7 ps hold at FF; ``shift`` +2,049 ps at SS
+     - ``make flat-timing``, ``make release-targets``, signoff-make-8
+   * - Static IR, each rail
+     - top 1.19% / 1.68%; engine 0.22% / 0.23%; dispatch 0.45% / 0.38%
+     - top at most 2%, partitions at most 1%
+     - top 1.19% / 1.68%; engine 0.26% / 0.22%; dispatch 0.45% / 0.38%
+     - sign-off, signoff-make-8
+   * - ``power_mw`` at the workload's activity
+     - 42.38, 40.77, 214.3 mW
+     - at most 44.07, 42.86, 222.7 mW; the spares' own leakage stated
+     - 42.29, 40.78, 213.9 mW; the spares leak 0.055, 0.040 and 0.023 uW at TT
+     - sign-off goals, signoff-make-8
+   * - Placed cells of the tile, fill, taps and spares apart
+     - 146,089
+     - at most 149,500
+     - 145,506
+     - ``make release-targets``, signoff-make-8
+   * - Hold-repair cells of the tile
+     - 4,205
+     - at most 5,550
+     - 4,461
+     - ``make release-targets``, signoff-make-8
+   * - Partition minimum delays against the top as built
+     - none under
+     - none under
+     - none under, in both modes at SS and FF
+     - ``make check-budgets``, signoff-make-8
+   * - Outline and pins
+     - equal to release 1.0
+     - equal to release 1.0
+     - equal
+     - ``make check-pins``, signoff-make-8
+   * - Latency, uncontended; a lone chained AES-128 block
+     - 7 and 3 cycles; 55 cycles
+     - at most 9 and 5; at most 64
+     - LATENCY_ROW
+     - ``make latency``, signoff-make-8 build
+   * - Throughput, 32 AES-128 sessions
+     - 9.979 cycles a block
+     - at most 10
+     - 9.979 cycles a block; 11.5 Gb/s a tile, 184.7 Gb/s for 16 tiles
+     - sign-off bench, signoff-make-8
+   * - SLVT share
+     - 12.1%, 9.2%, 1.3%
+     - at most 25% at each level
+     - 9.4%, 9.1%, 1.4%
+     - ``make check-LEVEL``, signoff-make-8
+   * - Coverage; mutants
+     - as below
+     - at least 90% lines and branches; 85% of mutants, 70% of control mutants
+     - lines and branches: engine 99.4% and 99.2%, dispatch 100% and 100%, top 99.8% and 99.6%; mutants caught: engine 90.0% (95.0% of control), dispatch 93.3% (85.0%), top 96.7% (90.0%), survivors in the test plan
+     - sign-off, signoff-make-8
+   * - Scan, four-state check, buses
+     - every chain shifts; no unknown control output; buses in plan
+     - as release 1.3
+     - 90 chains, longest 452 flops, every chain shifts; no unknown output; every bus in its plan
+     - own checks, signoff-make-8
+
 Workload energy from release 1.2 to 1.3
 ---------------------------------------
 
