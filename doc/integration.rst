@@ -825,6 +825,29 @@ later logic fix can be made in the metal layers alone. It keeps the
 function, cycle latencies, 1.111 ns period, outlines and tile pins of
 release 1.3.
 
+The figures below are those of run signoff-make-8, a ``make signoff`` from a
+clean checkout of commit a30c49f, and of ``make clock-latency`` on that build.
+The tile's port budgets outside the tile are those of release 1.3.
+
+.. list-table:: Release 1.4 at the tile's boundary (run signoff-make-8)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Functional period
+     - 1.111 ns (900 MHz); shift 10 ns
+   * - Clock insertion delay of ``clk`` to the registers, SS
+     - 448.5 to 577.2 ps, mean 539.4 ps, skew 128.7 ps
+   * - Clock insertion delay of ``clk`` to the registers, FF
+     - 263.9 to 324.8 ps, mean 307.6 ps, skew 60.9 ps
+   * - Power at the workload's activity
+     - tile 213.9 mW; each engine 42.29 mW, dispatch 40.78 mW
+   * - Static drop with the bump feed of section "Bumps"
+     - top 1.19% VDD and 1.68% VSS; engine 0.26% and 0.22%; dispatch
+       0.45% and 0.38%
+   * - Tile setup at SS and hold at FF, ``func``
+     - +112.4 ps and +10.9 ps on the views; +53.9 ps and +5.7 ps flat
+
 Spare cells
 ~~~~~~~~~~~
 
@@ -881,13 +904,12 @@ Known limitations
   released one (run metal-rehearsal-1).
 - The tile's top-level functional setup slack was 2.7 ps at SS in releases
   1.0 and 1.1, on the egress bus from the merge to its station. At 1.111 ns
-  it is +108.2 ps on the views and +42.4 ps flat, where the worst path lies
-  inside dispatch (run signoff-make-7).
+  it is +112.4 ps on the views and +53.9 ps flat (run signoff-make-8).
 - The top's static drop on VSS is 1.68% of its 2% share, at dispatch, at the
-  900 MHz power (run signoff-make-7; 1.93% in release 1.2 at 800 MHz), so
+  900 MHz power (run signoff-make-8; 1.93% in release 1.2 at 800 MHz), so
   your bumps must keep the pitch, pads and phase of the section "Bumps".
-- Hold at FF is thin at dispatch's ``done`` inputs, +0.7 ps, where the
-  partition pads them for its -10 ps minimum (run signoff-make-7).
+- Hold at FF is +4.3 ps in dispatch and +5.7 ps flat, above the 3 ps that a
+  metal-only change needs and little more (run signoff-make-8).
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
 - The sign-off DRC check runs on a fifth of each die's windows of 10 um,

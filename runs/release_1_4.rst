@@ -193,7 +193,7 @@ logic cells. Their leakage in sign-off's power report (TT) is 0.055 uW in each e
    * - Latency, uncontended; a lone chained AES-128 block
      - 7 and 3 cycles; 55 cycles
      - at most 9 and 5; at most 64
-     - LATENCY_ROW
+     - 7 (far pair), 6 (near pair) and 3 cycles; 55 cycles
      - ``make latency``, signoff-make-8 build
    * - Throughput, 32 AES-128 sessions
      - 9.979 cycles a block

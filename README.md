@@ -43,7 +43,7 @@ their typical-only views, so they are estimates.
 | Hold-repair cells of the tile | 4,205 | at most 5,550 | 4,461 | `make release-targets`, signoff-make-8 |
 | Partition minimum delays against the top as built | none under | none under | none under, in both modes at SS and FF | `make check-budgets`, signoff-make-8 |
 | Outline and pins | equal to release 1.0 | equal to release 1.0 | equal | `make check-pins`, signoff-make-8 |
-| Latency, uncontended; a lone chained AES-128 block | 7 and 3 cycles; 55 cycles | at most 9 and 5; at most 64 | LATENCY_ROW | `make latency`, signoff-make-8 build |
+| Latency, uncontended; a lone chained AES-128 block | 7 and 3 cycles; 55 cycles | at most 9 and 5; at most 64 | 7 (far pair), 6 (near pair) and 3 cycles; 55 cycles | `make latency`, signoff-make-8 build |
 | Throughput, 32 AES-128 sessions | 9.979 cycles a block | at most 10 | 9.979 cycles a block; 11.5 Gb/s a tile, 184.7 Gb/s for 16 tiles | sign-off bench, signoff-make-8 |
 | SLVT share | 12.1%, 9.2%, 1.3% | at most 25% at each level | 9.4%, 9.1%, 1.4% | `make check-LEVEL`, signoff-make-8 |
 | Coverage; mutants | as below | at least 90% lines and branches; 85% of mutants, 70% of control mutants | lines and branches: engine 99.4% and 99.2%, dispatch 100% and 100%, top 99.8% and 99.6%; mutants caught: engine 90.0% (95.0% of control), dispatch 93.3% (85.0%), top 96.7% (90.0%), survivors in the test plan | sign-off, signoff-make-8 |
@@ -103,6 +103,8 @@ These points stay open or were left alone, and the records in `runs/` give their
   signoff-make-8, as in releases 1.1 to 1.3. The sign-off bench is locked, so no test was added for them.
 - `make timer-correlation` compares setup at SS and hold at FF only. In the stages, setup at FF and hold at SS
   read 12 to 33 ps off sign-off (run corr-corners, `runs/timer_correlation.rst`).
-- The clock skew of the tile is reported for integration and has no limit (CLOCK_ITEM).
+- The clock skew of the tile is reported for integration and has no limit: 128.7 ps at SS (448.5 to 577.2 ps)
+  and 60.9 ps at FF (263.9 to 324.8 ps), `make clock-latency` on the signoff-make-8 build (release 1.3: 167.9
+  and 76.8 ps).
 - Noticed and left alone: a two-slot session can evict an idle single-slot session while a whole free pair
   exists, which wastes a key reload; a `CHAIN` write clears residency (design review row 41).
