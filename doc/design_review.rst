@@ -608,8 +608,10 @@ says otherwise.
        routed database, takes up and reroutes only the touched nets, and
        keeps every cell and fill in place. The routed top is timed again on
        the changed views without a rebuild.
-     - sign-off of dispatch and the top with frozen base layers, pins and
-       outline (run metal-rehearsal-1)
+     - sign-off of dispatch with frozen base layers, pins and outline, and
+       of the top on the changed views with frozen ports, netlist, clock
+       tree and logic, since sign-off refuses the unchanged top layout as
+       its own start (run metal-rehearsal-1)
    * - 59
      - The committed minimums rest on three tops of release 1.3, less each
        group's spread. A respun top with spares can bring a group lower,
@@ -617,5 +619,5 @@ says otherwise.
      - medium
      - The minimums are derived again over the three tops and the trial
        tops of release 1.4 before the recorded run.
-     - ``make check-budgets`` on the trial tops (run spare-trial-1 passed)
-       and in the recorded run
+     - ``make check-budgets``, which failed on the top of spare-trial-3
+       and passed on spare-trial-4 and the release run signoff-make-8
