@@ -1686,7 +1686,8 @@ that much slack, and otherwise takes a base-layer change.
 
 Distances are Manhattan, from the centre of the logic cell to the centre of
 the cluster. Logic cells are the standard cells without buffers, inverters,
-hold cells, tie cells, taps, fill and spares.
+hold cells, tie cells, taps, fill and spares. The counts below are those of
+the release run signoff-make-8.
 
 .. list-table::
    :header-rows: 1
