@@ -1717,8 +1717,9 @@ the release run signoff-make-8.
      - 224
      - 3.4%
 
-The clusters take about 1.2% of each partition's cell area, well inside the
-room that the starting utilization (48% and 54%) leaves. ``make
+The clusters take 1.0% of the engine's cell area and 0.7% of dispatch's
+(run signoff-make-8), well inside the room that the starting utilization
+(48% and 54%) leaves. ``make
 check-spares`` reads each level's final layout and fails where a free cluster
 is incomplete, a free spare has a load or has lost its tie-off, or a logic
 cell lies beyond the reach. Spares that a metal change has used are listed in
