@@ -68,7 +68,7 @@ their typical-only views, so they are estimates.
 | `make check-engine`, `make equiv-engine` | holds the placed engine to its floorplan, scan and cell targets, and proves its netlist equal to the RTL |
 | `make latency` | the latency monitor on the RTL |
 | `make model` | the Murphi models of the dispatch ordering rules (outside CI, about 10 minutes) |
-| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-budgets`, `check-pins`, `release-targets` and `timer-correlation`, and fails if any of them failed (about 60 minutes) |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-budgets`, `check-pins`, `check-spares`, `release-targets` and `timer-correlation`, and fails if any of them failed (about 65 minutes) |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level, gathered with a manifest in `build/LEVEL/handoff/` |
 | `make flat-timing`, `make clock-latency` | times the tile flat with every level's netlist and parasitics; the tile's clock insertion delay and skew at SS and FF |
 | `make metal-eco ECO_LEVEL=session_dispatch ECO_EDITS=FILE` | a metal-only change on a routed level: rewires spare gates by an edit list and reroutes only the changed nets, every cell and filler kept; `metal-eco-views` and `metal-eco-top` write its views and put the routed top beside it |
