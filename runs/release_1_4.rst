@@ -111,7 +111,17 @@ spare-trial-4 byte for byte (engine-44, dispatch-15, top-30 in ``layout_runs.rst
    release_targets: PASS, 12 targets, 0 failed
    timer_correlation: PASS, 12 checks, 0 failed
 
-RELEASE_PARAGRAPH
+Run release-5 ran ``signoff run --release`` at each level on that build, the partitions side by side with ``-j 4``
+and then the top with ``-j 6``::
+
+   SIGNOFF PASS cipher_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS session_dispatch: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS crypto_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make latency`` on that build read 7 cycles at ingress (6 for the near pair), 3 at egress and 55 cycles for a lone
+chained AES-128 block, and ``make clock-latency`` 448.5 to 577.2 ps at SS (skew 128.7 ps) and 263.9 to 324.8 ps at
+FF (skew 60.9 ps). The mutant checks drew the same mutants as release 1.3 and left the same survivors. ``.ci/run``
+on a clean clone of 557a6bb with an empty HOME passed in 1,071 s, beside the top's release run and two DRC draws.
 
 The spares add 546 cells to each engine, 392 to dispatch and 224 to the top, 2.81%, 2.30% and 3.44% of each level's
 logic cells. Their leakage in sign-off's power report (TT) is 0.055 uW in each engine, 0.040 uW in dispatch and
