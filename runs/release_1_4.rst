@@ -515,3 +515,74 @@ is that build, each draw is::
 and the windows of all its top runs are listed by::
 
    python3 scripts/drc_windows.py BUILD BUILD/signoff/crypto_tile BUILD/so-drc-seed2 BUILD/so-drc-seed3
+
+Release 1.4's draws
+~~~~~~~~~~~~~~~~~~~
+
+On the release build of signoff-make-8, four further draws of the top (runs drc-seed-2 to drc-seed-5,
+``signoff run signoff/crypto_tile.toml --only drc --seed N -j 3``, each with its own ``--out``) ran beside the
+release runs, and found no violation, as the draws of signoff-make-8 and release-5 did. The script then ran on all
+six runs of that build; ``runs/drc_windows_1_4.txt`` holds its output, with the rows and columns of the windows
+that each run drew::
+
+   python3 scripts/drc_windows.py build build/signoff/crypto_tile build/release/crypto_tile \
+     build/so-drc-seed2 build/so-drc-seed3 build/so-drc-seed4 build/so-drc-seed5 -j 8
+
+.. list-table:: Top windows that release 1.4's runs drew (build of signoff-make-8, a30c49f)
+   :header-rows: 1
+
+   * - Run
+     - Seed
+     - Windows
+     - Over the straps
+     - Over the M6 straps
+     - ``drc`` check
+   * - signoff-make-8
+     - default
+     - 264 of 1,320
+     - 130 of 896
+     - 8 of 64
+     - 1,554 s
+   * - release-5
+     - default
+     - the same 264
+     - 130
+     - 8
+     - 2,518 s
+   * - drc-seed-2
+     - 2
+     - 264
+     - 127
+     - 7
+     - 3,509 s
+   * - drc-seed-3
+     - 3
+     - 264
+     - 130
+     - 6
+     - 3,793 s
+   * - drc-seed-4
+     - 4
+     - 264
+     - 121
+     - 7
+     - 3,838 s
+   * - drc-seed-5
+     - 5
+     - 264
+     - 136
+     - 9
+     - 3,503 s
+   * - At least once
+     -
+     - 749 (56.7%)
+     - 461 (51.5%)
+     - 30 (46.9%)
+     -
+
+Each pair of draws shares 92 to 109 windows, so five distinct draws reach 56.7% of the top and not the 67% that
+independent fifths would. The windows over the straps were among those drawn: 461 of the 896 over the engines'
+M7 straps and their V6 and V7 arrays, and 30 of the 64 over the M6 straps and the V5 arrays that join them to the
+engines' pins, with no violation in any. The 34 M6 strap windows never drawn are listed at the end of the output,
+in rows 8 and 22. The draws' times grew with the runs beside them; the one that ran alone inside signoff-make-8's
+top run took 1,554 s.

@@ -97,7 +97,10 @@ These points stay open or were left alone, and the records in `runs/` give their
   short; `make check-budgets` then fails (specification, "Port budgets").
 - Hold margins are those that a metal-only change needs and no more: +4.3 ps at dispatch, +7.8 ps in the engine,
   +10.9 ps at the top, +5.7 ps flat. Setup is +14.2 ps at dispatch's request credit paths.
-- The DRC check runs on windows that the command draws, not on the whole die. DRC_ITEM
+- The DRC check runs on windows that the command draws, not on the whole die. Five distinct draws of the release
+  top (signoff-make-8 and seeds 2 to 5) found no violation and checked 749 of its 1,320 windows (56.7%), 461 of
+  the 896 over the engines' M6 and M7 straps and 30 of the 64 over the M6 straps (`runs/release_1_4.rst`, "DRC
+  windows on the top"). The partitions' own draws checked 45 of the engine's 224 and 36 of dispatch's 165.
 - Mutant survivors that no test kills and no proof settles are listed with their reasons in `doc/test_plan.rst`:
   top draw 7, 97 and 101, engine draw 18, 24, 28 and 108, and dispatch draw 17, 26, 98, 108 and 109 in
   signoff-make-8, as in releases 1.1 to 1.3. The sign-off bench is locked, so no test was added for them.
