@@ -89,7 +89,8 @@ These points stay open or were left alone, and the records in `runs/` give their
   refuses a frozen start equal to the final layout ("frozen.start is the final layout itself"), and a change inside
   a partition leaves the top's layout as it was. The top's rehearsal configuration freezes its ports, netlist,
   clock tree and logic instead, and `make metal-eco-top` copies the top's layout file unchanged
-  (`runs/metal_rehearsal.rst`). The item stays open in `signoff/pending` as a `tool:` row. The rehearsal ran on the trial layout of spare-trial-1, not on the release's.
+  (`runs/metal_rehearsal.rst`). The item stays open in `signoff/pending` as a `tool:` row. The rehearsal ran on
+  the trial layout of spare-trial-1, not on the release's.
 - The clusters hold no flip-flop, so a fix that needs a register takes a base-layer change, and the top's south
   strip holds no spares: its logic lies up to 282 um from a cluster (specification, "Spare cells").
 - The partition minimums rest on the tops of grade-base-1, grade-budget-3, grade-budget-4, spare-trial-1 and, for
