@@ -413,7 +413,8 @@ functional-eco:
 # net, disconnect and connect lines), routes the changed nets incrementally and fails if a cell or filler differs
 # from the start, or if a gate other than a spare takes up a function. The final stage then runs in
 # $(BUILD)/metal/<level>. metal-eco-views writes that level's timing views there, one corner a session, with its
-# stream and parasitics, and metal-eco-top puts the routed top beside it, unchanged, with its stream merged again.
+# stream and parasitics. metal-eco-top then puts the routed top beside it and merges its stream again: unchanged,
+# or with a metal-only change of its own by a second edit list (ECO_TOP_EDITS), made on the changed views.
 METAL_DIR := $(BUILD)/metal
 METAL_BUILD := $(METAL_DIR)/$(ECO_LEVEL)
 METAL_TOP := $(METAL_DIR)/$(top)
@@ -441,10 +442,24 @@ metal-eco-views:
 
 metal-eco-top:
 	@mkdir -p $(METAL_TOP)/views
-	@for file in final.def views/$(top).v $(foreach corner,$(HANDOFF_CORNERS),views/$(top).$(corner).spef); do \
-	  cp $(BUILD)/$(top)/$$file $(METAL_TOP)/$$file || exit 1; \
-	done
 	@for box in $(filter-out $(ECO_LEVEL),$(crypto_tile_BOXES)); do ln -sfn ../$$box $(METAL_DIR)/$$box; done
+	@if [ -n "$(ECO_TOP_EDITS)" ]; then \
+	  echo "metal-eco-top: $(top) with the edits of $(ECO_TOP_EDITS)"; \
+	  env LEVEL=$(top) BUILD_DIR=$(METAL_TOP) START_DB=$(BUILD)/$(top)/final.odb ECO_EDITS=$(ECO_TOP_EDITS) \
+	    METAL_ROUTE_SCRIPT=$(METAL_ROUTE_SCRIPT) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/metal_eco.tcl \
+	    > $(METAL_TOP)/metal_eco.log 2>&1 && \
+	  env LEVEL=$(top) BUILD_DIR=$(METAL_TOP) LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) flow/final.tcl \
+	    > $(METAL_TOP)/final.log 2>&1 || { echo "metal-eco-top: failed, see the logs in $(METAL_TOP)"; exit 1; }; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    env LEVEL=$(top) BUILD_DIR=$(METAL_TOP) CORNER=$$corner $(OPENROAD) flow/parasitics.tcl \
+	      > $(METAL_TOP)/parasitics-$$corner.log 2>&1 || \
+	      { echo "metal-eco-top: $$corner parasitics failed, see the logs in $(METAL_TOP)"; exit 1; }; \
+	  done; \
+	else \
+	  for file in final.def views/$(top).v $(foreach corner,$(HANDOFF_CORNERS),views/$(top).$(corner).spef); do \
+	    cp $(BUILD)/$(top)/$$file $(METAL_TOP)/$$file || exit 1; \
+	  done; \
+	fi
 	$(KLAYOUT_PYTHON) flow/gds.py $(top) $(METAL_TOP)/final.def $(METAL_TOP)/views/$(top).gds \
 	  $(foreach box,$(crypto_tile_BOXES),$(METAL_DIR)/$(box)/views/$(box).gds)
 

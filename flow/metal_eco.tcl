@@ -205,7 +205,7 @@ global_route -end_incremental -guide_file $build_dir/metal_eco.guide
 # The router can stop on a pin with no access point (DRT-1231), also on a net that the change did not touch, or
 # leave a few violations on a crowded patch. The wires of those nets are then taken up too and the router runs
 # again from the wires that it has. A script of the layout tool's own settings may add router options that keep
-# the router from adding cells.
+# the router from adding cells, and settings that keep it to the touched nets, which the dict touched holds.
 set route_options {}
 if {[info exists ::env(METAL_ROUTE_SCRIPT)] && $::env(METAL_ROUTE_SCRIPT) ne ""} {
   source $::env(METAL_ROUTE_SCRIPT)

@@ -1,24 +1,23 @@
-# Crypto tile top-level sign-off, metal-only rehearsal in dispatch on the release 1.4 trial layout
+# Crypto tile top-level sign-off, metal-only rehearsal on the release 1.4 layout
 include = ["signoff/crypto_tile.limits.toml", "signoff/crypto_tile.power.toml"]
 design = "designs/crypto_tile.json"
 
-# The top's layout and netlist are its routed 1.4 trial files, copied beside the changed dispatch by
-# make metal-eco-top, and its stream is merged again with the changed dispatch.
 [files]
 synth = "build/crypto_tile/synth.v"
 def = "build/metal/crypto_tile/final.def"
 gds = "build/metal/crypto_tile/views/crypto_tile.gds"
 
 # Routed top that the change starts from
-# Its layout file is the start itself, which sign-off refuses as a start ("frozen.start is the final layout
-# itself"), so the table starts from the top's netlist, and the base layers, pins and outline of the top are
-# those of the start by construction.
+# The top takes dispatch's changed views as they are and a metal-only change of its own, which rewires one spare
+# buffer and one load pin, so only metal and vias may differ.
 [frozen]
-start = "build/crypto_tile/views/crypto_tile.v"
-keep = ["ports", "netlist", "clock_tree", "logic"]
-reason = "the change is inside dispatch, whose new views the routed top takes as they are"
+start = "build/crypto_tile/final.def"
+keep = ["base_layers", "pins", "outline"]
+reason = "a metal-only change: spare gates rewired, every cell and filler kept in place"
 
-# Size of the change at the top: none
+# Size of the change, from eco/metal_rehearsal_top.edits: no cell added, removed, moved or resized, three nets with
+# other pins (the split net, the new net behind the spare buffer and the cluster's tie net) and one neighbour that
+# the router may move to make way for them, as it moved net980 beside the spare in this rehearsal
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -28,9 +27,21 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
 figure = "cells_resized"
 max = 0
 
+[[goal]]
+figure = "nets_rerouted"
+max = 4
+
+# Modes, each timed in a session of its own
+# The design's flow.sdc names both files, because the flow reads the shift constraints for one repair pass, so the
+# sdc check notes that the main mode does not list constraints/crypto_tile.shift.sdc. Listing it there would
+# read both files in one session, where the shift clock of 10 ns replaces the functional one.
 [[mode]]
 name = "func"
 sdc = ["constraints/crypto_tile.func.sdc"]
@@ -83,15 +94,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Targets of release 1.3, the 900 MHz grade: the functional clock at 1.111 ns at most, met at every corner, and
-# power at the workload's activity no higher than 900/800 of release 1.2's 197.94 mW (signoff-make-6)
+# Targets of release 1.4, the 900 MHz grade with spare cells: the functional clock at 1.111 ns at most, met with the
+# margins that a metal-only change needs (10 ps of setup at SS, 3 ps of hold), and power at the workload's activity
+# no higher than 900/800 of release 1.2's 197.94 mW (signoff-make-6)
 [[goal]]
 figure = "period_ns"
 max = 1.111
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
 
 [[goal]]
 figure = "power_mw"

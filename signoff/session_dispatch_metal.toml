@@ -1,4 +1,4 @@
-# Session dispatch sign-off, metal-only rehearsal on the release 1.4 trial layout
+# Session dispatch sign-off, metal-only rehearsal on the release 1.4 layout
 include = "signoff/session_dispatch.limits.toml"
 design = "designs/session_dispatch.json"
 
@@ -54,7 +54,7 @@ sdc = ["constraints/session_dispatch.shift.sdc"]
 [[timing.port]]                    # ingress in, ingress credit out
 name = "in_*"
 modes = ["func"]
-input_ns = [0.010, 0.778]
+input_ns = [-0.025, 0.778]
 output_ns = [-0.050, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -62,7 +62,7 @@ load_ff = 4.0
 [[timing.port]]                    # request credits in
 name = "req*_credit"
 modes = ["func"]
-input_ns = [-0.020, 0.778]
+input_ns = [-0.025, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -71,7 +71,7 @@ load_ff = 4.0
 name = "req*"
 modes = ["func"]
 input_ns = [0.0, 0.778]
-output_ns = [-0.050, 0.778]
+output_ns = [-0.055, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -79,14 +79,14 @@ load_ff = 4.0
 name = "done_*"
 modes = ["func"]
 input_ns = [-0.010, 0.778]
-output_ns = [-0.025, 0.778]
+output_ns = [-0.040, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.010, 0.778]
+input_ns = [-0.025, 0.778]
 output_ns = [0.0, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -110,7 +110,7 @@ load_ff = 4.0
 [[timing.port]]                    # ingress in, ingress credit out
 name = "in_*"
 modes = ["shift"]
-input_ns = [0.010, 7.0]
+input_ns = [-0.025, 7.0]
 output_ns = [-0.050, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -118,7 +118,7 @@ load_ff = 4.0
 [[timing.port]]                    # request credits in
 name = "req*_credit"
 modes = ["shift"]
-input_ns = [-0.020, 7.0]
+input_ns = [-0.025, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -127,7 +127,7 @@ load_ff = 4.0
 name = "req*"
 modes = ["shift"]
 input_ns = [0.0, 7.0]
-output_ns = [-0.050, 7.0]
+output_ns = [-0.055, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -135,14 +135,14 @@ load_ff = 4.0
 name = "done_*"
 modes = ["shift"]
 input_ns = [-0.010, 7.0]
-output_ns = [-0.025, 7.0]
+output_ns = [-0.040, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]                    # reset
 name = "rst_n"
 modes = ["shift"]
-input_ns = [-0.010, 7.0]
+input_ns = [-0.025, 7.0]
 output_ns = [0.0, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
@@ -218,15 +218,20 @@ name = "ctr32_from_decrypt_bit"
 patch = "signoff/faults/ctr32_from_decrypt_bit.patch"
 fails = "bench"
 
-# Targets of release 1.3, the 900 MHz grade: the functional clock at 1.111 ns at most, met at every corner, and
-# power at the workload's activity no higher than 900/800 of release 1.2's 38.10 mW (signoff-make-6)
+# Targets of release 1.4, the 900 MHz grade with spare cells: the functional clock at 1.111 ns at most, met with the
+# margins that a metal-only change needs (10 ps of setup at SS, 3 ps of hold), and power at the workload's activity
+# no higher than 900/800 of release 1.2's 38.10 mW (signoff-make-6)
 [[goal]]
 figure = "period_ns"
 max = 1.111
 
 [[goal]]
 figure = "setup_slack_func_SS_ns"
-min = 0.0
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.003
 
 [[goal]]
 figure = "power_mw"
