@@ -596,8 +596,10 @@ says otherwise.
      - Used spares are listed in ``signoff/spares_used.txt``. The check
        leaves their masters and places to sign-off's frozen base layers,
        and a cluster that holds one no longer counts as free.
-     - ``make check-spares`` on the metal-only rehearsal, with its used
-       buffer listed (run metal-rehearsal-1)
+     - ``make check-spares``'s script on the metal-only rehearsals, with
+       the used buffers listed in ``eco/metal_rehearsal.used``, passing, and
+       with the empty release list, failing (runs metal-rehearsal-1 and
+       metal-rehearsal-2)
    * - 58
      - The repository's change path does not keep the base layers. The
        functional ECO creates cells and refills, the ECO stage removes fill
@@ -608,10 +610,12 @@ says otherwise.
        routed database, takes up and reroutes only the touched nets, and
        keeps every cell and fill in place. The routed top is timed again on
        the changed views without a rebuild.
-     - sign-off of dispatch with frozen base layers, pins and outline, and
-       of the top on the changed views with frozen ports, netlist, clock
-       tree and logic, since sign-off refuses the unchanged top layout as
-       its own start (run metal-rehearsal-1)
+     - sign-off of dispatch and of the top, timed on dispatch's changed
+       views with a metal-only change of its own, both with frozen base
+       layers, pins and outline (run metal-rehearsal-2 on the released
+       layouts; run metal-rehearsal-1 on the trial layout froze the
+       unchanged top's netlist, since sign-off refuses an unchanged layout
+       as its own start)
    * - 59
      - The committed minimums rest on three tops of release 1.3, less each
        group's spread. A respun top with spares can bring a group lower,
@@ -621,3 +625,15 @@ says otherwise.
        tops of release 1.4 before the recorded run.
      - ``make check-budgets``, which failed on the top of spare-trial-3
        and passed on spare-trial-4 and the release run signoff-make-8
+   * - 60
+     - The routed database keeps the bus plan's layer requests, and each
+       call of the detailed router routes anew the bus nets that still miss
+       them. A metal-only change at the released top rewired 22 untouched
+       nets that way, 20 of them 75 um away at an engine's pins, and an
+       edit list that changes nothing rewired the same 22.
+     - medium
+     - The metal stage drops the layer requests on every net that the
+       change does not touch (``tools/metal_route.tcl``). The router then
+       rewired the change's three nets and one neighbour that made way.
+     - sign-off's ``frozen`` figure ``nets_rerouted`` and the goal of at
+       most 4 in the top's rehearsal configuration (run metal-rehearsal-2)

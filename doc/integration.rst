@@ -882,12 +882,20 @@ A metal-only change uses them as follows:
   edit list, and run ``make metal-eco`` on the level's routed database. The
   stage moves the named pins, takes up the wiring of every touched net,
   routes those nets again and keeps every cell and fill cell in place.
+- Write the changed partition's views with ``make metal-eco-views``, and
+  run ``make metal-eco-top``: it times the released top on them without
+  rebuilding it, and with ``ECO_TOP_EDITS`` it makes the top's own
+  metal-only change on its routed database with those views loaded.
 - List the used spares in ``signoff/spares_used.txt``, so that
   ``make check-spares`` no longer counts their clusters as free.
-- Sign the changed level off with a ``[frozen]`` table that keeps
-  ``base_layers``, ``pins`` and ``outline`` against the released database.
-  A changed partition's new views are timed on the released top without
-  rebuilding it, and the top is signed off the same way.
+- Sign each changed level off with a ``[frozen]`` table that keeps
+  ``base_layers``, ``pins`` and ``outline`` against the released DEF, as
+  ``signoff/session_dispatch_metal.toml`` and
+  ``signoff/crypto_tile_metal.toml`` do. The metal-only rehearsal on the
+  released layouts made one spare-buffer change in dispatch and one at the
+  top this way, and both passed sign-off with 0 cells added, removed, moved
+  or resized and 3 and 4 nets rerouted (run metal-rehearsal-2,
+  ``runs/metal_rehearsal.rst``).
 
 Known limitations
 -----------------
@@ -896,12 +904,18 @@ Known limitations
   takes a base-layer change. The top's south strip holds no spares, so a fix
   in the port registers, the ingress buffer or the configuration decode
   reaches a cluster in the north region, up to about 290 um away.
-- A metal-only change inside a partition leaves the top's layout as it was,
-  and sign-off refuses a frozen start that equals the final layout, so the
-  top's base layers, pins and outline cannot be judged by sign-off's frozen
-  check. The metal-only rehearsal's top was signed off with its ports,
-  netlist, clock tree and logic frozen, and its layout file is a copy of the
-  released one (run metal-rehearsal-1).
+- A metal-only change inside a partition alone leaves the top's layout as
+  it was, and sign-off refuses a frozen start that equals the final layout,
+  so such a top's base layers, pins and outline cannot be judged by
+  sign-off's frozen check. Its configuration then freezes the ports,
+  netlist, clock tree and logic, and its layout file is a copy of the
+  released one (run metal-rehearsal-1; tried again in run
+  metal-rehearsal-2 with the same result).
+- The router moves neighbouring wires of a metal-only change to make way
+  (one net at the top in run metal-rehearsal-2), and no setting holds them.
+  The metal stage drops the bus plan's layer requests on untouched nets,
+  since otherwise each router call routes anew the bus nets that miss
+  them.
 - The tile's top-level functional setup slack was 2.7 ps at SS in releases
   1.0 and 1.1, on the egress bus from the merge to its station. At 1.111 ns
   it is +112.4 ps on the views and +53.9 ps flat (run signoff-make-8).

@@ -28,9 +28,10 @@ targets against release 1.3's figures and its own. The changes:
   floorplan, inputs tied, kept from repair, buffering, removal and moving (specification, "Spare cells"). ``make
   check-spares`` and the floorplan check hold them complete, free, within reach of every logic cell and in their
   regions.
-- A metal-only change stage (``make metal-eco``), rehearsed on the trial dispatch with one spare buffer. Dispatch
-  was signed off with its base layers, pins and outline frozen, and the top on the changed views with its netlist
-  frozen (run metal-rehearsal-1, ``runs/metal_rehearsal.rst``).
+- A metal-only change stage (``make metal-eco``), rehearsed on the trial dispatch with one spare buffer (run
+  metal-rehearsal-1), and then on the released layouts with one spare buffer in dispatch and one at the top, the
+  top timed on dispatch's changed views without a rebuild. Both levels were signed off with their base layers,
+  pins and outline frozen (run metal-rehearsal-2, ``runs/metal_rehearsal.rst``).
 - The repair after routing keeps 15 ps of setup and 4 ps of hold in hand, so that sign-off reads at least the 10
   ps and 3 ps that a metal-only change needs, and first takes out hold buffers on paths that fail setup
   (specification, "Margins for metal-only changes").

@@ -1754,6 +1754,12 @@ the reach. A fix that takes a stage out of a path needs the path's hold
 slack, or the cluster's hold cell. Both are sign-off goals of every level (``setup_slack_func_SS_ns`` and
 ``hold_slack_ns``).
 
+The rehearsal on the released layouts (run metal-rehearsal-2), with one
+spare buffer in dispatch and one at the top, stayed inside these margins:
+it moved the untouched endpoints by at most 0.36 ps of setup and 0.13 ps of
+hold, and its spare buffers cost 29.9 ps of setup at SS beside their net and
+35.5 ps at 5 um from it.
+
 The flow's repair after routing keeps 15 ps of setup and 4 ps of hold in
 hand, because routing its own changes moves slack by a few ps. The hold
 margin is added to the constraints' hold uncertainty while the repair runs,

@@ -434,6 +434,12 @@ keep-out report and placed DEF, one of them doctored, and
        167.09 to 272.93 and y 173.85 to 291.87 (1 outside:
        spare_000_00_inverter)``
 
+On the metal-only rehearsal of the released layouts (run metal-rehearsal-2),
+``scripts/check_spares.py`` passed at dispatch and the top with
+``eco/metal_rehearsal.used``, which names the used spare buffer of each, and
+failed at both with the release's empty list of used spares, on the buffer's
+load and on its input off the tie net.
+
 Mutant survivors
 ----------------
 

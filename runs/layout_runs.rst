@@ -947,6 +947,24 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - not reported
      - 0
      - 9527
+   * - metal-rehearsal-2
+     - session_dispatch
+     - final views
+     - 15.9 (14.2 at sign-off)
+     - 0
+     - 4.1
+     - not reported
+     - 0
+     - 9528
+   * - metal-rehearsal-2
+     - crypto_tile
+     - final views
+     - 112.4 (112.4 at sign-off)
+     - 0
+     - 10.9
+     - not reported
+     - 0
+     - 100591
 
 Runs respin-base to top-24 belong to release 1.2 and are recorded in ``respin_1_2.rst``, with the trials of
 its parts in ``sram_hold.rst``, ``top_setup.rst``, ``port_budgets.rst`` and ``timer_correlation.rst``, whose
@@ -1029,6 +1047,11 @@ Run metal-rehearsal-1 is the metal-only rehearsal of release 1.4 on dispatch-12,
 ``metal_rehearsal.rst``. It rewired one spare buffer into a net with ``make metal-eco``, with 4 threads in a
 scratch build folder, and kept every cell of the trial layout, so its figures equal the trial's. The
 incremental global route reported no overflow of its own.
+
+Run metal-rehearsal-2 is the same rehearsal on the released layouts dispatch-15 and top-30 (the build of
+signoff-make-8), in a scratch build folder with 8 threads: one spare buffer rewired in dispatch with ``make
+metal-eco`` and one at the top with ``make metal-eco-top`` and ``ECO_TOP_EDITS``. Every cell of both layouts was
+kept, so their areas equal the release's.
 
 Engine-41 to engine-44, dispatch-12 to dispatch-15 and top-27 to top-30 are release 1.4's trials spare-trial-1 to
 spare-trial-4, recorded in ``release_1_4.rst``, built with ``make -j3 handoff`` and 8 threads in working build

@@ -1,12 +1,15 @@
-Metal-only rehearsal on dispatch
-================================
+Metal-only rehearsals on dispatch and the top
+=============================================
 
 Release 1.4 places spare clusters in every level (``flow/spares.tcl``), so that a late fix can be made in the
 metal layers alone. A metal-only change keeps the base layers: every cell and filler stays where it is, and
 only wires and vias change. The functional ECO path of release 1.1 does not keep them, because it creates
-cells and refills the rows, so release 1.4 adds a stage of its own. This record describes that stage and its
-rehearsal on the 1.4 trial layout of ``session_dispatch``, with the top timed again on the changed views and
-not rebuilt. The rehearsal is a trial and changes no release.
+cells and refills the rows, so release 1.4 adds a stage of its own. This record describes that stage and two
+rehearsals of it. The first (run metal-rehearsal-1) ran on the trial layout of spare-trial-1 before the
+recorded run, and set the margins of the specification's section "Margins for metal-only changes". The second
+(run metal-rehearsal-2) ran on the released layouts of signoff-make-8, with one change in dispatch and one at
+the top, and the top timed again on dispatch's changed views without being rebuilt. Both are trials and change
+no release.
 
 The metal stage
 ---------------
@@ -27,7 +30,10 @@ routes those nets with incremental global routing and the detailed router, and s
 ``eco`` stage. Where the detailed router stops on a pin without an access point (DRT-1231), or leaves
 violations, the stage takes up the wires of the nets named there and calls the router again, three times at
 most. The router's options for this stage come from ``tools/metal_route.tcl``, which has it cure antennas with
-metal bridges alone.
+metal bridges alone, and drops the bus plan's layer requests on every net that the change does not touch. The
+routed database keeps those requests, and each call of the detailed router otherwise routes anew the bus nets
+that still miss them (90 of them at the released top), which moved 23 untouched nets in the first try of
+rehearsal 2, as below.
 
 The stage fails on any of these, before routing:
 
@@ -50,12 +56,15 @@ path needs nothing kept from it. You run the two stages, the views and the top a
 
     make metal-eco ECO_LEVEL=session_dispatch ECO_EDITS=eco/metal_rehearsal.edits
     make metal-eco-views ECO_LEVEL=session_dispatch
-    make metal-eco-top ECO_LEVEL=session_dispatch
+    make metal-eco-top ECO_LEVEL=session_dispatch ECO_TOP_EDITS=eco/metal_rehearsal_top.edits
 
 ``metal-eco-views`` writes each corner's timing view in a session of its own, as ``make session_dispatch-views``
-does, with the hand-off parasitics of each corner and the stream. ``metal-eco-top`` copies the routed top's
-DEF, netlist and parasitics beside the changed level, links the other partition and merges the top's stream
-again, as release 1.1 did, so the top is timed and signed off on the new views without being rebuilt.
+does, with the hand-off parasitics of each corner and the stream. ``metal-eco-top`` links the other partition
+beside the changed level and puts the routed top there. Without ``ECO_TOP_EDITS`` it copies the top's DEF,
+netlist and parasitics as they are, as release 1.1 did. With it, the metal stage and the final stage run on the
+routed top's database with the changed views loaded, and the hand-off parasitics of each corner follow. It then
+merges the top's stream again. Either way the top is timed and signed off on the new views without being
+rebuilt.
 
 The checks of the stage were seen to fail on the 1.4 trial dispatch, each on an edit list of its own:
 
@@ -69,8 +78,11 @@ The checks of the stage were seen to fail on the 1.4 trial dispatch, each on an 
      not connected again)                   input spare_022_02_buffer/A is left floating
     insert BUFx2_ASAP7_75t_R eco_new_buffer line 2 of ... is no edit: insert BUFx2_ASAP7_75t_R eco_new_buffer
 
+Rehearsal 1: the trial layout
+-----------------------------
+
 The change
-----------
+~~~~~~~~~~
 
 The rehearsal starts from the 1.4 trial build of commit 7140977 (all three levels routed, with 28 spare
 clusters in dispatch, 39 in the engine and 16 at the top), copied to a scratch build folder. It inserts one
@@ -96,10 +108,11 @@ lies on no path to or from a port.
     stage final: worst setup slack 3.2 ps (slow), worst hold slack 5.1 ps (fast)
 
 Sign-off
---------
+~~~~~~~~
 
 Each level has its own configuration, as release 1.1 has: ``signoff/session_dispatch_metal.toml`` and
-``signoff/crypto_tile_metal.toml``, with the locked limits and release 1.3's goals. Dispatch's ``[frozen]``
+``signoff/crypto_tile_metal.toml``, with the locked limits and release 1.3's goals, as they stood at commit
+e663445 (rehearsal 2 rewrote both). Dispatch's ``[frozen]``
 table starts from the trial's final DEF and keeps ``base_layers``, ``pins`` and ``outline``, and its goals
 come from the edit list: no cell added, removed, moved or resized, and at most three nets rerouted. The
 top's layout file is the start itself, and sign-off refuses such a start (``frozen.start is the final layout
@@ -171,7 +184,7 @@ checks took the 392 spare cells of dispatch as they stand, the buffer now in the
 bench, mutant and fault runs of the dispatch configuration passed as at release 1.3.
 
 Timing before and after
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The endpoints of the sign-off runs before and after the change are compared one by one (``sta.tsv`` of each
 timing run). Nine endpoints lie behind ``_26940_/Y`` and are counted apart. Of them, ``slot_pair[10]`` takes
@@ -242,7 +255,7 @@ levels did not move at all:
     29.052  29.052   +0.000  u_done_queue.port_beat[82]$_DFFE_PP_/D  <- done_data[82]
 
 Wall times
-----------
+~~~~~~~~~~
 
 .. list-table:: Steps of the rehearsal, 4 threads
    :header-rows: 1
@@ -269,7 +282,7 @@ Wall times
 Margins for a metal-only change
 -------------------------------
 
-The rehearsal gives three figures. The reroute moved the paths that it did not touch by at most 0.24 ps of
+Rehearsal 1 gives three figures. The reroute moved the paths that it did not touch by at most 0.24 ps of
 setup at SS and 0.10 ps of hold at FF, and the worst 25 endpoints of every check not at all. The views, and
 with them the top, did not move, because the change lay on no port path. On the path that it joined, the
 spare buffer, 0.6 um from its net, took 29.5 ps of setup slack at SS and gave 11.2 ps of hold slack at FF
@@ -319,26 +332,293 @@ that path has 55 ps of setup to spare, and the top's hold of +10.8 ps is just un
 shortened port path would need. Repairing the port paths that are expected to take fixes to these margins,
 rather than to just under zero, would open them to metal-only changes.
 
+Rehearsal 2: the released layouts
+---------------------------------
+
+The changes
+~~~~~~~~~~~
+
+Rehearsal 2 starts from the build of the release run signoff-make-8 (a clean clone of commit a30c49f), whose
+layouts are engine-44, dispatch-15 and top-30, copied to a scratch build folder with their sign-off reports.
+The release's reports are the timing before the change. It makes two changes, each of which keeps the
+function through one spare buffer:
+
+- Dispatch: ``eco/metal_rehearsal.edits``, the edit of rehearsal 1. Its names hold in the released layout,
+  since the nets and gates come from the same synthesis and the clusters from the same grid: net ``_15228_``
+  is driven by the inverter ``_26940_`` and loads ``_27056_/B2`` and ``_26941_/A3``, and
+  ``spare_022_02_buffer`` stands 0.54 um from the driver. The flow's timer gave the paths through
+  ``_27056_/B2`` +864.3 ps of setup at SS and +55.0 ps of hold at FF.
+- The top: ``eco/metal_rehearsal_top.edits``. Net ``_00708_`` is driven by the flop
+  ``u_merge.g_engine[3].u_buffer.g_entry[3].data[67]`` and loads ``_11195_/A2`` (OA22x2) and the scan input of
+  the next flop on its chain. ``spare_005_02_buffer`` (BUFx2), in the top's north region, stands 5.0 um from
+  the load. The list puts the buffer's input on ``_00708_`` and moves ``_11195_/A2`` to the new net
+  ``eco_metal_rehearsal_top`` behind it. The paths through ``_11195_/A2`` had +715.6 ps of setup at SS and
+  +74.1 ps of hold at FF.
+
+The commands were those of the metal stage above, with ``ECO_TOP_EDITS=eco/metal_rehearsal_top.edits``, in
+run metal-rehearsal-2. Dispatch's change rewired three nets (``_15228_``, ``eco_metal_rehearsal`` and
+``spare_022_low``) and its DEF differs from the start in those three nets alone. The Liberty views of all three
+corners, the clock latency files and the abstract came out identical to the release's, as in rehearsal 1,
+because the change lies on no port path. The top's change rewired its three nets too, and the router moved one
+neighbour, ``net980``, which runs beside the spare, to make way. Components, special nets and pins of both
+DEFs are those of the start.
+
+.. code-block:: text
+
+    metal eco: 6 edits on 3 nets, 813 inputs checked                        (dispatch)
+    metal route: layer and length requests dropped on 26833 untouched nets
+    metal eco: detailed route call 1 left 0 violations
+    metal eco: no cell changed; 3 nets with other pins
+    stage final: worst setup slack 15.9 ps (slow), worst hold slack 4.1 ps (fast)
+    metal eco: 6 edits on 3 nets, 465 inputs checked                        (top)
+    metal route: layer and length requests dropped on 12275 untouched nets
+    metal eco: detailed route call 1 left 0 violations
+    metal eco: no cell changed; 3 nets with other pins
+    stage final: worst setup slack 112.4 ps (slow), worst hold slack 10.9 ps (fast)
+
+The first try of the top's change, before ``tools/metal_route.tcl`` dropped the layer requests, rewired 26 nets:
+the three of the list, ``net980`` beside the spare, and 22 nets that the change did not touch, two of them about
+10 um from the spare and 20 at ``u_engine_1``'s response pins, about 75 um away. An edit list that only takes
+one spare input off its tie net and puts it back rewired the same 22 nets besides the tie net, so the patch had
+not caused them. The router's log named the cause: 90 nets of the released top miss the layers that the bus plan
+asks of them (DRT-9860), and each call of the detailed router routes them anew, in eleven further passes that
+took 20 of its 22 s. With the requests dropped on the untouched nets, the same empty change rewired the tie net
+alone, and the change its three nets and ``net980``, with 1.4 s of detailed routing. Dispatch's result was byte
+for byte the same with and without the requests dropped. The sign-off figures below are those of the stage with
+the requests dropped.
+
+Sign-off
+~~~~~~~~
+
+The two scratch configurations are the release's (``signoff/session_dispatch.toml`` and
+``signoff/crypto_tile.toml``) with the release 1.4 goals, and they differ from them only in the changed files,
+the ``[frozen]`` table and the goals for the size of the change. Both ``[frozen]`` tables start from the
+released final DEF of their level and keep ``base_layers``, ``pins`` and ``outline``. The top's layout now
+differs from its start, so sign-off judges the top's base layers as it does dispatch's. Dispatch allows three
+rerouted nets; the top four, its three and one neighbour that makes way. The top's configuration reads
+dispatch's report of this rehearsal for its ``levels`` check, and the engine's release report
+(signoff-make-8), since the engine did not change.
+
+.. list-table:: Sign-off runs of rehearsal 2
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Result
+     - Wall time
+   * - metal-rehearsal-2-dispatch
+     - ``session_dispatch_metal``, every check, ``--record``, 6 cores
+     - SIGNOFF PASS, 30 checks passed; 0 cells added, removed, moved or resized, 3 nets rerouted; setup
+       +14.206 ps at SS, hold +4.314 ps at FF, drop 0.446%
+     - 1,140 s
+   * - metal-rehearsal-2-top
+     - ``crypto_tile_metal``, every check, ``--record``, 12 cores
+     - SIGNOFF PASS, 30 checks passed; 0 cells added, removed, moved or resized, 4 nets rerouted; setup
+       +112.384 ps at SS on the views, hold +10.897 ps at FF, drop 1.68%, 213.9 mW
+     - 1,329 s
+   * - metal-rehearsal-2-dispatch-2
+     - ``session_dispatch_metal`` again, every check, ``--record``, 3 cores
+     - SIGNOFF PASS, 30 checks passed, the same figures
+     - 2,188 s, beside the top's run
+   * - metal-rehearsal-2-top-frozen
+     - ``crypto_tile_metal`` on the top's first try (26 nets rerouted), ``--only frozen``
+     - frozen 3 of 3 passed, nets_rerouted 26
+     - 61 s
+   * - metal-rehearsal-2-top-unchanged
+     - a scratch copy of ``crypto_tile_metal`` with the released top's DEF as the final layout, ``--only frozen``
+     - error: ``frozen.start is the final layout itself``
+     - 4 s
+
+The rows that metal-rehearsal-2-dispatch wrote into the working copy of ``runs/signoff.csv`` were overwritten
+before they were committed, so the same configuration ran again on the same files
+(metal-rehearsal-2-dispatch-2), and its rows are those kept. The top's ``levels`` check read the report of
+metal-rehearsal-2-dispatch.
+
+The run metal-rehearsal-2-top-unchanged tried the refused case of rehearsal 1 again with the same sign-off
+version (1.6d): a top whose layout a partition's change leaves as it was still cannot be given its own layout as
+a frozen start.
+
+Lines from the logs of the two full runs, with the ``[frozen]`` items and figures from their ``report.json``:
+
+.. code-block:: text
+
+    PASS  frozen       3 of 3 items passed, 97 s                            (dispatch)
+    PASS  slack        36 of 36 items passed, 228 s
+    PASS  drc          3 of 3 items passed, 808 s
+            note: the deck ran on 36 of the die's 165 windows; --seed draws others
+    PASS  goals        10 of 10 items passed, 0 s
+    SIGNOFF PASS session_dispatch_metal: 30 passed; not applicable: antenna, rebuilt, levels, record
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 3
+
+    PASS  slack        36 of 36 items passed, 107 s                         (top)
+    PASS  frozen       3 of 3 items passed, 121 s
+            pass base_layers: 0 changes
+            pass pins: 0 changes
+            pass outline: 0 changes
+    PASS  drc          3 of 3 items passed, 1324 s
+            note: the deck ran on 264 of the die's 1320 windows; --seed draws others
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        13 of 13 items passed, 0 s
+    SIGNOFF PASS crypto_tile_metal: 30 passed; not applicable: antenna, rebuilt, faults, record
+    figures: cells_added 0, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 4
+
+Both patches lie in windows that the drc check drew: the window of column 9 and row 13 of dispatch's 165, and
+the four windows of columns 20 and 21 and rows 21 and 22 of the top's 1,320, which hold the spare, the moved
+load and ``net980`` (each window placed by the via shapes of its file, with the functions of
+``scripts/drc_windows.py``, whose command reads runs of the release configuration alone).
+
+The project's own checks ran on the changed layouts too: ``scripts/check_spares.py`` with
+``eco/metal_rehearsal.used``, which names the two used buffers, passed at both levels (27 of 28 clusters free in
+dispatch, 15 of 16 at the top) and failed at both with the release's empty list, on the used buffer's load and
+its input off the tie net. ``scripts/pin_list.py`` found the die area and every signal pin as in release 1.0,
+the scan shift passed (16 chains in dispatch, 90 in the tile), flat timing ran in both modes at SS and FF and
+``check-budgets`` passed. ``timer-correlation``, the bus check and ``release-targets`` were not run.
+
+.. code-block:: text
+
+    FAIL: spare_022: spare_022_02_buffer/Y drives eco_metal_rehearsal, which has 1 more pins
+    FAIL: spare_022: spare_022_02_buffer/A is on _15228_, not spare_022_low
+    FAIL: 27 of 28 free clusters complete, unloaded and tied off
+    FAIL: spare_005: spare_005_02_buffer/Y drives eco_metal_rehearsal_top, which has 1 more pins
+    FAIL: spare_005: spare_005_02_buffer/A is on _00708_, not spare_005_low
+    FAIL: 15 of 16 free clusters complete, unloaded and tied off
+
+Timing before and after
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The endpoints of the release's sign-off runs and of the rehearsal's are compared one by one (``sta.tsv`` of
+each timing run, output ports included). The endpoints that the changed nets reach through logic are counted
+apart: nine in dispatch and three at the top (``u_merge.done_data[67]``, ``u_egress_station.port_data[67]``
+and the scan input that ``_00708_`` also drives).
+
+.. list-table:: Endpoints the changes do not touch, release against rehearsal 2 (ps)
+   :header-rows: 1
+
+   * - Level and check
+     - Worst before
+     - Worst after
+     - Worst 25: largest change
+     - All endpoints: moved, largest change
+   * - dispatch, ``func`` setup at SS
+     - +14.206
+     - +14.206
+     - 0.000
+     - 70 of 16,869, 0.179
+   * - dispatch, ``func`` hold at FF
+     - +4.314
+     - +4.314
+     - 0.000
+     - 7 of 16,869, 0.041
+   * - dispatch, ``shift`` setup at SS
+     - +1,395.080
+     - +1,395.080
+     - 0.000
+     - 221 of 25,263, 0.179
+   * - dispatch, ``shift`` hold at FF
+     - +4.314
+     - +4.314
+     - 0.000
+     - 109 of 25,263, 0.041
+   * - top on the views, ``func`` setup at SS
+     - +112.385
+     - +112.384
+     - 0.001
+     - 705 of 10,071, 0.361
+   * - top on the views, ``func`` hold at FF
+     - +10.897
+     - +10.897
+     - 0.000
+     - 328 of 10,071, 0.134
+   * - top on the views, ``shift`` setup at SS
+     - +2,739.798
+     - +2,739.798
+     - 0.000
+     - 1,240 of 14,542, 0.361
+   * - top on the views, ``shift`` hold at FF
+     - +10.897
+     - +10.897
+     - 0.000
+     - 1,025 of 14,542, 0.134
+
+The untouched endpoints that moved most lie beside the new wires and behind ``net980``: in dispatch two clock
+gate enables by +0.18 ps at SS, at the top the scan input of
+``u_merge.g_engine[2].u_buffer.g_entry[1].data[127]`` by -0.36 ps at SS and +0.13 ps at FF. The touched
+endpoints' worst paths do not run through the new buffers, so their sign-off slack moved little: at most
+-0.05 ps of setup in dispatch, and -3.7 ps of setup and +1.8 ps of hold at the top's scan input on
+``_00708_``, whose net lost a load and gained the buffer's input. On the paths that take the buffers, the
+flow's timer on the final stage's extraction read:
+
+.. list-table:: Paths through the moved load pin, flow timer (ps)
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS, before and after
+     - Hold at FF, before and after
+   * - dispatch, through ``_27056_/B2`` (spare 0.54 um away)
+     - +864.3, +834.4 (-29.9)
+     - +55.0, +66.4 (+11.4)
+   * - top, through ``_11195_/A2`` (spare 5.0 um away)
+     - +715.6, +680.1 (-35.5)
+     - +74.1, +87.7 (+13.6)
+
+The tile's flat timing (``make flat-timing`` on the changed folder) read +53.9 ps of setup at SS and +5.7 ps
+of hold at FF flat in ``func``, as the release did, and +112.3 ps and +10.9 ps on the views. The first try of
+the top, with 23 more nets rerouted at the engine's pins, had read +111.4 ps on the views in ``func`` at SS,
+0.8 ps less.
+
+Wall times
+~~~~~~~~~~
+
+.. list-table:: Steps of rehearsal 2, 8 threads
+   :header-rows: 1
+
+   * - Step
+     - Wall time
+   * - dispatch: metal stage (detailed route 0.7 s), final stage
+     - 5.8 s, 24.5 s
+   * - dispatch: views of three corners, hand-off parasitics and stream (``make metal-eco-views``)
+     - 56.9 s
+   * - top: metal stage (detailed route 1.4 s), final stage, parasitics of three corners and stream merge
+       (``make metal-eco-top``)
+     - 67.0 s in all; metal stage 6.0 s
+   * - sign-off of dispatch and of the top, every check
+     - 1,140 s (6 cores) and 1,329 s (12 cores), the top's drc check 1,324 s of it
+
+Against the margins
+~~~~~~~~~~~~~~~~~~~
+
+Rehearsal 2 stays inside the margins that rehearsal 1 set. The untouched endpoints moved by at most 0.36 ps
+of setup and 0.13 ps of hold, under the 1 ps allowed; the worst 25 of every check by at most 0.001 ps. A spare
+buffer on a path took 29.9 ps of setup beside its net and 35.5 ps at 5 um, under the 55 ps allowed for a
+cluster up to 20 um away, and gave 11.4 and 13.6 ps of hold. The released layouts' worst paths stand
+above the goals: dispatch +14.2 ps of setup and +4.3 ps of hold, the top +112.4 and +10.9 ps, and the rehearsal
+left them there.
+
 Not checked
 -----------
 
 - The drc check runs the deck on windows that the command draws: 36 of dispatch's 165, 264 of the top's 1,320
-  and 45 of the engine's 224. Whether a window covered the three rerouted nets was not established.
+  and 45 of the engine's 224. In rehearsal 2 the windows of both patches were among them; in rehearsal 1
+  that was not established.
 - The kit has no antenna rules (``antenna`` not applicable), so the bridge-only antenna option of the router
   was not put to a test.
-- The router ended clean at its first call, so the take-up of wires after DRT-1231 or after router
-  violations has not been seen to run.
-- Sign-off did not judge the top's base layers, pins and outline, because it refuses the unchanged layout as
-  its own start. They rest on the top's DEF being a byte copy of the start.
-- The engine's run was made with ``--record``, which wrote its figures into the working copy of
+- The router ended clean at its first call in both rehearsals, so the take-up of wires after DRT-1231 or
+  after router violations has not been seen to run.
+- A metal-only change that lies inside a partition alone leaves the top's layout as it was, and sign-off
+  refuses a frozen start equal to the final layout (run metal-rehearsal-2-top-unchanged, sign-off 1.6d). Such
+  a top can be signed off with its ports, netlist, clock tree and logic frozen, as in rehearsal 1, and its
+  base layers then rest on the DEF being a copy of the released one.
+- The router moves neighbours to make way (``net980`` at the top). Dropping the layer requests keeps it off
+  the bus nets elsewhere, but no setting holds a neighbour's wire where it is; the specification's setup and
+  hold margins cover the moves that were measured.
+- Rehearsal 1's engine run was made with ``--record``, which wrote its figures into the working copy of
   ``runs/signoff.csv`` in place of release 1.3's rows, so its ``record`` check had nothing to judge. Those rows
-  were not kept. Against release 1.3's rows its figures differ by at most 1.1% (cell area) and 2.7 ps of
-  slack, inside the 2% of that check. The rows of the two rehearsal configurations are kept, as release 1.1's
-  were.
-- The project's own checks of ``make signoff`` (scan shift, four-state check, bus check, ``check-budgets``,
-  ``check-pins``, ``release-targets`` and ``timer-correlation``) were not run on the changed layout. Flat timing
-  ran in ``func`` mode only.
-- The detour cost in the margins is an estimate from the BUFx2's Liberty and the platform's wire values, not a
-  measurement.
-- The used spare is written in no list of used spares, since the repository has no such list or check yet.
-- The edit list names nets and instances of the trial layout, which a later build can name otherwise.
+  were not kept. The rows of the two rehearsal configurations are kept, and rehearsal 2's replaced
+  rehearsal 1's. In rehearsal 2 the engine did not change, and the top read its release report.
+- Of the project's own checks of ``make signoff``, rehearsal 2 ran ``check-spares``, ``check-pins``, the scan
+  shift, flat timing and ``check-budgets`` on the changed layouts. The four-state check reads the RTL, which
+  did not change. The bus check, ``release-targets`` and ``timer-correlation`` were not run on them.
+- The detour cost in the margins is an estimate from the BUFx2's Liberty and the platform's wire values. The
+  rehearsals measured spares 0.54 um and 5.0 um from their nets, not one at the reach.
+- The edit lists name nets and instances of the synthesis netlist and the spare grid of release 1.4, which a
+  later build can name otherwise.

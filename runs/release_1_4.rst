@@ -87,8 +87,17 @@ on base layers, pins and outline, because the top's layout is the start itself, 
 netlist, clock tree and logic. The change moved no worst path, and no endpoint by more than 0.24 ps of setup or
 0.10 ps of hold. Those moves set the margins of the specification's section "Margins for metal-only changes".
 
-``scripts/check_spares.py`` on the changed dispatch with a scratch list of used spares naming
-``spare_022_02_buffer`` passed, with 27 of 28 clusters free, and failed without it::
+After the release run, the rehearsal ran again on the released layouts of signoff-make-8 (run metal-rehearsal-2),
+with the same spare buffer in dispatch and a second one at the top, so that the top's layout changed in metal too.
+Both levels passed sign-off with base layers, pins and outline frozen (30 checks each), with 0 cells added,
+removed, moved or resized and 3 and 4 nets rerouted. Untouched endpoints moved by at most 0.36 ps of setup and
+0.13 ps of hold, and the worst 25 of every check by at most 0.001 ps. The top's first try rewired 22 further bus
+nets, because each router call routes anew the nets that miss the bus plan's layer requests; the metal stage now
+drops those requests on untouched nets (``tools/metal_route.tcl``).
+
+``scripts/check_spares.py`` on the changed dispatch of rehearsal 1 with a scratch list of used spares naming
+``spare_022_02_buffer`` passed, with 27 of 28 clusters free, and failed without it, as it did on rehearsal 2's
+dispatch and top with ``eco/metal_rehearsal.used``::
 
    FAIL: spare_022: spare_022_02_buffer/Y drives eco_metal_rehearsal, which has 1 more pins
    FAIL: spare_022: spare_022_02_buffer/A is on _15228_, not spare_022_low
@@ -148,8 +157,8 @@ logic cells. Their leakage in sign-off's power report (TT) is 0.055 uW in each e
    * - Metal-only rehearsal on dispatch and the top timed again
      - none
      - sign-off passes with the base layers, pins and outline frozen
-     - dispatch: SIGNOFF PASS (30), 0 cells added, removed or moved, 3 nets rerouted; top: SIGNOFF PASS (30) on the changed views, its frozen table on ports, netlist, clock tree and logic, because sign-off refuses an unchanged layout as its own start (open item)
-     - metal-rehearsal-1
+     - on the released layouts, one spare buffer in dispatch and one at the top, the top timed on dispatch's changed views: SIGNOFF PASS at dispatch (30) and the top (30), both with base layers, pins and outline frozen; 0 cells added, removed, moved or resized; 3 and 4 nets rerouted
+     - metal-rehearsal-2 (metal-rehearsal-1 on the trial layout)
    * - ``func`` period in every level's SDC
      - 1.111 ns
      - 1.111 ns, goal ``period_ns``

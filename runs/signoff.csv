@@ -45,19 +45,19 @@ crypto_tile_eco,timed_endpoints,24789
 crypto_tile_eco,wire_length_um,295822
 crypto_tile_metal,bench_block_interval_cycles,9.979
 crypto_tile_metal,bench_cycles,13209
-crypto_tile_metal,cell_area_um2,2262.16
+crypto_tile_metal,cell_area_um2,2280.71
 crypto_tile_metal,core_area_um2,128420
 crypto_tile_metal,die_area_um2,128420
 crypto_tile_metal,die_aspect,1.50749
 crypto_tile_metal,excepted_endpoints,0
 crypto_tile_metal,exceptions,2
-crypto_tile_metal,hold_slack_ns,0.010775
+crypto_tile_metal,hold_slack_ns,0.010897
 crypto_tile_metal,period_ns,1.111
-crypto_tile_metal,power_mw,213.54
-crypto_tile_metal,setup_slack_ns,0.124624
-crypto_tile_metal,synth_cells,7695
+crypto_tile_metal,power_mw,213.911
+crypto_tile_metal,setup_slack_ns,0.112384
+crypto_tile_metal,synth_cells,7790
 crypto_tile_metal,timed_endpoints,24619
-crypto_tile_metal,wire_length_um,287720
+crypto_tile_metal,wire_length_um,287929
 session_dispatch,bench_block_interval_cycles,9.979
 session_dispatch,bench_cycles,13209
 session_dispatch,cell_area_um2,4823.5
@@ -88,44 +88,15 @@ session_dispatch_eco,timed_endpoints,42166
 session_dispatch_eco,wire_length_um,252822
 session_dispatch_metal,bench_block_interval_cycles,9.979
 session_dispatch_metal,bench_cycles,13209
-session_dispatch_metal,cell_area_um2,4799.52
+session_dispatch_metal,cell_area_um2,4823.5
 session_dispatch_metal,core_area_um2,15312.5
 session_dispatch_metal,die_area_um2,15860.1
 session_dispatch_metal,excepted_endpoints,0
 session_dispatch_metal,exceptions,2
-session_dispatch_metal,hold_slack_ns,0.004197
+session_dispatch_metal,hold_slack_ns,0.004314
 session_dispatch_metal,period_ns,1.111
-session_dispatch_metal,power_mw,40.7937
-session_dispatch_metal,setup_slack_ns,0.003259
+session_dispatch_metal,power_mw,40.7833
+session_dispatch_metal,setup_slack_ns,0.014206
 session_dispatch_metal,synth_cells,20106
 session_dispatch_metal,timed_endpoints,42150
-session_dispatch_metal,wire_length_um,247188
-crypto_tile_eco,bench_block_interval_cycles,9.979
-crypto_tile_eco,bench_cycles,13209
-crypto_tile_eco,cell_area_um2,2465.3
-crypto_tile_eco,core_area_um2,128420
-crypto_tile_eco,die_area_um2,128420
-crypto_tile_eco,die_aspect,1.50749
-crypto_tile_eco,excepted_endpoints,0
-crypto_tile_eco,exceptions,1
-crypto_tile_eco,hold_slack_ns,0.00621
-crypto_tile_eco,period_ns,1.25
-crypto_tile_eco,power_mw,198.803
-crypto_tile_eco,setup_slack_ns,0.002741
-crypto_tile_eco,synth_cells,7784
-crypto_tile_eco,timed_endpoints,24789
-crypto_tile_eco,wire_length_um,295822
-session_dispatch_eco,bench_block_interval_cycles,9.979
-session_dispatch_eco,bench_cycles,13209
-session_dispatch_eco,cell_area_um2,4880.44
-session_dispatch_eco,core_area_um2,15312.5
-session_dispatch_eco,die_area_um2,15860.1
-session_dispatch_eco,excepted_endpoints,0
-session_dispatch_eco,exceptions,1
-session_dispatch_eco,hold_slack_ns,0.002999
-session_dispatch_eco,period_ns,1.25
-session_dispatch_eco,power_mw,38.2327
-session_dispatch_eco,setup_slack_ns,0.058771
-session_dispatch_eco,synth_cells,20757
-session_dispatch_eco,timed_endpoints,42166
-session_dispatch_eco,wire_length_um,252822
+session_dispatch_metal,wire_length_um,248152

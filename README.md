@@ -32,7 +32,7 @@ their typical-only views, so they are estimates.
 |---|---|---|---|---|
 | Spare clusters | none | at every level, complete and free, within the specification's reach of every logic cell | engine 39 (546 cells), dispatch 28 (392), top 16 (224), all free and complete; farthest logic cell 36.4, 38.5 and 282.5 um (reach 45, 45 and 350 um) | `make check-spares`, signoff-make-8 |
 | Spare cells' share of the logic cells | none | as the specification derives | engine 2.81%, dispatch 2.30%, top 3.44% | `make check-spares`, signoff-make-8 |
-| Metal-only rehearsal on dispatch and the top timed again | none | sign-off passes with the base layers, pins and outline frozen | dispatch: SIGNOFF PASS (30), 0 cells added, removed or moved, 3 nets rerouted; top: SIGNOFF PASS (30) on the changed views, its frozen table on ports, netlist, clock tree and logic, because sign-off refuses an unchanged layout as its own start (open item) | metal-rehearsal-1 |
+| Metal-only rehearsal on dispatch and the top timed again | none | sign-off passes with the base layers, pins and outline frozen | on the released layouts, one spare buffer in dispatch and one at the top, the top timed on dispatch's changed views: SIGNOFF PASS at dispatch (30) and the top (30), both with base layers, pins and outline frozen; 0 cells added, removed, moved or resized; 3 and 4 nets rerouted | metal-rehearsal-2 (metal-rehearsal-1 on the trial layout) |
 | `func` period in every level's SDC | 1.111 ns | 1.111 ns, goal `period_ns` | 1.111 ns | sign-off goals, signoff-make-8 |
 | `func` setup at SS, engine / dispatch / top on the views | +25.1 / +15.7 / +108.2 ps | at least 10 ps (specification, "Margins for metal-only changes") | +23.4 / +14.2 / +112.4 ps | sign-off goals, signoff-make-8 |
 | Hold at FF, every level, both modes | +7.6 / +0.7 / +6.2 ps | at least 3 ps | +7.8 / +4.3 / +10.9 ps | sign-off goals, signoff-make-8 |
@@ -71,7 +71,7 @@ their typical-only views, so they are estimates.
 | `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-budgets`, `check-pins`, `check-spares`, `release-targets` and `timer-correlation`, and fails if any of them failed (about 65 minutes) |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level, gathered with a manifest in `build/LEVEL/handoff/` |
 | `make flat-timing`, `make clock-latency` | times the tile flat with every level's netlist and parasitics; the tile's clock insertion delay and skew at SS and FF |
-| `make metal-eco ECO_LEVEL=session_dispatch ECO_EDITS=FILE` | a metal-only change on a routed level: rewires spare gates by an edit list and reroutes only the changed nets, every cell and filler kept; `metal-eco-views` and `metal-eco-top` write its views and put the routed top beside it |
+| `make metal-eco ECO_LEVEL=session_dispatch ECO_EDITS=FILE` | a metal-only change on a routed level: rewires spare gates by an edit list and reroutes only the changed nets, every cell and filler kept; `metal-eco-views` writes its views, and `metal-eco-top` puts the routed top beside it, unchanged or with a metal-only change of its own (`ECO_TOP_EDITS=FILE`) |
 | `make check-spares` | every level's spare clusters complete, free and tied off, and every logic cell within the specification's reach of one |
 
 The test command is `make test`, which CI runs beside the sign-off command's lock, design and bench checks of
@@ -85,12 +85,14 @@ table of layout runs and the records of the runs that decided something are in `
 
 These points stay open or were left alone, and the records in `runs/` give their runs.
 
-- The metal-only rehearsal's top could not be signed off with its base layers, pins and outline frozen. Sign-off
-  refuses a frozen start equal to the final layout ("frozen.start is the final layout itself"), and a change inside
-  a partition leaves the top's layout as it was. The top's rehearsal configuration freezes its ports, netlist,
-  clock tree and logic instead, and `make metal-eco-top` copies the top's layout file unchanged
-  (`runs/metal_rehearsal.rst`). The item stays open in `signoff/pending` as a `tool:` row. The rehearsal ran on
-  the trial layout of spare-trial-1, not on the release's.
+- A metal-only change inside a partition alone leaves the top's layout as it was, and sign-off refuses a frozen
+  start equal to the final layout ("frozen.start is the final layout itself", tried again with sign-off 1.6d in
+  run metal-rehearsal-2). Such a top is signed off with its ports, netlist, clock tree and logic frozen, and its base
+  layers rest on its DEF being a copy. The rehearsal on the released layouts therefore changed the top too, and
+  both levels passed with base layers, pins and outline frozen (`runs/metal_rehearsal.rst`).
+- The router moves neighbours of a metal-only change to make way, and no setting holds their wires. The metal
+  stage drops the bus plan's layer requests on untouched nets, without which every router call also routed 22 bus
+  nets of the released top anew (`tools/metal_route.tcl`).
 - The clusters hold no flip-flop, so a fix that needs a register takes a base-layer change, and the top's south
   strip holds no spares: its logic lies up to 282 um from a cluster (specification, "Spare cells").
 - The partition minimums rest on the tops of grade-base-1, grade-budget-3, grade-budget-4, spare-trial-1 and, for
