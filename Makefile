@@ -463,6 +463,56 @@ metal-eco-top:
 	$(KLAYOUT_PYTHON) flow/gds.py $(top) $(METAL_TOP)/final.def $(METAL_TOP)/views/$(top).gds \
 	  $(foreach box,$(crypto_tile_BOXES),$(METAL_DIR)/$(box)/views/$(box).gds)
 
+# Release 1.5: the residency rule of dispatch changed in metal only, on release 1.4's routed dispatch
+# The frozen sources stay as they are, so that the targets above rebuild release 1.4 exactly. Each patch under
+# eco/residency applies to a copy of the sources in name order (the RTL, the reference model, the benches and the
+# project tests), the bench vectors are written again from the patched model, and the copy is replaced only when
+# it differs. A design list of each level that reads dispatch's RTL points at the copy.
+R15 := $(BUILD)/release_1_5
+R15_SRC := $(R15)/src
+R15_PATCHES := $(sort $(wildcard eco/residency/*.patch))
+R15_COPIED := rtl model tb tests ucode doc
+R15_LEVELS := session_dispatch crypto_tile
+
+.PHONY: residency-sources
+residency-sources:
+	@rm -rf $(R15_SRC).new
+	@mkdir -p $(R15_SRC).new
+	cp -r $(R15_COPIED) $(R15_SRC).new/
+	@for patch in $(R15_PATCHES); do \
+	  echo "residency-sources: applying $$patch"; \
+	  patch -p1 -s -d $(R15_SRC).new < $$patch || { echo "residency-sources: $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) $(R15_SRC).new/tb/gen_vectors.py
+	$(PYTHON) $(R15_SRC).new/tb/gen_vectors.py --check
+	@if diff -r -q $(R15_SRC).new $(R15_SRC) > /dev/null 2>&1; then \
+	  rm -rf $(R15_SRC).new; \
+	else \
+	  rm -rf $(R15_SRC) && mv $(R15_SRC).new $(R15_SRC); \
+	fi
+	@for level in $(R15_LEVELS); do \
+	  $(PYTHON) scripts/patched_design.py designs/$$level.json $(R15_SRC) $(R15)/$$level.json \
+	    --plusarg +vectors=$(R15_SRC)/tb/vectors \
+	    $(if $(wildcard eco/residency/bench.json),--bench eco/residency/bench.json) || exit 1; \
+	done
+
+# Synthesis of the patched dispatch RTL, with release 1.4's script and constraints, which the 1.5 sign-off names
+# as the synthesized netlist that its equivalence check compares the changed layout with
+R15_DISPATCH := $(R15)/$(dispatch)
+R15_DISPATCH_SOURCES := $(addprefix $(R15_SRC)/,$(session_dispatch_SOURCES))
+
+.PHONY: residency-synth
+residency-synth: residency-sources
+	@mkdir -p $(R15_DISPATCH)
+	@printf '%s\n' $(R15_DISPATCH_SOURCES) > $(R15_DISPATCH)/sources.f
+	$(STAGE) --name release-1.5/synth --stamp $(R15_DISPATCH)/synth.stamp --log $(R15_DISPATCH)/synth.log \
+	  $(foreach file,$(R15_DISPATCH_SOURCES) $(R15_DISPATCH)/sources.f constraints/$(dispatch).func.sdc \
+	    $(TOOL_FILES) $(call macro_libs,$(dispatch)),--input $(file)) \
+	  --output $(R15_DISPATCH)/synth.v -- \
+	  env DESIGN=$(dispatch) OUT_DIR=$(R15_DISPATCH) FILE_LIST=$(R15_DISPATCH)/sources.f \
+	  SDC=constraints/$(dispatch).func.sdc MACRO_LIBS="$(call macro_libs,$(dispatch))" BOXES= \
+	  $(call clock_gate_setting,$(dispatch)) $(SYNTHESIZE)
+
 # Latency monitor run
 .PHONY: latency
 latency:

@@ -116,6 +116,14 @@ Ingress beat types
 Types 7 to 15 are reserved. A beat of a reserved type is consumed and
 dropped, and returns its credit.
 
+A ``KEY_LO``, ``KEY_HI`` or ``MODE`` write makes the session's next block load
+its key into an engine: that block is sent with ``key_follows`` and two key
+beats, and its result comes the key program's cycles later than a resident
+block's. Release 1.4 does so after a ``CHAIN`` write too. From release 1.5, a
+``CHAIN`` write keeps the session's key resident, so the next block of a
+session that was resident goes to its engine with no key load. Results are
+the same on both releases; only their times differ.
+
 Mode word
 ---------
 

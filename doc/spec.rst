@@ -207,8 +207,11 @@ resource, the outcome is given below.
    * - A context write and a block of its session
      - The write waits until the session has no block in the lookup
        pipeline, queued, set aside or in flight, so every earlier block uses
-       the old context and every later block the new one. The write clears
-       the session's residency, so the next block loads the new key.
+       the old context and every later block the new one. A ``KEY_LO``,
+       ``KEY_HI`` or ``MODE`` write clears the session's residency, so the
+       next block loads the new key. Release 1.4 clears it on a ``CHAIN``
+       write too; from release 1.5 a ``CHAIN`` write keeps it (see Residency
+       rule (release 1.5)).
    * - A microcode or pattern load and any block
      - The load waits until no block is in the lookup pipeline, queued, set
        aside or in flight in any engine. Every earlier block uses the old
@@ -436,6 +439,87 @@ then two key beats formed from the same context read. A block for which no
 slot qualifies stays at the input stage and is looked up again, and ready
 set-aside blocks pass it, so a slot that only set-aside blocks keep busy is
 always released whatever the depth of the set-aside queue.
+
+A context write clears the residency of its session's slots (both slots of a
+pair), so that the session's next block is looked up as a new session, is
+given a slot by the rule above and loads its key. From release 1.5 this holds
+for the key and mode writes only.
+
+Residency rule (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes the residency rule of dispatch in the metal layers alone,
+on release 1.4's routed dispatch, with release 1.4's spare cells (see Spare
+cells). Every other rule of dispatch, the engine choice by load, the one-slot
+choice, the pair rules and every cycle latency stay as in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.4
+     - Release 1.5
+   * - ``KEY_LO``, ``KEY_HI`` or ``MODE`` write
+     - clears the session's residency
+     - clears the session's residency (unchanged)
+   * - ``CHAIN`` write
+     - clears the session's residency
+     - keeps it: the round keys do not depend on the chaining value
+   * - The session's next block after a ``CHAIN`` write, when it was resident
+     - not resident: a slot is chosen, the block carries ``key_follows`` and
+       two key beats follow its operand beat
+     - resident: it goes to its slot with no ``key_follows`` and no key
+       beats, and takes the latency of a resident block
+   * - A configuration load (microcode or pattern)
+     - clears every slot
+     - clears every slot (unchanged), so a ``CHAIN`` write after it finds
+       the session not resident, and the next block loads its key
+   * - A two-slot key (Camellia-256, triple DES) that needs a pair
+     - the pair that holds the least recently used qualifying slot
+     - unchanged (free pair first waits for a base-layer release, below)
+   * - Every ``engine_load`` at 0
+     - engine 0 wins every choice while it has an eligible slot
+     - unchanged (below)
+
+A ``CHAIN`` write still waits, as every context write does, until its session
+has no block in the lookup pipeline, queued, set aside or in flight, and it
+still goes through the forwarding register, so the next block reads the new
+chaining value. Only the clear of the residency changes. A ``KEY_LO`` write
+followed by a ``CHAIN`` write leaves the session not resident, since the key
+write cleared it, and the next block loads the new key. A ``MODE`` write that
+changes the cipher, such as AES-128 to triple DES with no key write, clears
+the residency, so the next block is looked up as a new session of the new
+cipher: a two-slot cipher takes an aligned pair, and its key beats carry
+what the key store holds for the session.
+
+A software driver that sends one ``CHAIN`` write and a few blocks per packet
+(a new IV or initial counter block for each packet) therefore loads a
+session's key once while the session stays resident, where release 1.4
+loaded it for the first block of every packet. A release 1.4 tile gives the
+same results, only later.
+
+**Free pair first.** A rule by which a two-slot key takes a wholly free
+aligned pair in the engine that the load rule chose, before any pair that
+holds a resident key, would keep more one-slot sessions resident. It needs,
+in each of the four engines, a free term for each of the four pairs, a term
+for "no pair is free" and four candidate gates, about 44 gates ahead of the
+pair register of C3. Release 1.5 does not carry it: the count, reach and
+slack that decided this are in the release record (runs/release_1_5.rst), and
+the rule waits for a base-layer release. Any such rule must keep the
+invariant that the pair search holds today: its candidate set is exactly the
+set of qualifying pairs, so it is never empty while a pair qualifies, and the
+chosen pair's two slots both qualify. Otherwise the search falls back to
+pair 0, which may be busy. The dispatch bench asserts at every pair choice
+that both slots of the chosen pair qualify.
+
+**Equal load.** Between packets every ``engine_load`` is 0, and the tie rule
+puts the lower engine first, so engine 0 wins every choice while it has an
+eligible slot. Past 8 sessions that each send a packet in turn, a new session
+then evicts an idle key of engine 0 while engines 1 to 3 hold free slots, and
+every packet loads its key again. The comparators of the load order are too
+large for spare cells, so release 1.5 keeps the rule. A tie rule that prefers
+free slots waits for a base-layer release. The packet workload measures both
+sides of the limit, at 8 sessions and at more than 8.
 
 Latency budget
 --------------
@@ -1726,6 +1810,26 @@ cell lies beyond the reach. Spares that a metal change has used are listed in
 ``signoff/spares_used.txt``. Their cells and places are left to sign-off's
 frozen base layers, so the check also passes in a metal-only release. The
 floorplan check of ``make check-LEVEL`` holds the spares to their regions.
+
+After a metal change (from release 1.5), the check holds the following on the
+changed layout, with the list of used spares. It holds the same on a layout
+that no change has touched, with an empty list, where it reduces to the rules
+above.
+
+- Every listed spare is in use: its output has a load, and it exists in the
+  level. A spare with a load that the list does not name fails.
+- Every spare that the list does not name is free: no load, and every input
+  on its cluster's tie net.
+- A cluster with used cells still serves its free cells. Its tie cell still
+  drives every input of its free cells and nothing outside the cluster; the
+  inputs of a used cell have left the tie net.
+- A cluster with no used cell is complete, as above.
+- Reach: each logic cell must lie within the reach of a cluster with at least
+  one free cell, or the check fails. The distance from each logic cell to the
+  nearest free cell of each kind is also measured, and the cells that a
+  change leaves beyond the reach for a kind are listed by kind with their
+  count and worst distance. That list does not fail the check, since spending
+  spares near a change is their purpose; the release record carries it.
 
 Margins for metal-only changes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
