@@ -1,0 +1,3 @@
+{
+  "files": ["tb/packet_monitor.sv"]
+}
