@@ -521,6 +521,66 @@ large for spare cells, so release 1.5 keeps the rule. A tie rule that prefers
 free slots waits for a base-layer release. The packet workload measures both
 sides of the limit, at 8 sessions and at more than 8.
 
+Packet workload (release 1.5)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The packet workload shows what the rule gains for a driver that writes a new
+initial counter block for every packet. Sessions of AES-128 in CTR mode take
+turns to send a packet, which is one ``CHAIN`` write followed by four blocks
+back to back, and the tile is idle whenever a packet starts, so every
+``engine_load`` is 0 at its first lookup. The figure
+``packet_block_interval_cycles`` is the cycles from each packet's first block
+at the ingress port register to its last result at the egress pins, summed
+over the packets and divided by their blocks. It counts from the second
+round, once every session has sent a packet.
+
+A packet whose key is resident takes 183 cycles. Its first block reaches the
+input register of engine 0 after 6 cycles (see Latency budget), starts 2
+cycles later, one after its operand beat, runs the 54 cycles of the AES-128
+block program (engine document, Instruction-set simulator) and leaves the
+egress pins 3 cycles after the engine's output register, 65 cycles in all.
+The three other blocks take a lookup every other cycle and interleave on the
+engine's two threads, so the instruction-set simulator with the engine's
+start rules puts their results 38, 41 and 39 cycles apart.
+
+A packet whose first block loads its key takes 107 cycles longer, 290 in all,
+because every block of the packet waits for the key program. The two key
+beats follow the operand beat by 2 cycles, the key program starts 3 cycles
+after the second of them, and the block starts in the last of the 104 cycles
+of the AES-128 key expansion (same section), where a resident block would
+have started 1 cycle after its operand beat: 2 + 3 + 103 - 1 = 107 cycles.
+With P blocks a packet, the figure is therefore 183 / P for packets that find
+their key and (183 + 107) / P for packets that load it, which is 45.75 and
+72.5 cycles for P = 4.
+
+Every session's first packet finds an idle tile, so it goes to engine 0 (see
+Equal load). At 8 sessions engine 0 holds all of them. In release 1.4 each
+``CHAIN`` write clears its session's slot, which becomes the oldest, so each
+packet's first block takes the same slot again and loads its key. In release
+1.5 the key stays resident. Past 8 sessions each first block of a session
+that is not resident evicts the least recently used key of engine 0, and with
+the sessions taking turns that is always the key of the next session to send,
+so every packet loads its key under both rules.
+
+.. list-table:: Expected ``packet_block_interval_cycles``, four blocks a packet
+   :header-rows: 1
+
+   * - Sessions
+     - Release 1.4
+     - Release 1.5
+   * - 8
+     - 72.5, every packet loads its key
+     - 45.75, every key stays resident
+   * - 12
+     - 72.5, every packet loads its key
+     - 72.5, every packet loads its key
+
+The bench prints the figure at 8 sessions as ``packet_block_interval_cycles``
+and at 12 as ``packet_block_interval_cycles_12_sessions``, with the number of
+packets whose first result came later than a resident block's
+(``packet_key_loads`` and ``packet_key_loads_12_sessions``). It also checks
+the cycle of every block's result against these derivations.
+
 Latency budget
 --------------
 
