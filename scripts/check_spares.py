@@ -37,7 +37,6 @@ for line in open(os.path.join(FLOW, "spare_cluster.txt")):
     slots.append(tuple(fields))
 if not slots or slots[-1][0] != "tie":
     fail("spare_cluster.txt ends with no tie cell")
-tie_slot = len(slots) - 1
 
 # Reach of the level
 levels = {name[:-4] for name in os.listdir(os.path.join(FLOW, "levels")) if name.endswith(".tcl")}
@@ -48,7 +47,7 @@ if "level_spare_reach" not in settings:
     fail(f"flow settings of {level} set no level_spare_reach")
 reach = float(settings["level_spare_reach"])
 
-# Spares used by changes, whose clusters are no longer free
+# Spares used by metal changes
 if not os.path.isfile(used_path):
     fail(f"no list of used spares {used_path}")
 used = set()
@@ -112,51 +111,104 @@ for name, component in design["components"].items():
     spare_cells += 1
     clusters.setdefault(match.group(1), {})[int(match.group(2))] = (match.group(3), name, component)
 known = {name for cluster in clusters.values() for _, name, _ in cluster.values()}
-for name in sorted(used - known):
-    check(False, f"used spare {name} is not in the layout")
+absent = sorted(used - known)
+check(not absent, f"every listed spare in the layout ({len(used)} listed"
+      + (f", missing {', '.join(absent[:3])})" if absent else ")"))
 
-# Free clusters: every slot as listed, outputs unloaded, inputs on the cluster's own tie net
 net_of = {pin: net for net, pins in design["nets"].items() for pin in pins}
-free = {}
-judged = sound = 0
+
+
+def load_of(name, pin):
+    net = net_of.get((name, pin))
+    return (net, len(design["nets"][net]) - 1) if net else (None, 0)
+
+
+# Judge each cluster, used cells and free ones
+free_cells = {}
+reachable = {}
+untouched = sound_untouched = touched = sound_touched = 0
 for number, cluster in sorted(clusters.items()):
-    if any(name in used for _, name, _ in cluster.values()):
-        continue
-    judged += 1
     tie_net = f"spare_{number}_low"
+    in_use = {slot for slot, (_, name, _) in cluster.items() if name in used}
     problems = []
-    for slot, (kind, master) in enumerate(slots):
-        if slot not in cluster:
-            problems.append(f"slot {slot:02d} ({kind}) is missing")
-        elif cluster[slot][0] != kind or cluster[slot][2]["master"] != master:
-            problems.append(f"{cluster[slot][1]} is a {cluster[slot][2]['master']}, the list has {kind} {master}")
-        elif cluster[slot][2]["x"] is None:
-            problems.append(f"{cluster[slot][1]} is not placed")
-    for slot in sorted(set(cluster) - set(range(len(slots)))):
-        problems.append(f"{cluster[slot][1]} is in no slot of the list")
-    complete = not problems
-    tied = set()
+
+    # Check the slots of a cluster that no change has touched
+    if not in_use:
+        for slot, (kind, master) in enumerate(slots):
+            if slot not in cluster:
+                problems.append(f"slot {slot:02d} ({kind}) is missing")
+            elif cluster[slot][0] != kind or cluster[slot][2]["master"] != master:
+                problems.append(f"{cluster[slot][1]} is a {cluster[slot][2]['master']}, the list has {kind} {master}")
+        for slot in sorted(set(cluster) - set(range(len(slots)))):
+            problems.append(f"{cluster[slot][1]} is in no slot of the list")
     for slot, (kind, name, component) in sorted(cluster.items()):
-        for pin, direction in directions.get(component["master"], {}).items():
-            net = net_of.get((name, pin))
-            if direction == "input" or kind == "tie":
-                tied.add((name, pin))
-                if net != tie_net:
-                    problems.append(f"{name}/{pin} is on {net or 'no net'}, not {tie_net}")
-            elif net and len(design["nets"][net]) > 1:
-                problems.append(f"{name}/{pin} drives {net}, which has {len(design['nets'][net]) - 1} more pins")
-    if tie_slot not in cluster:
+        if component["x"] is None:
+            problems.append(f"{name} is not placed")
+
+    # Check the tie cell
+    ties = [(slot, name) for slot, (kind, name, _) in cluster.items() if kind == "tie"]
+    if not ties:
         problems.append(f"{tie_net} has no tie cell")
-    strangers = [f"{instance}/{pin}" for instance, pin in design["nets"].get(tie_net, []) if (instance, pin) not in tied]
+    for slot, name in ties:
+        if slot in in_use:
+            problems.append(f"{name} is listed as used, but it ties off the cluster's free cells")
+        for pin in directions.get(cluster[slot][2]["master"], {}):
+            if net_of.get((name, pin)) != tie_net:
+                problems.append(f"{name}/{pin} is on {net_of.get((name, pin)) or 'no net'}, not {tie_net}")
+
+    # Check every other cell, used or free
+    members = set()
+    cluster_free = []
+    for slot, (kind, name, component) in sorted(cluster.items()):
+        pins = directions.get(component["master"], {})
+        members.update((name, pin) for pin in pins)
+        if kind == "tie":
+            continue
+        inputs = [pin for pin, direction in pins.items() if direction == "input"]
+        loads = {pin: load_of(name, pin) for pin, direction in pins.items() if direction != "input"}
+        if slot in in_use:
+            if not any(count for _, count in loads.values()):
+                problems.append(f"{name} is listed as used, but its output has no load")
+            for pin in inputs:
+                if net_of.get((name, pin)) == tie_net:
+                    problems.append(f"{name}/{pin} is used, but still on {tie_net}")
+            continue
+        free = True
+        for pin, (net, count) in sorted(loads.items()):
+            if count:
+                problems.append(f"{name}/{pin} drives {net}, which has {count} more pins, "
+                                "and the list does not name it")
+                free = False
+        for pin in inputs:
+            net = net_of.get((name, pin))
+            if net != tie_net:
+                problems.append(f"{name}/{pin} is on {net or 'no net'}, not {tie_net}")
+                free = False
+        if free and ties and component["x"] is not None:
+            cluster_free.append((kind, box(component)))
+
+    # Check that the tie net stays in the cluster
+    strangers = [f"{instance}/{pin}" for instance, pin in design["nets"].get(tie_net, [])
+                 if (instance, pin) not in members]
     if strangers:
         problems.append(f"{tie_net} also reaches {', '.join(strangers[:3])}")
+
     for problem in problems:
         check(False, f"spare_{number}: {problem}")
-    sound += not problems
-    if complete:
-        x0, y0, x1, y1 = zip(*(box(component) for _, _, component in cluster.values()))
-        free[number] = ((min(x0) + max(x1)) / 2, (min(y0) + max(y1)) / 2)
-check(sound == judged and free, f"{sound} of {judged} free clusters complete, unloaded and tied off")
+    if in_use:
+        touched += 1
+        sound_touched += not problems
+        print(f"info: spare_{number}: {len(in_use)} used, {len(cluster_free)} free", flush=True)
+    else:
+        untouched += 1
+        sound_untouched += not problems
+    for kind, (x0, y0, x1, y1) in cluster_free:
+        free_cells.setdefault(kind, []).append(((x0 + x1) / 2, (y0 + y1) / 2))
+    if cluster_free:
+        x0, y0, x1, y1 = zip(*(box(component) for _, _, component in cluster.values() if component["x"] is not None))
+        reachable[number] = ((min(x0) + max(x1)) / 2, (min(y0) + max(y1)) / 2)
+check(sound_untouched == untouched, f"{sound_untouched} of {untouched} free clusters complete, unloaded and tied off")
+check(sound_touched == touched, f"{sound_touched} of {touched} clusters with used cells serve their free cells")
 
 # Logic cells, buffers, ties and physical cells aside
 logic = []
@@ -176,18 +228,41 @@ for name, component in design["components"].items():
     logic.append((name, (x0 + x1) / 2, (y0 + y1) / 2))
 if not logic:
     fail(f"no logic cells in {def_path}")
-print(f"info: {len(clusters)} clusters ({judged} free), {spare_cells} spare cells, "
-      f"{100 * spare_cells / len(logic):.2f}% of {len(logic)} logic cells", flush=True)
+free_count = sum(len(cells) for cells in free_cells.values())
+print(f"info: {len(clusters)} clusters ({untouched} free, {touched} with used cells), {spare_cells} spare cells "
+      f"({len(used & known)} used, {free_count} free), {100 * spare_cells / len(logic):.2f}% of {len(logic)} "
+      f"logic cells", flush=True)
 
-# Distance of each logic cell to the nearest free complete cluster
-if free:
-    centres = list(free.values())
-    distances = sorted((min(abs(x - cx) + abs(y - cy) for cx, cy in centres), name) for name, x, y in logic)
-    farthest, name = distances[-1]
-    percentile = distances[math.ceil(0.99 * len(distances)) - 1][0]
-    over = [name for distance, name in distances if distance > reach + 1e-6]
-    print(f"info: farthest logic cell {name} at {farthest:.2f} um, 99th percentile {percentile:.2f} um", flush=True)
-    check(not over, f"every logic cell within {reach:g} um of a free complete cluster ({len(over)} farther)")
+
+def nearest(points):
+    return sorted((min((abs(x - px) + abs(y - py) for px, py in points), default=math.inf), name)
+                  for name, x, y in logic)
+
+
+# Distance of each logic cell to the nearest cluster with a free cell
+distances = nearest(reachable.values())
+farthest, name = distances[-1]
+percentile = distances[math.ceil(0.99 * len(distances)) - 1][0]
+over = [name for distance, name in distances if distance > reach + 1e-6]
+print(f"info: farthest logic cell {name} at {farthest:.2f} um, 99th percentile {percentile:.2f} um", flush=True)
+check(not over, f"every logic cell within {reach:g} um of a cluster with a free cell ({len(over)} farther)")
+
+# Distance of each logic cell to the nearest free cell of each kind, reported only
+kinds = [kind for kind in dict.fromkeys(kind for kind, _ in slots) if kind != "tie"]
+worst = {}
+beyond = []
+for kind in kinds:
+    distances = nearest(free_cells.get(kind, []))
+    worst[kind] = distances[-1][0]
+    count = sum(distance > reach + 1e-6 for distance, _ in distances)
+    if count:
+        beyond.append(f"{kind} {count} (worst {distances[-1][0]:.2f} um, {distances[-1][1]})")
+print("info: farthest logic cell from a free cell of each kind: "
+      + ", ".join(f"{kind} {worst[kind]:.2f} um" for kind in kinds), flush=True)
+if beyond:
+    print(f"info: logic cells beyond {reach:g} um of a free cell by kind: " + "; ".join(beyond), flush=True)
+else:
+    print(f"info: no logic cell beyond {reach:g} um of a free cell of any kind", flush=True)
 
 # Verdict
 if failures:
