@@ -337,12 +337,26 @@ check-pins: $(foreach level,$(LEVELS),$(level)-final)
 	done; exit $$status
 
 # Spare clusters of every level's final layout: complete, unloaded, tied off and within reach of the logic
-# A cluster with a spare listed in signoff/spares_used.txt is no longer free, and its cells are not judged.
+# A spare listed in signoff/spares_used.txt must be in use, and every other spare free and on its tie net.
 .PHONY: check-spares
 check-spares: $(foreach level,$(LEVELS),$(level)-final)
 	@status=0; for level in $(foreach level,$(LEVELS),$($(level))); do \
 	  $(PYTHON) scripts/check_spares.py $$level $(BUILD)/$$level/final.def signoff/spares_used.txt || status=1; \
 	done; exit $$status
+
+# Spare clusters of one layout against its own list of used spares, such as a metal-only change's:
+# make check-spares-layout SPARES_LEVEL=session_dispatch SPARES_DEF=build/metal/session_dispatch/final.def
+#   SPARES_USED=FILE
+# The layout is taken as it stands, so nothing is rebuilt.
+SPARES_LEVEL ?=
+SPARES_DEF ?=
+SPARES_USED ?=
+
+.PHONY: check-spares-layout
+check-spares-layout:
+	@test -n "$(SPARES_LEVEL)" -a -n "$(SPARES_DEF)" -a -n "$(SPARES_USED)" || \
+	  { echo "check-spares-layout: set SPARES_LEVEL, SPARES_DEF and SPARES_USED"; exit 1; }
+	$(PYTHON) scripts/check_spares.py $(SPARES_LEVEL) $(SPARES_DEF) $(SPARES_USED)
 
 # Release 1.2's targets that sign-off gives no figure for: hold buffers, placed cells and the top's setup margin,
 # each met or listed in signoff/pending
