@@ -300,8 +300,8 @@ stimulus file have since moved into the bench of release 1.0.
      - BENCH FAIL for the missing stimulus file. The bench of commit
        58141bf printed BENCH PASS with 0 results checked for the same run.
 
-Spare cells (release 1.4)
--------------------------
+Spare cells
+-----------
 
 Release 1.4 places clusters of spare cells at every level for later
 metal-only changes (see Spare cells in the specification). Two of the
@@ -325,18 +325,36 @@ project's checks hold them to the specification.
        ``build/<level>/keep_outs.txt``. The macros come from the placed DEF
        and the channels from the floorplan record.
    * - ``make check-spares`` (``scripts/check_spares.py``), on each
-       level's final DEF
-     - Every free cluster holds each slot of ``flow/spare_cluster.txt``
-       with its master. No spare output is on a net with another pin, and
-       every input and the tie cell's output are on the cluster's own tie
-       net, which reaches nothing else. Every logic cell (spares, buffers,
-       inverters, hold cells, ties and physical cells aside) lies within
-       the level's ``level_spare_reach`` of a free complete cluster,
-       measured as the Manhattan distance between their centres.
+       level's final DEF with ``signoff/spares_used.txt``, and ``make
+       check-spares-layout`` on one DEF with its own list of used spares
+     - Every spare that the list names is in the layout and its output
+       drives a load. Every other spare is free: its output is on no net
+       with another pin, and every input is on its cluster's own tie net.
+       A cluster with no used spare holds each slot of
+       ``flow/spare_cluster.txt`` with its master. In every cluster the
+       tie cell's output is on the tie net, which reaches no pin outside
+       the cluster, and no input of a used spare is left on it. Every
+       logic cell (spares, buffers, inverters, hold cells, ties and
+       physical cells aside) lies within the level's
+       ``level_spare_reach`` of a cluster with at least one free spare,
+       measured as the Manhattan distance between the cell's centre and
+       the cluster's. The distance from each logic cell to the nearest
+       free spare of each kind is printed too, with the count and worst
+       distance of the cells beyond the reach for each kind. That list
+       does not fail the check.
 
-A cluster with a spare listed in ``signoff/spares_used.txt`` is no longer
-free, and ``make check-spares`` does not judge its cells, because in a
-metal-only release sign-off's frozen base layers hold every cell in place.
+A list that names a tie cell fails, because the tie cell holds the free
+spares of its cluster low. A cluster with a used spare is not held to its
+slots, since in a metal-only release sign-off's frozen base layers hold
+every cell and its place. ``make check-spares-layout`` takes the level, the DEF and
+the list as ``SPARES_LEVEL``, ``SPARES_DEF`` and ``SPARES_USED``, and fails
+if one is missing:
+
+.. code-block:: sh
+
+   make check-spares-layout SPARES_LEVEL=session_dispatch \
+     SPARES_DEF=build/metal/session_dispatch/final.def SPARES_USED=eco/metal_rehearsal.used
+
 CI places only the engine and runs ``make check-engine``, so it checks the
 engine's spares alone. Dispatch's and the top's are checked by ``make
 check-dispatch`` and ``make check-top``, and the final layouts of all three
@@ -417,8 +435,11 @@ keep-out report and placed DEF, one of them doctored, and
        farther)``
    * - ``load.def`` with a list of used spares that names
        ``spare_012_00_inverter``
-     - Passes: ``ok: 38 of 38 free clusters complete, unloaded and tied
-       off``
+     - Passed with release 1.4's check: ``ok: 38 of 38 free clusters
+       complete, unloaded and tied off``. The check of release 1.5 fails
+       it, because the inverter's input is still on the tie net:
+       ``FAIL: spare_012: spare_012_00_inverter/A is used, but still on
+       spare_012_low``
    * - Engine's placed DEF with ``spare_000_00_inverter`` moved to
        (40.014, 20.250), in a pin channel
      - ``FAIL: every spare cell clear of macro halos, blockages,
@@ -434,11 +455,118 @@ keep-out report and placed DEF, one of them doctored, and
        167.09 to 272.93 and y 173.85 to 291.87 (1 outside:
        spare_000_00_inverter)``
 
-On the metal-only rehearsal of the released layouts (run metal-rehearsal-2),
-``scripts/check_spares.py`` passed at dispatch and the top with
-``eco/metal_rehearsal.used``, which names the used spare buffer of each, and
-failed at both with the release's empty list of used spares, on the buffer's
-load and on its input off the tie net.
+The reworked check of release 1.5 prints the same figures on the layouts of
+signoff-make-8 with the empty list, and passes at every level. The
+farthest logic cell from a free spare of one kind lies between 34.61 um
+(inverter) and 38.04 um (``AO32x1``) in the engine, between 36.29 um
+(inverter) and 39.85 um (``AO22x1``) in dispatch, and between 280.31 um
+(inverter) and 284.34 um (``AO32x1``) at the top, so no logic cell lies
+beyond the reach of any kind.
+
+After a metal change
+~~~~~~~~~~~~~~~~~~~~
+
+On the metal-only rehearsal of the released layouts (run
+metal-rehearsal-2), the check passes at dispatch and the top with
+``eco/metal_rehearsal.used``, which names the used spare buffer of each
+(``spare_022_02_buffer`` and ``spare_005_02_buffer``). It prints
+``info: spare_022: 1 used, 12 free`` and ``ok: 1 of 1 clusters with used
+cells serve their free cells``, and the figures of the release layouts
+above, because the nearest free buffer of every logic cell near cluster
+022 lies in a neighbouring cluster within the reach. No logic cell lies
+beyond the reach of any kind. With the release's empty list it fails at
+both levels with exit status 1, on the buffer's load and on its input off
+the tie net:
+
+.. code-block:: text
+
+   FAIL: spare_022: spare_022_02_buffer/Y drives eco_metal_rehearsal, which has 1 more pins, and the list does not name it
+   FAIL: spare_022: spare_022_02_buffer/A is on _15228_, not spare_022_low
+   FAIL: 27 of 28 free clusters complete, unloaded and tied off
+
+The rules for a changed layout were each seen to fail on a doctored copy of
+the rehearsal's dispatch DEF, or with a doctored list, each with exit
+status 1. The copies were made as below and checked with
+``eco/metal_rehearsal.used`` unless the table names another list.
+
+.. code-block:: sh
+
+   def=build/metal/session_dispatch/final.def
+   sed -e 's/( spare_022_02_buffer A ) //' \
+     -e 's/^\( *- spare_022_low \)/\1( spare_022_02_buffer A ) /' $def > used_tied.def
+   sed -e 's/ ( spare_022_02_buffer Y )//' $def > unloaded.def
+   sed -e 's/( spare_022_04_nand2 B ) //' -e 's/^\( *- _15228_ \)/\1( spare_022_04_nand2 B ) /' $def > free_untied.def
+   sed -e 's/( _26941_ A3 ) //' -e 's/^\( *- spare_022_low \)/\1( _26941_ A3 ) /' $def > tie_load.def
+   { cat eco/metal_rehearsal.used; echo session_dispatch spare_040_02_buffer; } > absent.list
+   { cat eco/metal_rehearsal.used; echo session_dispatch spare_022_13_tie; } > tie.list
+   # every gate of cluster 000 used: its inputs and outputs on one net, all thirteen listed
+   inputs=$(grep -o '( spare_000_[01][0-9]_[a-z0-9]* [A-Z][0-9]* )' $def | grep -v _tie | tr '\n' ' ')
+   outputs=$(grep -o '^ *- spare_000_[01][0-9]_[a-z0-9]* ' $def | grep -v _tie | sed 's/ *- \(.*\) /( \1 Y ) /' | tr -d '\n')
+   sed -E -e '/^ *- spare_000_low /,/;/ s/\( spare_000_(0[0-9]|1[0-2])_[a-z0-9]+ [A-Z0-9]+ \) ?//g' \
+     -e "/^NETS /a\\    - doctored_ring $inputs$outputs;" $def > used_up.def
+   { cat eco/metal_rehearsal.used
+     grep -o '^ *- spare_000_[01][0-9]_[a-z0-9]*' $def | grep -v _tie | sed 's/ *- /session_dispatch /'; } > used_up.list
+   # both inverters of cluster 000 used
+   sed -E -e '/^ *- spare_000_low /,/;/ s/\( spare_000_0[01]_inverter A \) ?//g' \
+     -e '/^NETS /a\    - doctored_ring ( spare_000_00_inverter Y ) ( spare_000_01_inverter A ) ;' \
+     -e '/^NETS /a\    - doctored_back ( spare_000_01_inverter Y ) ( spare_000_00_inverter A ) ;' $def > inverters.def
+   { cat eco/metal_rehearsal.used; printf 'session_dispatch spare_000_0%s_inverter\n' 0 1; } > inverters.list
+   python3 scripts/check_spares.py session_dispatch used_tied.def eco/metal_rehearsal.used
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Doctored copy
+     - Lines printed
+   * - ``used_tied.def``: the input of the used buffer put back on its
+       tie net
+     - ``FAIL: spare_022: spare_022_02_buffer/A is used, but still on
+       spare_022_low`` and ``FAIL: 0 of 1 clusters with used cells serve
+       their free cells``
+   * - ``unloaded.def``: the used buffer's output taken off its net
+     - ``FAIL: spare_022: spare_022_02_buffer is listed as used, but its
+       output has no load``
+   * - Release layout of signoff-make-8 with ``eco/metal_rehearsal.used``,
+       which names a spare that no change has used there
+     - ``FAIL: spare_022: spare_022_02_buffer is listed as used, but its
+       output has no load`` and ``FAIL: spare_022: spare_022_02_buffer/A
+       is used, but still on spare_022_low``
+   * - ``free_untied.def``: input B of the free ``spare_022_04_nand2`` in
+       the used cluster moved to a net of the logic
+     - ``FAIL: spare_022: spare_022_04_nand2/B is on _15228_, not
+       spare_022_low`` and ``info: spare_022: 1 used, 11 free``
+   * - ``tie_load.def``: a load of the logic moved onto the used
+       cluster's tie net
+     - ``FAIL: spare_022: spare_022_low also reaches _26941_/A3``
+   * - ``absent.list``: a spare of cluster 040, which dispatch does not
+       have, added to the list
+     - ``FAIL: every listed spare in the layout (2 listed, missing
+       spare_040_02_buffer)``
+   * - ``tie.list``: the tie cell of the used cluster added to the list
+     - ``FAIL: spare_022: spare_022_13_tie is listed as used, but it ties
+       off the cluster's free cells``
+   * - ``used_up.def`` with ``used_up.list``: every gate of cluster 000
+       used
+     - ``info: spare_000: 13 used, 0 free``, ``info: farthest logic cell
+       u_issue_stage.key_low[11]$_DFFE_PP_ at 50.00 um`` and ``FAIL:
+       every logic cell within 45 um of a cluster with a free cell (35
+       farther)``. Beyond the reach by kind, 20 logic cells for the
+       inverter (worst 47.84 um) up to 62 for ``AO32x1`` (worst
+       51.87 um).
+   * - ``inverters.def`` with ``inverters.list``: both inverters of
+       cluster 000 used
+     - Passes (exit status 0), and lists the cells that the change leaves
+       beyond the reach: ``info: logic cells beyond 45 um of a free cell
+       by kind: inverter 20 (worst 47.84 um,
+       u_issue_stage.key_low[11]$_DFFE_PP_)``
+
+The rules that release 1.4's check already had failed again on copies of
+signoff-make-8's engine DEF made as above (``slot.def``, ``load.def``,
+``tie.def`` and ``reach.def``), with the lines of the table above and the
+wording of release 1.5. ``slot.def`` also prints ``FAIL: spare_012:
+spare_012_low also reaches spare_012_05_nor2/A, spare_012_05_nor2/B``,
+since the removed gate's inputs stay on the net.
 
 Mutant survivors
 ----------------
