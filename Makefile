@@ -336,12 +336,13 @@ check-pins: $(foreach level,$(LEVELS),$(level)-final)
 	    --moved signoff/pins/moved.txt || status=1; \
 	done; exit $$status
 
-# Spare clusters of every level's final layout: complete, unloaded, tied off and within reach of the logic
-# A spare listed in signoff/spares_used.txt must be in use, and every other spare free and on its tie net.
+# Spare clusters of every level's release 1.4 layout: complete, unloaded, tied off and within reach of the logic
+# A spare listed in the used list must be in use, and every other spare free and on its tie net. Release 1.4 uses
+# none; release 1.5's list is signoff/spares_used.txt, which check-spares-layout reads on the changed layout.
 .PHONY: check-spares
 check-spares: $(foreach level,$(LEVELS),$(level)-final)
 	@status=0; for level in $(foreach level,$(LEVELS),$($(level))); do \
-	  $(PYTHON) scripts/check_spares.py $$level $(BUILD)/$$level/final.def signoff/spares_used.txt || status=1; \
+	  $(PYTHON) scripts/check_spares.py $$level $(BUILD)/$$level/final.def signoff/spares_used_1_4.txt || status=1; \
 	done; exit $$status
 
 # Spare clusters of one layout against its own list of used spares, such as a metal-only change's:
@@ -456,7 +457,7 @@ metal-eco-views:
 
 metal-eco-top:
 	@mkdir -p $(METAL_TOP)/views
-	@for box in $(filter-out $(ECO_LEVEL),$(crypto_tile_BOXES)); do ln -sfn ../$$box $(METAL_DIR)/$$box; done
+	@for box in $(filter-out $(ECO_LEVEL),$(crypto_tile_BOXES)); do ln -sfn $(abspath $(BUILD))/$$box $(METAL_DIR)/$$box; done
 	@if [ -n "$(ECO_TOP_EDITS)" ]; then \
 	  echo "metal-eco-top: $(top) with the edits of $(ECO_TOP_EDITS)"; \
 	  env LEVEL=$(top) BUILD_DIR=$(METAL_TOP) START_DB=$(BUILD)/$(top)/final.odb ECO_EDITS=$(ECO_TOP_EDITS) \
@@ -526,6 +527,58 @@ residency-synth: residency-sources
 	  env DESIGN=$(dispatch) OUT_DIR=$(R15_DISPATCH) FILE_LIST=$(R15_DISPATCH)/sources.f \
 	  SDC=constraints/$(dispatch).func.sdc MACRO_LIBS="$(call macro_libs,$(dispatch))" BOXES= \
 	  $(call clock_gate_setting,$(dispatch)) $(SYNTHESIZE)
+
+# Edit list of the change on release 1.4's routed dispatch, found against the patched synthesis
+# eco/residency/find_patch.py simulates both netlists, finds the roots of the residency clear and gates each with
+# the non-CHAIN head type through the nearest free spares. The committed edit list and list of used spares must
+# equal the ones found, since the edit list names cells of one build.
+R15_EDITS := eco/residency/residency.edits
+R15_USED := signoff/spares_used.txt
+R15_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
+
+.PHONY: residency-patch residency-budget residency-check-edits
+residency-patch: residency-synth dispatch-views
+	$(PYTHON) eco/residency/find_patch.py $(BUILD)/$(dispatch)/views/$(dispatch).v $(BUILD)/$(dispatch)/final.def \
+	  $(R15_DISPATCH)/synth.v $(R15_DISPATCH)/edits.txt $(R15_DISPATCH)/spares_used.txt \
+	  $(foreach file,$(R15_LIBRARIES),--lib $(file))
+	@diff $(R15_EDITS) $(R15_DISPATCH)/edits.txt && diff $(R15_USED) $(R15_DISPATCH)/spares_used.txt || \
+	  { echo "residency-patch: the committed edit list or used list differs from the one found"; exit 1; }
+
+# Timing budget of the changed paths, from release 1.4's sign-off run of dispatch and the flow's timer
+residency-budget: residency-patch
+	env LEVEL=$(dispatch) BUILD_DIR=$(BUILD)/$(dispatch) THROUGH_REPORT=$(R15_DISPATCH)/through_slack.txt \
+	  THROUGH_NETS="$$(awk '$$1 == "connect" && $$2 ~ /^spare_/ && $$3 != "Y" && $$4 !~ /^eco_/ {print $$4}' \
+	    $(R15_EDITS) | sort -u | tr '\n' ' ')" LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) flow/through_slack.tcl \
+	  > $(R15_DISPATCH)/through_slack.log 2>&1 || \
+	  { echo "residency-budget: see $(R15_DISPATCH)/through_slack.log"; exit 1; }
+	$(PYTHON) eco/residency/slack_budget.py $(BUILD)/$(dispatch)/views/$(dispatch).v $(BUILD)/$(dispatch)/final.def \
+	  $(R15_EDITS) $(BUILD)/signoff/$(dispatch)/timing $(R15_DISPATCH)/budget.txt \
+	  --through $(R15_DISPATCH)/through_slack.txt $(foreach file,$(R15_LIBRARIES),--lib $(file))
+
+# Checks of the edit list before any routing: the edited netlist proven equal to the patched RTL, and the spare
+# check on the layout with the edits connected and nothing routed
+residency-check-edits: residency-patch
+	$(PYTHON) scripts/apply_edits.py $(BUILD)/$(dispatch)/views/$(dispatch).v $(R15_EDITS) $(R15_DISPATCH)/edited.v
+	env MACRO_LIBS="$(call macro_libs,$(dispatch))" BOXES= EQUIV_NETLIST=$(R15_DISPATCH)/edited.v \
+	  EQUIV_HINTS=$(R15_DISPATCH)/stages $(EQUIVALENCE) $(dispatch) $(R15_DISPATCH)
+	env LEVEL=$(dispatch) BUILD_DIR=$(R15_DISPATCH)/connected START_DB=$(BUILD)/$(dispatch)/final.odb \
+	  ECO_EDITS=$(R15_EDITS) METAL_CONNECT_DEF=$(R15_DISPATCH)/connected.def LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  $(VIEW_LAYOUT) flow/metal_eco.tcl > $(R15_DISPATCH)/connected.log 2>&1 || \
+	  { echo "residency-check-edits: see $(R15_DISPATCH)/connected.log"; exit 1; }
+	$(PYTHON) scripts/check_spares.py $(dispatch) $(R15_DISPATCH)/connected.def $(R15_USED)
+
+# The change on the routed layout: the metal-only stage with the edit list, dispatch's views, and the routed top
+# beside them, unchanged, with its stream merged again
+R15_METAL := $(R15)/metal
+R15_METAL_DISPATCH := $(R15_METAL)/$(dispatch)
+R15_METAL_TOP := $(R15_METAL)/$(top)
+
+.PHONY: residency-eco
+residency-eco: residency-check-edits residency-budget top-final top-parasitics-slow top-parasitics-fast \
+    top-parasitics-typical engine-gds
+	$(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
+	  ECO_LEVEL=$(dispatch) ECO_EDITS=$(R15_EDITS) ECO_TOP_EDITS=
 
 # Latency monitor run
 .PHONY: latency

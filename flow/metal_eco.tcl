@@ -193,6 +193,13 @@ dict for {net_name net} $touched {
 }
 puts "metal eco: [llength $edits] edits on [dict size $touched] nets, [dict size $inputs] inputs checked"
 
+# Stop here for a check of the connections alone, before any routing
+if {[info exists ::env(METAL_CONNECT_DEF)] && $::env(METAL_CONNECT_DEF) ne ""} {
+  write_def $::env(METAL_CONNECT_DEF)
+  puts "metal eco: connections written to $::env(METAL_CONNECT_DEF), nothing routed"
+  exit
+}
+
 # Take up the wires of the touched nets
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
