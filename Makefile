@@ -382,10 +382,11 @@ timer-correlation:
 	done
 	$(PYTHON) scripts/timer_correlation.py $(BUILD)
 
-# Sign-off of every level, partitions first
+# Sign-off of every level, partitions first, then of release 1.5
 .PHONY: signoff
 # Every check is run, and the target fails at the end if any one failed. The partitions are judged side by side,
-# and the top after them, since its levels check reads their runs.
+# and the top after them, since its levels check reads their runs. Release 1.5's change is made on the layouts
+# just signed off, and judged by its own configurations and checks (residency-signoff).
 signoff: handoff
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
@@ -402,6 +403,7 @@ signoff: handoff
 	    timer-correlation; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory residency-signoff || { echo "signoff: release 1.5 failed"; status=1; }; \
 	exit $$status
 
 # Functional change on a routed layout, the tooling for a change after release 1.2
@@ -538,10 +540,19 @@ R15_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
   $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
 
 .PHONY: residency-patch residency-budget residency-check-edits
+# The first pass names the nets whose arrivals on the flow's timer decide between the formulations, and the second
+# pass chooses with them.
+R15_FIND_PATCH = $(PYTHON) eco/residency/find_patch.py $(BUILD)/$(dispatch)/views/$(dispatch).v \
+  $(BUILD)/$(dispatch)/final.def $(R15_DISPATCH)/synth.v $(R15_DISPATCH)/edits.txt $(R15_DISPATCH)/spares_used.txt \
+  $(foreach file,$(R15_LIBRARIES),--lib $(file))
+
 residency-patch: residency-synth dispatch-views
-	$(PYTHON) eco/residency/find_patch.py $(BUILD)/$(dispatch)/views/$(dispatch).v $(BUILD)/$(dispatch)/final.def \
-	  $(R15_DISPATCH)/synth.v $(R15_DISPATCH)/edits.txt $(R15_DISPATCH)/spares_used.txt \
-	  $(foreach file,$(R15_LIBRARIES),--lib $(file))
+	$(R15_FIND_PATCH) --candidates $(R15_DISPATCH)/candidates.txt
+	env LEVEL=$(dispatch) BUILD_DIR=$(BUILD)/$(dispatch) THROUGH_REPORT=$(R15_DISPATCH)/arrivals.txt \
+	  THROUGH_NETS="$$(cat $(R15_DISPATCH)/candidates.txt)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) \
+	  flow/through_slack.tcl > $(R15_DISPATCH)/arrivals.log 2>&1 || \
+	  { echo "residency-patch: see $(R15_DISPATCH)/arrivals.log"; exit 1; }
+	$(R15_FIND_PATCH) --arrivals $(R15_DISPATCH)/arrivals.txt
 	@diff $(R15_EDITS) $(R15_DISPATCH)/edits.txt && diff $(R15_USED) $(R15_DISPATCH)/spares_used.txt || \
 	  { echo "residency-patch: the committed edit list or used list differs from the one found"; exit 1; }
 
@@ -579,6 +590,89 @@ residency-eco: residency-check-edits residency-budget top-final top-parasitics-s
     top-parasitics-typical engine-gds
 	$(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
 	  ECO_LEVEL=$(dispatch) ECO_EDITS=$(R15_EDITS) ECO_TOP_EDITS=
+
+# Hand-off views of release 1.5: dispatch's changed views with their constraints, and the top's views written
+# again on them from release 1.4's unchanged top layout, with the merged stream
+R15_TOP_COPIED := final.odb views/$(top).lef views/$(top).spef
+
+.PHONY: residency-handoff
+residency-handoff: residency-eco top-abstract
+	@for file in $(R15_TOP_COPIED); do cp $(BUILD)/$(top)/$$file $(R15_METAL_TOP)/$$file || exit 1; done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "residency-handoff: $(top) views at $$corner"; \
+	  env LEVEL=$(top) BUILD_DIR=$(R15_METAL_TOP) CORNER=$$corner LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) \
+	    flow/views.tcl > $(R15_METAL_TOP)/views-$$corner.log 2>&1 || \
+	    { echo "residency-handoff: see $(R15_METAL_TOP)/views-$$corner.log"; exit 1; }; \
+	done
+	@for level in $(dispatch) $(top); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    echo "residency-handoff: $$level constraints of $$mode"; \
+	    env LEVEL=$$level BUILD_DIR=$(R15_METAL)/$$level MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl \
+	      > $(R15_METAL)/$$level/sdc-$$mode.log 2>&1 || \
+	      { echo "residency-handoff: see $(R15_METAL)/$$level/sdc-$$mode.log"; exit 1; }; \
+	  done; \
+	  $(PYTHON) scripts/handoff.py $$level $(R15_METAL)/$$level --target-prefix residency --made-by residency-handoff \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) || exit 1; \
+	done
+
+# Own checks of release 1.5 on the changed layouts
+# The targets that read layouts as they stand run with the release 1.5 folder as the build, whose engine is a
+# link to release 1.4's and whose sign-off folder holds the 1.5 runs beside a link to the engine's; the others are
+# called here on the changed files, since their own targets would rebuild release 1.4's stages.
+R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_METAL)
+R15_CHECKS := residency-spares residency-scan-shift residency-xcheck residency-buses residency-pins \
+  residency-flat-timing residency-budgets residency-release-targets residency-timer-correlation
+
+.PHONY: $(R15_CHECKS) residency-checks residency-signoff-folder
+residency-signoff-folder:
+	@mkdir -p $(R15_METAL)/signoff
+	@ln -sfn $(abspath $(BUILD))/signoff/$(engine) $(R15_METAL)/signoff/$(engine)
+
+residency-spares:
+	$(PYTHON) scripts/check_spares.py $(dispatch) $(R15_METAL_DISPATCH)/final.def $(R15_USED)
+
+residency-scan-shift:
+	$(SCAN_SHIFT_SIM) --out $(R15)/scan_shift/$(dispatch) $(R15_METAL_DISPATCH)/final.odb
+	$(SCAN_SHIFT_SIM) --out $(R15)/scan_shift/$(top) $(R15_METAL_TOP)/final.odb $(BUILD)/$(engine)/final.odb \
+	  $(R15_METAL_DISPATCH)/final.odb
+
+residency-xcheck: residency-sources
+	$(RESET_XCHECK) rtl $(top) $(addprefix $(R15_SRC)/,$(crypto_tile_SOURCES))
+
+residency-buses:
+	$(PYTHON) scripts/check_buses.py $(R15_METAL_TOP)
+
+residency-pins:
+	@status=0; for level in $(engine) $(dispatch) $(top); do \
+	  $(PYTHON) scripts/pin_list.py check $$level $(R15_METAL)/$$level/final.def signoff/pins/$$level.pins \
+	    --moved signoff/pins/moved.txt || status=1; \
+	done; exit $$status
+
+residency-flat-timing:
+	$(R15_MAKE) flat-timing
+
+residency-budgets:
+	$(R15_MAKE) check-budgets
+
+residency-release-targets: residency-signoff-folder
+	$(R15_MAKE) release-targets
+
+residency-timer-correlation: residency-signoff-folder
+	$(R15_MAKE) timer-correlation
+
+residency-checks:
+	@status=0; for target in $(R15_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "residency-checks: $$target failed"; status=1; }; \
+	done; exit $$status
+
+# Sign-off of release 1.5: the changed dispatch, then the top on its views, then the own checks
+.PHONY: residency-signoff
+residency-signoff: residency-handoff residency-signoff-folder
+	@status=0; \
+	signoff run signoff/$(dispatch)_1_5.toml --out $(R15_METAL)/signoff/$(dispatch) $(SIGNOFF_ARGS) -j 6 || status=1; \
+	signoff run signoff/$(top)_1_5.toml --out $(R15_METAL)/signoff/$(top) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory residency-checks || status=1; \
+	exit $$status
 
 # Latency monitor run
 .PHONY: latency

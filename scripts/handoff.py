@@ -56,6 +56,7 @@ def main():
     parser.add_argument("--target-prefix", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--made-by", help="one make target that writes every file, in place of the level's own")
     args = parser.parse_args()
     views = args.build_dir / "views"
     target = args.build_dir / "handoff"
@@ -77,7 +78,8 @@ def main():
             os.link(source, target / name)
         except OSError:
             shutil.copy2(source, target / name)
-        rows.append((name, kind, f"make {make_target}", script, str(source.stat().st_size), digest(source)))
+        made_by = args.made_by or make_target
+        rows.append((name, kind, f"make {made_by}", script, str(source.stat().st_size), digest(source)))
         print(f"handoff {args.level}: {name}", flush=True)
 
     # Write the manifest

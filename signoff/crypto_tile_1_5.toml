@@ -39,7 +39,7 @@ name = "session_dispatch"
 lef = "build/release_1_5/metal/session_dispatch/views/session_dispatch.lef"
 gds = "build/release_1_5/metal/session_dispatch/views/session_dispatch.gds"
 lib = { slow = "build/release_1_5/metal/session_dispatch/views/session_dispatch.slow.lib", typical = "build/release_1_5/metal/session_dispatch/views/session_dispatch.typical.lib", fast = "build/release_1_5/metal/session_dispatch/views/session_dispatch.fast.lib" }
-report = "build/signoff/session_dispatch_1_5/report.json"
+report = "build/release_1_5/metal/signoff/session_dispatch/report.json"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -10,6 +10,9 @@ from collections import Counter, defaultdict
 PATTERNS = 4096
 MASK = (1 << PATTERNS) - 1
 SEEDS = (1, 2, 3, 4)
+STAGE_PS = 30.0
+REACH_PS = 25.0
+REACH_UM = 45.0
 SPARE = re.compile(r"spare_(\d{3})_(\d{2})_(\w+)")
 CONTEXT_WRITES = ("u_ctx_key_lo.u_macro", "u_ctx_key_hi.u_macro", "u_ctx_mode.u_macro")
 RESIDENCY = re.compile(r"u_residency\.(slot_valid|slot_pair|older)\[")
@@ -254,6 +257,19 @@ def make_source(seed):
     return source
 
 
+# Uniform random register states and inputs
+def uniform_source(seed):
+    generator = random.Random(1000 + seed)
+    cache = {}
+
+    def source(key):
+        if key not in cache:
+            cache[key] = generator.getrandbits(PATTERNS)
+        return cache[key]
+
+    return source
+
+
 def ones(value):
     return bin(value).count("1")
 
@@ -283,7 +299,11 @@ def main():
     parser.add_argument("edits", help="edit list to write")
     parser.add_argument("used", help="list of used spares to write")
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--candidates", help="without --arrivals: file to write the nets whose arrivals are needed")
+    parser.add_argument("--arrivals", help="arrivals of those nets on the flow's timer: NET arrival PS")
     arguments = parser.parse_args()
+    if not arguments.arrivals and not arguments.candidates:
+        stop("give --candidates for the first pass or --arrivals for the second")
 
     functions = read_functions(arguments.lib)
     start = Netlist(arguments.start, functions)
@@ -296,7 +316,7 @@ def main():
         stop(f"endpoints of the patched netlist missing at the start: {missing[:5]}")
 
     # Endpoints whose function the change moves
-    sources = [make_source(seed) for seed in SEEDS]
+    sources = [make_source(seed) for seed in SEEDS] + [uniform_source(seed) for seed in SEEDS[:2]]
     start_values = [start.simulate(source) for source in sources]
     patched_values = [patched.simulate(source) for source in sources]
     changed = set()
@@ -408,85 +428,229 @@ def main():
     if not changed <= covered:
         stop(f"the roots leave changed endpoints unreached: {sorted(changed - covered)[:5]}")
 
-    # Check the change: each root gated by the non-CHAIN net, against the patched netlist on every seed
-    overrides = {}
+    # A formulation is a set of pin moves: a pin that takes its net gated by the non-CHAIN net through a spare AND2
+    # ("gate"), or a pin that moves to an existing net that carries the gated value already ("reuse").
+    # A reused net may lie later in the netlist's order than the pin that takes it, so the gates are simulated
+    # first, and the moved pins then read the gated values of that pass.
+    def check(moves):
+        gates = {(cell, pin): lambda values, net=net: values[net] & values[keep_net]
+                 for kind, cell, pin, net in moves if kind == "gate"}
+        for index, source in enumerate(sources):
+            fixed = start.simulate(source, gates)
+            reuses = {(cell, pin): lambda values, value=fixed[net]: value
+                      for kind, cell, pin, net in moves if kind == "reuse"}
+            if reuses:
+                fixed = start.simulate(source, {**gates, **reuses})
+            if any(fixed.get(start_points[key], 0) != patched_values[index].get(patched_points[key], 0)
+                   for key in patched_points):
+                return False
+        return True
+
+    def at_loads(net):
+        return [("gate", cell, pin, net) for cell, pin in sorted(start.loads[net])]
+
+    # Inputs of each root's driver at which one gate gives the change: those that the driver's function ANDs in
+    # (the output is 0 whenever the input is 0), so that gating the input gates the output exactly, whatever
+    # states the patterns reach; each is also checked on the patterns, with the other roots gated at their loads
+    def conjunctive(master, pin):
+        output, text = next(iter(functions[master].items()))
+        names = sorted(set(re.findall(r"\b([A-Za-z]\w*)\b", text)))
+        code = compile_function(text)
+        for bits in range(1 << len(names)):
+            values = {name: (bits >> index) & 1 for index, name in enumerate(names)}
+            values[pin] = 0
+            if eval(code, {}, {"v": values}) & 1:
+                return False
+        return pin in names
+
+    driver_inputs = {}
     for net in roots:
-        for load in start.loads[net]:
-            overrides[load] = lambda values, net=net: values[net] & values[keep_net]
-    for index, source in enumerate(sources):
-        fixed = start.simulate(source, overrides)
-        wrong = [key for key in patched_points
-                 if fixed.get(start_points[key], 0) != patched_values[index].get(patched_points[key], 0)]
-        if wrong:
-            stop(f"the gated roots leave {len(wrong)} endpoints unlike the patched netlist, such as {sorted(wrong)[:5]}")
-    log(f"gating {len(roots)} roots with {keep_net} gives every endpoint of the patched netlist on "
-        f"{len(SEEDS)} x {PATTERNS} patterns")
+        cell = start.driver[net][0]
+        master, pins = start.cells[cell]
+        others = [move for other in roots if other != net for move in at_loads(other)]
+        driver_inputs[net] = [(pin, source) for pin, source in sorted(pins.items())
+                              if pin not in functions[master] and len(functions[master]) == 1
+                              and conjunctive(master, pin) and check(others + [("gate", cell, pin, source)])]
+        log(f"root {net} from {cell} ({master}): one gate serves at input "
+            f"{', '.join(pin for pin, _ in driver_inputs[net]) or 'none'}")
 
-    # Spares: an AND2 at each root, nearest to its driver and loads, and a buffer beside the non-CHAIN net's driver
+    # Arrivals of the candidate nets on the flow's timer, from a first pass of this script
+    wanted = sorted({keep_net, *roots, *(source for net in roots for _, source in driver_inputs[net]),
+                     *(source for net in roots for cell in [start.driver[net][0]]
+                       for pin, source in start.cells[cell][1].items() if pin not in functions[start.cells[cell][0]])})
+    if not arguments.arrivals:
+        with open(arguments.candidates, "w") as handle:
+            handle.write(" ".join(wanted) + "\n")
+        log(f"wrote the {len(wanted)} nets whose arrivals decide the formulation to {arguments.candidates}")
+        return
+    arrival = {}
+    slack = {}
+    for line in open(arguments.arrivals):
+        words = line.split()
+        if len(words) == 3 and words[1] == "arrival":
+            arrival[words[0]] = float(words[2])
+        elif len(words) == 3 and words[1] == "setup":
+            slack[words[0]] = float(words[2])
+    missing = [net for net in wanted if net not in arrival]
+    if missing:
+        stop(f"no arrival of {', '.join(missing)} in {arguments.arrivals}")
     places, masters = read_places(arguments.start_def)
-    free = {}
-    for name in places:
-        match = SPARE.fullmatch(name)
-        if match and name in start.cells:
-            output = start.cells[name][1].get("Y")
-            if not output or not start.loads.get(output):
-                free[name] = match.group(3)
-    log(f"{len(free)} free spares in {len({SPARE.fullmatch(name).group(1) for name in free})} clusters")
-    taken = set()
 
-    def nearest(kind, points):
-        candidates = sorted((sum(distance(places[name], point) for point in points), name)
-                            for name, spare_kind in free.items() if spare_kind == kind and name not in taken)
+    def place_of_net(net):
+        return places[start.driver[net][0]]
+
+    # Free spares: on the layout, with no load on the output
+    free = {}
+    for spare in places:
+        match = SPARE.fullmatch(spare)
+        if match and spare in start.cells:
+            output = start.cells[spare][1].get("Y")
+            if not output or not start.loads.get(output):
+                free[spare] = match.group(3)
+    log(f"{len(free)} free spares in {len({SPARE.fullmatch(spare).group(1) for spare in free})} clusters")
+
+    def pick(kind, points, taken):
+        candidates = sorted((sum(distance(places[spare], point) for point in points), spare)
+                            for spare, spare_kind in free.items() if spare_kind == kind and spare not in taken)
         if not candidates:
             stop(f"no free spare {kind}")
-        name = candidates[0][1]
-        taken.add(name)
-        return name
+        return candidates[0][1]
 
-    keep_driver = start.driver[keep_net][0]
-    buffer = nearest("buffer", [places[keep_driver]])
-    gates = {}
+    # Latest arrival at a root's driver output when one of its inputs arrives later by some amount
+    def moved_arrival(net, pin, later):
+        cell = start.driver[net][0]
+        master, pins = start.cells[cell]
+        inputs = {name: arrival[source] for name, source in pins.items() if name not in functions[master]}
+        own_delay = arrival[net] - max(inputs.values())
+        inputs[pin] += later
+        return max(inputs.values()) + own_delay
+
+    # A spare stage costs the specification's 30 ps at SS beside its net and 55 ps at the reach, by its detour
+    def gate_delay(net, cell):
+        spare = pick("and2", [place_of_net(net), places[cell]], set())
+        detour = distance(place_of_net(net), places[spare]) + distance(places[spare], places[cell]) \
+            - distance(place_of_net(net), places[cell])
+        return STAGE_PS + REACH_PS * min(detour, REACH_UM) / REACH_UM
+
+    # The three formulations, each checked on the patterns, with the root arrivals that they give
+    formulations = []
+    moves = [move for net in roots for move in at_loads(net)]
+    formulations.append(("each root gated at its loads", moves,
+                         {net: arrival[net] + gate_delay(net, start.loads[net][0][0]) for net in roots}))
+    early = {}
     for net in roots:
-        driver = start.driver[net][0]
-        gates[net] = nearest("and2", [places[driver]] + [places[cell] for cell, _ in start.loads[net]])
+        if not driver_inputs[net]:
+            early = None
+            break
+        cell = start.driver[net][0]
+        early[net] = min(driver_inputs[net],
+                         key=lambda item: moved_arrival(net, item[0], gate_delay(item[1], cell)))
+    if early is not None:
+        moves = [("gate", start.driver[net][0], pin, source) for net, (pin, source) in early.items()]
+        formulations.append(("each root's driver gated at its earliest input", moves,
+                             {net: moved_arrival(net, pin, gate_delay(source, start.driver[net][0]))
+                              for net, (pin, source) in early.items()}))
+    # Reuse: the root gated first carries the gated context write, which another root's driver input may take where
+    # that input's net is a copy of the root (the same function of the same nets), so that the two stay equal
+    def duplicate(first_net, second_net):
+        first_cell, second_cell = start.driver.get(first_net), start.driver.get(second_net)
+        if not first_cell or not second_cell or not start.is_logic(first_cell[0]) or not start.is_logic(second_cell[0]):
+            return False
+        first_master, first_pins = start.cells[first_cell[0]]
+        second_master, second_pins = start.cells[second_cell[0]]
+        inputs = lambda master, pins: {pin: net for pin, net in pins.items() if pin not in functions[master]}
+        return (functions[first_master][first_cell[1]] == functions[second_master][second_cell[1]]
+                and inputs(first_master, first_pins) == inputs(second_master, second_pins))
 
-    # Edit list
+    # The moved pins' wire loads the first root's driver, by the same rate as a detour
+    for first in roots:
+        if early is None:
+            break
+        pin, source = early[first]
+        moves = [("gate", start.driver[first][0], pin, source)]
+        wires = {}
+        for net in roots:
+            if net == first:
+                continue
+            cell = start.driver[net][0]
+            taken = [(other_pin, other_source) for other_pin, other_source in driver_inputs[net]
+                     if duplicate(other_source, first)
+                     and check(moves + [("reuse", cell, other_pin, first)] +
+                               [move for rest in roots if rest not in (first, net) for move in at_loads(rest)])]
+            if not taken:
+                break
+            other_pin, other_source = taken[0]
+            moves.append(("reuse", cell, other_pin, first))
+            wires[net] = (other_pin, other_source,
+                          REACH_PS * min(distance(place_of_net(first), places[cell]), REACH_UM) / REACH_UM)
+        else:
+            load = sum(wire for _, _, wire in wires.values())
+            first_arrival = moved_arrival(first, pin, gate_delay(source, start.driver[first][0]) + load)
+            arrivals_after = {first: first_arrival}
+            for net, (other_pin, other_source, wire) in wires.items():
+                arrivals_after[net] = moved_arrival(net, other_pin, first_arrival + wire - arrival[other_source])
+            formulations.append((f"{first}'s driver gated, the other roots' drivers moved onto {first}", moves,
+                                 arrivals_after))
+    # Choose the formulation that leaves the most setup slack through its tightest root, then the fewest gates
+    chosen = None
+    for name, moves, after in formulations:
+        if not check(moves):
+            stop(f"formulation '{name}' does not give the patched netlist")
+        left = min(slack[net] - (after[net] - arrival[net]) for net in roots)
+        gates = sum(1 for move in moves if move[0] == "gate")
+        log(f"formulation '{name}': {gates} gates, {len(moves)} moved pins, "
+            f"{', '.join(f'{net} {after[net] - arrival[net]:+.1f} ps' for net in roots)}, "
+            f"{left:.1f} ps of setup left at worst on the flow's timer")
+        if chosen is None or (-round(left), gates) < (-round(chosen[3]), chosen[4]):
+            chosen = (name, moves, after, left, gates)
+    name, moves, after, left, gates = chosen
+    log(f"chosen: '{name}', every move checked on {len(sources)} x {PATTERNS} patterns")
+
+    # Spares: an AND2 beside each gated pin, nearest to the net's driver and the pin's cell, and a buffer beside
+    # the non-CHAIN net's driver
+    taken = set()
+    buffer = pick("buffer", [places[start.driver[keep_net][0]]], taken)
+    taken.add(buffer)
     lines = ["# Generated by eco/residency/find_patch.py from the routed release 1.4 dispatch and the patched RTL",
-             "# CHAIN rule: each root of the residency clear is gated by the non-CHAIN head type through a spare AND2;",
-             f"# the non-CHAIN net {keep_net} reaches the gates through a spare buffer",
+             f"# CHAIN rule, formulation: {name}",
+             f"# The non-CHAIN head type {keep_net} reaches the gates through a spare buffer.",
              "net eco_residency_keep",
              f"disconnect {buffer} A",
              f"connect {buffer} A {keep_net}",
              f"connect {buffer} Y eco_residency_keep"]
-    report = []
-    for index, net in enumerate(roots):
-        gate = gates[net]
+    report = [f"{buffer} ({masters[buffer]}): {keep_net} from {start.driver[keep_net][0]}, "
+              f"{distance(places[buffer], place_of_net(keep_net)):.1f} um from the driver"]
+    index = 0
+    for kind, cell, pin, net in moves:
+        if kind == "reuse":
+            lines += [f"# {cell}/{pin} takes {net}, which carries the gated context write",
+                      f"disconnect {cell} {pin}", f"connect {cell} {pin} {net}"]
+            report.append(f"{cell}/{pin} moved from {start.cells[cell][1][pin]} onto {net}, "
+                          f"{distance(places[cell], place_of_net(net)):.1f} um from its driver")
+            continue
+        gate = pick("and2", [place_of_net(net), places[cell]], taken)
+        taken.add(gate)
         gated = f"eco_residency_clear_{index}"
-        lines.append(f"net {gated}")
-        lines += [f"disconnect {gate} A", f"connect {gate} A {net}",
-                  f"disconnect {gate} B", f"connect {gate} B eco_residency_keep"]
-        for cell, pin in sorted(start.loads[net]):
-            lines += [f"disconnect {cell} {pin}", f"connect {cell} {pin} {gated}"]
-        lines.append(f"connect {gate} Y {gated}")
-        driver = start.driver[net][0]
-        loads = ", ".join(f"{cell}/{pin}" for cell, pin in sorted(start.loads[net]))
-        report.append(f"{gate} ({masters[gate]}): {net} from {driver} and {keep_net} to {loads}; "
-                      f"{distance(places[gate], places[driver]):.1f} um from the driver, "
-                      f"{min(distance(places[gate], places[cell]) for cell, _ in start.loads[net]):.1f} um from "
-                      f"the nearest load")
-    report.insert(0, f"{buffer} ({masters[buffer]}): {keep_net} from {keep_driver}; "
-                  f"{distance(places[buffer], places[keep_driver]):.1f} um from the driver")
+        index += 1
+        lines += [f"net {gated}",
+                  f"disconnect {gate} A", f"connect {gate} A {net}",
+                  f"disconnect {gate} B", f"connect {gate} B eco_residency_keep",
+                  f"disconnect {cell} {pin}", f"connect {cell} {pin} {gated}",
+                  f"connect {gate} Y {gated}"]
+        report.append(f"{gate} ({masters[gate]}): {net} gated ahead of {cell}/{pin}, "
+                      f"{distance(places[gate], place_of_net(net)):.1f} um from the net's driver and "
+                      f"{distance(places[gate], places[cell]):.1f} um from the pin")
     with open(arguments.edits, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     with open(arguments.used, "w") as handle:
         handle.write("# Spare cells taken into use by release 1.5's residency change: LEVEL INSTANCE\n")
         handle.write("# Generated by eco/residency/find_patch.py\n")
-        for name in sorted(taken):
-            handle.write(f"session_dispatch {name}\n")
+        for spare in sorted(taken):
+            handle.write(f"session_dispatch {spare}\n")
     for line in report:
         log(line)
-    clusters = sorted({SPARE.fullmatch(name).group(1) for name in taken})
-    log(f"{len(taken)} spares ({dict(Counter(free[name] for name in taken))}) in clusters {', '.join(clusters)}")
+    clusters = sorted({SPARE.fullmatch(spare).group(1) for spare in taken})
+    log(f"{len(taken)} spares ({dict(Counter(free[spare] for spare in taken))}) in clusters {', '.join(clusters)}")
     log(f"wrote {arguments.edits} and {arguments.used}")
 
 
