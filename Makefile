@@ -513,6 +513,25 @@ residency-synth: residency-sources
 	  SDC=constraints/$(dispatch).func.sdc MACRO_LIBS="$(call macro_libs,$(dispatch))" BOXES= \
 	  $(call clock_gate_setting,$(dispatch)) $(SYNTHESIZE)
 
+# Release 1.5 analyses on a release build (ANALYSIS_BUILD, by default the build folder): the free-pair-first
+# rule's gates, spares in reach and slack on the routed dispatch
+ANALYSIS_BUILD ?= $(BUILD)
+FREE_PAIR := $(BUILD)/free_pair
+
+.PHONY: free-pair-count
+free-pair-count:
+	@mkdir -p $(FREE_PAIR)
+	$(PYTHON) scripts/pair_search_count.py $(ANALYSIS_BUILD)/$(dispatch)/final.def $(FREE_PAIR) \
+	  > $(FREE_PAIR)/count.txt || { cat $(FREE_PAIR)/count.txt; exit 1; }
+	@cat $(FREE_PAIR)/count.txt
+	env LEVEL=$(dispatch) BUILD_DIR=$(ANALYSIS_BUILD)/$(dispatch) CELL_LISTS=$(FREE_PAIR) \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) flow/pair_search_slack.tcl > $(FREE_PAIR)/slack.log 2>&1 || \
+	  { echo "free-pair-count: the slack session failed, see $(FREE_PAIR)/slack.log"; exit 1; }
+	@grep -q '^pair search slack: done' $(FREE_PAIR)/slack.log || \
+	  { echo "free-pair-count: the slack session did not finish, see $(FREE_PAIR)/slack.log"; exit 1; }
+	@grep -E '^(endpoint|engine) ' $(FREE_PAIR)/slack.log > $(FREE_PAIR)/slack.txt
+	@cat $(FREE_PAIR)/slack.txt
+
 # Latency monitor run
 .PHONY: latency
 latency:
