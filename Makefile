@@ -514,7 +514,8 @@ residency-synth: residency-sources
 	  $(call clock_gate_setting,$(dispatch)) $(SYNTHESIZE)
 
 # Release 1.5 analyses on a release build (ANALYSIS_BUILD, by default the build folder): the free-pair-first
-# rule's gates, spares in reach and slack on the routed dispatch
+# rule's gates, spares in reach and slack on the routed dispatch, and the setup slack of the top's south strip
+# from its sign-off run
 ANALYSIS_BUILD ?= $(BUILD)
 FREE_PAIR := $(BUILD)/free_pair
 
@@ -531,6 +532,14 @@ free-pair-count:
 	  { echo "free-pair-count: the slack session did not finish, see $(FREE_PAIR)/slack.log"; exit 1; }
 	@grep -E '^(endpoint|engine) ' $(FREE_PAIR)/slack.log > $(FREE_PAIR)/slack.txt
 	@cat $(FREE_PAIR)/slack.txt
+
+.PHONY: strip-slack
+strip-slack:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/strip_slack.py $(ANALYSIS_BUILD)/$(top)/final.def \
+	  $(ANALYSIS_BUILD)/signoff/$(top)/timing/func/SS/sta.tsv > $(BUILD)/strip_slack.txt || \
+	  { cat $(BUILD)/strip_slack.txt; exit 1; }
+	@cat $(BUILD)/strip_slack.txt
 
 # Latency monitor run
 .PHONY: latency
