@@ -336,13 +336,28 @@ check-pins: $(foreach level,$(LEVELS),$(level)-final)
 	    --moved signoff/pins/moved.txt || status=1; \
 	done; exit $$status
 
-# Spare clusters of every level's final layout: complete, unloaded, tied off and within reach of the logic
-# A cluster with a spare listed in signoff/spares_used.txt is no longer free, and its cells are not judged.
+# Spare clusters of every level's release 1.4 layout: complete, unloaded, tied off and within reach of the logic
+# A spare listed in the used list must be in use, and every other spare free and on its tie net. Release 1.4 uses
+# none; release 1.5's list is signoff/spares_used.txt, which check-spares-layout reads on the changed layout.
 .PHONY: check-spares
 check-spares: $(foreach level,$(LEVELS),$(level)-final)
 	@status=0; for level in $(foreach level,$(LEVELS),$($(level))); do \
-	  $(PYTHON) scripts/check_spares.py $$level $(BUILD)/$$level/final.def signoff/spares_used.txt || status=1; \
+	  $(PYTHON) scripts/check_spares.py $$level $(BUILD)/$$level/final.def signoff/spares_used_1_4.txt || status=1; \
 	done; exit $$status
+
+# Spare clusters of one layout against its own list of used spares, such as a metal-only change's:
+# make check-spares-layout SPARES_LEVEL=session_dispatch SPARES_DEF=build/metal/session_dispatch/final.def
+#   SPARES_USED=FILE
+# The layout is taken as it stands, so nothing is rebuilt.
+SPARES_LEVEL ?=
+SPARES_DEF ?=
+SPARES_USED ?=
+
+.PHONY: check-spares-layout
+check-spares-layout:
+	@test -n "$(SPARES_LEVEL)" -a -n "$(SPARES_DEF)" -a -n "$(SPARES_USED)" || \
+	  { echo "check-spares-layout: set SPARES_LEVEL, SPARES_DEF and SPARES_USED"; exit 1; }
+	$(PYTHON) scripts/check_spares.py $(SPARES_LEVEL) $(SPARES_DEF) $(SPARES_USED)
 
 # Release 1.2's targets that sign-off gives no figure for: hold buffers, placed cells and the top's setup margin,
 # each met or listed in signoff/pending
@@ -367,10 +382,11 @@ timer-correlation:
 	done
 	$(PYTHON) scripts/timer_correlation.py $(BUILD)
 
-# Sign-off of every level, partitions first
+# Sign-off of every level, partitions first, then of release 1.5
 .PHONY: signoff
 # Every check is run, and the target fails at the end if any one failed. The partitions are judged side by side,
-# and the top after them, since its levels check reads their runs.
+# and the top after them, since its levels check reads their runs. Release 1.5's change is made on the layouts
+# just signed off, and judged by its own configurations and checks (residency-signoff).
 signoff: handoff
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
@@ -387,6 +403,7 @@ signoff: handoff
 	    timer-correlation; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
+	$(MAKE) --no-print-directory residency-signoff || { echo "signoff: release 1.5 failed"; status=1; }; \
 	exit $$status
 
 # Functional change on a routed layout, the tooling for a change after release 1.2
@@ -442,7 +459,7 @@ metal-eco-views:
 
 metal-eco-top:
 	@mkdir -p $(METAL_TOP)/views
-	@for box in $(filter-out $(ECO_LEVEL),$(crypto_tile_BOXES)); do ln -sfn ../$$box $(METAL_DIR)/$$box; done
+	@for box in $(filter-out $(ECO_LEVEL),$(crypto_tile_BOXES)); do ln -sfn $(abspath $(BUILD))/$$box $(METAL_DIR)/$$box; done
 	@if [ -n "$(ECO_TOP_EDITS)" ]; then \
 	  echo "metal-eco-top: $(top) with the edits of $(ECO_TOP_EDITS)"; \
 	  env LEVEL=$(top) BUILD_DIR=$(METAL_TOP) START_DB=$(BUILD)/$(top)/final.odb ECO_EDITS=$(ECO_TOP_EDITS) \
@@ -512,6 +529,178 @@ residency-synth: residency-sources
 	  env DESIGN=$(dispatch) OUT_DIR=$(R15_DISPATCH) FILE_LIST=$(R15_DISPATCH)/sources.f \
 	  SDC=constraints/$(dispatch).func.sdc MACRO_LIBS="$(call macro_libs,$(dispatch))" BOXES= \
 	  $(call clock_gate_setting,$(dispatch)) $(SYNTHESIZE)
+
+# Edit list of the change on release 1.4's routed dispatch, found against the patched synthesis
+# eco/residency/find_patch.py simulates both netlists, finds the roots of the residency clear and gates each with
+# the non-CHAIN head type through the nearest free spares. The committed edit list and list of used spares must
+# equal the ones found, since the edit list names cells of one build.
+R15_EDITS := eco/residency/residency.edits
+R15_USED := signoff/spares_used.txt
+R15_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
+  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
+
+.PHONY: residency-patch residency-budget residency-check-edits
+# The first pass names the nets whose arrivals on the flow's timer decide between the formulations, and the second
+# pass chooses with them.
+R15_FIND_PATCH = $(PYTHON) eco/residency/find_patch.py $(BUILD)/$(dispatch)/views/$(dispatch).v \
+  $(BUILD)/$(dispatch)/final.def $(R15_DISPATCH)/synth.v $(R15_DISPATCH)/edits.txt $(R15_DISPATCH)/spares_used.txt \
+  $(foreach file,$(R15_LIBRARIES),--lib $(file))
+
+residency-patch: residency-synth dispatch-views
+	$(R15_FIND_PATCH) --candidates $(R15_DISPATCH)/candidates.txt
+	env LEVEL=$(dispatch) BUILD_DIR=$(BUILD)/$(dispatch) THROUGH_REPORT=$(R15_DISPATCH)/arrivals.txt \
+	  THROUGH_NETS="$$(cat $(R15_DISPATCH)/candidates.txt)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) \
+	  flow/through_slack.tcl > $(R15_DISPATCH)/arrivals.log 2>&1 || \
+	  { echo "residency-patch: see $(R15_DISPATCH)/arrivals.log"; exit 1; }
+	$(R15_FIND_PATCH) --arrivals $(R15_DISPATCH)/arrivals.txt
+	@diff $(R15_EDITS) $(R15_DISPATCH)/edits.txt && diff $(R15_USED) $(R15_DISPATCH)/spares_used.txt || \
+	  { echo "residency-patch: the committed edit list or used list differs from the one found"; exit 1; }
+
+# Timing budget of the changed paths, from release 1.4's sign-off run of dispatch and the flow's timer
+residency-budget: residency-patch
+	env LEVEL=$(dispatch) BUILD_DIR=$(BUILD)/$(dispatch) THROUGH_REPORT=$(R15_DISPATCH)/through_slack.txt \
+	  THROUGH_NETS="$$(awk '$$1 == "connect" && $$2 ~ /^spare_/ && $$3 != "Y" && $$4 !~ /^eco_/ {print $$4}' \
+	    $(R15_EDITS) | sort -u | tr '\n' ' ')" LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) flow/through_slack.tcl \
+	  > $(R15_DISPATCH)/through_slack.log 2>&1 || \
+	  { echo "residency-budget: see $(R15_DISPATCH)/through_slack.log"; exit 1; }
+	$(PYTHON) eco/residency/slack_budget.py $(BUILD)/$(dispatch)/views/$(dispatch).v $(BUILD)/$(dispatch)/final.def \
+	  $(R15_EDITS) $(BUILD)/signoff/$(dispatch)/timing $(R15_DISPATCH)/budget.txt \
+	  --through $(R15_DISPATCH)/through_slack.txt $(foreach file,$(R15_LIBRARIES),--lib $(file))
+
+# Checks of the edit list before any routing: the edited netlist proven equal to the patched RTL, and the spare
+# check on the layout with the edits connected and nothing routed
+residency-check-edits: residency-patch
+	$(PYTHON) scripts/apply_edits.py $(BUILD)/$(dispatch)/views/$(dispatch).v $(R15_EDITS) $(R15_DISPATCH)/edited.v
+	env MACRO_LIBS="$(call macro_libs,$(dispatch))" BOXES= EQUIV_NETLIST=$(R15_DISPATCH)/edited.v \
+	  EQUIV_HINTS=$(R15_DISPATCH)/stages $(EQUIVALENCE) $(dispatch) $(R15_DISPATCH)
+	env LEVEL=$(dispatch) BUILD_DIR=$(R15_DISPATCH)/connected START_DB=$(BUILD)/$(dispatch)/final.odb \
+	  ECO_EDITS=$(R15_EDITS) METAL_CONNECT_DEF=$(R15_DISPATCH)/connected.def LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	  $(VIEW_LAYOUT) flow/metal_eco.tcl > $(R15_DISPATCH)/connected.log 2>&1 || \
+	  { echo "residency-check-edits: see $(R15_DISPATCH)/connected.log"; exit 1; }
+	$(PYTHON) scripts/check_spares.py $(dispatch) $(R15_DISPATCH)/connected.def $(R15_USED)
+
+# The change on the routed layout: the metal-only stage with the edit list, dispatch's views, and the routed top
+# beside them, unchanged, with its stream merged again
+R15_METAL := $(R15)/metal
+R15_METAL_DISPATCH := $(R15_METAL)/$(dispatch)
+R15_METAL_TOP := $(R15_METAL)/$(top)
+
+.PHONY: residency-eco
+residency-eco: residency-check-edits residency-budget top-final top-parasitics-slow top-parasitics-fast \
+    top-parasitics-typical engine-gds
+	$(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
+	  ECO_LEVEL=$(dispatch) ECO_EDITS=$(R15_EDITS) ECO_TOP_EDITS=
+
+# Hand-off views of release 1.5: dispatch's changed views with their constraints, and the top's views written
+# again on them from release 1.4's unchanged top layout, with the merged stream
+R15_TOP_COPIED := final.odb views/$(top).lef views/$(top).spef
+
+.PHONY: residency-handoff
+residency-handoff: residency-eco top-abstract
+	@for file in $(R15_TOP_COPIED); do cp $(BUILD)/$(top)/$$file $(R15_METAL_TOP)/$$file || exit 1; done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "residency-handoff: $(top) views at $$corner"; \
+	  env LEVEL=$(top) BUILD_DIR=$(R15_METAL_TOP) CORNER=$$corner LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) \
+	    flow/views.tcl > $(R15_METAL_TOP)/views-$$corner.log 2>&1 || \
+	    { echo "residency-handoff: see $(R15_METAL_TOP)/views-$$corner.log"; exit 1; }; \
+	done
+	@for level in $(dispatch) $(top); do \
+	  for mode in $(HANDOFF_MODES); do \
+	    echo "residency-handoff: $$level constraints of $$mode"; \
+	    env LEVEL=$$level BUILD_DIR=$(R15_METAL)/$$level MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl \
+	      > $(R15_METAL)/$$level/sdc-$$mode.log 2>&1 || \
+	      { echo "residency-handoff: see $(R15_METAL)/$$level/sdc-$$mode.log"; exit 1; }; \
+	  done; \
+	  $(PYTHON) scripts/handoff.py $$level $(R15_METAL)/$$level --target-prefix residency --made-by residency-handoff \
+	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) || exit 1; \
+	done
+
+# Own checks of release 1.5 on the changed layouts
+# The targets that read layouts as they stand run with the release 1.5 folder as the build, whose engine is a
+# link to release 1.4's and whose sign-off folder holds the 1.5 runs beside a link to the engine's; the others are
+# called here on the changed files, since their own targets would rebuild release 1.4's stages.
+R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_METAL)
+R15_CHECKS := residency-spares residency-scan-shift residency-xcheck residency-buses residency-pins \
+  residency-flat-timing residency-budgets residency-release-targets residency-timer-correlation
+
+.PHONY: $(R15_CHECKS) residency-checks residency-signoff-folder
+residency-signoff-folder:
+	@mkdir -p $(R15_METAL)/signoff
+	@ln -sfn $(abspath $(BUILD))/signoff/$(engine) $(R15_METAL)/signoff/$(engine)
+
+residency-spares:
+	$(PYTHON) scripts/check_spares.py $(dispatch) $(R15_METAL_DISPATCH)/final.def $(R15_USED)
+
+residency-scan-shift:
+	$(SCAN_SHIFT_SIM) --out $(R15)/scan_shift/$(dispatch) $(R15_METAL_DISPATCH)/final.odb
+	$(SCAN_SHIFT_SIM) --out $(R15)/scan_shift/$(top) $(R15_METAL_TOP)/final.odb $(BUILD)/$(engine)/final.odb \
+	  $(R15_METAL_DISPATCH)/final.odb
+
+residency-xcheck: residency-sources
+	$(RESET_XCHECK) rtl $(top) $(addprefix $(R15_SRC)/,$(crypto_tile_SOURCES))
+
+residency-buses:
+	$(PYTHON) scripts/check_buses.py $(R15_METAL_TOP)
+
+residency-pins:
+	@status=0; for level in $(engine) $(dispatch) $(top); do \
+	  $(PYTHON) scripts/pin_list.py check $$level $(R15_METAL)/$$level/final.def signoff/pins/$$level.pins \
+	    --moved signoff/pins/moved.txt || status=1; \
+	done; exit $$status
+
+residency-flat-timing:
+	$(R15_MAKE) flat-timing
+
+residency-budgets:
+	$(R15_MAKE) check-budgets
+
+residency-release-targets: residency-signoff-folder
+	$(R15_MAKE) release-targets
+
+residency-timer-correlation: residency-signoff-folder
+	$(R15_MAKE) timer-correlation
+
+residency-checks:
+	@status=0; for target in $(R15_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "residency-checks: $$target failed"; status=1; }; \
+	done; exit $$status
+
+# Sign-off of release 1.5: the changed dispatch, then the top on its views, then the own checks
+.PHONY: residency-signoff
+residency-signoff: residency-handoff residency-signoff-folder
+	@status=0; \
+	signoff run signoff/$(dispatch)_1_5.toml --out $(R15_METAL)/signoff/$(dispatch) $(SIGNOFF_ARGS) -j 6 || status=1; \
+	signoff run signoff/$(top)_1_5.toml --out $(R15_METAL)/signoff/$(top) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory residency-checks || status=1; \
+	exit $$status
+
+# Release 1.5 analyses on a release build (ANALYSIS_BUILD, by default the build folder): the free-pair-first
+# rule's gates, spares in reach and slack on the routed dispatch, and the setup slack of the top's south strip
+# from its sign-off run
+ANALYSIS_BUILD ?= $(BUILD)
+FREE_PAIR := $(BUILD)/free_pair
+
+.PHONY: free-pair-count
+free-pair-count:
+	@mkdir -p $(FREE_PAIR)
+	$(PYTHON) scripts/pair_search_count.py $(ANALYSIS_BUILD)/$(dispatch)/final.def $(FREE_PAIR) \
+	  > $(FREE_PAIR)/count.txt || { cat $(FREE_PAIR)/count.txt; exit 1; }
+	@cat $(FREE_PAIR)/count.txt
+	env LEVEL=$(dispatch) BUILD_DIR=$(ANALYSIS_BUILD)/$(dispatch) CELL_LISTS=$(FREE_PAIR) \
+	  LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) flow/pair_search_slack.tcl > $(FREE_PAIR)/slack.log 2>&1 || \
+	  { echo "free-pair-count: the slack session failed, see $(FREE_PAIR)/slack.log"; exit 1; }
+	@grep -q '^pair search slack: done' $(FREE_PAIR)/slack.log || \
+	  { echo "free-pair-count: the slack session did not finish, see $(FREE_PAIR)/slack.log"; exit 1; }
+	@grep -E '^(endpoint|engine) ' $(FREE_PAIR)/slack.log > $(FREE_PAIR)/slack.txt
+	@cat $(FREE_PAIR)/slack.txt
+
+.PHONY: strip-slack
+strip-slack:
+	@mkdir -p $(BUILD)
+	$(PYTHON) scripts/strip_slack.py $(ANALYSIS_BUILD)/$(top)/final.def \
+	  $(ANALYSIS_BUILD)/signoff/$(top)/timing/func/SS/sta.tsv > $(BUILD)/strip_slack.txt || \
+	  { cat $(BUILD)/strip_slack.txt; exit 1; }
+	@cat $(BUILD)/strip_slack.txt
 
 # Latency monitor run
 .PHONY: latency
