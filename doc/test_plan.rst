@@ -568,6 +568,273 @@ wording of release 1.5. ``slot.def`` also prints ``FAIL: spare_012:
 spare_012_low also reaches spare_012_05_nor2/A, spare_012_05_nor2/B``,
 since the removed gate's inputs stay on the net.
 
+Residency rule (release 1.5)
+----------------------------
+
+Release 1.5 keeps a session's key resident through a ``CHAIN`` write (see
+Residency rule (release 1.5) in the specification). The sign-off bench in
+``tb/`` stays release 1.4's, so the tests of release 1.5 are patches under
+``eco/residency`` that ``make residency-sources`` applies in name order to
+the copy in ``build/release_1_5/src``, next to the RTL change. The copy's
+vectors are written from its own model, and its design lists
+(``build/release_1_5/session_dispatch.json`` and ``crypto_tile.json``) name
+its bench, with the packet monitor that ``eco/residency/bench.json`` adds.
+``make test-residency``, which ``make test`` runs, builds the copy and runs
+its residency model tests and every dispatch case in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Patch
+     - Contents
+   * - ``bench.patch``
+     - ``tb/packet_monitor.sv`` and bench operation 14, which arms it for a
+       session's next packet. The monitor prints the packet figures of the
+       specification's Packet workload (release 1.5) at the end of the run.
+   * - ``model.patch``
+     - ``model/residency.py``, the residency table and engine choice as the
+       specification gives them, and ``tests/test_residency.py``. The model
+       counts a block on its slot and engine until the bench drains the
+       tile, so it holds for bursts that dispatch accepts before the first
+       result returns and for blocks sent to a drained tile.
+   * - ``rtl.patch``
+     - The RTL change.
+   * - ``tests.patch``
+     - New sections of ``+test=pairs`` and ``+test=rekey``, six dispatch
+       cases, the pair-choice check of the dispatch testbench, and the new
+       key count of the dispatch case ``context_write``.
+
+Every timed block takes its engine, slot and key load from the residency
+model and its result cycle from ``tb/result_times.py`` (see Result timing),
+so no expected cycle is copied from a run. After a configuration load the
+bench waits 20 cycles before a timed block, because the engines take the
+last pattern beats up to 13 cycles after the bench has sent them: with 0, 4,
+8 and 12 idle cycles the block after the load left 10, 9, 5 and 1 cycles
+late.
+
+.. list-table:: Dispatch cases of release 1.5
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Case
+     - What it checks
+   * - ``chain_keeps_residency``
+     - An AES-128 CTR, a triple-DES CTR and an AES-128 CBC session each
+       load their key, then take a ``CHAIN`` write (two in a row for CBC)
+       with blocks right behind it. No block after the write has
+       ``key_follows``, no key beat is sent, and each block reaches its
+       request port in the cycle that the pipeline gives: 4 cycles after its
+       ``in_`` beat when uncontended (C1 to C5), with a lookup at most every
+       other cycle and none while the issue register holds more than two
+       beats. The second and third CTR blocks of a burst take 5 and 6
+       cycles.
+   * - ``key_then_chain``
+     - ``KEY_LO`` then ``CHAIN``, and ``KEY_HI`` then ``CHAIN``, on a
+       resident AES-256 session. The next block has ``key_follows`` and two
+       key beats, the block behind it waits for them (7 cycles), and the
+       results show the new key.
+   * - ``mode_then_block``
+     - A ``MODE`` write from AES-128 CTR to CBC decryption makes the next
+       block load its key. A ``MODE`` write from AES-128 to triple DES with
+       no key write makes the next block take pair 0 of engine 0, because
+       the cleared slot 0 is the oldest, and its key beats carry the key
+       store's values. The idle session in slot 1 is evicted and loads its
+       key again into slot 2.
+   * - ``config_then_chain``
+     - A microcode beat, then a ``CHAIN`` write: the next block loads its
+       key.
+   * - ``pair_beside_idle_key``
+     - Engine 0 holds an idle single-slot key in slot 0, with slots 1 to 7
+       free. The pair session takes pair 0, because slot 1 is the least
+       recently used qualifying slot (release 1.4's rule, which release 1.5
+       keeps), and evicts the idle key although pair 1 is wholly free. The
+       evicted session loads its key again into slot 2.
+   * - ``every_slot_busy``
+     - All 32 slots hold a session with a held result. A ``CHAIN`` write of
+       the session of slot 3 of engine 1 waits at the input stage, and
+       neither its session's next block nor a new session's block behind it
+       reaches an engine. Once the results are released, the session keeps
+       its slot with no key load, and the new session takes a slot.
+
+The dispatch testbench also checks, at every falling edge, that both slots
+of the pair registered for C4 qualified in the cycle before (free, or with
+no block queued, set aside or in flight) whenever some engine has a
+qualifying pair, and prints how many cycles it checked and how many pair
+choices a new pair session took. It checks every case, for example 30,785
+cycles of ``random_mix``. With the pair search's candidate set made every
+pair, in a copy of the sources changed by hand, it failed ``two_slot_key``
+with 130 errors, ``set_aside_holds_pairs`` with 328 and ``random_mix`` with
+107.
+
+.. list-table:: Sections of the tile bench
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Sections, each timed block by block
+   * - ``+test=pairs``
+     - After a reset, a ``CHAIN`` write on a resident AES-128 CTR session
+       with three blocks right behind it, two ``CHAIN`` writes in a row,
+       ``KEY_LO`` then ``CHAIN``, ``KEY_HI`` then ``CHAIN``, a ``MODE``
+       write to CBC decryption, a ``MODE`` write to triple DES with no key
+       write (pair 0 of engine 0), and a configuration load then ``CHAIN``.
+       After another reset, a pair session beside an idle single-slot key
+       as in ``pair_beside_idle_key``. After a third, a ``CHAIN`` write
+       while every slot is busy, with the egress credits withheld, which
+       has no timed block and checks the results only.
+   * - ``+test=rekey``
+     - The packet workload of the specification: AES-128 CTR sessions take
+       turns to send one ``CHAIN`` write and four blocks to an idle tile, 8
+       sessions for four rounds and, after a reset, 12 sessions for three.
+       The figures count from the second round, 24 packets each.
+
+.. list-table:: Packet figures
+   :header-rows: 1
+   :widths: 34 14 14 19 19
+
+   * - Figure
+     - Derived, 1.4
+     - Derived, 1.5
+     - Measured, 1.5 copy
+     - Measured, 1.4 RTL
+   * - ``packet_block_interval_cycles`` (8 sessions)
+     - 72.5
+     - 45.75
+     - 45.750
+     - 72.500
+   * - ``packet_key_loads`` (8 sessions)
+     - 24
+     - 0
+     - 0
+     - 24
+   * - ``packet_block_interval_cycles_12_sessions``
+     - 72.5
+     - 72.5
+     - 72.500
+     - 72.500
+   * - ``packet_key_loads_12_sessions``
+     - 24
+     - 24
+     - 24
+     - 24
+
+``signoff run signoff/session_dispatch_1_5.toml --only lock,design,bench -j 4
+--out build/so-bench`` (commit 9ee0189) passed 15 of 15 bench items, with
+these figures, ``block_interval_cycles`` at 9.979 and 13.0 s of simulation
+for the twelve runs (release 1.4's bench took 14.1 s in the same kind of
+run). The new sections lengthen ``+test=pairs`` from 24,427 to 30,903
+cycles and ``+test=rekey`` from 24,743 to 42,945.
+
+Tests whose expectations change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Test
+     - Change and reason
+   * - Dispatch case ``context_write``
+     - Expects 2 key loads of session 150 instead of 3. The ``CHAIN`` write
+       between its blocks no longer clears the residency, so only the first
+       block and the block after the ``KEY_LO`` and ``MODE`` writes load the
+       key. It failed on the release 1.5 RTL with release 1.4's count.
+   * - ``+test=pairs``
+     - Gains the sections above. Its release 1.4 sections write every
+       context field before their timed blocks, so their times stand.
+   * - ``+test=rekey``
+     - Gains the packet workload. Its release 1.4 sections check results
+       only, and take 24,743 cycles instead of 25,685 on the release 1.5
+       RTL, because the blocks after its ``CHAIN`` writes no longer load
+       their keys.
+   * - ``+test=forwarding``, ``+test=chained`` and the other runs
+     - Unchanged. They check results, or time blocks after writes of every
+       context field, so all twelve runs of release 1.4 passed on the
+       release 1.5 RTL. ``+test=forwarding`` takes 25,876 cycles instead of
+       27,775, since the blocks after the ``CHAIN`` writes of its 32-bit
+       counter sections stay resident. ``+test=chained`` has no ``CHAIN``
+       write alone and takes 28,146 cycles on both.
+
+No test was removed, and no check was dropped or widened.
+
+Seen to fail on release 1.4's RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched tests ran on a copy made with every patch but ``rtl.patch``, so
+that the copy holds release 1.4's RTL and release 1.5's tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Command
+     - Result
+   * - ``make residency-sources R15=build/release_1_5_on_1_4
+       R15_PATCHES="eco/residency/bench.patch eco/residency/model.patch
+       eco/residency/tests.patch"``, then ``bash
+       build/release_1_5_on_1_4/src/tests/dispatch/run.sh``
+     - 23 of 26 cases pass. ``chain_keeps_residency`` fails with 12 errors:
+       the first block after each ``CHAIN`` write has ``key_follows``, two
+       key beats follow it, and the CTR blocks behind it reach their engine
+       2 cycles late. ``every_slot_busy`` fails because the session loses
+       its key through the ``CHAIN`` write, and ``context_write`` because
+       session 150 loads its key 3 times.
+   * - ``make residency-sources R15_PATCHES="eco/residency/bench.patch
+       eco/residency/model.patch eco/residency/tests.patch"``, then
+       ``signoff run signoff/crypto_tile_1_5.toml --only bench -j 4 --out
+       build/so-bench-1-4-rtl`` (commit 9ee0189), then ``make
+       residency-sources`` again
+     - 13 of 15 bench items pass. ``+test=pairs`` fails with 5 errors, the
+       blocks right after the ``CHAIN`` writes (``session 230 block 1:
+       result 172 cycles after its beat, expected 65``), and ``+test=rekey``
+       with 96, every block of the 24 measured packets at 8 sessions. The
+       packet figures are 72.500 at 8 and at 12 sessions, with 24 key loads
+       each, as derived for release 1.4.
+
+Deliberate faults
+~~~~~~~~~~~~~~~~~
+
+Each fault under ``eco/residency/faults`` adds a further patch,
+``eco/residency/zz_fault.patch``, which ``make residency-sources`` applies
+to the copy after the others, because the build folder can be a link that
+``patch`` does not follow. The counter faults are those of
+``signoff/faults`` planted in the copy. Each was applied by hand in the
+work tree with ``patch -p1``, followed by ``make residency-sources``, the
+twelve bench runs of ``build/release_1_5/crypto_tile.json`` built as
+sign-off builds them and, for the residency faults, ``bash
+build/release_1_5/src/tests/dispatch/run.sh``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Fault
+     - Bench runs that fail
+     - Dispatch cases that fail
+   * - ``residency_chain_clears``
+     - ``+test=pairs`` (5 errors), ``+test=rekey`` (96: every block of the
+       24 measured packets at 8 sessions, with
+       ``packet_block_interval_cycles`` at 72.500)
+     - ``context_write``, ``chain_keeps_residency``, ``every_slot_busy``
+   * - ``residency_key_hi_keeps``
+     - ``+test=pairs`` (2), ``+test=rekey`` (4, results of AES-256 blocks
+       under the old key)
+     - ``key_then_chain``
+   * - ``residency_mode_keeps``
+     - ``+test=modes_tdes`` (28), ``+test=forwarding`` (4), ``+test=pairs``
+       (6)
+     - ``mode_then_block``, ``set_aside_holds_pairs``
+   * - ``ctr32_carry_into_bit_32``
+     - ``+test=forwarding`` (93)
+     - not run
+   * - ``ctr32_carry_into_bit_64``
+     - ``+test=forwarding`` (10)
+     - not run
+   * - ``ctr32_from_decrypt_bit``
+     - ``+test=forwarding`` (93)
+     - not run
+
 Mutant survivors
 ----------------
 
