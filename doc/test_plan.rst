@@ -882,6 +882,24 @@ at every level as release 1.3: engine 27 of 30 and 19 of 20, dispatch 28 of 30
 and 17 of 20, top 29 of 30 and 18 of 20. The bench stays locked, so no test
 was added.
 
+Release 1.5 changes one line of dispatch's RTL (the residency clear of a
+context write) in the patched copy. ``signoff run
+signoff/session_dispatch_1_5.toml --only mutants,coverage -j 4 --out
+build/so-mut`` (commit 9ee0189), with release 1.5's bench, caught 28 of 30
+mutants of the draw over all modules (93.3%) and 17 of 20 in control logic
+(85.0%), and reached 525 of 525 lines and 191 of 191 branches. It drew no
+mutant in the changed line, and its survivors are those of release 1.4 (draws
+17, 26, 98, 108 and 109 below). The draws of ``--seed 2`` and ``--seed 3``
+(``build/so-mut-seed2`` and ``build/so-mut-seed3``), which are not
+sign-off's, drew no mutant in the changed line either. The first caught 27 of
+30 and 18 of 20. The second caught 25 of 30 (83.3%, under the bar) and 14 of
+20, and its 11 survivors lie in logic that release 1.5 does not change (the
+residency table's use order, slot pairs and counts, the forwarding register
+and the issue queue), so no test was added for them. The faults
+``residency_chain_clears``, ``residency_key_hi_keeps`` and
+``residency_mode_keeps`` (see Residency rule (release 1.5)) stand in for
+mutants of the changed line.
+
 .. list-table::
    :header-rows: 1
 
