@@ -585,18 +585,38 @@ R15_METAL := $(R15)/metal
 R15_METAL_DISPATCH := $(R15_METAL)/$(dispatch)
 R15_METAL_TOP := $(R15_METAL)/$(top)
 
+# The stage is redone only when one of its inputs changes, so that a sign-off run never sees its layout written
+# again underneath it.
+R15_METAL_INPUTS := $(BUILD)/$(dispatch)/final.odb $(R15_EDITS) flow/metal_eco.tcl flow/final.tcl flow/views.tcl \
+  flow/parasitics.tcl flow/gds.py flow/common.tcl flow/levels/$(dispatch).tcl flow/levels/$(top).tcl \
+  constraints/$(dispatch).func.sdc constraints/$(dispatch).shift.sdc $(TOOL_FILES) $(METAL_ROUTE_SCRIPT) \
+  $(BUILD)/$(top)/final.def $(BUILD)/$(top)/views/$(top).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(top)/views/$(top).$(corner).spef) \
+  $(BUILD)/$(engine)/views/$(engine).gds
+
 .PHONY: residency-eco
 residency-eco: residency-check-edits residency-budget top-final top-parasitics-slow top-parasitics-fast \
     top-parasitics-typical engine-gds
-	$(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
+	@mkdir -p $(R15_METAL)
+	$(STAGE) --name release-1.5/metal --stamp $(R15_METAL)/metal.stamp --log $(R15_METAL)/metal.log \
+	  $(foreach file,$(R15_METAL_INPUTS),--input $(file)) \
+	  --output $(R15_METAL_DISPATCH)/final.def --output $(R15_METAL_TOP)/views/$(top).gds -- \
+	  $(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
 	  ECO_LEVEL=$(dispatch) ECO_EDITS=$(R15_EDITS) ECO_TOP_EDITS=
 
 # Hand-off views of release 1.5: dispatch's changed views with their constraints, and the top's views written
 # again on them from release 1.4's unchanged top layout, with the merged stream
 R15_TOP_COPIED := final.odb views/$(top).lef views/$(top).spef
 
-.PHONY: residency-handoff
+.PHONY: residency-handoff residency-views
 residency-handoff: residency-eco top-abstract
+	$(STAGE) --name release-1.5/views --stamp $(R15_METAL)/views.stamp --log $(R15_METAL)/views.log \
+	  $(foreach file,$(R15_METAL)/metal.stamp $(addprefix $(BUILD)/$(top)/,$(R15_TOP_COPIED)) flow/views.tcl \
+	    flow/handoff_sdc.tcl flow/common.tcl scripts/handoff.py constraints/$(top).func.sdc \
+	    constraints/$(top).shift.sdc $(TOOL_FILES),--input $(file)) \
+	  --output $(R15_METAL_TOP)/handoff/manifest.txt -- $(MAKE) --no-print-directory residency-views
+
+residency-views:
 	@for file in $(R15_TOP_COPIED); do cp $(BUILD)/$(top)/$$file $(R15_METAL_TOP)/$$file || exit 1; done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "residency-handoff: $(top) views at $$corner"; \
