@@ -22,6 +22,16 @@ const
   MODE1 : 0;
   PAIR1 : true;
 
+  -- context writes that the user sends, each of another kind, and whether MODE writes are among them
+  WRITES : 1;
+  MODE_WRITES : false;
+
+  -- Residency rule: which context writes clear the session's residency. Release 1.4 clears it on
+  -- every write; release 1.5 keeps it on a CHAIN write (CHAIN_CLEARS false).
+  CHAIN_CLEARS : true;
+  KEY_CLEARS : true;
+  MODE_CLEARS : true;
+
   -- Set a rule to false to check the dispatch rules as first stated.
   REENTRY_SKIPS_CHECK : true;
   SLOT_WAIT_REGISTER : true;
@@ -35,9 +45,9 @@ type
   index_t : 0..BLOCKS0-1;
   value_t : 0..15;
   count_t : 0..MAXCOUNT;
-  keyver_t : 0..1;
+  keyver_t : 0..WRITES;
   mode_t : enum { CTR, CBCENC, OFB };
-  inkind_t : enum { DATA, CHAINWRITE, KEYWRITE, UCODEWRITE };
+  inkind_t : enum { DATA, CHAINWRITE, KEYWRITE, MODEWRITE, UCODEWRITE };
   beatkind_t : enum { BLOCK, OPERAND, KEY, UCODE };
   expect_t : enum { ANYBEAT, OPERANDBEAT, KEYLO, KEYHI };
 
@@ -92,7 +102,8 @@ var
   reference : array [session_t] of value_t;
   keyreference : array [session_t] of keyver_t;
   egressed : array [session_t] of 0..BLOCKS0;
-  contextleft : 0..1;
+  contextleft : 0..WRITES;
+  firstwrite : inkind_t;
   configleft : 0..1;
 
   -- NoC user and input buffer
@@ -287,6 +298,21 @@ begin
   return slot_idle(e, k);
 end;
 
+-- Tell whether the aligned pair at even slot k is wholly free.
+function pair_free(e : engine_t; k : slot_t) : boolean;
+begin
+  if k % 2 != 0 then return false; endif;
+  return slot_free(e, k) & slot_free(e, k + 1);
+end;
+
+-- Tell whether one half of the aligned pair at even slot k is free and the other holds an idle one-slot key.
+function pair_half_idle(e : engine_t; k : slot_t) : boolean;
+begin
+  if k % 2 != 0 then return false; endif;
+  return (slot_free(e, k) & slot_idle(e, k + 1) & !resident[e][k + 1].pair)
+    | (slot_idle(e, k) & !resident[e][k].pair & slot_free(e, k + 1));
+end;
+
 function engine_eligible(e : engine_t; s : session_t) : boolean;
 begin
   return exists k : slot_t do can_take(e, k, s) end;
@@ -450,6 +476,26 @@ end;
 
 -- NoC user
 
+-- Tell whether a context write of this kind may still be sent. Each write is of another kind.
+function may_write(kind : inkind_t) : boolean;
+begin
+  if contextleft = 0 then return false; endif;
+  if contextleft = WRITES then return true; endif;
+  return firstwrite != kind;
+end;
+
+procedure send_write(kind : inkind_t; s : session_t);
+begin
+  inbuf[incount].kind := kind;
+  inbuf[incount].block.session := s;
+  if WRITES > 1 & contextleft = WRITES then
+    firstwrite := kind;
+  endif;
+  contextleft := contextleft - 1;
+  incount := incount + 1;
+  usercredits := usercredits - 1;
+end;
+
 ruleset s : session_t do
 rule "user sends a block"
   usercredits > 0 & sent[s] < limit(s)
@@ -468,27 +514,27 @@ begin
 end;
 
 rule "user sends a chain write"
-  usercredits > 0 & contextleft > 0 & sent[s] > 0 & sent[s] < limit(s)
+  usercredits > 0 & may_write(CHAINWRITE) & sent[s] > 0 & sent[s] < limit(s)
 ==>
 begin
-  inbuf[incount].kind := CHAINWRITE;
-  inbuf[incount].block.session := s;
+  send_write(CHAINWRITE, s);
   reference[s] := FRESH;
-  contextleft := 0;
-  incount := incount + 1;
-  usercredits := usercredits - 1;
 end;
 
 rule "user sends a key write"
-  usercredits > 0 & contextleft > 0 & sent[s] > 0 & sent[s] < limit(s)
+  usercredits > 0 & may_write(KEYWRITE) & sent[s] > 0 & sent[s] < limit(s)
 ==>
 begin
-  inbuf[incount].kind := KEYWRITE;
-  inbuf[incount].block.session := s;
-  keyreference[s] := 1;
-  contextleft := 0;
-  incount := incount + 1;
-  usercredits := usercredits - 1;
+  send_write(KEYWRITE, s);
+  keyreference[s] := keyreference[s] + 1;
+end;
+
+rule "user sends a mode write"
+  MODE_WRITES & usercredits > 0 & may_write(MODEWRITE) & sent[s] > 0 & sent[s] < limit(s)
+==>
+begin
+  send_write(MODEWRITE, s);
+  keyreference[s] := keyreference[s] + 1;
 end;
 end;
 
@@ -564,6 +610,10 @@ rule "dispatch gives a new session a slot"
   & choice_ok(e, k, c4.session) & room(e, c4.session, true)
 ==>
 begin
+  cover "two-slot key takes the free pair beside a half-free pair"
+    pair[c4.session] & pair_free(e, k) & (exists j : slot_t do pair_half_idle(e, j) end);
+  cover "two-slot key takes the half-free pair and evicts the idle key beside a free pair"
+    pair[c4.session] & pair_half_idle(e, k) & (exists j : slot_t do pair_free(e, j) end);
   issue(e, k, true);
 end;
 
@@ -600,19 +650,36 @@ begin
   return true;
 end;
 
+function is_context(kind : inkind_t) : boolean;
+begin
+  return kind = CHAINWRITE | kind = KEYWRITE | kind = MODEWRITE;
+end;
+
+-- A MODE write here changes the cipher between a one-slot and a two-slot key, so the round keys that the
+-- engine holds for the session no longer apply, as after a key write.
 rule "dispatch writes a context word"
-  incount > 0 & (inbuf[0].kind = CHAINWRITE | inbuf[0].kind = KEYWRITE)
+  incount > 0 & is_context(inbuf[0].kind)
   & !c4valid & !waitvalid & session_idle(inbuf[0].block.session)
 ==>
 var s : session_t;
+var clears : boolean;
 begin
   s := inbuf[0].block.session;
-  if inbuf[0].kind = CHAINWRITE then
+  switch inbuf[0].kind
+  case CHAINWRITE:
     chain[s] := FRESH;
+    clears := CHAIN_CLEARS;
+  case KEYWRITE:
+    keyver[s] := keyver[s] + 1;
+    clears := KEY_CLEARS;
   else
-    keyver[s] := 1;
+    keyver[s] := keyver[s] + 1;
+    pair[s] := !pair[s];
+    clears := MODE_CLEARS;
+  endswitch;
+  if clears then
+    clear_residency(s);
   endif;
-  clear_residency(s);
   inbuf_pop();
 end;
 
@@ -848,7 +915,7 @@ begin
     keyver[s] := 0;
     inflight[s] := false;
   end;
-  contextleft := 1;
+  contextleft := WRITES;
   configleft := 1;
   usercredits := INBUF;
   incount := 0;
@@ -915,7 +982,7 @@ cover "microcode load waits while a chained block is set aside"
   incount > 0 & inbuf[0].kind = UCODEWRITE & sacount > 0;
 
 cover "context write waits between blocks of its session"
-  incount > 0 & (inbuf[0].kind = CHAINWRITE | inbuf[0].kind = KEYWRITE) & busy(inbuf[0].block.session);
+  incount > 0 & is_context(inbuf[0].kind) & busy(inbuf[0].block.session);
 
 cover "two-slot key arrives at an engine with a busy slot"
   c4valid & !is_resident(c4.session) & pair[c4.session] & (exists k : slot_t do count[0][k] > 0 end);
@@ -927,3 +994,18 @@ cover "block waits in the engine for its key expansion"
 cover "key write between blocks of its session reloads the key"
   exists e : engine_t do exists k : slot_t do
     roundkey[e][k].valid & roundkey[e][k].keyver = 1 end end;
+
+cover "two-slot key arrives with a free pair and a half-free pair in its engine"
+  c4valid & !is_resident(c4.session) & pair[c4.session]
+  & (exists e : engine_t do
+       (exists k : slot_t do pair_free(e, k) end) & (exists k : slot_t do pair_half_idle(e, k) end) end);
+
+cover "block after a key-then-CHAIN sequence loads the new key"
+  c4valid & !c4.reentry & WRITES > 1 & contextleft = 0 & firstwrite = KEYWRITE
+  & c4.want = FRESH & c4.wantkey = 1 & !is_resident(c4.session);
+
+cover "block after a CHAIN write hits its slot with no key load"
+  c4valid & !c4.reentry & c4.want = FRESH & is_resident(c4.session);
+
+cover "block after a MODE write looks for a slot with the other key size"
+  c4valid & !is_resident(c4.session) & pair[c4.session] != (c4.session = 1 & PAIR1);

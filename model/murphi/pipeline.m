@@ -22,6 +22,10 @@ const
   MODE1 : 0;
   PAIR1 : true;
 
+  -- Residency rule: release 1.4 clears the session's residency on a CHAIN write, release 1.5 keeps it
+  -- (CHAIN_CLEARS false).
+  CHAIN_CLEARS : true;
+
   -- Set a rule to false to check the dispatch rules as first stated.
   REENTRY_SKIPS_CHECK : true;
   SLOT_WAIT_REGISTER : true;
@@ -853,7 +857,9 @@ begin
     elsif w = 2 & context_ready() then
       s := inbuf[0].block.session;
       chain[s] := FRESH;
-      clear_residency(s);
+      if CHAIN_CLEARS then
+        clear_residency(s);
+      endif;
       if CONTEXT_CLEARS_FORWARD then
         forward_clear(s);
       endif;
@@ -1138,3 +1144,6 @@ cover "context write waits between blocks of its session"
 
 cover "two-slot key arrives at an engine with a busy slot"
   c4valid & c4first & !c4hit & pair[c4.session] & (exists k : slot_t do count[0][k] > 0 end);
+
+cover "block after a CHAIN write hits its slot with no key load"
+  c4valid & c4first & c4hit & !c4.reentry & c4.want = FRESH;

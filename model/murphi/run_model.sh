@@ -16,6 +16,8 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 source_file=$root/model/murphi/$model.m
 out=${MODEL_OUT:-$root/build/murphi}
 limit=${MODEL_TIME_LIMIT:-300}
+# Keep one verifier thread. make runs four models at once, and a multi-threaded liveness run once
+# reported no error where the single-threaded run found the livelock.
 threads=1
 edits=()
 tag=$model
@@ -35,12 +37,11 @@ for argument in "$@"; do
   case $argument in
     --safety)
       edits+=(-e '/^liveness/,/;$/d')
-      threads=4
       tag=$tag-safety
       ;;
     --drop-cover=*)
       text=${argument#--drop-cover=}
-      edits+=(-e "/^cover \"[^\"]*$text/,/;\$/d")
+      edits+=(-e "/^ *cover \"[^\"]*$text/,/;\$/d")
       ;;
     *=*)
       name=${argument%%=*}
@@ -63,7 +64,7 @@ if [ ${#edits[@]} -gt 0 ]; then
 fi
 
 # generate and compile the verifier
-echo "model $tag: generating the verifier ($threads threads)"
+echo "model $tag: generating the verifier ($threads thread)"
 rumur --threads "$threads" --deadlock-detection off --output "$work.c" "$work.m" > "$work.rumur.log" 2>&1 \
   || fail "rumur rejected the model, see $work.rumur.log"
 cc -O2 -mcx16 -o "$work" "$work.c" -lpthread > "$work.cc.log" 2>&1 \
