@@ -17,7 +17,9 @@ Each finding below gives the counterexample and the rule that the RTL must
 follow instead. The models carry the corrected rules. Each correction is a
 boolean constant at the top of the models that found it, so you can set it
 to ``false`` and see the counterexample again (``make model-findings`` does
-this for all of them).
+this for all of them). The residency rule of release 1.5 is a constant of
+both models too, so that each release's rule can be checked (see Residency
+rule (release 1.5) below).
 
 Findings
 --------
@@ -173,11 +175,11 @@ The message model has one process for each party, and each step of a party
 is one rule. Dispatch decides a block in one step from the lookup to the
 issue queue, with no cycle timing, so this model checks the protocol between
 the parties. The cycle timing is left to the pipeline model. The model has
-two sessions, one engine (two in one configuration) with two key slots, an
-input buffer of 2 beats, a set-aside queue of 2, an issue queue of 4 beats
-(one new CTR block with its key beats), an engine input buffer of 2 beats,
-two blocks waiting in an engine, an engine output buffer of 2 beats, a done
-queue of 2 and one egress credit.
+two sessions, one engine (two in one configuration) with two key slots (four
+in the four-slot configuration), an input buffer of 2 beats, a set-aside
+queue of 2, an issue queue of 4 beats (one new CTR block with its key beats),
+an engine input buffer of 2 beats, two blocks waiting in an engine, an engine
+output buffer of 2 beats, a done queue of 2 and one egress credit.
 
 .. list-table::
    :header-rows: 1
@@ -188,8 +190,8 @@ queue of 2 and one egress credit.
    * - NoC user
      - blocks sent per session, the sequential chaining value and key version
        of each session, ``in_credit`` count
-     - ``DATA`` blocks, ``CHAIN`` and key context writes, ``UCODE``, with one
-       credit each
+     - ``DATA`` blocks, ``CHAIN``, key and ``MODE`` context writes,
+       ``UCODE``, with one credit each
    * - Dispatch
      - input buffer, ``u_ctx_chain``, key version, in-flight bits, set-aside
        queue, residency with pairs, outstanding and load counts, C4 and the
@@ -261,13 +263,126 @@ Chain beats of sessions outside the model (``OTHERS``) arrive on ``done_``
 in any cycle. They take the done queue and a write cycle and load the
 forwarding register, as the chain beats of the other 254 sessions would.
 
+Residency rule (release 1.5)
+----------------------------
+
+Release 1.4 clears a session's residency on every context write. Release 1.5
+keeps it on a ``CHAIN`` write, because the round keys do not depend on the
+chaining value (see Residency rule (release 1.5) in the specification). The
+rule is a set of constants, which default to release 1.4's rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant
+     - Models
+     - Release 1.4
+     - Release 1.5
+   * - ``CHAIN_CLEARS``
+     - both
+     - ``true``
+     - ``false``
+   * - ``KEY_CLEARS``
+     - message
+     - ``true``
+     - ``true``
+   * - ``MODE_CLEARS``
+     - message
+     - ``true``
+     - ``true``
+
+In a configuration of two slots and one context write the rule has nothing
+to decide. A two-slot key has one pair to take, and a key write is never
+followed by a ``CHAIN`` write. The four-slot configuration of the message
+model (``MODEL_FOUR_SLOTS`` in ``model/murphi/model.mk``) gives it both
+cases:
+
+- one engine with four slots, which form two aligned pairs
+  (``SLOTS=4``);
+- session 0, CBC encryption with a one-slot key, which sends 2 blocks
+  (``BLOCKS0=2``);
+- session 1, CTR with a two-slot key, which sends 1 block (``BLOCKS1=1``);
+- two context writes of different kinds, each a key, ``CHAIN`` or ``MODE``
+  write, sent between session 0's blocks (``WRITES=2``,
+  ``MODE_WRITES=true``);
+- the other sizes of the message model.
+
+A ``MODE`` write in the model changes the session's cipher between a
+one-slot and a two-slot key, as from AES-128 to triple DES. Like a key
+write, it gives the session a new key version, because the round keys
+depend on the cipher. Session 0's blocks can therefore run with one slot
+or with a pair.
+
+The configuration must reach the cases below, under both rules unless the
+table says otherwise. A two-slot key that arrives beside an idle one-slot
+key may take either pair, since the models allow every qualifying pair, and
+both choices are reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cover
+   * - A two-slot key arrives at an engine that holds a wholly free pair and
+       a pair of which one slot is free and the other holds an idle one-slot
+       key
+     - ``two-slot key arrives with a free pair and a half-free pair in its
+       engine``
+   * - The two-slot key takes the free pair, or it takes the other pair and
+       evicts the idle key
+     - ``two-slot key takes the free pair beside a half-free pair``,
+       ``two-slot key takes the half-free pair and evicts the idle key beside
+       a free pair``
+   * - A key write and then a ``CHAIN`` write, after which the session's next
+       block is looked up as a new session and loads the new key
+     - ``block after a key-then-CHAIN sequence loads the new key``
+   * - The first block after a ``CHAIN`` write finds its session resident and
+       goes to its slot with no key beats (release 1.5 only)
+     - ``block after a CHAIN write hits its slot with no key load``
+   * - A ``MODE`` write changes the session's key size, and its next block
+       looks for a slot or a pair of the new size
+     - ``block after a MODE write looks for a slot with the other key size``
+
+The pipeline model has only ``CHAIN`` writes. Under release 1.5's rule its
+first configuration must reach the same case of a block after a ``CHAIN``
+write that hits its slot.
+
+``make model-findings`` also runs each model against a wrong residency rule,
+and each run must fail as listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Counterexample
+   * - A key write keeps the residency as a ``CHAIN`` write does
+       (``KEY_CLEARS`` and ``CHAIN_CLEARS`` set to ``false``)
+     - Session 0 sends a block, a key write and a second block. The key
+       write keeps slot 0, the second block goes to the slot with no key
+       beats, and the engine runs it on the old key's round keys (keys).
+   * - A ``MODE`` write keeps the residency (``MODE_CLEARS`` set to
+       ``false``, release 1.5's rule otherwise)
+     - Session 0 (one slot) sends a block and a ``MODE`` write to a
+       two-slot cipher. The write is made while the session holds slot 0, so
+       a two-slot session holds one slot (slot ownership).
+   * - Release 1.4's rule (``CHAIN_CLEARS`` set to ``true``)
+     - The first block after a ``CHAIN`` write is never resident, so the case
+       that only release 1.5 reaches is not hit.
+   * - A context write leaves a stale forwarding entry
+       (``CONTEXT_CLEARS_FORWARD`` set to ``false``), pipeline model with
+       release 1.5's rule
+     - As under release 1.4 (see A context write leaves a stale forwarding
+       entry), with the difference that block 1 finds session 0 resident and
+       takes block 0's value from the forwarding register (chaining data).
+       Release 1.5 still needs the clear of the forwarding entries.
+
 Properties
 ----------
 
 The models check the properties below. Data is abstract. A chaining value
 or counter is a version number, the next value is the previous one plus one,
-and a ``CHAIN`` write sets the value to 8. A key write gives the session a
-new key version.
+and a ``CHAIN`` write sets the value to 8. A key write, and a ``MODE``
+write that changes the cipher, gives the session a new key version.
 
 .. list-table::
    :header-rows: 1
@@ -317,23 +432,33 @@ new key version.
      - both models (``CHAIN`` writes), and key writes in the message model
    * - two-slot key at an engine with busy slots
      - both models
+   * - two-slot key with a free pair and a half-free pair, and each choice
+     - message model, four slots
+   * - key write, then ``CHAIN`` write, then a block of the session
+     - message model, four slots
+   * - block after a ``CHAIN`` write that finds its session resident
+     - message model, four slots, and pipeline model, release 1.5's rule
+   * - ``MODE`` write that changes the key size
+     - message model, four slots
 
 Runs
 ----
 
 ``make model`` runs every configuration below with the corrected rules, and
 each must pass. ``make model-findings`` runs each finding against the rules
-as first stated, and each must give its counterexample. The runner
-(``model/murphi/run_model.sh``) fails on a missing tool, a model that does
-not compile, a time-out after 300 s, a crash, a summary that it cannot read,
-a different error than the one expected, or a case not reached. Runs that
-check deadlock freedom use one verifier thread, because a run with several
-threads once reported no error where the single-threaded run found the
-livelock. Safety-only runs use four threads.
+as first stated, and each wrong residency rule, and each must give its
+counterexample. The runner (``model/murphi/run_model.sh``) fails on a missing
+tool, a model that does not compile, a time-out after 300 s, a crash, a
+summary that it cannot read, a different error than the one expected, or a
+case not reached. Every verifier runs on one thread, and make runs four of
+them at once (``MODEL_JOBS``). A run with several threads once reported no
+error where the single-threaded run found the livelock, and one thread also
+makes every state count repeatable.
 
 Sessions 0 and 1 are one-slot sessions unless the configuration says that
 session 1 uses a pair (triple DES). Session 0 sends 3 blocks and session 1
-sends 2.
+sends 2, except in the four-slot configuration. Every configuration checks
+release 1.4's residency rule unless it names release 1.5's.
 
 .. list-table::
    :header-rows: 1
@@ -356,87 +481,145 @@ sends 2.
    * - message
      - OFB, CBC encryption, one engine
      - 788,061
-     - 29
+     - 30
      - pass
    * - message
      - CBC encryption, CTR with a pair, two engines, session 1 sends 1 block
      - 778,156
-     - 35
+     - 34
+     - pass
+   * - message
+     - four slots, release 1.5's rule
+     - 191,751
+     - 7
+     - pass
+   * - message
+     - four slots, release 1.4's rule
+     - 203,307
+     - 7
      - pass
    * - pipeline
-     - CBC encryption, CTR with a pair
-     - 763,098
-     - 71
+     - CBC encryption, CTR with a pair, release 1.5's rule
+     - 761,411
+     - 73
      - pass
    * - pipeline
      - OFB, CBC encryption
      - 2,446,259
-     - 150
+     - 152
      - pass
    * - pipeline
      - CTR, CTR, one other session's chain beat
      - 1,318,984
-     - 99
+     - 95
      - pass
    * - pipeline
      - CTR, CTR, two other sessions' chain beats, no deadlock check
      - 3,163,763
-     - 22
+     - 89
      - pass
    * - pipeline
      - CTR, CTR, done queue of 4, three other sessions' chain beats, no
        deadlock check
      - 6,432,687
-     - 47
+     - 186
      - pass
 
-The counterexamples are found at once, except the two that break deadlock
-freedom, which need the whole state space. Runs with four threads stop at
-different points, so their state counts change from run to run.
+The pipeline's first configuration with release 1.4's rule is left out of
+``make model`` to keep it within 5 minutes. ``make model-pipeline-1.4`` runs
+it alone (763,098 states, 72 s, pass).
+
+The four-slot configuration reaches its cases as often as below. The
+pipeline's first configuration reaches the hit after a ``CHAIN`` write 4,510
+times under release 1.5's rule.
 
 .. list-table::
    :header-rows: 1
 
-   * - Constant set to ``false``
+   * - Case (four slots)
+     - Release 1.5's rule
+     - Release 1.4's rule
+   * - two-slot key arrives with a free pair and a half-free pair
+     - 1,056
+     - 952
+   * - it takes the free pair
+     - 1,056
+     - 952
+   * - it takes the half-free pair and evicts the idle key
+     - 1,056
+     - 952
+   * - block after a key write and then a ``CHAIN`` write loads the new key
+     - 888
+     - 888
+   * - block after a ``CHAIN`` write hits its slot
+     - 480
+     - not reached
+   * - block after a ``MODE`` write looks for the other key size
+     - 4,440
+     - 4,440
+
+The counterexamples are found at once, except the two that break deadlock
+freedom and the missed case of release 1.4's rule, which need the whole state
+space.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constant set
      - Model
      - Error reported
      - States
      - Time (s)
-   * - ``QUEUE_FULL_STALL``
+   * - ``QUEUE_FULL_STALL`` false
      - message, pipeline (CTR, CTR)
      - issue queue overflow
-     - 277, 1,290,479
-     - 0, 8
-   * - ``UPDATES_FIRST``
+     - 277, 431,487
+     - 0, 10
+   * - ``UPDATES_FIRST`` false
      - pipeline (CTR, CTR)
      - chaining data
-     - 8,901
+     - 8,348
      - 0
-   * - ``CONTEXT_CLEARS_FORWARD``
-     - pipeline
+   * - ``CONTEXT_CLEARS_FORWARD`` false
+     - pipeline, with release 1.4's and with release 1.5's rule
      - chaining data
-     - 5,903
-     - 0
-   * - ``FORWARD_ENTRIES`` set to 1
+     - 32,753, 32,813
+     - 0, 0
+   * - ``FORWARD_ENTRIES`` 1
      - pipeline (CTR, CTR)
      - chaining data
-     - 16,711
+     - 16,487
      - 0
-   * - ``REENTRY_SKIPS_CHECK``
+   * - ``REENTRY_SKIPS_CHECK`` false
      - message, pipeline
      - deadlock freedom (liveness)
      - 259,251, 758,556
-     - 10, 74
-   * - ``PAIR_SHARES_COUNT``
+     - 10, 77
+   * - ``PAIR_SHARES_COUNT`` false
      - message, pipeline
      - slot ownership
-     - 2,236, 3,580
+     - 2,236, 2,864
      - 0, 0
-   * - ``SLOT_WAIT_REGISTER``
+   * - ``SLOT_WAIT_REGISTER`` false
      - message, pipeline
      - deadlock freedom (liveness)
      - 204,947, 692,281
-     - 7, 64
+     - 8, 66
+   * - ``KEY_CLEARS`` and ``CHAIN_CLEARS`` false
+     - message, four slots
+     - keys (block runs with a key other than its session's)
+     - 21,142
+     - 0
+   * - ``MODE_CLEARS`` and ``CHAIN_CLEARS`` false
+     - message, four slots
+     - slot ownership
+     - 5,395
+     - 0
+   * - ``CHAIN_CLEARS`` true
+     - message, four slots
+     - the hit after a ``CHAIN`` write not reached
+     - 203,307
+     - 3
 
 What the writer decided
 -----------------------
@@ -483,12 +666,23 @@ RTL must make them the same way or show that its choice is equivalent.
      - A free slot if the engine has one, else any slot that qualifies. The
        models allow every such slot, which includes the least recently used
        one.
+   * - Which pair does a two-slot key take?
+     - Any aligned pair whose two slots qualify, free or idle. The models
+       allow every such pair, which includes the one that holds the least
+       recently used qualifying slot, and both a free pair and a pair beside
+       an idle one-slot key are taken in the four-slot configuration.
+   * - What does a ``MODE`` write change?
+     - In the message model, the session's cipher between a one-slot and a
+       two-slot key, with a new key version. The session's chaining mode
+       stays.
    * - How do credits return after reset?
      - Freed entries and the initial credits share one counter, and one
        credit pulse leaves in each cycle while the counter is not zero.
    * - What does a context write clear?
      - Both residency entries of a pair, and the session's forwarding
-       entries. It takes a write cycle, after any pending update.
+       entries. It takes a write cycle, after any pending update. Under
+       release 1.5's rule a ``CHAIN`` write clears the forwarding entries
+       only.
 
 What the models leave out
 -------------------------
@@ -503,8 +697,8 @@ The models are small, so the following are not checked.
 - ECB, CBC decryption, CFB decryption and CFB encryption are not separate
   modes. The first three update their value in C4 as CTR does, and CFB
   encryption is chained as CBC encryption is.
-- Two sessions, one engine (two in one message run) with two slots, input
-  buffer of 2, set-aside queue of 2, issue queue of 4 beats, engine input
+- Two sessions, one engine (two in one message run) with two slots (four in
+  the four-slot configuration), input buffer of 2, set-aside queue of 2, issue queue of 4 beats, engine input
   buffer of 2 and done queue of 2. The full-size condition on the set-aside
   queue above rests on the counting argument, not on a run. The 8-entry done
   queue receiving 8 beats in 8 cycles appears only as 4 beats in 4 cycles
@@ -512,8 +706,17 @@ The models are small, so the following are not checked.
   directed test covers the full size.
 - The least recently used order of slots (any qualifying slot is allowed).
 - Reset in mid traffic. Only the return of the initial credits is modelled.
-- ``PATTERN`` beats in two halves, ``MODE`` and ``KEY_HI`` writes (one key
-  write stands for both key words), and reserved beat types.
+- ``PATTERN`` beats in two halves, ``KEY_HI`` writes (one key write stands
+  for both key words), ``MODE`` writes in the pipeline model and in the
+  message model's configurations of two slots, a ``MODE`` write that changes
+  only the chaining mode, and reserved beat types.
+- More than two context writes in a run. In the four-slot configuration only
+  session 0 receives them, since session 1 sends one block.
+- The residency clear of a configuration load. The models keep residency and
+  round keys across a microcode word, so they check neither that clear nor a
+  ``CHAIN`` write after a load, which must find the session not resident.
+  The dispatch case ``config_reloads_keys`` checks that every session loads
+  its key again after a load.
 - Engine internals. Key expansion, microcode and round-key writes are single
   steps, and the engine holds at most two blocks.
 - The egress credit in the pipeline model, where the merge may send in any
@@ -579,19 +782,28 @@ corrected rule gives.
      - The triple-DES block takes a pair on engine 2 or 3, and every result
        leaves.
 
+The dispatch case ``context_write`` is the directed test for the wrong
+residency rules. It sends a ``CHAIN`` write, then a ``KEY_LO`` and a ``MODE``
+write, between blocks of one session and counts the session's key loads,
+three under release 1.4's rule and two under release 1.5's, because the
+``CHAIN`` write keeps the key. A ``MODE`` write that changes the key size with
+no key write, as in the counterexample of ``MODE_CLEARS``, has no directed
+case in release 1.4's tests.
+
 Running the models
 ------------------
 
 You need rumur (Debian package ``rumur``) and a C compiler. From the
-repository root, ``make model`` takes about 10 minutes and ``make model-
-findings`` about 5. Each run prints its configuration, its result, its state
-count and time, and how often each case was reached. The verifiers and their
+repository root, ``make model`` takes about 4 minutes (218 s) and ``make
+model-findings`` about 2 (95 s), with four verifiers at once. Each run prints
+its configuration, its result, its state count and time, and how often each
+case was reached. The verifiers and their
 logs are written to ``build/murphi/``, where a failing run's log holds the
 counterexample trace.
 
 Run the models through ``model/murphi/run_model.sh`` (or make), not by
 compiling a model file alone. The runner sets the configuration, removes the
 cases that a configuration cannot reach, pins the thread count and reads the
-verdict. The pipeline model's default configuration does not reach
-back-to-back CTR blocks, which only the CTR configuration reaches, so a bare
-run of ``pipeline.m`` reports that case as not hit.
+verdict. A bare run of a model in its default configuration reports as not
+hit the cases that only other configurations reach, such as back-to-back CTR
+blocks in the pipeline model and the four-slot cases in the message model.

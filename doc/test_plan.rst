@@ -440,6 +440,63 @@ On the metal-only rehearsal of the released layouts (run metal-rehearsal-2),
 failed at both with the release's empty list of used spares, on the buffer's
 load and on its input off the tie net.
 
+Protocol models (release 1.5)
+-----------------------------
+
+The Murphi models of the dispatch ordering rules run outside CI, and the
+protocol document ("Session dispatch ordering models") describes them. For
+release 1.5 the residency rule is a constant of both models, so each
+release's rule can be checked. A configuration of the message model with
+one engine of four slots (two aligned pairs) gives the rule a choice. An
+idle one-slot session (CBC encryption, 2 blocks) and a two-slot session (CTR,
+1 block) share the engine, and two context writes of different kinds (key,
+``CHAIN`` or ``MODE``) go between the one-slot session's blocks. A ``MODE``
+write there changes the cipher between a one-slot and a two-slot key. The
+keys property holds under both rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Run
+     - Result
+   * - ``make model``, four-slot configuration with release 1.5's rule
+     - Pass, 191,751 states in 7 s. Every case is reached: a two-slot key
+       arriving beside a free pair and a half-free pair (1,056 times) and
+       taking each, a block after a key write and then a ``CHAIN`` write that
+       loads the new key (888), a block after a ``CHAIN`` write that hits its
+       slot with no key load (480), and a ``MODE`` write that changes the key
+       size (4,440).
+   * - ``make model``, four-slot configuration with release 1.4's rule
+     - Pass, 203,307 states in 7 s, with the same cases except the hit after
+       a ``CHAIN`` write, which this rule never reaches.
+   * - ``make model``, the pipeline's first configuration with release
+       1.5's rule
+     - Pass, 761,411 states in 73 s, with the hit after a ``CHAIN`` write
+       reached 4,510 times.
+   * - ``make model``, the other eight configurations, with release 1.4's
+       rule
+     - Pass, with the state counts of the protocol document, equal to those
+       before the change.
+   * - ``make model-findings``, a key write that keeps the residency
+     - Keys fail at 21,142 states: the block after the key write goes to its
+       slot with no key beats and runs on the old key.
+   * - ``make model-findings``, a ``MODE`` write that keeps the residency
+     - Slot ownership fails at 5,395 states: a session that became two-slot
+       holds one slot.
+   * - ``make model-findings``, release 1.4's rule in the four-slot
+       configuration
+     - The hit after a ``CHAIN`` write is not reached (203,307 states).
+   * - ``make model-findings``, a ``CHAIN`` write that leaves a stale
+       forwarding entry, with release 1.5's rule
+     - Chaining data fails at 32,813 states, as with release 1.4's rule.
+   * - ``time make model`` and ``time make model-findings``
+     - 218 s for 11 runs and 95 s for 15 runs, four single-threaded
+       verifiers at once. At commit a1a52e4, ``make model`` ran its nine
+       runs one after another in 588 s.
+
+The runs were made on commit 1403d8f.
+
 Mutant survivors
 ----------------
 

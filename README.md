@@ -67,7 +67,7 @@ their typical-only views, so they are estimates.
 | `make synth-engine`, `make engine-place`, `make engine-route`, `make engine-views` | one level's flow up to a stage; `dispatch-` and `top-` alike |
 | `make check-engine`, `make equiv-engine` | holds the placed engine to its floorplan, scan and cell targets, and proves its netlist equal to the RTL |
 | `make latency` | the latency monitor on the RTL |
-| `make model` | the Murphi models of the dispatch ordering rules (outside CI, about 10 minutes) |
+| `make model` | the Murphi models of the dispatch ordering rules, with release 1.4's and 1.5's residency rule (outside CI, about 4 minutes) |
 | `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-budgets`, `check-pins`, `check-spares`, `release-targets` and `timer-correlation`, and fails if any of them failed (about 65 minutes) |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level, gathered with a manifest in `build/LEVEL/handoff/` |
 | `make flat-timing`, `make clock-latency` | times the tile flat with every level's netlist and parasitics; the tile's clock insertion delay and skew at SS and FF |
