@@ -490,6 +490,12 @@ keys property holds under both rules.
    * - ``make model-findings``, a ``CHAIN`` write that leaves a stale
        forwarding entry, with release 1.5's rule
      - Chaining data fails at 32,813 states, as with release 1.4's rule.
+   * - ``bash model/murphi/run_model.sh messages pass`` by hand, in
+       configurations that lack each case: two slots, one context write, no
+       ``MODE`` writes
+     - Fails with the case not reached: the three pair cases with two
+       slots, the key-then-``CHAIN`` case with one context write, the
+       ``MODE`` case without ``MODE`` writes.
    * - ``time make model`` and ``time make model-findings``
      - 218 s for 11 runs and 95 s for 15 runs, four single-threaded
        verifiers at once. At commit a1a52e4, ``make model`` ran its nine
