@@ -70,7 +70,7 @@ def read_def(path):
         elif word == "PINS":
             for entry in entries():
                 pin = {"name": entry[1].replace("\\", ""), "layer": None, "x": None, "y": None,
-                       "direction": None, "rect": None}
+                       "orient": None, "direction": None, "rect": None}
                 for index, value in enumerate(entry):
                     if value == "DIRECTION":
                         pin["direction"] = entry[index + 1]
@@ -80,6 +80,7 @@ def read_def(path):
                     elif value in ("PLACED", "FIXED") and pin["x"] is None:
                         pin["x"] = float(entry[index + 2]) / design["units"]
                         pin["y"] = float(entry[index + 3]) / design["units"]
+                        pin["orient"] = entry[index + 5]
                 design["pins"][pin["name"]] = pin
         elif word == "NETS":
             for entry in entries():
