@@ -574,7 +574,7 @@ def net_shapes(name, net, design, units, vias, widths, rules, pins):
 
 # Sign-off folders
 
-def read_run(label, folder, level, layout_hashes):
+def read_run(label, folder, level, layouts):
     """Windows that one sign-off run of a level drew: count, die total, deck layers and window files."""
     report_path = os.path.join(folder, "report.json")
     if not os.path.isfile(report_path):
@@ -596,7 +596,7 @@ def read_run(label, folder, level, layout_hashes):
     # Hold the run to the layout that is read here
     # Inputs are named from the project's root, so a name is the build folder's own name and a path inside it.
     inputs = report.get("inputs", {})
-    for inside, digest in layout_hashes.items():
+    for _, inside, digest in layouts:
         keys = [key for key in inputs if key.split("/", 1)[-1] == inside]
         if len(keys) != 1:
             raise ReportError(f"{report_path} lists {len(keys)} inputs that are {inside} of a build, not one")
@@ -623,6 +623,14 @@ def read_run(label, folder, level, layout_hashes):
         windows.append(path)
     if os.path.isfile(os.path.join(folder, "drc", f"window{drawn}.gds")):
         raise ReportError(f"{folder}: more window files than the {drawn} that the report gives")
+
+    # Refuse windows cut before the layout was written
+    # A run names its inputs' hashes when it ends, so a layout rebuilt while it ran passes the hash test above.
+    cut = min(os.path.getmtime(path) for path in windows)
+    for path, _, _ in layouts:
+        if os.path.getmtime(path) > cut:
+            raise ReportError(f"{folder}: its windows were cut before {path} was written, "
+                              f"so it judged an earlier layout")
     return {"folder": label, "drawn": drawn, "total": total, "seconds": check.get("seconds"),
             "status": check.get("status"),
             "violations": check.get("figures", {}).get("drc_violations", {}).get("value"),
@@ -738,12 +746,12 @@ def main():
     for path in (def_path, other_path, technology_path):
         if not os.path.isfile(path):
             fail(f"no {path}")
-    layout_hashes = {}
+    layouts = []
     for path in (def_path, other_path):
         inside = os.path.relpath(os.path.realpath(path), os.path.realpath(arguments.build))
         if inside.startswith(".."):
             fail(f"{path} is not inside the build folder {arguments.build}")
-        layout_hashes[inside] = sha256(path)
+        layouts.append((path, inside, sha256(path)))
 
     # Read the layout, and for the top the engine's size and the straps
     print(f"drc_windows: reading {def_path}", flush=True)
@@ -773,7 +781,7 @@ def main():
     try:
         for argument in arguments.folders:
             label, _, folder = argument.rpartition("=")
-            runs.append(read_run(label or folder, folder, level, layout_hashes))
+            runs.append(read_run(label or folder, folder, level, layouts))
     except ReportError as error:
         fail(str(error))
     if len({run["folder"] for run in runs}) != len(runs):
