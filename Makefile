@@ -488,7 +488,7 @@ metal-eco-top:
 R15 := $(BUILD)/release_1_5
 R15_SRC := $(R15)/src
 R15_PATCHES := $(sort $(wildcard eco/residency/*.patch))
-R15_COPIED := rtl model tb tests ucode doc
+R15_COPIED := rtl model tb tests ucode doc designs
 R15_LEVELS := session_dispatch crypto_tile
 
 .PHONY: residency-sources
@@ -641,7 +641,8 @@ residency-views:
 # called here on the changed files, since their own targets would rebuild release 1.4's stages.
 R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_METAL)
 R15_CHECKS := residency-spares residency-scan-shift residency-xcheck residency-buses residency-pins \
-  residency-flat-timing residency-budgets residency-release-targets residency-timer-correlation
+  residency-flat-timing residency-budgets residency-release-targets residency-timer-correlation residency-latency \
+  residency-drc
 
 .PHONY: $(R15_CHECKS) residency-checks residency-signoff-folder
 residency-signoff-folder:
@@ -679,6 +680,29 @@ residency-release-targets: residency-signoff-folder
 
 residency-timer-correlation: residency-signoff-folder
 	$(R15_MAKE) timer-correlation
+
+# DRC of the change's windows: sign-off's drc check draws 36 of dispatch's 165 windows by its seed, and seeds 2
+# and 4 with the default draw cover the nine windows that hold the changed nets of release 1.5's edit list
+R15_DRC_SEEDS := 2 4
+.PHONY: residency-drc
+residency-drc:
+	@pids=; for seed in $(R15_DRC_SEEDS); do \
+	  signoff run signoff/$(dispatch)_1_5.toml --only drc --seed $$seed -j 3 \
+	    --out $(R15_METAL)/signoff/$(dispatch)-drc-seed$$seed > $(R15_METAL)/drc-seed$$seed.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(R15_DRC_SEEDS); do tail -1 $(R15_METAL)/drc-seed$$seed.log; done; exit $$status
+	$(PYTHON) scripts/drc_windows.py --level $(dispatch) $(BUILD) \
+	  signoff-1.5=$(R15_METAL)/signoff/$(dispatch) \
+	  $(foreach seed,$(R15_DRC_SEEDS),drc-seed-$(seed)=$(R15_METAL)/signoff/$(dispatch)-drc-seed$(seed)) \
+	  --def $(R15_METAL_DISPATCH)/final.def --nets $(R15_METAL_DISPATCH)/metal_eco_changes.txt \
+	  --nets-from-def-diff $(BUILD)/$(dispatch)/final.def $(R15_METAL_DISPATCH)/final.def --require-drawn \
+	  -j $(NUM_THREADS)
+
+# Latency monitor on the patched copy, whose design lists name the copy's own sources
+.PHONY: residency-latency
+residency-latency: residency-sources
+	bash $(R15_SRC)/tb/latency/run_latency.sh
 
 residency-checks:
 	@status=0; for target in $(R15_CHECKS); do \

@@ -500,17 +500,21 @@ same results, only later.
 
 **Free pair first.** A rule by which a two-slot key takes a wholly free
 aligned pair in the engine that the load rule chose, before any pair that
-holds a resident key, would keep more one-slot sessions resident. It needs,
-in each of the four engines, a free term for each of the four pairs, a term
-for "no pair is free" and four candidate gates, about 44 gates ahead of the
-pair register of C3. Release 1.5 does not carry it: the count, reach and
-slack that decided this are in the release record (runs/release_1_5.rst), and
-the rule waits for a base-layer release. Any such rule must keep the
-invariant that the pair search holds today: its candidate set is exactly the
-set of qualifying pairs, so it is never empty while a pair qualifies, and the
-chosen pair's two slots both qualify. Otherwise the search falls back to
-pair 0, which may be busy. The dispatch bench asserts at every pair choice
-that both slots of the chosen pair qualify.
+holds a resident key, would keep more one-slot sessions resident. Written in
+RTL it needs, in each of the four engines, a free term for each of the four
+pairs, a term for "no pair is free" and four candidate gates, 44 gates ahead
+of the pair register of C3. On release 1.4's routed dispatch it needs about
+120 spare gates, because synthesis shares the first gates of the pair search
+with the one-slot search, and those must be copied. The eight clusters within
+the reach of the pair search hold 72 gates of two and three inputs. Release
+1.5 therefore does not carry the rule, and it waits for a base-layer release.
+The count, reach and slack are in the release 1.5 record (section "Free pair
+first on the routed dispatch"). Any such rule must keep the invariant that the
+pair search holds today: its candidate set is exactly the set of qualifying
+pairs, so it is never empty while a pair qualifies, and the chosen pair's two
+slots both qualify. Otherwise the search falls back to pair 0, which may be
+busy. The dispatch testbench asserts at every pair choice that both slots of
+the chosen pair qualify.
 
 **Equal load.** Between packets every ``engine_load`` is 0, and the tie rule
 puts the lower engine first, so engine 0 wins every choice while it has an

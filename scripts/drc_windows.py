@@ -725,6 +725,8 @@ def main():
     parser.add_argument("--def", dest="layout", help="layout that the runs judged, inside the build folder "
                         "(default BUILD/LEVEL/final.def)")
     parser.add_argument("--nets", help="nets to find, in lines 'net NAME PINS...'")
+    parser.add_argument("--require-drawn", action="store_true",
+                        help="fail if a window of the nets was drawn by no run")
     parser.add_argument("--nets-from-def-diff", nargs=2, metavar=("START", "FINAL"),
                         help="also find the nets whose pins or routing differ from START to FINAL, the runs' layout")
     arguments = parser.parse_args()
@@ -934,6 +936,8 @@ def main():
         never = sorted(set(held) - union, key=lambda window: (window[1], window[0]))
         print("windows of the nets never drawn:")
         print("\n".join(describe(never, grid)) if never else "    none")
+        if never and arguments.require_drawn:
+            fail(f"{len(never)} windows of the nets were drawn by no run")
     print("drc_windows: done", flush=True)
 
 

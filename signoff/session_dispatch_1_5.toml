@@ -204,6 +204,45 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
+# Deliberate faults, each planted as a further patch of the release 1.5 copy, which make residency-sources applies
+# (the build folder can be a link that patch does not follow): the new rule's three, and release 1.1's three of
+# the 32-bit counter
+[[fault]]
+name = "residency_chain_clears"
+patch = "eco/residency/faults/residency_chain_clears.patch"
+build = "make residency-sources"
+fails = "bench"
+
+[[fault]]
+name = "residency_key_hi_keeps"
+patch = "eco/residency/faults/residency_key_hi_keeps.patch"
+build = "make residency-sources"
+fails = "bench"
+
+[[fault]]
+name = "residency_mode_keeps"
+patch = "eco/residency/faults/residency_mode_keeps.patch"
+build = "make residency-sources"
+fails = "bench"
+
+[[fault]]
+name = "ctr32_carry_into_bit_32"
+patch = "eco/residency/faults/ctr32_carry_into_bit_32.patch"
+build = "make residency-sources"
+fails = "bench"
+
+[[fault]]
+name = "ctr32_carry_into_bit_64"
+patch = "eco/residency/faults/ctr32_carry_into_bit_64.patch"
+build = "make residency-sources"
+fails = "bench"
+
+[[fault]]
+name = "ctr32_from_decrypt_bit"
+patch = "eco/residency/faults/ctr32_from_decrypt_bit.patch"
+build = "make residency-sources"
+fails = "bench"
+
 # Targets of release 1.5, those of release 1.4: the functional clock at 1.111 ns at most, met with the margins
 # that a metal-only change needs (10 ps of setup at SS, 3 ps of hold), and power no higher than release 1.4's bar
 [[goal]]
@@ -221,3 +260,16 @@ min = 0.003
 [[goal]]
 figure = "power_mw"
 max = 42.862
+
+# Packet workload of release 1.5 (specification, "Packet workload (release 1.5)"): one CHAIN write and four blocks
+# a packet, AES-128 CTR, at 8 sessions every key stays resident (183 cycles a packet), and at 12 every packet
+# loads its key (290 cycles), as under release 1.4's rule
+[[goal]]
+figure = "packet_block_interval_cycles"
+min = 45.75
+max = 45.75
+
+[[goal]]
+figure = "packet_block_interval_cycles_12_sessions"
+min = 72.5
+max = 72.5
