@@ -488,7 +488,7 @@ metal-eco-top:
 R15 := $(BUILD)/release_1_5
 R15_SRC := $(R15)/src
 R15_PATCHES := $(sort $(wildcard eco/residency/*.patch))
-R15_COPIED := rtl model tb tests ucode doc
+R15_COPIED := rtl model tb tests ucode doc designs
 R15_LEVELS := session_dispatch crypto_tile
 
 .PHONY: residency-sources
@@ -585,18 +585,38 @@ R15_METAL := $(R15)/metal
 R15_METAL_DISPATCH := $(R15_METAL)/$(dispatch)
 R15_METAL_TOP := $(R15_METAL)/$(top)
 
+# The stage is redone only when one of its inputs changes, so that a sign-off run never sees its layout written
+# again underneath it.
+R15_METAL_INPUTS := $(BUILD)/$(dispatch)/final.odb $(R15_EDITS) flow/metal_eco.tcl flow/final.tcl flow/views.tcl \
+  flow/parasitics.tcl flow/gds.py flow/common.tcl flow/levels/$(dispatch).tcl flow/levels/$(top).tcl \
+  constraints/$(dispatch).func.sdc constraints/$(dispatch).shift.sdc $(TOOL_FILES) $(METAL_ROUTE_SCRIPT) \
+  $(BUILD)/$(top)/final.def $(BUILD)/$(top)/views/$(top).v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(top)/views/$(top).$(corner).spef) \
+  $(BUILD)/$(engine)/views/$(engine).gds
+
 .PHONY: residency-eco
 residency-eco: residency-check-edits residency-budget top-final top-parasitics-slow top-parasitics-fast \
     top-parasitics-typical engine-gds
-	$(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
+	@mkdir -p $(R15_METAL)
+	$(STAGE) --name release-1.5/metal --stamp $(R15_METAL)/metal.stamp --log $(R15_METAL)/metal.log \
+	  $(foreach file,$(R15_METAL_INPUTS),--input $(file)) \
+	  --output $(R15_METAL_DISPATCH)/final.def --output $(R15_METAL_TOP)/views/$(top).gds -- \
+	  $(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
 	  ECO_LEVEL=$(dispatch) ECO_EDITS=$(R15_EDITS) ECO_TOP_EDITS=
 
 # Hand-off views of release 1.5: dispatch's changed views with their constraints, and the top's views written
 # again on them from release 1.4's unchanged top layout, with the merged stream
 R15_TOP_COPIED := final.odb views/$(top).lef views/$(top).spef
 
-.PHONY: residency-handoff
+.PHONY: residency-handoff residency-views
 residency-handoff: residency-eco top-abstract
+	$(STAGE) --name release-1.5/views --stamp $(R15_METAL)/views.stamp --log $(R15_METAL)/views.log \
+	  $(foreach file,$(R15_METAL)/metal.stamp $(addprefix $(BUILD)/$(top)/,$(R15_TOP_COPIED)) flow/views.tcl \
+	    flow/handoff_sdc.tcl flow/common.tcl scripts/handoff.py constraints/$(top).func.sdc \
+	    constraints/$(top).shift.sdc $(TOOL_FILES),--input $(file)) \
+	  --output $(R15_METAL_TOP)/handoff/manifest.txt -- $(MAKE) --no-print-directory residency-views
+
+residency-views:
 	@for file in $(R15_TOP_COPIED); do cp $(BUILD)/$(top)/$$file $(R15_METAL_TOP)/$$file || exit 1; done
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "residency-handoff: $(top) views at $$corner"; \
@@ -621,7 +641,8 @@ residency-handoff: residency-eco top-abstract
 # called here on the changed files, since their own targets would rebuild release 1.4's stages.
 R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_METAL)
 R15_CHECKS := residency-spares residency-scan-shift residency-xcheck residency-buses residency-pins \
-  residency-flat-timing residency-budgets residency-release-targets residency-timer-correlation
+  residency-flat-timing residency-budgets residency-release-targets residency-timer-correlation residency-latency \
+  residency-drc
 
 .PHONY: $(R15_CHECKS) residency-checks residency-signoff-folder
 residency-signoff-folder:
@@ -659,6 +680,29 @@ residency-release-targets: residency-signoff-folder
 
 residency-timer-correlation: residency-signoff-folder
 	$(R15_MAKE) timer-correlation
+
+# DRC of the change's windows: sign-off's drc check draws 36 of dispatch's 165 windows by its seed, and seeds 2
+# and 4 with the default draw cover the nine windows that hold the changed nets of release 1.5's edit list
+R15_DRC_SEEDS := 2 4
+.PHONY: residency-drc
+residency-drc:
+	@pids=; for seed in $(R15_DRC_SEEDS); do \
+	  signoff run signoff/$(dispatch)_1_5.toml --only drc --seed $$seed -j 3 \
+	    --out $(R15_METAL)/signoff/$(dispatch)-drc-seed$$seed > $(R15_METAL)/drc-seed$$seed.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for seed in $(R15_DRC_SEEDS); do tail -1 $(R15_METAL)/drc-seed$$seed.log; done; exit $$status
+	$(PYTHON) scripts/drc_windows.py --level $(dispatch) $(BUILD) \
+	  signoff-1.5=$(R15_METAL)/signoff/$(dispatch) \
+	  $(foreach seed,$(R15_DRC_SEEDS),drc-seed-$(seed)=$(R15_METAL)/signoff/$(dispatch)-drc-seed$(seed)) \
+	  --def $(R15_METAL_DISPATCH)/final.def --nets $(R15_METAL_DISPATCH)/metal_eco_changes.txt \
+	  --nets-from-def-diff $(BUILD)/$(dispatch)/final.def $(R15_METAL_DISPATCH)/final.def --require-drawn \
+	  -j $(NUM_THREADS)
+
+# Latency monitor on the patched copy, whose design lists name the copy's own sources
+.PHONY: residency-latency
+residency-latency: residency-sources
+	bash $(R15_SRC)/tb/latency/run_latency.sh
 
 residency-checks:
 	@status=0; for target in $(R15_CHECKS); do \
