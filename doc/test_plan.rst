@@ -835,6 +835,10 @@ build/release_1_5/src/tests/dispatch/run.sh``.
      - ``+test=forwarding`` (93)
      - not run
 
+Sign-off's own check of the six, ``signoff run
+signoff/session_dispatch_1_5.toml --only faults -j 4 --out build/so-faults``
+(commit 66a5b74), passed 6 of 6 items in 249 s.
+
 Protocol models (release 1.5)
 -----------------------------
 
