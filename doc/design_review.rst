@@ -637,3 +637,95 @@ says otherwise.
        rewired the change's three nets and one neighbour that made way.
      - sign-off's ``frozen`` figure ``nets_rerouted`` and the goal of at
        most 4 in the top's rehearsal configuration (run metal-rehearsal-2)
+   * - 61
+     - The free-pair-first rule is not a spare-sized fix. Four engines need
+       about 44 gates by the RTL, and the release's clusters near the pair
+       search are few; a used cluster also leaves the free set of the spare
+       check.
+     - serious
+     - The ``CHAIN`` rule alone is required. The free-pair rule was counted
+       on release 1.4's routed netlist before any edit list was written:
+       about 120 spare gates (synthesis shares the first gates of the pair
+       search with the one-slot search, so 55 cells need copies), against 8
+       clusters within the reach that hold 72 gates of two and three
+       inputs. It waits for a base-layer release, and the specification
+       says so.
+     - ``make free-pair-count`` on the release build (release 1.5 record,
+       "Free pair first on the routed dispatch")
+   * - 62
+     - The protocol models cannot see the new rule. Every configuration has
+       one pair of slots per engine and one context write per run, and
+       ``MODE`` writes are not modelled, so the models pass whatever
+       residency rule the RTL carries.
+     - medium
+     - The residency rule is a constant of both models (``CHAIN_CLEARS``,
+       ``KEY_CLEARS``, ``MODE_CLEARS``). A four-slot configuration of the
+       message model adds an idle one-slot session, a two-slot session and
+       two context writes of different kinds, with covers for a two-slot
+       key beside a free and a half-free pair, a key write followed by a
+       ``CHAIN`` write, a block that hits its slot after a ``CHAIN`` write
+       and a ``MODE`` write that changes the key size.
+     - ``make model`` (the four-slot configuration under both rules, every
+       cover reached) and ``make model-findings`` (a key or ``MODE`` write
+       that keeps residency breaks the keys or slot ownership property;
+       release 1.4's rule misses the 1.5 cover)
+   * - 63
+     - At equal load every new session goes to engine 0, so past 8
+       sessions that take turns each packet evicts an idle key of engine 0
+       while the other engines hold free slots.
+     - medium
+     - Unchanged in release 1.5, because the load comparators are too large
+       for spares. The specification states the limit, and the packet
+       workload measures both sides of it.
+     - the packet workload of the patched tile bench and its sign-off
+       goals: ``bench_packet_block_interval_cycles`` at 8 sessions and
+       ``bench_packet_block_interval_cycles_12_sessions`` at 12
+   * - 64
+     - Sign-off's DRC check draws a fifth of dispatch's windows, so the
+       change can go unchecked.
+     - medium
+     - ``scripts/drc_windows.py`` lists the windows that hold the changed
+       nets (nine for release 1.5) and the runs that drew each. Seeds 2 and
+       4 with the default draw cover all nine, and ``make residency-drc``
+       runs them and fails if one is left undrawn.
+     - ``make residency-drc`` in ``make signoff``; it failed on the default
+       draw alone (3 of 9 undrawn)
+   * - 65
+     - The spare check never sees the changed layout, so a slip such as a
+       load tied to a cluster's tie net passes the metal stage.
+     - medium
+     - The specification states what the check holds after a metal change,
+       and the check holds exactly that. ``make signoff`` runs it on the
+       release 1.4 rebuild with an empty list, and on release 1.5's changed
+       dispatch with ``signoff/spares_used.txt``. The edit list is also
+       checked on the connected layout before any routing.
+     - ``make check-spares``, ``make residency-spares`` and ``make
+       residency-check-edits``; the check failed on each kind of bad layout
+       and list in the test plan
+   * - 66
+     - Both release 1.5 sign-offs would still name release 1.4's RTL, so
+       ``equiv`` and ``rtl`` fail on the changed netlist and the tile bench
+       passes release 1.4's rule.
+     - serious
+     - ``make residency-sources`` builds the patched copy and a design list
+       of each level that reads it, and ``make residency-synth`` synthesizes
+       the patched dispatch, which the 1.5 configuration names as its
+       synthesized netlist. The top's bench, coverage, mutants, gate
+       simulation and four-state check read the copy, and the faults are
+       planted through it by a build step.
+     - sign-off's ``equiv``, ``rtl``, ``bench`` and ``faults`` checks of
+       ``session_dispatch_1_5`` and ``crypto_tile_1_5``
+   * - 67
+     - The changed paths have no timing budget. The clear's gate drives
+       every residency load of the context write, and a spare stage was
+       measured on one pin only.
+     - serious
+     - Release 1.4's sign-off slack behind every moved load is read before
+       the edit list is fixed (``make residency-budget``). The edit list
+       gates the context write at the inputs of its two branch roots that
+       arrive earliest, chosen among three formulations on the flow's
+       timer, so the existing repeaters keep driving the wide loads. The
+       side input comes from the non-CHAIN decode, which arrives about
+       165 ps earlier, through a spare buffer.
+     - ``make residency-budget``; the before and after slack in the
+       release 1.5 record; sign-off goals of the 1.5 configurations

@@ -23,16 +23,16 @@ def main():
     bench["files"] = [prefix + name for name in bench["files"]]
     bench["data"] = [prefix + name for name in bench["data"]]
 
-    # Give every run the common plusargs, such as the patched copy's vector folder
-    for plusarg in arguments.plusarg:
-        bench["plusargs"] = [f"{line} {plusarg}" for line in bench["plusargs"]]
-
     # Add the patches' own bench files ahead of the bench top, which comes last
     if arguments.bench:
         added = json.loads(arguments.bench.read_text())
         files = [prefix + name for name in added.get("files", [])]
         bench["files"] = bench["files"][:-1] + files + bench["files"][-1:]
         bench["plusargs"] = bench["plusargs"] + added.get("plusargs", [])
+
+    # Give every run the common plusargs, such as the patched copy's vector folder
+    for plusarg in arguments.plusarg:
+        bench["plusargs"] = [f"{line} {plusarg}" for line in bench["plusargs"]]
 
     arguments.output.parent.mkdir(parents=True, exist_ok=True)
     arguments.output.write_text(json.dumps(design, indent=2) + "\n")

@@ -265,11 +265,11 @@ max = 42.862
 # a packet, AES-128 CTR, at 8 sessions every key stays resident (183 cycles a packet), and at 12 every packet
 # loads its key (290 cycles), as under release 1.4's rule
 [[goal]]
-figure = "packet_block_interval_cycles"
+figure = "bench_packet_block_interval_cycles"
 min = 45.75
 max = 45.75
 
 [[goal]]
-figure = "packet_block_interval_cycles_12_sessions"
+figure = "bench_packet_block_interval_cycles_12_sessions"
 min = 72.5
 max = 72.5
