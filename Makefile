@@ -488,7 +488,7 @@ metal-eco-top:
 R15 := $(BUILD)/release_1_5
 R15_SRC := $(R15)/src
 R15_PATCHES := $(sort $(wildcard eco/residency/*.patch))
-R15_COPIED := rtl model tb tests ucode doc designs
+R15_COPIED := rtl model tb tests ucode doc designs pytest.ini
 R15_LEVELS := session_dispatch crypto_tile
 
 .PHONY: residency-sources
@@ -645,9 +645,18 @@ R15_CHECKS := residency-spares residency-scan-shift residency-xcheck residency-b
   residency-drc
 
 .PHONY: $(R15_CHECKS) residency-checks residency-signoff-folder
+# The synthesized netlists and the stages' hold-buffer lists that the cell count reads: dispatch's patched
+# synthesis and release 1.4's lists, since the change adds no cell
 residency-signoff-folder:
 	@mkdir -p $(R15_METAL)/signoff
 	@ln -sfn $(abspath $(BUILD))/signoff/$(engine) $(R15_METAL)/signoff/$(engine)
+	@ln -sfn $(abspath $(R15_DISPATCH))/synth.v $(R15_METAL_DISPATCH)/synth.v
+	@ln -sfn $(abspath $(BUILD))/$(top)/synth.v $(R15_METAL_TOP)/synth.v
+	@for level in $(dispatch) $(top); do \
+	  for file in $(BUILD)/$$level/*.hold_buffers.txt; do \
+	    if [ -f $$file ]; then ln -sfn $(abspath $(BUILD))/$$level/$$(basename $$file) $(R15_METAL)/$$level/; fi; \
+	  done; \
+	done
 
 residency-spares:
 	$(PYTHON) scripts/check_spares.py $(dispatch) $(R15_METAL_DISPATCH)/final.def $(R15_USED)
@@ -698,6 +707,14 @@ residency-drc:
 	  --def $(R15_METAL_DISPATCH)/final.def --nets $(R15_METAL_DISPATCH)/metal_eco_changes.txt \
 	  --nets-from-def-diff $(BUILD)/$(dispatch)/final.def $(R15_METAL_DISPATCH)/final.def --require-drawn \
 	  -j $(NUM_THREADS)
+
+# Layout picture of the changed dispatch, with the spares that the change uses marked
+.PHONY: residency-picture
+residency-picture:
+	@mkdir -p $(BUILD)/pictures
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(R15_METAL_DISPATCH)/final.def \
+	  $(BUILD)/pictures/$(dispatch)_1_5.png $(PICTURE_WIDTH) \
+	  $$(awk '$$1 == "$(dispatch)" {print $$2}' $(R15_USED) | paste -sd, -)
 
 # Latency monitor on the patched copy, whose design lists name the copy's own sources
 .PHONY: residency-latency

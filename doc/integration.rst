@@ -897,6 +897,114 @@ A metal-only change uses them as follows:
   or resized and 3 and 4 nets rerouted (run metal-rehearsal-2,
   ``runs/metal_rehearsal.rst``).
 
+Release 1.5
+-----------
+
+Release 1.5 changes one rule of dispatch in the metal layers alone: a
+``CHAIN`` write keeps the session's key resident, where release 1.4 cleared
+the residency on every context write. The engines and the top keep release
+1.4's layouts, and the tile's pins, outline, clock, power grid and port
+budgets are release 1.4's. The change uses three spare cells of dispatch.
+
+What you see change
+~~~~~~~~~~~~~~~~~~~
+
+Results are those of release 1.4. Only the time of the first block after a
+``CHAIN`` write changes, and only for a session whose key was resident.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.4
+     - Release 1.5
+   * - First block of a resident session after a ``CHAIN`` write
+     - loads its key (``key_follows`` and two key beats); with AES-128 its
+       result leaves 172 cycles after the block's ingress beat
+     - no key load; its result leaves 65 cycles after the beat, as any
+       resident block's
+   * - First block after a ``KEY_LO``, ``KEY_HI`` or ``MODE`` write, or
+       after a configuration load
+     - loads its key
+     - loads its key (unchanged)
+   * - Packets of one ``CHAIN`` write and four AES-128 CTR blocks, 8
+       sessions taking turns at an idle tile
+     - 72.5 cycles a block
+     - 45.75 cycles a block
+   * - The same at 12 sessions
+     - 72.5 cycles a block
+     - 72.5 cycles a block: at equal load every new session goes to
+       engine 0, so past 8 sessions each packet loads its key
+   * - Uncontended latency; a lone chained AES-128 block
+     - 7 and 3 cycles; 55 cycles
+     - 7 and 3 cycles; 55 cycles
+
+A driver that sends a new IV or initial counter block with each packet
+therefore gains the key program's 107 cycles on every packet while its
+session stays resident, which holds for up to 8 sessions that take turns.
+If more sessions share the tile, spread them so that the engines' loads
+differ: the load rule prefers the lower engine at equal load, and release
+1.5 keeps that rule.
+
+Views and sign-off
+~~~~~~~~~~~~~~~~~~
+
+``make residency-handoff`` gathers release 1.5's views with manifests:
+dispatch's changed GDS, LEF, netlist, Liberty and SPEF at each corner and SDC
+in each mode in ``build/release_1_5/metal/session_dispatch/handoff/``, and
+the top's views written again on them, with the stream merged with the changed
+dispatch, in ``build/release_1_5/metal/crypto_tile/handoff/``. The engine's
+views are release 1.4's. ``signoff/session_dispatch_1_5.toml`` signs dispatch
+off with its base layers, pins and outline frozen against release 1.4's
+routed layout, and ``signoff/crypto_tile_1_5.toml`` signs the unchanged top
+off on dispatch's changed views, with its ports, netlist, clock tree and
+logic frozen, since sign-off refuses a frozen start equal to the final
+layout. The change moved dispatch's worst setup by 0.001 ps and its worst
+hold by -0.19 ps (+4.125 ps at FF), and the top's figures not at all (run
+signoff-1.5-dispatch and signoff-1.5-top, record of release 1.5).
+
+Metal fixes in the top's south strip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The strip below the partitions holds no spares, so a metal fix there wires
+out to a cluster in the north region and back, 179 to 282 um away. On
+release 1.4's sign-off (run signoff-make-8), the strip's 1,768 functional
+endpoints have at least 100 ps of setup at SS, and all but 68 at least
+250 ps. A fix needs its path's own slack to cover about 2 x 160 ps x d /
+300 um of wire at a distance d, a spare gate (30 ps) and 10 ps of margin,
+which is 248 ps at 195 um and 341 ps at 282 um.
+
+.. list-table:: Which strip logic can take a metal fix at the reach (record "Release 1.5 analyses", section "The top's south strip")
+   :header-rows: 1
+
+   * - Logic
+     - Worst setup at SS
+     - Nearest cluster
+     - Can take a fix
+   * - Configuration decode (8 gates)
+     - 250.1 ps
+     - 184 to 199 um
+     - every path, the worst just
+   * - Ingress buffer
+     - 737.5 ps at its registers, 285.3 ps into dispatch
+     - 179 to 277 um
+     - every path
+   * - Ingress port registers
+     - 203.7 ps
+     - 185 to 282 um
+     - 40 of 145 registers
+   * - Egress port registers and outputs
+     - 158.4 ps at ``egr_credit``, 206.0 ps to the pins
+     - 199 to 229 um
+     - 138 of 139 registers, 67 of 138 outputs
+   * - Reset's first stage from ``rst_n``
+     - 138.3 ps
+     - 195 um
+     - no
+
+A fix in the port registers or the reset's first stage therefore takes a
+base-layer change.
+
 Known limitations
 -----------------
 

@@ -112,7 +112,8 @@ def gather(def_path, lef_files):
 
 
 def marked_cells(def_path, prefix):
-    """Placed origins of the cells whose instance names start with the prefix, in DEF units."""
+    """Placed origins of the cells whose instance names start with the prefix, or one of a comma-separated list of
+    prefixes, in DEF units."""
     points = []
     pattern = re.compile(r"^\s*-\s+(\S+)\s+\S+.*\b(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
     in_components = False
@@ -124,14 +125,14 @@ def marked_cells(def_path, prefix):
                 break
             elif in_components:
                 match = pattern.match(line)
-                if match and match.group(1).startswith(prefix):
+                if match and match.group(1).startswith(tuple(prefix.split(","))):
                     points.append((int(match.group(2)), int(match.group(3))))
     return points
 
 
 def main():
     if len(sys.argv) not in (4, 5):
-        sys.exit("usage: layout_picture.py DEF PNG WIDTH_PIXELS [MARKED_CELL_PREFIX]")
+        sys.exit("usage: layout_picture.py DEF PNG WIDTH_PIXELS [MARKED_CELL_PREFIX[,PREFIX...]]")
     def_path, png_path, width = os.path.abspath(sys.argv[1]), sys.argv[2], int(sys.argv[3])
     prefix = sys.argv[4] if len(sys.argv) == 5 else None
     platform = os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7")
@@ -203,12 +204,14 @@ def main():
     blend(shares(dots), SPARES, 1.0, 0.3)
     print(f"layout_picture: {level['spares'].count()} spare cells drawn", flush=True)
 
-    # Mark the named cells, each as a dot of three pixels
+    # Mark the named cells, each as a dot of three pixels, or of seven where a few are marked
     if prefix:
         points = marked_cells(def_path, prefix)
+        radius = 1.5 if len(points) > 20 else 3.5
         dots = db.Region()
         for x, y in points:
-            dots.insert(db.Box(x - round(1.5 * step), y - round(1.5 * step), x + round(1.5 * step), y + round(1.5 * step)))
+            dots.insert(db.Box(x - round(radius * step), y - round(radius * step), x + round(radius * step),
+                               y + round(radius * step)))
         blend(shares(dots), MARKED, 1.0, 0.3)
         print(f"layout_picture: {len(points)} cells marked whose names start with {prefix}", flush=True)
 
