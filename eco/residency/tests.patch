@@ -219,13 +219,13 @@ Release 1.5: directed residency cases at dispatch and at the tile, the packet wo
  root=$(cd "$(dirname "$0")/../.." && pwd)
  work=${DISPATCH_BUILD:-$root/build/dispatch/sim}
 -cases=${*:-latency forwarding chained_full_queue new_session_burst two_slot_key context_write config_set_aside config_reloads_keys done_burst random_mix slot_wait_with_set_aside reentry_with_two_set_aside chain_write_between_blocks pair_odd_slot_busy issue_queue_full ctr_forward_under_done_traffic set_aside_holds_pairs ctr32_wrap ctr32_forward_wrap ctr32_mode_change}
-+cases=${*:-latency forwarding chained_full_queue new_session_burst two_slot_key context_write config_set_aside config_reloads_keys done_burst random_mix slot_wait_with_set_aside reentry_with_two_set_aside chain_write_between_blocks pair_odd_slot_busy issue_queue_full ctr_forward_under_done_traffic set_aside_holds_pairs ctr32_wrap ctr32_forward_wrap ctr32_mode_change chain_keeps_residency key_then_chain mode_then_block config_then_chain pair_beside_idle_key every_slot_busy}
++cases=${*:-latency forwarding chained_full_queue new_session_burst two_slot_key context_write config_set_aside config_reloads_keys done_burst random_mix slot_wait_with_set_aside reentry_with_two_set_aside chain_write_between_blocks pair_odd_slot_busy issue_queue_full ctr_forward_under_done_traffic set_aside_holds_pairs ctr32_wrap ctr32_forward_wrap ctr32_mode_change chain_keeps_residency key_then_chain mode_then_block config_then_chain pair_beside_idle_key every_slot_busy use_order_per_engine reset_between_fills set_aside_every_slot}
  
  # Build the simulator
  sources=(
 --- a/tests/dispatch/tb_session_dispatch.sv
 +++ b/tests/dispatch/tb_session_dispatch.sv
-@@ -171,6 +171,7 @@ module tb_session_dispatch;
+@@ -171,6 +171,7 @@
    in_beat_t send_queue[$];
    int       in_credits = 0;
    longint   data_sent_cycle [$];
@@ -233,7 +233,7 @@ Release 1.5: directed residency cases at dispatch and at the tile, the packet wo
  
    task automatic send_beat(input logic [1:0] kind, input int type_code, input int session, input bit last,
                             input logic [127:0] data);
-@@ -243,6 +244,7 @@ module tb_session_dispatch;
+@@ -243,6 +244,7 @@
          in_credits = in_credits - 1;
          if (beat.kind == CLASS_DATA) begin
            data_sent_cycle.push_back(cycle);
@@ -241,7 +241,7 @@ Release 1.5: directed residency cases at dispatch and at the tile, the packet wo
          end
        end
      end
-@@ -664,6 +666,47 @@ module tb_session_dispatch;
+@@ -664,6 +666,47 @@
    int map_engine [256];
    int map_slot [256];
    int key_loads [256];
@@ -289,7 +289,7 @@ Release 1.5: directed residency cases at dispatch and at the tile, the packet wo
  
    always @(posedge clk) begin
      for (int e = 0; e < 4; e++) begin
-@@ -853,8 +896,8 @@ module tb_session_dispatch;
+@@ -853,8 +896,8 @@
      end
      wait_results(5000);
      $display("session 150 loaded its key %0d times", key_loads[150]);
@@ -300,7 +300,7 @@ Release 1.5: directed residency cases at dispatch and at the tile, the packet wo
        errors++;
      end
    endtask
-@@ -1545,6 +1588,256 @@ module tb_session_dispatch;
+@@ -1545,6 +1588,444 @@
      check_counters(210, 217);
    endtask
  
@@ -554,10 +554,198 @@ Release 1.5: directed residency cases at dispatch and at the tile, the packet wo
 +    end
 +  endtask
 +
++  // Cases for the use order, the slot pairs and counts, and the issue queue
++
++  // Send a new session's block to engine e while the engines below it hold a block each
++  // The load rule gives a new session the least loaded engine, lower first on a tie, so one held
++  // block on each lower engine steers it to engine e.
++  task automatic send_to_engine(input int s, input int e, input int holder_first, input int holder_slot);
++    for (int d = 0; d < e; d++) begin
++      engine_hold[d] = 1'b1;
++      send_data(session_at(holder_first, d, holder_slot), random_block(), 1'b1);
++    end
++    wait_sent();
++    run_cycles(20);
++    map_engine[s] = -1;
++    send_data(s, random_block(), 1'b1);
++    wait_sent();
++    run_cycles(40);
++    for (int d = 0; d < e; d++) begin
++      engine_hold[d] = 1'b0;
++    end
++    wait_results(2000);
++    wait_idle();
++  endtask
++
++  // Send one block to each session of engine e in the listed slots
++  task automatic touch_slots(input int first, input int e, input int slots [$]);
++    foreach (slots[i]) begin
++      send_data(session_at(first, e, slots[i]), random_block(), 1'b1);
++    end
++    wait_results(2000);
++    wait_idle();
++  endtask
++
++  task automatic expect_slot(input int s, input int e, input int slot, input string why);
++    $display("session %0d took engine %0d slot %0d, expected engine %0d slot %0d", s, map_engine[s], map_slot[s],
++             e, slot);
++    if ((map_engine[s] != e) || (map_slot[s] != slot)) begin
++      $display("ERROR: session %0d should take engine %0d slot %0d, %s", s, e, slot, why);
++      errors++;
++    end
++  endtask
++
++  task automatic expect_resident(input int s);
++    int loads;
++    loads = key_loads[s];
++    send_data(s, random_block(), 1'b1);
++    wait_results(2000);
++    wait_idle();
++    if (key_loads[s] != loads) begin
++      $display("ERROR: session %0d lost its key on engine %0d slot %0d", s, map_engine[s], map_slot[s]);
++      errors++;
++    end
++  endtask
++
++  task automatic test_use_order_per_engine();
++    int fresh;
++    int kept;
++    fill_slots(100);
++    for (int s = 140; s < 152; s++) begin
++      setup_session(s, 0, MODE_ECB, 1'b0, 128'd0);
++    end
++    wait_sent();
++    run_cycles(20);
++    fresh = 140;
++    for (int e = 0; e < 4; e++) begin
++      // Clear slot 0 alone while slot 5 is the least recently used resident key
++      touch_slots(100, e, '{0, 1, 2, 3, 4, 6, 7});
++      send_context(session_at(100, e, 0), TYPE_KEY_LO, random_block());
++      wait_sent();
++      run_cycles(20);
++      send_to_engine(fresh, e, 100, 3);
++      expect_slot(fresh, e, 0, "the slot that a key write cleared is the oldest");
++      fresh++;
++
++      // Slot 1 is the least recently used and slot 2 the next
++      touch_slots(100, e, '{3, 4, 5, 6, 7});
++      send_data(fresh - 1, random_block(), 1'b1);
++      wait_results(2000);
++      wait_idle();
++      send_to_engine(fresh, e, 100, 3);
++      expect_slot(fresh, e, 1, "the least recently used slot");
++      fresh++;
++
++      // Clear slot 6 alone and check that its neighbour keeps its key
++      kept = session_at(100, e, 7);
++      send_context(session_at(100, e, 6), TYPE_KEY_LO, random_block());
++      wait_sent();
++      run_cycles(20);
++      send_to_engine(fresh, e, 100, 3);
++      expect_slot(fresh, e, 6, "the slot that a key write cleared is the oldest");
++      fresh++;
++      expect_resident(kept);
++    end
++  endtask
++
++  // Queue beats for engine 3 behind its six credits, then let them drain
++  task automatic queue_for_engine_3(input int first);
++    engine_hold[3] = 1'b1;
++    for (int k = 0; k < 8; k++) begin
++      send_data(session_at(first, 3, k), random_block(), 1'b1);
++    end
++    send_data(session_at(first, 3, 5), random_block(), 1'b1);
++    wait_sent();
++    run_cycles(40);
++    require(dut.u_issue_queue.queue_count[3] != 5'd0, "beats queued for engine 3");
++    engine_hold[3] = 1'b0;
++    wait_results(2000);
++    wait_idle();
++  endtask
++
++  task automatic test_reset_between_fills();
++    // Leave the issue queue of engine 3 and the use order away from their reset state
++    // Engine 3 takes no beat while it is held, so the beats past its six credits are queued.
++    fill_slots(100);
++    queue_for_engine_3(100);
++
++    // Reset for the specification's minimum of 16 cycles, then fill again
++    $display("%0d: reset for 16 cycles", cycle);
++    rst_n = 1'b0;
++    run_cycles(16);
++    rst_n = 1'b1;
++    run_cycles(20);
++    fill_slots(140);
++    queue_for_engine_3(140);
++    for (int s = 140; s < 172; s++) begin
++      expect_resident(s);
++    end
++  endtask
++
++  task automatic test_set_aside_every_slot();
++    int s;
++    int set_aside_before;
++    int order [4][$];
++    for (s = 100; s < 132; s++) begin
++      setup_session(s, 0, MODE_CBC, 1'b0, random_block());
++    end
++    wait_sent();
++    run_cycles(20);
++    for (s = 100; s < 132; s++) begin
++      map_engine[s] = -1;
++      send_data(s, random_block(), 1'b1);
++    end
++    wait_results(5000);
++    wait_idle();
++    for (s = 140; s < 172; s++) begin
++      setup_session(s, 0, MODE_ECB, 1'b0, 128'd0);
++      map_engine[s] = -1;
++    end
++    wait_sent();
++    run_cycles(20);
++
++    // Send two chained blocks to every slot in turn, so the second is set aside
++    set_aside_before = count_set_aside;
++    for (int e = 0; e < 4; e++) begin
++      order[e] = {};
++      for (int k = 0; k < 8; k++) begin
++        if (session_at(100, e, k) < 0) begin
++          order[e].push_front(k);
++        end
++      end
++      if (order[e].size() > 1) begin
++        $display("ERROR: the fill left %0d slots of engine %0d free", order[e].size(), e);
++        errors++;
++      end
++      for (int k = 0; k < 8; k++) begin
++        s = session_at(100, e, k);
++        if (s < 0) begin
++          continue;
++        end
++        order[e].push_back(k);
++        send_data(s, random_block(), 1'b0);
++        send_data(s, random_block(), 1'b1);
++        wait_results(2000);
++        wait_idle();
++      end
++    end
++    require(count_set_aside - set_aside_before >= 31, "a set-aside block on every resident slot");
++
++    // Every slot is idle again, so new sessions take a free slot, then the others in the order they were used
++    s = 140;
++    for (int e = 0; e < 4; e++) begin
++      foreach (order[e][i]) begin
++        send_to_engine(s, e, 140, 0);
++        expect_slot(s, e, order[e][i], "a free slot, else the least recently used one, idle after its set-aside block");
++        s++;
++      end
++    end
++  endtask
++
    // Run the selected case
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -1576,6 +1869,12 @@ module tb_session_dispatch;
+@@ -1576,6 +2057,15 @@
        "ctr32_wrap": test_ctr32_wrap();
        "ctr32_forward_wrap": test_ctr32_forward_wrap();
        "ctr32_mode_change": test_ctr32_mode_change();
@@ -567,10 +755,13 @@ Release 1.5: directed residency cases at dispatch and at the tile, the packet wo
 +      "config_then_chain": test_config_then_chain();
 +      "pair_beside_idle_key": test_pair_beside_idle_key();
 +      "every_slot_busy": test_every_slot_busy();
++      "use_order_per_engine": test_use_order_per_engine();
++      "reset_between_fills": test_reset_between_fills();
++      "set_aside_every_slot": test_set_aside_every_slot();
        default: begin
          $display("ERROR: unknown test %s", test_name);
          errors++;
-@@ -1583,6 +1882,7 @@ module tb_session_dispatch;
+@@ -1583,6 +2073,7 @@
      endcase
      wait_idle();
      report_events();
