@@ -656,6 +656,26 @@ late.
        neither its session's next block nor a new session's block behind it
        reaches an engine. Once the results are released, the session keeps
        its slot with no key load, and the new session takes a slot.
+   * - ``use_order_per_engine``
+     - All 32 slots hold an idle session. On each engine in turn, with one
+       held block on each lower engine so that the load rule picks it, a key
+       write clears slot 0 while slot 5 holds the least recently used key,
+       and a new session must take slot 0. After blocks to every slot but 1
+       and 2, the next new session must take slot 1. A key write then
+       clears slot 6, a new session must take it, and the session of slot 7
+       must keep its key.
+   * - ``reset_between_fills``
+     - All 32 slots are filled, engine 3 is held until beats queue behind
+       its six credits, and the queue drains. After a reset of 16 cycles,
+       the specification's minimum, the slots are filled again, beats are
+       queued for engine 3 again, and every session then sends one more
+       block with no key load.
+   * - ``set_aside_every_slot``
+     - All slots hold a CBC session. Each sends two blocks back to back, so
+       the second is set aside, one slot after the other in slot order. New
+       sessions, steered to each engine in turn, must then take a free slot
+       first and the others in the order in which they were used, so every
+       slot is idle again after its set-aside block.
 
 The dispatch testbench also checks, at every falling edge, that both slots
 of the pair registered for C4 qualified in the cycle before (free, or with
@@ -962,10 +982,86 @@ sign-off's, drew no mutant in the changed line either. The first caught 27 of
 30 and 18 of 20. The second caught 25 of 30 (83.3%, under the bar) and 14 of
 20, and its 11 survivors lie in logic that release 1.5 does not change (the
 residency table's use order, slot pairs and counts, the forwarding register
-and the issue queue), so no test was added for them. The faults
-``residency_chain_clears``, ``residency_key_hi_keeps`` and
-``residency_mode_keeps`` (see Residency rule (release 1.5)) stand in for
-mutants of the changed line.
+and the issue queue). The faults ``residency_chain_clears``,
+``residency_key_hi_keeps`` and ``residency_mode_keeps`` (see Residency rule
+(release 1.5)) stand in for mutants of the changed line.
+
+Sign-off's mutant check runs the tile bench alone, because the dispatch
+testbench reads dispatch's internal signals. The dispatch cases
+``use_order_per_engine``, ``reset_between_fills`` and
+``set_aside_every_slot`` were written for the survivors of ``--seed 3``.
+Each survivor's change was made by hand in a copy of the patched sources and
+the case run on it, so sign-off's figures for that draw stay as they were.
+
+.. list-table:: Survivors of the ``--seed 3`` draw
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - Draw
+     - Mutation
+     - Outcome
+   * - 16
+     - Slot 0 of engine 3 not made older than slot 5 when slot 0 alone is
+       cleared.
+     - Fails ``use_order_per_engine``: the new session takes slot 5 of
+       engine 3 instead of the cleared slot 0.
+   * - 97
+     - The same change on engine 0.
+     - Fails ``use_order_per_engine``: the new session takes slot 5 of
+       engine 0.
+   * - 30
+     - Slot 2 of engine 3 always found older than slot 1 in the search.
+     - Fails ``use_order_per_engine``: the new session takes slot 2 of
+       engine 3 instead of the least recently used slot 1.
+   * - 109
+     - Slot 23 (engine 2, slot 7) also assigned when a single-slot session
+       takes slot 22.
+     - Fails ``use_order_per_engine``: the session of slot 7 of engine 2
+       loses its key.
+   * - 95
+     - A set-aside block of slot 29 (engine 3, slot 5) not counted.
+     - Fails ``set_aside_every_slot``: the count wraps when the set-aside
+       block returns, the slot stays busy, and the new session takes slot 6.
+   * - 110
+     - The read pointer of engine 3's issue queue not reset.
+     - Fails ``reset_between_fills``: after the reset, engine 3 takes stale
+       beats of session 0, and results are missing.
+   * - 19
+     - Slot 3 of engine 0 always found older than slot 5 in the search.
+     - Listed, as equal at the ports. The use order is a strict total
+       order, because a touch makes its slots the newest and a clear its
+       slots the oldest, each keeping their order among themselves. The
+       mutant lets slot 3 pass as the oldest only when slot 5 is the true
+       oldest and slot 3 the next, and the search keeps the higher passing
+       slot, so slot 5 is chosen as before.
+   * - 31
+     - After a reset, slot 7 of engine 1 older than slot 0.
+     - Listed, as equal at the ports. No slot of engine 1 is then the
+       oldest, so the search returns its default, slot 0, which is also the
+       right choice. The first slot that engine 1 takes after a reset is
+       therefore slot 0 (alone, or in pair 0), which rewrites the bit. Until
+       then nothing else writes it, because a clear needs a resident slot,
+       and a configuration load clears both slots together.
+   * - 108
+     - The pair bit of slot 18 (engine 2, slot 2) kept when the slot is
+       cleared.
+     - Listed, as equal at the ports. The stale bit of a free slot is read
+       only when a single-slot session takes slot 19 alone, and slot 18 is
+       then free and older than slot 19, because the pair was touched and
+       cleared together. A new session therefore takes slot 18 first, which
+       writes the bit.
+   * - 26
+     - The pair bit of slot 17 (engine 2, slot 1) cleared in every cycle in
+       which the slot is not assigned.
+     - Listed, with no test yet. A pair session counts its blocks on slot
+       16, so with the mutant slot 17 seems idle while the pair's block is
+       in flight, and a single-slot session could take it and clear slot 16
+       under that block. A case needs a pair on engine 2 with a block in
+       flight while slot 17 is that engine's only qualifying slot.
+   * - 99
+     - The pending bit of the forwarding register's newer entry set by a
+       reset.
+     - Listed, with no test and no analysis yet.
 
 .. list-table::
    :header-rows: 1
