@@ -992,6 +992,11 @@ testbench reads dispatch's internal signals. The dispatch cases
 ``set_aside_every_slot`` were written for the survivors of ``--seed 3``.
 Each survivor's change was made by hand in a copy of the patched sources and
 the case run on it, so sign-off's figures for that draw stay as they were.
+At commit 6f25d60, ``signoff run signoff/session_dispatch_1_5.toml --only
+mutants -j 4 --seed 3 --out build/so-mut-seed3-after`` again caught 25 of
+30 and 14 of 20 with the same 11 survivors, and the default draw (``--only
+mutants,coverage -j 4 --out build/so-mut-default-after``) again caught 28 of
+30 and 17 of 20 with the survivors 17, 26, 98, 108 and 109.
 
 .. list-table:: Survivors of the ``--seed 3`` draw
    :header-rows: 1
