@@ -376,10 +376,12 @@ says otherwise.
        counter block for each packet, as IPsec and GCM use, each packet's
        first block reloads its key.
      - low
-     - None in the design, because the residency rule belongs to release
-       1.0's dispatch, which the ECO leaves as it is. The integration notes
-       give the cost.
-     - integration notes, "Release 1.1"
+     - None in the design until release 1.5, because the residency rule
+       belongs to release 1.0's dispatch, which the ECO leaves as it is.
+       Release 1.5 changes the rule in metal only: a ``CHAIN`` write keeps
+       the residency (rows 61 to 67).
+     - integration notes, "Release 1.1" and "Release 1.5"; the packet
+       workload of release 1.5's tile bench
    * - 42
      - Software cannot tell release 1.0 from 1.1 at the ports, so a driver
        that sets ``ctr32`` on a 1.0 tile gets a carry into bit [32] with no

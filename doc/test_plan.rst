@@ -13,6 +13,16 @@ top's pieces. ``make reset-xcheck`` and ``make latency`` run the four-state
 check after reset and the latency monitor. The bench also checks the cycle
 of the results of uncontended blocks (see Result timing).
 
+Release 1.5's bench, project tests and models are patches of a copy of the
+sources (``eco/residency/``, see Residency rule (release 1.5) below), which
+``make residency-sources`` applies, and its sign-off configurations
+(``signoff/session_dispatch_1_5.toml``, ``signoff/crypto_tile_1_5.toml``)
+read that copy. ``make test`` runs ``make test-residency`` on it. CI runs
+the lock, design and bench checks of release 1.4's three configurations and
+release 1.5's two, and the tile's mutants and coverage on release 1.5's
+configuration, whose RTL is release 1.4's with the change. Release 1.4's own
+mutants and the other checks of both releases run under ``make signoff``.
+
 A run named ``+test=NAME`` below is a bench run. Commits are those of this
 repository.
 
