@@ -1926,7 +1926,11 @@ The rehearsal on the released layouts (run metal-rehearsal-2), with one
 spare buffer in dispatch and one at the top, stayed inside these margins:
 it moved the untouched endpoints by at most 0.36 ps of setup and 0.13 ps of
 hold, and its spare buffers cost 29.9 ps of setup at SS beside their net and
-35.5 ps at 5 um from it.
+35.5 ps at 5 um from it. Release 1.5's change (three spares, nine nets; run
+signoff-1.5-dispatch) moved untouched endpoints by at most 1.7 ps of setup
+and 0.57 ps of hold, more than the rehearsals because its wires are longer
+and cross the middle of dispatch, and took 30.3 ps of setup at SS from the
+paths that it gates, against the 35.8 ps that its budget estimated.
 
 The flow's repair after routing keeps 15 ps of setup and 4 ps of hold in
 hand, because routing its own changes moves slack by a few ps. The hold
