@@ -646,8 +646,8 @@ R15_CHECKS := residency-spares residency-scan-shift residency-xcheck residency-b
 
 .PHONY: $(R15_CHECKS) residency-checks residency-signoff-folder
 # The synthesized netlists and the stages' hold-buffer lists that the cell count reads: dispatch's patched
-# synthesis and release 1.4's lists, since the change adds no cell
-residency-signoff-folder:
+# synthesis and release 1.4's lists, since the change adds no cell. It follows the change, also under make -j.
+residency-signoff-folder: residency-eco
 	@mkdir -p $(R15_METAL)/signoff
 	@ln -sfn $(abspath $(BUILD))/signoff/$(engine) $(R15_METAL)/signoff/$(engine)
 	@ln -sfn $(abspath $(R15_DISPATCH))/synth.v $(R15_METAL_DISPATCH)/synth.v

@@ -1,17 +1,50 @@
 Release notes
 =============
 
-The crypto tile has had five releases of one design, each signed off at its own commit. The README's table
+The crypto tile has had six releases of one design, each signed off at its own commit. The README's table
 "Building a release" gives the command that rebuilds each of them from a clean checkout.
 
-The RTL was frozen at commit 1c31a43. After freeze an RTL change needs a reason from a report, a review or a
-failing test. Release 1.1 changed the RTL through a patch applied to a copy of the sources. Release 1.2 takes that
-patch, with its model and test changes, into ``rtl/``, ``model/``, ``tb/`` and ``tests/``, and changes nothing else
-in the RTL. Releases 1.3 and 1.4 change no RTL. The outline of each level at freeze is derived in the specification
-(section "Outlines at RTL freeze"), and releases 1.2 to 1.4 keep release 1.0's outlines and the tile's pins.
+The RTL was frozen at commit 1c31a43. After freeze an RTL change needs a reason from a report, a review or a failing
+test. Release 1.1 changed the RTL through a patch applied to a copy of the sources. Release 1.2 takes that patch,
+with its model and test changes, into ``rtl/``, ``model/``, ``tb/`` and ``tests/``, and changes nothing else in the
+RTL. Releases 1.3 and 1.4 change no RTL. Release 1.5 changes one line of dispatch's RTL through a patch applied to a
+copy of the sources, as release 1.1 did, and makes it in the metal layers alone. The outline of each level at freeze
+is derived in the specification (section "Outlines at RTL freeze"), and releases 1.2 to 1.5 keep release 1.0's
+outlines and the tile's pins.
 
 Each figure below names the run that gave it. Figures that touch the SRAMs rest on their typical-only views, so
 they are estimates.
+
+Release 1.5
+-----------
+
+Release 1.5 changes one rule of ``session_dispatch`` in the metal layers alone, on release 1.4's routed dispatch: a
+``CHAIN`` write keeps the session's key resident, where release 1.4 cleared the residency on every context write
+(specification, "Residency rule (release 1.5)"). The engines and the top keep release 1.4's layouts, and the top
+is timed again on dispatch's changed views. It is commit COMMIT. ``make signoff`` from a clean checkout with an
+empty HOME and the build folder under /var/cache (run signoff-make-9) rebuilt release 1.4 and signed it off again,
+then made the change and gave SIGNOFF PASS at ``session_dispatch_1_5`` and ``crypto_tile_1_5``, and every own
+check of both releases passed. ``signoff run --release`` passed on both 1.5 configurations (run release-6).
+``runs/release_1_5.rst`` records the change. The changes:
+
+- The RTL change is a patch of a copy of the sources (``eco/residency/rtl.patch``), with the reference model's,
+  the tile bench's, the dispatch cases' and the latency monitor's patches beside it, so that the frozen sources
+  keep building release 1.4. ``make residency-sources`` builds the copy and the design lists of both levels that
+  read it, and ``make residency-synth`` its synthesis.
+- The edit list, found on the routed netlist by ``eco/residency/find_patch.py`` among three formulations: two
+  spare AND2s gate the context write at the earliest inputs of the two roots of the residency clear, and a spare
+  buffer brings them the non-CHAIN head type. No cell is added, removed, moved or resized, and nine nets are
+  rerouted. It was proven equal to the patched RTL and checked with the spare check before routing, and its
+  timing budget was read from release 1.4's sign-off.
+- Sign-off configurations of both levels with ``[frozen]`` tables, the packet workload's goals and six
+  deliberate faults planted through the copy, and own checks on the changed layouts, the DRC draws of the
+  change's windows included (``make residency-signoff``).
+- The spare check holds what the specification states after a metal change, and runs on the changed layout with
+  its list of used spares and on the release 1.4 rebuild with an empty one.
+- The protocol models take the residency rule as a constant, with a four-slot configuration in which the rule can
+  choose.
+- The free-pair-first rule was counted on the netlist, about 120 spare gates against 72 in reach, and waits for a
+  base-layer release. The equal-load rule is unchanged and stated.
 
 Release 1.4
 -----------
@@ -21,8 +54,109 @@ logic fix can be made in the metal layers alone. It keeps release 1.3's function
 outlines and tile pins. It is commit a30c49f. ``make signoff`` from a clean checkout of it with an empty HOME and
 the build folder under /var/cache (run signoff-make-8, ``runs/release_1_4.rst``) gave SIGNOFF PASS at
 ``cipher_engine``, ``session_dispatch`` and ``crypto_tile``, every own check passed, ``check-spares`` included,
-and ``signoff run --release`` passed at every level on that build (run release-5). The README's table gives its
-targets against release 1.3's figures and its own. The changes:
+and ``signoff run --release`` passed at every level on that build (run release-5). The table gives its targets
+against release 1.3's figures and its own.
+
+.. list-table:: Release 1.4's targets (run signoff-make-8 unless a row names another)
+   :header-rows: 1
+
+   * - Target
+     - Release 1.3
+     - Release 1.4 target
+     - Release 1.4
+     - Run
+   * - Spare clusters
+     - none
+     - at every level, complete and free, within the specification's reach of every logic cell
+     - engine 39 (546 cells), dispatch 28 (392), top 16 (224), all free and complete; farthest logic cell 36.4, 38.5 and 282.5 um (reach 45, 45 and 350 um)
+     - ``make check-spares``, signoff-make-8
+   * - Spare cells' share of the logic cells
+     - none
+     - as the specification derives
+     - engine 2.81%, dispatch 2.30%, top 3.44%
+     - ``make check-spares``, signoff-make-8
+   * - Metal-only rehearsal on dispatch and the top timed again
+     - none
+     - sign-off passes with the base layers, pins and outline frozen
+     - on the released layouts, one spare buffer in dispatch and one at the top, the top timed on dispatch's changed views: SIGNOFF PASS at dispatch (30) and the top (30), both with base layers, pins and outline frozen; 0 cells added, removed, moved or resized; 3 and 4 nets rerouted
+     - metal-rehearsal-2 (metal-rehearsal-1 on the trial layout)
+   * - ``func`` period in every level's SDC
+     - 1.111 ns
+     - 1.111 ns, goal ``period_ns``
+     - 1.111 ns
+     - sign-off goals, signoff-make-8
+   * - ``func`` setup at SS, engine / dispatch / top on the views
+     - +25.1 / +15.7 / +108.2 ps
+     - at least 10 ps (specification, "Margins for metal-only changes")
+     - +23.4 / +14.2 / +112.4 ps
+     - sign-off goals, signoff-make-8
+   * - Hold at FF, every level, both modes
+     - +7.6 / +0.7 / +6.2 ps
+     - at least 3 ps
+     - +7.8 / +4.3 / +10.9 ps
+     - sign-off goals, signoff-make-8
+   * - Flat timing, both modes, SS and FF
+     - +42.4 ps setup, +3.8 ps hold
+     - met
+     - ``func`` +53.9 ps setup at SS, +5.7 ps hold at FF; ``shift`` +2,049 ps at SS
+     - ``make flat-timing``, ``make release-targets``, signoff-make-8
+   * - Static IR, each rail
+     - top 1.19% / 1.68%; engine 0.22% / 0.23%; dispatch 0.45% / 0.38%
+     - top at most 2%, partitions at most 1%
+     - top 1.19% / 1.68%; engine 0.26% / 0.22%; dispatch 0.45% / 0.38%
+     - sign-off, signoff-make-8
+   * - ``power_mw`` at the workload's activity
+     - 42.38, 40.77, 214.3 mW
+     - at most 44.07, 42.86, 222.7 mW; the spares' own leakage stated
+     - 42.29, 40.78, 213.9 mW; the spares leak 0.055, 0.040 and 0.023 uW at TT
+     - sign-off goals, signoff-make-8
+   * - Placed cells of the tile, fill, taps and spares apart
+     - 146,089
+     - at most 149,500
+     - 145,506
+     - ``make release-targets``, signoff-make-8
+   * - Hold-repair cells of the tile
+     - 4,205
+     - at most 5,550
+     - 4,461
+     - ``make release-targets``, signoff-make-8
+   * - Partition minimum delays against the top as built
+     - none under
+     - none under
+     - none under, in both modes at SS and FF
+     - ``make check-budgets``, signoff-make-8
+   * - Outline and pins
+     - equal to release 1.0
+     - equal to release 1.0
+     - equal
+     - ``make check-pins``, signoff-make-8
+   * - Latency, uncontended; a lone chained AES-128 block
+     - 7 and 3 cycles; 55 cycles
+     - at most 9 and 5; at most 64
+     - 7 (far pair), 6 (near pair) and 3 cycles; 55 cycles
+     - ``make latency``, signoff-make-8 build
+   * - Throughput, 32 AES-128 sessions
+     - 9.979 cycles a block
+     - at most 10
+     - 9.979 cycles a block; 11.5 Gb/s a tile, 184.7 Gb/s for 16 tiles
+     - sign-off bench, signoff-make-8
+   * - SLVT share
+     - 12.1%, 9.2%, 1.3%
+     - at most 25% at each level
+     - 9.4%, 9.1%, 1.4%
+     - ``make check-LEVEL``, signoff-make-8
+   * - Coverage; mutants
+     - as below
+     - at least 90% lines and branches; 85% of mutants, 70% of control mutants
+     - lines and branches: engine 99.4% and 99.2%, dispatch 100% and 100%, top 99.8% and 99.6%; mutants caught: engine 90.0% (95.0% of control), dispatch 93.3% (85.0%), top 96.7% (90.0%), survivors in the test plan
+     - sign-off, signoff-make-8
+   * - Scan, four-state check, buses
+     - every chain shifts; no unknown control output; buses in plan
+     - as release 1.3
+     - 90 chains, longest 452 flops, every chain shifts; no unknown output; every bus in its plan
+     - own checks, signoff-make-8
+
+The changes:
 
 - Clusters of 13 spare gates and a tie cell at every level, added after global placement on a grid found from the
   floorplan, inputs tied, kept from repair, buffering, removal and moving (specification, "Spare cells"). ``make
