@@ -586,7 +586,7 @@ R15_METAL_DISPATCH := $(R15_METAL)/$(dispatch)
 R15_METAL_TOP := $(R15_METAL)/$(top)
 
 # The stage is redone only when one of its inputs changes, so that a sign-off run never sees its layout written
-# again underneath it.
+# again underneath it. Its steps run one after the other, also under make -j.
 R15_METAL_INPUTS := $(BUILD)/$(dispatch)/final.odb $(R15_EDITS) flow/metal_eco.tcl flow/final.tcl flow/views.tcl \
   flow/parasitics.tcl flow/gds.py flow/common.tcl flow/levels/$(dispatch).tcl flow/levels/$(top).tcl \
   constraints/$(dispatch).func.sdc constraints/$(dispatch).shift.sdc $(TOOL_FILES) $(METAL_ROUTE_SCRIPT) \
@@ -601,7 +601,7 @@ residency-eco: residency-check-edits residency-budget top-final top-parasitics-s
 	$(STAGE) --name release-1.5/metal --stamp $(R15_METAL)/metal.stamp --log $(R15_METAL)/metal.log \
 	  $(foreach file,$(R15_METAL_INPUTS),--input $(file)) \
 	  --output $(R15_METAL_DISPATCH)/final.def --output $(R15_METAL_TOP)/views/$(top).gds -- \
-	  $(MAKE) --no-print-directory metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
+	  $(MAKE) --no-print-directory -j1 metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
 	  ECO_LEVEL=$(dispatch) ECO_EDITS=$(R15_EDITS) ECO_TOP_EDITS=
 
 # Hand-off views of release 1.5: dispatch's changed views with their constraints, and the top's views written
@@ -614,7 +614,7 @@ residency-handoff: residency-eco top-abstract
 	  $(foreach file,$(R15_METAL)/metal.stamp $(addprefix $(BUILD)/$(top)/,$(R15_TOP_COPIED)) flow/views.tcl \
 	    flow/handoff_sdc.tcl flow/common.tcl scripts/handoff.py constraints/$(top).func.sdc \
 	    constraints/$(top).shift.sdc $(TOOL_FILES),--input $(file)) \
-	  --output $(R15_METAL_TOP)/handoff/manifest.txt -- $(MAKE) --no-print-directory residency-views
+	  --output $(R15_METAL_TOP)/handoff/manifest.txt -- $(MAKE) --no-print-directory -j1 residency-views
 
 residency-views:
 	@for file in $(R15_TOP_COPIED); do cp $(BUILD)/$(top)/$$file $(R15_METAL_TOP)/$$file || exit 1; done
