@@ -965,6 +965,15 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - not reported
      - 0
      - 100591
+   * - residency-eco-1
+     - session_dispatch
+     - final views
+     - 15.9 (14.2 at sign-off)
+     - 0
+     - 4.1
+     - not reported
+     - 0
+     - 9528
 
 Runs respin-base to top-24 belong to release 1.2 and are recorded in ``respin_1_2.rst``, with the trials of
 its parts in ``sram_hold.rst``, ``top_setup.rst``, ``port_budgets.rst`` and ``timer_correlation.rst``, whose
@@ -1052,6 +1061,11 @@ Run metal-rehearsal-2 is the same rehearsal on the released layouts dispatch-15 
 signoff-make-8), in a scratch build folder with 8 threads: one spare buffer rewired in dispatch with ``make
 metal-eco`` and one at the top with ``make metal-eco-top`` and ``ECO_TOP_EDITS``. Every cell of both layouts was
 kept, so their areas equal the release's.
+
+Run residency-eco-1 is release 1.5's metal-only change on dispatch-15 (``make residency-eco`` with
+``eco/residency/residency.edits``, 8 threads, recorded in ``release_1_5.rst``): three spares rewired, nine nets
+routed again, every cell kept, so its area equals dispatch-15's. The release run signoff-make-9 made it again byte
+for byte. The top of release 1.5 is top-30, unchanged.
 
 Engine-41 to engine-44, dispatch-12 to dispatch-15 and top-27 to top-30 are release 1.4's trials spare-trial-1 to
 spare-trial-4, recorded in ``release_1_4.rst``, built with ``make -j3 handoff`` and 8 threads in working build

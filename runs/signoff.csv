@@ -28,6 +28,25 @@ crypto_tile,setup_slack_ns,0.112385
 crypto_tile,synth_cells,7790
 crypto_tile,timed_endpoints,24619
 crypto_tile,wire_length_um,287923
+crypto_tile_1_5,bench_block_interval_cycles,9.979
+crypto_tile_1_5,bench_cycles,13209
+crypto_tile_1_5,bench_packet_block_interval_cycles,45.75
+crypto_tile_1_5,bench_packet_block_interval_cycles_12_sessions,72.5
+crypto_tile_1_5,bench_packet_key_loads,0
+crypto_tile_1_5,bench_packet_key_loads_12_sessions,24
+crypto_tile_1_5,cell_area_um2,2280.71
+crypto_tile_1_5,core_area_um2,128420
+crypto_tile_1_5,die_area_um2,128420
+crypto_tile_1_5,die_aspect,1.50749
+crypto_tile_1_5,excepted_endpoints,0
+crypto_tile_1_5,exceptions,2
+crypto_tile_1_5,hold_slack_ns,0.010897
+crypto_tile_1_5,period_ns,1.111
+crypto_tile_1_5,power_mw,213.911
+crypto_tile_1_5,setup_slack_ns,0.112385
+crypto_tile_1_5,synth_cells,7790
+crypto_tile_1_5,timed_endpoints,24619
+crypto_tile_1_5,wire_length_um,287923
 crypto_tile_eco,bench_block_interval_cycles,9.979
 crypto_tile_eco,bench_cycles,13209
 crypto_tile_eco,cell_area_um2,2465.3
@@ -72,6 +91,24 @@ session_dispatch,setup_slack_ns,0.014206
 session_dispatch,synth_cells,20106
 session_dispatch,timed_endpoints,42150
 session_dispatch,wire_length_um,248151
+session_dispatch_1_5,bench_block_interval_cycles,9.979
+session_dispatch_1_5,bench_cycles,13209
+session_dispatch_1_5,bench_packet_block_interval_cycles,45.75
+session_dispatch_1_5,bench_packet_block_interval_cycles_12_sessions,72.5
+session_dispatch_1_5,bench_packet_key_loads,0
+session_dispatch_1_5,bench_packet_key_loads_12_sessions,24
+session_dispatch_1_5,cell_area_um2,4823.5
+session_dispatch_1_5,core_area_um2,15312.5
+session_dispatch_1_5,die_area_um2,15860.1
+session_dispatch_1_5,excepted_endpoints,0
+session_dispatch_1_5,exceptions,2
+session_dispatch_1_5,hold_slack_ns,0.004125
+session_dispatch_1_5,period_ns,1.111
+session_dispatch_1_5,power_mw,40.7834
+session_dispatch_1_5,setup_slack_ns,0.014205
+session_dispatch_1_5,synth_cells,20108
+session_dispatch_1_5,timed_endpoints,42150
+session_dispatch_1_5,wire_length_um,248245
 session_dispatch_eco,bench_block_interval_cycles,9.979
 session_dispatch_eco,bench_cycles,13209
 session_dispatch_eco,cell_area_um2,4880.44
