@@ -21,10 +21,12 @@ Release 1.5
 Release 1.5 changes one rule of ``session_dispatch`` in the metal layers alone, on release 1.4's routed dispatch: a
 ``CHAIN`` write keeps the session's key resident, where release 1.4 cleared the residency on every context write
 (specification, "Residency rule (release 1.5)"). The engines and the top keep release 1.4's layouts, and the top
-is timed again on dispatch's changed views. It is commit COMMIT. ``make signoff`` from a clean checkout with an
-empty HOME and the build folder under /var/cache (run signoff-make-9) rebuilt release 1.4 and signed it off again,
-then made the change and gave SIGNOFF PASS at ``session_dispatch_1_5`` and ``crypto_tile_1_5``, and every own
-check of both releases passed. ``signoff run --release`` passed on both 1.5 configurations (run release-6).
+is timed again on dispatch's changed views. It is commit c322202. ``make signoff`` from a clean checkout with an
+empty HOME and the build folder under /var/cache (run signoff-make-9) rebuilt release 1.4 byte for byte and signed
+it off again with every own check passing. Its release 1.5 part stopped twice on the order of make's steps under
+``-j2``, and with the order fixed ``make residency-signoff`` on the same build made the change and gave SIGNOFF PASS
+at ``session_dispatch_1_5`` (30 checks) and ``crypto_tile_1_5`` (30), and every own check on the changed layouts
+passed. ``signoff run --release`` passed on both 1.5 configurations (run release-6).
 ``runs/release_1_5.rst`` records the change. The changes:
 
 - The RTL change is a patch of a copy of the sources (``eco/residency/rtl.patch``), with the reference model's,

@@ -271,6 +271,100 @@ Sign-off of the development build
      - pass, pass
      - pass, pass
 
+The release run
+---------------
+
+The release build is run signoff-make-9, in a clean clone with an empty HOME and ``build/`` linked to an empty
+folder under /var/cache, with ``SIGNOFF_ARGS=--record``:
+
+1. ``make signoff -j2`` at commit 57c18a5 rebuilt release 1.4 from synthesis, byte for byte the layouts of
+   signoff-make-8 (the same ``final.def`` at every level), gave SIGNOFF PASS at ``cipher_engine`` (28 checks),
+   ``session_dispatch`` (29) and ``crypto_tile`` (29), and passed every own check of release 1.4. Release 1.5's
+   part then stopped at its first step: under ``-j2`` make ran the sign-off folder's links beside the metal
+   change, before its folder existed.
+2. With the order fixed (commit 140dab9), ``make signoff -j2`` was started again in the same clone and stopped by
+   hand after its first minute, which had started the two partitions' sign-off runs again and so emptied their
+   folders. Both were run again as ``make signoff`` runs them (``signoff run ... --record -j 6``, side by side),
+   with SIGNOFF PASS at ``cipher_engine`` (28) and ``session_dispatch`` (29).
+3. ``make residency-signoff -j2`` on that build stopped once more on the same kind of fault, the views started
+   beside the metal-only stage. With the steps run one after the other (commit c322202), it made the change again,
+   byte for byte the ``final.def`` of residency-eco-1, and gave the results below.
+
+No stage input of release 1.4 or of the change differs between those commits, which changed the Makefile's order
+of steps alone.
+
+.. list-table:: Release run signoff-make-9, release 1.5's part
+   :header-rows: 1
+
+   * - Figure
+     - ``session_dispatch_1_5``
+     - ``crypto_tile_1_5``
+   * - Verdict
+     - SIGNOFF PASS, 30 checks; not applicable: antenna, rebuilt, levels, record
+     - SIGNOFF PASS, 30 checks; not applicable: antenna, rebuilt, faults, record
+   * - Frozen
+     - base layers, pins and outline: 0 changes; 0 cells added, removed, moved or resized; 9 nets rerouted
+     - ports, netlist, clock tree and logic kept against release 1.4's netlist
+   * - Setup at SS / hold at FF
+     - +14.205 / +4.125 ps
+     - +112.385 / +10.897 ps on dispatch's changed views
+   * - Power; static drop
+     - 40.78 mW; 0.446%
+     - 213.91 mW; 1.68%
+   * - Bench: packet workload at 8 and 12 sessions; sustained interval
+     - 45.75 and 72.5 cycles a block, 0 and 24 key loads; 9.979 cycles
+     - the same
+   * - Coverage; mutants
+     - 100% lines and branches; 28 of 30 (93.3%), 17 of 20 control (85.0%)
+     - 99.75% lines, 99.59% branches; 96.7% of mutants, 90.0% of control mutants
+   * - Faults
+     - 6 of 6 caught by the bench
+     - none listed
+   * - Longest checks
+     - mutants 799 s, IR 756 s, DRC 663 s
+     - DRC 1,036 s, mutants 594 s, IR 550 s
+
+.. code-block:: text
+
+    SIGNOFF PASS session_dispatch_1_5: 30 passed; not applicable: antenna, rebuilt, levels, record
+    SIGNOFF PASS crypto_tile_1_5: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Own checks on the changed layouts (``make residency-checks``, signoff-make-9)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Spare check with ``signoff/spares_used.txt`` (``residency-spares``)
+     - pass; 3 used spares in clusters 011, 016 and 021, no logic cell beyond 45 um of a free cell of any kind
+   * - Scan shift (``residency-scan-shift``)
+     - pass, dispatch's 16 chains and the tile's 90, longest 452 flops
+   * - Four-state check after reset on the patched RTL (``residency-xcheck``)
+     - pass, no unknown control output in 200 cycles
+   * - Bus plan, outline and pins (``residency-buses``, ``residency-pins``)
+     - pass; outline and signal pins of every level as release 1.0's
+   * - Flat timing (``residency-flat-timing``)
+     - ``func`` +31.3 ps setup at SS and +5.7 ps hold at FF flat (release 1.4: +53.9 and +5.7), +112.3 and +10.9
+       ps on the views; ``shift`` +2,049 ps at SS; no endpoint misses. The flat setup is inside dispatch.
+   * - Partition minimums against the top as built (``residency-budgets``)
+     - pass, every minimum met in both modes at SS and FF
+   * - Release targets (``residency-release-targets``)
+     - pass, 12 targets; 4,461 hold cells and 145,506 placed cells in the tile, as release 1.4
+   * - Timer correlation (``residency-timer-correlation``)
+     - pass, 12 checks
+   * - Latency monitor on the patched copy (``residency-latency``)
+     - 7 and 3 cycles uncontended, 55 cycles for a lone chained AES-128 block
+   * - DRC of the change's windows (``residency-drc``)
+     - seeds 2 and 4 beside the default draw, no violation; 9 of the 9 windows of the changed nets drawn
+
+``make residency-signoff -j2`` took 51 minutes in all, both sign-off runs and every own check included.
+``signoff run --release`` on that build (run release-6) gave SIGNOFF PASS at ``session_dispatch_1_5`` (31 checks)
+and ``crypto_tile_1_5`` (31 checks), with nothing open:
+
+.. code-block:: text
+
+    SIGNOFF PASS session_dispatch_1_5: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS crypto_tile_1_5: 31 passed; not applicable: antenna, rebuilt, faults
+
 Free pair first
 ---------------
 
