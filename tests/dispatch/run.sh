@@ -3,7 +3,7 @@
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${DISPATCH_BUILD:-$root/build/dispatch/sim}
-cases=${*:-latency forwarding chained_full_queue new_session_burst two_slot_key context_write config_set_aside config_reloads_keys done_burst random_mix slot_wait_with_set_aside reentry_with_two_set_aside chain_write_between_blocks pair_odd_slot_busy issue_queue_full ctr_forward_under_done_traffic set_aside_holds_pairs ctr32_wrap ctr32_forward_wrap ctr32_mode_change}
+cases=${*:-latency forwarding chained_full_queue new_session_burst two_slot_key context_write config_set_aside config_reloads_keys done_burst random_mix slot_wait_with_set_aside reentry_with_two_set_aside chain_write_between_blocks pair_odd_slot_busy issue_queue_full ctr_forward_under_done_traffic set_aside_holds_pairs ctr32_wrap ctr32_forward_wrap ctr32_mode_change chain_keeps_residency key_then_chain mode_then_block config_then_chain pair_beside_idle_key every_slot_busy use_order_per_engine reset_between_fills set_aside_every_slot}
 
 # Build the simulator
 sources=(
