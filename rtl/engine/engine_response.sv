@@ -41,7 +41,7 @@ module engine_response
   localparam int DEPTH = 3;
   localparam int INDEXES = 4;
   localparam int BEAT = 128 + RSP_CTRL_WIDTH;
-  localparam int MERGE_ENTRIES = 4;
+  localparam int MERGE_ENTRIES = 6;
 
   // Step a queue pointer
   function automatic logic [1:0] next_index(input logic [1:0] index);

@@ -33,7 +33,7 @@ module egress_merge (
   logic [127:0] merged_data;
   logic [14:0]  merged_ctrl;
   logic [3:0]   done_credits;
-  logic [4:0]   egress_credits;
+  logic [9:0]   egress_credits;
 
   // Buffer each engine's responses
   for (genvar k = 0; k < 4; k++) begin : g_engine
@@ -53,7 +53,7 @@ module egress_merge (
     );
 
     // Offer a head that its credits allow to leave
-    assign request[k] = head_valid[k] && done_credits != 4'd0 && (!head_ctrl[k][CTRL_EGRESS] || egress_credits != 5'd0);
+    assign request[k] = head_valid[k] && done_credits != 4'd0 && (!head_ctrl[k][CTRL_EGRESS] || egress_credits != 10'd0);
   end
 
   // Pick one head
@@ -106,7 +106,7 @@ module egress_merge (
       egress_credits <= '0;
     end else begin
       done_credits   <= done_credits + {3'd0, done_credit} - {3'd0, leave};
-      egress_credits <= egress_credits + {4'd0, egress_credit} - {4'd0, leave_egress};
+      egress_credits <= egress_credits + {9'd0, egress_credit} - {9'd0, leave_egress};
     end
   end
 

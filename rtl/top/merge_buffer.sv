@@ -14,13 +14,19 @@ module merge_buffer (
   input  logic         head_release
 );
 
-  localparam int unsigned DEPTH = 4;
-  localparam logic [2:0]  INITIAL_CREDITS = 3'd4;
+  localparam int unsigned DEPTH = 6;
+  localparam int unsigned INDEXES = 8;
+  localparam logic [2:0]  INITIAL_CREDITS = 3'd6;
 
-  logic [DEPTH-1:0][127:0] entry_data;
-  logic [DEPTH-1:0][14:0]  entry_ctrl;
-  logic [1:0]   write_index;
-  logic [1:0]   read_index;
+  // Step an entry index
+  function automatic logic [2:0] next_index(input logic [2:0] index);
+    next_index = (index == 3'(DEPTH - 1)) ? 3'd0 : index + 3'd1;
+  endfunction
+
+  logic [INDEXES-1:0][127:0] entry_data;
+  logic [INDEXES-1:0][14:0]  entry_ctrl;
+  logic [2:0]   write_index;
+  logic [2:0]   read_index;
   logic [2:0]   count;
   logic [2:0]   pending_credits;
   logic         credit_pulse;
@@ -33,7 +39,7 @@ module merge_buffer (
     logic [127:0] data;
     logic [14:0]  ctrl;
 
-    assign entry_write = rsp_valid && write_index == 2'(i);
+    assign entry_write = rsp_valid && write_index == 3'(i);
 
     // Gate the entry clock
     // Entries hold data alone and have no reset, so the gate need not open in reset.
@@ -54,6 +60,12 @@ module merge_buffer (
     assign entry_ctrl[i] = ctrl;
   end
 
+  // Fill the unused entry numbers, so that every 3-bit read has a defined value
+  for (genvar i = DEPTH; i < INDEXES; i++) begin : g_unused
+    assign entry_data[i] = '0;
+    assign entry_ctrl[i] = '0;
+  end
+
   // Present the oldest entry
   assign head_valid = count != 3'd0;
   assign head_data  = entry_data[read_index];
@@ -67,10 +79,10 @@ module merge_buffer (
       count       <= '0;
     end else begin
       if (rsp_valid) begin
-        write_index <= write_index + 2'd1;
+        write_index <= next_index(write_index);
       end
       if (head_release) begin
-        read_index <= read_index + 2'd1;
+        read_index <= next_index(read_index);
       end
       count <= count + {2'd0, rsp_valid} - {2'd0, head_release};
     end
