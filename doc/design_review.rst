@@ -162,8 +162,9 @@ says otherwise.
        and the egress count restarts at zero with no credit to come.
      - serious
      - The specification requires ``rst_n`` and the stop's port reset to be
-       asserted together, and the tile returns its first credits 16 cycles
-       after ``rst_n`` rises. A tile-only reset is not supported.
+       asserted together, and the tile returns its first credit at the time
+       that the specification's "Reset" gives. A tile-only reset is not
+       supported.
      - ``+test=reset``
    * - 18
      - Triple-DES CBC data could be packed two blocks to a beat or one, in

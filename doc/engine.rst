@@ -418,7 +418,7 @@ The DONE word takes effect when it reaches WB, after its own write.
   operand beat when ``has_operand`` is set, becomes the response beat. With
   ``chain_extra`` the raw output register follows as a second,
   chaining-only beat. A triple-DES program leaves bits [127:64] of the output
-  register zero.
+  register zero. For triple DES, bits [127:64] of the response are zero.
 - In a key program the ready bit of the key slot is set (both slots of the
   aligned pair for cipher 4 and 5). No SETREADY operation exists.
 

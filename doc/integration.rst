@@ -264,18 +264,22 @@ Reset the tile and its NoC stop together, in this order:
      - What the tile does
    * - 1
      - assert ``rst_n`` and the stop's port reset in the same cycle
-     - stops accepting and sending beats, returns no credit
+     - stops accepting and sending beats, and returns no credit;
+       ``egr_valid`` and ``ing_credit`` are low from the third cycle after
+       ``rst_n`` falls, and the stop, reset with the tile, ignores them
+       before
    * - 2
      - hold ``rst_n`` low for at least 16 cycles of ``clk``
      - clears every valid bit, counter and credit counter of every level
    * - 3
      - release ``rst_n``, and release the stop's reset no later than 8
-       cycles after it
+       cycles after it; the stop must return no egress credit in the cycle
+       in which ``rst_n`` rises or the next
      - holds its registered resets for the partitions' port registers
    * - 4
      - wait for credits
-     - returns its eight initial ingress credits, one a cycle, from 16
-       cycles after ``rst_n`` rises
+     - returns its eight initial ingress credits, one a cycle, the first 17
+       cycles after ``rst_n`` rises (specification, "Reset")
    * - 5
      - send ingress beats against the credits, and return egress credits
      - sends no egress beat before the stop has returned an egress credit

@@ -111,7 +111,8 @@ Ingress beat types
      - {pattern [5:0], macro [1:0]}
      - one half of a 256-bit pattern macro word: ``last`` = 0 for bits
        [127:0], ``last`` = 1 for bits [255:128]; the two halves arrive in
-       that order
+       that order, and other beats, but no other ``PATTERN`` beat, may come
+       between the two halves
 
 Types 7 to 15 are reserved. A beat of a reserved type is consumed and
 dropped, and returns its credit.
@@ -274,6 +275,8 @@ cipher_engine
      - entry
      - ``BLOCK`` and ``KEY`` (index 1): {cipher, decrypt}. The engine starts
        the program at microcode word {kind is ``KEY``, entry}
+
+A field that has no meaning for a beat's kind is ignored.
 
 ``rsp_ctrl`` fields:
 

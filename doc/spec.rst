@@ -123,6 +123,9 @@ registers it again at its port. While a level's registered reset is asserted:
 - every ``clock_gate`` wrapper of the level is open, so registers behind
   clock gates see the reset.
 
+``egr_valid`` and ``ing_credit`` are low from the third cycle after ``rst_n``
+falls. The stop, reset with the tile, ignores them before.
+
 Data registers without a valid bit and the SRAM contents are not reset. The
 context, microcode and pattern macros keep their contents through a reset,
 and their contents after power-up are undefined, so you must load the
@@ -141,24 +144,27 @@ with margin. A shorter reset is not supported.
 
 After the registered reset of a receiver ends, the receiver returns one
 credit for each entry of its buffer, one pulse a cycle. Every sender's credit
-counter starts at zero. At the tile's ingress the eight initial credits start
-16 cycles after ``rst_n`` rises at the pin. The NoC stop's port must be reset
-together with the tile: ``rst_n`` and the stop's port reset are asserted
-together, and the stop's reset must end no later than 8 cycles after
-``rst_n`` rises, so that it sees every initial credit. The tile does not
-accept an ingress beat before it has returned a credit for it, and it sends
-no egress beat before the stop has returned an egress credit. A reset of the
-tile alone, with the stop still holding credits, is not supported, because
-the stop's credit count would then exceed the tile's buffer.
+counter starts at zero. At the tile's ingress the first of the eight initial
+credits comes 17 cycles after ``rst_n`` rises at the pin (the cycle in which it
+is first high is cycle 0). The NoC stop's port must be reset together with the
+tile: ``rst_n`` and the stop's port reset are asserted together, and the stop's
+reset must end no later than 8 cycles after ``rst_n`` rises, so that it sees
+every initial credit. The stop must return no egress credit in the cycle in
+which ``rst_n`` rises or the next. The tile does not accept an ingress beat
+before it has returned a credit for it, and it sends no egress beat before
+the stop has returned an egress credit. A reset of the tile alone, with the
+stop still holding credits, is not supported, because the stop's credit count
+would then exceed the tile's buffer.
 
 Streams and credits
 -------------------
 
 The tile's ingress buffer has 8 entries. It covers a credit loop of up to 8
 cycles at one beat a cycle: the credit register at the pin, the stop's
-response and the port register. Inside the tile every interface between
-levels also uses credits, with the depths below, and each receiver returns
-its initial credits after its reset as above.
+response and the port register. The stop may send a beat in the cycle in
+which the credit pulse for it is on ``ing_credit``. Inside the tile every
+interface between levels also uses credits, with the depths below, and each
+receiver returns its initial credits after its reset as above.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +440,8 @@ queue).
 A session that is not resident is given the engine with the fewest blocks
 queued and in flight among those with an eligible slot: a free slot, else
 the least recently used slot with no block queued, set aside or in flight.
-Its block beat is sent first with ``key_follows``, then its operand beat,
+Free slots rank as less recently used than every resident slot, and which
+free slot is taken is free. Its block beat is sent first with ``key_follows``, then its operand beat,
 then two key beats formed from the same context read. A block for which no
 slot qualifies stays at the input stage and is looked up again, and ready
 set-aside blocks pass it, so a slot that only set-aside blocks keep busy is
@@ -475,7 +482,9 @@ choice, the pair rules and every cycle latency stay as in release 1.4.
      - clears every slot (unchanged), so a ``CHAIN`` write after it finds
        the session not resident, and the next block loads its key
    * - A two-slot key (Camellia-256, triple DES) that needs a pair
-     - the pair that holds the least recently used qualifying slot
+     - the pair that holds the least recently used qualifying slot (free
+       slots rank as less recently used than every resident slot, and which
+       free slot is taken is free)
      - unchanged (free pair first waits for a base-layer release, below)
    * - Every ``engine_load`` at 0
      - engine 0 wins every choice while it has an eligible slot
@@ -533,10 +542,10 @@ initial counter block for every packet. Sessions of AES-128 in CTR mode take
 turns to send a packet, which is one ``CHAIN`` write followed by four blocks
 back to back, and the tile is idle whenever a packet starts, so every
 ``engine_load`` is 0 at its first lookup. The figure
-``packet_block_interval_cycles`` is the cycles from each packet's first block
-at the ingress port register to its last result at the egress pins, summed
-over the packets and divided by their blocks. It counts from the second
-round, once every session has sent a packet.
+``packet_block_interval_cycles`` is the cycles from the cycle in which each
+packet's first block is on the ingress pins to its last result at the egress
+pins, summed over the packets and divided by their blocks. It counts from the
+second round, once every session has sent a packet.
 
 A packet whose key is resident takes 183 cycles. Its first block reaches the
 input register of engine 0 after 6 cycles (see Latency budget), starts 2
