@@ -18,8 +18,8 @@ foreach edit [lsort [glob -nocomplain [file dirname $flow_dir]/eco/$level/*.tcl]
 # Take out hold buffers on paths that fail setup
 # The tree stage pads hold on estimated wires and clock arrivals, and on some port paths the routed layout leaves
 # far more hold slack than that padding was for while setup fails. The setup repair never takes out a hold
-# buffer, so each one on such a path goes, nearest the endpoint first, while the endpoint keeps its hold margin at
-# FF after the delay that the buffer adds there.
+# buffer, so such a path loses each one, nearest the endpoint first, whose delay at FF its endpoint's hold margin
+# can spare; one that it cannot spare stays, and the search goes on towards the start.
 proc trim_hold_buffers {setup_margin hold_margin} {
   set trimmed {}
   foreach setup_path [find_timing_paths -path_delay max -scene slow -slack_max $setup_margin \
@@ -40,7 +40,7 @@ proc trim_hold_buffers {setup_margin hold_margin} {
     }
     foreach entry [lreverse $delays] {
       lassign $entry name delay
-      if {$slack - $delay < $hold_margin} break
+      if {$slack - $delay < $hold_margin} continue
       if {$name in $trimmed} continue
       lappend trimmed $name
       set slack [expr {$slack - $delay}]
@@ -61,6 +61,11 @@ repair_design
 repair_timing -setup -setup_margin $level_routed_setup_margin
 repair_timing -hold -hold_margin $level_hold_margin
 repair_shift_hold $level_hold_margin
+
+# Take out the hold buffers that the repairs left beyond the hold margin
+# Setup repair speeds up cells on such a path, and the hold repair that follows pads it again with whole buffers,
+# which can leave more hold slack than the margin needs while setup misses its own.
+trim_hold_buffers $level_routed_setup_margin 2.0
 unset ::hold_margin_uncertainty
 read_constraints
 set_propagated_clock [all_clocks]
