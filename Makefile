@@ -336,13 +336,13 @@ check-pins: $(foreach level,$(LEVELS),$(level)-final)
 	    --moved signoff/pins/moved.txt || status=1; \
 	done; exit $$status
 
-# Spare clusters of every level's release 1.4 layout: complete, unloaded, tied off and within reach of the logic
-# A spare listed in the used list must be in use, and every other spare free and on its tie net. Release 1.4 uses
-# none; release 1.5's list is signoff/spares_used.txt, which check-spares-layout reads on the changed layout.
+# Spare clusters of every level's layout: complete, unloaded, tied off and within reach of the logic
+# A spare listed in the used list must be in use, and every other spare free and on its tie net. The layouts of
+# make signoff use none, so their list is empty.
 .PHONY: check-spares
 check-spares: $(foreach level,$(LEVELS),$(level)-final)
 	@status=0; for level in $(foreach level,$(LEVELS),$($(level))); do \
-	  $(PYTHON) scripts/check_spares.py $$level $(BUILD)/$$level/final.def signoff/spares_used_1_4.txt || status=1; \
+	  $(PYTHON) scripts/check_spares.py $$level $(BUILD)/$$level/final.def signoff/spares_used.txt || status=1; \
 	done; exit $$status
 
 # Spare clusters of one layout against its own list of used spares, such as a metal-only change's:
@@ -382,11 +382,10 @@ timer-correlation:
 	done
 	$(PYTHON) scripts/timer_correlation.py $(BUILD)
 
-# Sign-off of every level, partitions first, then of release 1.5
+# Sign-off of every level, partitions first
 .PHONY: signoff
 # Every check is run, and the target fails at the end if any one failed. The partitions are judged side by side,
-# and the top after them, since its levels check reads their runs. Release 1.5's change is made on the layouts
-# just signed off, and judged by its own configurations and checks (residency-signoff).
+# and the top after them, since its levels check reads their runs.
 signoff: handoff
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
@@ -400,10 +399,9 @@ signoff: handoff
 	signoff run signoff/crypto_tile.toml --out $(BUILD)/signoff/crypto_tile $(SIGNOFF_ARGS) || status=1; \
 	for target in check-engine check-dispatch check-top scan-shift-engine scan-shift-dispatch scan-shift-top \
 	    reset-xcheck check-buses flat-timing check-budgets check-pins check-spares release-targets \
-	    timer-correlation; do \
+	    timer-correlation latency; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory residency-signoff || { echo "signoff: release 1.5 failed"; status=1; }; \
 	exit $$status
 
 # Functional change on a routed layout, the tooling for a change after release 1.2
@@ -480,264 +478,9 @@ metal-eco-top:
 	$(KLAYOUT_PYTHON) flow/gds.py $(top) $(METAL_TOP)/final.def $(METAL_TOP)/views/$(top).gds \
 	  $(foreach box,$(crypto_tile_BOXES),$(METAL_DIR)/$(box)/views/$(box).gds)
 
-# Release 1.5: the residency rule of dispatch changed in metal only, on release 1.4's routed dispatch
-# The frozen sources stay as they are, so that the targets above rebuild release 1.4 exactly. Each patch under
-# eco/residency applies to a copy of the sources in name order (the RTL, the reference model, the benches and the
-# project tests), the bench vectors are written again from the patched model, and the copy is replaced only when
-# it differs. A design list of each level that reads dispatch's RTL points at the copy.
-R15 := $(BUILD)/release_1_5
-R15_SRC := $(R15)/src
-R15_PATCHES := $(sort $(wildcard eco/residency/*.patch))
-R15_COPIED := rtl model tb tests ucode doc designs pytest.ini
-R15_LEVELS := session_dispatch crypto_tile
-
-.PHONY: residency-sources
-residency-sources:
-	@rm -rf $(R15_SRC).new
-	@mkdir -p $(R15_SRC).new
-	cp -r $(R15_COPIED) $(R15_SRC).new/
-	@for patch in $(R15_PATCHES); do \
-	  echo "residency-sources: applying $$patch"; \
-	  patch -p1 -s -d $(R15_SRC).new < $$patch || { echo "residency-sources: $$patch does not apply"; exit 1; }; \
-	done
-	$(PYTHON) $(R15_SRC).new/tb/gen_vectors.py
-	$(PYTHON) $(R15_SRC).new/tb/gen_vectors.py --check
-	@if diff -r -q $(R15_SRC).new $(R15_SRC) > /dev/null 2>&1; then \
-	  rm -rf $(R15_SRC).new; \
-	else \
-	  rm -rf $(R15_SRC) && mv $(R15_SRC).new $(R15_SRC); \
-	fi
-	@for level in $(R15_LEVELS); do \
-	  $(PYTHON) scripts/patched_design.py designs/$$level.json $(R15_SRC) $(R15)/$$level.json \
-	    --plusarg +vectors=$(R15_SRC)/tb/vectors \
-	    $(if $(wildcard eco/residency/bench.json),--bench eco/residency/bench.json) || exit 1; \
-	done
-
-# Synthesis of the patched dispatch RTL, with release 1.4's script and constraints, which the 1.5 sign-off names
-# as the synthesized netlist that its equivalence check compares the changed layout with
-R15_DISPATCH := $(R15)/$(dispatch)
-R15_DISPATCH_SOURCES := $(addprefix $(R15_SRC)/,$(session_dispatch_SOURCES))
-
-.PHONY: residency-synth
-residency-synth: residency-sources
-	@mkdir -p $(R15_DISPATCH)
-	@printf '%s\n' $(R15_DISPATCH_SOURCES) > $(R15_DISPATCH)/sources.f
-	$(STAGE) --name release-1.5/synth --stamp $(R15_DISPATCH)/synth.stamp --log $(R15_DISPATCH)/synth.log \
-	  $(foreach file,$(R15_DISPATCH_SOURCES) $(R15_DISPATCH)/sources.f constraints/$(dispatch).func.sdc \
-	    $(TOOL_FILES) $(call macro_libs,$(dispatch)),--input $(file)) \
-	  --output $(R15_DISPATCH)/synth.v -- \
-	  env DESIGN=$(dispatch) OUT_DIR=$(R15_DISPATCH) FILE_LIST=$(R15_DISPATCH)/sources.f \
-	  SDC=constraints/$(dispatch).func.sdc MACRO_LIBS="$(call macro_libs,$(dispatch))" BOXES= \
-	  $(call clock_gate_setting,$(dispatch)) $(SYNTHESIZE)
-
-# Edit list of the change on release 1.4's routed dispatch, found against the patched synthesis
-# eco/residency/find_patch.py simulates both netlists, finds the roots of the residency clear and gates each with
-# the non-CHAIN head type through the nearest free spares. The committed edit list and list of used spares must
-# equal the ones found, since the edit list names cells of one build.
-R15_EDITS := eco/residency/residency.edits
-R15_USED := signoff/spares_used.txt
-R15_LIBRARIES = $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,\
-  $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz)))
-
-.PHONY: residency-patch residency-budget residency-check-edits
-# The first pass names the nets whose arrivals on the flow's timer decide between the formulations, and the second
-# pass chooses with them.
-R15_FIND_PATCH = $(PYTHON) eco/residency/find_patch.py $(BUILD)/$(dispatch)/views/$(dispatch).v \
-  $(BUILD)/$(dispatch)/final.def $(R15_DISPATCH)/synth.v $(R15_DISPATCH)/edits.txt $(R15_DISPATCH)/spares_used.txt \
-  $(foreach file,$(R15_LIBRARIES),--lib $(file))
-
-residency-patch: residency-synth dispatch-views
-	$(R15_FIND_PATCH) --candidates $(R15_DISPATCH)/candidates.txt
-	env LEVEL=$(dispatch) BUILD_DIR=$(BUILD)/$(dispatch) THROUGH_REPORT=$(R15_DISPATCH)/arrivals.txt \
-	  THROUGH_NETS="$$(cat $(R15_DISPATCH)/candidates.txt)" LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) \
-	  flow/through_slack.tcl > $(R15_DISPATCH)/arrivals.log 2>&1 || \
-	  { echo "residency-patch: see $(R15_DISPATCH)/arrivals.log"; exit 1; }
-	$(R15_FIND_PATCH) --arrivals $(R15_DISPATCH)/arrivals.txt
-	@diff $(R15_EDITS) $(R15_DISPATCH)/edits.txt && diff $(R15_USED) $(R15_DISPATCH)/spares_used.txt || \
-	  { echo "residency-patch: the committed edit list or used list differs from the one found"; exit 1; }
-
-# Timing budget of the changed paths, from release 1.4's sign-off run of dispatch and the flow's timer
-residency-budget: residency-patch
-	env LEVEL=$(dispatch) BUILD_DIR=$(BUILD)/$(dispatch) THROUGH_REPORT=$(R15_DISPATCH)/through_slack.txt \
-	  THROUGH_NETS="$$(awk '$$1 == "connect" && $$2 ~ /^spare_/ && $$3 != "Y" && $$4 !~ /^eco_/ {print $$4}' \
-	    $(R15_EDITS) | sort -u | tr '\n' ' ')" LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(VIEW_LAYOUT) flow/through_slack.tcl \
-	  > $(R15_DISPATCH)/through_slack.log 2>&1 || \
-	  { echo "residency-budget: see $(R15_DISPATCH)/through_slack.log"; exit 1; }
-	$(PYTHON) eco/residency/slack_budget.py $(BUILD)/$(dispatch)/views/$(dispatch).v $(BUILD)/$(dispatch)/final.def \
-	  $(R15_EDITS) $(BUILD)/signoff/$(dispatch)/timing $(R15_DISPATCH)/budget.txt \
-	  --through $(R15_DISPATCH)/through_slack.txt $(foreach file,$(R15_LIBRARIES),--lib $(file))
-
-# Checks of the edit list before any routing: the edited netlist proven equal to the patched RTL, and the spare
-# check on the layout with the edits connected and nothing routed
-residency-check-edits: residency-patch
-	$(PYTHON) scripts/apply_edits.py $(BUILD)/$(dispatch)/views/$(dispatch).v $(R15_EDITS) $(R15_DISPATCH)/edited.v
-	env MACRO_LIBS="$(call macro_libs,$(dispatch))" BOXES= EQUIV_NETLIST=$(R15_DISPATCH)/edited.v \
-	  EQUIV_HINTS=$(R15_DISPATCH)/stages $(EQUIVALENCE) $(dispatch) $(R15_DISPATCH)
-	env LEVEL=$(dispatch) BUILD_DIR=$(R15_DISPATCH)/connected START_DB=$(BUILD)/$(dispatch)/final.odb \
-	  ECO_EDITS=$(R15_EDITS) METAL_CONNECT_DEF=$(R15_DISPATCH)/connected.def LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
-	  $(VIEW_LAYOUT) flow/metal_eco.tcl > $(R15_DISPATCH)/connected.log 2>&1 || \
-	  { echo "residency-check-edits: see $(R15_DISPATCH)/connected.log"; exit 1; }
-	$(PYTHON) scripts/check_spares.py $(dispatch) $(R15_DISPATCH)/connected.def $(R15_USED)
-
-# The change on the routed layout: the metal-only stage with the edit list, dispatch's views, and the routed top
-# beside them, unchanged, with its stream merged again
-R15_METAL := $(R15)/metal
-R15_METAL_DISPATCH := $(R15_METAL)/$(dispatch)
-R15_METAL_TOP := $(R15_METAL)/$(top)
-
-# The stage is redone only when one of its inputs changes, so that a sign-off run never sees its layout written
-# again underneath it. Its steps run one after the other, also under make -j.
-R15_METAL_INPUTS := $(BUILD)/$(dispatch)/final.odb $(R15_EDITS) flow/metal_eco.tcl flow/final.tcl flow/views.tcl \
-  flow/parasitics.tcl flow/gds.py flow/common.tcl flow/levels/$(dispatch).tcl flow/levels/$(top).tcl \
-  constraints/$(dispatch).func.sdc constraints/$(dispatch).shift.sdc $(TOOL_FILES) $(METAL_ROUTE_SCRIPT) \
-  $(BUILD)/$(top)/final.def $(BUILD)/$(top)/views/$(top).v \
-  $(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(top)/views/$(top).$(corner).spef) \
-  $(BUILD)/$(engine)/views/$(engine).gds
-
-.PHONY: residency-eco
-residency-eco: residency-check-edits residency-budget top-final top-parasitics-slow top-parasitics-fast \
-    top-parasitics-typical engine-gds
-	@mkdir -p $(R15_METAL)
-	$(STAGE) --name release-1.5/metal --stamp $(R15_METAL)/metal.stamp --log $(R15_METAL)/metal.log \
-	  $(foreach file,$(R15_METAL_INPUTS),--input $(file)) \
-	  --output $(R15_METAL_DISPATCH)/final.def --output $(R15_METAL_TOP)/views/$(top).gds -- \
-	  $(MAKE) --no-print-directory -j1 metal-eco metal-eco-views metal-eco-top METAL_DIR=$(R15_METAL) \
-	  ECO_LEVEL=$(dispatch) ECO_EDITS=$(R15_EDITS) ECO_TOP_EDITS=
-
-# Hand-off views of release 1.5: dispatch's changed views with their constraints, and the top's views written
-# again on them from release 1.4's unchanged top layout, with the merged stream
-R15_TOP_COPIED := final.odb views/$(top).lef views/$(top).spef
-
-.PHONY: residency-handoff residency-views
-residency-handoff: residency-eco top-abstract
-	$(STAGE) --name release-1.5/views --stamp $(R15_METAL)/views.stamp --log $(R15_METAL)/views.log \
-	  $(foreach file,$(R15_METAL)/metal.stamp $(addprefix $(BUILD)/$(top)/,$(R15_TOP_COPIED)) flow/views.tcl \
-	    flow/handoff_sdc.tcl flow/common.tcl scripts/handoff.py constraints/$(top).func.sdc \
-	    constraints/$(top).shift.sdc $(TOOL_FILES),--input $(file)) \
-	  --output $(R15_METAL_TOP)/handoff/manifest.txt -- $(MAKE) --no-print-directory -j1 residency-views
-
-residency-views:
-	@for file in $(R15_TOP_COPIED); do cp $(BUILD)/$(top)/$$file $(R15_METAL_TOP)/$$file || exit 1; done
-	@for corner in $(HANDOFF_CORNERS); do \
-	  echo "residency-handoff: $(top) views at $$corner"; \
-	  env LEVEL=$(top) BUILD_DIR=$(R15_METAL_TOP) CORNER=$$corner LAYOUT_HOOKS=$(LAYOUT_HOOKS) $(LAYOUT) \
-	    flow/views.tcl > $(R15_METAL_TOP)/views-$$corner.log 2>&1 || \
-	    { echo "residency-handoff: see $(R15_METAL_TOP)/views-$$corner.log"; exit 1; }; \
-	done
-	@for level in $(dispatch) $(top); do \
-	  for mode in $(HANDOFF_MODES); do \
-	    echo "residency-handoff: $$level constraints of $$mode"; \
-	    env LEVEL=$$level BUILD_DIR=$(R15_METAL)/$$level MODE=$$mode $(OPENROAD) flow/handoff_sdc.tcl \
-	      > $(R15_METAL)/$$level/sdc-$$mode.log 2>&1 || \
-	      { echo "residency-handoff: see $(R15_METAL)/$$level/sdc-$$mode.log"; exit 1; }; \
-	  done; \
-	  $(PYTHON) scripts/handoff.py $$level $(R15_METAL)/$$level --target-prefix residency --made-by residency-handoff \
-	    --corners $(HANDOFF_CORNERS) --modes $(HANDOFF_MODES) || exit 1; \
-	done
-
-# Own checks of release 1.5 on the changed layouts
-# The targets that read layouts as they stand run with the release 1.5 folder as the build, whose engine is a
-# link to release 1.4's and whose sign-off folder holds the 1.5 runs beside a link to the engine's; the others are
-# called here on the changed files, since their own targets would rebuild release 1.4's stages.
-R15_MAKE = $(MAKE) --no-print-directory BUILD=$(R15_METAL)
-R15_CHECKS := residency-spares residency-scan-shift residency-xcheck residency-buses residency-pins \
-  residency-flat-timing residency-budgets residency-release-targets residency-timer-correlation residency-latency \
-  residency-drc
-
-.PHONY: $(R15_CHECKS) residency-checks residency-signoff-folder
-# The synthesized netlists and the stages' hold-buffer lists that the cell count reads: dispatch's patched
-# synthesis and release 1.4's lists, since the change adds no cell. It follows the change, also under make -j.
-residency-signoff-folder: residency-eco
-	@mkdir -p $(R15_METAL)/signoff
-	@ln -sfn $(abspath $(BUILD))/signoff/$(engine) $(R15_METAL)/signoff/$(engine)
-	@ln -sfn $(abspath $(R15_DISPATCH))/synth.v $(R15_METAL_DISPATCH)/synth.v
-	@ln -sfn $(abspath $(BUILD))/$(top)/synth.v $(R15_METAL_TOP)/synth.v
-	@for level in $(dispatch) $(top); do \
-	  for file in $(BUILD)/$$level/*.hold_buffers.txt; do \
-	    if [ -f $$file ]; then ln -sfn $(abspath $(BUILD))/$$level/$$(basename $$file) $(R15_METAL)/$$level/; fi; \
-	  done; \
-	done
-
-residency-spares:
-	$(PYTHON) scripts/check_spares.py $(dispatch) $(R15_METAL_DISPATCH)/final.def $(R15_USED)
-
-residency-scan-shift:
-	$(SCAN_SHIFT_SIM) --out $(R15)/scan_shift/$(dispatch) $(R15_METAL_DISPATCH)/final.odb
-	$(SCAN_SHIFT_SIM) --out $(R15)/scan_shift/$(top) $(R15_METAL_TOP)/final.odb $(BUILD)/$(engine)/final.odb \
-	  $(R15_METAL_DISPATCH)/final.odb
-
-residency-xcheck: residency-sources
-	$(RESET_XCHECK) rtl $(top) $(addprefix $(R15_SRC)/,$(crypto_tile_SOURCES))
-
-residency-buses:
-	$(PYTHON) scripts/check_buses.py $(R15_METAL_TOP)
-
-residency-pins:
-	@status=0; for level in $(engine) $(dispatch) $(top); do \
-	  $(PYTHON) scripts/pin_list.py check $$level $(R15_METAL)/$$level/final.def signoff/pins/$$level.pins \
-	    --moved signoff/pins/moved.txt || status=1; \
-	done; exit $$status
-
-residency-flat-timing:
-	$(R15_MAKE) flat-timing
-
-residency-budgets:
-	$(R15_MAKE) check-budgets
-
-residency-release-targets: residency-signoff-folder
-	$(R15_MAKE) release-targets
-
-residency-timer-correlation: residency-signoff-folder
-	$(R15_MAKE) timer-correlation
-
-# DRC of the change's windows: sign-off's drc check draws 36 of dispatch's 165 windows by its seed, and seeds 2
-# and 4 with the default draw cover the nine windows that hold the changed nets of release 1.5's edit list
-R15_DRC_SEEDS := 2 4
-.PHONY: residency-drc
-residency-drc:
-	@pids=; for seed in $(R15_DRC_SEEDS); do \
-	  signoff run signoff/$(dispatch)_1_5.toml --only drc --seed $$seed -j 3 \
-	    --out $(R15_METAL)/signoff/$(dispatch)-drc-seed$$seed > $(R15_METAL)/drc-seed$$seed.log 2>&1 & \
-	  pids="$$pids $$!"; \
-	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for seed in $(R15_DRC_SEEDS); do tail -1 $(R15_METAL)/drc-seed$$seed.log; done; exit $$status
-	$(PYTHON) scripts/drc_windows.py --level $(dispatch) $(BUILD) \
-	  signoff-1.5=$(R15_METAL)/signoff/$(dispatch) \
-	  $(foreach seed,$(R15_DRC_SEEDS),drc-seed-$(seed)=$(R15_METAL)/signoff/$(dispatch)-drc-seed$(seed)) \
-	  --def $(R15_METAL_DISPATCH)/final.def --nets $(R15_METAL_DISPATCH)/metal_eco_changes.txt \
-	  --nets-from-def-diff $(BUILD)/$(dispatch)/final.def $(R15_METAL_DISPATCH)/final.def --require-drawn \
-	  -j $(NUM_THREADS)
-
-# Layout picture of the changed dispatch, with the spares that the change uses marked
-.PHONY: residency-picture
-residency-picture:
-	@mkdir -p $(BUILD)/pictures
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py $(R15_METAL_DISPATCH)/final.def \
-	  $(BUILD)/pictures/$(dispatch)_1_5.png $(PICTURE_WIDTH) \
-	  $$(awk '$$1 == "$(dispatch)" {print $$2}' $(R15_USED) | paste -sd, -)
-
-# Latency monitor on the patched copy, whose design lists name the copy's own sources
-.PHONY: residency-latency
-residency-latency: residency-sources
-	bash $(R15_SRC)/tb/latency/run_latency.sh
-
-residency-checks:
-	@status=0; for target in $(R15_CHECKS); do \
-	  $(MAKE) --no-print-directory $$target || { echo "residency-checks: $$target failed"; status=1; }; \
-	done; exit $$status
-
-# Sign-off of release 1.5: the changed dispatch, then the top on its views, then the own checks
-.PHONY: residency-signoff
-residency-signoff: residency-handoff residency-signoff-folder
-	@status=0; \
-	signoff run signoff/$(dispatch)_1_5.toml --out $(R15_METAL)/signoff/$(dispatch) $(SIGNOFF_ARGS) -j 6 || status=1; \
-	signoff run signoff/$(top)_1_5.toml --out $(R15_METAL)/signoff/$(top) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory residency-checks || status=1; \
-	exit $$status
-
-# Release 1.5 analyses on a release build (ANALYSIS_BUILD, by default the build folder): the free-pair-first
-# rule's gates, spares in reach and slack on the routed dispatch, and the setup slack of the top's south strip
-# from its sign-off run
+# Analyses on a release build (ANALYSIS_BUILD, by default the build folder): the free-pair-first rule's gates,
+# spares in reach and slack on the routed dispatch, and the setup slack of the top's south strip from its sign-off
+# run
 ANALYSIS_BUILD ?= $(BUILD)
 FREE_PAIR := $(BUILD)/free_pair
 

@@ -62,7 +62,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Targets of release 1.4, the 900 MHz grade with spare cells: the functional clock at 1.111 ns at most, met with the
+# Targets of release 1.6, the 900 MHz grade with spare cells of release 1.4: the functional clock at 1.111 ns at most, met with the
 # margins that a metal-only change needs (10 ps of setup at SS, 3 ps of hold), and power at the workload's activity
 # no higher than 900/800 of release 1.2's 197.94 mW (signoff-make-6)
 [[goal]]

@@ -173,7 +173,27 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
 
-# Deliberate faults of the 32-bit counter (release 1.1), each of which the bench must catch
+# Deliberate faults of the residency rule, each of which the dispatch cases must catch, since the tile bench
+# passes under either rule
+[[fault]]
+name = "residency_chain_clears"
+patch = "signoff/faults/residency_chain_clears.patch"
+command = "bash tests/dispatch/run.sh chain_keeps_residency key_then_chain mode_then_block"
+says = "dispatch tests: FAIL"
+
+[[fault]]
+name = "residency_key_hi_keeps"
+patch = "signoff/faults/residency_key_hi_keeps.patch"
+command = "bash tests/dispatch/run.sh chain_keeps_residency key_then_chain mode_then_block"
+says = "dispatch tests: FAIL"
+
+[[fault]]
+name = "residency_mode_keeps"
+patch = "signoff/faults/residency_mode_keeps.patch"
+command = "bash tests/dispatch/run.sh chain_keeps_residency key_then_chain mode_then_block"
+says = "dispatch tests: FAIL"
+
+# Deliberate faults of the 32-bit counter, each of which the bench must catch
 [[fault]]
 name = "ctr32_carry_into_bit_32"
 patch = "signoff/faults/ctr32_carry_into_bit_32.patch"
@@ -189,7 +209,7 @@ name = "ctr32_from_decrypt_bit"
 patch = "signoff/faults/ctr32_from_decrypt_bit.patch"
 fails = "bench"
 
-# Targets of release 1.4, the 900 MHz grade with spare cells: the functional clock at 1.111 ns at most, met with the
+# Targets of release 1.6, the 900 MHz grade with spare cells of release 1.4: the functional clock at 1.111 ns at most, met with the
 # margins that a metal-only change needs (10 ps of setup at SS, 3 ps of hold), and power at the workload's activity
 # no higher than 900/800 of release 1.2's 38.10 mW (signoff-make-6)
 [[goal]]

@@ -1,8 +1,8 @@
 # Project tests
 
 # Run every own test, quickest first
-.PHONY: test test-model test-vectors test-engine test-dispatch test-top test-residency
-test: test-model test-vectors test-engine test-dispatch test-top test-residency
+.PHONY: test test-model test-vectors test-engine test-dispatch test-top
+test: test-model test-vectors test-engine test-dispatch test-top
 	@echo "test: all project tests passed"
 
 # Check the reference model, the ISS and the microcode
@@ -34,9 +34,3 @@ test-dispatch:
 test-top:
 	@echo "test: top-level pieces"
 	bash tests/top/run_top_tests.sh
-
-# Check release 1.5's residency model and run the dispatch cases on the patched copy
-test-residency: residency-sources
-	@echo "test: release 1.5 residency model and dispatch cases on the patched copy"
-	cd $(R15_SRC) && PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_residency.py
-	DISPATCH_BUILD=$(abspath $(R15))/dispatch/sim bash $(R15_SRC)/tests/dispatch/run.sh

@@ -12,8 +12,8 @@ its build inside its own checkout instead.
 ## Threads
 
 The layout stages run with `NUM_THREADS` threads (8 unless you set it). The count is part of each stage's command,
-so a different count rebuilds the layouts, and the router's results depend on it. Release 1.5's edit list names
-cells of the release 1.4 layout built at 8 threads, so build with the default. Sessions that only read a final
+so a different count rebuilds the layouts, and the router's results depend on it. The recorded figures in
+`runs/signoff.csv` come from builds at 8 threads, so build with the default. Sessions that only read a final
 layout take `VIEW_THREADS`, which changes no result.
 
 ## Stages
@@ -24,17 +24,10 @@ them. Give every `signoff run --only ...` its own `--out` folder, because a run 
 
 ## Releases
 
-`make signoff` rebuilds release 1.4 from synthesis, signs off its three levels and runs its own checks, then
-makes release 1.5's metal-only change on the routed dispatch and signs off its two configurations with their own
-checks (`make residency-signoff`). Add `SIGNOFF_ARGS=--record` to write each configuration's figures to
-`runs/signoff.csv`. The release 1.5 targets can also run one at a time, in this order:
+`make signoff` rebuilds every level from synthesis, signs off the three levels and runs the own checks. Add
+`SIGNOFF_ARGS=--record` to write each configuration's figures to `runs/signoff.csv`.
 
-| Target | What it does |
-|---|---|
-| `make residency-sources` | the patched copy of the sources in `build/release_1_5/src`, and the design lists that read it |
-| `make residency-synth` | the synthesis of the patched dispatch, which the 1.5 sign-off names as its synthesized netlist |
-| `make residency-patch` | finds the edit list on release 1.4's routed dispatch, and fails if it differs from `eco/residency/residency.edits` |
-| `make residency-check-edits`, `make residency-budget` | the equivalence proof of the edited netlist, the spare check before routing, and the timing budget from release 1.4's sign-off run |
-| `make residency-eco`, `make residency-handoff` | the metal-only change, the views, the top beside them and both hand-off sets |
-| `make residency-signoff` | both 1.5 sign-off runs and `make residency-checks`, the own checks on the changed layouts |
-| `make test-residency` | the residency model's tests and the dispatch cases on the patched copy (part of `make test`) |
+Release 1.5's metal-only change is in the RTL from release 1.6 on. Its patches, edit list, scripts and sign-off
+configurations stay in `eco/residency/`, outside the build and CI, and run at commit c322202 (`make
+residency-signoff` there, after `make signoff` has built release 1.4). `scripts/apply_edits.py` and
+`scripts/patched_design.py` serve only those targets.
