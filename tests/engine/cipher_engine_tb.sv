@@ -8,8 +8,6 @@ module cipher_engine_tb #(
   localparam int SESSIONS = 256;
   localparam int BEAT_WIDTH = 4 + 4 + REQ_CTRL_WIDTH + 128;
   localparam int EXPECT_WIDTH = 4 + 4 + 256;
-  localparam int MERGE_ENTRIES = 4;
-  localparam int CREDIT_DELAY = 3;
   localparam int WATCHDOG_CYCLES = 100000;
   localparam int RESET_CYCLES = 16;
   localparam int RESET_LATENCY = 2;
@@ -46,6 +44,10 @@ module cipher_engine_tb #(
   int                        resets;
   logic                      finished;
   string                     path;
+
+  // Merge buffer model, set by +merge_entries and +credit_delay
+  int                        merge_entries = 4;
+  int                        credit_delay = 3;
 
   cipher_engine #(.LRF_DEPTH(LRF_DEPTH)) dut (
     .clk        (clk),
@@ -86,7 +88,7 @@ module cipher_engine_tb #(
       rsp_credit <= 1'b0;
       if (reset_count == 0) begin
         rst_n <= 1'b1;
-        for (int i = 0; i < MERGE_ENTRIES; i++) begin
+        for (int i = 0; i < merge_entries; i++) begin
           rsp_credit_due.push_back(cycle + 2 + i);
         end
       end
@@ -157,7 +159,7 @@ module cipher_engine_tb #(
       two_beats = expected[session][EXPECT_WIDTH-8];
       want = rsp_ctrl[RSP_EGRESS] ? expected[session][255:128] : expected[session][127:0];
       responses++;
-      rsp_credit_due.push_back(cycle + CREDIT_DELAY);
+      rsp_credit_due.push_back(cycle + credit_delay);
       if (!(expected[session][EXPECT_WIDTH-1 -: 4] inside {4'h1, 4'h2}) || (expected[session][EXPECT_WIDTH-1 -: 4] == 4'h1 && rsp_data !== want)
           || rsp_ctrl[RSP_FINAL] !== (!two_beats || !rsp_ctrl[RSP_EGRESS])
           || (rsp_ctrl[RSP_EGRESS] ? got_first[session] : (got_second[session] || !two_beats))) begin
@@ -194,6 +196,8 @@ module cipher_engine_tb #(
       $fatal(1, "no +expect file");
     end
     $readmemh(path, expected);
+    void'($value$plusargs("merge_entries=%d", merge_entries));
+    void'($value$plusargs("credit_delay=%d", credit_delay));
     beat_count = 0;
     while (beat_count < MAX_BEATS && beats[beat_count][BEAT_WIDTH-1 -: 4] == 4'h1) begin
       beat_count++;

@@ -42,9 +42,9 @@ SOURCES = [
 
 
 def control(kind, session=0, slot=0, cipher=0, decrypt=0, has_operand=0, key_follows=0, chain_extra=0,
-            index=0, entry=0):
+            index=0, entry=0, chain_out=0):
     return (kind | session << 3 | slot << 11 | cipher << 14 | decrypt << 17 | has_operand << 18
-            | key_follows << 19 | chain_extra << 21 | 1 << 22 | index << 23 | entry << 32)
+            | key_follows << 19 | chain_out << 20 | chain_extra << 21 | 1 << 22 | index << 23 | entry << 32)
 
 
 def key_halves(key):
@@ -91,7 +91,7 @@ class Script:
                 self.beat(control(PATTERN, index=line << 1 | half), (word >> 128 * half) & ((1 << 128) - 1))
 
     def block(self, session, name, decrypt, slot, key, data, operand=None, chain_extra=False, wait=False,
-              result=None, high=0):
+              result=None, high=0, chain_out=False):
         """Queue one block, and the key beats after it when the slot holds another key.
 
         The expected result is the model cipher's unless `result` gives it. `high` fills bits [127:64] of a
@@ -118,8 +118,8 @@ class Script:
         fields = dict(session=session, slot=slot, cipher=cipher, decrypt=int(decrypt))
         entry = cipher << 1 | int(decrypt)
         self.beat(control(BLOCK, has_operand=int(has_operand), key_follows=int(key_follows),
-                          chain_extra=int(chain_extra), entry=entry, **fields), int.from_bytes(data, "big") | high << 64,
-                  wait)
+                          chain_extra=int(chain_extra), chain_out=int(chain_out), entry=entry, **fields),
+                  int.from_bytes(data, "big") | high << 64, wait)
         if has_operand:
             self.beat(control(OPERAND, **fields), int.from_bytes(operand, "big"))
 
@@ -155,17 +155,21 @@ class Script:
 
 def run_testbench(script, build, depth=8):
     """Build the testbench, play the script and return (passed, {session: (sent, done)})."""
-    if shutil.which("verilator") is None:
-        print("FAIL: verilator not found")
-        return False, {}
     if build.exists():
         shutil.rmtree(build)
     build.mkdir(parents=True)
-    (build / "beats.hex").write_text("\n".join(script.beats) + "\n")
-    (build / "expect.hex").write_text("\n".join(script.expected_lines()) + "\n")
+    if not build_testbench(build, depth):
+        return False, {}
+    return play(script, build, build)
 
-    # Build the engine with its testbench
-    print("building the engine testbench", flush=True)
+
+def build_testbench(build, depth=8):
+    """Build the engine with its testbench into build/obj, and return whether it built."""
+    if shutil.which("verilator") is None:
+        print("FAIL: verilator not found")
+        return False
+    build.mkdir(parents=True, exist_ok=True)
+    print(f"building the engine testbench, LRF_DEPTH {depth}", flush=True)
     command = ["verilator", "--binary", "--timing", "-j", "4", "-Wno-fatal", "-Wno-lint", "-Wno-style",
                "--timescale", "1ns/1ps", "--top-module", "cipher_engine_tb", "--Mdir", str(build / "obj"),
                "-o", "sim", f"-GLRF_DEPTH={depth}"]
@@ -175,22 +179,30 @@ def run_testbench(script, build, depth=8):
                                timeout=BUILD_SECONDS)
     except subprocess.TimeoutExpired:
         print("FAIL: build timed out")
-        return False, {}
+        return False
     (build / "build.log").write_text(built.stdout)
     if built.returncode != 0:
         print(f"FAIL: build failed, see {build / 'build.log'}")
-        return False, {}
+        return False
+    return True
+
+
+def play(script, build, folder, plusargs=()):
+    """Play the script on the testbench built in build/obj, with its files in folder."""
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "beats.hex").write_text("\n".join(script.beats) + "\n")
+    (folder / "expect.hex").write_text("\n".join(script.expected_lines()) + "\n")
 
     # Run and read the testbench's verdict from its last line
-    print(f"running {len(script.beats)} beats, {len(script.expected)} blocks, LRF_DEPTH {depth}", flush=True)
+    print(f"running {len(script.beats)} beats, {len(script.expected)} blocks", flush=True)
     try:
-        result = subprocess.run([str(build / "obj" / "sim"), f"+beats={build / 'beats.hex'}",
-                                 f"+expect={build / 'expect.hex'}"],
+        result = subprocess.run([str(build / "obj" / "sim"), f"+beats={folder / 'beats.hex'}",
+                                 f"+expect={folder / 'expect.hex'}", *plusargs],
                                 stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, timeout=RUN_SECONDS)
     except subprocess.TimeoutExpired:
         print("FAIL: run timed out")
         return False, {}
-    (build / "run.log").write_text(result.stdout)
+    (folder / "run.log").write_text(result.stdout)
     lines = [line for line in result.stdout.splitlines() if not line.startswith("- ")]
     blocks = {}
     for line in lines:
