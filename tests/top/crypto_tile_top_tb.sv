@@ -5,6 +5,7 @@ module crypto_tile_top_tb;
 
   localparam int unsigned RESET_CYCLES = 12;
   localparam int unsigned MERGE_LIMIT = 5;
+  localparam int unsigned MERGE_ENTRIES = 6;
 
   logic         clk;
   logic         rst_n;
@@ -254,7 +255,7 @@ module crypto_tile_top_tb;
     check(first_ing_credit_edge - start_edge == 16, "first ingress credit 16 cycles after rst_n rises");
     for (int k = 0; k < 4; k++) begin
       $display("top: engine %0d response credits after reset: %0d", k, rsp_credit_count[k]);
-      check(rsp_credit_count[k] == 4, "4 initial response credits");
+      check(rsp_credit_count[k] == MERGE_ENTRIES, $sformatf("%0d initial response credits", MERGE_ENTRIES));
     end
     check(in_beats == 0 && done_beats == 0 && egr_beats == 0, "no beats without traffic");
     check(scan_out == '0, "scan outputs low with the stubs");
