@@ -33,8 +33,9 @@ test-dispatch:
 
 # Simulate the top's own pieces
 test-top:
-	@echo "test: top-level pieces"
+	@echo "test: top-level pieces, egress credits and OFB rate"
 	bash tests/top/run_top_tests.sh
+	$(PYTHON) tests/top/run_stream_tests.py
 
 # Check release 1.5's residency model and run the dispatch cases on the patched copy
 test-residency: residency-sources
