@@ -932,6 +932,97 @@ keys property holds under both rules.
 
 The runs were made on commit 1403d8f.
 
+Egress credits and OFB rate
+---------------------------
+
+Two faults of release 1.5's RTL have tests of their own. The egress merge
+counted the stop's credits modulo 32, so a stop of 32 or 64 entries got no
+result after a reset. An OFB block reserves two response beats, and with
+merge buffers of 4 entries two OFB blocks in flight held all of them, so an
+engine ran below the rate of 40 cycles a block. Commit b48c389 mends both.
+``make test-engine`` runs the engine test and ``make test-top`` the tile
+tests, and each takes ``--case NAME`` to run one case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 36
+
+   * - Test
+     - What it drives
+     - What it checks
+   * - ``tests/engine/run_mode_rate.py``
+     - One engine, with a merge buffer model of 6 entries that returns each
+       credit one cycle after its beat (``--merge-entries 4`` selects 4).
+       After the microcode and patterns, two AES-128 keys are loaded into
+       slots 0 and 1, and 48 blocks of the two slots follow in turn, each
+       beat sent as soon as a request credit allows. The cases set the
+       request flags of OFB (``has_operand`` and ``chain_extra``, with the
+       ``OPERAND`` beat), ECB in both directions, CBC encryption
+       (``chain_out``), CBC decryption, CFB encryption and CTR.
+     - Every response beat against the cipher model, and at most 40.0
+       cycles a block from the 10th to the 40th result of each case.
+   * - ``tests/top/run_stream_tests.py``, cases ``egress_credits_32``,
+       ``egress_credits_33``, ``egress_credits_64`` and
+       ``egress_credits_1023``
+     - The whole tile in ``tests/top/crypto_tile_stream_tb.sv``, with a
+       NoC stop model of 32, 33, 64 or 1,023 entries. ``rst_n`` and the
+       stop's reset are low for 16 cycles, the stop's reset ends 3 cycles
+       after ``rst_n`` rises, and from the next cycle the stop returns one
+       credit a cycle for each entry and then frees none. The microcode,
+       the patterns and an AES-128 ECB context of session 9 are loaded,
+       and 4 more ``DATA`` beats of session 9 than the stop has entries
+       follow.
+     - Exactly one egress beat for each credit once the egress stream has
+       been quiet for 600 cycles, exactly one more after one further
+       credit, and then every result against the reference model. No beat
+       may leave without a credit or overflow the stop.
+   * - ``tests/top/run_stream_tests.py``, cases ``ofb_encrypt_rate`` and
+       ``ofb_decrypt_rate``
+     - The whole tile, with a stop of 31 entries that frees each entry one
+       cycle after its beat. After the microcode and patterns, 32 sessions
+       are written as AES-128 OFB encryption (or decryption), one block of
+       each loads its key, and the tile is drained. Then 1,600 ``DATA``
+       beats over the 32 sessions in turn follow, one a cycle as the
+       ingress credits allow.
+     - Every result against the reference model, and at most 10.0 cycles a
+       block from the 400th to the 1,200th result of the 1,600.
+
+The figures below were measured with the tests of commit 3831803, on its
+own RTL (that of commit b48c389) and on a checkout of commit dfed583, whose
+RTL is that before the mend, with the tests copied into it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - RTL of commit dfed583
+     - RTL of commit b48c389
+   * - Engine, OFB flags, cycles a block with the 6-entry model
+     - 41.00, fails
+     - 40.00, passes
+   * - Engine, OFB flags, cycles a block with the 4-entry model
+     - 42.00, fails
+     - 42.00, fails
+   * - Engine, flags of ECB, CBC, CFB encryption and CTR, cycles a block
+     - 40.00 in each case
+     - 40.00 in each case
+   * - Tile, egress beats for stops of 32, 33, 64 and 1,023 entries
+     - 0, 1, 0 and 31, fail
+     - 32, 33, 64 and 1,023, pass
+   * - Tile, AES-128 OFB encryption and decryption, cycles a block
+     - 10.500 each, fail
+     - 10.000 each, pass
+
+The 4-entry model no longer matches the tile's merge buffers, so its figure
+on commit b48c389 only shows that the engine's rate needs both parts of the
+mend. On the RTL of commit dfed583, the tile with a stop of 64 or 1,023
+entries stops returning ingress credits once its queues fill, so the bench
+skips the remaining beats and still checks the counts. From an empty build
+folder the engine test takes about 26 s, nearly all of it to build the
+engine. The tile tests take about 57 s, of which 51 s build the tile and the
+six cases run in 0.2 to 2.9 s each.
+
 Mutant survivors
 ----------------
 
