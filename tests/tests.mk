@@ -18,10 +18,11 @@ test-vectors:
 
 # Simulate the engine's units and the whole engine
 test-engine:
-	@echo "test: engine lint, units, programs, reserved cipher values and random programs"
+	@echo "test: engine lint, units, programs, block rate by mode, reserved cipher values and random programs"
 	$(PYTHON) tests/engine/run_lint.py
 	$(PYTHON) tests/engine/run_units.py
 	$(PYTHON) tests/engine/run_engine.py
+	$(PYTHON) tests/engine/run_mode_rate.py
 	$(PYTHON) tests/engine/run_reserved.py
 	$(PYTHON) tests/engine/run_random.py
 
@@ -32,5 +33,6 @@ test-dispatch:
 
 # Simulate the top's own pieces
 test-top:
-	@echo "test: top-level pieces"
+	@echo "test: top-level pieces, egress credits and OFB rate"
 	bash tests/top/run_top_tests.sh
+	$(PYTHON) tests/top/run_stream_tests.py
