@@ -46,7 +46,7 @@ module cipher_engine_tb #(
   string                     path;
 
   // Merge buffer model, set by +merge_entries and +credit_delay
-  int                        merge_entries = 4;
+  int                        merge_entries = 6;
   int                        credit_delay = 3;
 
   cipher_engine #(.LRF_DEPTH(LRF_DEPTH)) dut (
