@@ -191,3 +191,10 @@ min = 0.003
 [[goal]]
 figure = "power_mw"
 max = 44.066
+
+# Deliberate fault of the response space, which the engine's block rate test must catch
+[[fault]]
+name = "response_space_4_entries"
+patch = "signoff/faults/response_space_4_entries.patch"
+command = "python3 tests/engine/run_mode_rate.py --case ofb"
+says = "mode rate: FAIL"

@@ -80,3 +80,17 @@ min = 0.003
 [[goal]]
 figure = "power_mw"
 max = 222.683
+
+# Deliberate faults of the egress credit count and the merge buffers, which the tile stream tests must catch,
+# since no run of the tile bench holds 32 egress credits at once and its workload runs no OFB
+[[fault]]
+name = "egress_credits_5_bits"
+patch = "signoff/faults/egress_credits_5_bits.patch"
+command = "python3 tests/top/run_stream_tests.py --case egress_credits_32"
+says = "stream tests: FAIL"
+
+[[fault]]
+name = "merge_buffer_4_entries"
+patch = "signoff/faults/merge_buffer_4_entries.patch"
+command = "python3 tests/top/run_stream_tests.py --case ofb_encrypt_rate"
+says = "stream tests: FAIL"
