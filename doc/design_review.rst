@@ -681,7 +681,7 @@ says otherwise.
        for spares. The specification states the limit, and the packet
        workload measures both sides of it.
      - the packet workload of the patched tile bench and its sign-off
-       goals: ``bench_packet_block_interval_cycles`` at 8 sessions and
+       goals at commit c322202: ``bench_packet_block_interval_cycles`` at 8 sessions and
        ``bench_packet_block_interval_cycles_12_sessions`` at 12
    * - 64
      - Sign-off's DRC check draws a fifth of dispatch's windows, so the
@@ -691,8 +691,8 @@ says otherwise.
        nets (nine for release 1.5) and the runs that drew each. Seeds 2 and
        4 with the default draw cover all nine, and ``make residency-drc``
        runs them and fails if one is left undrawn.
-     - ``make residency-drc`` in ``make signoff``; it failed on the default
-       draw alone (3 of 9 undrawn)
+     - ``make residency-drc`` in ``make signoff`` at commit c322202; it
+       failed on the default draw alone (3 of 9 undrawn)
    * - 65
      - The spare check never sees the changed layout, so a slip such as a
        load tied to a cluster's tie net passes the metal stage.
@@ -702,9 +702,9 @@ says otherwise.
        release 1.4 rebuild with an empty list, and on release 1.5's changed
        dispatch with ``signoff/spares_used.txt``. The edit list is also
        checked on the connected layout before any routing.
-     - ``make check-spares``, ``make residency-spares`` and ``make
-       residency-check-edits``; the check failed on each kind of bad layout
-       and list in the test plan
+     - ``make check-spares``, and ``make residency-spares`` and ``make
+       residency-check-edits`` at commit c322202; the check failed on each
+       kind of bad layout and list in the test plan
    * - 66
      - Both release 1.5 sign-offs would still name release 1.4's RTL, so
        ``equiv`` and ``rtl`` fail on the changed netlist and the tile bench
@@ -717,7 +717,8 @@ says otherwise.
        simulation and four-state check read the copy, and the faults are
        planted through it by a build step.
      - sign-off's ``equiv``, ``rtl``, ``bench`` and ``faults`` checks of
-       ``session_dispatch_1_5`` and ``crypto_tile_1_5``
+       ``session_dispatch_1_5`` and ``crypto_tile_1_5`` (commit c322202);
+       from release 1.6 the RTL carries the rule
    * - 67
      - The changed paths have no timing budget. The clear's gate drives
        every residency load of the context write, and a spare stage was
@@ -730,5 +731,31 @@ says otherwise.
        timer, so the existing repeaters keep driving the wide loads. The
        side input comes from the non-CHAIN decode, which arrives about
        165 ps earlier, through a spare buffer.
-     - ``make residency-budget``; the before and after slack in the
-       release 1.5 record; sign-off goals of the 1.5 configurations
+     - ``make residency-budget`` at commit c322202; the before and after
+       slack in the release 1.5 record; sign-off goals of the 1.5
+       configurations
+   * - 68
+     - A NoC stop with a buffer of 32 or 64 entries returns 32 or 64 initial
+       egress credits after reset. The merge counts them in 5 bits, so the
+       32nd wraps the count to 0, and the tile never sends a result.
+     - serious
+     - The count is 10 bits, and the specification's "Streams and credits"
+       and the integration notes' reset steps allow a stop buffer of 1 to
+       1,023 entries.
+     - ``tests/top/run_stream_tests.py``, cases ``egress_credits_32``,
+       ``_33``, ``_64`` and ``_1023`` (0, 1, 0 and 31 beats before the
+       mend); sign-off fault ``egress_credits_5_bits``
+   * - 69
+     - An OFB block reserves two merge buffer entries when it starts, and a
+       thread starts its next block when its previous block's DONE issues.
+       With 4 entries two OFB blocks in flight hold all of them, so the next
+       block waits for the previous block's credits: 42 cycles a block in an
+       engine and 10.5 at the tile, against 40 and 10.
+     - serious
+     - The merge buffers and the engine's response space hold 6 entries, so
+       three blocks of two beats fit, and the specification states the
+       reservation rule and the rate in every mode.
+     - ``tests/engine/run_mode_rate.py`` (every mode's flags) and
+       ``tests/top/run_stream_tests.py``, cases ``ofb_encrypt_rate`` and
+       ``ofb_decrypt_rate``; sign-off faults ``response_space_4_entries``
+       and ``merge_buffer_4_entries``

@@ -281,8 +281,11 @@ Reset the tile and its NoC stop together, in this order:
      - returns its eight initial ingress credits, one a cycle, the first 17
        cycles after ``rst_n`` rises (specification, "Reset")
    * - 5
-     - send ingress beats against the credits, and return egress credits
-     - sends no egress beat before the stop has returned an egress credit
+     - send ingress beats against the credits, and return one egress
+       credit for each entry of the stop's buffer, which may hold at most
+       1,023 entries
+     - sends no egress beat before the stop has returned an egress credit,
+       and counts up to 1,023 egress credits
 
 Load the microcode, the permutation patterns and each session's context
 before the first block of that session, because the SRAM contents are not
@@ -953,15 +956,16 @@ differ: the load rule prefers the lower engine at equal load, and release
 Views and sign-off
 ~~~~~~~~~~~~~~~~~~
 
-``make residency-handoff`` gathers release 1.5's views with manifests:
-dispatch's changed GDS, LEF, netlist, Liberty and SPEF at each corner and SDC
-in each mode in ``build/release_1_5/metal/session_dispatch/handoff/``, and
-the top's views written again on them, with the stream merged with the changed
-dispatch, in ``build/release_1_5/metal/crypto_tile/handoff/``. The engine's
-views are release 1.4's. ``signoff/session_dispatch_1_5.toml`` signs dispatch
-off with its base layers, pins and outline frozen against release 1.4's
-routed layout, and ``signoff/crypto_tile_1_5.toml`` signs the unchanged top
-off on dispatch's changed views, with its ports, netlist, clock tree and
+At commit c322202, ``make residency-handoff`` gathers release 1.5's views
+with manifests: dispatch's changed GDS, LEF, netlist, Liberty and SPEF at each
+corner and SDC in each mode in
+``build/release_1_5/metal/session_dispatch/handoff/``, and the top's views
+written again on them, with the stream merged with the changed dispatch, in
+``build/release_1_5/metal/crypto_tile/handoff/``. The engine's views are
+release 1.4's. The configuration ``session_dispatch_1_5`` signs dispatch off
+with its base layers, pins and outline frozen against release 1.4's routed
+layout, and ``crypto_tile_1_5`` signs the unchanged top off on dispatch's
+changed views, with its ports, netlist, clock tree and
 logic frozen, since sign-off refuses a frozen start equal to the final
 layout. The change moved dispatch's worst setup by 0.001 ps and its worst
 hold by -0.19 ps (+4.125 ps at FF), and the top's figures not at all (run

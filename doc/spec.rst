@@ -183,13 +183,13 @@ receiver returns its initial credits after its reset as above.
      - 6
    * - engine K to the egress merge (``rsp_``)
      - merge buffer K
-     - 4
+     - 6
    * - egress merge to dispatch (``done_``)
      - done queue
      - 8
    * - top to the NoC stop (egress)
      - the stop's buffer
-     - set by the stop
+     - set by the stop, 1 to 1,023
 
 Ordering
 --------
@@ -375,6 +375,15 @@ takes about 80 cycles and the engine averages 40 cycles a block. Starting and
 finishing a block use no S-box cycle, because the first round reads the
 input block directly and the last round writes the output register directly.
 The measured figures are in the engine document.
+
+A block reserves room for its response beats in its merge buffer when it
+starts, one entry, or two with ``chain_extra``, so that its DONE never waits
+for a credit. A thread starts its next block when its previous block's DONE
+issues, before that block's beats have left, so three blocks can hold
+reservations at once. The merge buffer's 6 entries hold three blocks of two
+beats, and every mode keeps 40 cycles a block. Across 32 interleaved AES-128
+sessions, in every mode and direction, the tile therefore sustains one block
+every 10 cycles.
 
 Session dispatch
 ----------------

@@ -988,7 +988,7 @@ tests, and each takes ``--case NAME`` to run one case.
        block from the 400th to the 1,200th result of the 1,600.
 
 The figures below were measured with the tests of commit 3831803, on its
-own RTL (that of commit b48c389) and on a checkout of commit dfed583, whose
+own RTL (that of commit b48c389) and on a checkout of commit e588fda, whose
 RTL is that before the mend, with the tests copied into it.
 
 .. list-table::
@@ -996,7 +996,7 @@ RTL is that before the mend, with the tests copied into it.
    :widths: 46 27 27
 
    * - Figure
-     - RTL of commit dfed583
+     - RTL of commit e588fda
      - RTL of commit b48c389
    * - Engine, OFB flags, cycles a block with the 6-entry model
      - 41.00, fails
@@ -1016,12 +1016,19 @@ RTL is that before the mend, with the tests copied into it.
 
 The 4-entry model no longer matches the tile's merge buffers, so its figure
 on commit b48c389 only shows that the engine's rate needs both parts of the
-mend. On the RTL of commit dfed583, the tile with a stop of 64 or 1,023
+mend. On the RTL of commit e588fda, the tile with a stop of 64 or 1,023
 entries stops returning ingress credits once its queues fill, so the bench
 skips the remaining beats and still checks the counts. From an empty build
 folder the engine test takes about 26 s, nearly all of it to build the
 engine. The tile tests take about 57 s, of which 51 s build the tile and the
 six cases run in 0.2 to 2.9 s each.
+
+Sign-off's fault check plants three deliberate faults of the mend and runs
+one case for each: the engine's response space at 4 entries
+(``run_mode_rate.py --case ofb``), the egress credit count at 5 bits
+(``egress_credits_32``) and merge buffers that return 4 initial credits
+(``ofb_encrypt_rate``). Each was seen to fail its case on a patched copy,
+at 41.00 cycles a block, with no egress beat, and at 10.5 cycles a block.
 
 Mutant survivors
 ----------------
