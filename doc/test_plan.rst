@@ -961,6 +961,16 @@ tests, and each takes ``--case NAME`` to run one case.
        (``chain_out``), CBC decryption, CFB encryption and CTR.
      - Every response beat against the cipher model, and at most 40.0
        cycles a block from the 10th to the 40th result of each case.
+   * - ``tests/engine/run_mode_rate.py``, cases ``aes256``, ``sm4``,
+       ``camellia128``, ``camellia256`` and ``tdes``
+     - The same engine and merge buffer model. Each case loads two keys of
+       its cipher once, into slots 0 and 1, or for Camellia-256 and triple
+       DES into the aligned pairs at slots 0 and 2. It then streams 48
+       blocks of the two slots in turn twice, once with the ECB flags and
+       once with the OFB flags.
+     - Every response beat against the cipher model, and no more cycles a
+       block with the OFB flags than with the ECB flags, from the 24th to
+       the 44th result.
    * - ``tests/top/run_stream_tests.py``, cases ``egress_credits_32``,
        ``egress_credits_33``, ``egress_credits_64`` and
        ``egress_credits_1023``
@@ -1013,6 +1023,30 @@ RTL is that before the mend, with the tests copied into it.
    * - Tile, AES-128 OFB encryption and decryption, cycles a block
      - 10.500 each, fail
      - 10.000 each, pass
+   * - Engine, AES-256, cycles a block with the OFB and ECB flags
+     - 57.00 and 56.00, fails
+     - 56.00 and 56.00, passes
+   * - Engine, SM4, cycles a block with the OFB and ECB flags
+     - 69.00 and 67.00, fails
+     - 67.00 and 67.00, passes
+   * - Engine, Camellia-128, cycles a block with the OFB and ECB flags
+     - 104.00 and 104.00, passes
+     - 104.00 and 104.00, passes
+   * - Engine, Camellia-256, cycles a block with the OFB and ECB flags
+     - 136.00 and 136.00, passes
+     - 136.00 and 136.00, passes
+   * - Engine, triple DES, cycles a block with the OFB and ECB flags
+     - 54.50 and 52.00, fails
+     - 52.00 and 52.00, passes
+
+The other ciphers have no block rate of their own in the specification, so
+their cases hold OFB to the ECB rate of the same cipher. Their figures were
+measured with the test of commit d5d18f5 on the same two RTLs. Before the
+mend, OFB is slower than ECB for AES-256, SM4 and triple DES, while
+Camellia-128 and Camellia-256 already ran OFB at their ECB rate, so those two
+cases are kept as coverage. The window starts at the 24th result because two
+triple-DES threads take about 20 results to settle into a steady
+alternation. The five cases add about 0.7 s to the engine test.
 
 The 4-entry model no longer matches the tile's merge buffers, so its figure
 on commit b48c389 only shows that the engine's rate needs both parts of the
