@@ -150,10 +150,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
 # Scan shift through every chain of a level's final layout, the partitions' chains included at the top
+# The top's own chains may hold 600 flops (specification, "Scan and clock gating"), and the partitions' chains are
+# held to 500 by their own levels' runs.
+cipher_engine_SCAN_LIMIT := 500
+session_dispatch_SCAN_LIMIT := 500
+crypto_tile_SCAN_LIMIT := 600
 define scan_shift_rule
 .PHONY: scan-shift-$1
 scan-shift-$1: $1-final $(foreach box,$($($1)_BOXES),$(if $(filter $(box),$(engine)),engine,dispatch)-final)
-	$(SCAN_SHIFT_SIM) --out $(BUILD)/scan_shift/$($1) $(BUILD)/$($1)/final.odb \
+	$(SCAN_SHIFT_SIM) --out $(BUILD)/scan_shift/$($1) --limit $($($1)_SCAN_LIMIT) $(BUILD)/$($1)/final.odb \
 	  $(foreach box,$($($1)_BOXES),$(BUILD)/$(box)/final.odb)
 endef
 $(foreach level,$(LEVELS),$(eval $(call scan_shift_rule,$(level))))

@@ -18,9 +18,11 @@ from release 1.3, the 900 MHz grade: its baseline layout at 1.111 ns and the
 trial layouts of the fixes that followed. Rows 53 to 59 come from a review of
 release 1.4's plan for spare cells and metal-only changes, given the
 requirements, the specification's "Spare cells" section, the layout flow and
-the first trial layout with spares. A test named here
-is a bench run (``+test=NAME``) of the top-level testbench unless the row
-says otherwise.
+the first trial layout with spares. Rows 68 and 69 are two faults found in
+release 1.5's RTL, and rows 70 to 72 come from a review of release 1.6's
+change, given the requirements, the RTL change and the specification. A test
+named here is a bench run (``+test=NAME``) of the top-level testbench unless
+the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -759,3 +761,35 @@ says otherwise.
        ``tests/top/run_stream_tests.py``, cases ``ofb_encrypt_rate`` and
        ``ofb_decrypt_rate``; sign-off faults ``response_space_4_entries``
        and ``merge_buffer_4_entries``
+   * - 70
+     - The merge buffers' 1,144 new flops bring the top to 5,594 scan flops,
+       560 on each of its 10 own chains, over the 500 that the scan checks
+       hold every chain to.
+     - serious
+     - The tile's 90 scan pins are fixed, so the top keeps 10 chains of its
+       own, and the specification allows them 600 flops, with the longer
+       scan load (5.6 us at 100 MHz) stated. The partitions' chains stay
+       at 500.
+     - ``make check-top`` and ``make scan-shift-top`` in ``make signoff``;
+       both failed on the first release 1.6 layout with the limit of 500
+       (run signoff-make-10)
+   * - 71
+     - Three blocks hold reservations at once only while the two threads'
+       DONEs lie far apart. With AES-128 and SM4 OFB blocks on one engine
+       and credits that return 3 cycles after their beats, a fourth block
+       waited 3 cycles: 54.00 cycles a block against 53.50 with 8 entries.
+     - minor
+     - The specification states the bound for a stream of one cipher and
+       the wait of up to about 3 cycles when DONEs come close together.
+       AES-128 keeps 40 cycles a block with credit delays of 1 to 30
+       cycles.
+     - ``tests/engine/run_mode_rate.py`` (one cipher at a time)
+   * - 72
+     - The interface document gives no count for ``rsp_credit`` or
+       ``egr_credit``, and the engine's 3-bit count would wrap if the top
+       returned 8 response credits.
+     - minor
+     - The interface tables give 6 merge buffer entries and a stop buffer
+       of 1 to 1,023 entries.
+     - ``tests/top/crypto_tile_top_tb.sv`` counts 6 initial response
+       credits of each merge buffer

@@ -335,7 +335,7 @@ shift.
      - south edge
    * - 80 to 89
      - the top's own
-     - 443 or 444
+     - 559 or 560
      - north edge
 
 Power grid

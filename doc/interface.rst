@@ -61,7 +61,8 @@ Top-level ports
    * - ``egr_credit``
      - in
      - 1
-     - one pulse for each entry freed in the NoC stop
+     - one pulse for each entry freed in the NoC stop, whose buffer holds 1
+       to 1,023 entries
    * - ``scan_en``
      - in
      - 1
@@ -219,7 +220,7 @@ cipher_engine
    * - ``rsp_credit``
      - in
      - 1
-     - one pulse for each freed merge buffer entry
+     - one pulse for each freed merge buffer entry (6 entries)
    * - ``scan_in``, ``scan_out``
      - in, out
      - 16 each

@@ -75,7 +75,7 @@ specification's limits keep the cells bars of the locked files.
      - 20,050 (with clock gates inferred in synthesis)
    * - ``crypto_tile`` own
      - 8,000 (was 10,000)
-     - 7,723
+     - 7,723 (9,377 from release 1.6, with merge buffers of 6 entries)
    * - tile with four engines
      - about 121,000
      - 122,709
@@ -379,11 +379,15 @@ The measured figures are in the engine document.
 A block reserves room for its response beats in its merge buffer when it
 starts, one entry, or two with ``chain_extra``, so that its DONE never waits
 for a credit. A thread starts its next block when its previous block's DONE
-issues, before that block's beats have left, so three blocks can hold
-reservations at once. The merge buffer's 6 entries hold three blocks of two
-beats, and every mode keeps 40 cycles a block. Across 32 interleaved AES-128
-sessions, in every mode and direction, the tile therefore sustains one block
-every 10 cycles.
+issues, before that block's beats have left, so three blocks hold
+reservations at once while the two threads' DONEs lie far apart, as they do
+in a stream of one cipher. The merge buffer's 6 entries hold three blocks of
+two beats, so such a stream keeps its rate in OFB, and AES-128 keeps 40
+cycles a block in every mode. Across 32 interleaved AES-128 sessions, in
+every mode and direction, the tile therefore sustains one block every 10
+cycles. When the two threads' DONEs come within a few cycles of each other,
+as blocks of two different ciphers can, a start may wait up to about 3
+cycles for the credits of the earlier blocks' beats.
 
 Session dispatch
 ----------------
@@ -1733,8 +1737,11 @@ Scan and clock gating
 Scan is full scan at every level. Each level declares ``scan_en``,
 ``scan_in`` and ``scan_out`` in its RTL with the outputs tied low, and the
 flow swaps the flops for scan flops after the floorplan and stitches the
-chains by location after a first global placement. No chain exceeds 500
-flops.
+chains by location after a first global placement. No chain of a partition
+exceeds 500 flops. The top's own chains hold up to 600, because the tile's 90
+scan pins are fixed and release 1.6's merge buffers bring the top to 5,594
+flops, 560 a chain. The longest chain sets the time of a scan load, 5.6 us at
+100 MHz.
 
 .. list-table::
    :header-rows: 1

@@ -9,7 +9,7 @@ from layout_files import LayoutError, fail, read_def  # noqa: E402
 # Targets of the specification
 CHAINS = {"cipher_engine": 16, "session_dispatch": 16, "crypto_tile": 10}
 FIRST_OWN_CHAIN = {"cipher_engine": 0, "session_dispatch": 0, "crypto_tile": 80}
-LONGEST = 500
+LONGEST = {"cipher_engine": 500, "session_dispatch": 500, "crypto_tile": 600}
 
 level, build = sys.argv[1], sys.argv[2]
 try:
@@ -86,7 +86,7 @@ for index, port in scan_inputs:
         net = net_of.get((name, "QN"))
     lengths.append(length)
     check(ending == f"scan_out[{index}]", f"chain {index}: {length} flops from {port} to {ending}")
-    check(length <= LONGEST, f"chain {index} holds at most {LONGEST} flops ({length})")
+    check(length <= LONGEST[level], f"chain {index} holds at most {LONGEST[level]} flops ({length})")
 missing = flops - on_chain
 check(not missing, f"every scan flop is on a chain ({len(missing)} off{': ' + next(iter(missing)) if missing else ''})")
 if lengths:
