@@ -159,6 +159,21 @@ if {[$block findRegion bus_far_station_2] eq "NULL"} {
   set width [expr {[bus_area $cells] / $station_density / ($strip_top - $band_y0)}]
   bus_fence bus_ingress_buffer [list [expr {$ingress_x1 - $width}] $band_y0 $ingress_x1 $strip_top] $cells
 
+  # Hold the ingress port registers in the rows next to their pins
+  # The scan stitch can chain a port register to a far station's flop above dispatch, and the placer then lifted
+  # that register over dispatch into the north region, 150 um from its pin. The box takes the bottom rows under
+  # the ingress pins, as many as the registers need at the station density, and leaves the rows above it to the
+  # pin buffers and the ingress buffer.
+  set ingress_x0 [tcl::mathfunc::min {*}[lmap bterm [$block getBTerms] {
+    expr {[string match ing_* [$bterm getName]] ? [lindex [bus_box $bterm] 0] : $core_x1}
+  }]]
+  set ingress_pin_x1 [tcl::mathfunc::max {*}[lmap bterm [$block getBTerms] {
+    expr {[string match ing_* [$bterm getName]] ? [lindex [bus_box $bterm] 2] : $core_x0}
+  }]]
+  set cells [bus_cells u_ingress_port.]
+  set rows [expr {max(2, int(ceil([bus_area $cells] / $station_density / ($ingress_pin_x1 - $ingress_x0) / $row_height)))}]
+  bus_fence bus_ingress_port [list $ingress_x0 $core_y0 $ingress_pin_x1 [expr {$core_y0 + $rows * $row_height}]] $cells
+
   set channel_x1 [lindex [bus_box [dict get $engines 1]] 0]
   bus_fence bus_egress_port [list [expr {max($channel_x1, $egress_x0)}] $band_y0 $egress_x1 $strip_top] \
     [bus_cells u_egress_port.]
