@@ -159,17 +159,17 @@ if {[$block findRegion bus_far_station_2] eq "NULL"} {
   set width [expr {[bus_area $cells] / $station_density / ($strip_top - $band_y0)}]
   bus_fence bus_ingress_buffer [list [expr {$ingress_x1 - $width}] $band_y0 $ingress_x1 $strip_top] $cells
 
-  # Hold the ingress port registers in the rows next to their pins
+  # Hold the ingress port registers in the bottom rows of the strip
   # The scan stitch can chain a port register to a far station's flop above dispatch, and the placer then lifted
-  # that register over dispatch into the north region, 150 um from its pin. The box takes the bottom rows under
-  # the ingress pins, as many as the registers need at the station density, and leaves the rows above it to the
-  # pin buffers and the ingress buffer.
-  set ingress_x0 [tcl::mathfunc::min {*}[lmap bterm [$block getBTerms] {
-    expr {[string match ing_* [$bterm getName]] ? [lindex [bus_box $bterm] 0] : $core_x1}
-  }]]
+  # that register over dispatch into the north region, 150 um from its pin. The box takes the bottom rows from the
+  # ingress buffer's west end to the last ingress pin, as many as the registers need at the station density. The
+  # registers of the westmost pins stand east of their pins, where the buffer's entries pull them, which keeps
+  # them within the reach of the spare clusters in the north region; a box from the first pin put the register of
+  # ing_data[2] 357 um from the nearest cluster.
   set ingress_pin_x1 [tcl::mathfunc::max {*}[lmap bterm [$block getBTerms] {
     expr {[string match ing_* [$bterm getName]] ? [lindex [bus_box $bterm] 2] : $core_x0}
   }]]
+  set ingress_x0 [expr {$ingress_x1 - $width}]
   set cells [bus_cells u_ingress_port.]
   set rows [expr {max(2, int(ceil([bus_area $cells] / $station_density / ($ingress_pin_x1 - $ingress_x0) / $row_height)))}]
   bus_fence bus_ingress_port [list $ingress_x0 $core_y0 $ingress_pin_x1 [expr {$core_y0 + $rows * $row_height}]] $cells
