@@ -974,6 +974,69 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - not reported
      - 0
      - 9528
+   * - engine-45
+     - cipher_engine
+     - final views
+     - 47.0 (45.2 at sign-off)
+     - 0
+     - 5.1
+     - 28 before rerouting
+     - 0
+     - 12733
+   * - dispatch-16
+     - session_dispatch
+     - final views
+     - 4.8 (4.6 at sign-off)
+     - 0
+     - 5.8
+     - 54 before rerouting
+     - 0
+     - 9528
+   * - dispatch-17
+     - session_dispatch
+     - final views
+     - 14.2 (14.0 at sign-off)
+     - 0
+     - 5.8
+     - 54 before rerouting
+     - 0
+     - 9528
+   * - top-31
+     - crypto_tile
+     - final views
+     - 106.8
+     - 0
+     - 6.9
+     - not reported
+     - 0
+     - 101076
+   * - top-32
+     - crypto_tile
+     - final views
+     - 94.5 (93.9 at sign-off)
+     - 0
+     - 8.8
+     - not reported
+     - 0
+     - 101076
+   * - top-33
+     - crypto_tile
+     - final views
+     - 93.0
+     - 0
+     - 9.8
+     - not reported
+     - 0
+     - 101087
+   * - top-34
+     - crypto_tile
+     - final views
+     - 69.3 (67.3 at sign-off)
+     - 0
+     - 9.1
+     - not reported
+     - 0
+     - 101083
 
 Runs respin-base to top-24 belong to release 1.2 and are recorded in ``respin_1_2.rst``, with the trials of
 its parts in ``sram_hold.rst``, ``top_setup.rst``, ``port_budgets.rst`` and ``timer_correlation.rst``, whose
@@ -1071,3 +1134,10 @@ Engine-41 to engine-44, dispatch-12 to dispatch-15 and top-27 to top-30 are rele
 spare-trial-4, recorded in ``release_1_4.rst``, built with ``make -j3 handoff`` and 8 threads in working build
 folders. Figures marked not kept were overwritten by the next trial before they were read. Engine-44, dispatch-15
 and top-30 are also the layouts of the release run signoff-make-8, which built them byte for byte again.
+
+Engine-45, dispatch-16 and top-31 are release 1.6's first layouts (run r16-1 in ``release_1_6.rst``), built with
+``make -j2 handoff`` and 8 threads from the RTL with both mends and the residency rule. Dispatch-17 adds the trim
+of hold buffers after the post-route repairs (run r16-eco-2), and top-32 is the top on its views, both laid out
+again by run signoff-make-10, whose engine equals engine-45. Top-33 adds the fence of the ingress port registers
+(run top-fence-1, and the layout of run signoff-make-11), and top-34 starts that fence at the ingress buffer's west
+end (run top-fence-2). Engine-45, dispatch-17 and top-34 are the layouts of the release run signoff-make-12.

@@ -1,33 +1,33 @@
 name,figure,value
 cipher_engine,bench_block_interval_cycles,9.979
 cipher_engine,bench_cycles,13209
-cipher_engine,cell_area_um2,4523.85
+cipher_engine,cell_area_um2,4531.83
 cipher_engine,core_area_um2,19984.6
 cipher_engine,die_area_um2,20601.9
 cipher_engine,excepted_endpoints,0
 cipher_engine,exceptions,2
-cipher_engine,hold_slack_ns,0.007756
+cipher_engine,hold_slack_ns,0.003445
 cipher_engine,period_ns,1.111
-cipher_engine,power_mw,42.2851
-cipher_engine,setup_slack_ns,0.023395
-cipher_engine,synth_cells,23733
+cipher_engine,power_mw,41.9255
+cipher_engine,setup_slack_ns,0.045182
+cipher_engine,synth_cells,23718
 cipher_engine,timed_endpoints,32681
-cipher_engine,wire_length_um,296234
+cipher_engine,wire_length_um,295328
 crypto_tile,bench_block_interval_cycles,9.979
 crypto_tile,bench_cycles,13209
-crypto_tile,cell_area_um2,2280.71
+crypto_tile,cell_area_um2,2809.17
 crypto_tile,core_area_um2,128420
 crypto_tile,die_area_um2,128420
 crypto_tile,die_aspect,1.50749
 crypto_tile,excepted_endpoints,0
 crypto_tile,exceptions,2
-crypto_tile,hold_slack_ns,0.010897
+crypto_tile,hold_slack_ns,0.009158
 crypto_tile,period_ns,1.111
-crypto_tile,power_mw,213.911
-crypto_tile,setup_slack_ns,0.112385
-crypto_tile,synth_cells,7790
-crypto_tile,timed_endpoints,24619
-crypto_tile,wire_length_um,287923
+crypto_tile,power_mw,212.821
+crypto_tile,setup_slack_ns,0.067313
+crypto_tile,synth_cells,9372
+crypto_tile,timed_endpoints,30428
+crypto_tile,wire_length_um,322656
 crypto_tile_1_5,bench_block_interval_cycles,9.979
 crypto_tile_1_5,bench_cycles,13209
 crypto_tile_1_5,bench_packet_block_interval_cycles,45.75
@@ -79,18 +79,18 @@ crypto_tile_metal,timed_endpoints,24619
 crypto_tile_metal,wire_length_um,287929
 session_dispatch,bench_block_interval_cycles,9.979
 session_dispatch,bench_cycles,13209
-session_dispatch,cell_area_um2,4823.5
+session_dispatch,cell_area_um2,4875.58
 session_dispatch,core_area_um2,15312.5
 session_dispatch,die_area_um2,15860.1
 session_dispatch,excepted_endpoints,0
 session_dispatch,exceptions,2
-session_dispatch,hold_slack_ns,0.004314
+session_dispatch,hold_slack_ns,0.00575
 session_dispatch,period_ns,1.111
-session_dispatch,power_mw,40.7833
-session_dispatch,setup_slack_ns,0.014206
-session_dispatch,synth_cells,20106
+session_dispatch,power_mw,40.9749
+session_dispatch,setup_slack_ns,0.01397
+session_dispatch,synth_cells,20108
 session_dispatch,timed_endpoints,42150
-session_dispatch,wire_length_um,248151
+session_dispatch,wire_length_um,250527
 session_dispatch_1_5,bench_block_interval_cycles,9.979
 session_dispatch_1_5,bench_cycles,13209
 session_dispatch_1_5,bench_packet_block_interval_cycles,45.75
