@@ -6,8 +6,9 @@ long buses fan out from one side of the top to four engines, dispatch and the
 egress merge. This document gives each bus its route, stations, layers,
 repeaters and timing budget. The flow holds the plan in three places:
 ``flow/bus_plan.tcl`` fences the stations, the merge, the ingress buffer and
-the egress port registers and closes dispatch's own layers along its edges, the router's net limits of the
-top's stitch stage keep each bus to its layers, and ``make check-buses``
+the ingress and egress port registers in the south strip and closes
+dispatch's own layers along its edges, the router's net limits of the top's
+stitch stage keep each bus to its layers, and ``make check-buses``
 traces every bit of the routed top and checks its stations, layers and length.
 The floorplan and the outline are given in the specification's section
 "Floorplan".

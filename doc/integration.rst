@@ -1013,6 +1013,61 @@ which is 248 ps at 195 um and 341 ps at 282 um.
 A fix in the port registers or the reset's first stage therefore takes a
 base-layer change.
 
+Release 1.6
+-----------
+
+Release 1.6 lays every level out again from its sources, with two mends in
+the RTL and release 1.5's residency rule, which release 1.5 made in the metal
+layers alone. The tile's pins, outline, clock, power grid, port budgets and
+spare plan are release 1.4's.
+
+What you see change
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Release 1.5
+     - Release 1.6
+   * - Stop buffer of 32 to 1,023 entries, after a reset
+     - the egress credit count wraps at 32, so a stop of 32 or 64 entries
+       gets no result
+     - one egress beat for each credit, up to 1,023 credits held
+   * - 32 interleaved AES-128 sessions in OFB
+     - 10.5 cycles a block
+     - 10.0 cycles a block, as in every other mode
+   * - Residency through a ``CHAIN`` write, packet workload
+     - 45.75 and 72.5 cycles a block (metal change)
+     - 45.75 and 72.5 cycles a block (RTL)
+
+A stop buffer may now hold 1 to 1,023 entries (specification, "Streams and
+credits"). The merge buffers hold 6 entries each, inside the tile. The top's
+own 10 scan chains hold 559 or 560 flops, so a scan load takes 5.6 us at
+100 MHz in place of 4.5 us (452 flops).
+
+The figures below are those of run signoff-make-12, a ``make signoff`` from a
+clean checkout of commit b7ad624, and of ``make clock-latency`` on
+that build.
+
+.. list-table:: Release 1.6 at the tile's boundary (run signoff-make-12)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Functional period
+     - 1.111 ns (900 MHz); shift 10 ns
+   * - Clock insertion delay of ``clk`` to the registers, SS
+     - 405.7 to 565.7 ps, mean 518.9 ps, skew 160.0 ps
+   * - Clock insertion delay of ``clk`` to the registers, FF
+     - 236.5 to 323.0 ps, mean 293.6 ps, skew 86.5 ps
+   * - Power at the workload's activity
+     - tile 212.8 mW; each engine 41.93 mW, dispatch 40.97 mW
+   * - Static drop with the bump feed of section "Bumps"
+     - top 1.18% VDD and 1.69% VSS; engine 0.29% and 0.25%; dispatch 0.53% and 0.38%
+   * - Tile setup at SS and hold at FF, ``func``
+     - +67.3 ps and +9.2 ps on the views; +33.6 ps and +5.1 ps flat
+
 Known limitations
 -----------------
 
@@ -1034,12 +1089,13 @@ Known limitations
   them.
 - The tile's top-level functional setup slack was 2.7 ps at SS in releases
   1.0 and 1.1, on the egress bus from the merge to its station. At 1.111 ns
-  it is +112.4 ps on the views and +53.9 ps flat (run signoff-make-8).
-- The top's static drop on VSS is 1.68% of its 2% share, at dispatch, at the
-  900 MHz power (run signoff-make-8; 1.93% in release 1.2 at 800 MHz), so
+  it is +67.3 ps on the views and +33.6 ps flat (run signoff-make-12).
+- The top's static drop on VSS is 1.69% of its 2% share, at dispatch, at the
+  900 MHz power (run signoff-make-12; 1.93% in release 1.2 at 800 MHz), so
   your bumps must keep the pitch, pads and phase of the section "Bumps".
-- Hold at FF is +4.3 ps in dispatch and +5.7 ps flat, above the 3 ps that a
-  metal-only change needs and little more (run signoff-make-8).
+- Hold at FF is +3.4 ps in the engine (``shift``), +5.8 ps in dispatch and
+  +5.1 ps flat, above the 3 ps that a metal-only change needs and little
+  more (run signoff-make-12).
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
 - The sign-off DRC check runs on a fifth of each die's windows of 10 um,

@@ -1,19 +1,134 @@
 Release notes
 =============
 
-The crypto tile has had six releases of one design, each signed off at its own commit. The README's table
+The crypto tile has had seven releases of one design, each signed off at its own commit. The README's table
 "Building a release" gives the command that rebuilds each of them from a clean checkout.
 
 The RTL was frozen at commit 1c31a43. After freeze an RTL change needs a reason from a report, a review or a failing
 test. Release 1.1 changed the RTL through a patch applied to a copy of the sources. Release 1.2 takes that patch,
 with its model and test changes, into ``rtl/``, ``model/``, ``tb/`` and ``tests/``, and changes nothing else in the
 RTL. Releases 1.3 and 1.4 change no RTL. Release 1.5 changes one line of dispatch's RTL through a patch applied to a
-copy of the sources, as release 1.1 did, and makes it in the metal layers alone. The outline of each level at freeze
-is derived in the specification (section "Outlines at RTL freeze"), and releases 1.2 to 1.5 keep release 1.0's
+copy of the sources, as release 1.1 did, and makes it in the metal layers alone. Release 1.6 takes that line into
+``rtl/``, mends two faults of the engine's and the top's RTL, and lays every level out again. The outline of each level at freeze
+is derived in the specification (section "Outlines at RTL freeze"), and releases 1.2 to 1.6 keep release 1.0's
 outlines and the tile's pins.
 
 Each figure below names the run that gave it. Figures that touch the SRAMs rest on their typical-only views, so
 they are estimates.
+
+Release 1.6
+-----------
+
+Release 1.6 mends two faults of release 1.5's RTL and lays every level out again from its sources, with release
+1.5's residency rule in dispatch's RTL. The egress merge counted the NoC stop's credits in 5 bits, so a stop of 32
+or 64 entries never got a result after a reset, and an OFB block reserved two of its merge buffer's 4 entries when
+it started, so an engine ran OFB at 42 cycles a block and the tile at 10.5. It is commit b7ad624. ``make signoff``
+from a clean checkout with an empty HOME and the build folder under /var/cache (run signoff-make-12) gave SIGNOFF
+PASS at ``cipher_engine`` (29 checks), ``session_dispatch`` (29) and ``crypto_tile`` (30), and every own check
+passed. ``signoff run --release`` passed at every level on that build (run release-7). ``runs/release_1_6.rst``
+records the faults, the mends and the runs. The table gives its targets against release 1.5's figures and its own.
+
+.. list-table:: Release 1.6's targets (run signoff-make-12 unless a row names another)
+   :header-rows: 1
+
+   * - Target
+     - Release 1.5
+     - Release 1.6 target
+     - Release 1.6
+     - Run
+   * - Egress credits after reset
+     - the count wraps at 32: stops of 32, 33, 64 and 1,023 entries get 0, 1, 0 and 31 beats
+     - one egress beat for each credit, for every stop buffer of 1 to 1,023 entries
+     - 32, 33, 64 and 1,023 beats, each result correct
+     - ``make test-top`` (``run_stream_tests.py``), sign-off fault ``egress_credits_5_bits``
+   * - OFB rate at one engine
+     - 42.0 cycles a block (41.0 with 6-entry merge buffers); AES-256, SM4 and triple DES OFB 1, 2 and 2.5 cycles
+       slower than ECB
+     - 40.0 in every mode for AES-128; OFB as fast as ECB for every cipher
+     - 40.00 in every mode; OFB equals ECB: AES-256 56.00, SM4 67.00, Camellia-128 104.00, Camellia-256 136.00,
+       triple DES 52.00
+     - ``make test-engine`` (``run_mode_rate.py``), sign-off fault ``response_space_4_entries``
+   * - Tile throughput, 32 interleaved AES-128 sessions
+     - 10.5 cycles a block in OFB, 9.979 on the workload (CBC, CTR, ECB)
+     - at most 10 in every mode and direction
+     - OFB 10.000 in both directions; workload 9.979
+     - ``run_stream_tests.py``, sign-off bench, sign-off fault ``merge_buffer_4_entries``
+   * - Residency rule
+     - a metal change on release 1.4's dispatch
+     - in the RTL, with the same function and figures
+     - dispatch cases pass and catch the rule's three faults; packet workload 45.75 and 72.5 cycles a block
+     - ``make test-dispatch``, sign-off faults, run packet-1.6
+   * - ``func`` setup at SS, engine / dispatch / top on the views
+     - +23.4 / +14.2 / +112.4 ps
+     - at least 10 ps
+     - +45.2 / +14.0 / +67.3 ps
+     - sign-off goals, signoff-make-12
+   * - Hold at FF, every level, both modes
+     - +7.8 / +4.1 / +10.9 ps
+     - at least 3 ps
+     - +3.4 / +5.8 / +9.2 ps
+     - sign-off goals, signoff-make-12
+   * - Flat timing, both modes, SS and FF
+     - ``func`` +31.3 ps setup at SS, +5.7 ps hold at FF
+     - met
+     - ``func`` +33.6 ps setup at SS, +5.1 ps hold at FF; ``shift`` +1,294 ps setup at SS
+     - ``make flat-timing``, ``make release-targets``, signoff-make-12
+   * - Static IR, worst rail
+     - top 1.68%, engine 0.26%, dispatch 0.45%
+     - top at most 2%, partitions at most 1%
+     - top 1.69%, engine 0.29%, dispatch 0.53%
+     - sign-off, signoff-make-12
+   * - ``power_mw`` at the workload's activity
+     - 42.29, 40.78, 213.9 mW
+     - at most 44.07, 42.86, 222.7 mW
+     - 41.93, 40.97, 212.8 mW
+     - sign-off goals, signoff-make-12
+   * - Placed cells; hold-repair cells of the tile
+     - 145,506; 4,461
+     - at most 149,500; at most 5,550
+     - 148,525; 4,977
+     - ``make release-targets``, signoff-make-12
+   * - Scan
+     - 90 chains, longest 452 flops
+     - every chain shifts; partitions' chains at most 500 flops, the top's own at most 600
+     - 90 chains, the top's own 559 or 560 flops, every chain shifts
+     - ``make check-top``, ``make scan-shift-top``, signoff-make-12
+   * - Latency, uncontended; a lone chained AES-128 block
+     - 7 and 3 cycles; 55 cycles
+     - at most 9 and 5; at most 64
+     - 7 and 3 cycles; 55 cycles
+     - ``make latency``, signoff-make-12
+   * - Coverage; mutants
+     - lines and branches at least 99.2%; survivors as listed
+     - at least 90%; 85% of mutants, 70% of control mutants
+     - lines and branches: engine 99.4% and 99.2%, dispatch 100% and 100%, top 99.8% and 99.6%; mutants caught:
+       engine 90.0% (95.0% of control), dispatch 93.3% (85.0%), top 96.7% (90.0%), the survivors of release 1.5
+     - sign-off, signoff-make-12
+   * - CI
+     - 807 s
+     - under 20 minutes
+     - 1,090 s on commit 1f4c1cd, beside a sign-off run
+     - ``.ci/run`` on a clean clone
+
+The changes:
+
+- The egress credit count is 10 bits, and the specification allows a stop buffer of 1 to 1,023 entries.
+- The merge buffers hold 6 entries, and the engine's response space counts 6, so an OFB block no longer waits for
+  the credits of its thread's previous block (specification, "Cipher engine").
+- The residency rule of release 1.5 is in dispatch's RTL, with its model tests and dispatch cases in the tree;
+  release 1.5's patches, edit list and configurations stay in ``eco/residency/`` and run at commit c322202.
+- New own tests: ``tests/engine/run_mode_rate.py`` (cycles a block by mode and cipher at one engine's ports) and
+  ``tests/top/run_stream_tests.py`` (a whole-tile bench with a NoC stop model: stops of 32, 33, 64 and 1,023
+  entries, and 32 OFB sessions), and deliberate faults of both mends in sign-off's fault check. The residency
+  rule's faults name the dispatch cases, since the locked tile bench passes under either rule.
+- The post-route repair takes out the hold buffers that the repairs leave beyond the hold margin on paths short
+  of setup, which brought dispatch's ``req3_credit`` path from +4.6 to +14.0 ps at sign-off.
+- The ingress port registers have a fence in the bottom rows of the strip, from the ingress buffer's west end to
+  the last ingress pin, since the scan stitch had chained one to a far station's flop and the placer had lifted it
+  into the north region. A first fence from the first ingress pin held the westmost registers 357 um from the
+  nearest spare cluster, beyond the reach of 350 um (run signoff-make-11).
+- The top's own scan chains may hold 600 flops, since the tile's 90 scan pins are fixed and the merge buffers bring
+  the top to 5,594 flops (559 or 560 a chain).
 
 Release 1.5
 -----------
@@ -27,7 +142,77 @@ it off again with every own check passing. Its release 1.5 part stopped twice on
 ``-j2``, and with the order fixed ``make residency-signoff`` on the same build made the change and gave SIGNOFF PASS
 at ``session_dispatch_1_5`` (30 checks) and ``crypto_tile_1_5`` (30), and every own check on the changed layouts
 passed. ``signoff run --release`` passed on both 1.5 configurations (run release-6).
-``runs/release_1_5.rst`` records the change. The changes:
+``runs/release_1_5.rst`` records the change. The table gives its targets against release 1.4's figures and its own.
+
+.. list-table:: Release 1.5's targets (run signoff-make-9 unless a row names another)
+   :header-rows: 1
+
+   * - Target
+     - Release 1.4
+     - Release 1.5 target
+     - Release 1.5
+     - Run
+   * - ``CHAIN`` rule
+     - a ``CHAIN`` write clears residency
+     - every directed case passes in the patched benches and fails on 1.4's RTL; Murphi models pass with the new
+       cover reached
+     - 29 dispatch cases and the tile's ``pairs`` and ``rekey`` sections pass; on 1.4's RTL
+       ``chain_keeps_residency``, ``every_slot_busy`` and ``context_write`` fail, and ``pairs`` (5 errors) and
+       ``rekey`` (96); the four-slot model passes under both rules and reaches the hit after ``CHAIN`` only under
+       1.5's
+     - ``make test-residency``, sign-off bench, ``make model`` (202 s), ``make model-findings`` (83 s)
+   * - Free-pair rule
+     - least recently used qualifying pair
+     - in with its cases, or its count, reach and slack recorded
+     - waits: about 120 spare gates on the netlist (44 from the RTL) against 72 gates in the 8 clusters within reach;
+       its paths keep 185 to 217 ps at SS
+     - ``make free-pair-count``, release 1.4 build
+   * - Change
+     - none
+     - 0 cells added, removed, moved or resized; base layers, pins, outline 0 changes at dispatch; equivalence to the
+       patched RTL proven
+     - 3 spares (1 BUFx2, 2 AND2x2 in clusters 011, 016, 021), 9 nets rerouted, no neighbour; frozen base layers,
+       pins and outline 0 changes; edited netlist equivalent before routing, sign-off ``equiv`` and ``rtl`` pass
+     - ``make residency-check-edits``, sign-off, signoff-make-9
+   * - Timing, every level, both modes
+     - dispatch +14.2 / +4.3 ps, top +112.4 / +10.9 ps
+     - setup at SS at least 10 ps, hold at least 3 ps; flat timing met at SS and FF
+     - dispatch +14.2 / +4.1 ps, top +112.4 / +10.9 ps on the views; the change's own paths +41.3 ps; flat ``func``
+       +31.3 ps setup at SS, +5.7 ps hold at FF
+     - sign-off goals, ``make residency-flat-timing``, signoff-make-9
+   * - Packet workload, ``bench_packet_block_interval_cycles``
+     - 72.5 (8 and 12 sessions)
+     - 45.75 at 8 sessions, 72.5 at 12 (specification, "Packet workload (release 1.5)")
+     - 45.75 and 72.5, 0 and 24 key loads
+     - sign-off bench and goals, signoff-make-9
+   * - Throughput, latency
+     - 9.979 cycles a block; 7 and 3 cycles; 55 cycles
+     - ``bench_block_interval_cycles`` at most 10; at most 9 and 5 cycles; at most 64
+     - 9.979; 7 and 3 cycles; 55 cycles
+     - sign-off bench, ``make residency-latency``
+   * - IR, power
+     - top 1.68%, dispatch 0.45%; 42.29, 40.78, 213.9 mW
+     - top 2%, partitions 1% per rail; at most 44.07, 42.86, 222.7 mW
+     - top 1.68%, dispatch 0.45%, engine release 1.4's 0.26%; engine 42.29 (release 1.4's), dispatch 40.78, tile
+       213.9 mW
+     - sign-off, signoff-make-9
+   * - Spares
+     - all free
+     - check passes on the 1.4 rebuild and on the changed layout; logic out of reach after the change listed
+     - passes on both; after the change no logic cell lies beyond 45 um of a free cell of any kind
+     - ``make check-spares``, ``make residency-spares``
+   * - DRC of the change
+     - none
+     - the windows of the rerouted nets drawn, or the unchecked listed
+     - all 9 windows drawn by the default draw and seeds 2 and 4, no violation
+     - ``make residency-drc``
+   * - CI
+     - 796 s
+     - under 20 minutes
+     - 807 s
+     - ``.ci/run`` on a clean clone
+
+The changes:
 
 - The RTL change is a patch of a copy of the sources (``eco/residency/rtl.patch``), with the reference model's,
   the tile bench's, the dispatch cases' and the latency monitor's patches beside it, so that the frozen sources

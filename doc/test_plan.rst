@@ -13,15 +13,14 @@ top's pieces. ``make reset-xcheck`` and ``make latency`` run the four-state
 check after reset and the latency monitor. The bench also checks the cycle
 of the results of uncontended blocks (see Result timing).
 
-Release 1.5's bench, project tests and models are patches of a copy of the
-sources (``eco/residency/``, see Residency rule (release 1.5) below), which
-``make residency-sources`` applies, and its sign-off configurations
-(``signoff/session_dispatch_1_5.toml``, ``signoff/crypto_tile_1_5.toml``)
-read that copy. ``make test`` runs ``make test-residency`` on it. CI runs
-the lock, design and bench checks of release 1.4's three configurations and
-release 1.5's two, and the tile's mutants and coverage on release 1.5's
-configuration, whose RTL is release 1.4's with the change. Release 1.4's own
-mutants and the other checks of both releases run under ``make signoff``.
+The RTL carries release 1.5's residency rule from release 1.6 on. Its model
+tests (``tests/test_residency.py``) and dispatch cases are in the tree and run
+under ``make test``, and the tile bench in ``tb/`` passes under either rule.
+Release 1.5's patches of the tile bench (the packet monitor and the ``pairs``
+and ``rekey`` sections) stay in ``eco/residency/`` and run at commit c322202.
+CI runs ``make test``, the lock, design and bench checks of the three
+configurations, and the tile's mutants and coverage. The other checks run
+under ``make signoff``.
 
 A run named ``+test=NAME`` below is a bench run. Commits are those of this
 repository.
@@ -582,8 +581,12 @@ Residency rule (release 1.5)
 ----------------------------
 
 Release 1.5 keeps a session's key resident through a ``CHAIN`` write (see
-Residency rule (release 1.5) in the specification). The sign-off bench in
-``tb/`` stays release 1.4's, so the tests of release 1.5 are patches under
+Residency rule (release 1.5) in the specification). This section records
+release 1.5's tests as they ran at commit c322202. From release 1.6 the RTL,
+the model tests and the dispatch cases carry the rule in the tree, and the
+three residency faults of sign-off name the dispatch cases that catch them.
+The sign-off bench in ``tb/`` stays release 1.4's, so the tests of release
+1.5 are patches under
 ``eco/residency`` that ``make residency-sources`` applies in name order to
 the copy in ``build/release_1_5/src``, next to the RTL change. The copy's
 vectors are written from its own model, and its design lists

@@ -1,125 +1,127 @@
 # Emmerich-CE crypto tile
 
 The Emmerich-CE crypto tile is a four-engine reconfigurable block-cipher processor for one NoC stop, built in
-ASAP7 at 900 MHz (releases 1.3 to 1.5; releases 1.0 to 1.2 at 800 MHz). Blocks of up to 256 interleaved sessions
+ASAP7 at 900 MHz (releases 1.3 to 1.6; releases 1.0 to 1.2 at 800 MHz). Blocks of up to 256 interleaved sessions
 arrive on a 128-bit credit-based ingress stream, are chained and queued by the session dispatch partition, run
 through one of four identical VLIW cipher engines and leave on a matching egress stream. It runs AES-128, AES-256,
 SM4, Camellia-128, Camellia-256 and triple DES in ECB, CBC, CFB, OFB and CTR, both directions. The tile has three
 levels: `crypto_tile` (the top), `session_dispatch` (hardened once) and `cipher_engine` (hardened once, placed
-four times). Every level carries spare cells for metal-only changes, and release 1.5 uses three of dispatch's.
+four times). Every level carries spare cells for metal-only changes.
 
-![Routed tile, releases 1.4 and 1.5](runs/crypto_tile_layout_1_4.png)
+![Routed tile, release 1.6](runs/crypto_tile_layout_1_6.png)
 
-The picture shows the tile of release 1.4 (run signoff-make-8), whose top and engines release 1.5 keeps, with its
-partitions drawn in, as `make picture-top` draws it (reduced to 96 colours): logic cells in grey, SRAMs in blue,
-spare cells in cyan, partition edges in violet, M2 and M3 in green, M4 and M5 in amber, M6 and M7 in red. The
-engines stand two high on either side of dispatch, with their pattern SRAMs on the outer sides. The egress merge,
-with the egress station in its fence, and the far-pair stations stand above dispatch, and the stream ports in the
-south strip.
+The picture shows the tile of release 1.6 (run signoff-make-12) with its partitions drawn in, as `make
+picture-top` draws it (reduced to 96 colours): logic cells in grey, SRAMs in blue, spare cells in cyan, partition
+edges in violet, M2 and M3 in green, M4 and M5 in amber, M6 and M7 in red. The engines stand two high on either
+side of dispatch, with their pattern SRAMs on the outer sides. The egress merge, with the egress station in its
+fence, and the far-pair stations stand above dispatch, and the stream ports in the south strip.
 
 ## Status
 
-**Release 1.5 is the signed-off release, at commit c322202.** It changes one rule of `session_dispatch` in the metal
-layers alone, on release 1.4's routed dispatch: a `CHAIN` write keeps the session's key resident, where release 1.4
-cleared the residency on every context write (specification, "Residency rule (release 1.5)"). Three spare cells take
-the change, and the engines and the top keep release 1.4's layouts. The release build came from a clean checkout
-with an empty HOME and `build/` linked under /var/cache (run signoff-make-9): `make signoff` rebuilt release 1.4 and
-gave SIGNOFF PASS at its three configurations with every own check passed, then stopped at release 1.5's first step
-on a make ordering fault under `-j2`. With the order fixed, `make residency-signoff` on the same build gave SIGNOFF
-PASS at `session_dispatch_1_5` (30 checks) and `crypto_tile_1_5` (30), every own check on the changed layouts
-passed, and `signoff run --release` passed on both (run release-6). The free-pair-first rule does not fit the spares
-and waits for a base-layer release. `doc/release_notes.rst` gives every release's changes, targets and results, and
-`runs/release_1_5.rst` the record of the change. Figures that touch the SRAMs rest on their typical-only views, so
-they are estimates.
+**Release 1.6 is the signed-off release, at commit b7ad624.** It mends two faults of release 1.5 and lays every
+level out again from its sources. The egress merge counted the NoC stop's credits in 5 bits, so a stop of 32 or 64
+entries never got a result after a reset; the count is now 10 bits, for a stop buffer of up to 1,023 entries. An OFB
+block reserved two of its merge buffer's 4 entries when it started, so an engine ran OFB at 42 cycles a block and
+the tile at 10.5; the merge buffers now hold 6 entries, and every mode runs at 40 and 10. The RTL also carries
+release 1.5's residency rule, which release 1.5 made in the metal layers alone. The release build came from a clean
+checkout with an empty HOME and `build/` linked under /var/cache (run signoff-make-12): `make signoff` gave SIGNOFF
+PASS at `cipher_engine` (29 checks), `session_dispatch` (29) and `crypto_tile` (30), every own check passed, and
+`signoff run --release` passed at every level (run release-7). `doc/release_notes.rst` gives every release's
+changes, targets and results, and `runs/release_1_6.rst` the record of this one. Figures that touch the SRAMs rest
+on their typical-only views, so they are estimates.
 
-| Target | Release 1.4 | Release 1.5 target | Release 1.5 | Run |
+| Target | Release 1.5 | Release 1.6 target | Release 1.6 | Run |
 |---|---|---|---|---|
-| `CHAIN` rule | a `CHAIN` write clears residency | every directed case passes in the patched benches and fails on 1.4's RTL; Murphi models pass with the new cover reached | 29 dispatch cases and the tile's `pairs` and `rekey` sections pass; on 1.4's RTL `chain_keeps_residency`, `every_slot_busy` and `context_write` fail, and `pairs` (5 errors) and `rekey` (96); the four-slot model passes under both rules and reaches the hit after `CHAIN` only under 1.5's | `make test-residency`, sign-off bench, `make model` (202 s), `make model-findings` (83 s) |
-| Free-pair rule | least recently used qualifying pair | in with its cases, or its count, reach and slack recorded | waits: about 120 spare gates on the netlist (44 from the RTL) against 72 gates in the 8 clusters within reach; its paths keep 185 to 217 ps at SS | `make free-pair-count`, release 1.4 build |
-| Change | none | 0 cells added, removed, moved or resized; base layers, pins, outline 0 changes at dispatch; equivalence to the patched RTL proven | 3 spares (1 BUFx2, 2 AND2x2 in clusters 011, 016, 021), 9 nets rerouted, no neighbour; frozen base layers, pins and outline 0 changes; edited netlist equivalent before routing, sign-off `equiv` and `rtl` pass | `make residency-check-edits`, sign-off, signoff-make-9 |
-| Timing, every level, both modes | dispatch +14.2 / +4.3 ps, top +112.4 / +10.9 ps | setup at SS at least 10 ps, hold at least 3 ps; flat timing met at SS and FF | dispatch +14.2 / +4.1 ps, top +112.4 / +10.9 ps on the views; the change's own paths +41.3 ps; flat `func` +31.3 ps setup at SS, +5.7 ps hold at FF | sign-off goals, `make residency-flat-timing`, signoff-make-9 |
-| Packet workload, `bench_packet_block_interval_cycles` | 72.5 (8 and 12 sessions) | 45.75 at 8 sessions, 72.5 at 12 (specification, "Packet workload (release 1.5)") | 45.75 and 72.5, 0 and 24 key loads | sign-off bench and goals, signoff-make-9 |
-| Throughput, latency | 9.979 cycles a block; 7 and 3 cycles; 55 cycles | `bench_block_interval_cycles` at most 10; at most 9 and 5 cycles; at most 64 | 9.979; 7 and 3 cycles; 55 cycles | sign-off bench, `make residency-latency` |
-| IR, power | top 1.68%, dispatch 0.45%; 42.29, 40.78, 213.9 mW | top 2%, partitions 1% per rail; at most 44.07, 42.86, 222.7 mW | top 1.68%, dispatch 0.45%, engine release 1.4's 0.26%; engine 42.29 (release 1.4's), dispatch 40.78, tile 213.9 mW | sign-off, signoff-make-9 |
-| Spares | all free | check passes on the 1.4 rebuild and on the changed layout; logic out of reach after the change listed | passes on both; after the change no logic cell lies beyond 45 um of a free cell of any kind | `make check-spares`, `make residency-spares` |
-| DRC of the change | none | the windows of the rerouted nets drawn, or the unchecked listed | all 9 windows drawn by the default draw and seeds 2 and 4, no violation | `make residency-drc` |
-| CI | 796 s | under 20 minutes | 807 s | `.ci/run` on a clean clone |
-
-Release 1.4 (commit a30c49f, run signoff-make-8) stays signed off, and `doc/release_notes.rst` keeps its targets table.
+| Egress credits after reset | the count wraps at 32: stops of 32, 33, 64 and 1,023 entries get 0, 1, 0 and 31 beats | one egress beat for each credit, for every stop buffer of 1 to 1,023 entries | 32, 33, 64 and 1,023 beats, each result correct | `make test-top` (`run_stream_tests.py`), sign-off fault `egress_credits_5_bits` |
+| OFB rate at one engine | 42.0 cycles a block (41.0 with 6-entry merge buffers); AES-256, SM4 and triple DES OFB 1, 2 and 2.5 cycles slower than ECB | 40.0 in every mode for AES-128; OFB as fast as ECB for every cipher | 40.00 in every mode; OFB equals ECB: AES-256 56.00, SM4 67.00, Camellia-128 104.00, Camellia-256 136.00, triple DES 52.00 | `make test-engine` (`run_mode_rate.py`), sign-off fault `response_space_4_entries` |
+| Tile throughput, 32 interleaved AES-128 sessions | 10.5 cycles a block in OFB, 9.979 on the workload (CBC, CTR, ECB) | at most 10 in every mode and direction | OFB 10.000 in both directions; workload 9.979 | `run_stream_tests.py`, sign-off bench, sign-off fault `merge_buffer_4_entries` |
+| Residency rule | a metal change on release 1.4's dispatch | in the RTL, with the same function and figures | dispatch cases pass and catch the rule's three faults; packet workload 45.75 and 72.5 cycles a block | `make test-dispatch`, sign-off faults, run packet-1.6 |
+| `func` setup at SS, engine / dispatch / top on the views | +23.4 / +14.2 / +112.4 ps | at least 10 ps | +45.2 / +14.0 / +67.3 ps | sign-off goals, signoff-make-12 |
+| Hold at FF, every level, both modes | +7.8 / +4.1 / +10.9 ps | at least 3 ps | +3.4 / +5.8 / +9.2 ps | sign-off goals, signoff-make-12 |
+| Flat timing, both modes, SS and FF | `func` +31.3 ps setup at SS, +5.7 ps hold at FF | met | `func` +33.6 ps setup at SS, +5.1 ps hold at FF; `shift` +1,294 ps setup at SS | `make flat-timing`, `make release-targets`, signoff-make-12 |
+| Static IR, worst rail | top 1.68%, engine 0.26%, dispatch 0.45% | top at most 2%, partitions at most 1% | top 1.69%, engine 0.29%, dispatch 0.53% | sign-off, signoff-make-12 |
+| `power_mw` at the workload's activity | 42.29, 40.78, 213.9 mW | at most 44.07, 42.86, 222.7 mW | 41.93, 40.97, 212.8 mW | sign-off goals, signoff-make-12 |
+| Placed cells; hold-repair cells of the tile | 145,506; 4,461 | at most 149,500; at most 5,550 | 148,525; 4,977 | `make release-targets`, signoff-make-12 |
+| Scan | 90 chains, longest 452 flops | every chain shifts; partitions' chains at most 500 flops, the top's own at most 600 | 90 chains, the top's own 559 or 560 flops, every chain shifts | `make check-top`, `make scan-shift-top`, signoff-make-12 |
+| Latency, uncontended; a lone chained AES-128 block | 7 and 3 cycles; 55 cycles | at most 9 and 5; at most 64 | 7 and 3 cycles; 55 cycles | `make latency`, signoff-make-12 |
+| Coverage; mutants | lines and branches at least 99.2%; survivors as listed | at least 90%; 85% of mutants, 70% of control mutants | lines and branches: engine 99.4% and 99.2%, dispatch 100% and 100%, top 99.8% and 99.6%; mutants caught: engine 90.0% (95.0% of control), dispatch 93.3% (85.0%), top 96.7% (90.0%), the survivors of release 1.5 | sign-off, signoff-make-12 |
+| CI | 807 s | under 20 minutes | 1,090 s on commit 1f4c1cd, beside a sign-off run | `.ci/run` on a clean clone |
 
 ## Building a release
 
 | Release | Commit | How to build it |
 |---|---|---|
-| 1.5 | c322202 (this line of `main`) | link `build/` to an empty folder, `make signoff`: it builds release 1.4, then the change (`make residency-signoff`) and signs off both |
+| 1.6 | b7ad624 (this line of `main`) | link `build/` to an empty folder, `make signoff` |
+| 1.5 | c322202 | `git checkout c322202`, link `build/` to an empty folder, `make signoff`: it builds release 1.4, then the metal change (`make residency-signoff`) and signs off both |
 | 1.4 | a30c49f | `git checkout a30c49f`, link `build/` to an empty folder, `make signoff` |
 | 1.3 | 7e773de | `git checkout 7e773de`, link `build/` to an empty folder, `make signoff` |
 | 1.2 | 4a888a9 | `git checkout 4a888a9`, link `build/` to an empty folder, `make signoff` |
 | 1.1 | dfa2e97 | `git checkout dfa2e97`, link `build/` to an empty folder, `make signoff`: it builds release 1.0, then the ECO (`make eco-handoff`) and signs off both |
 | 1.0 | 58141bf | `git checkout 58141bf`, link `build/` to an empty folder, `make signoff` |
 
+Release 1.5's metal change is in the RTL from release 1.6 on. Its patches, edit list, scripts
+(`eco/residency/find_patch.py`, `slack_budget.py`, `slack_moves.py`, `scripts/apply_edits.py`,
+`scripts/patched_design.py`) and sign-off configurations stay in `eco/residency/`, outside the build and CI, and
+run at commit c322202.
+
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the project's own tests: reference model, ISS and microcode, generated files, engine, dispatch and top pieces, and release 1.5's residency model and dispatch cases on the patched copy (about 6 minutes) |
+| `make test` | the project's own tests: reference model (residency rule included), ISS and microcode, generated files, engine (block rate by mode and cipher included), dispatch cases, and the top's pieces and stream tests (egress credits, OFB rate) |
 | `make synth-engine`, `make engine-place`, `make engine-route`, `make engine-views` | one level's flow up to a stage; `dispatch-` and `top-` alike |
 | `make check-engine`, `make equiv-engine` | holds the placed engine to its floorplan, scan and cell targets, and proves its netlist equal to the RTL |
 | `make latency` | the latency monitor on the RTL |
-| `make model` | the Murphi models of the dispatch ordering rules, with release 1.4's and 1.5's residency rule (outside CI, about 4 minutes) |
-| `make signoff` | rebuilds every level of release 1.4 to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-budgets`, `check-pins`, `check-spares`, `release-targets` and `timer-correlation`; then release 1.5's change, its two sign-off runs and the same own checks on the changed layouts with the DRC draws of the change (`make residency-signoff`), and fails if any of them failed (about two hours) |
-| `make residency-eco`, `make residency-handoff` | release 1.5's metal-only change on the routed dispatch by `eco/residency/residency.edits`, after its equivalence proof, spare check and timing budget, and its hand-off views (DEVELOPERS.md lists each step) |
+| `make model` | the Murphi models of the dispatch ordering rules, under release 1.4's and 1.5's residency rule (outside CI, about 4 minutes) |
+| `make signoff` | rebuilds every level to GDS, runs the sign-off command at each, then the placement checks, the scan shift at every level, the four-state check, the bus check, flat timing, `check-budgets`, `check-pins`, `check-spares`, `release-targets`, `timer-correlation` and the latency monitor, and fails if any of them failed (about 60 to 100 minutes) |
 | `make handoff` | GDS, LEF, Liberty and SPEF per corner, netlist and SDC per mode of every level, gathered with a manifest in `build/LEVEL/handoff/` |
 | `make flat-timing`, `make clock-latency` | times the tile flat with every level's netlist and parasitics; the tile's clock insertion delay and skew at SS and FF |
 | `make metal-eco ECO_LEVEL=session_dispatch ECO_EDITS=FILE` | a metal-only change on a routed level: rewires spare gates by an edit list and reroutes only the changed nets, every cell and filler kept; `metal-eco-views` writes its views, and `metal-eco-top` puts the routed top beside it, unchanged or with a metal-only change of its own (`ECO_TOP_EDITS=FILE`) |
 | `make check-spares` | every level's spare clusters complete, free and tied off, and every logic cell within the specification's reach of one |
 
-The test command is `make test`, which CI runs beside the sign-off command's lock, design and bench checks of both
-releases' configurations at every level, and the tile's mutants on release 1.5's. The build folder is `build/`. The
-layout stages run with `NUM_THREADS` threads (8 unless you set it), which is part of each stage's command, so a
-different count rebuilds the layouts. The Makefile describes the other targets (the own checks, `cell-kinds`,
-`functional-eco` and more). The tools that each step runs, and their versions, are described in `tools/README.rst`.
-The specification and the other documents are in `doc/`, and the table of layout runs and the records of the runs
-that decided something are in `runs/`.
+The test command is `make test`, which CI runs beside the sign-off command's lock, design and bench checks at every
+level and the tile's mutants and coverage. The build folder is `build/`. The layout stages run with `NUM_THREADS`
+threads (8 unless you set it), which is part of each stage's command, so a different count rebuilds the layouts.
+The Makefile describes the other targets (the own checks, `cell-kinds`, `functional-eco` and more). The tools that
+each step runs, and their versions, are described in `tools/README.rst`. The specification and the other documents
+are in `doc/`, and the table of layout runs and the records of the runs that decided something are in `runs/`.
 
 ## Open items
 
 These points stay open or were left alone, and the records in `runs/` give their runs.
 
-- A metal-only change inside a partition alone leaves the top's layout as it was, and sign-off refuses a frozen
-  start equal to the final layout ("frozen.start is the final layout itself", tried again with sign-off 1.6d in
-  run metal-rehearsal-2). Release 1.5's top is therefore signed off with its ports, netlist, clock tree and logic
-  frozen against release 1.4's netlist, and its base layers rest on its DEF being a copy of release 1.4's.
-- The free-pair-first rule needs about 120 spare gates on the routed dispatch and waits for a base-layer release.
-  At equal load every new session still goes to engine 0, so past 8 sessions that take turns each packet loads
-  its key again (72.5 cycles a block at 12 sessions against 45.75 at 8). A tie rule that prefers free slots
-  waits for a base-layer release too (specification, "Residency rule (release 1.5)").
-- The router moves no neighbour of release 1.5's change, but the new wires' coupling moved 6,206 untouched
-  endpoints of dispatch by up to 1.7 ps of setup and 0.57 ps of hold; dispatch's worst hold moved from +4.314 to
-  +4.125 ps. The specification's margins cover it, and no setting holds the coupling.
-- Sign-off's mutant check runs the tile bench alone, so the three dispatch cases that release 1.5 added for the
-  survivors of a further draw (seed 3) do not move its figures. Of that draw's 11 survivors, six fail a new case
-  when made by hand, three are equal at the ports, and two (26 and 99) have no test yet (`doc/test_plan.rst`).
-  Sign-off's own draw leaves release 1.4's survivors: top draw 7, 97 and 101, engine draw 18, 24, 28 and 108,
-  and dispatch draw 17, 26, 98, 108 and 109, each listed with its reason.
+- The free-pair-first rule and a tie rule that prefers free slots are not in, as before: at equal load every new
+  session goes to engine 0, so past 8 sessions that take turns each packet loads its key again (72.5 cycles a
+  block at 12 sessions against 45.75 at 8; specification, "Residency rule (release 1.5)").
+- The locked tile bench has no packet monitor, so the sign-off runs measure no packet figure. The packet figures
+  above come from release 1.5's patched bench run on release 1.6's RTL (run packet-1.6), outside the build.
+- Sign-off's mutant and coverage checks run the tile bench alone, so the dispatch cases and the new engine and
+  stream tests do not move their figures. The survivors are those of release 1.5: top draw 7, 97 and 101, engine
+  draw 18, 24, 28 and 108, and dispatch draw 17, 26, 98, 108 and 109, each listed with its reason in the test
+  plan; survivors 26 and 99 of the seed-3 draw still have no test.
+- When the two threads' DONEs come within a few cycles of each other, as blocks of two different ciphers on one
+  engine can, a block start may wait up to about 3 cycles for the merge buffer's credits (design review row 71).
+  The tile's OFB rate is measured for AES-128; the other ciphers are measured at one engine's ports.
+- The top's own scan chains hold 559 or 560 flops against the 500 of the partitions, so a scan load takes 5.6 us
+  at 100 MHz (specification, "Scan and clock gating").
+- The scan stitch can still chain a register of the south strip to a flop above dispatch. The ingress port
+  registers are now fenced at their pins, and such a link costs only a long scan wire, timed in `shift`.
+- Hold margins are those that a metal-only change needs and little more: +3.4 ps in the engine (shift mode at
+  FF), +5.8 ps at dispatch, +9.2 ps at the top.
 - The clusters hold no flip-flop, so a fix that needs a register takes a base-layer change, and the top's south
-  strip holds no spares: the port registers and the reset's first stage lack the slack for a metal fix at the
-  reach (integration notes, "Release 1.5").
-- The partition minimums rest on the tops of grade-base-1, grade-budget-3, grade-budget-4, spare-trial-1 and, for
-  two groups, spare-trial-3. Each new top widens some group's spread, so a later top can again bring a group
-  short; `make check-budgets` then fails (specification, "Port budgets").
-- Hold margins are those that a metal-only change needs and little more: +4.1 ps at dispatch, +7.8 ps in the
-  engine, +10.9 ps at the top.
-- The DRC check runs on windows that the command draws, not on the whole die. All nine windows of release 1.5's
-  change were drawn (default draw and seeds 2 and 4). The release top's five draws checked 749 of its 1,320
-  windows (`runs/release_1_4.rst`, "DRC windows on the top"). The engine's draw checked 45 of its 224 windows, and
-  release 1.5's three draws of dispatch 68 of its 165.
+  strip holds no spares (integration notes, "Metal fixes in the top's south strip", measured on release 1.4).
+- The partition minimums rest on the tops of earlier releases. Each new top widens some group's spread, so a later
+  top can bring a group short; `make check-budgets` then fails (specification, "Port budgets").
+- The DRC check runs on windows that the command draws, not on the whole die.
 - A sign-off run records the hashes of its inputs when it ends, so a layout written again during a run is not
-  caught by the hashes alone (seen with the DRC draws, `runs/drc_windows_1_5.rst`). The release 1.5 stages are
-  content-stamped, so a second `make` does not write the layout again underneath a run.
-- `make timer-correlation` compares setup at SS and hold at FF only, at the output ports, and no output port of
-  dispatch lies behind release 1.5's change.
-- The clock skew of the tile is reported for integration and has no limit: 128.7 ps at SS (448.5 to 577.2 ps)
-  and 60.9 ps at FF (263.9 to 324.8 ps), `make clock-latency` on the signoff-make-8 build.
+  caught by the hashes alone. The stages are content-stamped, so a second `make` does not write a layout again
+  underneath a run.
+- `make timer-correlation` compares setup at SS and hold at FF only, at the output ports.
+- The clock skew of the tile is reported for integration and has no limit: 160.0 ps at SS (405.7 to 565.7 ps) and 86.5 ps at FF (236.5 to 323.0 ps) (`make clock-latency` on the
+  signoff-make-12 build).
+- A metal-only change inside a partition alone leaves the top's layout as it was, and sign-off refuses a frozen
+  start equal to the final layout, so such a top is signed off with its ports, netlist, clock tree and logic
+  frozen (release 1.5).
 - Noticed and left alone: a two-slot session can evict an idle single-slot session while a whole free pair exists,
-  which wastes a key reload (design review rows 41 and 61).
+  which wastes a key reload (design review rows 41 and 61). The top's worst path in synthesis now ends at the egress
+  credit count's 10-bit adder behind the merge's grant; the routed top keeps +67.3 ps at SS.
