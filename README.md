@@ -91,37 +91,37 @@ are in `doc/`, and the table of layout runs and the records of the runs that dec
 These points stay open or were left alone, and the records in `runs/` give their runs.
 
 - The free-pair-first rule and a tie rule that prefers free slots are not in, as before: at equal load every new
-  session goes to engine 0, so past 8 sessions that take turns each packet loads its key again (72.5 cycles a
-  block at 12 sessions against 45.75 at 8; specification, "Residency rule (release 1.5)").
+  session goes to engine 0, so past 8 sessions that take turns each packet loads its key again (72.5 cycles a block
+  at 12 sessions against 45.75 at 8; specification, "Residency rule (release 1.5)").
 - The locked tile bench has no packet monitor, so the sign-off runs measure no packet figure. The packet figures
   above come from release 1.5's patched bench run on release 1.6's RTL (run packet-1.6), outside the build.
 - Sign-off's mutant and coverage checks run the tile bench alone, so the dispatch cases and the new engine and
   stream tests do not move their figures. The survivors are those of release 1.5: top draw 7, 97 and 101, engine
-  draw 18, 24, 28 and 108, and dispatch draw 17, 26, 98, 108 and 109, each listed with its reason in the test
-  plan; survivors 26 and 99 of the seed-3 draw still have no test.
+  draw 18, 24, 28 and 108, and dispatch draw 17, 26, 98, 108 and 109, each listed with its reason in the test plan;
+  survivors 26 and 99 of the seed-3 draw still have no test.
 - When the two threads' DONEs come within a few cycles of each other, as blocks of two different ciphers on one
-  engine can, a block start may wait up to about 3 cycles for the merge buffer's credits (design review row 71).
-  The tile's OFB rate is measured for AES-128; the other ciphers are measured at one engine's ports.
-- The top's own scan chains hold 559 or 560 flops against the 500 of the partitions, so a scan load takes 5.6 us
-  at 100 MHz (specification, "Scan and clock gating").
-- The scan stitch can still chain a register of the south strip to a flop above dispatch. The ingress port
-  registers are now fenced at their pins, and such a link costs only a long scan wire, timed in `shift`.
-- Hold margins are those that a metal-only change needs and little more: +3.4 ps in the engine (shift mode at
-  FF), +5.8 ps at dispatch, +9.2 ps at the top.
+  engine can, a block start may wait up to about 3 cycles for the merge buffer's credits (design review row 71). The
+  tile's OFB rate is measured for AES-128; the other ciphers are measured at one engine's ports.
+- The top's own scan chains hold 559 or 560 flops against the 500 of the partitions, so a scan load takes 5.6 us at
+  100 MHz (specification, "Scan and clock gating").
+- The scan stitch can still chain a register of the south strip to a flop above dispatch. The ingress port registers
+  are now fenced in the strip, and such a link costs only a long scan wire, timed in `shift`.
+- Hold margins are those that a metal-only change needs and little more: +3.4 ps in the engine (shift mode at FF),
+  +5.8 ps at dispatch, +9.2 ps at the top.
 - The clusters hold no flip-flop, so a fix that needs a register takes a base-layer change, and the top's south
   strip holds no spares (integration notes, "Metal fixes in the top's south strip", measured on release 1.4).
 - The partition minimums rest on the tops of earlier releases. Each new top widens some group's spread, so a later
   top can bring a group short; `make check-budgets` then fails (specification, "Port budgets").
 - The DRC check runs on windows that the command draws, not on the whole die.
-- A sign-off run records the hashes of its inputs when it ends, so a layout written again during a run is not
-  caught by the hashes alone. The stages are content-stamped, so a second `make` does not write a layout again
-  underneath a run.
+- A sign-off run records the hashes of its inputs when it ends, so a layout written again during a run is not caught
+  by the hashes alone. The stages are content-stamped, so a second `make` does not write a layout again underneath a
+  run.
 - `make timer-correlation` compares setup at SS and hold at FF only, at the output ports.
-- The clock skew of the tile is reported for integration and has no limit: 160.0 ps at SS (405.7 to 565.7 ps) and 86.5 ps at FF (236.5 to 323.0 ps) (`make clock-latency` on the
-  signoff-make-12 build).
+- The clock skew of the tile is reported for integration and has no limit: 160.0 ps at SS (405.7 to 565.7 ps) and
+  86.5 ps at FF (236.5 to 323.0 ps) (`make clock-latency` on the signoff-make-12 build).
 - A metal-only change inside a partition alone leaves the top's layout as it was, and sign-off refuses a frozen
-  start equal to the final layout, so such a top is signed off with its ports, netlist, clock tree and logic
-  frozen (release 1.5).
+  start equal to the final layout, so such a top is signed off with its ports, netlist, clock tree and logic frozen
+  (release 1.5).
 - Noticed and left alone: a two-slot session can evict an idle single-slot session while a whole free pair exists,
   which wastes a key reload (design review rows 41 and 61). The top's worst path in synthesis now ends at the egress
   credit count's 10-bit adder behind the merge's grant; the routed top keeps +67.3 ps at SS.
