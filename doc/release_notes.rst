@@ -107,7 +107,7 @@ records the faults, the mends and the runs. The table gives its targets against 
    * - CI
      - 807 s
      - under 20 minutes
-     - 1,090 s on commit 1f4c1cd, beside a sign-off run
+     - 740 s on commit 9b617c7 (1,090 s on 1f4c1cd beside a sign-off run)
      - ``.ci/run`` on a clean clone
 
 The changes:

@@ -299,4 +299,4 @@ top's own (405.7 ps at SS, against 448.5 ps for the tile's earliest in release 1
 reported for integration.
 
 CI's ``.ci/run`` with an empty HOME passed on a clean clone of commit 1f4c1cd in 1,090 s, beside the top's sign-off
-of signoff-make-11; the commits after it change the top's fence and the documents only, which CI does not build.
+of signoff-make-11, and on a clean clone of commit 9b617c7, alone, in 740 s.

@@ -45,7 +45,7 @@ on their typical-only views, so they are estimates.
 | Scan | 90 chains, longest 452 flops | every chain shifts; partitions' chains at most 500 flops, the top's own at most 600 | 90 chains, the top's own 559 or 560 flops, every chain shifts | `make check-top`, `make scan-shift-top`, signoff-make-12 |
 | Latency, uncontended; a lone chained AES-128 block | 7 and 3 cycles; 55 cycles | at most 9 and 5; at most 64 | 7 and 3 cycles; 55 cycles | `make latency`, signoff-make-12 |
 | Coverage; mutants | lines and branches at least 99.2%; survivors as listed | at least 90%; 85% of mutants, 70% of control mutants | lines and branches: engine 99.4% and 99.2%, dispatch 100% and 100%, top 99.8% and 99.6%; mutants caught: engine 90.0% (95.0% of control), dispatch 93.3% (85.0%), top 96.7% (90.0%), the survivors of release 1.5 | sign-off, signoff-make-12 |
-| CI | 807 s | under 20 minutes | 1,090 s on commit 1f4c1cd, beside a sign-off run | `.ci/run` on a clean clone |
+| CI | 807 s | under 20 minutes | 740 s on commit 9b617c7 (1,090 s on 1f4c1cd beside a sign-off run) | `.ci/run` on a clean clone |
 
 ## Building a release
 
