@@ -67,6 +67,7 @@
       "tb/egress_stop.sv",
       "tb/interval_monitor.sv",
       "tb/result_timing.sv",
+      "tb/packet_monitor.sv",
       "tb/crypto_tile_tb.sv"
     ],
     "inc": [],

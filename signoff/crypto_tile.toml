@@ -81,6 +81,19 @@ min = 0.003
 figure = "power_mw"
 max = 222.683
 
+# Packet workload of release 1.5, which release 1.6 keeps (specification, "Packet workload (release 1.5)"): one CHAIN
+# write and four blocks a packet, AES-128 CTR. At 8 sessions every key stays resident (183 cycles a packet), and at
+# 12 every packet loads its key (290 cycles).
+[[goal]]
+figure = "bench_packet_block_interval_cycles"
+min = 45.75
+max = 45.75
+
+[[goal]]
+figure = "bench_packet_block_interval_cycles_12_sessions"
+min = 72.5
+max = 72.5
+
 # Deliberate faults of the egress credit count and the merge buffers, which the tile stream tests must catch,
 # since no run of the tile bench holds 32 egress credits at once and its workload runs no OFB
 [[fault]]

@@ -18,6 +18,7 @@ module crypto_tile_tb;
   localparam int OP_MEASURE = 11;
   localparam int OP_WITHIN = 12;
   localparam int OP_TIMED = 13;
+  localparam int OP_PACKET = 14;
 
   // Beat types
   localparam int TYPE_DATA = 0;
@@ -123,6 +124,12 @@ module crypto_tile_tb;
   logic [7:0]  timed_session = '0;
   int unsigned timed_cycles = 0;
   logic        timed_span = 1'b0;
+  logic        packet_valid = 1'b0;
+  logic [7:0]  packet_session = '0;
+  logic        packet_set = 1'b0;
+  int unsigned packet_blocks = 0;
+  int unsigned packet_resident = 0;
+  int unsigned packet_sessions = 0;
 
   // Scoreboard, stop model and monitors
   int unsigned outstanding;
@@ -136,6 +143,8 @@ module crypto_tile_tb;
   int unsigned timing_checked;
   int unsigned timing_waiting;
   int unsigned timing_errors;
+  int unsigned packet_waiting;
+  int unsigned packet_errors;
 
   result_scoreboard scoreboard (
     .clk          (clk),
@@ -193,6 +202,24 @@ module crypto_tile_tb;
     .checked        (timing_checked),
     .waiting        (timing_waiting),
     .errors         (timing_errors)
+  );
+
+  packet_monitor packets (
+    .clk             (clk),
+    .rst_n           (stop_rst_n),
+    .cycle           (cycle),
+    .expect_valid    (packet_valid),
+    .expect_session  (packet_session),
+    .expect_set      (packet_set),
+    .expect_blocks   (packet_blocks),
+    .expect_resident (packet_resident),
+    .expect_sessions (packet_sessions),
+    .ing_valid       (ing_valid),
+    .ing_sb          (ing_sb),
+    .egr_valid       (egr_valid),
+    .egr_sb          (egr_sb),
+    .waiting         (packet_waiting),
+    .errors          (packet_errors)
   );
 
   watchdog guard (
@@ -273,6 +300,7 @@ module crypto_tile_tb;
     ing_data = {next_random(), next_random(), next_random(), next_random()};
     push_valid = 1'b0;
     timed_valid = 1'b0;
+    packet_valid = 1'b0;
     early_egress_credit = 1'b0;
   endtask
 
@@ -381,12 +409,14 @@ module crypto_tile_tb;
         $display("FIGURE block_interval_cycles %0.3f", interval_cycles);
       end
     end
+    packets.report();
     $display("FIGURE cycles %0d", cycle);
 
     // Give the verdict
     if (timing_checked != 0) $display("bench: %0d result times checked", timing_checked);
     if (timing_waiting != 0) fail($sformatf("%0d timed blocks gave no result", timing_waiting));
-    total_errors = bench_errors + scoreboard_errors + egress_errors + timing_errors;
+    if (packet_waiting != 0) fail($sformatf("%0d packets did not finish", packet_waiting));
+    total_errors = bench_errors + scoreboard_errors + egress_errors + timing_errors + packet_errors;
     $display("bench: %0d results checked, %0d errors", received, total_errors);
     if (total_errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors", total_errors);
@@ -480,6 +510,14 @@ module crypto_tile_tb;
           timed_session = sb[7:0];
           timed_cycles = data[31:0];
           timed_span = data[32];
+        end
+        OP_PACKET: begin
+          packet_valid = 1'b1;
+          packet_session = sb[7:0];
+          packet_set = sb[8];
+          packet_blocks = int'(data[15:0]);
+          packet_resident = int'(data[47:32]);
+          packet_sessions = int'(data[63:48]);
         end
         OP_END: finish_run();
         default: begin

@@ -17,6 +17,7 @@ from model import asm  # noqa: E402
 from model import tile as tile_model  # noqa: E402
 from model.ciphers import CIPHERS  # noqa: E402
 from model.modes import MODES  # noqa: E402
+from model.residency import Residency  # noqa: E402
 
 # Ingress beat types
 DATA, KEY_LO, KEY_HI, CHAIN, MODE = range(5)
@@ -24,7 +25,7 @@ RESERVED_TYPES = range(7, 16)
 
 # Bench program operations
 (OP_END, OP_BEAT, OP_IDLE, OP_DRAIN, OP_RESET, OP_CONFIG, OP_HOLD, OP_PACE, OP_DEPTH, OP_CREDITS, OP_HELD,
- OP_MEASURE, OP_WITHIN, OP_TIMED) = range(14)
+ OP_MEASURE, OP_WITHIN, OP_TIMED, OP_PACKET) = range(15)
 
 TWO_SLOT = ("camellia256", "tdes")
 RESIDENT_TDES_CYCLES = 140
@@ -197,6 +198,9 @@ class Run:
 
     def consecutive(self, results):
         self.op(OP_TIMED, 0, results | 1 << 32)
+
+    def packet(self, session, blocks, resident_cycles, sessions, figure_set):
+        self.op(OP_PACKET, session | figure_set << 8, blocks | resident_cycles << 32 | sessions << 48)
 
     def timed_block(self, session, cycles):
         self.timed(session, cycles)
@@ -912,7 +916,141 @@ def pairs_run():
         times = result_times.EngineTimes(0)
         times.add(0, "tdes", "ecb", False, key=True)
         run.timed_block(session, times.results()[0])
+
+    # Context writes and the residency rule of release 1.5
+    residency_sections(run)
     return run
+
+
+# Cycles to wait after a configuration load before a timed block
+# The engines take the last pattern beats up to 13 cycles after the bench has
+# sent them, and a block behind them would leave later than on an idle tile.
+IDLE_AFTER_CONFIG = 20
+
+
+# Send blocks of one session back to back to an idle tile, each timed
+# The residency model gives each block's engine and slot and whether it loads
+# its key, and the latency budget and the ISS give its result's cycle.
+def timed_burst(run, table, session, count, mode, decrypt=False):
+    cipher = run.ciphers[session]
+    choices = [table.block(session, cipher) for _ in range(count)]
+    times = result_times.EngineTimes(choices[0].engine)
+    for index, choice in enumerate(choices):
+        times.add(index, cipher, mode, decrypt, slot=choice.slot, key=choice.key)
+    for index, result in enumerate(times.results()):
+        run.timed(session, result - index)
+        run.block(session)
+    run.drain()
+    run.idle(10)
+    table.drain()
+    return choices
+
+
+# Write one context field, in the bench and in the residency model
+def context_write(run, table, session, kind, data):
+    run.beat(kind, session, data)
+    table.context_write(session, kind)
+
+
+# Reset the tile, which clears every slot
+def reset_tile(run, table):
+    run.reset(16)
+    run.idle(40)
+    run.check_credits(8)
+    table.reset()
+
+
+# Context writes of every type on a resident session, a configuration load and a pair beside an idle key
+def residency_sections(run):
+    table = Residency()
+    reset_tile(run, table)
+
+    # Write a new counter block to a resident session
+    # The CHAIN write keeps the key, so the blocks right after it take the
+    # resident blocks' times.
+    session = 230
+    run.context(session, "aes128", "ctr")
+    run.idle(20)
+    timed_burst(run, table, session, 1, "ctr")
+    context_write(run, table, session, CHAIN, run.word())
+    timed_burst(run, table, session, 3, "ctr")
+    context_write(run, table, session, CHAIN, run.word())
+    context_write(run, table, session, CHAIN, run.word())
+    timed_burst(run, table, session, 2, "ctr")
+
+    # Write a key, then a counter block
+    # The key write clears the residency, so the next block loads the new key.
+    for kind in (KEY_LO, KEY_HI):
+        context_write(run, table, session, kind, run.word())
+        context_write(run, table, session, CHAIN, run.word())
+        timed_burst(run, table, session, 2, "ctr")
+
+    # Change the mode alone, then the cipher alone
+    # The second MODE write switches AES-128 to triple DES with no key write,
+    # so the next block takes a pair and loads the key store's 192 bits.
+    context_write(run, table, session, MODE, tile_model.mode_word("aes128", "ctr", True))
+    timed_burst(run, table, session, 2, "ctr", True)
+    context_write(run, table, session, MODE, tile_model.mode_word("tdes", "ctr", False))
+    run.ciphers[session] = "tdes"
+    choice = timed_burst(run, table, session, 2, "ctr")[0]
+    if (choice.engine, choice.slot) != (0, 0):
+        raise RuntimeError(f"{run.name}: the triple-DES session expected on engine 0 pair 0, model gave {choice}")
+
+    # Load the microcode and patterns, then write a counter block
+    # The load clears every slot, so the block after the CHAIN write loads its key.
+    run.config()
+    table.configuration_load()
+    run.idle(IDLE_AFTER_CONFIG)
+    context_write(run, table, session, CHAIN, run.word() & MASK_64)
+    timed_burst(run, table, session, 2, "ctr")
+
+    # Bring a pair session to an engine with a free pair and a pair half held by an idle key
+    # After a reset the single-slot session takes slot 0 of engine 0. Slot 1
+    # is then the least recently used qualifying slot, so the pair session
+    # takes pair 0 and evicts the single-slot key, although pair 1 is wholly
+    # free. The single-slot session loads its key again, into slot 2.
+    reset_tile(run, table)
+    single, pair = 231, 232
+    run.context(single, "aes128", "ecb")
+    run.context(pair, "tdes", "cbc", True)
+    run.idle(20)
+    expected = [(single, 0, 0), (pair, 0, 0), (single, 0, 2)]
+    for session, engine, slot in expected:
+        choice = timed_burst(run, table, session, 1, "cbc" if session == pair else "ecb", session == pair)[0]
+        if (choice.engine, choice.slot, choice.key) != (engine, slot, True):
+            raise RuntimeError(f"{run.name}: session {session} expected on engine {engine} slot {slot}, "
+                               f"model gave {choice}")
+
+    # Write a counter block while every slot is busy
+    # Eight groups of four new sessions put group k in slot k of every
+    # engine. With the egress credits withheld, one block of each keeps all 32
+    # slots busy. The CHAIN write waits at the input stage for its session's
+    # block, and a new session's block behind it waits for a slot.
+    reset_tile(run, table)
+    groups = [list(range(100 + 4 * group, 104 + 4 * group)) for group in range(8)]
+    residents = sum(groups, [])
+    newcomer = 140
+    for session in residents:
+        run.context(session, "aes128", "ctr")
+    run.context(newcomer, "aes128", "ecb")
+    run.idle(20)
+    for group in groups:
+        for session in group:
+            run.block(session)
+        run.drain()
+    run.hold(True)
+    for session in residents[:8]:
+        run.block(session)
+    run.idle(400)
+    for session in residents:
+        run.block(session)
+    run.idle(200)
+    run.beat(CHAIN, residents[5], run.word())
+    run.block(residents[5])
+    run.block(newcomer)
+    run.idle(400)
+    run.hold(False)
+    run.drain()
 
 
 # Context writes and microcode loads between blocks
@@ -960,7 +1098,37 @@ def rekey_run():
         for index in range(32):
             run.block(traffic[(index * 3) % len(traffic)])
     run.drain()
+
+    # Packets of one CHAIN write and a few blocks
+    packet_sections(run)
     return run
+
+
+# Packet workload of release 1.5
+# Sessions take turns to send a packet, a new counter block and four CTR
+# blocks, each to an idle tile. Every new session then goes to engine 0 (see
+# Equal load in the specification). At 8 sessions the CHAIN writes keep every
+# key resident, and past 8 every packet evicts the oldest key of engine 0.
+# The bench measures from the second round, once every session has been seen.
+PACKET_BLOCKS = 4
+
+
+def packet_sections(run):
+    table = Residency()
+    for figure_set, (count, rounds) in enumerate(((8, 4), (12, 3))):
+        reset_tile(run, table)
+        sessions = list(range(160, 160 + count))
+        for session in sessions:
+            run.context(session, "aes128", "ctr")
+        run.idle(20)
+        resident = result_times.EngineTimes(0)
+        resident.add(0, "aes128", "ctr", False)
+        for round_number in range(rounds):
+            for session in sessions:
+                context_write(run, table, session, CHAIN, run.word())
+                if round_number:
+                    run.packet(session, PACKET_BLOCKS, resident.results()[0], count, figure_set)
+                timed_burst(run, table, session, PACKET_BLOCKS, "ctr")
 
 
 # Results held back by withheld egress credits
