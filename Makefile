@@ -150,11 +150,11 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call check_rule,$(level))))
 
 # Scan shift through every chain of a level's final layout, the partitions' chains included at the top
-# The top's own chains may hold 600 flops (specification, "Scan and clock gating"), and the partitions' chains are
-# held to 500 by their own levels' runs.
+# No chain holds more than 500 flops (specification, "Scan and clock gating"), at the top with the partitions'
+# flops on it counted.
 cipher_engine_SCAN_LIMIT := 500
 session_dispatch_SCAN_LIMIT := 500
-crypto_tile_SCAN_LIMIT := 600
+crypto_tile_SCAN_LIMIT := 500
 define scan_shift_rule
 .PHONY: scan-shift-$1
 scan-shift-$1: $1-final $(foreach box,$($($1)_BOXES),$(if $(filter $(box),$(engine)),engine,dispatch)-final)

@@ -116,6 +116,108 @@ foreach port $own {
   dict set heads $port [take_nearest "scan_in\[$port\]"]
   dict set tails $port [take_nearest "scan_out\[$port\]"]
 }
+
+# Clock gate of a flop: the net on its clock pin, or none for the ungated clock
+proc clock_group {flop} {
+  set net [[[lindex $flop 2] findITerm CLK] getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} {
+    return ""
+  }
+  return [$net getName]
+}
+
+# Flops of the level at the ends of the partitions' chains
+# A chain that a partition drives straight to one of the level's scan outputs in the RTL takes the number of the
+# level's own flops that the settings give for that partition, as its last flops. They are taken one at a time,
+# out from the level's scan output, each chain in turn: each step takes the flop nearest the chain's last pick, one
+# of the same clock gate where that lies within 5 um of the nearest, so that a chain seldom hops between gates.
+# Taken out from the partition's pin instead, the north engines' chains came out no shorter, at about 240 um of
+# wire each: their pins lie about 45 um from the nearest flop of the top and their scan outputs about 80 um (a trial
+# of the stitch stage beside layout top-35).
+proc partition_pin {net} {
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] && [string match scan_out* [[$iterm getMTerm] getName]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set partition_tails {}
+if {[info exists level_scan_tails]} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set iterm [partition_pin $net]
+    if {$iterm eq ""} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![dict exists $level_scan_tails $master]} continue
+    set count [dict get $level_scan_tails $master]
+    dict set partition_tails $index [list $iterm $count [port_center "scan_out\[$index\]"]]
+  }
+}
+set tail_members {}
+set tail_ends {}
+foreach index [dict keys $partition_tails] {
+  dict set tail_members $index {}
+  dict set tail_ends $index [list {*}[lindex [dict get $partition_tails $index] 2] ""]
+}
+set flop_groups [lmap flop $flops { clock_group $flop }]
+set taking 1
+while {$taking} {
+  set taking 0
+  foreach index [lsort -integer [dict keys $partition_tails]] {
+    if {[llength [dict get $tail_members $index]] >= [lindex [dict get $partition_tails $index] 1]} continue
+    if {![llength $flops]} {
+      error "stitch: the level has too few flops for the ends of the partitions' chains"
+    }
+    lassign [dict get $tail_ends $index] end_x end_y group
+    set nearest -1
+    set nearest_distance 0.0
+    set same -1
+    set same_distance 0.0
+    set position 0
+    foreach flop $flops flop_group $flop_groups {
+      set distance [expr {hypot([lindex $flop 0] - $end_x, [lindex $flop 1] - $end_y)}]
+      if {$nearest < 0 || $distance < $nearest_distance} {
+        set nearest $position
+        set nearest_distance $distance
+      }
+      if {$group ne "" && ($same < 0 || $distance < $same_distance) && $flop_group eq $group} {
+        set same $position
+        set same_distance $distance
+      }
+      incr position
+    }
+    if {$same >= 0 && $same_distance <= $nearest_distance + 5.0} {
+      set nearest $same
+    }
+    set flop [lindex $flops $nearest]
+    set group [lindex $flop_groups $nearest]
+    set flops [lreplace $flops $nearest $nearest]
+    set flop_groups [lreplace $flop_groups $nearest $nearest]
+    dict lappend tail_members $index $flop
+    dict set tail_ends $index [list [lindex $flop 0] [lindex $flop 1] $group]
+    set taking 1
+  }
+}
+
+# Wire the ends: partition output, the flops from the farthest pick to the first, then the scan output
+foreach index [lsort -integer [dict keys $partition_tails]] {
+  lassign [dict get $partition_tails $index] iterm count
+  set bterm [$block findBTerm "scan_out\[$index\]"]
+  set previous [$bterm getNet]
+  $bterm disconnect
+  $previous rename "[[$iterm getInst] getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]"
+  foreach flop [lreverse [dict get $tail_members $index]] {
+    set inst [lindex $flop 2]
+    [$inst findITerm SI] connect $previous
+    set previous [pin_net $inst QN]
+  }
+  $bterm connect $previous
+  puts "stitch: chain $index ends with $count flops after [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
 set flop_count [llength $flops]
 
 # Split into stripes of equal count
@@ -128,13 +230,6 @@ set stripe_axis [expr {[info exists level_scan_stripes] && $level_scan_stripes e
 # to tens of picoseconds apart. A chain that hops between gates at every flop needs a hold buffer at each hop
 # that goes from an early branch to a late one, so each gate's registers go into one stripe together and follow
 # one another in the chain. Registers on the ungated clock keep their own places.
-proc clock_group {flop} {
-  set net [[[lindex $flop 2] findITerm CLK] getNet]
-  if {$net eq "NULL" || [llength [$net getBTerms]]} {
-    return ""
-  }
-  return [$net getName]
-}
 set group_sums {}
 foreach flop $flops {
   set group [clock_group $flop]
