@@ -126,53 +126,54 @@ proc clock_group {flop} {
   return [$net getName]
 }
 
-# Flops of the level at the ends of the partitions' chains
-# A chain that a partition drives straight to one of the level's scan outputs in the RTL takes the number of the
-# level's own flops that the settings give for that partition, as its last flops. They are taken one at a time,
-# out from the level's scan output, each chain in turn: each step takes the flop nearest the chain's last pick, one
+# Flops of the level at the starts of the partitions' chains
+# A chain that one of the level's scan inputs drives straight into a partition in the RTL takes the number of the
+# level's own flops that the settings give for that partition, as its first flops. They are taken one at a time,
+# out from the level's scan input, each chain in turn: each step takes the flop nearest the chain's last pick, one
 # of the same clock gate where that lies within 5 um of the nearest, so that a chain seldom hops between gates.
-# Taken out from the partition's pin instead, the north engines' chains came out no shorter, at about 240 um of
-# wire each: their pins lie about 45 um from the nearest flop of the top and their scan outputs about 80 um (a trial
-# of the stitch stage beside layout top-35).
-proc partition_pin {net} {
+# Ahead of the partition, the level's flops launch into its scan input. The top's flops beside the engines are
+# clocked later than the engines' registers, so that hop has hold slack to spare. Behind the partition's scan
+# output, as first tried (layout top-35), they captured from it late, and the engine's scan outputs then needed
+# holding about 60 ps past its mean clock arrival, which took hold buffers on each of them.
+proc partition_pin {net pattern} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] && [string match scan_out* [[$iterm getMTerm] getName]]} {
+    if {[$master isBlock] && [string match $pattern [[$iterm getMTerm] getName]]} {
       return $iterm
     }
   }
   return ""
 }
-set partition_tails {}
-if {[info exists level_scan_tails]} {
+set partition_heads {}
+if {[info exists level_scan_heads]} {
   foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set iterm [partition_pin $net]
+    set iterm [partition_pin $net scan_in*]
     if {$iterm eq ""} continue
     set master [[[$iterm getInst] getMaster] getName]
-    if {![dict exists $level_scan_tails $master]} continue
-    set count [dict get $level_scan_tails $master]
-    dict set partition_tails $index [list $iterm $count [port_center "scan_out\[$index\]"]]
+    if {![dict exists $level_scan_heads $master]} continue
+    set count [dict get $level_scan_heads $master]
+    dict set partition_heads $index [list $iterm $count [port_center "scan_in\[$index\]"]]
   }
 }
-set tail_members {}
-set tail_ends {}
-foreach index [dict keys $partition_tails] {
-  dict set tail_members $index {}
-  dict set tail_ends $index [list {*}[lindex [dict get $partition_tails $index] 2] ""]
+set head_members {}
+set head_ends {}
+foreach index [dict keys $partition_heads] {
+  dict set head_members $index {}
+  dict set head_ends $index [list {*}[lindex [dict get $partition_heads $index] 2] ""]
 }
 set flop_groups [lmap flop $flops { clock_group $flop }]
 set taking 1
 while {$taking} {
   set taking 0
-  foreach index [lsort -integer [dict keys $partition_tails]] {
-    if {[llength [dict get $tail_members $index]] >= [lindex [dict get $partition_tails $index] 1]} continue
+  foreach index [lsort -integer [dict keys $partition_heads]] {
+    if {[llength [dict get $head_members $index]] >= [lindex [dict get $partition_heads $index] 1]} continue
     if {![llength $flops]} {
-      error "stitch: the level has too few flops for the ends of the partitions' chains"
+      error "stitch: the level has too few flops for the starts of the partitions' chains"
     }
-    lassign [dict get $tail_ends $index] end_x end_y group
+    lassign [dict get $head_ends $index] end_x end_y group
     set nearest -1
     set nearest_distance 0.0
     set same -1
@@ -197,26 +198,24 @@ while {$taking} {
     set group [lindex $flop_groups $nearest]
     set flops [lreplace $flops $nearest $nearest]
     set flop_groups [lreplace $flop_groups $nearest $nearest]
-    dict lappend tail_members $index $flop
-    dict set tail_ends $index [list [lindex $flop 0] [lindex $flop 1] $group]
+    dict lappend head_members $index $flop
+    dict set head_ends $index [list [lindex $flop 0] [lindex $flop 1] $group]
     set taking 1
   }
 }
 
-# Wire the ends: partition output, the flops from the farthest pick to the first, then the scan output
-foreach index [lsort -integer [dict keys $partition_tails]] {
-  lassign [dict get $partition_tails $index] iterm count
-  set bterm [$block findBTerm "scan_out\[$index\]"]
-  set previous [$bterm getNet]
-  $bterm disconnect
-  $previous rename "[[$iterm getInst] getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]"
-  foreach flop [lreverse [dict get $tail_members $index]] {
+# Wire the starts: the scan input, the flops from the first pick to the farthest, then the partition's input
+foreach index [lsort -integer [dict keys $partition_heads]] {
+  lassign [dict get $partition_heads $index] iterm count
+  set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+  $iterm disconnect
+  foreach flop [dict get $head_members $index] {
     set inst [lindex $flop 2]
     [$inst findITerm SI] connect $previous
     set previous [pin_net $inst QN]
   }
-  $bterm connect $previous
-  puts "stitch: chain $index ends with $count flops after [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  $iterm connect $previous
+  puts "stitch: chain $index starts with $count flops before [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 set flop_count [llength $flops]
 

@@ -66,7 +66,7 @@ load_ff = 4.0
 name = "scan_out*"
 modes = ["func"]
 input_ns = [0.0, 0.778]
-output_ns = [-0.070, 0.778]
+output_ns = [-0.005, 0.778]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -130,7 +130,7 @@ load_ff = 4.0
 name = "scan_out*"
 modes = ["shift"]
 input_ns = [0.0, 7.0]
-output_ns = [-0.070, 7.0]
+output_ns = [-0.005, 7.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -36,11 +36,11 @@ set level_clock_delay_cells {BUFx4f_ASAP7_75t_SL 15.0 BUFx2_ASAP7_75t_SL 10.0}
 set level_clock_balance_corner fast
 
 # Scan
-# The top has 10 chains of its own and ends each of the engines' 64 chains with 20 of its flops, taken near that
-# chain's scan output, so that no chain exceeds 500 flops (specification, "Scan and clock gating"): 5,594 flops
-# make 10 chains of 431 or 432 and engine chains of 390, beside dispatch's chains of 451 or 452.
+# The top has 10 chains of its own and starts each of the engines' 64 chains with 20 of its flops, taken near that
+# chain's scan input, so that no chain exceeds 500 flops (specification, "Scan and clock gating"): 5,594 flops
+# make 10 chains of 431 or 432 and engine chains of 390 or 391, beside dispatch's chains of 451 or 452.
 set level_scan_chains 10
-set level_scan_tails {cipher_engine 20}
+set level_scan_heads {cipher_engine 20}
 
 # Hold repair
 # Hold is repaired to a margin just under zero. The repair otherwise pads endpoints that meet hold but lie close to
