@@ -131,10 +131,11 @@ proc clock_group {flop} {
 # level's own flops that the settings give for that partition, as its first flops. They are taken one at a time,
 # out from the level's scan input, each chain in turn: each step takes the flop nearest the chain's last pick, one
 # of the same clock gate where that lies within 5 um of the nearest, so that a chain seldom hops between gates.
-# Ahead of the partition, the level's flops launch into its scan input. The top's flops beside the engines are
-# clocked later than the engines' registers, so that hop has hold slack to spare. Behind the partition's scan
-# output, as first tried (layout top-35), they captured from it late, and the engine's scan outputs then needed
-# holding about 60 ps past its mean clock arrival, which took hold buffers on each of them.
+# Ahead of the partition, the level's last pick launches into the partition's scan input, whose hold the
+# partition already pads against its committed input minimum. Behind the partition's scan output, as first
+# tried (layout top-35), the level's flops captured from it, and the top then needed the engine's scan outputs
+# held 59.4 ps past the engine's mean clock arrival against the 5 ps of its constraints, which took hold buffers
+# on each of them.
 proc partition_pin {net pattern} {
   foreach iterm [$net getITerms] {
     set master [[$iterm getInst] getMaster]
