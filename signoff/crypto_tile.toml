@@ -56,11 +56,14 @@ what = "constant_output"
 names = ["egr_sb[8]", "egr_sb[9]", "egr_sb[10]", "egr_sb[11]", "egr_sb[13]", "egr_sb[14]", "egr_sb[15]"]
 reason = "every egress beat has type 0 and zero reserved bits, as the interface specifies"
 
+# The stitch puts 20 of the top's flops ahead of each engine chain, so the engines' scan inputs are rewired at
+# layout and carry a top flop's output in functional mode. They are held at 0 in this comparison: each engine's
+# own comparison proves its function with scan_en at 0 equal to its RTL for every value of its scan inputs.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_engine_*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement, which rewires the engines' scan inputs"
 
 # Targets of release 1.6, the 900 MHz grade with spare cells of release 1.4: the functional clock at 1.111 ns at most, met with the
 # margins that a metal-only change needs (10 ps of setup at SS, 3 ps of hold), and power at the workload's activity
