@@ -9,9 +9,47 @@ import sys
 level, build = sys.argv[1], sys.argv[2]
 threads = os.environ.get("NUM_THREADS", "4")
 lib_dir = os.path.join(os.environ["PLATFORM_DIR"], "lib", "NLDM")
-macros = os.environ.get("MACRO_LIBS", "").split()
+# Macro views by their real paths, since eqcheck runs in its own folder and refuses symbolic links
+macros = [os.path.realpath(path) for path in os.environ.get("MACRO_LIBS", "").split()]
 boxes = os.environ.get("BOXES", "").split()
 netlist = os.environ.get("EQUIV_NETLIST") or os.path.join(build, "place.v")
+
+
+# Partitions whose scan inputs the stitch rewires at layout, as MODULE:WIDTH
+# Their scan inputs are tied to 0 in both netlists, as sign-off's own comparison holds them; each partition's own
+# comparison proves its function with scan_en at 0 for every value of them.
+tied = [entry.split(":") for entry in os.environ.get("EQUIV_TIED_SCAN_IN", "").split()]
+
+
+def tie_scan_in(text, path):
+    for module, width in tied:
+        found = 0
+        position = 0
+        pieces = []
+        for instance in re.finditer(r"\b" + re.escape(module) + r"\s+\S+\s*\(", text):
+            start = text.find(".scan_in(", instance.end())
+            close = text.find(");", instance.end())
+            if start < 0 or start > close:
+                sys.exit(f"equivalence: no scan_in connection on an instance of {module} in {path}")
+            depth = 0
+            end = start + len(".scan_in")
+            while True:
+                if text[end] == "(":
+                    depth += 1
+                elif text[end] == ")":
+                    depth -= 1
+                    if depth == 0:
+                        break
+                end += 1
+            pieces += [text[position:start], f".scan_in({{{int(width)}{{1'b0}}}})"]
+            position = end + 1
+            found += 1
+        if not found:
+            sys.exit(f"equivalence: no instance of {module} in {path}")
+        text = "".join(pieces) + text[position:]
+        print(f"equivalence: {found} instances of {module} with scan_in tied to 0 in {os.path.basename(path)}",
+              flush=True)
+    return text
 
 
 def run(command, folder=None):
@@ -48,6 +86,11 @@ for box in boxes:
     command += ["--blackbox", box]
 if run(command + sources) != 0:
     sys.exit("equivalence: the reference was not written")
+if tied:
+    reference = os.path.join(inputs, "ref.v")
+    reference_text = tie_scan_in(open(reference).read(), reference)
+    with open(reference, "w") as handle:
+        handle.write(reference_text)
 
 # Netlist copy with the scan outputs turned into wires
 text = open(netlist).read()
@@ -59,6 +102,7 @@ text = text[:header.start(1)] + ",\n    ".join(ports) + text[header.end(1):]
 text, count = re.subn(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", r"wire \1scan_out;", text)
 if count != 1:
     sys.exit(f"equivalence: scan_out declared {count} times in {netlist}")
+text = tie_scan_in(text, netlist)
 with open(os.path.join(inputs, "net.v"), "w") as handle:
     handle.write(text)
 stages = os.environ.get("EQUIV_HINTS") or os.path.join(build, "stages")
