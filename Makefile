@@ -185,10 +185,14 @@ cell-kinds:
 	$(PYTHON) scripts/cell_kinds.py $(BUILD)
 
 # Equivalence of the placed netlist with the RTL
+# The stitch rewires the engines' scan inputs at the top, so both netlists tie them to 0 there (MODULE:WIDTH), as
+# the tile's sign-off comparisons hold them.
+crypto_tile_EQUIV_TIED := cipher_engine:16
 define equiv_rule
 .PHONY: equiv-$1
 equiv-$1: $1-place
-	env MACRO_LIBS="$(call macro_libs,$($1))" BOXES="$($($1)_BOXES)" $(EQUIVALENCE) $($1) $(BUILD)/$($1)
+	env MACRO_LIBS="$(call macro_libs,$($1))" BOXES="$($($1)_BOXES)" EQUIV_TIED_SCAN_IN="$($($1)_EQUIV_TIED)" \
+	  $(EQUIVALENCE) $($1) $(BUILD)/$($1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call equiv_rule,$(level))))
 
