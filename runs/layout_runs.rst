@@ -1037,6 +1037,42 @@ the runs that the records name, and every figure rests on the typical-only SRAM 
      - not reported
      - 0
      - 101083
+   * - top-35
+     - crypto_tile
+     - final views
+     - not kept (155.8 at sign-off)
+     - 0
+     - not kept (6.6 at sign-off)
+     - not reported
+     - 0
+     - not kept
+   * - engine-46
+     - cipher_engine
+     - final views
+     - 11.4 (12.7 at sign-off)
+     - 0
+     - 4.7
+     - not reported
+     - 0
+     - 12733
+   * - top-36
+     - crypto_tile
+     - final views
+     - 159.5
+     - 0
+     - 6.0
+     - not reported
+     - 0
+     - 101092
+   * - top-37
+     - crypto_tile
+     - final views
+     - 99.5 (99.8 at sign-off)
+     - 0
+     - 7.5
+     - not reported
+     - 0
+     - 101092
 
 Runs respin-base to top-24 belong to release 1.2 and are recorded in ``respin_1_2.rst``, with the trials of
 its parts in ``sram_hold.rst``, ``top_setup.rst``, ``port_budgets.rst`` and ``timer_correlation.rst``, whose
@@ -1141,3 +1177,10 @@ of hold buffers after the post-route repairs (run r16-eco-2), and top-32 is the 
 again by run signoff-make-10, whose engine equals engine-45. Top-33 adds the fence of the ingress port registers
 (run top-fence-1, and the layout of run signoff-make-11), and top-34 starts that fence at the ingress buffer's west
 end (run top-fence-2). Engine-45, dispatch-17 and top-34 are the layouts of the release run signoff-make-12.
+
+Top-35 to top-37 and engine-46 belong to release 1.6's second layout of the top, which holds every scan chain to
+500 flops again (``release_1_6.rst``, "Second layout of the top"), built with ``make -j2 handoff`` and 8 threads in a
+working build folder. Top-35 ends each engine chain with 20 of the top's flops, on engine-45 and dispatch-17 (run
+signoff-make-13). Engine-46 holds the engine's scan outputs to a minimum of -70 ps, and top-36 is top-35's flow on
+it (run budget-70); neither is kept. Top-37 starts each engine chain with the 20 flops instead, on engine-45 and
+dispatch-17 (run heads-1). Engine-45, dispatch-17 and top-37 are the layouts of the release run signoff-make-14.

@@ -8,6 +8,13 @@ An OFB block reserved two of the 4 entries of its engine's merge buffer when it 
 which release 1.5 made in the metal layers alone, so ``eco/residency/`` leaves the build. Outlines, pins, the
 clock, the power grid, the port budgets and the spare plan are those of release 1.4.
 
+The first layout of every level (runs up to release-7) left two checks weaker than release 1.5's: the top's own
+scan chains were allowed 600 flops, and the tile's sign-off held no packet figure, since the locked tile bench
+had no packet monitor. The top was then laid out a second time, with every scan chain at most 500 flops, and
+signed off with the packet workload in the locked bench (section "Second layout of the top"). That second
+layout, with the engines and dispatch of the first, is release 1.6. The sections "Packet workload on release
+1.6's RTL", "The top's own scan chains" and "The first release run" record the first layout and no longer hold.
+
 .. list-table:: Runs of release 1.6
    :header-rows: 1
 
@@ -35,10 +42,32 @@ clock, the power grid, the port budgets and the spare plan are those of release 
      - ``make top-final check-buses check-spares`` on r16-1's build folder at commit b7ad624, with the fence from
        the ingress buffer's west end
    * - signoff-make-12
-     - the release run: ``make -j2 signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty HOME and the
+     - the release run of the first layout: ``make -j2 signoff SIGNOFF_ARGS=--record`` from a clean clone with an empty HOME and the
        build folder under /var/cache
    * - release-7
      - ``signoff run --release`` at every level on signoff-make-12's build
+   * - scan-500
+     - the scan checks at 500 flops a chain (``scripts/check_scan.py`` and the scan shift simulation with
+       ``--limit 500``) on signoff-make-12's build, run by hand so that nothing was rebuilt
+   * - signoff-make-13
+     - ``make -j2 signoff SIGNOFF_ARGS=--record`` on a working build at commit 5744b2a, with the tile bench of
+       the locked set and top-35, whose flops end each engine chain
+   * - budget-70
+     - ``make -j2 handoff`` at commit 7e27067 (the engine's scan outputs held to -70 ps), then ``signoff run
+       signoff/cipher_engine.toml --only slack``, ``make check-top scan-shift-top check-budgets
+       release-targets``: engine-46 and top-36
+   * - heads-1
+     - ``make -j2 handoff`` at commit 727e3e6 on engine-45 and dispatch-17, then ``make check-top scan-shift-top
+       release-targets check-budgets check-buses check-spares``: top-37, whose flops start each engine chain
+   * - signoff-make-14
+     - ``make -j2 signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 9cbcbbe with an empty HOME and
+       the build folder under /var/cache, stopped after the tile's sign-off had failed equiv and rtl (two runs
+       before it, at commits 7e27067 and 727e3e6, were stopped within minutes once a change was found needed)
+   * - signoff-make-15
+     - the release run of the second layout: ``make -j2 signoff SIGNOFF_ARGS=--record`` from a clean clone of
+       commit 2dd7926 with an empty HOME and the build folder under /var/cache
+   * - release-8
+     - ``signoff run --release`` at every level on signoff-make-15's build
 
 Egress credits
 --------------
@@ -158,6 +187,8 @@ The engine and the top have no path under the 15 ps setup margin, so the trim ta
 Packet workload on release 1.6's RTL
 ------------------------------------
 
+This section records the first layout; the second signs off the packet figures in the locked bench.
+
 The locked tile bench has no packet monitor, so the sign-off configurations of release 1.6 have no packet goals.
 Release 1.5's patched bench, run on release 1.6's RTL (packet-1.6), passes all 15 runs and gives the same figures
 as release 1.5:
@@ -171,6 +202,8 @@ as release 1.5:
 
 The top's own scan chains
 -------------------------
+
+This section records the first layout; the second holds every chain to 500 flops.
 
 The merge buffers add 1,144 flops to the top, which then has 5,594 scan flops on its 10 chains of its own, 559 or
 560 a chain. The scan checks held every chain to 500 flops, and both failed on the first release 1.6 tile (run
@@ -222,8 +255,8 @@ and the farthest logic cell was 289 um away (signoff-make-10). The fence from th
 13 um from the die's west edge. The fence now starts at the ingress buffer fence's west end (x 86.1 um) and ends at
 the last ingress pin (top-34, run top-fence-2).
 
-The release run
----------------
+The first release run
+---------------------
 
 Run signoff-make-12 is ``make -j2 signoff SIGNOFF_ARGS=--record`` from a clean clone of commit b7ad624 with an empty
 HOME and ``build/`` linked to an empty folder under /var/cache, 8 threads. It took 99 minutes beside the release
@@ -300,3 +333,151 @@ reported for integration.
 
 CI's ``.ci/run`` with an empty HOME passed on a clean clone of commit 1f4c1cd in 1,090 s, beside the top's sign-off
 of signoff-make-11, and on a clean clone of commit 9b617c7, alone, in 740 s.
+
+Second layout of the top
+------------------------
+
+The locked tile bench
+~~~~~~~~~~~~~~~~~~~~~
+
+``tb/`` is the locked set again. It carries release 1.5's packet monitor (``tb/packet_monitor.sv`` and the bench
+operation ``OP_PACKET``), the vector generator's residency cases in the ``pairs`` run and its packet workload in
+the ``rekey`` run, with their vectors written from the model in the tree. Each level's design description lists
+``tb/packet_monitor.sv`` just before ``tb/crypto_tile_tb.sv``, and the tile's sign-off configuration holds
+``bench_packet_block_interval_cycles`` at 45.75 and ``bench_packet_block_interval_cycles_12_sessions`` at 72.5
+again (commit e3e2741). On the RTL, ``signoff run --only design,bench`` passed all 12 runs of the bench with
+45.75, 72.5 and a workload figure of 9.979; at every level of signoff-make-15 the bench check passes with the same
+figures (see below), and the latency monitor passes with 7, 3 and 55 cycles.
+
+Scan chains at 500 flops: the test before the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The scan check's limit is 500 at every level again, in ``scripts/check_scan.py`` and in ``make scan-shift-top``,
+and ``check_scan.py`` traces each chain of the top through the partitions' chains. On the first layout's build
+(run scan-500) both fail:
+
+.. code-block:: text
+
+    FAIL: chain 80 holds at most 500 flops (559)
+    ...
+    FAIL: chain 89 holds at most 500 flops (560)
+    check_scan: crypto_tile FAILED, 10 findings
+    scan_shift: chain 80 length 559 inversions 559 BROKEN is longer than 500 flops
+    ...
+    SCAN SHIFT FAIL: 10 broken or missing chains, 0 scan flops on no chain, 0 flops with a wrong scan enable or clock edge
+
+The top holds 5,594 flops and has 10 chains of its own, and the tile's 90 scan pin pairs are fixed. The engines'
+64 chains hold 370 or 371 flops and dispatch's 16 chains 451 or 452, so 20 of the top's flops on each engine chain
+bring the engines' chains to 390 or 391 and leave 4,314 flops, 431 or 432 on each of the top's own chains.
+
+Top flops at the end of each engine chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stitch stage first took the 20 flops for the end of each engine chain, walking out from the tile's scan
+output (layout top-35, commit 5744b2a). Both scan checks passed at 500, and the dev sign-off signoff-make-13
+gave SIGNOFF PASS at every level, but ``make check-budgets`` failed: as captures behind the engine's scan outputs,
+the top's flops needed those outputs held 59.4 ps past the engine's mean clock arrival at SS (50.0 ps at FF),
+against the 5 ps of the engine's constraints. The group alone was derived again from that top, to -70 ps, and
+the engine laid out again on it (engine-46, commit 7e27067; run budget-70). The budgets then passed, but the hold
+padding on the engine's 16 scan outputs and a changed tree took the engine from 708 to 969 hold buffers, and
+``make release-targets`` failed:
+
+.. code-block:: text
+
+    FAIL  hold buffers in the tile 6,063 (at most 5,550); not in signoff/pending under target-hold-cells
+    pass  placed cells in the tile, fill, taps and spares apart, 149,448 (at most 149,500)
+
+The engine's ``func`` setup at SS also fell from +45.2 to +12.7 ps at sign-off, on ``scan_out[10]``, whose path
+carried the padding.
+
+Top flops at the start of each engine chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stitch stage now takes the 20 flops for the start of each engine chain, walking out from the tile's scan
+input: tile ``scan_in`` pin, 20 top flops, engine ``scan_in`` pin (commit 727e3e6). The last of them launches
+into the engine's scan input, whose hold the engine already pads against its committed input minimum, and the
+engine's scan outputs drive the tile's as in the first layout. The engine's scan-output minimum is -5 ps again,
+so the engine is engine-45 byte for byte, and only the top is laid out again (top-37, run heads-1):
+
+.. code-block:: text
+
+    ok:   chain 0: 390 flops (370 in partitions, 20 of the level's) from scan_in[0] to scan_out[0]
+    ok:   chain 80: 431 flops from scan_in[80] to scan_out[80]
+    SCAN SHIFT PASS: 90 chains, longest 452 flops
+    budget check: PASS, every minimum met in func, shift at slow, fast
+    pass  hold buffers in the tile 5,120 (at most 5,550)
+    pass  placed cells in the tile, fill, taps and spares apart, 148,517 (at most 149,500)
+
+The rewired engine scan inputs carry a top flop's output in functional mode, so the tile's sign-off comparisons
+failed on them alone in the first release run of this layout (signoff-make-14):
+
+.. code-block:: text
+
+    FAIL  equiv        5 of 6 items passed, 96 s
+            fail macros: 64 of 1056 macro inputs differ from the synthesised netlist: u_engine_3/scan_in[0], ...
+    FAIL  rtl          5 of 6 items passed, 214 s
+            fail macros: 64 of 1056 macro inputs differ from the RTL: u_engine_3/scan_in[0], ...
+
+Each engine's own comparison proves its function with ``scan_en`` at 0 equal to its RTL for every value of its
+scan inputs, so the tile's configuration now holds ``u_engine_*/scan_in*`` at 0 beside ``scan_en`` (commit
+2dd7926), and both checks compare the other 992 partition inputs and every compared output as before. ``make
+equiv-top`` failed in the same way (eqcheck NOT-EQUIVALENT on top-37, where top-34 is equivalent) and passes with
+the engines' scan inputs tied to 0 in both netlists.
+
+The release run
+~~~~~~~~~~~~~~~
+
+Run signoff-make-15 is ``make -j2 signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 2dd7926 with an
+empty HOME and ``build/`` linked to an empty folder under /var/cache, 8 threads. It took 53 minutes, and its
+layouts are byte for byte those of engine-45, dispatch-17 and top-37.
+
+.. code-block:: text
+
+    SIGNOFF PASS cipher_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS session_dispatch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS crypto_tile: 30 passed; not applicable: frozen, antenna, rebuilt, record
+    figures: bench_packet_block_interval_cycles=45.75 bench_packet_key_loads=0
+      bench_packet_block_interval_cycles_12_sessions=72.5 bench_packet_key_loads_12_sessions=24
+      bench_block_interval_cycles=9.979 (each level)
+    check_scan: crypto_tile passed
+    SCAN SHIFT PASS: 90 chains, longest 452 flops
+    budget check: PASS, every minimum met in func, shift at slow, fast
+    check_buses: passed
+    check_spares: crypto_tile passed
+    release_targets: PASS, 12 targets, 0 failed
+    timer_correlation: PASS, 12 checks, 0 failed
+    LATENCY PASS
+
+Run release-8 is ``signoff run --release`` at each level on that build: SIGNOFF PASS at ``cipher_engine`` (30
+checks), ``session_dispatch`` (30) and ``crypto_tile`` (31).
+
+.. list-table:: First layout (signoff-make-12) against the second (signoff-make-15), the top's sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Top-34
+     - Top-37
+   * - ``func`` setup at SS (ps)
+     - +67.3
+     - +99.8
+   * - Hold at FF, both modes (ps)
+     - +9.2
+     - +7.0
+   * - ``power_mw``
+     - 212.8
+     - 212.6
+   * - Static drop, worst rail
+     - 1.69%
+     - 1.69%
+   * - Hold buffers in the tile; placed cells
+     - 4,977; 148,525
+     - 5,120; 148,517
+   * - Clock skew at SS and FF (``make clock-latency``)
+     - 160.0 and 86.5 ps
+     - 157.0 and 72.9 ps
+
+The engines and dispatch keep their figures of signoff-make-12. The flat ``func`` timing stays +33.6 ps of setup
+at SS, inside dispatch, and +5.1 ps of hold at FF; ``shift`` has +1,470.9 ps of setup at SS. ``make
+clock-latency`` gives 405.3 to 562.4 ps at SS and 248.4 to 321.3 ps at FF; the top's own registers have a mean of
+461.0 ps at SS and 280.5 ps at FF, against 512.9 to 542.4 ps and 292.0 to 303.5 ps for the engines.
+

@@ -1,6 +1,10 @@
 name,figure,value
 cipher_engine,bench_block_interval_cycles,9.979
 cipher_engine,bench_cycles,13209
+cipher_engine,bench_packet_block_interval_cycles,45.75
+cipher_engine,bench_packet_block_interval_cycles_12_sessions,72.5
+cipher_engine,bench_packet_key_loads,0
+cipher_engine,bench_packet_key_loads_12_sessions,24
 cipher_engine,cell_area_um2,4531.83
 cipher_engine,core_area_um2,19984.6
 cipher_engine,die_area_um2,20601.9
@@ -15,19 +19,23 @@ cipher_engine,timed_endpoints,32681
 cipher_engine,wire_length_um,295328
 crypto_tile,bench_block_interval_cycles,9.979
 crypto_tile,bench_cycles,13209
-crypto_tile,cell_area_um2,2809.17
+crypto_tile,bench_packet_block_interval_cycles,45.75
+crypto_tile,bench_packet_block_interval_cycles_12_sessions,72.5
+crypto_tile,bench_packet_key_loads,0
+crypto_tile,bench_packet_key_loads_12_sessions,24
+crypto_tile,cell_area_um2,2802.96
 crypto_tile,core_area_um2,128420
 crypto_tile,die_area_um2,128420
 crypto_tile,die_aspect,1.50749
 crypto_tile,excepted_endpoints,0
 crypto_tile,exceptions,2
-crypto_tile,hold_slack_ns,0.009158
+crypto_tile,hold_slack_ns,0.007
 crypto_tile,period_ns,1.111
-crypto_tile,power_mw,212.821
-crypto_tile,setup_slack_ns,0.067313
+crypto_tile,power_mw,212.554
+crypto_tile,setup_slack_ns,0.099825
 crypto_tile,synth_cells,9372
-crypto_tile,timed_endpoints,30428
-crypto_tile,wire_length_um,322656
+crypto_tile,timed_endpoints,30364
+crypto_tile,wire_length_um,328052
 crypto_tile_1_5,bench_block_interval_cycles,9.979
 crypto_tile_1_5,bench_cycles,13209
 crypto_tile_1_5,bench_packet_block_interval_cycles,45.75
@@ -79,6 +87,10 @@ crypto_tile_metal,timed_endpoints,24619
 crypto_tile_metal,wire_length_um,287929
 session_dispatch,bench_block_interval_cycles,9.979
 session_dispatch,bench_cycles,13209
+session_dispatch,bench_packet_block_interval_cycles,45.75
+session_dispatch,bench_packet_block_interval_cycles_12_sessions,72.5
+session_dispatch,bench_packet_key_loads,0
+session_dispatch,bench_packet_key_loads_12_sessions,24
 session_dispatch,cell_area_um2,4875.58
 session_dispatch,core_area_um2,15312.5
 session_dispatch,die_area_um2,15860.1
