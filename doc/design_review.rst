@@ -682,9 +682,11 @@ the row says otherwise.
      - Unchanged in release 1.5, because the load comparators are too large
        for spares. The specification states the limit, and the packet
        workload measures both sides of it.
-     - the packet workload of the patched tile bench and its sign-off
-       goals at commit c322202: ``bench_packet_block_interval_cycles`` at 8 sessions and
-       ``bench_packet_block_interval_cycles_12_sessions`` at 12
+     - the packet workload of the tile bench and the sign-off goals
+       ``bench_packet_block_interval_cycles`` at 8 sessions and
+       ``bench_packet_block_interval_cycles_12_sessions`` at 12 (at commit
+       c322202 a patched bench; in ``tb/`` from release 1.6's second
+       layout of the top)
    * - 64
      - Sign-off's DRC check draws a fifth of dispatch's windows, so the
        change can go unchecked.
@@ -766,13 +768,17 @@ the row says otherwise.
        560 on each of its 10 own chains, over the 500 that the scan checks
        hold every chain to.
      - serious
-     - The tile's 90 scan pins are fixed, so the top keeps 10 chains of its
-       own, and the specification allows them 600 flops, with the longer
-       scan load (5.6 us at 100 MHz) stated. The partitions' chains stay
-       at 500.
-     - ``make check-top`` and ``make scan-shift-top`` in ``make signoff``;
-       both failed on the first release 1.6 layout with the limit of 500
-       (run signoff-make-10)
+     - The top keeps 10 chains of its own and starts each of the engines' 64
+       chains with 20 of its flops, taken near that chain's scan input, so
+       no chain exceeds 500 flops: the engines' chains hold 390 or 391 at
+       the tile and the top's own 431 or 432, and a scan load still takes
+       4.5 us at 100 MHz (dispatch's 452 flops). The scan check traces each
+       chain of the top through the partitions' chains.
+     - ``make check-top`` and ``make scan-shift-top`` in ``make signoff``,
+       both at 500 flops a chain: they failed on release 1.6's first
+       layout of the top (run signoff-make-10, and run scan-500 on
+       signoff-make-12's build: chains of 559 and 560) and pass on the top
+       laid out again (run signoff-make-15)
    * - 71
      - Three blocks hold reservations at once only while the two threads'
        DONEs lie far apart. With AES-128 and SM4 OFB blocks on one engine

@@ -303,8 +303,11 @@ ASAP7's scan flop has only a QN output, so a chain gives its pattern back
 inverted when it holds an odd number of inversions. The scan shift simulation
 (``make scan-shift-top``) derives each chain's parity from the netlist and
 follows ``scan_en`` and the chains through the inverter pairs that the
-repair of the scan enable tree inserts. In run signoff-make-4 all 90 chains
-shift.
+repair of the scan enable tree inserts. Each engine chain starts at the tile
+with 20 of the top's flops, between the tile's ``scan_in`` pin and the
+engine's, so a pattern for chains 0 to 63 holds 390 or 391 bits, the top's
+20 last in shift order. In run
+signoff-make-15 all 90 chains shift.
 
 .. list-table::
    :header-rows: 1
@@ -314,20 +317,20 @@ shift.
      - Flops a chain
      - Pins
    * - 0 to 15
-     - ``u_engine_0``
-     - 370 or 371
+     - 20 of the top's, then ``u_engine_0``
+     - 390 or 391
      - south edge
    * - 16 to 31
-     - ``u_engine_1``
-     - 370 or 371
+     - 20 of the top's, then ``u_engine_1``
+     - 390 or 391
      - south edge
    * - 32 to 47
-     - ``u_engine_2``
-     - 370 or 371
+     - 20 of the top's, then ``u_engine_2``
+     - 390 or 391
      - north edge
    * - 48 to 63
-     - ``u_engine_3``
-     - 370 or 371
+     - 20 of the top's, then ``u_engine_3``
+     - 390 or 391
      - north edge
    * - 64 to 79
      - ``u_dispatch``
@@ -335,7 +338,7 @@ shift.
      - south edge
    * - 80 to 89
      - the top's own
-     - 559 or 560
+     - 431 or 432
      - north edge
 
 Power grid
@@ -1042,15 +1045,17 @@ What you see change
      - 45.75 and 72.5 cycles a block (RTL)
 
 A stop buffer may now hold 1 to 1,023 entries (specification, "Streams and
-credits"). The merge buffers hold 6 entries each, inside the tile. The top's
-own 10 scan chains hold 559 or 560 flops, so a scan load takes 5.6 us at
-100 MHz in place of 4.5 us (452 flops).
+credits"). The merge buffers hold 6 entries each, inside the tile. Each of
+chains 0 to 63 starts with 20 of the top's flops ahead of its engine's chain
+(see Scan), so the engines' chains hold 390 or 391 flops at the tile and the
+top's own 431 or 432. A scan load still takes 4.5 us at 100 MHz, set by
+dispatch's 452 flops.
 
-The figures below are those of run signoff-make-12, a ``make signoff`` from a
-clean checkout of commit b7ad624, and of ``make clock-latency`` on
+The figures below are those of run signoff-make-15, a ``make signoff`` from a
+clean checkout of commit 2dd7926, and of ``make clock-latency`` on
 that build.
 
-.. list-table:: Release 1.6 at the tile's boundary (run signoff-make-12)
+.. list-table:: Release 1.6 at the tile's boundary (run signoff-make-15)
    :header-rows: 1
 
    * - Figure
@@ -1058,15 +1063,15 @@ that build.
    * - Functional period
      - 1.111 ns (900 MHz); shift 10 ns
    * - Clock insertion delay of ``clk`` to the registers, SS
-     - 405.7 to 565.7 ps, mean 518.9 ps, skew 160.0 ps
+     - 405.3 to 562.4 ps, mean 520.6 ps, skew 157.0 ps
    * - Clock insertion delay of ``clk`` to the registers, FF
-     - 236.5 to 323.0 ps, mean 293.6 ps, skew 86.5 ps
+     - 248.4 to 321.3 ps, mean 295.9 ps, skew 72.9 ps
    * - Power at the workload's activity
-     - tile 212.8 mW; each engine 41.93 mW, dispatch 40.97 mW
+     - tile 212.6 mW; each engine 41.93 mW, dispatch 40.97 mW
    * - Static drop with the bump feed of section "Bumps"
      - top 1.18% VDD and 1.69% VSS; engine 0.29% and 0.25%; dispatch 0.53% and 0.38%
    * - Tile setup at SS and hold at FF, ``func``
-     - +67.3 ps and +9.2 ps on the views; +33.6 ps and +5.1 ps flat
+     - +99.8 ps and +7.0 ps on the views; +33.6 ps and +5.1 ps flat
 
 Known limitations
 -----------------
@@ -1089,13 +1094,13 @@ Known limitations
   them.
 - The tile's top-level functional setup slack was 2.7 ps at SS in releases
   1.0 and 1.1, on the egress bus from the merge to its station. At 1.111 ns
-  it is +67.3 ps on the views and +33.6 ps flat (run signoff-make-12).
+  it is +99.8 ps on the views and +33.6 ps flat (run signoff-make-15).
 - The top's static drop on VSS is 1.69% of its 2% share, at dispatch, at the
-  900 MHz power (run signoff-make-12; 1.93% in release 1.2 at 800 MHz), so
+  900 MHz power (run signoff-make-15; 1.93% in release 1.2 at 800 MHz), so
   your bumps must keep the pitch, pads and phase of the section "Bumps".
 - Hold at FF is +3.4 ps in the engine (``shift``), +5.8 ps in dispatch and
   +5.1 ps flat, above the 3 ps that a metal-only change needs and little
-  more (run signoff-make-12).
+  more (run signoff-make-15).
 - The SRAM models have typical views only. Every figure that rests on them
   is an estimate, and the constraints derate the SRAMs by 10% on each side.
 - The sign-off DRC check runs on a fifth of each die's windows of 10 um,

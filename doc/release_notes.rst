@@ -22,13 +22,14 @@ Release 1.6
 Release 1.6 mends two faults of release 1.5's RTL and lays every level out again from its sources, with release
 1.5's residency rule in dispatch's RTL. The egress merge counted the NoC stop's credits in 5 bits, so a stop of 32
 or 64 entries never got a result after a reset, and an OFB block reserved two of its merge buffer's 4 entries when
-it started, so an engine ran OFB at 42 cycles a block and the tile at 10.5. It is commit b7ad624. ``make signoff``
-from a clean checkout with an empty HOME and the build folder under /var/cache (run signoff-make-12) gave SIGNOFF
-PASS at ``cipher_engine`` (29 checks), ``session_dispatch`` (29) and ``crypto_tile`` (30), and every own check
-passed. ``signoff run --release`` passed at every level on that build (run release-7). ``runs/release_1_6.rst``
-records the faults, the mends and the runs. The table gives its targets against release 1.5's figures and its own.
+it started, so an engine ran OFB at 42 cycles a block and the tile at 10.5. Every scan chain holds at most 500
+flops, and the tile's sign-off runs the locked tile bench with the packet monitor and holds the two packet
+figures. It is commit 2dd7926. ``make signoff`` from a clean checkout with an empty HOME and the build folder under
+/var/cache (run signoff-make-15) gave SIGNOFF PASS at ``cipher_engine`` (29 checks), ``session_dispatch`` (29) and
+``crypto_tile`` (30), and every own check passed. ``signoff run --release`` passed at every level on that build
+(run release-8). ``runs/release_1_6.rst`` records the faults, the mends and the runs. The table gives its targets against release 1.5's figures and its own.
 
-.. list-table:: Release 1.6's targets (run signoff-make-12 unless a row names another)
+.. list-table:: Release 1.6's targets (run signoff-make-15 unless a row names another)
    :header-rows: 1
 
    * - Target
@@ -57,53 +58,54 @@ records the faults, the mends and the runs. The table gives its targets against 
      - a metal change on release 1.4's dispatch
      - in the RTL, with the same function and figures
      - dispatch cases pass and catch the rule's three faults; packet workload 45.75 and 72.5 cycles a block
-     - ``make test-dispatch``, sign-off faults, run packet-1.6
+     - ``make test-dispatch``, sign-off faults, sign-off bench and goals, signoff-make-15
    * - ``func`` setup at SS, engine / dispatch / top on the views
      - +23.4 / +14.2 / +112.4 ps
      - at least 10 ps
-     - +45.2 / +14.0 / +67.3 ps
-     - sign-off goals, signoff-make-12
+     - +45.2 / +14.0 / +99.8 ps
+     - sign-off goals, signoff-make-15
    * - Hold at FF, every level, both modes
      - +7.8 / +4.1 / +10.9 ps
      - at least 3 ps
-     - +3.4 / +5.8 / +9.2 ps
-     - sign-off goals, signoff-make-12
+     - +3.4 / +5.8 / +7.0 ps
+     - sign-off goals, signoff-make-15
    * - Flat timing, both modes, SS and FF
      - ``func`` +31.3 ps setup at SS, +5.7 ps hold at FF
      - met
-     - ``func`` +33.6 ps setup at SS, +5.1 ps hold at FF; ``shift`` +1,294 ps setup at SS
-     - ``make flat-timing``, ``make release-targets``, signoff-make-12
+     - ``func`` +33.6 ps setup at SS, +5.1 ps hold at FF; ``shift`` +1,470.9 ps setup at SS
+     - ``make flat-timing``, ``make release-targets``, signoff-make-15
    * - Static IR, worst rail
      - top 1.68%, engine 0.26%, dispatch 0.45%
      - top at most 2%, partitions at most 1%
      - top 1.69%, engine 0.29%, dispatch 0.53%
-     - sign-off, signoff-make-12
+     - sign-off, signoff-make-15
    * - ``power_mw`` at the workload's activity
      - 42.29, 40.78, 213.9 mW
      - at most 44.07, 42.86, 222.7 mW
-     - 41.93, 40.97, 212.8 mW
-     - sign-off goals, signoff-make-12
+     - 41.93, 40.97, 212.6 mW
+     - sign-off goals, signoff-make-15
    * - Placed cells; hold-repair cells of the tile
      - 145,506; 4,461
      - at most 149,500; at most 5,550
-     - 148,525; 4,977
-     - ``make release-targets``, signoff-make-12
+     - 148,517; 5,120
+     - ``make release-targets``, signoff-make-15
    * - Scan
      - 90 chains, longest 452 flops
-     - every chain shifts; partitions' chains at most 500 flops, the top's own at most 600
-     - 90 chains, the top's own 559 or 560 flops, every chain shifts
-     - ``make check-top``, ``make scan-shift-top``, signoff-make-12
+     - every chain shifts; every chain at most 500 flops
+     - 90 chains: engine chains 390 or 391 flops with the top's 20, dispatch's 451 or 452, the top's own 431 or
+       432; longest 452; every chain shifts
+     - ``make check-top``, ``make scan-shift-top``, signoff-make-15
    * - Latency, uncontended; a lone chained AES-128 block
      - 7 and 3 cycles; 55 cycles
      - at most 9 and 5; at most 64
      - 7 and 3 cycles; 55 cycles
-     - ``make latency``, signoff-make-12
+     - ``make latency``, signoff-make-15
    * - Coverage; mutants
      - lines and branches at least 99.2%; survivors as listed
      - at least 90%; 85% of mutants, 70% of control mutants
      - lines and branches: engine 99.4% and 99.2%, dispatch 100% and 100%, top 99.8% and 99.6%; mutants caught:
        engine 90.0% (95.0% of control), dispatch 93.3% (85.0%), top 96.7% (90.0%), the survivors of release 1.5
-     - sign-off, signoff-make-12
+     - sign-off, signoff-make-15
    * - CI
      - 807 s
      - under 20 minutes
@@ -127,8 +129,14 @@ The changes:
   the last ingress pin, since the scan stitch had chained one to a far station's flop and the placer had lifted it
   into the north region. A first fence from the first ingress pin held the westmost registers 357 um from the
   nearest spare cluster, beyond the reach of 350 um (run signoff-make-11).
-- The top's own scan chains may hold 600 flops, since the tile's 90 scan pins are fixed and the merge buffers bring
-  the top to 5,594 flops (559 or 560 a chain).
+- The merge buffers bring the top to 5,594 flops. The top has 10 chains of its own and starts each of the engines'
+  64 chains with 20 of its flops, taken near that chain's scan input, so every chain holds at most 500 flops and a
+  scan load takes 4.5 us at 100 MHz as in release 1.5. The scan checks trace each chain of the top through the
+  partitions' chains. The tile's sign-off comparisons and ``make equiv-top`` hold the engines' rewired scan inputs
+  at 0 beside ``scan_en``.
+- ``tb/`` is the locked tile bench, with release 1.5's packet monitor, residency cases (``pairs``) and packet
+  workload (``rekey``); every level's design description lists the packet monitor, and the tile's sign-off holds
+  ``bench_packet_block_interval_cycles`` at 45.75 and its 12-session figure at 72.5.
 
 Release 1.5
 -----------

@@ -1737,23 +1737,32 @@ Scan and clock gating
 Scan is full scan at every level. Each level declares ``scan_en``,
 ``scan_in`` and ``scan_out`` in its RTL with the outputs tied low, and the
 flow swaps the flops for scan flops after the floorplan and stitches the
-chains by location after a first global placement. No chain of a partition
-exceeds 500 flops. The top's own chains hold up to 600, because the tile's 90
-scan pins are fixed and release 1.6's merge buffers bring the top to 5,594
-flops, 560 a chain. The longest chain sets the time of a scan load, 5.6 us at
-100 MHz.
+chains by location after a first global placement. No chain exceeds 500
+flops. The top has 10 chains of its own, and it starts each of the engines'
+64 chains with 20 of its flops, which the stitch takes near that chain's scan
+input, so that its 5,594 flops fit the tile's 90 scan pin pairs. The top's
+flops there launch into the engine's scan input, and the engines' scan outputs
+drive the tile's scan outputs as before. Since the stitch rewires the engines'
+scan inputs, the tile's sign-off comparisons and ``make equiv-top`` hold them
+at 0 with ``scan_en``; each engine's own comparison proves its function with
+``scan_en`` at 0 equal to its RTL for every value of them. The longest chain
+sets the time of a scan load: dispatch's 452 flops, 4.5 us at 100 MHz.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Chains
+     - Flops a chain
    * - ``cipher_engine``
      - 16
+     - 370 or 371, after 20 of the top's at the tile
    * - ``session_dispatch``
      - 16
+     - 451 or 452
    * - ``crypto_tile`` own
      - 10
+     - 431 or 432
 
 Clock gates are ICG cells behind the ``clock_gate`` wrapper, with the test
 enable tied to ``scan_en``. The wrapper opens its gate while the level's

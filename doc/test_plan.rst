@@ -15,9 +15,10 @@ of the results of uncontended blocks (see Result timing).
 
 The RTL carries release 1.5's residency rule from release 1.6 on. Its model
 tests (``tests/test_residency.py``) and dispatch cases are in the tree and run
-under ``make test``, and the tile bench in ``tb/`` passes under either rule.
-Release 1.5's patches of the tile bench (the packet monitor and the ``pairs``
-and ``rekey`` sections) stay in ``eco/residency/`` and run at commit c322202.
+under ``make test``. The tile bench in ``tb/`` carries the packet monitor, the
+residency cases of ``+test=pairs`` and the packet workload of
+``+test=rekey``, so the sign-off of every level runs them, and the tile's
+sign-off holds the two packet figures (see Residency rule (release 1.5)).
 CI runs ``make test``, the lock, design and bench checks of the three
 configurations, and the tile's mutants and coverage. The other checks run
 under ``make signoff``.
@@ -585,15 +586,19 @@ Residency rule (release 1.5) in the specification). This section records
 release 1.5's tests as they ran at commit c322202. From release 1.6 the RTL,
 the model tests and the dispatch cases carry the rule in the tree, and the
 three residency faults of sign-off name the dispatch cases that catch them.
-The sign-off bench in ``tb/`` stays release 1.4's, so the tests of release
-1.5 are patches under
-``eco/residency`` that ``make residency-sources`` applies in name order to
+The sign-off bench in ``tb/`` carries the packet monitor and the ``pairs``
+and ``rekey`` sections below, with vectors written from the model in the
+tree; every level's design description lists ``tb/packet_monitor.sv``, and
+the tile's sign-off configuration holds ``bench_packet_block_interval_cycles``
+at 45.75 and its 12-session figure at 72.5. At commit c322202 these tests
+were patches under
+``eco/residency`` that ``make residency-sources`` applied in name order to
 the copy in ``build/release_1_5/src``, next to the RTL change. The copy's
-vectors are written from its own model, and its design lists
-(``build/release_1_5/session_dispatch.json`` and ``crypto_tile.json``) name
+vectors were written from its own model, and its design lists
+(``build/release_1_5/session_dispatch.json`` and ``crypto_tile.json``) named
 its bench, with the packet monitor that ``eco/residency/bench.json`` adds.
-``make test-residency``, which ``make test`` runs, builds the copy and runs
-its residency model tests and every dispatch case in it.
+``make test-residency``, which ``make test`` ran there, built the copy and
+ran its residency model tests and every dispatch case in it.
 
 .. list-table::
    :header-rows: 1
