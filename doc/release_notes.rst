@@ -109,7 +109,7 @@ figures. It is commit 2dd7926. ``make signoff`` from a clean checkout with an em
    * - CI
      - 807 s
      - under 20 minutes
-     - 740 s on commit 9b617c7 (1,090 s on 1f4c1cd beside a sign-off run)
+     - 1,014 s on commit 002bf7d (740 s on 9b617c7, the first layout)
      - ``.ci/run`` on a clean clone
 
 The changes:

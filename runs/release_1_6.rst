@@ -481,3 +481,5 @@ at SS, inside dispatch, and +5.1 ps of hold at FF; ``shift`` has +1,470.9 ps of 
 clock-latency`` gives 405.3 to 562.4 ps at SS and 248.4 to 321.3 ps at FF; the top's own registers have a mean of
 461.0 ps at SS and 280.5 ps at FF, against 512.9 to 542.4 ps and 292.0 to 303.5 ps for the engines.
 
+CI's ``.ci/run`` with an empty HOME passed on a clean clone of commit 002bf7d in 1,014 s, alone on the machine; the
+bench now runs the ``pairs`` and ``rekey`` runs in its lock, design and bench checks at every level.

@@ -47,7 +47,7 @@ on their typical-only views, so they are estimates.
 | Scan | 90 chains, longest 452 flops | every chain shifts; every chain at most 500 flops | 90 chains: engine chains 390 or 391 flops with the top's 20, dispatch's 451 or 452, the top's own 431 or 432; longest 452; every chain shifts | `make check-top`, `make scan-shift-top`, signoff-make-15 |
 | Latency, uncontended; a lone chained AES-128 block | 7 and 3 cycles; 55 cycles | at most 9 and 5; at most 64 | 7 and 3 cycles; 55 cycles | `make latency`, signoff-make-15 |
 | Coverage; mutants | lines and branches at least 99.2%; survivors as listed | at least 90%; 85% of mutants, 70% of control mutants | lines and branches: engine 99.4% and 99.2%, dispatch 100% and 100%, top 99.8% and 99.6%; mutants caught: engine 90.0% (95.0% of control), dispatch 93.3% (85.0%), top 96.7% (90.0%), the survivors of release 1.5 | sign-off, signoff-make-15 |
-| CI | 807 s | under 20 minutes | 740 s on commit 9b617c7 (1,090 s on 1f4c1cd beside a sign-off run) | `.ci/run` on a clean clone |
+| CI | 807 s | under 20 minutes | 1,014 s on commit 002bf7d (740 s on 9b617c7, the first layout) | `.ci/run` on a clean clone |
 
 ## Building a release
 
